@@ -1,0 +1,506 @@
+hiz_cull interface
+==================
+
+``hiz_cull`` takes saved depth from the L2 as a stream of tiles, keeps a summary of each
+tile, and tests each primitive from the tiler against those summaries before the
+allocator gives it parameter-buffer space. This note gives what is seen at the ports and
+registers, exactly enough to verify the unit from outside. The GPU carries two copies,
+and each owns the 32-pixel tile columns of one parity (``CTRL.PARITY``).
+
+Terms used below:
+
+* A render target is at most 4096 x 2048 pixels, so 128 x 64 tiles of 32 x 32 pixels.
+  A global tile is ``{y[5:0], x[6:0]}``.
+* The unit owns the tiles whose ``x[0]`` equals ``CTRL.PARITY``. Its local column is
+  ``c = x[6:1]``, so it holds 4,096 tiles.
+* Depth is the 24-bit unsigned value of a D24S8 sample. One depth LSB is 2^-24 of the
+  range.
+
+Ports
+-----
+
+All ports but the AHB-Lite slave belong to ``clk``. Every port is registered inside the
+unit, so no input reaches an output in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.1 GHz (909 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin
+   * - ``hclk``
+     - in
+     - 1
+     - AHB fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low, asynchronous at the pin
+   * - ``dep_ann_valid``, ``dep_ann_ready``
+     - in, out
+     - 1, 1
+     - Reload announce handshake
+   * - ``dep_ann_tile``
+     - in
+     - 13
+     - Global tile of the reload, ``{y[5:0], x[6:0]}``
+   * - ``dep_ann_epoch``
+     - in
+     - 4
+     - Epoch of the reload
+   * - ``dep_ann_func``
+     - in
+     - 3
+     - Depth function under which the saved depth was rendered (encoding below)
+   * - ``dep_valid``, ``dep_ready``
+     - in, out
+     - 1, 1
+     - Depth beat handshake
+   * - ``dep_data``
+     - in
+     - 512
+     - Sixteen D24S8 samples. Sample ``i`` is ``dep_data[32i+31:32i]``, its depth
+       ``[32i+23:32i]``. Stencil ``[32i+31:32i+24]`` is not read.
+   * - ``dep_last``
+     - in
+     - 1
+     - Marks beat 63 of a tile
+   * - ``prim_valid``, ``prim_ready``
+     - in, out
+     - 1, 1
+     - Record handshake from the tiler
+   * - ``prim_data``
+     - in
+     - 128
+     - Input record (primitive or command)
+   * - ``alloc_valid``, ``alloc_ready``
+     - out, in
+     - 1, 1
+     - Record handshake to the allocator
+   * - ``alloc_data``
+     - out
+     - 192
+     - ``{survive_mask[63:0], record[127:0]}``
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     - 
+     - AHB-Lite slave on ``hclk``: ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hrdata[31:0]``,
+       ``ahb_hresp``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held 0 in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - Scan chains 0 to 14 on ``clk``, chain 15 on ``hclk``. ``scan_out`` is 0 in the
+       RTL, and the chains are stitched in the layout.
+
+Every valid/ready interface follows the usual rules: a transfer happens on a rising edge
+of ``clk`` where both are high, the sender holds valid and data until then, and ready may
+depend on nothing that the sender does in the same cycle.
+
+Depth function
+~~~~~~~~~~~~~~
+
+The 3-bit depth function, in the record and in ``dep_ann_func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Function
+     - Direction
+     - Depth write moves depth
+   * - 0
+     - NEVER
+     - none
+     - not at all
+   * - 1
+     - LESS
+     - less
+     - down
+   * - 2
+     - EQUAL
+     - none
+     - not at all
+   * - 3
+     - LEQUAL
+     - less
+     - down
+   * - 4
+     - GREATER
+     - greater
+     - up
+   * - 5
+     - NOTEQUAL
+     - none
+     - up or down
+   * - 6
+     - GEQUAL
+     - greater
+     - up
+   * - 7
+     - ALWAYS
+     - none
+     - up or down
+
+Depth reload
+------------
+
+Each reload is announced before its data. An announce is accepted when
+``dep_ann_valid`` and ``dep_ann_ready`` are high. Up to 16 announced reloads are in
+flight, from acceptance until the unit has written (or discarded) the tile, and
+``dep_ann_ready`` is low while 16 are.
+
+Data follows the announces in their order, 64 beats a tile. Beat ``b`` holds pixel row
+``b >> 1``, pixels ``16 * (b & 1)`` to ``16 * (b & 1) + 15``, sample ``i`` at pixel
+``16 * (b & 1) + i``. ``dep_ready`` is low while no announced reload waits for data. The
+unit counts beats itself: beat 63 ends the tile whatever ``dep_last`` says, and a
+``dep_last`` that does not match beat 63 sets ``ERROR.LAST``.
+
+The summary of a tile is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 63:48
+     - ``tile_min``
+     - ``floor(min / 256)``, the minimum depth of all 1,024 samples
+   * - 47:36, 35:24, 23:12, 11:0
+     - ``quad_max[3]`` ... ``quad_max[0]``
+     - ``min(0xFFF, ceil(max / 4096))`` over the quadrant's 256 samples
+
+Quadrant ``q = 2 * qy + qx`` holds the pixels with ``x >> 4 == qx`` and ``y >> 4 == qy``
+inside the tile, so beat ``b`` lies in quadrant ``2 * b[5] + b[0]``. ``quad_max`` 0xFFF
+means no bound: no primitive is culled in that quadrant.
+
+The announce also gives the tile's state: the epoch and the depth function. A reload is
+written as summary and state together. It is discarded, so that the tile's state does
+not change, in two cases:
+
+* the tile is not one of the unit's own columns (``x[0] != CTRL.PARITY``). The 64 beats
+  are still taken, and ``ERROR.FOREIGN`` is set.
+* its epoch equals the current epoch plus 2 (modulo 16), which can only be a reload that
+  is fourteen epochs late. ``ERROR.STALE`` is set.
+
+The unit assumes that announces and beats are offered without waiting for
+``alloc_ready``. The reload path never waits for the allocation output, so a full output
+cannot block a reload.
+
+A tile is reloaded in 64 cycles when beats come every cycle.
+
+Records
+-------
+
+The input record is 128 bits. Bit 127 gives its kind.
+
+.. list-table:: Primitive record (bit 127 = 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127
+     - ``kind``
+     - 0
+   * - 126
+     - ``no_cull``
+     - Never cull this primitive (depth-fail stencil updates, shader-written depth,
+       or a plane that does not fit the fields below)
+   * - 125:123
+     - ``func``
+     - Depth function
+   * - 122
+     - ``depth_write``
+     - The primitive writes depth
+   * - 121:115
+     - ``x0``
+     - First tile column of the bounding box, global
+   * - 114:109
+     - ``y0``
+     - First tile row
+   * - 108:102
+     - ``x1``
+     - Last tile column, inclusive
+   * - 101:96
+     - ``y1``
+     - Last tile row, inclusive
+   * - 95:64
+     - ``z0``
+     - Plane depth at pixel ``(32 * x0, 32 * y0)``, signed, in units of 1/16 depth LSB
+   * - 63:40
+     - ``dzdx``
+     - Depth change per pixel in x, signed, in units of 1/256 depth LSB
+   * - 39:16
+     - ``dzdy``
+     - Depth change per pixel in y, signed, in units of 1/256 depth LSB
+   * - 15:0
+     - ``tag``
+     - For the allocator, not read
+
+.. list-table:: EPOCH command (bit 127 = 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127
+     - ``kind``
+     - 1
+   * - 3:0
+     - ``epoch``
+     - The new current epoch
+
+The other bits of a command are not read and are passed through.
+
+The plane must bound the primitive. For every sample that the primitive covers, its
+depth must lie within 16 depth LSB of the plane evaluated exactly at the sample's pixel
+position relative to ``(32 * x0, 32 * y0)``. ``z0`` may lie outside the depth range,
+because the bounding box's origin can lie outside the primitive. A tiler that cannot give
+such a plane sets ``no_cull``.
+
+The output record is the input record unchanged, with the survive mask above it. Every
+record leaves, in the order of arrival. A command leaves with a mask of 0.
+
+Survive mask
+~~~~~~~~~~~~
+
+Bit ``8 * dy + dx`` of the mask stands for global tile ``(x0 + dx, y0 + dy)``, the 8 x 8
+window at the bounding box's origin.
+
+* A bounding box wider or taller than 8 tiles (``x1 - x0 > 7`` or ``y1 - y0 > 7``) is not
+  tested and leaves with every bit set. So does a malformed one (``x1 < x0`` or
+  ``y1 < y0``), which also sets ``ERROR.BBOX``.
+* Otherwise a bit is 1 for a tile inside the box, in the unit's own columns, that
+  survives. Bits of tiles outside the box, and of the other unit's columns, are 0, so the
+  allocator can OR the masks of the two units.
+
+A tile of a primitive with ``no_cull`` set, with a function that has no direction, or
+while ``CTRL.CULL_OFF`` is set, always survives.
+
+Cull rule
+~~~~~~~~~
+
+Let ``Z(px, py) = 16 * z0 + dzdx * px + dzdy * py`` be the plane in units of 1/256 depth
+LSB, with ``px`` and ``py`` in pixels from ``(32 * x0, 32 * y0)``. For window tile
+``(dx, dy)`` and quadrant ``(qx, qy)``, ``zq_min`` is the least value of ``Z`` at the four
+corners ``px = 32 * dx + 16 * qx + {0, 16}``, ``py = 32 * dy + 16 * qy + {0, 16}``, and
+``zt_max`` is the greatest value of ``Z`` at the tile's corners
+``px = 32 * dx + {0, 32}``, ``py = 32 * dy + {0, 32}``. The tolerance ``T`` is 4096
+(16 depth LSB).
+
+The tile's summary may be used only when all of these hold:
+
+* the state is valid and its epoch is the current epoch;
+* the direction of the state's function equals the direction of the primitive's;
+* for a less primitive, the flag RISE is clear; for a greater primitive, FALL is clear;
+* no reload of the tile was in flight when the tile was tested (below).
+
+A tile whose summary may be used is culled when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Culled when
+   * - LESS
+     - for every quadrant, ``quad_max != 0xFFF`` and ``zq_min - T >= quad_max << 20``
+   * - LEQUAL
+     - for every quadrant, ``quad_max != 0xFFF`` and ``zq_min - T > quad_max << 20``
+   * - GREATER
+     - ``zt_max + T <= tile_min << 16``
+   * - GEQUAL
+     - ``zt_max + T < tile_min << 16``
+
+Every other tile survives.
+
+Epochs and direction flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An EPOCH command sets the current epoch for every record after it. It clears the two
+flags RISE (depth may have risen) and FALL (depth may have fallen). Each depth-writing
+primitive then sets them, in order, before the records behind it are tested:
+
+* LESS or LEQUAL sets FALL;
+* GREATER or GEQUAL sets RISE;
+* NOTEQUAL or ALWAYS sets both;
+* NEVER, EQUAL, and a primitive without ``depth_write``, set neither.
+
+This holds for primitives with ``no_cull`` too, and for those that are not tested
+because of their size. A primitive's own flags do not affect its own test, since a less
+primitive sets only FALL and a greater one only RISE.
+
+After EPOCH ``e`` the unit clears the valid bit of every tile whose state has epoch
+``e + 2`` (modulo 16), in the background. A later EPOCH waits in the unit until that has
+ended, which takes at most about 1,100 cycles.
+
+After reset the current epoch is 0, both flags are clear and every tile is invalid.
+
+Reload against cull
+~~~~~~~~~~~~~~~~~~~
+
+A reload and a primitive can meet on one tile in three ways, and the outcome is fixed:
+
+* The reload is announced and not yet written when the tile is tested: the tile
+  survives, untested.
+* The tile is being written when it would be tested: the test waits until the write is
+  done and uses the new summary.
+* The reload was written before the tile is tested: the new summary is used.
+
+Which of these applies depends on the timing of the two streams. A tile is tested after
+its record is accepted and at least 8 cycles before the record leaves, and a reload is
+written at most 16 cycles after its last beat is accepted. A tile whose test could fall
+between its reload's announce and that write may therefore show either its old outcome,
+survival, or its new outcome, and a testbench must accept any of them there.
+
+Requirements on the GPU
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit relies on these, and is not correct without them:
+
+* A partial render includes every record that the unit has accepted ahead of its EPOCH
+  command before depth is saved. The allocator must therefore reserve parameter-buffer
+  space for every record that the unit can hold (64 in the queue and 16 in the
+  pipeline and output).
+* A reload of epoch ``r`` is announced only after the EPOCH ``r - 1`` command has left
+  the unit. This follows from the rule above.
+* All reloads of epoch ``e - 14`` are delivered before EPOCH ``e`` is sent. Those that
+  are not are discarded (``ERROR.STALE``).
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only aligned 32-bit accesses
+(``ahb_hsize`` = 2) are supported. Bursts are taken as a sequence of single accesses,
+and ``ahb_hprot`` is not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48495A01
+     - Identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``, [1] ``PARITY``, [2] ``CULL_OFF``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``SCRUB_DONE``, [1] ``READY``, [2] ``PASS_BUSY``, [7:4] ``EPOCH``,
+       [12:8] ``RELOADS`` (0 to 16 in flight), [13] ``EMPTY`` (no record in the unit),
+       [14] ``RISE``, [15] ``FALL``
+   * - 0x00C
+     - ``ERROR``
+     - W1C
+     - 0
+     - [0] ``FOREIGN``, [1] ``LAST``, [2] ``BBOX``, [3] ``STALE``
+   * - 0x010
+     - ``RECORDS``
+     - RW
+     - 0
+     - Records sent to the allocator
+   * - 0x014
+     - ``TESTS``
+     - RW
+     - 0
+     - Tiles sent to a cull lane
+   * - 0x018
+     - ``CULLS``
+     - RW
+     - 0
+     - Tiles culled
+   * - 0x01C
+     - ``RELOADS``
+     - RW
+     - 0
+     - Tiles whose reload was written
+   * - 0x020
+     - ``STALLS``
+     - RW
+     - 0
+     - Cycles in which a window was held back by a reload write or the epoch pass
+
+The counters are 32 bits and wrap. A write of any value clears a counter. ``PARITY`` is
+written only while ``ENABLE`` is 0 before the write, so software sets ``ENABLE`` and
+``PARITY`` together from the reset state. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``.
+``CTRL`` and the counters are in the core domain and are cleared by the core reset
+alone. Unused bits read 0.
+
+An access to any other offset, of another size, or unaligned, ends with an ERROR
+response and has no effect.
+
+Access timing
+~~~~~~~~~~~~~
+
+The registers are in the core domain, so each access crosses with a request and
+acknowledge toggle handshake. The slave inserts wait states (``ahb_hreadyout`` low) in
+the data phase until the core has answered, about 4 to 6 ``hclk`` cycles. Write data is
+taken in the first cycle of the data phase. An ERROR response takes the usual two cycles.
+An IDLE or BUSY transfer, or one with ``ahb_hsel`` low, gets an OKAY response with no
+wait state.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins. Each enters a two-flop
+synchronizer in its own domain and drives synchronous resets there, and each is also
+synchronized into the other domain to clear that domain's half of the register
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears the whole core domain: queue, pipeline, reload tracker, counters, ``CTRL``,
+       ``ERROR``, the epoch and flags, and the core half of the handshake. After its
+       release every tile is made invalid (scrub, 256 cycles). Records and beats that
+       were inside the unit are lost. ``prim_ready``, ``dep_ready`` and
+       ``dep_ann_ready`` are low from the assertion until the scrub has ended and
+       software has set ``CTRL.ENABLE``. The slave answers every access with ERROR from
+       the time the assertion reaches ``hclk`` until the release has crossed into
+       ``hclk``. An access in progress at the assertion ends with ERROR.
+   * - ``hresetn`` alone
+     - Clears the slave and the core half of the handshake. An access in progress is
+       abandoned. Its write took effect if the request had reached the core before the
+       reset, and is never repeated after it. ``CTRL``, counters and the pipeline are
+       not touched, and records and beats keep flowing.
+   * - both
+     - Both of the above.
+
+No port accepts a transfer while the logic behind it is in reset, and no access is
+repeated, lost without a response, or accepted into a domain that is in reset.
+
+Each reset must be held low for at least 25 ns (27 ``clk`` cycles and 10 ``hclk``
+cycles) with both clocks running. That covers the synchronizers in both domains, the
+handshake's round trip, the root clock gates and the deepest gated pipeline.
+
+The first access after ``hresetn`` is released may start in the next ``hclk`` cycle. The
+first access after ``rst_n`` is released gets ERROR until the release has crossed, about
+3 ``hclk`` cycles, and is answered normally after that.
