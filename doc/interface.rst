@@ -444,6 +444,11 @@ and ``ahb_hprot`` is not read.
      - RW
      - 0
      - Cycles in which a window was held back by a reload write or the epoch pass
+   * - 0x024
+     - ``PARAMS``
+     - RO
+     - 
+     - [3:0] ``LANES``, the number of cull lanes (2 or 4)
 
 The counters are 32 bits and wrap. A write of any value clears a counter. ``PARITY`` is
 written only while ``ENABLE`` is 0 before the write, so software sets ``ENABLE`` and
