@@ -1,0 +1,365 @@
+hiz_cull specification
+======================
+
+``hiz_cull`` is the hierarchical-depth reload and cull unit of the GPU's tiler. When the
+parameter buffer overflows, the GPU flushes a partial render and saves depth. The unit
+reloads that depth, keeps a summary of every tile, and tests each newly binned primitive
+against the summaries before the allocator gives it parameter-buffer space. The GPU
+carries two copies, and each owns the 32-pixel tile columns of one parity, so the RTL is
+the same for both.
+
+The block is one flat level, also named ``hiz_cull``, closed on ASAP7 with M8, M9 and
+their vias removed (signals on M2 to M7) at 1.1 GHz. About 50,000 placed instances and 24
+SRAM macros time and route as one level in minutes, and a flat block needs no split of
+the IR-drop or port budgets.
+
+What the unit shows at its ports and registers is given in the interface specification.
+This document gives the plan behind it: units, memories, pipeline, clocks, floorplan and
+power grid, with their sizes and margins.
+
+Tiles, banks and memories
+-------------------------
+
+A render target of 4096 x 2048 has 128 x 64 tiles. A unit holds the 64 x 64 tiles of its
+own columns, with local column ``c = x[6:1]``.
+
+* Bank ``{y[0], c[0]}``. Any 2 x 2 block of local tiles therefore touches each of the
+  four banks exactly once, and a window of four tiles is tested without a bank conflict.
+* Entry ``{y[5:1], c[5:1]}`` within the bank. ``entry[9:8]`` picks one of the bank's four
+  summary macros and ``entry[7:0]`` is the address.
+* The summary word is 64 bits: the tile minimum (16 bits, rounded down) and four
+  quadrant maxima (12 bits each, rounded up, with 0xFFF for no bound).
+* The state byte holds valid (1 bit), the depth function (3) and the epoch (4). A 32-bit
+  state word holds four tiles (``entry[1:0]`` picks the byte, ``entry[9:2]`` is the
+  address), so a state update is a read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Notes
+   * - Summary
+     - fakeram_256x64
+     - 16
+     - 16.72 x 42.0
+     - four per bank
+   * - Occluder state
+     - fakeram7_256x32
+     - 4
+     - 8.36 x 42.0
+     - one per bank, no write mask
+   * - Primitive queue
+     - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - 64 records of 128 bits, held twice
+
+All macro pins lie on the left edge on M4, with the clock near the top-left corner. The
+macros' Liberty is typical only and they have no GDS, so timing through them carries a
+10% derate, and every power or timing figure that rests on them is an estimate. The
+register file's shipped simulation model has other ports than its LEF and Liberty, so we
+wrote its model from those. Every macro sits behind a wrapper module.
+
+The queue is written once, at acceptance, into both copies. The walker reads the head of
+one copy and the retire stage reads the head of the other, which gives two reads a cycle
+on different entries.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Reload ingest
+     - ``rld_ingest``
+     - port registers, announce tracker of 16 reloads, beat framing
+   * - Reduction tree
+     - ``rld_reduce``
+     - minimum and maximum of 16 samples a beat, per-tile accumulation and rounding
+   * - Reload writer
+     - ``rld_writer``
+     - state read, then summary and state write in the tile's bank
+   * - Summary bank
+     - ``sum_bank`` x 4
+     - four summary macros, one state macro, port arbitration, scrub and epoch pass
+   * - Primitive queue
+     - ``prim_queue``
+     - input register, two-copy queue, bypass to the walker
+   * - Tile walker
+     - ``tile_walker``
+     - clip to own columns, 2 x 2 window walk, epochs and direction flags
+   * - Interlock
+     - ``cull_interlock``
+     - compares window tiles with the writer and the tracker, stalls the walker
+   * - Crossbar
+     - ``cull_xbar``
+     - window slots to lanes, verdicts back to slots
+   * - Cull lane
+     - ``cull_lane`` x LANES
+     - plane at the quadrant corners, compare with summary and state
+   * - Mask and retire
+     - ``cull_retire``
+     - mask buffer, join with the record, output register
+   * - AHB-Lite slave
+     - ``ahb_slave``
+     - protocol, toggle handshake to the core domain
+   * - Registers
+     - ``cull_regs``
+     - control, status, errors and event counters
+
+The number of lanes is a parameter, 2 or 4. With four, lane ``l`` serves bank ``l``.
+With two, lane 0 serves banks 0 and 3 and lane 1 serves banks 1 and 2 (lane
+``c[0] ^ y[0]``), so any horizontal or vertical pair of tiles reaches both lanes. The
+tile-test rate equals the number of lanes. The count is set from the first synthesis and
+placement so that the block comes nearest to 50,000 placed instances. The run records
+give the count and the choice.
+
+Each lane stands beside its banks, so the 64-bit summary and the state word travel only a
+few microns. The crossbar carries the tile offsets, the shared plane and the one-bit
+verdicts, which are narrow.
+
+Cull path
+---------
+
+Cycles count from the edge that accepts a record (C0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C1
+     - decode, queue write, bypass to the walker when it has read every earlier entry
+   * - C2
+     - the walker issues a window, the interlock checks it in the same cycle
+   * - C3
+     - the crossbar registers each tile at its lane and presents the bank read
+   * - C4
+     - SRAM read, plane at the tile origin
+   * - C5
+     - corner depths and quadrant extremes
+   * - C6
+     - compare
+   * - C7
+     - verdicts back through the crossbar
+   * - C8
+     - mask merge
+   * - C9
+     - join with the record from the second queue copy
+   * - C10
+     - ``alloc_valid`` from the output register
+
+That leaves two cycles of the 12-cycle limit for primitives that find the walker free. A
+primitive queued behind one with several windows waits for it, so the latency is
+measured on a stream of primitives of up to four tiles in distinct banks (a box of at
+most 2 x 2 own tiles). The walker is the only stall point. Lanes, crossbar and mask
+stages never stall, and the walker issues only when the mask buffer and the output
+register have room.
+
+Every port is registered on both sides, so ``alloc_ready`` and ``dep_ready`` fan out to a
+few flops only and no input reaches an output in the same cycle.
+
+The plane is evaluated exactly, in units of 1/256 depth LSB. A plane is linear, so the
+least value over a quadrant is at the corner that the slopes' signs pick, and the lane
+needs one add per quadrant after the tile origin. The 16-LSB tolerance of the record's
+plane is applied in the surviving direction.
+
+Reload path
+-----------
+
+The port register takes one beat a cycle. The tree reduces it in three pipeline stages,
+pairing sample ``2k`` with ``2k+1`` first, and the accumulator closes the tile after beat
+63. The writer then needs its bank for two cycles: the state read, then the summary and
+state writes together, which go to different macros. It books them two cycles ahead,
+because a window issued at C2 reaches the macros at C4, and the walker holds back the
+windows that would meet the booking. These are the design's only bank conflicts. One
+tile is reloaded every 64 cycles.
+
+Reload against cull
+-------------------
+
+The rules below keep primitive order and never test a tile against a summary older than
+its reload.
+
+* An EPOCH command in the record stream sets the current epoch, in order with the
+  records around it.
+* Every reload is announced with its tile, epoch and depth function before its data. Up
+  to 16 announced reloads are in flight. Beats follow the announces in order.
+* A lane uses a summary only when the tile's state is valid, its epoch is the current
+  epoch, its stored function has the primitive's direction, and the direction flags
+  allow it. Otherwise the tile survives, so a missing reload costs culling, never
+  correctness.
+* The walker keeps two flags from each EPOCH: RISE (depth may have risen) and FALL
+  (depth may have fallen). Every depth-writing primitive sets them, including the first
+  after the EPOCH, so that a depth-writing ALWAYS primitive ahead of the first LESS one
+  turns less culling off. Less tests need RISE clear and greater tests need FALL clear.
+  The rule in full is in the interface specification.
+* The interlock compares every tile of a window with the writer's tile and all 16
+  in-flight reloads in the cycle the window issues. A tile that matches an in-flight
+  reload is not tested and survives, so the walker goes on. A tile that matches the
+  writer stalls the walker in that same cycle until the state write is done, so it is
+  then tested against the new summary.
+* After reset a scrub clears every valid bit (256 cycles, four banks in parallel). The
+  ports are not ready until it has ended and software has set ``CTRL.ENABLE``, which is
+  written together with ``CTRL.PARITY``, so no record is tested with the wrong columns.
+* The epoch is 4 bits. After each EPOCH ``e`` a background pass clears the valid bit of
+  every state byte whose epoch is ``e + 2`` (modulo 16), so no summary lives to see its
+  epoch come round again. It uses free cycles of the state macros and takes at most two
+  cycles in eight while the walker is busy. Its read-modify-write and the writer's are
+  serialized at the bank. The walker waits at the next EPOCH only if the pass is
+  unfinished.
+* From the start of that pass the writer discards any reload of epoch ``e + 2``, which
+  can only be fourteen epochs late, so a late reload cannot become valid again when the
+  epoch wraps.
+* The depth stream and the announces progress without waiting for ``alloc_ready``.
+
+These rules were model-checked before the interlock RTL was written, with one Murphi
+model of the messages and one of the walker, writer, lanes and pass cycle by cycle
+(``make model``). The models' own notes say what they cover and what they leave out.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Domain
+   * - Core
+     - ``clk``
+     - 909 ps
+     - 10 ns
+     - everything but the AHB slave
+   * - AHB fabric
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - ``ahb_slave`` and its half of the handshake
+
+* The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 by case analysis and
+  both clocks run at 100 MHz.
+* ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a
+  two-flop synchronizer and drives synchronous resets in its domain, and each is also
+  synchronized into the other domain to clear that domain's half of the handshake.
+* Register accesses cross to ``cull_regs`` by a request and acknowledge toggle handshake
+  with held data, so reads and writes take wait states. The slave answers ERROR until
+  the core's out-of-reset flag has crossed into ``hclk``, so no access is replayed, lost
+  or accepted into a domain in reset.
+* Root clock gates, one each for reload (ingest, tree, writer), cull (walker, crossbar,
+  lanes, retire), queue and registers, are enabled from the valid signals one cycle
+  ahead of need. They are also enabled while their domain's reset is asserted, so every
+  gated flop sees the reset. Synthesis may add leaf gates from register enables. The port
+  handshake flops, synchronizers and wake logic stay on the free clock. The unit idles
+  between partial renders, and leaf gates alone cannot bring idle power under 15% of
+  full load.
+* Clock gates, synchronizers and SRAMs are instantiated through wrappers, and every
+  clock gate's test enable is ``scan_en``.
+
+Scan
+----
+
+Full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, so no chain
+crosses a clock and no lockup latch is needed. Flops are swapped to SDFH after the
+floorplan (its output is QN only, so chains invert), chains are stitched by location
+after the first global placement, and ``scan_en`` gets a buffer tree. No chain ends on a
+synchronizer's first stage.
+
+Timing budgets
+--------------
+
+All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core period
+     - 909 ps, setup uncertainty 27 ps, hold uncertainty 8 ps
+   * - Depth stream (west, from the far L2)
+     - 455 ps input and output delay
+   * - Primitive input (north, tiler adjacent)
+     - 365 ps input and output delay
+   * - Allocation output (east, allocator adjacent)
+     - 365 ps input and output delay
+   * - AHB-Lite (south)
+     - 1.25 ns input and output delay on ``hclk``
+   * - Scan shift
+     - 5 ns input and output delay at 10 ns
+   * - Port drivers and loads
+     - BUFx2_ASAP7_75t_L, 5 fF
+   * - Core skew
+     - at most 80 ps, across the root gates too
+
+With a 455 ps input delay and a registered port, a depth input has 909 - 455 - 27 = 427
+ps, less the OCV derate, to reach its flop, which is enough for the buffering of a
+200 um edge. The ``dep_ready`` and ``dep_ann_ready`` outputs take the same 455 ps, since
+they return to the same far L2. Clock-domain crossings are bounded by a datapath-only
+maximum delay of one core period.
+
+Floorplan
+---------
+
+::
+
+                N: prim_* over the spine
+      +----+-----+-------+-----+---------+-----+-------+-----+----+
+      |    | B0  | L0 L3 | B3  | queue   | B1  | L1 L2 | B2  |    |
+      | ing| 4 x |       | 4 x | walker  | 4 x |       | 4 x | out|
+    W | +  | 256 |       | 256 | interlk | 256 |       | 256 |    | E
+   dep| red| x64 |       | x64 | xbar    | x64 |       | x64 |    | alloc_*
+      |    | MY  |st0 st3| R0  | writer  | MY  |st1 st2| R0  |    |
+      |    |     |       |     | ahb,regs|     |       |     |    |
+      +----+-----+-------+-----+---------+-----+-------+-----+----+
+                S: ahb_*, scan_*, clk, hclk, resets
+
+* Each bank is a column of its four summary macros. B0 and B3 face one lane channel in
+  the west half, B1 and B2 another in the east half, so the floorplan serves two lanes
+  (one a channel) as well as four. The state macros stand at the foot of their channel.
+  Channels are about 20 um wide and also take the SRAM inputs' hold buffers.
+* The reduction tree lies along the west edge, and the ``dep_data`` pins are ordered by
+  the tree's pairing, so the first compare stage sits behind its own pins and the data
+  narrows as it moves east.
+* The spine holds the queue macros (two mirrored pairs under the north pins, apart from
+  each other, since at 1.5 mW each they are the densest power on the die), the walker,
+  interlock, crossbar and writer, with the AHB slave and registers at its south end.
+* Only narrow buses cross a macro column, on M6 over the macros. The summary data never
+  leaves its channel.
+* The core clock enters at the south centre. Its root and the root clock gates sit at the
+  centre of the spine, and the SRAM clock pins hang on the register tree.
+
+The core is sized from the macros and the cells. The macros take 16 x 702.2 + 4 x 351.1
++ 4 x 234.1 = 13,576 um2. The cells were planned at about 8,000 um2 after scan, so 53%
+utilization gives a core near 41,000 um2, a square of about 203 um. The outline is
+measured at the first placement and fixed at RTL freeze. The layout note gives the
+figures as built.
+
+Power grid
+----------
+
+* M1 followpins on every row, M7 vertical and M6 horizontal straps of 0.544 um, with via
+  stacks from M7 to every rail and to the M4 supply pins of the macros under them. M2 to
+  M5 carry no straps.
+* Feed points are on M7 at a 40 um pitch, VSS offset from VDD by 20 um. Sign-off's IR
+  check takes them as power sources, and each must lie on a strap of its net.
+* A VDD strap every 8 um with VSS at +4 um puts every feed on a strap of its net
+  (40 = 5 x 8). At the 64 nm track pitch of M6 and M7, a 0.544 um strap with its spacing
+  takes 9 tracks of the 62.5 in each 4 um, about 15% of each layer, against the limit
+  of 25%.
+* The worst spot for drop is a queue pair (1.5 mW in 234 um2 each macro), then the
+  summary columns. The pitch and widths are set from the first IR run.
+* The macros' Liberty charges 1.345 pJ per clock edge, which sign-off would add to the
+  specification's macro power figures. Sign-off therefore gets run-time copies of the
+  three macro views with their power groups removed, so that macro power is exactly the
+  specification's figures.
+* IR uses the kit's sheet and via resistances. The trimmed technology keeps the kit's
+  values and only removes V7, M8, V8, M9 and the layers above.
