@@ -1,0 +1,54 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have a typical view only, so their arcs take twice the cells' derate.
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# MODE
+# Shift mode holds scan_en high, so every flop loads from its chain and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# CORE PORTS, CLK
+set core_inputs [get_ports {rst_n dep_* prim_* alloc_*} -filter "direction == input"]
+set core_outputs [get_ports {dep_* prim_* alloc_*} -filter "direction == output"]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AHB-LITE SLAVE, HCLK
+set_input_delay {*}$fabric -max 5000 [get_ports {hresetn ahb_*} -filter "direction == input"]
+set_input_delay {*}$fabric -min 0 [get_ports {hresetn ahb_*} -filter "direction == input"]
+set_output_delay {*}$fabric -max 5000 [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
+
+# SCAN
+# Chains 0 to 14 shift on clk and chain 15 on hclk.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set launch [expr {$chain < 15 ? $core : $fabric}]
+    set_input_delay {*}$launch -max 5000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$launch -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$launch -max 5000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$launch -min 0 [get_ports "scan_out\[$chain\]"]
+}
