@@ -1,0 +1,142 @@
+// Reload ports, announce tracker and beat framing.
+module rld_ingest (
+  input  logic              clk,            // free clock: ports, counts, framing
+  input  logic              gated_clk,      // reload root gate: tracker
+  input  logic              rst_n,
+  input  logic              ports_ready,
+
+  input  logic              dep_ann_valid,
+  output logic              dep_ann_ready,
+  input  logic [12:0]       dep_ann_tile,
+  input  logic [3:0]        dep_ann_epoch,
+  input  logic [2:0]        dep_ann_func,
+
+  input  logic              dep_valid,
+  output logic              dep_ready,
+  input  logic [15:0][23:0] dep_depth,
+  input  logic              dep_last,
+
+  input  logic              retire,         // the writer takes the oldest reload
+  output logic              beat_valid,
+  output logic [5:0]        beat_index,
+  output logic [15:0][23:0] beat_depth,
+
+  output logic [15:0]       track_valid,
+  output logic [15:0][12:0] track_tile,
+  output logic [12:0]       head_tile,
+  output logic [3:0]        head_epoch,
+  output logic [2:0]        head_func,
+
+  output logic [4:0]        reloads,
+  output logic              err_last,
+  output logic              busy
+);
+
+  // HANDSHAKE
+  logic ann_ready_q;
+  logic dep_ready_q;
+  logic ann_take;
+  logic beat_take;
+  logic tile_end;
+
+  assign dep_ann_ready = ann_ready_q & ports_ready;
+  assign dep_ready = dep_ready_q & ports_ready;
+  assign ann_take = dep_ann_valid & dep_ann_ready;
+  assign beat_take = dep_valid & dep_ready;
+  assign tile_end = beat_take & (beat_index == 6'd62);
+
+  // IN-FLIGHT COUNTS
+  // Reloads counts every announce from acceptance to retirement, the port register
+  // included, so the tracker always has room for the register's entry.
+  logic [4:0] waiting;                      // reloads whose beats are not all taken
+  logic [4:0] reloads_next;
+  logic [4:0] waiting_next;
+
+  assign reloads_next = reloads + {4'd0, ann_take} - {4'd0, retire};
+  assign waiting_next = waiting + {4'd0, ann_take} - {4'd0, tile_end};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reloads <= 5'd0;
+      waiting <= 5'd0;
+      ann_ready_q <= 1'b0;
+      dep_ready_q <= 1'b0;
+    end else begin
+      reloads <= reloads_next;
+      waiting <= waiting_next;
+      ann_ready_q <= !reloads_next[4];
+      dep_ready_q <= waiting_next != 5'd0;
+    end
+  end
+
+  // PORT REGISTERS
+  logic        ann_valid;
+  logic [12:0] ann_tile;
+  logic [3:0]  ann_epoch;
+  logic [2:0]  ann_func;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ann_valid <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_index <= 6'd63;
+      err_last <= 1'b0;
+    end else begin
+      ann_valid <= ann_take;
+      beat_valid <= beat_take;
+      if (beat_take) begin
+        beat_index <= beat_index + 6'd1;
+      end
+      err_last <= beat_take & (dep_last != (beat_index == 6'd62));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ann_take) begin
+      ann_tile <= dep_ann_tile;
+      ann_epoch <= dep_ann_epoch;
+      ann_func <= dep_ann_func;
+    end
+    if (beat_take) begin
+      beat_depth <= dep_depth;
+    end
+  end
+
+  // TRACKER
+  logic [3:0]       head;
+  logic [3:0]       tail;
+  logic [15:0][3:0] track_epoch;
+  logic [15:0][2:0] track_func;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      track_valid <= 16'd0;
+    end else begin
+      if (ann_valid) begin
+        tail <= tail + 4'd1;
+        track_valid[tail] <= 1'b1;
+      end
+      if (retire) begin
+        head <= head + 4'd1;
+        track_valid[head] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (ann_valid) begin
+      track_tile[tail] <= ann_tile;
+      track_epoch[tail] <= ann_epoch;
+      track_func[tail] <= ann_func;
+    end
+  end
+
+  assign head_tile = track_tile[head];
+  assign head_epoch = track_epoch[head];
+  assign head_func = track_func[head];
+
+  assign busy = ann_valid | beat_valid;
+
+endmodule

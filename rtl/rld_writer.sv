@@ -1,0 +1,85 @@
+// Books the tile's bank and sequences its state read and its summary and state write.
+module rld_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tile_done,
+  input  logic [12:0] head_tile,
+  input  logic [3:0]  head_epoch,
+  input  logic [2:0]  head_func,
+  input  logic [3:0]  cur_epoch,
+  input  logic        cfg_parity,
+
+  output logic        writer_valid,
+  output logic [12:0] writer_tile,
+  output logic [3:0]  wr_book,              // bank held for the next two cycles' windows
+  output logic [3:0]  wr_read,              // state read presented
+  output logic [3:0]  wr_write,             // summary and merged state write presented
+  output logic [9:0]  wr_entry,
+  output logic [6:0]  wr_state,             // {func, epoch} of the new state byte
+
+  output logic        ev_reload,
+  output logic        err_stale,
+  output logic        err_foreign,
+  output logic        busy
+);
+
+  // DISCARDS
+  logic stale;
+  logic foreign;
+  logic take;
+
+  assign stale = head_epoch == cur_epoch + 4'd2;
+  assign foreign = head_tile[0] != cfg_parity;
+  assign take = tile_done & !stale & !foreign;
+  assign err_stale = tile_done & stale;
+  assign err_foreign = tile_done & foreign;
+
+  // SEQUENCE
+  logic       book;
+  logic       read;
+  logic       write;
+  logic [2:0] state_func;
+  logic [3:0] state_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      book <= 1'b0;
+      read <= 1'b0;
+      write <= 1'b0;
+    end else begin
+      book <= take;
+      read <= book;
+      write <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      writer_tile <= head_tile;
+      state_func <= head_func;
+      state_epoch <= head_epoch;
+    end
+  end
+
+  // BANK AND ENTRY
+  // Tile {y, x} with local column c = x[6:1] sits in bank {y[0], c[0]} at entry
+  // {y[5:1], c[5:1]}.
+  logic [1:0] bank;
+
+  assign bank = {writer_tile[7], writer_tile[1]};
+  assign wr_entry = {writer_tile[12:8], writer_tile[6:2]};
+  assign wr_state = {state_func, state_epoch};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      wr_book[b] = book & (bank == b[1:0]);
+      wr_read[b] = read & (bank == b[1:0]);
+      wr_write[b] = write & (bank == b[1:0]);
+    end
+  end
+
+  assign writer_valid = book | read | write;
+  assign ev_reload = write;
+  assign busy = writer_valid;
+
+endmodule

@@ -1,0 +1,188 @@
+// One summary bank: four summary macros, the state macro and their port arbitration.
+module sum_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rd_valid,             // lane read, presented in C3
+  input  logic [9:0]  rd_entry,
+  output logic [63:0] rd_summary,           // C4
+  output logic [31:0] rd_state,             // C4
+
+  input  logic        wr_book,
+  input  logic        wr_read,
+  input  logic        wr_write,
+  input  logic [9:0]  wr_entry,
+  input  logic [6:0]  wr_state,
+  input  logic [63:0] wr_summary,
+
+  input  logic        scrub,
+  input  logic [7:0]  scrub_addr,
+  input  logic        pass_start,
+  input  logic        pass_slot,
+  input  logic [3:0]  pass_epoch,
+  output logic        pass_active,
+  output logic        hold
+);
+
+  // BOOKINGS
+  // A booking in cycle t takes the macro access presented in t+1, which a window issued
+  // in t would otherwise use. The writer always wins, and the pass books only where
+  // its slot allows.
+  logic pass_own;                           // this cycle's access belongs to the pass
+
+  assign hold = wr_book | wr_read | (pass_active & pass_slot);
+
+  // EPOCH PASS
+  // The pass reads one state word, and in the next access clears the valid bit of every
+  // byte of the pass epoch. A word without such a byte needs no write, so that access
+  // reads the next word instead. A read whose write cannot follow at once is repeated
+  // later, because the writer may change the word in between.
+  logic       pass_read;                    // rd_state holds the word at pass_ptr
+  logic [7:0] pass_ptr;
+  logic [3:0] byte_hit;
+  logic       pass_write;
+  logic       word_done;
+  logic       advance;
+  logic       finish;
+  logic       pass_fetch;
+  logic [7:0] pass_next;
+  logic [31:0] cleared;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      byte_hit[k] = rd_state[8 * k + 7] & (rd_state[8 * k +: 4] == pass_epoch);
+      cleared[8 * k +: 8] = {rd_state[8 * k + 7] & !byte_hit[k], rd_state[8 * k +: 7]};
+    end
+  end
+
+  assign pass_write = pass_own & pass_read & (byte_hit != 4'd0);
+  assign word_done = pass_read & (byte_hit == 4'd0);
+  assign advance = pass_write | word_done;
+  assign finish = advance & (pass_ptr == 8'hFF);
+  assign pass_next = pass_ptr + {7'd0, advance};
+  assign pass_fetch = pass_own & pass_active & !pass_write & !finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      pass_own <= 1'b0;
+      pass_read <= 1'b0;
+      pass_ptr <= 8'd0;
+    end else begin
+      pass_own <= pass_active & pass_slot & !wr_book & !wr_read;
+      pass_read <= pass_fetch;
+      pass_ptr <= pass_next;
+      if (pass_start) begin
+        pass_active <= 1'b1;
+      end else if (finish) begin
+        pass_active <= 1'b0;
+      end
+    end
+  end
+
+  // STATE MACRO
+  logic        state_ce;
+  logic        state_we;
+  logic [7:0]  state_addr;
+  logic [31:0] state_wdata;
+  logic [31:0] merged;
+
+  always_comb begin
+    merged = rd_state;
+    merged[8 * wr_entry[1:0] +: 8] = {1'b1, wr_state};
+  end
+
+  always_comb begin
+    state_ce = 1'b1;
+    state_we = 1'b1;
+    state_addr = wr_entry[9:2];
+    state_wdata = merged;
+    if (scrub) begin
+      state_addr = scrub_addr;
+      state_wdata = 32'd0;
+    end else if (wr_read) begin
+      state_we = 1'b0;
+    end else if (wr_write) begin
+      state_we = 1'b1;
+    end else if (pass_write) begin
+      state_addr = pass_ptr;
+      state_wdata = cleared;
+    end else if (pass_fetch) begin
+      state_we = 1'b0;
+      state_addr = pass_next;
+    end else begin
+      state_ce = rd_valid;
+      state_we = 1'b0;
+      state_addr = rd_entry[9:2];
+    end
+  end
+
+  sram_256x32 u_state (
+    .clk   (clk),
+    .ce    (state_ce),
+    .we    (state_we),
+    .addr  (state_addr),
+    .wdata (state_wdata),
+    .rdata (rd_state)
+  );
+
+  // SUMMARY MACROS
+  logic [3:0]       sum_ce;
+  logic [7:0]       sum_addr;
+  logic [3:0][63:0] sum_rdata;
+  logic [1:0]       rd_select;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      sum_ce[m] = (wr_write & (wr_entry[9:8] == m[1:0])) | (rd_valid & (rd_entry[9:8] == m[1:0]));
+    end
+  end
+
+  assign sum_addr = wr_write ? wr_entry[7:0] : rd_entry[7:0];
+
+  sram_256x64 u_sum0 (
+    .clk   (clk),
+    .ce    (sum_ce[0]),
+    .we    (wr_write),
+    .addr  (sum_addr),
+    .wdata (wr_summary),
+    .rdata (sum_rdata[0])
+  );
+
+  sram_256x64 u_sum1 (
+    .clk   (clk),
+    .ce    (sum_ce[1]),
+    .we    (wr_write),
+    .addr  (sum_addr),
+    .wdata (wr_summary),
+    .rdata (sum_rdata[1])
+  );
+
+  sram_256x64 u_sum2 (
+    .clk   (clk),
+    .ce    (sum_ce[2]),
+    .we    (wr_write),
+    .addr  (sum_addr),
+    .wdata (wr_summary),
+    .rdata (sum_rdata[2])
+  );
+
+  sram_256x64 u_sum3 (
+    .clk   (clk),
+    .ce    (sum_ce[3]),
+    .we    (wr_write),
+    .addr  (sum_addr),
+    .wdata (wr_summary),
+    .rdata (sum_rdata[3])
+  );
+
+  // LANE READ DATA
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      rd_select <= rd_entry[9:8];
+    end
+  end
+
+  assign rd_summary = sum_rdata[rd_select];
+
+endmodule
