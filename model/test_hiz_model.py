@@ -337,3 +337,80 @@ def test_check_sees_an_edited_case(tmp_path):
     lines[10] = lines[10][:-1] + ("0" if lines[10][-1] != "0" else "1")
     path.write_text("\n".join(lines) + "\n")
     assert gen_cases.check(tmp_path, texts) == ["cull_less.mem: differs from a fresh generation"]
+
+
+
+# COMMITTED CASES AGAINST HAND-WORKED EXPECTATIONS
+
+def case_words(name):
+    lines = (REPOSITORY / "tests" / "cases" / f"{name}.mem").read_text().splitlines()
+    return [int(line, 16) for line in lines if not line.startswith("//")]
+
+
+def case_outputs(name, **fields):
+    """Survive mask and EXPECT_ANY bits of each primitive in a case whose fields match."""
+    words = case_words(name)
+    found = []
+    for k, value in enumerate(words):
+        if value >> 248 != 0x06:
+            continue
+        record = value & ((1 << 128) - 1)
+        assert words[k - 1] == (0x05 << 248) | record
+        if record >> 127:
+            continue
+        prim = Primitive.from_record(record)
+        if all(getattr(prim, key) == want for key, want in fields.items()):
+            loose = words[k + 1] & ALL_TILES if words[k + 1] >> 248 == 0x07 else 0
+            found.append(((value >> 128) & ALL_TILES, loose))
+    return found
+
+
+def case_reads(name, addr):
+    return [value & 0xFFFFFFFF for value in case_words(name)
+            if value >> 248 == 0x02 and (value >> 32) & 0xFFF == addr]
+
+
+def test_cull_less_case_at_the_boundary():
+    # Tile (4, 2) flat at 0x400000 has quad_max 0x400. LESS culls from z0 = 0x4000100.
+    for func, z0, bit in ((LESS, 0x40000FF, 1), (LESS, 0x4000100, 0), (LESS, 0x4000101, 0),
+                          (LEQUAL, 0x40000FF, 1), (LEQUAL, 0x4000100, 1), (LEQUAL, 0x4000101, 0)):
+        assert case_outputs("cull_less", func=func, x0=4, y0=2, z0=z0, dzdx=0) == [(bit, 0)]
+
+
+def test_cull_rounding_case_tile_min():
+    # Tile (8, 9) flat at 0x4000FF under GREATER: tile_min 0x4000, culled up to z0 = 0x3FFFF00.
+    # Tile (10, 9) flat at 0x400100: tile_min 0x4001, culled up to z0 = 0x4000F00.
+    assert case_outputs("cull_rounding", func=GREATER, x0=8, y0=9, z0=0x3FFFF00) == [(0, 0)]
+    assert case_outputs("cull_rounding", func=GREATER, x0=8, y0=9, z0=0x3FFFF01) == [(1, 0)]
+    assert case_outputs("cull_rounding", func=GREATER, x0=10, y0=9, z0=0x4000F00) == [(0, 0)]
+    assert case_outputs("cull_rounding", func=GREATER, x0=10, y0=9, z0=0x4000F01) == [(1, 0)]
+
+
+def test_bbox_case_masks():
+    # Parity 0: (1, 0) is the other unit's, 9 x 2 is not tested, and the 8 x 8 at the
+    # foreign origin (1, 1) has own columns 2, 4, 6, 8 at bits 1, 3, 5, 7 of each row.
+    assert case_outputs("bbox_parity0", x0=1, y0=0, x1=1, y1=0) == [(0, 0)]
+    assert case_outputs("bbox_parity0", x0=3, y0=1, x1=3, y1=1) == [(0, 0)]
+    assert case_outputs("bbox_parity0", x0=0, y0=0, x1=8, y1=1) == [(ALL_TILES, 0)]
+    (mask_88, loose), = case_outputs("bbox_parity0", x0=1, y0=1, x1=8, y1=8)
+    assert loose == 0 and mask_88 & 0x5555555555555555 == 0
+    assert case_reads("bbox_parity0", REG_ERROR) == [0, ERROR_BBOX, 0, ERROR_BBOX]
+
+
+def test_flags_case_always_before_less():
+    # LESS tile (4, 4) at 0x4CCCCC. Once an ALWAYS primitive at 0xCCCCCC has written
+    # depth, the LESS primitive at 0x800000 behind the summary must survive.
+    plain = case_outputs("flags", func=LESS, x0=4, y0=4, z0=16 * 0x800000, depth_write=False)
+    assert (0, 0) in plain and (1, 0) in plain
+    always = case_outputs("flags", func=ALWAYS, x0=4, y0=4, z0=16 * 0xCCCCCC, depth_write=True)
+    assert always == [(1, 0)]
+
+
+def test_stale_case_errors():
+    assert case_reads("stale", REG_ERROR) == [ERROR_STALE, 0, 0]
+    assert case_reads("stale", REG_RELOADS) == [3, 5]
+
+
+def test_race_case_leaves_racing_bits_open():
+    outputs = [loose for name in ("race", "workload") for _, loose in case_outputs(name)]
+    assert sum(1 for loose in outputs if loose) > 500
