@@ -1,0 +1,59 @@
+# LIBRARIES
+set vt_flavours {R L}
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set liberty_groups {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120}
+set corners {slow SS fast FF}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_side 203.04                 ;# 752 rows, 3760 sites
+set core_margin 2.16
+set west_width 27.0
+set channel_width 22.68
+set spine_width 36.72
+set macro_halo {1.62 1.08}           ;# x y, rows kept clear around every macro
+set row_min_width 14.0               ;# shorter row pieces get no tap
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 3.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+# Strap centres from the core's lower left corner, VSS half a pitch after VDD. M6 straps lie
+# centred on M1 rails of their own net (VDD on odd row boundaries), so that they block no via
+# stack from an M7 strap to a rail of the other net.
+set m7_strap_width 0.544
+set m7_strap_pitch 8.0
+set m7_strap_offset 2.0
+set m6_strap_width 0.288
+set m6_strap_pitch 8.1
+set m6_strap_offset 4.05
+set m5_macro_strap_width 0.216
+set m5_macro_strap_pitch 8.0
+set m5_macro_strap_offset 2.0       ;# from each macro's own corner
+set feed_pitch 40.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_chains 16
+set scan_clock_chains {clk 15 hclk 1}
+set scan_enable scan_en
+set scan_flop {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}
+set scan_twin {SDFHx\1_ASAP7_75t_\2}
+set sync_first_stage {(^|\.)stage1($|[^A-Za-z0-9_])}   ;# inside sync_2ff and reset_sync
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+set slow_corner slow
+set timing_report_paths 20

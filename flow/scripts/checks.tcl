@@ -1,0 +1,104 @@
+proc flow_fail {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+# An SDC object that matches nothing only warns in the timer, so the read is captured and any
+# warning stops the stage.
+proc read_sdc_strict {path} {
+  if {![file readable $path]} {
+    flow_fail "constraints $path not readable"
+  }
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $path} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    flow_fail "reading $path: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $log]
+  if {[llength $warnings] > 0} {
+    flow_fail "[llength $warnings] warnings reading $path, first: [lindex $warnings 0]"
+  }
+}
+
+proc check_constraints {report} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set log [utl::redirectStringEnd]
+  set file [open $report w]
+  puts -nonewline $file $log
+  close $file
+  set warnings [regexp -all -inline -line {^Warning: .*$} $log]
+  if {[llength $warnings] > 0} {
+    puts -nonewline $log
+    flow_fail "check_setup: [join $warnings {; }]"
+  }
+  puts "check_setup clean"
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set boxes {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      flow_fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+          && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        flow_fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "macros legal: [llength $macros]"
+  return [llength $macros]
+}
+
+proc check_supplies {args} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      flow_fail "supply $net: $message"
+    }
+  }
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        if {$unconnected <= 5} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    flow_fail "$unconnected supply pins unconnected"
+  }
+  puts "supplies connected"
+}
+
+proc write_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+  write_verilog $out_dir/$stage.v
+}

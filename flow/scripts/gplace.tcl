@@ -1,0 +1,13 @@
+set load_from $::env(PNR_DIR)/floorplan.odb
+source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+set chains [scan_stitch]
+scan_enable_tree $chains $scan_enable_buffer $scan_enable_fanout
+detailed_placement
+
+write_stage gplace

@@ -1,0 +1,70 @@
+set load_from $::env(PNR_DIR)/gplace.odb
+source flow/scripts/load.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+global_connect
+
+# CHECKS
+check_placement -verbose
+check_macros
+check_supplies
+check_constraints $out_dir/reports/place_check_setup.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+set report $out_dir/reports/place_timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -endpoint_path_count 1 \
+  -fields {input_pins slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -format end -group_path_count 10 >> $report
+
+# The worst paths by start and end point, for the RTL owners.
+set table [open $out_dir/reports/worst_paths.tsv w]
+puts $table "slack_ps\tstages\tstartpoint\tendpoint"
+foreach path [find_timing_paths -path_delay max -corner $slow_corner \
+    -group_path_count $timing_report_paths -sort_by_slack] {
+  puts $table [join [list [format %.1f [get_property $path slack]] \
+    [expr {[llength [get_property $path points]] / 2}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] "\t"]
+}
+close $table
+
+set cells 0
+set cell_area 0
+set macro_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set summary [open $out_dir/reports/place_summary.txt w]
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.0f $cell_area]"
+puts $summary "macro_area_um2 [format %.0f $macro_area]"
+puts $summary "core_area_um2 [format %.0f $core_area]"
+foreach {name delay} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts $summary "${name}_worst_slack_ps [format %.1f [get_property $worst slack]]"
+  utl::redirectStringBegin
+  report_tns -$delay -digits 1
+  puts $summary "${name}_tns_ps [lindex [utl::redirectStringEnd] end]"
+}
+close $summary
+
+write_stage place
