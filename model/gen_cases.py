@@ -8,10 +8,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from hiz_model import (  # noqa: E402
     ALWAYS, COUNTERS, CTRL_CULL_OFF, CTRL_ENABLE, CTRL_PARITY, DEPTH_MAX, EQUAL, GEQUAL,
-    GREATER, LEQUAL, LESS, MASK32, NEVER, NO_BOUND, NOTEQUAL, REG_CTRL, REG_CULLS,
-    REG_ERROR, REG_ID, REG_PARAMS, REG_RECORDS, REG_RELOADS, REG_STALLS, REG_STATUS,
-    REG_TESTS, TOLERANCE, HizModel, Primitive, TilePattern, epoch_record, local_index,
-    tile_number, tile_xy,
+    GREATER, LEQUAL, LESS, MASK32, NEVER, NO_BOUND, NOTEQUAL, REG_CTRL, REG_ERROR, REG_ID,
+    REG_PARAMS, REG_RECORDS, REG_RELOADS, REG_STATUS, TOLERANCE, HizModel, Primitive,
+    TilePattern, epoch_record, tile_number, tile_xy,
 )
 
 # CASE FILE OP CODES
@@ -560,7 +559,7 @@ def bbox_case(case, parity):
         for height in (1, 2, 5, 8):
             case.prim(LESS, own(1), 1, own(1) + width - 1, height, z0=behind)
 
-    # not tested: wider or taller than 8
+    # not tested: wider or taller than 8 (design review, finding R5)
     for x0, y0, x1, y1 in ((own(0), 0, own(0) + 8, 1), (own(0), 0, own(0) + 1, 8),
                            (own(0), 0, own(0) + 15, 7), (case.foreign(0), 0, case.foreign(0) + 8, 7),
                            (0, 0, 127, 63)):
@@ -641,7 +640,7 @@ def case_flags(case):
         case.prim(func, *other, z0=depth_z0(0xCCCCCC), depth_write=True)
         probe()
 
-    # depth-writing ALWAYS or GREATER at 0xCCCCCC over a LESS tile at 0x4CCCCC
+    # depth-writing ALWAYS or GREATER over a LESS tile (design review, finding R7)
     for func in (ALWAYS, GREATER):
         next_epoch()
         case.prim(func, *less_tile, z0=depth_z0(0xCCCCCC), depth_write=True)
@@ -790,7 +789,7 @@ def case_epoch_wrap(case):
         if epoch in (2, 3, 14, 15):
             check()
 
-    # wrap, then a reload one epoch late
+    # wrap, then a reload one epoch late (design review, finding R8)
     case.epoch(0)
     check()
     case.reload(*late, TilePattern(0x400000), epoch=15)
@@ -919,7 +918,7 @@ def case_race(case):
             func = case.random.choice((LESS, LEQUAL))
             case.prim(func, *window(case, c, y), z0=z0)
 
-    # R1: primitives while reloads are announced and written on the same tiles
+    # primitives while reloads of their tiles are in flight (design review, finding R1)
     racing = block[::3]
     for x, y in racing:
         case.announce(x, y)
@@ -943,7 +942,7 @@ def case_race(case):
     hammer(30)
     case.barrier()
 
-    # R2: reload writes into the banks under full windows of other tiles
+    # reload writes in the banks under full windows of other tiles (design review, finding R2)
     case.traffic(alloc_gaps=50)
     victims = [(case.own(c), y) for c in range(10, 14) for y in range(8, 10)]
     for x, y in victims:
@@ -989,7 +988,7 @@ def case_workload(case):
 
     def reload_set(tiles):
         lead = 4
-        for k, (x, y) in enumerate(tiles[:lead]):
+        for x, y in tiles[:lead]:
             case.announce(x, y)
         for k, (x, y) in enumerate(tiles):
             depth = case.random.randrange(0x200000, 0xE00000)
