@@ -299,6 +299,8 @@ def case_registers(case):
     case.prim(LESS, 1, 0)
     case.prim(LESS, 0, 0, 8, 1, z0=depth_z0(0x800000))
     case.prim(LESS, 3, 0, 2, 1, z0=depth_z0(0x800000))
+    case.prim(LESS, 0, 0, 3, 1, z0=depth_z0(0x800000), no_cull=True)
+    case.prim(EQUAL, 0, 0, 3, 1, z0=depth_z0(0x800000))
     case.epoch(0)
     case.barrier()
     for reg in COUNTERS:

@@ -518,15 +518,15 @@ class HizModel:
         if prim.func in (GREATER, GEQUAL, NOTEQUAL, ALWAYS):
             self.rise = True
 
+    def _tested(self, prim):
+        return not prim.no_cull and not self.cull_off and direction(prim.func) is not None
+
     def _cullable(self, prim):
-        if prim.no_cull or self.cull_off:
+        if not self._tested(prim):
             return False
-        way = direction(prim.func)
-        if way == "less":
+        if direction(prim.func) == "less":
             return not self.rise
-        if way == "greater":
-            return not self.fall
-        return False
+        return not self.fall
 
     def _survives(self, prim, dx, dy, state, summary):
         if not state.valid or state.epoch != self.epoch:
@@ -536,6 +536,7 @@ class HizModel:
         return not rule_culls(prim, dx, dy, summary)
 
     def _walk(self, prim, alternatives, result):
+        tested = self._tested(prim)
         cullable = self._cullable(prim)
         mask = 0
         for dy in range(prim.y1 - prim.y0 + 1):
@@ -553,7 +554,8 @@ class HizModel:
                         for state, summary in alternatives[tile]:
                             outcomes.add(self._survives(prim, dx, dy, state, summary))
                     survive = outcomes == {True} or self._survives(prim, dx, dy, *alternatives[tile][-1])
-                    self.uncertain.add(REG_TESTS)
+                    if tested:
+                        self.uncertain.add(REG_TESTS)
                     if len(outcomes) > 1:
                         result.undecided |= bit
                         self.uncertain.add(REG_CULLS)
@@ -561,7 +563,7 @@ class HizModel:
                     survive = True
                     if cullable:
                         survive = self._survives(prim, dx, dy, self.states[index], self.summaries[index])
-                    result.tested += 1
+                    result.tested += int(tested)
                     result.culled += 0 if survive else 1
                 if survive:
                     mask |= bit
