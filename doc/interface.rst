@@ -195,8 +195,10 @@ not change, in two cases:
 
 * the tile is not one of the unit's own columns (``x[0] != CTRL.PARITY``). The 64 beats
   are still taken, and ``ERROR.FOREIGN`` is set.
-* its epoch equals the current epoch plus 2 (modulo 16), which can only be a reload that
-  is fourteen epochs late. ``ERROR.STALE`` is set.
+* its epoch equals the current epoch plus 2 (modulo 16) when the tile would be written,
+  which can only be a reload that is fourteen epochs late. ``ERROR.STALE`` is set.
+
+A reload that is both foreign and stale sets both error bits.
 
 The unit assumes that announces and beats are offered without waiting for
 ``alloc_ready``. The reload path never waits for the allocation output, so a full output
@@ -341,13 +343,16 @@ primitive then sets them, in order, before the records behind it are tested:
 * NOTEQUAL or ALWAYS sets both;
 * NEVER, EQUAL, and a primitive without ``depth_write``, set neither.
 
-This holds for primitives with ``no_cull`` too, and for those that are not tested
-because of their size. A primitive's own flags do not affect its own test, since a less
+This holds for primitives with ``no_cull`` too, for those that are not tested because
+of their size or a malformed box, and while ``CTRL.CULL_OFF`` is set. A primitive's own flags do not affect its own test, since a less
 primitive sets only FALL and a greater one only RISE.
 
 After EPOCH ``e`` the unit clears the valid bit of every tile whose state has epoch
 ``e + 2`` (modulo 16), in the background. A later EPOCH waits in the unit until that has
 ended, which takes at most about 1,100 cycles.
+
+An EPOCH command with the current epoch's value clears the flags and runs the pass
+again, and the current epoch's tiles stay valid.
 
 After reset the current epoch is 0, both flags are clear and every tile is invalid.
 
@@ -357,7 +362,8 @@ Reload against cull
 A reload and a primitive can meet on one tile in three ways, and the outcome is fixed:
 
 * The reload is announced and not yet written when the tile is tested: the tile
-  survives, untested.
+  survives, untested. Tiles are compared by their global number, so a reload of the
+  other unit's columns never holds back an own tile.
 * The tile is being written when it would be tested: the test waits until the write is
   done and uses the new summary.
 * The reload was written before the tile is tested: the new summary is used.
@@ -450,9 +456,19 @@ and ``ahb_hprot`` is not read.
      - 
      - [3:0] ``LANES``, the number of cull lanes (2 or 4)
 
-The counters are 32 bits and wrap. A write of any value clears a counter. ``PARITY`` is
+The counters are 32 bits and wrap. A write of any value clears a counter. A write to
+``ID``, ``STATUS`` or ``PARAMS`` gets an OKAY response and changes nothing.
+
+``TESTS`` counts the own tiles inside the box of every primitive that can be tested at
+all: a well-formed box of at most 8 x 8 tiles, ``no_cull`` clear, a function with a
+direction and ``CULL_OFF`` clear. Such a tile counts even when its state, its epoch or the
+flags keep it from being culled. A tile that matches an in-flight reload is not sent to a
+lane and does not count. ``RECORDS`` counts commands too, and ``RELOADS`` counts only the
+reloads that were written. ``PARITY`` is
 written only while ``ENABLE`` is 0 before the write, so software sets ``ENABLE`` and
-``PARITY`` together from the reset state. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``.
+``PARITY`` together from the reset state. Tiles are held by their local column, so
+software must reset the core before it changes ``PARITY`` on a unit that has reloaded
+tiles. Clearing ``ENABLE`` stops new transfers at the ports and loses nothing inside. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``.
 ``CTRL`` and the counters are in the core domain and are cleared by the core reset
 alone. Unused bits read 0.
 
