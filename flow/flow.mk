@@ -25,7 +25,7 @@ define pnr_stage
 	  | tee $(PNR_DIR)/logs/$(1).log
 endef
 
-.PHONY: floorplan gplace place picture check-floorplan pnr-clean
+.PHONY: floorplan gplace place picture check-floorplan power-sources pnr-clean
 
 floorplan: $(PNR_DIR)/floorplan.odb
 gplace: $(PNR_DIR)/gplace.odb
@@ -47,8 +47,13 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 	test -s $@
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --scan $(PNR_DIR)/reports/scan_chains.tsv \
-	  --settings $(PNR_DIR)/reports/settings.json --limits signoff/$(PNR_DESIGN).limits.toml
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
+	  --settings $(PNR_BLOCK_DIR)/setup.tcl --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
+	  --power signoff/power.toml
+
+# Feed points follow the M7 straps; the file is committed and read by sign-off.
+power-sources: $(PNR_DIR)/place.odb
+	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out signoff/power.toml
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/logs $(PNR_DIR)/reports

@@ -62,14 +62,19 @@ foreach inst [[ord::get_db_block] getInsts] {
       set orient $column_orient($bank)
     }
     fakeram7_256x32 {
-      # State macros stand at the foot of their lane channel, beside their bank's column.
+      # State macros stand back to back at the foot of their lane channel. The column beside
+      # them is 7 um too tall to clear them, so each turns its pins towards its own bank's column
+      # and shares that gap with the column's lowest pins.
       set bank [name_index $name {u_bank(\d)}]
       set y $core_bottom
-      set orient $column_orient($bank)
-      if {$orient eq "MY"} {
-        set x [expr {$column_x($bank) + $summary_width}]
+      if {$column_orient($bank) eq "MY"} {
+        set channel [expr {$bank == 0 ? $channel_x(west) : $channel_x(east)}]
+        set x [expr {$channel + $channel_width / 2 - $state_width}]
+        set orient R0
       } else {
-        set x [expr {$column_x($bank) - $state_width}]
+        set channel [expr {$bank == 3 ? $channel_x(west) : $channel_x(east)}]
+        set x [expr {$channel + $channel_width / 2}]
+        set orient MY
       }
     }
     fakeregfile_64x64 {

@@ -1,5 +1,5 @@
 # LIBRARIES
-set vt_flavours {R L}
+set vt_flavours {L R SL}
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 set liberty_groups {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120}
 set corners {slow SS fast FF}
@@ -10,7 +10,7 @@ set site asap7sc7p5t
 set core_side 203.04                 ;# 752 rows, 3760 sites
 set core_margin 2.16
 set west_width 27.0
-set channel_width 22.68
+set channel_width 24.3
 set spine_width 36.72
 set macro_halo {1.62 1.08}           ;# x y, rows kept clear around every macro
 set row_min_width 14.0               ;# shorter row pieces get no tap

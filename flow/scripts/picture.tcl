@@ -12,9 +12,6 @@ foreach master $macro_masters {
 }
 read_def $out_dir/$stage.def
 
-# The supply straps would hide the cells, so only the outline of the grid is kept.
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $out_dir/$stage.png
+# The supply straps would hide the cells, so they are left out of the picture.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $out_dir/$stage.png

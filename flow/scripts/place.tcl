@@ -39,6 +39,7 @@ foreach path [find_timing_paths -path_delay max -corner $slow_corner \
 close $table
 
 set cells 0
+set slvt_cells 0
 set cell_area 0
 set macro_area 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,6 +49,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE"} {
     incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -55,6 +59,7 @@ set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 set summary [open $out_dir/reports/place_summary.txt w]
 puts $summary "cells $cells"
+puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt_cells / $cells}]]"
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "macro_area_um2 [format %.0f $macro_area]"
 puts $summary "core_area_um2 [format %.0f $core_area]"

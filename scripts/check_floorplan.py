@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import tomllib
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_def import LayoutError, lef_layers, read_def, read_lef_masters  # noqa: E402
+
+# TARGETS
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+MACRO_COUNT = {"fakeram_256x64": 16, "fakeram7_256x32": 4, "fakeregfile_64x64": 4}
+BANK_ORIENT = {0: "FN", 1: "FN", 2: "N", 3: "N"}          # DEF FN is MY
+STATE_ORIENT = {0: "N", 1: "N", 2: "FN", 3: "FN"}
+QUEUE_ORIENT = {0: "FN", 1: "N"}
+BANK_ORDER_WEST_TO_EAST = [0, 3, 1, 2]
+PIN_FACE_CLEARANCE_UM = 3.0
+MIN_HALO_UM = 1.0
+PIN_EDGES = [
+    (r"dep_", "west"),
+    (r"prim_", "north"),
+    (r"alloc_", "east"),
+    (r"(ahb_|scan_|clk$|hclk$|rst_n$|hresetn$)", "south"),
+]
+EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+CLOCK_PIN_FROM_CENTRE_UM = 20.0
+SCAN_CHAINS = {**{chain: "clk" for chain in range(15)}, 15: "hclk"}
+SCAN_BALANCE = 2
+SYNC_FIRST_STAGE = re.compile(r"(^|\.)stage1($|[^A-Za-z0-9_])")
+ALLOWED_LAYERS = {f"M{n}" for n in range(1, 8)} | {f"V{n}" for n in range(0, 7)}
+SIGNAL_LAYERS = (2, 7)
+STRAP_LAYERS = {"M6", "M7"}
+STRAP_MIN_LENGTH_UM = 1.0                                  # shorter pieces are via pads
+TRACK_SHARE_PCT = 25.0
+FEED_PITCH_UM = 40.0
+FEED_OFFSET_UM = 20.0
+SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def report(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_settings(path):
+    path = Path(path)
+    if not path.is_file():
+        raise LayoutError(f"{path} not found")
+    settings = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def layer_range(text):
+    match = re.fullmatch(r"M(\d+)-M(\d+)", text)
+    if not match:
+        raise LayoutError(f"routing layers '{text}' are not of the form Mlow-Mhigh")
+    return int(match.group(1)), int(match.group(2))
+
+
+def component_box(design, masters, component):
+    master = masters[component.master]
+    width = round(master.width * design.units)
+    height = round(master.height * design.units)
+    if component.orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# OUTLINE AND UTILIZATION
+def check_outline(checks, design, masters):
+    core = (
+        min(row[0] for row in design.rows),
+        min(row[1] for row in design.rows),
+        design.die[2] - (min(row[0] for row in design.rows) - design.die[0]),
+        design.die[3] - (min(row[1] for row in design.rows) - design.die[1]),
+    )
+    width, height = core[2] - core[0], core[3] - core[1]
+    checks.report("outline square", abs(width - height) <= 270,
+                  f"core {design.um(width):.2f} x {design.um(height):.2f} um")
+    area = 0.0
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.kind.startswith("CORE") or master.kind.startswith("BLOCK"):
+            area += master.width * master.height
+    utilization = 100 * area / (design.um(width) * design.um(height))
+    checks.report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                  f"{utilization:.1f}% of the core (cells, taps and macros), target {UTILIZATION_PCT:g}"
+                  f" +- {UTILIZATION_TOLERANCE_PCT:g}")
+    return core
+
+
+# MACROS
+def check_macros(checks, design, masters, core):
+    macros = {name: c for name, c in design.components.items() if masters[c.master].kind.startswith("BLOCK")}
+    counts = Counter(c.master for c in macros.values())
+    checks.report("macro count", counts == Counter(MACRO_COUNT), dict(counts))
+
+    boxes = {name: component_box(design, masters, c) for name, c in macros.items()}
+    outside = [name for name, box in boxes.items()
+               if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
+    unfixed = [name for name, c in macros.items() if c.status != "FIXED"]
+    names = sorted(boxes)
+    overlapping = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    checks.report("macros legal", not outside and not unfixed and not overlapping,
+                  f"{len(outside)} outside the core, {len(unfixed)} not fixed, {len(overlapping)} overlaps")
+
+    wrong = []
+    columns = {}
+    for name, component in macros.items():
+        bank = re.search(r"u_bank(\d)", name)
+        copy = re.search(r"u_copy(\d)_", name)
+        if component.master == "fakeregfile_64x64" and copy:
+            expected = QUEUE_ORIENT[int(copy.group(1))]
+        elif bank and component.master == "fakeram7_256x32":
+            expected = STATE_ORIENT[int(bank.group(1))]
+        elif bank:
+            expected = BANK_ORIENT[int(bank.group(1))]
+            if component.master == "fakeram_256x64":
+                columns.setdefault(int(bank.group(1)), []).append(boxes[name])
+        else:
+            wrong.append(f"{name} has no bank or queue copy in its name")
+            continue
+        if component.orient != expected:
+            wrong.append(f"{name} {component.orient}, expected {expected}")
+    checks.report("macro orientation", not wrong, "; ".join(wrong[:4]) or "summary banks 0 and 1, state banks 2 and 3 and queue copy 0 MY, others R0")
+
+    problems = []
+    for bank, column in columns.items():
+        if len({box[0] for box in column}) != 1 or len(column) != 4:
+            problems.append(f"bank {bank} is not one column of four")
+        column.sort(key=lambda box: box[1])
+        if any(lower[3] != upper[1] for lower, upper in zip(column, column[1:])):
+            problems.append(f"bank {bank} column has gaps")
+    order = sorted(columns, key=lambda bank: columns[bank][0][0])
+    if order != BANK_ORDER_WEST_TO_EAST:
+        problems.append(f"banks west to east {order}")
+    checks.report("bank columns", not problems, "; ".join(problems) or "west to east " + " ".join(f"B{b}" for b in order))
+
+    # Every macro's pin edge (left for R0, right for MY) must face open space.
+    clearance = round(PIN_FACE_CLEARANCE_UM * design.units)
+    blocked = []
+    for name, box in boxes.items():
+        if macros[name].orient == "FN":
+            face = (box[2], box[1], box[2] + clearance, box[3])
+        else:
+            face = (box[0] - clearance, box[1], box[0], box[3])
+        if any(overlaps(face, other) for other_name, other in boxes.items() if other_name != name):
+            blocked.append(name)
+    checks.report("macro pins face open space", not blocked,
+                  f"{len(blocked)} macros with another within {PIN_FACE_CLEARANCE_UM:g} um of the pin edge"
+                  + (f", first {blocked[0]}" if blocked else ""))
+    return boxes
+
+
+# KEEP-OUTS
+def check_halos(checks, design, masters, boxes, settings):
+    halo = [float(value) for value in settings.get("macro_halo", "").split()]
+    if len(halo) != 2:
+        checks.report("macro halo", False, "macro_halo is not set as two values")
+        return
+    checks.report("macro halo setting", min(halo) >= MIN_HALO_UM, f"{halo[0]:g} x {halo[1]:g} um, at least {MIN_HALO_UM:g}")
+    dx, dy = (round(value * design.units) for value in halo)
+    grown = [(box[0] - dx, box[1] - dy, box[2] + dx, box[3] + dy) for box in boxes.values()]
+    intruders = []
+    for component in design.components.values():
+        master = masters[component.master]
+        if not master.kind.startswith("CORE"):
+            continue
+        box = component_box(design, masters, component)
+        if any(overlaps(box, keepout) for keepout in grown):
+            intruders.append(component.name)
+    checks.report("keep-outs", not intruders,
+                  f"{len(intruders)} cells inside a macro halo" + (f", first {intruders[0]}" if intruders else ""))
+
+
+# PINS
+def pin_edge(design, pin):
+    left, bottom, right, top = design.die
+    distances = {"west": pin.x - left, "east": right - pin.x, "south": pin.y - bottom, "north": top - pin.y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(checks, design):
+    signal_pins = {name: pin for name, pin in design.pins.items() if name not in ("VDD", "VSS")}
+    unplaced = [name for name, pin in signal_pins.items() if pin.status not in ("PLACED", "FIXED")]
+    wrong_edge = []
+    wrong_layer = []
+    for name, pin in signal_pins.items():
+        expected = next((edge for pattern, edge in PIN_EDGES if re.match(pattern, name)), None)
+        if expected is None:
+            wrong_edge.append(f"{name} has no planned edge")
+            continue
+        edge = pin_edge(design, pin)
+        if edge != expected:
+            wrong_edge.append(f"{name} on {edge}, planned {expected}")
+        if pin.layer not in EDGE_LAYERS[expected]:
+            wrong_layer.append(f"{name} on {pin.layer}")
+    checks.report("pins placed", not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)}")
+    checks.report("pin sides", not wrong_edge, "; ".join(wrong_edge[:4]) or "dep W, prim N, alloc E, the rest S")
+    checks.report("pin layers", not wrong_layer, "; ".join(wrong_layer[:4]) or "M4 on W and E, M5 on N and S")
+
+    clock = signal_pins.get("clk")
+    centre = (design.die[0] + design.die[2]) / 2
+    if clock is None:
+        checks.report("clock pin", False, "no clk port")
+    else:
+        offset = design.um(abs(clock.x - centre))
+        checks.report("clock pin", pin_edge(design, clock) == "south" and offset <= CLOCK_PIN_FROM_CENTRE_UM,
+                      f"clk {offset:.1f} um from the south centre")
+
+    # Depth bits: each first-level pair of samples is one group of 48 alternating pins, and the
+    # groups follow the tree's order along the edge.
+    depth = []
+    for name, pin in signal_pins.items():
+        match = re.fullmatch(r"dep_data\[(\d+)\]", name)
+        if match and int(match.group(1)) % 32 < 24:
+            depth.append((pin.y, int(match.group(1)) // 32))
+    depth.sort(reverse=True)
+    samples = [sample for _, sample in depth]
+    problems = []
+    if len(samples) != 384:
+        problems.append(f"{len(samples)} depth pins, expected 384")
+    groups = [samples[i:i + 48] for i in range(0, len(samples), 48)]
+    pairs = []
+    for group in groups:
+        pair = {sample // 2 for sample in group}
+        alternating = all(group[i] != group[i + 1] for i in range(len(group) - 1))
+        if len(pair) != 1 or not alternating:
+            problems.append("a group of 48 depth pins is not one alternating sample pair")
+            break
+        pairs.append(pair.pop())
+    if not problems and pairs not in (sorted(pairs), sorted(pairs, reverse=True)):
+        problems.append(f"pairs along the edge {pairs}")
+    checks.report("depth pin order", not problems, "; ".join(problems) or "pairs " + " ".join(map(str, pairs)))
+
+
+# SCAN
+def check_scan(checks, design, masters):
+    pin_net = {}
+    net_pins = {}
+    for net, connections in design.nets.items():
+        net_pins[net] = connections
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    def direction(instance, pin):
+        if instance == "PIN":
+            return "OUTPUT" if design.pins[pin].direction == "INPUT" else "INPUT"
+        return masters[design.components[instance].master].pins.get(pin, "")
+
+    def is_buffer(instance):
+        master = masters[design.components[instance].master]
+        return re.match(r"^(BUF|HB|INV)", master.name) and set(master.pins) >= {"A", "Y"}
+
+    def loads(net, pin_name):
+        # Scan loads on a net, seen through buffers and inverters that repair put on it.
+        found, stack, seen = [], [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in net_pins.get(current, []):
+                if instance == "PIN" and design.pins[pin].direction == "OUTPUT":
+                    found.append(("PIN", pin))
+                elif instance != "PIN" and pin == pin_name and SCAN_FLOP.match(design.components[instance].master):
+                    found.append((instance, pin))
+                elif instance != "PIN" and pin == "A" and is_buffer(instance):
+                    stack.append(pin_net.get((instance, "Y")))
+        return [item for item in found if item[0] != "PIN" or item[1].startswith("scan_out")]
+
+    def clock_of(instance):
+        net = pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            drivers = [(i, p) for i, p in net_pins.get(net, []) if direction(i, p) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None
+            driver, pin = drivers[0]
+            if driver == "PIN":
+                return pin
+            master = masters[design.components[driver].master]
+            source = "CLK" if "CLK" in master.pins else "A"
+            net = pin_net.get((driver, source))
+        return None
+
+    flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master)}
+    plain = [name for name, c in design.components.items() if PLAIN_FLOP.match(c.master)]
+    checks.report("no plain flops", not plain, f"{len(plain)} flops without scan" + (f", first {plain[0]}" if plain else ""))
+
+    chains = {}
+    problems = []
+    for chain in SCAN_CHAINS:
+        net = f"scan_in[{chain}]"
+        if net not in net_pins:
+            problems.append(f"no net on scan_in[{chain}]")
+            continue
+        members = []
+        current = loads(net, "SI")
+        while True:
+            if len(current) != 1:
+                problems.append(f"chain {chain} branches or breaks after {len(members)} flops")
+                break
+            instance, pin = current[0]
+            if instance == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    problems.append(f"chain {chain} ends at {pin}")
+                break
+            if instance in members or len(members) > len(flops):
+                problems.append(f"chain {chain} loops")
+                break
+            members.append(instance)
+            current = loads(pin_net.get((instance, "QN")), "SI")
+        chains[chain] = members
+    on_chains = Counter(flop for members in chains.values() for flop in members)
+    missing = flops - set(on_chains)
+    twice = [flop for flop, count in on_chains.items() if count > 1]
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain")
+    if twice:
+        problems.append(f"{len(twice)} flops on two chains")
+    checks.report("scan chains", not problems and len(chains) == len(SCAN_CHAINS),
+                  "; ".join(problems[:4]) or f"{len(chains)} chains hold all {len(flops)} scan flops")
+
+    crossing = []
+    for chain, members in chains.items():
+        clocks = Counter(clock_of(flop) for flop in members)
+        if set(clocks) != {SCAN_CHAINS[chain]}:
+            crossing.append(f"chain {chain} on {dict(clocks)}")
+    checks.report("scan clocks", not crossing and bool(chains),
+                  "; ".join(crossing[:3]) or "chains 0 to 14 on clk, 15 on hclk")
+
+    for clock in sorted(set(SCAN_CHAINS.values())):
+        lengths = [len(chains.get(chain, [])) for chain, name in SCAN_CHAINS.items() if name == clock]
+        checks.report(f"scan balance {clock}", max(lengths) - min(lengths) <= SCAN_BALANCE and min(lengths) > 0,
+                      f"lengths {min(lengths)} to {max(lengths)}")
+
+    first_stages = [name for name in flops if SYNC_FIRST_STAGE.search(name)]
+    tails = [members[-1] for members in chains.values() if members and SYNC_FIRST_STAGE.search(members[-1])]
+    checks.report("scan tails", bool(first_stages) and not tails,
+                  f"{len(first_stages)} synchronizer first stages found, {len(tails)} end a chain")
+
+
+# LAYERS AND GRID
+def check_layers(checks, design, settings, tech_layers, flow_files):
+    above = sorted(design.layers_used - ALLOWED_LAYERS)
+    checks.report("no shape above M7", not above, f"layers in the DEF: {' '.join(sorted(design.layers_used))}")
+    extra = sorted(set(tech_layers) & {"V7", "M8", "V8", "M9", "V9", "Pad"})
+    checks.report("technology top M7", not extra, f"technology layers above M7: {extra or 'none'}")
+
+    problems = []
+    for key in ("signal_layers", "clock_layers"):
+        if key not in settings:
+            problems.append(f"{key} not set")
+            continue
+        low, high = layer_range(settings[key])
+        if low < SIGNAL_LAYERS[0] or high > SIGNAL_LAYERS[1]:
+            problems.append(f"{key} {settings[key]}")
+    for path in flow_files:
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            if re.search(r"\b(M8|M9|V7|V8|Pad)\b", line.split("#")[0]):
+                problems.append(f"{path}:{number} names a layer above M7")
+    checks.report("routing layers", not problems, "; ".join(problems[:4]) or
+                  f"signals {settings.get('signal_layers')}, clocks {settings.get('clock_layers')}")
+
+
+def check_grid(checks, design, boxes, tech_pitch):
+    core_left = min(row[0] for row in design.rows)
+    core_bottom = min(row[1] for row in design.rows)
+    core = (core_left, core_bottom, design.die[2] - core_left, design.die[3] - core_bottom)
+
+    # Straps on M2 to M5 are allowed over macros only.
+    stray = []
+    for wire in design.special:
+        if wire.via or wire.layer not in ("M2", "M3", "M4", "M5") or len(wire.points) != 2:
+            continue
+        (x0, y0), (x1, y1) = wire.points
+        if abs(x1 - x0) + abs(y1 - y0) < STRAP_MIN_LENGTH_UM * design.units:
+            continue
+        # Special wires end flush at their points and spread half their width across.
+        across_x = wire.width // 2 if x0 == x1 else 0
+        across_y = wire.width // 2 if y0 == y1 else 0
+        box = (min(x0, x1) - across_x, min(y0, y1) - across_y, max(x0, x1) + across_x, max(y0, y1) + across_y)
+        if not any(box[0] >= m[0] and box[2] <= m[2] and box[1] >= m[1] and box[3] <= m[3] for m in boxes.values()):
+            stray.append(f"{wire.net} {wire.layer}")
+    checks.report("no straps on M2 to M5 outside macros", not stray, f"{len(stray)} found")
+
+    for layer in sorted(STRAP_LAYERS):
+        pitch, spacing, min_width = tech_pitch[layer]
+        horizontal = layer == "M6"
+        straps = []
+        for wire in design.special:
+            if wire.layer != layer or wire.via or len(wire.points) != 2 or wire.width < 2 * min_width:
+                continue
+            (x0, y0), (x1, y1) = wire.points
+            if horizontal and y0 == y1:
+                straps.append((y0, wire.width))
+            elif not horizontal and x0 == x1:
+                straps.append((x0, wire.width))
+        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+        tracks = int((high - low) / pitch)
+        blocked = set()
+        for centre, width in set(straps):
+            reach = width / 2 + spacing + min_width / 2
+            first = int((centre - reach - low) / pitch)
+            for track in range(max(first, 0), min(first + int(2 * reach / pitch) + 2, tracks)):
+                if abs(low + track * pitch + pitch / 2 - centre) < reach:
+                    blocked.add(track)
+        share = 100 * len(blocked) / tracks if tracks else 100
+        checks.report(f"grid share {layer}", bool(straps) and share <= TRACK_SHARE_PCT,
+                      f"{share:.1f}% of {tracks} tracks under straps, limit {TRACK_SHARE_PCT:g}%")
+
+
+def check_feeds(checks, design, power_path):
+    path = Path(power_path)
+    if not path.is_file():
+        checks.report("feed points", False, f"{path} not found")
+        return
+    try:
+        sources = tomllib.loads(path.read_text())["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        checks.report("feed points", False, f"{path}: no power.sources ({error})")
+        return
+    straps = {}
+    for wire in design.special:
+        if wire.layer == "M7" and not wire.via and len(wire.points) == 2 and wire.points[0][0] == wire.points[1][0]:
+            straps.setdefault(wire.net, []).append(wire)
+    problems = []
+    for net in ("VDD", "VSS"):
+        points = sources.get(net, [])
+        if not points:
+            problems.append(f"no {net} feeds")
+        for layer, x, y in points:
+            px, py = round(x * design.units), round(y * design.units)
+            if layer != "M7" or not any(abs(px - w.points[0][0]) * 2 <= w.width
+                                        and min(w.points[0][1], w.points[1][1]) <= py <= max(w.points[0][1], w.points[1][1])
+                                        for w in straps.get(net, [])):
+                problems.append(f"{net} feed ({x}, {y}) on no {net} M7 strap")
+        steps = sorted({round(x, 3) for _, x, _ in points})
+        if any(abs(b - a - FEED_PITCH_UM) > 0.01 for a, b in zip(steps, steps[1:])):
+            problems.append(f"{net} feeds not {FEED_PITCH_UM:g} um apart")
+    if sources.get("VDD") and sources.get("VSS"):
+        dx = sources["VSS"][0][1] - sources["VDD"][0][1]
+        dy = sources["VSS"][0][2] - sources["VDD"][0][2]
+        if abs(dx - FEED_OFFSET_UM) > 0.01 or abs(dy - FEED_OFFSET_UM) > 0.01:
+            problems.append(f"VSS offset ({dx:g}, {dy:g}) from VDD")
+    checks.report("feed points", not problems, "; ".join(problems[:4]) or
+                  f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS on M7 straps of their net")
+
+
+def tech_rules(path):
+    text = Path(path).read_text()
+    rules = {}
+    for layer in STRAP_LAYERS:
+        body = re.search(rf"^LAYER {layer}\n(.*?)^END {layer}", text, re.S | re.M)
+        if not body:
+            raise LayoutError(f"{path}: no layer {layer}")
+        pitch = re.search(r"^\s*PITCH (\S+)", body.group(1), re.M)
+        width = re.search(r"^\s*WIDTH (\S+) ;", body.group(1), re.M)
+        wide = re.findall(r"^\s*WIDTH (\S+) (\S+) ;", body.group(1), re.M)
+        if not pitch or not width or not wide:
+            raise LayoutError(f"{path}: layer {layer} has no pitch, width or spacing table")
+        units = 1000
+        rules[layer] = (float(pitch.group(1)) * units, float(wide[-1][1]) * units, float(width.group(1)) * units)
+    return rules
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
+    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--flow-files", nargs="+", required=True, help="flow scripts searched for layers above M7")
+    parser.add_argument("--power", required=True, help="the sign-off file with power.sources")
+    args = parser.parse_args()
+
+    checks = Checks()
+    try:
+        design = read_def(args.def_path)
+        platform = Path(args.platform)
+        tech = platform / "lef" / "asap7_tech_1x_201209.lef"
+        lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+        masters = read_lef_masters(lefs + [platform / "lef" / f"{name}.lef" for name in MACRO_COUNT])
+        unknown = {c.master for c in design.components.values()} - set(masters)
+        if unknown:
+            raise LayoutError(f"masters without a LEF: {sorted(unknown)[:5]}")
+        if not design.rows:
+            raise LayoutError("the DEF has no rows")
+        settings = read_settings(args.settings)
+        rules = tech_rules(tech)
+
+        core = check_outline(checks, design, masters)
+        boxes = check_macros(checks, design, masters, core)
+        check_halos(checks, design, masters, boxes, settings)
+        check_pins(checks, design)
+        check_scan(checks, design, masters)
+        check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
+        check_grid(checks, design, boxes, rules)
+        check_feeds(checks, design, args.power)
+    except (LayoutError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL check_floorplan could not run: {error}")
+        print(f"{checks.passed} passed, {checks.failed + 1} failed")
+        return 1
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
