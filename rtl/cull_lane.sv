@@ -6,16 +6,18 @@ module cull_lane (
   input  logic               clk,
   input  logic               rst_n,
 
-  // REQUEST (C3)
+  // REQUEST AND SLOPES (C3)
   input  logic               req_valid,
   input  logic [1:0]         req_byte,        // entry[1:0], byte of the state word
   input  logic [2:0]         req_dx,
   input  logic [2:0]         req_dy,
+  input  logic [23:0]        slope_dzdx,
+  input  logic [23:0]        slope_dzdy,
+  input  logic [25:0]        slope_dzdx3,     // 3 * dzdx
+  input  logic [25:0]        slope_dzdy3,     // 3 * dzdy
 
   // SHARED PLANE (C4)
   input  logic [31:0]        plane_z0,
-  input  logic [23:0]        plane_dzdx,
-  input  logic [23:0]        plane_dzdy,
   input  logic [3:0]         plane_epoch,
   input  logic               plane_greater,
   input  logic               plane_blocked,
@@ -36,18 +38,55 @@ module cull_lane (
   // Depth values are kept in 1/16 depth LSB. Every corner value of the cull rule is a
   // multiple of 16 in its 1/256 units, so nothing is lost.
 
+  // C3 SLOPE TERMS
+  // The slopes' share of the origin, 2 * dzdx * dx + 2 * dzdy * dy, is reduced a cycle
+  // ahead to two rows in carry-save form, so that C4 adds z0 and these two rows in one
+  // adder. With the shared 3 * slope each offset takes two rows. The rows are kept at the
+  // full 33 bits, where their sum modulo 2^33 is exact.
+  logic signed [32:0] x_low;
+  logic signed [32:0] x_high;
+  logic signed [32:0] y_low;
+  logic signed [32:0] y_high;
+  logic [32:0]        save_sum;
+  logic [32:0]        save_carry;
+  logic [32:0]        slope_sum;
+  logic [32:0]        slope_carry;
+
+  function automatic logic signed [32:0] times_low(
+    input logic [1:0]  k,
+    input logic [23:0] slope,
+    input logic [25:0] slope3
+  );
+    case (k)
+      2'd1: return 33'(signed'(slope)) <<< 1;
+      2'd2: return 33'(signed'(slope)) <<< 2;
+      2'd3: return 33'(signed'(slope3)) <<< 1;
+      default: return '0;
+    endcase
+  endfunction
+
+  assign x_low = times_low(req_dx[1:0], slope_dzdx, slope_dzdx3);
+  assign x_high = req_dx[2] ? 33'(signed'(slope_dzdx)) <<< 3 : '0;
+  assign y_low = times_low(req_dy[1:0], slope_dzdy, slope_dzdy3);
+  assign y_high = req_dy[2] ? 33'(signed'(slope_dzdy)) <<< 3 : '0;
+
+  // two rows of full adders, four rows to two
+  assign save_sum = x_low ^ x_high ^ y_low;
+  assign save_carry = {(x_low[31:0] & x_high[31:0]) | (x_low[31:0] & y_low[31:0])
+                       | (x_high[31:0] & y_low[31:0]), 1'b0};
+  assign slope_sum = save_sum ^ save_carry ^ y_high;
+  assign slope_carry = {(save_sum[31:0] & save_carry[31:0]) | (save_sum[31:0] & y_high[31:0])
+                        | (save_carry[31:0] & y_high[31:0]), 1'b0};
+
   // C4 PLANE AT THE TILE ORIGIN, USE RULE
   logic        valid4;
   logic [1:0]  byte4;
-  logic [2:0]  dx4;
-  logic [2:0]  dy4;
+  logic [32:0] slope_sum4;
+  logic [32:0] slope_carry4;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  state;             // func[1] plays no part in the direction
   /* verilator lint_on UNUSEDSIGNAL */
   logic        use4;
-  logic signed [32:0] z0_wide;
-  logic signed [32:0] dzdx_wide;
-  logic signed [32:0] dzdy_wide;
   logic signed [32:0] origin;
 
   always_ff @(posedge clk) begin
@@ -60,8 +99,8 @@ module cull_lane (
 
   always_ff @(posedge clk) begin
     byte4 <= req_byte;
-    dx4 <= req_dx;
-    dy4 <= req_dy;
+    slope_sum4 <= slope_sum;
+    slope_carry4 <= slope_carry;
   end
 
   // State byte {valid, func, epoch}. The stored function has the primitive's direction
@@ -70,17 +109,7 @@ module cull_lane (
   assign use4 = valid4 & state[7] & (state[3:0] == plane_epoch) & (state[6] == plane_greater)
               & (state[4] != plane_greater) & ~plane_blocked;
 
-  // origin = z0 + 2 * dzdx * dx + 2 * dzdy * dy, as one sum of partial products
-  assign z0_wide = 33'(signed'(plane_z0));
-  assign dzdx_wide = 33'(signed'(plane_dzdx));
-  assign dzdy_wide = 33'(signed'(plane_dzdy));
-  assign origin = z0_wide
-                + (dx4[0] ? dzdx_wide <<< 1 : '0)
-                + (dx4[1] ? dzdx_wide <<< 2 : '0)
-                + (dx4[2] ? dzdx_wide <<< 3 : '0)
-                + (dy4[0] ? dzdy_wide <<< 1 : '0)
-                + (dy4[1] ? dzdy_wide <<< 2 : '0)
-                + (dy4[2] ? dzdy_wide <<< 3 : '0);
+  assign origin = 33'(signed'(plane_z0)) + signed'(slope_sum4) + signed'(slope_carry4);
 
   // C5 CORNERS
   logic               use5;

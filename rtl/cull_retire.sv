@@ -135,7 +135,6 @@ module cull_retire #(
   logic [3:0]       mask_count;     // masks written and not yet read
   logic             done;
   logic             join_valid;
-  logic [1:0]       out_count;
   logic [3:0]       flight;         // records past the walker and not yet joined
   logic [3:0]       flight_next;
 
@@ -168,45 +167,63 @@ module cull_retire #(
 
   assign flight_next = flight + 4'(tok_valid & tok_last) - 4'(join_valid);
 
-  // OUTPUT BUFFER
-  // Three entries let a record be read every cycle while the one before it waits in
-  // the buffer and another is being joined. alloc_ready only moves the head.
-  logic [2:0]            out_valid;
-  logic [2:0]            out_head;       // one-hot
-  logic [2:0]            out_tail;       // one-hot
-  logic [2:0][191:0]     out_data;
-  logic                  send;
+  // OUTPUT REGISTER AND SKID BUFFER
+  // alloc_valid and alloc_data come straight from the output register. Two skid entries
+  // behind it let a record be read every cycle while the one before it waits and another
+  // is being joined. alloc_ready only enables the output register and moves the skid head.
+  logic               out_valid;
+  logic [191:0]       out_data;
+  logic [1:0]         skid_valid;
+  logic [1:0][191:0]  skid_data;
+  logic               skid_head;
+  logic               skid_tail;
+  logic [1:0]         out_count;
+  logic               send;
+  logic               load;
+  logic               from_skid;
+  logic               to_skid;
+  logic [191:0]       join_data;
 
-  assign send = alloc_valid & alloc_ready;
-  assign alloc_valid = |out_valid;
-  assign out_count = 2'(out_valid[0]) + 2'(out_valid[1]) + 2'(out_valid[2]);
-
-  always_comb begin
-    alloc_data = '0;
-    for (int e = 0; e < 3; e++) begin
-      alloc_data = alloc_data | (out_head[e] ? out_data[e] : '0);
-    end
-  end
+  assign join_data = {mask_buf[mask_rp - 3'd1], ret_data};
+  assign send = out_valid & alloc_ready;
+  assign load = ~out_valid | alloc_ready;
+  assign from_skid = load & (|skid_valid);
+  assign to_skid = join_valid & ~(load & ~(|skid_valid));
+  assign skid_tail = skid_head ^ skid_valid[0] ^ skid_valid[1];
+  assign out_count = 2'(out_valid) + 2'(skid_valid[0]) + 2'(skid_valid[1]);
+  assign alloc_valid = out_valid;
+  assign alloc_data = out_data;
 
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
-      out_valid <= '0;
-      out_head <= 3'b001;
-      out_tail <= 3'b001;
+      out_valid <= 1'b0;
+      skid_valid <= '0;
+      skid_head <= 1'b0;
       ev_record <= 1'b0;
     end else begin
-      out_valid <= (out_valid & ~(send ? out_head : 3'b000)) | (join_valid ? out_tail : 3'b000);
-      out_head <= send ? {out_head[1:0], out_head[2]} : out_head;
-      out_tail <= join_valid ? {out_tail[1:0], out_tail[2]} : out_tail;
+      if (load) begin
+        out_valid <= (|skid_valid) | join_valid;
+      end
+      if (from_skid) begin
+        skid_valid[skid_head] <= 1'b0;
+        skid_head <= ~skid_head;
+      end
+      if (to_skid) begin
+        skid_valid[skid_tail] <= 1'b1;
+      end
       ev_record <= send;
     end
   end
 
   always_ff @(posedge free_clk) begin
-    for (int e = 0; e < 3; e++) begin
-      if (join_valid & out_tail[e]) begin
-        out_data[e] <= {mask_buf[mask_rp - 3'd1], ret_data};
-      end
+    if (load) begin
+      out_data <= (|skid_valid) ? skid_data[skid_head] : join_data;
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (to_skid) begin
+      skid_data[skid_tail] <= join_data;
     end
   end
 

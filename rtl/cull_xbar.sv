@@ -111,11 +111,14 @@ module cull_xbar #(
   end
 
   // SHARED PLANE
-  // One copy serves every lane. C3 and C4 hold the plane, C5 the corner offsets of a
-  // tile in 1/16 depth LSB with the tolerance folded in, C6 the compare kind.
+  // One copy serves every lane. C3 and C4 hold the plane (the lanes take the slopes in
+  // C3 and z0 in C4), C5 the corner offsets of a tile in 1/16 depth LSB with the
+  // tolerance folded in, C6 the compare kind.
   logic [31:0] z0_3;
   logic [23:0] dzdx_3;
   logic [23:0] dzdy_3;
+  logic [25:0] dzdx3_3;
+  logic [25:0] dzdy3_3;
   logic [3:0]  epoch_3;
   logic        greater_3;
   logic        or_equal_3;
@@ -133,6 +136,8 @@ module cull_xbar #(
     z0_3 <= plane_z0;
     dzdx_3 <= plane_dzdx;
     dzdy_3 <= plane_dzdy;
+    dzdx3_3 <= 26'(signed'(plane_dzdx)) + 26'(signed'({plane_dzdx, 1'b0}));
+    dzdy3_3 <= 26'(signed'(plane_dzdy)) + 26'(signed'({plane_dzdy, 1'b0}));
     epoch_3 <= plane_epoch;
     greater_3 <= plane_greater;
     or_equal_3 <= plane_or_equal;
@@ -148,10 +153,13 @@ module cull_xbar #(
 
   // A quadrant's least corner lies at the far side of each negative slope, the tile's
   // greatest corner at the far side of each positive one (32 pixels = 2 * slope here).
+  // Each offset is one multiple of each slope, picked by its sign, plus the tolerance.
   logic signed [26:0] dzdx_wide;
   logic signed [26:0] dzdy_wide;
-  logic signed [26:0] low_corner;
-  logic signed [26:0] high_corner;
+  logic signed [1:0][26:0] quad_x;       // quadrant column 0 and 1
+  logic signed [1:0][26:0] quad_y;       // quadrant row 0 and 1
+  logic signed [26:0] tile_x;
+  logic signed [26:0] tile_y;
   logic signed [3:0][26:0] quad_offset;
   logic signed [26:0] tile_offset;
   logic signed [3:0][26:0] quad_offset_5;
@@ -163,13 +171,20 @@ module cull_xbar #(
 
   assign dzdx_wide = 27'(signed'(dzdx_4));
   assign dzdy_wide = 27'(signed'(dzdy_4));
-  assign low_corner = (dzdx_4[23] ? dzdx_wide : '0) + (dzdy_4[23] ? dzdy_wide : '0) - 27'(cull_pkg::TOLERANCE);
-  assign high_corner = (dzdx_4[23] ? '0 : dzdx_wide <<< 1) + (dzdy_4[23] ? '0 : dzdy_wide <<< 1);
-  assign quad_offset[0] = low_corner;
-  assign quad_offset[1] = low_corner + dzdx_wide;
-  assign quad_offset[2] = low_corner + dzdy_wide;
-  assign quad_offset[3] = low_corner + dzdx_wide + dzdy_wide;
-  assign tile_offset = high_corner + 27'(cull_pkg::TOLERANCE);
+  assign quad_x[0] = dzdx_4[23] ? dzdx_wide : '0;
+  assign quad_x[1] = dzdx_4[23] ? dzdx_wide <<< 1 : dzdx_wide;
+  assign quad_y[0] = dzdy_4[23] ? dzdy_wide : '0;
+  assign quad_y[1] = dzdy_4[23] ? dzdy_wide <<< 1 : dzdy_wide;
+  assign tile_x = dzdx_4[23] ? '0 : dzdx_wide <<< 1;
+  assign tile_y = dzdy_4[23] ? '0 : dzdy_wide <<< 1;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quad_offset[q] = quad_x[q % 2] + quad_y[q / 2] - 27'(cull_pkg::TOLERANCE);
+    end
+  end
+
+  assign tile_offset = tile_x + tile_y + 27'(cull_pkg::TOLERANCE);
 
   always_ff @(posedge clk) begin
     quad_offset_5 <= quad_offset;
@@ -191,9 +206,11 @@ module cull_xbar #(
       .req_byte     (req_tile[l][3:2]),
       .req_dx       (req_dx[l]),
       .req_dy       (req_dy[l]),
+      .slope_dzdx   (dzdx_3),
+      .slope_dzdy   (dzdy_3),
+      .slope_dzdx3  (dzdx3_3),
+      .slope_dzdy3  (dzdy3_3),
       .plane_z0     (z0_4),
-      .plane_dzdx   (dzdx_4),
-      .plane_dzdy   (dzdy_4),
       .plane_epoch  (epoch_4),
       .plane_greater(greater_4),
       .plane_blocked(blocked_4),

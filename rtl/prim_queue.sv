@@ -121,6 +121,7 @@ module prim_queue (
   // Up to two records read for the walker wait in the look-ahead buffer. Entry rkp is
   // read from copy 0, or taken from the input register when that holds it: a read of the
   // entry being written would return old data.
+  logic         caught_up;      // every written entry has been read for the walker
   logic         unread;
   logic         catch_p;
   logic         room;
@@ -137,7 +138,7 @@ module prim_queue (
   logic         push;
   logic         pop;
 
-  assign unread = rkp != wp;
+  assign unread = ~caught_up;
   assign catch_p = p_valid & ~unread;
   assign room = ahead_count == 2'd0 | (ahead_count == 2'd1 & ~rd_valid);
   assign fetch = room & (unread | catch_p);
@@ -158,11 +159,13 @@ module prim_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rkp <= '0;
+      caught_up <= 1'b1;
       rd_valid <= 1'b0;
       ahead_head <= 1'b0;
       ahead_count <= '0;
     end else begin
       rkp <= rkp + 6'(fetch);
+      caught_up <= rkp + 6'(fetch) == wp + 6'(p_valid);
       rd_valid <= fetch & ~(bypass & head_take);
       ahead_head <= ahead_head ^ pop;
       ahead_count <= ahead_count + 2'(push) - 2'(pop);

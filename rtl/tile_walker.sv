@@ -197,23 +197,28 @@ module tile_walker
   logic ready;
   logic issue;
   logic finish;
+  logic load;
 
   assign ready = cur_valid & retire_room;
   assign pass_wait = r_kind & (pass_busy | pass_start_q);
   assign issue = ready & ~pass_wait & ~win_hold;
   assign finish = issue & w_last;
-  assign head_take = head_valid & (~cur_valid | finish);
+  assign load = ~cur_valid | finish;
+  assign head_take = head_valid & load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
-    end else if (~cur_valid | finish) begin
+    end else if (load) begin
       cur_valid <= head_valid;
     end
   end
 
+  // The record and window registers load whenever the walker is free, also when no
+  // record waits: cur_valid then stays 0 and nothing is issued from them. This keeps
+  // head_valid out of their wide enable.
   always_ff @(posedge clk) begin
-    if (head_take) begin
+    if (load) begin
       r_kind <= head_kind;
       r_full <= head_full;
       r_tested <= head_tested;
@@ -233,7 +238,7 @@ module tile_walker
   end
 
   always_ff @(posedge clk) begin
-    if (head_take) begin
+    if (load) begin
       {w_i, w_j, w_row, w_col, w_inbox, w_banks, w_last} <= head_win;
     end else if (issue) begin
       {w_i, w_j, w_row, w_col, w_inbox, w_banks, w_last} <= next_win;
