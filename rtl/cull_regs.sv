@@ -121,7 +121,8 @@ module cull_regs #(
   end
 
   // COUNTERS
-  // A write clears a counter, and the events of that cycle count after the clear.
+  // A write clears a counter, and the events of that cycle count after the clear. The
+  // clear only selects, so the adder does not wait for the request decode.
   logic [4:0][31:0] count;
   logic [4:0][2:0]  count_step;
 
@@ -136,7 +137,7 @@ module cull_regs #(
       count <= '0;
     end else begin
       for (int i = 0; i < 5; i++) begin
-        count[i] <= (write_count[i] ? 32'd0 : count[i]) + {29'd0, count_step[i]};
+        count[i] <= write_count[i] ? {29'd0, count_step[i]} : count[i] + {29'd0, count_step[i]};
       end
     end
   end

@@ -183,6 +183,7 @@ module hiz_cull #(
   logic [3:0]        wr_write;
   logic [9:0]        wr_entry;
   logic [6:0]        wr_state;
+  logic              reload_finish;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -205,6 +206,7 @@ module hiz_cull #(
     .dep_depth     (dep_depth),
     .dep_last      (dep_last),
     .retire        (tile_done),
+    .finish        (reload_finish),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_depth    (beat_depth),
@@ -246,6 +248,7 @@ module hiz_cull #(
     .wr_entry     (wr_entry),
     .wr_state     (wr_state),
     .ev_reload    (ev_reload),
+    .finish       (reload_finish),
     .err_stale    (err_stale),
     .err_foreign  (err_foreign),
     .busy         (writer_busy)

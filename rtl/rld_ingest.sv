@@ -17,6 +17,7 @@ module rld_ingest (
   input  logic              dep_last,
 
   input  logic              retire,         // the writer takes the oldest reload
+  input  logic              finish,         // a reload is written or discarded
   output logic              beat_valid,
   output logic [5:0]        beat_index,
   output logic [15:0][23:0] beat_depth,
@@ -46,14 +47,20 @@ module rld_ingest (
   assign tile_end = beat_take & (beat_index == 6'd62);
 
   // IN-FLIGHT COUNTS
-  // Reloads counts every announce from acceptance to retirement, the port register
-  // included, so the tracker always has room for the register's entry.
+  // Reloads counts every announce from acceptance until its tile is written or
+  // discarded, the port register included, so the tracker always has room for the
+  // register's entry. The handshake inputs arrive late, so they only select between
+  // values made from registers.
   logic [4:0] waiting;                      // reloads whose beats are not all taken
-  logic [4:0] reloads_next;
-  logic [4:0] waiting_next;
+  logic [4:0] reloads_up;
+  logic [4:0] reloads_keep;
+  logic [4:0] waiting_up;
+  logic [4:0] waiting_down;
 
-  assign reloads_next = reloads + {4'd0, ann_take} - {4'd0, retire};
-  assign waiting_next = waiting + {4'd0, ann_take} - {4'd0, tile_end};
+  assign reloads_up = reloads + 5'd1 - {4'd0, finish};
+  assign reloads_keep = reloads - {4'd0, finish};
+  assign waiting_up = waiting + 5'd1;
+  assign waiting_down = waiting - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,14 +69,29 @@ module rld_ingest (
       ann_ready_q <= 1'b0;
       dep_ready_q <= 1'b0;
     end else begin
-      reloads <= reloads_next;
-      waiting <= waiting_next;
-      ann_ready_q <= !reloads_next[4];
-      dep_ready_q <= waiting_next != 5'd0;
+      if (ann_take) begin
+        reloads <= reloads_up;
+        ann_ready_q <= !reloads_up[4];
+      end else begin
+        reloads <= reloads_keep;
+        ann_ready_q <= !reloads_keep[4];
+      end
+      if (ann_take & !tile_end) begin
+        waiting <= waiting_up;
+      end else if (!ann_take & tile_end) begin
+        waiting <= waiting_down;
+      end
+      if (tile_end) begin
+        dep_ready_q <= ann_take | (waiting_down != 5'd0);
+      end else begin
+        dep_ready_q <= ann_take | (waiting != 5'd0);
+      end
     end
   end
 
   // PORT REGISTERS
+  // The data registers load whenever the port is ready, so that the valid inputs reach
+  // only a few flops.
   logic        ann_valid;
   logic [12:0] ann_tile;
   logic [3:0]  ann_epoch;
@@ -92,35 +114,42 @@ module rld_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (ann_take) begin
+    if (dep_ann_ready) begin
       ann_tile <= dep_ann_tile;
       ann_epoch <= dep_ann_epoch;
       ann_func <= dep_ann_func;
     end
-    if (beat_take) begin
+    if (dep_ready) begin
       beat_depth <= dep_depth;
     end
   end
 
   // TRACKER
-  logic [3:0]       head;
+  // The head pointer is one-hot, because it selects the oldest entry for the writer
+  // from sixteen.
   logic [3:0]       tail;
+  logic [15:0]      head;
   logic [15:0][3:0] track_epoch;
   logic [15:0][2:0] track_func;
 
+  logic [15:0] track_set;
+  logic [15:0] track_clear;
+
+  assign track_set = {15'd0, ann_valid} << tail;
+  assign track_clear = retire ? head : 16'd0;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      head <= 4'd0;
+      head <= 16'd1;
       tail <= 4'd0;
       track_valid <= 16'd0;
     end else begin
+      track_valid <= (track_valid | track_set) & ~track_clear;
       if (ann_valid) begin
         tail <= tail + 4'd1;
-        track_valid[tail] <= 1'b1;
       end
       if (retire) begin
-        head <= head + 4'd1;
-        track_valid[head] <= 1'b0;
+        head <= {head[14:0], head[15]};
       end
     end
   end
@@ -133,9 +162,16 @@ module rld_ingest (
     end
   end
 
-  assign head_tile = track_tile[head];
-  assign head_epoch = track_epoch[head];
-  assign head_func = track_func[head];
+  always_comb begin
+    head_tile = 13'd0;
+    head_epoch = 4'd0;
+    head_func = 3'd0;
+    for (int i = 0; i < 16; i++) begin
+      head_tile = head_tile | ({13{head[i]}} & track_tile[i]);
+      head_epoch = head_epoch | ({4{head[i]}} & track_epoch[i]);
+      head_func = head_func | ({3{head[i]}} & track_func[i]);
+    end
+  end
 
   assign busy = ann_valid | beat_valid;
 

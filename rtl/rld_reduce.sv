@@ -10,27 +10,53 @@ module rld_reduce (
   output logic              busy
 );
 
-  // LEVELS 1 AND 2
-  // Sample 2k pairs with 2k+1, then pair k with k+1 of the result. The dep_data pins
-  // are placed in this order, so keep the pairing when editing.
-  logic [7:0][23:0] low1;
-  logic [7:0][23:0] high1;
-  logic [3:0][23:0] low2;
-  logic [3:0][23:0] high2;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (beat_depth[2 * k] < beat_depth[2 * k + 1]) begin
-        low1[k] = beat_depth[2 * k];
-        high1[k] = beat_depth[2 * k + 1];
-      end else begin
-        low1[k] = beat_depth[2 * k + 1];
-        high1[k] = beat_depth[2 * k];
+  // EXTREMES OF FOUR
+  // All six pairs of a group are compared at once and the winners picked by one-hot
+  // selects, which keeps each stage to one comparator delay. Ties go to the higher
+  // index for the minimum and to the lower index for the maximum, so exactly one select
+  // is set.
+  function automatic logic [47:0] extremes(input logic [3:0][23:0] value);
+    logic [3:0][3:0] less;                  // less[i][j]: value i below value j, i < j
+    logic [3:0]      pick_low;
+    logic [3:0]      pick_high;
+    logic [23:0]     low;
+    logic [23:0]     high;
+    less = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        less[i][j] = value[i] < value[j];
       end
     end
+    pick_low = 4'hF;
+    pick_high = 4'hF;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j > i) begin
+          pick_low[i] = pick_low[i] & less[i][j];
+          pick_high[i] = pick_high[i] & !less[i][j];
+        end else if (j < i) begin
+          pick_low[i] = pick_low[i] & !less[j][i];
+          pick_high[i] = pick_high[i] & less[j][i];
+        end
+      end
+    end
+    low = '0;
+    high = '0;
+    for (int i = 0; i < 4; i++) begin
+      low = low | ({24{pick_low[i]}} & value[i]);
+      high = high | ({24{pick_high[i]}} & value[i]);
+    end
+    return {high, low};
+  endfunction
+
+  // STAGE 1
+  // Samples 4k to 4k+3 form group k, and the dep_data pins are placed in that order, so
+  // keep the grouping when editing.
+  logic [3:0][47:0] group;
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      low2[k] = low1[2 * k] < low1[2 * k + 1] ? low1[2 * k] : low1[2 * k + 1];
-      high2[k] = high1[2 * k] > high1[2 * k + 1] ? high1[2 * k] : high1[2 * k + 1];
+      group[k] = extremes(beat_depth[4 * k +: 4]);
     end
   end
 
@@ -50,25 +76,19 @@ module rld_reduce (
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       stage1_index <= beat_index;
-      stage1_low <= low2;
-      stage1_high <= high2;
+      for (int k = 0; k < 4; k++) begin
+        stage1_low[k] <= group[k][23:0];
+        stage1_high[k] <= group[k][47:24];
+      end
     end
   end
 
-  // LEVELS 3 AND 4
-  logic [1:0][23:0] low3;
-  logic [1:0][23:0] high3;
-  logic [23:0]      low4;
-  logic [23:0]      high4;
+  // STAGE 2
+  logic [47:0] beat_low;
+  logic [47:0] beat_high;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      low3[k] = stage1_low[2 * k] < stage1_low[2 * k + 1] ? stage1_low[2 * k] : stage1_low[2 * k + 1];
-      high3[k] = stage1_high[2 * k] > stage1_high[2 * k + 1] ? stage1_high[2 * k] : stage1_high[2 * k + 1];
-    end
-    low4 = low3[0] < low3[1] ? low3[0] : low3[1];
-    high4 = high3[0] > high3[1] ? high3[0] : high3[1];
-  end
+  assign beat_low = extremes(stage1_low);
+  assign beat_high = extremes(stage1_high);
 
   logic        stage2_valid;
   logic [5:0]  stage2_index;
@@ -86,8 +106,8 @@ module rld_reduce (
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_index <= stage1_index;
-      stage2_low <= low4;
-      stage2_high <= high4;
+      stage2_low <= beat_low[23:0];
+      stage2_high <= beat_high[47:24];
     end
   end
 

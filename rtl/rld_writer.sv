@@ -18,6 +18,7 @@ module rld_writer (
   output logic [6:0]  wr_state,             // {func, epoch} of the new state byte
 
   output logic        ev_reload,
+  output logic        finish,               // a reload is written or discarded
   output logic        err_stale,
   output logic        err_foreign,
   output logic        busy
@@ -80,6 +81,7 @@ module rld_writer (
 
   assign writer_valid = book | read | write;
   assign ev_reload = write;
+  assign finish = write | err_stale | err_foreign;
   assign busy = writer_valid;
 
 endmodule

@@ -46,6 +46,7 @@ module sum_bank (
   logic       finish;
   logic       pass_fetch;
   logic [7:0] pass_next;
+  logic [7:0] pass_plus;
   logic [31:0] cleared;
 
   always_comb begin
@@ -59,7 +60,8 @@ module sum_bank (
   assign word_done = pass_read & (byte_hit == 4'd0);
   assign advance = pass_write | word_done;
   assign finish = advance & (pass_ptr == 8'hFF);
-  assign pass_next = pass_ptr + {7'd0, advance};
+  assign pass_plus = pass_ptr + 8'd1;
+  assign pass_next = advance ? pass_plus : pass_ptr;
   assign pass_fetch = pass_own & pass_active & !pass_write & !finish;
 
   always_ff @(posedge clk) begin
@@ -92,6 +94,8 @@ module sum_bank (
     merged[8 * wr_entry[1:0] +: 8] = {1'b1, wr_state};
   end
 
+  // Only the pass's enable, write and data wait for the state word just read; its
+  // address is the word read, or the next one when that needs no write.
   always_comb begin
     state_ce = 1'b1;
     state_we = 1'b1;
@@ -102,15 +106,12 @@ module sum_bank (
       state_wdata = 32'd0;
     end else if (wr_read) begin
       state_we = 1'b0;
-    end else if (wr_write) begin
-      state_we = 1'b1;
-    end else if (pass_write) begin
-      state_addr = pass_ptr;
+    end else if (pass_own) begin
+      state_ce = pass_write | pass_fetch;
+      state_we = pass_write;
+      state_addr = word_done ? pass_plus : pass_ptr;
       state_wdata = cleared;
-    end else if (pass_fetch) begin
-      state_we = 1'b0;
-      state_addr = pass_next;
-    end else begin
+    end else if (!wr_write) begin
       state_ce = rd_valid;
       state_we = 1'b0;
       state_addr = rd_entry[9:2];
