@@ -64,3 +64,19 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flops in both clock domains before it resets anything"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift, and the synchronizer flops shift as chain members"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_core_reset.stage2"]
+reason = "request and acknowledge toggles of the register handshake, and the core's out-of-reset flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata"]
+reason = "held request fields and read data, stable while the synchronized toggle that selects them is open"
