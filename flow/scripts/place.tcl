@@ -55,6 +55,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The scan enable tree as the repairs left it: buffers and the largest fanout of any of its nets.
+set tree_buffers 0
+set tree_fanout 0
+set nets [list [[[ord::get_db_block] findBTerm $scan_enable] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      incr tree_buffers
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set tree_fanout [expr {max($tree_fanout, $loads)}]
+}
+
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 set summary [open $out_dir/reports/place_summary.txt w]
@@ -63,6 +85,8 @@ puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt_cells / $cells}]
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "macro_area_um2 [format %.0f $macro_area]"
 puts $summary "core_area_um2 [format %.0f $core_area]"
+puts $summary "scan_enable_buffers $tree_buffers"
+puts $summary "scan_enable_max_fanout $tree_fanout"
 foreach {name delay} {setup max hold min} {
   set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   puts $summary "${name}_worst_slack_ps [format %.1f [get_property $worst slack]]"

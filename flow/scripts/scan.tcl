@@ -183,7 +183,8 @@ proc scan_stitch {} {
 
 # SCAN ENABLE TREE
 # Enable loads are taken in chain order, so neighbours share a leaf buffer; leaves share a
-# branch buffer the same way, and the port drives the branches.
+# branch buffer the same way, and the port drives the branches. The repairs may resize and
+# rebuffer it later, since the flow times scan_en.
 proc scan_enable_tree {chains buffer fanout} {
   global scan_enable
   set block [ord::get_db_block]
@@ -201,6 +202,7 @@ proc scan_enable_tree {chains buffer fanout} {
     }
   }
   set level 0
+  set buffers 0
   while {[llength $loads] > $fanout} {
     set drivers {}
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
@@ -222,6 +224,7 @@ proc scan_enable_tree {chains buffer fanout} {
       $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
       $cell setPlacementStatus PLACED
       lappend drivers [$cell findITerm A]
+      incr buffers
     }
     set loads $drivers
     incr level
@@ -229,5 +232,5 @@ proc scan_enable_tree {chains buffer fanout} {
   foreach load $loads {
     $load connect $root
   }
-  puts "scan: enable tree of $level levels"
+  puts "scan: enable tree of $level levels, $buffers buffers"
 }
