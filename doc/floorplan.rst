@@ -16,7 +16,7 @@ planned 8,000 um2 of cells after scan, 53% utilization needs a core of 40,700 um
 201.8 um. We round up to a whole number of rows whose side is also a whole number of sites, and
 whose edge lies on the 48 nm grid of the M4 and M5 tracks, which gives 203.04 um.
 
-The first placement of the present RTL has 22,900 cells of 3,716 um2, which fills only 42.5% of
+The first placement of the present RTL has 22,900 cells of 3,716 um2, which fills only 42.7% of
 this core (cells, taps and macros). The outline is derived again from the cell count at RTL
 freeze, and the floorplan check fails until utilization is within two points of 53%.
 

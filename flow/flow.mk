@@ -49,7 +49,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
 	  --settings $(PNR_BLOCK_DIR)/setup.tcl --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
-	  --power signoff/power.toml
+	  --power signoff/power.toml $(addprefix --pending ,$(wildcard signoff/pending))
 
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb

@@ -40,7 +40,7 @@ Figure                  Value
 Cells (no taps)         22,934
 Cell area               3,716 um2
 SLVT share              10.0%
-Utilization             42.5% (target 53%)
+Utilization             42.7% (target 53%)
 Setup WNS, TNS at SS    +36.5 ps, 0
 Hold at FF              -10.6 ps, TNS -1,982 ps
 Placement overflow      0.099

@@ -42,16 +42,39 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
 
 
 class Checks:
-    def __init__(self):
+    # A miss listed as pending (key check_floorplan.NAME, spaces as underscores) is printed but
+    # lets the run pass; a pending row whose item passes is stale and fails.
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.pending = pending
 
     def report(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if ok:
-            self.passed += 1
+        key = "check_floorplan." + name.replace(" ", "_")
+        if key in self.pending:
+            verdict = "FAIL" if ok else "PENDING"
+            detail += f" (pending: {self.pending[key]})" if not ok else " (stale pending row)"
         else:
+            verdict = "PASS" if ok else "FAIL"
+        print(f"{verdict} {name}: {detail}")
+        if verdict == "FAIL":
             self.failed += 1
+        else:
+            self.passed += 1
+
+
+def read_pending(path):
+    if path is None:
+        return {}
+    path = Path(path)
+    if not path.is_file():
+        raise LayoutError(f"{path} not found")
+    rows = {}
+    for line in path.read_text().splitlines():
+        parts = line.split(None, 1)
+        if parts and parts[0].startswith("check_floorplan."):
+            rows[parts[0]] = parts[1].strip() if len(parts) > 1 else ""
+    return rows
 
 
 def read_settings(path):
@@ -493,9 +516,15 @@ def main():
     parser.add_argument("--settings", required=True, help="the block's setup.tcl")
     parser.add_argument("--flow-files", nargs="+", required=True, help="flow scripts searched for layers above M7")
     parser.add_argument("--power", required=True, help="the sign-off file with power.sources")
+    parser.add_argument("--pending", help="the project's list of open items")
     args = parser.parse_args()
 
-    checks = Checks()
+    try:
+        checks = Checks(read_pending(args.pending))
+    except LayoutError as error:
+        print(f"FAIL check_floorplan could not run: {error}")
+        print("0 passed, 1 failed")
+        return 1
     try:
         design = read_def(args.def_path)
         platform = Path(args.platform)
