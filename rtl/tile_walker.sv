@@ -271,7 +271,7 @@ module tile_walker
       ev_stall <= 1'b0;
     end else begin
       pass_start_q <= issue & r_kind;
-      err_bbox <= issue & r_malformed;
+      err_bbox <= issue & ~r_kind & r_malformed;
       ev_stall <= ready & (pass_wait | win_hold);
     end
   end
