@@ -1,16 +1,15 @@
 # PHYSICAL DESIGN
 
-# The layout tool comes from tools/tools.mk; this is only the fallback.
-PNR ?= laypnr
+# The layout tool's command is PNR, from tools/tools.mk.
 OPENROAD ?= openroad
 PYTHON ?= python3
 
 PNR_DESIGN ?= hiz_cull
 PNR_THREADS ?= 8
 PNR_DIR ?= $(BUILD)/pnr
-PNR_NETLIST ?= $(BUILD)/synth/$(PNR_DESIGN).v
+PNR_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(PNR_DESIGN).v)
 PNR_SDC ?= constraints/$(PNR_DESIGN).sdc
-PNR_PLATFORM_DIR ?= $(BUILD)/kit/asap7
+PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
 
 PNR_BLOCK_FILES := $(wildcard flow/$(PNR_DESIGN)/*.tcl)
 PNR_COMMON := flow/scripts/load.tcl flow/scripts/checks.tcl $(PNR_BLOCK_FILES)
@@ -20,6 +19,7 @@ export PNR_BLOCK_DIR := flow/$(PNR_DESIGN)
 
 # Each stage runs in its own session and leaves STAGE.odb, STAGE.def and a log.
 define pnr_stage
+	@test -n "$(PNR)" || { echo "layout: PNR is not set; tools/tools.mk names the layout tool"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	set -o pipefail; $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/$(1).tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/$(1).log
