@@ -27,6 +27,9 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, 
   $(wildcard $(KIT_SOURCE)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 SYNTH_MACRO_LIBS := $(foreach master,$(SYNTH_MACROS),$(KIT_SOURCE)/lib/NLDM/$(master).lib)
 
+# The specification's limit on the share of SLVT cells.
+SYNTH_SLVT_MAX := 32
+
 SYNTH_SOURCES = $(SYNTH_FILE_LIST) $(shell sed -e 's://.*::' -e '/^[+-]/d' $(SYNTH_FILE_LIST) 2>/dev/null)
 
 .PHONY: synth synth-clean settings-changed
@@ -54,6 +57,11 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(KIT_STAMP) $(S
 	python3 tools/scan_enable_gates.py $(SYNTH_NETLIST) --port scan_en
 	grep -E "FLOW-040|PROOF-001|SEQ-011" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/size.txt
+	@awk -v limit=$(SYNTH_SLVT_MAX) '$$1 == "standard" { found = 1 } $$1 == "SL" { share = $$3 + 0 } \
+	  END { if (!found) { print "synthesis: no threshold table in size.txt"; exit 1 } \
+	        if (share > limit) { printf "synthesis: SLVT share %.1f%% is over %d%%\n", share, limit; exit 1 } \
+	        printf "synthesis: SLVT share %.1f%% (at most %d%%)\n", share, limit }' $(SYNTH_DIR)/size.txt \
+	  || { rm -f $(SYNTH_NETLIST); exit 1; }
 
 synth-clean:
 	rm -rf $(SYNTH_DIR)
