@@ -74,11 +74,12 @@ write_register_record -flat $out_dir/registers.tsv
 write_netlist -flat -paths $out_dir/$top.v
 
 # SIZE BY UNIT AND THRESHOLD VOLTAGE
-# Every cell name begins with the path of its kept module, so the first level of the path is the unit.
+# Every cell name begins with the path of its kept module. Cells count towards the first two levels
+# of that path, so that each lane and bank shows apart.
 set total 0
 foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+    set path [lrange [split [get_full_name $cell] /] 0 end-1]
+    set unit [expr {[llength $path] ? [join [lrange $path 0 1] /] : "(top)"}]
     if {![info exists unit_cells($unit)]} {
         set unit_cells($unit) 0
         set unit_area($unit) 0.0
@@ -93,15 +94,23 @@ foreach cell [get_cells *] {
     incr flavour_cells($flavour)
 }
 set report [open $out_dir/size.txt w]
-puts $report [format "%-24s %8s %12s" unit cells area_um2]
+puts $report [format "%-32s %8s %12s" unit cells area_um2]
 foreach unit [lsort [array names unit_cells]] {
-    puts $report [format "%-24s %8d %12.1f" $unit $unit_cells($unit) $unit_area($unit)]
+    puts $report [format "%-32s %8d %12.1f" $unit $unit_cells($unit) $unit_area($unit)]
 }
+
+set cells 0
+set area 0.0
+foreach unit [array names unit_cells] {
+    incr cells $unit_cells($unit)
+    set area [expr {$area + $unit_area($unit)}]
+}
+puts $report [format "%-32s %8d %12.1f" "all, macros included" $cells $area]
 puts $report ""
-puts $report [format "%-24s %8s %8s" flavour cells share]
+puts $report [format "%-32s %8s %8s" flavour cells share]
 foreach flavour [lsort [array names flavour_cells]] {
     set share [expr {100.0 * $flavour_cells($flavour) / $total}]
-    puts $report [format "%-24s %8d %7.1f%%" $flavour $flavour_cells($flavour) $share]
+    puts $report [format "%-32s %8d %7.1f%%" $flavour $flavour_cells($flavour) $share]
 }
-puts $report [format "%-24s %8d" "standard cells" $total]
+puts $report [format "%-32s %8d" "standard cells" $total]
 close $report

@@ -48,7 +48,8 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(KIT_STAMP) $(S
 	@test $(words $(SYNTH_LIBS)) -eq $$((5 * $(words $(SYNTH_VT)))) \
 	  || { echo "synthesis: expected five slow Liberty files for each of $(SYNTH_VT)"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_KIT=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_VT="$(SYNTH_VT)" \
+	@echo "synthesis: $(SYNTH_TOP) from $(SYNTH_FILE_LIST) with $(SYNTH_SDC), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_TOP=$(SYNTH_TOP) SYNTH_KIT=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" \
 	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
