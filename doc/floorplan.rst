@@ -140,4 +140,6 @@ What was run
 ------------
 
 The flow ran to detailed placement on the present RTL, and the floorplan check passed every
-item but utilization. Clock trees, routing, IR drop and DRC on this floorplan have not been run.
+item but utilization. The early sign-off run passed the tap rule and the constraints on the
+placed DEF, with a stand-in design description. Clock trees, routing, IR drop and DRC on this
+floorplan have not been run.
