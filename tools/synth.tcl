@@ -62,6 +62,10 @@ if {$::env(SYNTH_CLOCK_GATE) ne ""} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis aims at a late derate 5% above the layout's, to leave room for what placement, the
+# clock tree and routing lose.
+set_timing_derate -late 1.10
+
 # BUILD
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
