@@ -34,14 +34,13 @@ module rld_ingest (
 );
 
   // HANDSHAKE
-  logic ann_ready_q;
-  logic dep_ready_q;
+  // The ready outputs come straight from flops, which take ports_ready a cycle late.
+  // Nothing is lost by that, because the flops clear in reset and ENABLE only stops
+  // new transfers.
   logic ann_take;
   logic beat_take;
   logic tile_end;
 
-  assign dep_ann_ready = ann_ready_q & ports_ready;
-  assign dep_ready = dep_ready_q & ports_ready;
   assign ann_take = dep_ann_valid & dep_ann_ready;
   assign beat_take = dep_valid & dep_ready;
   assign tile_end = beat_take & (beat_index == 6'd62);
@@ -66,15 +65,15 @@ module rld_ingest (
     if (!rst_n) begin
       reloads <= 5'd0;
       waiting <= 5'd0;
-      ann_ready_q <= 1'b0;
-      dep_ready_q <= 1'b0;
+      dep_ann_ready <= 1'b0;
+      dep_ready <= 1'b0;
     end else begin
       if (ann_take) begin
         reloads <= reloads_up;
-        ann_ready_q <= !reloads_up[4];
+        dep_ann_ready <= ports_ready & !reloads_up[4];
       end else begin
         reloads <= reloads_keep;
-        ann_ready_q <= !reloads_keep[4];
+        dep_ann_ready <= ports_ready & !reloads_keep[4];
       end
       if (ann_take & !tile_end) begin
         waiting <= waiting_up;
@@ -82,9 +81,9 @@ module rld_ingest (
         waiting <= waiting_down;
       end
       if (tile_end) begin
-        dep_ready_q <= ann_take | (waiting_down != 5'd0);
+        dep_ready <= ports_ready & (ann_take | (waiting_down != 5'd0));
       end else begin
-        dep_ready_q <= ann_take | (waiting != 5'd0);
+        dep_ready <= ports_ready & (ann_take | (waiting != 5'd0));
       end
     end
   end

@@ -36,21 +36,28 @@ module rld_writer (
   assign err_foreign = tile_done & foreign;
 
   // SEQUENCE
-  logic       book;
-  logic       read;
-  logic       write;
+  // Each stage is held per bank, so the banks' port selects come straight from flops.
+  logic [3:0] take_bank;
   logic [2:0] state_func;
   logic [3:0] state_epoch;
 
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      take_bank[b] = take & ({head_tile[7], head_tile[1]} == b[1:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      book <= 1'b0;
-      read <= 1'b0;
-      write <= 1'b0;
+      wr_book <= 4'd0;
+      wr_read <= 4'd0;
+      wr_write <= 4'd0;
+      writer_valid <= 1'b0;
     end else begin
-      book <= take;
-      read <= book;
-      write <= read;
+      wr_book <= take_bank;
+      wr_read <= wr_book;
+      wr_write <= wr_read;
+      writer_valid <= take | (wr_book != 4'd0) | (wr_read != 4'd0);
     end
   end
 
@@ -62,26 +69,13 @@ module rld_writer (
     end
   end
 
-  // BANK AND ENTRY
   // Tile {y, x} with local column c = x[6:1] sits in bank {y[0], c[0]} at entry
   // {y[5:1], c[5:1]}.
-  logic [1:0] bank;
-
-  assign bank = {writer_tile[7], writer_tile[1]};
   assign wr_entry = {writer_tile[12:8], writer_tile[6:2]};
   assign wr_state = {state_func, state_epoch};
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      wr_book[b] = book & (bank == b[1:0]);
-      wr_read[b] = read & (bank == b[1:0]);
-      wr_write[b] = write & (bank == b[1:0]);
-    end
-  end
-
-  assign writer_valid = book | read | write;
-  assign ev_reload = write;
-  assign finish = write | err_stale | err_foreign;
+  assign ev_reload = wr_write != 4'd0;
+  assign finish = ev_reload | err_stale | err_foreign;
   assign busy = writer_valid;
 
 endmodule
