@@ -1,4 +1,4 @@
-include = "signoff/hiz_cull.limits.toml"
+include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
