@@ -36,8 +36,8 @@ set column_x(1) [expr {$spine_x + $spine_width}]
 set channel_x(east) [snap_up [expr {$column_x(1) + $summary_width}] $site_width]
 set column_x(2) [expr {$channel_x(east) + $channel_width}]
 set east_width [expr {$core_right - $column_x(2) - $summary_width}]
-if {$east_width < $row_min_width} {
-  flow_fail "east column is $east_width um wide"
+if {$east_width - [lindex $macro_halo 0] < $row_min_width} {
+  flow_fail "east column is $east_width um wide, too narrow for tapped rows"
 }
 array set column_orient {0 MY 1 MY 2 R0 3 R0}
 
@@ -62,9 +62,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       set orient $column_orient($bank)
     }
     fakeram7_256x32 {
-      # State macros stand back to back at the foot of their lane channel. The column beside
-      # them is 7 um too tall to clear them, so each turns its pins towards its own bank's column
-      # and shares that gap with the column's lowest pins.
+      # State macros stand back to back at the foot of their lane channel. The lowest summary
+      # macro beside them reaches 28.6 um below their top, so each turns its pins towards its own
+      # bank's column and shares that gap with the column's lowest pins.
       set bank [name_index $name {u_bank(\d)}]
       set y $core_bottom
       if {$column_orient($bank) eq "MY"} {
@@ -102,6 +102,43 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$placed != 24} {
   flow_fail "placed $placed macros, expected 24"
+}
+
+# LANE FENCES
+# Both lanes of a channel and their banks' logic are fenced into the channel, across its width and
+# 80 um up the middle of the columns, so that the summary and state words stay in the channel.
+# The fences hold only during global placement and are removed after it, because repair, hold and
+# clock buffers join no group and could not be legalized inside them.
+if {$lane_fences} {
+  array set lane_channel {0 west 3 west 1 east 2 east}
+  set fence_height 80.0
+  set column_middle [expr {$core_top - 2 * $summary_height}]
+  set fence_bottom [expr {$column_middle - $fence_height / 2}]
+  set fence_top [expr {$column_middle + $fence_height / 2}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach lane {0 1 2 3} {
+    set left [expr {$channel_x($lane_channel($lane)) + [lindex $macro_halo 0]}]
+    set right [expr {$channel_x($lane_channel($lane)) + $channel_width - [lindex $macro_halo 0]}]
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($fence_top * $dbu)}]
+    set group [odb::dbGroup_create $region lane$lane]
+    set pattern [format {^u_(xbar\.g_lane\[%d\]\.u_lane|bank%d)\.} $lane $lane]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp $pattern $name] && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members < 100} {
+      flow_fail "lane $lane fence holds $members cells"
+    }
+    puts "lane $lane fence: $members cells"
+  }
 }
 
 # PINS

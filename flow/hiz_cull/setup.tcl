@@ -7,13 +7,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 set site asap7sc7p5t
-set core_side 203.04                 ;# 752 rows, 3760 sites
+set core_side 181.44                 ;# 672 rows, 3360 sites
 set core_margin 2.16
-set west_width 27.0
-set channel_width 24.3
-set spine_width 36.72
+set west_width 17.28
+set channel_width 24.84
+set spine_width 31.32
 set macro_halo {1.62 1.08}           ;# x y, rows kept clear around every macro
 set row_min_width 14.0               ;# shorter row pieces get no tap
+set lane_fences 0                    ;# off: run 005 found no gain for 22% more wire
 
 # PINS
 set pin_layer_horizontal M4

@@ -5,6 +5,15 @@ source flow/scripts/scan.tcl
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# The lane fences served global placement only.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # SCAN CHAINS
 set chains [scan_stitch]
 scan_enable_tree $chains $scan_enable_buffer $scan_enable_fanout
