@@ -12,48 +12,138 @@ PNR_SDC ?= constraints/$(PNR_DESIGN).sdc
 PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
 
 PNR_BLOCK_FILES := $(wildcard flow/$(PNR_DESIGN)/*.tcl)
-PNR_COMMON := flow/scripts/load.tcl flow/scripts/checks.tcl $(PNR_BLOCK_FILES)
+PNR_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+PNR_SDC_FILES := $(wildcard constraints/*.sdc)
 
-export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR
+export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR PNR_HOOKS
 export PNR_BLOCK_DIR := flow/$(PNR_DESIGN)
 
 # Each stage runs in its own session and leaves STAGE.odb, STAGE.def and a log.
 define pnr_stage
 	@test -n "$(PNR)" || { echo "layout: PNR is not set; tools/tools.mk names the layout tool"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
-	set -o pipefail; $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/$(1).tcl 2>&1 \
+	set -o pipefail; $(PNR) -no_init -threads $(PNR_THREADS) -exit $(or $(2),flow/scripts/$(1).tcl) 2>&1 \
 	  | tee $(PNR_DIR)/logs/$(1).log
 endef
 
-.PHONY: floorplan gplace place picture check-floorplan power-sources pnr-clean
+.PHONY: floorplan gplace place clock groute route eco finish gds layout picture layout-picture \
+  check-floorplan power-sources pnr-clean pnr-stamps
 
 floorplan: $(PNR_DIR)/floorplan.odb
 gplace: $(PNR_DIR)/gplace.odb
 place: $(PNR_DIR)/place.odb
+clock: $(PNR_DIR)/clock.odb
+groute: $(PNR_DIR)/groute.odb
+route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+layout: gds
 picture: $(PNR_DIR)/place.png
 
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(KIT_STAMP) flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(PNR_COMMON)
+# CONTENT STAMPS
+# A stage runs again when the content of what it reads changes: its scripts, the sections of the
+# settings that it uses, and for the floorplan the netlist, constraints and kit. Each stamp is
+# rewritten only when it changes, so dates alone start nothing.
+PNR_SHARED := flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/reports.tcl $(PNR_HOOKS)
+PNR_SHARED_SECTIONS := LIBRARIES REPORTS "ROUTING LAYERS"
+pnr_stamp = @$(PYTHON) flow/scripts/stamp.py --out $@ --settings $(PNR_BLOCK_DIR)/setup.tcl \
+  --sections $(PNR_SHARED_SECTIONS) $(1) --files $(PNR_SHARED) $(2)
+
+$(PNR_DIR)/stamps/floorplan.txt: pnr-stamps | $(PNR_NETLIST) $(KIT_STAMP)
+	$(call pnr_stamp,FLOORPLAN PINS "POWER GRID" TAPS SCAN,flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
+	  $(PNR_BLOCK_DIR)/floorplan.tcl $(PNR_BLOCK_DIR)/pdn.tcl $(PNR_NETLIST) $(PNR_SDC_FILES) $(KIT_STAMP))
+$(PNR_DIR)/stamps/gplace.txt: pnr-stamps
+	$(call pnr_stamp,PLACEMENT SCAN,flow/scripts/gplace.tcl flow/scripts/scan.tcl)
+$(PNR_DIR)/stamps/place.txt: pnr-stamps
+	$(call pnr_stamp,PLACEMENT,flow/scripts/place.tcl)
+$(PNR_DIR)/stamps/clock.txt: pnr-stamps
+	$(call pnr_stamp,REPAIR "CLOCK TREE",flow/scripts/clock.tcl $(PNR_BLOCK_DIR)/clock.tcl)
+$(PNR_DIR)/stamps/groute.txt: pnr-stamps
+	$(call pnr_stamp,REPAIR "GLOBAL ROUTE",flow/scripts/groute.tcl)
+$(PNR_DIR)/stamps/route.txt: pnr-stamps
+	$(call pnr_stamp,"DETAILED ROUTE",flow/scripts/route.tcl)
+$(PNR_DIR)/stamps/eco.txt: pnr-stamps
+	$(call pnr_stamp,REPAIR "DETAILED ROUTE",$(PNR_BLOCK_DIR)/eco.tcl)
+$(PNR_DIR)/stamps/finish.txt: pnr-stamps
+	$(call pnr_stamp,FILL,flow/scripts/finish.tcl)
+$(PNR_DIR)/stamps/gds.txt: pnr-stamps
+	$(call pnr_stamp,,flow/scripts/gds.py $(KIT_STAMP))
+$(PNR_DIR)/stamps/skew.txt: pnr-stamps
+	$(call pnr_stamp,,flow/scripts/skew.tcl $(PNR_SDC_FILES))
+
+# STAGES
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/stamps/floorplan.txt
 	$(call pnr_stage,floorplan)
 
-$(PNR_DIR)/gplace.odb: $(PNR_DIR)/floorplan.odb flow/scripts/gplace.tcl flow/scripts/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/gplace.odb: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/stamps/gplace.txt
 	$(call pnr_stage,gplace)
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/gplace.odb flow/scripts/place.tcl $(PNR_COMMON)
+$(PNR_DIR)/place.odb: $(PNR_DIR)/gplace.odb $(PNR_DIR)/stamps/place.txt
 	$(call pnr_stage,place)
+
+$(PNR_DIR)/clock.odb: $(PNR_DIR)/place.odb $(PNR_DIR)/stamps/clock.txt
+	$(call pnr_stage,clock)
+
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/clock.odb $(PNR_DIR)/stamps/groute.txt
+	$(call pnr_stage,groute)
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/groute.odb $(PNR_DIR)/stamps/route.txt
+	$(call pnr_stage,route)
+
+# Repairs on extracted wires and an incremental route, only where timing misses.
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/stamps/eco.txt
+	$(call pnr_stage,eco,$(PNR_BLOCK_DIR)/eco.tcl)
+
+# The final DEF and SPEF come with the database.
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb $(PNR_DIR)/stamps/finish.txt
+	$(call pnr_stage,finish)
+
+# The fake register file has no layout, so its cells stay empty.
+PNR_KIT_LEFS = $(PNR_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PNR_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PNR_PLATFORM_DIR)/lef/fakeram_256x64.lef $(PNR_PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(PNR_PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PNR_KIT_GDS = $(foreach vt,L R SL,$(PNR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/gds.txt
+	$(PYTHON_EXE) flow/scripts/gds.py --def $(PNR_DIR)/final.def --lyt $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PNR_KIT_LEFS) --gds $(PNR_KIT_GDS) --allow-empty 'fake.*' --out $@ 2>&1 \
+	  | tee $(PNR_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Register clock arrivals on the routed design, one open timer session for each corner.
+PNR_SKEW_REPORTS := $(PNR_DIR)/reports/skew_slow.tsv $(PNR_DIR)/reports/skew_fast.tsv
+
+$(PNR_DIR)/reports/skew_%.tsv: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/skew.txt
+	rm -f $@
+	SKEW_CORNER=$* SKEW_DEF=$(PNR_DIR)/final.def SKEW_SPEF=$(PNR_DIR)/final.spef SKEW_OUT=$@ \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/scripts/skew.tcl > $(PNR_DIR)/logs/skew_$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/skew_$*.log; exit 1; }
+	test -s $@
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/picture.log
 	test -s $@
 
+# The committed picture of the routed design.
+layout-picture: $(PNR_DIR)/final.odb
+	mkdir -p doc/images
+	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/layout.png PNR_PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1
+	test -s doc/images/layout.png && test $$(stat -c %s doc/images/layout.png) -lt 300000
+
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
 	  --settings $(PNR_BLOCK_DIR)/setup.tcl --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
 	  --power signoff/power.toml $(addprefix --pending ,$(wildcard signoff/pending))
+
+pnr-stamps:
 
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out signoff/power.toml
 
 pnr-clean:
-	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/logs $(PNR_DIR)/reports
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.spef $(PNR_DIR)/*.gds \
+	  $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/stamps

@@ -18,6 +18,7 @@ STATE_ORIENT = {0: "N", 1: "N", 2: "FN", 3: "FN"}
 QUEUE_ORIENT = {0: "FN", 1: "N"}
 BANK_ORDER_WEST_TO_EAST = [0, 3, 1, 2]
 PIN_FACE_CLEARANCE_UM = 3.0
+STACK_GAP_UM = (0.4, 1.0)                                  # between macros of a column
 MIN_HALO_UM = 1.0
 PIN_EDGES = [
     (r"dep_", "west"),
@@ -172,8 +173,9 @@ def check_macros(checks, design, masters, core):
         if len({box[0] for box in column}) != 1 or len(column) != 4:
             problems.append(f"bank {bank} is not one column of four")
         column.sort(key=lambda box: box[1])
-        if any(lower[3] != upper[1] for lower, upper in zip(column, column[1:])):
-            problems.append(f"bank {bank} column has gaps")
+        low, high = (round(value * design.units) for value in STACK_GAP_UM)
+        if any(not low <= upper[1] - lower[3] <= high for lower, upper in zip(column, column[1:])):
+            problems.append(f"bank {bank} column gaps outside {STACK_GAP_UM[0]:g} to {STACK_GAP_UM[1]:g} um")
     order = sorted(columns, key=lambda bank: columns[bank][0][0])
     if order != BANK_ORDER_WEST_TO_EAST:
         problems.append(f"banks west to east {order}")

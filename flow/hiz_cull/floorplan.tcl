@@ -54,26 +54,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   switch $master {
     fakeram_256x64 {
-      # Summary macros stack down from the north edge, u_sum0 on top.
+      # Summary macros stack down from the north edge, u_sum0 on top, with a gap between them
+      # so that a wire to the lowest pin of one clears the obstruction of the one below.
       set bank [name_index $name {u_bank(\d)}]
       set index [name_index $name {u_sum(\d)}]
       set x $column_x($bank)
-      set y [snap_down [expr {$core_top - ($index + 1) * $summary_height}] $m4_pitch]
+      set y [snap_down [expr {$core_top - ($index + 1) * $summary_height - $index * $macro_stack_gap}] $m4_pitch]
       set orient $column_orient($bank)
     }
     fakeram7_256x32 {
       # State macros stand back to back at the foot of their lane channel. The lowest summary
-      # macro beside them reaches 28.6 um below their top, so each turns its pins towards its own
+      # macro beside them reaches 30 um below their top, so each turns its pins towards its own
       # bank's column and shares that gap with the column's lowest pins.
       set bank [name_index $name {u_bank(\d)}]
       set y $core_bottom
       if {$column_orient($bank) eq "MY"} {
         set channel [expr {$bank == 0 ? $channel_x(west) : $channel_x(east)}]
-        set x [expr {$channel + $channel_width / 2 - $state_width}]
+        set x [snap_down [expr {$channel + ($channel_width - $macro_side_gap) / 2 - $state_width}] $site_width]
         set orient R0
       } else {
         set channel [expr {$bank == 3 ? $channel_x(west) : $channel_x(east)}]
-        set x [expr {$channel + $channel_width / 2}]
+        set x [snap_up [expr {$channel + ($channel_width + $macro_side_gap) / 2}] $site_width]
         set orient MY
       }
     }
@@ -83,13 +84,13 @@ foreach inst [[ord::get_db_block] getInsts] {
       set copy [name_index $name {u_copy(\d)_}]
       set y [snap_down [expr {$core_top - $queue_height}] $m4_pitch]
       if {[name_index $name {u_copy\d_(lo|hi)}] eq "hi"} {
-        set y [snap_down [expr {$y - $queue_height}] $m4_pitch]
+        set y [snap_down [expr {$y - $queue_height - $macro_stack_gap}] $m4_pitch]
       }
       if {$copy == 0} {
-        set x $spine_x
+        set x [expr {$spine_x + $macro_side_gap}]
         set orient MY
       } else {
-        set x [expr {$column_x(1) - $queue_width}]
+        set x [expr {$column_x(1) - $queue_width - $macro_side_gap}]
         set orient R0
       }
     }

@@ -5,14 +5,20 @@ set liberty_groups {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%
 set corners {slow SS fast FF}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# REPORTS
+set slow_corner slow
+set timing_report_paths 20
+
 # FLOORPLAN
 set site asap7sc7p5t
 set core_side 181.44                 ;# 672 rows, 3360 sites
 set core_margin 2.16
 set west_width 17.28
-set channel_width 24.84
-set spine_width 31.32
+set channel_width 25.38
+set spine_width 30.24
 set macro_halo {1.62 1.08}           ;# x y, rows kept clear around every macro
+set macro_stack_gap 0.48             ;# between macros of a column, 10 M4 tracks
+set macro_side_gap 0.54              ;# between macros side by side, 10 sites
 set row_min_width 14.0               ;# shorter row pieces get no tap
 set lane_fences 0                    ;# off: run 005 found no gain for 22% more wire
 
@@ -21,7 +27,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 3.0
 
-# ROUTING
+# ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -56,5 +62,28 @@ set scan_enable_fanout 24
 
 # PLACEMENT
 set place_density 0.62
-set slow_corner slow
-set timing_report_paths 20
+
+# REPAIR
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 50           ;# the ports and the SRAM inputs need several thousand
+
+# CLOCK TREE
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx4f_ASAP7_75t_L
+set clock_tree_options {}
+set hang_macro_clocks 0                ;# the tree builder sets the SRAMs among the registers (run 006)
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25
+set routing_layer_adjustments {}     ;# layer and share, from the congestion map
+
+# DETAILED ROUTE
+set route_iterations 64
+
+# FILL
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

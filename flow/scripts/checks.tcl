@@ -16,7 +16,9 @@ proc read_sdc_strict {path} {
   if {$failed} {
     flow_fail "reading $path: $message"
   }
-  set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $log]
+  # STA-1122 comes from two cells of one fast Liberty file, whenever the constraints start the
+  # timer (after the tree they do, for the mean clock arrival); it names no SDC object.
+  set warnings [regexp -all -inline -line {^\[WARNING STA-(?!1122\])[0-9]+\].*$} $log]
   if {[llength $warnings] > 0} {
     flow_fail "[llength $warnings] warnings reading $path, first: [lindex $warnings 0]"
   }
@@ -30,6 +32,24 @@ proc check_constraints {report} {
   puts -nonewline $file $log
   close $file
   set warnings [regexp -all -inline -line {^Warning: .*$} $log]
+
+  # Once input delays take a reference pin, the layout tool lists each input port without loads
+  # as an unconstrained endpoint (OpenSTA does not). Such a port ends no path, so only the other
+  # names count.
+  if {[regexp {Warning: There are \d+ unconstrained endpoints\.\n((?:  \S+\n?)+)} $log -> names]} {
+    set block [ord::get_db_block]
+    set real {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [[$bterm getNet] getITerms]] > 0} {
+        lappend real $name
+      }
+    }
+    if {[llength $real] == 0} {
+      set warnings [lsearch -all -inline -not -regexp $warnings {unconstrained endpoints}]
+      puts "check_setup: [llength $names] input ports without loads listed as endpoints, passed by"
+    }
+  }
   if {[llength $warnings] > 0} {
     puts -nonewline $log
     flow_fail "check_setup: [join $warnings {; }]"
@@ -101,4 +121,19 @@ proc write_stage {stage} {
   write_db $out_dir/$stage.odb
   write_def $out_dir/$stage.def
   write_verilog $out_dir/$stage.v
+}
+
+# Extraction annotates the session's first corner only, so the SPEF is read back for each corner.
+proc extract_for_timing {spef} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_slack_ps {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  get_property $path slack
 }

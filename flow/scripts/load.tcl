@@ -3,7 +3,11 @@ set block_dir $::env(PNR_BLOCK_DIR)
 set out_dir $::env(PNR_DIR)
 set platform_dir $::env(PNR_PLATFORM_DIR)
 source $block_dir/setup.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
 set_thread_count $::env(PNR_THREADS)
 
 # TECHNOLOGY AND CELLS

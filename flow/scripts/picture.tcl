@@ -13,5 +13,7 @@ foreach master $macro_masters {
 read_def $out_dir/$stage.def
 
 # The supply straps would hide the cells, so they are left out of the picture.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $out_dir/$stage.png
+set resolution [expr {[info exists ::env(PNR_PICTURE_RESOLUTION)] ? $::env(PNR_PICTURE_RESOLUTION) : 0.1}]
+set picture [expr {[info exists ::env(PNR_PICTURE_OUT)] ? $::env(PNR_PICTURE_OUT) : "$out_dir/$stage.png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $picture

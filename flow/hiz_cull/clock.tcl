@@ -1,0 +1,158 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROOT CLOCK GATES
+# The gates of the clock_gate wrapper hang on the clk port's net. They go to the centre of the
+# spine, straight above the clk pin, where the tree's root is, so that every gated tree starts
+# from the same point.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICGx* [[$inst getMaster] getName]] && [string match *.u_cell [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 4} {
+  flow_fail "found [llength $root_gates] root clock gates on clk, expected 4"
+}
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [expr {round(0.27 * $dbu)}]
+set index 0
+foreach gate $root_gates {
+  set width [[$gate getMaster] getWidth]
+  set x [expr {$root_x + ($index % 2 == 0 ? -$width - $dbu / 2 : $dbu / 2)}]
+  set y [expr {$root_y + ($index / 2) * $row_height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "root gate [$gate getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  incr index
+}
+detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers. Their clock pins are taken off before the tree. After it, each gets a leaf buffer of
+# its own beside the pin, driven from the net that feeds the nearest leaf buffer of the same
+# clock net, so that it sits at the registers' depth of the tree.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      lappend macro_clocks $iterm $net
+    }
+  }
+}
+if {!$hang_macro_clocks} {
+  set macro_clocks {}
+}
+foreach {iterm net} $macro_clocks {
+  $iterm disconnect
+}
+puts "macro clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
+
+# TREE
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable {*}$clock_tree_options
+
+# A leaf net is one that drives a register clock pin. The leaves below a net are found by
+# following the tree's buffers.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+
+proc is_register_clock {iterm} {
+  global register_clocks
+  dict exists $register_clocks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc clock_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register_clock $iterm]} {
+        set leaf 1
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_gap [expr {round(2.5 * $dbu)}]
+foreach {iterm net} $macro_clocks {
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $net] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {[string match BUF* [[$driver getMaster] getName]] && ($best eq "" || $distance < $best_distance)} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no leaf buffer on [$net getName] for [[$iterm getInst] getName]"
+  }
+
+  # The new buffer stands outside the macro's pin edge, in the channel.
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? [$macro xMin] - $leaf_gap : [$macro xMax] + $leaf_gap}]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  $iterm connect [[$best findITerm A] getNet]
+  insert_buffer -load_pins [list $name] -buffer_cell [[$best getMaster] getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro
+}
+puts "macro clock pins given leaf buffers: [expr {[llength $macro_clocks] / 2}]"
+
+# GATED NETS
+# The tree builder leaves a gated net of ten registers or fewer without a tree. Each such net
+# gets one buffer, so that every register is driven from the tree.
+set untreed 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $clock_leaf_buffer \
+      -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+    incr untreed
+  }
+}
+puts "gated nets given a leaf buffer: $untreed"

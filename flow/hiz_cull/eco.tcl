@@ -1,0 +1,69 @@
+set clock_tree_built 1
+set load_from $::env(PNR_DIR)/route.odb
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+extract_for_timing $out_dir/route.spef
+set setup_before [worst_slack_ps max]
+set hold_before [worst_slack_ps min]
+puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps before"
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "eco: nothing to repair"
+  write_stage eco
+  exit
+}
+
+# REPAIR
+# Cells are recorded before the repair, so that every net of a new or resized cell can lose its
+# wires and be routed again. Standing cells are locked while the new ones are legalized.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ROUTE
+detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_end_iter $route_iterations -verbose 1
+check_placement -verbose
+write_stage eco

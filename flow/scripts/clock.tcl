@@ -1,0 +1,31 @@
+set load_from $::env(PNR_DIR)/place.odb
+source flow/scripts/load.tcl
+
+# TREES
+source $block_dir/clock.tcl
+estimate_parasitics -placement
+detailed_placement
+report_clock_skew -digits 1 > $out_dir/reports/clock_tree_skew.rpt
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival, which the constraints can take only once the
+# tree stands.
+set clock_tree_built 1
+read_sdc_strict $::env(PNR_SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $out_dir/reports/clock_check_setup.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+stage_reports clock
+write_stage clock

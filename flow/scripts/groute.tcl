@@ -1,0 +1,34 @@
+set clock_tree_built 1
+set load_from $::env(PNR_DIR)/clock.odb
+source flow/scripts/load.tcl
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $out_dir/reports/groute_check_setup.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+stage_reports groute
+write_stage groute

@@ -1,0 +1,74 @@
+# One session for one corner, on the routed design with its extracted parasitics.
+set corner $::env(SKEW_CORNER)
+set platform_dir $::env(PNR_PLATFORM_DIR)
+source $::env(PNR_BLOCK_DIR)/setup.tcl
+
+# LIBRARIES
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+set tag [dict get $corners $corner]
+foreach vt $vt_flavours {
+  foreach group $liberty_groups {
+    set name [string map [list % ${vt}VT_$tag] $group]
+    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${name}.lib*] 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+# DESIGN
+read_def $::env(SKEW_DEF)
+set clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+if {[info exists ::env(SKEW_SPEF)]} {
+  read_spef $::env(SKEW_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# ARRIVALS
+# Each register clock pin's rising arrival, early and late, and the root clock gate that it sits
+# behind (free for none).
+proc root_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return free
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[string match *.u_cell $name] && [string match ICGx* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      return [string range $name 0 end-7]
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set clock_input [lindex $inputs 0]
+    foreach input $inputs {
+      if {[get_property $input is_clock]} {
+        set clock_input $input
+      }
+    }
+    set net [get_nets -of_objects $clock_input]
+  }
+  return free
+}
+
+set out [open $::env(SKEW_OUT) w]
+puts $out "corner\tclock\tpin\tkind\tbehind\tearly_ps\tlate_ps"
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set kind [expr {[get_property [get_lib_cells -of_objects $cell] name] in $macro_masters ? "macro" : "flop"}]
+    puts $out [join [list $corner [get_name $clock] [get_full_name $pin] $kind [root_gate $pin] \
+      [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]]] "\t"]
+  }
+}
+close $out
+puts "skew report: $::env(SKEW_OUT)"
