@@ -8,6 +8,32 @@ BUILD := build
 -include tb/tb.mk
 -include flow/flow.mk
 
-.PHONY: help
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/hiz_cull.toml
+CI_DIR := $(BUILD)/ci
+
+.PHONY: help ci ci-model ci-function ci-flow ci-equiv ci-early
+
 help:
-	@echo "targets: model sim synth equiv floorplan place picture check-floorplan ci signoff"
+	@echo "targets: ci model sim synth equiv floorplan place picture check-floorplan signoff"
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks, the reference model and its cases, and the flow through
+# placement with its own checks, equivalence and the early sign-off run.
+ci: ci-model ci-function ci-flow ci-equiv ci-early
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
+	python3 model/gen_cases.py --check tests/cases
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-flow: kit
+	$(MAKE) place check-floorplan
+
+ci-equiv: ci-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/place.v
+
+ci-early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
