@@ -349,7 +349,8 @@ primitive sets only FALL and a greater one only RISE.
 
 After EPOCH ``e`` the unit clears the valid bit of every tile whose state has epoch
 ``e + 2`` (modulo 16), in the background. A later EPOCH waits in the unit until that has
-ended, which takes at most about 1,100 cycles.
+ended. The pass takes 258 to 513 cycles while the unit has no record to test, and up to
+2,047 cycles while it tests records in every cycle and every state word needs a write.
 
 An EPOCH command with the current epoch's value clears the flags and runs the pass
 again, and the current epoch's tiles stay valid.
