@@ -13,3 +13,15 @@ $(KIT_STAMP): setup/trim_stack.py
 
 kit-clean:
 	rm -rf $(KIT_DIR)
+
+# MACRO VIEWS FOR POWER
+# Sign-off counts the specification's macro power on its own, so its Liberty copies carry no
+# power groups.
+MACRO_VIEW_DIR := $(BUILD)/kit/macros
+MACRO_VIEW_STAMP := $(MACRO_VIEW_DIR)/fakeregfile_64x64.lib
+
+kit: $(MACRO_VIEW_STAMP)
+
+$(MACRO_VIEW_STAMP): setup/macro_views.py
+	python3 setup/macro_views.py --lib-dir $(KIT_SOURCE)/lib/NLDM --out $(MACRO_VIEW_DIR) \
+	  fakeram_256x64 fakeram7_256x32 fakeregfile_64x64

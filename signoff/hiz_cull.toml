@@ -39,17 +39,21 @@ lef = [
 ]
 
 # MACROS
+# Typical-only views without power groups, so that macro power is the specification's figures.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+lib = { slow = "build/kit/macros/fakeram_256x64.lib", typical = "build/kit/macros/fakeram_256x64.lib", fast = "build/kit/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+lib = { slow = "build/kit/macros/fakeram7_256x32.lib", typical = "build/kit/macros/fakeram7_256x32.lib", fast = "build/kit/macros/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+lib = { slow = "build/kit/macros/fakeregfile_64x64.lib", typical = "build/kit/macros/fakeregfile_64x64.lib", fast = "build/kit/macros/fakeregfile_64x64.lib" }
 
 # UNREAD INPUTS
 [[allow]]
