@@ -140,6 +140,32 @@ check-floorplan:
 
 pnr-stamps:
 
+# OWN CHECKS
+# Utilization is measured after placement repair, the rest on the routed design. The constraints
+# set no slew limit on clock paths, so clock slew has no check of its own; the recipe fails if one
+# appears.
+.PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew
+
+checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew
+
+check-layers: $(PNR_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_layers.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+	  --platform $(PNR_PLATFORM_DIR) --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --power signoff/power.toml
+
+check-utilization: $(PNR_DIR)/place.odb
+	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR)
+
+check-slvt: $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/check_slvt.py --def $(PNR_DIR)/final.def --platform $(PNR_PLATFORM_DIR)
+
+check-skew: $(PNR_SKEW_REPORTS)
+	$(PYTHON) scripts/check_skew.py --reports slow=$(PNR_DIR)/reports/skew_slow.tsv fast=$(PNR_DIR)/reports/skew_fast.tsv
+
+check-clock-slew:
+	@! grep -n -- "-clock_path" $(PNR_SDC_FILES) \
+	  || { echo "FAIL clock slew: the constraints limit clock-path slew, which no own check measures yet"; exit 1; }
+	@echo "clock slew: the constraints set no clock-path slew limit, so there is nothing to measure"
+
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out signoff/power.toml

@@ -2,6 +2,8 @@ set load_from $::env(PNR_DIR)/gplace.odb
 source flow/scripts/load.tcl
 
 # REPAIR
+# Every port gets a buffer of its own, as sign-off wants between a port and the logic.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

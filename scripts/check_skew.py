@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+# The specification's limit on core skew, between the earliest and the latest register of a clock
+# at one corner, gates near the root included. A register's arrival is midway between its early
+# and late arrival, so that the derates' own spread is not counted as skew.
+SKEW_MAX_PS = 80.0
+CORNERS = ("slow", "fast")
+CORE_CLOCK = "clk"
+ROOT_GATES = ("u_reload_gate", "u_cull_gate", "u_queue_gate", "u_regs_gate")
+COLUMNS = ["corner", "clock", "pin", "kind", "behind", "early_ps", "late_ps"]
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path, corner):
+    path = Path(path)
+    if not path.is_file():
+        raise ReportError(f"{path} not found")
+    with path.open() as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header != COLUMNS:
+            raise ReportError(f"{path}: header {header}, expected {COLUMNS}")
+        rows = []
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(COLUMNS):
+                raise ReportError(f"{path}:{number}: {len(row)} fields")
+            record = dict(zip(COLUMNS, row))
+            if record["corner"] != corner:
+                raise ReportError(f"{path}:{number}: corner {record['corner']}, expected {corner}")
+            try:
+                early, late = float(record["early_ps"]), float(record["late_ps"])
+            except ValueError:
+                raise ReportError(f"{path}:{number}: unread arrival {record['early_ps']} {record['late_ps']}") from None
+            if not early <= late:
+                raise ReportError(f"{path}:{number}: early arrival after late")
+            record["arrival"] = (early + late) / 2
+            rows.append(record)
+    if not rows:
+        raise ReportError(f"{path} lists no register")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the routed design's clock arrivals to the specification's core skew.")
+    parser.add_argument("--reports", nargs="+", required=True, help="CORNER=PATH for each of the slow and fast corners")
+    args = parser.parse_args()
+
+    passed = failed = 0
+    try:
+        reports = dict(item.split("=", 1) for item in args.reports)
+        missing = [corner for corner in CORNERS if corner not in reports]
+        if missing:
+            raise ReportError(f"no report for corner {', '.join(missing)}")
+        results = []
+        for corner in CORNERS:
+            rows = read_report(reports[corner], corner)
+            clocks = sorted({row["clock"] for row in rows})
+            if CORE_CLOCK not in clocks:
+                raise ReportError(f"{corner}: no register of {CORE_CLOCK}")
+            behind = {row["behind"] for row in rows if row["clock"] == CORE_CLOCK}
+            absent = [gate for gate in ROOT_GATES if gate not in behind]
+            if absent:
+                raise ReportError(f"{corner}: no register behind {', '.join(absent)}")
+            for clock in clocks:
+                members = [row for row in rows if row["clock"] == clock]
+                first = min(members, key=lambda row: row["arrival"])
+                last = max(members, key=lambda row: row["arrival"])
+                results.append((corner, clock, members, first, last))
+    except (ReportError, ValueError, OSError) as error:
+        print(f"FAIL check_skew could not run: {error}")
+        return 1
+
+    for corner, clock, members, first, last in results:
+        skew = last["arrival"] - first["arrival"]
+        ok = skew <= SKEW_MAX_PS
+        passed, failed = passed + ok, failed + (not ok)
+        macros = sum(row["kind"] == "macro" for row in members)
+        print(f"{'PASS' if ok else 'FAIL'} skew {clock} {corner}: {skew:.1f} ps over {len(members)} registers"
+              f" ({macros} macros), at most {SKEW_MAX_PS:g}; earliest {first['pin']} {first['arrival']:.1f} ps"
+              f" ({first['behind']}), latest {last['pin']} {last['arrival']:.1f} ps ({last['behind']})")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
