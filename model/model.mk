@@ -1,6 +1,6 @@
 # MURPHI MODELS
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := messages
+MODEL_NAMES := messages pipeline
 MODEL_TIME := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 RUMUR_FLAGS := --threads 2 --deadlock-detection off --colour off
@@ -9,9 +9,14 @@ RUMUR_FLAGS := --threads 2 --deadlock-detection off --colour off
 MODEL_SET ?=
 MODEL_TAG := $(if $(strip $(MODEL_SET)),-$(subst =,,$(subst $() ,-,$(strip $(MODEL_SET)))))
 
-.PHONY: model model-tool $(addprefix model-,$(MODEL_NAMES))
+.PHONY: model model-tool model-pipeline-progress $(addprefix model-,$(MODEL_NAMES))
 
-model: $(addprefix model-,$(MODEL_NAMES))
+model: $(addprefix model-,$(MODEL_NAMES)) model-pipeline-progress
+
+# The progress check of the pipeline runs with a tracker of one, to stay
+# within five minutes.
+model-pipeline-progress:
+	$(MAKE) --no-print-directory model-pipeline MODEL_SET="PROGRESS=1 TRACK=1 $(MODEL_SET)"
 
 model-tool:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
