@@ -1,6 +1,6 @@
 # MURPHI MODELS
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline flags
 MODEL_TIME := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 RUMUR_FLAGS := --threads 2 --deadlock-detection off --colour off
