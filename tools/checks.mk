@@ -1,0 +1,6 @@
+# OWN CHECKS IN THE SIMULATOR
+# Netlists run from X with the kit's cell models and without their specify blocks. The RTL runs
+# keep the default four-state start.
+CHECKS_SIM_THREADS := 3
+CHECKS_SIM_RTL = $(SIM) sim --top $(1) --cache $(2) --threads $(CHECKS_SIM_THREADS) --build-threads $(CHECKS_SIM_THREADS)
+CHECKS_SIM_NETLIST = $(call CHECKS_SIM_RTL,$(1),$(2)) -nospecify
