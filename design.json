@@ -68,6 +68,7 @@
       "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2 +mix=wrap",
+      "+test=random +seed=3 +mix=race",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_ahb",
