@@ -504,8 +504,10 @@ handshake.
        ``ERROR``, the epoch and flags, and the core half of the handshake. After its
        release every tile is made invalid (scrub, 256 cycles). Records and beats that
        were inside the unit are lost. ``prim_ready``, ``dep_ready`` and
-       ``dep_ann_ready`` are low from the assertion until the scrub has ended and
-       software has set ``CTRL.ENABLE``. The slave answers every access with ERROR from
+       ``dep_ann_ready`` are low from the third ``clk`` edge after the assertion (two
+       synchronizer stages and the ready register) until the scrub has ended and
+       software has set ``CTRL.ENABLE``. The transmitter must not offer a transfer
+       from the assertion on, since the unit takes none while its reset is low. The slave answers every access with ERROR from
        the time the assertion reaches ``hclk`` until the release has crossed into
        ``hclk``. An access in progress at the assertion ends with ERROR.
    * - ``hresetn`` alone
