@@ -173,3 +173,13 @@ power-sources: $(PNR_DIR)/place.odb
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.spef $(PNR_DIR)/*.gds \
 	  $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/stamps
+
+# SIGN-OFF
+# From a clean checkout: kit, synthesis, every layout stage, the GDS and the clock reports, then
+# the sign-off command and the own checks. The checks run even when sign-off fails.
+SIGNOFF ?= signoff
+.PHONY: signoff
+
+signoff: $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
+	status=0; $(SIGNOFF) run $(or $(SIGNOFF_CONFIG),signoff/$(PNR_DESIGN).toml) --out $(BUILD)/signoff/full \
+	  || status=1; $(MAKE) checks || status=1; exit $$status

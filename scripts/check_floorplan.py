@@ -488,7 +488,7 @@ def check_feeds(checks, design, power_path):
     if sources.get("VDD") and sources.get("VSS"):
         dx = sources["VSS"][0][1] - sources["VDD"][0][1]
         dy = sources["VSS"][0][2] - sources["VDD"][0][2]
-        if abs(dx - FEED_OFFSET_UM) > 0.01 or abs(dy - FEED_OFFSET_UM) > 0.01:
+        if abs(abs(dx) - FEED_OFFSET_UM) > 0.01 or min(abs(dy), abs(abs(dy) - FEED_OFFSET_UM)) > 0.01:
             problems.append(f"VSS offset ({dx:g}, {dy:g}) from VDD")
     checks.report("feed points", not problems, "; ".join(problems[:4]) or
                   f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS on M7 straps of their net")

@@ -10,11 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width \
-  -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -pitch $m6_strap_pitch \
+  -spacing [expr {$m6_strap_shift - $m6_strap_width}] -pitch $m6_strap_pitch \
   -offset $m6_strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width \
   -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch \
   -offset $m7_strap_offset -starts_with POWER
+
+# The mesh leaves 6 um between the west edge of the core and the first VSS strap, where the depth
+# ports' flops and their hold buffers crowd the rows, so that edge gets one more VSS strap.
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
+  -offset $m7_edge_offset -nets VSS -number_of_straps 1
 
 # Each M7 strap takes a via stack down to every rail it crosses. A rail that runs under an M6
 # strap of its own net is shadowed by that strap, so it takes a single stack up into the strap
@@ -35,3 +40,117 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+
+# SHADOWED RAILS
+# A rail under an M6 strap of its own net gets a single stack up into the strap for each row
+# piece, so a cell at the far end of a long piece sees over 10 um of M1 at 70 ohm/um. Each such
+# stack is copied to every M7 strap of its net over the piece, where no stack of the other net
+# stands.
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc repeat_shadowed_stacks {net} {
+  set stacks {}
+  set rails {}
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [regexp {^via1_2_\d+_18_1_1_} [$via getName]]} {
+          lappend stacks [list $wire {*}[$box getViaXY]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {$layer eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend straps [lindex [box_centre $box] 0]
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+
+  set copies 0
+  foreach stack $stacks {
+    lassign $stack wire x y
+    set piece {}
+    foreach rail $rails {
+      lassign $rail x1 y1 x2 y2
+      if {$y1 <= $y && $y <= $y2 && $x1 <= $x && $x <= $x2} {
+        set piece $rail
+      }
+    }
+    if {$piece eq ""} {
+      continue
+    }
+
+    # The stack's vias and fill patches, each relative to its centre.
+    set parts {}
+    foreach box [$wire getWires] {
+      lassign [box_centre $box] cx cy
+      if {abs($cy - $y) > 30 || abs($cx - $x) > 200} {
+        continue
+      }
+      if {[$box isVia]} {
+        lassign [$box getViaXY] vx vy
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend parts [list via $via [expr {$vx - $x}] [expr {$vy - $y}]]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        lappend parts [list fill [$box getTechLayer] [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+          [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+      }
+    }
+    foreach target $straps {
+      if {$target < [lindex $piece 0] + 100 || $target > [lindex $piece 2] - 100 || abs($target - $x) < 1000} {
+        continue
+      }
+      foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+          lassign $part kind via dx dy
+          odb::dbSBox_create $wire $via [expr {$target + $dx}] [expr {$y + $dy}] STRIPE
+        } else {
+          lassign $part kind layer dx1 dy1 dx2 dy2
+          odb::dbSBox_create $wire $layer [expr {$target + $dx1}] [expr {$y + $dy1}] \
+            [expr {$target + $dx2}] [expr {$y + $dy2}] DRCFILL
+        }
+      }
+      incr copies
+    }
+  }
+  puts "[$net getName]: [llength $stacks] shadowed rail stacks, $copies copies"
+}
+
+foreach net {VDD VSS} {
+  repeat_shadowed_stacks [[ord::get_db_block] findNet $net]
+}
+
+# M2 END CAPS
+# The deck wants 30 nm between the corners of two V1 cuts unless their M2 runs 5 nm past them. The
+# generated rule ends M2 2 nm past the outer cuts of each M1 to M7 stack, so a signal via beside
+# it breaks V1.S.3. M2 is drawn 8 nm past those cuts instead.
+proc cap_stack_ends {net} {
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set capped 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"
+          || ![regexp {^via1_2_\d+_18_1_([2-9]|\d\d+)_} [[$box getBlockVia] getName]]} {
+        continue
+      }
+      odb::dbSBox_create $wire $m2 [expr {[$box xMin] - 6}] [$box yMin] [expr {[$box xMax] + 6}] [$box yMax] STRIPE
+      incr capped
+    }
+  }
+  puts "[$net getName]: $capped stacks given M2 end caps"
+}
+
+foreach net {VDD VSS} {
+  cap_stack_ends [[ord::get_db_block] findNet $net]
+}

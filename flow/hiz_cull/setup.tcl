@@ -35,12 +35,14 @@ set clock_layers M4-M7
 # Strap centres from the core's lower left corner, VSS half a pitch after VDD. M6 straps lie
 # centred on M1 rails of their own net (VDD on odd row boundaries), so that they block no via
 # stack from an M7 strap to a rail of the other net.
-set m7_strap_width 0.544
+set m7_strap_width 0.64                ;# widest that the deck allows (M7.W.2)
 set m7_strap_pitch 8.0
 set m7_strap_offset 2.0
+set m7_edge_offset 0.48               ;# VSS strap by the west core edge
 set m6_strap_width 0.288
 set m6_strap_pitch 8.1
 set m6_strap_offset 4.05
+set m6_strap_shift 4.05              ;# VSS above VDD
 set m5_macro_strap_width 0.216
 set m5_macro_strap_pitch 8.0
 set m5_macro_strap_offset 2.0       ;# from each macro's own corner
