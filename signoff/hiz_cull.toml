@@ -122,3 +122,11 @@ reason = "request and acknowledge toggles of the register handshake, and the cor
 scheme = "qualified"
 from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata"]
 reason = "held request fields and read data, stable while the synchronized toggle that selects them is open"
+
+# POWER
+# The sustained workload's steady window, as the testbench prints it; feed points are in
+# signoff/power.toml.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
