@@ -4,3 +4,7 @@
 CHECKS_SIM_THREADS := 3
 CHECKS_SIM_RTL = $(SIM) sim --top $(1) --cache $(2) --threads $(CHECKS_SIM_THREADS) --build-threads $(CHECKS_SIM_THREADS)
 CHECKS_SIM_NETLIST = $(call CHECKS_SIM_RTL,$(1),$(2)) -nospecify
+
+# The power runs start the design from random flop and memory contents, as the bench's random
+# start runs do, so that the activity holds no unknown values.
+CHECKS_SIM_POWER = $(call CHECKS_SIM_NETLIST,$(1),$(2)) --two-state=random:1 --two-state-module hiz_cull -I$(3)
