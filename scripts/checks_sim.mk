@@ -34,3 +34,31 @@ four-state:
 	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl)" \
 	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist)" \
 	  --work $(CHECKS_DIR)/four_state $(FOUR_STATE_FLAGS)
+
+# IDLE POWER RATIO
+# The routed netlist with its SPEF by default. Before routing:
+#   make power-ratio POWER_NETLIST=$(PNR_DIR)/place.v POWER_SPEF= POWER_DEF=$(PNR_DIR)/place.def
+OPENROAD ?= openroad
+POWER_NETLIST ?= $(PNR_DIR)/final.v
+POWER_SPEF ?= $(PNR_DIR)/final.spef
+POWER_DEF ?=
+POWER_SDC ?= constraints/func.sdc
+POWER_FLAGS ?=
+POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(KIT_SOURCE)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+POWER_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(KIT_SOURCE)/lib/NLDM/$(macro).lib)
+
+.PHONY: power-ratio
+
+power-ratio:
+	@test -n "$(SIM)" || { echo "FAIL idle power ratio: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
+	@test $(words $(POWER_LIBS)) -eq 15 \
+	  || { echo "FAIL idle power ratio: $(words $(POWER_LIBS)) typical Liberty files found, 15 expected"; exit 1; }
+	$(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF),--def $(POWER_DEF) --rc $(PNR_PLATFORM_DIR)/setRC.tcl) \
+	  --sdc $(POWER_SDC) --lefs $(PNR_KIT_LEFS) --libs $(POWER_LIBS) --macro-libs $(POWER_MACRO_LIBS) \
+	  --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) \
+	  --bench $(TB_SOURCES) --harness tests/power/power_dump_tb.sv \
+	  --sim-command "$(call CHECKS_SIM_POWER,power_dump_tb,$(CHECKS_DIR)/power/cache,tb)" \
+	  --power-command "$(OPENROAD) -no_init -no_splash -threads 3 -exit" --power-script tests/power/power.tcl \
+	  --work $(CHECKS_DIR)/power $(POWER_FLAGS)

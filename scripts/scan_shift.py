@@ -129,11 +129,11 @@ def write_pattern(patterns, path):
 
 
 # MEASURE
-def measure(sent, seen, longest):
+def measure(sent, seen, max_delay):
     sent_text = "".join(map(str, sent))
     flipped = sent_text.translate(str.maketrans("01", "10"))
     matches = []
-    for delay in range(0, longest + 1):
+    for delay in range(0, max_delay + 1):
         tail = seen[delay:]
         if sent_text[:len(tail)] == tail:
             matches.append((delay, 0))
