@@ -155,6 +155,20 @@ begin
   end;
 end;
 
+-- Offers that the walker cannot take this cycle repeat the empty offer, so
+-- they are left out. This only saves checking time.
+function may_take(): boolean;
+begin
+  if !prim_in.full then
+    return true;
+  elsif prim_in.kind = K_EPOCH then
+    return !pass.active & left = 0;
+  else
+    return writer.phase != HOLD & pass.phase != HOLD
+           & (FAULT = 1 | writer.phase = IDLE | !covers(prim_in.window, writer.tile));
+  end;
+end;
+
 -- ONE CLOCK CYCLE
 -- offer: 0 nothing, 1 or 2 primitive of window 0 or 1, 3 EPOCH, taken when
 -- the input register is free at the end of the cycle
@@ -163,7 +177,8 @@ end;
 
 ruleset offer: 0..3; reload: 0..2*TILES+1 do
   rule "cycle"
-    (reload < 2 | track_count < TRACK)
+    (offer = 0 | may_take())
+    & (reload < 2 | track_count < TRACK)
     & (reload != 1 | exists i: track_index_t do i < track_count & !tracker[i].done endexists)
   ==>
   var
@@ -178,6 +193,7 @@ ruleset offer: 0..3; reload: 0..2*TILES+1 do
     issue: window_t;
     leaving: window_t;
     t_new: tile_t;
+    found: boolean;
   begin
     -- MACRO ACCESSES THIS CYCLE
     for k: bank_t do
@@ -381,10 +397,12 @@ ruleset offer: 0..3; reload: 0..2*TILES+1 do
 
     -- INPUTS
     if reload = 1 then
+      found := false;
       for i: track_index_t do
-        if i < track_count then
-          if !tracker[i].done & (i = 0 | tracker[0].done) then
+        if !found & i < track_count then
+          if !tracker[i].done then
             tracker[i].done := true;
+            found := true;
           end;
         end;
       end;
