@@ -178,6 +178,7 @@ module hiz_cull #(
   logic [12:0]       head_tile;
   logic [3:0]        head_epoch;
   logic [2:0]        head_func;
+  logic              head_stale;
   logic [3:0]        wr_book;
   logic [3:0]        wr_read;
   logic [3:0]        wr_write;
@@ -215,6 +216,8 @@ module hiz_cull #(
     .head_tile     (head_tile),
     .head_epoch    (head_epoch),
     .head_func     (head_func),
+    .head_stale    (head_stale),
+    .cur_epoch     (cur_epoch),
     .reloads       (st_reloads),
     .err_last      (err_last),
     .busy          (ingest_busy)
@@ -238,6 +241,7 @@ module hiz_cull #(
     .head_tile    (head_tile),
     .head_epoch   (head_epoch),
     .head_func    (head_func),
+    .head_stale   (head_stale),
     .cur_epoch    (cur_epoch),
     .cfg_parity   (cfg_parity),
     .writer_valid (writer_valid),

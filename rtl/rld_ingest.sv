@@ -16,6 +16,7 @@ module rld_ingest (
   input  logic [15:0][23:0] dep_depth,
   input  logic              dep_last,
 
+  input  logic [3:0]        cur_epoch,
   input  logic              retire,         // the writer takes the oldest reload
   input  logic              finish,         // a reload is written or discarded
   output logic              beat_valid,
@@ -27,6 +28,7 @@ module rld_ingest (
   output logic [12:0]       head_tile,
   output logic [3:0]        head_epoch,
   output logic [2:0]        head_func,
+  output logic              head_stale,
 
   output logic [4:0]        reloads,
   output logic              err_last,
@@ -130,12 +132,30 @@ module rld_ingest (
   logic [15:0]      head;
   logic [15:0][3:0] track_epoch;
   logic [15:0][2:0] track_func;
+  logic [15:0]      track_stale;
+  logic [3:0]       stale_epoch;
 
   logic [15:0] track_set;
   logic [15:0] track_clear;
 
   assign track_set = {15'd0, ann_valid} << tail;
   assign track_clear = retire ? head : 16'd0;
+
+  // STALE MARKS
+  // A reload whose epoch has been the current epoch plus 2 at any time since its announce
+  // can only be a late one, and the pass of that EPOCH may already have cleared its byte.
+  // The mark stays with the entry however many EPOCHs follow, so the writer discards it.
+  assign stale_epoch = cur_epoch + 4'd2;
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (track_set[i]) begin
+        track_stale[i] <= ann_epoch == stale_epoch;
+      end else if (track_epoch[i] == stale_epoch) begin
+        track_stale[i] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -165,10 +185,12 @@ module rld_ingest (
     head_tile = 13'd0;
     head_epoch = 4'd0;
     head_func = 3'd0;
+    head_stale = 1'b0;
     for (int i = 0; i < 16; i++) begin
       head_tile = head_tile | ({13{head[i]}} & track_tile[i]);
       head_epoch = head_epoch | ({4{head[i]}} & track_epoch[i]);
       head_func = head_func | ({3{head[i]}} & track_func[i]);
+      head_stale = head_stale | (head[i] & track_stale[i]);
     end
   end
 

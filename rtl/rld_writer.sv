@@ -6,6 +6,7 @@ module rld_writer (
   input  logic [12:0] head_tile,
   input  logic [3:0]  head_epoch,
   input  logic [2:0]  head_func,
+  input  logic        head_stale,
   input  logic [3:0]  cur_epoch,
   input  logic        cfg_parity,
 
@@ -28,12 +29,18 @@ module rld_writer (
   logic stale;
   logic foreign;
   logic take;
+  logic doomed;
 
-  assign stale = head_epoch == cur_epoch + 4'd2;
+  assign stale = head_stale | (head_epoch == cur_epoch + 4'd2);
   assign foreign = head_tile[0] != cfg_parity;
   assign take = tile_done & !stale & !foreign;
-  assign err_stale = tile_done & stale;
   assign err_foreign = tile_done & foreign;
+
+  // An EPOCH can make the tile in flight late up to the cycle of its state read. Its write
+  // is then dropped, since that EPOCH's pass starts a cycle later and may pass the word
+  // before the write lands.
+  assign doomed = state_epoch == cur_epoch + 4'd2;
+  assign err_stale = (tile_done & stale) | ((wr_read != 4'd0) & doomed);
 
   // SEQUENCE
   // Each stage is held per bank, so the banks' port selects come straight from flops.
@@ -56,7 +63,7 @@ module rld_writer (
     end else begin
       wr_book <= take_bank;
       wr_read <= wr_book;
-      wr_write <= wr_read;
+      wr_write <= doomed ? 4'd0 : wr_read;
       writer_valid <= take | (wr_book != 4'd0) | (wr_read != 4'd0);
     end
   end
