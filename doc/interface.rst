@@ -195,8 +195,11 @@ not change, in two cases:
 
 * the tile is not one of the unit's own columns (``x[0] != CTRL.PARITY``). The 64 beats
   are still taken, and ``ERROR.FOREIGN`` is set.
-* its epoch equals the current epoch plus 2 (modulo 16) when the tile would be written,
-  which can only be a reload that is fourteen epochs late. ``ERROR.STALE`` is set.
+* its epoch has equalled the current epoch plus 2 (modulo 16) at any time from its
+  announce until its state write. That can only be a reload that is fourteen epochs late,
+  whose byte the epoch pass may already have cleared. ``ERROR.STALE`` is set. The rule
+  holds however long the reload's data waits, so a reload that waits across fifteen
+  EPOCHs and then looks like one of the next epoch is still discarded.
 
 A reload that is both foreign and stale sets both error bits.
 

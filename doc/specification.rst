@@ -214,9 +214,19 @@ its reload.
   cycles in eight while the walker is busy. Its read-modify-write and the writer's are
   serialized at the bank. The walker waits at the next EPOCH only if the pass is
   unfinished.
-* From the start of that pass the writer discards any reload of epoch ``e + 2``, which
-  can only be fourteen epochs late, so a late reload cannot become valid again when the
-  epoch wraps.
+* A reload is marked stale in the tracker once its epoch has been the current epoch plus
+  2, and the writer discards it. The mark stays whatever EPOCHs follow. A reload held
+  across fifteen EPOCHs would otherwise be written looking like one of the next epoch
+  and be used sixteen epochs late, which the message and pipeline models found with a
+  discard test made only at the write. An EPOCH that arrives while a tile is being
+  written drops its write up to the state read, because that EPOCH's pass starts a cycle
+  later and may pass the word first.
+* The interlock compares with the tracker and the writer's tile as registered at the
+  start of the cycle, so a tile being booked counts as in flight and survives. The
+  writer has priority over the pass at the bank, and the pass is held to two cycles in
+  eight only while a record waits at the walker.
+* Each window carries its own epoch and cull decision to the lanes, so a window issued
+  just before an EPOCH is not tested under the next epoch's summary or flags.
 * The depth stream and the announces progress without waiting for ``alloc_ready``.
 
 These rules were model-checked before the interlock RTL was written, with one Murphi
