@@ -89,9 +89,12 @@ module sum_bank (
   logic [31:0] state_wdata;
   logic [31:0] merged;
 
+  // The written byte is picked by compare, not by a variable part-select. Yosys writes such
+  // a select as a part-select from a negative offset, which Verilator reads as zero.
   always_comb begin
-    merged = rd_state;
-    merged[8 * wr_entry[1:0] +: 8] = {1'b1, wr_state};
+    for (int k = 0; k < 4; k++) begin
+      merged[8 * k +: 8] = (wr_entry[1:0] == k[1:0]) ? {1'b1, wr_state} : rd_state[8 * k +: 8];
+    end
   end
 
   // Only the pass's enable, write and data wait for the state word just read; its
