@@ -152,7 +152,8 @@ def main():
         print(f"  {failure}")
     names = ", ".join(name for name, _, _ in runs)
     verdict = "FAIL" if failures else "PASS"
-    print(f"{verdict} four-state reset: {len(failures)} faults, {samples} samples of "
+    faults = f"{len(failures)} fault{'' if len(failures) == 1 else 's'}"
+    print(f"{verdict} four-state reset: {faults}, {samples} samples of "
           f"{len(CONTROLS)} control outputs after 25 ns of both resets ({names})")
     return 1 if failures else 0
 

@@ -69,18 +69,20 @@ def bench_window(name, text):
     verdicts = [line for line in text.split("\n") if line.startswith("BENCH ")]
     if not verdicts or verdicts[-1].strip() != "BENCH PASS":
         raise CheckError(f"run {name} does not pass on the netlist ({verdicts[-1] if verdicts else 'no verdict'}), "
-                         "so its activity is not the workload's")
+                         "so its activity is not trusted")
     return start, end
 
 
-def dump_activity(name, test, sim_command, sources, work):
-    base = shlex.split(sim_command) + [str(source) for source in sources] + [f"+test={test}", "+period_ns=0.909"]
-    text = run(base, work / f"{name}_bench.log", SIM_LIMIT_S)
-    start, end = bench_window(name, text)
+def bench_run(name, test, sim_command, sources, work):
+    command = shlex.split(sim_command) + [str(source) for source in sources] + [f"+test={test}", "+period_ns=0.909"]
+    start, end = bench_window(name, run(command, work / f"{name}_bench.log", SIM_LIMIT_S))
+    return command, start, end
 
+
+def dump_activity(name, command, start, end, work):
     vcd = work / f"{name}.vcd"
     vcd.unlink(missing_ok=True)
-    text = run(base + [f"+dump_file={vcd}", f"+dump_from_ns={start:.3f}", f"+dump_to_ns={end:.3f}"],
+    text = run(command + [f"+dump_file={vcd}", f"+dump_from_ns={start:.3f}", f"+dump_to_ns={end:.3f}"],
                work / f"{name}_dump.log", SIM_LIMIT_S)
     dumped = dict(re.findall(r"^DUMP (FROM|TO) (" + NUMBER + r")\s*$", text, re.M))
     for key, wanted in (("FROM", start), ("TO", end)):
@@ -88,7 +90,7 @@ def dump_activity(name, test, sim_command, sources, work):
             raise CheckError(f"run {name}: the dump did not {'start' if key == 'FROM' else 'end'} at {wanted} ns")
     if not vcd.is_file() or vcd.stat().st_size == 0:
         raise CheckError(f"run {name} wrote no activity dump")
-    return start, end, vcd
+    return vcd
 
 
 # POWER
@@ -177,9 +179,13 @@ def main():
             raise CheckError(f"no macro model in {args.macro_models}")
         sources = [cells] + macros + [args.netlist_copy] + args.bench + [args.harness]
 
+        # Both windows are read before the long dumps, so that a missing one fails early.
+        benches = {name: bench_run(name, test, args.sim_command, sources, work)
+                   for name, test in (("workload", args.workload_test), ("idle", args.idle_test))}
         results = {}
         for name, test in (("workload", args.workload_test), ("idle", args.idle_test)):
-            start, end, vcd = dump_activity(name, test, args.sim_command, sources, work)
+            command, start, end = benches[name]
+            vcd = dump_activity(name, command, start, end, work)
             power, groups, annotated = standard_cell_power(name, vcd, args, work)
             results[name] = (start, end, power, groups)
             print(f"{name:9s} +test={test:9s} window {start:9.3f} to {end:9.3f} ns  "

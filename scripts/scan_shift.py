@@ -246,8 +246,9 @@ def main():
     for failure in failures:
         print(f"  {failure}")
     verdict = "FAIL" if failures else "PASS"
+    faults = f"{len(failures)} fault{'' if len(failures) == 1 else 's'}"
     print(f"{verdict} scan shift: {CHAINS} chains, {flops} scan flops, longest chain {longest}, "
-          f"{len(failures)} faults ({args.netlist}{', broken copy' if args.broken else ''})")
+          f"{faults} ({args.netlist}{', broken copy' if args.broken else ''})")
     return 1 if failures else 0
 
 
