@@ -1,0 +1,171 @@
+Own checks in simulation
+========================
+
+The unit carries 16 scan chains stitched in the layout, leaves reset through synchronizers
+from whatever state it powers up in, and must idle at a small share of its full-load power.
+Sign-off measures none of these, so three scripts of our own do. Each prints one PASS or FAIL
+line with its figure and exits non-zero on a fault or on any input that it cannot read. Build
+products go to ``build/checks/``.
+
+Scan shift
+----------
+
+The layout swaps every flop for its SDFH twin and stitches 16 chains by location, chains 0 to
+14 on ``clk`` and chain 15 on ``hclk``. SDFH has a QN output only, so every stage inverts.
+``scripts/scan_shift.py`` runs the stitched netlist in the simulator with the kit's cell models
+and the macros' models (``tests/scan/scan_shift_tb.sv``):
+
+* both resets for 40 cycles, then ``scan_en`` high with both clocks at 100 MHz in phase;
+* each chain is fed its own pattern of four runs, each 8 bits longer than the longest chain:
+  alternating bits, a walking one at an offset of its own, pseudo-random bits and a flush;
+* ``scan_out`` is read at every falling edge, and the script finds the one delay and polarity
+  at which each output repeats its input from that edge to the end.
+
+The delay is the chain's length. It must equal the length in the layout's chain report, the
+polarity must be that of that many inversions, and the lengths must add up to the netlist's
+count of scan flops, so that every flop shifts. The walking one at a chain's own offset and
+the random run tell the chains apart, so a chain that carries another chain's input cannot
+match its own pattern.
+
+The kit ships cell models for RVT only. The script makes run-time copies for the LVT and SLVT
+names and gives flop and latch outputs 20 ps, so that no shift rests on the order of zero-delay
+events in the clock tree.
+
+Results on the placed netlist and on the routed one (``build/pnr/place.v`` and
+``build/pnr/final.v`` of the same layout run), each in under 10 seconds:
+
+======== ======= ============ ========= ==========
+Chains   Clock   Report       Measured  Output
+======== ======= ============ ========= ==========
+0        clk     370          370       true
+1 to 14  clk     371 each     371 each  inverted
+15       hclk    56           56        true
+======== ======= ============ ========= ==========
+
+Both give ``PASS scan shift: 16 chains, 5620 scan flops, longest chain 371, 0 faults``.
+
+With ``--break`` the script copies the netlist and moves one SI connection: a flop in the
+middle of a chain takes its predecessor's SI net, so the predecessor leaves the chain. On both
+netlists this fails as it should:
+
+.. code-block:: text
+
+   chain 14: 370 stages shift, the layout's report has 371
+   5619 flops shift on the chains, the netlist has 5620 scan flops
+   FAIL scan shift: 16 chains, 5620 scan flops, longest chain 371, 2 faults
+
+Four-state reset
+----------------
+
+``scripts/four_state.py`` runs ``tests/four_state/four_state_tb.sv`` in the simulator in four
+states, on the RTL and on netlists. Every flop, latch and memory starts unknown. Both clocks
+run at their functional periods (909 ps and 2.5 ns, ``hclk`` 0.37 ns late), and both resets
+are held low from time 0 for exactly the specification's minimum of 25 ns. Every valid and
+select input is low, ``alloc_ready`` is high and every data input, ``scan_in`` included, is
+unknown. ``ahb_hready`` is tied to ``ahb_hreadyout`` as on a bus with one slave.
+
+From the release, the control outputs are sampled at every falling edge of both clocks for
+2,000 core cycles, and one unknown sample fails the run:
+
+* ``dep_ann_ready``, ``dep_ready``, ``prim_ready``;
+* ``alloc_valid``;
+* ``ahb_hreadyout``, ``ahb_hresp``.
+
+``alloc_data`` and ``ahb_hrdata`` are data and may be unknown while nothing qualifies them. In
+this run no record leaves and no access is made, and all 224 of their bits are still unknown at
+the end. The harness fails on an unknown ``alloc_data`` with ``alloc_valid`` high, which this
+run cannot reach. ``scan_out`` is a test output. In a stitched netlist it is the last flop of
+a chain, which has no reset. Registers inside the unit, such as the counters, are not observed.
+
+============================ ======= ======== =========================================
+Design                       Samples Unknown  Known from
+============================ ======= ======== =========================================
+RTL                          2,728   0        2.275 ns (core ports), 6.620 ns (AHB)
+Synthesized netlist          2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
+Placed netlist               2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
+Routed netlist               2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
+============================ ======= ======== =========================================
+
+``make four-state`` runs the RTL and the synthesized netlist. The placed and routed netlists
+were run by adding them to ``FOUR_STATE_NETLISTS``. The four runs take about 3 seconds.
+
+Each output is known from the third rising edge of its clock, two in the reset synchronizer
+and one at the output flop, well inside the 25 ns. The netlists are 20 ps later because of the
+model copies' output delay.
+
+With ``--break`` the script copies the RTL and removes the reset of the slave's ready flop
+(``ready_q`` in ``ahb_slave``). The run then fails with every one of its 2,728 samples of
+``ahb_hreadyout`` unknown, from the release on:
+
+.. code-block:: text
+
+   unknown ahb_hreadyout=x at 25.000 ns (release)
+   FAIL four-state reset: 1 fault, 2728 samples of 6 control outputs after 25 ns of both resets
+
+Idle power ratio
+----------------
+
+The specification limits standard-cell power with the clocks running and no traffic to 15% of
+full load. ``scripts/power_ratio.py`` takes both figures from the testbench's own runs on the
+routed netlist:
+
+* ``+test=workload`` reloads 48 tiles back to back while boxes stream in at full rate, and
+  ``+test=idle`` leaves the enabled unit idle for 2,000 cycles. Each prints its power window
+  (``FIGURE power_from_ns`` and ``power_to_ns``).
+* Each run goes twice through the simulator. The first run goes to the bench's end, must end
+  in ``BENCH PASS`` and gives the window. The second run stops at the window's end and dumps
+  activity over the window from ``tests/power/power_dump_tb.sv``, since the bench writes no
+  files. The dump goes down to the cells' pins because the power tool maps activity onto pins.
+* The design starts from random flop and memory contents (seed 1) in two states, so that no
+  unknown value enters the activity. The simulation has zero delay, so glitches are not seen.
+* OpenROAD reads the typical (TT) Liberty of the three threshold flavours, the routed netlist
+  and its SPEF, the functional constraints with propagated clocks, and the dump
+  (``tests/power/power.tcl``). The run fails when more than 0.5% of the pins get no activity
+  from the dump. Standard-cell power is the total less the macro and pad groups.
+
+The macros' own power is fixed by the specification's figures and is left out. Their pin loads
+come from the macros' abstracts, so the ratio is an estimate.
+
+Results on the routed netlist with its SPEF, all 109,631 pins annotated from the dump:
+
+========== ================== ========== ============= ======== ===========
+Run        Window (ns)        Sequential Combinational Clock    Cells
+========== ================== ========== ============= ======== ===========
+workload   414.05 to 3151.33  6.803 mW   3.434 mW      4.996 mW 15.230 mW
+idle       522.34 to 2342.34  0.369 mW   0.042 mW      1.302 mW 1.713 mW
+========== ================== ========== ============= ======== ===========
+
+``PASS idle power ratio: 11.2% (at most 15%)``, an estimate. About three quarters of the idle
+figure (1.302 mW) is in the clock network.
+
+The check was seen to fail on three bad inputs:
+
+* the workload run given as the idle run (``--idle-test workload``): the ratio is 100.0%, and
+  the run fails on the target;
+* a run without a power window (``--idle-test cases``): it fails because the run gives no
+  ``FIGURE power_from_ns``;
+* a SPEF that does not exist: it fails before it simulates.
+
+Before the routed database exists, the placed netlist can be run with wires estimated from
+placement (``POWER_NETLIST`` and ``POWER_DEF`` set to the placed netlist and DEF, ``POWER_SPEF``
+empty). On the placement of the same layout run this gave 22.4% (5.229 mW over 23.376 mW) and
+failed. The placed design has no clock tree, so ``clk`` is one long estimated net that
+switches its whole load in every cycle, and the idle clock figure is 3.4 times the routed
+one. Only the routed figure counts against the target.
+
+Running
+-------
+
+====================== ====================================== =================================
+Target                 Runs on                                Variables
+====================== ====================================== =================================
+``make scan-shift``    ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
+                                                              ``SCAN_FLAGS=--break``
+``make four-state``    the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
+                                                              ``FOUR_STATE_FLAGS=--break``
+``make power-ratio``   ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
+                                                              ``POWER_DEF``, ``POWER_FLAGS``
+====================== ====================================== =================================
+
+The simulator's command lines are in ``tools/checks.mk``. The scan and four-state checks take
+a few seconds each, and the power check about four and a half minutes.
