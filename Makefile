@@ -7,6 +7,7 @@ BUILD := build
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include scripts/checks_sim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/hiz_cull.toml
@@ -37,3 +38,6 @@ ci-equiv: ci-flow
 
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
+
+# The simulation checks join the layout's own checks, so make signoff runs them too.
+checks: scan-shift four-state power-ratio
