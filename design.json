@@ -70,6 +70,7 @@
       "+test=random +seed=2 +mix=wrap",
       "+test=random +seed=3 +mix=race",
       "+test=ahb",
+      "+test=interlock",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both"
