@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 # GEOMETRY
 TILE_PIXELS = 32
@@ -297,6 +297,7 @@ class Reload:
     tile: int
     epoch: int
     func: int
+    stale: bool = False   # its epoch has been the current epoch plus 2
 
 
 @dataclass(frozen=True)
@@ -415,7 +416,8 @@ class HizModel:
         self._require_ready()
         if len(self.pending) >= MAX_IN_FLIGHT:
             raise ModelError("more than 16 reloads in flight")
-        self.pending.append(Reload(tile & 0x1FFF, epoch & 0xF, func & 7))
+        epoch &= 0xF
+        self.pending.append(Reload(tile & 0x1FFF, epoch, func & 7, epoch == (self.epoch + 2) % EPOCHS))
 
     def tile_data(self, data, last=None):
         """Take the 64 beats of the oldest announced reload and write or discard it.
@@ -445,7 +447,7 @@ class HizModel:
         x, y = tile_xy(reload.tile)
         if x & 1 != self.parity:
             errors |= ERROR_FOREIGN
-        if reload.epoch == (self.epoch + 2) % EPOCHS:
+        if reload.stale:
             errors |= ERROR_STALE
         self.error |= errors
 
@@ -505,6 +507,8 @@ class HizModel:
         self.rise = False
         self.fall = False
         doomed = (epoch + 2) % EPOCHS
+        self.pending = [replace(reload, stale=True) if reload.epoch == doomed else reload
+                        for reload in self.pending]
         for index, state in enumerate(self.states):
             if state.valid and state.epoch == doomed:
                 self.states[index] = INVALID

@@ -235,6 +235,55 @@ def test_stale_and_foreign_reloads_are_discarded():
     assert model.counters[REG_RELOADS] == 1
 
 
+def test_reload_held_across_fifteen_epochs_is_discarded():
+    # Tile (4, 4) announced in epoch 0 gets its data after EPOCH 1 to 15, when epoch 0 looks
+    # like the next epoch. EPOCH 14 made it stale, so it is discarded and never used.
+    for data_after in (15, 0):
+        model = enabled()
+        model.announce(tile_number(4, 4), 0, LESS)
+        for epoch in list(range(1, 16)) + [0]:
+            model.record(epoch_record(epoch))
+            if epoch == data_after:
+                result = model.tile_data(TilePattern(0x100000))
+        assert result.outcome == "stale" and model.error == ERROR_STALE
+        assert model.tile_state(tile_number(4, 4))[0] == TileState()
+        assert mask(model, LESS, 4, 4, 4, 4, z0=16 * 0x400000) == 1
+        assert model.counters[REG_RELOADS] == 0
+
+
+def test_stale_mark_stays_whatever_follows():
+    # Epoch 2 is announced while epoch 0 is current and marked at once. Its data comes
+    # after EPOCH 2, when the epoch is current, and it is still discarded.
+    model = enabled()
+    model.announce(tile_number(4, 4), 2, LESS)
+    model.record(epoch_record(1))
+    model.record(epoch_record(2))
+    assert model.tile_data(TilePattern(0x100000)).outcome == "stale"
+    assert mask(model, LESS, 4, 4, 4, 4, z0=16 * 0x400000) == 1
+
+
+def test_reloads_of_the_next_and_previous_epoch_are_kept():
+    model = enabled()
+    model.record(epoch_record(5))
+    model.announce(tile_number(4, 4), 6, LESS)
+    model.announce(tile_number(6, 4), 5, LESS)
+    model.record(epoch_record(6))
+    assert model.tile_data(TilePattern(0x100000)).outcome == "written"
+    assert model.tile_data(TilePattern(0x100000)).outcome == "written"
+    assert model.error == 0
+    assert mask(model, LESS, 4, 4, 7, 4, z0=16 * 0x400000) == 0b0100
+
+
+def test_mark_only_from_the_epoch_two_ahead():
+    # Every EPOCH but 14 leaves a reload of epoch 0 unmarked.
+    for epoch in range(16):
+        model = enabled()
+        model.announce(tile_number(4, 4), 0, LESS)
+        model.record(epoch_record(epoch))
+        outcome = model.tile_data(TilePattern(0x100000)).outcome
+        assert outcome == ("stale" if epoch == 14 else "written")
+
+
 def test_last_on_the_wrong_beat_still_writes():
     model = enabled()
     result = reload(model, 4, 4, TilePattern(0x100000, last_early=True))
@@ -414,3 +463,58 @@ def test_stale_case_errors():
 def test_race_case_leaves_racing_bits_open():
     outputs = [loose for name in ("race", "workload") for _, loose in case_outputs(name)]
     assert sum(1 for loose in outputs if loose) > 500
+
+
+def test_held_beats_keep_a_reload_in_flight():
+    case = gen_cases.CaseWriter("probe", "probe", 1)
+    case.start()
+    case.reload(4, 4, TilePattern(0x100000))
+    case.barrier()
+    case.announce(4, 4)
+    case.hold()
+    case.barrier()
+    case.prim(LESS, 4, 4, z0=16 * 0x400000)
+    with pytest.raises(gen_cases.HazardError):
+        case.data(TilePattern(0x100000))
+    case.release()
+    case.data(TilePattern(0x100000))
+    words = [int(line, 16) for line in case.text().splitlines()[2:]]
+    ops = [value >> 248 for value in words]
+    assert ops.index(0x0A) < ops.index(0x0B) < len(ops) - 1 - ops[::-1].index(0x04)
+    held = [value for value in words if value >> 248 == 0x06]
+    assert [(value >> 128) & ALL_TILES for value in held] == [1]
+
+
+def test_stale_hold_case():
+    # Both held reloads are discarded. The primitive on (12, 24) behind the summary survives
+    # after the sixteenth EPOCH, and culls once the same data is announced in time.
+    assert case_reads("stale_hold", REG_ERROR) == [ERROR_STALE, ERROR_STALE]
+    assert case_reads("stale_hold", REG_RELOADS) == [0, 2]
+    first = case_outputs("stale_hold", func=LESS, x0=12, y0=24, x1=12, y1=24)
+    assert first == [(1, 0), (0, 0)]
+    both = case_outputs("stale_hold", func=LESS, x0=12, y0=24, x1=14, y1=24)
+    assert both == [(0b101, 0), (0b101, 0), (0b001, 0)]
+
+
+def test_window_order_case():
+    # In each segment the LESS primitives ahead of the last EPOCH survive and the one
+    # behind it culls.
+    segments = [[]]
+    for value in case_words("window_order"):
+        if value >> 248 == 0x08:
+            segments.append([])
+        elif value >> 248 == 0x06:
+            segments[-1].append(value)
+    checked = 0
+    for outputs in segments:
+        kinds = [value >> 127 & 1 for value in outputs]
+        if 1 not in kinds or len(outputs) < 3:
+            continue
+        split = len(kinds) - 1 - kinds[::-1].index(1)
+        for k, value in enumerate(outputs):
+            prim = Primitive.from_record(value & ((1 << 128) - 1))
+            if kinds[k] or prim.func != LESS:
+                continue
+            assert (value >> 128) & ALL_TILES == (0x505 if k < split else 0)
+            checked += 1
+    assert checked == 20
