@@ -52,13 +52,25 @@ module cull_xbar #(
   logic [LANES-1:0][12:0]  req_tile;
   logic [LANES-1:0][2:0]   req_dx;
   logic [LANES-1:0][2:0]   req_dy;
+  logic [LANES-1:0][LANES-1:0] lane_slot;   // [lane][slot], one-hot
+
+  // Each lane's valid is an AND-OR over the sent slots, not an index by swap, so that it
+  // stays a known 0 while nothing is sent. swap comes from window registers that load from
+  // the queue head, which is unknown from reset to the first record.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_slot[l][k] = (SEL'(l) ^ swap) == SEL'(k);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        req_valid[l] <= win_sent[SEL'(l) ^ swap];
+        req_valid[l] <= |(win_sent & lane_slot[l]);
       end
     end
   end
