@@ -145,9 +145,11 @@ module rld_ingest (
   // A reload whose epoch has been the current epoch plus 2 at any time since its announce
   // can only be a late one, and the pass of that EPOCH may already have cleared its byte.
   // The mark stays with the entry however many EPOCHs follow, so the writer discards it.
+  // The marks run on the free clock, because the reload gate is off while a reload waits
+  // for its beats and EPOCHs go on.
   assign stale_epoch = cur_epoch + 4'd2;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (track_set[i]) begin
         track_stale[i] <= ann_epoch == stale_epoch;
