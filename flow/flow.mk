@@ -129,11 +129,11 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 # The committed picture of the routed design.
 layout-picture: $(PNR_DIR)/final.odb
 	mkdir -p doc/images
-	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/layout.png PNR_PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/layout.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1
 	test -s doc/images/layout.png && test $$(stat -c %s doc/images/layout.png) -lt 300000
 
-check-floorplan:
+check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
 	  --settings $(PNR_BLOCK_DIR)/setup.tcl --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
 	  --power signoff/power.toml $(addprefix --pending ,$(wildcard signoff/pending))

@@ -35,6 +35,7 @@ ALLOWED_LAYERS = {f"M{n}" for n in range(1, 8)} | {f"V{n}" for n in range(0, 7)}
 SIGNAL_LAYERS = (2, 7)
 STRAP_LAYERS = {"M6", "M7"}
 STRAP_MIN_LENGTH_UM = 1.0                                  # shorter pieces are via pads
+MACRO_STRAP_OVERHANG_UM = 0.5                              # a macro strap may reach an M6 strap past the edge
 TRACK_SHARE_PCT = 25.0
 FEED_PITCH_UM = 40.0
 FEED_OFFSET_UM = 20.0
@@ -427,7 +428,9 @@ def check_grid(checks, design, boxes, tech_pitch):
         across_x = wire.width // 2 if x0 == x1 else 0
         across_y = wire.width // 2 if y0 == y1 else 0
         box = (min(x0, x1) - across_x, min(y0, y1) - across_y, max(x0, x1) + across_x, max(y0, y1) + across_y)
-        if not any(box[0] >= m[0] and box[2] <= m[2] and box[1] >= m[1] and box[3] <= m[3] for m in boxes.values()):
+        reach = round(MACRO_STRAP_OVERHANG_UM * design.units)
+        if not any(box[0] >= m[0] - reach and box[2] <= m[2] + reach and box[1] >= m[1] - reach and box[3] <= m[3] + reach
+                   for m in boxes.values()):
             stray.append(f"{wire.net} {wire.layer}")
     checks.report("no straps on M2 to M5 outside macros", not stray, f"{len(stray)} found")
 

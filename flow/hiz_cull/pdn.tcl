@@ -16,15 +16,72 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width \
   -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch \
   -offset $m7_strap_offset -starts_with POWER
 
-# The mesh leaves 6 um between the west edge of the core and the first VSS strap, where the depth
-# ports' flops and their hold buffers crowd the rows, so that edge gets one more VSS strap.
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-  -offset $m7_edge_offset -nets VSS -number_of_straps 1
+# ROW ENDS
+# Where a row piece ends at a macro halo or the core edge, the nearest M7 strap of a net can lie
+# up to 8 um away, which is 560 ohm of M1, and clock and hold buffers crowd those ends. A narrow
+# strap of that net is added just inside every row end that has none within reach, clear of the
+# straps beside it.
+proc strap_centres {net} {
+  global core_side m7_strap_pitch m7_strap_offset
+  set first [expr {$net eq "VDD" ? $m7_strap_offset : $m7_strap_offset + $m7_strap_pitch / 2}]
+  set centres {}
+  for {set x $first} {$x < $core_side} {set x [expr {$x + $m7_strap_pitch}]} {
+    lappend centres $x
+  }
+  return $centres
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_box [[ord::get_db_block] getCoreArea]
+set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  lappend row_ends [list left [expr {([$box xMin] - [$core_box xMin]) / double($dbu)}]]
+  lappend row_ends [list right [expr {([$box xMax] - [$core_box xMin]) / double($dbu)}]]
+}
+set row_ends [lsort -unique $row_ends]
+
+set added {VDD {} VSS {}}
+foreach end $row_ends {
+  lassign $end side x
+  set inward [expr {$side eq "left" ? 1 : -1}]
+  foreach net {VDD VSS} {
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set own [concat [strap_centres $net] [dict get $added $net]]
+    set near [lsearch -all -inline -not [lmap centre $own {
+      expr {($centre - $x) * $inward >= 0.3 && ($centre - $x) * $inward <= $row_end_reach ? $centre : ""}
+    }] {}]
+    if {[llength $near] > 0} {
+      continue
+    }
+    set others [concat [strap_centres $other] [dict get $added $other]]
+    for {set step 1} {$step <= 4} {incr step} {
+      set centre [expr {$x + $inward * 0.45 * $step}]
+      set clear 1
+      foreach centre_other $others {
+        if {abs($centre_other - $centre) < 1.0} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        dict lappend added $net $centre
+        break
+      }
+    }
+  }
+}
+dict for {net centres} $added {
+  foreach centre [lsort -real -unique $centres] {
+    add_pdn_stripe -grid core -layer M7 -width $row_end_strap_width -pitch $m7_strap_pitch \
+      -offset $centre -nets $net -number_of_straps 1
+  }
+  puts "row end straps $net: [lsort -real -unique $centres]"
+}
 
 # Each M7 strap takes a via stack down to every rail it crosses. A rail that runs under an M6
 # strap of its own net is shadowed by that strap, so it takes a single stack up into the strap
 # instead. V6 cuts are drawn 78 nm apart, since the default array breaks the V6 spacing rule.
-add_pdn_connect -grid core -layers {M1 M6} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M1 M6} -max_rows 1 -max_columns $m6_stack_cuts -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
@@ -52,20 +109,23 @@ proc box_centre {box} {
 }
 
 proc repeat_shadowed_stacks {net} {
-  set stacks {}
+  set vias {}
+  set shadowed {}
   set rails {}
   set straps {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
-        if {$via ne "NULL" && [regexp {^via1_2_\d+_18_1_1_} [$via getName]]} {
-          lappend stacks [list $wire {*}[$box getViaXY]]
+        if {$via ne "NULL" && [regexp {^via1_2_} [$via getName]]} {
+          lappend vias [list $wire {*}[$box getViaXY]]
         }
         continue
       }
       set layer [[$box getTechLayer] getName]
-      if {$layer eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+      if {$layer eq "M6" && [$box getWireShapeType] eq "STRIPE" && [$box getDX] > 10 * [$box getDY]} {
+        dict set shadowed [lindex [box_centre $box] 1] 1
+      } elseif {$layer eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } elseif {$layer eq "M7" && [$box getDY] > [$box getDX]} {
         lappend straps [lindex [box_centre $box] 0]
@@ -73,6 +133,12 @@ proc repeat_shadowed_stacks {net} {
     }
   }
   set straps [lsort -integer -unique $straps]
+  set stacks {}
+  foreach via $vias {
+    if {[dict exists $shadowed [lindex $via 2]]} {
+      lappend stacks $via
+    }
+  }
 
   set copies 0
   foreach stack $stacks {
@@ -96,10 +162,14 @@ proc repeat_shadowed_stacks {net} {
         continue
       }
       if {[$box isVia]} {
+        # A stack that stands under a strap also holds the strap's own via to M6; that one stays.
         lassign [$box getViaXY] vx vy
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
           set via [$box getTechVia]
+        }
+        if {[string match -nocase via6* [$via getName]] || [string match VIA67* [$via getName]]} {
+          continue
         }
         lappend parts [list via $via [expr {$vx - $x}] [expr {$vy - $y}]]
       } elseif {[$box getWireShapeType] eq "DRCFILL"} {

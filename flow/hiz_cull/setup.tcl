@@ -38,11 +38,13 @@ set clock_layers M4-M7
 set m7_strap_width 0.64                ;# widest that the deck allows (M7.W.2)
 set m7_strap_pitch 8.0
 set m7_strap_offset 2.0
-set m7_edge_offset 0.48               ;# VSS strap by the west core edge
+set row_end_reach 3.0                ;# a strap of each net this near every row end
+set row_end_strap_width 0.288
 set m6_strap_width 0.288
-set m6_strap_pitch 8.1
+set m6_strap_pitch 3.78                ;# 14 rows
 set m6_strap_offset 4.05
-set m6_strap_shift 4.05              ;# VSS above VDD
+set m6_strap_shift 1.89              ;# VSS 7 rows above VDD
+set m6_stack_cuts 1                  ;# cuts in a row of each stack into M6
 set m5_macro_strap_width 0.216
 set m5_macro_strap_pitch 8.0
 set m5_macro_strap_offset 2.0       ;# from each macro's own corner
