@@ -29,7 +29,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
 	python3 model/gen_cases.py --check tests/cases
 
-ci-function:
+ci-function: kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
 
 ci-flow: kit
