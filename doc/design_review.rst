@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part in it and
+saw only the requirements and the plan. Each worked concrete cases through it and
+reported only faults that they could show with a failing case. A second round, on the
+plan and the requirements alone, found R13 to R18. The plan and the specification were
+changed as stated. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Stalling the walker on every in-flight reload: with 16 announces outstanding, a
+       primitive on the last one waits about 1,030 cycles and order holds everything
+       behind it. Tile tests fall to about 0.7 a cycle during a sustained reload.
+     - A window tile that matches an in-flight reload is not tested and survives. The
+       walker stalls in the same cycle only on the writer's tile.
+     - Case race; runs random (race mix) and interlock; the workload run's tile-test rate during the reload (3,418 per 1,000 cycles with four lanes); both Murphi models
+   * - R2
+     - serious
+     - The writer uses its bank at W and W+1, but windows issued at W-2 and W-1 reach the
+       single-port macros in those cycles. Either the summary write is lost, or a lane
+       compares against another tile's read data.
+     - The writer books its bank two cycles ahead, and the walker holds back windows that
+       would meet the booking.
+     - Case race; run interlock (booking sweep); the pipeline Murphi model
+   * - R3
+     - serious
+     - Two lanes split by row parity: a one-row box of own columns 4 to 7 goes to one
+       lane at one test a cycle with no bank conflict.
+     - Lane is ``c[0] ^ y[0]``. B0 with B3 and B1 with B2 face shared channels, so the
+       floorplan serves two or four lanes.
+     - Not exercised: the block is built with four lanes (runs 003 and 004), and the testbench cannot set the parameter. The two-lane mapping is in the RTL and the floorplan's shared channels.
+   * - R4
+     - serious
+     - Bypass only into an empty queue: back-to-back primitives go through the queue
+       macro and reach ``alloc_valid`` at C12, and after an 8 x 8 primitive at C25.
+     - Bypass whenever the walker has read every earlier entry. The latency is measured
+       on a stream of primitives of up to four tiles in distinct banks.
+     - Workload run, FIGURE cull_latency_cycles (9 against the limit of 12)
+   * - R5
+     - minor
+     - The 8 x 8 limit counted in the unit's own tiles: a global 9 x 2 box would be
+       tested, while the requirement passes it unculled.
+     - Limit and mask in render-target tiles. Bits of the other unit's columns are 0.
+     - Cases bbox_parity0 and bbox_parity1
+   * - R6
+     - serious
+     - Root gates are off during reset (all valids 0), so flops behind them never see the
+       synchronous reset, and the first primitive after reset releases stale queue
+       entries.
+     - Each root gate is forced on while its domain's reset is asserted. The minimum
+       reset length covers synchronizer, gate and the deepest gated pipeline.
+     - Reset runs, also from random start states; the four-state reset check
+   * - R7
+     - serious
+     - A LESS tile summary at 0x4CCCCC; an ALWAYS or GREATER primitive writing 0xCCCCCC
+       survives; a later LESS primitive at 0x800000 is culled although it is visible
+       once the first is rendered.
+     - The record carries depth write. The walker's direction flags turn less culling
+       off after such a primitive until the next EPOCH (see R13).
+     - Case flags; the flags Murphi model
+   * - R8
+     - serious
+     - A full scrub at epoch wrap: a one-tile primitive just after EPOCH 0 waits about
+       265 cycles, and a late epoch-15 reload written after the scrub lives on and is
+       tested 16 epochs later.
+     - Full scrub only after reset. After each EPOCH ``e`` a background pass clears
+       bytes of epoch ``e + 2``, in free state-macro cycles and at most two in eight.
+     - Case epoch_wrap; run random (wrap mix); the message Murphi model
+   * - R9
+     - serious
+     - A reset of one domain alone leaves the toggle handshake half set: the core replays
+       the last held write after ``rst_n``, or a short ``hresetn`` lets the first access
+       complete OKAY without reaching the core.
+     - Each reset clears both halves, synchronized into the other domain. The slave
+       answers ERROR until the core's out-of-reset flag has crossed. The minimum lengths
+       cover the round trip.
+     - Runs reset_core, reset_ahb and reset_both, each sweeping the reset across one register access
+   * - R10
+     - serious
+     - Sign-off's power counts the macros' Liberty clock energy (2.96 mW a clock pin) on
+       top of the specification's macro figures: 86 mW of SRAM instead of 52, and 5.5%
+       drop at the queue pair.
+     - Run-time copies of the macro views without power groups, so macro power is the
+       specification's figures. Queue pairs placed apart.
+     - Macro views without power groups for sign-off's power and IR checks; the sign-off run records
+   * - R11
+     - serious
+     - Feed points on a 40 um pitch against strap pairs on 6.4 um: three VDD feed columns
+       in four and every VSS feed miss their net's straps.
+     - A VDD strap every 8 um with VSS at +4 um. Every feed lands on its net.
+     - The own grid check (feed points on straps, track share); sign-off ir
+   * - R12
+     - minor
+     - The cell budget leaves out hold buffers on 1,664 SRAM inputs and on scan shift
+       paths (6,000 to 10,000 cells), which may move the lane count.
+     - The count at first synthesis, grown by the first placement's additions, sets the
+       lane count. The floorplan serves both (R3).
+     - Run records 003 and 004 (cell count and lane choice)
+   * - R13
+     - serious
+     - A depth-writing ALWAYS primitive (depth 1.0) ahead of the first LESS primitive
+       after an EPOCH: the plan set the direction only from the first LESS primitive, so
+       a later LESS primitive at 0.7 is culled against a reloaded maximum of 0.5,
+       although it is visible.
+     - Two flags from each EPOCH, RISE and FALL, set by every depth-writing primitive
+       including the first. Less tests need RISE clear, greater tests FALL clear.
+     - Cases flags and window_order; the flags Murphi model
+   * - R14
+     - serious
+     - At overflow, a depth-writing ALWAYS primitive still in the unit's queue is not in
+       the flushed render, but EPOCH re-enables culling behind it. A later LESS primitive
+       is culled against depth saved without it.
+     - The specification requires the partial render to include every record ahead of
+       its EPOCH, and the allocator to reserve space for every record the unit holds.
+     - Requirement on the GPU, stated in the interface specification. No unit test can
+       show it.
+   * - R15
+     - serious
+     - After a core reset alone both copies have parity 0 until software writes it, and
+       a primitive arriving before then loses its tiles in the other unit's columns.
+     - The ports stay not ready after every core reset until the scrub has ended and
+       ``CTRL.ENABLE`` has been written, together with ``PARITY``.
+     - Reset runs (ready low until CTRL.ENABLE); case registers (the PARITY write rule)
+   * - R16
+     - serious
+     - A shadow-volume face with LESS, no depth write and stencil increment on depth
+       fail is culled, and its stencil updates are lost. Shader-written depth has the
+       same problem.
+     - A ``no_cull`` bit in the record. Such primitives survive in all their tiles but
+       still update the direction flags.
+     - Case no_cull
+   * - R17
+     - serious
+     - A reload of epoch 0 still in flight when EPOCH 14's pass has cleared epoch 0 is
+       written afterwards and becomes valid again when the epoch wraps to 0.
+     - A reload is marked stale once its epoch has been the current epoch plus 2, and
+       the writer discards it. The specification requires those reloads to be delivered
+       earlier.
+     - Cases stale and stale_hold (a reload whose data waits across fifteen EPOCHs); the message and pipeline Murphi models, which found that a discard test made only at the write lets such a reload through
+   * - R18
+     - serious
+     - A plane depth at the box origin outside the depth range, clamped by the tiler,
+       makes the lane compute too high a depth one tile further on and cull a visible
+       tile. Rounded slopes can do the same.
+     - Signed plane fields with a stated range, a plane tolerance of 16 depth LSB that
+       the lane applies in the surviving direction, and ``no_cull`` for planes that do
+       not fit.
+     - Case cull_plane
