@@ -52,3 +52,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$launch -max 5000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$launch -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# RESETS
+# The reset inputs enter two-flop synchronizers, as in functional mode. They keep the same bound
+# of one core period to the first stages and no hold check, since their release is asynchronous
+# to either clock in both modes.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# CROSSINGS BETWEEN CLK AND HCLK
+# The two clocks are asynchronous in shift mode too, and no chain crosses between them. The
+# functional crossings (handshake toggles through synchronizers, held request and read data)
+# keep the functional mode's datapath bound and have no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
