@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is a square of 207.36 um with a core of 203.04 um (752 rows of 0.27 um, 3,760
-sites of 0.054 um) and a margin of 2.16 um for the pins. The 24 macros stand in four bank
+The block is a square of 185.76 um (34,507 um2) with a core of 181.44 um (672 rows of 0.27 um,
+3,360 sites of 0.054 um) and a margin of 2.16 um for the pins. The 24 macros stand in four bank
 columns against the north edge of the core, with a lane channel between each pair of banks and
 the spine in the middle. The floorplan is written in ``flow/hiz_cull/floorplan.tcl`` and finds
 every macro by its master and its bank or queue copy by instance name.
@@ -10,15 +10,16 @@ every macro by its master and its bank or queue copy by instance name.
 Core size
 ---------
 
-The macros cover 13,577 um2: 16 summary macros of 16.72 x 42 um (11,236 um2), four state
-macros of 8.36 x 42 um (1,404 um2) and four queue macros of 8.36 x 28 um (936 um2). With the
-planned 8,000 um2 of cells after scan, 53% utilization needs a core of 40,700 um2, a square of
-201.8 um. We round up to a whole number of rows whose side is also a whole number of sites, and
-whose edge lies on the 48 nm grid of the M4 and M5 tracks, which gives 203.04 um.
+Utilization is the area of standard cells, taps and macros over the core, measured after
+placement repair and before the clock tree. The side must be a whole number of rows and of
+sites and lie on the 48 nm grid of the M4 and M5 tracks, which makes it a multiple of 2.16 um.
+The outline was set on the netlist of run 005, whose cells and taps took 3,970 um2 with
+13,577 um2 of macros: 181.44 um gave 53.3%, and 183.60 um would have given 52.1%.
 
-The first placement of the present RTL has 22,900 cells of 3,716 um2, which fills only 42.7% of
-this core (cells, taps and macros). The outline is derived again from the cell count at RTL
-freeze, and the floorplan check fails until utilization is within two points of 53%.
+On the netlist of run 011 (21,294 synthesized cells) the cells and taps take 4,113 um2, so
+181.44 um gives 53.7% and 183.60 um would give 52.5%. Both are within the check's one point; the
+side stays until the RTL is frozen, when it is derived once more. The clock tree and hold repair
+add about 1.4 points, so the routed design stands at 55.1%.
 
 Columns
 -------
@@ -28,36 +29,55 @@ From west to east, in core coordinates:
 ============== ======== ==================================================
 Column         Width    Contents
 ============== ======== ==================================================
-West           27.00    reload ingest and reduction tree, behind the depth pins
+West           17.28    reload ingest and reduction tree, behind the depth pins
 Bank 0         16.72    four summary macros, MY
-West channel   24.30    lanes 0 and 3, state macros 0 and 3 at the foot
+West channel   25.38    lanes 0 and 3, state macros 0 and 3 at the foot
 Bank 3         16.72    four summary macros, R0
-Spine          36.72    queue, walker, interlock, crossbar, writer, AHB slave and registers
+Spine          30.24    queue, walker, interlock, crossbar, writer, AHB slave and registers
 Bank 1         16.72    four summary macros, MY
-East channel   24.30    lanes 1 and 2, state macros 1 and 2 at the foot
+East channel   25.38    lanes 1 and 2, state macros 1 and 2 at the foot
 Bank 2         16.72    four summary macros, R0
-East           23.78    retire and output skid buffer
+East           16.22    retire and output skid buffer
 ============== ======== ==================================================
 
-Every macro has its pins on one side, so banks 0 and 1 are mirrored and each summary macro
-faces its channel. A column is 168 um tall and stands flush with the north edge, which leaves
-rows under all columns along the south edge.
+Columns start on a site, so a few gaps of 0.02 um remain. Every macro has its pins on one side,
+so banks 0 and 1 are mirrored and each summary macro faces its channel. The macros of a column
+stand 0.48 um (10 M4 tracks) apart, since a wire to the lowest pin of one (48 nm above its
+bottom) otherwise breaks M4 spacing to the obstruction of the one below (run 007). A column is
+169.44 um tall and stands flush with the north edge, which leaves 12 um of rows under it.
 
-The state macros stand at the foot of their channel. A column and a state macro together are
-210 um, 7 um more than the core, so the lowest summary macro of each column runs 7 um past the
-top of the state macro beside it. To keep those summary pins free, the two state macros of a
-channel stand back to back in its middle and each faces its own bank's column: state macros 0
-and 1 are R0, 2 and 3 are MY. The channel width follows from that:
+The west and east regions are narrow because the logic is small: the reload path is about
+850 um2 after scan and the retire path about 720 um2, against 2,800 um2 and 2,600 um2 of rows.
+Each keeps at least 14 um of row beside the macro halo, so that its rows get taps.
 
-- two state macros, 2 x 8.36 = 16.72 um;
-- a pin gap on each side of 3.79 um, through which the 75 pins of the state macro and the
-  lowest summary pins escape on M3 and M5;
-- 24.30 um in all (450 sites). Above the state macros the channel keeps 21.06 um of rows
-  between the halos for two lanes and the SRAM inputs' hold buffers.
+State macros
+------------
 
-The four queue macros stand in two stacks of two against the north edge of the spine: copy 0
-against bank 3 (MY) and copy 1 against bank 1 (R0), each with its pins towards the middle of
-the spine. The two stacks are 20 um apart, since each macro draws 1.5 mW in 234 um2.
+The state macros stand at the foot of their channel, back to back in its middle, each facing its
+own bank's column: state macros 0 and 1 are R0, 2 and 3 are MY. They are 42 um tall and the
+lowest summary macro beside them reaches 30 um below their top, so each gap between a state
+macro and its column carries the pins of both. The channel width follows from that:
+
+- two state macros, 2 x 8.36 um, and 0.54 um between them;
+- a pin gap of 4.06 um on each side. Each gap takes about 100 pins of the lowest summary macro
+  (rd_out and the lower wd_in bits) and 52 of the state macro's 75. In 4.06 um there are 112
+  tracks of M3 and 84 of M5, and wires can also leave on M5 to M7 over the state macro;
+- 25.38 um in all. Above the state macros the channel keeps 22.1 um of rows between the halos
+  for the lanes and the SRAM inputs' hold buffers.
+
+The four queue macros stand in two stacks of two against the north edge of the spine, 0.54 um
+off the neighbouring column: copy 0 beside bank 3 (MY) and copy 1 beside bank 1 (R0), each with
+its pins towards the middle of the spine. The two stacks are 12.1 um apart.
+
+Lanes
+-----
+
+The floorplan script can fence each lane and its bank's logic into its channel for global
+placement (odb regions and groups, found by instance name, ``lane_fences`` in the settings).
+Run 005 compared three fences with none. None gained timing beyond the 28 ps that slack moves by
+from any small change at placement, and each added 22% to 44% of wire, because a lane's inputs
+from the crossbar are far wider than the 64-bit summary. The fences are off; without them the
+placer puts each lane across its channel and the spine, next to the crossbar.
 
 Keep-outs
 ---------
@@ -70,7 +90,8 @@ row end.
 Pins
 ----
 
-Every pin is placed by script on a track, at an even spacing over its span.
+Every pin is placed by script on a track, at an even spacing over its span, and gets a buffer of
+its own in placement.
 
 ======== ====== ======================================================================
 Edge     Layer  Pins and order
@@ -98,32 +119,92 @@ The grid is written in ``flow/hiz_cull/pdn.tcl``.
 Layer      Width    Pitch    Placement                                    Track share
 ========== ======== ======== ============================================ ===========
 M1         0.018    0.27     rails on every row
-M6         0.288    8.10     VDD on a VDD rail, VSS 4.05 um above         11.4%
-M7         0.544    8.00     VDD from 4.16 um, VSS 4 um to the east       17.7%
+M6         0.288    3.78     VDD on a VDD rail, VSS 1.89 um (7 rows)      24.0%
+                             above
+M7         0.640    8.00     VDD from 4.16 um, VSS 4 um to the east       24.0%
+M7         0.288             one of a net inside each row end that has
+                             none of that net within 3 um (14 in all)
 M5         0.216    8.00     over macros only, VDD and VSS 4 um apart
 ========== ======== ======== ============================================ ===========
 
 The track share counts every track whose wire would come within the wide-metal spacing
-(0.072 um) of a strap. For M7 a strap blocks 0.544 + 2 x 0.072 + 0.032 = 0.72 um, or 11.25
-tracks of 0.064 um in every 4 um (62.5 tracks), which is 18%. For M6 it is 0.464 um, or 7.25
-tracks in every 4.05 um (63.3 tracks), which is 11.5%. Both are under the specification's 25%,
-and the floorplan check measures them on the placed DEF.
+(0.072 um) of a strap, and the layer checks measure it on the routed DEF (run 011). An M7 strap
+of 0.64 um is the widest that the deck allows (M7.W.2, run 010).
 
-Each M7 strap takes a via stack to every rail of its net that it crosses. Two points differ
-from the plan:
+Each M7 strap takes a via stack to every rail of its net that it crosses. The M6 straps are
+0.288 um wide and centred on a rail of their own net, so that they clear the stacks to the rails
+of the other net on either side; their pitch of 14 rows keeps every VDD strap on a VDD rail, and
+the shift of 7 rows puts VSS on a VSS rail. The rail under an M6 strap is shadowed by it and
+cannot take stacks from M7, so it is joined to the strap by single-cut stacks: the grid builder
+makes one for each row piece, and the script copies it under every M7 strap of the net that
+crosses the piece. With one stack a piece, a cell could sit 13.5 um of M1 (70 ohm/um) away from
+it, and those rails held the worst drop of the die (run 009).
 
-- The M6 straps are 0.288 um wide on an 8.1 um pitch instead of 0.544 um on 8 um. A strap of
-  0.544 um covers two rails, one of each net, and the grid builder then leaves the rail of the
-  other net without a via stack at any M7 crossing. A strap of 0.288 um centred on a rail of
-  its own net clears the rails on either side, and 8.1 um (30 rails) keeps every VDD strap on a
-  VDD rail. The rail under each M6 strap takes one stack up into that strap.
-- The macros' M4 rails reach the grid through M5 straps over each macro and then the M6
-  straps, not through stacks from M7. A stack from M7 to M4 passes M6, and the grid builder then
-  clears M6 over the whole macro, which cut the mesh into five parts at the bank columns.
+A row piece that ends at a macro halo or at the core edge can have the nearest M7 strap of a net
+up to 8 um away, which is where clock and hold buffers crowd. The script reads the row ends from
+the database and adds a narrow M7 strap of each missing net 0.45 um inside the end, or further
+in where a strap of the other net is within 1 um.
 
-The feed points for sign-off stand on the M7 straps on a 40 um pitch, VDD from (12.16, 12.16)
-and VSS 20 um later in x and y, 25 of each. ``scripts/feed_points.py`` writes them into
-``signoff/power.toml`` from the placed DEF and fails if any point is off a strap of its net.
+The generated M1 to M2 via of each M7 stack ends its M2 2 nm past the outer cuts, and a signal
+V1 beside it then breaks the deck's corner spacing for cuts without an M2 end cap (V1.S.3). The
+script draws M2 8 nm past the outer cuts of every such stack.
+
+The macros' M4 rails reach the grid through M5 straps over each macro and then the M6 straps,
+not through stacks from M7. A stack from M7 to M4 passes M6, and the grid builder then clears M6
+over the whole macro, which cut the mesh into five parts at the bank columns (run 001). An M5
+strap may end up to 0.5 um past its macro to reach the next M6 strap.
+
+The feed points for sign-off stand on the M7 straps on a 40 um pitch. VDD starts at
+(12.16, 12.16) and VSS at 20 um east of each VDD point, in the same rows, which gives 25 VDD and
+20 VSS points on this core, with rows of both nets within 12 um of the core's north and south
+edges. An offset of 20 um north as well left VSS with 16 points (run 009), and one of 20 um
+south left VDD 31 um from the queue macros at the north edge (run 010).
+``scripts/feed_points.py`` writes them into ``signoff/power.toml`` from the placed DEF and fails
+if any point is off a strap of its net.
+
+Clock trees
+-----------
+
+The trees are written in ``flow/hiz_cull/clock.tcl``. The four root clock gates (the clock_gate
+wrapper's ICGx1 cells on the clk port's net) are moved to the centre of the spine, straight
+above the clk pin, before the tree is built. The tree takes BUFx8, BUFx12f and BUFx16f in LVT,
+prices clock wires at M5 and bounds skew at 50 ps, which leaves room under the specification's
+80 ps for routing. The SRAM clock pins stay on the tree: the layout tool's tree builder puts them
+at the registers' depth, while taking them off and joining them to a leaf afterwards put them
+100 to 265 ps late, because the free clock's leaves lie in the spine (run 006). A gated net of
+ten registers or fewer that the builder leaves bare gets one buffer.
+
+After the tree the constraints are read again, so that the port budgets count from the mean
+clock arrival, and setup and hold are repaired at both corners with a hold margin of 10 ps and up
+to 50% more buffers. The SRAM inputs need 50 ps of hold at every corner, and the port flops need
+35 to 47 ps, since their inputs arrive at the mean clock arrival: about 1,800 hold buffers in
+all (run 011).
+
+========================== ============ ============
+Figure (run 011)           SS           FF
+========================== ============ ============
+Core skew, all registers   23.3 ps      19.0 ps
+Mean clock arrival         245 ps       146 ps
+========================== ============ ============
+
+Skew is the spread of the registers' clock arrivals (each midway between early and late) over
+every flop and macro of clk, root gates included, from the routed design's extracted wires in one
+timer session a corner.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the trimmed technology. Global routing
+holds back 25% of every layer; its last overflow was 46 tracks on 45 gcell edges over that
+share (run 011), all with free tracks, at the edges of banks 3 and 1 where wires cross the columns on M6.
+No layer adjustment or channel blockage was needed. Detailed routing ends with no violation.
+
+After routing, ``flow/hiz_cull/eco.tcl`` extracts the wires, reads them back for each corner and
+repairs only if setup or hold misses, then routes the touched nets again (incremental global
+route, their wires destroyed, detailed route). Every row is then filled and the final database,
+DEF, netlist and SPEF are written. The GDS is merged from the DEF and the cells' GDS by KLayout
+with the platform's layer map, with the LEFs named by absolute path and a check that every
+signal via of the DEF is in the GDS. The fake macros have no layout and stay empty.
 
 Scan
 ----
@@ -136,10 +217,33 @@ chain inverts at each flop. A synchronizer's first stage (stage1 of sync_2ff and
 never ends a chain: the last other flop of the chain takes the end. The ties that the RTL puts
 on scan_out are removed. scan_en drives a tree of BUFx4 built in chain order, 24 loads a buffer.
 
+Checks
+------
+
+============================ =========================================================
+Script                       Holds
+============================ =========================================================
+check_floorplan.py           placed design and flow settings: outline, macros, pins,
+                             scan, layers, grid share and feed points
+check_layers.py              routed DEF and GDS: nothing above M7, grid share of M6 and
+                             M7 at most 25%, every feed point on a strap of its net
+check_utilization.py         placed design: 53% within one point
+check_slvt.py                routed design: SLVT at most 32% of standard cells
+check_skew.py                clock arrivals of the routed design at SS and FF: core skew
+                             at most 80 ps over every register
+============================ =========================================================
+
+``make checks`` runs them all. The constraints set no slew limit on clock paths, so clock slew
+has no check of its own, and the make target fails if one appears.
+
 What was run
 ------------
 
-The flow ran to detailed placement on the present RTL, and the floorplan check passed every
-item but utilization. The early sign-off run passed the tap rule and the constraints on the
-placed DEF, with a stand-in design description. Clock trees, routing, IR drop and DRC on this
-floorplan have not been run.
+``make signoff`` built the present RTL from synthesis through every layout stage to GDS and ran
+the complete sign-off and the own checks (run 011). Every layout group of sign-off passed:
+placement, macros, grid, routing, power, IR drop (2.67% on VDD and 2.50% on VSS), DRC, LVS,
+clocks and electrical, and functional timing met setup by 42.5 ps at SS and hold by 7.8 ps at
+FF. The run failed on shift-mode setup at the reset inputs and on a crossing entry, which lie
+in the constraints and the sign-off configuration, and it has no record row yet. The own checks
+passed. The ECO stage ran and found nothing to repair. Timing views and an abstract of the
+block have not been made.

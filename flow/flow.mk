@@ -13,7 +13,8 @@ PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
 
 PNR_BLOCK_FILES := $(wildcard flow/$(PNR_DESIGN)/*.tcl)
 PNR_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
-PNR_SDC_FILES := $(wildcard constraints/*.sdc)
+# The flow's constraints and the files that they source; the sign-off modes' own files stay out.
+PNR_SDC_FILES := $(PNR_SDC) $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(PNR_SDC) 2>/dev/null)
 
 export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR PNR_HOOKS
 export PNR_BLOCK_DIR := flow/$(PNR_DESIGN)

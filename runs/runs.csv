@@ -3,3 +3,10 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 002,state macros against the lowest summary pins,place,36.5,0,-10.6,0.099,,3716,ea77f34
 003,first placement of the synthesized RTL,place,36.5,0,-10.6,0.099,,3716,ea77f34
 004,second synthesis of the RTL (20524 cells),place,31.0,0,-10.8,0.0995,,3779,5c44e1b
+005,outline at 53% (181.44 um core); lane fences measured and left off,place,58.0,0,-10.7,0.099,,3785,22ed235
+006,SRAM clock pins left on the tree builder's register tree,clock,-63.1,-129.5,10.0,,,4168,cbf46de
+007,first route; macro gaps cleared 14 M4 spacing faults; SPEF read for each corner,final,15.4,0,6.7,8,0,4333,cbf46de
+008,first sign-off run on the routed design; a buffer on every port,signoff,32.0,0,-177.6,,0,4376,06d512a
+009,complete sign-off run: IR 4.64% and 7.24%; V1.S.3 at the grid's stacks,signoff,32.0,0,-177.6,,43,4377,06d512a
+010,ir and drc on the grid fixes: M7.W.2 at 0.80 um straps; IR 4.10% and 4.60%,signoff,,,,,43,,8c90e99
+011,complete sign-off from make signoff: layout checks all pass; IR 2.67% and 2.50%,signoff,42.5,0,7.8,46,0,4382,84aec74
