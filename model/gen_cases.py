@@ -1164,6 +1164,78 @@ def case_workload(case):
     case.read(REG_RECORDS)
 
 
+def case_tracker(case):
+    case.start()
+    shallow = TilePattern(0x200000, seed=11, noise_bits=8)
+    behind = depth_z0(0x400000)
+    held = (case.own(21), 21)
+    inverse = (case.own(42), 42)
+    foreign = (case.foreign(21), 21)
+
+    # tiles one bit of the row or the local column away
+    def neighbours(x, y):
+        return [(x ^ (2 << k), y) for k in range(6)] + [(x, y ^ (1 << k)) for k in range(6)]
+
+    for x, y in [held, inverse] + neighbours(*held) + neighbours(*inverse):
+        case.reload(x, y, shallow)
+    case.barrier()
+
+    def held_round(tile, probes):
+        case.announce(*tile)
+        case.hold()
+        case.barrier()
+        for x, y in probes:
+            case.prim(LESS, x, y, z0=behind)
+        case.release()
+        case.data(shallow)
+        case.barrier()
+
+    # Sixteen announces in a row take every tracker entry once. The held tile must survive
+    # and every neighbour cull, in every entry and with each value of every tile bit.
+    for _ in range(16):
+        held_round(held, [held] + neighbours(*held))
+    for _ in range(16):
+        held_round(inverse, [inverse] + neighbours(*inverse))
+
+    # a held foreign reload does not hold back the own tile beside it
+    for _ in range(16):
+        held_round(foreign, [held])
+    case.read(REG_ERROR)
+    case.read(REG_RELOADS)
+
+
+def case_summary_macros(case):
+    case.start()
+    shallow = TilePattern(0x200000, seed=21, noise_bits=8)
+    deep = TilePattern(0xE00000, seed=22, noise_bits=8)
+    behind = depth_z0(0x400000)
+
+    # 2 x 2 own tiles, one in each bank, at the same address of summary macro m
+    def block(macro):
+        return [(case.own(10 + i), 16 * macro + 6 + j) for j in range(2) for i in range(2)]
+
+    def probe(macro):
+        (x0, y0), *_, (x1, y1) = block(macro)
+        case.prim(LESS, x0, y0, x1, y1, z0=behind)
+
+    # Each block is written while the lanes' last reads point at the block before it, in
+    # another macro of the same banks, and the two blocks cull differently.
+    chain = (0, 1, 3, 2, 0)
+    for x, y in block(chain[0]):
+        case.reload(x, y, shallow)
+    case.barrier()
+    for k in range(1, len(chain)):
+        probe(chain[k - 1])
+        case.barrier()
+        for x, y in block(chain[k]):
+            case.reload(x, y, deep if k % 2 else shallow)
+        case.barrier()
+        probe(chain[k - 1])
+        probe(chain[k])
+        case.barrier()
+    case.read(REG_RELOADS)
+
+
 CASES = (
     ("registers", "ID, CTRL read-back and the PARITY write rule, read-only writes, ERROR W1C, counters and their clear", case_registers),
     ("cull_less", "LESS and LEQUAL culling per quadrant, tolerance boundary, state direction, every function", case_cull_less),
@@ -1182,6 +1254,8 @@ CASES = (
     ("workload", "reloads at full speed under a stream of primitives of up to 2 x 2 own tiles", case_workload),
     ("window_order", "a window just before an EPOCH keeps its epoch and flags, a depth-writing ALWAYS before the first LESS", case_window_order),
     ("stale_hold", "a reload whose data is held across fifteen and sixteen EPOCHs is discarded with ERROR.STALE", case_stale_hold),
+    ("tracker", "every tracker entry holds back its own tile and no tile one bit of the row or column away", case_tracker),
+    ("summary_macros", "a reload written in one summary macro leaves the tile at its address in the others", case_summary_macros),
 )
 
 

@@ -518,3 +518,21 @@ def test_window_order_case():
             assert (value >> 128) & ALL_TILES == (0x505 if k < split else 0)
             checked += 1
     assert checked == 20
+
+
+def test_tracker_case():
+    # The held tile (42, 21) survives in all 16 entries, its twelve neighbours cull, and so
+    # does the same tile while the foreign (43, 21) is held. Likewise (84, 42).
+    assert case_outputs("tracker", x0=42, y0=21) == [(1, 0)] * 16 + [(0, 0)] * 16
+    assert case_outputs("tracker", x0=84, y0=42) == [(1, 0)] * 16
+    for x, y in ((40, 21), (106, 21), (42, 20), (42, 53), (86, 42), (20, 42), (84, 43), (84, 10)):
+        assert case_outputs("tracker", x0=x, y0=y) == [(0, 0)] * 16
+    assert case_reads("tracker", REG_ERROR) == [ERROR_FOREIGN]
+    assert case_reads("tracker", REG_RELOADS) == [26 + 32]
+
+
+def test_summary_macros_case():
+    # Blocks at rows 6, 22, 54 and 38 share their banks and addresses. Each keeps its own
+    # outcome when the next block is written: the shallow ones cull, the deep ones survive.
+    for y0, mask in ((6, 0), (22, 0x505), (54, 0), (38, 0x505)):
+        assert case_outputs("summary_macros", x0=20, y0=y0, x1=22, y1=y0 + 1) == [(mask, 0)] * 3
