@@ -1,4 +1,3 @@
-# One session for one corner, on the routed design with its extracted parasitics.
 set corner $::env(SKEW_CORNER)
 set platform_dir $::env(PNR_PLATFORM_DIR)
 source $::env(PNR_BLOCK_DIR)/setup.tcl
