@@ -46,8 +46,9 @@ stand 0.48 um (10 M4 tracks) apart, since a wire to the lowest pin of one (48 nm
 bottom) otherwise breaks M4 spacing to the obstruction of the one below (run 007). A column is
 169.44 um tall and stands flush with the north edge, which leaves 12 um of rows under it.
 
-The west and east regions are narrow because the logic is small: the reload path is about
-850 um2 after scan and the retire path about 720 um2, against 2,800 um2 and 2,600 um2 of rows.
+The west and east regions are narrow because the logic is small: by the synthesis figures,
+grown by the 30% that placement adds, the reload path takes about 850 um2 and the retire path
+about 720 um2, against 2,800 um2 and 2,600 um2 of rows.
 Each keeps at least 14 um of row beside the macro halo, so that its rows get taps.
 
 State macros
@@ -60,14 +61,14 @@ macro and its column carries the pins of both. The channel width follows from th
 
 - two state macros, 2 x 8.36 um, and 0.54 um between them;
 - a pin gap of 4.06 um on each side. Each gap takes about 100 pins of the lowest summary macro
-  (rd_out and the lower wd_in bits) and 52 of the state macro's 75. In 4.06 um there are 112
+  (rd_out and the lower wd_in bits) and about 55 of the state macro's 75. In 4.06 um there are 112
   tracks of M3 and 84 of M5, and wires can also leave on M5 to M7 over the state macro;
 - 25.38 um in all. Above the state macros the channel keeps 22.1 um of rows between the halos
   for the lanes and the SRAM inputs' hold buffers.
 
 The four queue macros stand in two stacks of two against the north edge of the spine, 0.54 um
 off the neighbouring column: copy 0 beside bank 3 (MY) and copy 1 beside bank 1 (R0), each with
-its pins towards the middle of the spine. The two stacks are 12.1 um apart.
+its pins towards the middle of the spine. The two stacks are 12.4 um apart.
 
 Lanes
 -----
