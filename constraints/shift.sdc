@@ -28,7 +28,7 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # CORE PORTS, CLK
-set core_inputs [get_ports {rst_n dep_* prim_* alloc_*} -filter "direction == input"]
+set core_inputs [get_ports {dep_* prim_* alloc_*} -filter "direction == input"]
 set core_outputs [get_ports {dep_* prim_* alloc_*} -filter "direction == output"]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -36,8 +36,8 @@ set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # AHB-LITE SLAVE, HCLK
-set_input_delay {*}$fabric -max 5000 [get_ports {hresetn ahb_*} -filter "direction == input"]
-set_input_delay {*}$fabric -min 0 [get_ports {hresetn ahb_*} -filter "direction == input"]
+set_input_delay {*}$fabric -max 5000 [get_ports ahb_* -filter "direction == input"]
+set_input_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == input"]
 set_output_delay {*}$fabric -max 5000 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
@@ -54,9 +54,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # RESETS
-# The reset inputs enter two-flop synchronizers, as in functional mode. They keep the same bound
-# of one core period to the first stages and no hold check, since their release is asynchronous
-# to either clock in both modes.
+# The reset inputs enter two-flop synchronizers, as in functional mode. They take no input delay
+# here, because the tester holds them inactive while the chains shift, and a bound of one core
+# period to the first stages with no hold check keeps them timed as asynchronous inputs.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

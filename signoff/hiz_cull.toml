@@ -108,12 +108,6 @@ modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flops in both clock domains before it resets anything"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the synchronizer flops shift as chain members"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req", "u_regs.ack", "u_core_reset.stage2"]
 reason = "request and acknowledge toggles of the register handshake, and the core's out-of-reset flag, each into a two-flop synchronizer"
