@@ -30,7 +30,7 @@ ci-model:
 	python3 model/gen_cases.py --check tests/cases
 
 ci-function: kit
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-flow: kit
 	$(MAKE) place check-floorplan
