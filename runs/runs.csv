@@ -10,3 +10,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 009,complete sign-off run: IR 4.64% and 7.24%; V1.S.3 at the grid's stacks,signoff,32.0,0,-177.6,,43,4377,06d512a
 010,ir and drc on the grid fixes: M7.W.2 at 0.80 um straps; IR 4.10% and 4.60%,signoff,,,,,43,,8c90e99
 011,complete sign-off from make signoff: layout checks all pass; IR 2.67% and 2.50%,signoff,42.5,0,7.8,46,0,4382,84aec74
+012,lane count: four lanes from the first synthesis (20534 cells) and placement (22522),place,31.0,0,-10.8,0.0995,,3779,5c44e1b
+013,complete sign-off: SIGNOFF PASS with the shift-mode constraints fixed; RTL freeze,signoff,42.5,0,7.8,46,0,4382,49c61d4
