@@ -17,7 +17,7 @@ TB_SEEDS := 1 2 3
 
 # A run passes when the last line that it prints itself is BENCH PASS.
 define tb_judge
-if grep -v -e '^- ' -e '^poppy:' -e '^\s*$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS'; then \
+if grep -v $(SIM_OWN_LINES) -e '^\s*$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS'; then \
   echo "pass  $(2)"; \
 else \
   echo "FAIL  $(2)  ($(1))"; failed=1; \
