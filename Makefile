@@ -7,6 +7,7 @@ BUILD := build
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 # The scan flush runs on the routed netlist, as signed off.
 SCAN_NETLIST ?= $(BUILD)/pnr/final.v
 -include scripts/checks_sim.mk
