@@ -245,6 +245,7 @@ the complete sign-off and the own checks (run 011). Every layout group of sign-o
 placement, macros, grid, routing, power, IR drop (2.67% on VDD and 2.50% on VSS), DRC, LVS,
 clocks and electrical, and functional timing met setup by 42.5 ps at SS and hold by 7.8 ps at
 FF. The run failed on shift-mode setup at the reset inputs and on a crossing entry, which lie
-in the constraints and the sign-off configuration, and it has no record row yet. The own checks
-passed. The ECO stage ran and found nothing to repair. Timing views and an abstract of the
-block have not been made.
+in the constraints and the sign-off configuration, and it had no record row yet. Run 013, on the
+same layout with those fixed, gave SIGNOFF PASS. The own checks passed. The ECO stage ran and
+found nothing to repair. ``make handoff`` writes the block's abstract and timing views, as the
+integration notes describe.
