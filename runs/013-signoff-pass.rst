@@ -47,6 +47,11 @@ specification's macro figures, so those figures are estimates. The drc check ran
 deck on 73 of the die's 361 windows. Two drawn mutants survive, and both change no output
 (the testbench notes give the reasoning).
 
+A second ``make signoff`` on commit 7175f8d, which changed only documents, make files and the
+testbench's log filter, reused the same layout and gave SIGNOFF PASS with 29 checks, the record
+check now among them (23 of 23 figures within 2% of ``runs/signoff.csv``). Every own check
+passed again.
+
 RTL freeze
 ----------
 

@@ -13,7 +13,7 @@ on ASAP7 with M8 and M9 removed (signals on M2 to M7) at 1.1 GHz.
 ## Status
 
 The design is signed off: `make signoff` gave **SIGNOFF PASS** at commit 49c61d4 (run 013), and
-every own check passed. The RTL is frozen at that commit. Open items are listed at the end.
+again at commit 7175f8d with the record check, and every own check passed both times. The RTL is frozen at that commit. Open items are listed at the end.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
