@@ -274,6 +274,44 @@ Clocks, resets and modes
 * Clock gates, synchronizers and SRAMs are instantiated through wrappers, and every
   clock gate's test enable is ``scan_en``.
 
+Idle behaviour and SRAM enables
+-------------------------------
+
+The idle power limit rests on two rules, which the testbench checks at the macros' pins.
+
+The unit is idle once every accepted record has left, every announced reload has been
+written or discarded, the scrub and the background pass have ended, and no register
+access or counted event is in progress. While it is idle, with ``scan_en`` low:
+
+* the four root gates (reload, cull, queue and registers) are closed, so the queue
+  macros, whose clock pins are behind the queue gate, see no clock edge;
+* no SRAM is enabled: ``ce`` of every summary and state macro and ``wen`` and ``ren`` of
+  every queue macro stay low.
+
+A root gate opens in the cycle after its unit is given work (a record for the queue and
+cull gates, an announce or a beat for the reload gate, an access or a counted event for
+the register gate) and closes in the cycle after that work ends.
+
+While the unit works, an SRAM is enabled only in a cycle whose read data is used or in
+which it is written:
+
+* a summary macro for a lane's read of one of its tiles, once for each tile test that
+  ``TESTS`` counts, and for the writer's summary write, once for each reload that
+  ``RELOADS`` counts;
+* a state macro for a lane's read, once for each tile test in its bank, for the writer's
+  state read and state write, for the scrub's 256 writes after each core reset, and for
+  the background pass, which reads each word once and writes a word back only when it
+  holds a byte of the cleared epoch; a pass read is repeated only when the write that
+  it needs cannot take the next access of the macro;
+* a queue macro for the write of each accepted record into both copies, and for at most
+  one read of each record from each copy.
+
+Between two idle states with no core reset, the summary macros are therefore enabled
+exactly ``TESTS`` + ``RELOADS`` times in all, every queue macro is written once for each
+record that ``RECORDS`` counts, and the state macros of a bank are enabled at most its
+tile tests, plus two for each reload written in it, plus 512 for each EPOCH, plus the
+pass's repeated reads.
+
 Scan
 ----
 
