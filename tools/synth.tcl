@@ -44,6 +44,10 @@ foreach folder $includes {
         lappend read_options -include $folder
     }
 }
+# Top-level parameters, such as LANES=2 for the two-lane build; empty for the signed-off block.
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend read_options -parameter $parameter
+}
 read_rtl {*}$read_options {*}$sources
 
 # Registers keep their names and polarity, so that sign-off's register-by-register checks and the

@@ -15,6 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_THREADS := 4
 SYNTH_VT ?= L R SL
 SYNTH_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+SYNTH_PARAMETERS ?=
 
 # Leaf clock gates from register enables; empty turns them off.
 SYNTH_CLOCK_GATE ?= ICGx2_ASAP7_75t_L
@@ -40,8 +41,8 @@ synth: $(SYNTH_NETLIST)
 SYNTH_SETTINGS := $(BUILD)/synth-settings.txt
 $(SYNTH_SETTINGS): settings-changed
 	@mkdir -p $(@D)
-	@echo "$(SYNTH_FILE_LIST) $(SYNTH_SDC) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE)" | cmp -s - $@ \
-	  || echo "$(SYNTH_FILE_LIST) $(SYNTH_SDC) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE)" > $@
+	@echo "$(SYNTH_FILE_LIST) $(SYNTH_SDC) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_PARAMETERS)" | cmp -s - $@ \
+	  || echo "$(SYNTH_FILE_LIST) $(SYNTH_SDC) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_PARAMETERS)" > $@
 
 $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(KIT_STAMP) $(SYNTH_SETTINGS)
 	@test -f $(SYNTH_FILE_LIST) || { echo "synthesis: file list $(SYNTH_FILE_LIST) not found"; exit 1; }
@@ -53,6 +54,7 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(KIT_STAMP) $(S
 	SYNTH_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" \
 	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/scan_enable_gates.py $(SYNTH_NETLIST) --port scan_en
@@ -63,6 +65,11 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(KIT_STAMP) $(S
 	        if (share > limit) { printf "synthesis: SLVT share %.1f%% is over %d%%\n", share, limit; exit 1 } \
 	        printf "synthesis: SLVT share %.1f%% (at most %d%%)\n", share, limit }' $(SYNTH_DIR)/size.txt \
 	  || { rm -f $(SYNTH_NETLIST); exit 1; }
+
+# The two-lane configuration, synthesized once for its size; the block is signed off at four lanes.
+.PHONY: synth-two-lanes
+synth-two-lanes:
+	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-lanes2 SYNTH_PARAMETERS=LANES=2 SYNTH_SETTINGS=$(BUILD)/synth-lanes2-settings.txt
 
 synth-clean:
 	rm -rf $(SYNTH_DIR)
