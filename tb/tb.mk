@@ -4,7 +4,7 @@
 TB_DIR := $(BUILD)/tb
 TB_TOP := hiz_cull_tb
 TB_SOURCES := tb/hiz_tb_pkg.sv tb/hiz_cull_tb.sv
-TB_INCLUDES := tb/hiz_tb_traffic.svh tb/hiz_tb_runs.svh
+TB_INCLUDES := tb/hiz_tb_traffic.svh tb/hiz_tb_runs.svh tb/models/macro_activity.svh
 TB_RTL = $(shell sed -e 's://.*::' -e '/^[+-]/d' rtl/hiz_cull.f)
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_ALL = $(TB_RTL) $(TB_MODELS) tb/kit_cells.sv $(TB_SOURCES)
@@ -24,7 +24,7 @@ else \
 fi
 endef
 
-.PHONY: sim sim-verilator sim-random-start sim-verilator-random-start
+.PHONY: sim sim-verilator sim-random-start sim-verilator-random-start sim-two-lanes
 
 # every run in the simulator
 sim:
@@ -92,5 +92,25 @@ sim-verilator-random-start: $(TB_VERILATOR_X)
 	      +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	    $(call tb_judge,$$log,$$run start $$seed); \
 	  done; \
+	done; \
+	exit $$failed
+
+# Verilator with two cull lanes, the cases and the workload
+TB_TWO_LANES_DIR := $(BUILD)/tb-two-lanes
+TB_TWO_LANES := $(TB_TWO_LANES_DIR)/V$(TB_TOP)
+TB_TWO_LANES_RUNS := test=cases test=workload
+
+$(TB_TWO_LANES): $(TB_ALL) $(TB_INCLUDES) rtl/hiz_cull.f
+	@mkdir -p $(TB_TWO_LANES_DIR)
+	verilator $(TB_VERILATOR_FLAGS) -DHIZ_LANES=2 --Mdir $(TB_TWO_LANES_DIR) $(TB_ALL) > $(TB_TWO_LANES_DIR)/build.log 2>&1 \
+	  || { tail -20 $(TB_TWO_LANES_DIR)/build.log; exit 1; }
+
+sim-two-lanes: $(TB_TWO_LANES)
+	@failed=0; \
+	for run in $(TB_TWO_LANES_RUNS); do \
+	  log=$(TB_TWO_LANES_DIR)/$$(echo $$run | tr ',=' '_-').log; \
+	  $(TB_TWO_LANES) +$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(call tb_judge,$$log,$$run with two lanes); \
+	  grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; \
 	exit $$failed
