@@ -24,7 +24,7 @@ help:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the reference model and its cases, and the flow through
 # placement with its own checks, equivalence and the early sign-off run.
-ci: ci-model ci-function ci-flow ci-equiv ci-early
+ci: ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
