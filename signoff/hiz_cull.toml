@@ -1,4 +1,4 @@
-include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml"]
+include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,82 @@
+# RTL FAULTS
+# One patch for each design review finding that the bench is meant to cover. Each must fail
+# a run of the bench on the RTL.
+[[fault]]
+patch = "tests/cases/faults/writer_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/tracker_survival.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/booking_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/root_gates_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/handshake_half.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/flags_first_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ready_before_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_cull_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/stale_marks.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_tolerance.patch"
+fails = "bench"
+
+# CROSSINGS
+# The crossings check reads connectivity alone, so the patched RTL is synthesized and linked,
+# and written unplaced in place of the routed DEF. The item is named because an unstitched
+# netlist also shows the reset pins in shift mode, which the routed design does not.
+[[fault]]
+patch = "tests/cases/faults/sync_stage.patch"
+build = "make synth && openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
+fails = "crossings:synchroniser/u_ahb.req"
+
+# OWN CHECKS
+# Each build damages one input of an own check in the copy, and the check runs as make or
+# flow/flow.mk calls it, without the layout targets ahead of it.
+[[fault]]
+name = "scan_input_moved"
+build = "python3 tests/cases/faults/move_scan_input.py build/pnr/final.v"
+command = "make scan-shift"
+says = "FAIL scan shift: 16 chains"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "four_state_ready_reset"
+patch = "tests/cases/faults/four_state_ready_reset.patch"
+build = "make synth"
+command = "make four-state"
+says = "FAIL four-state reset: 2 faults"
+
+[[fault]]
+name = "wire_on_m8"
+build = "python3 tests/cases/faults/wire_on_m8.py build/pnr/final.def"
+command = "$PYTHON_EXE scripts/check_layers.py --def build/pnr/final.def --gds build/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
+says = "FAIL no routed shape or via above M7"
+needs = ["build/pnr/final.def", "build/pnr/final.gds"]
+
+[[fault]]
+name = "register_late"
+build = "python3 tests/cases/faults/late_register.py build/pnr/reports/skew_slow.tsv"
+command = "python3 scripts/check_skew.py --reports slow=build/pnr/reports/skew_slow.tsv fast=build/pnr/reports/skew_fast.tsv"
+says = "FAIL skew clk slow"
+needs = ["build/pnr/reports/skew_slow.tsv", "build/pnr/reports/skew_fast.tsv"]
