@@ -7,6 +7,10 @@ reported only faults that they could show with a failing case. A second round, o
 plan and the requirements alone, found R13 to R18. The plan and the specification were
 changed as stated. No requirement was eased.
 
+A fault in the last column is a deliberate bug that sign-off's ``faults`` check plants in
+a copy of the design (``signoff/faults.toml``, files in ``tests/cases/faults``). The
+column names the run or check that first failed on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 40 30 17
@@ -23,7 +27,7 @@ changed as stated. No requirement was eased.
        behind it. Tile tests fall to about 0.7 a cycle during a sustained reload.
      - A window tile that matches an in-flight reload is not tested and survives. The
        walker stalls in the same cycle only on the writer's tile.
-     - Case race; runs random (race mix) and interlock; the workload run's tile-test rate during the reload (3,418 per 1,000 cycles with four lanes); both Murphi models
+     - Case race; runs random (race mix) and interlock; the workload run's tile-test rate during the reload (3,418 per 1,000 cycles with four lanes); both Murphi models. Fault ``tracker_survival`` fails the cases run (case race). Fault ``writer_stall`` is not caught yet: without the stall the booking still holds the tile's bank, and only ``STALLS`` changes, from 3 to 2 cycles for each reload in the interlock run's writer sweep, which checks only that it counts.
    * - R2
      - serious
      - The writer uses its bank at W and W+1, but windows issued at W-2 and W-1 reach the
@@ -31,27 +35,27 @@ changed as stated. No requirement was eased.
        compares against another tile's read data.
      - The writer books its bank two cycles ahead, and the walker holds back windows that
        would meet the booking.
-     - Case race; run interlock (booking sweep); the pipeline Murphi model
+     - Case race; run interlock (booking sweep); the pipeline Murphi model. Fault ``booking_late`` fails the workload run first.
    * - R3
      - serious
      - Two lanes split by row parity: a one-row box of own columns 4 to 7 goes to one
        lane at one test a cycle with no bank conflict.
      - Lane is ``c[0] ^ y[0]``. B0 with B3 and B1 with B2 face shared channels, so the
        floorplan serves two or four lanes.
-     - Not exercised: the block is built with four lanes (runs 003 and 004), and the testbench cannot set the parameter. The two-lane mapping is in the RTL and the floorplan's shared channels.
+     - Not exercised: the block is built with four lanes (runs 003 and 004), and the testbench cannot set the parameter. The two-lane mapping is in the RTL and the floorplan's shared channels. No fault.
    * - R4
      - serious
      - Bypass only into an empty queue: back-to-back primitives go through the queue
        macro and reach ``alloc_valid`` at C12, and after an 8 x 8 primitive at C25.
      - Bypass whenever the walker has read every earlier entry. The latency is measured
        on a stream of primitives of up to four tiles in distinct banks.
-     - Workload run, FIGURE cull_latency_cycles (9 against the limit of 12)
+     - Workload run, FIGURE cull_latency_cycles (9 against the limit of 12). No fault.
    * - R5
      - minor
      - The 8 x 8 limit counted in the unit's own tiles: a global 9 x 2 box would be
        tested, while the requirement passes it unculled.
      - Limit and mask in render-target tiles. Bits of the other unit's columns are 0.
-     - Cases bbox_parity0 and bbox_parity1
+     - Cases bbox_parity0 and bbox_parity1. No fault.
    * - R6
      - serious
      - Root gates are off during reset (all valids 0), so flops behind them never see the
@@ -59,7 +63,7 @@ changed as stated. No requirement was eased.
        entries.
      - Each root gate is forced on while its domain's reset is asserted. The minimum
        reset length covers synchronizer, gate and the deepest gated pipeline.
-     - Reset runs, also from random start states; the four-state reset check
+     - Reset runs, also from random start states; the four-state reset check, which fails on its own fault ``four_state_ready_reset``. Fault ``root_gates_reset`` fails the workload run first.
    * - R7
      - serious
      - A LESS tile summary at 0x4CCCCC; an ALWAYS or GREATER primitive writing 0xCCCCCC
@@ -67,7 +71,7 @@ changed as stated. No requirement was eased.
        once the first is rendered.
      - The record carries depth write. The walker's direction flags turn less culling
        off after such a primitive until the next EPOCH (see R13).
-     - Case flags; the flags Murphi model
+     - Case flags; the flags Murphi model. No fault of its own (see R13).
    * - R8
      - serious
      - A full scrub at epoch wrap: a one-tile primitive just after EPOCH 0 waits about
@@ -75,7 +79,7 @@ changed as stated. No requirement was eased.
        tested 16 epochs later.
      - Full scrub only after reset. After each EPOCH ``e`` a background pass clears
        bytes of epoch ``e + 2``, in free state-macro cycles and at most two in eight.
-     - Case epoch_wrap; run random (wrap mix); the message Murphi model
+     - Case epoch_wrap; run random (wrap mix); the message Murphi model. No fault.
    * - R9
      - serious
      - A reset of one domain alone leaves the toggle handshake half set: the core replays
@@ -84,7 +88,7 @@ changed as stated. No requirement was eased.
      - Each reset clears both halves, synchronized into the other domain. The slave
        answers ERROR until the core's out-of-reset flag has crossed. The minimum lengths
        cover the round trip.
-     - Runs reset_core, reset_ahb and reset_both, each sweeping the reset across one register access
+     - Runs reset_core, reset_ahb and reset_both, each sweeping the reset across one register access. Fault ``handshake_half`` fails the reset_core run.
    * - R10
      - serious
      - Sign-off's power counts the macros' Liberty clock energy (2.96 mW a clock pin) on
@@ -92,20 +96,20 @@ changed as stated. No requirement was eased.
        drop at the queue pair.
      - Run-time copies of the macro views without power groups, so macro power is the
        specification's figures. Queue pairs placed apart.
-     - Macro views without power groups for sign-off's power and IR checks; the sign-off run records
+     - Macro views without power groups for sign-off's power and IR checks; the sign-off run records. No fault.
    * - R11
      - serious
      - Feed points on a 40 um pitch against strap pairs on 6.4 um: three VDD feed columns
        in four and every VSS feed miss their net's straps.
      - A VDD strap every 8 um with VSS at +4 um. Every feed lands on its net.
-     - The own grid check (feed points on straps, track share); sign-off ir
+     - The own grid check (feed points on straps, track share); sign-off ir. No fault on the feed points. The same script fails on fault ``wire_on_m8``, which tests its layer rule.
    * - R12
      - minor
      - The cell budget leaves out hold buffers on 1,664 SRAM inputs and on scan shift
        paths (6,000 to 10,000 cells), which may move the lane count.
      - The count at first synthesis, grown by the first placement's additions, sets the
        lane count. The floorplan serves both (R3).
-     - Run records 003 and 004 (cell count and lane choice)
+     - Run records 003 and 004 (cell count and lane choice). No fault.
    * - R13
      - serious
      - A depth-writing ALWAYS primitive (depth 1.0) ahead of the first LESS primitive
@@ -114,7 +118,7 @@ changed as stated. No requirement was eased.
        although it is visible.
      - Two flags from each EPOCH, RISE and FALL, set by every depth-writing primitive
        including the first. Less tests need RISE clear, greater tests FALL clear.
-     - Cases flags and window_order; the flags Murphi model
+     - Cases flags and window_order; the flags Murphi model. Fault ``flags_first_write`` fails the cases run (case registers).
    * - R14
      - serious
      - At overflow, a depth-writing ALWAYS primitive still in the unit's queue is not in
@@ -123,14 +127,14 @@ changed as stated. No requirement was eased.
      - The specification requires the partial render to include every record ahead of
        its EPOCH, and the allocator to reserve space for every record the unit holds.
      - Requirement on the GPU, stated in the interface specification. No unit test can
-       show it.
+       show it, and no fault is planted.
    * - R15
      - serious
      - After a core reset alone both copies have parity 0 until software writes it, and
        a primitive arriving before then loses its tiles in the other unit's columns.
      - The ports stay not ready after every core reset until the scrub has ended and
        ``CTRL.ENABLE`` has been written, together with ``PARITY``.
-     - Reset runs (ready low until CTRL.ENABLE); case registers (the PARITY write rule)
+     - Reset runs (ready low until CTRL.ENABLE); case registers (the PARITY write rule). Fault ``ready_before_enable`` fails every run.
    * - R16
      - serious
      - A shadow-volume face with LESS, no depth write and stencil increment on depth
@@ -138,7 +142,7 @@ changed as stated. No requirement was eased.
        same problem.
      - A ``no_cull`` bit in the record. Such primitives survive in all their tiles but
        still update the direction flags.
-     - Case no_cull
+     - Case no_cull. Fault ``no_cull_ignored`` fails the cases run (case registers).
    * - R17
      - serious
      - A reload of epoch 0 still in flight when EPOCH 14's pass has cleared epoch 0 is
@@ -146,7 +150,7 @@ changed as stated. No requirement was eased.
      - A reload is marked stale once its epoch has been the current epoch plus 2, and
        the writer discards it. The specification requires those reloads to be delivered
        earlier.
-     - Cases stale and stale_hold (a reload whose data waits across fifteen EPOCHs); the message and pipeline Murphi models, which found that a discard test made only at the write lets such a reload through
+     - Cases stale and stale_hold (a reload whose data waits across fifteen EPOCHs); the message and pipeline Murphi models, which found that a discard test made only at the write lets such a reload through. Fault ``stale_marks`` fails the cases run (case stale_hold, ``ERROR.STALE``).
    * - R18
      - serious
      - A plane depth at the box origin outside the depth range, clamped by the tiler,
@@ -155,4 +159,4 @@ changed as stated. No requirement was eased.
      - Signed plane fields with a stated range, a plane tolerance of 16 depth LSB that
        the lane applies in the surviving direction, and ``no_cull`` for planes that do
        not fit.
-     - Case cull_plane
+     - Case cull_plane. Fault ``no_tolerance`` fails the cases run (case cull_less).
