@@ -463,6 +463,15 @@ and ``ahb_hprot`` is not read.
 The counters are 32 bits and wrap. A write of any value clears a counter. A write to
 ``ID``, ``STATUS`` or ``PARAMS`` gets an OKAY response and changes nothing.
 
+``STALLS`` counts the cycles in which the walker holds a window that it could otherwise
+issue. A reload write holds back a window in two ways. Each window with a tile in the
+written tile's bank is held in the cycle in which the writer books the bank and in the
+cycle of its state read. A window that holds the written tile itself is also held in the
+cycle of the state and summary write, so it issues only after the write and is tested
+against the new summary. With no EPOCH in flight and a primitive on one tile waiting
+throughout, one reload therefore adds exactly 2 to ``STALLS`` when the tile is another
+tile of the written bank, and exactly 3 when it is the written tile.
+
 ``TESTS`` counts the own tiles inside the box of every primitive that can be tested at
 all: a well-formed box of at most 8 x 8 tiles, ``no_cull`` clear, a function with a
 direction and ``CULL_OFF`` clear. Such a tile counts even when its state, its epoch or the
