@@ -14,10 +14,6 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# MODE
-# Shift mode holds scan_en high, so every flop loads from its chain and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -42,9 +38,8 @@ set_output_delay {*}$fabric -max 5000 [get_ports ahb_* -filter "direction == out
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # SCAN
-# Chains 0 to 14 shift on clk and chain 15 on hclk.
-set_input_delay {*}$core -max 5000 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Chains 0 to 14 shift on clk and chain 15 on hclk. scan_en is left free, so the shift paths into
+# SI, the capture paths into D and the scan_en tree into every SE pin are all timed at 10 ns.
 for {set chain 0} {$chain < 16} {incr chain} {
     set launch [expr {$chain < 15 ? $core : $fabric}]
     set_input_delay {*}$launch -max 5000 [get_ports "scan_in\[$chain\]"]
@@ -53,18 +48,36 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$launch -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# Every SE pin and clock gate is timed against its own shift clock, so scan_en takes a delay
+# against each: chains 0 to 14 and the clk gates are timed against clk, chain 15 and the hclk
+# gates against hclk.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+
+# Each register's hold on scan_en is checked against its own clock. Against the other clock the
+# check would compare two clock trees (about 260 ps of latency on clk and 85 ps on hclk at SS)
+# rather than edges that meet, so those pairings keep their setup check at 10 ns and lose the
+# hold check.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # RESETS
 # The reset inputs enter two-flop synchronizers, as in functional mode. They take no input delay
-# here, because the tester holds them inactive while the chains shift, and a bound of one core
-# period to the first stages with no hold check keeps them timed as asynchronous inputs.
+# here, because the tester holds them inactive while the chains shift and capture, and a bound of
+# one core period to the first stages with no hold check keeps them timed as asynchronous inputs.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CROSSINGS BETWEEN CLK AND HCLK
-# The two clocks are asynchronous in shift mode too, and no chain crosses between them. The
-# functional crossings (handshake toggles through synchronizers, held request and read data)
-# keep the functional mode's datapath bound and have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# The two clocks are asynchronous in shift mode too, and no chain crosses between them. In the
+# capture cycles the functional crossings (handshake toggles through synchronizers, held request
+# and read data) are those of functional mode, so they keep its datapath bound and have no hold
+# check. These exceptions start at the registers, because scan_en is no crossing: its delay
+# against one clock is timed at the other clock's registers as a 10 ns path, and would never
+# meet the 909 ps bound after its 5 ns input delay.
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
