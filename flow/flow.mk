@@ -28,7 +28,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan gplace place clock groute route eco finish gds layout picture layout-picture \
-  check-floorplan power-sources pnr-clean pnr-stamps
+  buffer-classes check-floorplan power-sources pnr-clean pnr-stamps
 
 floorplan: $(PNR_DIR)/floorplan.odb
 gplace: $(PNR_DIR)/gplace.odb
@@ -133,6 +133,14 @@ layout-picture: $(PNR_DIR)/final.odb
 	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/layout.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1
 	test -s doc/images/layout.png && test $$(stat -c %s doc/images/layout.png) -lt 300000
+
+# Hold and repair buffers of the final layout by what they serve: input ports by interface, SRAM
+# inputs by macro, shift paths into SI pins, and the rest.
+buffer-classes: $(PNR_DIR)/final.odb
+	CLASS_DEF=$(PNR_DIR)/final.def CLASS_OUT=$(PNR_DIR)/reports/buffer_classes.tsv \
+	  $(OPENROAD) -no_init -exit flow/scripts/buffer_classes.tcl > $(PNR_DIR)/logs/buffer_classes.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/buffer_classes.log; exit 1; }
+	sed -n '/^class /,$$p' $(PNR_DIR)/logs/buffer_classes.log
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
