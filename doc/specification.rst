@@ -354,6 +354,96 @@ ps, less the OCV derate, to reach its flop, which is enough for the buffering of
 they return to the same far L2. Clock-domain crossings are bounded by a datapath-only
 maximum delay of one core period.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Shift mode leaves ``scan_en`` free, so the shift paths into SI, the capture paths into D
+and the ``scan_en`` tree into all 5,884 SE pins (5,636 flops and 248 clock gates) are timed
+at 10 ns. ``scan_en`` takes the 5 ns shift budget against each clock, so that every SE pin
+is timed against its own clock: chains 0 to 14 and the ``clk`` gates against ``clk``, chain
+15 and the ``hclk`` gates against ``hclk``. Its delay against one clock also reaches the
+other clock's registers. Those pairings keep a setup check at 10 ns, which they meet by
+over 4 ns, and lose the hold check, which would only compare the two trees' latencies.
+
+The two modes hold 15 exceptions. The endpoint counts are those of sign-off's exceptions
+check in run 014, 6,840 in all. Case analysis is not part of that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Mode
+     - Reason
+     - Endpoints
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - func
+     - Functional operation holds ``scan_en`` low. The SE pins are timed in shift mode.
+     - not counted
+   * - ``set_max_delay 909 -ignore_clock_latency`` from ``rst_n`` and ``hresetn``
+     - func, shift
+     - Both resets are asynchronous at the pins and enter two-flop synchronizers in both
+       domains. One core period to the first stages replaces the port budget.
+     - 4 in each mode
+   * - ``set_false_path -hold`` from ``rst_n`` and ``hresetn``
+     - func, shift
+     - As above. An asynchronous input has no hold relation to either clock.
+     - 4 in each mode
+   * - ``set_max_delay 909 -ignore_clock_latency`` from ``hclk`` to ``clk``
+     - func
+     - The request and acknowledge toggles cross through two-flop synchronizers, and the
+       held request and read data are sampled only after the synchronized toggle. Every
+       path between the clocks gets a datapath bound of one core period.
+     - 201
+   * - ``set_max_delay 909 -ignore_clock_latency`` from ``clk`` to ``hclk``
+     - func
+     - As above.
+     - 35
+   * - ``set_false_path -hold`` from ``hclk`` to ``clk`` and from ``clk`` to ``hclk``
+     - func
+     - As above. The clocks are asynchronous, so no hold relation exists.
+     - 201 and 35
+   * - ``set_max_delay 909 -ignore_clock_latency`` from the ``hclk`` registers to ``clk``
+     - shift
+     - The functional crossings in the capture cycles, as in func. The bound starts at the
+       registers, so that ``scan_en`` is not bounded as a crossing.
+     - 200
+   * - ``set_max_delay 909 -ignore_clock_latency`` from the ``clk`` registers to ``hclk``
+     - shift
+     - As above.
+     - 34
+   * - ``set_false_path -hold`` from the ``hclk`` registers to ``clk`` and from the ``clk``
+       registers to ``hclk``
+     - shift
+     - As above.
+     - 200 and 34
+   * - ``set_false_path -hold`` from ``clk`` through ``scan_en`` to ``hclk``
+     - shift
+     - ``scan_en`` against ``clk`` at the ``hclk`` registers and gates, whose hold is timed
+       against ``hclk``.
+     - 61
+   * - ``set_false_path -hold`` from ``hclk`` through ``scan_en`` to ``clk``
+     - shift
+     - ``scan_en`` against ``hclk`` at the ``clk`` registers and gates, whose hold is timed
+       against ``clk``.
+     - 5,823
+
+The functional crossings count one endpoint more in each direction than in shift mode,
+because the resets take their port budget against a clock only in func, and each is also
+synchronized into the other domain. No multicycle path and no false path within one clock
+is used in either mode.
+
+Run 013 had 14 exceptions over 956 endpoints. Shift mode then held ``scan_en`` at 1, which
+left the ``scan_en`` tree untimed in both modes, and that case analysis is gone. Its
+crossing bounds started at the clocks, which would have put ``scan_en`` under the 909 ps
+bound, and they now start at the registers with the same 200 and 34 endpoints.
+
+The layout flow times functional mode with ``scan_en`` free and gives ``scan_en`` the
+shift mode's delays. It adds four multicycle paths from ``scan_en``, 11 core cycles
+(9,999 ps) and 4 fabric cycles for setup with hold at the launch edge, so that repair sees
+the shift mode's checks. It also cuts ``scan_en`` against one clock at the other clock's
+registers, which the functional 909 ps bound would otherwise take. Sign-off does not read
+these, and its shift mode times the same paths at 10 ns with no multicycle.
+
 Floorplan
 ---------
 
