@@ -27,7 +27,7 @@ column names the run or check that first failed on it.
        behind it. Tile tests fall to about 0.7 a cycle during a sustained reload.
      - A window tile that matches an in-flight reload is not tested and survives. The
        walker stalls in the same cycle only on the writer's tile.
-     - Case race; runs random (race mix) and interlock; the workload run's tile-test rate during the reload (3,418 per 1,000 cycles with four lanes); both Murphi models. Fault ``tracker_survival`` fails the cases run (case race). Fault ``writer_stall`` is not caught yet: without the stall the booking still holds the tile's bank, and only ``STALLS`` changes, from 3 to 2 cycles for each reload in the interlock run's writer sweep, which checks only that it counts.
+     - Case race; runs random (race mix) and interlock; the workload run's tile-test rate during the reload (3,434 per 1,000 cycles with four lanes); both Murphi models. Fault ``tracker_survival`` fails the cases run (case race). Fault ``writer_stall`` fails the interlock run: without the stall the booking still holds the tile's bank, so only ``STALLS`` changes, and the run requires exactly 3 held cycles for each reload under a window on the written tile (2 with the fault) and 2 for other tiles of its bank.
    * - R2
      - serious
      - The writer uses its bank at W and W+1, but windows issued at W-2 and W-1 reach the
