@@ -178,8 +178,8 @@ ten registers or fewer that the builder leaves bare gets one buffer.
 After the tree the constraints are read again, so that the port budgets count from the mean
 clock arrival, and setup and hold are repaired at both corners with a hold margin of 10 ps and up
 to 50% more buffers. The SRAM inputs need 50 ps of hold at every corner, and the port flops need
-35 to 47 ps, since their inputs arrive at the mean clock arrival: about 1,800 hold buffers in
-all (run 011).
+35 to 47 ps, since their inputs arrive at the mean clock arrival: 2,527 hold buffers in
+all (run 014, which gives them by class).
 
 ========================== ============ ============
 Figure (run 011)           SS           FF

@@ -255,8 +255,10 @@ Clocks, resets and modes
      - 10 ns
      - ``ahb_slave`` and its half of the handshake
 
-* The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 by case analysis and
-  both clocks run at 100 MHz.
+* The modes are ``func`` and ``shift``. Functional mode holds ``scan_en`` at 0 by case
+  analysis. In shift both clocks run at 100 MHz and ``scan_en`` is left free, so the shift
+  paths, the capture paths and the ``scan_en`` tree into every SE and clock-gate test-enable
+  pin are all timed at 10 ns.
 * ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a
   two-flop synchronizer and drives synchronous resets in its domain, and each is also
   synchronized into the other domain to clear that domain's half of the handshake.
