@@ -184,13 +184,13 @@ pnr-clean:
 	  $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/stamps
 
 # SIGN-OFF
-# From a clean checkout: kit, synthesis, every layout stage, the GDS and the clock reports, then
+# From a clean checkout: kit and the power-free macro views, synthesis, every layout stage, the GDS and the clock reports, then
 # the sign-off command and the own checks. The checks run even when sign-off fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
-signoff: $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
+signoff: kit $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	status=0; $(SIGNOFF) run $(or $(SIGNOFF_CONFIG),signoff/$(PNR_DESIGN).toml) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	  || status=1; $(MAKE) checks || status=1; exit $$status
