@@ -444,7 +444,9 @@ shift mode's delays. It adds four multicycle paths from ``scan_en``, 11 core cyc
 (9,999 ps) and 4 fabric cycles for setup with hold at the launch edge, so that repair sees
 the shift mode's checks. It also cuts ``scan_en`` against one clock at the other clock's
 registers, which the functional 909 ps bound would otherwise take. Sign-off does not read
-these, and its shift mode times the same paths at 10 ns with no multicycle.
+these, and its shift mode times the same paths at 10 ns with no multicycle. That shift-mode
+check is the proof that the layout's multicycles rest on, and run 014 gives its worst
+``scan_en`` paths at each corner.
 
 Floorplan
 ---------
