@@ -108,6 +108,12 @@ modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flops in both clock domains before it resets anything"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the same reset synchronizers in the capture cycles of shift mode, where scan_en is free; the tester holds both resets inactive while it shifts and captures"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.req", "u_regs.ack", "u_core_reset.stage2"]
 reason = "request and acknowledge toggles of the register handshake, and the core's out-of-reset flag, each into a two-flop synchronizer"
