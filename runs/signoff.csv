@@ -1,22 +1,22 @@
 name,figure,value
 hiz_cull,bench_cull_latency_cycles,9
 hiz_cull,bench_lanes,4
-hiz_cull,bench_power_from_ns,414.05
-hiz_cull,bench_power_to_ns,3151.33
+hiz_cull,bench_power_from_ns,558.74
+hiz_cull,bench_power_to_ns,3296.02
 hiz_cull,bench_reload_cycles_per_tile,64
 hiz_cull,bench_tests_per_kcycle,4000
-hiz_cull,bench_tests_per_kcycle_reload,3417.79
-hiz_cull,cell_area_um2,4381.74
+hiz_cull,bench_tests_per_kcycle_reload,3434.27
+hiz_cull,cell_area_um2,4276.82
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
-hiz_cull,excepted_endpoints,956
-hiz_cull,exceptions,14
-hiz_cull,hold_slack_ns,0.007783
+hiz_cull,excepted_endpoints,6840
+hiz_cull,exceptions,15
+hiz_cull,hold_slack_ns,0.008482
 hiz_cull,max_delays_ns,0.909
 hiz_cull,period_ns,0.909
-hiz_cull,power_mw,67.4546
-hiz_cull,setup_slack_ns,0.042467
+hiz_cull,power_mw,67.3903
+hiz_cull,setup_slack_ns,0.056133
 hiz_cull,synth_cells,21270
 hiz_cull,tile_tests_per_lane_kcycle,1000
-hiz_cull,timed_endpoints,26816
-hiz_cull,wire_length_um,317230
+hiz_cull,timed_endpoints,32700
+hiz_cull,wire_length_um,320199
