@@ -246,6 +246,8 @@ placement, macros, grid, routing, power, IR drop (2.67% on VDD and 2.50% on VSS)
 clocks and electrical, and functional timing met setup by 42.5 ps at SS and hold by 7.8 ps at
 FF. The run failed on shift-mode setup at the reset inputs and on a crossing entry, which lie
 in the constraints and the sign-off configuration, and it had no record row yet. Run 013, on the
-same layout with those fixed, gave SIGNOFF PASS. The own checks passed. The ECO stage ran and
-found nothing to repair. ``make handoff`` writes the block's abstract and timing views, as the
+same layout with those fixed, gave SIGNOFF PASS. Run 014, from a clean clone after the
+``scan_en`` constraints changed, placed and routed the block anew and passed again, with IR
+drop of 2.87% on VDD and 2.64% on VSS, core skew of 40.0 ps at SS, and setup met by 56.1 ps
+and hold by 8.5 ps. The own checks passed. The ECO stage ran and found nothing to repair. ``make handoff`` writes the block's abstract and timing views, as the
 integration notes describe.

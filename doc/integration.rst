@@ -5,7 +5,7 @@ hiz_cull integration
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
 them, and what the hand-off views leave out. The views described here were built from the
-routed database of run 013, which passed the complete sign-off.
+routed database of run 014, which passed the complete sign-off.
 
 Views
 -----
@@ -100,10 +100,10 @@ points on the same straps, and must draw no M7 of its own over the block, becaus
 abstract closes M7 there. Two instances placed a multiple of 40 um apart in x and y keep
 their points on one 40 um grid.
 
-With ideal sources at the feed points, the block's static drop is 2.67% on VDD and 2.50% on
-VSS, counting each SRAM at the specification's power figure. The specification's 3% limit
-holds for the sum of the levels, so the package and the top's path to each feed point may
-add at most 0.33% on VDD and 0.50% on VSS.
+With ideal sources at the feed points, the block's static drop is 2.87% on VDD and 2.64% on
+VSS (run 014), counting each SRAM at the specification's power figure. The specification's 3%
+limit holds for the sum of the levels, so the package and the top's path to each feed point
+may add at most 0.13% on VDD and 0.36% on VSS.
 
 Clocks and budgets
 ------------------
@@ -236,7 +236,10 @@ What the views leave out
 
 * Scan shift. The Liberty is functional mode only, with ``scan_en`` held at 0, so
   ``scan_en`` has no arc. Shift mode is timed flat with the netlist, the SPEF and
-  ``hiz_cull_shift.sdc``.
+  ``hiz_cull_shift.sdc``, which leaves ``scan_en`` free with a 5 ns input delay against
+  each shift clock. The top must deliver ``scan_en`` within that budget at 100 MHz. In run
+  014 the block's own ``scan_en`` tree left over 4 ns of setup slack and 50 ps of hold slack
+  at FF.
 * The paths between registers inside the block and the crossings between ``clk`` and
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
   or ``-to``. The block's only such exceptions are the bounds between its two clocks, which
@@ -294,6 +297,7 @@ view the slow clock-to-output there. The views are still written one corner a se
 What was run
 ------------
 
-``make handoff`` ran on the final layout of run 013, and both checks passed at every corner.
+``make handoff`` ran on the final layout of run 014 (and before that of run 013), and both
+checks passed at every corner.
 The views were not read into a GPU top, since none exists in this repository, and no flat
 timing across a top was run.
