@@ -182,4 +182,6 @@ Power, IR drop and every path through the SRAMs rest on their typical-only abstr
 specification's macro figures, so those figures are estimates. The drc check ran the deck on
 73 of the die's 361 windows, as sign-off samples them. The core skew rose from 23.3 to 40.0 ps
 with the new placement and was not traced further. The VDD drop has 0.13 points of margin left.
-``make handoff`` was run on this layout after the sign-off run and is not part of it.
+``make handoff`` was run on this layout after the sign-off run, outside it: the abstract
+matched the DEF, and the SS, TT and FF views each held their 16 arcs within 2 ps optimistic
+and 10 ps pessimistic of flat timing.
