@@ -9,9 +9,9 @@ carries two copies, and each owns the 32-pixel tile columns of one parity, so th
 the same for both.
 
 The block is one flat level, also named ``hiz_cull``, closed on ASAP7 with M8, M9 and
-their vias removed (signals on M2 to M7) at 1.1 GHz. About 50,000 placed instances and 24
-SRAM macros time and route as one level in minutes, and a flat block needs no split of
-the IR-drop or port budgets.
+their vias removed (signals on M2 to M7) at 1.1 GHz. About 21,000 synthesized cells
+(27,000 once the layout has added its buffers) and 24 SRAM macros time and route as one
+level in minutes, and a flat block needs no split of the IR-drop or port budgets.
 
 What the unit shows at its ports and registers is given in the interface specification.
 This document gives the plan behind it: units, memories, pipeline, clocks, floorplan and
@@ -116,9 +116,87 @@ Units
 The number of lanes is a parameter, 2 or 4. With four, lane ``l`` serves bank ``l``.
 With two, lane 0 serves banks 0 and 3 and lane 1 serves banks 1 and 2 (lane
 ``c[0] ^ y[0]``), so any horizontal or vertical pair of tiles reaches both lanes. The
-tile-test rate equals the number of lanes. The count is set from the first synthesis and
-placement so that the block comes nearest to 50,000 placed instances. The run records
-give the count and the choice.
+tile-test rate equals the number of lanes. The block is built with four lanes, the
+largest count allowed (run 012).
+
+Size as built
+~~~~~~~~~~~~~
+
+The plan put the unit at about 48,000 cells with four lanes before scan, tree and repair,
+against the requirement's estimate of about 50,000. The units came out smaller. The table
+gives the synthesized cells of run 014 (21,294 with the 24 macros), by the hierarchy that
+synthesis keeps, against the plan's figure for each unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Run 014
+     - Why it differs
+   * - Reload ingest
+     - 3,000
+     - 1,214
+     - The stencil byte of each sample is dropped at the port, so the port register holds
+       384 data bits, not 512. The tracker is 16 entries of tile, epoch, function and
+       stale mark.
+   * - Reduction tree
+     - 6,000
+     - 2,948
+     - One comparator of each pair serves both the minimum and the maximum, so the two
+       trees share their compares.
+   * - Reload writer
+     - 1,500
+     - 179
+     - It only sequences the bank's read and write. The state byte is merged in the bank.
+   * - Summary banks, sequencer
+     - 1,500
+     - 1,130
+     - as planned, for four banks
+   * - Primitive queue
+     - 3,000
+     - 793
+     - The queue's entries are in the four macros. Pointers, the input register and the
+       bypass remain.
+   * - Tile walker
+     - 1,500
+     - 741
+     - No single cause. The plan's figure was a budget made before the RTL.
+   * - Interlock and the glue between units
+     - 1,500
+     - 1,653
+     - Synthesis merges the interlock into the top level, which also holds the root gate
+       enables and the logic between units.
+   * - Crossbar
+     - 1,500
+     - 1,630
+     - as planned
+   * - Cull lanes
+     - 4 x 5,500
+     - 4 x 1,730
+     - The extreme of a linear plane over a quadrant lies at the corner that the slopes'
+       signs pick, so one adder a quadrant serves instead of one for each corner.
+   * - Mask and retire
+     - 3,000
+     - 2,990
+     - as planned
+   * - AHB-Lite slave and synchronizers
+     - 1,000
+     - 139
+     - Bursts are taken as single transfers, and only 4 bits of write data are stored.
+   * - Registers
+     - 2,500
+     - 910
+     - Five 32-bit counters and the control, status and error registers
+   * - Root clock gates
+     - 
+     - 21
+     - 
+
+The layout adds scan, the clock tree, the ``scan_en`` tree, port buffers and hold and
+repair buffers, which bring the routed block to 27,118 standard cells (run 014). Four lanes
+is the largest count that the architecture allows and the nearest to the estimate, so no
+logic is added to reach it. With two lanes synthesis gives 17,432 cells.
 
 Each lane stands beside its banks, so the 64-bit summary and the state word travel only a
 few microns. The crossbar carries the tile offsets, the shared plane and the one-bit
@@ -480,10 +558,13 @@ Floorplan
   centre of the spine, and the SRAM clock pins hang on the register tree.
 
 The core is sized from the macros and the cells. The macros take 16 x 702.2 + 4 x 351.1
-+ 4 x 234.1 = 13,576 um2. The cells were planned at about 8,000 um2 after scan, so 53%
-utilization gives a core near 41,000 um2, a square of about 203 um. The outline is
-measured at the first placement and fixed at RTL freeze. The layout note gives the
-figures as built.
++ 4 x 234.1 = 13,576 um2. After placement and its repair the standard cells take 3,924 um2
+and the taps 173 um2 (run 014), 17,674 um2 in all, so 53% utilization asks for a core of
+33,350 um2, a square of 182.6 um. Core sides step by 2.16 um (eight rows). A 181.44 um core
+gives 53.7%, and the next one up, 183.60 um, gives 52.4%, below the target, so the core is
+181.44 um square. With a 2.16 um margin on each side the die is 185.76 um square, 34,507
+um2. The outline was fixed at RTL freeze (run 013) and is held as a goal on the die area
+by the specification's limits.
 
 Power grid
 ----------
