@@ -127,12 +127,25 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 	  | tee $(PNR_DIR)/logs/picture.log
 	test -s $@
 
-# The committed picture of the routed design.
-layout-picture: $(PNR_DIR)/final.odb
-	mkdir -p doc/images
-	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/layout.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1
-	test -s doc/images/layout.png && test $$(stat -c %s doc/images/layout.png) -lt 300000
+# The committed pictures of the routed design: its cells by unit, and its routing. They read the
+# routed DEF by name rather than depend on the database, so that drawing them never starts a stage.
+PICTURE_DIR ?= $(BUILD)/pictures
+PICTURES := doc/images/layout.png doc/images/routing.png
+
+.PHONY: pictures
+pictures: layout-picture
+
+layout-picture: $(PNR_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
+	mkdir -p doc/images $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/final.def --lef $(PNR_KIT_LEFS) --out doc/images/layout.png \
+	  > $(PICTURE_DIR)/layout_picture.log 2>&1 || { cat $(PICTURE_DIR)/layout_picture.log; exit 1; }
+	cat $(PICTURE_DIR)/layout_picture.log
+	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture.tcl \
+	  > $(PICTURE_DIR)/routing_picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/routing_picture.log; exit 1; }
+	for picture in $(PICTURES); do \
+	  test -s $$picture && test $$(stat -c %s $$picture) -lt 300000 || { echo "$$picture: missing or over 300 kB"; exit 1; }; \
+	done
 
 # Hold and repair buffers of the final layout by what they serve: input ports by interface, SRAM
 # inputs by macro, shift paths into SI pins, and the rest.

@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_def import LayoutError, read_def, read_lef_masters  # noqa: E402
+
+# CLASSES
+# Cells that placement, repair, the clock tree and the scan_en tree add are named by those steps,
+# so they are matched first, before a unit prefix could claim a tie cell named after its load.
+ADDED = [
+    ("taps", r"^(PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)"),
+    ("clock tree", r"^clkbuf_"),
+    ("scan_en tree", r"^scan_enable_l"),
+    ("hold buffers", r"^hold\d"),
+    ("repair buffers", r"^(rebuffer|split|wire|remap|load_slew)\d"),
+    ("port buffers", r"^(input|output)\d"),
+]
+ADDED_PATTERNS = [(name, re.compile(pattern)) for name, pattern in ADDED]
+SYNTHESIS_NAME = re.compile(r"(^|\.)_\d+_$")
+
+# The interlock is combinational and synthesis merges it into the top level, whose only other
+# cells are the clock gate enables and a few gates of glue.
+UNITS = [
+    ("reload", r"^u_(ingest|reduce|writer|reload_gate)\."),
+    ("banks and lanes", r"^u_(bank\d|sequencer)\.|^u_xbar\.g_lane\["),
+    ("walker and interlock", r"^u_(walker|interlock|xbar|cull_gate)\.|^_\d+_$"),
+    ("queue", r"^u_(queue|queue_gate)\."),
+    ("retire", r"^u_retire\."),
+    ("AHB and registers", r"^u_(ahb|regs|regs_gate|req_sync|core_reset|core_reset_hclk|ahb_reset|ahb_reset_clk)\."),
+]
+UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
+CLASSES = [name for name, _ in UNITS] + ["added by the layout"]
+
+COLOURS = {
+    "reload": (240, 150, 30),
+    "banks and lanes": (80, 170, 240),
+    "walker and interlock": (50, 185, 90),
+    "queue": (240, 225, 60),
+    "retire": (225, 55, 55),
+    "AHB and registers": (190, 110, 230),
+    "added by the layout": (130, 130, 136),
+}
+
+# Each interface takes the colour of the unit behind it.
+PIN_GROUPS = [
+    ("dep_", "reload"),
+    ("prim_", "queue"),
+    ("alloc_", "retire"),
+    ("", "AHB and registers"),
+]
+
+MACRO_FILL = {
+    "fakeram_256x64": (44, 56, 80),
+    "fakeram7_256x32": (70, 56, 84),
+    "fakeregfile_64x64": (44, 74, 74),
+}
+MACRO_EDGE = (225, 225, 230)
+CANVAS = (250, 250, 250)
+DIE = (28, 28, 32)
+CORE = (14, 14, 16)
+DIE_EDGE = (160, 160, 165)
+CORE_EDGE = (70, 70, 76)
+
+
+def cell_class(component, master):
+    name = component.name.replace("\\", "")
+    for kind, pattern in ADDED_PATTERNS:
+        if pattern.match(name):
+            return "added by the layout", kind
+    if master.name.startswith("TIE") and not SYNTHESIS_NAME.search(name):
+        return "added by the layout", "tie cells"
+    for unit, pattern in UNIT_PATTERNS:
+        if pattern.search(name):
+            return unit, ""
+    return None, ""
+
+
+def footprint(component, master, units):
+    width, height = master.width * units, master.height * units
+    if component.orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component.x, component.y, component.x + width, component.y + height
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                           + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+class Canvas:
+    def __init__(self, size, margin, die):
+        self.size = size
+        self.margin = margin
+        self.die = die
+        self.scale = (size - 2 * margin) / max(die[2] - die[0], die[3] - die[1])
+        self.pixels = bytearray(CANVAS * (size * size))
+
+    def x(self, value):
+        return self.margin + (value - self.die[0]) * self.scale
+
+    def y(self, value):
+        return self.size - self.margin - (value - self.die[1]) * self.scale
+
+    def put(self, column, row, colour):
+        if 0 <= column < self.size and 0 <= row < self.size:
+            index = 3 * (row * self.size + column)
+            self.pixels[index:index + 3] = bytes(colour)
+
+    def box(self, rect, fill=None, edge=None):
+        left, right = round(self.x(rect[0])), round(self.x(rect[2])) - 1
+        top, bottom = round(self.y(rect[3])), round(self.y(rect[1])) - 1
+        for row in range(top, bottom + 1):
+            for column in range(left, right + 1):
+                border = row in (top, bottom) or column in (left, right)
+                if border and edge:
+                    self.put(column, row, edge)
+                elif fill:
+                    self.put(column, row, fill)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Picture of the routed layout with cells coloured by unit")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--size", type=int, default=450)
+    args = parser.parse_args()
+
+    try:
+        design = read_def(args.def_path)
+        masters = read_lef_masters(args.lef)
+    except LayoutError as error:
+        sys.exit(f"layout picture: {error}")
+    missing = sorted({component.master for component in design.components.values()} - set(masters))
+    if missing:
+        sys.exit(f"layout picture: no LEF for {', '.join(missing)}")
+
+    # SORT CELLS
+    counts = dict.fromkeys(CLASSES, 0)
+    added = dict.fromkeys([name for name, _ in ADDED] + ["tie cells"], 0)
+    cells = []
+    macros = []
+    unknown = []
+    for component in design.components.values():
+        master = masters[component.master]
+        if master.kind.startswith("BLOCK"):
+            macros.append((component, master))
+        elif master.kind.startswith("CORE SPACER"):
+            continue
+        else:
+            kind, detail = cell_class(component, master)
+            if kind is None:
+                unknown.append(component.name)
+                continue
+            counts[kind] += 1
+            if detail:
+                added[detail] += 1
+            cells.append((CLASSES.index(kind), footprint(component, master, design.units)))
+    if unknown:
+        sys.exit(f"layout picture: {len(unknown)} cells of no unit, such as {', '.join(unknown[:5])}")
+    empty = [name for name in CLASSES if counts[name] == 0]
+    if empty:
+        sys.exit(f"layout picture: no cells in {', '.join(empty)}")
+
+    # COVERAGE
+    # Cells are far smaller than a pixel, so every pixel adds up the area of each class inside it
+    # and takes the colour of the largest, shaded by how full it is.
+    canvas = Canvas(args.size, 10, design.die)
+    size = canvas.size
+    cover = [[0.0] * (size * size) for _ in CLASSES]
+    for kind, rect in cells:
+        left, right = canvas.x(rect[0]), canvas.x(rect[2])
+        top, bottom = canvas.y(rect[3]), canvas.y(rect[1])
+        area = cover[kind]
+        for row in range(int(top), int(bottom - 1e-9) + 1):
+            height = min(bottom, row + 1) - max(top, row)
+            for column in range(int(left), int(right - 1e-9) + 1):
+                area[row * size + column] += height * (min(right, column + 1) - max(left, column))
+
+    # A 3 x 3 box filter turns single placed cells into regions that read at this size.
+    smooth = []
+    for area in cover:
+        rows = [0.0] * (size * size)
+        for row in range(size):
+            base = row * size
+            for column in range(1, size - 1):
+                rows[base + column] = area[base + column - 1] + area[base + column] + area[base + column + 1]
+        blurred = [0.0] * (size * size)
+        for index in range(size, size * (size - 1)):
+            blurred[index] = (rows[index - size] + rows[index] + rows[index + size]) / 9
+        smooth.append(blurred)
+    cover = smooth
+
+    # DIE, CORE AND CELLS
+    row_left = min(row[0] for row in design.rows)
+    row_bottom = min(row[1] for row in design.rows)
+    core = (row_left, row_bottom, design.die[2] - (row_left - design.die[0]),
+            design.die[3] - (row_bottom - design.die[1]))
+    canvas.box(design.die, fill=DIE)
+    canvas.box(core, fill=CORE)
+    for index in range(size * size):
+        shares = [area[index] for area in cover]
+        total = sum(shares)
+        if total < 0.02:
+            continue
+        colour = COLOURS[CLASSES[shares.index(max(shares))]]
+        weight = min(1.0, total / 0.3)
+        base = canvas.pixels[3 * index:3 * index + 3]
+        canvas.pixels[3 * index:3 * index + 3] = bytes(
+            round(old + (new - old) * weight) for old, new in zip(base, colour))
+    canvas.box(core, edge=CORE_EDGE)
+    canvas.box(design.die, edge=DIE_EDGE)
+
+    # MACROS
+    for component, master in macros:
+        canvas.box(footprint(component, master, design.units), fill=MACRO_FILL.get(master.name, (60, 60, 60)),
+                   edge=MACRO_EDGE)
+
+    # PINS
+    # Marks stand outside the die outline, across the margin, one pixel wide.
+    length = canvas.margin - 2
+    pin_counts = {}
+    for pin in design.pins.values():
+        if pin.name in ("VDD", "VSS") or not pin.status:
+            continue
+        group = next(unit for prefix, unit in PIN_GROUPS if pin.name.startswith(prefix))
+        pin_counts[group] = pin_counts.get(group, 0) + 1
+        colour = COLOURS[group]
+        column, row = round(canvas.x(pin.x)), round(canvas.y(pin.y))
+        edges = {
+            "west": pin.x - design.die[0], "east": design.die[2] - pin.x,
+            "south": pin.y - design.die[1], "north": design.die[3] - pin.y,
+        }
+        edge = min(edges, key=edges.get)
+        for step in range(1, length + 1):
+            if edge == "west":
+                canvas.put(canvas.margin - 1 - step, row, colour)
+            elif edge == "east":
+                canvas.put(size - canvas.margin + step, row, colour)
+            elif edge == "south":
+                canvas.put(column, size - canvas.margin + step, colour)
+            else:
+                canvas.put(column, canvas.margin - 1 - step, colour)
+
+    write_png(args.out, size, size, canvas.pixels)
+
+    print(f"{'class':24s} {'cells':>7s}")
+    for name in CLASSES:
+        print(f"{name:24s} {counts[name]:7d}")
+    for name, count in added.items():
+        print(f"  {name:22s} {count:7d}")
+    for name in MACRO_FILL:
+        print(f"{name:24s} {sum(master.name == name for _, master in macros):7d}")
+    for prefix, unit in PIN_GROUPS:
+        print(f"pins {prefix or 'south':19s} {pin_counts.get(unit, 0):7d}")
+    print(f"wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
