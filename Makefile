@@ -19,7 +19,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: help ci ci-model ci-function ci-flow ci-equiv ci-early
 
 help:
-	@echo "targets: ci model sim synth equiv floorplan place picture check-floorplan signoff"
+	@echo "targets: ci model sim synth equiv floorplan place check-floorplan pictures signoff handoff release"
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the reference model and its cases, and the flow through
@@ -44,3 +44,14 @@ ci-early: ci-flow
 
 # The simulation checks join the layout's own checks, so make signoff runs them too.
 checks: scan-shift four-state power-ratio
+
+# RELEASE
+# Run from a clean checkout with build/ empty: every level under the release bars, which
+# plant the release-only faults and allow nothing open, then the own checks and the views.
+.PHONY: release
+
+release: kit $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
+	@for list in signoff/pending tb/pending; do \
+	  if [ -s $$list ]; then echo "release: $$list is not empty"; exit 1; fi; done
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release \
+	  || status=1; $(MAKE) checks || status=1; $(MAKE) handoff || status=1; exit $$status
