@@ -8,10 +8,12 @@ HANDOFF_SOURCE := $(HANDOFF_DIR)/src
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_EQUIV_DIR ?= $(BUILD)/equiv-handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := constraints/handoff.sdc
 HANDOFF_SDC_FILES := $(HANDOFF_SDC) constraints/func.sdc
+HANDOFF_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 
 # A view may be up to 10 ps more pessimistic than flat timing of the block, and 2 ps more
 # optimistic.
@@ -19,11 +21,12 @@ HANDOFF_PESSIMISM_PS := 10
 HANDOFF_OPTIMISM_PS := 2
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_SOURCE)/final.,odb def v spef gds)
+HANDOFF_NETLIST := $(HANDOFF_VIEWS)/$(PNR_DESIGN).v
 HANDOFF_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$(corner).lib)
 HANDOFF_COPIES := $(addprefix $(HANDOFF_VIEWS)/$(PNR_DESIGN),.gds .v .spef .sdc _shift.sdc)
 HANDOFF_ALL_VIEWS := $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef $(HANDOFF_TIMING_VIEWS) $(HANDOFF_COPIES)
-HANDOFF_ALL_CHECKS := $(HANDOFF_CHECKS)/abstract.log \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(corner).log)
+HANDOFF_ALL_CHECKS := $(addprefix $(HANDOFF_CHECKS)/,abstract.log \
+  $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner).log) netlist.log spef.log gds.log sdc.log sdc_shift.log copies.log)
 HANDOFF_FLAT_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).tsv)
 .SECONDARY: $(HANDOFF_FLAT_TABLES)
 
@@ -37,13 +40,30 @@ define handoff_run
 	  || { tail -20 $(HANDOFF_LOGS)/$(3).log; rm -f $@.part; exit 1; }
 endef
 
+# Runs one check with its log in HANDOFF_LOGS and shows its PASS or FAIL line. The PASS line and
+# the check's own notes, which begin with its name, become its result in HANDOFF_CHECKS. A check
+# that stops without a PASS line fails.
+define handoff_check
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
+	@rm -f $(HANDOFF_CHECKS)/$(1).log
+	@{ $(3); } > $(HANDOFF_LOGS)/check_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_LOGS)/check_$(1).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(HANDOFF_LOGS)/check_$(1).log; then \
+	    grep -q '^FAIL ' $(HANDOFF_LOGS)/check_$(1).log || { tail -20 $(HANDOFF_LOGS)/check_$(1).log; \
+	      echo "FAIL $(2): stopped with exit $$status and no result, log in $(HANDOFF_LOGS)/check_$(1).log"; }; \
+	    exit 1; fi
+	@grep -E '^(PASS )?$(2):' $(HANDOFF_LOGS)/check_$(1).log > $(HANDOFF_CHECKS)/$(1).log
+endef
+
 .PHONY: handoff handoff-source handoff-abstract handoff-timing handoff-copies handoff-checks \
-  handoff-clean handoff-force
+  handoff-clean handoff-force handoff-check-abstract handoff-check-netlist handoff-check-spef \
+  handoff-check-gds handoff-check-sdc handoff-check-sdc-shift handoff-check-copies
 
 handoff: handoff-checks handoff-copies
 	@for view in $(HANDOFF_ALL_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@echo "handoff: views in $(HANDOFF_VIEWS)"; ls -l $(HANDOFF_VIEWS)
+	@echo "handoff: checks in $(HANDOFF_CHECKS)"; grep -h '^PASS ' $(HANDOFF_ALL_CHECKS)
 
 handoff-source: $(HANDOFF_INPUTS)
 handoff-abstract: $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef
@@ -90,27 +110,100 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# CHECKS
-# The abstract is read back in a fresh session and compared with the DEF.
-$(HANDOFF_CHECKS)/abstract.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef $(HANDOFF_SOURCE)/final.def \
-    flow/scripts/handoff_check_abstract.tcl
-	$(call handoff_run,flow/scripts/handoff_check_abstract.tcl,$(HANDOFF_ENV) HANDOFF_VIEW=$< \
-	  HANDOFF_DEF=$(HANDOFF_SOURCE)/final.def $(OPENROAD),check_abstract)
-	grep "^abstract:" $(HANDOFF_LOGS)/check_abstract.log > $@
-
+# FLAT TIMING
 # Flat timing of the routed netlist at each corner, for the arcs that the views are held to.
 $(HANDOFF_CHECKS)/flat_%.tsv: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(HANDOFF_SDC_FILES) \
     flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl
 	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_$*)
 	mv $@.part $@
 
+# CHECKS
+# Each check is a target of its own (make handoff-check-gds, handoff-check-timing-SS and so on)
+# that runs on the files as they stand and rebuilds none of them. The result files below run it
+# again whenever one of its inputs is newer.
+$(HANDOFF_CHECKS)/abstract.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef $(HANDOFF_SOURCE)/final.def \
+    flow/scripts/handoff_check_abstract.tcl
+	@$(MAKE) --no-print-directory handoff-check-abstract
+
 $(HANDOFF_CHECKS)/timing_%.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN)_%.lib $(HANDOFF_CHECKS)/flat_%.tsv \
     flow/scripts/handoff_check_timing.tcl flow/scripts/handoff_arcs.tcl
-	$(call handoff_run,flow/scripts/handoff_check_timing.tcl,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_VIEW=$< \
-	  HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv \
-	  HANDOFF_WORK=$(HANDOFF_CHECKS) HANDOFF_PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) \
-	  HANDOFF_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) $(STA),check_timing_$*)
-	grep "^timing view" $(HANDOFF_LOGS)/check_timing_$*.log > $@
+	@$(MAKE) --no-print-directory handoff-check-timing-$*
+
+$(HANDOFF_CHECKS)/netlist.log: $(HANDOFF_NETLIST) $(SYNTH_SOURCES)
+	@$(MAKE) --no-print-directory handoff-check-netlist
+
+$(HANDOFF_CHECKS)/spef.log: $(HANDOFF_NETLIST) $(HANDOFF_VIEWS)/$(PNR_DESIGN).spef flow/scripts/handoff_check_spef.tcl
+	@$(MAKE) --no-print-directory handoff-check-spef
+
+$(HANDOFF_CHECKS)/gds.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN).gds $(HANDOFF_NETLIST) flow/scripts/handoff_check_gds.py \
+    scripts/check_layers.py
+	@$(MAKE) --no-print-directory handoff-check-gds
+
+$(HANDOFF_CHECKS)/sdc.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc $(HANDOFF_NETLIST) flow/scripts/handoff_check_sdc.tcl
+	@$(MAKE) --no-print-directory handoff-check-sdc
+
+$(HANDOFF_CHECKS)/sdc_shift.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc $(HANDOFF_NETLIST) \
+    flow/scripts/handoff_check_sdc.tcl
+	@$(MAKE) --no-print-directory handoff-check-sdc-shift
+
+# The copies are compared at every run, since the layout folder can change under them.
+$(HANDOFF_CHECKS)/copies.log: handoff-force $(HANDOFF_COPIES) $(HANDOFF_INPUTS)
+	@$(MAKE) --no-print-directory handoff-check-copies
+
+# Abstract against the DEF, in a fresh session.
+handoff-check-abstract:
+	$(call handoff_check,abstract,abstract,$(HANDOFF_ENV) HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN).lef \
+	  HANDOFF_DEF=$(HANDOFF_SOURCE)/final.def $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) \
+	  -exit flow/scripts/handoff_check_abstract.tcl)
+
+# Each timing view against flat timing at its corner.
+handoff-check-timing-%:
+	$(call handoff_check,timing_$*,timing view $*,$(HANDOFF_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$*.lib HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv \
+	  HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv HANDOFF_WORK=$(HANDOFF_CHECKS) \
+	  HANDOFF_PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) HANDOFF_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_timing.tcl)
+
+# Netlist against the RTL, proven by the equivalence target on the view itself. The sub-make
+# takes the view as old, so that it does not copy the layout's netlist over it first.
+HANDOFF_PROOF = if test -s $(HANDOFF_NETLIST) && $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_NETLIST) \
+  EQUIV_DIR=$(HANDOFF_EQUIV_DIR) --old-file=$(HANDOFF_NETLIST); then \
+  echo "PASS netlist: $(HANDOFF_NETLIST) (sha256 $$(sha256sum $(HANDOFF_NETLIST) | cut -c1-16)) is equal to the RTL, proof in $(HANDOFF_EQUIV_DIR)"; \
+  else echo "FAIL netlist: no proof that $(HANDOFF_NETLIST) is equal to the RTL, log in $(HANDOFF_LOGS)/check_netlist.log"; false; fi
+
+handoff-check-netlist:
+	$(call handoff_check,netlist,netlist,$(HANDOFF_PROOF))
+
+# SPEF read on the netlist, with every net that has a load annotated.
+handoff-check-spef:
+	$(call handoff_check,spef,spef,$(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_PARASITICS=$(HANDOFF_VIEWS)/$(PNR_DESIGN).spef HANDOFF_WORK=$(HANDOFF_CHECKS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_spef.tcl)
+
+# GDS with nothing above M7, and its macro cells listed with their content.
+handoff-check-gds:
+	$(call handoff_check,gds,gds,$(PYTHON_EXE) flow/scripts/handoff_check_gds.py \
+	  --gds $(HANDOFF_VIEWS)/$(PNR_DESIGN).gds --netlist $(HANDOFF_NETLIST) --design $(PNR_DESIGN) \
+	  --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --macros $(HANDOFF_MACROS))
+
+# Both modes' constraints read on the netlist with the slow Liberty, without a warning.
+handoff-check-sdc:
+	$(call handoff_check,sdc,sdc $(PNR_DESIGN).sdc,$(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc HANDOFF_WORK=$(HANDOFF_CHECKS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_sdc.tcl)
+
+handoff-check-sdc-shift:
+	$(call handoff_check,sdc_shift,sdc $(PNR_DESIGN)_shift.sdc,$(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc HANDOFF_WORK=$(HANDOFF_CHECKS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_sdc.tcl)
+
+# Copies and the database and DEF that the other views came from, against what sign-off judged.
+handoff-check-copies:
+	$(call handoff_check,copies,copies,$(PYTHON) flow/scripts/handoff_check_copies.py \
+	  $(foreach kind,gds v spef,$(HANDOFF_VIEWS)/$(PNR_DESIGN).$(kind)=$(HANDOFF_FROM)/final.$(kind)) \
+	  $(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc=constraints/func.sdc \
+	  $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc=constraints/shift.sdc \
+	  $(foreach kind,odb def,$(HANDOFF_SOURCE)/final.$(kind)=$(HANDOFF_FROM)/final.$(kind)))
 
 handoff-clean:
 	rm -rf $(HANDOFF_SOURCE) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_LOGS)

@@ -130,4 +130,4 @@ puts "abstract: $design [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um,
 dict for {key count} $sides {
   puts "abstract: side $key, $count shapes"
 }
-puts "abstract: matches $::env(HANDOFF_DEF)"
+puts "PASS abstract: matches $::env(HANDOFF_DEF)"

@@ -81,4 +81,4 @@ close $out
 if {$failed} {
   exit 1
 }
-puts "timing view $corner: [expr {[llength $arc_ports] / 3 * 2}] arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing"
+puts "PASS timing view $corner: [expr {[llength $arc_ports] / 3 * 2}] arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing"
