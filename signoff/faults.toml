@@ -80,3 +80,23 @@ build = "python3 tests/cases/faults/late_register.py build/pnr/reports/skew_slow
 command = "python3 scripts/check_skew.py --reports slow=build/pnr/reports/skew_slow.tsv fast=build/pnr/reports/skew_fast.tsv"
 says = "FAIL skew clk slow"
 needs = ["build/pnr/reports/skew_slow.tsv", "build/pnr/reports/skew_fast.tsv"]
+
+# HAND-OFF VIEWS
+# Release only. They judge the views in build/handoff, so make handoff must have run before the
+# release sign-off. Each build damages one view in the copy, and the command runs that view's
+# check on the files as they stand, so that no rule rebuilds the view from the layout first.
+[[fault]]
+name = "timing_view_output_early"
+build = "python3 tests/cases/faults/short_clock_to_output.py build/handoff/views/hiz_cull_SS.lib --pin alloc_valid --ps 30"
+command = "make handoff-check-timing-SS"
+says = "FAIL timing view SS: clock_to_output_max at alloc_valid"
+needs = ["build/handoff/views/hiz_cull_SS.lib"]
+release = true
+
+[[fault]]
+name = "abstract_pin_missing"
+build = "python3 tests/cases/faults/drop_abstract_pin.py build/handoff/views/hiz_cull.lef alloc_valid"
+command = "make handoff-check-abstract"
+says = "FAIL abstract: 992 pins against 993 in the DEF"
+needs = ["build/handoff/src/final.def"]
+release = true
