@@ -4,8 +4,9 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. The views described here were built from the
-routed database of run 014, which passed the complete sign-off.
+them, and what the hand-off views leave out. The views described here were built by ``make
+handoff`` from the routed database of run 014, which passed the complete sign-off (its final
+DEF has sha256 0419bd9a).
 
 Views
 -----
@@ -43,9 +44,16 @@ the tools' logs to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout
 
 The make include is ``flow/handoff.mk``. Its parts are ``handoff-source``,
 ``handoff-abstract``, ``handoff-timing``, ``handoff-copies`` and ``handoff-checks``. The
-recipe fails when an input is missing or empty, and when any view is missing or empty at
-the end. The constraints copies source ``/opt/signoff/sdc.tcl`` for the port budgets'
-reference pins, as the block's own runs do.
+recipe fails when an input is missing or empty, when any view is missing or empty at the
+end, and when any check below fails. The constraints copies source ``/opt/signoff/sdc.tcl``
+for the port budgets' reference pins, as the block's own runs do.
+
+``make handoff`` took 2.5 minutes from an empty ``build/handoff`` on this machine, at most
+four threads a tool. A second run with nothing changed only compares the copies again (2
+seconds). Each check is also a target of its own that runs on the files as they
+stand and rebuilds nothing (``make handoff-check-gds``, ``handoff-check-timing-SS`` and so
+on, with ``HANDOFF_DIR`` for another folder), so a delivered set of views can be checked
+again without the layout database.
 
 The timing views come from the functional constraints with ``set_driving_cell`` turned off
 while they are read. OpenROAD's ``write_timing_model`` counts the clock port's driving cell
@@ -117,12 +125,12 @@ Clocks and budgets
      - Minimum period in the view, SS / TT / FF (ps)
    * - ``clk``
      - 909 ps
-     - 214-255 / 157-190 / 126-155
-     - 868 / 685 / 591
+     - 221-277 / 167-208 / 135-170
+     - 866 / 661 / 571
    * - ``hclk``
      - 2.5 ns
-     - 64-71 / 48-53 / 39-44
-     - 435 / 303 / 232
+     - 63-71 / 47-53 / 38-43
+     - 417 / 291 / 225
 
 The insertion delay is the view's clock-tree arc from the pin to the registers at zero input
 slew, early to late. ``clk`` and ``hclk`` are asynchronous to each other, and every path
@@ -143,14 +151,14 @@ Ports                           Clock   Edge       Input delay  Output delay
 
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) belongs to ``hclk``. Every minimum delay is 0.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The budgets count from the mean clock
-arrival at the block's registers (245 ps at SS and 146 ps at FF in run 011), not from the
-pin. The top's flops that face the block must therefore be clocked about one block
+arrival at the block's registers, not from the pin. On run 014's layout that arrival is
+258 ps at SS and 155 ps at FF for ``clk``, and 83 ps and 49 ps for ``hclk``. The top's flops that face the block must therefore be clocked about one block
 insertion delay after the block's clock pin. The views carry that delay, and the hold arcs
-show it: ``prim_valid`` needs 103 ps of hold after the pin's edge at SS.
+show it: ``prim_valid`` needs 168 ps of hold after the pin's edge at SS.
 
 The top must time the views with propagated clocks. With ideal clocks the timer takes the
-view's tree delay off every arc: at SS ``prim_valid`` then reads about 408 ps of setup
-instead of 194 ps, and ``alloc_valid`` about 268 ps of clock-to-output instead of 548 ps.
+view's tree delay off every arc: at SS ``prim_valid`` then reads about 352 ps of setup
+instead of 131 ps, and ``alloc_valid`` about 285 ps of clock-to-output instead of 561 ps.
 
 The views' setup and hold arcs include the block's 5% OCV, and their clock-to-output arcs
 include none. A top that derates cell delays by 5%, as the block's sign-off does, and
@@ -202,30 +210,30 @@ are the latest and earliest output times.
 =============== ====================== ======= ======= ======= ======= ======= =======
 Port            Check                  SS flat SS diff TT flat TT diff FF flat FF diff
 =============== ====================== ======= ======= ======= ======= ======= =======
-prim_valid      setup                  194.5   0.0     126.6   -0.1    92.2    0.0
-prim_valid      hold                   102.5   0.1     86.5    0.1     74.9    0.0
-dep_valid       setup                  27.9    5.5     1.9     3.7     -5.5    2.1
-dep_valid       hold                   124.1   -0.1    104.1   0.0     90.3    0.0
-alloc_ready     setup                  185.9   -0.1    121.3   0.0     86.1    0.0
-alloc_ready     hold                   83.8    0.1     78.6    0.1     71.9    0.2
-ahb_hsel        setup (hclk)           137.1   0.0     84.4    0.0     56.5    0.0
-ahb_hsel        hold (hclk)            2.9     0.0     11.3    0.0     12.7    0.0
-alloc_valid     clock to output, max   547.3   0.8     384.1   0.2     292.8   0.4
-alloc_valid     clock to output, min   461.8   -0.1    329.4   -0.1    253.6   -0.1
-prim_ready      clock to output, max   574.9   0.5     413.8   0.2     321.3   0.5
-prim_ready      clock to output, min   498.5   -0.4    358.8   -0.3    278.5   -0.1
-dep_ready       clock to output, max   453.1   0.4     326.0   0.4     254.6   0.5
-dep_ready       clock to output, min   391.8   0.0     283.9   -0.1    221.3   -0.1
-ahb_hreadyout   clock to output, max   287.7   0.1     196.6   0.2     147.7   0.1
-ahb_hreadyout   clock to output, min   239.2   -0.1    165.5   0.0     123.8   0.0
+prim_valid      setup                  131.2   0.0     91.9    -0.1    73.6    0.0
+prim_valid      hold                   168.1   -0.1    126.0   0.1     101.2   0.0
+dep_valid       setup                  3.6     5.2     -18.2   3.6     -23.9   0.2
+dep_valid       hold                   158.1   5.6     124.8   3.7     103.8   2.8
+alloc_ready     setup                  8.3     -0.1    4.7     0.0     4.1     0.1
+alloc_ready     hold                   155.5   0.0     127.9   0.0     108.1   0.0
+ahb_hsel        setup (hclk)           136.9   0.0     84.6    0.1     55.1    0.0
+ahb_hsel        hold (hclk)            2.4     0.0     10.2    0.0     11.4    0.0
+alloc_valid     clock to output, max   560.8   0.6     393.8   0.2     300.3   0.4
+alloc_valid     clock to output, min   472.9   -0.2    336.1   -0.1    257.7   0.0
+prim_ready      clock to output, max   545.7   0.7     380.5   0.1     288.4   0.4
+prim_ready      clock to output, min   457.8   -0.2    325.6   -0.1    249.8   0.0
+dep_ready       clock to output, max   444.2   0.7     324.8   0.3     256.3   0.4
+dep_ready       clock to output, min   383.3   -0.4    281.2   -0.3    221.8   -0.1
+ahb_hreadyout   clock to output, max   287.5   0.2     196.1   0.3     146.6   0.1
+ahb_hreadyout   clock to output, min   232.5   -0.2    161.5   0.0     121.1   0.0
 =============== ====================== ======= ======= ======= ======= ======= =======
 
 Figures are in ps, and each difference is the view's figure less the flat one. Every arc
-agrees within 0.8 ps except the setup of ``dep_valid``, which the view gives 2.1 to 5.5 ps
-longer. That is pessimistic, and its cause was not traced. The check fails on a view that
-is more than 2 ps optimistic or 10 ps pessimistic on any arc.
+agrees within 0.7 ps except the setup and hold of ``dep_valid``, which the view gives 0.2
+to 5.6 ps longer. That is pessimistic, and its cause was not traced. The check fails on a
+view that is more than 2 ps optimistic or 10 ps pessimistic on any arc.
 
-The FF view's clock-to-output is the fast one (293 ps for ``alloc_valid`` against 548 ps at
+The FF view's clock-to-output is the fast one (300 ps for ``alloc_valid`` against 561 ps at
 SS), so hold at the top is not hidden by slow figures. No path from an input port reaches
 an SRAM and none from an SRAM reaches an output port, so no port arc rests on the SRAMs'
 typical-only views. The views' minimum periods include the SRAM paths inside the block and
@@ -234,6 +242,23 @@ are estimates.
 What the views leave out
 ------------------------
 
+* The SRAMs' layout. The kit has no layout for its memories, so the GDS holds an empty
+  cell for each macro master, placed where the DEF places it. The top must replace these
+  cells with the real SRAM layouts before its own DRC and LVS. The GDS check lists them:
+
+  ===================== ========== ======= =========
+  Cell                  Placements Shapes  Subcells
+  ===================== ========== ======= =========
+  ``fakeram_256x64``    16         0       0
+  ``fakeram7_256x32``   4          0       0
+  ``fakeregfile_64x64`` 4          0       0
+  ===================== ========== ======= =========
+
+* The SRAMs' real timing and power. The memories have typical-only abstracts, which the SS
+  and FF views use as they are, with twice the cells' derate. Every figure that rests on
+  them is an estimate: the views' minimum periods and the paths through the macros inside
+  the block, the block's power and its IR drop (which count each SRAM at the
+  specification's power figure).
 * Scan shift. The Liberty is functional mode only, with ``scan_en`` held at 0, so
   ``scan_en`` has no arc. Shift mode is timed flat with the netlist, the SPEF and
   ``hiz_cull_shift.sdc``, which leaves ``scan_en`` free with a 5 ns input delay against
@@ -244,13 +269,14 @@ What the views leave out
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
   or ``-to``. The block's only such exceptions are the bounds between its two clocks, which
   lie inside it.
-* Power. The Liberty has no leakage or internal power groups. Its area (17,682.5 um2) is
+* Power. The Liberty has no leakage or internal power groups. Its area (17,577.6 um2) is
   that of the cells and macros, not the outline (34,506.8 um2).
 * Antenna data. The kit has no antenna rules, so the abstract has none.
-* The SRAMs' layout. The memories are fake macros with no layout, so their cells are empty
-  in the GDS. The top must merge the memories' own GDS.
 * Corner spread of the wires. The SPEF is one extraction with the trimmed kit's rules and
   serves SS, TT and FF alike.
+* Parasitics of unloaded outputs. The SPEF has 30,621 nets for the netlist's 30,656. The
+  other 35 nets have a driver and no load, and 5 more cell outputs are unconnected (unused
+  SRAM read bits and full-adder carries), so none of these has a wire.
 * The fill and tap cells of the netlist have no Liberty, and a timer reads them as empty
   black boxes with a warning.
 
@@ -261,43 +287,182 @@ inside the block.
 Checks
 ------
 
-``make handoff`` runs two checks and fails if either fails:
+``make handoff`` checks every view and fails if any check fails. Each check prints one
+``PASS`` or ``FAIL`` line, and one that stops without a ``PASS`` line, or cannot read a file
+or a report section that it needs, fails. The results go to ``build/handoff/checks`` and
+the tools' logs to ``build/handoff/logs``.
 
-* The abstract is read back in a fresh OpenROAD session with the DEF. Size, class, pin
-  count, each pin's direction, use, shapes and side, the two supply pins, and an
-  obstruction over the whole outline on every routing layer up to M7 must match.
-* Each timing view is read in OpenSTA, and its 16 arcs are compared with flat timing of the
-  routed block at the same corner, as in the table above. A missing arc fails.
+.. list-table::
+   :header-rows: 1
 
-Each check was seen to fail once on a bad input, built by hand in a scratch copy of
-``build/handoff`` (``HANDOFF_DIR``):
+   * - View
+     - Checked against
+     - Result on run 014's views
+   * - ``hiz_cull.lef``
+     - the DEF, read back in a fresh OpenROAD session: size, class, pin count, each pin's
+       direction, use, shapes and side, the two supply pins, and an obstruction over the
+       whole outline on every routing layer up to M7
+     - PASS: 993 pins, 58 supply shapes on M7, obstructions on M1 to M7
+   * - ``hiz_cull_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - flat timing of the routed netlist and SPEF at the same corner, 16 arcs each, as in
+       the table above (a missing arc fails)
+     - PASS at each corner: within 2 ps optimistic and 10 ps pessimistic
+   * - ``hiz_cull.v``
+     - the RTL, by the equivalence target (``make equiv``) run on the view itself in
+       ``build/equiv-handoff``, with ``scan_en`` held at 0 and ``scan_out`` set aside as in
+       the synthesis proof
+     - PASS: equivalent, view sha256 dff583f2
+   * - ``hiz_cull.spef``
+     - the netlist, both read in OpenSTA: the read must give no warning, and every net with
+       a load must be annotated (none partly)
+     - PASS: every loaded net annotated, 40 unloaded outputs without a wire
+   * - ``hiz_cull.gds``
+     - the installed kit's layer map for shapes on V7, M8, V8, M9, V9 and Pad (the GDS part
+       of ``scripts/check_layers.py``), and the netlist for the count of each macro cell's
+       placements
+     - PASS: nothing above M7, 24 macro placements, every macro cell empty
+   * - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
+     - the netlist with the SS Liberty in OpenSTA, each in a session of its own: the read
+       must give no warning or error line
+     - PASS for both, clocks ``clk`` and ``hclk``
+   * - ``hiz_cull.gds``, ``.v``, ``.spef``, both SDC files, and the copied ``final.odb`` and
+       ``final.def`` that the other views came from
+     - byte for byte, the signed-off layout's files in ``build/pnr`` (``HANDOFF_FROM``) and
+       the committed ``constraints/func.sdc`` and ``shift.sdc``
+     - PASS: 7 files equal
+
+The SPEF check counts unannotated drivers from the timer's annotation report, and passes
+one only when its net has no load pin or port. The SDC check sets ``clock_tree_built`` as
+the layout does, so that the port budgets take the mean clock arrival of the built tree,
+and counts only the lines of the SDC read, since the netlist's fill and tap cells warn when
+it is linked. The copies check runs at every ``make handoff``, because the layout folder can
+change under the views.
+
+Each check was seen to fail on a bad input, built by hand in a scratch copy of
+``build/handoff`` (``HANDOFF_DIR=build/handoff/trial/NAME``, with links to the unchanged
+files) and run with ``make handoff-check-NAME``:
 
 .. list-table::
    :header-rows: 1
 
    * - Bad input
      - Failure
-   * - ``HANDOFF_FROM`` with no final layout
-     - ``final.odb is missing or empty``
-   * - ``hiz_cull.v`` emptied
-     - ``views/hiz_cull.v is missing or empty``
-   * - abstract cut to its first 4,000 lines
-     - the read fails (ODB-0292)
-   * - ``alloc_valid`` pin moved 1 um into the outline
-     - ``pin alloc_valid has shapes {M4 184676 ...} against the DEF's {M4 185676 ...}``
-   * - SS view without ``prim_valid``'s setup arc
-     - ``no setup arc at prim_valid``
-   * - SS view with ``alloc_valid``'s late rise 30 ps shorter
-     - ``clock_to_output_max at alloc_valid is 535.0 ps against 547.3 ps flat``
+   * - abstract without the pin ``alloc_valid``
+     - ``FAIL abstract: 992 pins against 993 in the DEF``
+   * - SS view with ``alloc_valid``'s late clock-to-output 30 ps shorter
+     - ``FAIL timing view SS: clock_to_output_max at alloc_valid is 530.7 ps against 560.8 ps flat``
+   * - netlist view with one AND2 (``_4890_``) made an OR2
+     - ``FAIL netlist: no proof ...``, the proof reported the designs not equivalent
+   * - netlist view missing
+     - ``FAIL netlist: no proof ...``
+   * - SPEF without the first net (``*D_NET *1``)
+     - ``FAIL spef: nets with loads but no parasitics: 1, first driven by
+       u_sequencer.scrub_count\[0\]$_DFFE_PP_/QN``
+   * - SPEF cut at 20 MB
+     - ``FAIL spef: reading ...: Error: 1670 ... line 748345, syntax error``
+   * - GDS with a 2 x 0.025 um box on M8 (80/0) in the top cell
+     - ``FAIL gds: shapes above M7 in ...: {'M8': '80/0'}``
+   * - GDS missing
+     - ``FAIL gds: cannot read: Unable to open file ...``
+   * - ``hiz_cull.sdc`` with ``prim_*`` typed ``prm_*`` in the input delays
+     - ``FAIL sdc hiz_cull.sdc: warnings or errors: 2, first: Warning 366: hiz_cull.sdc line
+       40, port 'prm_*' not found.``
+   * - ``hiz_cull_shift.sdc`` with ``set_flase_path`` for ``set_false_path``
+     - ``FAIL sdc hiz_cull_shift.sdc: the read stopped: ... invalid command name
+       "set_flase_path"``
+   * - the SPEF above, and the two SDC files above, in place of the copies
+     - ``FAIL copies: 1 differ, first .../hiz_cull.spef against build/pnr/final.spef`` (2 for
+       the SDC files)
+   * - GDS missing
+     - ``FAIL copies: cannot read .../hiz_cull.gds, or it is empty``
+
+On an earlier build of the views the recipe and the first two checks were also seen to fail
+on ``HANDOFF_FROM`` with no final layout (``final.odb is missing or empty``), an emptied
+``hiz_cull.v`` (``views/hiz_cull.v is missing or empty``), an abstract cut to its first
+4,000 lines (the read fails with ODB-0292), the ``alloc_valid`` pin moved 1 um into the
+outline, and an SS view without ``prim_valid``'s setup arc (``no setup arc at
+prim_valid``).
 
 We also wrote the FF view in one session with SS and FF both loaded (``-corner FF``), and it
 matched flat timing as the one-corner view does, so the layout tool did not give the fast
 view the slow clock-to-output there. The views are still written one corner a session.
 
+Planted faults
+--------------
+
+``signoff/faults.toml`` has two release-only faults for the views. Each build damages one
+view in the sign-off command's copy of the project, and the command runs that view's check
+with ``make handoff-check-NAME``, which rebuilds nothing, so the damaged file is the one
+judged. They need the views of ``make handoff`` in ``build/handoff``, so ``make handoff``
+must run before a release sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Expected failure
+   * - ``timing_view_output_early``
+     - ``alloc_valid``'s late clock-to-output 30 ps shorter in the SS view
+     - ``FAIL timing view SS: clock_to_output_max at alloc_valid``
+   * - ``abstract_pin_missing``
+     - the pin ``alloc_valid`` removed from the abstract
+     - ``FAIL abstract: 992 pins against 993 in the DEF``
+
+Trimmed kit and macro views
+---------------------------
+
+The block was built and signed off on the installed ASAP7 platform cut to the M7-top stack.
+``setup/trim_stack.py`` writes that platform, and the GPU top must use the same one (its
+technology LEF at least) to read the abstract:
+
+* It reads the layer stack of the kit's technology LEF and requires V7, M8, V8 and M9 right
+  above M7. Every layer above M7 is removed, which is V7, M8, V8, M9, V9 and Pad in this
+  kit.
+* It stops if any cell or macro LEF of the kit has a pin or obstruction on a removed layer.
+* It writes trimmed copies of five files: the technology LEF (the removed layers, and every
+  via, via rule and non-default rule that uses them), ``setRC.tcl`` and
+  ``openRoad/make_tracks.tcl`` (the lines that name a removed layer), the extraction rules
+  (``LayerCount 7`` and only the tables among metals 1 to 7), and the KLayout technology
+  (layer map entries and connections of the removed layers).
+* It checks that each written file names no removed layer and holds only the kit's own
+  lines, in the kit's order, and links every other file of the kit unchanged. The result
+  replaces ``build/kit/asap7`` in one step, with a summary in ``trim_stack.txt``.
+
+``setup/macro_views.py`` writes copies of the three macros' Liberty files without their
+internal power groups and with their leakage set to 0, and checks that every arc and pin is
+kept. Sign-off reads these copies at every corner and counts each SRAM at the
+specification's power figure instead. They belong with the hand-off because they set how
+the block's power and IR drop were counted.
+
+To rebuild both from the installed kit:
+
+1. Set ``FLOW_HOME`` to the installed flow (``/opt/orfs/flow`` here), so that
+   ``KIT_SOURCE`` is ``$FLOW_HOME/platforms/asap7``.
+2. Run ``make kit``. It runs ``python3 setup/trim_stack.py --kit $KIT_SOURCE --out
+   build/kit/asap7`` and ``python3 setup/macro_views.py --lib-dir $KIT_SOURCE/lib/NLDM
+   --out build/kit/macros fakeram_256x64 fakeram7_256x32 fakeregfile_64x64``.
+3. Check ``build/kit/asap7/trim_stack.txt``. For this kit it reads "removed layers V7 M8 V8
+   M9 V9 Pad" and "cell and macro LEFs checked 26, none above M7", and the technology LEF
+   goes from 862 to 739 lines.
+
+We ran both scripts again into a scratch folder and compared the result with
+``build/kit``, from which the block was built: every file and link was the same.
+
 What was run
 ------------
 
-``make handoff`` ran on the final layout of run 014 (and before that of run 013), and both
-checks passed at every corner.
+``make handoff`` ran on the final layout of run 014, and all ten checks passed: the
+abstract, the three timing views, the netlist proof, the SPEF, the GDS, both SDC files and
+the copies. The bad inputs above were run on the same views.
+
+``signoff run`` does not take ``--release`` with ``--only`` ("a release runs every check"),
+so the two release-only faults were not run by ``--release``. We ran the same two entries,
+without ``release = true``, through ``--only faults`` from a scratch configuration that
+includes them in place of ``signoff/faults.toml``. Both were caught: each command passed on
+the clean copy and failed on the damaged one with the expected line. A run of ``--only
+faults`` on ``signoff/hiz_cull.toml`` passed its 15 other faults and noted that 2 faults are
+planted only at a release.
+
 The views were not read into a GPU top, since none exists in this repository, and no flat
 timing across a top was run.
