@@ -46,12 +46,14 @@ ci-early: ci-flow
 checks: scan-shift four-state power-ratio
 
 # RELEASE
-# Run from a clean checkout with build/ empty: every level under the release bars, which
-# plant the release-only faults and allow nothing open, then the own checks and the views.
+# Run from a clean checkout with build/ empty: the views first, because the release-only
+# faults damage them, then every level under the release bars, which allow nothing open,
+# then the own checks.
 .PHONY: release
 
 release: kit $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	@for list in signoff/pending tb/pending; do \
 	  if [ -s $$list ]; then echo "release: $$list is not empty"; exit 1; fi; done
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release \
-	  || status=1; $(MAKE) checks || status=1; $(MAKE) handoff || status=1; exit $$status
+	status=0; $(MAKE) handoff || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release || status=1; \
+	  $(MAKE) checks || status=1; exit $$status
