@@ -4,9 +4,10 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. The views described here were built by ``make
-handoff`` from the routed database of run 014, which passed the complete sign-off (its final
-DEF has sha256 0419bd9a).
+them, and what the hand-off views leave out. The views of release 1.0 were built by ``make
+release`` from the routed database of run 015, which passed the release sign-off. Its layout
+is the one of run 014 (the final DEF has sha256 0419bd9a in both), and the figures below
+come from either.
 
 Views
 -----
@@ -452,17 +453,15 @@ We ran both scripts again into a scratch folder and compared the result with
 What was run
 ------------
 
-``make handoff`` ran on the final layout of run 014, and all ten checks passed: the
-abstract, the three timing views, the netlist proof, the SPEF, the GDS, both SDC files and
-the copies. The bad inputs above were run on the same views.
+``make handoff`` ran on the final layout of run 014, and again within ``make release`` in
+run 015 on a fresh clone of commit 707759e. All ten checks passed both times: the abstract,
+the three timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copies.
+The bad inputs above were run on the views of run 014.
 
-``signoff run`` does not take ``--release`` with ``--only`` ("a release runs every check"),
-so the two release-only faults were not run by ``--release``. We ran the same two entries,
-without ``release = true``, through ``--only faults`` from a scratch configuration that
-includes them in place of ``signoff/faults.toml``. Both were caught: each command passed on
-the clean copy and failed on the damaged one with the expected line. A run of ``--only
-faults`` on ``signoff/hiz_cull.toml`` passed its 15 other faults and noted that 2 faults are
-planted only at a release.
+The release sign-off of run 015 planted the two release-only faults with the other 15, and
+caught all 17: the damaged SS view failed with ``FAIL timing view SS: clock_to_output_max at
+alloc_valid``, and the abstract without a pin with ``FAIL abstract: 992 pins against 993 in
+the DEF``.
 
 The views were not read into a GPU top, since none exists in this repository, and no flat
 timing across a top was run.

@@ -13,3 +13,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 012,lane count: four lanes from the first synthesis (20534 cells) and placement (22522),place,31.0,0,-10.8,0.0995,,3779,5c44e1b
 013,complete sign-off: SIGNOFF PASS with the shift-mode constraints fixed; RTL freeze,signoff,42.5,0,7.8,46,0,4382,49c61d4
 014,complete sign-off from a clean clone: scan_en timed in shift mode and the flow; 15 planted faults caught; all mutants caught,signoff,56.1,0,8.5,62,0,4277,b6137a7
+015,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks,signoff,56.1,0,8.5,62,0,4277,707759e
