@@ -7,34 +7,31 @@ set block [ord::get_db_block]
 extract_for_timing $out_dir/route.spef
 set setup_before [worst_slack_ps max]
 set hold_before [worst_slack_ps min]
-puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps before"
-if {$setup_before >= 0 && $hold_before >= 0} {
+report_port_reference clk
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps,\
+  $slew_before slew and $capacitance_before capacitance violations before"
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $capacitance_before == 0} {
   puts "eco: nothing to repair"
   write_stage eco
   exit
 }
 
 # REPAIR
-# Cells are recorded before the repair, so that every net of a new or resized cell can lose its
-# wires and be routed again. Standing cells are locked while the new ones are legalized.
+# Cells are recorded before the repair, so that every net of a new, resized or moved cell can
+# lose its wires and be routed again. Hold repair here takes plain buffers, because a delay cell
+# that it put on a net to two queue macros 20 um apart broke the slew limit once routed.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+place_hold_cells $before
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 global_connect
 
 set touched {}
@@ -66,4 +63,7 @@ detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_iterations -verbose 1
 check_placement -verbose
+extract_for_timing $out_dir/eco.spef
+puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps,\
+  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after"
 write_stage eco

@@ -3,7 +3,13 @@ set vt_flavours {L R SL}
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 set liberty_groups {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120}
 set corners {slow SS fast FF}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {}
+lappend dont_use *x1p*_ASAP7*        ;# fractional drives, barred as in the platform: synthesis maps without them
+lappend dont_use *xp*_ASAP7*         ;# and their pin access is untried here; the delay cells are freed below
+lappend dont_use SDF*                ;# scan flops come from the scan script alone
+lappend dont_use ICG*                ;# clock gates come from the netlist alone
+lappend dont_use DFFHQx4*            ;# no scan twin
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}   ;# for hold repair at global route
 
 # REPORTS
 set slow_corner slow
@@ -69,8 +75,9 @@ set place_density 0.62
 
 # REPAIR
 set setup_margin 5
-set hold_margin 10
-set hold_buffer_percent 50           ;# the ports and the SRAM inputs need several thousand
+set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
+set hold_buffer_percent 50
+set hold_repair_options {}
 
 # CLOCK TREE
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -137,3 +137,30 @@ proc worst_slack_ps {delay} {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   get_property $path slack
 }
+
+# A new hold cell goes to the centre of the pins that it drives, so that its weak output has a
+# short wire. Legalization then finds it a site nearby.
+proc place_hold_cells {known} {
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $known [$inst getName]] || ![regexp {^hold\d+$} [$inst getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      $inst setLocation [expr {$x / $loads - [[$inst getMaster] getWidth] / 2}] [expr {$y / $loads}]
+      incr placed
+    }
+  }
+  puts "hold cells placed at their loads: $placed"
+}

@@ -13,8 +13,8 @@ report_clock_skew -digits 1 > $out_dir/reports/clock_tree_skew.rpt
 set clock_tree_built 1
 read_sdc_strict $::env(PNR_SDC)
 estimate_parasitics -placement
+# Hold waits for global route, whose wires are close enough to sign-off's to set the margin by.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_connect

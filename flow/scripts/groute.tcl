@@ -13,10 +13,15 @@ global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_port_reference clk
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The kit's delay cells serve hold repair alone. The ECO takes plain buffers.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 check_placement -verbose

@@ -79,3 +79,19 @@ proc stage_reports {stage} {
   }
   close $summary
 }
+
+# Sign-off times each corner alone, with port delays from that corner's mean register. This
+# session times all corners from one register, whose distance from each corner's mean is what
+# port hold reads better here than at sign-off.
+proc report_port_reference {clock} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set mean [mean_clock_arrival $clock $corner]
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $reference}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      flow_fail "no arrival at the port reference [get_full_name $reference]"
+    }
+    puts [format "port reference %s at %s: %.1f ps, %.1f ps from the mean register arrival" \
+      [get_full_name $reference] $corner [expr {($early + $late) / 2}] [expr {($early + $late) / 2 - $mean}]]
+  }
+}
