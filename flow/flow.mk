@@ -59,7 +59,7 @@ $(PNR_DIR)/stamps/gplace.txt: pnr-stamps
 $(PNR_DIR)/stamps/place.txt: pnr-stamps
 	$(call pnr_stamp,PLACEMENT,flow/scripts/place.tcl)
 $(PNR_DIR)/stamps/clock.txt: pnr-stamps
-	$(call pnr_stamp,REPAIR "CLOCK TREE",flow/scripts/clock.tcl $(PNR_BLOCK_DIR)/clock.tcl)
+	$(call pnr_stamp,REPAIR "CLOCK TREE" SCAN,flow/scripts/clock.tcl flow/scripts/scan.tcl $(PNR_BLOCK_DIR)/clock.tcl)
 $(PNR_DIR)/stamps/groute.txt: pnr-stamps
 	$(call pnr_stamp,REPAIR "GLOBAL ROUTE",flow/scripts/groute.tcl)
 $(PNR_DIR)/stamps/route.txt: pnr-stamps

@@ -1,8 +1,12 @@
 set load_from $::env(PNR_DIR)/place.odb
 source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
 
 # TREES
 source $block_dir/clock.tcl
+
+# SCAN ORDER
+scan_restitch
 estimate_parasitics -placement
 detailed_placement
 report_clock_skew -digits 1 > $out_dir/reports/clock_tree_skew.rpt

@@ -234,3 +234,304 @@ proc scan_enable_tree {chains buffer fanout} {
   }
   puts "scan: enable tree of $level levels, $buffers buffers"
 }
+
+# RESTITCH BY CLOCK BRANCH
+# After the tree, the flops of each clock are stitched again leaf net by leaf net, so that
+# neighbours on a chain share a clock buffer and a shift path sees almost no skew. The leaves are
+# dealt out to the clock's chains from west to east in equal counts, and a chain takes its leaves
+# north up its west half and south down its east half, as in the first stitching.
+proc scan_is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The flop or scan output that a net reaches through repeaters.
+proc scan_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {[scan_is_repeater $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    flow_fail "scan path from [$net getName] reaches [llength $found] scan inputs or outputs"
+  }
+  return [lindex $found 0]
+}
+
+# The ends of a chain keep the buffers that serve the scan ports alone: the head is the net past
+# the input port's buffers, the tail the input of the output port's buffers. Inverters there
+# come off with the old links, so that every chain inverts once a flop, as first stitched.
+proc scan_is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc scan_head_net {port} {
+  set net [$port getNet]
+  while {1} {
+    set loads [$net getITerms]
+    set loads [lmap iterm $loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![scan_is_buffer [[lindex $loads 0] getInst]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
+proc scan_tail_pin {port} {
+  set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver ""
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![scan_is_buffer $driver] || $loads != 1} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+# Repeaters left without loads are removed, back to the first cell that still drives a load.
+proc scan_drop_dead_repeaters {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![scan_is_repeater $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_leaf {flop} {
+  [[$flop findITerm CLK] getNet] getName
+}
+
+# Leaf changes and wire along a chain, in microns from flop to flop.
+proc scan_chain_figures {flops} {
+  set changes 0
+  set length 0
+  set last ""
+  foreach flop $flops {
+    lassign [scan_centre $flop] x y
+    if {$last ne ""} {
+      lassign $last last_flop last_x last_y
+      if {[scan_leaf $flop] ne [scan_leaf $last_flop]} {
+        incr changes
+      }
+      incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last [list $flop $x $y]
+  }
+  list $changes [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Leaves of one clock dealt out to its chains. A leaf that crosses a chain's count is split by
+# its flops from west to east.
+proc scan_deal_leaves {flops count} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [scan_leaf $flop] $flop
+  }
+  set entries {}
+  dict for {leaf members} $leaves {
+    set x 0
+    foreach flop $members {
+      incr x [lindex [scan_centre $flop] 0]
+    }
+    lappend entries [list [expr {$x / double([llength $members])}] [lsort -command scan_west_first $members]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $entries] {
+    lappend ordered [lindex $entry 1]
+  }
+
+  set total [llength $flops]
+  set chains {}
+  set chain {}
+  set index 0
+  foreach members $ordered {
+    foreach flop $members {
+      lappend chain $flop
+      if {[llength $chain] == ($index + 1) * $total / $count - $index * $total / $count} {
+        lappend chains $chain
+        set chain {}
+        incr index
+      }
+    }
+  }
+  return $chains
+}
+
+proc scan_west_first {a b} {
+  expr {[lindex [scan_centre $a] 0] - [lindex [scan_centre $b] 0]}
+}
+
+# A chain's leaves go north in its west half and south in its east half, each leaf's flops in
+# the same direction.
+proc scan_serpentine {chain} {
+  set leaves {}
+  foreach flop $chain {
+    dict lappend leaves [scan_leaf $flop] $flop
+  }
+  set entries {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [scan_centre $flop] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    lappend entries [list $members [expr {$x / double([llength $members])}] [expr {$y / double([llength $members])}]]
+  }
+  set entries [lsort -real -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set up [lsort -real -index 2 [lrange $entries 0 [expr {$half - 1}]]]
+  set down [lsort -real -decreasing -index 2 [lrange $entries $half end]]
+  set order {}
+  foreach entry $up {
+    lappend order {*}[lsort -command scan_south_first [lindex $entry 0]]
+  }
+  foreach entry $down {
+    lappend order {*}[lsort -decreasing -command scan_south_first [lindex $entry 0]]
+  }
+  return $order
+}
+
+proc scan_south_first {a b} {
+  expr {[lindex [scan_centre $a] 1] - [lindex [scan_centre $b] 1]}
+}
+
+proc scan_restitch {} {
+  global scan_chains scan_clock_chains out_dir
+  set block [ord::get_db_block]
+
+  # Chains as stitched, with the nets and pins at their ends
+  set heads {}
+  set tails {}
+  set old {}
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set head [scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+    set flops {}
+    set next [scan_next $head]
+    while {[string match *dbInst $next]} {
+      lappend flops $next
+      set next [scan_next [scan_output_net $next]]
+    }
+    if {[$next getName] ne "scan_out\[$index\]"} {
+      flow_fail "chain $index ends at [$next getName]"
+    }
+    lappend heads [$head getName]
+    lappend tails [scan_tail_pin $next]
+    lappend old $flops
+  }
+
+  # New chains, clock by clock, in the same order of chains
+  set new {}
+  set first 0
+  foreach {clock count} $scan_clock_chains {
+    set flops [concat {*}[lrange $old $first [expr {$first + $count - 1}]]]
+    foreach chain [scan_deal_leaves $flops $count] {
+      lappend new [scan_fix_tail [scan_serpentine $chain]]
+    }
+    incr first $count
+  }
+  if {[llength $new] != $scan_chains} {
+    flow_fail "[llength $new] chains restitched, $scan_chains planned"
+  }
+
+  # Old links off, new links on
+  set dead {}
+  foreach flops $old tail $tails {
+    foreach flop $flops {
+      set si [$flop findITerm SI]
+      lappend dead [[$si getNet] getName]
+      $si disconnect
+    }
+    lappend dead [[$tail getNet] getName]
+    $tail disconnect
+  }
+  foreach flops $new head $heads tail $tails {
+    set net [$block findNet $head]
+    foreach flop $flops {
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net $flop]
+    }
+    $tail connect $net
+  }
+  foreach name [lsort -unique $dead] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      scan_drop_dead_repeaters $net
+    }
+  }
+
+  # Reports
+  set report [open $out_dir/reports/scan_chains.tsv w]
+  puts $report "chain\tclock\tlength\tfirst\tlast"
+  set index 0
+  foreach {clock count} $scan_clock_chains {
+    foreach chain [lrange $new $index [expr {$index + $count - 1}]] {
+      puts $report "$index\t$clock\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
+      incr index
+    }
+  }
+  close $report
+  set report [open $out_dir/reports/scan_chains_clock.tsv w]
+  puts $report "chain\tlength\tleaf_changes_before\tleaf_changes_after\twire_before_um\twire_after_um\tfirst\tlast"
+  set totals {0 0 0 0}
+  set index 0
+  foreach flops $old chain $new {
+    set figures [concat [scan_chain_figures $flops] [scan_chain_figures $chain]]
+    lassign $figures changes_before wire_before changes_after wire_after
+    set totals [lmap total $totals figure [list $changes_before $changes_after $wire_before $wire_after] {
+      expr {$total + $figure}
+    }]
+    puts $report [join [list $index [llength $chain] $changes_before $changes_after [format %.0f $wire_before] \
+      [format %.0f $wire_after] [[lindex $chain 0] getName] [[lindex $chain end] getName]] \t]
+    incr index
+  }
+  close $report
+  lassign $totals changes_before changes_after wire_before wire_after
+  puts "scan: restitched by clock leaf, leaf changes $changes_before before and $changes_after after,\
+    [format %.0f $wire_before] um of chain wire before and [format %.0f $wire_after] um after"
+}
