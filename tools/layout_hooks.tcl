@@ -2,3 +2,8 @@
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound leaves room
 # under the specification's 80 ps for routing.
 set clock_tree_options {-max_skew 50}
+
+# HOLD REPAIR
+# By default laypnr's hold repair also keeps slack in hand at ends that already meet the margin,
+# which left port paths 40 ps past it. The margin alone is what the flow asks for.
+set hold_repair_options {-hold_missed_only}
