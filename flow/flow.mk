@@ -28,7 +28,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan gplace place clock groute route eco finish gds layout picture layout-picture \
-  buffer-classes check-floorplan power-sources pnr-clean pnr-stamps
+  buffer-classes hold-classes hold-spread check-floorplan power-sources pnr-clean pnr-stamps
 
 floorplan: $(PNR_DIR)/floorplan.odb
 gplace: $(PNR_DIR)/gplace.odb
@@ -154,6 +154,33 @@ buffer-classes: $(PNR_DIR)/final.odb
 	  $(OPENROAD) -no_init -exit flow/scripts/buffer_classes.tcl > $(PNR_DIR)/logs/buffer_classes.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/buffer_classes.log; exit 1; }
 	sed -n '/^class /,$$p' $(PNR_DIR)/logs/buffer_classes.log
+
+# Hold slack by the same classes at the fast corner, and setup through the hold cells at the slow
+# corner, on the routed design. HOLD_SPEF may name sign-off's extraction in place of the flow's.
+HOLD_SPEF ?= $(PNR_DIR)/final.spef
+
+hold-classes: $(PNR_DIR)/final.odb
+	for corner in fast slow; do \
+	  HOLD_CORNER=$$corner HOLD_DEF=$(PNR_DIR)/final.def HOLD_SPEF=$(HOLD_SPEF) \
+	  HOLD_OUT=$(PNR_DIR)/reports/hold_classes_$$corner.tsv \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_classes.tcl \
+	  > $(PNR_DIR)/logs/hold_classes_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/logs/hold_classes_$$corner.log; exit 1; }; \
+	  cat $(PNR_DIR)/reports/hold_classes_$$corner.tsv; \
+	done
+
+# Hold slack on global route's estimate, after its repair, against the extracted routed design,
+# for the endpoints that the repair left near its margin.
+hold-spread: $(PNR_DIR)/final.odb
+	@test -n "$(PNR)" || { echo "layout: PNR is not set; tools/tools.mk names the layout tool"; exit 1; }
+	HOLD_ODB=$(PNR_DIR)/groute.odb HOLD_OUT=$(PNR_DIR)/reports/hold_groute.tsv \
+	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_groute.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/hold_groute.log; exit 1; }
+	HOLD_ODB=$(PNR_DIR)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(PNR_DIR)/reports/hold_final.tsv \
+	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_final.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/hold_final.log; exit 1; }
+	$(PYTHON) scripts/hold_spread.py --estimate $(PNR_DIR)/reports/hold_groute.tsv \
+	  --extracted $(PNR_DIR)/reports/hold_final.tsv \
+	  --margin $$(sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(PNR_BLOCK_DIR)/setup.tcl)
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
