@@ -168,18 +168,22 @@ hold-classes: $(PNR_DIR)/final.odb
 	  cat $(PNR_DIR)/reports/hold_classes_$$corner.tsv; \
 	done
 
-# Hold slack on global route's estimate, after its repair, against the extracted routed design,
-# for the endpoints that the repair left near its margin.
+# Hold slack on global route's estimate, after its repair, against the flow's extraction of the
+# routed design and, with HOLD_SIGNOFF naming sign-off's timing facts of the fast corner
+# (build/signoff/full/timing/func/FF/sta.tsv after make signoff), against sign-off's, for the
+# endpoints that the flow leaves near its margin.
+HOLD_SIGNOFF ?=
+
 hold-spread: $(PNR_DIR)/final.odb
 	@test -n "$(PNR)" || { echo "layout: PNR is not set; tools/tools.mk names the layout tool"; exit 1; }
 	HOLD_ODB=$(PNR_DIR)/groute.odb HOLD_OUT=$(PNR_DIR)/reports/hold_groute.tsv \
 	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_groute.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/hold_groute.log; exit 1; }
-	HOLD_ODB=$(PNR_DIR)/final.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(PNR_DIR)/reports/hold_final.tsv \
+	HOLD_ODB=$(PNR_DIR)/final.odb HOLD_SPEF=$(PNR_DIR)/final.spef HOLD_OUT=$(PNR_DIR)/reports/hold_final.tsv \
 	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_final.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/hold_final.log; exit 1; }
 	$(PYTHON) scripts/hold_spread.py --estimate $(PNR_DIR)/reports/hold_groute.tsv \
-	  --extracted $(PNR_DIR)/reports/hold_final.tsv \
+	  --extracted $(PNR_DIR)/reports/hold_final.tsv $(if $(HOLD_SIGNOFF),--signoff $(HOLD_SIGNOFF)) \
 	  --margin $$(sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(PNR_BLOCK_DIR)/setup.tcl)
 
 check-floorplan: $(PNR_DIR)/place.odb
