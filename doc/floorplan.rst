@@ -176,10 +176,7 @@ at the registers' depth, while taking them off and joining them to a leaf afterw
 ten registers or fewer that the builder leaves bare gets one buffer.
 
 After the tree the constraints are read again, so that the port budgets count from the mean
-clock arrival, and setup and hold are repaired at both corners with a hold margin of 10 ps and up
-to 50% more buffers. The SRAM inputs need 50 ps of hold at every corner, and the port flops need
-35 to 47 ps, since their inputs arrive at the mean clock arrival: 2,527 hold buffers in
-all (run 014, which gives them by class).
+clock arrival, and setup is repaired at both corners. Hold waits for global route.
 
 ========================== ============ ============
 Figure (run 011)           SS           FF
@@ -192,6 +189,52 @@ Skew is the spread of the registers' clock arrivals (each midway between early a
 every flop and macro of clk, root gates included, from the routed design's extracted wires in one
 timer session a corner.
 
+Core skew rose to 40.0 ps at SS with the placement of run 014, which spread the 64 summary
+registers of the reduction tree across the die after the flow's ``scan_en`` constraints changed.
+The tree builder then moved the two leaf clock gates that drive them (``u_reduce.clockgate$_1``
+and ``$_2``, behind the reload root gate) into the spine and hung their registers one level deeper
+on 50 um of wire, which alone takes 8.4 ps of the rise; the rest is one more level behind every
+root gate. Those registers carry no hold cells on their D pins. Holding the gates in place or
+bounding skew at 30 ps brought skew to 35.8 or 24.2 ps, but with the hold repair of release 1.0
+each cost about 700 hold buffers, and with the new hold repair the 30 ps bound gave 752 hold
+cells against 753 without it, in a trial on the same placement. The tree stays as it is, and
+core skew stands at 42.4 ps at SS in run 016.
+
+Hold repair
+-----------
+
+Hold is repaired at global route and again on extracted wires in the ECO stage, both at both
+corners with a margin of 8 ps on top of the specification's 8 ps of uncertainty:
+
+* At global route the repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+  fractional-drive bar of the flow's cell list holds back from every other step. One delay cell
+  replaces the two or three buffers that a port path used to take.
+* The repair pads only the endpoints under the margin. By default the layout tool also keeps slack
+  in hand at endpoints that already meet it, which left port paths 40 ps past the margin (the
+  setting is in ``tools/``).
+* The ECO repairs on the flow's own extraction whatever global route's estimate left short, with
+  plain buffers, because a delay cell that drove two queue macros 20 um apart broke the slew limit
+  once routed. It also repairs slew and capacitance first, places each new hold cell at the centre
+  of its loads and extracts again to report the result.
+
+The margin covers what changes between the flow's timing and sign-off's. ``make hold-spread``
+compares the endpoints' hold slack on global route's estimate, on the flow's extraction and in
+sign-off's timing at FF. On run 016, at the endpoints that the flow's extraction puts within
+10 ps above the margin, sign-off reads up to 7.2 ps less (3.8 ps at the SRAM inputs and 6.4 ps
+on the shift paths). The port flops lead that spread:
+sign-off times each corner alone and takes the port delays from that corner's mean register,
+while the flow's session of both corners takes one register for both, whose early arrival at FF
+stood 2.6 ps after sign-off's. The margin is the largest of these differences, rounded up.
+Global route's estimate spreads further (up to 10.2 ps), and the ECO takes that up: in run 016
+it repaired 32 endpoints with 29 buffers.
+
+The port flops and the SRAM inputs still take most of the hold cells. The depth and primitive
+flops are clocked about 25 ps after the mean arrival at FF, which is where their ports' delays
+count from. Every SRAM input asks for 50 ps of hold in the macros' typical-only views, and the
+macro clock pins stand 16 to 23 ps after their launching registers. The flow cannot change the
+macros' views. Clocking the bank macros one tree level earlier saved 155 hold buffers on their
+inputs but cost 192 more on the queue register files and the ports, so it was not kept.
+
 Routing
 -------
 
@@ -201,8 +244,8 @@ share (run 011), all with free tracks, at the edges of banks 3 and 1 where wires
 No layer adjustment or channel blockage was needed. Detailed routing ends with no violation.
 
 After routing, ``flow/hiz_cull/eco.tcl`` extracts the wires, reads them back for each corner and
-repairs only if setup or hold misses, then routes the touched nets again (incremental global
-route, their wires destroyed, detailed route). Every row is then filled and the final database,
+repairs only if setup or hold misses or a slew or capacitance limit is broken, then routes the
+touched nets again (incremental global route, their wires destroyed, detailed route). Every row is then filled and the final database,
 DEF, netlist and SPEF are written. The GDS is merged from the DEF and the cells' GDS by KLayout
 with the platform's layer map, with the LEFs named by absolute path and a check that every
 signal via of the DEF is in the GDS. The fake macros have no layout and stay empty.
@@ -214,9 +257,17 @@ After the floorplan every DFFHQNx* flop becomes its SDFHx* twin of the same driv
 After the first global placement the flops of clk are cut into 15 stripes of equal count from
 west to east, and those of hclk form chain 15. A chain runs up the west half of its stripe and
 down the east half, from scan_in[k] to scan_out[k] on the south edge. SDFH has only QN, so every
-chain inverts at each flop. A synchronizer's first stage (stage1 of sync_2ff and reset_sync)
-never ends a chain: the last other flop of the chain takes the end. The ties that the RTL puts
-on scan_out are removed. scan_en drives a tree of BUFx4 built in chain order, 24 loads a buffer.
+chain inverts at each flop. scan_en drives a tree of BUFx4 built in chain order, 24 loads a
+buffer. The ties that the RTL puts on scan_out are removed.
+
+After the clock tree the chains are stitched again by clock leaf. The flops of each clock are
+dealt out to its chains in equal counts from west to east a leaf net at a time, splitting a leaf
+only where a chain is full, and a chain takes its leaves north up its west half and south down
+its east half. Neighbours on a chain then share a clock buffer, so a shift path sees almost no
+skew. On run 016 the leaf changes along the chains fell from 2,893 to 356 and the chain wire grew
+from 12.9 to 19.6 mm, and the shift paths took 29 hold cells against 632 in release 1.0. The
+buffers of the scan ports stay, and no chain ends on a synchronizer's first stage (stage1 of
+sync_2ff and reset_sync): the last other flop of the chain takes the end.
 
 Checks
 ------
@@ -249,5 +300,9 @@ in the constraints and the sign-off configuration, and it had no record row yet.
 same layout with those fixed, gave SIGNOFF PASS. Run 014, from a clean clone after the
 ``scan_en`` constraints changed, placed and routed the block anew and passed again, with IR
 drop of 2.87% on VDD and 2.64% on VSS, core skew of 40.0 ps at SS, and setup met by 56.1 ps
-and hold by 8.5 ps. The own checks passed. The ECO stage ran and found nothing to repair. ``make handoff`` writes the block's abstract and timing views, as the
+and hold by 8.5 ps. The own checks passed. The ECO stage ran and found nothing to repair.
+Run 016, from a clean clone after the hold repair and the chain order changed, passed again
+on a new routed layout with the same placement: 685 hold cells against 2,527, setup met by
+38.9 ps at SS and hold by 3.2 ps at FF, IR drop of 2.83% on VDD and 2.77% on VSS, and core
+skew of 42.4 ps at SS. ``make handoff`` writes the block's abstract and timing views, as the
 integration notes describe.

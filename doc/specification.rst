@@ -194,7 +194,7 @@ synthesis keeps, against the plan's figure for each unit.
      - 
 
 The layout adds scan, the clock tree, the ``scan_en`` tree, port buffers and hold and
-repair buffers, which bring the routed block to 27,118 standard cells (run 014). Four lanes
+repair buffers, which bring the routed block to 25,261 standard cells (run 016). Four lanes
 is the largest count that the architecture allows and the nearest to the estimate, so no
 logic is added to reach it. With two lanes synthesis gives 17,432 cells.
 
@@ -398,8 +398,9 @@ Scan
 Full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, so no chain
 crosses a clock and no lockup latch is needed. Flops are swapped to SDFH after the
 floorplan (its output is QN only, so chains invert), chains are stitched by location
-after the first global placement, and ``scan_en`` gets a buffer tree. No chain ends on a
-synchronizer's first stage.
+after the first global placement, and ``scan_en`` gets a buffer tree. After the clock tree
+the chains are stitched again a clock leaf at a time, with the same lengths, so that
+neighbours on a chain share a clock buffer. No chain ends on a synchronizer's first stage.
 
 Timing budgets
 --------------

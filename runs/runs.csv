@@ -14,3 +14,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 013,complete sign-off: SIGNOFF PASS with the shift-mode constraints fixed; RTL freeze,signoff,42.5,0,7.8,46,0,4382,49c61d4
 014,complete sign-off from a clean clone: scan_en timed in shift mode and the flow; 15 planted faults caught; all mutants caught,signoff,56.1,0,8.5,62,0,4277,b6137a7
 015,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks,signoff,56.1,0,8.5,62,0,4277,707759e
+016,hold repair at global route with delay cells; chains stitched by clock leaf after the tree: 685 hold cells against 2527,signoff,38.9,0,3.2,42,0,4112,844830e
