@@ -4,10 +4,10 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. The views of release 1.0 were built by ``make
-release`` from the routed database of run 015, which passed the release sign-off. Its layout
-is the one of run 014 (the final DEF has sha256 0419bd9a in both), and the figures below
-come from either.
+them, and what the hand-off views leave out. The views of release 1.1 were built by ``make
+release`` from the routed database of run 017, which passed the release sign-off. Its layout
+is the one of run 016 (the final DEF has sha256 42ada7d8 in both), and the figures below
+come from either unless they name another run.
 
 Views
 -----
@@ -109,10 +109,10 @@ points on the same straps, and must draw no M7 of its own over the block, becaus
 abstract closes M7 there. Two instances placed a multiple of 40 um apart in x and y keep
 their points on one 40 um grid.
 
-With ideal sources at the feed points, the block's static drop is 2.87% on VDD and 2.64% on
-VSS (run 014), counting each SRAM at the specification's power figure. The specification's 3%
+With ideal sources at the feed points, the block's static drop is 2.83% on VDD and 2.77% on
+VSS (run 016), counting each SRAM at the specification's power figure. The specification's 3%
 limit holds for the sum of the levels, so the package and the top's path to each feed point
-may add at most 0.13% on VDD and 0.36% on VSS.
+may add at most 0.17% on VDD and 0.23% on VSS.
 
 Clocks and budgets
 ------------------
@@ -152,14 +152,15 @@ Ports                           Clock   Edge       Input delay  Output delay
 
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) belongs to ``hclk``. Every minimum delay is 0.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The budgets count from the mean clock
-arrival at the block's registers, not from the pin. On run 014's layout that arrival is
-258 ps at SS and 155 ps at FF for ``clk``, and 83 ps and 49 ps for ``hclk``. The top's flops that face the block must therefore be clocked about one block
+arrival at the block's registers, not from the pin. On run 016's layout that arrival is
+259 ps at SS and 156 ps at FF for ``clk``, and 84 ps and 49 ps for ``hclk``. The top's flops that face the block must therefore be clocked about one block
 insertion delay after the block's clock pin. The views carry that delay, and the hold arcs
-show it: ``prim_valid`` needs 168 ps of hold after the pin's edge at SS.
+show it: ``prim_valid`` needs 163 ps of hold after the pin's edge at SS.
 
 The top must time the views with propagated clocks. With ideal clocks the timer takes the
-view's tree delay off every arc: at SS ``prim_valid`` then reads about 352 ps of setup
-instead of 131 ps, and ``alloc_valid`` about 285 ps of clock-to-output instead of 561 ps.
+view's tree delay off every arc: on run 014's views at SS ``prim_valid`` then read about
+352 ps of setup instead of 131 ps, and ``alloc_valid`` about 285 ps of clock-to-output instead
+of 561 ps.
 
 The views' setup and hold arcs include the block's 5% OCV, and their clock-to-output arcs
 include none. A top that derates cell delays by 5%, as the block's sign-off does, and
@@ -211,30 +212,30 @@ are the latest and earliest output times.
 =============== ====================== ======= ======= ======= ======= ======= =======
 Port            Check                  SS flat SS diff TT flat TT diff FF flat FF diff
 =============== ====================== ======= ======= ======= ======= ======= =======
-prim_valid      setup                  131.2   0.0     91.9    -0.1    73.6    0.0
-prim_valid      hold                   168.1   -0.1    126.0   0.1     101.2   0.0
-dep_valid       setup                  3.6     5.2     -18.2   3.6     -23.9   0.2
-dep_valid       hold                   158.1   5.6     124.8   3.7     103.8   2.8
-alloc_ready     setup                  8.3     -0.1    4.7     0.0     4.1     0.1
-alloc_ready     hold                   155.5   0.0     127.9   0.0     108.1   0.0
-ahb_hsel        setup (hclk)           136.9   0.0     84.6    0.1     55.1    0.0
-ahb_hsel        hold (hclk)            2.4     0.0     10.2    0.0     11.4    0.0
-alloc_valid     clock to output, max   560.8   0.6     393.8   0.2     300.3   0.4
-alloc_valid     clock to output, min   472.9   -0.2    336.1   -0.1    257.7   0.0
-prim_ready      clock to output, max   545.7   0.7     380.5   0.1     288.4   0.4
-prim_ready      clock to output, min   457.8   -0.2    325.6   -0.1    249.8   0.0
-dep_ready       clock to output, max   444.2   0.7     324.8   0.3     256.3   0.4
-dep_ready       clock to output, min   383.3   -0.4    281.2   -0.3    221.8   -0.1
-ahb_hreadyout   clock to output, max   287.5   0.2     196.1   0.3     146.6   0.1
-ahb_hreadyout   clock to output, min   232.5   -0.2    161.5   0.0     121.1   0.0
+prim_valid      setup                  147.7   0.1     98.7    0.0     75.5    0.0
+prim_valid      hold                   163.2   0.1     124.3   0.0     101.8   0.0
+dep_valid       setup                  4.4     4.0     -11.1   0.3     -16.9   0.2
+dep_valid       hold                   150.5   3.6     123.9   0.0     107.1   0.0
+alloc_ready     setup                  119.7   0.4     67.1    0.7     40.5    0.1
+alloc_ready     hold                   187.1   -0.1    148.1   0.1     123.2   0.0
+ahb_hsel        setup (hclk)           136.5   0.0     84.3    0.0     54.8    0.0
+ahb_hsel        hold (hclk)            0.2     0.0     8.8     0.0     10.9    0.0
+alloc_valid     clock to output, max   557.0   0.7     391.3   0.3     298.6   0.4
+alloc_valid     clock to output, min   467.3   -0.1    333.1   -0.1    256.0   0.0
+prim_ready      clock to output, max   578.2   0.7     404.3   0.1     305.5   0.4
+prim_ready      clock to output, min   504.1   -0.1    354.1   -0.1    268.1   -0.1
+dep_ready       clock to output, max   462.9   0.7     337.5   0.3     264.2   0.4
+dep_ready       clock to output, min   398.6   -0.3    291.7   -0.2    229.3   -0.2
+ahb_hreadyout   clock to output, max   287.8   0.2     196.3   0.2     147.1   0.1
+ahb_hreadyout   clock to output, min   233.1   -0.1    162.0   0.0     121.7   0.0
 =============== ====================== ======= ======= ======= ======= ======= =======
 
 Figures are in ps, and each difference is the view's figure less the flat one. Every arc
-agrees within 0.7 ps except the setup and hold of ``dep_valid``, which the view gives 0.2
-to 5.6 ps longer. That is pessimistic, and its cause was not traced. The check fails on a
+agrees within 0.7 ps except the setup and hold of ``dep_valid`` at SS, which the view gives
+4.0 and 3.6 ps longer. That is pessimistic, and its cause was not traced. The check fails on a
 view that is more than 2 ps optimistic or 10 ps pessimistic on any arc.
 
-The FF view's clock-to-output is the fast one (300 ps for ``alloc_valid`` against 561 ps at
+The FF view's clock-to-output is the fast one (299 ps for ``alloc_valid`` against 557 ps at
 SS), so hold at the top is not hidden by slow figures. No path from an input port reaches
 an SRAM and none from an SRAM reaches an output port, so no port arc rests on the SRAMs'
 typical-only views. The views' minimum periods include the SRAM paths inside the block and
@@ -270,12 +271,12 @@ What the views leave out
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
   or ``-to``. The block's only such exceptions are the bounds between its two clocks, which
   lie inside it.
-* Power. The Liberty has no leakage or internal power groups. Its area (17,577.6 um2) is
+* Power. The Liberty has no leakage or internal power groups. Its area (17,412.5 um2) is
   that of the cells and macros, not the outline (34,506.8 um2).
 * Antenna data. The kit has no antenna rules, so the abstract has none.
 * Corner spread of the wires. The SPEF is one extraction with the trimmed kit's rules and
   serves SS, TT and FF alike.
-* Parasitics of unloaded outputs. The SPEF has 30,621 nets for the netlist's 30,656. The
+* Parasitics of unloaded outputs. The SPEF has 28,764 nets for the netlist's 28,799. The
   other 35 nets have a driver and no load, and 5 more cell outputs are unconnected (unused
   SRAM read bits and full-adder carries), so none of these has a wire.
 * The fill and tap cells of the netlist have no Liberty, and a timer reads them as empty
@@ -298,7 +299,7 @@ the tools' logs to ``build/handoff/logs``.
 
    * - View
      - Checked against
-     - Result on run 014's views
+     - Result on release 1.1's views (run 017)
    * - ``hiz_cull.lef``
      - the DEF, read back in a fresh OpenROAD session: size, class, pin count, each pin's
        direction, use, shapes and side, the two supply pins, and an obstruction over the
@@ -312,7 +313,7 @@ the tools' logs to ``build/handoff/logs``.
      - the RTL, by the equivalence target (``make equiv``) run on the view itself in
        ``build/equiv-handoff``, with ``scan_en`` held at 0 and ``scan_out`` set aside as in
        the synthesis proof
-     - PASS: equivalent, view sha256 dff583f2
+     - PASS: equivalent, view sha256 3d82206a
    * - ``hiz_cull.spef``
      - the netlist, both read in OpenSTA: the read must give no warning, and every net with
        a load must be annotated (none partly)
@@ -454,14 +455,15 @@ What was run
 ------------
 
 ``make handoff`` ran on the final layout of run 014, and again within ``make release`` in
-run 015 on a fresh clone of commit 707759e. All ten checks passed both times: the abstract,
-the three timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copies.
-The bad inputs above were run on the views of run 014.
+run 015 on a fresh clone of commit 707759e for release 1.0. For release 1.1 it ran within
+``make release`` in run 017 on a fresh clone of commit 2a6a138. All ten checks passed each
+time: the abstract, the three timing views, the netlist proof, the SPEF, the GDS, both SDC
+files and the copies. The bad inputs above were run on the views of run 014.
 
-The release sign-off of run 015 planted the two release-only faults with the other 15, and
-caught all 17: the damaged SS view failed with ``FAIL timing view SS: clock_to_output_max at
-alloc_valid``, and the abstract without a pin with ``FAIL abstract: 992 pins against 993 in
-the DEF``.
+The release sign-offs of runs 015 and 017 planted the two release-only faults with the other
+15, and caught all 17 each time: the damaged SS view failed with ``FAIL timing view SS:
+clock_to_output_max at alloc_valid``, and the abstract without a pin with ``FAIL abstract: 992
+pins against 993 in the DEF``.
 
 The views were not read into a GPU top, since none exists in this repository, and no flat
 timing across a top was run.

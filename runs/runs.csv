@@ -15,3 +15,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014,complete sign-off from a clean clone: scan_en timed in shift mode and the flow; 15 planted faults caught; all mutants caught,signoff,56.1,0,8.5,62,0,4277,b6137a7
 015,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks,signoff,56.1,0,8.5,62,0,4277,707759e
 016,hold repair at global route with delay cells; chains stitched by clock leaf after the tree: 685 hold cells against 2527,signoff,38.9,0,3.2,42,0,4112,844830e
+017,release 1.1: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks; 685 hold cells,signoff,38.9,0,3.2,42,0,4112,2a6a138
