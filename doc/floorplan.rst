@@ -178,12 +178,12 @@ ten registers or fewer that the builder leaves bare gets one buffer.
 After the tree the constraints are read again, so that the port budgets count from the mean
 clock arrival, and setup is repaired at both corners. Hold waits for global route.
 
-========================== ============ ============
-Figure (run 011)           SS           FF
-========================== ============ ============
-Core skew, all registers   23.3 ps      19.0 ps
-Mean clock arrival         245 ps       146 ps
-========================== ============ ============
+========================== ============ ============ ============ ============
+Figure                     SS, run 011  FF, run 011  SS, run 016  FF, run 016
+========================== ============ ============ ============ ============
+Core skew, all registers   23.3 ps      19.0 ps      42.4 ps      27.4 ps
+Mean clock arrival         245 ps       146 ps       259 ps       156 ps
+========================== ============ ============ ============ ============
 
 Skew is the spread of the registers' clock arrivals (each midway between early and late) over
 every flop and macro of clk, root gates included, from the routed design's extracted wires in one
