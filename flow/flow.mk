@@ -55,7 +55,7 @@ $(PNR_DIR)/stamps/floorplan.txt: pnr-stamps | $(PNR_NETLIST) $(KIT_STAMP)
 	$(call pnr_stamp,FLOORPLAN PINS "POWER GRID" TAPS SCAN,flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
 	  $(PNR_BLOCK_DIR)/floorplan.tcl $(PNR_BLOCK_DIR)/pdn.tcl $(PNR_NETLIST) $(PNR_SDC_FILES) $(KIT_STAMP))
 $(PNR_DIR)/stamps/gplace.txt: pnr-stamps
-	$(call pnr_stamp,PLACEMENT SCAN,flow/scripts/gplace.tcl flow/scripts/scan.tcl)
+	$(call pnr_stamp,PLACEMENT SPARES SCAN,flow/scripts/gplace.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl)
 $(PNR_DIR)/stamps/place.txt: pnr-stamps
 	$(call pnr_stamp,PLACEMENT,flow/scripts/place.tcl)
 $(PNR_DIR)/stamps/clock.txt: pnr-stamps
@@ -197,9 +197,9 @@ pnr-stamps:
 # Utilization is measured after placement repair, the rest on the routed design. The constraints
 # set no slew limit on clock paths, so clock slew has no check of its own; the recipe fails if one
 # appears.
-.PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew
+.PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
-checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew
+checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
 check-layers: $(PNR_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_layers.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
@@ -218,6 +218,11 @@ check-clock-slew:
 	@! grep -n -- "-clock_path" $(PNR_SDC_FILES) \
 	  || { echo "FAIL clock slew: the constraints limit clock-path slew, which no own check measures yet"; exit 1; }
 	@echo "clock slew: the constraints set no clock-path slew limit, so there is nothing to measure"
+
+# The routed block's spare cells by kind and cluster, against the clusters planned at placement.
+spares: $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/check_spares.py --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/reports/spares.tsv \
+	  --settings $(PNR_BLOCK_DIR)/setup.tcl --platform $(PNR_PLATFORM_DIR)
 
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb

@@ -40,6 +40,7 @@ TRACK_SHARE_PCT = 25.0
 FEED_PITCH_UM = 40.0
 FEED_OFFSET_UM = 20.0
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
 
 
@@ -331,7 +332,9 @@ def check_scan(checks, design, masters):
             net = pin_net.get((driver, source))
         return None
 
-    flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master)}
+    # Spare flops are tied off outside the chains until an ECO uses them.
+    spares = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master) and name.startswith(SPARE_PREFIX)}
+    flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master)} - spares
     plain = [name for name, c in design.components.items() if PLAIN_FLOP.match(c.master)]
     checks.report("no plain flops", not plain, f"{len(plain)} flops without scan" + (f", first {plain[0]}" if plain else ""))
 
@@ -366,8 +369,11 @@ def check_scan(checks, design, masters):
         problems.append(f"{len(missing)} scan flops on no chain")
     if twice:
         problems.append(f"{len(twice)} flops on two chains")
+    if spares & set(on_chains):
+        problems.append(f"{len(spares & set(on_chains))} spare flops on a chain")
     checks.report("scan chains", not problems and len(chains) == len(SCAN_CHAINS),
-                  "; ".join(problems[:4]) or f"{len(chains)} chains hold all {len(flops)} scan flops")
+                  "; ".join(problems[:4]) or f"{len(chains)} chains hold all {len(flops)} scan flops,"
+                  f" and the {len(spares)} spare flops stay off them")
 
     crossing = []
     for chain, members in chains.items():

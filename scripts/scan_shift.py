@@ -57,8 +57,9 @@ def read_instances(netlist_text):
     return instances
 
 
+# Spare flops stay off the chains until an ECO stitches them in.
 def scan_flops(instances):
-    return [inst for inst in instances if inst[0].startswith("SDFH")]
+    return [inst for inst in instances if inst[0].startswith("SDFH") and not inst[1].startswith("spare_")]
 
 
 def read_chain_report(path):

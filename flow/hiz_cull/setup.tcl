@@ -73,6 +73,30 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.62
 
+# SPARES
+# Sizes and kinds are derived in the floorplan notes. The mux is an AO22 with a spare inverter on
+# its select, since the library has no two-input mux.
+set spare_pitch 30.24                ;# grid rows, 112 cell rows apart
+set spare_span_min 8.0               ;# narrower spans of free rows get no cluster
+set spare_control_pattern {^(u_walker|u_interlock|u_retire|u_sequencer|u_writer|u_queue|u_regs|u_ahb)\.}
+set spare_control_radius 10.0        ;# half the side of the square searched at a half-pitch row
+set spare_control_min 150            ;# control cells in that square for a cluster there
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_kinds {
+  INVx2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+
 # REPAIR
 set setup_margin 5
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)

@@ -1,6 +1,7 @@
 set load_from $::env(PNR_DIR)/floorplan.odb
 source flow/scripts/load.tcl
 source flow/scripts/scan.tcl
+source flow/scripts/spares.tcl
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -17,6 +18,9 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 set chains [scan_stitch]
 scan_enable_tree $chains $scan_enable_buffer $scan_enable_fanout
+
+# SPARES
+spare_insert
 detailed_placement
 
 write_stage gplace
