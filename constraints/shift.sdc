@@ -4,6 +4,13 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
+# CLOCK TRANSITION
+# Every pin on the clock paths, by corner, from the worst slew of the tree as built with 10% over
+# it (floorplan notes). Sign-off names the corner; other readers get the slow limit.
+set clock_transition_limits {SS 80 TT 70 FF 65}
+set clock_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
+set_max_transition -clock_path [dict get $clock_transition_limits $clock_corner] [get_clocks {clk hclk}]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -112,12 +112,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/gds.txt
 	  --lef $(PNR_KIT_LEFS) --gds $(PNR_KIT_GDS) --allow-empty 'fake.*' --out $@ 2>&1 \
 	  | tee $(PNR_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# Register clock arrivals on the routed design, one open timer session for each corner.
+# Register clock arrivals and clock-path slews on the routed design, one open timer session for
+# each corner.
 PNR_SKEW_REPORTS := $(PNR_DIR)/reports/skew_slow.tsv $(PNR_DIR)/reports/skew_fast.tsv
 
 $(PNR_DIR)/reports/skew_%.tsv: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/skew.txt
-	rm -f $@
+	rm -f $@ $(PNR_DIR)/reports/clock_slew_$*.tsv
 	SKEW_CORNER=$* SKEW_DEF=$(PNR_DIR)/final.def SKEW_SPEF=$(PNR_DIR)/final.spef SKEW_OUT=$@ \
+	  SKEW_SLEW_OUT=$(PNR_DIR)/reports/clock_slew_$*.tsv \
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/scripts/skew.tcl > $(PNR_DIR)/logs/skew_$*.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/skew_$*.log; exit 1; }
 	test -s $@
@@ -194,9 +196,7 @@ check-floorplan: $(PNR_DIR)/place.odb
 pnr-stamps:
 
 # OWN CHECKS
-# Utilization is measured after placement repair, the rest on the routed design. The constraints
-# set no slew limit on clock paths, so clock slew has no check of its own; the recipe fails if one
-# appears.
+# Utilization is measured after placement repair, the rest on the routed design.
 .PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
 checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew spares
@@ -214,10 +214,9 @@ check-slvt: $(PNR_DIR)/final.odb
 check-skew: $(PNR_SKEW_REPORTS)
 	$(PYTHON) scripts/check_skew.py --reports slow=$(PNR_DIR)/reports/skew_slow.tsv fast=$(PNR_DIR)/reports/skew_fast.tsv
 
-check-clock-slew:
-	@! grep -n -- "-clock_path" $(PNR_SDC_FILES) \
-	  || { echo "FAIL clock slew: the constraints limit clock-path slew, which no own check measures yet"; exit 1; }
-	@echo "clock slew: the constraints set no clock-path slew limit, so there is nothing to measure"
+check-clock-slew: $(PNR_SKEW_REPORTS)
+	$(PYTHON) scripts/check_clock_slew.py --constraints constraints/func.sdc \
+	  --reports slow=$(PNR_DIR)/reports/clock_slew_slow.tsv fast=$(PNR_DIR)/reports/clock_slew_fast.tsv
 
 # The routed block's spare cells by kind and cluster, against the clusters planned at placement.
 spares: $(PNR_DIR)/final.odb

@@ -156,3 +156,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gated nets given a leaf buffer: $untreed"
+
+# LONG CLOCK WIRES
+# The builder can leave a trunk wire long enough to break the constraints' clock-path slew limit,
+# which the data repairs leave alone. Those wires get buffers here.
+repair_clock_nets

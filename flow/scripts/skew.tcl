@@ -22,6 +22,8 @@ foreach master $macro_masters {
 }
 
 # DESIGN
+# The constraints pick the clock-path slew limit of the corner that sign-off names.
+set ::env(SIGNOFF_CORNER) $tag
 read_def $::env(SKEW_DEF)
 set clock_tree_built 1
 read_sdc $::env(PNR_SDC)
@@ -71,3 +73,41 @@ foreach clock [all_clocks] {
 }
 close $out
 puts "skew report: $::env(SKEW_OUT)"
+
+# CLOCK-PATH SLEW
+# Every pin on the clock paths from the clock ports to the registers, tree buffers and gates
+# included, with its worst slew.
+proc clock_path_pins {port} {
+  set pins {}
+  set nets [list [get_nets $port]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend pins $pin
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend pins $output
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  return $pins
+}
+
+if {[info exists ::env(SKEW_SLEW_OUT)]} {
+  set out [open $::env(SKEW_SLEW_OUT) w]
+  puts $out "corner\tclock\tpin\tslew_ps"
+  set count 0
+  foreach clock [all_clocks] {
+    foreach pin [clock_path_pins [get_name $clock]] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      puts $out [join [list $corner [get_name $clock] [get_full_name $pin] [format %.2f $slew]] "\t"]
+      incr count
+    }
+  }
+  close $out
+  puts "clock slew report: $::env(SKEW_SLEW_OUT), $count pins"
+}
