@@ -8,11 +8,12 @@ extract_for_timing $out_dir/route.spef
 set setup_before [worst_slack_ps max]
 set hold_before [worst_slack_ps min]
 report_port_reference clk
-set slew_before [sta::max_slew_violation_count]
-set capacitance_before [sta::max_capacitance_violation_count]
+set slew_before [limit_share_pct slew]
+set capacitance_before [limit_share_pct capacitance]
 puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps,\
-  $slew_before slew and $capacitance_before capacitance violations before"
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $capacitance_before == 0} {
+  slew at $slew_before% and capacitance at $capacitance_before% of their limits before"
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before <= 100 - $slew_margin
+    && $capacitance_before <= 100 - $capacitance_margin} {
   puts "eco: nothing to repair"
   write_stage eco
   exit
@@ -27,10 +28,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 place_hold_cells $before
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 global_connect
 
@@ -65,5 +67,5 @@ detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
 check_placement -verbose
 extract_for_timing $out_dir/eco.spef
 puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps,\
-  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after"
+  slew at [limit_share_pct slew]% and capacitance at [limit_share_pct capacitance]% of their limits after"
 write_stage eco

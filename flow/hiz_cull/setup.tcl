@@ -99,6 +99,8 @@ set spare_kinds {
 
 # REPAIR
 set setup_margin 5
+set slew_margin 15                   ;# percent of each Liberty limit kept in hand (floorplan notes)
+set capacitance_margin 15
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
 set hold_buffer_percent 50
 set hold_repair_options {}

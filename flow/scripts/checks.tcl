@@ -138,6 +138,16 @@ proc worst_slack_ps {delay} {
   get_property $path slack
 }
 
+# Worst slew or load of any pin as a share of its limit, in percent
+proc limit_share_pct {kind} {
+  if {$kind eq "slew"} {
+    set slack [sta::max_slew_check_slack_limit]
+  } else {
+    set slack [sta::max_capacitance_check_slack_limit]
+  }
+  format %.1f [expr {100.0 * (1.0 - $slack)}]
+}
+
 # A new hold cell goes to the centre of the pins that it drives, so that its weak output has a
 # short wire. Legalization then finds it a site nearby.
 proc place_hold_cells {known} {

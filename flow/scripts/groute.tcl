@@ -18,10 +18,18 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# The kit's delay cells serve hold repair alone. The ECO takes plain buffers.
+# The kit's delay cells serve hold repair alone. The ECO takes plain buffers. A delay cell is
+# weak, so each one moves beside its loads, and the slew repair that follows buffers what it
+# still drives too far.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use $hold_cells
+place_hold_cells $before
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 check_placement -verbose
