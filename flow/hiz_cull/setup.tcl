@@ -99,6 +99,7 @@ set spare_kinds {
 
 # REPAIR
 set setup_margin 5
+set clock_setup_margin 30            ;# kept above the later repairs' aim (floorplan notes)
 set slew_margin 15                   ;# percent of each Liberty limit kept in hand (floorplan notes)
 set capacitance_margin 15
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)

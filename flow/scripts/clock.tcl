@@ -18,7 +18,9 @@ set clock_tree_built 1
 read_sdc_strict $::env(PNR_SDC)
 estimate_parasitics -placement
 # Hold waits for global route, whose wires are close enough to sign-off's to set the margin by.
-repair_timing -setup -setup_margin $setup_margin
+# The repair gives back whatever slack lies beyond its aim, in threshold voltage and size, and no
+# later stage takes that back, so it aims higher here than at global route and in the ECO.
+repair_timing -setup -setup_margin $clock_setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -30,6 +30,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use $hold_cells
 place_hold_cells $before
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repaired.rpt
 check_placement -verbose
