@@ -72,6 +72,8 @@ set scan_enable_fanout 24
 
 # PLACEMENT
 set place_density 0.62
+set port_delay_pattern {^(dep|prim)_}   ;# input ports whose buffers are delay cells (floorplan notes)
+set port_delay_cell HB2xp67_ASAP7_75t_R
 
 # SPARES
 # Sizes and kinds are derived in the floorplan notes. The mux is an AO22 with a spare inverter on

@@ -4,6 +4,25 @@ source flow/scripts/load.tcl
 # REPAIR
 # Every port gets a buffer of its own, as sign-off wants between a port and the logic.
 buffer_ports
+
+# The depth and primitive inputs meet flops clocked after the mean arrival that their delays
+# count from, so their port buffers are delay cells, which carry the first part of the hold
+# padding that those flops need.
+set db [ord::get_db]
+set swapped 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || ![regexp $port_delay_pattern [$port getName]]} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $port_delay_cell]
+      incr swapped
+    }
+  }
+}
+puts "port buffers made delay cells: $swapped"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
