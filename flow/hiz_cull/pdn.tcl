@@ -54,8 +54,12 @@ foreach end $row_ends {
     if {[llength $near] > 0} {
       continue
     }
+    # The search runs out to the reach, since a strap of the other net can stand within 1 um of
+    # the first four steps. The east channel's west row ends were left so, 5.3 um from their
+    # nearest VDD strap, and held the worst drop of the die.
     set others [concat [strap_centres $other] [dict get $added $other]]
-    for {set step 1} {$step <= 4} {incr step} {
+    set placed 0
+    for {set step 1} {0.45 * $step <= $row_end_reach} {incr step} {
       set centre [expr {$x + $inward * 0.45 * $step}]
       set clear 1
       foreach centre_other $others {
@@ -65,8 +69,12 @@ foreach end $row_ends {
       }
       if {$clear} {
         dict lappend added $net $centre
+        set placed 1
         break
       }
+    }
+    if {!$placed} {
+      puts "row end at $x ($side): no room for a $net strap within $row_end_reach um"
     }
   }
 }

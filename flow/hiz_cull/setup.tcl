@@ -45,7 +45,7 @@ set m7_strap_width 0.64                ;# widest that the deck allows (M7.W.2)
 set m7_strap_pitch 8.0
 set m7_strap_offset 2.0
 set row_end_reach 3.0                ;# a strap of each net this near every row end
-set row_end_strap_width 0.288
+set row_end_strap_width 0.160         ;# narrowest legal width, to keep M7 under 25% (floorplan notes)
 set m6_strap_width 0.288
 set m6_strap_pitch 3.78                ;# 14 rows
 set m6_strap_offset 4.05
