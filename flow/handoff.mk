@@ -13,6 +13,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC := constraints/handoff.sdc
 HANDOFF_SDC_FILES := $(HANDOFF_SDC) constraints/func.sdc
+HANDOFF_SHIFT_SDC := constraints/handoff_shift.sdc
+HANDOFF_SHIFT_SDC_FILES := $(HANDOFF_SHIFT_SDC) constraints/shift.sdc
 HANDOFF_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 
 # A view may be up to 10 ps more pessimistic than flat timing of the block, and 2 ps more
@@ -20,18 +22,29 @@ HANDOFF_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 HANDOFF_PESSIMISM_PS := 10
 HANDOFF_OPTIMISM_PS := 2
 
+# The shift views keep the same bounds. On the layout of run 016 their 72 arcs agreed with flat
+# timing within 0.8 ps pessimistic and 0.2 ps optimistic at every corner, and the functional
+# views' 16 within 4.0 and 0.1 ps, so both bounds stay well clear of what was seen. Optimism is
+# held tighter because it is what would hide a miss at the top.
+HANDOFF_SHIFT_PESSIMISM_PS := 10
+HANDOFF_SHIFT_OPTIMISM_PS := 2
+
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_SOURCE)/final.,odb def v spef gds)
 HANDOFF_NETLIST := $(HANDOFF_VIEWS)/$(PNR_DESIGN).v
-HANDOFF_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$(corner).lib)
+HANDOFF_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$(corner).lib \
+  $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift_$(corner).lib)
 HANDOFF_COPIES := $(addprefix $(HANDOFF_VIEWS)/$(PNR_DESIGN),.gds .v .spef .sdc _shift.sdc)
 HANDOFF_ALL_VIEWS := $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef $(HANDOFF_TIMING_VIEWS) $(HANDOFF_COPIES)
 HANDOFF_ALL_CHECKS := $(addprefix $(HANDOFF_CHECKS)/,abstract.log \
-  $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner).log) netlist.log spef.log gds.log sdc.log sdc_shift.log copies.log)
-HANDOFF_FLAT_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).tsv)
+  $(foreach corner,$(HANDOFF_CORNERS),timing_$(corner).log timing_shift_$(corner).log) netlist.log spef.log gds.log sdc.log sdc_shift.log copies.log)
+HANDOFF_FLAT_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/flat_$(corner).tsv \
+  $(HANDOFF_CHECKS)/flat_shift_$(corner).tsv)
 .SECONDARY: $(HANDOFF_FLAT_TABLES)
 
 HANDOFF_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=flow/$(PNR_DESIGN) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
-  PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SDC=$(HANDOFF_SDC)
+  PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(HANDOFF_SOURCE)
+HANDOFF_FUNC_ENV = $(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_SHIFT_ENV = $(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SHIFT_SDC)
 
 # Runs a script with its log in HANDOFF_LOGS and shows the log's end when it fails.
 define handoff_run
@@ -89,11 +102,20 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef: $(HANDOFF_SOURCE)/final.odb flow/scripts/han
 	mv $@.part $@
 
 # TIMING VIEWS
-# One session a corner, with only that corner's Liberty read.
+# One session a corner and mode, with only that corner's Liberty read. The shift rules have the
+# shorter stem, so make takes them for the shift views.
 $(HANDOFF_VIEWS)/$(PNR_DESIGN)_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.spef \
     $(HANDOFF_SDC_FILES) flow/scripts/handoff_timing.tcl
-	$(call handoff_run,flow/scripts/handoff_timing.tcl,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_VIEW=$@.part $(PNR),timing_$*)
+	$(call handoff_run,flow/scripts/handoff_timing.tcl,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=$(PNR_DESIGN)_$* HANDOFF_VIEW=$@.part $(PNR),timing_$*)
 	@test -s $@.part || { echo "handoff: no $* timing view written"; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.spef \
+    $(HANDOFF_SHIFT_SDC_FILES) flow/scripts/handoff_timing.tcl
+	$(call handoff_run,flow/scripts/handoff_timing.tcl,$(HANDOFF_SHIFT_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=$(PNR_DESIGN)_shift_$* HANDOFF_VIEW=$@.part $(PNR),timing_shift_$*)
+	@test -s $@.part || { echo "handoff: no shift $* timing view written"; exit 1; }
 	mv $@.part $@
 
 # COPIES
@@ -114,7 +136,12 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc: constraints/shift.sdc
 # Flat timing of the routed netlist at each corner, for the arcs that the views are held to.
 $(HANDOFF_CHECKS)/flat_%.tsv: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(HANDOFF_SDC_FILES) \
     flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl
-	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_$*)
+	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_$*)
+	mv $@.part $@
+
+$(HANDOFF_CHECKS)/flat_shift_%.tsv: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(HANDOFF_SHIFT_SDC_FILES) \
+    flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl
+	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_SHIFT_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_shift_$*)
 	mv $@.part $@
 
 # CHECKS
@@ -128,6 +155,10 @@ $(HANDOFF_CHECKS)/abstract.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef $(HANDOFF_SOU
 $(HANDOFF_CHECKS)/timing_%.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN)_%.lib $(HANDOFF_CHECKS)/flat_%.tsv \
     flow/scripts/handoff_check_timing.tcl flow/scripts/handoff_arcs.tcl
 	@$(MAKE) --no-print-directory handoff-check-timing-$*
+
+$(HANDOFF_CHECKS)/timing_shift_%.log: $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift_%.lib $(HANDOFF_CHECKS)/flat_shift_%.tsv \
+    flow/scripts/handoff_check_timing.tcl flow/scripts/handoff_arcs.tcl
+	@$(MAKE) --no-print-directory handoff-check-timing-shift-$*
 
 $(HANDOFF_CHECKS)/netlist.log: $(HANDOFF_NETLIST) $(SYNTH_SOURCES)
 	@$(MAKE) --no-print-directory handoff-check-netlist
@@ -156,12 +187,20 @@ handoff-check-abstract:
 	  HANDOFF_DEF=$(HANDOFF_SOURCE)/final.def $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) \
 	  -exit flow/scripts/handoff_check_abstract.tcl)
 
-# Each timing view against flat timing at its corner.
+# Each timing view against flat timing at its corner and in its mode.
 handoff-check-timing-%:
-	$(call handoff_check,timing_$*,timing view $*,$(HANDOFF_ENV) HANDOFF_CORNER=$* \
-	  HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$*.lib HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv \
-	  HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv HANDOFF_WORK=$(HANDOFF_CHECKS) \
-	  HANDOFF_PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) HANDOFF_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
+	$(call handoff_check,timing_$*,timing view $*,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=$(PNR_DESIGN)_$* HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$*.lib \
+	  HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv \
+	  HANDOFF_WORK=$(HANDOFF_CHECKS) HANDOFF_PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) HANDOFF_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_timing.tcl)
+
+handoff-check-timing-shift-%:
+	$(call handoff_check,timing_shift_$*,timing view shift $*,$(HANDOFF_SHIFT_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=$(PNR_DESIGN)_shift_$* HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift_$*.lib \
+	  HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_shift_$*.tsv HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_shift_$*.tsv \
+	  HANDOFF_WORK=$(HANDOFF_CHECKS) HANDOFF_PESSIMISM_PS=$(HANDOFF_SHIFT_PESSIMISM_PS) \
+	  HANDOFF_OPTIMISM_PS=$(HANDOFF_SHIFT_OPTIMISM_PS) \
 	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_timing.tcl)
 
 # Netlist against the RTL, proven by the equivalence target on the view itself. The sub-make

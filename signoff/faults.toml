@@ -100,3 +100,11 @@ command = "make handoff-check-abstract"
 says = "FAIL abstract: 992 pins against 993 in the DEF"
 needs = ["build/handoff/src/final.def"]
 release = true
+
+[[fault]]
+name = "shift_view_output_early"
+build = "python3 tests/cases/faults/short_clock_to_output.py build/handoff/views/hiz_cull_shift_FF.lib --pin 'scan_out[15]' --ps 30"
+command = "make handoff-check-timing-shift-FF"
+says = "FAIL timing view shift FF: clock_to_output_max at scan_out[15]"
+needs = ["build/handoff/views/hiz_cull_shift_FF.lib"]
+release = true

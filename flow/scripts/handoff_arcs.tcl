@@ -1,56 +1,97 @@
-# Ports whose arcs are compared between the flat block and its timing view, one on each side and
-# handshake, with the clock that they belong to.
-set arc_ports {
-  prim_valid input clk
-  dep_valid input clk
-  alloc_ready input clk
-  ahb_hsel input hclk
-  alloc_valid output clk
-  prim_ready output clk
-  dep_ready output clk
-  ahb_hreadyout output hclk
+# Ports whose arcs are compared between the flat block and its timing view, with the clock that
+# each is timed against. Functional mode takes one port on each side and handshake. Shift mode
+# takes every chain, scan_en against both clocks and the two resets.
+set arc_mode $::env(HANDOFF_MODE)
+if {$arc_mode eq "func"} {
+  set arc_clocks {clk 909 hclk 2500}
+  set arc_ports {
+    prim_valid input clk
+    dep_valid input clk
+    alloc_ready input clk
+    ahb_hsel input hclk
+    alloc_valid output clk
+    prim_ready output clk
+    dep_ready output clk
+    ahb_hreadyout output hclk
+  }
+} elseif {$arc_mode eq "shift"} {
+  set arc_clocks {clk 10000 hclk 10000}
+  set arc_ports {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain < 15 ? "clk" : "hclk"}]
+    lappend arc_ports "scan_in\[$chain\]" input $clock "scan_out\[$chain\]" output $clock
+  }
+  lappend arc_ports scan_en input clk scan_en input hclk
+  lappend arc_ports rst_n reset clk rst_n reset hclk hresetn reset clk hresetn reset hclk
+} else {
+  error "no arcs for mode $arc_mode"
 }
 
 # Each port is timed from its clock's edge at the clk or hclk pin, with no uncertainty and the
-# functional constraints' load of 5 fF.
+# constraints' load of 5 fF. A port timed against both clocks keeps a delay for each, so its
+# delays against every clock are taken off first.
 proc constrain_arcs {} {
   global arc_ports
   set_clock_uncertainty 0 [all_clocks]
+  set delayed {}
   foreach {port direction clock} $arc_ports {
-    if {$direction eq "input"} {
-      set_input_delay 0 -clock $clock [get_ports $port]
+    set object [get_ports $port]
+    if {$direction eq "output"} {
+      set_output_delay 0 -clock $clock $object
+      set_load 5 $object
+    } elseif {$port in $delayed} {
+      set_input_delay 0 -clock $clock -add_delay $object
     } else {
-      set_output_delay 0 -clock $clock [get_ports $port]
-      set_load 5 [get_ports $port]
+      foreach other [all_clocks] {
+        unset_input_delay -clock $other $object
+      }
+      set_input_delay 0 -clock $clock $object
+      lappend delayed $port
     }
+  }
+
+  # The resets' bound of one core period counts from the pin and ignores clock latency. A view
+  # cannot hold that, because its setup arcs count from the clock pin with the tree's delay in
+  # them, so the resets are compared as setup against each clock and the bound is taken off.
+  set resets [lsort -unique [lmap {port direction clock} $arc_ports {
+    if {$direction ne "reset"} continue
+    set port
+  }]]
+  if {[llength $resets] > 0} {
+    unset_path_exceptions -setup -from [get_ports $resets]
   }
 }
 
-# {port check ps}: setup and hold of each input, latest and earliest clock-to-output of each output.
+# {port clock check ps}: setup and hold of each input, setup alone of each reset, and latest and
+# earliest clock-to-output of each output.
 proc measure_arcs {} {
   global arc_ports
   set figures {}
   foreach {port direction clock} $arc_ports {
     set period [get_property [get_clocks $clock] period]
-    foreach delay {max min} {
-      if {$direction eq "input"} {
-        set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -sort_by_slack]
-      } else {
+    set delays [expr {$direction eq "reset" ? {max} : {max min}}]
+    foreach delay $delays {
+      if {$direction eq "output"} {
         set paths [find_timing_paths -to [get_ports $port] -path_delay $delay -sort_by_slack]
+      } else {
+        set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay \
+          -sort_by_slack]
       }
+      set key $direction-$delay
       if {[llength $paths] == 0} {
-        lappend figures $port $direction-$delay {}
+        lappend figures $port $clock $key {}
         continue
       }
       set slack [get_property [lindex $paths 0] slack]
       set value [dict get [list input-max [expr {$period - $slack}] input-min [expr {-$slack}] \
-        output-max [expr {$period - $slack}] output-min $slack] $direction-$delay]
-      lappend figures $port $direction-$delay $value
+        reset-max [expr {$period - $slack}] output-max [expr {$period - $slack}] output-min $slack] $key]
+      lappend figures $port $clock $key $value
     }
   }
   return $figures
 }
 
 proc check_name {key} {
-  dict get {input-max setup input-min hold output-max clock_to_output_max output-min clock_to_output_min} $key
+  dict get {input-max setup input-min hold reset-max setup output-max clock_to_output_max
+    output-min clock_to_output_min} $key
 }

@@ -1,13 +1,15 @@
 set corner $::env(HANDOFF_CORNER)
 set design $::env(PNR_DESIGN)
+set library $::env(HANDOFF_LIBRARY)
 set work_dir $::env(HANDOFF_WORK)
 set pessimism_limit $::env(HANDOFF_PESSIMISM_PS)
 set optimism_limit $::env(HANDOFF_OPTIMISM_PS)
 source flow/scripts/handoff_arcs.tcl
+set label [expr {$arc_mode eq "func" ? "timing view $corner" : "timing view $arc_mode $corner"}]
 
 proc check_fail {message} {
-  global corner
-  puts "FAIL timing view $corner: $message"
+  global label
+  puts "FAIL $label: $message"
   exit 1
 }
 
@@ -15,29 +17,42 @@ proc check_fail {message} {
 if {[catch {read_liberty $::env(HANDOFF_VIEW)} message]} {
   check_fail "reading $::env(HANDOFF_VIEW): $message"
 }
-set cell [get_lib_cells -quiet ${design}_$corner/$design]
+set cell [get_lib_cells -quiet $library/$design]
 if {$cell eq ""} {
-  check_fail "no cell $design in library ${design}_$corner"
+  check_fail "no cell $design in library $library"
 }
 
 # A wrapper with one instance of the view, its clocks and the compared ports on ports of the
-# same names.
-set ports [list clk input clk hclk input hclk {*}$arc_ports]
-set wrapper [open $work_dir/wrapper_$corner.v w]
-puts $wrapper "module view_top ([join [lmap {port direction clock} $ports {set port}] {, }]);"
-foreach {port direction clock} $ports {
-  puts $wrapper "  $direction $port;"
+# same names. The bits of a bus share one port as wide as the highest bit compared.
+set wrapper_ports [dict create clk {input 0} hclk {input 0}]
+foreach {port direction clock} $arc_ports {
+  set width 0
+  if {![regexp {^(\w+)\[(\d+)\]$} $port -> port bit]} {
+    set bit -1
+  }
+  if {[dict exists $wrapper_ports $port]} {
+    set width [lindex [dict get $wrapper_ports $port] 1]
+  }
+  set width [expr {max($width, $bit + 1)}]
+  dict set wrapper_ports $port [list [expr {$direction eq "output" ? "output" : "input"}] $width]
 }
-puts $wrapper "  $design u_view ([join [lmap {port direction clock} $ports {string cat .$port ($port)}] {, }]);"
+set wrapper [open $work_dir/wrapper_${arc_mode}_$corner.v w]
+puts $wrapper "module view_top ([join [dict keys $wrapper_ports] {, }]);"
+dict for {port shape} $wrapper_ports {
+  lassign $shape direction width
+  puts $wrapper [expr {$width > 0 ? "  $direction \[[expr {$width - 1}]:0\] $port;" : "  $direction $port;"}]
+}
+puts $wrapper "  $design u_view ([join [lmap port [dict keys $wrapper_ports] {string cat .$port ($port)}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
-read_verilog $work_dir/wrapper_$corner.v
+read_verilog $work_dir/wrapper_${arc_mode}_$corner.v
 link_design view_top
 
 # The top times the view with propagated clocks and the block's OCV on cell delays. With ideal
 # clocks the timer takes the view's tree delay off every arc.
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
+foreach {clock period} $arc_clocks {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -48,37 +63,57 @@ set flat {}
 set file [open $::env(HANDOFF_FLAT)]
 gets $file
 while {[gets $file line] >= 0} {
-  lassign [split $line "\t"] port check value
-  dict set flat $port $check $value
+  lassign [split $line "\t"] port clock check value
+  dict set flat $port $clock $check $value
 }
 close $file
 
+# A port is named with its clock where it is compared against both.
+set clocks_of {}
+foreach {port direction clock} $arc_ports {
+  dict lappend clocks_of $port $clock
+}
+proc port_name {port clock} {
+  global clocks_of
+  expr {[llength [lsort -unique [dict get $clocks_of $port]]] > 1 ? "$port against $clock" : $port}
+}
+
 set failed 0
+set compared 0
 set out [open $::env(HANDOFF_COMPARE) w]
-puts $out "port\tcheck\tflat_ps\tview_ps\tview_minus_flat_ps"
-foreach {port key value} [measure_arcs] {
+puts $out "port\tclock\tcheck\tflat_ps\tview_ps\tview_minus_flat_ps"
+foreach {port clock key value} [measure_arcs] {
   set check [check_name $key]
   if {$value eq ""} {
-    puts "FAIL timing view $corner: no $check arc at $port"
+    puts "FAIL $label: no $check arc at [port_name $port $clock]"
     incr failed
     continue
   }
-  if {![dict exists $flat $port $check]} {
-    check_fail "no flat figure for $check at $port"
+  if {![dict exists $flat $port $clock $check]} {
+    check_fail "no flat figure for $check at [port_name $port $clock]"
   }
-  set reference [dict get $flat $port $check]
+  set reference [dict get $flat $port $clock $check]
   set difference [expr {$value - $reference}]
-  puts $out [join [list $port $check $reference [format %.1f $value] [format %.1f $difference]] "\t"]
+  puts $out [join [list $port $clock $check $reference [format %.1f $value] [format %.1f $difference]] "\t"]
+  incr compared
 
   # A longer setup, hold or latest output time is pessimistic, and so is a shorter earliest one.
   set pessimism [expr {$check eq "clock_to_output_min" ? -$difference : $difference}]
   if {$pessimism > $pessimism_limit || $pessimism < -$optimism_limit} {
-    puts "FAIL timing view $corner: $check at $port is [format %.1f $value] ps against [format %.1f $reference] ps flat"
+    puts "FAIL $label: $check at [port_name $port $clock] is [format %.1f $value] ps against [format %.1f $reference] ps flat"
     incr failed
   }
 }
 close $out
+
+# The constraints give the resets no hold check, so a hold arc in the view would be new.
+foreach {port direction clock} $arc_ports {
+  if {$direction eq "reset" && [llength [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay min]] > 0} {
+    puts "FAIL $label: hold arc at $port against $clock, which the constraints do not check"
+    incr failed
+  }
+}
 if {$failed} {
   exit 1
 }
-puts "PASS timing view $corner: [expr {[llength $arc_ports] / 3 * 2}] arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing"
+puts "PASS $label: $compared arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing"

@@ -31,4 +31,4 @@ read_spef $source_dir/final.spef
 set_propagated_clock [all_clocks]
 
 # VIEW
-write_timing_model -library_name $::env(PNR_DESIGN)_$corner -cell_name $::env(PNR_DESIGN) $view
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(PNR_DESIGN) $view
