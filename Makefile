@@ -8,6 +8,7 @@ BUILD := build
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/top.mk
 # The scan flush runs on the routed netlist, as signed off.
 SCAN_NETLIST ?= $(BUILD)/pnr/final.v
 -include scripts/checks_sim.mk

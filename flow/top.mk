@@ -1,0 +1,82 @@
+# TWO-COPY TOP
+# A netlist top with both copies of the block, timed on the hand-off views and flat on the
+# routed netlist, against the block alone. TOP_VIEWS can name another views folder, which is
+# then taken as it stands.
+TOP_DIR ?= $(BUILD)/top
+TOP_VIEWS ?= $(HANDOFF_VIEWS)
+TOP_THREADS ?= 4
+TOP_MODES := func shift
+TOP_CORNERS := SS FF
+TOP_TOP := hiz_cull_pair
+TOP_NETLIST := $(TOP_DIR)/$(TOP_TOP).v
+TOP_PARASITICS := $(TOP_DIR)/$(TOP_TOP).spef
+TOP_SESSIONS := $(foreach run,alone views flat,$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(run)_$(mode)_$(corner))))
+
+# A view may be 2 ps optimistic and 10 ps pessimistic against flat timing of the block, as the
+# hand-off holds it. The summary adds the move of each clock pin's edge in the pair.
+TOP_VIEW_OPTIMISM_PS := $(HANDOFF_OPTIMISM_PS)
+TOP_VIEW_PESSIMISM_PS := $(HANDOFF_PESSIMISM_PS)
+
+TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl
+TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc)
+TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=flow/$(PNR_DESIGN) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
+  TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS)
+
+.PHONY: top-check top-views top-clean
+.SECONDARY: $(TOP_NETLIST) $(TOP_PARASITICS) $(addprefix $(TOP_DIR)/,$(addsuffix .tsv,$(TOP_SESSIONS)))
+
+top-check: $(TOP_DIR)/summary.tsv
+	@column -t -s "$$(printf '\t')" $<
+
+ifeq ($(TOP_VIEWS),$(HANDOFF_VIEWS))
+top-views: handoff
+else
+top-views:
+	@for view in $(PNR_DESIGN).v $(PNR_DESIGN).spef $(PNR_DESIGN).sdc $(PNR_DESIGN)_shift.sdc; do \
+	  test -s $(TOP_VIEWS)/$$view || { echo "top: $(TOP_VIEWS)/$$view is missing or empty"; exit 1; }; done
+endif
+
+# NETLIST AND PARASITICS
+$(TOP_NETLIST): flow/top/pair_netlist.py | top-views
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/pair_netlist.py --netlist $(TOP_VIEWS)/$(PNR_DESIGN).v --design $(PNR_DESIGN) \
+	  --top $(TOP_TOP) --out $@.part
+	mv $@.part $@
+
+$(TOP_PARASITICS): flow/top/pair_spef.py | top-views
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/pair_spef.py --spef $(TOP_VIEWS)/$(PNR_DESIGN).spef --design $(TOP_TOP) --out $@.part
+	mv $@.part $@
+
+# TIMING SESSIONS
+# One session a corner and mode. A session that fails leaves no figures, and the summary
+# reports it with the other failures.
+top_mode = $(word 1,$(subst _, ,$(1)))
+top_corner = $(word 2,$(subst _, ,$(1)))
+define top_session
+	@mkdir -p $(TOP_DIR)
+	@rm -f $@
+	@$(TOP_ENV) TOP_RUN=$(1) TOP_MODE=$(call top_mode,$*) TOP_CORNER=$(call top_corner,$*) \
+	  TOP_REFERENCE=$(TOP_DIR)/alone_$*_reference.tcl TOP_OUT=$@ \
+	  $(STA) -no_init -threads $(TOP_THREADS) -exit flow/top/pair_timing.tcl > $(TOP_DIR)/$(1)_$*.log 2>&1 \
+	  && echo "top: $(1) $* done" \
+	  || { grep -h '^FAIL ' $(TOP_DIR)/$(1)_$*.log || echo "top: $(1) $* stopped, log in $(TOP_DIR)/$(1)_$*.log"; rm -f $@; }
+endef
+
+$(TOP_DIR)/alone_%.tsv: $(TOP_BLOCK_VIEWS) $(TOP_SCRIPTS) | top-views
+	$(call top_session,alone)
+
+$(TOP_DIR)/views_%.tsv: $(TOP_DIR)/alone_%.tsv $(TOP_NETLIST) $(TOP_SCRIPTS) flow/top/func.sdc flow/top/shift.sdc | top-views
+	$(call top_session,views)
+
+$(TOP_DIR)/flat_%.tsv: $(TOP_BLOCK_VIEWS) $(TOP_NETLIST) $(TOP_PARASITICS) $(TOP_SCRIPTS) flow/top/func.sdc flow/top/shift.sdc | top-views
+	$(call top_session,flat)
+
+# SUMMARY
+$(TOP_DIR)/summary.tsv: top-views $(addprefix $(TOP_DIR)/,$(addsuffix .tsv,$(TOP_SESSIONS))) flow/top/pair_summary.py
+	$(PYTHON) flow/top/pair_summary.py --dir $(TOP_DIR) --modes $(TOP_MODES) --corners $(TOP_CORNERS) \
+	  --optimism $(TOP_VIEW_OPTIMISM_PS) --pessimism $(TOP_VIEW_PESSIMISM_PS) \
+	  || { column -t -s "$$(printf '\t')" $@; exit 1; }
+
+top-clean:
+	rm -rf $(TOP_DIR)
