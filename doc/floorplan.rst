@@ -144,7 +144,14 @@ it, and those rails held the worst drop of the die (run 009).
 A row piece that ends at a macro halo or at the core edge can have the nearest M7 strap of a net
 up to 8 um away, which is where clock and hold buffers crowd. The script reads the row ends from
 the database and adds a narrow M7 strap of each missing net 0.45 um inside the end, or further
-in where a strap of the other net is within 1 um.
+in, in steps of 0.45 um out to 3 um, where a strap of the other net is within 1 um. Up to
+release 1.1 the search stopped after four steps, and the row ends on the west side of the east
+lane channel kept no VDD strap within 5.3 um, because a VSS strap stands 1.26 um inside them.
+Both releases had their worst VDD drop there (2.83% in run 016, and 3.06% on a trial layout of
+1.2 with clock buffers crowded at those ends). The search now runs out to the reach, which adds
+five straps, and the row-end straps are 0.16 um wide, the narrowest legal M7 width, so that M7
+stays at 24.0% of its tracks. One row end (the east end of the rows west of bank 0) has no
+room for a VSS strap within 3 um, and the flow says so.
 
 The generated M1 to M2 via of each M7 stack ends its M2 2 nm past the outer cuts, and a signal
 V1 beside it then breaks the deck's corner spacing for cuts without an M2 end cap (V1.S.3). The
@@ -175,15 +182,31 @@ at the registers' depth, while taking them off and joining them to a leaf afterw
 100 to 265 ps late, because the free clock's leaves lie in the spine (run 006). A gated net of
 ten registers or fewer that the builder leaves bare gets one buffer.
 
-After the tree the constraints are read again, so that the port budgets count from the mean
-clock arrival, and setup is repaired at both corners. Hold waits for global route.
+After the tree, long clock wires are buffered (``repair_clock_nets``), since a trunk wire can
+break the constraints' clock-path limit and the data repairs leave clock nets alone. The
+constraints are then read again, so that the port budgets count from the mean clock arrival,
+and setup is repaired at both corners with a margin of 30 ps. Hold waits for global route.
 
-========================== ============ ============ ============ ============
-Figure                     SS, run 011  FF, run 011  SS, run 016  FF, run 016
-========================== ============ ============ ============ ============
-Core skew, all registers   23.3 ps      19.0 ps      42.4 ps      27.4 ps
-Mean clock arrival         245 ps       146 ps       259 ps       156 ps
-========================== ============ ============ ============ ============
+The setup repair after the tree sizes every cell at once and gives back whatever slack lies
+beyond its aim, in threshold voltage and drive, and no later stage takes that back. In release
+1.1 it started from a worse path (-72 ps at a reload clock gate's enable, after the new chain
+order hung a long scan wire on ``u_ingest.beat_valid``) and stopped right at its aim of the 5 ps
+margin and about 10 ps for wires to come. On the crossbar lane paths it left 376 cells on a
+slower threshold voltage than release 1.0 (LVT to RVT, SLVT to LVT), which cost 22 to 55 ps a
+path with the same cells, wires and clock (0.0 to 1.2 ps of latency difference). Setup at SS
+fell from +56.1 to +38.9 ps, and swapping those cells back on the routed block of run 016 gave
++48.7 ps. The remaining 8 ps lay on one path whose start flop also drives a 30 um scan wire.
+The tree stage now aims at 30 ps, which sign-off reads about 15 ps better once routed, while
+global route and the ECO keep 5 ps. Setup is also repaired once more after hold repair at
+global route.
+
+================= ======= ======= ======= ======= ======= =======
+Run               011     011     016     016     018     018
+Corner            SS      FF      SS      FF      SS      FF
+================= ======= ======= ======= ======= ======= =======
+Core skew         23.3 ps 19.0 ps 42.4 ps 27.4 ps 48.1 ps 33.0 ps
+Mean arrival      245 ps  146 ps  259 ps  156 ps  259 ps  156 ps
+================= ======= ======= ======= ======= ======= =======
 
 Skew is the spread of the registers' clock arrivals (each midway between early and late) over
 every flop and macro of clk, root gates included, from the routed design's extracted wires in one
@@ -199,6 +222,32 @@ bounding skew at 30 ps brought skew to 35.8 or 24.2 ps, but with the hold repair
 each cost about 700 hold buffers, and with the new hold repair the 30 ps bound gave 752 hold
 cells against 753 without it, in a trial on the same placement. The tree stays as it is, and
 core skew stands at 42.4 ps at SS in run 016.
+
+Clock-path transition
+---------------------
+
+The constraints hold every pin on the clock paths, tree buffers and clock gates included, to a
+transition limit for each corner (``set_max_transition -clock_path``). Sign-off names the corner
+in ``SIGNOFF_CORNER`` when it reads the constraints, and the layout flow, which times both
+corners in one session, takes the slow limit. The limits come from the tree as built in release
+1.1 (run 016), whose worst clock-path slew was 70.2 ps at SS, 59.6 ps at TT and 55.7 ps at FF, on
+the input of a leaf buffer at the end of a long trunk. Each limit is that figure with 10% over
+it, rounded up to 5 ps:
+
+======= ============== =======
+Corner  Worst, run 016 Limit
+======= ============== =======
+SS      70.2 ps        80 ps
+TT      59.6 ps        70 ps
+FF      55.7 ps        65 ps
+======= ============== =======
+
+Sign-off's electrical check then holds the tree at all three corners, beside its own 60 ps limit
+on register clock pins at TT. ``make check-clock-slew`` measures the same pins on the routed
+design at SS and FF. ``flow/scripts/skew.tcl`` walks every clock net from the clock ports through
+buffers and clock gates to the registers, and the check fails if any pin exceeds its corner's
+limit. A trial tree of 1.2 had a clock gate's input at 85.8 ps at SS before long clock wires were
+buffered after the tree.
 
 Hold repair
 -----------
@@ -228,12 +277,58 @@ stood 2.6 ps after sign-off's. The margin is the largest of these differences, r
 Global route's estimate spreads further (up to 10.2 ps), and the ECO takes that up: in run 016
 it repaired 32 endpoints with 29 buffers.
 
+Since release 1.2 the buffers of the depth and primitive input ports (536 of them) are HB2xp67
+delay cells rather than BUFx2. The flops behind those ports are clocked after the mean arrival
+that the port delays count from, so every such path needs padding. At FF and the port nets'
+loads an HB2xp67 is about 5 ps slower than a BUFx2, and many port paths had missed the margin
+by less than that, each then taking a whole hold cell. On the same placement this took the hold
+cells from 1,183 to 834, of which the depth ports' fell from 790 to 414. The port paths keep
+about 100 ps of setup slack at SS (102 ps on ``dep_``, 99 ps on ``prim_``, flow extraction of
+the layout of run 018). Sign-off counts a delay cell at a port as the port's buffer.
+
+Each delay cell that hold repair adds at global route is moved to the centre of its loads
+before the slew repair, as the ECO does with its buffers, so that no delay cell drives a long
+net.
+
 The port flops and the SRAM inputs still take most of the hold cells. The depth and primitive
 flops are clocked about 25 ps after the mean arrival at FF, which is where their ports' delays
 count from. Every SRAM input asks for 50 ps of hold in the macros' typical-only views, and the
 macro clock pins stand 16 to 23 ps after their launching registers. The flow cannot change the
 macros' views. Clocking the bank macros one tree level earlier saved 155 hold buffers on their
 inputs but cost 192 more on the queue register files and the ports, so it was not kept.
+
+Slew and capacitance margin
+---------------------------
+
+The repairs after hold repair at global route and in the ECO hold every data pin to 85% of
+Liberty's slew and capacitance limits (``slew_margin`` and ``capacitance_margin`` of 15%).
+The margin is derived from two figures:
+
+- The kit's delay and transition tables reach 320 ps of input transition, which is also the
+  limit. A slew at the limit is therefore at the edge of the tables, and one past it is
+  extrapolated, so sign-off's figure there is least certain. Capacitance limits (23.04 fF for
+  most x1 outputs) lie at half the tables' load range and are less critical.
+- Sign-off's extraction and the flow's differ. Over the pins whose slew exceeds half the limit
+  at SS, sign-off read from 13.8 ps less to 13.6 ps more than the flow's extraction on a trial
+  layout (263 pins), and from 11.8 ps less to 10.3 ps more on the layout of run 018 (327 pins).
+
+Sign-off must see at most 90% of the limit (288 ps). The flow may therefore leave at most
+288 - 13.6 = 274 ps, or 85.7% of 320 ps, so it keeps 15% in hand. The same share is kept for
+capacitance. The margin applies to the repairs that follow hold repair at global route and to
+the ECO. In the first trial it was applied before hold repair as well, and that repair inserted
+1,098 cells against 762 in the next trial without it; the two trials also differed in their
+spare clusters (36 and 30), so the share of the rise that the margin caused is not known. It
+is kept out of that step.
+
+Each delay cell that hold repair adds at global route is moved to the centre of the pins that it
+drives before the slew repair, so that its weak output drives a short wire. The worst slew on
+the routed block of run 018 is still that of a delay cell (``hold5175``), 270.9 ps at SS in the
+flow's extraction and 276.0 ps (86.3%) in sign-off's, against 314.5 ps (98.3%) in release 1.1.
+
+The ECO's trigger and its report take the worst slew and capacitance of every pin as a share of
+its limit. The clock pins count in that share against the constraints' clock-path limit, so the
+report can stand above 85% with every data pin below it (87.1% in run 018, from a clock gate's
+pin at 69.6 ps against 80 ps).
 
 Routing
 -------
@@ -267,7 +362,85 @@ its east half. Neighbours on a chain then share a clock buffer, so a shift path 
 skew. On run 016 the leaf changes along the chains fell from 2,893 to 356 and the chain wire grew
 from 12.9 to 19.6 mm, and the shift paths took 29 hold cells against 632 in release 1.0. The
 buffers of the scan ports stay, and no chain ends on a synchronizer's first stage (stage1 of
-sync_2ff and reset_sync): the last other flop of the chain takes the end.
+sync_2ff and reset_sync): the last other flop of the chain takes the end. Spare flops stay off
+the chains.
+
+Spare cells
+-----------
+
+The block carries spare gates and flops, so that a logic fix after tape-out can be made in the
+metal layers alone. The kinds and counts follow from the fixes that this RTL is likely to need:
+
+- A new register bit behind the AHB decode takes a flop in ``u_regs`` (core domain), a two-input
+  gate for its write enable (the decoded address and the write strobe), a mux for the load (an
+  AO22 with an inverter on its select, since the library has no two-input mux) and a gate for the
+  synchronous reset. Read-back adds an AO22 into the read mux.
+- An added or inverted condition on a control path of the walker, the interlock or the retire
+  unit takes an inverter and a NAND2 or NOR2, and a compound condition an AOI22 or OAI22.
+- A compare or parity fix takes an XOR2 or XNOR2.
+- A retimed bit takes a flop and a buffer, and a long new wire a buffer.
+
+Each cluster therefore holds 16 cells:
+
+===================== ===== ========================================================
+Cell                  Count Use
+===================== ===== ========================================================
+INVx2                 2     inversion, mux select
+BUFx2                 1     retiming, a long new wire
+NAND2x1, NOR2x1       2, 2  added conditions
+AOI22x1, OAI22x1      1, 1  compound conditions
+XOR2x1, XNOR2x1       1, 1  compares and parity
+AO22x1                1     two-input mux with a spare inverter, read-back
+SDFHx1                2     a new or retimed register bit
+TIEHIx1               1     a constant one for a changed input
+TIELOx1               1     the tie of every spare input in the cluster
+===================== ===== ========================================================
+
+All are RVT at x1 or x2 drive, so that a fix on a path with slack is not slowed by the spare
+itself. The fractional-drive cells stay barred here as in the rest of the flow.
+
+Clusters stand on a regular grid of rows 30.24 um (112 cell rows) apart, starting 7.56 um above
+the core's south edge. Each grid row gets a cluster at the middle of every span of cell rows
+that it crosses, which puts one in each of the five columns of cells (west, the two lane
+channels, the spine and east) wherever rows exist. The rows at half pitch get a cluster only
+where at least 150 cells of the control units (walker, interlock, retire, sequencer, writer,
+queue, registers and AHB slave) lie within 10 um of the point, so the spine and the retire
+column are twice as dense as the datapath columns. Spans narrower than 8 um get none. On this
+floorplan that gives 24 clusters on the grid and 6 at half pitch, 30 in all, with 480 cells,
+about 1.9% of the standard cells.
+
+The spares are inserted after global placement, once the chains are stitched, at their
+cluster's point, and legalized there with the rest (``flow/scripts/spares.tcl``). Every input
+is tied to the cluster's TIELO and every output is left open. Every spare except the flops, and
+each tie net, is marked dont_touch, so that no repair resizes, moves or buffers them. The
+flops stay free because the tree builder must reach their clock pins.
+
+A spare flop is clocked from the start. Its CLK pin joins the root net of the clock of the
+nearest register at insertion (``hclk`` for the cluster beside the AHB slave, ``clk`` for the
+others), and the tree builder hangs it on a leaf like any other register. D, SE and SI are tied
+low. An ECO then only connects data:
+
+- D from the new logic, through a spare AND-type gate (NAND2 and an inverter, or NOR2 of the
+  inverted terms) with the unit's synchronized reset for a bit that must clear on reset, since
+  no scan flop of the library has an asynchronous reset;
+- SE to the nearest leaf of the ``scan_en`` tree, and SI by breaking the nearest chain between
+  two flops of the same clock leaf: the earlier flop's QN goes to the spare's SI, and the
+  spare's QN to the later flop's SI. The chain then inverts once more, which the scan shift
+  check reads from the chain table.
+
+Other checks treat the spares as follows:
+
+- The equivalence proofs of the placed netlist (in CI) and of the routed netlist view (the
+  hand-off's netlist check, run 019) pair registers freely and compare outputs. A spare's output
+  is open, so it reaches no output, and both proofs pass without a waiver.
+- The scan checks (the placed-design check and the scan shift simulation) leave the spare flops
+  out of the chains and fail if one is found on a chain.
+- Sign-off's structure, equiv and rtl checks pass them without an entry (runs 018 and 019).
+
+``make spares`` lists the routed block's spares by kind and cluster, with the distance from
+each cluster to the leaf buffer that clocks its flops, and fails if a planned cluster is
+missing or short, if a spare stands over 12 um from its cluster, if an input is not on its
+cluster's tie, or if an output drives anything.
 
 Checks
 ------
@@ -283,10 +456,18 @@ check_utilization.py         placed design: 53% within one point
 check_slvt.py                routed design: SLVT at most 32% of standard cells
 check_skew.py                clock arrivals of the routed design at SS and FF: core skew
                              at most 80 ps over every register
+check_clock_slew.py          clock-path slews of the routed design at SS and FF: every
+                             pin within the constraints' limit for its corner
+check_spares.py              routed DEF against the spare plan: every cluster complete
+                             and in place, inputs tied, outputs open
 ============================ =========================================================
 
-``make checks`` runs them all. The constraints set no slew limit on clock paths, so clock slew
-has no check of its own, and the make target fails if one appears.
+``make checks`` runs them all. The two checks added in release 1.2 were seen to fail on bad
+inputs: ``check_spares.py`` on a copy of the routed DEF with one spare NAND input taken off its
+tie (``spare_c05_NAND2x1_0/A is not tied``) and on a plan with a cluster that the layout lacks
+(``cluster c30 is missing``), and ``check_clock_slew.py`` on a clock report with one pin raised
+to 85 ps at SS (1 of 6,922 pins over) and on constraints without the limits (it cannot run and
+fails).
 
 What was run
 ------------
@@ -306,3 +487,12 @@ on a new routed layout with the same placement: 685 hold cells against 2,527, se
 38.9 ps at SS and hold by 3.2 ps at FF, IR drop of 2.83% on VDD and 2.77% on VSS, and core
 skew of 42.4 ps at SS. ``make handoff`` writes the block's abstract and timing views, as the
 integration notes describe.
+
+Release 1.2 changed the layout (spare cells, the electrical margins, the clock stage's setup
+aim, delay cells at the depth and primitive ports and the row-end straps). Eleven trial layouts
+led to it, five of them read by sign-off's timing, electrical and IR groups (run 018). ``make
+signoff`` on a clean clone then gave SIGNOFF PASS with every own check passing (run 018): setup
+met by 51.0 ps at SS and hold by 5.1 ps at FF, the worst slew at 86.3% and the worst
+capacitance at 52.0% of their limits at SS, 773 hold cells, IR drop of 2.58% on VDD and 2.65% on
+VSS, and core skew of 48.1 ps at SS. ``make release`` rebuilt the same layout from a clean clone
+and passed under the release bars (run 019).

@@ -23,7 +23,8 @@ and the macros' models (``tests/scan/scan_shift_tb.sv``):
 
 The delay is the chain's length. It must equal the length in the layout's chain report, the
 polarity must be that of that many inversions, and the lengths must add up to the netlist's
-count of scan flops, so that every flop shifts. The walking one at a chain's own offset and
+count of scan flops, so that every flop shifts. The spare flops (``spare_*``), which an ECO
+stitches in only when it uses them, are left out of that count. The walking one at a chain's own offset and
 the random run tell the chains apart, so a chain that carries another chain's input cannot
 match its own pattern.
 

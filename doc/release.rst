@@ -1,12 +1,64 @@
 hiz_cull releases
 =================
 
-Release 1.1 is the ``hiz_cull`` block as signed off by run 017: ``make release`` on a fresh
-clone of commit 2a6a138 with an empty ``build/``. The previous release, 1.0, was signed off
-by run 015 at commit 707759e. The RTL is the one frozen at run 013, and the limits, the outline,
-the clocks and the port constraints are those of release 1.0. The block is a hard macro of
-185.76 x 185.76 um on the ASAP7 stack without M8 and M9, closed at 1.1 GHz, and the GPU top
-places two of them, one for each tile column parity.
+Release 1.2 is the ``hiz_cull`` block as signed off by run 019: ``make release`` on a fresh
+clone of commit 65972f7 with an empty ``build/``. The previous release, 1.1, was signed off by
+run 017 at commit 2a6a138, and release 1.0 by run 015 at commit 707759e. The RTL is the one
+frozen at run 013, and the limits, the outline, the clocks and the port constraints are those of
+release 1.0. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and
+M9, closed at 1.1 GHz, and the GPU top places two of them, one for each tile column parity.
+
+Changes in 1.2
+--------------
+
+Release 1.2 is the production base for the GPU top: a new layout with spare cells and
+electrical margin, shift-mode timing views, and a top with two copies timed on the views and
+flat. The RTL, the limits and the port constraints are unchanged. Runs 018 and 019 give the
+figures, and the floorplan and integration notes the derivations.
+
+* Spare cells. 30 clusters of 16 cells (inverters, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2,
+  XNOR2, an AO22 as a mux, two scan flops and two ties) are inserted after global placement on
+  a grid of rows 30.24 um apart, with a second cluster at half pitch where control logic lies
+  near. Inputs are tied, outputs open, and the flops are clocked from the start, so an ECO
+  connects only data, reset and scan. ``make spares`` lists them and fails on a bad one.
+* Slew and capacitance. The repairs after hold repair and in the ECO keep 15% of Liberty's
+  limits in hand, from the spread between the flow's extraction and sign-off's and the tables'
+  end at 320 ps, and delay cells move beside their loads at global route.
+* Clock transition. The constraints limit every clock-path pin to 80, 70 and 65 ps at SS, TT
+  and FF, from the tree of release 1.1 with 10% over it. Long clock wires are buffered after
+  the tree, and ``make check-clock-slew`` measures the tree against the limits.
+* Setup. The fall in release 1.1 came from the clock stage's repair, which gives back slack
+  above its aim in threshold voltage; it now aims at 30 ps, and setup is repaired again after
+  hold at global route.
+* Hold. The depth and primitive input ports take HB2 delay cells as their buffers, which
+  saved about 350 hold cells on a trial placement.
+* Grid. Row-end straps are searched out to their 3 um reach, at the narrowest legal M7 width,
+  after the worst VDD drop of both earlier releases was traced to row ends 5.3 um from a VDD
+  strap.
+* Views. ``make handoff`` also writes and checks shift-mode Liberty views at SS, TT and FF, and
+  ``make top-check`` times a top with two copies of the block.
+
+==================================== =================== ===================
+Figure                               Release 1.1         Release 1.2
+==================================== =================== ===================
+Standard cells placed                25,539              25,967 (25,487
+                                                         without spares)
+Spare cells                          none                480 in 30 clusters
+Utilization, routed                  54.3%               54.4% (54.2%
+                                                         without spares)
+Hold cells                           685                 773
+Setup at SS / hold at FF             +38.9 / +3.2 ps     +51.0 / +5.1 ps
+Worst slew at SS                     314.5 ps (98.3%)    276.0 ps (86.3%)
+Worst capacitance at SS              13.73 fF (59.6%)    11.98 fF (52.0%)
+Core skew at SS / FF                 42.4 / 27.4 ps      48.1 / 33.0 ps
+Power, total                         67.02 mW            66.89 mW
+Standard-cell power, workload        15.17 mW            15.05 mW
+Idle over full load                  12.0%               13.5%
+IR drop VDD / VSS                    2.83% / 2.77%       2.58% / 2.65%
+==================================== =================== ===================
+
+Power, IR drop and the idle ratio are estimates, since they rest on the SRAMs' typical-only
+abstracts and the specification's macro power.
 
 Changes in 1.1
 --------------
@@ -62,8 +114,10 @@ against.
      - ``hiz_cull.spef``
    * - Abstract
      - ``hiz_cull.lef``
-   * - Timing models at SS, TT and FF
+   * - Timing models at SS, TT and FF, functional mode
      - ``hiz_cull_SS.lib``, ``hiz_cull_TT.lib``, ``hiz_cull_FF.lib``
+   * - Timing models at SS, TT and FF, scan shift and capture
+     - ``hiz_cull_shift_SS.lib``, ``hiz_cull_shift_TT.lib``, ``hiz_cull_shift_FF.lib``
    * - Constraints, functional and scan shift
      - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
 
@@ -92,22 +146,22 @@ Known limitations
 * The drc check ran the flow's deck on 73 of the die's 361 windows, as the sign-off command
   samples them. ASAP7 has no LVS deck, so lvs traced metal and vias to the cells' pins and
   extracted no devices.
-* Margins are small on IR drop (VDD 2.83% and VSS 2.77% of 3%, which leaves the package and
-  the top 0.17%), on the grid's track share (24.0% of 25% on M6 and M7), on hold at FF
-  (+3.2 ps) and on output slew at SS (314.5 ps of 320 ps at a delay cell).
-* Most of the 685 hold cells serve the depth and primitive ports, whose flops are clocked about
-  25 ps after the mean arrival that the port delays count from, and the SRAM inputs, which ask
-  for 50 ps of hold in the typical-only views.
-* The timing views cover functional mode only. Shift mode is timed flat with the netlist, the
-  SPEF and the shift constraints.
+* Margins are small on IR drop (VDD 2.58% and VSS 2.65% of 3%), on the grid's track share
+  (24.0% of 25% on M6 and M7) and on hold at FF (+5.1 ps).
+* Most of the 773 hold cells serve the depth and primitive ports (571) and the SRAM inputs
+  (137). The port classes grew from 413 in release 1.1 because the new tree clocks those flops
+  later against the mean arrival that the port delays count from. The SRAMs ask for 50 ps of
+  hold in their typical-only views.
+* The shift views cannot carry the resets' bound of one core period, which ignores clock
+  latency. The integration notes give the bound that the top should use at the reset pins.
 * The two-lane configuration is simulated and synthesized only. The release is four lanes.
-* No GPU top exists in this repository, so the views have not been read into one and no
-  flat timing across a top was run.
+* The two-copy top is a netlist of the block's two instances with shared clock and reset ports
+  and an ideal top clock. No GPU top with its own clock tree, floorplan or wires exists here.
 * The SRAM clock pins stay on the tree builder's register tree. Hanging them by hand on
   register-tree leaves made them 100 to 265 ps late (run 006).
-* Core skew rose from 23.3 ps (run 013) to 40.0 ps with run 014's placement and stands at
-  42.4 ps, inside the 80 ps limit. The cause is named in the floorplan notes (two leaf gates of
-  the reduction tree moved into the spine); removing it cost hold cells, so the tree is unchanged.
+* Core skew stands at 48.1 ps at SS (42.4 ps in 1.1), the clock-pin slew that sign-off reports
+  at TT at 41.8 ps (26.6 ps), and the idle power ratio at 13.5% (12.0%), each inside its limit.
+  Their rises were not traced.
 * The testbench bounds each bank's state-macro enables only in the workload, which sends no
   EPOCH, because the epoch pass's repeated reads cannot be counted from outside.
 * The writer's own stall is redundant with the bank booking at the ports. Without it only
@@ -125,5 +179,5 @@ From a clone, with the tools installed on the machine:
 
 ``make release`` trims the installed kit, synthesizes the RTL, runs every layout stage to
 GDS, builds and checks the views with ``make handoff``, runs the sign-off command with
-``--release`` and then the own checks. It took about 20 minutes on this machine (run 017).
+``--release`` and then the own checks. It took about 21 minutes on this machine (run 019).
 ``make signoff`` does the same without the release bars and without the views.

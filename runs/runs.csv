@@ -16,3 +16,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 015,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks,signoff,56.1,0,8.5,62,0,4277,707759e
 016,hold repair at global route with delay cells; chains stitched by clock leaf after the tree: 685 hold cells against 2527,signoff,38.9,0,3.2,42,0,4112,844830e
 017,release 1.1: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks; 685 hold cells,signoff,38.9,0,3.2,42,0,4112,2a6a138
+018,spare cells in 30 clusters; 15% slew and capacitance margin; clock-path limits by corner; clock stage aims at 30 ps; HB2 buffers at the depth and primitive inputs; row-end straps out to their reach: 773 hold cells and worst slew at 86%,signoff,51.0,0,5.1,51,0,4157,d198665
+019,release 1.2: make release from a clean clone; SIGNOFF PASS under the release bars with 18 faults and thirteen hand-off checks; 773 hold cells,signoff,51.0,0,5.1,51,0,4157,65972f7

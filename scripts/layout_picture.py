@@ -19,7 +19,10 @@ ADDED = [
     ("hold buffers", r"^hold\d"),
     ("repair buffers", r"^(rebuffer|split|wire|remap|load_slew)\d"),
     ("port buffers", r"^(input|output)\d"),
+    ("spare cells", r"^spare_c\d+_"),
 ]
+SPARE_CLUSTER = re.compile(r"^spare_(c\d+)_")
+SPARE_MARK = (255, 255, 255)
 ADDED_PATTERNS = [(name, re.compile(pattern)) for name, pattern in ADDED]
 SYNTHESIS_NAME = re.compile(r"(^|\.)_\d+_$")
 
@@ -223,6 +226,20 @@ def main():
     canvas.box(core, edge=CORE_EDGE)
     canvas.box(design.die, edge=DIE_EDGE)
 
+    # SPARE CLUSTERS
+    # An open white square around the centre of each cluster's cells.
+    clusters = {}
+    for component in design.components.values():
+        match = SPARE_CLUSTER.match(component.name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((component.x, component.y))
+    for points in clusters.values():
+        column = round(canvas.x(sum(x for x, _ in points) / len(points)))
+        row = round(canvas.y(sum(y for _, y in points) / len(points)))
+        for step in range(-3, 4):
+            for dx, dy in ((step, -3), (step, 3), (-3, step), (3, step)):
+                canvas.put(column + dx, row + dy, SPARE_MARK)
+
     # MACROS
     for component, master in macros:
         canvas.box(footprint(component, master, design.units), fill=MACRO_FILL.get(master.name, (60, 60, 60)),
@@ -261,6 +278,7 @@ def main():
         print(f"{name:24s} {counts[name]:7d}")
     for name, count in added.items():
         print(f"  {name:22s} {count:7d}")
+    print(f"{'spare clusters':24s} {len(clusters):7d}")
     for name in MACRO_FILL:
         print(f"{name:24s} {sum(master.name == name for _, master in macros):7d}")
     for prefix, unit in PIN_GROUPS:

@@ -8,60 +8,71 @@ copies, each owning the 32-pixel tile columns of one parity. This repository hol
 testbench and models, the constraints by mode, and a make-driven flow that takes the block to GDS
 on ASAP7 with M8 and M9 removed (signals on M2 to M7) at 1.1 GHz.
 
-![Routed layout of release 1.1, cells coloured by unit](doc/images/layout.png)
+![Routed layout of release 1.2, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
-The routed block, 185.76 um square, drawn by `make pictures` from the routed DEF of run 017.
+The routed block, 185.76 um square, drawn by `make pictures` from the routed DEF of run 019.
 Standard cells are coloured by unit: orange for the reload path (ingest, reduction tree,
 writer), blue for the summary banks and cull lanes, green for the tile walker, the crossbar's
 shared logic and the interlock, yellow for the primitive queue, red for retire, and purple for
 the AHB slave, registers and synchronizers. Grey marks what the layout added (clock tree,
 hold, repair and port buffers, the `scan_en` tree, ties and taps). The outlined boxes are the
 SRAMs: 16 summary macros in four bank columns, the four state macros at the foot of the lane
-channels and the four queue macros at the top of the spine. Pin marks take the colour of the
-unit they serve. The routing is in [doc/images/routing.png](doc/images/routing.png).
+channels and the four queue macros at the top of the spine. The white squares mark the 30
+clusters of spare cells. Pin marks take the colour of the unit they serve. The routing is in
+[doc/images/routing.png](doc/images/routing.png).
 
 ## Status
 
-This is **release 1.1**, commit 2a6a138. `make release` on a fresh clone of that commit with
-an empty `build/` gave **SIGNOFF PASS** under the release bars (run 017): 30 checks passed,
-17 planted faults were caught, nothing is pending, every own check passed, and `make handoff`
-built the views for the GPU top with all ten of their checks passing. The hand-off views come
-from the routed database of that run, and [doc/release.rst](doc/release.rst) says what the
-release contains, what changed since 1.0 and how to rebuild it. The layout is the one of run
-016 (same final DEF). The previous release, 1.0, is commit 707759e (run 015). The RTL is frozen
-as of run 013.
+This is **release 1.2**, commit 65972f7. `make release` on a fresh clone of that commit with
+an empty `build/` gave **SIGNOFF PASS** under the release bars (run 019): 30 checks passed,
+18 planted faults were caught, nothing is pending, every own check passed, and `make handoff`
+built the views for the GPU top, functional and shift mode, with all thirteen of their checks
+passing. The layout is the one of run 018 (same final DEF), whose figures `runs/signoff.csv`
+records. [doc/release.rst](doc/release.rst) says what the release contains, what changed since
+1.1 and how to rebuild it. The previous release, 1.1, is commit 2a6a138 (run 017). The RTL is
+frozen as of run 013.
 
-Closed in 1.1: the hold repair. Release 1.0 carried 2,527 hold buffers; the block now carries
-685, and no class of them grew (run 016). Hold is repaired at global route with the kit's delay
-cells and on extracted wires in the ECO, with an 8 ps margin derived from the spread against
-sign-off, and the scan chains are stitched again by clock leaf after the tree. The causes of
-the skew rise and of the SRAM input padding are named in
-[doc/floorplan.rst](doc/floorplan.rst). Open items are listed at the end.
+Closed in 1.2:
+
+- Spare cells for metal-only fixes: 480 in 30 clusters, placed with the base and listed by
+  `make spares`.
+- Slew and capacitance repaired to 85% of their limits; the worst at SS are 86% and 52%.
+- Clock-path transition limits for each corner in the constraints, held by sign-off and by
+  `make check-clock-slew`.
+- The setup fall of 1.1 traced to the clock stage's repair, which gave back slack in threshold
+  voltage; setup at SS is +51.0 ps.
+- Shift-mode timing views at SS, TT and FF, checked against flat timing.
+- A top with two copies of the block, timed on the views and flat (`make top-check`).
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
-| Core period, setup slack at SS | 909 ps, 27 ps uncertainty | +38.9 ps | 017 |
-| Hold slack at FF | 8 ps uncertainty | +3.2 ps | 017 |
-| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns) | met | met, port skew 24.9 ps | 017 |
-| Shift mode at 100 MHz, scan_en tree included | met | setup +290.6 ps, hold +3.2 ps; worst scan_en path +4,080 ps setup and +50.6 ps hold | 017 |
-| Core skew, across the root gates | at most 80 ps | 42.4 ps (SS), 27.4 ps (FF) | 017 |
-| SLVT share of cells | at most 32% | 4.5% | 017 |
-| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.0% | 017 |
-| Static IR drop per rail | at most 3% | VDD 2.83%, VSS 2.77% (estimate) | 017 |
-| Idle standard-cell power over full load | at most 15% | 12.0% (estimate) | 017 |
-| No shape or via above M7 | none | none, in the DEF and the GDS | 017 |
-| Square outline at 53% utilization, fixed at RTL freeze | 34,500 to 34,510 um2 | 53.7%, die 185.76 x 185.76 um = 34,507 um2 | 017 |
-| Tile tests per lane per 1,000 cycles | at least 1,000 | 1,000 (4 lanes, 4,000 a kcycle; 2 lanes in CI, 2,000) | 017 |
-| Cycles per reloaded tile | at most 64 | 64 | 017 |
-| Primitive accepted to allocation request | at most 12 cycles | 9 (10 with two lanes, in CI) | 017 |
-| Lanes | 2 to 4 | 4 signed off, 2 simulated and synthesized | 017 |
-| Size | about 50,000 cells, an estimate; 44,000 planned, at most 1.5 times | 21,270 synthesized, 25,261 standard cells routed, 685 of them hold cells | 017 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 017 |
-| Planted faults caught | every one | 17 of 17, two at release only | 017 |
-| Coverage, lines and branches | at least 90% | 100%, 100% | 017 |
+| Core period, setup slack at SS | 909 ps, 27 ps uncertainty | +51.0 ps | 019 |
+| Hold slack at FF and SS | 8 ps uncertainty | +5.1 ps (FF), +23.0 ps (SS) | 019 |
+| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns) | met | met, port skew 28.9 ps | 019 |
+| Shift mode at 100 MHz, scan_en tree included | met | setup +262.4 ps, hold +5.1 ps | 019 |
+| Worst slew and capacitance at SS | at most 90% of the limits | 276.0 of 320 ps (86.3%), 11.98 of 23.04 fF (52.0%) | 019 |
+| Clock-path slew, every tree pin | 80, 70 and 65 ps at SS, TT and FF | 69.6 ps (SS), 59.7 ps (FF) | 019 |
+| Core skew, across the root gates | at most 80 ps | 48.1 ps (SS), 33.0 ps (FF) | 019 |
+| Hold cells | at most 1,250, the release target | 773 | 019 |
+| Spare cells | about 2%, the release target | 480 in 30 clusters (1.8%), 63.9 um2 | 019 |
+| SLVT share of cells | at most 32% | 5.1% | 019 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.0% | 019 |
+| Static IR drop per rail | at most 3% | VDD 2.58%, VSS 2.65% (estimate) | 019 |
+| Idle standard-cell power over full load | at most 15% | 13.5% (estimate) | 019 |
+| No shape or via above M7 | none | none, in the DEF and the GDS | 019 |
+| Square outline at 53% utilization, fixed at RTL freeze | 34,500 to 34,510 um2 | 53.9%, die 185.76 x 185.76 um = 34,507 um2 | 019 |
+| Tile tests per lane per 1,000 cycles | at least 1,000 | 1,000 (4 lanes, 4,000 a kcycle; 2 lanes in CI, 2,000) | 019 |
+| Cycles per reloaded tile | at most 64 | 64 | 019 |
+| Primitive accepted to allocation request | at most 12 cycles | 9 (10 with two lanes, in CI) | 019 |
+| Lanes | 2 to 4 | 4 signed off, 2 simulated and synthesized | 019 |
+| Size | about 50,000 cells, an estimate; 44,000 planned, at most 1.5 times | 21,270 synthesized, 25,967 standard cells placed (25,487 without spares) | 019 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 019 |
+| Planted faults caught | every one | 18 of 18, three at release only | 019 |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 019 |
 
-Figures from run 017 are those of its routed database, which is the layout of run 016 (final
-DEF sha256 42ada7d8 in both). Figures marked as estimates rest on the SRAMs' typical-only
+Figures from run 019 are those of its routed database, which is the layout of run 018 (final
+DEF sha256 55dbe9dd in both). Utilization is 54.4% with the spares and 54.2% without on the
+routed block, and their leakage is 65 nW at TT (mean over the Liberty's input states). Figures marked as estimates rest on the SRAMs' typical-only
 abstracts and the specification's macro power figures. Paths through the SRAMs carry a 10%
 derate for the same reason. The two-lane configuration is built only for the testbench
 (`make sim-two-lanes`, in CI) and one synthesis (17,432 cells with the macros).
@@ -86,7 +97,9 @@ early sign-off run on the placed DEF. It takes about five minutes here.
 | `make model` | the Murphi models of the reload-against-cull protocol (outside CI, a few minutes) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place`, `make checks` | the flow through placement, and the own layout checks |
-| `make handoff` | the views for the GPU top (GDS, LEF, Liberty by corner, netlist, SPEF, SDC), each checked |
+| `make handoff` | the views for the GPU top (GDS, LEF, Liberty by corner for functional and shift mode, netlist, SPEF, SDC), each checked |
+| `make top-check` | a top with two copies of the block, timed at SS and FF in both modes on the views and flat, against the block alone (`TOP_VIEWS` may name another views folder) |
+| `make spares`, `make check-clock-slew` | the routed block's spare cells by kind and cluster, and every clock-path pin's slew against the constraints' limits (both part of `make checks`) |
 
 Build results go to `build/`. Stages are redone when the content of their inputs changes.
 
@@ -103,10 +116,10 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `doc/specification.rst` | the plan: units, memories, pipeline, clocks, budgets, floorplan and grid |
 | `doc/interface.rst` | ports, records, registers and resets, exactly enough to verify from |
 | `doc/cull_path.rst`, `doc/reload_path.rst` | the two paths as built |
-| `doc/floorplan.rst` | floorplan, pins, grid, clock tree, hold repair and scan as built, with their sizes and margins |
+| `doc/floorplan.rst` | floorplan, pins, grid, clock tree, hold repair, electrical margins, scan and spare cells as built, with their sizes and margins |
 | `doc/design_review.rst` | the review's findings, their fixes and the tests that cover them |
 | `doc/own_checks.rst`, `doc/integration.rst` | the project's own checks, and notes for the GPU top |
-| `doc/release.rst` | releases 1.1 and 1.0: contents, changes, known limitations and how to rebuild them |
+| `doc/release.rst` | releases 1.2, 1.1 and 1.0: contents, changes, known limitations and how to rebuild them |
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f` |
 | `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`) |
 | `model/` | the Python reference model with its case generator, and the Murphi models |
@@ -129,18 +142,22 @@ and `rumur` for `make model` (installed from Debian when missing).
 - The drc check reads the flow's deck on 73 of the die's 361 windows, as the sign-off command
   samples them. ASAP7 has no LVS deck, so the lvs check traces metal and vias to the cells'
   pins and extracts no devices.
-- The timing views cover functional mode only, and no GPU top exists here, so the views have
-  not been read into one and no flat timing across a top was run.
-- Margins are small: IR drop is 2.83% on VDD and 2.77% on VSS against 3%, which leaves the
-  package and the top 0.17%, both grid layers stand at 24% of their tracks against 25%, hold at
-  FF is met by 3.2 ps, and the worst output slew at SS is 314.5 ps against 320 ps, at a delay
-  cell. The flow keeps no slew margin.
-- Most of the 685 hold cells serve the depth and primitive port flops (413), which are clocked
-  about 25 ps after the mean arrival that the port delays count from, and the SRAM inputs (223),
-  which ask for 50 ps of hold in the typical-only views. Both causes are unchanged (run 016).
-- Core skew rose from 23.3 ps (run 013) to 40.0 ps with run 014's placement and stands at
-  42.4 ps, well inside 80 ps. The cause is named in the floorplan notes; the two fixes tried
-  cost hold cells or saved none, so the tree is unchanged.
+- The two-copy top is a netlist of the block's two instances with shared clock and reset ports
+  and an ideal top clock. It checks the views and the port budgets, but no GPU top with its own
+  clock tree, floorplan or wires exists here.
+- The shift views cannot carry the resets' bound of one core period, which ignores clock
+  latency. A top that bounds the view's reset pins by 909 ps reads them optimistic by the
+  block's insertion delay; the integration notes give the bound to use instead.
+- Margins are small on IR drop (VDD 2.58% and VSS 2.65% of 3%) and on the grid's track share
+  (24.0% of 25% on M6 and M7). Hold at FF is met by 5.1 ps.
+- Most of the 773 hold cells serve the depth and primitive port flops (571) and the SRAM inputs
+  (137). The port classes grew from 413 in release 1.1 because the new tree clocks those flops
+  later against the mean arrival that the port delays count from (run 018). The SRAMs ask for
+  50 ps of hold in their typical-only views.
+- Core skew stands at 48.1 ps at SS (42.4 ps in release 1.1) and the clock-pin slew that
+  sign-off reports at TT at 41.8 ps (26.6 ps), both inside their limits. Neither rise was traced.
+- The idle power ratio rose from 12.0% to 13.5% (estimate), with the spare flops clocked and
+  the tree changed; the two were not separated.
 - The testbench bounds each bank's state-macro enables only in the workload, which sends no
   EPOCH, because the epoch pass's repeated reads cannot be counted from outside.
 - The writer's own stall (R1) is redundant with the bank booking at the ports: without it only
