@@ -407,7 +407,9 @@ where at least 150 cells of the control units (walker, interlock, retire, sequen
 queue, registers and AHB slave) lie within 10 um of the point, so the spine and the retire
 column are twice as dense as the datapath columns. Spans narrower than 8 um get none. On this
 floorplan that gives 24 clusters on the grid and 6 at half pitch, 30 in all, with 480 cells,
-about 1.9% of the standard cells.
+1.8% of the 25,967 placed standard cells. They take 63.9 um2 (1.5% of the standard-cell area)
+and leak 65 nW at TT, taken as the mean of the Liberty's input states. On the routed block of
+run 018, cells, taps and macros cover 54.4% of the core with the spares and 54.2% without them.
 
 The spares are inserted after global placement, once the chains are stitched, at their
 cluster's point, and legalized there with the rest (``flow/scripts/spares.tcl``). Every input

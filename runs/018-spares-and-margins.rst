@@ -31,31 +31,31 @@ Trials
 Sign-off figures are from ``signoff run --only`` on the trial's DEF. Hold cells are those that
 the repairs added (``make buffer-classes``).
 
-===== =============================================== ======== ======= ====== ====== =========
-Trial Change                                          Setup SS Hold FF Slew   Hold   Decided
+===== =============================================== ======== ======= ====== ====== ======================
+Trial Change                                          Setup SS Hold FF Slew   Hold   Outcome
                                                                        SS     cells
-===== =============================================== ======== ======= ====== ====== =========
-1     spares on spans between macro boxes             -        -       -      -      spans from
-                                                                                     rows
-2     spans from rows, 36 clusters; slew margin       -        -       -      1,205  margin
-      before hold repair too                                                         after hold
+===== =============================================== ======== ======= ====== ====== ======================
+1     spares on spans between macro boxes             -        -       -      -      spans from rows
+2     spans from rows, 36 clusters; slew margin       -        -       -      1,205  margin after hold
+      before hold repair too                                                         repair only
 3     30 clusters; margin after hold repair only      +39.6    +1.9    72%    859
-4     trial 3 without margins                         same DEF as trial 3             margins idle
+4     trial 3 without margins                         -        -       -      -      same DEF as trial 3
 5     clock-path limits in the constraints; clock     +58.4    +2.6    83%    1,183  kept
       stage aims at 30 ps; setup after hold
-6     trial 5 with the clock stage at 5 ps            -        -       -      1,119* not the
-                                                                                     hold cause
-7     HB2 port buffers on depth and primitive inputs  +59.2    +4.6    75%    834    kept
-8     trial 7 with a slew margin of 15% for 12%       same DEF as trial 7             kept
-9     row-end straps searched out to 3 um             -        -       -      -      M7 25.2%
-10    row-end straps 0.16 um wide                     +62.2    +0.8    89%    -      kept
+6     trial 5 with the clock stage at 5 ps            -        -       -      1,119* hold rise not from
+                                                                                     the clock stage
+7     HB2 port buffers on depth and primitive inputs  +59.2    +4.6    75%    834    kept; IR 3.06%
+8     trial 7 with a slew margin of 15% for 12%       -        -       -      -      same DEF as trial 7
+9     row-end straps searched out to 3 um             -        -       -      -      M7 share 25.2%
+10    row-end straps 0.16 um wide                     +62.2    +0.8    89%    -      kept; clock gate at
+                                                                                     85.8 ps
 11    long clock wires buffered after the tree        +51.0    +5.1    86%    773    run 018
-===== =============================================== ======== ======= ====== ====== =========
+===== =============================================== ======== ======= ====== ====== ======================
 
 \* hold cells inserted at global route, against 1,073 in trial 5 on the same placement.
 
 The first trial placed a cluster in the 12 um gap between the queue macros, where no row
-exists, and legalization split it 34 um apart, so ``make spares`` failed. Clusters now stand on
+exists, and legalization split it 34 um apart, so the spare check failed. Clusters now stand on
 the spans of real rows. The clock-path limit in the constraints changed the timing-driven global
 placement of trial 5, and the hold cells rose with the new placement rather than with the clock
 stage's setup margin (trial 6). Trial 7 gave IR drop of 3.06% on VDD at the west row ends of the
