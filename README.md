@@ -15,7 +15,7 @@ Standard cells are coloured by unit: orange for the reload path (ingest, reducti
 writer), blue for the summary banks and cull lanes, green for the tile walker, the crossbar's
 shared logic and the interlock, yellow for the primitive queue, red for retire, and purple for
 the AHB slave, registers and synchronizers. Grey marks what the layout added (clock tree,
-hold, repair and port buffers, the `scan_en` tree, ties and taps). The outlined boxes are the
+hold, repair and port buffers, the `scan_en` tree, spare cells, ties and taps). The outlined boxes are the
 SRAMs: 16 summary macros in four bank columns, the four state macros at the foot of the lane
 channels and the four queue macros at the top of the spine. The white squares mark the 30
 clusters of spare cells. Pin marks take the colour of the unit they serve. The routing is in
