@@ -4,9 +4,9 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. The views of release 1.1 were built by ``make
-release`` from the routed database of run 017, which passed the release sign-off. Its layout
-is the one of run 016 (the final DEF has sha256 42ada7d8 in both), and the figures below
+them, and what the hand-off views leave out. The views of release 1.2 were built by ``make
+release`` from the routed database of run 019, which passed the release sign-off. Its layout
+is the one of run 018 (the final DEF has sha256 55dbe9dd in both), and the figures below
 come from either unless they name another run.
 
 Views
@@ -30,6 +30,11 @@ the tools' logs to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout
      - timing views, functional mode, library ``hiz_cull_SS`` (and so on), cell ``hiz_cull``
      - ``write_timing_model``, one session a corner with only that corner's Liberty and the
        routed SPEF, clocks propagated, constraints ``constraints/handoff.sdc``
+   * - ``hiz_cull_shift_SS.lib``, ``hiz_cull_shift_TT.lib``, ``hiz_cull_shift_FF.lib``
+     - timing views, scan shift and capture, library ``hiz_cull_shift_SS`` (and so on), cell
+       ``hiz_cull``
+     - ``write_timing_model`` as for the functional views, constraints
+       ``constraints/handoff_shift.sdc``
    * - ``hiz_cull.v``
      - routed netlist
      - copy of the final netlist
@@ -49,18 +54,18 @@ recipe fails when an input is missing or empty, when any view is missing or empt
 end, and when any check below fails. The constraints copies source ``/opt/signoff/sdc.tcl``
 for the port budgets' reference pins, as the block's own runs do.
 
-``make handoff`` took 2.5 minutes from an empty ``build/handoff`` on this machine, at most
-four threads a tool. A second run with nothing changed only compares the copies again (2
-seconds). Each check is also a target of its own that runs on the files as they
-stand and rebuilds nothing (``make handoff-check-gds``, ``handoff-check-timing-SS`` and so
-on, with ``HANDOFF_DIR`` for another folder), so a delivered set of views can be checked
-again without the layout database.
+In the release run ``make handoff`` took 3.3 minutes from an empty ``build/handoff``, at most
+four threads a tool. A second run with nothing changed only compares the copies again. Each
+check is also a target of its own that runs on the files as they stand and rebuilds nothing
+(``make handoff-check-gds``, ``handoff-check-timing-SS``, ``handoff-check-timing-shift-SS``
+and so on, with ``HANDOFF_DIR`` for another folder), so a delivered set of views can be
+checked again without the layout database.
 
-The timing views come from the functional constraints with ``set_driving_cell`` turned off
-while they are read. OpenROAD's ``write_timing_model`` counts the clock port's driving cell
-into every arc. On this block that was 13 ps of clock-to-output and 10 ps of setup at SS,
-in a trial on the final DEF. The layout tool wrote the same view with and without the
-drivers, and the views are written without them in any case.
+The timing views come from the constraints with ``set_driving_cell`` turned off while they
+are read. OpenROAD's ``write_timing_model`` counts the clock port's driving cell into every
+arc. On this block that was 13 ps of clock-to-output and 10 ps of setup at SS, in a trial on
+the final DEF. The layout tool wrote the same view with and without the drivers, and the
+views are written without them in any case.
 
 Pins and layers
 ---------------
@@ -90,12 +95,11 @@ edge.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on M7. Their 58 shapes are the block's own M7 straps, which
-run from about y = 2.15 um to 183.61 um in block coordinates:
+``VDD`` and ``VSS`` are pins on M7. Their 63 shapes are the block's own M7 straps, which
+run from about y = 2.13 um to 183.63 um in block coordinates:
 
-* VDD: 23 straps of 0.64 um centred on x = 4.16 + 8k um, and 8 narrow straps of 0.288 um
-  at row ends;
-* VSS: 22 straps of 0.64 um centred on x = 8.16 + 8k um, and 5 narrow straps.
+* VDD: 23 straps of 0.64 um centred on x = 4.16 + 8k um, and 9 row-end straps of 0.16 um;
+* VSS: 22 straps of 0.64 um centred on x = 8.16 + 8k um, and 9 row-end straps of 0.16 um.
 
 The grid was designed to be fed from the package layer at points on the M7 straps, as the
 specification's stack requires. The block was signed off with these feed points, in block
@@ -109,10 +113,10 @@ points on the same straps, and must draw no M7 of its own over the block, becaus
 abstract closes M7 there. Two instances placed a multiple of 40 um apart in x and y keep
 their points on one 40 um grid.
 
-With ideal sources at the feed points, the block's static drop is 2.83% on VDD and 2.77% on
-VSS (run 016), counting each SRAM at the specification's power figure. The specification's 3%
-limit holds for the sum of the levels, so the package and the top's path to each feed point
-may add at most 0.17% on VDD and 0.23% on VSS.
+With ideal sources at the feed points, the block's static drop is 2.584% on VDD and 2.651%
+on VSS (runs 018 and 019), counting each SRAM at the specification's power figure, so both are
+estimates. The specification's 3% limit holds for the sum of the levels, so the package and
+the top's path to each feed point may add at most 0.416% on VDD and 0.349% on VSS.
 
 Clocks and budgets
 ------------------
@@ -126,17 +130,17 @@ Clocks and budgets
      - Minimum period in the view, SS / TT / FF (ps)
    * - ``clk``
      - 909 ps
-     - 221-277 / 167-208 / 135-170
-     - 866 / 661 / 571
+     - 219-286 / 165-215 / 133-176
+     - 865 / 659 / 571
    * - ``hclk``
      - 2.5 ns
-     - 63-71 / 47-53 / 38-43
-     - 417 / 291 / 225
+     - 71-82 / 53-61 / 42-50
+     - 404 / 279 / 216
 
-The insertion delay is the view's clock-tree arc from the pin to the registers at zero input
-slew, early to late. ``clk`` and ``hclk`` are asynchronous to each other, and every path
-between them lies inside the block behind synchronizers. In scan shift both clocks run at
-100 MHz.
+The insertion delay is the view's clock-tree arc for the rising edge from the pin to the
+registers at zero input slew, early to late. The shift views give the same arcs and minimum
+periods. ``clk`` and ``hclk`` are asynchronous to each other, and every path between them
+lies inside the block behind synchronizers. In scan shift both clocks run at 100 MHz.
 
 The block's port budgets, from its functional constraints:
 
@@ -152,10 +156,11 @@ Ports                           Clock   Edge       Input delay  Output delay
 
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) belongs to ``hclk``. Every minimum delay is 0.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The budgets count from the mean clock
-arrival at the block's registers, not from the pin. On run 016's layout that arrival is
-259 ps at SS and 156 ps at FF for ``clk``, and 84 ps and 49 ps for ``hclk``. The top's flops that face the block must therefore be clocked about one block
-insertion delay after the block's clock pin. The views carry that delay, and the hold arcs
-show it: ``prim_valid`` needs 163 ps of hold after the pin's edge at SS.
+arrival at the block's registers, not from the pin. On the release layout that arrival is
+259 ps at SS and 156 ps at FF for ``clk``, and 92 ps and 54 ps for ``hclk``, in both modes.
+The top's flops that face the block must therefore be clocked about one block insertion
+delay after the block's clock pin. The views carry that delay, and the hold arcs show it:
+``prim_valid`` needs 182 ps of hold after the pin's edge at SS.
 
 The top must time the views with propagated clocks. With ideal clocks the timer takes the
 view's tree delay off every arc: on run 014's views at SS ``prim_valid`` then read about
@@ -173,12 +178,14 @@ Resets
 synchronized by two flops in both domains inside the block, so the top may assert and
 release them without regard to either clock. Each must be held low for at least 25 ns with
 both clocks running. After ``rst_n`` is released the ports stay not ready until the tile
-scrub has ended (256 cycles) and software has set ``CTRL.ENABLE``. The senders must offer no transfer from the assertion
-of ``rst_n`` on. The full rules are in the interface specification (Resets).
+scrub has ended (256 cycles) and software has set ``CTRL.ENABLE``. The senders must offer no
+transfer from the assertion of ``rst_n`` on. The full rules are in the interface
+specification (Resets).
 
 For timing, each reset has a bound of one core period (909 ps) from the pin to the first
-synchronizer stages and no hold check. The views carry that bound as setup arcs at
-``rst_n`` and ``hresetn`` against both clocks, with no hold arcs.
+synchronizer stages and no hold check. The views of both modes give ``rst_n`` and
+``hresetn`` setup arcs against both clocks and no hold arcs, but they cannot hold the bound
+itself. The bound that the top should use instead is derived under Shift-mode views.
 
 Two copies
 ----------
@@ -212,34 +219,319 @@ are the latest and earliest output times.
 =============== ====================== ======= ======= ======= ======= ======= =======
 Port            Check                  SS flat SS diff TT flat TT diff FF flat FF diff
 =============== ====================== ======= ======= ======= ======= ======= =======
-prim_valid      setup                  147.7   0.1     98.7    0.0     75.5    0.0
-prim_valid      hold                   163.2   0.1     124.3   0.0     101.8   0.0
-dep_valid       setup                  4.4     4.0     -11.1   0.3     -16.9   0.2
-dep_valid       hold                   150.5   3.6     123.9   0.0     107.1   0.0
-alloc_ready     setup                  119.7   0.4     67.1    0.7     40.5    0.1
-alloc_ready     hold                   187.1   -0.1    148.1   0.1     123.2   0.0
-ahb_hsel        setup (hclk)           136.5   0.0     84.3    0.0     54.8    0.0
-ahb_hsel        hold (hclk)            0.2     0.0     8.8     0.0     10.9    0.0
-alloc_valid     clock to output, max   557.0   0.7     391.3   0.3     298.6   0.4
-alloc_valid     clock to output, min   467.3   -0.1    333.1   -0.1    256.0   0.0
-prim_ready      clock to output, max   578.2   0.7     404.3   0.1     305.5   0.4
-prim_ready      clock to output, min   504.1   -0.1    354.1   -0.1    268.1   -0.1
-dep_ready       clock to output, max   462.9   0.7     337.5   0.3     264.2   0.4
-dep_ready       clock to output, min   398.6   -0.3    291.7   -0.2    229.3   -0.2
-ahb_hreadyout   clock to output, max   287.8   0.2     196.3   0.2     147.1   0.1
-ahb_hreadyout   clock to output, min   233.1   -0.1    162.0   0.0     121.7   0.0
+prim_valid      setup                  128.8   0.0     84.2    0.1     65.2    0.0
+prim_valid      hold                   182.4   0.0     137.1   0.0     113.5   0.0
+dep_valid       setup                  12.9    3.3     -7.7    2.4     -14.1   2.0
+dep_valid       hold                   155.1   -0.1    126.8   0.0     112.2   0.0
+alloc_ready     setup                  94.2    0.1     58.2    0.0     38.7    -0.1
+alloc_ready     hold                   143.0   5.4     117.9   3.5     102.2   2.4
+ahb_hsel        setup (hclk)           123.5   0.1     74.8    0.0     48.0    0.1
+ahb_hsel        hold (hclk)            15.2    0.0     19.8    -0.1    18.7    0.0
+alloc_valid     clock to output, max   536.3   0.6     380.8   0.3     293.8   0.4
+alloc_valid     clock to output, min   453.1   -0.2    325.7   -0.1    253.1   0.0
+prim_ready      clock to output, max   561.9   0.5     392.3   0.0     297.9   0.3
+prim_ready      clock to output, min   477.2   -0.3    337.3   -0.2    258.3   -0.1
+dep_ready       clock to output, max   495.2   0.4     362.7   0.1     288.3   0.3
+dep_ready       clock to output, min   426.7   -0.3    314.9   -0.2    249.4   -0.2
+ahb_hreadyout   clock to output, max   303.5   0.2     207.7   0.2     155.3   0.2
+ahb_hreadyout   clock to output, min   252.2   -0.2    175.2   0.0     131.3   0.0
 =============== ====================== ======= ======= ======= ======= ======= =======
 
 Figures are in ps, and each difference is the view's figure less the flat one. Every arc
-agrees within 0.7 ps except the setup and hold of ``dep_valid`` at SS, which the view gives
-4.0 and 3.6 ps longer. That is pessimistic, and its cause was not traced. The check fails on a
-view that is more than 2 ps optimistic or 10 ps pessimistic on any arc.
+agrees within 0.6 ps except the setup of ``dep_valid`` and the hold of ``alloc_ready``,
+which the view gives up to 3.3 and 5.4 ps longer (both at SS). That is pessimistic, and its
+cause was not traced. The check fails on a view that is more than 2 ps optimistic or 10 ps
+pessimistic on any arc.
 
-The FF view's clock-to-output is the fast one (299 ps for ``alloc_valid`` against 557 ps at
+The FF view's clock-to-output is the fast one (294 ps for ``alloc_valid`` against 536 ps at
 SS), so hold at the top is not hidden by slow figures. No path from an input port reaches
 an SRAM and none from an SRAM reaches an output port, so no port arc rests on the SRAMs'
 typical-only views. The views' minimum periods include the SRAM paths inside the block and
 are estimates.
+
+Shift-mode views
+----------------
+
+The top times each block with the view of the mode that it is in:
+
+========================= =============================== ===================================
+Mode at the top           Timing view                     Constraints of the block
+========================= =============================== ===================================
+Functional                ``hiz_cull_SS.lib``, ``_TT``,   ``hiz_cull.sdc``
+                          ``_FF``
+Scan shift and capture    ``hiz_cull_shift_SS.lib``,      ``hiz_cull_shift.sdc``
+                          ``_TT``, ``_FF``
+========================= =============================== ===================================
+
+The functional views hold ``scan_en`` at 0, so they have no ``scan_en`` arc and no shift
+path. The shift views are written from the shift constraints, which leave ``scan_en`` free
+and time both clocks at 100 MHz, so they cover the capture cycles as well as the shift. The
+library is ``hiz_cull_shift_SS`` (and so on) and the cell is ``hiz_cull``, so a top that
+reads a functional and a shift view must keep them in separate modes.
+
+Every port of the block has its arcs in the shift views, but only the scan ports,
+``scan_en`` and the resets are held to flat timing. Their flat figures on the release
+layout, in ps, are the requirements after the pin's edge for the inputs and the latest and
+earliest output times for the outputs. For chains 0 to 14 the table gives the worst chain.
+
+=============================== ============== ======== ======== ========
+Port                            Check          SS       TT       FF
+=============================== ============== ======== ======== ========
+``scan_in[14:0]`` (clk)         setup          -18.3    -36.9    -41.1
+``scan_in[14:0]`` (clk)         hold           172.6    133.6    114.9
+``scan_in[15]`` (hclk)          setup          24.6     8.8      2.1
+``scan_in[15]`` (hclk)          hold           24.3     26.2     27.1
+``scan_out[14:0]`` (clk)        latest output  550.5    391.2    302.4
+``scan_out[14:0]`` (clk)        earliest       358.7    256.9    199.0
+``scan_out[15]`` (hclk)         latest output  245.0    166.5    123.0
+``scan_out[15]`` (hclk)         earliest       207.0    142.6    105.8
+``scan_en`` against clk         setup          845.5    571.4    431.3
+``scan_en`` against clk         hold           80.1     73.4     72.5
+``scan_en`` against hclk        setup          420.9    281.8    210.9
+``scan_en`` against hclk        hold           -182.7   -131.0   -96.9
+``rst_n`` against clk           setup          -185.1   -143.6   -117.9
+``rst_n`` against hclk          setup          -24.2    -20.7    -18.7
+``hresetn`` against clk         setup          -174.2   -137.3   -114.2
+``hresetn`` against hclk        setup          -13.5    -14.5    -15.2
+=============================== ============== ======== ======== ========
+
+Every figure fits well inside the 5 ns that the shift constraints leave outside the block at
+each port, so hold is the part to watch. A ``scan_in`` of chains 0 to 14 must be held up to
+173 ps after the ``clk`` edge at the pin at SS (``scan_in[12]``), because the block's tree
+delays the capturing flops.
+
+``scan_en`` has setup and hold arcs against both clocks, each for that clock's own registers
+and clock gates. The block's shift constraints check hold on ``scan_en`` only against each
+register's own clock:
+
+.. code-block:: tcl
+
+   set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+   set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``, so the top must
+give ``scan_en`` a delay against each clock and keep both exceptions itself, on its own
+``scan_en`` ports.
+
+The resets have setup arcs against both clocks and no hold arcs, as the constraints give
+them a bound and no hold check. Note that the bound itself is not in the views, in either
+mode. It counts one core period (909 ps) from the pin to the first synchronizer stages and
+ignores clock latency. ``write_timing_model`` writes the same setup arcs with and without
+it, counted from the clock pin with the block's tree delay inside, as for every other input.
+A top that puts the 909 ps bound on the view's reset pins with ``-ignore_clock_latency``
+therefore reads them optimistic by the clock latency of the first stages, about one
+insertion delay of the capturing clock (219 to 286 ps for ``clk`` and 71 to 82 ps for ``hclk``
+at SS). The two-copy top below shows it. The top should instead bound its own path to each
+reset pin by 909 ps less the block's part:
+
+======= ========================== =========================== ==========================
+Corner  Block's part, worst reset  Path                        Bound for the top's path
+======= ========================== =========================== ==========================
+SS      60.4 ps                    ``hresetn`` to              848 ps
+                                   ``u_ahb_reset.stage1``
+FF      30.3 ps                    ``hresetn`` to              878 ps
+                                   ``u_ahb_reset.stage1``
+======= ========================== =========================== ==========================
+
+The block's part is 909 ps less the slack of the bound in flat timing of the release
+netlist and SPEF under the shift constraints, without clock uncertainty and without a
+driving cell, so the top counts its own driver. ``rst_n`` needs 49.5 ps at SS and 26.6 ps
+at FF. About 38 ps of the part at SS is the first stage's setup time. With the constraints'
+BUFx2 driver the worst part is 66.5 ps at SS, which matches sign-off's slack of 842.6 ps on
+this bound (run 018).
+
+The shift views agree with flat timing of the routed netlist under the shift constraints
+within 0.9 ps on all 72 compared arcs at every corner (0.9, 0.4 and 0.5 ps at SS, TT and
+FF). The check allows 10 ps pessimistic and 2 ps optimistic, the bounds of the functional
+views. For the comparison the resets are timed as setup against each clock on both sides,
+with the bound taken off in the flat run, because the view cannot hold it.
+
+Two copies in one top
+---------------------
+
+We timed both instances together in a netlist top, ``hiz_cull_pair``, to see whether the
+views and the block's budgets still hold when the two copies share their clocks. ``make
+top-check`` (``flow/top.mk``) builds the top from the hand-off views, times it and writes
+``summary.tsv`` to ``TOP_DIR`` (``build/top`` by default). It builds the views with ``make
+handoff`` first, unless ``TOP_VIEWS`` names another views folder, which is then taken as it
+stands.
+
+The top is generated from the module header of the hand-off netlist
+(``flow/top/pair_netlist.py``), so it follows the block's port list:
+
+* ``u_even`` and ``u_odd`` are the two instances, both of ``hiz_cull``.
+* ``clk``, ``hclk``, ``rst_n`` and ``hresetn`` are shared top ports.
+* Every other port of a copy goes to a top port of its own with the prefix ``even_`` or
+  ``odd_`` (``even_prim_valid``, ``odd_dep_data[511:0]`` and so on), 1,978 top ports in all.
+* Each copy keeps its own ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, so the top
+  has 32 chains and two enables. Functional mode holds both enables at 0.
+
+The top's constraints are ``flow/top/func.sdc`` and ``flow/top/shift.sdc``. They create
+``clk`` and ``hclk`` on the shared ports at the block's periods and uncertainties, with
+propagated clocks, the block's 5% derates (10% on the macros), a BUFx2 driver on every input
+and 5 fF on every output. Each copy's ports take the block's budgets, and the shift
+constraints keep both ``scan_en`` hold exceptions for each copy.
+
+In shift mode the crossing exceptions between ``clk`` and ``hclk`` must start at the top's
+own registers and leave the view instances out. The timer counts a view among the registers
+of both clocks, and with the views taken in, those exceptions put the 909 ps bound and no
+hold check on every output of both copies.
+
+Port budgets with two copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's budgets count from the mean clock arrival at its registers. Called on the flat
+top, the constraints' procedure would take one mean over the registers of both copies. We
+count each copy's budgets from the mean of its own registers instead, by the same rule (the
+register nearest that mean), because that is how the block was signed off. A shared mean
+would move each copy's budgets by half of any difference between the two trees, and the
+top's own clock distribution will make them differ. On this top each copy picks the register
+that the block alone picks (``u_walker.r_dzdy[4]`` for ``clk`` at SS, ``u_xbar.dzdx_3[12]``
+at FF, ``u_ahb.ahb_hrdata[11]`` for ``hclk``). The shared resets take the even copy's
+reference.
+
+On the timing views the registers are inside each view. The budgets then count from the
+copy's clock pin, later by the block's own latency from its clock port to the reference
+register, measured flat on the block alone at the same corner and mode:
+
+======= ========================= =========================
+Clock   SS, late / early (ps)     FF, late / early (ps)
+======= ========================= =========================
+clk     273.4 / 229.4             163.5 / 138.7
+hclk    90.8 / 75.4               51.6 / 43.7
+======= ========================= =========================
+
+Both figures are kept because a delay with a reference pin launches from the late arrival
+on setup paths and from the early one on hold paths.
+
+Flat timing of the pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy reads the block's SPEF with ``read_spef -path``. That alone leaves every port net
+without a wire, because the timer looks for a net's parasitics where its driver or load sits
+at the top, and the SPEF roots the port nets at the block's pins. In a trial on the views of
+release 1.1, 1,650 drivers were then only partly annotated, and the ports read up to 28 ps
+of hold less and 32 ps of setup more than the block alone. ``flow/top/pair_spef.py``
+therefore writes ``hiz_cull_pair.spef`` from the same file, with each port net's wire rooted
+at its top port and the shared clocks and resets joining both copies' wires at the port. On
+the release views it wrote 1,978 top nets from the block's 991 port nets. With it read after
+the two copies' files, no driver is partly annotated and 970 drivers have no wire, the 485
+unloaded outputs of each copy.
+
+What fails the check
+~~~~~~~~~~~~~~~~~~~~
+
+Every session reads one corner and one mode, so ``make top-check`` runs twelve: the block
+alone, the top on the views and the top flat, in both modes at SS and FF. It fails on any of
+these:
+
+* an unresolved reference (only the netlist's fill and tap cells may lack a Liberty view),
+  a view that cannot be read, or a missing copy;
+* a pin of either copy that is not on its own top port;
+* a warning or error while the netlists, parasitics or constraints are read, a driver whose
+  parasitics miss some of its pins, or unannotated drivers other than twice the block's;
+* a port path present in one session and absent in the other, or any negative slack;
+* a port of either copy outside the tolerance below, against the block alone.
+
+The tolerance starts from what the hand-off holds a view to against flat timing of the
+block, 2 ps optimistic and 10 ps pessimistic with an ideal clock at the pin. In the pair one
+driver serves both copies' clock pins, which moves the clock edge at each pin:
+
+======= ================ ================ ================
+Clock   Block alone      Pair, views      Pair, flat
+======= ================ ================ ================
+clk     8.1 / 5.6        15.2 / 10.7      15.6 / 10.9
+hclk    11.1 / 8.4       20.2 / 15.3      21.1 / 16.0
+======= ================ ================ ================
+
+These are the late and early edges at the pins at SS, in ps. Each session adds the largest
+move to both sides: 9.1 ps at SS and 4.4 ps at FF on the views, so a view may be 11.1 ps
+optimistic and 19.1 ps pessimistic at SS (6.4 and 14.4 ps at FF). The flat top gets the
+move alone (10.0 ps at SS, 5.4 ps at FF). The shared resets are reported but not compared,
+because their bound ignores clock latency, which a view holds inside its arcs.
+
+Figures
+~~~~~~~
+
+The views are those of release 1.2 (run 019). Slacks are the worst over each copy's ports
+and over paths between its own registers, and the last column is the range of each port's
+slack less the block alone's. Both copies gave the same figures in every session.
+
+===== ====== ====== ========== ========= ============ =========== =====================
+Mode  Corner Run    Port setup Port hold Inside setup Inside hold Against alone (ps)
+===== ====== ====== ========== ========= ============ =========== =====================
+func  SS     alone  95.6       23.4      44.7         24.7
+func  SS     views  91.6       15.7                               -13.6 to +4.6
+func  SS     flat   92.3       20.1      44.7         24.7        -3.4 to +0.1
+func  FF     alone  243.3      5.3       338.6        7.8
+func  FF     views  240.7      1.7                                -6.8 to +2.3
+func  FF     flat   241.7      3.8       338.6        7.8         -1.6 to +0.0
+shift SS     alone  842.5      23.4      250.7        24.7
+shift SS     views  3822.0     15.7                               -13.6 to +4.6
+shift SS     flat   3819.1     20.1      250.7        24.7        -3.4 to +0.1
+shift FF     alone  876.0      5.3       592.5        7.8
+shift FF     views  4364.2     1.7                                -6.8 to +2.3
+shift FF     flat   4363.9     3.8       592.5        7.8         -1.6 to +0.0
+===== ====== ====== ========== ========= ============ =========== =====================
+
+Figures are in ps, and ``make top-check`` passed. The worst port setup of the block alone
+in shift mode is a reset (``hresetn``, on its 909 ps bound), and the top's is a core port,
+since the resets are listed apart.
+
+* Both kinds of view pass at both corners. The largest pessimism is the hold of
+  ``dep_last`` (13.6 ps at SS, 6.8 ps at FF), and the largest optimism the hold of an
+  ``ahb_hrdata`` bit (4.6 ps at SS, 2.3 ps at FF).
+* Flat, every port of both copies is within 3.4 ps of the block alone at SS and 1.6 ps at
+  FF. The largest loss at SS is the hold of ``prim_data[77]``. The shared clock driver costs
+  the input ports that much, because the port's launch and the register's capture both pass
+  through it with OCV and no common-path credit.
+* In shift mode the views read the resets 80 ps optimistic at SS and 48 ps at FF against
+  the block alone (``rst_n`` 934.6 against 854.6 ps at SS). Their worst arcs are those
+  against ``hclk``, so the error is about the ``hclk`` latency of the first stages (Shift-mode
+  views). Flat, the resets are within 3.8 ps of the block alone. In functional mode, where the
+  resets also take the even copy's input budget, flat gives them 15.1 ps (``rst_n``) and
+  18.9 ps (``hresetn``) less slack than the block alone at SS. That was not traced.
+
+Hold margin for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat, each copy's register-to-register setup and hold equal the block alone's in both modes
+and at both corners (hold 24.7 ps at SS and 7.8 ps at FF). Every path inside a copy starts
+and ends behind that copy's own clock pin, so the pair's shared driver is common to both
+clocks of the check and its OCV is credited back. The top therefore needs no hold margin
+inside the block beyond the block's own 8 ps repair margin. The ports are where the pair
+costs hold. Flat, the worst port hold fell from 23.4 to 20.1 ps at SS and from 5.3 to 3.8 ps
+at FF, and no port lost more than 3.4 ps. The top should keep 4 ps of hold at the block's
+ports above what the block alone shows (3.4 ps rounded up), or time them flat.
+
+Bad inputs
+~~~~~~~~~~
+
+The check was seen to fail on each of these, built by hand in a scratch ``TOP_DIR`` on the
+views of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failure
+   * - top netlist without ``u_odd``
+     - ``FAIL top views func SS: no copy u_odd in hiz_cull_pair``, and the same from the flat
+       session
+   * - views folder with ``hiz_cull_SS.lib`` cut at 200 kB
+     - ``FAIL top views func SS: reading .../hiz_cull_SS.lib: Error: 1866 ... line 5630,
+       unterminated string constant``
+   * - views folder without ``hiz_cull_FF.lib``
+     - ``FAIL top views func FF: no timing view .../hiz_cull_FF.lib``
+
+Unchecked
+~~~~~~~~~
+
+* The top has no wires of its own, so the pins see only the shared BUFx2 drivers. A real top
+  tree to the two clock pins will change the edges at the pins, and the tolerance follows it.
+* TT was not run.
+* ``make top-check`` ran with ``TOP_VIEWS`` on a copy of the release views. The target with
+  its default views folder, which runs ``make handoff`` first, was not run on the release.
 
 What the views leave out
 ------------------------
@@ -261,30 +553,28 @@ What the views leave out
   them is an estimate: the views' minimum periods and the paths through the macros inside
   the block, the block's power and its IR drop (which count each SRAM at the
   specification's power figure).
-* Scan shift. The Liberty is functional mode only, with ``scan_en`` held at 0, so
-  ``scan_en`` has no arc. Shift mode is timed flat with the netlist, the SPEF and
-  ``hiz_cull_shift.sdc``, which leaves ``scan_en`` free with a 5 ns input delay against
-  each shift clock. The top must deliver ``scan_en`` within that budget at 100 MHz. In run
-  014 the block's own ``scan_en`` tree left over 4 ns of setup slack and 50 ps of hold slack
-  at FF.
+* The resets' bound, and the two hold exceptions on ``scan_en`` between the clocks. Both
+  are given above (Shift-mode views) and must be set at the top.
 * The paths between registers inside the block and the crossings between ``clk`` and
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
-  or ``-to``. The block's only such exceptions are the bounds between its two clocks, which
-  lie inside it.
-* Power. The Liberty has no leakage or internal power groups. Its area (17,412.5 um2) is
+  or ``-to``. Apart from the ``scan_en`` exceptions above, the block's only such exceptions
+  are the bounds between its two clocks, which lie inside it.
+* Power. The Liberty has no leakage or internal power groups. Its area (17,458.2 um2) is
   that of the cells and macros, not the outline (34,506.8 um2).
 * Antenna data. The kit has no antenna rules, so the abstract has none.
 * Corner spread of the wires. The SPEF is one extraction with the trimmed kit's rules and
   serves SS, TT and FF alike.
-* Parasitics of unloaded outputs. The SPEF has 28,764 nets for the netlist's 28,799. The
-  other 35 nets have a driver and no load, and 5 more cell outputs are unconnected (unused
-  SRAM read bits and full-adder carries), so none of these has a wire.
+* Parasitics of unloaded outputs. The SPEF has 28,747 nets for the netlist's 28,782. The
+  other 35 nets have a driver and no load (unused read bits of a queue register file and
+  full-adder carries), and the outputs of the 450 spare cells other than each cluster's
+  TIELO are left open, so none of these 485 outputs has a wire.
 * The fill and tap cells of the netlist have no Liberty, and a timer reads them as empty
   black boxes with a warning.
 
 A flat run of the top on the block's netlist and SPEF (``read_spef -path`` for each
 instance) is the final check, because the views cannot show paths that span the boundary
-inside the block.
+inside the block. The port nets then need parasitics rooted at the top's ports (Two copies
+in one top).
 
 Checks
 ------
@@ -292,32 +582,39 @@ Checks
 ``make handoff`` checks every view and fails if any check fails. Each check prints one
 ``PASS`` or ``FAIL`` line, and one that stops without a ``PASS`` line, or cannot read a file
 or a report section that it needs, fails. The results go to ``build/handoff/checks`` and
-the tools' logs to ``build/handoff/logs``.
+the tools' logs to ``build/handoff/logs``. There are thirteen checks: the abstract, six
+timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copies.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Checked against
-     - Result on release 1.1's views (run 017)
+     - Result on release 1.2's views (run 019)
    * - ``hiz_cull.lef``
      - the DEF, read back in a fresh OpenROAD session: size, class, pin count, each pin's
        direction, use, shapes and side, the two supply pins, and an obstruction over the
        whole outline on every routing layer up to M7
-     - PASS: 993 pins, 58 supply shapes on M7, obstructions on M1 to M7
+     - PASS: 993 pins, 63 supply shapes on M7, obstructions on M1 to M7
    * - ``hiz_cull_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - flat timing of the routed netlist and SPEF at the same corner, 16 arcs each, as in
        the table above (a missing arc fails)
      - PASS at each corner: within 2 ps optimistic and 10 ps pessimistic
+   * - ``hiz_cull_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - flat timing of the routed netlist and SPEF under the shift constraints at the same
+       corner, 72 arcs each: setup and hold of every ``scan_in``, both output times of every
+       ``scan_out``, setup and hold of ``scan_en`` against each clock, and setup of each
+       reset against each clock (a missing arc fails, and so does a hold arc at a reset)
+     - PASS at each corner: every arc within 0.9 ps
    * - ``hiz_cull.v``
      - the RTL, by the equivalence target (``make equiv``) run on the view itself in
        ``build/equiv-handoff``, with ``scan_en`` held at 0 and ``scan_out`` set aside as in
        the synthesis proof
-     - PASS: equivalent, view sha256 3d82206a
+     - PASS: equivalent, view sha256 ca2a6653
    * - ``hiz_cull.spef``
      - the netlist, both read in OpenSTA: the read must give no warning, and every net with
        a load must be annotated (none partly)
-     - PASS: every loaded net annotated, 40 unloaded outputs without a wire
+     - PASS: every loaded net annotated, 485 unloaded outputs without a wire
    * - ``hiz_cull.gds``
      - the installed kit's layer map for shapes on V7, M8, V8, M9, V9 and Pad (the GDS part
        of ``scripts/check_layers.py``), and the netlist for the count of each macro cell's
@@ -338,7 +635,8 @@ one only when its net has no load pin or port. The SDC check sets ``clock_tree_b
 the layout does, so that the port budgets take the mean clock arrival of the built tree,
 and counts only the lines of the SDC read, since the netlist's fill and tap cells warn when
 it is linked. The copies check runs at every ``make handoff``, because the layout folder can
-change under the views.
+change under the views. A failing arc of ``scan_en`` or a reset names its clock (``setup at
+scan_en against hclk``).
 
 Each check was seen to fail on a bad input, built by hand in a scratch copy of
 ``build/handoff`` (``HANDOFF_DIR=build/handoff/trial/NAME``, with links to the unchanged
@@ -353,6 +651,17 @@ files) and run with ``make handoff-check-NAME``:
      - ``FAIL abstract: 992 pins against 993 in the DEF``
    * - SS view with ``alloc_valid``'s late clock-to-output 30 ps shorter
      - ``FAIL timing view SS: clock_to_output_max at alloc_valid is 530.7 ps against 560.8 ps flat``
+   * - shift SS view with ``scan_in[3]``'s setup tables against ``clk`` 30 ps lower
+     - ``FAIL timing view shift SS: setup at scan_in[3] is -92.8 ps against -62.8 ps flat``
+   * - shift FF view without ``scan_en``'s arcs against ``hclk``
+     - ``FAIL timing view shift FF: no setup arc at scan_en against hclk`` (and the hold arc)
+   * - shift SS view with a hold arc at ``rst_n``
+     - ``FAIL timing view shift SS: hold arc at rst_n against clk, which the constraints do
+       not check``
+   * - functional FF view in place of the shift FF view
+     - ``FAIL timing view shift FF: no cell hiz_cull in library hiz_cull_shift_FF``
+   * - shift SS view with no flat table beside it
+     - ``FAIL timing view shift SS: stopped with exit 1 and no result``
    * - netlist view with one AND2 (``_4890_``) made an OR2
      - ``FAIL netlist: no proof ...``, the proof reported the designs not equivalent
    * - netlist view missing
@@ -392,7 +701,7 @@ view the slow clock-to-output there. The views are still written one corner a se
 Planted faults
 --------------
 
-``signoff/faults.toml`` has two release-only faults for the views. Each build damages one
+``signoff/faults.toml`` has three release-only faults for the views. Each build damages one
 view in the sign-off command's copy of the project, and the command runs that view's check
 with ``make handoff-check-NAME``, which rebuilds nothing, so the damaged file is the one
 judged. They need the views of ``make handoff`` in ``build/handoff``, so ``make handoff``
@@ -407,6 +716,9 @@ must run before a release sign-off.
    * - ``timing_view_output_early``
      - ``alloc_valid``'s late clock-to-output 30 ps shorter in the SS view
      - ``FAIL timing view SS: clock_to_output_max at alloc_valid``
+   * - ``shift_view_output_early``
+     - ``scan_out[15]``'s late clock-to-output 30 ps shorter in the shift FF view
+     - ``FAIL timing view shift FF: clock_to_output_max at scan_out[15]``
    * - ``abstract_pin_missing``
      - the pin ``alloc_valid`` removed from the abstract
      - ``FAIL abstract: 992 pins against 993 in the DEF``
@@ -451,19 +763,24 @@ To rebuild both from the installed kit:
 We ran both scripts again into a scratch folder and compared the result with
 ``build/kit``, from which the block was built: every file and link was the same.
 
+
 What was run
 ------------
 
-``make handoff`` ran on the final layout of run 014, and again within ``make release`` in
-run 015 on a fresh clone of commit 707759e for release 1.0. For release 1.1 it ran within
-``make release`` in run 017 on a fresh clone of commit 2a6a138. All ten checks passed each
-time: the abstract, the three timing views, the netlist proof, the SPEF, the GDS, both SDC
-files and the copies. The bad inputs above were run on the views of run 014.
+``make handoff`` ran on the final layout of run 014, within ``make release`` in run 015 on a
+fresh clone of commit 707759e for release 1.0, and in run 017 on a fresh clone of commit
+2a6a138 for release 1.1, each time with ten checks. For release 1.2 it ran within ``make
+release`` in run 019 on a fresh clone of commit 65972f7, and all thirteen checks passed. The
+functional bad inputs above were run on the views of run 014, and the shift-mode ones on
+copies of shift views built from the layout of run 016.
 
-The release sign-offs of runs 015 and 017 planted the two release-only faults with the other
-15, and caught all 17 each time: the damaged SS view failed with ``FAIL timing view SS:
-clock_to_output_max at alloc_valid``, and the abstract without a pin with ``FAIL abstract: 992
-pins against 993 in the DEF``.
+The release sign-offs of runs 015 and 017 planted the two release-only faults of their time
+with the other 15 and caught all 17 each time. The release sign-off of run 019 gave SIGNOFF
+PASS and caught all 18 planted faults, among them the three for the views: the damaged SS
+view failed with ``FAIL timing view SS: clock_to_output_max at alloc_valid``, the damaged
+shift FF view with ``FAIL timing view shift FF: clock_to_output_max at scan_out[15]``, and
+the abstract without a pin with ``FAIL abstract: 992 pins against 993 in the DEF``.
 
-The views were not read into a GPU top, since none exists in this repository, and no flat
-timing across a top was run.
+``make top-check`` passed on the views of release 1.2 in both modes at SS and FF. The views
+were read into no GPU top with its own clock tree, floorplan or wires, since none exists in
+this repository.
