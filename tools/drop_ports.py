@@ -23,17 +23,32 @@ def drop(text, top, ports):
     return text[:header.start()] + f"module {top}({kept});" + body
 
 
+# An instance named after the register that it holds, written as an escaped identifier.
+def rename(text, pairs):
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        if not new:
+            raise SystemExit(f"drop_ports: rename {pair!r} is not OLD=NEW")
+        pattern = rf"(^\s*\w+\s+)\\?{re.escape(old)}(\s)"
+        text, count = re.subn(pattern, lambda match: f"{match[1]}\\{new} {match[2]}", text, count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"drop_ports: no instance {old} to rename")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="give an instance another name, such as a spare flop the register that it holds")
     args = parser.parse_args()
     with open(args.netlist) as source:
         text = source.read()
     with open(args.output, "w") as target:
-        target.write(drop(text, args.top, args.port))
+        target.write(rename(drop(text, args.top, args.port), args.rename))
     return 0
 
 

@@ -77,23 +77,35 @@ synth-clean:
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with copies one level down. The scan outputs leave both sides, since scan rewires
-# them after synthesis.
+# them after synthesis. The reference is the RTL, or with EQUIV_REFERENCE a netlist, which is
+# compared without synthesis hints. EQUIV_RENAME names instances of the checked netlist's copy
+# after the registers that they hold (OLD=NEW, space-separated).
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_REFERENCE ?=
+EQUIV_RENAME ?=
 EQUIV_WALL := 3600
 EQUIV_THREADS := 4
 
 .PHONY: equiv
 
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_REFERENCE)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/reference.v -f $(SYNTH_FILE_LIST) \
 	  > $(EQUIV_DIR)/ref/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/reference.log; exit 1; }
-	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/$(SYNTH_TOP).v --top $(SYNTH_TOP) --port scan_out
+	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/$(SYNTH_TOP).v --top $(SYNTH_TOP) --port scan_out \
+	  $(addprefix --rename ,$(EQUIV_RENAME))
+ifeq ($(EQUIV_REFERENCE),)
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/hints
 	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@CLOCKS@|clk, hclk|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e 's|@WALL@|$(EQUIV_WALL)|' -e "s|@LIBERTY@|$(shell echo $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed 's/ /, /g')|" \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+else
+	python3 tools/drop_ports.py $(EQUIV_REFERENCE) $(EQUIV_DIR)/ref/reference.v --top $(SYNTH_TOP) --port scan_out
+	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@CLOCKS@|clk, hclk|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  -e 's|@WALL@|$(EQUIV_WALL)|' -e "s|@LIBERTY@|$(shell echo $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed 's/ /, /g')|" \
+	  -e "s|, 'ref/reference.v.boxes'||" -e '/^hints:/d' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+endif
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status (only 0 passes)"; exit 1; }
