@@ -84,8 +84,8 @@ cycles for a primitive of 2 x 2 own tiles.
 
 Every record takes at least one walker cycle. Commands, boxes that are too large or
 malformed, and primitives whose mask needs no lane (``no_cull``, a function without a
-direction, ``CULL_OFF``, or no own column in the box) take exactly one. Lanes, crossbar and
-retire never stall.
+direction, ``CULL_OFF``, ``depth_write`` while ``DW_PASS`` is set, or no own column in the
+box) take exactly one. Lanes, crossbar and retire never stall.
 
 Queue and bypass
 ----------------

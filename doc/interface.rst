@@ -296,7 +296,9 @@ window at the bounding box's origin.
   allocator can OR the masks of the two units.
 
 A tile of a primitive with ``no_cull`` set, with a function that has no direction, or
-while ``CTRL.CULL_OFF`` is set, always survives.
+while ``CTRL.CULL_OFF`` is set, always survives. So does a tile of a primitive with
+``depth_write`` set while ``CTRL.DW_PASS`` is set. Primitives without ``depth_write`` are
+tested as usual then.
 
 Cull rule
 ~~~~~~~~~
@@ -347,7 +349,8 @@ primitive then sets them, in order, before the records behind it are tested:
 * NEVER, EQUAL, and a primitive without ``depth_write``, set neither.
 
 This holds for primitives with ``no_cull`` too, for those that are not tested because
-of their size or a malformed box, and while ``CTRL.CULL_OFF`` is set. A primitive's own flags do not affect its own test, since a less
+of their size or a malformed box, while ``CTRL.CULL_OFF`` is set, and for those that
+``CTRL.DW_PASS`` exempts. A primitive's own flags do not affect its own test, since a less
 primitive sets only FALL and a greater one only RISE.
 
 After EPOCH ``e`` the unit clears the valid bit of every tile whose state has epoch
@@ -410,13 +413,13 @@ and ``ahb_hprot`` is not read.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48495A01
-     - Identification
+     - 0x48495A02
+     - Identification. [7:0] is the revision, 2.
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``, [1] ``PARITY``, [2] ``CULL_OFF``
+     - [0] ``ENABLE``, [1] ``PARITY``, [2] ``CULL_OFF``, [3] ``DW_PASS``
    * - 0x008
      - ``STATUS``
      - RO
@@ -474,7 +477,8 @@ tile of the written bank, and exactly 3 when it is the written tile.
 
 ``TESTS`` counts the own tiles inside the box of every primitive that can be tested at
 all: a well-formed box of at most 8 x 8 tiles, ``no_cull`` clear, a function with a
-direction and ``CULL_OFF`` clear. Such a tile counts even when its state, its epoch or the
+direction, ``CULL_OFF`` clear, and ``DW_PASS`` clear unless the primitive has no
+``depth_write``. Such a tile counts even when its state, its epoch or the
 flags keep it from being culled. A tile that matches an in-flight reload is not sent to a
 lane and does not count. ``RECORDS`` counts commands too, and ``RELOADS`` counts only the
 reloads that were written. ``PARITY`` is
@@ -484,6 +488,14 @@ software must reset the core before it changes ``PARITY`` on a unit that has rel
 tiles. Clearing ``ENABLE`` stops new transfers at the ports and loses nothing inside. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``.
 ``CTRL`` and the counters are in the core domain and are cleared by the core reset
 alone. Unused bits read 0.
+
+A record takes ``CULL_OFF`` and ``DW_PASS`` as they are when the unit starts to test it,
+which is after its acceptance and at least 8 cycles before it leaves. A write to them
+therefore reaches every record still waiting in the queue when the write takes effect,
+and no record whose test has begun. At the ports, every record accepted after the write's
+OKAY response takes the new value, and a record accepted before it and still in the unit
+may take either. Software that needs an exact boundary waits until ``STATUS.EMPTY`` is 1
+before the write.
 
 An access to any other offset, of another size, or unaligned, ends with an ERROR
 response and has no effect.

@@ -248,6 +248,33 @@ least value over a quadrant is at the corner that the slopes' signs pick, and th
 needs one add per quadrant after the tile origin. The 16-LSB tolerance of the record's
 plane is applied in the surviving direction.
 
+Depth-writing primitives
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.DW_PASS`` (bit 3) was added in revision 2 of the block, which ``ID[7:0]`` reads as
+2. While it is set, a primitive with ``depth_write`` is not tested. Every own tile inside
+its box survives, as with ``no_cull``, and none is counted in ``TESTS``. The primitive
+still sets RISE and FALL as before. Commands, primitives without ``depth_write``, the size
+and malformed-box rules and ``CULL_OFF`` are unchanged. The bit is reset to 0 by the core
+reset alone, with the rest of ``CTRL``.
+
+We need it because the two kinds of wrong cull do different damage. A primitive that does
+not write depth and is culled wrongly, for example from a tiler plane outside its 16 LSB
+bound, loses only its own pixels. A depth-writing one also leaves the wrong depth behind,
+and every later primitive on those pixels is then depth-tested against it. With
+``DW_PASS`` software can exempt the depth writers and keep culling the rest.
+
+The bit acts where ``CULL_OFF`` does, in the walker's test decision on the queue head
+(``head_tested``), which is registered when the walker takes the record. An exempted
+primitive then takes one walker cycle and leaves with the direct mask of its own tiles,
+without a lane or an SRAM read. The decision is made once for the whole record, so a write
+reaches every record that still waits in the input register or the queue when the new
+value is in ``cull_regs``, up to 64, and no record that the walker has already taken. A
+record is taken in C1 at the earliest, and the core has applied a register write before
+the slave gives its response, so from the ports a record accepted after the write's
+response always sees the new value, and a record in the unit during the write may see
+either.
+
 Reload path
 -----------
 
