@@ -7,6 +7,8 @@ PYTHON ?= python3
 PNR_DESIGN ?= hiz_cull
 PNR_THREADS ?= 8
 PNR_DIR ?= $(BUILD)/pnr
+# The layout that the checks, the pictures and sign-off read: the flow's own, or a change made on it.
+FINAL_DIR ?= $(PNR_DIR)
 PNR_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(PNR_DESIGN).v)
 PNR_SDC ?= constraints/$(PNR_DESIGN).sdc
 PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
@@ -114,7 +116,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/gds.txt
 
 # Register clock arrivals and clock-path slews on the routed design, one open timer session for
 # each corner.
-PNR_SKEW_REPORTS := $(PNR_DIR)/reports/skew_slow.tsv $(PNR_DIR)/reports/skew_fast.tsv
+PNR_SKEW_REPORTS := $(FINAL_DIR)/reports/skew_slow.tsv $(FINAL_DIR)/reports/skew_fast.tsv
 
 $(PNR_DIR)/reports/skew_%.tsv: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/skew.txt
 	rm -f $@ $(PNR_DIR)/reports/clock_slew_$*.tsv
@@ -137,12 +139,12 @@ PICTURES := doc/images/layout.png doc/images/routing.png
 .PHONY: pictures
 pictures: layout-picture
 
-layout-picture: $(PNR_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
+layout-picture: $(FINAL_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
 	mkdir -p doc/images $(PICTURE_DIR)
-	$(PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/final.def --lef $(PNR_KIT_LEFS) --out doc/images/layout.png \
+	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DIR)/final.def --lef $(PNR_KIT_LEFS) --out doc/images/layout.png \
 	  > $(PICTURE_DIR)/layout_picture.log 2>&1 || { cat $(PICTURE_DIR)/layout_picture.log; exit 1; }
 	cat $(PICTURE_DIR)/layout_picture.log
-	PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	PNR_DIR=$(FINAL_DIR) PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture.tcl \
 	  > $(PICTURE_DIR)/routing_picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/routing_picture.log; exit 1; }
 	for picture in $(PICTURES); do \
@@ -201,27 +203,27 @@ pnr-stamps:
 
 checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
-check-layers: $(PNR_DIR)/final.gds
-	$(PYTHON_EXE) scripts/check_layers.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+check-layers: $(FINAL_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_layers.py --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds \
 	  --platform $(PNR_PLATFORM_DIR) --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --power signoff/power.toml
 
 check-utilization: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR)
 
-check-slvt: $(PNR_DIR)/final.odb
-	$(PYTHON) scripts/check_slvt.py --def $(PNR_DIR)/final.def --platform $(PNR_PLATFORM_DIR)
+check-slvt: $(FINAL_DIR)/final.odb
+	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DIR)/final.def --platform $(PNR_PLATFORM_DIR)
 
 check-skew: $(PNR_SKEW_REPORTS)
-	$(PYTHON) scripts/check_skew.py --reports slow=$(PNR_DIR)/reports/skew_slow.tsv fast=$(PNR_DIR)/reports/skew_fast.tsv
+	$(PYTHON) scripts/check_skew.py --reports slow=$(FINAL_DIR)/reports/skew_slow.tsv fast=$(FINAL_DIR)/reports/skew_fast.tsv
 
 check-clock-slew: $(PNR_SKEW_REPORTS)
 	$(PYTHON) scripts/check_clock_slew.py --constraints constraints/func.sdc \
-	  --reports slow=$(PNR_DIR)/reports/clock_slew_slow.tsv fast=$(PNR_DIR)/reports/clock_slew_fast.tsv
+	  --reports slow=$(FINAL_DIR)/reports/clock_slew_slow.tsv fast=$(FINAL_DIR)/reports/clock_slew_fast.tsv
 
 # The routed block's spare cells by kind and cluster, against the clusters planned at placement.
-spares: $(PNR_DIR)/final.odb
-	$(PYTHON) scripts/check_spares.py --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/reports/spares.tsv \
-	  --settings $(PNR_BLOCK_DIR)/setup.tcl --platform $(PNR_PLATFORM_DIR)
+spares: $(FINAL_DIR)/final.odb
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/final.def --plan $(FINAL_DIR)/reports/spares.tsv \
+	  --settings $(PNR_BLOCK_DIR)/setup.tcl --platform $(PNR_PLATFORM_DIR) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb
@@ -239,6 +241,6 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 
-signoff: kit $(PNR_DIR)/final.gds $(PNR_SKEW_REPORTS)
+signoff: kit $(FINAL_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	status=0; $(SIGNOFF) run $(or $(SIGNOFF_CONFIG),signoff/$(PNR_DESIGN).toml) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	  || status=1; $(MAKE) checks || status=1; exit $$status

@@ -2,7 +2,7 @@
 # The views for the GPU top come from one copy of the final layout, taken into HANDOFF_SOURCE
 # before anything is written, so that a layout run going on in PNR_DIR cannot mix two databases.
 STA ?= sta
-HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_FROM ?= $(FINAL_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE := $(HANDOFF_DIR)/src
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views
@@ -205,8 +205,9 @@ handoff-check-timing-shift-%:
 
 # Netlist against the RTL, proven by the equivalence target on the view itself. The sub-make
 # takes the view as old, so that it does not copy the layout's netlist over it first.
+HANDOFF_EQUIV_FLAGS ?=
 HANDOFF_PROOF = if test -s $(HANDOFF_NETLIST) && $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_NETLIST) \
-  EQUIV_DIR=$(HANDOFF_EQUIV_DIR) --old-file=$(HANDOFF_NETLIST); then \
+  EQUIV_DIR=$(HANDOFF_EQUIV_DIR) $(HANDOFF_EQUIV_FLAGS) --old-file=$(HANDOFF_NETLIST); then \
   echo "PASS netlist: $(HANDOFF_NETLIST) (sha256 $$(sha256sum $(HANDOFF_NETLIST) | cut -c1-16)) is equal to the RTL, proof in $(HANDOFF_EQUIV_DIR)"; \
   else echo "FAIL netlist: no proof that $(HANDOFF_NETLIST) is equal to the RTL, log in $(HANDOFF_LOGS)/check_netlist.log"; false; fi
 

@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--plan", required=True, help="the cluster table written when the spares were inserted")
     parser.add_argument("--settings", required=True, help="the block's flow settings")
     parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
+    parser.add_argument("--used", help="spares taken by a metal-only change, one name a line with its use after it")
     args = parser.parse_args()
 
     try:
@@ -88,6 +89,14 @@ def main():
         missing_leakage = [name for name in list(kinds) + [tie] if name not in leakage]
         if missing_leakage:
             raise LayoutError(f"no typical leakage for {missing_leakage}")
+        taken_spares = {}
+        if args.used:
+            for line in Path(args.used).read_text().splitlines():
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    if not NAME.match(words[0]) or words[0] not in design.components:
+                        raise LayoutError(f"{args.used}: {words[0]} is no spare of this layout")
+                    taken_spares[words[0]] = words[1].strip() if len(words) > 1 else ""
     except (LayoutError, OSError, ValueError) as error:
         print(f"FAIL check_spares could not run: {error}")
         return 1
@@ -123,6 +132,15 @@ def main():
             problems.append(f"{name} is at ({centre_x:.1f}, {centre_y:.1f}), over {REACH_UM} um from its cluster")
         located[name] = cluster
         zero = f"spare_{cluster}_zero"
+        # A used spare must have left its tie on some input and drive something.
+        if name in taken_spares:
+            inputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "INPUT"]
+            outputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "OUTPUT"]
+            if all(net == zero for net in inputs if net is not None) or any(net is None for net in inputs):
+                problems.append(f"{name} is listed as used but its inputs are tied or open")
+            if not any(outputs):
+                problems.append(f"{name} is listed as used but drives nothing")
+            continue
         for pin, direction in master.pins.items():
             net = pins_of[name].get(pin)
             if direction == "INPUT":
@@ -151,7 +169,9 @@ def main():
     for cluster in plan:
         zero = f"spare_{cluster}_zero"
         for instance, pin in design.nets.get(zero, []):
-            if located.get(instance) != cluster:
+            if instance in taken_spares:
+                problems.append(f"{zero} still reaches {instance}/{pin}, which is listed as used")
+            elif located.get(instance) != cluster:
                 problems.append(f"{zero} reaches {instance}/{pin} outside its cluster")
 
     # Clock leaves: the driver of each cluster's spare flops, and its distance from the cluster
@@ -184,6 +204,17 @@ def main():
         area += size
         power += watts
         print(f"{master:22}  {count:5}  {size:9.2f}  {watts:10.2f}")
+    if taken_spares:
+        print("\nused spare               cluster  use")
+        for name, use in sorted(taken_spares.items()):
+            print(f"{name:24}  {located.get(name, '-'):7}  {use}")
+        taken = Counter(design.components[name].master for name in taken_spares)
+        print("\nkind                    planned  used   left")
+        for master, count in sorted(total.items()):
+            print(f"{master:22}  {count:7}  {taken[master]:4}  {count - taken[master]:5}")
+        by_cluster = Counter(located.get(name) for name in taken_spares)
+        print("left by cluster: " + ", ".join(f"{cluster} {sum(found[cluster].values()) - by_cluster[cluster]}"
+                                               for cluster in plan))
     cells = sum(total.values())
     left = min(row[0] for row in design.rows)
     bottom = min(row[1] for row in design.rows)
@@ -203,7 +234,10 @@ def main():
             print(f"  {problem}")
         print(f"FAIL spares: {len(problems)} problems")
         return 1
-    print(f"PASS spares: {len(plan)} clusters as planned, every input tied and every output open")
+    if taken_spares:
+        print(f"PASS spares: {len(plan)} clusters as planned, {len(taken_spares)} used, every other input tied and output open")
+    else:
+        print(f"PASS spares: {len(plan)} clusters as planned, every input tied and every output open")
     return 0
 
 

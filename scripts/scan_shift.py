@@ -57,9 +57,11 @@ def read_instances(netlist_text):
     return instances
 
 
-# Spare flops stay off the chains until an ECO stitches them in.
+# Spare flops stay off the chains until a change stitches them in, which moves SI off the
+# cluster's tie.
 def scan_flops(instances):
-    return [inst for inst in instances if inst[0].startswith("SDFH") and not inst[1].startswith("spare_")]
+    return [inst for inst in instances if inst[0].startswith("SDFH")
+            and not (inst[1].startswith("spare_") and re.fullmatch(r"spare_c\d+_zero", inst[2].get("SI", "")))]
 
 
 def read_chain_report(path):
