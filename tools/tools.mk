@@ -78,8 +78,10 @@ synth-clean:
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with copies one level down. The scan outputs leave both sides, since scan rewires
 # them after synthesis. The reference is the RTL, or with EQUIV_REFERENCE a netlist, which is
-# compared without synthesis hints. EQUIV_RENAME names instances of the checked netlist's copy
-# after the registers that they hold (OLD=NEW, space-separated).
+# compared register by register without synthesis hints, with library clock gates taken as the
+# enables of their flops, so that a spare flop on the free-running clock with a hold mux can stand
+# for a gated register. EQUIV_RENAME names instances of the checked netlist's copy after the
+# registers that they hold (OLD=NEW, space-separated).
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_REFERENCE ?=
@@ -105,7 +107,8 @@ else
 	python3 tools/drop_ports.py $(EQUIV_REFERENCE) $(EQUIV_DIR)/ref/reference.v --top $(SYNTH_TOP) --port scan_out
 	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@CLOCKS@|clk, hclk|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 	  -e 's|@WALL@|$(EQUIV_WALL)|' -e "s|@LIBERTY@|$(shell echo $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed 's/ /, /g')|" \
-	  -e "s|, 'ref/reference.v.boxes'||" -e '/^hints:/d' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	  -e "s|, 'ref/reference.v.boxes'||" -e '/^hints:/d' -e 's|^mode: replace|registers: paired\nclock_gates: as_enables|' \
+	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 endif
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status (only 0 passes)"; exit 1; }
