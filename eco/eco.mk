@@ -131,6 +131,11 @@ eco-equiv: $(ECO_PNR)/final.odb eco-equiv-synth
 	  EQUIV_RENAME='$(ECO_REGISTERS)' SYNTH_FILE_LIST=$(ECO_SRC)/rtl/hiz_cull.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  SYNTH_SETTINGS=$(ECO_DIR)/synth-settings.txt EQUIV_DIR=$(ECO_DIR)/equiv --old-file=$(ECO_PNR)/final.v --old-file=$(ECO_SYNTH_NETLIST)
 
-# The hand-off's netlist view is proved as the changed layout's netlist is.
+# The hand-off's netlist view is proved as the changed layout's netlist is, against the new RTL's
+# netlist, which make eco-equiv-synth proves against the new RTL.
+HANDOFF_REFERENCE = the new RTL's netlist $(ECO_SYNTH_NETLIST)
 HANDOFF_EQUIV_FLAGS = EQUIV_REFERENCE=$(ECO_SYNTH_NETLIST) EQUIV_RENAME='$(ECO_REGISTERS)' \
   SYNTH_FILE_LIST=$(ECO_SRC)/rtl/hiz_cull.f SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SETTINGS=$(ECO_DIR)/synth-settings.txt
+
+# Sign-off reads the patched sources and the new RTL's netlist, which the layout does not need.
+signoff release $(HANDOFF_CHECKS)/netlist.log: $(ECO_SYNTH_NETLIST)

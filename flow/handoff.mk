@@ -206,10 +206,11 @@ handoff-check-timing-shift-%:
 # Netlist against the RTL, proven by the equivalence target on the view itself. The sub-make
 # takes the view as old, so that it does not copy the layout's netlist over it first.
 HANDOFF_EQUIV_FLAGS ?=
+HANDOFF_REFERENCE ?= the RTL
 HANDOFF_PROOF = if test -s $(HANDOFF_NETLIST) && $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HANDOFF_NETLIST) \
   EQUIV_DIR=$(HANDOFF_EQUIV_DIR) $(HANDOFF_EQUIV_FLAGS) --old-file=$(HANDOFF_NETLIST); then \
-  echo "PASS netlist: $(HANDOFF_NETLIST) (sha256 $$(sha256sum $(HANDOFF_NETLIST) | cut -c1-16)) is equal to the RTL, proof in $(HANDOFF_EQUIV_DIR)"; \
-  else echo "FAIL netlist: no proof that $(HANDOFF_NETLIST) is equal to the RTL, log in $(HANDOFF_LOGS)/check_netlist.log"; false; fi
+  echo "PASS netlist: $(HANDOFF_NETLIST) (sha256 $$(sha256sum $(HANDOFF_NETLIST) | cut -c1-16)) is equal to $(HANDOFF_REFERENCE), proof in $(HANDOFF_EQUIV_DIR)"; \
+  else echo "FAIL netlist: no proof that $(HANDOFF_NETLIST) is equal to $(HANDOFF_REFERENCE), log in $(HANDOFF_LOGS)/check_netlist.log"; false; fi
 
 handoff-check-netlist:
 	$(call handoff_check,netlist,netlist,$(HANDOFF_PROOF))
