@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had taken no part in i
 saw only the requirements and the plan. Each worked concrete cases through it and
 reported only faults that they could show with a failing case. A second round, on the
 plan and the requirements alone, found R13 to R18. The plan and the specification were
-changed as stated. No requirement was eased.
+changed as stated. No requirement was eased. R19 is a case worked through for the change of
+revision 2 when it was specified; no independent round was held on that change.
 
 A fault in the last column is a deliberate bug that sign-off's ``faults`` check plants in
 a copy of the design (``signoff/faults.toml``, files in ``tests/cases/faults``). The
@@ -160,3 +161,16 @@ column names the run or check that first failed on it.
        the lane applies in the surviving direction, and ``no_cull`` for planes that do
        not fit.
      - Case cull_plane. Fault ``no_tolerance`` fails the cases run (case cull_less).
+   * - R19
+     - minor
+     - Revision 2 adds ``CTRL.DW_PASS``. A write to it while depth-writing primitives are in
+       the unit: a record that the walker has already taken keeps the old decision, so
+       software cannot tell from the write alone which primitives were exempted.
+     - The bit acts at the walker's test decision, as ``CULL_OFF`` does. The specification
+       states which records a write reaches, and that software waits for
+       ``STATUS.EMPTY`` where it needs an exact boundary.
+     - Case dw_pass (``DW_PASS`` set and cleared between primitives, with ``no_cull``
+       and ``CULL_OFF``); the random run's wrap mix toggles ``DW_PASS`` under traffic, and
+       the scoreboard takes either value for a record in the unit during the write. In the
+       layout the fault ``eco_term_polarity`` (the walker's new term on its uninverted
+       input) fails sign-off's equiv check.

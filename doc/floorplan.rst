@@ -444,6 +444,92 @@ each cluster to the leaf buffer that clocks its flops, and fails if a planned cl
 missing or short, if a spare stands over 12 um from its cluster, if an input is not on its
 cluster's tie, or if an output drives anything.
 
+Metal-only change
+-----------------
+
+Release 1.3 adds ``CTRL.DW_PASS`` and revision 2 of ``ID`` (specification, "Depth-writing
+primitives") in the metal layers of release 1.2. The base layers, the placement, the clock
+tree and the masks from V5 up are those of release 1.2.
+
+Base
+~~~~
+
+We keep release 1.2's sources in the tree and let make rebuild the base: the RTL, the flow
+scripts and the settings are those of 1.2, and the change lives apart in ``eco/``. The
+alternative, a committed routed database, is excluded because the project commits no routed
+database or netlist. The flow repeats exactly at a fixed thread count (8), so the rebuilt base
+is the released one. ``make eco-base`` holds it to that: the change runs only on a base whose
+final DEF has the sha256 of run 019 (``55dbe9dd...``, in ``eco/base.sha256``), and stops
+otherwise. The RTL, model, testbench and case changes are one patch, ``eco/dw_pass.patch``,
+which make applies to a copy in ``build/eco/src``. The netlist synthesized from that copy is
+the reference for equivalence.
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 11 of the 480 spares in three clusters. No cell is added, removed, moved or
+resized.
+
+=====================  =======  =========================================================
+Spare                  Cluster  Function
+=====================  =======  =========================================================
+SDFHx1_0               c03      ``CTRL[3]`` register
+INVx2_0                c03      ``DW_PASS`` from the register's QN
+NOR2x1_0               c03      write data bit 3 with the core reset released
+AO22x1_0               c03      load mux: hold, or take the write or the reset
+NOR2x1_0               c01      read index 0 (``ID``)
+NOR2x1_1               c01      ``ID`` bit 0 cleared at index 0
+OAI22x1_0              c01      ``ID`` bit 1 set at index 0
+AOI22x1_0              c01      read index 1 (``CTRL``), the AOI used as a NOR
+AO22x1_0               c01      ``CTRL`` bit 3 into read-data bit 3
+INVx2_0                c18      walker's term on pin C inverted
+AOI22x1_0              c18      that term gated by ``DW_PASS`` and the head's depth write
+=====================  =======  =========================================================
+
+- c03 lies between the ``CTRL`` flops (y = 35 um) and the read-data flops (y = 15 um) of
+  ``u_regs``, so the register's load mux sits beside the decode that ``CULL_OFF``'s own mux
+  uses. The mux reuses that decode: ``u_regs._0742_`` is "core reset released and no write to
+  ``CTRL``", and ``u_regs._0743_`` is its complement.
+- c01 is 5 um below the read-data flops. The read data are registered on a clock gated by the
+  access, so each changed bit is a gate at the flop's D pin. Index decodes reuse the nets
+  ``u_regs._0173_`` (index bit 3 or 2), ``u_regs._0188_`` (bit 1 or 0) and ``u_regs._0297_``.
+- c18 is 10 um from the walker's test decision, ``u_walker._0761_`` (an AND4), and from the
+  head's depth-write bit, ``u_walker._0287_``. The new term takes pin C, the no_cull and
+  depth-function term, which had 278 ps of setup slack at SS in 1.2. ``CULL_OFF`` reaches
+  pin D on ``net336``, whose wires use M6, so moving pin D would have changed a held layer.
+
+The spare flop is clocked from the free-running core clock, as every spare flop is, while the
+RTL puts ``CTRL`` behind the register unit's root gate. The load mux holds the bit in every
+cycle but a write or the core reset, and the gate is open in both (the access is part of the
+unit's busy term, and the reset forces the gate on), so the two behave alike. The equivalence
+proof takes the library's clock gates as enables for this reason. Two inverters of the old read
+path, ``u_regs._1456_`` and ``u_regs._1462_``, now drive nothing and stay in place.
+
+Scan
+~~~~
+
+As the spare plan says, SE comes from the nearest leaf of the ``scan_en`` tree
+(``scan_enable_l0_107``, 1.3 um from the flop), and SI from breaking chain 6 between
+``u_ingest.track_stale[11]`` and ``u_ingest.track_stale[10]``, the nearest pair on the flop's
+clock leaf that holds no synchronizer. Chain 6 grows from 372 to 373 flops and inverts once
+more. ``scripts/scan_chains.py`` traces the chains of the changed netlist for the scan shift
+check.
+
+Nets and routing
+~~~~~~~~~~~~~~~~
+
+30 nets change: 11 new ones, the 3 tie nets of the clusters and 16 existing nets. Of those,
+11 gain a load, 2 lose their only load (``u_regs._0762_`` and ``u_regs._0768_``, the old read
+bits 0 and 1), and 3 trade one load for another (``u_regs._0777_``, ``_0333_`` on chain 6
+and ``u_walker._0184_``). ``eco/patch.tcl`` makes the
+connections on the base database and removes every changed net's wires
+(``build/eco/pnr/changed_nets.txt``). ``eco/route.tcl`` then reads the edited DEF in a session
+of its own, makes every other signal net special with its wires copied shape by shape, and
+routes the changed nets on M2 to M5. ``eco/splice.py`` puts their new wiring into the edited
+DEF and fails if any other net's text differs. None of the changed nets had wires above M5 in
+the base, so M1 to M5 and V1 to V4 change, and V5, M6, V6 and M7 are identical to release 1.2.
+The route takes about 3 s and ends with no violation.
+
 Checks
 ------
 
