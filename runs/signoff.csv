@@ -9,14 +9,14 @@ hiz_cull,bench_tests_per_kcycle_reload,3434.27
 hiz_cull,cell_area_um2,4157.41
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
-hiz_cull,excepted_endpoints,6840
+hiz_cull,excepted_endpoints,6845
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.005133
+hiz_cull,hold_slack_ns,0.005176
 hiz_cull,max_delays_ns,0.909
 hiz_cull,period_ns,0.909
-hiz_cull,power_mw,66.8944
-hiz_cull,setup_slack_ns,0.050963
-hiz_cull,synth_cells,21270
+hiz_cull,power_mw,66.8965
+hiz_cull,setup_slack_ns,0.050773
+hiz_cull,synth_cells,20993
 hiz_cull,tile_tests_per_lane_kcycle,1000
-hiz_cull,timed_endpoints,32700
-hiz_cull,wire_length_um,326229
+hiz_cull,timed_endpoints,32705
+hiz_cull,wire_length_um,326538
