@@ -18,3 +18,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 017,release 1.1: make release from a clean clone; SIGNOFF PASS under the release bars with 17 faults and ten hand-off checks; 685 hold cells,signoff,38.9,0,3.2,42,0,4112,2a6a138
 018,spare cells in 30 clusters; 15% slew and capacitance margin; clock-path limits by corner; clock stage aims at 30 ps; HB2 buffers at the depth and primitive inputs; row-end straps out to their reach: 773 hold cells and worst slew at 86%,signoff,51.0,0,5.1,51,0,4157,d198665
 019,release 1.2: make release from a clean clone; SIGNOFF PASS under the release bars with 18 faults and thirteen hand-off checks; 773 hold cells,signoff,51.0,0,5.1,51,0,4157,65972f7
+020,DW_PASS and ID revision 2 as a metal-only change on the 1.2 base: 11 spares in three clusters and 30 nets on M2 to M5; SIGNOFF PASS with V5 to M7 and the base layers frozen,signoff,50.8,0,5.2,0,0,4157,d987835
+021,release 1.3: make release from a clean clone; SIGNOFF PASS under the release bars with 19 faults and the frozen check; thirteen hand-off checks,signoff,50.8,0,5.2,0,0,4157,50f68d7
