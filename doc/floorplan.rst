@@ -442,7 +442,10 @@ Other checks treat the spares as follows:
 ``make spares`` lists the routed block's spares by kind and cluster, with the distance from
 each cluster to the leaf buffer that clocks its flops, and fails if a planned cluster is
 missing or short, if a spare stands over 12 um from its cluster, if an input is not on its
-cluster's tie, or if an output drives anything.
+cluster's tie, or if an output drives anything. A change lists the spares that it takes
+(``eco/spares.txt``, with each one's use), and the check holds those to the opposite rule: some
+input off the tie and an output that drives a net. It prints the spares used and those left
+by kind and cluster.
 
 Metal-only change
 -----------------
@@ -528,7 +531,10 @@ of its own, makes every other signal net special with its wires copied shape by 
 routes the changed nets on M2 to M5. ``eco/splice.py`` puts their new wiring into the edited
 DEF and fails if any other net's text differs. None of the changed nets had wires above M5 in
 the base, so M1 to M5 and V1 to V4 change, and V5, M6, V6 and M7 are identical to release 1.2.
-The route takes about 3 s and ends with no violation.
+The route takes about 3 s and ends with no violation. The route's own
+open check and the splice's checks were seen to fail on bad inputs: a copy with one wire moved
+(an open), a routed DEF without one of the changed nets, and a net list naming a net that the
+layout lacks.
 
 Checks
 ------
@@ -555,7 +561,10 @@ inputs: ``check_spares.py`` on a copy of the routed DEF with one spare NAND inpu
 tie (``spare_c05_NAND2x1_0/A is not tied``) and on a plan with a cluster that the layout lacks
 (``cluster c30 is missing``), and ``check_clock_slew.py`` on a clock report with one pin raised
 to 85 ps at SS (1 of 6,922 pins over) and on constraints without the limits (it cannot run and
-fails).
+fails). On the changed layout of release 1.3, with the used spares listed, ``check_spares.py``
+failed as it should on a copy of the DEF with an unused spare's input taken off its tie
+(``spare_c05_NAND2x1_0/A is not tied``), on a plan with a cluster that the layout lacks, and
+on release 1.2's DEF with the list given (52 problems, every listed spare still tied).
 
 What was run
 ------------
@@ -584,3 +593,9 @@ met by 51.0 ps at SS and hold by 5.1 ps at FF, the worst slew at 86.3% and the w
 capacitance at 52.0% of their limits at SS, 773 hold cells, IR drop of 2.58% on VDD and 2.65% on
 VSS, and core skew of 48.1 ps at SS. ``make release`` rebuilt the same layout from a clean clone
 and passed under the release bars (run 019).
+
+Release 1.3 changed the metal layers only. ``make signoff`` on a clean clone rebuilt the 1.2
+base, found its DEF equal to run 019's, made the change and gave SIGNOFF PASS with the frozen
+check holding V5 to M7, the base layers, placement, clock tree, pins and outline, and every own
+check passing (run 020): setup met by 50.8 ps at SS and hold by 5.2 ps at FF, 30 nets rerouted,
+no cell added, removed, resized or moved.

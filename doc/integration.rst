@@ -4,10 +4,56 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. The views of release 1.2 were built by ``make
-release`` from the routed database of run 019, which passed the release sign-off. Its layout
-is the one of run 018 (the final DEF has sha256 55dbe9dd in both), and the figures below
-come from either unless they name another run.
+them, and what the hand-off views leave out. Release 1.3 is a change in the metal layers of
+release 1.2 (``CTRL.DW_PASS`` and revision 2 of ``ID``). Its views are built by ``make
+release`` from the changed layout of run 021. The figures below come from release 1.2's
+views (runs 018 and 019, final DEF sha256 55dbe9dd) unless they name another run, and the
+next section gives what release 1.3 changes in them.
+
+Taking release 1.3
+------------------
+
+The change keeps the block's outline, pins, placement, clock tree, base layers and the masks
+from V5 up, and changes M1 to M5 and V1 to V4 (floorplan notes, "Metal-only change"). For the
+top this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against 1.2
+     - The top
+   * - ``hiz_cull.gds``
+     - M1 to M5 and V1 to V4 differ, the rest is equal
+     - takes it again
+   * - ``hiz_cull.v``, ``hiz_cull.spef``
+     - 30 nets and 11 spare cells' connections differ
+     - takes them again for flat timing and simulation
+   * - ``hiz_cull.lef``
+     - the same 993 pins with the same shapes, and the same obstructions; only the order of
+       the PIN entries differs (VDD and VSS first)
+     - may keep the 1.2 abstract
+   * - ``hiz_cull_SS.lib``, ``_TT``, ``_FF``
+     - every arc within 0.1 ps of 1.2
+     - may keep the 1.2 views
+   * - ``hiz_cull_shift_SS.lib``, ``_TT``, ``_FF``
+     - ``scan_out[7]``'s clock to output up to 5.3 ps later at SS (2.3 ps at FF), a path
+       that the change does not touch, so most likely through coupling to new wires (not
+       traced), and ``scan_en``'s setup up to 3.2 ps longer with one more SE pin on its
+       tree; the rest within 0.5 ps
+     - takes them again
+   * - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
+     - unchanged
+     - may keep them
+
+The comparison is of the hand-off checks' flat timing tables of the two releases. ``make
+top-check`` on the 1.3 views passes in both modes at SS and FF. Against 1.2 the block alone
+loses 3.0 ps of worst port setup slack at SS (92.6 ps), the reset inputs 3.0 ps of their
+margin (``rst_n`` 115.1 ps), since the core reset's buffered net takes one more load in cluster
+c03, and no port loses hold (15.8 ps on the views at SS).
+Software reads revision 2 in ``ID[7:0]`` and finds ``DW_PASS`` in ``CTRL[3]``, reset to 0, so
+a driver written for revision 1 sees no change in behaviour. Chain 6 is one flop longer (373)
+and inverts once more, which the tester's pattern for that chain must allow for.
 
 Views
 -----

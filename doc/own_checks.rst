@@ -23,8 +23,12 @@ and the macros' models (``tests/scan/scan_shift_tb.sv``):
 
 The delay is the chain's length. It must equal the length in the layout's chain report, the
 polarity must be that of that many inversions, and the lengths must add up to the netlist's
-count of scan flops, so that every flop shifts. The spare flops (``spare_*``), which an ECO
-stitches in only when it uses them, are left out of that count. The walking one at a chain's own offset and
+count of scan flops, so that every flop shifts. The spare flops (``spare_*``) are left out of
+that count while their SI is on their cluster's tie, and counted once a change stitches them
+in. On the layout of release 1.3 the chain report comes from ``scripts/scan_chains.py``, which
+traces every chain of the changed netlist from its first flop through buffers and inverters.
+Traced on release 1.2's netlist it gives the layout's own report, and on release 1.3's it gives
+chain 6 one flop more (373), which the shift measured, inverted (run 020). The walking one at a chain's own offset and
 the random run tell the chains apart, so a chain that carries another chain's input cannot
 match its own pattern.
 

@@ -1,12 +1,74 @@
 hiz_cull releases
 =================
 
-Release 1.2 is the ``hiz_cull`` block as signed off by run 019: ``make release`` on a fresh
-clone of commit 65972f7 with an empty ``build/``. The previous release, 1.1, was signed off by
-run 017 at commit 2a6a138, and release 1.0 by run 015 at commit 707759e. The RTL is the one
-frozen at run 013, and the limits, the outline, the clocks and the port constraints are those of
-release 1.0. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and
-M9, closed at 1.1 GHz, and the GPU top places two of them, one for each tile column parity.
+Release 1.3 is the ``hiz_cull`` block as signed off by run 021: ``make release`` on a fresh
+clone of commit 50f68d7 with an empty ``build/``. It is release 1.2 with one functional change
+made in the metal layers alone. The previous release, 1.2, was signed off by run 019 at commit
+65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
+707759e. The limits, the outline, the clocks and the port constraints are those of release
+1.0. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and M9,
+closed at 1.1 GHz, and the GPU top places two of them, one for each tile column parity.
+
+Changes in 1.3
+--------------
+
+Revision 2 of the block adds ``CTRL.DW_PASS`` (bit 3, reset 0). While it is set, a primitive
+that writes depth is not tested: its own tiles survive, as with ``no_cull``, none counts in
+``TESTS``, and it still sets RISE and FALL. ``ID`` reads 0x48495A02, whose low byte is the
+revision. A depth-writing primitive culled wrongly, such as one whose tiler plane lies outside
+its 16 LSB bound, spoils the depth of every later primitive on its pixels, while one that does
+not write depth loses only its own pixels, so software can exempt the first kind and keep
+culling the second. The specification ("Depth-writing primitives") and the interface give the
+rule and which records a write reaches.
+
+The base layers are made once, so the change is made on release 1.2's routed block:
+
+* Sources. Release 1.2's RTL and flow stay in the tree and rebuild the base. The RTL, model,
+  testbench and case changes are ``eco/dw_pass.patch``, which make applies to a copy, and the
+  base is held to run 019's final DEF by its sha256.
+* Layout. 11 spares in clusters c01, c03 and c18 take the new register, its load mux and reset,
+  its scan connection, the read-back, the two ``ID`` bits and the walker's gating term. 30 nets
+  are routed on M2 to M5 with every other wire held, and no cell is added, removed, moved or
+  resized (floorplan notes, "Metal-only change").
+* Masks. M1 to M5 and V1 to V4 change. The base layers and V5, M6, V6 and M7 are those of
+  release 1.2, which sign-off's frozen check holds.
+* Proofs. The changed netlist is proved equal to the netlist synthesized from the new RTL,
+  register by register (``make eco-equiv``), and sign-off's equiv and rtl checks pass. A planted
+  fault with the walker's term on its uninverted input fails equiv.
+
+Changed expected values in the existing directed cases, all in ``registers``: both reads of
+``ID`` (the reset value and the read after a write to ``ID``) expect 0x48495A02 in place of
+0x48495A01, because of the revision. The read of ``CTRL`` after the write of 0xFFFFFFF9 expects
+0x9 in place of 0x1, because bit 3 of that value is now stored as ``DW_PASS``. Four new
+``CTRL`` writes, each read back with ``STATUS``, are added before the case's last write. In the
+testbench's own checks, the pipelined ``CTRL`` read of the ahb run expects 0xD in place of 0x5,
+because its write now sets ``DW_PASS``. The other cases are unchanged, and ``dw_pass`` is a new
+case at the end of the list.
+
+=========================================== =================== ===================
+Figure                                      Release 1.2         Release 1.3
+=========================================== =================== ===================
+Masks changed against 1.2                   (base)              M1 to M5, V1 to V4
+Nets rerouted                               (base)              30
+Spares used / left                          0 / 480             11 / 469
+Setup at SS                                 +51.0 ps            +50.8 ps
+Hold at FF / SS                             +5.1 / +23.0 ps     +5.2 / +23.1 ps
+Shift setup at SS                           +262.4 ps           +209.0 ps
+Worst slew at SS                            276.0 ps (86.3%)    276.0 ps (86.3%)
+Worst capacitance at SS                     11.98 fF (52.0%)    11.98 fF (52.0%)
+Core skew at SS / FF                        48.1 / 33.0 ps      48.1 / 33.0 ps
+Power, total                                66.89 mW            66.90 mW
+Idle over full load                         13.5%               13.5%
+IR drop VDD / VSS                           2.58% / 2.65%       2.58% / 2.65%
+Hold cells                                  773                 773
+=========================================== =================== ===================
+
+Power, IR drop and the idle ratio are estimates, since they rest on the SRAMs' typical-only
+abstracts and the specification's macro power.
+
+The GPU top takes the new GDS, netlist, SPEF and shift-mode timing views. The abstract has the
+same pins, shapes and obstructions as 1.2's, and the functional timing views are within 0.1 ps
+of 1.2's, so the top may keep those (integration notes, "Taking release 1.3").
 
 Changes in 1.2
 --------------
@@ -121,7 +183,8 @@ against.
    * - Constraints, functional and scan shift
      - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
 
-With them go the sources that rebuild them: the RTL (``rtl/``), the constraints
+With them go the sources that rebuild them: release 1.2's RTL (``rtl/``) and the change
+(``eco/``), the constraints
 (``constraints/``), the script that trims the installed kit to the M7-top stack and the one
 that writes the macro views without power groups (``setup/``), the layout flow (``flow/``),
 and the sign-off configuration with its locked limits (``signoff/``).
@@ -130,7 +193,9 @@ Sign-off
 --------
 
 The release run gave SIGNOFF PASS under the release bars, with nothing pending, every own
-check passing and every view checked. Its record is in ``runs/`` and its figures are in the
+check passing and every view checked. The frozen check held the change to release 1.2's base:
+ports, base layers, clock tree, placement, pins, pin order, outline and the V5, M6, V6 and M7
+masks unchanged, with no cell added, removed, resized or moved and 30 nets rerouted. Its record is in ``runs/`` and its figures are in the
 README's table. The figures that rest on the SRAMs' typical-only abstracts and the
 specification's macro power are estimates: power, IR drop, the idle power ratio and every
 path through an SRAM.
@@ -166,6 +231,14 @@ Known limitations
   EPOCH, because the epoch pass's repeated reads cannot be counted from outside.
 * The writer's own stall is redundant with the bank booking at the ports. Without it only
   ``STALLS`` changes, which the interlock run checks exactly.
+* Sign-off's draw of mutants puts none on the lines of the 1.3 change. Six mutants of those
+  lines were made by hand and each failed the bench (run 020).
+* The 1.3 register runs on the free core clock with a hold mux, where the RTL puts it behind
+  the register unit's root gate, and the proofs take the gate as an enable. Two inverters of the
+  old read path (``u_regs._1456_``, ``u_regs._1462_``) now drive nothing.
+* Shift setup at SS fell from +262.4 ps to +209.0 ps in 1.3, on the index decode that drives
+  three more pins, a crossing bounded by one core period.
+* The 1.3 change runs only on a base whose final DEF equals run 019's.
 
 Rebuilding
 ----------
@@ -177,7 +250,10 @@ From a clone, with the tools installed on the machine:
    ln -s /var/cache/hiz_cull/build build      # optional, any empty folder
    make release
 
-``make release`` trims the installed kit, synthesizes the RTL, runs every layout stage to
-GDS, builds and checks the views with ``make handoff``, runs the sign-off command with
-``--release`` and then the own checks. It took about 21 minutes on this machine (run 019).
-``make signoff`` does the same without the release bars and without the views.
+``make release`` trims the installed kit, synthesizes release 1.2's RTL and runs every layout
+stage of the base to GDS, checks the base's final DEF against run 019's, applies the change's
+patch to a copy of the sources and synthesizes it, makes the metal-only change and its GDS,
+builds and checks the views with ``make handoff``, runs the sign-off command with
+``--release`` and then the own checks. It took about 21 minutes on this machine (run 021).
+``make signoff`` does the same without the release bars and without the views. Release 1.2 is
+rebuilt the same way from its own commit, 65972f7.
