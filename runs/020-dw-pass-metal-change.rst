@@ -18,10 +18,10 @@ notes ("Metal-only change") give each spare, net and reason.
 Two things were found on the way. The walker's test decision takes ``CULL_OFF`` on ``net336``,
 whose wires run on M6. A first edit moved that pin and changed three M6 shapes and two V5 vias,
 so the new term went to pin C of the same AND, which has no wire above M3. The equivalence job
-of the project's own proof, free register search (``mode: replace``), proved the edited netlist
-in 11 s but left the same connections undecided once they were written in another instance
-order, so the job against a netlist now pairs registers by name and takes clock gates as
-enables (tools notes, "Equivalence").
+of the project's own proof, with a free register search, proved the edited netlist in 11 s but
+left the same connections undecided once they were written in another instance order, so the
+job against a netlist now pairs registers by name and takes clock gates as enables (tools
+notes, "Equivalence").
 
 Sign-off
 --------
@@ -61,7 +61,8 @@ gating term without its inversion              10 of 11 runs (all but idle)
 ``NO_CULL`` in place of ``DEPTH_WRITE``        cases (dw_pass), random wrap
 ============================================== ==============================================
 
-Own checks, all PASS:
+Own checks, all PASS, and ``make eco-equiv``, whose two proofs (the new RTL's netlist against
+the new RTL, and the changed netlist against that netlist, register by register) both passed:
 
 .. code-block:: text
 
@@ -69,7 +70,6 @@ Own checks, all PASS:
    PASS scan shift: 16 chains, 5637 scan flops, longest chain 373, 0 faults
    PASS four-state reset: 0 faults, 5456 samples of 6 control outputs after 25 ns of both resets
    PASS idle power ratio: 13.5% (at most 15%)
-   Verdict: EQUIVALENT (exit 0) ... mode strict, register by register ... clock_gates: as_enables
 
 Masks
 -----

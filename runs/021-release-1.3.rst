@@ -54,6 +54,6 @@ share 24.0% on M6 and M7, utilization 53.9% after placement, SLVT 5.1%, core ske
 and 33.0 ps (FF), clock-path slew 69.6 ps (SS) and 59.7 ps (FF), the spares with 11 used, the
 scan shift through all 16 chains (chain 6 with 373 flops), the four-state reset check on the
 patched sources and their netlist, the idle power ratio at 13.5% (estimate), and ``make
-eco-equiv`` (both proofs EQUIVALENT, exit 0).
+eco-equiv`` (both proofs passed).
 
 The figures against release 1.2 are in run 020 and the release notes.
