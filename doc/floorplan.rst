@@ -524,7 +524,28 @@ Nets and routing
 30 nets change: 11 new ones, the 3 tie nets of the clusters and 16 existing nets. Of those,
 11 gain a load, 2 lose their only load (``u_regs._0762_`` and ``u_regs._0768_``, the old read
 bits 0 and 1), and 3 trade one load for another (``u_regs._0777_``, ``_0333_`` on chain 6
-and ``u_walker._0184_``). ``eco/patch.tcl`` makes the
+and ``u_walker._0184_``).
+
+=================  ==================================================================
+Nets               Change
+=================  ==================================================================
+New                ``eco_dw_pass_load``, ``eco_dw_pass_next``, ``eco_dw_pass_n``,
+                   ``eco_dw_pass``, ``eco_id_select``, ``eco_rdata0_next``,
+                   ``eco_rdata1_next``, ``eco_ctrl_select``, ``eco_rdata3_next``,
+                   ``eco_test_term_n``, ``eco_test_term``
+Ties               ``spare_c01_zero``, ``spare_c03_zero``, ``spare_c18_zero`` lose the
+                   inputs of the spares used
+Load added         ``net2534`` (core reset, active high), ``_0028_`` (inverted write data
+                   bit 3), ``u_regs._0742_``, ``u_regs._0743_``, ``u_regs._0173_``,
+                   ``u_regs._0188_``, ``u_regs._0297_``, ``u_regs._0761_``,
+                   ``u_regs._0767_``, ``u_walker._0287_``, ``scan_enable_l0_107_net``
+Load removed       ``u_regs._0762_``, ``u_regs._0768_``
+Load moved         ``u_regs._0777_`` (read bit 3 to the AO22), ``_0333_`` (chain 6 to the
+                   new flop), ``u_walker._0184_`` (the AND's pin C to the inverter)
+=================  ==================================================================
+
+No timing repair was needed, so no spare beyond these serves as a buffer. The worst slew on
+a changed net is 214.5 ps at SS (67% of the limit), on ``u_regs._0188_``. ``eco/patch.tcl`` makes the
 connections on the base database and removes every changed net's wires
 (``build/eco/pnr/changed_nets.txt``). ``eco/route.tcl`` then reads the edited DEF in a session
 of its own, makes every other signal net special with its wires copied shape by shape, and
