@@ -81,7 +81,8 @@ and their leakage is 65 nW at TT (mean over the Liberty's input states). Figures
 estimates rest on the SRAMs' typical-only abstracts and the specification's macro power
 figures. Paths through the SRAMs carry a 10% derate for the same reason. The two-lane
 configuration is built only for the testbench (`make sim-two-lanes`, in CI) and one synthesis
-(17,432 cells with the macros). Shift setup fell from +262.4 ps because one index decode of the
+(17,432 cells with the macros), both from release 1.2's sources, since the change does not
+touch the lanes. Shift setup fell from +262.4 ps because one index decode of the
 register unit drives three more pins (run 020).
 
 ## Using the repository
@@ -102,7 +103,7 @@ run on the placed DEF.
 | `make pictures` | the two layout pictures in `doc/images/` |
 | `make sim-two-lanes`, `make synth-two-lanes` | the testbench's cases and workload, and synthesis, with two lanes |
 | `make buffer-classes`, `make hold-classes`, `make hold-spread` | the routed block's hold and repair buffers by what they serve, hold slack by the same classes, and the spread of hold slack between the flow and sign-off |
-| `make sim`, `make sim-verilator` | every testbench run in the simulator or in Verilator |
+| `make sim`, `make sim-verilator` | every testbench run in the simulator or in Verilator, on release 1.2's sources (sign-off runs the patched testbench on the patched RTL) |
 | `make model` | the Murphi models of the reload-against-cull protocol (outside CI, a few minutes) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources in `build/eco/src`, and the new RTL's netlist |
