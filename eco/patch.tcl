@@ -1,5 +1,3 @@
-# The DW_PASS change as new connections on the spare cells of release 1.2. Each cluster and net is
-# explained in the floorplan notes (Metal-only change). No cell is added, removed, moved or resized.
 set clock_tree_built 1
 set load_from $::env(ECO_BASE_ODB)
 source flow/scripts/load.tcl
