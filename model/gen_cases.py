@@ -7,10 +7,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from hiz_model import (  # noqa: E402
-    ALWAYS, COUNTERS, CTRL_CULL_OFF, CTRL_ENABLE, CTRL_PARITY, DEPTH_MAX, EQUAL, GEQUAL,
-    GREATER, LEQUAL, LESS, MASK32, NEVER, NO_BOUND, NOTEQUAL, REG_CTRL, REG_ERROR, REG_ID,
-    REG_PARAMS, REG_RECORDS, REG_RELOADS, REG_STATUS, TOLERANCE, HizModel, Primitive,
-    TilePattern, epoch_record, tile_number, tile_xy,
+    ALWAYS, COUNTERS, CTRL_CULL_OFF, CTRL_DW_PASS, CTRL_ENABLE, CTRL_PARITY, DEPTH_MAX, EQUAL,
+    GEQUAL, GREATER, LEQUAL, LESS, MASK32, NEVER, NO_BOUND, NOTEQUAL, REG_CTRL, REG_CULLS,
+    REG_ERROR, REG_ID, REG_PARAMS, REG_RECORDS, REG_RELOADS, REG_STATUS, REG_TESTS, TOLERANCE,
+    HizModel, Primitive, TilePattern, epoch_record, tile_number, tile_xy,
 )
 
 # CASE FILE OP CODES
@@ -119,8 +119,9 @@ class CaseWriter:
         self.write(REG_CTRL, ctrl)
         self.traffic(prim_gaps, alloc_gaps, depth_gaps)
 
-    def set_ctrl(self, cull_off=False):
-        ctrl = CTRL_ENABLE | (self.model.ctrl & CTRL_PARITY) | (CTRL_CULL_OFF if cull_off else 0)
+    def set_ctrl(self, cull_off=False, dw_pass=False):
+        ctrl = CTRL_ENABLE | (self.model.ctrl & CTRL_PARITY)
+        ctrl |= (CTRL_CULL_OFF if cull_off else 0) | (CTRL_DW_PASS if dw_pass else 0)
         self.write(REG_CTRL, ctrl)
 
     @property
@@ -289,10 +290,12 @@ def case_registers(case):
     for reg in COUNTERS:
         case.read(reg)
 
-    # PARITY taken only while ENABLE was 0
+    # PARITY taken only while ENABLE was 0, DW_PASS in either state
     for value in (CTRL_ENABLE | CTRL_PARITY, CTRL_ENABLE | CTRL_CULL_OFF, 0xFFFFFFF9, 0,
                   CTRL_PARITY, CTRL_ENABLE, CTRL_ENABLE | CTRL_PARITY, 0,
-                  CTRL_ENABLE | CTRL_PARITY, CTRL_ENABLE, 0, 7, 0, CTRL_ENABLE):
+                  CTRL_ENABLE | CTRL_PARITY, CTRL_ENABLE, 0, 7, 0,
+                  CTRL_DW_PASS, CTRL_ENABLE | CTRL_DW_PASS, CTRL_ENABLE | CTRL_DW_PASS | CTRL_CULL_OFF,
+                  0, CTRL_ENABLE):
         case.write(REG_CTRL, value)
         case.read(REG_CTRL)
         case.read(REG_STATUS)
@@ -1236,6 +1239,86 @@ def case_summary_macros(case):
     case.read(REG_RELOADS)
 
 
+def case_dw_pass(case):
+    case.start(parity=1)
+    less_block = [(x, y) for x in (41, 43) for y in (10, 11)]
+    greater_block = [(x, y) for x in (45, 47) for y in (10, 11)]
+    for x, y in less_block:
+        case.reload(x, y, TilePattern(0x200000, seed=x * 64 + y, noise_bits=10))
+    for x, y in greater_block:
+        case.reload(x, y, TilePattern(0xD00000, seed=x * 64 + y, noise_bits=10), func=GREATER)
+    case.barrier()
+    middle = depth_z0(0x600000)
+    less_box = (41, 10, 43, 11)
+    less_wide = (40, 10, 44, 11)
+    greater_box = (45, 10, 47, 11)
+    greater_wide = (44, 10, 48, 11)
+
+    # Every tile here would be culled by its summary. The EPOCHs of the current value
+    # clear the flags that the depth writes set.
+    def sweep():
+        case.prim(LESS, *less_box, z0=middle)
+        case.prim(LESS, *less_box, z0=middle, depth_write=True)
+        case.prim(LEQUAL, *less_wide, z0=middle, depth_write=True)
+        case.prim(LEQUAL, *less_wide, z0=middle)
+        case.prim(LESS, *less_box, z0=middle, depth_write=True, no_cull=True)
+        case.prim(ALWAYS, *less_box, z0=middle)
+        case.epoch(case.current_epoch)
+        case.prim(GREATER, *greater_box, z0=middle)
+        case.prim(GEQUAL, *greater_wide, z0=middle, depth_write=True)
+        case.prim(GREATER, *greater_wide, z0=middle)
+        case.prim(LESS, *less_box, z0=middle)
+        case.epoch(case.current_epoch)
+
+    def totals():
+        case.barrier()
+        case.read(REG_STATUS)
+        case.read(REG_TESTS)
+        case.read(REG_CULLS)
+
+    sweep()
+    totals()
+
+    case.set_ctrl(dw_pass=True)
+    case.read(REG_CTRL)
+    sweep()
+    totals()
+
+    # exempted primitives still set RISE and FALL, and the size and box rules hold
+    case.prim(GREATER, *greater_box, z0=depth_z0(0x100000), depth_write=True)
+    case.prim(LESS, *less_box, z0=middle)
+    totals()
+    case.epoch(case.current_epoch)
+    case.prim(LESS, 41, 10, 59, 11, z0=middle, depth_write=True)
+    case.prim(GREATER, 47, 10, 45, 10, z0=middle, depth_write=True)
+    case.prim(LESS, *less_box, z0=middle)
+    totals()
+    case.read(REG_ERROR)
+    case.write(REG_ERROR, MASK32)
+
+    # with CULL_OFF, which keeps every tile
+    case.set_ctrl(cull_off=True, dw_pass=True)
+    case.read(REG_CTRL)
+    sweep()
+    totals()
+    case.set_ctrl(cull_off=True)
+    case.read(REG_CTRL)
+    sweep()
+    totals()
+
+    # set and cleared between primitives
+    for k in range(6):
+        case.set_ctrl(dw_pass=k % 2 == 0)
+        case.prim(LESS, *less_wide, z0=middle, depth_write=True)
+        case.prim(LEQUAL, *less_box, z0=middle)
+        case.epoch(case.current_epoch)
+        case.prim(GEQUAL, *greater_box, z0=middle, depth_write=k % 3 != 2)
+        case.prim(GREATER, *greater_wide, z0=middle)
+        case.epoch(case.current_epoch)
+    totals()
+    case.read(REG_CTRL)
+
+
 CASES = (
     ("registers", "ID, CTRL read-back and the PARITY write rule, read-only writes, ERROR W1C, counters and their clear", case_registers),
     ("cull_less", "LESS and LEQUAL culling per quadrant, tolerance boundary, state direction, every function", case_cull_less),
@@ -1256,6 +1339,7 @@ CASES = (
     ("stale_hold", "a reload whose data is held across fifteen and sixteen EPOCHs is discarded with ERROR.STALE", case_stale_hold),
     ("tracker", "every tracker entry holds back its own tile and no tile one bit of the row or column away", case_tracker),
     ("summary_macros", "a reload written in one summary macro leaves the tile at its address in the others", case_summary_macros),
+    ("dw_pass", "DW_PASS keeps depth-writing primitives untested while the others are culled, and they still move the flags", case_dw_pass),
 )
 
 

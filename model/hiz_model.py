@@ -35,11 +35,13 @@ REGISTER_NAMES = {
     REG_RELOADS: "RELOADS", REG_STALLS: "STALLS", REG_PARAMS: "PARAMS",
 }
 
-ID_VALUE = 0x48495A01
+# low byte is the revision
+ID_VALUE = 0x48495A02
 
 CTRL_ENABLE = 1 << 0
 CTRL_PARITY = 1 << 1
 CTRL_CULL_OFF = 1 << 2
+CTRL_DW_PASS = 1 << 3
 
 STATUS_SCRUB_DONE = 1 << 0
 STATUS_READY = 1 << 1
@@ -351,12 +353,16 @@ class HizModel:
     def cull_off(self):
         return bool(self.ctrl & CTRL_CULL_OFF)
 
+    @property
+    def dw_pass(self):
+        return bool(self.ctrl & CTRL_DW_PASS)
+
     def _check_address(self, addr):
         if addr & 3 or addr not in REGISTER_NAMES:
             raise BusError(f"no register at 0x{addr:03x}")
 
     def ctrl_after(self, data):
-        value = data & (CTRL_ENABLE | CTRL_PARITY | CTRL_CULL_OFF)
+        value = data & (CTRL_ENABLE | CTRL_PARITY | CTRL_CULL_OFF | CTRL_DW_PASS)
         if self.ctrl & CTRL_ENABLE:
             value = (value & ~CTRL_PARITY) | (self.ctrl & CTRL_PARITY)
         return value
@@ -523,7 +529,9 @@ class HizModel:
             self.rise = True
 
     def _tested(self, prim):
-        return not prim.no_cull and not self.cull_off and direction(prim.func) is not None
+        if prim.no_cull or self.cull_off or direction(prim.func) is None:
+            return False
+        return not (self.dw_pass and prim.depth_write)
 
     def _cullable(self, prim):
         if not self._tested(prim):

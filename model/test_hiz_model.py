@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 from hiz_model import (  # noqa: E402
-    ALL_TILES, ALWAYS, CTRL_CULL_OFF, CTRL_ENABLE, CTRL_PARITY, EQUAL, ERROR_BBOX,
+    ALL_TILES, ALWAYS, CTRL_CULL_OFF, CTRL_DW_PASS, CTRL_ENABLE, CTRL_PARITY, EQUAL, ERROR_BBOX,
     ERROR_FOREIGN, ERROR_LAST, ERROR_STALE, GEQUAL, GREATER, ID_VALUE, LEQUAL, LESS, NEVER,
     NOTEQUAL, REG_CTRL, REG_CULLS, REG_ERROR, REG_ID, REG_RECORDS, REG_RELOADS, REG_STALLS,
     REG_STATUS, REG_TESTS, BusError, HizModel, ModelError, Primitive, Summary, TilePattern,
@@ -183,6 +183,56 @@ def test_no_cull_cull_off_and_command():
     assert model.record(command) == command
 
 
+def test_dw_pass_exempts_depth_writing_primitives():
+    model = enabled()
+    reload(model, 4, 2, TilePattern(0x400000))
+    reload(model, 6, 2, TilePattern(0x400000))
+    behind = 16 * 0x800000
+    model.reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DW_PASS)
+    assert model.dw_pass and not model.cull_off
+
+    # depth-writing: every own tile survives untested, FALL still set
+    assert mask(model, LESS, 4, 2, 6, 2, z0=behind, depth_write=True) == 0b101
+    assert model.counters[REG_TESTS] == 0 and model.counters[REG_CULLS] == 0
+    assert (model.rise, model.fall) == (False, True)
+
+    # without depth write the tiles are tested and culled as before
+    assert mask(model, LESS, 4, 2, 6, 2, z0=behind) == 0
+    assert model.counters[REG_TESTS] == 2 and model.counters[REG_CULLS] == 2
+
+    # no_cull, size and malformed boxes are unchanged
+    assert mask(model, LESS, 4, 2, 6, 2, z0=behind, no_cull=True) == 0b101
+    assert mask(model, LESS, 4, 2, 14, 2, z0=behind, depth_write=True) == ALL_TILES
+    assert mask(model, LESS, 6, 2, 4, 2, z0=behind, depth_write=True) == ALL_TILES
+    assert model.error == ERROR_BBOX
+    assert model.counters[REG_TESTS] == 2
+
+    # a depth-writing GREATER under DW_PASS still sets RISE, which stops less culling
+    assert mask(model, GREATER, 4, 2, 4, 2, z0=16 * 0x100000, depth_write=True) == 1
+    assert (model.rise, model.fall) == (True, True)
+    assert mask(model, LESS, 4, 2, 6, 2, z0=behind) == 0b101
+    assert model.counters[REG_TESTS] == 4 and model.counters[REG_CULLS] == 2
+
+    # cleared: depth-writing primitives are tested again
+    model.record(epoch_record(0))
+    model.reg_write(REG_CTRL, CTRL_ENABLE)
+    assert mask(model, LESS, 4, 2, 6, 2, z0=behind, depth_write=True) == 0
+    assert model.counters[REG_TESTS] == 6 and model.counters[REG_CULLS] == 4
+
+
+def test_dw_pass_with_cull_off():
+    model = enabled()
+    reload(model, 4, 2, TilePattern(0x400000))
+    behind = 16 * 0x800000
+    model.reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DW_PASS | CTRL_CULL_OFF)
+    assert mask(model, LESS, 4, 2, 4, 2, z0=behind) == 1
+    assert mask(model, LESS, 4, 2, 4, 2, z0=behind, depth_write=True) == 1
+    assert model.counters[REG_TESTS] == 0
+    model.reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CULL_OFF)
+    assert mask(model, LESS, 4, 2, 4, 2, z0=behind, depth_write=True) == 1
+    assert model.counters[REG_TESTS] == 0
+
+
 # FLAGS AND EPOCHS
 
 def test_depth_writing_always_before_the_first_less():
@@ -306,7 +356,8 @@ def test_in_flight_tiles_are_undecided():
 
 def test_registers():
     model = HizModel()
-    assert model.reg_read(REG_ID) == ID_VALUE
+    assert model.reg_read(REG_ID) == ID_VALUE == 0x48495A02
+    assert ID_VALUE & 0xFF == 2
     with pytest.raises(ModelError):
         model.record(epoch_record(1))
     model.reg_write(REG_CTRL, CTRL_PARITY)
@@ -320,6 +371,19 @@ def test_registers():
     assert model.reg_read(REG_STATUS) == 0x2003
     model.reg_write(REG_ID, 0)
     assert model.reg_read(REG_ID) == ID_VALUE
+
+    # DW_PASS reads back, ignores ENABLE and goes with the core reset
+    model.reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DW_PASS)
+    assert model.reg_read(REG_CTRL) == CTRL_ENABLE | CTRL_PARITY | CTRL_DW_PASS
+    model.reg_write(REG_CTRL, 0xFFFFFFFF)
+    assert model.reg_read(REG_CTRL) == 0xF
+    model.reg_write(REG_CTRL, CTRL_DW_PASS)
+    assert model.reg_read(REG_CTRL) == CTRL_PARITY | CTRL_DW_PASS
+    model.reset()
+    assert model.reg_read(REG_CTRL) == 0
+    model.reg_write(REG_CTRL, CTRL_DW_PASS)
+    model.reg_write(REG_CTRL, CTRL_ENABLE | CTRL_PARITY)
+    assert model.reg_read(REG_CTRL) == CTRL_ENABLE | CTRL_PARITY
 
     model.error = ERROR_FOREIGN | ERROR_BBOX
     model.reg_write(REG_ERROR, ERROR_FOREIGN | ERROR_LAST)
@@ -536,3 +600,21 @@ def test_summary_macros_case():
     # outcome when the next block is written: the shallow ones cull, the deep ones survive.
     for y0, mask in ((6, 0), (22, 0x505), (54, 0), (38, 0x505)):
         assert case_outputs("summary_macros", x0=20, y0=y0, x1=22, y1=y0 + 1) == [(mask, 0)] * 3
+
+
+def test_dw_pass_case():
+    # Under DW_PASS the depth-writing LESS box over the shallow tiles keeps both own
+    # tiles in each row, and the plain one beside it is culled. Clear, both are culled.
+    writing = case_outputs("dw_pass", func=LESS, x0=41, y0=10, x1=43, y1=11, depth_write=True, no_cull=False)
+    assert writing == [(0, 0)] + [(0x505, 0)] * 3
+    toggled = case_outputs("dw_pass", func=LESS, x0=40, y0=10, x1=44, y1=11, depth_write=True)
+    assert toggled == [(0xA0A, 0), (0, 0)] * 3
+    plain = case_outputs("dw_pass", func=LEQUAL, x0=41, y0=10, x1=43, y1=11)
+    assert plain == [(0, 0)] * 6
+    ctrl = case_reads("dw_pass", REG_CTRL)
+    assert ctrl == [CTRL_ENABLE | CTRL_PARITY | CTRL_DW_PASS,
+                    CTRL_ENABLE | CTRL_PARITY | CTRL_DW_PASS | CTRL_CULL_OFF,
+                    CTRL_ENABLE | CTRL_PARITY | CTRL_CULL_OFF, CTRL_ENABLE | CTRL_PARITY]
+    # 32 tests in the first sweep, 20 in the second with the two depth writers exempted
+    assert case_reads("dw_pass", REG_TESTS)[:2] == [32, 52]
+    assert case_reads("registers", REG_ID) == [0x48495A02, 0x48495A02]

@@ -16,6 +16,7 @@ module cull_regs #(
   output logic        cfg_enable,
   output logic        cfg_parity,
   output logic        cfg_cull_off,
+  output logic        cfg_dw_pass,
 
   input  logic        scrub_done,
   input  logic        st_pass_busy,
@@ -37,7 +38,7 @@ module cull_regs #(
   output logic        busy
 );
 
-  localparam logic [31:0] ID = 32'h48495A01;
+  localparam logic [31:0] ID = 32'h48495A02;
 
   // EVENT REGISTERS
   logic       record_q;
@@ -97,9 +98,11 @@ module cull_regs #(
       cfg_enable <= 1'b0;
       cfg_parity <= 1'b0;
       cfg_cull_off <= 1'b0;
+      cfg_dw_pass <= 1'b0;
     end else if (write_ctrl) begin
       cfg_enable <= req_wdata[0];
       cfg_cull_off <= req_wdata[2];
+      cfg_dw_pass <= req_wdata[3];
       if (!cfg_enable) begin
         cfg_parity <= req_wdata[1];
       end
@@ -152,7 +155,7 @@ module cull_regs #(
   always_comb begin
     case (req_index)
       4'd0: read_value = ID;
-      4'd1: read_value = {29'd0, cfg_cull_off, cfg_parity, cfg_enable};
+      4'd1: read_value = {28'd0, cfg_dw_pass, cfg_cull_off, cfg_parity, cfg_enable};
       4'd2: read_value = status;
       4'd3: read_value = {28'd0, error};
       4'd4: read_value = count[0];

@@ -86,6 +86,7 @@ module hiz_cull #(
   logic                  cfg_enable;
   logic                  cfg_parity;
   logic                  cfg_cull_off;
+  logic                  cfg_dw_pass;
   logic                  ports_ready;
   logic                  scrub_done;
 
@@ -428,6 +429,7 @@ module hiz_cull #(
     .rst_n          (core_rst_n),
     .cfg_parity     (cfg_parity),
     .cfg_cull_off   (cfg_cull_off),
+    .cfg_dw_pass    (cfg_dw_pass),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_take      (head_take),
@@ -573,6 +575,7 @@ module hiz_cull #(
     .cfg_enable   (cfg_enable),
     .cfg_parity   (cfg_parity),
     .cfg_cull_off (cfg_cull_off),
+    .cfg_dw_pass  (cfg_dw_pass),
     .scrub_done   (scrub_done),
     .st_pass_busy (pass_busy),
     .st_epoch     (cur_epoch),

@@ -11,6 +11,7 @@ module tile_walker
 
   input  logic                      cfg_parity,
   input  logic                      cfg_cull_off,
+  input  logic                      cfg_dw_pass,
 
   // QUEUE HEAD
   input  logic                      head_valid,
@@ -93,8 +94,10 @@ module tile_walker
   assign head_s = head_x0[0] ^ cfg_parity;
   assign head_cfirst = head_x0[6:1] + {5'd0, head_x0[0] & ~cfg_parity};
   // Of the depth functions only LESS, LEQUAL, GREATER and GEQUAL have func[2] != func[0].
+  // DW_PASS exempts depth-writing primitives from the test, as CULL_OFF does for all.
   assign head_tested = ~head_kind & ~head_full & ~head_data[NO_CULL] & (head_func[2] ^ head_func[0])
-                     & ~cfg_cull_off & (head_wide[2:0] >= {2'b00, head_s});
+                     & ~cfg_cull_off & ~(cfg_dw_pass & head_data[DEPTH_WRITE])
+                     & (head_wide[2:0] >= {2'b00, head_s});
 
   // RECORD REGISTER
   logic        cur_valid;
