@@ -3,28 +3,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 
-# Release 1.3 is a metal-only change on release 1.2's layout: the flow builds the base in
-# build/pnr, eco/eco.mk makes the change in build/eco, and the checks, views and sign-off read
-# the changed layout.
-FINAL_DIR := $(BUILD)/eco/pnr
-SPARES_USED := eco/spares.txt
-
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/top.mk
-# The scan flush runs on the routed netlist, as signed off, and the four-state check on the
-# changed sources and their netlist.
+# The scan flush runs on the routed netlist, as signed off.
 SCAN_NETLIST ?= $(FINAL_DIR)/final.v
-SCAN_CHAINS ?= $(FINAL_DIR)/reports/scan_chains.tsv
-FOUR_STATE_FILE_LIST ?= $(BUILD)/eco/src/rtl/hiz_cull.f
-FOUR_STATE_NETLISTS ?= $(BUILD)/eco/synth/hiz_cull.v
-POWER_NETLIST ?= $(FINAL_DIR)/final.v
-POWER_SPEF ?= $(FINAL_DIR)/final.spef
 -include scripts/checks_sim.mk
--include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/hiz_cull.toml
@@ -38,15 +25,13 @@ help:
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the reference model and its cases, and the flow through
 # placement with its own checks, equivalence and the early sign-off run.
-ci: ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes eco-equiv-synth
+ci: ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes
 
-ci-model: eco-src
+ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
 	python3 model/gen_cases.py --check tests/cases
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check tests/cases
 
-ci-function: kit eco-src
+ci-function: kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-flow: kit
@@ -59,8 +44,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
 
 # The simulation checks join the layout's own checks, so make signoff runs them too.
-checks: scan-shift four-state power-ratio eco-equiv
-four-state: $(BUILD)/eco/synth/hiz_cull.v
+checks: scan-shift four-state power-ratio
 scan-shift power-ratio: $(FINAL_DIR)/final.odb
 
 # RELEASE

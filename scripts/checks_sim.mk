@@ -22,13 +22,12 @@ scan-shift:
 	  --work $(CHECKS_DIR)/scan $(SCAN_FLAGS)
 
 # FOUR-STATE RESET
-FOUR_STATE_FILE_LIST ?= rtl/hiz_cull.f
 FOUR_STATE_NETLISTS ?= $(SYNTH_NETLIST)
 FOUR_STATE_FLAGS ?=
 
 four-state:
 	@test -n "$(SIM)" || { echo "FAIL four-state reset: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
-	$(PYTHON) scripts/four_state.py --file-list $(FOUR_STATE_FILE_LIST) \
+	$(PYTHON) scripts/four_state.py --file-list rtl/hiz_cull.f \
 	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
 	  --netlist $(FOUR_STATE_NETLISTS) --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) \
 	  --harness tests/four_state/four_state_tb.sv \

@@ -1,55 +1,44 @@
 # RTL FAULTS
 # One patch for each design review finding that the bench is meant to cover. Each must fail
-# a run of the bench on the RTL. The bench reads the patched copy of the sources, so each fault
-# is planted in that copy, after the change.
+# a run of the bench on the RTL.
 [[fault]]
-name = "writer_stall"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/writer_stall.patch"
+patch = "tests/cases/faults/writer_stall.patch"
 fails = "bench"
 
 [[fault]]
-name = "tracker_survival"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/tracker_survival.patch"
+patch = "tests/cases/faults/tracker_survival.patch"
 fails = "bench"
 
 [[fault]]
-name = "booking_late"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/booking_late.patch"
+patch = "tests/cases/faults/booking_late.patch"
 fails = "bench"
 
 [[fault]]
-name = "root_gates_reset"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/root_gates_reset.patch"
+patch = "tests/cases/faults/root_gates_reset.patch"
 fails = "bench"
 
 [[fault]]
-name = "handshake_half"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/handshake_half.patch"
+patch = "tests/cases/faults/handshake_half.patch"
 fails = "bench"
 
 [[fault]]
-name = "flags_first_write"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/flags_first_write.patch"
+patch = "tests/cases/faults/flags_first_write.patch"
 fails = "bench"
 
 [[fault]]
-name = "ready_before_enable"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/ready_before_enable.patch"
+patch = "tests/cases/faults/ready_before_enable.patch"
 fails = "bench"
 
 [[fault]]
-name = "no_cull_ignored"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/no_cull_ignored.patch"
+patch = "tests/cases/faults/no_cull_ignored.patch"
 fails = "bench"
 
 [[fault]]
-name = "stale_marks"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/stale_marks.patch"
+patch = "tests/cases/faults/stale_marks.patch"
 fails = "bench"
 
 [[fault]]
-name = "no_tolerance"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/no_tolerance.patch"
+patch = "tests/cases/faults/no_tolerance.patch"
 fails = "bench"
 
 # CROSSINGS
@@ -57,8 +46,8 @@ fails = "bench"
 # and written unplaced in place of the routed DEF. The item is named because an unstitched
 # netlist also shows the reset pins in shift mode, which the routed design does not.
 [[fault]]
-name = "sync_stage"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/sync_stage.patch && make eco-synth && openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
+patch = "tests/cases/faults/sync_stage.patch"
+build = "make synth && openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
 fails = "crossings:synchroniser/u_ahb.req"
 
 # OWN CHECKS
@@ -66,40 +55,31 @@ fails = "crossings:synchroniser/u_ahb.req"
 # flow/flow.mk calls it, without the layout targets ahead of it.
 [[fault]]
 name = "scan_input_moved"
-build = "python3 tests/cases/faults/move_scan_input.py build/eco/pnr/final.v"
+build = "python3 tests/cases/faults/move_scan_input.py build/pnr/final.v"
 command = "make scan-shift"
 says = "FAIL scan shift: 16 chains"
-needs = ["build/eco/pnr/final.v"]
+needs = ["build/pnr/final.v"]
 
 [[fault]]
 name = "four_state_ready_reset"
-build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/four_state_ready_reset.patch && make eco-synth"
+patch = "tests/cases/faults/four_state_ready_reset.patch"
+build = "make synth"
 command = "make four-state"
 says = "FAIL four-state reset: 2 faults"
 
 [[fault]]
 name = "wire_on_m8"
-build = "python3 tests/cases/faults/wire_on_m8.py build/eco/pnr/final.def"
-command = "$PYTHON_EXE scripts/check_layers.py --def build/eco/pnr/final.def --gds build/eco/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
+build = "python3 tests/cases/faults/wire_on_m8.py build/pnr/final.def"
+command = "$PYTHON_EXE scripts/check_layers.py --def build/pnr/final.def --gds build/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
 says = "FAIL no routed shape or via above M7"
-needs = ["build/eco/pnr/final.def", "build/eco/pnr/final.gds"]
+needs = ["build/pnr/final.def", "build/pnr/final.gds"]
 
 [[fault]]
 name = "register_late"
-build = "python3 tests/cases/faults/late_register.py build/eco/pnr/reports/skew_slow.tsv"
-command = "python3 scripts/check_skew.py --reports slow=build/eco/pnr/reports/skew_slow.tsv fast=build/eco/pnr/reports/skew_fast.tsv"
+build = "python3 tests/cases/faults/late_register.py build/pnr/reports/skew_slow.tsv"
+command = "python3 scripts/check_skew.py --reports slow=build/pnr/reports/skew_slow.tsv fast=build/pnr/reports/skew_fast.tsv"
 says = "FAIL skew clk slow"
-needs = ["build/eco/pnr/reports/skew_slow.tsv", "build/eco/pnr/reports/skew_fast.tsv"]
-
-# METAL-ONLY CHANGE
-# The walker's new test term takes its own input in place of the inverted one, so that DW_PASS
-# would exempt primitives without depth write. The equivalence check against the new RTL's
-# netlist must fail.
-[[fault]]
-name = "eco_term_polarity"
-build = "python3 tests/cases/faults/eco_term_polarity.py build/eco/pnr/final.def"
-fails = "equiv"
-needs = ["build/eco/pnr/final.def"]
+needs = ["build/pnr/reports/skew_slow.tsv", "build/pnr/reports/skew_fast.tsv"]
 
 # HAND-OFF VIEWS
 # Release only. They judge the views in build/handoff, so make handoff must have run before the

@@ -1,25 +1,17 @@
 include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml", "signoff/faults.toml"]
 
-# METAL-ONLY CHANGE
-# Release 1.3 is the DW_PASS change made in the metal layers of release 1.2's routed block. The
-# design is the patched copy of the sources, and the layout is the base with its spares
-# connected. The base's masks from V5 up stay as released.
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/hiz_cull.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
+synth = "build/synth/hiz_cull.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "base_layers", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "a change in the metal layers alone, on the spare cells of release 1.2, with the grid and top signal layers unchanged"
-
+# The 1.2 GHz grade keeps 15 ps of setup at SS beyond the limits, for the spread between the
+# flow's extraction and sign-off's.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.030
+min = 0.015
 
 # MODES
 [[mode]]

@@ -1,1 +1,0 @@
-55dbe9dd443ba2e841b1662783857471a95222429b0aba8a2afe9b94913d7fa6
