@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -76,19 +76,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # RESETS
 # rst_n and hresetn are asynchronous at the pins and enter two-flop synchronizers in both domains.
 # Each takes the default budget against its own domain's clock, so that no input is left without a
-# delay, and a bound of one core period to the first stages then replaces it, without a hold check.
+# delay. The bound of one core period to the first stages, without a hold check, replaces the
+# capture clock's edge and latency but not that budget: the 455 ps input delay still counts from
+# the mean register arrival, so a deeper tree takes margin from these paths one for one.
 set_input_delay {*}$core -max 455 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 455 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # AHB HANDSHAKE BETWEEN CLK AND HCLK
 # The request and acknowledge toggles cross through two-flop synchronizers, and the held address,
 # write data and read data are sampled only after the synchronized toggle. Every path between the
 # clocks therefore gets a datapath bound of one core period and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

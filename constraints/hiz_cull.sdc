@@ -20,15 +20,16 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set ::scan_en_shift_delays 1
 
 # scan_en changes only while both clocks run at the shift period of 10 ns, and functional mode
-# holds it low. Its setup checks move to 11 core cycles (9,999 ps) and 4 fabric cycles, and its
-# hold checks back to the launch edge, as sign-off's shift mode times the same paths at 10 ns.
-set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
+# holds it low. Its setup checks move to 12 core cycles (9,996 ps, the most that stays within
+# 10 ns) and 4 fabric cycles, and its hold checks back to the launch edge, as sign-off's shift
+# mode times the same paths at 10 ns.
+set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
 set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks hclk]
 
 # The delay against one clock reaches the other clock's registers too. Sign-off's shift mode
 # times those pairings at 10 ns with over 4 ns to spare, while here they would fall under the
-# functional 909 ps bound between the clocks, so the layout leaves them out.
+# functional 833 ps bound between the clocks, so the layout leaves them out.
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

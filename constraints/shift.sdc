@@ -72,9 +72,10 @@ set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [g
 
 # RESETS
 # The reset inputs enter two-flop synchronizers, as in functional mode. They take no input delay
-# here, because the tester holds them inactive while the chains shift and capture, and a bound of
-# one core period to the first stages with no hold check keeps them timed as asynchronous inputs.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# here, because the tester holds them inactive while the chains shift and capture. The bound of
+# one functional core period to the first stages, with no hold check, keeps them timed as
+# asynchronous inputs, the same bound as in functional mode.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CROSSINGS BETWEEN CLK AND HCLK
@@ -83,8 +84,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # and read data) are those of functional mode, so they keep its datapath bound and have no hold
 # check. These exceptions start at the registers, because scan_en is no crossing: its delay
 # against one clock is timed at the other clock's registers as a 10 ns path, and would never
-# meet the 909 ps bound after its 5 ns input delay.
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+# meet the 833 ps bound after its 5 ns input delay.
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]

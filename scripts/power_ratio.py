@@ -73,8 +73,15 @@ def bench_window(name, text):
     return start, end
 
 
-def bench_run(name, test, sim_command, sources, work):
-    command = shlex.split(sim_command) + [str(source) for source in sources] + [f"+test={test}", "+period_ns=0.909"]
+def core_period_ns(sdc):
+    match = re.search(r"^create_clock -name clk -period (" + NUMBER + r")\b", Path(sdc).read_text(), re.M)
+    if not match:
+        raise CheckError(f"{sdc} creates no clk with a period")
+    return float(match.group(1)) / 1000
+
+
+def bench_run(name, test, sim_command, sources, work, period_ns):
+    command = shlex.split(sim_command) + [str(source) for source in sources] + [f"+test={test}", f"+period_ns={period_ns:.3f}"]
     start, end = bench_window(name, run(command, work / f"{name}_bench.log", SIM_LIMIT_S))
     return command, start, end
 
@@ -180,7 +187,7 @@ def main():
         sources = [cells] + macros + [args.netlist_copy] + args.bench + [args.harness]
 
         # Both windows are read before the long dumps, so that a missing one fails early.
-        benches = {name: bench_run(name, test, args.sim_command, sources, work)
+        benches = {name: bench_run(name, test, args.sim_command, sources, work, core_period_ns(args.sdc))
                    for name, test in (("workload", args.workload_test), ("idle", args.idle_test))}
         results = {}
         for name, test in (("workload", args.workload_test), ("idle", args.idle_test)):

@@ -8,7 +8,11 @@ TB_INCLUDES := tb/hiz_tb_traffic.svh tb/hiz_tb_runs.svh tb/models/macro_activity
 TB_RTL = $(shell sed -e 's://.*::' -e '/^[+-]/d' rtl/hiz_cull.f)
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_ALL = $(TB_RTL) $(TB_MODELS) tb/kit_cells.sv $(TB_SOURCES)
-TB_PERIOD_NS := 0.909
+# The core period from the functional constraints, in ns.
+TB_PERIOD_NS := $(shell awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { printf "%.3f", $$5 / 1000 }' constraints/func.sdc)
+ifeq ($(TB_PERIOD_NS),)
+$(error constraints/func.sdc gives no period for clk)
+endif
 
 # Runs as design.json lists them, one word each with commas between plusargs.
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)

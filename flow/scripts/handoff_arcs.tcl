@@ -3,7 +3,15 @@
 # takes every chain, scan_en against both clocks and the two resets.
 set arc_mode $::env(HANDOFF_MODE)
 if {$arc_mode eq "func"} {
-  set arc_clocks {clk 909 hclk 2500}
+  set constraints [open constraints/func.sdc]
+  set text [read $constraints]
+  close $constraints
+  foreach clock {clk hclk} {
+    if {![regexp "create_clock -name $clock -period (\\S+)" $text -> period($clock)]} {
+      error "constraints/func.sdc: no period for $clock"
+    }
+  }
+  set arc_clocks [list clk $period(clk) hclk $period(hclk)]
   set arc_ports {
     prim_valid input clk
     dep_valid input clk

@@ -1,6 +1,6 @@
 # CLOCKS
 # Both copies share the clock pins. Each clock runs through each copy's own tree.
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -58,16 +58,17 @@ foreach copy {even odd} {
 
 # RESETS
 # rst_n and hresetn are shared and asynchronous at the pins. Their budgets count from the even
-# copy, but the bound of one core period to the first synchronizer stages replaces them in both.
+# copy. The bound of one core period to the first synchronizer stages replaces the capture edge
+# in both copies, and the 455 ps budget still counts ahead of it.
 budget_inputs [copy_reference clk u_even] 455 [get_ports rst_n]
 budget_inputs [copy_reference hclk u_even] 455 [get_ports hresetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # AHB HANDSHAKE BETWEEN CLK AND HCLK
 # Every path between the clocks lies inside a copy, behind its synchronizers, and keeps the
 # block's datapath bound of one core period without a hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

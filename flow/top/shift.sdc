@@ -56,19 +56,19 @@ foreach copy {even odd} {
 # RESETS
 # The tester holds rst_n and hresetn inactive while the chains shift and capture. They stay
 # asynchronous inputs with a bound of one core period to the first synchronizer stages.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CROSSINGS BETWEEN CLK AND HCLK
 # The capture cycles keep the functional crossings' datapath bound without a hold check. The
 # exceptions start at the registers, because scan_en is no crossing. On the views the crossings
 # lie inside each view, and the timer counts a view among the registers of both clocks, so the
-# views are left out here. Taken in, they put the 909 ps bound and no hold check on every output.
+# views are left out here. Taken in, they put the 833 ps bound and no hold check on every output.
 set hclk_registers [get_cells -quiet [all_registers -clock hclk] -filter "ref_name != hiz_cull"]
 set clk_registers [get_cells -quiet [all_registers -clock clk] -filter "ref_name != hiz_cull"]
 if {[llength $hclk_registers] && [llength $clk_registers]} {
-    set_max_delay 909 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
-    set_max_delay 909 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+    set_max_delay 833 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
+    set_max_delay 833 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
     set_false_path -hold -from $hclk_registers -to [get_clocks clk]
     set_false_path -hold -from $clk_registers -to [get_clocks hclk]
 }
