@@ -5,9 +5,11 @@ set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # CLOCK TRANSITION
-# Every pin on the clock paths, by corner, from the worst slew of the tree as built with 10% over
-# it (floorplan notes). Sign-off names the corner; other readers get the slow limit.
-set clock_transition_limits {SS 80 TT 70 FF 65}
+# Every pin on the clock paths, by corner, at the largest slew that lets no register's
+# clock-to-output plus setup, and no clock gate's delay, grow more than 8 ps over its value at 30 ps
+# (floorplan notes, scripts/clock_slew_rule.py). Both modes carry the same table. Sign-off names
+# the corner; other readers get the slow limit.
+set clock_transition_limits {SS 60 TT 60 FF 85}
 set clock_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
 set_max_transition -clock_path [dict get $clock_transition_limits $clock_corner] [get_clocks {clk hclk}]
 
