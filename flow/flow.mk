@@ -30,7 +30,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan gplace place clock groute route eco finish gds layout picture layout-picture \
-  buffer-classes hold-classes hold-spread check-floorplan power-sources pnr-clean pnr-stamps
+  buffer-classes hold-classes hold-spread setup-classes check-floorplan check-clock-rule power-sources pnr-clean pnr-stamps
 
 floorplan: $(PNR_DIR)/floorplan.odb
 gplace: $(PNR_DIR)/gplace.odb
@@ -159,6 +159,17 @@ buffer-classes: $(PNR_DIR)/final.odb
 	  || { tail -20 $(PNR_DIR)/logs/buffer_classes.log; exit 1; }
 	sed -n '/^class /,$$p' $(PNR_DIR)/logs/buffer_classes.log
 
+# The worst setup paths at the slow corner by class, on a stage's database (CLASS_STAGE).
+CLASS_STAGE ?= groute
+CLASS_PATHS ?= 50
+CLASS_SPEF ?=
+
+setup-classes: $(PNR_DIR)/$(CLASS_STAGE).odb
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_PATHS=$(CLASS_PATHS) CLASS_SPEF=$(CLASS_SPEF) CLASS_OUT=$(PNR_DIR)/reports/$(CLASS_STAGE)_setup_classes.tsv \
+	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/setup_classes.tcl \
+	  > $(PNR_DIR)/logs/setup_classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(PNR_DIR)/logs/setup_classes_$(CLASS_STAGE).log; exit 1; }
+	sed -n '/^class /,$$p' $(PNR_DIR)/logs/setup_classes_$(CLASS_STAGE).log
+
 # Hold slack by the same classes at the fast corner, and setup through the hold cells at the slow
 # corner, on the routed design. HOLD_SPEF may name sign-off's extraction in place of the flow's.
 HOLD_SPEF ?= $(PNR_DIR)/final.spef
@@ -201,7 +212,11 @@ pnr-stamps:
 # Utilization is measured after placement repair, the rest on the routed design.
 .PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
-checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew spares
+checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew check-clock-rule spares
+
+# The constraints' clock-path limits against the rule that sets them from the kit's tables.
+check-clock-rule: kit
+	$(PYTHON) scripts/clock_slew_rule.py --lib-dir $(PNR_PLATFORM_DIR)/lib/NLDM --check constraints/func.sdc constraints/shift.sdc
 
 check-layers: $(FINAL_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_layers.py --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds \
