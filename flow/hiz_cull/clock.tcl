@@ -63,6 +63,11 @@ foreach {iterm net} $macro_clocks {
 puts "macro clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
 
 # TREE
+# The builder sizes its leaves to the clock-path limit in force. At the constraints' 60 ps it put
+# more leaf current into the spine's upper rows, where the VDD drop went over 3% (run 022), so
+# it builds to its own aim and the constraints' limit is restored before the long wires are
+# buffered. The finished tree is held to the constraints' limit at every corner.
+set_max_transition -clock_path $clock_tree_slew [get_clocks {clk hclk}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}$clock_tree_options
@@ -160,4 +165,64 @@ puts "gated nets given a leaf buffer: $untreed"
 # LONG CLOCK WIRES
 # The builder can leave a trunk wire long enough to break the constraints' clock-path slew limit,
 # which the data repairs leave alone. Those wires get buffers here.
+set constraints [open constraints/func.sdc]
+if {![regexp {set clock_transition_limits \{([^\}]*)\}} [read $constraints] -> clock_limits]} {
+  flow_fail "constraints/func.sdc sets no clock_transition_limits"
+}
+close $constraints
+set clock_slew_limit [dict get $clock_limits SS]
+set_max_transition -clock_path $clock_slew_limit [get_clocks {clk hclk}]
 repair_clock_nets
+
+# TRUNK DRIVE
+# A trunk buffer that feeds many leaves, or one long wire, can leave a clock pin over the limit,
+# which the long-wire repair does not mend. The driver of each such net takes the next larger
+# clock buffer. Where the driver is the largest already, the late pin gets a clock buffer of its
+# own halfway along the wire. Up to three rounds.
+set_propagated_clock [all_clocks]
+set repeaters 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set late {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set name [$inst getName]/[[$input getMTerm] getName]
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set net [$input getNet]
+    if {$slew > $clock_slew_limit && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      dict lappend late [[$net getFirstOutput] getInst] $input
+    }
+  }
+  set changed 0
+  dict for {driver inputs} $late {
+    set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+      replace_cell [$driver getName] [lindex $clock_buffers [expr {$size + 1}]]
+      incr changed
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach input $inputs {
+      lassign [[$input getInst] getLocation] load_x load_y
+      set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+      insert_buffer -load_pins [list [[$input getInst] getName]/[[$input getMTerm] getName]] \
+        -buffer_cell [lindex $clock_buffers 1] -location [list $x $y] \
+        -buffer_name clkbuf_repeat -net_name clknet_repeat
+      incr repeaters
+      incr changed
+    }
+  }
+  puts "trunk drive round $round: [dict size $late] nets over $clock_slew_limit ps, $changed changes, $repeaters repeaters in all"
+  if {$changed == 0} {
+    break
+  }
+}

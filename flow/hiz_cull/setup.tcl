@@ -110,9 +110,10 @@ set hold_repair_options {}
 
 # CLOCK TREE
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx8_ASAP7_75t_L   ;# every gated net's root too, so kept small (floorplan notes)
 set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_options {}
+set clock_tree_slew 80                ;# the builder's leaf aim, not the limit (floorplan notes)
 set hang_macro_clocks 0                ;# the tree builder sets the SRAMs among the registers (run 006)
 
 # GLOBAL ROUTE
