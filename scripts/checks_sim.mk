@@ -33,7 +33,7 @@ four-state:
 	  --harness tests/four_state/four_state_tb.sv \
 	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl)" \
 	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist)" \
-	  --work $(CHECKS_DIR)/four_state $(FOUR_STATE_FLAGS)
+	  --work $(CHECKS_DIR)/four_state --sdc constraints/func.sdc $(FOUR_STATE_FLAGS)
 
 # IDLE POWER RATIO
 # The routed netlist with its SPEF by default. Before routing:

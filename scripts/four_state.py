@@ -53,9 +53,16 @@ def broken_rtl(sources, work):
     return copies
 
 
-def simulate(name, sim_command, sources, work):
+def core_period_ns(sdc):
+    match = re.search(r"^create_clock -name clk -period ([0-9.]+)\b", Path(sdc).read_text(), re.M)
+    if not match:
+        raise SystemExit(f"FAIL four-state reset: {sdc} creates no clk with a period")
+    return float(match.group(1)) / 1000
+
+
+def simulate(name, sim_command, sources, work, period_ns):
     log_path = work / f"{name}.log"
-    command = shlex.split(sim_command) + [str(source) for source in sources]
+    command = shlex.split(sim_command) + [str(source) for source in sources] + [f"+period_ns={period_ns:.3f}"]
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=SIM_LIMIT_S).returncode
@@ -99,9 +106,11 @@ def main():
     parser.add_argument("--rtl-command", required=True, help="the simulator's command line for the RTL")
     parser.add_argument("--netlist-command", help="the simulator's command line for a netlist")
     parser.add_argument("--work", required=True, help="build folder of the check")
+    parser.add_argument("--sdc", required=True, help="the functional constraints, for the core period")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="run on a copy of the RTL with the reset of one control flop removed")
     args = parser.parse_args()
+    period_ns = core_period_ns(args.sdc)
 
     work = Path(args.work)
     runs = []
@@ -131,7 +140,7 @@ def main():
         samples = 0
         print("run                    samples  unknown  data bits unknown at the end")
         for name, command, files in runs:
-            result = simulate(name, command, files, work)
+            result = simulate(name, command, files, work, period_ns)
             samples += result["samples"]
             print(f"{name:22s} {result['samples']:7d}  {result['unknown']:7d}  {result['data'][0]:3d} of 224")
             for control in CONTROLS:

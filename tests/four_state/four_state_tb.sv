@@ -2,7 +2,6 @@
 
 module four_state_tb;
 
-  localparam real CLK_PERIOD_NS = 0.909;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real RESET_NS = 25.0;
   localparam int WATCH_CYCLES = 2000;
@@ -50,8 +49,14 @@ module four_state_tb;
 
   hiz_cull dut (.*);
 
+  // The core period comes from the functional constraints, by the check script.
+  real clk_period_ns;
+
   initial begin
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $fatal(1, "four_state_tb: +period_ns is not given");
+    end
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
