@@ -171,6 +171,75 @@ column names the run or check that first failed on it.
        ``STATUS.EMPTY`` where it needs an exact boundary.
      - Case dw_pass (``DW_PASS`` set and cleared between primitives, with ``no_cull``
        and ``CULL_OFF``); the random run's wrap mix toggles ``DW_PASS`` under traffic, and
-       the scoreboard takes either value for a record in the unit during the write. In the
-       layout the fault ``eco_term_polarity`` (the walker's new term on its uninverted
-       input) fails sign-off's equiv check.
+       the scoreboard takes either value for a record in the unit during the write. The
+       change is in the sources from release 1.4, so the layout fault of release 1.3's
+       metal-only change was retired with that stage. No fault of its own.
+
+1.2 GHz speed grade
+-------------------
+
+One reviewer read the plan for release 1.4, which runs the core clock at 833 ps, with the
+limits locked again at that period, and looked for faults in the budgets and at limits and
+mode changes. Each finding was checked against release 1.3's documents and run records.
+The plan was changed as stated. No requirement was eased. Run 022 holds the trial layouts
+and their table, and run 023 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Macro power rises from 52.0 to 56.8 mW and cell power by about 9%. Release 1.3's
+       drops scale to 2.82% on VDD and 2.89% on VSS, and with the 0.2 to 0.5 points by which
+       drop has moved from run to run, three of the recorded layouts would be over 3%. The
+       straps cannot grow, at 24.0% of the tracks against 25%.
+     - The floorplan notes project the drop. IR is estimated on each kept trial after the
+       clock tree and hold repair, and any remedy (hot spots, feed offset, the spine, clock
+       power) stays within 25% of the tracks.
+     - The IR column of the trial table in run 022; sign-off's ir on the release run
+       (run 023).
+   * - S2
+     - serious
+     - The shift constraints keep three ``set_max_delay 909`` bounds against the locked
+       0.833 ns, so sign-off's sdc check fails in shift at every corner. The top's
+       constraints, its reset bound and the layout's ``scan_en`` multicycle also count
+       from 909 ps.
+     - Every reset and crossing bound is 833 ps in both modes, at the block and at the
+       two-copy top. The multicycle is counted again (12 core cycles, 9,996 ps), and the
+       top's reset bound is derived again.
+     - Sign-off's sdc and slack checks in both modes (run 023); ``make top-check`` at
+       833 ps.
+   * - S3
+     - serious
+     - The depth ports keep 351 ps. Release 1.2's port paths at +102 and +99 ps scale to
+       +26 and +23 ps, and those figures rest on port delays and hold cells that placement
+       does not yet see. A clock-gate enable was at -72 ps after the tree in release 1.1.
+     - Clock-gate enables and resets join the path classes, and each trial is read again
+       after the clock tree and hold repair. The specification derives the port window.
+       Routing waits until those classes have +15 ps, hold is met at FF and hold repair
+       has added at most 1,250 cells.
+     - The port and clock-gate enable columns of the trial table in run 022; sign-off's
+       slack (run 023).
+   * - S4
+     - serious
+     - A clock-slew limit chosen after the tree is built follows that tree. A looser limit
+       would have passed the clock-gate input at 85.8 ps (SS) of a release 1.2 trial.
+     - The limits follow a rule fixed before the tree from the kit's tables, by corner,
+       with TT no looser than sign-off's 60 ps. They are 60, 60 and 85 ps at SS, TT and
+       FF.
+     - ``make check-clock-rule`` and ``make check-clock-slew`` on each kept trial and on
+       the release run. Each was seen to fail once.
+   * - S5
+     - serious
+     - The resets have about 52 ps (833 - 259 - 455 - 66.5 ps), and that margin falls one
+       for one with insertion delay. The constraints' comments said that the bound
+       replaces the port budget, which it does not.
+     - Reset margin is read on every trial, and insertion delay is held so that the resets
+       keep +15 ps. The comments and the specification are corrected.
+     - The reset column of the trial table in run 022; sign-off's slack (run 023).

@@ -229,25 +229,49 @@ Clock-path transition
 The constraints hold every pin on the clock paths, tree buffers and clock gates included, to a
 transition limit for each corner (``set_max_transition -clock_path``). Sign-off names the corner
 in ``SIGNOFF_CORNER`` when it reads the constraints, and the layout flow, which times both
-corners in one session, takes the slow limit. The limits come from the tree as built in release
-1.1 (run 016), whose worst clock-path slew was 70.2 ps at SS, 59.6 ps at TT and 55.7 ps at FF, on
-the input of a leaf buffer at the end of a long trunk. Each limit is that figure with 10% over
-it, rounded up to 5 ps:
+corners in one session, takes the slow limit. Both modes carry the same table.
 
-======= ============== =======
-Corner  Worst, run 016 Limit
-======= ============== =======
-SS      70.2 ps        80 ps
-TT      59.6 ps        70 ps
-FF      55.7 ps        65 ps
-======= ============== =======
+The limits follow a rule that was written before the 1.4 tree was built, from the kit's tables
+alone. At each corner the limit is the largest clock slew at which no register's clock-to-output
+plus setup time, and no clock gate's clock-to-gated-clock delay, grows by more than 8 ps over its
+value at a nominal slew of 30 ps, rounded down to 5 ps. The cells are the registers that scan
+can give (DFFHQNx1 to x3, SDFHx1 to x4) and the two clock gates that the netlist holds (ICGx1
+in the wrapper, ICGx2 from synthesis), in all three threshold voltages, read at 1.5 fF and
+20 ps on D, taking the worse of rise and fall. The layout never chooses a clock gate. 8 ps is
+under a third of the setup uncertainty and about 1% of the period. The TT limit may not exceed
+sign-off's own 60 ps on register clock pins.
 
-Sign-off's electrical check then holds the tree at all three corners, beside its own 60 ps limit
-on register clock pins at TT. ``make check-clock-slew`` measures the same pins on the routed
-design at SS and FF. ``flow/scripts/skew.tcl`` walks every clock net from the clock ports through
-buffers and clock gates to the registers, and the check fails if any pin exceeds its corner's
-limit. A trial tree of 1.2 had a clock gate's input at 85.8 ps at SS before long clock wires were
-buffered after the tree.
+======= ===================== ============== ========================
+Corner  Slew at 8 ps growth   Limit          Set by
+======= ===================== ============== ========================
+SS      62.5 ps               60 ps          ICGx2 (RVT)
+TT      70.5 ps               60 ps          sign-off's register limit
+FF      86.5 ps               85 ps          ICGx2 (RVT)
+======= ===================== ============== ========================
+
+Release 1.1 to 1.3 used 80, 70 and 65 ps, the 1.1 tree's worst slews with 10% over them. That
+let a tree follow itself, and at SS it allowed 13.3 ps more growth than the rule does.
+``scripts/clock_slew_rule.py`` derives the table and prints the growth by slew;
+``make check-clock-rule`` fails when either constraints file differs from it, and was seen to
+fail on a copy of the functional constraints with the TT limit raised to 65 ps.
+
+The tree builder sizes its leaves to the clock-path limit that it finds in the constraints.
+Against the new 60 ps it aimed them lower than against the old 80 ps, which cost 0.5 mW of clock
+power, 18 ps more insertion delay and 0.2 points of VDD drop at the spine's leaf buffers in the
+trials of run 022, for no gain at the limit: the pins over it were trunk inputs, not leaves. The
+flow therefore gives the builder an aim of its own (``clock_tree_slew``, 80 ps), and restores
+the constraints' limit for everything after the tree.
+
+After the tree the flow mends every clock-path pin over the slow limit, on estimated wires,
+in up to three rounds. The driver of such a pin takes the next larger clock buffer. Where the
+driver is a BUFx16f already, the pin gets a BUFx12f of its own halfway along its wire
+(``clkbuf_repeat``). In run 022 this took three drivers and seven repeaters. The layout
+tool's own long-wire repair with a shorter wire limit was tried instead. It put small buffers
+on the free clock's trunk, which added their own slow edges and raised core skew over 80 ps.
+
+``make check-clock-slew`` measures every clock-path pin on the routed design at SS and FF;
+``flow/scripts/skew.tcl`` walks every clock net from the clock ports through buffers and clock
+gates to the registers, and the check fails if any pin exceeds its corner's limit.
 
 Hold repair
 -----------
@@ -443,119 +467,30 @@ Other checks treat the spares as follows:
 each cluster to the leaf buffer that clocks its flops, and fails if a planned cluster is
 missing or short, if a spare stands over 12 um from its cluster, if an input is not on its
 cluster's tie, or if an output drives anything. A change lists the spares that it takes
-(``eco/spares.txt``, with each one's use), and the check holds those to the opposite rule: some
+(``SPARES_USED``, a file with each one's use), and the check holds those to the opposite rule: some
 input off the tie and an output that drives a net. It prints the spares used and those left
 by kind and cluster.
 
-Metal-only change
------------------
+Metal-only changes
+------------------
 
-Release 1.3 adds ``CTRL.DW_PASS`` and revision 2 of ``ID`` (specification, "Depth-writing
-primitives") in the metal layers of release 1.2. The base layers, the placement, the clock
-tree and the masks from V5 up are those of release 1.2.
+Release 1.3 added ``CTRL.DW_PASS`` and revision 2 of ``ID`` in the metal layers of release
+1.2, on 11 spares in three clusters, with the RTL change as a patch applied to a copy of the
+sources (release notes, 1.3). From 1.4 the change is in the sources and the block has new base
+layers, so that stage is retired. Its connection script named the spares and nets of the 1.2
+layout one by one, and its base check held the rebuilt base to the sha256 of 1.2's final DEF,
+so neither could serve a later change. Release 1.3's commit keeps the whole stage and rebuilds
+it (release notes, 1.4).
 
-Base
-~~~~
+What a later change on the 1.4 base reuses:
 
-We keep release 1.2's sources in the tree and let make rebuild the base: the RTL, the flow
-scripts and the settings are those of 1.2, and the change lives apart in ``eco/``. The
-alternative, a committed routed database, is excluded because the project commits no routed
-database or netlist. The flow repeats exactly at a fixed thread count (8), so the rebuilt base
-is the released one. ``make eco-base`` holds it to that: the change runs only on a base whose
-final DEF has the sha256 of run 019 (``55dbe9dd...``, in ``eco/base.sha256``), and stops
-otherwise. The RTL, model, testbench and case changes are one patch, ``eco/dw_pass.patch``,
-which make applies to a copy in ``build/eco/src``. The netlist synthesized from that copy is
-the reference for equivalence.
+- the spares, planned and checked as in 1.2 (``make spares`` takes a list of the spares used);
+- the equivalence target's netlist reference (``EQUIV_REFERENCE``), which proves a changed
+  netlist against the new RTL's netlist register by register;
+- sign-off's ``[frozen]`` table, set up again in the change's own configuration.
 
-Spares used
-~~~~~~~~~~~
-
-The change takes 11 of the 480 spares in three clusters. No cell is added, removed, moved or
-resized.
-
-=====================  =======  =========================================================
-Spare                  Cluster  Function
-=====================  =======  =========================================================
-SDFHx1_0               c03      ``CTRL[3]`` register
-INVx2_0                c03      ``DW_PASS`` from the register's QN
-NOR2x1_0               c03      write data bit 3 with the core reset released
-AO22x1_0               c03      load mux: hold, or take the write or the reset
-NOR2x1_0               c01      read index 0 (``ID``)
-NOR2x1_1               c01      ``ID`` bit 0 cleared at index 0
-OAI22x1_0              c01      ``ID`` bit 1 set at index 0
-AOI22x1_0              c01      read index 1 (``CTRL``), the AOI used as a NOR
-AO22x1_0               c01      ``CTRL`` bit 3 into read-data bit 3
-INVx2_0                c18      walker's term on pin C inverted
-AOI22x1_0              c18      that term gated by ``DW_PASS`` and the head's depth write
-=====================  =======  =========================================================
-
-- c03 lies between the ``CTRL`` flops (y = 35 um) and the read-data flops (y = 15 um) of
-  ``u_regs``, so the register's load mux sits beside the decode that ``CULL_OFF``'s own mux
-  uses. The mux reuses that decode: ``u_regs._0742_`` is "core reset released and no write to
-  ``CTRL``", and ``u_regs._0743_`` is its complement.
-- c01 is 5 um below the read-data flops. The read data are registered on a clock gated by the
-  access, so each changed bit is a gate at the flop's D pin. Index decodes reuse the nets
-  ``u_regs._0173_`` (index bit 3 or 2), ``u_regs._0188_`` (bit 1 or 0) and ``u_regs._0297_``.
-- c18 is 10 um from the walker's test decision, ``u_walker._0761_`` (an AND4), and from the
-  head's depth-write bit, ``u_walker._0287_``. The new term takes pin C, the no_cull and
-  depth-function term, which had 278 ps of setup slack at SS in 1.2. ``CULL_OFF`` reaches
-  pin D on ``net336``, whose wires use M6, so moving pin D would have changed a held layer.
-
-The spare flop is clocked from the free-running core clock, as every spare flop is, while the
-RTL puts ``CTRL`` behind the register unit's root gate. The load mux holds the bit in every
-cycle but a write or the core reset, and the gate is open in both (the access is part of the
-unit's busy term, and the reset forces the gate on), so the two behave alike. The equivalence
-proof takes the library's clock gates as enables for this reason. Two inverters of the old read
-path, ``u_regs._1456_`` and ``u_regs._1462_``, now drive nothing and stay in place.
-
-Scan
-~~~~
-
-As the spare plan says, SE comes from the nearest leaf of the ``scan_en`` tree
-(``scan_enable_l0_107``, 1.3 um from the flop), and SI from breaking chain 6 between
-``u_ingest.track_stale[11]`` and ``u_ingest.track_stale[10]``, the nearest pair on the flop's
-clock leaf that holds no synchronizer. Chain 6 grows from 372 to 373 flops and inverts once
-more. ``scripts/scan_chains.py`` traces the chains of the changed netlist for the scan shift
-check.
-
-Nets and routing
-~~~~~~~~~~~~~~~~
-
-30 nets change: 11 new ones, the 3 tie nets of the clusters and 16 existing nets. Of those,
-11 gain a load, 2 lose their only load (``u_regs._0762_`` and ``u_regs._0768_``, the old read
-bits 0 and 1), and 3 trade one load for another (``u_regs._0777_``, ``_0333_`` on chain 6
-and ``u_walker._0184_``).
-
-=================  ==================================================================
-Nets               Change
-=================  ==================================================================
-New                ``eco_dw_pass_load``, ``eco_dw_pass_next``, ``eco_dw_pass_n``,
-                   ``eco_dw_pass``, ``eco_id_select``, ``eco_rdata0_next``,
-                   ``eco_rdata1_next``, ``eco_ctrl_select``, ``eco_rdata3_next``,
-                   ``eco_test_term_n``, ``eco_test_term``
-Ties               ``spare_c01_zero``, ``spare_c03_zero``, ``spare_c18_zero`` lose the
-                   inputs of the spares used
-Load added         ``net2534`` (core reset, active high), ``_0028_`` (inverted write data
-                   bit 3), ``u_regs._0742_``, ``u_regs._0743_``, ``u_regs._0173_``,
-                   ``u_regs._0188_``, ``u_regs._0297_``, ``u_regs._0761_``,
-                   ``u_regs._0767_``, ``u_walker._0287_``, ``scan_enable_l0_107_net``
-Load removed       ``u_regs._0762_``, ``u_regs._0768_``
-Load moved         ``u_regs._0777_`` (read bit 3 to the AO22), ``_0333_`` (chain 6 to the
-                   new flop), ``u_walker._0184_`` (the AND's pin C to the inverter)
-=================  ==================================================================
-
-No timing repair was needed, so no spare beyond these serves as a buffer. The worst slew on
-a changed net is 214.5 ps at SS (67% of the limit), on ``u_regs._0188_``. ``eco/patch.tcl`` makes the
-connections on the base database and removes every changed net's wires
-(``build/eco/pnr/changed_nets.txt``). ``eco/route.tcl`` then reads the edited DEF in a session
-of its own, makes every other signal net special with its wires copied shape by shape, and
-routes the changed nets on M2 to M5. ``eco/splice.py`` puts their new wiring into the edited
-DEF and fails if any other net's text differs. None of the changed nets had wires above M5 in
-the base, so M1 to M5 and V1 to V4 change, and V5, M6, V6 and M7 are identical to release 1.2.
-The route takes about 3 s and ends with no violation. The route's own
-open check and the splice's checks were seen to fail on bad inputs: a copy with one wire moved
-(an open), a routed DEF without one of the changed nets, and a net list naming a net that the
-layout lacks.
+The held-wire route and the DEF splice would be written again for that change, from the 1.3
+commit.
 
 Checks
 ------

@@ -32,7 +32,7 @@ unit, so no input reaches an output in the same cycle.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.1 GHz (909 ps)
+     - Core clock, 1.2 GHz (833 ps)
    * - ``rst_n``
      - in
      - 1
@@ -545,7 +545,7 @@ handshake.
 No port accepts a transfer while the logic behind it is in reset, and no access is
 repeated, lost without a response, or accepted into a domain that is in reset.
 
-Each reset must be held low for at least 25 ns (27 ``clk`` cycles and 10 ``hclk``
+Each reset must be held low for at least 25 ns (30 ``clk`` cycles and 10 ``hclk``
 cycles) with both clocks running. That covers the synchronizers in both domains, the
 handshake's round trip, the root clock gates and the deepest gated pipeline.
 

@@ -1,11 +1,12 @@
-Own checks in simulation
-========================
+Own checks
+==========
 
 The unit carries 16 scan chains stitched in the layout, leaves reset through synchronizers
 from whatever state it powers up in, and must idle at a small share of its full-load power.
-Sign-off measures none of these, so three scripts of our own do. Each prints one PASS or FAIL
-line with its figure and exits non-zero on a fault or on any input that it cannot read. Build
-products go to ``build/checks/``.
+Sign-off measures none of these, so three scripts of our own do, in the simulator. A fourth
+holds the constraints' clock-path transition limits to the rule that sets them. Each prints
+PASS or FAIL lines with its figures and exits non-zero on a fault or on any input that it
+cannot read. Build products go to ``build/checks/``.
 
 Scan shift
 ----------
@@ -25,12 +26,8 @@ The delay is the chain's length. It must equal the length in the layout's chain 
 polarity must be that of that many inversions, and the lengths must add up to the netlist's
 count of scan flops, so that every flop shifts. The spare flops (``spare_*``) are left out of
 that count while their SI is on their cluster's tie, and counted once a change stitches them
-in. On the layout of release 1.3 the chain report comes from ``scripts/scan_chains.py``, which
-traces every chain of the changed netlist from its first flop through buffers and inverters.
-Traced on release 1.2's netlist it gives the layout's own report, and on release 1.3's it gives
-chain 6 one flop more (373), which the shift measured, inverted (run 020). The walking one at a chain's own offset and
-the random run tell the chains apart, so a chain that carries another chain's input cannot
-match its own pattern.
+in. The walking one at a chain's own offset and the random run tell the chains apart, so a
+chain that carries another chain's input cannot match its own pattern.
 
 The kit ships cell models for RVT only. The script makes run-time copies for the LVT and SLVT
 names and gives flop and latch outputs 20 ps, so that no shift rests on the order of zero-delay
@@ -64,8 +61,9 @@ Four-state reset
 
 ``scripts/four_state.py`` runs ``tests/four_state/four_state_tb.sv`` in the simulator in four
 states, on the RTL and on netlists. Every flop, latch and memory starts unknown. Both clocks
-run at their functional periods (909 ps and 2.5 ns, ``hclk`` 0.37 ns late), and both resets
-are held low from time 0 for exactly the specification's minimum of 25 ns. Every valid and
+run at their functional periods (``hclk`` at 2.5 ns and 0.37 ns late). The core period is read
+from the functional constraints (833 ps), and the check fails if they give ``clk`` no period.
+Both resets are held low from time 0 for exactly the specification's minimum of 25 ns. Every valid and
 select input is low, ``alloc_ready`` is high and every data input, ``scan_in`` included, is
 unknown. ``ahb_hready`` is tied to ``ahb_hreadyout`` as on a bus with one slave.
 
@@ -81,6 +79,8 @@ this run no record leaves and no access is made, and all 224 of their bits are s
 the end. The harness fails on an unknown ``alloc_data`` with ``alloc_valid`` high, which this
 run cannot reach. ``scan_out`` is a test output. In a stitched netlist it is the last flop of
 a chain, which has no reset. Registers inside the unit, such as the counters, are not observed.
+
+The table below was taken at the earlier core period of 909 ps.
 
 ============================ ======= ======== =========================================
 Design                       Samples Unknown  Known from
@@ -121,6 +121,8 @@ routed netlist:
   in ``BENCH PASS`` and gives the window. The second run stops at the window's end and dumps
   activity over the window from ``tests/power/power_dump_tb.sv``, since the bench writes no
   files. The dump goes down to the cells' pins because the power tool maps activity onto pins.
+* Both runs take the core period from the functional constraints, and the check fails if
+  they give ``clk`` no period. The testbench's own runs (``make sim``) read it the same way.
 * The design starts from random flop and memory contents (seed 1) in two states, so that no
   unknown value enters the activity. The simulation has zero delay, so glitches are not seen.
 * OpenROAD reads the typical (TT) Liberty of the three threshold flavours, the routed netlist
@@ -131,7 +133,8 @@ routed netlist:
 The macros' own power is fixed by the specification's figures and is left out. Their pin loads
 come from the macros' abstracts, so the ratio is an estimate.
 
-Results on the routed netlist with its SPEF, all 109,631 pins annotated from the dump:
+Results on the routed netlist with its SPEF, all 109,631 pins annotated from the dump, at the
+earlier core period of 909 ps:
 
 ========== ================== ========== ============= ======== ===========
 Run        Window (ns)        Sequential Combinational Clock    Cells
@@ -158,19 +161,55 @@ failed. The placed design has no clock tree, so ``clk`` is one long estimated ne
 switches its whole load in every cycle, and the idle clock figure is 3.4 times the routed
 one. Only the routed figure counts against the target.
 
+Clock-slew rule
+---------------
+
+Both constraints files limit the slew on every clock-path pin by corner (60 ps at SS and TT,
+85 ps at FF). The floorplan notes give the rule behind these limits, which is read from the
+kit's tables alone. ``scripts/clock_slew_rule.py`` reads the kit's Liberty files, derives the
+limits, prints the growth of the worst register and clock gate at each slew, and with
+``--check`` compares the table in each constraints file to its own. ``make check-clock-rule``
+runs it on both files, and it is part of ``make checks``. It takes under a second:
+
+.. code-block:: text
+
+   SS  allowance  8.0 ps  reached at  62.5 ps  limit  60 ps  set by ICGx2_ASAP7_75t_R
+   TT  allowance  8.0 ps  reached at  70.5 ps  limit  60 ps  set by sign-off TT limit (ICGx2_ASAP7_75t_R allows more)
+   FF  allowance  8.0 ps  reached at  86.5 ps  limit  85 ps  set by ICGx2_ASAP7_75t_R
+   PASS constraints/func.sdc: set clock_transition_limits {SS 60 TT 60 FF 85}
+   PASS constraints/shift.sdc: set clock_transition_limits {SS 60 TT 60 FF 85}
+
+The check fails when either file differs from the rule or the two files disagree. On a copy
+of the functional constraints with the TT limit raised to 65 ps it failed with exit code 1:
+
+.. code-block:: text
+
+   FAIL build/checks/clock_rule/func.sdc: set clock_transition_limits {SS 60 TT 65 FF 85} differs from the rule's set clock_transition_limits {SS 60 TT 60 FF 85}
+   PASS constraints/shift.sdc: set clock_transition_limits {SS 60 TT 60 FF 85}
+   FAIL the constraints files disagree on clock_transition_limits
+
+``make check-clock-slew`` then measures the routed tree against the same limits.
+
 Running
 -------
 
-====================== ====================================== =================================
-Target                 Runs on                                Variables
-====================== ====================================== =================================
-``make scan-shift``    ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
-                                                              ``SCAN_FLAGS=--break``
-``make four-state``    the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
-                                                              ``FOUR_STATE_FLAGS=--break``
-``make power-ratio``   ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
-                                                              ``POWER_DEF``, ``POWER_FLAGS``
-====================== ====================================== =================================
+========================= ====================================== =================================
+Target                    Runs on                                Variables
+========================= ====================================== =================================
+``make scan-shift``       ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
+                                                                 ``SCAN_FLAGS=--break``
+``make four-state``       the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
+                                                                 ``FOUR_STATE_FLAGS=--break``
+``make power-ratio``      ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
+                                                                 ``POWER_DEF``, ``POWER_FLAGS``
+``make check-clock-rule`` both constraints files                 none
+========================= ====================================== =================================
 
 The simulator's command lines are in ``tools/checks.mk``. The scan and four-state checks take
 a few seconds each, and the power check about four and a half minutes.
+
+Release 1.3's metal-only change had checks of its own: a trace of the changed netlist's chains
+for the scan shift check, the open check of its held-wire route, the DEF splice's checks and an
+equivalence proof against the netlist synthesized from a patched copy of the sources. They
+were retired with that stage, since the change is now in the sources. The equivalence target
+still takes a netlist as its reference (``EQUIV_REFERENCE``) for a later change.

@@ -9,7 +9,7 @@ carries two copies, and each owns the 32-pixel tile columns of one parity, so th
 the same for both.
 
 The block is one flat level, also named ``hiz_cull``, closed on ASAP7 with M8, M9 and
-their vias removed (signals on M2 to M7) at 1.1 GHz. About 21,000 synthesized cells
+their vias removed (signals on M2 to M7) at 1.2 GHz. About 21,000 synthesized cells
 (27,000 once the layout has added its buffers) and 24 SRAM macros time and route as one
 level in minutes, and a flat block needs no split of the IR-drop or port budgets.
 
@@ -351,7 +351,7 @@ Clocks, resets and modes
      - Domain
    * - Core
      - ``clk``
-     - 909 ps
+     - 833 ps
      - 10 ns
      - everything but the AHB slave
    * - AHB fabric
@@ -440,7 +440,7 @@ All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also a
    * - Item
      - Budget
    * - Core period
-     - 909 ps, setup uncertainty 27 ps, hold uncertainty 8 ps
+     - 833 ps, setup uncertainty 27 ps, hold uncertainty 8 ps
    * - Depth stream (west, from the far L2)
      - 455 ps input and output delay
    * - Primitive input (north, tiler adjacent)
@@ -456,7 +456,10 @@ All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also a
    * - Core skew
      - at most 80 ps, across the root gates too
 
-With a 455 ps input delay and a registered port, a depth input has 909 - 455 - 27 = 427
+Release 1.4 is a 1.2 GHz speed grade. Releases 1.0 to 1.3 ran the core clock at 909 ps
+with the same budgets otherwise.
+
+With a 455 ps input delay and a registered port, a depth input has 833 - 455 - 27 = 351
 ps, less the OCV derate, to reach its flop, which is enough for the buffering of a
 200 um edge. The ``dep_ready`` and ``dep_ann_ready`` outputs take the same 455 ps, since
 they return to the same far L2. Clock-domain crossings are bounded by a datapath-only
@@ -474,7 +477,8 @@ other clock's registers. Those pairings keep a setup check at 10 ns, which they 
 over 4 ns, and lose the hold check, which would only compare the two trees' latencies.
 
 The two modes hold 15 exceptions. The endpoint counts are those of sign-off's exceptions
-check in run 014, 6,840 in all. Case analysis is not part of that count.
+check in run 014, 6,840 in all, taken before release 1.4. Case analysis is not part of that
+count.
 
 .. list-table::
    :header-rows: 1
@@ -487,22 +491,27 @@ check in run 014, 6,840 in all. Case analysis is not part of that count.
      - func
      - Functional operation holds ``scan_en`` low. The SE pins are timed in shift mode.
      - not counted
-   * - ``set_max_delay 909 -ignore_clock_latency`` from ``rst_n`` and ``hresetn``
+   * - ``set_max_delay 833 -ignore_clock_latency`` from ``rst_n`` and ``hresetn``
      - func, shift
      - Both resets are asynchronous at the pins and enter two-flop synchronizers in both
-       domains. One core period to the first stages replaces the port budget.
+       domains. The bound to the first stages replaces the capture clock's edge and
+       latency, and no setup uncertainty applies. In func the arrival still holds the
+       455 ps input delay, which counts from the clock arrival at a reference register,
+       so the path inside the block has 833 - 455 ps less that register's late clock
+       latency, and a deeper clock tree takes reset margin one for one. Shift gives the
+       resets no input delay.
      - 4 in each mode
    * - ``set_false_path -hold`` from ``rst_n`` and ``hresetn``
      - func, shift
      - As above. An asynchronous input has no hold relation to either clock.
      - 4 in each mode
-   * - ``set_max_delay 909 -ignore_clock_latency`` from ``hclk`` to ``clk``
+   * - ``set_max_delay 833 -ignore_clock_latency`` from ``hclk`` to ``clk``
      - func
      - The request and acknowledge toggles cross through two-flop synchronizers, and the
        held request and read data are sampled only after the synchronized toggle. Every
        path between the clocks gets a datapath bound of one core period.
      - 201
-   * - ``set_max_delay 909 -ignore_clock_latency`` from ``clk`` to ``hclk``
+   * - ``set_max_delay 833 -ignore_clock_latency`` from ``clk`` to ``hclk``
      - func
      - As above.
      - 35
@@ -510,12 +519,12 @@ check in run 014, 6,840 in all. Case analysis is not part of that count.
      - func
      - As above. The clocks are asynchronous, so no hold relation exists.
      - 201 and 35
-   * - ``set_max_delay 909 -ignore_clock_latency`` from the ``hclk`` registers to ``clk``
+   * - ``set_max_delay 833 -ignore_clock_latency`` from the ``hclk`` registers to ``clk``
      - shift
      - The functional crossings in the capture cycles, as in func. The bound starts at the
        registers, so that ``scan_en`` is not bounded as a crossing.
      - 200
-   * - ``set_max_delay 909 -ignore_clock_latency`` from the ``clk`` registers to ``hclk``
+   * - ``set_max_delay 833 -ignore_clock_latency`` from the ``clk`` registers to ``hclk``
      - shift
      - As above.
      - 34
@@ -542,17 +551,17 @@ is used in either mode.
 
 Run 013 had 14 exceptions over 956 endpoints. Shift mode then held ``scan_en`` at 1, which
 left the ``scan_en`` tree untimed in both modes, and that case analysis is gone. Its
-crossing bounds started at the clocks, which would have put ``scan_en`` under the 909 ps
+crossing bounds started at the clocks, which would have put ``scan_en`` under the crossing
 bound, and they now start at the registers with the same 200 and 34 endpoints.
 
 The layout flow times functional mode with ``scan_en`` free and gives ``scan_en`` the
-shift mode's delays. It adds four multicycle paths from ``scan_en``, 11 core cycles
-(9,999 ps) and 4 fabric cycles for setup with hold at the launch edge, so that repair sees
-the shift mode's checks. It also cuts ``scan_en`` against one clock at the other clock's
-registers, which the functional 909 ps bound would otherwise take. Sign-off does not read
-these, and its shift mode times the same paths at 10 ns with no multicycle. That shift-mode
-check is the proof that the layout's multicycles rest on, and run 014 gives its worst
-``scan_en`` paths at each corner.
+shift mode's delays. It adds four multicycle paths from ``scan_en``, 12 core cycles
+(9,996 ps, the most that fits in 10 ns) and 4 fabric cycles for setup, with hold at the
+launch edge (11 and 3 cycles), so that repair sees the shift mode's checks. It also cuts
+``scan_en`` against one clock at the other clock's registers, which the functional 833 ps
+bound would otherwise take. Sign-off does not read these, and its shift mode times the same
+paths at 10 ns with no multicycle. That shift-mode check is the proof that the layout's
+multicycles rest on, and run 014 gives its worst ``scan_en`` paths at each corner.
 
 Floorplan
 ---------
@@ -578,7 +587,7 @@ Floorplan
   the tree's pairing, so the first compare stage sits behind its own pins and the data
   narrows as it moves east.
 * The spine holds the queue macros (two mirrored pairs under the north pins, apart from
-  each other, since at 1.5 mW each they are the densest power on the die), the walker,
+  each other, since at 1.64 mW each they are the densest power on the die), the walker,
   interlock, crossbar and writer, with the AHB slave and registers at its south end.
 * Only narrow buses cross a macro column, on M6 over the macros. The summary data never
   leaves its channel.
@@ -606,7 +615,10 @@ Power grid
   (40 = 5 x 8). At the 64 nm track pitch of M6 and M7, a 0.544 um strap with its spacing
   takes 9 tracks of the 62.5 in each 4 um, about 15% of each layer, against the limit
   of 25%.
-* The worst spot for drop is a queue pair (1.5 mW in 234 um2 each macro), then the
+* The IR check counts each macro as accessed in every cycle, at 2.73 mW for a 256x64
+  summary macro and 1.64 mW for a 256x32 state macro or a two-port 64x64 queue macro, the
+  energy per access of the earlier releases at the 833 ps period.
+* The worst spot for drop is a queue pair (1.64 mW in 234 um2 each macro), then the
   summary columns. The pitch and widths are set from the first IR run.
 * The macros' Liberty charges 1.345 pJ per clock edge, which sign-off would add to the
   specification's macro power figures. Sign-off therefore gets run-time copies of the
