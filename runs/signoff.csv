@@ -1,22 +1,22 @@
 name,figure,value
 hiz_cull,bench_cull_latency_cycles,9
 hiz_cull,bench_lanes,4
-hiz_cull,bench_power_from_ns,558.74
-hiz_cull,bench_power_to_ns,3296.02
+hiz_cull,bench_power_from_ns,497.064
+hiz_cull,bench_power_to_ns,3005.74
 hiz_cull,bench_reload_cycles_per_tile,64
 hiz_cull,bench_tests_per_kcycle,4000
-hiz_cull,bench_tests_per_kcycle_reload,3434.27
-hiz_cull,cell_area_um2,4157.41
+hiz_cull,bench_tests_per_kcycle_reload,3414.42
+hiz_cull,cell_area_um2,4122.36
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
 hiz_cull,excepted_endpoints,6845
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.005176
-hiz_cull,max_delays_ns,0.909
-hiz_cull,period_ns,0.909
-hiz_cull,power_mw,66.8965
-hiz_cull,setup_slack_ns,0.050773
-hiz_cull,synth_cells,20993
+hiz_cull,hold_slack_ns,0.005357
+hiz_cull,max_delays_ns,0.833
+hiz_cull,period_ns,0.833
+hiz_cull,power_mw,72.4069
+hiz_cull,setup_slack_ns,0.037025
+hiz_cull,synth_cells,21027
 hiz_cull,tile_tests_per_lane_kcycle,1000
 hiz_cull,timed_endpoints,32705
-hiz_cull,wire_length_um,326538
+hiz_cull,wire_length_um,319116
