@@ -7,11 +7,11 @@ if {$arc_mode eq "func"} {
   set text [read $constraints]
   close $constraints
   foreach clock {clk hclk} {
-    if {![regexp "create_clock -name $clock -period (\\S+)" $text -> period($clock)]} {
+    if {![regexp "create_clock -name $clock -period (\\S+)" $text -> clock_period($clock)]} {
       error "constraints/func.sdc: no period for $clock"
     }
   }
-  set arc_clocks [list clk $period(clk) hclk $period(hclk)]
+  set arc_clocks [list clk $clock_period(clk) hclk $clock_period(hclk)]
   set arc_ports {
     prim_valid input clk
     dep_valid input clk
