@@ -223,6 +223,23 @@ each cost about 700 hold buffers, and with the new hold repair the 30 ps bound g
 cells against 753 without it, in a trial on the same placement. The tree stays as it is, and
 core skew stands at 42.4 ps at SS in run 016.
 
+In release 1.2 skew rose to 48.1 ps at the late end alone. Measured again on the routed blocks
+of runs 016 and 019, the earliest register stays on the free clock (239.6 and 238.8 ps), and
+the latest, nine cells deep behind the reload root gate, moves from 282.0 ps
+(``u_reduce.summary[23]``) to 286.9 ps (``u_ingest.head[1]``). 17.1 ps of that register's
+later arrival lies on the reload tree's first trunk, whose far end slews at 65 ps (52 ps
+before), because the tree builder took 1.2's new clock-path limit of 80 ps as its leaf aim
+(61.6 ps against 37.5 ps before) and built 393 clock buffers where 1.1 had 491. The spare
+flops (253.1 to 275.2 ps) set neither end, and the long-wire repair added no buffer.
+
+Release 1.4 changes the tree in two ways (run 022). The builder puts a root buffer on every
+gated net, 182 of them, and up to 1.3 that was a BUFx16f. Two of them abutting a reload leaf
+buffer in the spine held the VDD drop at 3.25% in a trial, so the roots are now BUFx8, and the
+late-pin repair below upsizes any that must drive more. Clock power fell from 4.95 to 4.57 mW
+(estimates, trials 5 and 6 of run 022), and to 4.66 mW in the released tree. Core skew is 61.7 ps at SS and 44.9 ps at FF (run 022), with the latest register
+on the free clock (``u_sequencer.scrub_count[8]``, 286.0 ps) and the earliest on it as well
+(``u_ingest.beat_valid``, 224.2 ps); sign-off reads 62.6 ps across the root gates.
+
 Clock-path transition
 ---------------------
 
@@ -435,13 +452,19 @@ floorplan that gives 24 clusters on the grid and 6 at half pitch, 30 in all, wit
 and leak 65 nW at TT, taken as the mean of the Liberty's input states. On the routed block of
 run 018, cells, taps and macros cover 54.4% of the core with the spares and 54.2% without them.
 
+The same rule gives 32 clusters on the placement of release 1.4 (run 022): the 24 on the grid
+and 8 at half pitch, where two more points of the spine and the retire column now have 150
+control cells within reach. That is 512 cells, 2.0% of the placed standard cells, against the
+30 clusters and 480 cells of releases 1.2 and 1.3. We keep the rule rather than the count,
+since the two extra clusters stand where fixes are most likely.
+
 The spares are inserted after global placement, once the chains are stitched, at their
 cluster's point, and legalized there with the rest (``flow/scripts/spares.tcl``). Every input
 is tied to the cluster's TIELO and every output is left open. Every spare except the flops, and
 each tie net, is marked dont_touch, so that no repair resizes, moves or buffers them. The
 flops stay free because the tree builder must reach their clock pins.
 
-A spare flop is clocked from the start. Its CLK pin joins the root net of the clock of the
+A spare flop is clocked from the start, on the free-running clock. Its CLK pin joins the root net of the clock of the
 nearest register at insertion (``hclk`` for the cluster beside the AHB slave, ``clk`` for the
 others), and the tree builder hangs it on a leaf like any other register. D, SE and SI are tied
 low. An ECO then only connects data:
@@ -453,6 +476,16 @@ low. An ECO then only connects data:
   two flops of the same clock leaf: the earlier flop's QN goes to the spare's SI, and the
   spare's QN to the later flop's SI. The chain then inverts once more, which the scan shift
   check reads from the chain table.
+
+The free clock costs idle power. Measured on the routed block of run 019 (estimates, on the
+SRAMs' typical-only models), the 60 spare flops' clock pins took 0.079 mW of the 2.035 mW idle
+figure, the 19 tree buffers that clock only spares 0.133 mW, and their share of 14 shared
+buffers 0.030 mW: 0.242 mW in all, or about 1.5 points of the idle ratio, which is the whole
+rise from 12.0% in release 1.1 to 13.5%. Behind the register unit's root gate the flops would
+cost only leakage at idle, but a fix in any other unit would then need a hold mux and the
+gate's enable as well, and a flop with its clock tied off would need a clock connection that no
+metal-only fix can balance. We keep the free clock, at about 1.5 points of the 15% limit; the
+idle ratio of run 022 is 12.5% with 64 spare flops.
 
 Other checks treat the spares as follows:
 
@@ -470,6 +503,63 @@ cluster's tie, or if an output drives anything. A change lists the spares that i
 (``SPARES_USED``, a file with each one's use), and the check holds those to the opposite rule: some
 input off the tie and an output that drives a net. It prints the spares used and those left
 by kind and cluster.
+
+Margins at 833 ps
+-----------------
+
+Release 1.4 runs the core clock at 833 ps on release 1.3's outline, stack, grid and port
+budgets. Three margins were projected from 1.3's records before the first trial and read again
+on every kept trial after the clock tree and hold repair (run 022).
+
+IR drop
+~~~~~~~
+
+The counted macro power rises from 52.0 to 56.8 mW at the same energy per access, and the cells'
+dynamic power with the clock, by 909 / 833 = 1.09. Static drop on a fixed grid grows with the
+currents, so 1.3's 2.58% (VDD) and 2.65% (VSS) project to about 2.82% and 2.90% (estimates).
+The worst points of runs 014 to 021 moved by up to 0.23 points between layouts on one grid
+(2.83% in run 016, 3.06% on a trial of run 018), or 0.25 points at the new power, so a trial
+should read 2.75% or less before it is taken further. The grid has no room to grow: M7 straps are
+at the deck's widest and both layers at 24.0% of their tracks against 25%. Remedies are
+therefore placement and clock power: cells away from the hot rows, smaller clock buffers, and
+the feeds' offset.
+
+The released layout reads 2.82% (VDD) and 2.76% (VSS), at the spine's top row under the lower
+queue macros' halo, where the worst point of both rails has stood since run 011. Of the
+remedies tried in run 022, smaller roots for the gated nets took the drop from 3.25% to 2.74%
+and were kept, padding around clock buffers gained nothing, and cutting three rows under the
+queue macros moved the hot row down with them and raised VSS to 3.08%. The feeds' offset was
+not tried. No kept trial had both rails under 2.75% together with the clock-path limit. The 2.75% aim is missed by 0.07
+points on VDD. The flow repeats exactly at 8 threads, so the spread applies to the next layout,
+not to this one; the GPU top keeps 0.18 points of the 3% (integration notes, Supplies).
+
+Port window
+~~~~~~~~~~~
+
+The port budgets are absolute and count from the mean register arrival, so a registered input
+keeps the period less its budget and the setup uncertainty: 833 - 455 - 27 = 351 ps for the
+depth inputs and 833 - 365 - 27 = 441 ps for the primitive and allocation ports (427 and 517 ps
+at 909 ps). A depth path holds the constraints' BUFx2 driver, the HB2xp67 port buffer
+(50 to 58 ps at SS, 25 to 27 ps at FF at 1.44 fF), any hold cell and the flop's setup, against
+the reference register's late arrival. Release 1.2's routed port paths (+102 and +99 ps in the
+flow's extraction) would keep +26 and +23 ps, and the smallest delay cell costs 37 ps at SS, so
+there is no room for another hold cell on a port path and the port flops may not be clocked
+later against the mean than in 1.2. The released block keeps +62.5 ps on its worst core input
+(``dep_ann_valid``) and +74.6 ps on its worst clock-gate enable, in the flow's timer with
+sign-off's extraction (run 022).
+
+Reset margin
+~~~~~~~~~~~~
+
+The resets take the 455 ps input delay from the reference register, and their bound of one
+core period replaces only the capture edge and latency, with no setup uncertainty. Their check
+is therefore 833 - 455 - L - P, with L the reference register's late clock latency and P the
+block's own part (driver, port buffer, wires and the first stage's setup). With release 1.3's
+L of 273.4 ps and P of 65.5 ps at SS that leaves 39 ps, and every picosecond of insertion delay
+comes off it. For +15 ps, L must stay under about 297 ps. The first 1.4 trials lost up to
+19 ps here to a buffer at the clk pin and to slower gated roots; the released tree puts its
+mean arrival at 259.2 ps at SS and the resets keep +49.9 ps, where they are the worst setup
+path after the state macro's own +37.0 ps (run 022).
 
 Metal-only changes
 ------------------
