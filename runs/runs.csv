@@ -20,3 +20,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 019,release 1.2: make release from a clean clone; SIGNOFF PASS under the release bars with 18 faults and thirteen hand-off checks; 773 hold cells,signoff,51.0,0,5.1,51,0,4157,65972f7
 020,DW_PASS and ID revision 2 as a metal-only change on the 1.2 base: 11 spares in three clusters and 30 nets on M2 to M5; SIGNOFF PASS with V5 to M7 and the base layers frozen,signoff,50.8,0,5.2,0,0,4157,d987835
 021,release 1.3: make release from a clean clone; SIGNOFF PASS under the release bars with 19 faults and the frozen check; thirteen hand-off checks,signoff,50.8,0,5.2,0,0,4157,50f68d7
+022,the 1.2 GHz grade at 833 ps: clock-path limits by rule; the tree builder's own leaf aim; gated roots on BUFx8; late clock pins upsized or given a halfway repeater; fourteen trials; SIGNOFF PASS with IR at 2.82%,signoff,37.0,0,5.4,0,0,4122,f6a9333
+023,release 1.4: make release from a clean clone; SIGNOFF PASS under the release bars with 18 faults and thirteen hand-off checks at 833 ps,signoff,37.0,0,5.4,0,0,4122,36a9d58
