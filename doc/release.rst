@@ -1,13 +1,70 @@
 hiz_cull releases
 =================
 
-Release 1.3 is the ``hiz_cull`` block as signed off by run 021: ``make release`` on a fresh
-clone of commit 50f68d7 with an empty ``build/``. It is release 1.2 with one functional change
-made in the metal layers alone. The previous release, 1.2, was signed off by run 019 at commit
-65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
-707759e. The limits, the outline, the clocks and the port constraints are those of release
-1.0. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and M9,
-closed at 1.1 GHz, and the GPU top places two of them, one for each tile column parity.
+Release 1.4 is the ``hiz_cull`` block as signed off by run 023: ``make release`` on a fresh
+clone of commit 36a9d58 with an empty ``build/``. It is the 1.2 GHz grade of release 1.3's
+function, a new implementation at a core period of 833 ps on the same outline, stack, port
+budgets and lane count. The previous release, 1.3, was signed off by run 021 at commit
+50f68d7, release 1.2 by run 019 at commit 65972f7, release 1.1 by run 017 at commit 2a6a138,
+and release 1.0 by run 015 at commit 707759e. The block is a hard macro of 185.76 x 185.76 um
+on the ASAP7 stack without M8 and M9, and the GPU top places two of them, one for each tile
+column parity.
+
+Changes in 1.4
+--------------
+
+The core clock runs at 833 ps in functional mode. The port budgets stay absolute (455 ps for
+the depth stream, 365 ps for primitives and allocation, 1.25 ns for AHB on the 400 MHz fabric
+clock), as do the uncertainties, the shift clock, the outline and the cycle-count targets. The
+counted macro power follows the clock at the same energy per access: 2.73 mW for each 256x64
+SRAM and 1.64 mW for each 256x32 and two-port 64x64.
+
+* Sources. ``DW_PASS`` is in the RTL, model, testbench and cases, which equal release 1.3's
+  patched copy. The metal-change stage of 1.3 is retired, since its scripts named the spares
+  and nets of the 1.2 layout (floorplan notes, Metal-only changes).
+* Constraints. Every reset and crossing bound is 833 ps in both modes and at the two-copy top,
+  and the layout's ``scan_en`` multicycle is 12 core cycles (9,996 ps). The clock-path
+  transition limits are 60, 60 and 85 ps at SS, TT and FF, by a rule written before the tree
+  (floorplan notes, Clock-path transition). The reset bound's effect is stated correctly: the
+  455 ps input delay still counts from the mean register arrival.
+* Clock tree. The tree builder keeps its own leaf aim of 80 ps, the gated nets' roots are
+  BUFx8 in place of BUFx16f, and a clock pin over the limit gets a larger driver or a BUFx12f
+  halfway along its wire.
+* Layout. No RTL change was needed: the worst classes met the 15 ps goal from the first trial
+  at global route. The trials are in run 022.
+
+=========================================== =================== ===================
+Figure                                      Release 1.3         Release 1.4
+=========================================== =================== ===================
+Core period                                 909 ps              833 ps
+Setup at SS / TT / FF                       +50.8 / +196.2 /    +37.0 / +139.3 /
+                                            +243.8 ps           +184.5 ps
+Hold at SS / TT / FF                        +23.1 / +9.7 /      +23.9 / +14.8 /
+                                            +5.2 ps             +5.4 ps
+Shift setup at SS                           +209.0 ps           +231.6 ps
+Worst slew at SS                            276.0 ps (86.3%)    262.2 ps (81.9%)
+Worst capacitance at SS                     11.98 fF (52.0%)    12.92 fF (56.1%)
+Clock-path slew at SS / FF                  69.6 / 59.7 ps      58.8 / 42.2 ps
+Core skew at SS / FF                        48.1 / 33.0 ps      61.7 / 44.9 ps
+SLVT share                                  5.1%                7.1%
+Power, total                                66.90 mW            72.41 mW
+Idle over full load                         13.5%               12.5%
+IR drop VDD / VSS                           2.58% / 2.65%       2.82% / 2.76%
+Hold cells                                  773                 802
+Spares                                      480 (11 used)       512 in 32 clusters
+=========================================== =================== ===================
+
+Power, IR drop and the idle ratio are estimates, since they rest on the SRAMs' typical-only
+abstracts and the specification's macro power.
+
+The GPU top takes every view again: the GDS, netlist and SPEF are new, and every timing view
+changed with the clock. The abstract has the same pins, shapes and obstructions as 1.3's. The
+top changes its core clock to 833 ps, its counted macro power to the figures above, and its
+reset bound (integration notes, "Taking release 1.4").
+
+Release 1.3 is rebuilt from its own commit: ``git checkout 50f68d7`` and ``make release`` in
+an empty ``build/``. make rebuilds release 1.2's base from that commit's sources, holds it to
+run 019's final DEF and makes the metal-only change on it, as run 021 did.
 
 Changes in 1.3
 --------------
@@ -183,8 +240,7 @@ against.
    * - Constraints, functional and scan shift
      - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
 
-With them go the sources that rebuild them: release 1.2's RTL (``rtl/``) and the change
-(``eco/``), the constraints
+With them go the sources that rebuild them: the RTL (``rtl/``), the constraints
 (``constraints/``), the script that trims the installed kit to the M7-top stack and the one
 that writes the macro views without power groups (``setup/``), the layout flow (``flow/``),
 and the sign-off configuration with its locked limits (``signoff/``).
@@ -192,17 +248,22 @@ and the sign-off configuration with its locked limits (``signoff/``).
 Sign-off
 --------
 
-The release run gave SIGNOFF PASS under the release bars, with nothing pending, every own
-check passing and every view checked. The frozen check held the change to release 1.2's base:
-ports, base layers, clock tree, placement, pins, pin order, outline and the V5, M6, V6 and M7
-masks unchanged, with no cell added, removed, resized or moved and 30 nets rerouted. Its record is in ``runs/`` and its figures are in the
-README's table. The figures that rest on the SRAMs' typical-only abstracts and the
-specification's macro power are estimates: power, IR drop, the idle power ratio and every
-path through an SRAM.
+The release run gave SIGNOFF PASS under the release bars at 833 ps, with nothing pending, every
+own check passing and every view checked, 18 planted faults caught and the record check
+holding run 022's figures. Its record is in ``runs/`` and its figures are in the README's
+table. The figures that rest on the SRAMs' typical-only abstracts and the specification's macro
+power are estimates: power, IR drop, the idle power ratio and every path through an SRAM.
 
 Known limitations
 -----------------
 
+* IR drop keeps 0.18 points on VDD (2.82%) and 0.24 on VSS (2.76%). The floorplan notes ask a
+  trial for 2.75% against the spread between layouts, which no kept trial met together with
+  the clock-path limit. The grid holds 24.0% of 25% of the tracks on M6 and M7.
+* The clock-path slew is 58.8 ps at SS against 60 ps, on a queue register's clock pin.
+* Core skew is 61.7 ps at SS (48.1 ps in 1.3), inside 80 ps.
+* The spare rule gives 32 clusters on this placement (30 in 1.2 and 1.3). The spare flops run
+  on the free clock at about 1.5 points of the idle ratio.
 * The SRAM macros have no layout in the kit. The GDS holds them as empty cells, which the
   top must fill with the real SRAM layouts, and the drc and lvs checks took them as their
   LEF pins.
@@ -211,34 +272,18 @@ Known limitations
 * The drc check ran the flow's deck on 73 of the die's 361 windows, as the sign-off command
   samples them. ASAP7 has no LVS deck, so lvs traced metal and vias to the cells' pins and
   extracted no devices.
-* Margins are small on IR drop (VDD 2.58% and VSS 2.65% of 3%), on the grid's track share
-  (24.0% of 25% on M6 and M7) and on hold at FF (+5.1 ps).
-* Most of the 773 hold cells serve the depth and primitive ports (571) and the SRAM inputs
-  (137). The port classes grew from 413 in release 1.1 because the new tree clocks those flops
-  later against the mean arrival that the port delays count from. The SRAMs ask for 50 ps of
-  hold in their typical-only views.
+* Hold at FF is met by 5.4 ps. Most hold cells serve the depth and primitive ports and the
+  SRAM inputs, whose typical-only views ask for 50 ps of hold.
 * The shift views cannot carry the resets' bound of one core period, which ignores clock
   latency. The integration notes give the bound that the top should use at the reset pins.
 * The two-lane configuration is simulated and synthesized only. The release is four lanes.
 * The two-copy top is a netlist of the block's two instances with shared clock and reset ports
   and an ideal top clock. No GPU top with its own clock tree, floorplan or wires exists here.
-* The SRAM clock pins stay on the tree builder's register tree. Hanging them by hand on
-  register-tree leaves made them 100 to 265 ps late (run 006).
-* Core skew stands at 48.1 ps at SS (42.4 ps in 1.1), the clock-pin slew that sign-off reports
-  at TT at 41.8 ps (26.6 ps), and the idle power ratio at 13.5% (12.0%), each inside its limit.
-  Their rises were not traced.
+* The SRAM clock pins stay on the tree builder's register tree (run 006).
 * The testbench bounds each bank's state-macro enables only in the workload, which sends no
   EPOCH, because the epoch pass's repeated reads cannot be counted from outside.
 * The writer's own stall is redundant with the bank booking at the ports. Without it only
   ``STALLS`` changes, which the interlock run checks exactly.
-* Sign-off's draw of mutants puts none on the lines of the 1.3 change. Six mutants of those
-  lines were made by hand and each failed the bench (run 020).
-* The 1.3 register runs on the free core clock with a hold mux, where the RTL puts it behind
-  the register unit's root gate, and the proofs take the gate as an enable. Two inverters of the
-  old read path (``u_regs._1456_``, ``u_regs._1462_``) now drive nothing.
-* Shift setup at SS fell from +262.4 ps to +209.0 ps in 1.3, on the index decode that drives
-  three more pins, a crossing bounded by one core period.
-* The 1.3 change runs only on a base whose final DEF equals run 019's.
 
 Rebuilding
 ----------
@@ -250,10 +295,8 @@ From a clone, with the tools installed on the machine:
    ln -s /var/cache/hiz_cull/build build      # optional, any empty folder
    make release
 
-``make release`` trims the installed kit, synthesizes release 1.2's RTL and runs every layout
-stage of the base to GDS, checks the base's final DEF against run 019's, applies the change's
-patch to a copy of the sources and synthesizes it, makes the metal-only change and its GDS,
+``make release`` trims the installed kit, synthesizes the RTL, runs every layout stage to GDS,
 builds and checks the views with ``make handoff``, runs the sign-off command with
-``--release`` and then the own checks. It took about 21 minutes on this machine (run 021).
-``make signoff`` does the same without the release bars and without the views. Release 1.2 is
-rebuilt the same way from its own commit, 65972f7.
+``--release`` and then the own checks. It took about 18 minutes on this machine (run 023).
+``make signoff`` does the same without the release bars and without the views. Earlier
+releases are rebuilt the same way from their own commits (1.3 at 50f68d7, 1.2 at 65972f7).
