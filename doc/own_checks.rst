@@ -80,32 +80,30 @@ the end. The harness fails on an unknown ``alloc_data`` with ``alloc_valid`` hig
 run cannot reach. ``scan_out`` is a test output. In a stitched netlist it is the last flop of
 a chain, which has no reset. Registers inside the unit, such as the counters, are not observed.
 
-The table below was taken at the earlier core period of 909 ps.
+The table below is from the release run at 833 ps (run 023).
 
 ============================ ======= ======== =========================================
 Design                       Samples Unknown  Known from
 ============================ ======= ======== =========================================
-RTL                          2,728   0        2.275 ns (core ports), 6.620 ns (AHB)
-Synthesized netlist          2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
-Placed netlist               2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
-Routed netlist               2,728   0        2.295 ns (core ports), 6.640 ns (AHB)
+RTL                          2,668   0        2.085 ns (core ports), 6.620 ns (AHB)
+Synthesized netlist          2,668   0        2.105 ns (core ports), 6.640 ns (AHB)
 ============================ ======= ======== =========================================
 
 ``make four-state`` runs the RTL and the synthesized netlist. The placed and routed netlists
-were run by adding them to ``FOUR_STATE_NETLISTS``. The four runs take about 3 seconds.
+can be run by adding them to ``FOUR_STATE_NETLISTS``, as was done at 909 ps.
 
 Each output is known from the third rising edge of its clock, two in the reset synchronizer
 and one at the output flop, well inside the 25 ns. The netlists are 20 ps later because of the
 model copies' output delay.
 
 With ``--break`` the script copies the RTL and removes the reset of the slave's ready flop
-(``ready_q`` in ``ahb_slave``). The run then fails with every one of its 2,728 samples of
+(``ready_q`` in ``ahb_slave``). The run then fails with every one of its 2,668 samples of
 ``ahb_hreadyout`` unknown, from the release on:
 
 .. code-block:: text
 
    unknown ahb_hreadyout=x at 25.000 ns (release)
-   FAIL four-state reset: 1 fault, 2728 samples of 6 control outputs after 25 ns of both resets
+   FAIL four-state reset: 1 fault, 2668 samples of 6 control outputs after 25 ns of both resets (rtl_broken)
 
 Idle power ratio
 ----------------
@@ -133,18 +131,18 @@ routed netlist:
 The macros' own power is fixed by the specification's figures and is left out. Their pin loads
 come from the macros' abstracts, so the ratio is an estimate.
 
-Results on the routed netlist with its SPEF, all 109,631 pins annotated from the dump, at the
-earlier core period of 909 ps:
+Results on the routed netlist with its SPEF, every pin annotated from the dump, at 833 ps
+(run 023):
 
 ========== ================== ========== ============= ======== ===========
 Run        Window (ns)        Sequential Combinational Clock    Cells
 ========== ================== ========== ============= ======== ===========
-workload   414.05 to 3151.33  6.803 mW   3.434 mW      4.996 mW 15.230 mW
-idle       522.34 to 2342.34  0.369 mW   0.042 mW      1.302 mW 1.713 mW
+workload   497.06 to 3005.74  7.727 mW   3.338 mW      4.720 mW 15.784 mW
+idle       461.20 to 2129.20  0.522 mW   0.027 mW      1.417 mW 1.966 mW
 ========== ================== ========== ============= ======== ===========
 
-``PASS idle power ratio: 11.2% (at most 15%)``, an estimate. About three quarters of the idle
-figure (1.302 mW) is in the clock network.
+``PASS idle power ratio: 12.5% (at most 15%)``, an estimate. About three quarters of the idle
+figure (1.417 mW) is in the clock network.
 
 The check was seen to fail on three bad inputs:
 
