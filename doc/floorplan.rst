@@ -600,6 +600,8 @@ check_clock_slew.py          clock-path slews of the routed design at SS and FF:
                              pin within the constraints' limit for its corner
 check_spares.py              routed DEF against the spare plan: every cluster complete
                              and in place, inputs tied, outputs open
+clock_slew_rule.py           both modes' clock-path limits against the rule that derives
+                             them from the kit's tables
 ============================ =========================================================
 
 ``make checks`` runs them all. The two checks added in release 1.2 were seen to fail on bad
