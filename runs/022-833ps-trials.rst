@@ -39,6 +39,34 @@ the reduction tree's first stage and the crossbar lanes, both register to regist
 6.7% SLVT. The work of this run went into the clock tree, the clock-path limits and the drop at
 the spine's leaf buffers.
 
+Path classes
+------------
+
+``make setup-classes`` takes the worst 50 setup paths of each path group at SS on a stage's
+database and files each under the first class that its start or end point matches, with the
+worst reset, clock-gate enable and core port path read apart. On the kept layout (trial 11):
+
+=============== ================== ===================== ==========================
+Class, worst    Placement (ideal   Global route (tree,   Routed, sign-off's
+                clocks)            hold cells)           extraction
+=============== ================== ===================== ==========================
+Core ports      +30.3 ps           +51.7 ps              +62.5 ps
+                (``prim_valid``)   (``dep_ann_valid``)   (``dep_ann_valid``)
+Lanes, crossbar +67.6 ps           +24.8 ps              +50.7 ps
+SRAM paths      +75.0 ps           +21.5 ps              +28.3 ps
+Reload          +79.3 ps           +53.5 ps              not among the worst
+Walker          not among worst    +56.0 ps              not among the worst
+Register unit   +67.7 ps           +211.5 ps             not among the worst
+Resets          +310.1 ps          +26.4 ps              +46.2 ps
+Clock-gate ENA  +124.8 ps          +60.6 ps              +74.6 ps
+=============== ================== ===================== ==========================
+
+The interlock and the queue had no path among the worst at any stage. The resets read 310 ps
+at placement because ideal clocks put no insertion delay into their input budget; after the
+tree they are the class that falls furthest, which is why they are read on every trial after
+the tree. The timer here reads a few ps under sign-off, which gives the resets +49.9 ps and the
+state macro's read-modify-write +37.0 ps on this layout.
+
 Trials
 ------
 
