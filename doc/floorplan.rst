@@ -273,9 +273,10 @@ let a tree follow itself, and at SS it allowed 13.3 ps more growth than the rule
 fail on a copy of the functional constraints with the TT limit raised to 65 ps.
 
 The tree builder sizes its leaves to the clock-path limit that it finds in the constraints.
-Against the new 60 ps it aimed them lower than against the old 80 ps, which cost 0.5 mW of clock
-power, 18 ps more insertion delay and 0.2 points of VDD drop at the spine's leaf buffers in the
-trials of run 022, for no gain at the limit: the pins over it were trunk inputs, not leaves. The
+Against the new 60 ps it aimed them lower than against the old 80 ps. In the trials of run 022
+that tree cost 0.7 points of idle ratio (13.2% against the released 12.5%), 18 ps more
+insertion delay and 0.3 points of VDD drop at the spine's leaf buffers (3.11%), for no gain at
+the limit: the pins over it were trunk inputs, not leaves. The
 flow therefore gives the builder an aim of its own (``clock_tree_slew``, 80 ps), and restores
 the constraints' limit for everything after the tree.
 

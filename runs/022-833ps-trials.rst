@@ -114,7 +114,9 @@ The new limit of 60 ps at SS (floorplan notes, Clock-path transition) first fail
 clock gate's input, 61.7 ps (trial 2). A BUFx16f beside the clk pin cured that but added 18 ps
 of insertion delay, and the tree builder, which sizes its leaves to the limit in force, spent
 0.5 mW more clock power (5.62 against 5.11 mW) with VDD drop at 3.11% on the reload gate's leaf
-buffers in the spine (trial 3). With its own leaf aim of 80 ps and the limit restored after it,
+buffers in the spine (trial 3). Its idle ratio, read afterwards with ``scripts/power_ratio.py``
+on its routed netlist, is 13.2% (2.222 mW idle, 1.656 mW of it in the clock network, over
+16.842 mW) against 12.5% (1.966 and 1.417 mW over 15.784 mW) for the released tree. With its own leaf aim of 80 ps and the limit restored after it,
 13 trunk inputs of the cull gate's tree went over (trial 4). Upsizing their driver passed the
 limit (trial 5), but the drop stayed at 3.25%, at two BUFx16f that abut in the spine (a reload
 leaf and a walker gated net's root):
@@ -149,5 +151,5 @@ target of 2.75% is missed by 0.07 points on VDD, and the block keeps 0.18 points
 What went unchecked
 -------------------
 
-* The idle ratio was not measured on the trials, only on the clean run.
+* The idle ratio was measured on trial 3 and the clean run only.
 * Trial 13 (register clock pins in the clock-pin repair) was stopped before it was read.
