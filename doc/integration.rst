@@ -4,56 +4,67 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. Release 1.3 is a change in the metal layers of
-release 1.2 (``CTRL.DW_PASS`` and revision 2 of ``ID``). Its views are built by ``make
-release`` from the changed layout of run 021. The figures below come from release 1.2's
-views (runs 018 and 019, final DEF sha256 55dbe9dd) unless they name another run, and the
-next section gives what release 1.3 changes in them.
+them, and what the hand-off views leave out. Release 1.4 is release 1.3's function built again
+at a core period of 833 ps on the same outline, pins and port budgets. Its views are built by
+``make release`` in run 023 from the layout of run 022 (final DEF sha256 663c37cd). The figures
+below come from release 1.4's views unless they name another run or release.
 
-Taking release 1.3
+Taking release 1.4
 ------------------
 
-The change keeps the block's outline, pins, placement, clock tree, base layers and the masks
-from V5 up, and changes M1 to M5 and V1 to V4 (floorplan notes, "Metal-only change"). For the
-top this means:
+The core clock goes from 909 to 833 ps in functional mode. The fabric clock (2.5 ns), the shift
+clock (10 ns), the uncertainties (27 ps setup, 8 ps hold) and the port budgets are unchanged,
+and the budgets stay absolute, so every port keeps the same time outside the block in a shorter
+cycle. Synthesis, scan and layout were all run again, so every view is new:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.3 against 1.2
+     - Release 1.4 against 1.3
      - The top
    * - ``hiz_cull.gds``
-     - M1 to M5 and V1 to V4 differ, the rest is equal
+     - new layout
      - takes it again
    * - ``hiz_cull.v``, ``hiz_cull.spef``
-     - 30 nets and 11 spare cells' connections differ
+     - new netlist (sha256 1a8d24ac) and extraction
      - takes them again for flat timing and simulation
    * - ``hiz_cull.lef``
-     - the same 993 pins with the same shapes, and the same obstructions; only the order of
-       the PIN entries differs (VDD and VSS first)
-     - may keep the 1.2 abstract
+     - the same 993 pins with the same layers and shapes, and the same obstructions; only the
+       order of the PIN entries differs
+     - keeps its floorplan and pin connections, and takes the file anyway
    * - ``hiz_cull_SS.lib``, ``_TT``, ``_FF``
-     - every arc within 0.1 ps of 1.2
-     - may keep the 1.2 views
+     - every arc changed with the clock and the new tree; at SS the ``clk`` pin capacitance
+       fell from 2.58 to 1.06 fF (the tree's root buffer is a BUFx8), and the minimum period
+       is 804 ps
+     - takes them again
    * - ``hiz_cull_shift_SS.lib``, ``_TT``, ``_FF``
-     - ``scan_out[7]``'s clock to output up to 5.3 ps later at SS (2.3 ps at FF), a path
-       that the change does not touch, so most likely through coupling to new wires (not
-       traced), and ``scan_en``'s setup up to 3.2 ps longer with one more SE pin on its
-       tree; the rest within 0.5 ps
+     - every arc changed, as for the functional views
      - takes them again
    * - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
-     - unchanged
-     - may keep them
+     - ``clk`` at 833 ps, every reset and crossing bound 833 ps in both modes, and new
+       clock-path transition limits (60, 60 and 85 ps at SS, TT and FF)
+     - takes them again
 
-The comparison is of the hand-off checks' flat timing tables of the two releases. ``make
-top-check`` on the 1.3 views passes in both modes at SS and FF. Against 1.2 the block alone
-loses 3.0 ps of worst port setup slack at SS (92.6 ps), the reset inputs 3.0 ps of their
-margin (``rst_n`` 115.1 ps), since the core reset's buffered net takes one more load in cluster
-c03, and no port loses hold (15.8 ps on the views at SS).
-Software reads revision 2 in ``ID[7:0]`` and finds ``DW_PASS`` in ``CTRL[3]``, reset to 0, so
-a driver written for revision 1 sees no change in behaviour. Chain 6 is one flop longer (373)
-and inverts once more, which the tester's pattern for that chain must allow for.
+The top's own changes:
+
+* Its core clock becomes 833 ps, and so does every bound of one core period that it puts on
+  the block's resets and crossings, in both modes (``flow/top/func.sdc`` and
+  ``flow/top/shift.sdc`` do so).
+* The bound on its own path to each reset pin becomes 779 ps at SS and 805 ps at FF, from 848
+  and 878 ps (Shift-mode views).
+* The counted macro power becomes 2.73 mW for each 256x64 SRAM and 1.64 mW for each 256x32 and
+  each two-port 64x64 SRAM, from 2.5, 1.5 and 1.5 mW, which is 56.8 mW for one block's 24
+  macros. The block draws 72.41 mW in the sustained workload (estimate).
+* The block's static drop rose to 2.82% on VDD and 2.76% on VSS, so the package and the top
+  keep 0.18 and 0.24 points of the 3% (Supplies).
+* The hold that the top keeps at the block's ports above the block alone becomes 3 ps, from
+  4 ps (Hold margin for the top).
+
+``make top-check`` on the 1.4 views passes in both modes at SS and FF (Figures). Software sees
+release 1.3's registers (revision 2 in ``ID[7:0]``, ``DW_PASS`` in ``CTRL[3]``). The scan
+chains come from the new netlist (the longest has 373 flops), so the tester's patterns must be
+generated again from it.
 
 Views
 -----
@@ -100,12 +111,12 @@ recipe fails when an input is missing or empty, when any view is missing or empt
 end, and when any check below fails. The constraints copies source ``/opt/signoff/sdc.tcl``
 for the port budgets' reference pins, as the block's own runs do.
 
-In the release run ``make handoff`` took 3.3 minutes from an empty ``build/handoff``, at most
-four threads a tool. A second run with nothing changed only compares the copies again. Each
-check is also a target of its own that runs on the files as they stand and rebuilds nothing
-(``make handoff-check-gds``, ``handoff-check-timing-SS``, ``handoff-check-timing-shift-SS``
-and so on, with ``HANDOFF_DIR`` for another folder), so a delivered set of views can be
-checked again without the layout database.
+In release 1.2's run (run 019) ``make handoff`` took 3.3 minutes from an empty
+``build/handoff``, at most four threads a tool. A second run with nothing changed only compares
+the copies again. Each check is also a target of its own that runs on the files as they stand
+and rebuilds nothing (``make handoff-check-gds``, ``handoff-check-timing-SS``,
+``handoff-check-timing-shift-SS`` and so on, with ``HANDOFF_DIR`` for another folder), so a
+delivered set of views can be checked again without the layout database.
 
 The timing views come from the constraints with ``set_driving_cell`` turned off while they
 are read. OpenROAD's ``write_timing_model`` counts the clock port's driving cell into every
@@ -159,10 +170,11 @@ points on the same straps, and must draw no M7 of its own over the block, becaus
 abstract closes M7 there. Two instances placed a multiple of 40 um apart in x and y keep
 their points on one 40 um grid.
 
-With ideal sources at the feed points, the block's static drop is 2.584% on VDD and 2.651%
-on VSS (runs 018 and 019), counting each SRAM at the specification's power figure, so both are
-estimates. The specification's 3% limit holds for the sum of the levels, so the package and
-the top's path to each feed point may add at most 0.416% on VDD and 0.349% on VSS.
+With ideal sources at the feed points, the block's static drop is 2.82% on VDD and 2.76% on
+VSS (runs 022 and 023), counting each SRAM accessed every cycle at the counted macro power
+(Taking release 1.4), so both are estimates. The specification's 3% limit holds for the sum of
+the levels, so the package and the top's path to each feed point may add at most 0.18% on VDD
+and 0.24% on VSS.
 
 Clocks and budgets
 ------------------
@@ -175,13 +187,13 @@ Clocks and budgets
      - Insertion delay in the view, SS / TT / FF (ps)
      - Minimum period in the view, SS / TT / FF (ps)
    * - ``clk``
-     - 909 ps
-     - 219-286 / 165-215 / 133-176
-     - 865 / 659 / 571
+     - 833 ps
+     - 211-288 / 157-219 / 128-181
+     - 804 / 653 / 570
    * - ``hclk``
      - 2.5 ns
-     - 71-82 / 53-61 / 42-50
-     - 404 / 279 / 216
+     - 80-96 / 60-71 / 48-57
+     - 422 / 286 / 214
 
 The insertion delay is the view's clock-tree arc for the rising edge from the pin to the
 registers at zero input slew, early to late. The shift views give the same arcs and minimum
@@ -203,10 +215,10 @@ Ports                           Clock   Edge       Input delay  Output delay
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) belongs to ``hclk``. Every minimum delay is 0.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The budgets count from the mean clock
 arrival at the block's registers, not from the pin. On the release layout that arrival is
-259 ps at SS and 156 ps at FF for ``clk``, and 92 ps and 54 ps for ``hclk``, in both modes.
+259 ps at SS and 153 ps at FF for ``clk``, and 103 ps and 60 ps for ``hclk``, in both modes.
 The top's flops that face the block must therefore be clocked about one block insertion
 delay after the block's clock pin. The views carry that delay, and the hold arcs show it:
-``prim_valid`` needs 182 ps of hold after the pin's edge at SS.
+``prim_valid`` needs 157 ps of hold after the pin's edge at SS.
 
 The top must time the views with propagated clocks. With ideal clocks the timer takes the
 view's tree delay off every arc: on run 014's views at SS ``prim_valid`` then read about
@@ -228,7 +240,7 @@ scrub has ended (256 cycles) and software has set ``CTRL.ENABLE``. The senders m
 transfer from the assertion of ``rst_n`` on. The full rules are in the interface
 specification (Resets).
 
-For timing, each reset has a bound of one core period (909 ps) from the pin to the first
+For timing, each reset has a bound of one core period (833 ps) from the pin to the first
 synchronizer stages and no hold check. The views of both modes give ``rst_n`` and
 ``hresetn`` setup arcs against both clocks and no hold arcs, but they cannot hold the bound
 itself. The bound that the top should use instead is derived under Shift-mode views.
@@ -265,31 +277,30 @@ are the latest and earliest output times.
 =============== ====================== ======= ======= ======= ======= ======= =======
 Port            Check                  SS flat SS diff TT flat TT diff FF flat FF diff
 =============== ====================== ======= ======= ======= ======= ======= =======
-prim_valid      setup                  128.8   0.0     84.2    0.1     65.2    0.0
-prim_valid      hold                   182.4   0.0     137.1   0.0     113.5   0.0
-dep_valid       setup                  12.9    3.3     -7.7    2.4     -14.1   2.0
-dep_valid       hold                   155.1   -0.1    126.8   0.0     112.2   0.0
-alloc_ready     setup                  94.2    0.1     58.2    0.0     38.7    -0.1
-alloc_ready     hold                   143.0   5.4     117.9   3.5     102.2   2.4
-ahb_hsel        setup (hclk)           123.5   0.1     74.8    0.0     48.0    0.1
-ahb_hsel        hold (hclk)            15.2    0.0     19.8    -0.1    18.7    0.0
-alloc_valid     clock to output, max   536.3   0.6     380.8   0.3     293.8   0.4
-alloc_valid     clock to output, min   453.1   -0.2    325.7   -0.1    253.1   0.0
-prim_ready      clock to output, max   561.9   0.5     392.3   0.0     297.9   0.3
-prim_ready      clock to output, min   477.2   -0.3    337.3   -0.2    258.3   -0.1
-dep_ready       clock to output, max   495.2   0.4     362.7   0.1     288.3   0.3
-dep_ready       clock to output, min   426.7   -0.3    314.9   -0.2    249.4   -0.2
-ahb_hreadyout   clock to output, max   303.5   0.2     207.7   0.2     155.3   0.2
-ahb_hreadyout   clock to output, min   252.2   -0.2    175.2   0.0     131.3   0.0
+prim_valid      setup                  64.0    0.1     36.6    0.0     25.6    0.0
+prim_valid      hold                   156.8   -0.1    118.9   0.1     100.9   0.1
+dep_valid       setup                  -53.8   3.2     -43.6   2.5     -34.5   2.1
+dep_valid       hold                   198.2   0.0     147.5   0.1     120.5   0.1
+alloc_ready     setup                  63.1    0.5     30.3    0.0     17.2    0.0
+alloc_ready     hold                   157.6   0.3     127.8   0.4     112.1   0.2
+ahb_hsel        setup (hclk)           113.8   0.0     65.8    0.0     44.4    0.1
+ahb_hsel        hold (hclk)            25.2    0.0     25.5    -0.1    25.9    0.0
+alloc_valid     clock to output, max   481.3   0.1     349.2   0.0     273.9   0.4
+alloc_valid     clock to output, min   410.9   -0.1    300.9   -0.1    236.9   -0.1
+prim_ready      clock to output, max   486.2   0.0     347.3   0.2     268.8   0.1
+prim_ready      clock to output, min   418.1   -0.1    299.7   -0.1    233.0   0.0
+dep_ready       clock to output, max   462.5   0.1     342.2   0.2     274.3   0.5
+dep_ready       clock to output, min   394.4   -0.4    292.0   -0.1    233.9   0.0
+ahb_hreadyout   clock to output, max   313.1   0.2     213.6   0.2     159.6   0.2
+ahb_hreadyout   clock to output, min   252.9   -0.2    176.0   0.0     131.9   0.0
 =============== ====================== ======= ======= ======= ======= ======= =======
 
-Figures are in ps, and each difference is the view's figure less the flat one. Every arc
-agrees within 0.6 ps except the setup of ``dep_valid`` and the hold of ``alloc_ready``,
-which the view gives up to 3.3 and 5.4 ps longer (both at SS). That is pessimistic, and its
-cause was not traced. The check fails on a view that is more than 2 ps optimistic or 10 ps
-pessimistic on any arc.
+Figures are in ps, and each difference is the view's figure less the flat one. Every arc agrees
+within 0.5 ps except the setup of ``dep_valid``, which the view gives 3.2 ps longer at SS (2.5
+ps at TT, 2.1 ps at FF). That is pessimistic, and its cause was not traced. The check fails on
+a view that is more than 2 ps optimistic or 10 ps pessimistic on any arc.
 
-The FF view's clock-to-output is the fast one (294 ps for ``alloc_valid`` against 536 ps at
+The FF view's clock-to-output is the fast one (274 ps for ``alloc_valid`` against 481 ps at
 SS), so hold at the top is not hidden by slow figures. No path from an input port reaches
 an SRAM and none from an SRAM reaches an output port, so no port arc rests on the SRAMs'
 typical-only views. The views' minimum periods include the SRAM paths inside the block and
@@ -323,27 +334,27 @@ earliest output times for the outputs. For chains 0 to 14 the table gives the wo
 =============================== ============== ======== ======== ========
 Port                            Check          SS       TT       FF
 =============================== ============== ======== ======== ========
-``scan_in[14:0]`` (clk)         setup          -18.3    -36.9    -41.1
-``scan_in[14:0]`` (clk)         hold           172.6    133.6    114.9
-``scan_in[15]`` (hclk)          setup          24.6     8.8      2.1
-``scan_in[15]`` (hclk)          hold           24.3     26.2     27.1
-``scan_out[14:0]`` (clk)        latest output  550.5    391.2    302.4
-``scan_out[14:0]`` (clk)        earliest       358.7    256.9    199.0
-``scan_out[15]`` (hclk)         latest output  245.0    166.5    123.0
-``scan_out[15]`` (hclk)         earliest       207.0    142.6    105.8
-``scan_en`` against clk         setup          845.5    571.4    431.3
-``scan_en`` against clk         hold           80.1     73.4     72.5
-``scan_en`` against hclk        setup          420.9    281.8    210.9
-``scan_en`` against hclk        hold           -182.7   -131.0   -96.9
-``rst_n`` against clk           setup          -185.1   -143.6   -117.9
-``rst_n`` against hclk          setup          -24.2    -20.7    -18.7
-``hresetn`` against clk         setup          -174.2   -137.3   -114.2
-``hresetn`` against hclk        setup          -13.5    -14.5    -15.2
+``scan_in[14:0]`` (clk)         setup          -42.8    -50.4    -54.4
+``scan_in[14:0]`` (clk)         hold           200.2    152.7    126.5
+``scan_in[15]`` (hclk)          setup          18.8     5.1      -1.1
+``scan_in[15]`` (hclk)          hold           34.4     32.4     31.7
+``scan_out[14:0]`` (clk)        latest output  501.2    356.1    274.4
+``scan_out[14:0]`` (clk)        earliest       365.9    259.4    199.3
+``scan_out[15]`` (hclk)         latest output  251.5    172.9    129.2
+``scan_out[15]`` (hclk)         earliest       215.0    149.6    111.9
+``scan_en`` against clk         setup          982.4    655.0    472.3
+``scan_en`` against clk         hold           102.9    82.8     73.7
+``scan_en`` against hclk        setup          400.8    275.9    203.9
+``scan_en`` against hclk        hold           -216.0   -149.4   -109.3
+``rst_n`` against clk           setup          -187.5   -144.6   -116.9
+``rst_n`` against hclk          setup          -32.9    -28.8    -21.9
+``hresetn`` against clk         setup          -177.4   -138.4   -113.4
+``hresetn`` against hclk        setup          -22.8    -22.8    -18.4
 =============================== ============== ======== ======== ========
 
 Every figure fits well inside the 5 ns that the shift constraints leave outside the block at
 each port, so hold is the part to watch. A ``scan_in`` of chains 0 to 14 must be held up to
-173 ps after the ``clk`` edge at the pin at SS (``scan_in[12]``), because the block's tree
+200 ps after the ``clk`` edge at the pin at SS (``scan_in[9]``), because the block's tree
 delays the capturing flops.
 
 ``scan_en`` has setup and hold arcs against both clocks, each for that clock's own registers
@@ -361,33 +372,34 @@ give ``scan_en`` a delay against each clock and keep both exceptions itself, on 
 
 The resets have setup arcs against both clocks and no hold arcs, as the constraints give
 them a bound and no hold check. Note that the bound itself is not in the views, in either
-mode. It counts one core period (909 ps) from the pin to the first synchronizer stages and
+mode. It counts one core period (833 ps) from the pin to the first synchronizer stages and
 ignores clock latency. ``write_timing_model`` writes the same setup arcs with and without
 it, counted from the clock pin with the block's tree delay inside, as for every other input.
-A top that puts the 909 ps bound on the view's reset pins with ``-ignore_clock_latency``
+A top that puts the 833 ps bound on the view's reset pins with ``-ignore_clock_latency``
 therefore reads them optimistic by the clock latency of the first stages, about one
-insertion delay of the capturing clock (219 to 286 ps for ``clk`` and 71 to 82 ps for ``hclk``
+insertion delay of the capturing clock (211 to 288 ps for ``clk`` and 80 to 96 ps for ``hclk``
 at SS). The two-copy top below shows it. The top should instead bound its own path to each
-reset pin by 909 ps less the block's part:
+reset pin by 833 ps less the block's part:
 
 ======= ========================== =========================== ==========================
 Corner  Block's part, worst reset  Path                        Bound for the top's path
 ======= ========================== =========================== ==========================
-SS      60.4 ps                    ``hresetn`` to              848 ps
+SS      53.8 ps                    ``hresetn`` to              779 ps
                                    ``u_ahb_reset.stage1``
-FF      30.3 ps                    ``hresetn`` to              878 ps
+FF      27.9 ps                    ``hresetn`` to              805 ps
                                    ``u_ahb_reset.stage1``
 ======= ========================== =========================== ==========================
 
-The block's part is 909 ps less the slack of the bound in flat timing of the release
+The block's part is 833 ps less the slack of the bound in flat timing of the release
 netlist and SPEF under the shift constraints, without clock uncertainty and without a
-driving cell, so the top counts its own driver. ``rst_n`` needs 49.5 ps at SS and 26.6 ps
-at FF. About 38 ps of the part at SS is the first stage's setup time. With the constraints'
-BUFx2 driver the worst part is 66.5 ps at SS, which matches sign-off's slack of 842.6 ps on
-this bound (run 018).
+driving cell, so the top counts its own driver. ``rst_n`` needs 43.6 ps at SS and 24.5 ps
+at FF (to ``u_core_reset_hclk.stage1``). About 31 ps of the part at SS is the first stage's
+setup time. With the constraints' BUFx2 driver the worst part is 59.5 ps at SS and 30.6 ps at
+FF, which matches the block alone's slack on this bound in ``make top-check`` (773.5 and
+802.4 ps).
 
 The shift views agree with flat timing of the routed netlist under the shift constraints
-within 0.9 ps on all 72 compared arcs at every corner (0.9, 0.4 and 0.5 ps at SS, TT and
+within 0.6 ps on all 72 compared arcs at every corner (0.6, 0.4 and 0.5 ps at SS, TT and
 FF). The check allows 10 ps pessimistic and 2 ps optimistic, the bounds of the functional
 views. For the comparison the resets are timed as setup against each clock on both sides,
 with the bound taken off in the flat run, because the view cannot hold it.
@@ -420,7 +432,7 @@ constraints keep both ``scan_en`` hold exceptions for each copy.
 
 In shift mode the crossing exceptions between ``clk`` and ``hclk`` must start at the top's
 own registers and leave the view instances out. The timer counts a view among the registers
-of both clocks, and with the views taken in, those exceptions put the 909 ps bound and no
+of both clocks, and with the views taken in, those exceptions put the 833 ps bound and no
 hold check on every output of both copies.
 
 Port budgets with two copies
@@ -432,9 +444,9 @@ count each copy's budgets from the mean of its own registers instead, by the sam
 register nearest that mean), because that is how the block was signed off. A shared mean
 would move each copy's budgets by half of any difference between the two trees, and the
 top's own clock distribution will make them differ. On this top each copy picks the register
-that the block alone picks (``u_walker.r_dzdy[4]`` for ``clk`` at SS, ``u_xbar.dzdx_3[12]``
-at FF, ``u_ahb.ahb_hrdata[11]`` for ``hclk``). The shared resets take the even copy's
-reference.
+that the block alone picks (``u_xbar.g_lane[1].u_lane.slope_sum4[32]`` for ``clk`` at SS,
+``u_queue.ahead[176]`` at FF, and ``u_ahb.ahb_hrdata[26]`` at SS and ``[27]`` at FF for
+``hclk``). The shared resets take the even copy's reference.
 
 On the timing views the registers are inside each view. The budgets then count from the
 copy's clock pin, later by the block's own latency from its clock port to the reference
@@ -443,8 +455,8 @@ register, measured flat on the block alone at the same corner and mode:
 ======= ========================= =========================
 Clock   SS, late / early (ps)     FF, late / early (ps)
 ======= ========================= =========================
-clk     273.4 / 229.4             163.5 / 138.7
-hclk    90.8 / 75.4               51.6 / 43.7
+clk     276.5 / 234.6             162.9 / 140.3
+hclk    101.5 / 87.2              58.7 / 50.9
 ======= ========================= =========================
 
 Both figures are kept because a delay with a reference pin launches from the late arrival
@@ -461,7 +473,7 @@ of hold less and 32 ps of setup more than the block alone. ``flow/top/pair_spef.
 therefore writes ``hiz_cull_pair.spef`` from the same file, with each port net's wire rooted
 at its top port and the shared clocks and resets joining both copies' wires at the port. On
 the release views it wrote 1,978 top nets from the block's 991 port nets. With it read after
-the two copies' files, no driver is partly annotated and 970 drivers have no wire, the 485
+the two copies' files, no driver is partly annotated and 1,068 drivers have no wire, the 534
 unloaded outputs of each copy.
 
 What fails the check
@@ -486,69 +498,72 @@ driver serves both copies' clock pins, which moves the clock edge at each pin:
 ======= ================ ================ ================
 Clock   Block alone      Pair, views      Pair, flat
 ======= ================ ================ ================
-clk     8.1 / 5.6        15.2 / 10.7      15.6 / 10.9
-hclk    11.1 / 8.4       20.2 / 15.3      21.1 / 16.0
+clk     3.4 / 2.5        6.5 / 4.8        6.7 / 4.9
+hclk    9.5 / 8.0        17.1 / 14.5      18.0 / 15.2
 ======= ================ ================ ================
 
 These are the late and early edges at the pins at SS, in ps. Each session adds the largest
-move to both sides: 9.1 ps at SS and 4.4 ps at FF on the views, so a view may be 11.1 ps
-optimistic and 19.1 ps pessimistic at SS (6.4 and 14.4 ps at FF). The flat top gets the
-move alone (10.0 ps at SS, 5.4 ps at FF). The shared resets are reported but not compared,
+move to both sides: 7.6 ps at SS and 3.6 ps at FF on the views, so a view may be 9.6 ps
+optimistic and 17.6 ps pessimistic at SS (5.6 and 13.6 ps at FF). The flat top gets the
+move alone (8.5 ps at SS, 4.5 ps at FF). The shared resets are reported but not compared,
 because their bound ignores clock latency, which a view holds inside its arcs.
 
 Figures
 ~~~~~~~
 
-The views are those of release 1.2 (run 019). Slacks are the worst over each copy's ports
+The views are those of release 1.4 (run 023). Slacks are the worst over each copy's ports
 and over paths between its own registers, and the last column is the range of each port's
 slack less the block alone's. Both copies gave the same figures in every session.
 
 ===== ====== ====== ========== ========= ============ =========== =====================
 Mode  Corner Run    Port setup Port hold Inside setup Inside hold Against alone (ps)
 ===== ====== ====== ========== ========= ============ =========== =====================
-func  SS     alone  95.6       23.4      44.7         24.7
-func  SS     views  91.6       15.7                               -13.6 to +4.6
-func  SS     flat   92.3       20.1      44.7         24.7        -3.4 to +0.1
-func  FF     alone  243.3      5.3       338.6        7.8
-func  FF     views  240.7      1.7                                -6.8 to +2.3
-func  FF     flat   241.7      3.8       338.6        7.8         -1.6 to +0.0
-shift SS     alone  842.5      23.4      250.7        24.7
-shift SS     views  3822.0     15.7                               -13.6 to +4.6
-shift SS     flat   3819.1     20.1      250.7        24.7        -3.4 to +0.1
-shift FF     alone  876.0      5.3       592.5        7.8
-shift FF     views  4364.2     1.7                                -6.8 to +2.3
-shift FF     flat   4363.9     3.8       592.5        7.8         -1.6 to +0.0
+func  SS     alone  67.0       29.4      34.5         24.5
+func  SS     views  63.9       26.1                               -11.3 to +4.8
+func  SS     flat   65.6       28.0      34.5         24.5        -2.2 to +0.1
+func  FF     alone  196.1      7.6       267.4        7.1
+func  FF     views  196.0      6.2                                -6.0 to +2.2
+func  FF     flat   195.5      7.0       267.4        7.1         -1.0 to +0.1
+shift SS     alone  3692.5     29.4      224.1        24.5
+shift SS     views  3692.7     26.1                               -11.3 to +4.8
+shift SS     flat   3691.1     28.0      224.1        24.5        -2.2 to +0.1
+shift FF     alone  4328.2     7.6       529.8        7.1
+shift FF     views  4327.4     6.2                                -6.0 to +2.2
+shift FF     flat   4327.6     7.0       529.8        7.1         -1.0 to +0.0
 ===== ====== ====== ========== ========= ============ =========== =====================
 
-Figures are in ps, and ``make top-check`` passed. The worst port setup of the block alone
-in shift mode is a reset (``hresetn``, on its 909 ps bound), and the top's is a core port,
-since the resets are listed apart.
+Figures are in ps, and ``make top-check`` passed. The block alone's port setup is given here
+without the resets, which the pair lists apart. With them, its worst port setup is ``rst_n``
+in functional mode (49.2 ps at SS, 186.1 ps at FF) and ``hresetn`` on its 833 ps bound in
+shift mode (773.5 and 802.4 ps), and that is the figure in ``summary.tsv``.
 
 * Both kinds of view pass at both corners. The largest pessimism is the hold of
-  ``dep_last`` (13.6 ps at SS, 6.8 ps at FF), and the largest optimism the hold of an
-  ``ahb_hrdata`` bit (4.6 ps at SS, 2.3 ps at FF).
-* Flat, every port of both copies is within 3.4 ps of the block alone at SS and 1.6 ps at
-  FF. The largest loss at SS is the hold of ``prim_data[77]``. The shared clock driver costs
-  the input ports that much, because the port's launch and the register's capture both pass
-  through it with OCV and no common-path credit.
-* In shift mode the views read the resets 80 ps optimistic at SS and 48 ps at FF against
-  the block alone (``rst_n`` 934.6 against 854.6 ps at SS). Their worst arcs are those
+  ``dep_last`` (11.3 ps at SS, 6.0 ps at FF), and the largest optimism the hold of an
+  ``ahb_hrdata`` bit at SS (4.8 ps) and of ``ahb_hreadyout`` at FF (2.2 ps).
+* Flat, every port of both copies is within 2.2 ps of the block alone at SS and 1.0 ps at
+  FF. The largest losses are at the ``ahb_haddr`` inputs (setup of ``ahb_haddr[0]`` and hold
+  of ``ahb_haddr[2]`` at SS), since ``hclk``'s edge moves most in the pair. The shared clock
+  driver costs the input ports that much, because the port's launch and the register's
+  capture both pass through it with OCV and no common-path credit.
+* In shift mode the views read the resets 82 ps optimistic at SS and 48 ps at FF against
+  the block alone (``rst_n`` 866.5 against 784.1 ps at SS). Their worst arcs are those
   against ``hclk``, so the error is about the ``hclk`` latency of the first stages (Shift-mode
-  views). Flat, the resets are within 3.8 ps of the block alone. In functional mode, where the
-  resets also take the even copy's input budget, flat gives them 15.1 ps (``rst_n``) and
-  18.9 ps (``hresetn``) less slack than the block alone at SS. That was not traced.
+  views). Flat, the resets are within 4.0 ps of the block alone. In functional mode, where the
+  resets also take the even copy's input budget, flat gives them 9.2 ps (``rst_n``) and
+  17.4 ps (``hresetn``) less slack than the block alone at SS (4.8 and 8.2 ps at FF), and
+  ``rst_n`` keeps 40.0 ps. That was not traced.
 
 Hold margin for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat, each copy's register-to-register setup and hold equal the block alone's in both modes
-and at both corners (hold 24.7 ps at SS and 7.8 ps at FF). Every path inside a copy starts
+and at both corners (hold 24.5 ps at SS and 7.1 ps at FF). Every path inside a copy starts
 and ends behind that copy's own clock pin, so the pair's shared driver is common to both
 clocks of the check and its OCV is credited back. The top therefore needs no hold margin
 inside the block beyond the block's own 8 ps repair margin. The ports are where the pair
-costs hold. Flat, the worst port hold fell from 23.4 to 20.1 ps at SS and from 5.3 to 3.8 ps
-at FF, and no port lost more than 3.4 ps. The top should keep 4 ps of hold at the block's
-ports above what the block alone shows (3.4 ps rounded up), or time them flat.
+costs hold. Flat, the worst port hold fell from 29.4 to 28.0 ps at SS and from 7.6 to 7.0 ps
+at FF, and no port lost more than 2.2 ps. The top should keep 3 ps of hold at the block's
+ports above what the block alone shows (2.2 ps rounded up), or time them flat.
 
 Bad inputs
 ~~~~~~~~~~
@@ -576,8 +591,6 @@ Unchecked
 * The top has no wires of its own, so the pins see only the shared BUFx2 drivers. A real top
   tree to the two clock pins will change the edges at the pins, and the tolerance follows it.
 * TT was not run.
-* ``make top-check`` ran with ``TOP_VIEWS`` on a copy of the release views. The target with
-  its default views folder, which runs ``make handoff`` first, was not run on the release.
 
 What the views leave out
 ------------------------
@@ -598,22 +611,22 @@ What the views leave out
   and FF views use as they are, with twice the cells' derate. Every figure that rests on
   them is an estimate: the views' minimum periods and the paths through the macros inside
   the block, the block's power and its IR drop (which count each SRAM at the
-  specification's power figure).
+  counted macro power of Taking release 1.4).
 * The resets' bound, and the two hold exceptions on ``scan_en`` between the clocks. Both
   are given above (Shift-mode views) and must be set at the top.
 * The paths between registers inside the block and the crossings between ``clk`` and
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
   or ``-to``. Apart from the ``scan_en`` exceptions above, the block's only such exceptions
   are the bounds between its two clocks, which lie inside it.
-* Power. The Liberty has no leakage or internal power groups. Its area (17,458.2 um2) is
+* Power. The Liberty has no leakage or internal power groups. Its area (17,423.1 um2) is
   that of the cells and macros, not the outline (34,506.8 um2).
 * Antenna data. The kit has no antenna rules, so the abstract has none.
 * Corner spread of the wires. The SPEF is one extraction with the trimmed kit's rules and
   serves SS, TT and FF alike.
-* Parasitics of unloaded outputs. The SPEF has 28,747 nets for the netlist's 28,782. The
-  other 35 nets have a driver and no load (unused read bits of a queue register file and
-  full-adder carries), and the outputs of the 450 spare cells other than each cluster's
-  TIELO are left open, so none of these 485 outputs has a wire.
+* Parasitics of unloaded outputs. The SPEF has 28,506 nets for the netlist's 28,556, and
+  534 outputs have no load and no wire: those of the 480 spare cells other than each
+  cluster's TIELO, which are left open, and 54 others (in release 1.2 these were unused read
+  bits of a queue register file and full-adder carries).
 * The fill and tap cells of the netlist have no Liberty, and a timer reads them as empty
   black boxes with a warning.
 
@@ -636,7 +649,7 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
 
    * - View
      - Checked against
-     - Result on release 1.2's views (run 019)
+     - Result on release 1.4's views (run 023)
    * - ``hiz_cull.lef``
      - the DEF, read back in a fresh OpenROAD session: size, class, pin count, each pin's
        direction, use, shapes and side, the two supply pins, and an obstruction over the
@@ -651,16 +664,16 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
        corner, 72 arcs each: setup and hold of every ``scan_in``, both output times of every
        ``scan_out``, setup and hold of ``scan_en`` against each clock, and setup of each
        reset against each clock (a missing arc fails, and so does a hold arc at a reset)
-     - PASS at each corner: every arc within 0.9 ps
+     - PASS at each corner: every arc within 0.6 ps
    * - ``hiz_cull.v``
      - the RTL, by the equivalence target (``make equiv``) run on the view itself in
        ``build/equiv-handoff``, with ``scan_en`` held at 0 and ``scan_out`` set aside as in
        the synthesis proof
-     - PASS: equivalent, view sha256 ca2a6653
+     - PASS: equivalent, view sha256 1a8d24ac
    * - ``hiz_cull.spef``
      - the netlist, both read in OpenSTA: the read must give no warning, and every net with
        a load must be annotated (none partly)
-     - PASS: every loaded net annotated, 485 unloaded outputs without a wire
+     - PASS: every loaded net annotated, 534 unloaded outputs without a wire
    * - ``hiz_cull.gds``
      - the installed kit's layer map for shapes on V7, M8, V8, M9, V9 and Pad (the GDS part
        of ``scripts/check_layers.py``), and the netlist for the count of each macro cell's
@@ -791,9 +804,9 @@ technology LEF at least) to read the abstract:
 
 ``setup/macro_views.py`` writes copies of the three macros' Liberty files without their
 internal power groups and with their leakage set to 0, and checks that every arc and pin is
-kept. Sign-off reads these copies at every corner and counts each SRAM at the
-specification's power figure instead. They belong with the hand-off because they set how
-the block's power and IR drop were counted.
+kept. Sign-off reads these copies at every corner and counts each SRAM at the counted macro
+power instead (Taking release 1.4). They belong with the hand-off because they set how the
+block's power and IR drop were counted.
 
 To rebuild both from the installed kit:
 
@@ -816,9 +829,13 @@ What was run
 ``make handoff`` ran on the final layout of run 014, within ``make release`` in run 015 on a
 fresh clone of commit 707759e for release 1.0, and in run 017 on a fresh clone of commit
 2a6a138 for release 1.1, each time with ten checks. For release 1.2 it ran within ``make
-release`` in run 019 on a fresh clone of commit 65972f7, and all thirteen checks passed. The
-functional bad inputs above were run on the views of run 014, and the shift-mode ones on
-copies of shift views built from the layout of run 016.
+release`` in run 019 on a fresh clone of commit 65972f7, for release 1.3 in run 021, and for
+release 1.4 in run 023 on a fresh clone of commit 36a9d58, and all thirteen checks passed each
+time. The first release run at 833 ps stopped in the timing view check, which read the core
+period into an array whose name its own clock loop also used, and so gave no result. The check
+was fixed in commit 89fa54d before run 023. The functional bad inputs above were run on the
+views of run 014, and the shift-mode ones on copies of shift views built from the layout of run
+016.
 
 The release sign-offs of runs 015 and 017 planted the two release-only faults of their time
 with the other 15 and caught all 17 each time. The release sign-off of run 019 gave SIGNOFF
@@ -827,6 +844,10 @@ view failed with ``FAIL timing view SS: clock_to_output_max at alloc_valid``, th
 shift FF view with ``FAIL timing view shift FF: clock_to_output_max at scan_out[15]``, and
 the abstract without a pin with ``FAIL abstract: 992 pins against 993 in the DEF``.
 
-``make top-check`` passed on the views of release 1.2 in both modes at SS and FF. The views
-were read into no GPU top with its own clock tree, floorplan or wires, since none exists in
-this repository.
+The release sign-offs of runs 021 and 023 gave SIGNOFF PASS and caught all 19 and all 18
+planted faults, the three for the views among them each time.
+
+``make top-check`` passed on the views of releases 1.2, 1.3 and 1.4 in both modes at SS and
+FF. On release 1.4 it ran with its default views folder, so ``make handoff`` ran first and
+only compared the copies again. The views were read into no GPU top with its own clock tree,
+floorplan or wires, since none exists in this repository.
