@@ -562,6 +562,59 @@ comes off it. For +15 ps, L must stay under about 297 ps. The first 1.4 trials l
 mean arrival at 259.2 ps at SS and the resets keep +49.9 ps, where they are the worst setup
 path after the state macro's own +37.0 ps (run 022).
 
+Standard-cell power
+-------------------
+
+The unit idles for most of each frame, and the phone's budget counts the idle figure of both
+copies. ``make power-breakdown`` splits the project's power figure (``make power-ratio``: the
+routed netlist with its SPEF at TT, activity from the idle run and the workload's window) by
+clock branch and by unit. It follows both clock trees from their ports through buffers and
+gates to the register and macro clock pins, puts each clock cell in the branch of its sinks (a
+cell whose sinks lie in more than one branch is trunk), and fails unless every group adds up to
+the power tool's own total. On release 1.4 (run 023, estimates, macro pins from their
+abstracts), in mW:
+
+================================================ ====== ======== =========================
+Clock cells by branch                            Idle   Workload Sinks
+================================================ ====== ======== =========================
+Free-clock trunk, to the root gates and leaves   0.576  0.576    30 cells
+Banks and sequencer, free clock                  0.502  0.502    69 flops, 20 macro pins
+  of which the 20 macro clock pins (25 fF)       0.294  0.294
+Retire output stage, free clock, leaf gates      0.229  0.229    581 flops
+Spare flops, free clock                          0.040  0.040    64 flops
+Ingest and queue port stages, leaf gates         0.042  0.494    578 flops
+Reload, cull, queue, register root gates         0.003  2.854
+``hclk`` domain                                  0.025  0.025    58 flops
+All clock cells                                  1.417  4.720
+================================================ ====== ======== =========================
+
+The flops' own clock-pin energy is in the sequential group. At idle it is 0.296 mW in retire
+(0.288 mW of it in the 192 ``out_data`` flops), 0.090 mW in the spare flops, 0.067 mW in the
+ingest port registers and 0.031 mW in the banks. Combinational power at idle is 0.027 mW and
+leakage of every cell 0.036 mW, so idle power is clock power. In the workload the crossbar and
+lanes take 4.28 mW of sequential and 1.16 mW of combinational power, the reduction tree 0.60
+and 0.63 mW.
+
+Three causes stand out at idle, and each has a measure of release 1.5:
+
+* The banks and the sequencer are on the free clock, so the 20 summary and state macros' clock
+  pins switch at idle. A root gate for the banks should save the whole branch at idle, about
+  0.53 mW with the flops, and under 0.1 mW in the workload, where at least one bank is read in
+  almost every cycle.
+* The retire stage's 192-bit output register loads whenever the output is empty
+  (``load = !out_valid | alloc_ready``), so its leaf gates stay open at idle. Loading it only
+  with a record should save about 0.49 mW at idle (flops, their leaf gates and their share
+  of the trunk) and, in the workload, that share in cycles with no new record.
+* The spare flops run on the free clock. Gates for groups of clusters with their enables tied
+  off should save about 0.13 mW in both runs, less the gates' own clock pins.
+
+Together that projects about 0.83 mW at idle against the goal of 1.30 mW, and about 15.4 mW
+in the workload (0.05, 0.13 and about 0.2 mW off 15.78 mW) against the goal of 15.4 mW. Leaf
+gating leaves little: synthesis put 244 leaf gates over 3,109 register bits and left 67 bits
+in small sets ungated, with no late enable. The ingest port registers (``ann_*``, 20 bits)
+load whenever their port is ready, as the retire register did, but their enable would then
+take the depth port's valid into its budget of 351 ps, so they stay as they are (0.10 mW).
+
 Metal-only changes
 ------------------
 

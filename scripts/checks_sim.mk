@@ -62,3 +62,25 @@ power-ratio:
 	  --sim-command "$(call CHECKS_SIM_POWER,power_dump_tb,$(CHECKS_DIR)/power/cache,tb)" \
 	  --power-command "$(OPENROAD) -no_init -no_splash -threads 3 -exit" --power-script tests/power/power.tcl \
 	  --work $(CHECKS_DIR)/power $(POWER_FLAGS)
+
+# POWER BREAKDOWN
+# Reads the dumps that power-ratio left, so the netlist and SPEF must be the ones they were
+# taken on. Pins that the dumps do not name fail the annotation check.
+POWER_IDLE_VCD ?= $(CHECKS_DIR)/power/idle.vcd
+POWER_WORKLOAD_VCD ?= $(CHECKS_DIR)/power/workload.vcd
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@for dump in $(POWER_IDLE_VCD) $(POWER_WORKLOAD_VCD); do \
+	  test -f $$dump || { echo "FAIL power breakdown: $$dump not found, run make power-ratio first" \
+	    "or name the dumps with POWER_IDLE_VCD and POWER_WORKLOAD_VCD"; exit 1; }; \
+	done
+	@test $(words $(POWER_LIBS)) -eq 15 \
+	  || { echo "FAIL power breakdown: $(words $(POWER_LIBS)) typical Liberty files found, 15 expected"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/power
+	$(PYTHON) scripts/power_breakdown.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
+	  --idle-vcd $(POWER_IDLE_VCD) --workload-vcd $(POWER_WORKLOAD_VCD) \
+	  --lefs $(PNR_KIT_LEFS) --libs $(POWER_LIBS) --macro-libs $(POWER_MACRO_LIBS) \
+	  --power-command "$(OPENROAD) -no_init -no_splash -threads 3 -exit" --power-script tests/power/branches.tcl \
+	  --work $(CHECKS_DIR)/power/breakdown --report $(CHECKS_DIR)/power/breakdown.txt
