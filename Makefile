@@ -44,7 +44,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
 
 # The simulation checks join the layout's own checks, so make signoff runs them too.
-checks: scan-shift four-state power-ratio
+checks: scan-shift four-state pass-stale power-ratio
 scan-shift power-ratio: $(FINAL_DIR)/final.odb
 
 # RELEASE

@@ -372,32 +372,79 @@ Clocks, resets and modes
   the core's out-of-reset flag has crossed into ``hclk``, so no access is replayed, lost
   or accepted into a domain in reset.
 * Root clock gates, one each for reload (ingest, tree, writer), cull (walker, crossbar,
-  lanes, retire), queue and registers, are enabled from the valid signals one cycle
-  ahead of need. They are also enabled while their domain's reset is asserted, so every
-  gated flop sees the reset. Synthesis may add leaf gates from register enables. The port
-  handshake flops, synchronizers and wake logic stay on the free clock. The unit idles
-  between partial renders, and leaf gates alone cannot bring idle power under 15% of
-  full load.
+  lanes, retire), queue, registers and the summary banks (the four banks and the bank
+  sequencer), are enabled from the valid signals one cycle ahead of need. They are also
+  enabled while their domain's reset is asserted, so every gated flop sees the reset.
+  Synthesis may add leaf gates from register enables. The port handshake flops,
+  synchronizers and wake logic stay on the free clock. The unit idles between partial
+  renders, and leaf gates alone cannot bring idle power under 15% of full load.
+* One gate serves the four banks. In the workload each bank is read in about 85% of
+  cycles, so a gate for each bank would close in at most about 15% of its cycles and
+  save about 0.1 mW there, against three more gates at the spine centre. The gate is an
+  idle measure (release 1.5).
 * Clock gates, synchronizers and SRAMs are instantiated through wrappers, and every
   clock gate's test enable is ``scan_en``.
 
 Idle behaviour and SRAM enables
 -------------------------------
 
-The idle power limit rests on two rules, which the testbench checks at the macros' pins.
+The idle power limit rests on three rules. The testbench checks the first two at the
+macros' pins, and assertions in the RTL check the third and the bank gate's cover.
 
 The unit is idle once every accepted record has left, every announced reload has been
 written or discarded, the scrub and the background pass have ended, and no register
 access or counted event is in progress. While it is idle, with ``scan_en`` low:
 
-* the four root gates (reload, cull, queue and registers) are closed, so the queue
+* the five root gates (reload, cull, queue, registers and banks) are closed, so the queue
   macros, whose clock pins are behind the queue gate, see no clock edge;
 * no SRAM is enabled: ``ce`` of every summary and state macro and ``wen`` and ``ren`` of
-  every queue macro stay low.
+  every queue macro stay low;
+* the summary and state macros' clock pins, which are behind the bank gate, see no
+  clock edge.
 
 A root gate opens in the cycle after its unit is given work (a record for the queue and
 cull gates, an announce or a beat for the reload gate, an access or a counted event for
 the register gate) and closes in the cycle after that work ends.
+
+The bank gate opens for the edges that a bank access needs: a lane read (the crossbar's
+request in C3), the writer's booking, state read, state write and summary write, the epoch
+pass from its start to its last access, the scrub after a core reset, and the core reset
+itself. Every term is a flop or a decode of flops, so the enable is known at the start of
+the cycle whose closing edge it passes. In the workload at least one bank is read in
+almost every cycle, so the gate saves power at idle and little under load. An assertion in
+the top level fails if the bank gate is open while every unit is idle. A second assertion,
+in each bank, fails if a lane read does not have the state macro's port to itself, with
+its own word and no write.
+
+Some bank registers are loaded in every clock cycle rather than on a request. While the
+gate is closed they keep the value of the last open cycle, so each one either settles
+before the gate can close or does not matter when it opens again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Behind a closed gate
+   * - ``pass_own`` (each bank)
+     - May be left at 1 when the pass ends with a read and no write (finding P1). The
+       state port takes the pass branch only on ``pass_own`` and ``pass_active``, and
+       ``pass_active`` is 0 whenever the gate can close, so the stale value is not used.
+   * - ``pass_read`` (each bank)
+     - Loaded with 0 by the edge that ends the pass, because the last fetch is not taken
+       in the finishing cycle. Settled before the gate can close.
+   * - ``pass_ptr`` (each bank)
+     - Wraps to 0 on the edge that ends the pass and moves only on a pass read. Settled.
+   * - ``rd_select`` (each bank)
+     - Loaded only with a lane read, and read only in the cycle after one. Does not matter.
+   * - ``pass_slot`` (sequencer)
+     - Follows ``walker_busy`` a cycle late and is used only with ``pass_active``, which
+       is set by the first open edge after a pass start. The same edge loads
+       ``pass_slot`` afresh, so the stale value is not used.
+   * - ``phase`` (sequencer)
+     - Moves only while a pass is active. Its value at a pass start is free, as on the
+       free clock.
+   * - ``scrub_count``, ``pass_epoch`` (sequencer)
+     - Move only during the scrub and at a pass start. Settled.
 
 While the unit works, an SRAM is enabled only in a cycle whose read data is used or in
 which it is written:

@@ -215,8 +215,10 @@ module cull_retire #(
     end
   end
 
+  // The data register loads only with a record, so that its leaf gate stays closed while the
+  // output is empty. alloc_data is read only with alloc_valid.
   always_ff @(posedge free_clk) begin
-    if (load) begin
+    if (load & ((|skid_valid) | join_valid)) begin
       out_data <= (|skid_valid) ? skid_data[skid_head] : join_data;
     end
   end

@@ -162,6 +162,22 @@ module hiz_cull #(
     .gated_clk   (queue_clk)
   );
 
+  // The banks' gate opens for the edge of each bank access: a lane read, the writer's booking,
+  // state read and write, the epoch pass from its start, and the scrub after reset.
+  logic bank_clk;
+  logic bank_enable;
+  logic bank_request;
+  logic scrub;
+
+  assign bank_enable = bank_request | !core_rst_n;
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   clock_gate u_regs_gate (
     .clk         (clk),
     .enable      (regs_busy | regs_event | !regs_link_rst_n),
@@ -260,15 +276,13 @@ module hiz_cull #(
   );
 
   // SUMMARY BANKS
-  // The banks serve both paths and run on the free clock.
-  logic       scrub;
   logic [7:0] scrub_addr;
   logic       pass_slot;
   logic [3:0] pass_epoch_held;
   logic [3:0] bank_pass_active;
 
   bank_sequencer u_sequencer (
-    .clk              (clk),
+    .clk              (bank_clk),
     .rst_n            (core_rst_n),
     .pass_start       (pass_start),
     .pass_epoch_in    (pass_epoch),
@@ -283,7 +297,7 @@ module hiz_cull #(
   );
 
   sum_bank u_bank0 (
-    .clk         (clk),
+    .clk         (bank_clk),
     .rst_n       (core_rst_n),
     .rd_valid    (bank_rd_valid[0]),
     .rd_entry    (bank_rd_entry[0]),
@@ -305,7 +319,7 @@ module hiz_cull #(
   );
 
   sum_bank u_bank1 (
-    .clk         (clk),
+    .clk         (bank_clk),
     .rst_n       (core_rst_n),
     .rd_valid    (bank_rd_valid[1]),
     .rd_entry    (bank_rd_entry[1]),
@@ -327,7 +341,7 @@ module hiz_cull #(
   );
 
   sum_bank u_bank2 (
-    .clk         (clk),
+    .clk         (bank_clk),
     .rst_n       (core_rst_n),
     .rd_valid    (bank_rd_valid[2]),
     .rd_entry    (bank_rd_entry[2]),
@@ -349,7 +363,7 @@ module hiz_cull #(
   );
 
   sum_bank u_bank3 (
-    .clk         (clk),
+    .clk         (bank_clk),
     .rst_n       (core_rst_n),
     .rd_valid    (bank_rd_valid[3]),
     .rd_entry    (bank_rd_entry[3]),
@@ -369,6 +383,22 @@ module hiz_cull #(
     .pass_active (bank_pass_active[3]),
     .hold        (bank_hold[3])
   );
+
+  // BANK REQUESTS
+  // Every term is a flop or a decode of flops. At idle none is set, so the summary and state
+  // macros' clock pins see no edge.
+  logic units_idle;
+
+  assign bank_request = (bank_rd_valid != 4'd0) | (wr_book != 4'd0) | (wr_read != 4'd0) | (wr_write != 4'd0)
+                      | pass_start | pass_busy | scrub;
+  assign units_idle = !(ingest_busy | reduce_busy | writer_busy | queue_busy | walker_unit_busy | retire_busy
+                      | pass_busy | scrub);
+
+  always @(posedge clk) begin
+    if (core_rst_n && !scan_en) begin
+      assert (!(units_idle & bank_enable));
+    end
+  end
 
   // CULL PATH
   logic                   head_valid;

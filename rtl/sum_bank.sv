@@ -109,7 +109,7 @@ module sum_bank (
       state_wdata = 32'd0;
     end else if (wr_read) begin
       state_we = 1'b0;
-    end else if (pass_own) begin
+    end else if (pass_own & pass_active) begin
       state_ce = pass_write | pass_fetch;
       state_we = pass_write;
       state_addr = word_done ? pass_plus : pass_ptr;
@@ -118,6 +118,14 @@ module sum_bank (
       state_ce = rd_valid;
       state_we = 1'b0;
       state_addr = rd_entry[9:2];
+    end
+  end
+
+  // A lane read always has the state macro to itself, because every other owner of the port
+  // holds the walker a cycle ahead.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!rd_valid | (state_ce & !state_we & (state_addr == rd_entry[9:2])));
     end
   end
 

@@ -6,7 +6,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECKS_KIT_MODELS ?= $(KIT_SOURCE)/verilog/stdcell
 CHECKS_MACRO_MODELS := tb/models
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state pass-stale
 
 # SCAN SHIFT
 # The placed netlist by default; the routed one with SCAN_NETLIST=$(PNR_DIR)/final.v.
@@ -34,6 +34,17 @@ four-state:
 	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl)" \
 	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist)" \
 	  --work $(CHECKS_DIR)/four_state --sdc constraints/func.sdc $(FOUR_STATE_FLAGS)
+
+# STALE PASS OWNER
+# A lane read on a bank whose epoch pass ended while the bank gate was closed.
+pass-stale:
+	@test -n "$(SIM)" || { echo "FAIL stale pass owner: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
+	@test -n "$(TB_PERIOD_NS)" || { echo "FAIL stale pass owner: no core period, tb/tb.mk reads it"; exit 1; }
+	$(PYTHON) scripts/pass_stale.py --file-list rtl/hiz_cull.f \
+	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
+	  --harness tests/pass_stale/pass_stale_tb.sv \
+	  --sim-command "$(call CHECKS_SIM_RTL,pass_stale_tb,$(CHECKS_DIR)/pass_stale/cache)" \
+	  --work $(CHECKS_DIR)/pass_stale --period-ns $(TB_PERIOD_NS)
 
 # IDLE POWER RATIO
 # The routed netlist with its SPEF by default. Before routing:

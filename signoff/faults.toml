@@ -41,6 +41,14 @@ fails = "bench"
 patch = "tests/cases/faults/no_tolerance.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/faults/bank_gate_scrub.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bank_gate_pass.patch"
+fails = "bench"
+
 # CROSSINGS
 # The crossings check reads connectivity alone, so the patched RTL is synthesized and linked,
 # and written unplaced in place of the routed DEF. The item is named because an unstitched
@@ -108,3 +116,9 @@ command = "make handoff-check-timing-shift-FF"
 says = "FAIL timing view shift FF: clock_to_output_max at scan_out[15]"
 needs = ["build/handoff/views/hiz_cull_shift_FF.lib"]
 release = true
+
+[[fault]]
+name = "pass_own_unqualified"
+patch = "tests/cases/faults/pass_own_unqualified.patch"
+command = "make pass-stale"
+says = "FAIL stale pass owner"
