@@ -10,7 +10,7 @@ from pathlib import Path
 SKEW_MAX_PS = 80.0
 CORNERS = ("slow", "fast")
 CORE_CLOCK = "clk"
-ROOT_GATES = ("u_reload_gate", "u_cull_gate", "u_queue_gate", "u_regs_gate")
+ROOT_GATES = ("u_reload_gate", "u_cull_gate", "u_queue_gate", "u_regs_gate", "u_bank_gate")
 COLUMNS = ["corner", "clock", "pin", "kind", "behind", "early_ps", "late_ps"]
 
 
@@ -28,12 +28,19 @@ def read_report(path, corner):
         if header != COLUMNS:
             raise ReportError(f"{path}: header {header}, expected {COLUMNS}")
         rows = []
+        off = []
         for number, row in enumerate(reader, 2):
             if len(row) != len(COLUMNS):
                 raise ReportError(f"{path}:{number}: {len(row)} fields")
             record = dict(zip(COLUMNS, row))
             if record["corner"] != corner:
                 raise ReportError(f"{path}:{number}: corner {record['corner']}, expected {corner}")
+            # Spare flops behind a gate whose enable is tied off see no edge and have no skew.
+            if record["early_ps"] == "off" and record["late_ps"] == "off":
+                if not (record["pin"].startswith("spare_") and record["behind"].startswith("spare_")):
+                    raise ReportError(f"{path}:{number}: {record['pin']} has no arrival and is no spare behind a spare gate")
+                off.append(record)
+                continue
             try:
                 early, late = float(record["early_ps"]), float(record["late_ps"])
             except ValueError:
@@ -44,7 +51,7 @@ def read_report(path, corner):
             rows.append(record)
     if not rows:
         raise ReportError(f"{path} lists no register")
-    return rows
+    return rows, off
 
 
 def main():
@@ -60,7 +67,8 @@ def main():
             raise ReportError(f"no report for corner {', '.join(missing)}")
         results = []
         for corner in CORNERS:
-            rows = read_report(reports[corner], corner)
+            rows, off = read_report(reports[corner], corner)
+            print(f"{corner}: {len(off)} spare flops behind gates that are off, not counted")
             clocks = sorted({row["clock"] for row in rows})
             if CORE_CLOCK not in clocks:
                 raise ReportError(f"{corner}: no register of {CORE_CLOCK}")

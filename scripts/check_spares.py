@@ -11,7 +11,7 @@ from layout_def import LayoutError, read_def, read_lef_masters  # noqa: E402
 
 # A spare may sit this far from its cluster's point once legalized, in either axis.
 REACH_UM = 12.0
-PLAN_COLUMNS = ["cluster", "x_um", "y_um", "row", "control", "clock", "cells"]
+PLAN_COLUMNS = ["cluster", "x_um", "y_um", "row", "control", "clock", "gate", "cells"]
 NAME = re.compile(r"^spare_(c\d+)_(\w+?)(?:_(\d+))?$")
 
 
@@ -28,7 +28,8 @@ def read_plan(path):
         if len(fields) != len(PLAN_COLUMNS):
             raise LayoutError(f"{path}:{number}: {len(fields)} fields")
         row = dict(zip(PLAN_COLUMNS, fields))
-        plan[row["cluster"]] = (float(row["x_um"]), float(row["y_um"]), row["row"], row["clock"], int(row["cells"]))
+        plan[row["cluster"]] = (float(row["x_um"]), float(row["y_um"]), row["row"], row["clock"], int(row["cells"]),
+                                row["gate"])
     if not plan:
         raise LayoutError(f"{path} lists no cluster")
     return plan
@@ -39,12 +40,13 @@ def read_settings(path):
     kinds = re.search(r"^set spare_kinds \{(.*?)\}", text, re.S | re.M)
     tie = re.search(r"^set spare_tie (\S+)", text, re.M)
     flop = re.search(r"^set spare_flop (\S+)", text, re.M)
-    if not kinds or not tie or not flop:
-        raise LayoutError(f"{path}: no spare_kinds, spare_tie or spare_flop")
+    gate = re.search(r"^set spare_gate (\S+)", text, re.M)
+    if not kinds or not tie or not flop or not gate:
+        raise LayoutError(f"{path}: no spare_kinds, spare_tie, spare_flop or spare_gate")
     words = kinds.group(1).split()
     if len(words) % 2:
         raise LayoutError(f"{path}: spare_kinds is not a list of cells and counts")
-    return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}, tie.group(1), flop.group(1)
+    return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}, tie.group(1), flop.group(1), gate.group(1)
 
 
 def read_leakage(paths, names):
@@ -78,15 +80,15 @@ def main():
     try:
         design = read_def(args.def_path)
         plan = read_plan(args.plan)
-        kinds, tie, flop = read_settings(args.settings)
+        kinds, tie, flop, gate = read_settings(args.settings)
         platform = Path(args.platform)
         lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(platform.glob("lef/fake*.lef"))
         if not lefs:
             raise LayoutError(f"no LEF in {platform}")
         masters = read_lef_masters(lefs)
         libraries = sorted(platform.glob("lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_*.lib*"))
-        leakage = read_leakage(libraries, list(kinds) + [tie])
-        missing_leakage = [name for name in list(kinds) + [tie] if name not in leakage]
+        leakage = read_leakage(libraries, list(kinds) + [tie, gate])
+        missing_leakage = [name for name in list(kinds) + [tie, gate] if name not in leakage]
         if missing_leakage:
             raise LayoutError(f"no typical leakage for {missing_leakage}")
         taken_spares = {}
@@ -104,6 +106,7 @@ def main():
     # Pins and nets of every spare
     pins_of = defaultdict(dict)
     drivers = {}
+    buffer_inputs = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
             if instance.startswith("spare_"):
@@ -111,6 +114,17 @@ def main():
             component = design.components.get(instance)
             if component and masters[component.master].pins.get(pin) == "OUTPUT":
                 drivers[net] = instance
+            if component and component.master.startswith("BUF") and pin == "A":
+                buffer_inputs[instance] = net
+
+    # The cell that clocks a net, through the tree's buffers
+    def clock_source(net):
+        driver = drivers.get(net)
+        for _ in range(64):
+            if driver not in buffer_inputs:
+                return driver
+            driver = drivers.get(buffer_inputs[driver])
+        return None
 
     problems = []
     found = defaultdict(Counter)
@@ -132,6 +146,7 @@ def main():
             problems.append(f"{name} is at ({centre_x:.1f}, {centre_y:.1f}), over {REACH_UM} um from its cluster")
         located[name] = cluster
         zero = f"spare_{cluster}_zero"
+        group_gate = f"spare_{plan[cluster][5]}_gate"
         # A used spare must have left its tie on some input and drive something.
         if name in taken_spares:
             inputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "INPUT"]
@@ -141,12 +156,21 @@ def main():
             if not any(outputs):
                 problems.append(f"{name} is listed as used but drives nothing")
             continue
+        if component.master == gate and name == f"spare_{cluster}_gate":
+            if plan[cluster][5] != cluster:
+                problems.append(f"{name} stands in {cluster}, which the plan gives no gate")
+            for pin in ("CLK", "SE", "GCLK"):
+                if pins_of[name].get(pin) is None or pins_of[name][pin].endswith("_zero"):
+                    problems.append(f"{name}/{pin} is open or tied")
+            if pins_of[name].get("ENA") != zero:
+                problems.append(f"{name}/ENA is not on {zero}: the group is turned on")
+            continue
         for pin, direction in master.pins.items():
             net = pins_of[name].get(pin)
             if direction == "INPUT":
                 if component.master == flop and pin == "CLK":
-                    if net is None or net.startswith("spare_"):
-                        problems.append(f"{name}/CLK is on no clock net")
+                    if net is None or clock_source(net) != group_gate:
+                        problems.append(f"{name}/CLK is not clocked by {group_gate}")
                 elif net != zero or drivers.get(net) != f"spare_{cluster}_tie":
                     problems.append(f"{name}/{pin} is not tied: on {net}")
             elif direction == "OUTPUT":
@@ -156,12 +180,14 @@ def main():
                 elif net is not None:
                     problems.append(f"{name}/{pin} is not open: drives {net}")
 
-    expected = Counter(kinds)
-    expected[tie] += 1
     for cluster in plan:
         if cluster not in found:
             problems.append(f"cluster {cluster} is missing")
             continue
+        expected = Counter(kinds)
+        expected[tie] += 1
+        if plan[cluster][5] == cluster:
+            expected[gate] += 1
         short = expected - found[cluster]
         extra = found[cluster] - expected
         if short or extra:
@@ -189,10 +215,10 @@ def main():
         leaf_distance[cluster] = max(leaf_distance.get(cluster, 0.0), distance)
 
     # Figures
-    print("cluster  x_um    y_um    row   clock  cells  leaf_um")
-    for cluster, (x, y, row, clock, cells) in plan.items():
+    print("cluster  x_um    y_um    row   clock  gate  cells  leaf_um")
+    for cluster, (x, y, row, clock, cells, gate_cluster) in plan.items():
         leaf = f"{leaf_distance[cluster]:7.1f}" if cluster in leaf_distance else "      -"
-        print(f"{cluster:7}  {x:6.1f}  {y:6.1f}  {row:4}  {clock:5}  {sum(found[cluster].values()):5}  {leaf}")
+        print(f"{cluster:7}  {x:6.1f}  {y:6.1f}  {row:4}  {clock:5}  {gate_cluster:4}  {sum(found[cluster].values()):5}  {leaf}")
     total = Counter()
     for counts in found.values():
         total.update(counts)
@@ -235,9 +261,11 @@ def main():
         print(f"FAIL spares: {len(problems)} problems")
         return 1
     if taken_spares:
-        print(f"PASS spares: {len(plan)} clusters as planned, {len(taken_spares)} used, every other input tied and output open")
+        print(f"PASS spares: {len(plan)} clusters as planned behind {len(set(row[5] for row in plan.values()))} gates, "
+              f"{len(taken_spares)} used, every other input tied and output open")
     else:
-        print(f"PASS spares: {len(plan)} clusters as planned, every input tied and every output open")
+        print(f"PASS spares: {len(plan)} clusters as planned behind {len(set(row[5] for row in plan.values()))} gates, "
+              "every input tied, every output open and every gate off")
     return 0
 
 

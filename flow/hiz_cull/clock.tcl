@@ -14,8 +14,8 @@ foreach iterm [$clock_net getITerms] {
     lappend root_gates $inst
   }
 }
-if {[llength $root_gates] != 4} {
-  flow_fail "found [llength $root_gates] root clock gates on clk, expected 4"
+if {[llength $root_gates] != 5} {
+  flow_fail "found [llength $root_gates] root clock gates on clk, expected 5"
 }
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set core [$block getCoreArea]
@@ -156,7 +156,7 @@ foreach inst [$block getInsts] {
   }
   if {$direct} {
     insert_buffer -net [$net getName] -buffer_cell $clock_leaf_buffer \
-      -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+      -buffer_name clkbuf_gate_leaf -net_name clknet_gate_leaf
     incr untreed
   }
 }

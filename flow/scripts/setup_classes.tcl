@@ -23,6 +23,7 @@ set macro_pattern {u_macro/}
 set class_patterns {
   reset       {^(rst_n|hresetn)$}
   port        {^(dep_|prim_|alloc_|ahb_|scan_)}
+  bank_gate   {^u_bank_gate\..*/ENA$}
   gate_enable {/ENA$}
   sram        {u_macro/}
   lanes       {^u_(lane|xbar)}
@@ -76,9 +77,10 @@ dict for {class slack} $worst {
 # The worst path of each kind whether or not it is among the worst overall.
 set resets [get_ports {rst_n hresetn}]
 set gates [get_pins -quiet -hierarchical */ENA]
+set bank_gate [get_pins u_bank_gate.u_cell/ENA]
 set inputs [get_ports {dep_* prim_* alloc_*} -filter "direction == input"]
 set outputs [get_ports {dep_* prim_* alloc_*} -filter "direction == output"]
-foreach {name selection} [list reset "-from {$resets}" gate_enable "-to {$gates}" \
+foreach {name selection} [list reset "-from {$resets}" gate_enable "-to {$gates}" bank_gate "-to {$bank_gate}" \
     core_inputs "-from {$inputs}" core_outputs "-to {$outputs}"] {
   set found [find_timing_paths -path_delay max -corner $slow_corner {*}$selection -group_path_count 1]
   if {[llength $found] == 0} {

@@ -49,6 +49,9 @@ proc root_gate {pin} {
     if {[string match *.u_cell $name] && [string match ICGx* [get_property [get_lib_cells -of_objects $cell] name]]} {
       return [string range $name 0 end-7]
     }
+    if {[string match spare_*_gate $name]} {
+      return $name
+    }
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     set clock_input [lindex $inputs 0]
     foreach input $inputs {
@@ -67,8 +70,17 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set kind [expr {[get_property [get_lib_cells -of_objects $cell] name] in $macro_masters ? "macro" : "flop"}]
-    puts $out [join [list $corner [get_name $clock] [get_full_name $pin] $kind [root_gate $pin] \
-      [format %.2f [get_property $pin arrival_min_rise]] [format %.2f [get_property $pin arrival_max_rise]]] "\t"]
+    # A spare group's gate has its enable tied off, so no edge reaches its flops.
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && $early <= $late} {
+      set early [format %.2f $early]
+      set late [format %.2f $late]
+    } else {
+      set early off
+      set late off
+    }
+    puts $out [join [list $corner [get_name $clock] [get_full_name $pin] $kind [root_gate $pin] $early $late] "\t"]
   }
 }
 close $out
