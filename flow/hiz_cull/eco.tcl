@@ -12,7 +12,64 @@ set slew_before [limit_share_pct slew]
 set capacitance_before [limit_share_pct capacitance]
 puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps,\
   slew at $slew_before% and capacitance at $capacitance_before% of their limits before"
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before <= 100 - $slew_margin
+
+# CLOCK-PATH SLEW
+# The clock stage holds the tree to the constraints' limit at SS on placement estimates, which
+# read a few ps low on some leaf nets once routed. Here the routed wires are extracted, and the
+# driver of every clock pin within the margin of the limit takes the next larger buffer or gate of
+# its kind. The final extraction, after fill, reads up to 3 ps above this one.
+set constraints [open constraints/func.sdc]
+if {![regexp {set clock_transition_limits \{([^\}]*)\}} [read $constraints] -> clock_limits]} {
+  flow_fail "constraints/func.sdc sets no clock_transition_limits"
+}
+close $constraints
+set clock_slew_limit [expr {[dict get $clock_limits SS] - $clock_slew_margin}]
+set clock_sizes {
+  {BUFx4f BUFx8 BUFx12f BUFx16f}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+
+proc late_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+      lappend pins [get_pins [$inst getName]/A]
+    } elseif {[string match ICG* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set late {}
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+      dict lappend late [get_full_name [get_cells -of_objects $driver]] [format %.1f $slew]
+    }
+  }
+  return $late
+}
+
+proc next_size {master sizes} {
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind flavour]} {
+    return ""
+  }
+  foreach ladder $sizes {
+    set step [lsearch $ladder $kind]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$step + 1}]]_$flavour
+    }
+  }
+  return ""
+}
+
+set late_clocks [late_clock_drivers $clock_slew_limit]
+puts "eco: [dict size $late_clocks] clock drivers with a pin over $clock_slew_limit ps"
+if {[dict size $late_clocks] == 0 && $setup_before >= 0 && $hold_before >= 0 && $slew_before <= 100 - $slew_margin
     && $capacitance_before <= 100 - $capacitance_margin} {
   puts "eco: nothing to repair"
   write_stage eco
@@ -28,6 +85,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+dict for {driver slews} $late_clocks {
+  set master [[[$block findInst $driver] getMaster] getName]
+  set larger [next_size $master $clock_sizes]
+  if {$larger eq ""} {
+    puts "eco: $driver ($master) is the largest of its kind, pins at [lsort -real -decreasing $slews] ps stay"
+    continue
+  }
+  replace_cell $driver $larger
+  puts "eco: $driver $master -> $larger, pins at up to [lindex [lsort -real -decreasing $slews] 0] ps"
+}
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
@@ -68,4 +135,5 @@ check_placement -verbose
 extract_for_timing $out_dir/eco.spef
 puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps,\
   slew at [limit_share_pct slew]% and capacitance at [limit_share_pct capacitance]% of their limits after"
+puts "eco: [dict size [late_clock_drivers $clock_slew_limit]] clock drivers with a pin over $clock_slew_limit ps after"
 write_stage eco

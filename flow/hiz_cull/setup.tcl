@@ -106,6 +106,7 @@ set setup_margin 5
 set clock_setup_margin 30            ;# kept above the later repairs' aim (floorplan notes)
 set slew_margin 15                   ;# percent of each Liberty limit kept in hand (floorplan notes)
 set capacitance_margin 15
+set clock_slew_margin 4              ;# ps under the clock-path limit at the routed repair, for the final extraction
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
 set hold_buffer_percent 50
 set hold_repair_options {}
