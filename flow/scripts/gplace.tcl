@@ -20,7 +20,14 @@ set chains [scan_stitch]
 scan_enable_tree $chains $scan_enable_buffer $scan_enable_fanout
 
 # SPARES
+# The tree builder moves a clock gate towards its sinks, so each spare group's gate is held
+# beside its anchor cluster, where a change moves its enable.
 spare_insert
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 write_stage gplace
