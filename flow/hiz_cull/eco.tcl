@@ -69,12 +69,6 @@ proc next_size {master sizes} {
 
 set late_clocks [late_clock_drivers $clock_slew_limit]
 puts "eco: [dict size $late_clocks] clock drivers with a pin over $clock_slew_limit ps"
-if {[dict size $late_clocks] == 0 && $setup_before >= 0 && $hold_before >= 0 && $slew_before <= 100 - $slew_margin
-    && $capacitance_before <= 100 - $capacitance_margin} {
-  puts "eco: nothing to repair"
-  write_stage eco
-  exit
-}
 
 # REPAIR
 # Cells are recorded before the repair, so that every net of a new, resized or moved cell can
@@ -99,6 +93,11 @@ repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 place_hold_cells $before
+
+# POWER RECOVERY
+# Paths with slack beyond the recovery margin at SS take smaller cells and higher thresholds,
+# which cut the workload's switching, internal and leakage power.
+repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 global_connect

@@ -106,6 +106,8 @@ set setup_margin 5
 set clock_setup_margin 30            ;# kept above the later repairs' aim (floorplan notes)
 set slew_margin 15                   ;# percent of each Liberty limit kept in hand (floorplan notes)
 set capacitance_margin 15
+set power_recovery_percent 100       ;# of the paths with slack, in the routed repair
+set power_recovery_margin 15         ;# ps of setup at SS kept on every path that gives slack back
 set clock_slew_margin 4              ;# ps under the clock-path limit at the routed repair, for the final extraction
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
 set hold_buffer_percent 50
