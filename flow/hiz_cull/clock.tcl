@@ -226,3 +226,82 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# CLOCK BUFFERS BETWEEN THE STRAPS
+# A clock buffer draws more current than any other cell. One midway between two M7 VDD straps
+# takes it through 4 um of M1 rail, and one at a row end beside a macro through the rail's
+# only side: the worst VDD drop of three trials lay at queue clock buffers so placed, 9 to 10
+# mV above the rows next to them. Moved onto the VDD straps, they put the same 4 um into the
+# VSS rail instead (3.98% on VSS). Each clock buffer therefore moves to the nearest point midway
+# between a VDD and a VSS strap, 2 um from each, that lies in its own row piece clear of the
+# piece's ends, and legalization follows.
+set straps {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net]
+      }
+    }
+  }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+set strap_gap [ord::microns_to_dbu [expr {$m7_strap_pitch / 2 + 0.5}]]
+set columns {}
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+  if {[lindex $left 1] ne [lindex $right 1] && [lindex $right 0] - [lindex $left 0] <= $strap_gap} {
+    lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+  }
+}
+# The row next to a macro's lower or upper halo also reads 3 to 4 mV worse than the rows
+# inside a span, so a buffer there moves two rows inwards.
+proc row_piece {y x} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x <= [$box xMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+set row_step [[lindex [$block getRows] 0] getSite]
+set row_step [$row_step getHeight]
+set end_clearance [ord::microns_to_dbu 0.5]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set centre [expr {$x + $width / 2}]
+  set piece [row_piece $y $centre]
+  if {$piece eq ""} {
+    continue
+  }
+  set below [row_piece [expr {$y - $row_step}] $centre]
+  set above [row_piece [expr {$y + $row_step}] $centre]
+  if {$above eq "" || $below eq ""} {
+    set inward [expr {$above eq "" ? -2 * $row_step : 2 * $row_step}]
+    set inner [row_piece [expr {$y + $inward}] $centre]
+    if {$inner ne ""} {
+      set y [expr {$y + $inward}]
+      set piece $inner
+    }
+  }
+  set low [expr {[$piece xMin] + $width / 2 + $end_clearance}]
+  set high [expr {[$piece xMax] - $width / 2 - $end_clearance}]
+  set best ""
+  foreach column $columns {
+    if {$column >= $low && $column <= $high && ($best eq "" || abs($column - $centre) < abs($best - $centre))} {
+      set best $column
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [expr {$best - $width / 2}] $y
+    incr moved
+  }
+}
+detailed_placement
+puts "clock buffers moved between a VDD and a VSS strap: $moved of [llength $columns] columns' reach"
