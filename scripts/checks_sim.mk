@@ -95,3 +95,16 @@ power-breakdown:
 	  --lefs $(PNR_KIT_LEFS) --libs $(POWER_LIBS) --macro-libs $(POWER_MACRO_LIBS) \
 	  --power-command "$(OPENROAD) -no_init -no_splash -threads 3 -exit" --power-script tests/power/branches.tcl \
 	  --work $(CHECKS_DIR)/power/breakdown --report $(CHECKS_DIR)/power/breakdown.txt
+
+# ONE SPARE GROUP ON
+# Idle and workload power after a metal-only change turns on the largest spare group. The copy
+# takes the SPEF's date, since the power check holds a netlist and its SPEF to one layout run.
+SPARE_GROUP_DIR := $(CHECKS_DIR)/power_group
+
+.PHONY: spare-group-power
+
+spare-group-power:
+	$(PYTHON) scripts/spare_group_on.py --netlist $(POWER_NETLIST) --plan $(FINAL_DIR)/reports/spares.tsv \
+	  --out $(SPARE_GROUP_DIR)/final.v
+	touch -r $(POWER_SPEF) $(SPARE_GROUP_DIR)/final.v
+	$(MAKE) power-ratio POWER_NETLIST=$(SPARE_GROUP_DIR)/final.v POWER_FLAGS="--work $(SPARE_GROUP_DIR)/run"
