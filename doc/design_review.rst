@@ -243,3 +243,66 @@ and their table, and run 023 is the release run.
      - Reset margin is read on every trial, and insertion delay is held so that the resets
        keep +15 ps. The comments and the specification are corrected.
      - The reset column of the trial table in run 022; sign-off's slack (run 023).
+
+Power recovery
+--------------
+
+The plan for release 1.5 puts the banks behind a root gate and changes the spare flops'
+clocking, with the limits and the testbench lock of release 1.4 unchanged. It was read for
+faults at limits, errors and mode changes and against the budgets, and each finding was
+checked against release 1.4's sources, documents and run records. The plan was changed as
+stated. No requirement was eased. Run 024 holds the trials and run 025 the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - ``pass_own`` reloads in every cycle and alone selected the pass branch of the state
+       port. Behind a gate opened by the pass it stays 1 after a pass that ends with a read
+       and no write. The next lane read on bank 0 (tile x 0, y 0) then gets ``ce`` low and
+       word 0xFF's stale byte (tile x 112, y 62, valid, epoch e), and culls against the old
+       maximum a tile whose own epoch says that it survives. The testbench's idle watch
+       reads ``ce`` only.
+     - The pass branch needs ``pass_own`` and ``pass_active`` (both flops, off the
+       read-modify-write path). The specification lists the bank registers that stay stale
+       behind a closed gate. An own check replays the case, and the fix's removal is a
+       planted fault.
+     - ``make pass-stale`` and its fault on the release run; the lane-read assertion in
+       ``sum_bank``.
+   * - P2
+     - serious
+     - In the workload's window each bank is read in about 85% of cycles, so a bank gate
+       saves about 0.1 mW there. The first plan's workload goal of 15.0 mW needed 0.4 mW
+       more from unknown causes, and a ``power_mw`` goal in sign-off's configuration would
+       fail the goals check at a release that lists nothing.
+     - The bank gate is an idle measure. The workload goal is 15.4 mW by the project's
+       power script, and a ``power_mw`` goal enters the configuration only at a figure
+       that a routed trial has met.
+     - The trial table of run 024; the release record, run 025.
+   * - P3
+     - minor
+     - One gate for all 64 spare flops: the first metal-only change that needs one flop
+       turns on 64 flops and 19 buffers, about 0.27 mW, taking idle from about 1.30 to
+       1.57 mW. A gate for each cluster saves only about 0.09 mW. The cluster beside the
+       AHB slave is on ``hclk``.
+     - The group size is chosen against the base's idle figure and the figure after one
+       group is turned on, and the integration notes give both. The ``hclk`` cluster has
+       a gate of its own.
+     - The spare table of the floorplan notes; ``make spare-group-power`` on the release
+       layout.
+   * - P4
+     - minor
+     - Mutants are drawn and judged on the locked bench, whose sources are locked with 11
+       of 12 runs used. An extra bench does not count at a release, so a new outside test
+       cannot answer a survivor in the gate logic.
+     - The new rules are assertions in the RTL, which every locked run checks. P1's case is
+       also an own check with a fault. A survivor that no locked run reaches is listed as
+       a weakness with its reason.
+     - Sign-off's mutants on the release run; the own check's fault.

@@ -173,7 +173,7 @@ if any point is off a strap of its net.
 Clock trees
 -----------
 
-The trees are written in ``flow/hiz_cull/clock.tcl``. The four root clock gates (the clock_gate
+The trees are written in ``flow/hiz_cull/clock.tcl``. The five root clock gates (the clock_gate
 wrapper's ICGx1 cells on the clk port's net) are moved to the centre of the spine, straight
 above the clk pin, before the tree is built. The tree takes BUFx8, BUFx12f and BUFx16f in LVT,
 prices clock wires at M5 and bounds skew at 50 ps, which leaves room under the specification's
@@ -286,6 +286,19 @@ driver is a BUFx16f already, the pin gets a BUFx12f of its own halfway along its
 (``clkbuf_repeat``). In run 022 this took three drivers and seven repeaters. The layout
 tool's own long-wire repair with a shorter wire limit was tried instead. It put small buffers
 on the free clock's trunk, which added their own slow edges and raised core skew over 80 ps.
+
+Those estimates read a few ps low on some leaf nets once routed (15 pins at up to 61.5 ps on
+trial 12 of run 022), and fill adds up to 3 ps more. The ECO stage therefore reads every
+clock-path pin again on the routed design's extracted wires, and the driver of each pin
+within 4 ps of the SS limit takes the next larger clock buffer or clock gate (ICGx2 to ICGx3
+for a leaf gate that drives its registers directly). In the trials of release 1.5 that took
+about 20 drivers, and the worst clock-path slew at SS fell from 58.8 to about 56 ps.
+
+Clock buffers draw more current than any other cell, and every trial's worst drop lay at one
+of them (IR drop, below). After the tree each clock buffer is moved to the nearest point
+midway between an M7 VDD strap and its VSS neighbour, 2 um from each, within its own row
+piece and clear of the piece's ends, and a buffer in the row next to a macro's lower or upper
+halo moves two rows inwards first. Legalization follows.
 
 ``make check-clock-slew`` measures every clock-path pin on the routed design at SS and FF;
 ``flow/scripts/skew.tcl`` walks every clock net from the clock ports through buffers and clock

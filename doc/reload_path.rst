@@ -192,8 +192,10 @@ registered, and while either reset is seen in the core. Every gate's test enable
 ``scan_en``. These stay on the free clock:
 
 * the port registers, ready flops, counts and beat counter of ``rld_ingest``;
-* the banks and ``bank_sequencer``, which serve both paths;
 * the reset synchronizers and the request synchronizer.
+
+The banks and ``bank_sequencer``, which serve both paths, have a root gate of their own
+(release 1.5), which the specification describes with the idle rules.
 
 The clock gate wraps the library's ``ICGx1_ASAP7_75t_R``. Simulation needs the kit's
 Verilog model of that cell (the SEQ library's RVT file), which Verilator runs as it is.
