@@ -474,14 +474,23 @@ since the two extra clusters stand where fixes are most likely.
 
 The spares are inserted after global placement, once the chains are stitched, at their
 cluster's point, and legalized there with the rest (``flow/scripts/spares.tcl``). Every input
-is tied to the cluster's TIELO and every output is left open. Every spare except the flops, and
-each tie net, is marked dont_touch, so that no repair resizes, moves or buffers them. The
-flops stay free because the tree builder must reach their clock pins.
+is tied to the cluster's TIELO and every output is left open. Every spare except the flops and
+the group gates, and each tie net, is marked dont_touch, so that no repair resizes, moves or
+buffers them. The flops and gates stay free because the tree builder must reach their clock
+pins, and each gate is held FIRM after its first legalization, because the tree builder moves
+a gate towards its sinks (22 um on one trial).
 
-A spare flop is clocked from the start, on the free-running clock. Its CLK pin joins the root net of the clock of the
-nearest register at insertion (``hclk`` for the cluster beside the AHB slave, ``clk`` for the
-others), and the tree builder hangs it on a leaf like any other register. D, SE and SI are tied
-low. An ECO then only connects data:
+The spare flops sit behind clock gates in groups (release 1.5). The core clock's clusters form
+four groups by quadrant and the cluster beside the AHB slave, on ``hclk``, a group of its own.
+Each group's ICGx1 stands in its anchor cluster, the one nearest the group's centre, with its
+enable on that cluster's tie and ``scan_en`` as its test enable. The layout leaves ``scan_en``
+free, so the timer passes the clock through the gate and the tree builder builds and balances
+the group's branch like any other. In functional mode the gate is off and its flops see no
+edge, so the skew report lists them apart and sign-off leaves them untimed. A metal-only change
+turns a group on by moving the gate's enable from the anchor's tie to the anchor's TIEHI, which
+stands beside it. D, SE and SI of each flop are tied low, and a change that stitches a spare
+flop into a chain also turns its group on, since ``scan_en`` then passes the gate. An ECO then
+only connects data:
 
 - D from the new logic, through a spare AND-type gate (NAND2 and an inverter, or NOR2 of the
   inverted terms) with the unit's synchronized reset for a bit that must clear on reset, since
@@ -489,17 +498,25 @@ low. An ECO then only connects data:
 - SE to the nearest leaf of the ``scan_en`` tree, and SI by breaking the nearest chain between
   two flops of the same clock leaf: the earlier flop's QN goes to the spare's SI, and the
   spare's QN to the later flop's SI. The chain then inverts once more, which the scan shift
-  check reads from the chain table.
+  check reads from the chain table;
+- the group gate's enable from the anchor's tie to its TIEHI.
 
-The free clock costs idle power. Measured on the routed block of run 019 (estimates, on the
-SRAMs' typical-only models), the 60 spare flops' clock pins took 0.079 mW of the 2.035 mW idle
-figure, the 19 tree buffers that clock only spares 0.133 mW, and their share of 14 shared
-buffers 0.030 mW: 0.242 mW in all, or about 1.5 points of the idle ratio, which is the whole
-rise from 12.0% in release 1.1 to 13.5%. Behind the register unit's root gate the flops would
-cost only leakage at idle, but a fix in any other unit would then need a hold mux and the
-gate's enable as well, and a flop with its clock tied off would need a clock connection that no
-metal-only fix can balance. We keep the free clock, at about 1.5 points of the 15% limit; the
-idle ratio of run 022 is 12.5% with 64 spare flops.
+Up to release 1.4 the spare flops ran on the free clock, which cost idle power. Measured on
+the routed block of run 019 (estimates, on the SRAMs' typical-only models), the 60 spare
+flops' clock pins took 0.079 mW of the 2.035 mW idle figure, the 19 tree buffers that clock
+only spares 0.133 mW, and their share of 14 shared buffers 0.030 mW: 0.242 mW in all, or about
+1.5 points of the idle ratio. On run 023 the breakdown gave 0.130 mW (0.040 mW in four clock
+buffers and 0.090 mW in the flops' clock pins).
+
+The group size is chosen against two figures: the base's idle power with every group off,
+and the idle power after a first change turns one group on. One gate for all flops would
+give the whole branch back at the first change, and a gate for each cluster would keep the
+branch that feeds 30 gates switching, about as costly as the flops' own pins. Four groups of
+4 to 11 clusters cost five gates' clock pins and their feed. ``make spare-group-power`` turns
+the largest group on in a copy of the routed netlist (its gate's enable on 1, as the change
+would) and runs the power check on it:
+
+{SPARE_TABLE}
 
 Other checks treat the spares as follows:
 
@@ -546,6 +563,15 @@ queue macros moved the hot row down with them and raised VSS to 3.08%. The feeds
 not tried. No kept trial had both rails under 2.75% together with the clock-path limit. The 2.75% aim is missed by 0.07
 points on VDD. The flow repeats exactly at 8 threads, so the spread applies to the next layout,
 not to this one; the GPU top keeps 0.18 points of the 3% (integration notes, Supplies).
+
+Release 1.5 reads 2.78% (VDD) and 2.88% (VSS), again at the queue tree's leaf buffers under
+the queue macros (run 024). Three of its trials went over 3% on one rail at a clock buffer
+midway between two straps of its net or at a row end, which led to the buffers' placement
+between the straps (Clock trees, above). Four BUFx16f leaves of the queue tree stand in that
+region, where the straps also carry the macros' current, and spreading or moving them raised
+the VSS drop over 3%. The 2.75% aim is missed by 0.03 points on VDD and 0.13 on VSS, and the
+top keeps 0.12 points. The feeds' offset was again not tried, since the feed points stand for
+the package's bumps, which the top places.
 
 Port window
 ~~~~~~~~~~~
@@ -627,6 +653,31 @@ gating leaves little: synthesis put 244 leaf gates over 3,109 register bits and 
 in small sets ungated, with no late enable. The ingest port registers (``ann_*``, 20 bits)
 load whenever their port is ready, as the retire register did, but their enable would then
 take the depth port's valid into its budget of 351 ps, so they stay as they are (0.10 mW).
+
+The measures of release 1.5 gave, on the kept layout (run 024, trial p10, estimates):
+
+================================================ ============= =============
+Standard-cell power, mW                          Idle          Workload
+================================================ ============= =============
+Release 1.4 (run 023)                            1.966         15.784
+Projection                                       0.83          15.4
+Release 1.5 layout                               0.852         15.890
+  clock cells                                    0.720         4.943
+  sequential                                     0.112         7.674
+  combinational                                  0.021         3.275
+================================================ ============= =============
+
+The idle figure came out as projected. Clock cells at idle are now the free trunk (0.270 mW),
+the leaf-gated port stages of ingest, queue and retire with the trunk cells that feed only
+them (0.406 mW) and the ``hclk`` domain. In the workload the clock cells rose by 0.22 mW
+against run 023: the bank gate's tree from the spine's centre to all four bank columns costs
+0.11 mW more than the free branch that it replaced, since one bank or another is read in
+almost every cycle, and the cull gate's tree came out 0.16 mW larger on this placement. The
+workload goal of 15.4 mW was missed after three attempts (run 024): power recovery in the
+ECO stage, smaller buffers for the tree builder, which broke the clock-path limit or the VSS
+drop, and the breakdown itself, which leaves the lanes' full-load clock (2,933 flops behind
+the cull gate) as the cause that no measure here reaches. Sign-off's ``power_mw`` is 72.47 mW
+against run 022's 72.41 mW, so no goal on it is set.
 
 Metal-only changes
 ------------------

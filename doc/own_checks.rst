@@ -4,7 +4,8 @@ Own checks
 The unit carries 16 scan chains stitched in the layout, leaves reset through synchronizers
 from whatever state it powers up in, and must idle at a small share of its full-load power.
 Sign-off measures none of these, so three scripts of our own do, in the simulator. A fourth
-holds the constraints' clock-path transition limits to the rule that sets them. Each prints
+holds the constraints' clock-path transition limits to the rule that sets them, and a fifth
+replays a hazard of the bank clock gate. Each prints
 PASS or FAIL lines with its figures and exits non-zero on a fault or on any input that it
 cannot read. Build products go to ``build/checks/``.
 
@@ -159,6 +160,46 @@ failed. The placed design has no clock tree, so ``clk`` is one long estimated ne
 switches its whole load in every cycle, and the idle clock figure is 3.4 times the routed
 one. Only the routed figure counts against the target.
 
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` (``make power-breakdown``) reads the dumps that the power check
+left, with the same netlist, SPEF and constraints, and writes each cell's internal, switching
+and leakage power together with both clock networks: from the ``clk`` and ``hclk`` ports
+through buffers and clock gates to every register and macro clock pin
+(``tests/power/branches.tcl``). Clock cells are put in the branch of their sinks (trunk when
+the sinks lie in more than one), and flops and combinational cells in their unit. The macro
+clock pins' share is also given as C V² f from their Liberty capacitance. The check fails if
+a dump, netlist or SPEF is missing, if a dump does not end on a time stamp (a cut dump was
+otherwise annotated without a warning), if a cell is not classified or a line not read, or if
+the rows of any group miss the power tool's own total by more than 0.5%. Its tables for run
+023 and the release layout are in the floorplan notes (Standard-cell power). It was seen to
+fail on a cut dump, a missing dump and a dump read at the wrong scope.
+
+``make spare-group-power`` copies the routed netlist with the largest spare group's gate
+turned on (its enable on a constant 1, as the metal-only change would leave it) and runs the
+power check on the copy. The copy fails if that gate's enable is not on its anchor's tie, as
+on a copy already turned on.
+
+Stale pass owner
+----------------
+
+``scripts/pass_stale.py`` (``make pass-stale``) replays finding P1 of the design review on the
+RTL through the ports alone (``tests/pass_stale/pass_stale_tb.sv``): after the scrub and an
+EPOCH 0, tile A (x 112, y 62, bank 0, state word 0xFF) is reloaded with epoch 1 at depth 0.9
+and tile B (x 0, y 0, bank 0, word 0x00) with epoch 0 at depth 0.2, both LESS. EPOCH 1 then
+starts a pass with the walker idle, which clears epoch 3 only, so its last read (word 0xFF)
+ends it with no write. After the pass, the status's empty flag and 8 more cycles, in which the
+bank gate stays closed, a one-tile LESS primitive at depth 0.5 on tile B must leave with
+survive mask 1, since B's epoch is not current. The testbench also reports whether
+``pass_own`` was still set at the lane read, so that a pass shows the case was reached.
+
+On the RTL it prints ``PASS stale pass owner: tile B survives (mask 0000000000000001, TESTS 1,
+CULLS 0); lane reads in bank 0: 1, pass_own stale at a read: yes``. With the fix removed
+(``tests/cases/faults/pass_own_unqualified.patch``, a planted fault of sign-off) it fails with
+mask 0 after the bank's lane-read assertion. The check also fails on a build error, a stop
+without a verdict, a simulator exit after a pass, a failed assertion and a time-out.
+
 Clock-slew rule
 ---------------
 
@@ -191,17 +232,21 @@ of the functional constraints with the TT limit raised to 65 ps it failed with e
 Running
 -------
 
-========================= ====================================== =================================
-Target                    Runs on                                Variables
-========================= ====================================== =================================
-``make scan-shift``       ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
-                                                                 ``SCAN_FLAGS=--break``
-``make four-state``       the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
-                                                                 ``FOUR_STATE_FLAGS=--break``
-``make power-ratio``      ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
-                                                                 ``POWER_DEF``, ``POWER_FLAGS``
-``make check-clock-rule`` both constraints files                 none
-========================= ====================================== =================================
+========================== ====================================== ==========================================
+Target                     Runs on                                Variables
+========================== ====================================== ==========================================
+``make scan-shift``        ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
+                                                                  ``SCAN_FLAGS=--break``
+``make four-state``        the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
+                                                                  ``FOUR_STATE_FLAGS=--break``
+``make pass-stale``        the RTL                                none
+``make power-ratio``       ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
+                                                                  ``POWER_DEF``, ``POWER_FLAGS``
+``make power-breakdown``   the power check's dumps                ``POWER_NETLIST``, ``POWER_SPEF``,
+                                                                  ``POWER_IDLE_VCD``, ``POWER_WORKLOAD_VCD``
+``make spare-group-power`` ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``
+``make check-clock-rule``  both constraints files                 none
+========================== ====================================== ==========================================
 
 The simulator's command lines are in ``tools/checks.mk``. The scan and four-state checks take
 a few seconds each, and the power check about four and a half minutes.

@@ -16,7 +16,8 @@ def main():
         rows = list(csv.reader(handle, delimiter="\t"))
     header, body = rows[0], rows[1:]
     clock, pin, early, late = (header.index(name) for name in ("clock", "pin", "early_ps", "late_ps"))
-    members = [row for row in body if row[clock] == args.clock]
+    # Spare flops behind a gate that is off have no arrival.
+    members = [row for row in body if row[clock] == args.clock and row[early] != "off"]
     if not members:
         print(f"{args.report}: no register of {args.clock}")
         return 1
