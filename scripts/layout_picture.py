@@ -30,7 +30,7 @@ SYNTHESIS_NAME = re.compile(r"(^|\.)_\d+_$")
 # cells are the clock gate enables and a few gates of glue.
 UNITS = [
     ("reload", r"^u_(ingest|reduce|writer|reload_gate)\."),
-    ("banks and lanes", r"^u_(bank\d|sequencer)\.|^u_xbar\.g_lane\["),
+    ("banks and lanes", r"^u_(bank\d|sequencer|bank_gate)\.|^u_xbar\.g_lane\["),
     ("walker and interlock", r"^u_(walker|interlock|xbar|cull_gate)\.|^_\d+_$"),
     ("queue", r"^u_(queue|queue_gate)\."),
     ("retire", r"^u_retire\."),
