@@ -516,7 +516,18 @@ branch that feeds 30 gates switching, about as costly as the flops' own pins. Fo
 the largest group on in a copy of the routed netlist (its gate's enable on 1, as the change
 would) and runs the power check on it:
 
-{SPARE_TABLE}
+========================================= ======== ======== ============
+Layout                                    Idle     Workload Spare clock
+                                                            cells, idle
+========================================= ======== ======== ============
+1.5, every group off (runs 024, 025)      0.852 mW 15.890   0.012 mW
+1.5, largest group on (11 clusters)       0.933 mW 15.971
+1.4, free clock (run 023)                 1.966 mW 15.784   0.130 mW
+========================================= ======== ======== ============
+
+Turning the largest group on costs 0.081 mW, so the first change keeps the block near
+0.93 mW against the 1.30 mW goal. A single gate for all 60 flops would cost about three
+times that at the first change, and the branch to the five gates costs 0.012 mW at idle.
 
 Other checks treat the spares as follows:
 

@@ -109,7 +109,8 @@ unit, so no input reaches an output in the same cycle.
 
 Every valid/ready interface follows the usual rules: a transfer happens on a rising edge
 of ``clk`` where both are high, the sender holds valid and data until then, and ready may
-depend on nothing that the sender does in the same cycle.
+depend on nothing that the sender does in the same cycle. ``alloc_data`` carries a record
+only while ``alloc_valid`` is high, and otherwise keeps the last record sent.
 
 Depth function
 ~~~~~~~~~~~~~~

@@ -503,8 +503,8 @@ All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also a
    * - Core skew
      - at most 80 ps, across the root gates too
 
-Release 1.4 is a 1.2 GHz speed grade. Releases 1.0 to 1.3 ran the core clock at 909 ps
-with the same budgets otherwise.
+Release 1.4 is a 1.2 GHz speed grade, and release 1.5 keeps its budgets. Releases 1.0 to
+1.3 ran the core clock at 909 ps with the same budgets otherwise.
 
 With a 455 ps input delay and a registered port, a depth input has 833 - 455 - 27 = 351
 ps, less the OCV derate, to reach its flop, which is enough for the buffering of a

@@ -6,17 +6,17 @@ hiz_cull,bench_power_to_ns,3005.74
 hiz_cull,bench_reload_cycles_per_tile,64
 hiz_cull,bench_tests_per_kcycle,4000
 hiz_cull,bench_tests_per_kcycle_reload,3414.42
-hiz_cull,cell_area_um2,4122.36
+hiz_cull,cell_area_um2,4119.94
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
-hiz_cull,excepted_endpoints,6845
+hiz_cull,excepted_endpoints,6851
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.005357
+hiz_cull,hold_slack_ns,0.006222
 hiz_cull,max_delays_ns,0.833
 hiz_cull,period_ns,0.833
-hiz_cull,power_mw,72.4069
-hiz_cull,setup_slack_ns,0.037025
-hiz_cull,synth_cells,21027
+hiz_cull,power_mw,72.4743
+hiz_cull,setup_slack_ns,0.01836
+hiz_cull,synth_cells,21137
 hiz_cull,tile_tests_per_lane_kcycle,1000
-hiz_cull,timed_endpoints,32705
-hiz_cull,wire_length_um,319116
+hiz_cull,timed_endpoints,32713
+hiz_cull,wire_length_um,327391
