@@ -4,67 +4,76 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. Release 1.4 is release 1.3's function built again
-at a core period of 833 ps on the same outline, pins and port budgets. Its views are built by
-``make release`` in run 023 from the layout of run 022 (final DEF sha256 663c37cd). The figures
-below come from release 1.4's views unless they name another run or release.
+them, and what the hand-off views leave out. Release 1.5 is release 1.4's function at 833 ps
+with standard-cell power recovered, on the same outline, pins and port budgets. Its views are
+built by ``make release`` in run 025 (final DEF sha256 bf4e450a, the same as the ``make
+signoff --record`` of run 024). Taking release 1.5, Supplies, the resets' bound and the
+two-copy top's summary give release 1.5's figures. The other timing figures of the views
+below (ports, arcs, the two-copy top's tables) were measured on release 1.4's views (run
+023) and were not measured again; release 1.5's views passed the same checks within the same
+tolerances (run 025).
 
-Taking release 1.4
+Taking release 1.5
 ------------------
 
-The core clock goes from 909 to 833 ps in functional mode. The fabric clock (2.5 ns), the shift
-clock (10 ns), the uncertainties (27 ps setup, 8 ps hold) and the port budgets are unchanged,
-and the budgets stay absolute, so every port keeps the same time outside the block in a shorter
-cycle. Synthesis, scan and layout were all run again, so every view is new:
+The clocks, budgets, modes, pins and counted macro power are those of release 1.4, and so is
+the function at the ports, except that ``alloc_data`` now keeps the last record while
+``alloc_valid`` is low. Synthesis, scan and layout were run again, so every view is new:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.4 against 1.3
+     - Release 1.5 against 1.4
      - The top
    * - ``hiz_cull.gds``
      - new layout
      - takes it again
    * - ``hiz_cull.v``, ``hiz_cull.spef``
-     - new netlist (sha256 1a8d24ac) and extraction
+     - new netlist and extraction, with a fifth root clock gate and five spare gates
      - takes them again for flat timing and simulation
    * - ``hiz_cull.lef``
-     - the same 993 pins with the same layers and shapes, and the same obstructions; only the
-       order of the PIN entries differs
+     - the same 993 pins with the same layers and shapes, and the same obstructions
      - keeps its floorplan and pin connections, and takes the file anyway
-   * - ``hiz_cull_SS.lib``, ``_TT``, ``_FF``
-     - every arc changed with the clock and the new tree; at SS the ``clk`` pin capacitance
-       fell from 2.58 to 1.06 fF (the tree's root buffer is a BUFx8), and the minimum period
-       is 804 ps
-     - takes them again
-   * - ``hiz_cull_shift_SS.lib``, ``_TT``, ``_FF``
-     - every arc changed, as for the functional views
+   * - ``hiz_cull_SS.lib``, ``_TT``, ``_FF`` and the shift views
+     - every arc changed with the new tree; at SS the ``clk`` pin's capacitance is 1.14 fF (1.06 fF in 1.4), the minimum period 793.2 ps (804.2 ps) and the clock tree path runs from 221.8 to 357.9 ps (278.2 to 362.2 ps)
      - takes them again
    * - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
-     - ``clk`` at 833 ps, every reset and crossing bound 833 ps in both modes, and new
-       clock-path transition limits (60, 60 and 85 ps at SS, TT and FF)
-     - takes them again
+     - unchanged
+     - keeps them
+
+Power of one copy, from the project's power check on the routed netlist (TT, estimates on the
+SRAMs' abstracts):
+
+========================================== ========== ============
+Standard cells                             Idle       Workload
+========================================== ========== ============
+Release 1.4 (run 023)                      1.966 mW   15.784 mW
+Release 1.5 (run 025)                      0.852 mW   15.890 mW
+Release 1.5, largest spare group turned on 0.933 mW   15.971 mW
+========================================== ========== ============
+
+The macros add the specification's counted power when accessed (56.8 mW for one block's 24
+macros if each is accessed every cycle), and sign-off gives 72.47 mW for the block in the
+workload. At idle no SRAM is enabled and, with release 1.5, no SRAM clock pin toggles. A
+metal-only change that takes a spare flop turns on the gate of that flop's group (floorplan
+notes, Spare cells), which adds up to 0.081 mW to the idle figure.
 
 The top's own changes:
 
-* Its core clock becomes 833 ps, and so does every bound of one core period that it puts on
-  the block's resets and crossings, in both modes (``flow/top/func.sdc`` and
-  ``flow/top/shift.sdc`` do so).
-* The bound on its own path to each reset pin becomes 779 ps at SS and 805 ps at FF, from 848
-  and 878 ps (Shift-mode views).
-* The counted macro power becomes 2.73 mW for each 256x64 SRAM and 1.64 mW for each 256x32 and
-  each two-port 64x64 SRAM, from 2.5, 1.5 and 1.5 mW, which is 56.8 mW for one block's 24
-  macros. The block draws 72.41 mW in the sustained workload (estimate).
-* The block's static drop rose to 2.82% on VDD and 2.76% on VSS, so the package and the top
-  keep 0.18 and 0.24 points of the 3% (Supplies).
-* The hold that the top keeps at the block's ports above the block alone becomes 3 ps, from
-  4 ps (Hold margin for the top).
+* The block's static drop is now 2.78% on VDD and 2.88% on VSS, so the package and the top
+  keep 0.22 and 0.12 points of the 3% (Supplies).
+* The bound on its own path to each reset pin becomes 772 ps at SS and 802 ps at FF, from
+  779 and 805 ps (Shift-mode views).
+* The hold that the top keeps at the block's ports above the block alone stays 3 ps: flat,
+  the worst port hold fell from 27.2 to 25.5 ps at SS and from 8.0 to 7.2 ps at FF.
 
-``make top-check`` on the 1.4 views passes in both modes at SS and FF (Figures). Software sees
-release 1.3's registers (revision 2 in ``ID[7:0]``, ``DW_PASS`` in ``CTRL[3]``). The scan
-chains come from the new netlist (the longest has 373 flops), so the tester's patterns must be
-generated again from it.
+``make top-check`` on the 1.5 views passes in both modes at SS and FF (run 025). In the flat
+pair the core reset keeps +34.2 ps at SS in functional mode, 9.3 ps less than the block
+alone, and port setup at SS is +9.7 ps flat against +11.2 ps alone. Software sees release
+1.4's registers. The scan chains come from the new netlist (the longest has 373 flops), so
+the tester's patterns must be generated again from it. Release 1.4's own changes for the top
+(the 833 ps clock, the counted macro power) are in the release notes.
 
 Views
 -----
@@ -170,11 +179,11 @@ points on the same straps, and must draw no M7 of its own over the block, becaus
 abstract closes M7 there. Two instances placed a multiple of 40 um apart in x and y keep
 their points on one 40 um grid.
 
-With ideal sources at the feed points, the block's static drop is 2.82% on VDD and 2.76% on
-VSS (runs 022 and 023), counting each SRAM accessed every cycle at the counted macro power
-(Taking release 1.4), so both are estimates. The specification's 3% limit holds for the sum of
-the levels, so the package and the top's path to each feed point may add at most 0.18% on VDD
-and 0.24% on VSS.
+With ideal sources at the feed points, the block's static drop is 2.78% on VDD and 2.88% on
+VSS (runs 024 and 025), counting each SRAM accessed every cycle at the counted macro power
+(Taking release 1.5), so both are estimates. The specification's 3% limit holds for the sum of
+the levels, so the package and the top's path to each feed point may add at most 0.22% on VDD
+and 0.12% on VSS.
 
 Clocks and budgets
 ------------------
@@ -377,26 +386,25 @@ ignores clock latency. ``write_timing_model`` writes the same setup arcs with an
 it, counted from the clock pin with the block's tree delay inside, as for every other input.
 A top that puts the 833 ps bound on the view's reset pins with ``-ignore_clock_latency``
 therefore reads them optimistic by the clock latency of the first stages, about one
-insertion delay of the capturing clock (211 to 288 ps for ``clk`` and 80 to 96 ps for ``hclk``
-at SS). The two-copy top below shows it. The top should instead bound its own path to each
+insertion delay of the capturing clock (222 to 283 ps for ``clk`` and 74 to 85 ps for ``hclk``
+on the rising edge at SS, release 1.5's views). The two-copy top below shows it. The top should instead bound its own path to each
 reset pin by 833 ps less the block's part:
 
 ======= ========================== =========================== ==========================
 Corner  Block's part, worst reset  Path                        Bound for the top's path
 ======= ========================== =========================== ==========================
-SS      53.8 ps                    ``hresetn`` to              779 ps
+SS      60.7 ps                    ``hresetn`` to              772 ps
                                    ``u_ahb_reset.stage1``
-FF      27.9 ps                    ``hresetn`` to              805 ps
+FF      30.4 ps                    ``hresetn`` to              802 ps
                                    ``u_ahb_reset.stage1``
 ======= ========================== =========================== ==========================
 
-The block's part is 833 ps less the slack of the bound in flat timing of the release
-netlist and SPEF under the shift constraints, without clock uncertainty and without a
-driving cell, so the top counts its own driver. ``rst_n`` needs 43.6 ps at SS and 24.5 ps
-at FF (to ``u_core_reset_hclk.stage1``). About 31 ps of the part at SS is the first stage's
-setup time. With the constraints' BUFx2 driver the worst part is 59.5 ps at SS and 30.6 ps at
-FF, which matches the block alone's slack on this bound in ``make top-check`` (773.5 and
-802.4 ps).
+The block's part is 833 ps less the slack of the bound in flat timing of release 1.5's
+netlist and SPEF (run 025) under the shift constraints, without clock uncertainty and
+without a driving cell, so the top counts its own driver. ``rst_n`` needs 49.9 ps at SS and
+26.8 ps at FF (to ``u_core_reset_hclk.stage1``). About 31 ps of the part at SS is the first
+stage's setup time. With the constraints' BUFx2 driver the worst part is 66.5 ps at SS and
+33.1 ps at FF. Release 1.4's parts were 53.8 and 27.9 ps, for bounds of 779 and 805 ps.
 
 The shift views agree with flat timing of the routed netlist under the shift constraints
 within 0.6 ps on all 72 compared arcs at every corner (0.6, 0.4 and 0.5 ps at SS, TT and
@@ -611,7 +619,7 @@ What the views leave out
   and FF views use as they are, with twice the cells' derate. Every figure that rests on
   them is an estimate: the views' minimum periods and the paths through the macros inside
   the block, the block's power and its IR drop (which count each SRAM at the
-  counted macro power of Taking release 1.4).
+  counted macro power of Taking release 1.5).
 * The resets' bound, and the two hold exceptions on ``scan_en`` between the clocks. Both
   are given above (Shift-mode views) and must be set at the top.
 * The paths between registers inside the block and the crossings between ``clk`` and
@@ -805,7 +813,7 @@ technology LEF at least) to read the abstract:
 ``setup/macro_views.py`` writes copies of the three macros' Liberty files without their
 internal power groups and with their leakage set to 0, and checks that every arc and pin is
 kept. Sign-off reads these copies at every corner and counts each SRAM at the counted macro
-power instead (Taking release 1.4). They belong with the hand-off because they set how the
+power instead (Taking release 1.5). They belong with the hand-off because they set how the
 block's power and IR drop were counted.
 
 To rebuild both from the installed kit:

@@ -1,14 +1,83 @@
 hiz_cull releases
 =================
 
+Release 1.5 is the ``hiz_cull`` block as signed off by run 025: ``make release`` on a fresh
+clone of commit 17cd767 with an empty ``build/``. It recovers standard-cell power of release
+1.4, the 1.2 GHz grade, with the same function, period, outline, stack, kit, corners, modes,
+port budgets, pins and lane count. The previous release, 1.4, was signed off by run 023 at
+commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit
+65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
+707759e. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and
+M9, and the GPU top places two of them, one for each tile column parity.
+
+Changes in 1.5
+--------------
+
+The unit idles for most of each frame, and the phone's budget counts the idle figure of both
+copies. A breakdown of release 1.4's power by clock branch (floorplan notes, Standard-cell
+power) showed three causes at idle: the banks' free-clock branch, the retire output register's
+open leaf gates and the spare flops. Each now has a measure.
+
+* RTL. A fifth root clock gate serves the four banks and the bank sequencer, enabled by every
+  bank access, so the 20 summary and state macros' clock pins see no edge at idle. The state
+  port takes the epoch pass's branch only while ``pass_active`` is set (design review, P1).
+  The retire output register loads only with a record. Assertions hold the idle rule of the
+  bank gate and a lane read's own state word in every run of the locked testbench. The
+  testbench passes unchanged, with 9 cycles from acceptance to allocation and 4,000 tile tests
+  a kcycle. ``alloc_data`` now keeps the last record while ``alloc_valid`` is low, which the
+  interface leaves free.
+* Spares. The spare flops sit behind five clock gates with their enables on a cluster's tie,
+  four groups of the core clock's clusters by quadrant and the ``hclk`` cluster. A metal-only
+  change turns a group on by moving one pin (floorplan notes, Spare cells).
+* Layout. The ECO stage reads the clock-path slew again on the routed wires and upsizes the
+  drivers of pins within 4 ps of the limit, and gives setup slack beyond 15 ps back for power
+  where it can. Clock buffers stand midway between a VDD and a VSS strap, clear of row ends and
+  of a macro's halo.
+* Checks. ``make power-breakdown``, ``make spare-group-power`` and ``make pass-stale`` are new,
+  with three planted faults: the bank gate's enable without the scrub, without the pass, and
+  the P1 fix removed.
+
+=========================================== =================== ===================
+Figure                                      Release 1.4         Release 1.5
+=========================================== =================== ===================
+Standard-cell power idle / workload         1.966 / 15.784 mW   0.852 / 15.890 mW
+Idle over full load                         12.5%               5.4%
+Setup at SS / TT / FF                       +37.0 / +139.3 /    +18.4 / +129.9 /
+                                            +184.5 ps           +186.1 ps
+Hold at SS / TT / FF                        +23.9 / +14.8 /     +23.7 / +13.7 /
+                                            +5.4 ps             +6.2 ps
+Shift setup at SS                           +231.6 ps           +234.5 ps
+Worst slew at SS                            262.2 ps (81.9%)    224.1 ps (70.0%)
+Worst capacitance at SS                     12.92 fF (56.1%)    9.50 fF (41.2%)
+Clock-path slew at SS / FF                  58.8 / 42.2 ps      59.9 / 44.2 ps
+Core skew at SS / FF                        61.7 / 44.9 ps      46.6 / 36.2 ps
+SLVT share                                  7.1%                5.3%
+Power, total                                72.41 mW            72.47 mW
+IR drop VDD / VSS                           2.82% / 2.76%       2.78% / 2.88%
+Hold cells                                  802                 627
+Spares                                      512 in 32 clusters  485 in 30 clusters,
+                                                                5 gates
+=========================================== =================== ===================
+
+Power, IR drop and the idle figures are estimates, since they rest on the SRAMs' typical-only
+abstracts and the specification's macro power.
+
+Not met: the workload goal of 15.4 mW (15.890 mW, run 024 gives the three attempts) and the
+trial aim of 2.75% IR drop. Setup at SS has +18.4 ps against the 15 ps goal.
+
+The GPU top takes every view again, since the layout is new; the abstract keeps its pins
+(integration notes, "Taking release 1.5").
+
+Release 1.4 is rebuilt from its own commit: ``git checkout 36a9d58`` and ``make release`` in
+an empty ``build/``.
+
+Release 1.4
+-----------
+
 Release 1.4 is the ``hiz_cull`` block as signed off by run 023: ``make release`` on a fresh
 clone of commit 36a9d58 with an empty ``build/``. It is the 1.2 GHz grade of release 1.3's
 function, a new implementation at a core period of 833 ps on the same outline, stack, port
-budgets and lane count. The previous release, 1.3, was signed off by run 021 at commit
-50f68d7, release 1.2 by run 019 at commit 65972f7, release 1.1 by run 017 at commit 2a6a138,
-and release 1.0 by run 015 at commit 707759e. The block is a hard macro of 185.76 x 185.76 um
-on the ASAP7 stack without M8 and M9, and the GPU top places two of them, one for each tile
-column parity.
+budgets and lane count.
 
 Changes in 1.4
 --------------

@@ -22,3 +22,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 021,release 1.3: make release from a clean clone; SIGNOFF PASS under the release bars with 19 faults and the frozen check; thirteen hand-off checks,signoff,50.8,0,5.2,0,0,4157,50f68d7
 022,the 1.2 GHz grade at 833 ps: clock-path limits by rule; the tree builder's own leaf aim; gated roots on BUFx8; late clock pins upsized or given a halfway repeater; fourteen trials; SIGNOFF PASS with IR at 2.82%,signoff,37.0,0,5.4,0,0,4122,f6a9333
 023,release 1.4: make release from a clean clone; SIGNOFF PASS under the release bars with 18 faults and thirteen hand-off checks at 833 ps,signoff,37.0,0,5.4,0,0,4122,36a9d58
+024,power recovery: bank root gate; retire output register loaded only with a record; spare flops behind five gates; clock-path slew repaired on the routed design; clock buffers between the straps; thirteen trials; SIGNOFF PASS with --record,signoff,18.4,0,6.2,0,0,4120,1cd5cff
+025,release 1.5: make release from a clean clone; SIGNOFF PASS under the release bars with 21 faults and thirteen hand-off checks; idle 0.852 mW,signoff,18.4,0,6.2,0,0,4120,17cd767
