@@ -1,0 +1,1 @@
+bf4e450ab618ed4522052c026124837a48136e7648180b1b3e248e3457a572ba
