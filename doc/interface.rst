@@ -414,13 +414,13 @@ and ``ahb_hprot`` is not read.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48495A02
-     - Identification. [7:0] is the revision, 2.
+     - 0x48495A03
+     - Identification. [7:0] is the revision, 3.
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``, [1] ``PARITY``, [2] ``CULL_OFF``, [3] ``DW_PASS``
+     - [0] ``ENABLE``, [1] ``PARITY``, [2] ``CULL_OFF``, [3] ``DW_PASS``, [4] ``COUNT_HOLD``
    * - 0x008
      - ``STATUS``
      - RO
@@ -497,6 +497,39 @@ and no record whose test has begun. At the ports, every record accepted after th
 OKAY response takes the new value, and a record accepted before it and still in the unit
 may take either. Software that needs an exact boundary waits until ``STATUS.EMPTY`` is 1
 before the write.
+
+Counter hold
+~~~~~~~~~~~~
+
+While ``CTRL.COUNT_HOLD`` is 1, none of the five counters (``RECORDS``, ``TESTS``,
+``CULLS``, ``RELOADS`` and ``STALLS``) counts, and the events that occur then are lost.
+Software sets the bit, reads the counters one after another as values of one instant
+while the unit runs, and clears it. A write to a counter still clears it while the bit is
+1, and the counter then stays at 0 until the bit is cleared. Reads, ``ERROR``,
+``STATUS``, the cull function and every port are the same with the bit at 0 or 1.
+
+The hold is applied to each event when the event reaches the register unit, after the
+work that causes it. A record's events are its departure (``RECORDS``), its tile tests
+and culls, and the cycles in which its windows are held back (``STALLS``). A reload's
+event is its state write (``RELOADS``). At the ports:
+
+* no event counts of a record or reload accepted after the OKAY response of the write
+  that sets the bit, while the bit stays 1;
+* every event counts of a record or reload accepted after the OKAY response of the write
+  that clears the bit, while the bit stays 0;
+* the events of a record or reload that is in the unit while either write is under way
+  may count or not, each on its own.
+
+Software that needs exact counts on both sides of the hold waits until ``STATUS.EMPTY``
+is 1 and ``STATUS.RELOADS`` is 0 before each write. A stall cycle of the epoch pass
+belongs to the record that it holds back, so a pass that runs on into the hold adds
+nothing.
+
+The slave stores bits 4:0 of the write data in the first cycle of the data phase, as
+given below. A slave that took bit 4 from ``ahb_hwdata`` in any later cycle of the data
+phase would behave the same at ports that keep the write data stable through the wait
+states, as AHB requires, so no testbench can tell the two apart. That register is left
+to the equivalence check of the netlist against the RTL.
 
 An access to any other offset, of another size, or unaligned, ends with an ERROR
 response and has no effect.

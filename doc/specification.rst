@@ -183,7 +183,8 @@ synthesis keeps, against the plan's figure for each unit.
    * - AHB-Lite slave and synchronizers
      - 1,000
      - 139
-     - Bursts are taken as single transfers, and only 4 bits of write data are stored.
+     - Bursts are taken as single transfers, and only 4 bits of write data are stored
+       (5 from revision 3).
    * - Registers
      - 2,500
      - 910
@@ -251,7 +252,7 @@ plane is applied in the surviving direction.
 Depth-writing primitives
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CTRL.DW_PASS`` (bit 3) was added in revision 2 of the block, which ``ID[7:0]`` reads as
+``CTRL.DW_PASS`` (bit 3) was added in revision 2 of the block, when ``ID[7:0]`` read
 2. While it is set, a primitive with ``depth_write`` is not tested. Every own tile inside
 its box survives, as with ``no_cull``, and none is counted in ``TESTS``. The primitive
 still sets RISE and FALL as before. Commands, primitives without ``depth_write``, the size
@@ -337,6 +338,46 @@ its reload.
 These rules were model-checked before the interlock RTL was written, with one Murphi
 model of the messages and one of the walker, writer, lanes and pass cycle by cycle
 (``make model``). The models' own notes say what they cover and what they leave out.
+
+Event counters
+--------------
+
+The retire stage reports each record sent, the crossbar the tile tests and culls of each
+window, the walker each stall cycle and the writer each state write. Every event passes
+an event register in ``cull_regs`` before it is added to its counter, so a counter shows
+an event two core cycles after the unit presented it. A counter write loads the counter
+with the step in the event register, so the events of the cycle before a clear count
+after it.
+
+``CTRL.COUNT_HOLD`` (bit 4) was added in revision 3, which ``ID[7:0]`` reads as 3.
+Software reads ``TESTS``, ``CULLS`` and ``STALLS`` one after another over AHB while the
+unit runs, and each read takes several fabric cycles, so the values come from different
+instants. With the hold set all five counters stand still and the reads give one
+instant.
+
+The hold gates the event registers at their inputs. The counters, their adder and the
+clear are unchanged. In core cycles:
+
+* an event presented to ``cull_regs`` in cycle t is counted, into its counter at the end
+  of cycle t+1, exactly when ``COUNT_HOLD`` is 0 in cycle t;
+* a ``CTRL`` write that the core takes in cycle w changes ``COUNT_HOLD`` from cycle w+1,
+  so the events of cycle w still follow the old value, whether the write sets the bit or
+  clears it;
+* a counter write in cycle c sets the counter to the step held from cycle c-1, which is 0
+  when the hold was set in cycle c-1. A counter written while the hold is set therefore
+  stays at 0 until the hold is cleared.
+
+The bit is a register of ``cull_regs`` and no output of it. It is reset by the core reset
+with the rest of ``CTRL``, and ``ERROR``, ``STATUS``, the cull function and the ports do
+not read it. The AHB slave stores 5 bits of write data from revision 3, loaded in the
+first cycle of the data phase like the other four.
+
+An assertion in ``cull_regs`` holds the rule in every simulation of the RTL. It keeps its
+own copies of the input events, gated by the hold, and of each counter and its write, and
+fails when a counter is not its value of the edge before (0 after a write) plus the gated
+events of two edges before. The register clock is gated, so the edges are those of the
+gated clock. Every cycle that it skips has no event, no access and empty event
+registers, so the rule holds across the skipped cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -460,9 +501,9 @@ which it is written:
 * a queue macro for the write of each accepted record into both copies, and for at most
   one read of each record from each copy.
 
-Between two idle states with no core reset, the summary macros are therefore enabled
-exactly ``TESTS`` + ``RELOADS`` times in all, every queue macro is written once for each
-record that ``RECORDS`` counts, and the state macros of a bank are enabled at most its
+Between two idle states with no core reset and with ``COUNT_HOLD`` clear throughout, the
+summary macros are therefore enabled exactly ``TESTS`` + ``RELOADS`` times in all, every
+queue macro is written once for each record that ``RECORDS`` counts, and the state macros of a bank are enabled at most its
 tile tests, plus two for each reload written in it, plus 512 for each EPOCH, plus the
 pass's repeated reads.
 
