@@ -229,6 +229,107 @@ of the functional constraints with the TT limit raised to 65 ps it failed with e
 
 ``make check-clock-slew`` then measures the routed tree against the same limits.
 
+Spare groups turned on
+----------------------
+
+A metal-only change turns a spare group on by moving its gate's enable
+(``spare_<anchor>_gate/ENA``) from the anchor's TIELO net to a net driven by the anchor's TIEHI.
+The open timer, which runs the skew report, the hand-off's flat timing and the two-copy top,
+passes no rising edge through an ICG whose enable is a constant 1, so the flops behind such a
+gate would read as unclocked and their inputs as untimed. Every one of these sessions therefore
+takes the enable of each turned-on gate off its net in memory before it times the design:
+
+* ``free_spare_enables`` (``flow/scripts/spare_gates.tcl``) on the layout database, in the skew
+  report and in the sessions that write the timing views;
+* ``free_netlist_spare_enables`` (``flow/scripts/handoff_spare_gates.tcl``) on a Verilog
+  netlist, in the hand-off's flat timing and in the block-alone and flat sessions of the
+  two-copy top, for each copy.
+
+No such session writes the design, so the netlist view keeps the TIEHI connection. Each prints
+the gates that it freed, for example ``spare gates: 2 turned on, enables left free
+spare_c01_gate spare_c22_gate``. The layout tool's own timer does pass the edge: a functional SS
+view written with the enable left tied gave ``ahb_hwdata[4]`` the same setup and hold arcs as one
+written with it free, and the two views differed only by 0.25 ps in the ``hclk`` insertion
+tables.
+
+The checks take the gates that a change turned on with ``--groups-on``, from the stage's
+``reports/groups_on.tsv`` (its ``gate`` column) or from a list of one gate a line. Without it no
+group counts as on, as on the base layout.
+
+* ``scripts/check_skew.py`` fails on an ``off`` arrival of a flop behind a gate that is on, and
+  prints how many flops of such groups were measured. Their arrivals count in the skew of their
+  clock like any other register's.
+* ``scripts/check_clock_slew.py``, given the spare cluster table with ``--plan``, requires the
+  gate's CLK and GCLK pins and a flop clock pin of every cluster of the group in the clock-path
+  slew report, and holds every pin behind the gate to the limit. The report names the spare gate
+  that each pin sits behind (column ``behind``, ``-`` for none).
+* ``scripts/check_spares.py --used`` reads the stage's ``reports/spares_used.tsv`` (columns
+  ``patch_cell``, ``instance``, ``kind``, ``cluster``, ``distance_um``). The gate of every group
+  with a used flop must have its enable on a net of its anchor's TIEHI
+  (``spare_<anchor>_TIEHIx1_0``) that no other pin shares, and every other gate must have its
+  enable on its anchor's tie. A TIEHI that drives its own gate's enable counts as used. Every
+  unused spare is still held to its tie and its open output, and every planned cluster must be
+  present.
+* The functional hand-off views must carry setup and hold arcs for every input that the layout
+  reads. The flat session follows each input through logic to register and macro data pins, on
+  the netlist alone, and fails if such an input has no setup or hold path there. It lists the
+  inputs with their capturing clock (``reads_SS.tsv`` and so on), and the view check asks the
+  view for the same arcs. ``scan_en`` is held at 0 in functional mode and is left out, and the
+  resets need setup alone. The shift views keep their 72 arcs.
+* The two-copy top fails a session in which no clock edge reaches the GCLK pin of a freed gate.
+
+We tested them on a copy of the release 1.5 layout with the groups of ``c22`` (``clk``, 11
+clusters) and ``c01`` (``hclk``) turned on and ``ahb_hwdata[4]`` on the D pin of
+``spare_c01_SDFHx1_0``, made in the layout tool, and on the release layout itself:
+
+=========================== =========================================== =================================================
+Check                       Release 1.5 layout                          Copy with two groups on
+=========================== =========================================== =================================================
+Skew                        PASS, 60 spare flops off                    PASS, 24 flops of 2 groups measured, ``hclk``
+                                                                        skew 23.1 ps at SS (3.8 ps on the release)
+Clock-path slew             PASS                                        PASS, 38 pins behind the two gates, worst 34.8 ps
+                                                                        at SS
+Spares                      PASS, every gate off                        PASS with the flop, an inverter, the gate and the
+                                                                        TIEHI listed as used
+Functional SS view          PASS, 578 read inputs                       PASS, 579 read inputs
+Two-copy top, flat at SS    not run again                               both copies freed, ``ahb_hwdata[4]`` timed
+=========================== =========================================== =================================================
+
+In the flat pair without the freeing, ``ahb_hwdata[4]`` of both copies had no setup or hold path.
+With it, the port read +1184.5 ps of setup and -49.8 ps of hold in the copy, whose port drives
+the spare flop directly. The ``hclk`` spare flops are clocked about 20 ps after the slave's own
+flops (111 against 88 to 92 ps at SS), so an input taken by one needs its port buffer and hold
+margin as any other port flop.
+
+Each new rule was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failure
+   * - skew reports of the copy written without freeing the enables
+     - ``FAIL skew spare groups: 48 flop clock pins of groups turned on have no arrival``
+   * - slow clock-path slew report of the copy without the pins behind ``spare_c22_gate`` other
+       than its CLK pin
+     - ``FAIL clock slew slow spare groups: ...`` with ``spare_c22_gate/GCLK is not listed`` and
+       ``no flop clock pin of cluster c15 behind spare_c22_gate``
+   * - the used flop's gate moved back to its tie (``tests/cases/faults/group_gate_off.py``)
+     - ``spare_c01_gate/ENA is on spare_c01_zero, not on a net of spare_c01_TIEHIx1_0: the group
+       is off with used flop spare_c01_SDFHx1_0``
+   * - the gate of ``c04`` on its TIEHI with no flop of its group used
+     - ``spare_c04_gate/ENA is on one4, not on spare_c04_zero: the group is on with no used flop``
+   * - an unused NAND2 input moved off its tie
+     - ``spare_c05_NAND2x1_0/A is not tied: on test_q``
+   * - a cluster table with one cluster more than the layout
+     - ``cluster c30 is missing``
+   * - flat timing of the copy without freeing the enables
+     - ``FAIL flat timing: no setup path from ahb_hwdata[4], which reaches
+       spare_c01_SDFHx1_0/D``
+   * - the copy's SS view without the timing groups of ``ahb_hwdata[4]``
+     - ``FAIL timing view SS: no setup arc at ahb_hwdata[4] against hclk, which the layout
+       reads`` (and the hold arc)
+
 Running
 -------
 

@@ -105,14 +105,14 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN).lef: $(HANDOFF_SOURCE)/final.odb flow/scripts/han
 # One session a corner and mode, with only that corner's Liberty read. The shift rules have the
 # shorter stem, so make takes them for the shift views.
 $(HANDOFF_VIEWS)/$(PNR_DESIGN)_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.spef \
-    $(HANDOFF_SDC_FILES) flow/scripts/handoff_timing.tcl
+    $(HANDOFF_SDC_FILES) flow/scripts/handoff_timing.tcl flow/scripts/spare_gates.tcl
 	$(call handoff_run,flow/scripts/handoff_timing.tcl,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=$(PNR_DESIGN)_$* HANDOFF_VIEW=$@.part $(PNR),timing_$*)
 	@test -s $@.part || { echo "handoff: no $* timing view written"; exit 1; }
 	mv $@.part $@
 
 $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.spef \
-    $(HANDOFF_SHIFT_SDC_FILES) flow/scripts/handoff_timing.tcl
+    $(HANDOFF_SHIFT_SDC_FILES) flow/scripts/handoff_timing.tcl flow/scripts/spare_gates.tcl
 	$(call handoff_run,flow/scripts/handoff_timing.tcl,$(HANDOFF_SHIFT_ENV) HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=$(PNR_DESIGN)_shift_$* HANDOFF_VIEW=$@.part $(PNR),timing_shift_$*)
 	@test -s $@.part || { echo "handoff: no shift $* timing view written"; exit 1; }
@@ -133,14 +133,17 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc: constraints/shift.sdc
 	cp $< $@
 
 # FLAT TIMING
-# Flat timing of the routed netlist at each corner, for the arcs that the views are held to.
+# Flat timing of the routed netlist at each corner, for the arcs that the views are held to. The
+# functional session also lists every input that reaches a data pin (reads_CORNER.tsv), and the
+# view must carry setup and hold arcs for each.
 $(HANDOFF_CHECKS)/flat_%.tsv: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(HANDOFF_SDC_FILES) \
-    flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl
-	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_$*)
+    flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl flow/scripts/handoff_spare_gates.tcl
+	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part \
+	  HANDOFF_READS=$(HANDOFF_CHECKS)/reads_$*.tsv $(STA),flat_$*)
 	mv $@.part $@
 
 $(HANDOFF_CHECKS)/flat_shift_%.tsv: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(HANDOFF_SHIFT_SDC_FILES) \
-    flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl
+    flow/scripts/handoff_flat.tcl flow/scripts/handoff_arcs.tcl flow/scripts/handoff_spare_gates.tcl
 	$(call handoff_run,flow/scripts/handoff_flat.tcl,$(HANDOFF_SHIFT_ENV) HANDOFF_CORNER=$* HANDOFF_FLAT=$@.part $(STA),flat_shift_$*)
 	mv $@.part $@
 
@@ -191,7 +194,8 @@ handoff-check-abstract:
 handoff-check-timing-%:
 	$(call handoff_check,timing_$*,timing view $*,$(HANDOFF_FUNC_ENV) HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=$(PNR_DESIGN)_$* HANDOFF_VIEW=$(HANDOFF_VIEWS)/$(PNR_DESIGN)_$*.lib \
-	  HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv \
+	  HANDOFF_FLAT=$(HANDOFF_CHECKS)/flat_$*.tsv HANDOFF_READS=$(HANDOFF_CHECKS)/reads_$*.tsv \
+	  HANDOFF_COMPARE=$(HANDOFF_CHECKS)/compare_$*.tsv \
 	  HANDOFF_WORK=$(HANDOFF_CHECKS) HANDOFF_PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) HANDOFF_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_check_timing.tcl)
 

@@ -17,7 +17,7 @@ TOP_SESSIONS := $(foreach run,alone views flat,$(foreach mode,$(TOP_MODES),$(for
 TOP_VIEW_OPTIMISM_PS := $(HANDOFF_OPTIMISM_PS)
 TOP_VIEW_PESSIMISM_PS := $(HANDOFF_PESSIMISM_PS)
 
-TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl
+TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl flow/scripts/handoff_spare_gates.tcl
 TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc)
 TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=flow/$(PNR_DESIGN) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
   TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS)

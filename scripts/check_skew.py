@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -16,6 +17,38 @@ COLUMNS = ["corner", "clock", "pin", "kind", "behind", "early_ps", "late_ps"]
 
 class ReportError(Exception):
     pass
+
+
+# Spare gates that a metal-only change turned on: one instance name a line, or the stage's table
+# with a gate column.
+def read_groups_on(path):
+    if path is None:
+        return set()
+    path = Path(path)
+    if not path.is_file():
+        raise ReportError(f"{path} not found")
+    lines = path.read_text().splitlines()
+    column = None
+    if lines and "\t" in lines[0]:
+        header = lines[0].split("\t")
+        if "gate" not in header:
+            raise ReportError(f"{path}: no gate column in {header}")
+        column = header.index("gate")
+        lines = [""] + lines[1:]
+    gates = set()
+    for number, line in enumerate(lines, 1):
+        if column is not None and line:
+            fields = line.split("\t")
+            if len(fields) <= column:
+                raise ReportError(f"{path}:{number}: {len(fields)} fields")
+            line = fields[column]
+        name = line.strip()
+        if not name or name.startswith("#"):
+            continue
+        if not re.fullmatch(r"spare_c\d+_gate", name):
+            raise ReportError(f"{path}:{number}: {name} is no spare gate")
+        gates.add(name)
+    return gates
 
 
 def read_report(path, corner):
@@ -57,6 +90,7 @@ def read_report(path, corner):
 def main():
     parser = argparse.ArgumentParser(description="Hold the routed design's clock arrivals to the specification's core skew.")
     parser.add_argument("--reports", nargs="+", required=True, help="CORNER=PATH for each of the slow and fast corners")
+    parser.add_argument("--groups-on", help="spare gates turned on by a metal-only change, one a line (none if not given)")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -65,9 +99,23 @@ def main():
         missing = [corner for corner in CORNERS if corner not in reports]
         if missing:
             raise ReportError(f"no report for corner {', '.join(missing)}")
+        groups_on = read_groups_on(args.groups_on)
         results = []
+        unmeasured = []
         for corner in CORNERS:
             rows, off = read_report(reports[corner], corner)
+            listed = {row["behind"] for row in rows + off}
+            unknown = sorted(groups_on - listed)
+            if unknown:
+                raise ReportError(f"{corner}: no register behind {', '.join(unknown)}, which is listed as on")
+            measured = [row for row in rows if row["behind"] in groups_on]
+            # A group that is on must be timed: an edge that stops at its gate leaves its flops unchecked.
+            untimed = [row for row in off if row["behind"] in groups_on]
+            unmeasured.extend((corner, row) for row in untimed)
+            off = [row for row in off if row["behind"] not in groups_on]
+            if groups_on:
+                print(f"{corner}: {len(measured)} flops of {len(groups_on)} spare groups turned on measured,"
+                      f" {len(untimed)} without an arrival")
             print(f"{corner}: {len(off)} spare flops behind gates that are off, not counted")
             clocks = sorted({row["clock"] for row in rows})
             if CORE_CLOCK not in clocks:
@@ -84,6 +132,15 @@ def main():
     except (ReportError, ValueError, OSError) as error:
         print(f"FAIL check_skew could not run: {error}")
         return 1
+
+    for corner, row in unmeasured[:10]:
+        print(f"  {corner}: {row['pin']} has no arrival behind {row['behind']}, which is on")
+    if unmeasured:
+        failed += 1
+        print(f"FAIL skew spare groups: {len(unmeasured)} flop clock pins of groups turned on have no arrival")
+    elif groups_on:
+        passed += 1
+        print(f"PASS skew spare groups: every flop of {len(groups_on)} groups turned on has an arrival at each corner")
 
     for corner, clock, members, first, last in results:
         skew = last["arrival"] - first["arrival"]

@@ -35,6 +35,37 @@ def read_plan(path):
     return plan
 
 
+# The spares that a metal-only change took, as its stage lists them.
+USED_COLUMNS = ["patch_cell", "instance", "kind", "cluster", "distance_um"]
+
+
+def read_used(path, design):
+    path = Path(path)
+    if not path.is_file():
+        raise LayoutError(f"{path} not found")
+    lines = path.read_text().splitlines()
+    if not lines or sorted(lines[0].split("\t")) != sorted(USED_COLUMNS):
+        raise LayoutError(f"{path}: header is not {USED_COLUMNS}")
+    header = lines[0].split("\t")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise LayoutError(f"{path}:{number}: {len(fields)} fields")
+        row = dict(zip(header, fields))
+        name = row["instance"]
+        match = NAME.match(name)
+        if not match or name not in design.components:
+            raise LayoutError(f"{path}:{number}: {name} is no spare of this layout")
+        if match.group(1) != row["cluster"]:
+            raise LayoutError(f"{path}:{number}: {name} is not in cluster {row['cluster']}")
+        if not design.components[name].master.startswith(row["kind"]):
+            raise LayoutError(f"{path}:{number}: {name} is a {design.components[name].master}, not a {row['kind']}")
+        float(row["distance_um"])
+        used[name] = row["patch_cell"]
+    return used
+
+
 def read_settings(path):
     text = Path(path).read_text()
     kinds = re.search(r"^set spare_kinds \{(.*?)\}", text, re.S | re.M)
@@ -74,7 +105,7 @@ def main():
     parser.add_argument("--plan", required=True, help="the cluster table written when the spares were inserted")
     parser.add_argument("--settings", required=True, help="the block's flow settings")
     parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
-    parser.add_argument("--used", help="spares taken by a metal-only change, one name a line with its use after it")
+    parser.add_argument("--used", help="the table of spares taken by a metal-only change (reports/spares_used.tsv)")
     args = parser.parse_args()
 
     try:
@@ -91,14 +122,7 @@ def main():
         missing_leakage = [name for name in list(kinds) + [tie, gate] if name not in leakage]
         if missing_leakage:
             raise LayoutError(f"no typical leakage for {missing_leakage}")
-        taken_spares = {}
-        if args.used:
-            for line in Path(args.used).read_text().splitlines():
-                words = line.split(None, 1)
-                if words and not words[0].startswith("#"):
-                    if not NAME.match(words[0]) or words[0] not in design.components:
-                        raise LayoutError(f"{args.used}: {words[0]} is no spare of this layout")
-                    taken_spares[words[0]] = words[1].strip() if len(words) > 1 else ""
+        taken_spares = read_used(args.used, design) if args.used else {}
     except (LayoutError, OSError, ValueError) as error:
         print(f"FAIL check_spares could not run: {error}")
         return 1
@@ -126,6 +150,19 @@ def main():
             driver = drivers.get(buffer_inputs[driver])
         return None
 
+    # Groups that a used flop needs on, and the TIEHI that each group's gate enable is on
+    groups_needed = defaultdict(list)
+    for name in taken_spares:
+        match = NAME.match(name)
+        if design.components[name].master == flop and match.group(1) in plan:
+            groups_needed[plan[match.group(1)][5]].append(name)
+    enable_ties = {}
+    for cluster in plan:
+        enable = pins_of[f"spare_{cluster}_gate"].get("ENA")
+        driver = drivers.get(enable)
+        if driver and design.components[driver].master.startswith("TIEHI"):
+            enable_ties[driver] = f"spare_{cluster}_gate"
+
     problems = []
     found = defaultdict(Counter)
     located = {}
@@ -147,23 +184,38 @@ def main():
         located[name] = cluster
         zero = f"spare_{cluster}_zero"
         group_gate = f"spare_{plan[cluster][5]}_gate"
-        # A used spare must have left its tie on some input and drive something.
-        if name in taken_spares:
-            inputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "INPUT"]
-            outputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "OUTPUT"]
-            if all(net == zero for net in inputs if net is not None) or any(net is None for net in inputs):
-                problems.append(f"{name} is listed as used but its inputs are tied or open")
-            if not any(outputs):
-                problems.append(f"{name} is listed as used but drives nothing")
-            continue
+        # A group's gate is on exactly when one of its flops is used: its enable then sits on a
+        # net of the anchor's TIEHI, and otherwise on the anchor's tie.
         if component.master == gate and name == f"spare_{cluster}_gate":
             if plan[cluster][5] != cluster:
                 problems.append(f"{name} stands in {cluster}, which the plan gives no gate")
             for pin in ("CLK", "SE", "GCLK"):
                 if pins_of[name].get(pin) is None or pins_of[name][pin].endswith("_zero"):
                     problems.append(f"{name}/{pin} is open or tied")
-            if pins_of[name].get("ENA") != zero:
-                problems.append(f"{name}/ENA is not on {zero}: the group is turned on")
+            enable = pins_of[name].get("ENA")
+            high = f"spare_{cluster}_TIEHIx1_0"
+            if cluster in groups_needed:
+                if drivers.get(enable) != high or enable_ties.get(high) != name:
+                    problems.append(f"{name}/ENA is on {enable}, not on a net of {high}: the group is off"
+                                    f" with used flop {groups_needed[cluster][0]}")
+                elif any(instance != high and (instance, pin) != (name, "ENA") for instance, pin in design.nets[enable]):
+                    problems.append(f"{name}/ENA shares {enable} with other pins")
+            elif enable != zero:
+                problems.append(f"{name}/ENA is on {enable}, not on {zero}: the group is on with no used flop")
+            continue
+        # A TIEHI on its own gate's enable is taken by the change.
+        if name in enable_ties:
+            if enable_ties[name] != f"spare_{cluster}_gate":
+                problems.append(f"{name} drives the enable of {enable_ties[name]}, outside its group")
+            continue
+        # A used spare must have left its tie on some input and drive something.
+        if name in taken_spares:
+            inputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "INPUT"]
+            outputs = [pins_of[name].get(pin) for pin, direction in master.pins.items() if direction == "OUTPUT"]
+            if inputs and (all(net == zero for net in inputs if net is not None) or any(net is None for net in inputs)):
+                problems.append(f"{name} is listed as used but its inputs are tied or open")
+            if not any(outputs):
+                problems.append(f"{name} is listed as used but drives nothing")
             continue
         for pin, direction in master.pins.items():
             net = pins_of[name].get(pin)
@@ -230,6 +282,9 @@ def main():
         area += size
         power += watts
         print(f"{master:22}  {count:5}  {size:9.2f}  {watts:10.2f}")
+    if groups_needed:
+        print("\ngroups turned on: " + ", ".join(f"spare_{cluster}_gate ({len(names)} used flops)"
+                                              for cluster, names in sorted(groups_needed.items())))
     if taken_spares:
         print("\nused spare               cluster  use")
         for name, use in sorted(taken_spares.items()):
@@ -262,7 +317,8 @@ def main():
         return 1
     if taken_spares:
         print(f"PASS spares: {len(plan)} clusters as planned behind {len(set(row[5] for row in plan.values()))} gates, "
-              f"{len(taken_spares)} used, every other input tied and output open")
+              f"{len(taken_spares)} used, {len(groups_needed)} groups on with their gates on their TIEHI, every other"
+              f" gate off, every other input tied and output open")
     else:
         print(f"PASS spares: {len(plan)} clusters as planned behind {len(set(row[5] for row in plan.values()))} gates, "
               "every input tied, every output open and every gate off")

@@ -35,6 +35,41 @@ if {$arc_mode eq "func"} {
   error "no arcs for mode $arc_mode"
 }
 
+# Inputs whose arcs the views must carry, besides the compared ones: every input that reaches a
+# register or macro data pin through logic. In functional mode scan_en is held at 0 by case
+# analysis, so it has no arcs, and the resets have setup alone in both modes.
+set held_ports [expr {$arc_mode eq "func" ? {scan_en} : {}}]
+set setup_only_ports {rst_n hresetn}
+
+# Data pins that the input's net reaches through logic, followed from the netlist alone so that a
+# clock held off at a gate cannot hide them.
+proc read_endpoints {port data_pins register_cells} {
+  set ends {}
+  set seen {}
+  set nets [list [get_nets -quiet [get_full_name $port]]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "" || $net eq "NULL" || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[dict exists $data_pins [get_full_name $pin]]} {
+        lappend ends [get_full_name $pin]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $register_cells [get_full_name $cell]]} {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend nets [get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+  return $ends
+}
+
 # Each port is timed from its clock's edge at the clk or hclk pin, with no uncertainty and the
 # constraints' load of 5 fF. A port timed against both clocks keeps a delay for each, so its
 # delays against every clock are taken off first.

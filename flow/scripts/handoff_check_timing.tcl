@@ -22,6 +22,27 @@ if {$cell eq ""} {
   check_fail "no cell $design in library $library"
 }
 
+# Inputs that the layout reads, from the flat session: each needs setup and hold arcs in the view
+# against the clock that captures it there.
+set reads {}
+if {[info exists ::env(HANDOFF_READS)]} {
+  if {[catch {open $::env(HANDOFF_READS)} file]} {
+    check_fail "no table of read inputs: $file"
+  }
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] port clock checks
+    if {$clock eq "" || $checks eq ""} {
+      check_fail "unread line in $::env(HANDOFF_READS): $line"
+    }
+    lappend reads $port $clock $checks
+  }
+  close $file
+  if {[llength $reads] == 0} {
+    check_fail "$::env(HANDOFF_READS) lists no input"
+  }
+}
+
 # A wrapper with one instance of the view, its clocks and the compared ports on ports of the
 # same names. The bits of a bus share one port as wide as the highest bit compared.
 set wrapper_ports [dict create clk {input 0} hclk {input 0}]
@@ -35,6 +56,38 @@ foreach {port direction clock} $arc_ports {
   }
   set width [expr {max($width, $bit + 1)}]
   dict set wrapper_ports $port [list [expr {$direction eq "output" ? "output" : "input"}] $width]
+}
+foreach {port clock checks} $reads {
+  set width 0
+  if {![regexp {^(\w+)\[(\d+)\]$} $port -> port bit]} {
+    set bit -1
+  }
+  if {[dict exists $wrapper_ports $port]} {
+    set width [lindex [dict get $wrapper_ports $port] 1]
+  }
+  dict set wrapper_ports $port [list input [expr {max($width, $bit + 1)}]]
+}
+# A bus of the wrapper must be as wide as the view's, or its bits meet the wrong pins.
+set file [open $::env(HANDOFF_VIEW)]
+set view_text [read $file]
+close $file
+set type_widths {}
+foreach {match type width} [regexp -all -inline {type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*?bit_width\s*:\s*(\d+)} $view_text] {
+  dict set type_widths $type $width
+}
+set bus_widths {}
+foreach {match bus type} [regexp -all -inline {bus\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*bus_type\s*:\s*"?(\w+)"?} $view_text] {
+  if {[dict exists $type_widths $type]} {
+    dict set bus_widths $bus [dict get $type_widths $type]
+  }
+}
+dict for {port shape} $wrapper_ports {
+  if {[lindex $shape 1] > 0} {
+    if {![dict exists $bus_widths $port]} {
+      check_fail "no bus $port in the view"
+    }
+    dict set wrapper_ports $port [list [lindex $shape 0] [dict get $bus_widths $port]]
+  }
 }
 set wrapper [open $work_dir/wrapper_${arc_mode}_$corner.v w]
 puts $wrapper "module view_top ([join [dict keys $wrapper_ports] {, }]);"
@@ -106,6 +159,28 @@ foreach {port clock key value} [measure_arcs] {
 }
 close $out
 
+# Read inputs that are not compared above get a delay of 0 against their clock.
+set compared_inputs [lmap {port direction clock} $arc_ports {
+  if {$direction eq "output"} continue
+  set port
+}]
+foreach {port clock checks} $reads {
+  if {$port ni $compared_inputs} {
+    set_input_delay 0 -clock $clock [get_ports $port]
+  }
+}
+set missing 0
+foreach {port clock checks} $reads {
+  foreach check $checks {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    if {[llength [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]] == 0} {
+      puts "FAIL $label: no $check arc at $port against $clock, which the layout reads"
+      incr missing
+    }
+  }
+}
+incr failed $missing
+
 # The constraints give the resets no hold check, so a hold arc in the view would be new.
 foreach {port direction clock} $arc_ports {
   if {$direction eq "reset" && [llength [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay min]] > 0} {
@@ -116,4 +191,5 @@ foreach {port direction clock} $arc_ports {
 if {$failed} {
   exit 1
 }
-puts "PASS $label: $compared arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing"
+set read_note [expr {[llength $reads] ? ", and the arcs of all [expr {[llength $reads] / 3}] inputs that the layout reads" : ""}]
+puts "PASS $label: $compared arcs within $optimism_limit ps optimistic and $pessimism_limit ps pessimistic of flat timing$read_note"

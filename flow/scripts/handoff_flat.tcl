@@ -3,6 +3,7 @@ set source_dir $::env(HANDOFF_SOURCE)
 set platform_dir $::env(PNR_PLATFORM_DIR)
 source $::env(PNR_BLOCK_DIR)/setup.tcl
 source flow/scripts/handoff_arcs.tcl
+source flow/scripts/handoff_spare_gates.tcl
 
 # LIBRARIES
 foreach vt $vt_flavours {
@@ -26,6 +27,7 @@ set clock_tree_built 0
 read_sdc $::env(HANDOFF_SDC)
 read_spef $source_dir/final.spef
 set_propagated_clock [all_clocks]
+free_netlist_spare_enables
 
 # ARCS
 constrain_arcs
@@ -40,3 +42,44 @@ foreach {port clock key value} [measure_arcs] {
 }
 close $out
 puts "flat timing: $arc_mode $corner arcs in $::env(HANDOFF_FLAT)"
+
+# READ INPUTS
+# Every input that reaches a data pin must have setup and hold paths here, and the view check
+# then asks the view for the same arcs against the clock found here.
+if {[info exists ::env(HANDOFF_READS)]} {
+  set data_pins {}
+  foreach pin [all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  set register_cells {}
+  foreach cell [all_registers -cells] {
+    dict set register_cells [get_full_name $cell] 1
+  }
+  set out [open $::env(HANDOFF_READS).part w]
+  puts $out "port\tclock\tchecks\tfirst_endpoint"
+  set count 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set ends [read_endpoints $port $data_pins $register_cells]
+    if {[llength $ends] == 0 || $name in $held_ports} {
+      continue
+    }
+    set checks [expr {$name in $setup_only_ports ? {max} : {max min}}]
+    set clock ""
+    foreach delay $checks {
+      set path [lindex [find_timing_paths -from $port -path_delay $delay -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts "FAIL flat timing: no [expr {$delay eq "max" ? "setup" : "hold"}] path from $name, which reaches [lindex $ends 0]"
+        exit 1
+      }
+      if {$clock eq ""} {
+        set clock [get_name [get_property $path endpoint_clock]]
+      }
+    }
+    puts $out [join [list $name $clock [lmap delay $checks {expr {$delay eq "max" ? "setup" : "hold"}}] [lindex $ends 0]] "\t"]
+    incr count
+  }
+  close $out
+  file rename -force $::env(HANDOFF_READS).part $::env(HANDOFF_READS)
+  puts "flat timing: $count inputs read, in $::env(HANDOFF_READS)"
+}

@@ -25,6 +25,8 @@ foreach master $macro_masters {
 
 # DESIGN
 read_db $source_dir/final.odb
+source flow/scripts/spare_gates.tcl
+free_spare_enables
 set clock_tree_built 1
 read_sdc_strict $::env(HANDOFF_SDC)
 read_spef $source_dir/final.spef

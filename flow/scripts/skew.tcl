@@ -25,6 +25,8 @@ foreach master $macro_masters {
 # The constraints pick the clock-path slew limit of the corner that sign-off names.
 set ::env(SIGNOFF_CORNER) $tag
 read_def $::env(SKEW_DEF)
+source flow/scripts/spare_gates.tcl
+free_spare_enables
 set clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 if {[info exists ::env(SKEW_SPEF)]} {
@@ -70,7 +72,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set kind [expr {[get_property [get_lib_cells -of_objects $cell] name] in $macro_masters ? "macro" : "flop"}]
-    # A spare group's gate has its enable tied off, so no edge reaches its flops.
+    # A spare gate that is still off has its enable on its tie, so no edge reaches its flops.
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {[string is double -strict $early] && [string is double -strict $late] && $early <= $late} {
@@ -88,21 +90,27 @@ puts "skew report: $::env(SKEW_OUT)"
 
 # CLOCK-PATH SLEW
 # Every pin on the clock paths from the clock ports to the registers, tree buffers and gates
-# included, with its worst slew.
+# included, with its worst slew and the spare gate that it sits behind (- for none). A spare
+# gate's own pins count as behind it.
 proc clock_path_pins {port} {
   set pins {}
-  set nets [list [get_nets $port]]
+  set nets [list [list [get_nets $port] -]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets item]
+    lassign $item net behind
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      lappend pins $pin
       set cell [get_cells -of_objects $pin]
+      set below $behind
+      if {[string match spare_*_gate [get_full_name $cell]]} {
+        set below [get_full_name $cell]
+      }
+      lappend pins $pin $below
       if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]]} {
         continue
       }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend pins $output
-        lappend nets [get_nets -of_objects $output]
+        lappend pins $output $below
+        lappend nets [list [get_nets -of_objects $output] $below]
       }
     }
   }
@@ -111,12 +119,12 @@ proc clock_path_pins {port} {
 
 if {[info exists ::env(SKEW_SLEW_OUT)]} {
   set out [open $::env(SKEW_SLEW_OUT) w]
-  puts $out "corner\tclock\tpin\tslew_ps"
+  puts $out "corner\tclock\tpin\tbehind\tslew_ps"
   set count 0
   foreach clock [all_clocks] {
-    foreach pin [clock_path_pins [get_name $clock]] {
+    foreach {pin behind} [clock_path_pins [get_name $clock]] {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      puts $out [join [list $corner [get_name $clock] [get_full_name $pin] [format %.2f $slew]] "\t"]
+      puts $out [join [list $corner [get_name $clock] [get_full_name $pin] $behind [format %.2f $slew]] "\t"]
       incr count
     }
   }

@@ -7,6 +7,7 @@ set design $::env(PNR_DESIGN)
 set platform_dir $::env(PNR_PLATFORM_DIR)
 set work_dir [file dirname $::env(TOP_OUT)]
 source $::env(PNR_BLOCK_DIR)/setup.tcl
+source flow/scripts/handoff_spare_gates.tcl
 
 proc top_fail {message} {
   global run mode corner
@@ -162,6 +163,18 @@ if {$run ne "views"} {
   }
 }
 
+# SPARE GROUPS TURNED ON
+# Taken off their nets after the parasitics are read and judged, so that the block's SPEF still
+# finds every pin of the enable nets.
+set freed {}
+if {$run eq "alone"} {
+  set freed [free_netlist_spare_enables]
+} elseif {$run eq "flat"} {
+  foreach copy $copies {
+    lappend freed {*}[free_netlist_spare_enables u_$copy/]
+  }
+}
+
 # CONSTRAINTS
 # The block alone takes its own constraints as handed off, the pair the top's. A session on the
 # views takes the block's latency to its reference register from the block-alone session.
@@ -181,6 +194,11 @@ if {![file readable $constraints]} {
 }
 logged constraints {^$} [list read_sdc $constraints]
 set_propagated_clock [all_clocks]
+foreach gate $freed {
+  if {![string is double -strict [get_property [get_pins $gate/GCLK] arrival_max_rise]]} {
+    top_fail "no clock edge passes $gate, whose group is on"
+  }
+}
 
 # REFERENCES
 # The block alone gives each clock's latency from its port to the register that its budgets
