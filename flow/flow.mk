@@ -228,12 +228,18 @@ check-utilization: $(PNR_DIR)/place.odb
 check-slvt: $(FINAL_DIR)/final.odb
 	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DIR)/final.def --platform $(PNR_PLATFORM_DIR)
 
+# A metal-only change names the spare groups that it turned on (SPARE_GROUPS_ON), whose flops
+# must then be timed like any other.
+SPARE_GROUPS_ON ?=
+
 check-skew: $(PNR_SKEW_REPORTS)
-	$(PYTHON) scripts/check_skew.py --reports slow=$(FINAL_DIR)/reports/skew_slow.tsv fast=$(FINAL_DIR)/reports/skew_fast.tsv
+	$(PYTHON) scripts/check_skew.py --reports slow=$(FINAL_DIR)/reports/skew_slow.tsv fast=$(FINAL_DIR)/reports/skew_fast.tsv \
+	  $(if $(SPARE_GROUPS_ON),--groups-on $(SPARE_GROUPS_ON))
 
 check-clock-slew: $(PNR_SKEW_REPORTS)
 	$(PYTHON) scripts/check_clock_slew.py --constraints constraints/func.sdc \
-	  --reports slow=$(FINAL_DIR)/reports/clock_slew_slow.tsv fast=$(FINAL_DIR)/reports/clock_slew_fast.tsv
+	  --reports slow=$(FINAL_DIR)/reports/clock_slew_slow.tsv fast=$(FINAL_DIR)/reports/clock_slew_fast.tsv \
+	  $(if $(SPARE_GROUPS_ON),--groups-on $(SPARE_GROUPS_ON) --plan $(FINAL_DIR)/reports/spares.tsv)
 
 # The routed block's spare cells by kind and cluster, against the clusters planned at placement.
 spares: $(FINAL_DIR)/final.odb

@@ -5,6 +5,7 @@ PYTHON ?= python3
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_KIT_MODELS ?= $(KIT_SOURCE)/verilog/stdcell
 CHECKS_MACRO_MODELS := tb/models
+CHECKS_FILE_LIST ?= rtl/hiz_cull.f
 
 .PHONY: scan-shift four-state pass-stale
 
@@ -27,7 +28,7 @@ FOUR_STATE_FLAGS ?=
 
 four-state:
 	@test -n "$(SIM)" || { echo "FAIL four-state reset: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
-	$(PYTHON) scripts/four_state.py --file-list rtl/hiz_cull.f \
+	$(PYTHON) scripts/four_state.py --file-list $(CHECKS_FILE_LIST) \
 	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
 	  --netlist $(FOUR_STATE_NETLISTS) --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) \
 	  --harness tests/four_state/four_state_tb.sv \
@@ -40,7 +41,7 @@ four-state:
 pass-stale:
 	@test -n "$(SIM)" || { echo "FAIL stale pass owner: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
 	@test -n "$(TB_PERIOD_NS)" || { echo "FAIL stale pass owner: no core period, tb/tb.mk reads it"; exit 1; }
-	$(PYTHON) scripts/pass_stale.py --file-list rtl/hiz_cull.f \
+	$(PYTHON) scripts/pass_stale.py --file-list $(CHECKS_FILE_LIST) \
 	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
 	  --harness tests/pass_stale/pass_stale_tb.sv \
 	  --sim-command "$(call CHECKS_SIM_RTL,pass_stale_tb,$(CHECKS_DIR)/pass_stale/cache)" \

@@ -1,52 +1,65 @@
 # RTL FAULTS
 # One patch for each design review finding that the bench is meant to cover. Each must fail
-# a run of the bench on the RTL.
+# a run of the bench on the RTL. The bench reads the patched copy of the sources, so each fault
+# is planted in that copy, after the change.
 [[fault]]
-patch = "tests/cases/faults/writer_stall.patch"
+name = "writer_stall"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/writer_stall.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/tracker_survival.patch"
+name = "tracker_survival"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/tracker_survival.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/booking_late.patch"
+name = "booking_late"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/booking_late.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/root_gates_reset.patch"
+name = "root_gates_reset"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/root_gates_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/handshake_half.patch"
+name = "handshake_half"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/handshake_half.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/flags_first_write.patch"
+name = "flags_first_write"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/flags_first_write.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/ready_before_enable.patch"
+name = "ready_before_enable"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/ready_before_enable.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/no_cull_ignored.patch"
+name = "no_cull_ignored"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/no_cull_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/stale_marks.patch"
+name = "stale_marks"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/stale_marks.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/no_tolerance.patch"
+name = "no_tolerance"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/no_tolerance.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/bank_gate_scrub.patch"
+name = "bank_gate_scrub"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/bank_gate_scrub.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/bank_gate_pass.patch"
+name = "bank_gate_pass"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/bank_gate_pass.patch"
 fails = "bench"
 
 # CROSSINGS
@@ -54,8 +67,8 @@ fails = "bench"
 # and written unplaced in place of the routed DEF. The item is named because an unstitched
 # netlist also shows the reset pins in shift mode, which the routed design does not.
 [[fault]]
-patch = "tests/cases/faults/sync_stage.patch"
-build = "make synth && openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
+name = "sync_stage"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/sync_stage.patch && make eco-synth && openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
 fails = "crossings:synchroniser/u_ahb.req"
 
 # OWN CHECKS
@@ -63,31 +76,30 @@ fails = "crossings:synchroniser/u_ahb.req"
 # flow/flow.mk calls it, without the layout targets ahead of it.
 [[fault]]
 name = "scan_input_moved"
-build = "python3 tests/cases/faults/move_scan_input.py build/pnr/final.v"
+build = "python3 tests/cases/faults/move_scan_input.py build/eco/pnr/final.v"
 command = "make scan-shift"
 says = "FAIL scan shift: 16 chains"
-needs = ["build/pnr/final.v"]
+needs = ["build/eco/pnr/final.v"]
 
 [[fault]]
 name = "four_state_ready_reset"
-patch = "tests/cases/faults/four_state_ready_reset.patch"
-build = "make synth"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/four_state_ready_reset.patch && make eco-synth"
 command = "make four-state"
 says = "FAIL four-state reset: 2 faults"
 
 [[fault]]
 name = "wire_on_m8"
-build = "python3 tests/cases/faults/wire_on_m8.py build/pnr/final.def"
-command = "$PYTHON_EXE scripts/check_layers.py --def build/pnr/final.def --gds build/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
+build = "python3 tests/cases/faults/wire_on_m8.py build/eco/pnr/final.def"
+command = "$PYTHON_EXE scripts/check_layers.py --def build/eco/pnr/final.def --gds build/eco/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
 says = "FAIL no routed shape or via above M7"
-needs = ["build/pnr/final.def", "build/pnr/final.gds"]
+needs = ["build/eco/pnr/final.def", "build/eco/pnr/final.gds"]
 
 [[fault]]
 name = "register_late"
-build = "python3 tests/cases/faults/late_register.py build/pnr/reports/skew_slow.tsv"
-command = "python3 scripts/check_skew.py --reports slow=build/pnr/reports/skew_slow.tsv fast=build/pnr/reports/skew_fast.tsv"
+build = "python3 tests/cases/faults/late_register.py build/eco/pnr/reports/skew_slow.tsv"
+command = "python3 scripts/check_skew.py --reports slow=build/eco/pnr/reports/skew_slow.tsv fast=build/eco/pnr/reports/skew_fast.tsv"
 says = "FAIL skew clk slow"
-needs = ["build/pnr/reports/skew_slow.tsv", "build/pnr/reports/skew_fast.tsv"]
+needs = ["build/eco/pnr/reports/skew_slow.tsv", "build/eco/pnr/reports/skew_fast.tsv"]
 
 # HAND-OFF VIEWS
 # Release only. They judge the views in build/handoff, so make handoff must have run before the
@@ -119,6 +131,29 @@ release = true
 
 [[fault]]
 name = "pass_own_unqualified"
-patch = "tests/cases/faults/pass_own_unqualified.patch"
+build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/pass_own_unqualified.patch"
 command = "make pass-stale"
 says = "FAIL stale pass owner"
+
+# METAL-ONLY CHANGE
+# Each of the first two plants one wrong connection in the change's gate-level patch and makes
+# the change again on the base, and the proof against the new RTL's netlist must fail. The third
+# turns a used flop's group off again in the changed DEF, which the spare check must see.
+[[fault]]
+patch = "tests/cases/faults/eco_hold_polarity.patch"
+build = "make -o build/pnr/final.odb metal-layout"
+fails = "equiv"
+needs = ["build/pnr/final.def", "build/pnr/final.odb", "build/pnr/final.spef", "build/pnr/reports/spares.tsv", "build/pnr/reports/scan_chains.tsv"]
+
+[[fault]]
+patch = "tests/cases/faults/eco_wdata4_enable.patch"
+build = "make -o build/pnr/final.odb metal-layout"
+fails = "equiv"
+needs = ["build/pnr/final.def", "build/pnr/final.odb", "build/pnr/final.spef", "build/pnr/reports/spares.tsv", "build/pnr/reports/scan_chains.tsv"]
+
+[[fault]]
+name = "group_gate_off"
+build = "python3 tests/cases/faults/group_gate_off.py build/eco/pnr/final.def"
+command = "python3 scripts/check_spares.py --def build/eco/pnr/final.def --plan build/eco/pnr/reports/spares.tsv --settings flow/hiz_cull/setup.tcl --platform build/kit/asap7 --used build/eco/pnr/reports/spares_used.tsv"
+says = "the group is off with used flop"
+needs = ["build/eco/pnr/final.def", "build/eco/pnr/reports/spares.tsv", "build/eco/pnr/reports/spares_used.tsv"]

@@ -1,11 +1,21 @@
 include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml", "signoff/faults.toml"]
 
-design = "design.json"
+# METAL-ONLY CHANGE
+# Release 1.6 is the COUNT_HOLD change made in the metal layers of release 1.5's routed block.
+# The design is the patched copy of the sources, its netlist is the reference, and the layout
+# is the base with its spares connected. The base's masks from V5 up stay as released.
+design = "eco/design.json"
 
 [files]
-synth = "build/synth/hiz_cull.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "build/eco/synth/hiz_cull.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "base_layers", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7"]
+reason = "a change in the metal layers alone, on the spare cells of release 1.5, with the grid layers and the top signal layers unchanged"
 
 # The 1.2 GHz grade keeps 15 ps of setup at SS beyond the limits, for the spread between the
 # flow's extraction and sign-off's.
@@ -93,12 +103,12 @@ reason = "bursts are taken as single accesses and protection is not checked; htr
 [[allow]]
 what = "unread_input"
 names = [
-    "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+    "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
     "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
     "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
     "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
 ]
-reason = "only the CTRL and ERROR registers take write data, in bits 3:0"
+reason = "only the CTRL and ERROR registers take write data, in bits 4:0"
 
 # SCAN
 [[inserted]]
@@ -127,8 +137,8 @@ reason = "request and acknowledge toggles of the register handshake, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata"]
-reason = "held request fields and read data, stable while the synchronized toggle that selects them is open"
+from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata", "spare_c01_SDFHx1_1"]
+reason = "held request fields and read data, stable while the synchronized toggle that selects them is open; spare_c01_SDFHx1_1 is the fifth write-data bit, req_wdata[4], on a spare flop of the metal-only change"
 
 # POWER
 # The sustained workload's steady window, as the testbench prints it; feed points are in

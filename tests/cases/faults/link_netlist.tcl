@@ -9,6 +9,6 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
     read_lef $kit/$macro.lef
 }
 
-read_verilog build/synth/hiz_cull.v
+read_verilog build/eco/synth/hiz_cull.v
 link_design hiz_cull
-write_def build/pnr/final.def
+write_def build/eco/pnr/final.def
