@@ -693,23 +693,91 @@ against run 022's 72.41 mW, so no goal on it is set.
 Metal-only changes
 ------------------
 
-Release 1.3 added ``CTRL.DW_PASS`` and revision 2 of ``ID`` in the metal layers of release
-1.2, on 11 spares in three clusters, with the RTL change as a patch applied to a copy of the
-sources (release notes, 1.3). From 1.4 the change is in the sources and the block has new base
-layers, so that stage is retired. Its connection script named the spares and nets of the 1.2
-layout one by one, and its base check held the rebuilt base to the sha256 of 1.2's final DEF,
-so neither could serve a later change. Release 1.3's commit keeps the whole stage and rebuilds
-it (release notes, 1.4).
+A change of function after tape-out is made in the metal layers of the released block, on its
+spares. Release 1.6 (``CTRL.COUNT_HOLD`` and revision 3 of ``ID``) is the first change made
+this way on the 1.5 base. Release 1.3 made ``DW_PASS`` on the 1.2 base with a connection script
+that named its spares and nets one by one. That stage was retired with the 1.2 base, and the
+stage that replaces it takes the change as data.
 
-What a later change on the 1.4 base reuses:
+The base is the released routed block, rebuilt by the flow from the release's own sources into
+``build/pnr``. The stage refuses a base whose final DEF differs from the released one
+(``eco/base.sha256``), so the masks that it keeps are the released masks. The change itself has
+two parts in ``eco/``: a source patch that make applies to a copy of the RTL, model, testbench
+and cases (``eco/source.mk``), and a gate-level patch in the spare kinds, written by hand from
+the RTL change against the base netlist (``eco/count_hold.cells``). ``flow/metal.mk`` runs the
+stage, and its scripts in ``flow/metal`` name no spare, cluster, group or net of a change.
 
-- the spares, planned and checked as in 1.2 (``make spares`` takes a list of the spares used);
-- the equivalence target's netlist reference (``EQUIV_REFERENCE``), which proves a changed
-  netlist against the new RTL's netlist register by register;
-- sign-off's ``[frozen]`` table, set up again in the change's own configuration.
+Patch format
+~~~~~~~~~~~~
 
-The held-wire route and the DEF splice would be written again for that change, from the 1.3
-commit.
+One statement a line, ``#`` to the end of a line is a comment:
+
+============================================ ===================================================
+Line                                         Meaning
+============================================ ===================================================
+``cell NAME KIND``                           a patch cell of a spare kind (``INVx2``,
+                                             ``NAND2x1``, ``AO22x1`` and so on)
+``cell NAME SDFHx1 clock=C register=R``      a patch flop on clock ``C`` (``clk`` or
+                                             ``hclk``), paired for equivalence with register
+                                             ``R`` of the new RTL's netlist
+``NAME.PIN NET``                             a pin of a patch cell on a net
+``drive INSTANCE/PIN NET``                   an input pin of the base moved onto a net
+============================================ ===================================================
+
+``base:X`` names a net of the routed base, which the patch reads. Any other net is new and is
+written ``eco_X`` in the layout, with exactly one driver among the patch cells. A patch cell's
+input that no line names stays on its cluster's tie (logic 0), and an output that no line names
+stays open. A flop's ``CLK``, ``SE`` and ``SI`` belong to the stage. A net that the change
+connects or disconnects is routed again on M5 and below, so the patch may not touch a net with
+wiring on V5 or above: the stage stops and names it (``u_regs._0733_``, the input of
+``reload_q``, was one), and the patch takes the signal from another pin.
+
+The stage
+~~~~~~~~~
+
+``make metal-layout`` does the following on the base database, in one session of the layout
+tool for the edit, one for the route and one for the checks and extraction:
+
+- A spare is free when every input is on its cluster's tie and every output is open. Each
+  patch cell takes the free spare of its kind (a flop only from a cluster of its clock) whose
+  summed distance to the nets that it connects is least, each net measured to its pin nearest
+  the candidate, since that is where the router joins it. Cells that drive a moved base pin are
+  placed first, then those with the most known pins. The choice and its distance are listed in
+  ``reports/spares_used.tsv``.
+- A patch input from a port that has no load in the base takes the free BUFx2 nearest the pin
+  as its port buffer, as every other port has one (``ahb_hwdata[4]`` in release 1.6).
+- A new net whose estimate (its pins' load and a spanning-tree wire) comes within the flow's
+  15% margin of a slew or capacitance limit takes a spare BUFx2 for the farther half of its
+  loads.
+- Each used flop breaks a chain link A to B of its clock: A's net ends at the spare's SI and the
+  spare's QN drives B's SI. The link is the nearest one whose hold at FF, estimated from the
+  clock arrivals on both sides, keeps the 8 ps hold margin. Where none within the 40 nearest
+  links does, the nearest one takes a spare BUFx2 on the side that misses. SE goes to the
+  nearest ``scan_en`` leaf. The chain table of the changed layout is written again.
+- Every register that the patch feeds is held to the 8 ps hold margin at FF, on the base's
+  extraction with no wire yet on the new nets, and a miss takes up to three spare BUFx2 in front
+  of its D pin.
+- The gate of every group with a used flop is turned on: its enable moves from the anchor's
+  tie net to a new net from the anchor's TIEHI.
+- The changed nets lose their wires and are routed with every other net held as special wires,
+  on M2 to M5. The routed nets are spliced into the edited DEF, and the splice proves every
+  other net and every line outside the nets equal to the base DEF, text for text.
+- The changed block's database, netlist and SPEF are written (the flow's own extraction), with
+  its placement, supply, antenna and DRC checks, and the register map for equivalence
+  (``reports/registers.txt``).
+
+No cell is added, removed, moved or resized. ``make metal-equiv`` proves the changed netlist
+against the netlist synthesized from the patched RTL, registers paired by name with each used
+flop named after its register. Sign-off's ``[frozen]`` table in the change's configuration
+holds ports, base layers, clock tree, placement, pins, pin order, outline and the layers V5,
+M6, V6 and M7 to the base DEF.
+
+The timer passes no rising edge through an ICG whose enable is held at 1, so a turned-on group
+would be untimed in every timing session of our own. Each such session (the stage's own
+timing, the skew and clock-slew reports, the views and the two-copy top) therefore takes the
+enable of every spare gate that a TIEHI drives off its net in memory
+(``flow/scripts/spare_gates.tcl``), and the database and netlist are never written from such a
+session. Sign-off times those gates itself.
 
 Checks
 ------
