@@ -20,14 +20,18 @@ foreach master $macro_masters {
 read_verilog $source_dir/final.v
 link_design $::env(PNR_DESIGN)
 
+read_spef $source_dir/final.spef
+
+# Turned-on spare gates are freed before the constraints are read. Freed after them, a gate
+# still passed no edge in shift mode, and the flat arcs missed its flops' scan_en paths.
+free_netlist_spare_enables
+
 # The constraints are read with the port budgets counted from the clock edge, not from the mean
 # arrival. Every compared port gets a delay of 0 below, and the timer cannot take off a delay that
 # has a reference pin once the port has two of them (scan_en in shift mode).
 set clock_tree_built 0
 read_sdc $::env(HANDOFF_SDC)
-read_spef $source_dir/final.spef
 set_propagated_clock [all_clocks]
-free_netlist_spare_enables
 
 # ARCS
 constrain_arcs
