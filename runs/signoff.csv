@@ -9,14 +9,14 @@ hiz_cull,bench_tests_per_kcycle_reload,3414.42
 hiz_cull,cell_area_um2,4119.94
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
-hiz_cull,excepted_endpoints,6851
+hiz_cull,excepted_endpoints,6857
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.006222
+hiz_cull,hold_slack_ns,0.006224
 hiz_cull,max_delays_ns,0.833
 hiz_cull,period_ns,0.833
-hiz_cull,power_mw,72.4743
-hiz_cull,setup_slack_ns,0.01836
-hiz_cull,synth_cells,21137
+hiz_cull,power_mw,72.5655
+hiz_cull,setup_slack_ns,0.019467
+hiz_cull,synth_cells,21181
 hiz_cull,tile_tests_per_lane_kcycle,1000
-hiz_cull,timed_endpoints,32713
-hiz_cull,wire_length_um,327391
+hiz_cull,timed_endpoints,32723
+hiz_cull,wire_length_um,327898
