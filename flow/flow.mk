@@ -142,6 +142,7 @@ pictures: layout-picture
 layout-picture: $(FINAL_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
 	mkdir -p doc/images $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DIR)/final.def --lef $(PNR_KIT_LEFS) --out doc/images/layout.png \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  > $(PICTURE_DIR)/layout_picture.log 2>&1 || { cat $(PICTURE_DIR)/layout_picture.log; exit 1; }
 	cat $(PICTURE_DIR)/layout_picture.log
 	PNR_DIR=$(FINAL_DIR) PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import struct
 import sys
@@ -139,6 +140,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--size", type=int, default=450)
+    parser.add_argument("--used", help="spares used by a metal-only change (its spares_used.tsv)")
     args = parser.parse_args()
 
     try:
@@ -227,18 +229,34 @@ def main():
     canvas.box(design.die, edge=DIE_EDGE)
 
     # SPARE CLUSTERS
-    # An open white square around the centre of each cluster's cells.
+    # An open white square around the centre of each cluster's cells, filled where a metal-only
+    # change uses one of its spares.
     clusters = {}
     for component in design.components.values():
         match = SPARE_CLUSTER.match(component.name)
         if match:
             clusters.setdefault(match.group(1), []).append((component.x, component.y))
-    for points in clusters.values():
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        if not rows or "instance" not in rows[0]:
+            sys.exit(f"{args.used}: no instance column")
+        for row in rows:
+            match = SPARE_CLUSTER.match(row["instance"])
+            if not match or match.group(1) not in clusters:
+                sys.exit(f"{args.used}: {row['instance']} is no spare of a cluster in the DEF")
+            used.add(match.group(1))
+    for name, points in clusters.items():
         column = round(canvas.x(sum(x for x, _ in points) / len(points)))
         row = round(canvas.y(sum(y for _, y in points) / len(points)))
         for step in range(-3, 4):
             for dx, dy in ((step, -3), (step, 3), (-3, step), (3, step)):
                 canvas.put(column + dx, row + dy, SPARE_MARK)
+        if name in used:
+            for dx in range(-2, 3):
+                for dy in range(-2, 3):
+                    canvas.put(column + dx, row + dy, SPARE_MARK)
 
     # MACROS
     for component, master in macros:
@@ -279,6 +297,7 @@ def main():
     for name, count in added.items():
         print(f"  {name:22s} {count:7d}")
     print(f"{'spare clusters':24s} {len(clusters):7d}")
+    print(f"{'  with a used spare':24s} {len(used):7d}")
     for name in MACRO_FILL:
         print(f"{name:24s} {sum(master.name == name for _, master in macros):7d}")
     for prefix, unit in PIN_GROUPS:
