@@ -306,3 +306,77 @@ stated. No requirement was eased. Run 024 holds the trials and run 025 the relea
        also an own check with a fault. A survivor that no locked run reaches is listed as
        a weakness with its reason.
      - Sign-off's mutants on the release run; the own check's fault.
+
+Metal-only change of release 1.6
+--------------------------------
+
+The plan for release 1.6 makes ``CTRL.COUNT_HOLD`` and revision 3 of ``ID`` in the metal layers
+of release 1.5 through a stage that later changes reuse. It was read for faults in ordinary
+operation, at limits, errors and mode changes and against the budgets, between the new register
+bit, the fifth held write-data bit, the spare groups, scan stitching, the frozen-base checks,
+equivalence, mutants on the locked bench and the hand-off, and each finding was checked against
+release 1.5's sources, documents and run records. The plan was changed as stated. No
+requirement was eased. Run 026 holds the change's layout trials and run 027 the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The timer passes no rising edge through an ICG whose enable is held at 1. Once a
+       group's enable is on its TIEHI, the skew report writes ``off`` for the new flops and
+       the skew check accepts it for any spare, the clock-slew check has the same gap, and
+       the flat sessions of the views check and of the two-copy top give the new ``hclk``
+       capture flop behind ``ahb_hwdata[4]`` no setup or hold path.
+     - Every timing session of our own takes the enable of each gate that a TIEHI drives off
+       its net in memory. The skew check fails on ``off`` in a turned-on group, the
+       clock-slew check needs the group's pins, and the functional views check needs setup
+       and hold arcs for every input that reaches a data pin.
+     - The own checks and the views check on the release run, each seen to fail once with
+       the enable left tied (own checks notes). The layout tool's own view writer was found
+       to pass the edge with the enable tied, so only the open timer's sessions had the gap.
+   * - E2
+     - minor
+     - ``buffer_ports`` skipped ``ahb_hwdata[4]``, which had no load, and the 1.5
+       configuration lists it as unread. A patch that wires the pin to a spare mux leaves the
+       only port without a buffer, and the copied configuration fails structure on a read
+       input listed as unread.
+     - The stage gives a port without a load the spare BUFx2 nearest its pin as its port
+       buffer, and the change's configuration drops the bit from the unread list.
+     - Sign-off's structure and electrical checks on the release run.
+   * - E3
+     - minor
+     - The bench keeps ``ahb_hwdata`` stable from one data phase to the next, and the slave
+       holds ``hreadyout`` low until the core's acknowledge returns. A mutant that takes the
+       fifth bit straight from the pin or loads it in every cycle passes all 11 runs.
+     - The hold is listed in the specification as unobservable at ports that keep write data
+       stable through wait states, and the mutant is off the hand-made list. A planted fault
+       moves the spare flop's load enable to another net.
+     - Fault ``eco_wdata4_enable``, caught by equivalence.
+   * - E4
+     - minor
+     - Register operations run beside the streams and the ``CTRL`` write crosses a two-flop
+       synchronizer at the bench's clock phase, so the model cannot know the core cycle in
+       which the hold starts. ``RECORDS`` then has no exact expected value, and a boundary one
+       cycle off would pass a directed case.
+     - The specification states a window at the ports, as for ``CULL_OFF``, and the exact
+       rule in core cycles. The case checks counts against the window and exactly after
+       barriers, and an assertion in the register unit holds the exact rule.
+     - Case ``count_hold`` and the assertion in every run of the release.
+   * - E5
+     - minor
+     - A free register search left spare connections undecided in release 1.3; a used spare
+       flop sits on its group gate's branch, later than its neighbours (hold at FF was
+       +6.2 ps in 1.5); the hold term fans out to about nine gating cells from an x1 or x2
+       spare; and a TIEHI that drives a gate's enable is no longer an unused spare.
+     - The hand-off's proof pairs registers against the new RTL's netlist. The stage picks
+       the scan link by clock arrival and holds every register that the patch feeds to the
+       hold margin, buffers a new net whose estimate comes within the slew or capacitance
+       margin, and the spare check counts the TIEHI as used.
+     - ``make handoff`` and the stage's reports on the release run; the spare check.

@@ -541,10 +541,11 @@ Other checks treat the spares as follows:
 ``make spares`` lists the routed block's spares by kind and cluster, with the distance from
 each cluster to the leaf buffer that clocks its flops, and fails if a planned cluster is
 missing or short, if a spare stands over 12 um from its cluster, if an input is not on its
-cluster's tie, or if an output drives anything. A change lists the spares that it takes
-(``SPARES_USED``, a file with each one's use), and the check holds those to the opposite rule: some
-input off the tie and an output that drives a net. It prints the spares used and those left
-by kind and cluster.
+cluster's tie, or if an output drives anything. A change names the spares that it takes
+(``SPARES_USED``, the stage's ``reports/spares_used.tsv``), and the check holds those to the
+opposite rule: some input off the tie and an output that drives a net. The gate of every group
+with a used flop must be on its anchor's TIEHI, every other gate on its tie, and a TIEHI that
+drives a gate counts as used. It prints the spares used and those left by kind and cluster.
 
 Margins at 833 ps
 -----------------

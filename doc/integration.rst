@@ -4,43 +4,58 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. Release 1.5 is release 1.4's function at 833 ps
-with standard-cell power recovered, on the same outline, pins and port budgets. Its views are
-built by ``make release`` in run 025 (final DEF sha256 bf4e450a, the same as the ``make
-signoff --record`` of run 024). Taking release 1.5, Supplies, the resets' bound and the
-two-copy top's summary give release 1.5's figures. The other timing figures of the views
-below (ports, arcs, the two-copy top's tables) were measured on release 1.4's views (run
-023) and were not measured again; release 1.5's views passed the same checks within the same
-tolerances (run 025).
+them, and what the hand-off views leave out. Release 1.6 is release 1.5 with a counter hold
+and revision 3 of ``ID``, made as a metal-only change on release 1.5's layout and spares. Its
+views are built by ``make release`` in run 027 from the changed layout (final DEF sha256
+6b8343ba, the same as the ``make signoff --record`` of run 026). The previous release, 1.5,
+is commit 17cd767 (run 025). Every timing figure below was measured on views that ``make
+handoff`` built from that final DEF, and on the two-copy top built from those views, unless
+a run is named with it.
 
-Taking release 1.5
+Taking release 1.6
 ------------------
 
-The clocks, budgets, modes, pins and counted macro power are those of release 1.4, and so is
-the function at the ports, except that ``alloc_data`` now keeps the last record while
-``alloc_valid`` is low. Synthesis, scan and layout were run again, so every view is new:
+The clocks, budgets, modes, outline, pins and counted macro power are those of release 1.5,
+and so is the function at the ports, except in two registers. ``CTRL`` bit 4
+(``COUNT_HOLD``) is now read and written, and ``ID`` reads 0x48495A03. The change was made
+in the metal layers of release 1.5's layout (floorplan notes, Metal-only changes). It
+connects 22 spare cells, routes 47 nets again on M5 and below, and turns on two spare groups,
+the ``hclk`` group (anchor c01) and the core clock's group with anchor c11. No cell was
+added, removed, moved or resized, and V5, M6, V6 and M7 are release 1.5's.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.5 against 1.4
+     - Release 1.6 against 1.5
      - The top
    * - ``hiz_cull.gds``
-     - new layout
+     - new shapes on M1 to M5 and V1 to V4
      - takes it again
    * - ``hiz_cull.v``, ``hiz_cull.spef``
-     - new netlist and extraction, with a fifth root clock gate and five spare gates
+     - new netlist and extraction, with the spares connected and two spare gates on
      - takes them again for flat timing and simulation
    * - ``hiz_cull.lef``
-     - the same 993 pins with the same layers and shapes, and the same obstructions
+     - the same 993 pins with the same layers and shapes, and the same obstructions, but
+       the pin entries come in another order (``VDD`` and ``VSS`` first)
      - keeps its floorplan and pin connections, and takes the file anyway
    * - ``hiz_cull_SS.lib``, ``_TT``, ``_FF`` and the shift views
-     - every arc changed with the new tree; at SS the ``clk`` pin's capacitance is 1.14 fF (1.06 fF in 1.4), the minimum period 793.2 ps (804.2 ps) and the clock tree path runs from 221.8 to 357.9 ps (278.2 to 362.2 ps)
+     - ``ahb_hwdata[4]``, which release 1.5 did not read, has setup and hold arcs against
+       ``hclk``. At SS the latest ``hclk`` tree path at zero input slew is 105.5 ps in the
+       functional view (84.7 ps in 1.5), because the group's flops are now clocked, and the
+       shift views' ``scan_en`` hold against ``hclk`` is -115.7 ps (-172.2 ps)
      - takes them again
    * - ``hiz_cull.sdc``, ``hiz_cull_shift.sdc``
-     - unchanged
+     - unchanged, byte for byte
      - keeps them
+
+We compared each view with release 1.5's. The abstract's pin entries and the rest of the
+file are equal text for text once the pins are sorted by name. Apart from the arcs above,
+the clock-to-output of ``ahb_hrdata[31]`` grew by up to 9.4 ps at SS, since that flop now
+also drives the stitched spare flop's scan input, and that of ``ahb_hrdata[18]`` by up to
+7.2 ps, which was not traced. At zero input slew every other arc is within 1.5 ps of
+release 1.5's, except ``hclk``'s minimum pulse width (4.1 ps more at SS) and the shift views'
+``scan_en`` setup arcs (up to 3.7 ps more at SS).
 
 Power of one copy, from the project's power check on the routed netlist (TT, estimates on the
 SRAMs' abstracts):
@@ -50,38 +65,65 @@ Standard cells                             Idle       Workload
 ========================================== ========== ============
 Release 1.4 (run 023)                      1.966 mW   15.784 mW
 Release 1.5 (run 025)                      0.852 mW   15.890 mW
-Release 1.5, largest spare group turned on 0.933 mW   15.971 mW
+Release 1.6 (run 026)                      0.939 mW   15.981 mW
 ========================================== ========== ============
 
-The macros add the specification's counted power when accessed (56.8 mW for one block's 24
-macros if each is accessed every cycle), and sign-off gives 72.47 mW for the block in the
-workload. At idle no SRAM is enabled and, with release 1.5, no SRAM clock pin toggles. A
-metal-only change that takes a spare flop turns on the gate of that flop's group (floorplan
-notes, Spare cells), which adds up to 0.081 mW to the idle figure.
+The idle figure rises by 0.087 mW, which includes the clock of the two groups now on. The
+macros add the specification's counted power when accessed (56.8 mW for one block's 24 macros
+if each is accessed every cycle), and sign-off gives an estimate of 72.57 mW for the block in
+the workload (run 026, 72.47 mW in release 1.5). At idle no SRAM is enabled and no SRAM clock pin toggles. A later
+metal-only change that turns on another spare group adds up to 0.081 mW at idle, the cost of
+the largest group (run 025).
 
 The top's own changes:
 
-* The block's static drop is now 2.78% on VDD and 2.88% on VSS, so the package and the top
-  keep 0.22 and 0.12 points of the 3% (Supplies).
-* The bound on its own path to each reset pin becomes 772 ps at SS and 802 ps at FF, from
-  779 and 805 ps (Shift-mode views).
-* The hold that the top keeps at the block's ports above the block alone stays 3 ps: flat,
-  the worst port hold fell from 27.2 to 25.5 ps at SS and from 8.0 to 7.2 ps at FF.
+* The block's static drop stays 2.78% on VDD and 2.88% on VSS (run 026), so the package and
+  the top keep 0.22 and 0.12 points of the 3% (Supplies).
+* The bound on its own path to each reset pin stays 772 ps at SS and 802 ps at FF
+  (Shift-mode views).
+* ``ahb_hwdata[4]`` now reaches a register and takes the AHB budget like the other write
+  data bits.
+* In shift mode the hold of ``scan_en`` against ``hclk`` is -115.7 ps at SS (-172.2 ps in
+  release 1.5), so a change of ``scan_en`` may now come at most 115.7 ps before the ``hclk``
+  edge at the pin. The stitched spare flop of the ``hclk`` group sets this figure (Shift-mode
+  views).
+* The hold that the top keeps at the block's ports above the block alone becomes 2 ps, from
+  3 ps, since no port of the flat pair lost more than 1.8 ps (Hold margin for the top).
+* A top that times the block flat must free the turned-on spare gates first (Turned-on spare
+  gates).
 
-``make top-check`` on the 1.5 views passes in both modes at SS and FF (run 025). In the flat
-pair the core reset keeps +34.2 ps at SS in functional mode, 9.3 ps less than the block
-alone, and port setup at SS is +9.7 ps flat against +11.2 ps alone. Software sees release
-1.4's registers. The scan chains come from the new netlist (the longest has 373 flops), so
-the tester's patterns must be generated again from it. Release 1.4's own changes for the top
-(the 833 ps clock, the counted macro power) are in the release notes.
+Software sees release 1.5's registers with ``COUNT_HOLD``, which gives one instant for
+reading all five event counters, and revision 3 in ``ID``. The interface specification
+(Counter hold) gives the rule at the ports. Chains 7 and 15 are one flop longer (373 and 57
+flops), so the tester's patterns must be generated again from the new netlist. The changes
+of earlier releases for the top are in the release notes.
+
+Turned-on spare gates
+~~~~~~~~~~~~~~~~~~~~~
+
+A turned-on group has its ICG's enable on a TIEHI. The timer passes no rising edge through
+an ICG whose enable is held at 1, so the group's flops would be left without a clock and
+untimed. Every timing session of our own (among them the views, their flat timing and the
+two-copy top) takes the ``ENA`` pin of every ``spare_*_gate`` that a TIEHI drives off its net in
+memory, and leaves it free. A top that times the block flat must do the same in its own
+sessions, for each instance (``u_even/spare_c01_gate`` and so on). In a timer session on the
+Verilog netlist the pin must be disconnected before ``read_sdc``. Freed after the constraints,
+a gate still passed no edge in shift mode, and the ``scan_en`` hold arc of the ``hclk`` spare
+flop was then missing from flat timing while the view carried it (57.9 ps apart at SS). It is
+disconnected after ``read_spef``, so that the SPEF still finds every pin of the enable nets.
+``flow/scripts/handoff_spare_gates.tcl`` does this for a block or for one instance of it
+(``free_netlist_spare_enables u_even/``), and ``flow/top/pair_timing.tcl`` shows the order. A
+top that reads only the timing views needs nothing of the kind, because the views were written
+with the gates free.
 
 Views
 -----
 
-``make handoff`` copies ``build/pnr/final.*`` into ``build/handoff/src`` and builds every
-view from that copy, so that a layout run in progress cannot mix two databases. The views
-are written to ``build/handoff/views``, the checks' results to ``build/handoff/checks`` and
-the tools' logs to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout folder.
+``make handoff`` copies the final layout's files (``build/eco/pnr/final.*``, the changed
+layout of release 1.6) into ``build/handoff/src`` and builds every view from that copy, so
+that a layout run in progress cannot mix two databases. The views are written to
+``build/handoff/views``, the checks' results to ``build/handoff/checks`` and the tools' logs
+to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout folder.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +137,8 @@ the tools' logs to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout
    * - ``hiz_cull_SS.lib``, ``hiz_cull_TT.lib``, ``hiz_cull_FF.lib``
      - timing views, functional mode, library ``hiz_cull_SS`` (and so on), cell ``hiz_cull``
      - ``write_timing_model``, one session a corner with only that corner's Liberty and the
-       routed SPEF, clocks propagated, constraints ``constraints/handoff.sdc``
+       routed SPEF, clocks propagated, turned-on spare gates freed, constraints
+       ``constraints/handoff.sdc``
    * - ``hiz_cull_shift_SS.lib``, ``hiz_cull_shift_TT.lib``, ``hiz_cull_shift_FF.lib``
      - timing views, scan shift and capture, library ``hiz_cull_shift_SS`` (and so on), cell
        ``hiz_cull``
@@ -180,8 +223,8 @@ abstract closes M7 there. Two instances placed a multiple of 40 um apart in x an
 their points on one 40 um grid.
 
 With ideal sources at the feed points, the block's static drop is 2.78% on VDD and 2.88% on
-VSS (runs 024 and 025), counting each SRAM accessed every cycle at the counted macro power
-(Taking release 1.5), so both are estimates. The specification's 3% limit holds for the sum of
+VSS (runs 024 to 026), counting each SRAM accessed every cycle at the counted macro power
+(Taking release 1.6), so both are estimates. The specification's 3% limit holds for the sum of
 the levels, so the package and the top's path to each feed point may add at most 0.22% on VDD
 and 0.12% on VSS.
 
@@ -197,17 +240,19 @@ Clocks and budgets
      - Minimum period in the view, SS / TT / FF (ps)
    * - ``clk``
      - 833 ps
-     - 211-288 / 157-219 / 128-181
-     - 804 / 653 / 570
+     - 222-283 / 164-213 / 130-173
+     - 793 / 632 / 554
    * - ``hclk``
      - 2.5 ns
-     - 80-96 / 60-71 / 48-57
-     - 422 / 286 / 214
+     - 74-105 / 55-76 / 44-59
+     - 436 / 304 / 233
 
 The insertion delay is the view's clock-tree arc for the rising edge from the pin to the
-registers at zero input slew, early to late. The shift views give the same arcs and minimum
-periods. ``clk`` and ``hclk`` are asynchronous to each other, and every path between them
-lies inside the block behind synchronizers. In scan shift both clocks run at 100 MHz.
+registers at zero input slew, early to late. The late end for ``hclk`` is set by the flops of
+the spare group that release 1.6 turned on, which are clocked behind their group gate. The
+shift views give the same arcs and minimum periods. ``clk`` and ``hclk`` are asynchronous to
+each other, and every path between them lies inside the block behind synchronizers. In scan
+shift both clocks run at 100 MHz.
 
 The block's port budgets, from its functional constraints:
 
@@ -224,10 +269,10 @@ Ports                           Clock   Edge       Input delay  Output delay
 Chain 15 (``scan_in[15]``, ``scan_out[15]``) belongs to ``hclk``. Every minimum delay is 0.
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. The budgets count from the mean clock
 arrival at the block's registers, not from the pin. On the release layout that arrival is
-259 ps at SS and 153 ps at FF for ``clk``, and 103 ps and 60 ps for ``hclk``, in both modes.
+256 ps at SS and 150 ps at FF for ``clk``, and 92 ps and 53 ps for ``hclk``, in both modes.
 The top's flops that face the block must therefore be clocked about one block insertion
 delay after the block's clock pin. The views carry that delay, and the hold arcs show it:
-``prim_valid`` needs 157 ps of hold after the pin's edge at SS.
+``prim_valid`` needs 132 ps of hold after the pin's edge at SS.
 
 The top must time the views with propagated clocks. With ideal clocks the timer takes the
 view's tree delay off every arc: on run 014's views at SS ``prim_valid`` then read about
@@ -286,30 +331,33 @@ are the latest and earliest output times.
 =============== ====================== ======= ======= ======= ======= ======= =======
 Port            Check                  SS flat SS diff TT flat TT diff FF flat FF diff
 =============== ====================== ======= ======= ======= ======= ======= =======
-prim_valid      setup                  64.0    0.1     36.6    0.0     25.6    0.0
-prim_valid      hold                   156.8   -0.1    118.9   0.1     100.9   0.1
-dep_valid       setup                  -53.8   3.2     -43.6   2.5     -34.5   2.1
-dep_valid       hold                   198.2   0.0     147.5   0.1     120.5   0.1
-alloc_ready     setup                  63.1    0.5     30.3    0.0     17.2    0.0
-alloc_ready     hold                   157.6   0.3     127.8   0.4     112.1   0.2
-ahb_hsel        setup (hclk)           113.8   0.0     65.8    0.0     44.4    0.1
-ahb_hsel        hold (hclk)            25.2    0.0     25.5    -0.1    25.9    0.0
-alloc_valid     clock to output, max   481.3   0.1     349.2   0.0     273.9   0.4
-alloc_valid     clock to output, min   410.9   -0.1    300.9   -0.1    236.9   -0.1
-prim_ready      clock to output, max   486.2   0.0     347.3   0.2     268.8   0.1
-prim_ready      clock to output, min   418.1   -0.1    299.7   -0.1    233.0   0.0
-dep_ready       clock to output, max   462.5   0.1     342.2   0.2     274.3   0.5
-dep_ready       clock to output, min   394.4   -0.4    292.0   -0.1    233.9   0.0
-ahb_hreadyout   clock to output, max   313.1   0.2     213.6   0.2     159.6   0.2
-ahb_hreadyout   clock to output, min   252.9   -0.2    176.0   0.0     131.9   0.0
+prim_valid      setup                  102.0   0.1     62.1    0.0     41.7    0.0
+prim_valid      hold                   131.7   -0.1    101.9   0.0     86.2    0.0
+dep_valid       setup                  4.0     4.0     -10.7   3.0     -15.2   2.4
+dep_valid       hold                   158.8   -0.1    127.1   0.0     110.1   0.0
+alloc_ready     setup                  126.6   0.0     69.4    0.0     41.7    0.0
+alloc_ready     hold                   142.5   0.0     115.1   0.0     99.6    0.0
+ahb_hsel        setup (hclk)           122.1   0.0     74.4    0.0     48.4    0.0
+ahb_hsel        hold (hclk)            20.7    0.0     22.3    0.0     20.0    0.0
+alloc_valid     clock to output, max   491.8   -0.1    348.5   0.1     267.7   0.3
+alloc_valid     clock to output, min   410.6   -0.2    296.4   -0.1    230.9   -0.1
+prim_ready      clock to output, max   493.5   0.2     350.5   0.1     270.5   0.3
+prim_ready      clock to output, min   417.9   -0.3    302.1   -0.1    235.5   -0.1
+dep_ready       clock to output, max   433.6   0.0     317.4   0.2     252.0   0.3
+dep_ready       clock to output, min   373.6   -0.2    275.0   -0.3    218.1   -0.2
+ahb_hreadyout   clock to output, max   309.9   0.1     211.2   0.1     156.3   0.2
+ahb_hreadyout   clock to output, min   252.7   -0.2    174.8   0.0     130.4   0.0
 =============== ====================== ======= ======= ======= ======= ======= =======
 
 Figures are in ps, and each difference is the view's figure less the flat one. Every arc agrees
-within 0.5 ps except the setup of ``dep_valid``, which the view gives 3.2 ps longer at SS (2.5
-ps at TT, 2.1 ps at FF). That is pessimistic, and its cause was not traced. The check fails on
-a view that is more than 2 ps optimistic or 10 ps pessimistic on any arc.
+within 0.3 ps except the setup of ``dep_valid``, which the view gives 4.0 ps longer at SS (3.0
+ps at TT, 2.4 ps at FF). That is pessimistic, and its cause was not traced. The check fails on
+a view that is more than 2 ps optimistic or 10 ps pessimistic on any arc. It also asks the view
+for setup and hold arcs at every input that reaches a register or macro data pin in flat
+timing, 579 inputs in release 1.6 (``ahb_hwdata[4]`` among them), and fails on one that is
+missing.
 
-The FF view's clock-to-output is the fast one (274 ps for ``alloc_valid`` against 481 ps at
+The FF view's clock-to-output is the fast one (268 ps for ``alloc_valid`` against 492 ps at
 SS), so hold at the top is not hidden by slow figures. No path from an input port reaches
 an SRAM and none from an SRAM reaches an output port, so no port arc rests on the SRAMs'
 typical-only views. The views' minimum periods include the SRAM paths inside the block and
@@ -343,28 +391,30 @@ earliest output times for the outputs. For chains 0 to 14 the table gives the wo
 =============================== ============== ======== ======== ========
 Port                            Check          SS       TT       FF
 =============================== ============== ======== ======== ========
-``scan_in[14:0]`` (clk)         setup          -42.8    -50.4    -54.4
-``scan_in[14:0]`` (clk)         hold           200.2    152.7    126.5
-``scan_in[15]`` (hclk)          setup          18.8     5.1      -1.1
-``scan_in[15]`` (hclk)          hold           34.4     32.4     31.7
-``scan_out[14:0]`` (clk)        latest output  501.2    356.1    274.4
-``scan_out[14:0]`` (clk)        earliest       365.9    259.4    199.3
-``scan_out[15]`` (hclk)         latest output  251.5    172.9    129.2
-``scan_out[15]`` (hclk)         earliest       215.0    149.6    111.9
-``scan_en`` against clk         setup          982.4    655.0    472.3
-``scan_en`` against clk         hold           102.9    82.8     73.7
-``scan_en`` against hclk        setup          400.8    275.9    203.9
-``scan_en`` against hclk        hold           -216.0   -149.4   -109.3
-``rst_n`` against clk           setup          -187.5   -144.6   -116.9
-``rst_n`` against hclk          setup          -32.9    -28.8    -21.9
-``hresetn`` against clk         setup          -177.4   -138.4   -113.4
-``hresetn`` against hclk        setup          -22.8    -22.8    -18.4
+``scan_in[14:0]`` (clk)         setup          -23.9    -37.4    -43.7
+``scan_in[14:0]`` (clk)         hold           192.3    141.0    117.2
+``scan_in[15]`` (hclk)          setup          29.6     13.7     6.3
+``scan_in[15]`` (hclk)          hold           23.4     23.3     23.9
+``scan_out[14:0]`` (clk)        latest output  481.9    338.9    264.4
+``scan_out[14:0]`` (clk)        earliest       354.2    253.4    193.9
+``scan_out[15]`` (hclk)         latest output  240.2    164.6    122.1
+``scan_out[15]`` (hclk)         earliest       200.8    139.5    104.2
+``scan_en`` against clk         setup          829.6    553.9    402.2
+``scan_en`` against clk         hold           158.2    114.3    94.3
+``scan_en`` against hclk        setup          433.2    297.2    222.1
+``scan_en`` against hclk        hold           -115.7   -81.0    -60.8
+``rst_n`` against clk           setup          -205.9   -161.8   -132.1
+``rst_n`` against hclk          setup          -24.3    -20.0    -17.5
+``hresetn`` against clk         setup          -195.2   -155.5   -128.3
+``hresetn`` against hclk        setup          -13.6    -13.8    -14.0
 =============================== ============== ======== ======== ========
 
 Every figure fits well inside the 5 ns that the shift constraints leave outside the block at
 each port, so hold is the part to watch. A ``scan_in`` of chains 0 to 14 must be held up to
-200 ps after the ``clk`` edge at the pin at SS (``scan_in[9]``), because the block's tree
-delays the capturing flops.
+192 ps after the ``clk`` edge at the pin at SS (``scan_in[13]``), because the block's tree
+delays the capturing flops. ``scan_en``'s hold against ``hclk`` is set by the spare flop that
+release 1.6 stitched into chain 15 (``spare_c01_SDFHx1_1``), whose clock comes late behind its
+group gate. Release 1.5 had -172.2 ps there at SS, at the slave's read-data flops.
 
 ``scan_en`` has setup and hold arcs against both clocks, each for that clock's own registers
 and clock gates. The block's shift constraints check hold on ``scan_en`` only against each
@@ -386,9 +436,9 @@ ignores clock latency. ``write_timing_model`` writes the same setup arcs with an
 it, counted from the clock pin with the block's tree delay inside, as for every other input.
 A top that puts the 833 ps bound on the view's reset pins with ``-ignore_clock_latency``
 therefore reads them optimistic by the clock latency of the first stages, about one
-insertion delay of the capturing clock (222 to 283 ps for ``clk`` and 74 to 85 ps for ``hclk``
-on the rising edge at SS, release 1.5's views). The two-copy top below shows it. The top should instead bound its own path to each
-reset pin by 833 ps less the block's part:
+insertion delay of the capturing clock (222 to 283 ps for ``clk`` and 74 to 105 ps for
+``hclk`` on the rising edge at SS). The two-copy top below shows it. The top should instead
+bound its own path to each reset pin by 833 ps less the block's part:
 
 ======= ========================== =========================== ==========================
 Corner  Block's part, worst reset  Path                        Bound for the top's path
@@ -399,15 +449,18 @@ FF      30.4 ps                    ``hresetn`` to              802 ps
                                    ``u_ahb_reset.stage1``
 ======= ========================== =========================== ==========================
 
-The block's part is 833 ps less the slack of the bound in flat timing of release 1.5's
-netlist and SPEF (run 025) under the shift constraints, without clock uncertainty and
-without a driving cell, so the top counts its own driver. ``rst_n`` needs 49.9 ps at SS and
-26.8 ps at FF (to ``u_core_reset_hclk.stage1``). About 31 ps of the part at SS is the first
-stage's setup time. With the constraints' BUFx2 driver the worst part is 66.5 ps at SS and
-33.1 ps at FF. Release 1.4's parts were 53.8 and 27.9 ps, for bounds of 779 and 805 ps.
+The block's part is 833 ps less the slack of the bound in flat timing of release 1.6's
+netlist and SPEF under the shift constraints, without clock uncertainty and without a
+driving cell, so the top counts its own driver. The turned-on spare gates were freed before
+the constraints were read. ``rst_n`` needs 49.9 ps at SS and 26.8 ps at FF (to
+``u_core_reset_hclk.stage1``). About 38 ps of the part at SS is the first stage's setup time,
+and the rest is the port buffer. With the constraints' BUFx2 driver the worst part is 66.5 ps
+at SS and 33.1 ps at FF. Release 1.5 gave the same parts, since the change left the path from
+each reset pin to its first stages alone, and release 1.4's were 53.8 and 27.9 ps, for bounds
+of 779 and 805 ps.
 
 The shift views agree with flat timing of the routed netlist under the shift constraints
-within 0.6 ps on all 72 compared arcs at every corner (0.6, 0.4 and 0.5 ps at SS, TT and
+within 0.6 ps on all 72 compared arcs at every corner (0.6, 0.3 and 0.3 ps at SS, TT and
 FF). The check allows 10 ps pessimistic and 2 ps optimistic, the bounds of the functional
 views. For the comparison the resets are timed as setup against each clock on both sides,
 with the bound taken off in the flat run, because the view cannot hold it.
@@ -452,20 +505,28 @@ count each copy's budgets from the mean of its own registers instead, by the sam
 register nearest that mean), because that is how the block was signed off. A shared mean
 would move each copy's budgets by half of any difference between the two trees, and the
 top's own clock distribution will make them differ. On this top each copy picks the register
-that the block alone picks (``u_xbar.g_lane[1].u_lane.slope_sum4[32]`` for ``clk`` at SS,
-``u_queue.ahead[176]`` at FF, and ``u_ahb.ahb_hrdata[26]`` at SS and ``[27]`` at FF for
-``hclk``). The shared resets take the even copy's reference.
+that the block alone picks, in both modes:
+
+======= ============================================= ==================================
+Corner  ``clk``                                       ``hclk``
+======= ============================================= ==================================
+SS      ``u_xbar.g_lane[1].u_lane.quad_min6[0][6]``   ``u_ahb.ready_q``
+TT      ``u_xbar.g_lane[2].u_lane.slope_sum4[6]``     ``u_ahb.u_ack_sync.stage2``
+FF      ``u_xbar.g_lane[1].u_lane.slope_sum4[13]``    ``u_ahb.req_index[1]``
+======= ============================================= ==================================
+
+The shared resets take the even copy's reference.
 
 On the timing views the registers are inside each view. The budgets then count from the
 copy's clock pin, later by the block's own latency from its clock port to the reference
 register, measured flat on the block alone at the same corner and mode:
 
-======= ========================= =========================
-Clock   SS, late / early (ps)     FF, late / early (ps)
-======= ========================= =========================
-clk     276.5 / 234.6             162.9 / 140.3
-hclk    101.5 / 87.2              58.7 / 50.9
-======= ========================= =========================
+======= ====================== ====================== ======================
+Clock   SS, late / early (ps)  TT, late / early (ps)  FF, late / early (ps)
+======= ====================== ====================== ======================
+clk     274.3 / 231.4          200.8 / 170.7          160.0 / 137.2
+hclk    93.2 / 78.2            67.8 / 57.5            53.5 / 45.5
+======= ====================== ====================== ======================
 
 Both figures are kept because a delay with a reference pin launches from the late arrival
 on setup paths and from the early one on hold paths.
@@ -481,21 +542,26 @@ of hold less and 32 ps of setup more than the block alone. ``flow/top/pair_spef.
 therefore writes ``hiz_cull_pair.spef`` from the same file, with each port net's wire rooted
 at its top port and the shared clocks and resets joining both copies' wires at the port. On
 the release views it wrote 1,978 top nets from the block's 991 port nets. With it read after
-the two copies' files, no driver is partly annotated and 1,068 drivers have no wire, the 534
+the two copies' files, no driver is partly annotated and 968 drivers have no wire, the 484
 unloaded outputs of each copy.
+
+The block alone and the flat top free the turned-on spare gates of every copy after the
+parasitics are read and before the constraints (Turned-on spare gates). Each session then
+checks that a clock edge passes every freed gate.
 
 What fails the check
 ~~~~~~~~~~~~~~~~~~~~
 
-Every session reads one corner and one mode, so ``make top-check`` runs twelve: the block
-alone, the top on the views and the top flat, in both modes at SS and FF. It fails on any of
-these:
+Every session reads one corner and one mode, so ``make top-check`` runs eighteen: the block
+alone, the top on the views and the top flat, in both modes at SS, TT and FF. It fails on any
+of these:
 
 * an unresolved reference (only the netlist's fill and tap cells may lack a Liberty view),
   a view that cannot be read, or a missing copy;
 * a pin of either copy that is not on its own top port;
 * a warning or error while the netlists, parasitics or constraints are read, a driver whose
   parasitics miss some of its pins, or unannotated drivers other than twice the block's;
+* a turned-on spare gate that passes no clock edge once freed;
 * a port path present in one session and absent in the other, or any negative slack;
 * a port of either copy outside the tolerance below, against the block alone.
 
@@ -506,72 +572,93 @@ driver serves both copies' clock pins, which moves the clock edge at each pin:
 ======= ================ ================ ================
 Clock   Block alone      Pair, views      Pair, flat
 ======= ================ ================ ================
-clk     3.4 / 2.5        6.5 / 4.8        6.7 / 4.9
-hclk    9.5 / 8.0        17.1 / 14.5      18.0 / 15.2
+clk     3.6 / 2.7        7.0 / 5.3        7.2 / 5.4
+hclk    6.6 / 5.4        12.2 / 10.0      12.8 / 10.5
 ======= ================ ================ ================
 
 These are the late and early edges at the pins at SS, in ps. Each session adds the largest
-move to both sides: 7.6 ps at SS and 3.6 ps at FF on the views, so a view may be 9.6 ps
-optimistic and 17.6 ps pessimistic at SS (5.6 and 13.6 ps at FF). The flat top gets the
-move alone (8.5 ps at SS, 4.5 ps at FF). The shared resets are reported but not compared,
+move to both sides: 5.6 ps at SS, 3.7 ps at TT and 2.6 ps at FF on the views, so a view may be
+7.6 ps optimistic and 15.6 ps pessimistic at SS (5.7 and 13.7 ps at TT, 4.6 and 12.6 ps at
+FF). The flat top gets the move alone (6.2 ps at SS, 4.3 ps at TT, 3.2 ps at FF). In every
+session the largest move is that of ``hclk``. The shared resets are reported but not compared,
 because their bound ignores clock latency, which a view holds inside its arcs.
 
 Figures
 ~~~~~~~
 
-The views are those of release 1.4 (run 023). Slacks are the worst over each copy's ports
-and over paths between its own registers, and the last column is the range of each port's
-slack less the block alone's. Both copies gave the same figures in every session.
+Slacks are the worst over each copy's ports and over paths between its own registers, and
+the last column is the range of each port's slack less the block alone's. Both copies gave the
+same figures in every session.
 
 ===== ====== ====== ========== ========= ============ =========== =====================
 Mode  Corner Run    Port setup Port hold Inside setup Inside hold Against alone (ps)
 ===== ====== ====== ========== ========= ============ =========== =====================
-func  SS     alone  67.0       29.4      34.5         24.5
-func  SS     views  63.9       26.1                               -11.3 to +4.8
-func  SS     flat   65.6       28.0      34.5         24.5        -2.2 to +0.1
-func  FF     alone  196.1      7.6       267.4        7.1
-func  FF     views  196.0      6.2                                -6.0 to +2.2
-func  FF     flat   195.5      7.0       267.4        7.1         -1.0 to +0.1
-shift SS     alone  3692.5     29.4      224.1        24.5
-shift SS     views  3692.7     26.1                               -11.3 to +4.8
-shift SS     flat   3691.1     28.0      224.1        24.5        -2.2 to +0.1
-shift FF     alone  4328.2     7.6       529.8        7.1
-shift FF     views  4327.4     6.2                                -6.0 to +2.2
-shift FF     flat   4327.6     7.0       529.8        7.1         -1.0 to +0.0
+func  SS     alone  12.9       27.9      40.4         23.9
+func  SS     views  13.3       23.1                               -11.7 to +3.2
+func  SS     flat   11.5       26.1      40.4         23.9        -1.8 to +0.1
+func  TT     alone  126.2      14.9      204.5        15.8
+func  TT     views  126.3      11.7                               -7.2 to +2.2
+func  TT     flat   125.3      13.7      204.5        15.8        -1.2 to +0.1
+func  FF     alone  186.0      8.4       279.7        6.9
+func  FF     views  186.3      6.2                                -5.2 to +1.5
+func  FF     flat   185.3      7.6       279.7        6.9         -0.8 to +0.0
+shift SS     alone  3814.8     27.9      190.0        23.9
+shift SS     views  3811.9     23.1                               -11.7 to +3.2
+shift SS     flat   3813.4     26.1      190.0        23.9        -1.8 to +0.1
+shift TT     alone  4186.1     14.9      410.6        15.8
+shift TT     views  4182.7     11.7                               -7.2 to +2.4
+shift TT     flat   4185.2     13.7      410.6        15.8        -1.2 to +0.1
+shift FF     alone  4391.8     8.4       529.0        6.9
+shift FF     views  4387.5     6.2                                -5.2 to +2.6
+shift FF     flat   4391.1     7.6       529.0        6.9         -0.8 to +0.1
 ===== ====== ====== ========== ========= ============ =========== =====================
 
 Figures are in ps, and ``make top-check`` passed. The block alone's port setup is given here
-without the resets, which the pair lists apart. With them, its worst port setup is ``rst_n``
-in functional mode (49.2 ps at SS, 186.1 ps at FF) and ``hresetn`` on its 833 ps bound in
-shift mode (773.5 and 802.4 ps), and that is the figure in ``summary.tsv``.
+without the resets, which the pair lists apart. In functional mode the worst port is
+``dep_ann_valid`` at every corner with or without them. In shift mode the worst with them is
+``hresetn`` on its 833 ps bound (766.5, 787.6 and 799.9 ps at SS, TT and FF), and that is the
+figure in ``summary.tsv``. The worst port hold is at ``ahb_hwdata[1]`` in every session. The
+inside figures count paths to and from the SRAMs on their typical-only views, so they are
+estimates.
 
-* Both kinds of view pass at both corners. The largest pessimism is the hold of
-  ``dep_last`` (11.3 ps at SS, 6.0 ps at FF), and the largest optimism the hold of an
-  ``ahb_hrdata`` bit at SS (4.8 ps) and of ``ahb_hreadyout`` at FF (2.2 ps).
-* Flat, every port of both copies is within 2.2 ps of the block alone at SS and 1.0 ps at
-  FF. The largest losses are at the ``ahb_haddr`` inputs (setup of ``ahb_haddr[0]`` and hold
-  of ``ahb_haddr[2]`` at SS), since ``hclk``'s edge moves most in the pair. The shared clock
-  driver costs the input ports that much, because the port's launch and the register's
+* Both kinds of view pass at every corner. The largest pessimism is the hold of ``dep_last``
+  (11.7 ps at SS, 7.2 ps at TT, 5.2 ps at FF). The largest optimism is the hold of
+  ``ahb_hresp`` at SS (3.2 ps), of ``ahb_hrdata[31]`` and ``ahb_hrdata[21]`` in functional
+  mode at TT and FF (2.2 and 1.5 ps), and of ``scan_en`` in shift mode at TT and FF (2.4 and
+  2.6 ps).
+* Flat, every port of both copies is within 1.8 ps of the block alone at SS, 1.2 ps at TT and
+  0.8 ps at FF. The largest losses are at the ``ahb_haddr`` inputs (setup of ``ahb_haddr[3]``
+  and hold of ``ahb_haddr[6]`` at SS), since ``hclk``'s edge moves most in the pair. The shared
+  clock driver costs the input ports that much, because the port's launch and the register's
   capture both pass through it with OCV and no common-path credit.
-* In shift mode the views read the resets 82 ps optimistic at SS and 48 ps at FF against
-  the block alone (``rst_n`` 866.5 against 784.1 ps at SS). Their worst arcs are those
+* In shift mode the views read the resets 78 ps optimistic at SS, 57 ps at TT and 45 ps at FF
+  against the block alone (``rst_n`` 855.7 against 778.1 ps at SS). Their worst arcs are those
   against ``hclk``, so the error is about the ``hclk`` latency of the first stages (Shift-mode
-  views). Flat, the resets are within 4.0 ps of the block alone. In functional mode, where the
-  resets also take the even copy's input budget, flat gives them 9.2 ps (``rst_n``) and
-  17.4 ps (``hresetn``) less slack than the block alone at SS (4.8 and 8.2 ps at FF), and
-  ``rst_n`` keeps 40.0 ps. That was not traced.
+  views). Flat, the resets are within 3.8 ps of the block alone. In functional mode, where the
+  resets also take the even copy's input budget, flat gives them 9.4 ps (``rst_n``) and
+  13.4 ps (``hresetn``) less slack than the block alone at SS (6.6 and 9.2 ps at TT, 4.9 and
+  6.6 ps at FF), and ``rst_n`` keeps 35.8 ps. That was not traced.
+
+Against release 1.5's top check (run 025), the flat pair's worst port setup at SS rose from
+9.7 to 11.5 ps and its worst port hold from 25.5 to 26.1 ps, mainly because the register
+nearest the mean arrival, from which the budgets count, is another one on this layout
+(``u_retire.acc[13]`` for ``clk`` at SS in release 1.5, 1.6 ps later). The functional inside
+figures are unchanged. In shift mode the inside setup at SS fell from 225.9 to 190.0 ps, on
+the crossing from the slave's held index to the counters, whose decode now also drives the
+``ID`` read-back (run 026). At FF it fell from 534.0 to 529.0 ps.
 
 Hold margin for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat, each copy's register-to-register setup and hold equal the block alone's in both modes
-and at both corners (hold 24.5 ps at SS and 7.1 ps at FF). Every path inside a copy starts
-and ends behind that copy's own clock pin, so the pair's shared driver is common to both
-clocks of the check and its OCV is credited back. The top therefore needs no hold margin
+and at every corner (hold 23.9 ps at SS, 15.8 ps at TT and 6.9 ps at FF). Every path inside a
+copy starts and ends behind that copy's own clock pin, so the pair's shared driver is common to
+both clocks of the check and its OCV is credited back. The top therefore needs no hold margin
 inside the block beyond the block's own 8 ps repair margin. The ports are where the pair
-costs hold. Flat, the worst port hold fell from 29.4 to 28.0 ps at SS and from 7.6 to 7.0 ps
-at FF, and no port lost more than 2.2 ps. The top should keep 3 ps of hold at the block's
-ports above what the block alone shows (2.2 ps rounded up), or time them flat.
+costs hold. Flat, the worst port hold fell from 27.9 to 26.1 ps at SS, from 14.9 to 13.7 ps at
+TT and from 8.4 to 7.6 ps at FF, and no port lost more than 1.8 ps of hold. The top should keep
+2 ps of hold at the block's ports above what the block alone shows (1.8 ps rounded up), or time
+them flat.
 
 Bad inputs
 ~~~~~~~~~~
@@ -598,7 +685,7 @@ Unchecked
 
 * The top has no wires of its own, so the pins see only the shared BUFx2 drivers. A real top
   tree to the two clock pins will change the edges at the pins, and the tolerance follows it.
-* TT was not run.
+* The bad inputs above were not built again on the views of release 1.6.
 
 What the views leave out
 ------------------------
@@ -619,22 +706,22 @@ What the views leave out
   and FF views use as they are, with twice the cells' derate. Every figure that rests on
   them is an estimate: the views' minimum periods and the paths through the macros inside
   the block, the block's power and its IR drop (which count each SRAM at the
-  counted macro power of Taking release 1.5).
+  counted macro power of Taking release 1.6).
 * The resets' bound, and the two hold exceptions on ``scan_en`` between the clocks. Both
   are given above (Shift-mode views) and must be set at the top.
 * The paths between registers inside the block and the crossings between ``clk`` and
   ``hclk``. The layout tool warns that the views leave out path exceptions with ``-through``
   or ``-to``. Apart from the ``scan_en`` exceptions above, the block's only such exceptions
   are the bounds between its two clocks, which lie inside it.
-* Power. The Liberty has no leakage or internal power groups. Its area (17,423.1 um2) is
+* Power. The Liberty has no leakage or internal power groups. Its area (17,420.7 um2) is
   that of the cells and macros, not the outline (34,506.8 um2).
 * Antenna data. The kit has no antenna rules, so the abstract has none.
 * Corner spread of the wires. The SPEF is one extraction with the trimmed kit's rules and
   serves SS, TT and FF alike.
-* Parasitics of unloaded outputs. The SPEF has 28,506 nets for the netlist's 28,556, and
-  534 outputs have no load and no wire: those of the 480 spare cells other than each
-  cluster's TIELO, which are left open, and 54 others (in release 1.2 these were unused read
-  bits of a queue register file and full-adder carries).
+* Parasitics of unloaded outputs. The SPEF has 28,427 nets for the netlist's 28,477, and
+  484 outputs have no load and no wire: those of the 428 unused spare cells other than each
+  cluster's TIELO, which are left open, and 56 others (12 unused read bits of a queue
+  register file and 44 full-adder carries).
 * The fill and tap cells of the netlist have no Liberty, and a timer reads them as empty
   black boxes with a warning.
 
@@ -657,7 +744,7 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
 
    * - View
      - Checked against
-     - Result on release 1.4's views (run 023)
+     - Result on release 1.6's views
    * - ``hiz_cull.lef``
      - the DEF, read back in a fresh OpenROAD session: size, class, pin count, each pin's
        direction, use, shapes and side, the two supply pins, and an obstruction over the
@@ -665,8 +752,10 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
      - PASS: 993 pins, 63 supply shapes on M7, obstructions on M1 to M7
    * - ``hiz_cull_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - flat timing of the routed netlist and SPEF at the same corner, 16 arcs each, as in
-       the table above (a missing arc fails)
-     - PASS at each corner: within 2 ps optimistic and 10 ps pessimistic
+       the table above, and a setup and a hold arc at every input that flat timing finds
+       reaching a data pin (a missing arc fails)
+     - PASS at each corner: at most 0.3 ps optimistic and 4.0 ps pessimistic, arcs for all
+       579 inputs
    * - ``hiz_cull_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - flat timing of the routed netlist and SPEF under the shift constraints at the same
        corner, 72 arcs each: setup and hold of every ``scan_in``, both output times of every
@@ -674,14 +763,15 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
        reset against each clock (a missing arc fails, and so does a hold arc at a reset)
      - PASS at each corner: every arc within 0.6 ps
    * - ``hiz_cull.v``
-     - the RTL, by the equivalence target (``make equiv``) run on the view itself in
-       ``build/equiv-handoff``, with ``scan_en`` held at 0 and ``scan_out`` set aside as in
-       the synthesis proof
-     - PASS: equivalent, view sha256 1a8d24ac
+     - the netlist synthesized from the patched RTL (``build/eco/synth/hiz_cull.v``), by the
+       equivalence target (``make equiv``) run on the view itself in ``build/equiv-handoff``,
+       register by register with the two used spare flops named after their registers,
+       ``scan_en`` held at 0 and ``scan_out`` set aside as in the synthesis proof
+     - PASS: equivalent, view sha256 c9249794
    * - ``hiz_cull.spef``
      - the netlist, both read in OpenSTA: the read must give no warning, and every net with
        a load must be annotated (none partly)
-     - PASS: every loaded net annotated, 534 unloaded outputs without a wire
+     - PASS: every loaded net annotated, 484 unloaded outputs without a wire
    * - ``hiz_cull.gds``
      - the installed kit's layer map for shapes on V7, M8, V8, M9, V9 and Pad (the GDS part
        of ``scripts/check_layers.py``), and the netlist for the count of each macro cell's
@@ -693,8 +783,8 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
      - PASS for both, clocks ``clk`` and ``hclk``
    * - ``hiz_cull.gds``, ``.v``, ``.spef``, both SDC files, and the copied ``final.odb`` and
        ``final.def`` that the other views came from
-     - byte for byte, the signed-off layout's files in ``build/pnr`` (``HANDOFF_FROM``) and
-       the committed ``constraints/func.sdc`` and ``shift.sdc``
+     - byte for byte, the signed-off layout's files in ``build/eco/pnr`` (``HANDOFF_FROM``)
+       and the committed ``constraints/func.sdc`` and ``shift.sdc``
      - PASS: 7 files equal
 
 The SPEF check counts unannotated drivers from the timer's annotation report, and passes
@@ -813,7 +903,7 @@ technology LEF at least) to read the abstract:
 ``setup/macro_views.py`` writes copies of the three macros' Liberty files without their
 internal power groups and with their leakage set to 0, and checks that every arc and pin is
 kept. Sign-off reads these copies at every corner and counts each SRAM at the counted macro
-power instead (Taking release 1.5). They belong with the hand-off because they set how the
+power instead (Taking release 1.6). They belong with the hand-off because they set how the
 block's power and IR drop were counted.
 
 To rebuild both from the installed kit:
@@ -838,12 +928,19 @@ What was run
 fresh clone of commit 707759e for release 1.0, and in run 017 on a fresh clone of commit
 2a6a138 for release 1.1, each time with ten checks. For release 1.2 it ran within ``make
 release`` in run 019 on a fresh clone of commit 65972f7, for release 1.3 in run 021, and for
-release 1.4 in run 023 on a fresh clone of commit 36a9d58, and all thirteen checks passed each
-time. The first release run at 833 ps stopped in the timing view check, which read the core
-period into an array whose name its own clock loop also used, and so gave no result. The check
-was fixed in commit 89fa54d before run 023. The functional bad inputs above were run on the
-views of run 014, and the shift-mode ones on copies of shift views built from the layout of run
-016.
+release 1.4 in run 023 on a fresh clone of commit 36a9d58, and for release 1.5 in run 025 on
+a fresh clone of commit 17cd767, and all thirteen checks passed each time. The first release
+run at 833 ps stopped in the timing view check, which read the core period into an array whose
+name its own clock loop also used, and so gave no result. The check was fixed in commit 89fa54d
+before run 023. The functional bad inputs above were run on the views of run 014, and the
+shift-mode ones on copies of shift views built from the layout of run 016.
+
+For release 1.6 the views and checks quoted here come from ``make handoff`` on the changed
+layout (final DEF sha256 6b8343ba) ahead of run 027, and all thirteen checks passed. Run 027
+builds them again on a fresh clone. We compared them with release 1.5's views of run 025 by
+``cmp`` and by reading both Liberty and abstract files entry by entry. The resets' bound and
+the mean clock arrivals come from timer sessions of our own on the release netlist and SPEF,
+with the turned-on spare gates freed before the constraints were read.
 
 The release sign-offs of runs 015 and 017 planted the two release-only faults of their time
 with the other 15 and caught all 17 each time. The release sign-off of run 019 gave SIGNOFF
@@ -852,10 +949,11 @@ view failed with ``FAIL timing view SS: clock_to_output_max at alloc_valid``, th
 shift FF view with ``FAIL timing view shift FF: clock_to_output_max at scan_out[15]``, and
 the abstract without a pin with ``FAIL abstract: 992 pins against 993 in the DEF``.
 
-The release sign-offs of runs 021 and 023 gave SIGNOFF PASS and caught all 19 and all 18
-planted faults, the three for the views among them each time.
+The release sign-offs of runs 021, 023 and 025 gave SIGNOFF PASS and caught all 19, all 18
+and all 21 planted faults, the three for the views among them each time.
 
-``make top-check`` passed on the views of releases 1.2, 1.3 and 1.4 in both modes at SS and
-FF. On release 1.4 it ran with its default views folder, so ``make handoff`` ran first and
-only compared the copies again. The views were read into no GPU top with its own clock tree,
+``make top-check`` passed on the views of releases 1.2 to 1.5 in both modes at SS and FF,
+and on release 1.6's views at SS, TT and FF, in 16 minutes. On releases 1.4 and 1.6 it ran
+with its default views folder, so ``make handoff`` ran first and only compared the copies
+again. The views were read into no GPU top with its own clock tree,
 floorplan or wires, since none exists in this repository.

@@ -245,7 +245,12 @@ takes the enable of each turned-on gate off its net in memory before it times th
   netlist, in the hand-off's flat timing and in the block-alone and flat sessions of the
   two-copy top, for each copy.
 
-No such session writes the design, so the netlist view keeps the TIEHI connection. Each prints
+On a Verilog netlist the open timer must free the gates before the constraints are read. On the
+release 1.6 layout, freed after them, a gate still passed no edge in shift mode, and the shift
+view's ``scan_en`` hold arc against ``hclk`` stood 57.9 ps apart from flat timing at SS, because
+flat timing missed the path into the ``hclk`` spare flop's SE pin that the view carried. Freed
+first, the two agree within 0.1 ps. No such session writes the design, so the netlist view keeps
+the TIEHI connection. Each prints
 the gates that it freed, for example ``spare gates: 2 turned on, enables left free
 spare_c01_gate spare_c22_gate``. The layout tool's own timer does pass the edge: a functional SS
 view written with the enable left tied gave ``ahb_hwdata[4]`` the same setup and hold arcs as one

@@ -1,14 +1,108 @@
 hiz_cull releases
 =================
 
-Release 1.5 is the ``hiz_cull`` block as signed off by run 025: ``make release`` on a fresh
-clone of commit 17cd767 with an empty ``build/``. It recovers standard-cell power of release
-1.4, the 1.2 GHz grade, with the same function, period, outline, stack, kit, corners, modes,
-port budgets, pins and lane count. The previous release, 1.4, was signed off by run 023 at
+Release 1.6 is the ``hiz_cull`` block as signed off by run 027: ``make release`` on a fresh
+clone of commit 54eea5a with an empty ``build/``. It adds ``CTRL.COUNT_HOLD`` and revision 3 of
+``ID`` to release 1.5 as a metal-only change, on release 1.5's routed block and its spares. The
+previous release, 1.5, was signed off by run 025 at commit 17cd767, release 1.4 by run 023 at
 commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit
 65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
 707759e. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and
 M9, and the GPU top places two of them, one for each tile column parity.
+
+Changes in 1.6
+--------------
+
+Software that derives a cull rate or a stall share reads ``TESTS``, ``CULLS`` and ``STALLS`` one
+after another over AHB while the unit runs. ``CTRL.COUNT_HOLD`` (bit 4) stops all five event
+counters, so that the reads see one instant. A write to a counter still clears it, and it stays
+at 0 while the hold lasts. ``ID`` reads 0x48495A03. The specification gives the boundary at the
+ports as a window and the exact rule in core cycles, and the interface notes the register.
+
+The change is made after tape-out as the GPU would make it, in the metal layers of release
+1.5's base:
+
+* Sources. The RTL, model, testbench and case changes are a patch (``eco/count_hold.patch``)
+  that make applies to a copy in ``build/eco/src``. The tree's sources stay as released, so
+  that make builds the 1.5 base from them. The AHB slave holds a fifth write-data bit on
+  ``hclk``, which crosses under the same handshake and bound as the other four. An assertion in
+  the register unit holds the exact core-cycle rule in every run.
+* Layout. A new metal-change stage (floorplan notes, Metal-only changes) takes a gate-level
+  patch in the spare kinds (``eco/count_hold.cells``, 18 cells), chooses the nearest free
+  spares, gives ``ahb_hwdata[4]`` a spare port buffer, holds the new registers to the hold
+  margin with a spare buffer, stitches the two spare flops into chains 7 and 15, turns on the
+  two spare groups that hold them, and routes 47 nets on M5 and below with every other wire
+  held. No cell is added, removed, moved or resized.
+* Checks. Every timing session of our own leaves the enable of each turned-on spare gate free.
+  The skew, clock-slew and spare checks hold the turned-on groups, and the views check needs
+  setup and hold arcs for every input that the layout reads. ``make eco-equiv`` proves the
+  changed netlist against the new RTL's netlist. Three planted faults are new: the hold term's
+  polarity and the fifth bit's load enable (both caught by equivalence), and a used flop's group
+  left off (caught by the spare check).
+
+The masks that change are M1 to M5 and V1 to V4 (the M1 shapes are the pads of changed V1
+vias). V5, M6, V6 and M7, the base layers, the placement and the clock tree are held, which
+sign-off's ``frozen`` check confirms against the 1.5 DEF.
+
+The patched cases change these expected values of the existing case ``registers``, each
+because of the new revision or bit:
+
+=========================================== ============ ============ ==========================
+Read                                        Release 1.5  Release 1.6  Reason
+=========================================== ============ ============ ==========================
+``ID``, line 5                              0x48495A02   0x48495A03   revision 3
+``CTRL`` after writing 0xFFFFFFF9, line 22  0x9          0x19         bit 4 is stored and read
+``ID`` after a write to ``ID``, line 70     0x48495A02   0x48495A03   revision 3
+=========================================== ============ ============ ==========================
+
+The case ``count_hold`` is new and last in the list, so that no other case's seed moves. In the
+patched testbench the ``ID`` value is 0x48495A03, the ``CTRL`` read after the all-ones write in
+the ``ahb`` run expects 0x16 where it expected 0x6, the scoreboard follows the hold, and the
+reset sweep also toggles ``COUNT_HOLD``.
+
+=========================================== =================== ===================
+Figure                                      Release 1.5         Release 1.6
+=========================================== =================== ===================
+Masks changed                               (new layout)        M1 to M5, V1 to V4
+Spares used / groups on                     0 / 0 of 5          24 of 485 / 2 of 5
+Standard-cell power idle / workload         0.852 / 15.890 mW   0.939 / 15.981 mW
+Idle over full load                         5.4%                5.9%
+Setup at SS / TT / FF                       +18.4 / +129.9 /    +19.5 / +131.2 /
+                                            +186.1 ps           +185.7 ps
+Hold at SS / TT / FF                        +23.7 / +13.7 /     +23.7 / +14.2 /
+                                            +6.2 ps             +6.2 ps
+Shift setup at SS                           +234.5 ps           +200.0 ps
+Worst slew at SS                            224.1 ps (70.0%)    224.1 ps (70.0%)
+Worst capacitance at SS                     9.50 fF (41.2%)     9.50 fF (41.2%)
+Clock-path slew at SS / FF                  59.9 / 44.2 ps      59.9 / 44.2 ps
+Core skew at SS / FF                        46.6 / 36.2 ps      46.7 / 36.2 ps
+Power, total                                72.47 mW            72.57 mW
+IR drop VDD / VSS                           2.78% / 2.88%       2.78% / 2.88%
+Hold cells                                  627                 627
+=========================================== =================== ===================
+
+Not met: the workload goal of 15.4 mW (15.981 mW), carried from release 1.5, which a
+metal-only change cannot reach. Run 026 gives the change's trials and run 027 the release.
+
+Power, IR drop and the idle figures are estimates, since they rest on the SRAMs' typical-only
+abstracts and the specification's macro power.
+
+The GPU top takes the GDS, netlist, SPEF and Liberty views again. The abstract's pins, shapes
+and obstructions are those of release 1.5, and the constraints are unchanged (integration notes,
+"Taking release 1.6"). A top that times the block flat must leave the enables of the turned-on
+spare gates free, as the block's own sessions do.
+
+Release 1.5 is rebuilt from its own commit: ``git checkout 17cd767`` and ``make release`` in an
+empty ``build/``. On main, make builds the same 1.5 layout in ``build/pnr`` as the base of the
+change and refuses a base whose final DEF differs from release 1.5's (sha256 bf4e450a).
+
+Release 1.5
+-----------
+
+Release 1.5 is the ``hiz_cull`` block as signed off by run 025: ``make release`` on a fresh
+clone of commit 17cd767 with an empty ``build/``. It recovers standard-cell power of release
+1.4, the 1.2 GHz grade, with the same function, period, outline, stack, kit, corners, modes,
+port budgets, pins and lane count.
 
 Changes in 1.5
 --------------

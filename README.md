@@ -6,13 +6,13 @@ each of its 4,096 tiles in SRAM, and tests every newly binned primitive against 
 four tiles a cycle, before the allocator gives it parameter-buffer space. The GPU carries two
 copies, each owning the 32-pixel tile columns of one parity. This repository holds the RTL, its
 testbench and models, the constraints by mode, and a make-driven flow that takes the block to GDS
-on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.5 recovers idle power of
-release 1.4, the 1.2 GHz grade (833 ps), with the same function, outline, stack, port budgets
-and pins.
+on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.6 adds `CTRL.COUNT_HOLD` and
+revision 3 of `ID` to release 1.5, the 1.2 GHz grade (833 ps), as a metal-only change on release
+1.5's spares, with the same outline, stack, port budgets and pins.
 
-![Routed layout of release 1.5, cells coloured by unit, spare clusters marked](doc/images/layout.png)
+![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
-The routed block, 185.76 um square, drawn by `make pictures` from the final DEF of run 025.
+The routed block, 185.76 um square, drawn by `make pictures` from the final DEF of run 027.
 Standard cells are coloured by unit: orange for the reload path (ingest, reduction tree,
 writer), blue for the summary banks and cull lanes, green for the tile walker, the crossbar's
 shared logic and the interlock, yellow for the primitive queue, red for retire, and purple for
@@ -20,84 +20,87 @@ the AHB slave, registers and synchronizers. Grey marks what the layout added (cl
 hold, repair and port buffers, the `scan_en` tree, spare cells, ties and taps). The outlined boxes are the
 SRAMs: 16 summary macros in four bank columns, the four state macros at the foot of the lane
 channels and the four queue macros at the top of the spine. The white squares mark the 30
-clusters of spare cells. Pin marks take the colour of the unit they serve. The routing is in
+clusters of spare cells, filled where the metal-only change of release 1.6 uses a spare. Pin marks take the colour of the unit they serve. The routing is in
 [doc/images/routing.png](doc/images/routing.png).
 
 ## Status
 
-This is **release 1.5**, commit 17cd767. `make release` on a fresh clone of that commit with
-an empty `build/` gave **SIGNOFF PASS** under the release bars (run 025): 30 checks passed,
-21 planted faults were caught (three at release only), nothing is pending, every own check
-passed, and `make handoff` built and checked the views for the GPU top. `runs/signoff.csv`
-holds the figures of run 024's `make signoff --record` on commit 1cd5cff, which built the same
-final DEF (sha256 bf4e450a). The trials are in [runs/024-power-trials.rst](runs/024-power-trials.rst), and
+This is **release 1.6**, commit 54eea5a. `make release` on a fresh clone of that commit with
+an empty `build/` gave **SIGNOFF PASS** under the release bars (run 027): 30 checks passed,
+24 planted faults were caught (three at release only), sign-off's `frozen` check held the
+change to release 1.5's base, nothing is pending, every own check passed, and `make handoff`
+built and checked the views for the GPU top. `runs/signoff.csv` holds the figures of run 026's
+`make signoff --record` on commit 3bb6f8e, which built the same final DEF (sha256 6b8343ba).
 [doc/release.rst](doc/release.rst) says what changed and what the GPU top takes. The previous
-release, 1.4, is commit 36a9d58 (run 023), and stays buildable there.
+release, 1.5, is commit 17cd767 (run 025), and stays buildable there; on main, make builds its
+layout as the base of the change.
 
-Closed in 1.5:
+Closed in 1.6:
 
-- Standard-cell power at idle falls from 1.966 to 0.852 mW (goal 1.30 mW), an idle ratio of
-  5.4%. `make power-breakdown` split release 1.4's figure by clock branch and unit first, and
-  each measure answers a cause that it showed.
-- The four banks and the bank sequencer sit behind a fifth root clock gate, so the summary and
-  state macros' clock pins see no edge at idle. Its enable is made of the bank accesses, and
-  assertions in the RTL hold the idle rule and a lane read's own state word in every locked
-  testbench run.
-- The state port takes the epoch pass's branch only while the pass is active (finding P1),
-  and `make pass-stale` replays the case, with the fix's removal as a planted fault.
-- The retire stage's output register loads only with a record, so its leaf gates close at
-  idle (0.49 mW at idle in release 1.4).
-- The spare flops sit behind five clock gates whose enables are tied off, one for each
-  quadrant and one for the `hclk` cluster. A metal-only change turns a group on by moving one
-  pin, and the largest group costs 0.081 mW once on.
-- The clock-path slew is read again on the routed design in the ECO stage, which upsizes the
-  drivers of pins within 4 ps of the limit: 59.9 ps at SS against 58.8 ps in 1.4, with no pin
-  over on the final extraction. Clock buffers stand midway between a VDD and a VSS strap.
-- Core skew falls to 46.6 ps at SS.
+- `CTRL.COUNT_HOLD` (bit 4) stops the five event counters, so that software reads them at one
+  instant, and `ID` reads revision 3. The specification gives the boundary at the ports as a
+  window and the exact rule in core cycles, which an assertion holds in every run. The change
+  to the RTL, model, testbench and cases is a patch that make applies to a copy of the sources
+  (`eco/`), so that the tree still builds release 1.5.
+- The change is made in the metal layers of release 1.5's layout by a new stage that takes a
+  gate-level patch in the spare kinds and names no spare or net of its own (floorplan notes,
+  Metal-only changes). It used 20 spares and turned on two spare groups, and routed 47 nets on
+  M5 and below. Sign-off's `frozen` check finds the placement, clock tree, pins and the layers
+  V5 to M7 unchanged, and the changed netlist is proved equal to the new RTL's netlist.
+- A second patch of another kind (a steep-slope condition in the walker) ran through the same
+  stage unchanged in a trial and was proved against its own RTL's netlist (run 026).
+- Every timing session of our own leaves the enables of turned-on spare gates free, so the
+  flops behind them are timed in the skew and clock-slew checks, the views and the two-copy
+  top, and the views carry setup and hold arcs on `ahb_hwdata[4]`.
+- Turning the two groups on was measured: idle standard-cell power rises from 0.852 to
+  0.939 mW, workload from 15.890 to 15.981 mW, an idle ratio of 5.9%.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
-| Core period, setup slack at SS | 833 ps, 27 ps uncertainty; +15 ps goal | +18.4 ps (resets +52.0 ps in the flow's timer) | 025 |
-| Setup slack at TT and FF | met | +129.9 ps, +186.1 ps | 025 |
-| Hold slack at FF, TT and SS | 8 ps uncertainty | +6.2 ps, +13.7 ps, +23.7 ps | 025 |
-| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns) | met | met; worst core input +24.8 ps in the flow's timer | 025 |
-| Shift mode at 100 MHz, scan_en tree included | met | setup +234.5 ps, hold +6.2 ps | 025 |
-| Worst slew and capacitance at SS | at most 90% of the limits | 224.1 of 320 ps (70.0%), 9.50 of 23.04 fF (41.2%) | 025 |
-| Clock-path slew, every tree pin | 60, 60 and 85 ps at SS, TT and FF, by rule | 59.9 ps (SS), 44.2 ps (FF); register pins at TT 47.5 ps | 025 |
-| Core skew, across the root gates | at most 80 ps | 46.6 ps (SS), 36.2 ps (FF) | 025 |
-| Hold cells | at most 1,250 | 627 | 025 |
-| Spare cells | 30 to 32 clusters | 485 in 30 clusters behind 5 gates | 025 |
-| SLVT share of cells | at most 32% | 5.3% | 025 |
-| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.0% | 025 |
-| Static IR drop per rail, at 2.73 and 1.64 mW a macro | at most 3%; trial aim 2.75% | VDD 2.78%, VSS 2.88% (estimate) | 025 |
-| Idle standard-cell power | at most 1.30 mW (goal) | 0.852 mW (estimate) | 025 |
-| Workload standard-cell power | at most 15.4 mW (goal) | 15.890 mW, missed (estimate) | 025 |
-| Idle standard-cell power over full load | at most 15% | 5.4% (estimate) | 025 |
-| Total power in the workload | | 72.47 mW, 57.1 mW of it macros (estimate) | 025 |
-| No shape or via above M7 | none | none, in the DEF and the GDS | 025 |
-| Square outline at 53% utilization, fixed at RTL freeze | 34,500 to 34,510 um2 | 53.9%, die 185.76 x 185.76 um = 34,507 um2 | 025 |
-| Tile tests per lane per 1,000 cycles | at least 1,000 | 1,000 (4 lanes, 4,000 a kcycle; 2 lanes in CI, 2,000) | 025 |
-| Cycles per reloaded tile | at most 64 | 64 | 025 |
-| Primitive accepted to allocation request | at most 12 cycles | 9 (10 with two lanes, in CI) | 025 |
-| Lanes | 2 to 4 | 4 signed off, 2 simulated and synthesized | 025 |
-| Size | about 50,000 cells, an estimate; 44,000 planned, at most 1.5 times | 21,137 synthesized, 25,683 standard cells placed, wire 327 mm | 025 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 025 |
-| Planted faults caught | every one | 21 of 21, three at release only | 025 |
-| Coverage, lines and branches | at least 90% | 100% (661 lines), 100% (237 branches) | 025 |
+| Core period, setup slack at SS | 833 ps, 27 ps uncertainty; +15 ps goal | +19.5 ps | 027 |
+| Setup slack at TT and FF | met | +131.2 ps, +185.7 ps | 027 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +6.2 ps, +14.2 ps, +23.7 ps | 027 |
+| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns) | met | met, `ahb_hwdata[4]` included | 027 |
+| Shift mode at 100 MHz, scan_en tree included | met | setup +200.0 ps, hold +6.2 ps | 027 |
+| Worst slew and capacitance at SS | at most 90% of the limits | 224.1 of 320 ps (70.0%), 9.50 of 23.04 fF (41.2%) | 027 |
+| Clock-path slew, every tree pin | 60, 60 and 85 ps at SS, TT and FF, by rule | 59.9 ps (SS), 44.2 ps (FF), turned-on groups 35.9 ps (SS); register pins at TT 47.5 ps | 027 |
+| Core skew, across the root gates, turned-on spare flops included | at most 80 ps | 46.7 ps (SS), 36.2 ps (FF) | 027 |
+| Frozen base: placement, clock tree, pins, outline, V5, M6, V6, M7 | unchanged from release 1.5 | unchanged (11 of 11), 47 nets rerouted on M5 and below, no `except` entry | 027 |
+| Hold cells | at most 1,250 | 627 | 027 |
+| Spare cells | 30 to 32 clusters | 485 in 30 clusters behind 5 gates; 20 used, 2 groups on | 027 |
+| SLVT share of cells | at most 32% | 5.3% | 027 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.0% | 027 |
+| Static IR drop per rail, at 2.73 and 1.64 mW a macro | at most 3% | VDD 2.78%, VSS 2.88% (estimate) | 027 |
+| Idle standard-cell power | at most 1.30 mW (goal) | 0.939 mW (estimate) | 027 |
+| Workload standard-cell power | at most 15.4 mW (goal) | 15.981 mW, missed (estimate) | 027 |
+| Idle standard-cell power over full load | at most 15% | 5.9% (estimate) | 027 |
+| Total power in the workload | | 72.57 mW, 57.1 mW of it macros (estimate) | 027 |
+| No shape above M7 | none | none, in the DEF and the GDS | 027 |
+| Square outline at 53% utilization, fixed at RTL freeze | 34,500 to 34,510 um2 | 53.9%, die 185.76 x 185.76 um = 34,507 um2 | 027 |
+| Tile tests per lane per 1,000 cycles | at least 1,000 | 1,000 (4 lanes, 4,000 a kcycle; 2 lanes in CI, 2,000) | 027 |
+| Cycles per reloaded tile | at most 64 | 64 | 027 |
+| Primitive accepted to allocation request | at most 12 cycles | 9 (10 with two lanes, in CI) | 027 |
+| Lanes | 2 to 4 | 4 signed off, 2 simulated and synthesized | 027 |
+| Size | about 50,000 cells, an estimate; 44,000 planned, at most 1.5 times | 21,181 synthesized from the new RTL, 25,683 standard cells placed, wire 328 mm | 027 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; 21 of 21 made by hand on the new lines | 027, 026 |
+| Planted faults caught | every one | 24 of 24, three at release only | 027 |
+| Coverage, lines and branches | at least 90% | 100% (673 lines), 100% (247 branches) | 027 |
 
 Figures marked as estimates rest on the SRAMs' typical-only abstracts and the specification's
 macro power figures, and paths through the SRAMs carry a 10% derate for the same reason.
 Standard-cell power is the project's power check (TT, routed SPEF, the testbench's idle run
 and the workload's window). The two-lane configuration is built only for the testbench (`make
-sim-two-lanes`, in CI) and one synthesis. Against release 1.4 (run 023) setup at SS falls from
-+37.0 to +18.4 ps, IR drop moves from 2.82% and 2.76% to 2.78% and 2.88%, and the idle figure
-falls by 57%.
+sim-two-lanes`, in CI) and one synthesis, from the tree's sources (release 1.5's function).
+Against release 1.5 (run 025) setup at SS moves from +18.4 to +19.5 ps, shift setup from
++234.5 to +200.0 ps, hold at TT from +13.7 to +14.2 ps, and idle power from 0.852 to
+0.939 mW. Hold at SS and FF, slew, capacitance, skew and IR drop are within 0.1 ps or 0.01
+points of it.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests and a
-regeneration check of the directed cases, the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the cases and the workload with two lanes, the flow through
+regeneration check of the directed cases on the tree and on the patched copy of the change, the
+sign-off command's function checks (lock, design, bench, coverage, mutants) on the patched copy, the cases and the workload with two lanes, the flow through
 placement with its own floorplan and scan check, equivalence of the placed netlist with the
 RTL, and the early sign-off run on the placed DEF.
 
@@ -115,7 +118,9 @@ RTL, and the early sign-off run on the placed DEF.
 | `make setup-classes` | the worst setup paths of a stage by class (`CLASS_STAGE`, with sign-off's extraction in `CLASS_SPEF`) |
 | `make place`, `make checks` | the flow through placement, and the own layout checks |
 | `make handoff` | the views for the GPU top (GDS, LEF, Liberty by corner for functional and shift mode, netlist, SPEF, SDC), each checked |
-| `make top-check` | a top with two copies of the block, timed at SS and FF in both modes on the views and flat, against the block alone (`TOP_VIEWS` may name another views folder) |
+| `make top-check` | a top with two copies of the block, timed at SS, TT and FF in both modes on the views and flat, against the block alone (`TOP_VIEWS` may name another views folder) |
+| `make eco-src`, `make eco-synth`, `make eco-mutants` | the patched copy of the sources for the metal-only change, its netlist, and the hand-made mutants of its new lines |
+| `make metal-layout`, `make metal-equiv`, `make eco-equiv` | the metal-only change on the routed base (`METAL_PATCH` names the gate-level patch, `METAL_DIR` the output), and its equivalence proofs |
 | `make power-breakdown`, `make spare-group-power` | the power check's figures by clock branch and unit, and the power check with the largest spare group turned on |
 | `make pass-stale` | the stale pass-owner case of the bank gate, on the RTL (part of `make checks`) |
 | `make spares`, `make check-clock-slew`, `make check-clock-rule` | the routed block's spare cells by kind and cluster, every clock-path pin's slew against the constraints' limits, and those limits against their rule (all part of `make checks`) |
@@ -138,13 +143,14 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `doc/floorplan.rst` | floorplan, pins, grid, clock tree, hold repair, electrical margins, scan and spare cells as built, with their sizes and margins |
 | `doc/design_review.rst` | the review's findings, their fixes and the tests that cover them |
 | `doc/own_checks.rst`, `doc/integration.rst` | the project's own checks, and notes for the GPU top |
-| `doc/release.rst` | releases 1.5 back to 1.0: contents, changes, known limitations and how to rebuild them |
+| `doc/release.rst` | releases 1.6 back to 1.0: contents, changes, known limitations and how to rebuild them |
+| `eco/` | the metal-only change of release 1.6: the source patch, the gate-level patch, the hand-made mutants, the base's sha256, and a trial patch of the stage |
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f` |
 | `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`) |
 | `model/` | the Python reference model with its case generator, and the Murphi models |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's own entry |
 | `setup/` | the script that trims the installed kit to the M7-top stack, and the macro views for power |
-| `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files, and stage scripts |
+| `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files, stage scripts, and the metal-change stage (`flow/metal/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the planted faults and the grid's feed points |
 | `runs/` | the run table `runs/runs.csv`, a record of each run that decided something, and sign-off's recorded figures `runs/signoff.csv` (written by `signoff run --record`) |
@@ -152,24 +158,33 @@ and `rumur` for `make model` (installed from Debian when missing).
 
 ## Open items
 
-- The workload goal of 15.4 mW is missed: 15.890 mW, against 15.784 mW in release 1.4. The
-  bank gate's own tree costs 0.11 mW more than the free branch under full load, and the cull
-  gate's tree came out 0.16 mW larger on this placement. Power recovery in the ECO stage and
-  smaller buffers for the tree builder were tried (run 024); the recovery is taken back on
-  this layout, and the smaller buffers broke the clock-path limit or the VSS drop. The lanes'
-  full-load clock is not reached by any measure of this release. Sign-off's power is
-  72.47 mW against 72.41 mW, so no goal is set on it.
+- The workload goal of 15.4 mW is missed: 15.981 mW with the change's two spare groups on,
+  against 15.890 mW in release 1.5 and 15.784 mW in release 1.4. The bank gate's own tree
+  costs 0.11 mW more than the free branch under full load, and the cull gate's tree came out
+  0.16 mW larger on this placement. Power recovery in the ECO stage and smaller buffers for the
+  tree builder were tried (run 024). The lanes' full-load clock is not reached by any measure,
+  and a metal-only change cannot reach it. Sign-off's power is 72.57 mW, and no goal is set.
 - IR drop is 2.78% on VDD and 2.88% on VSS, at the queue tree's leaf buffers under the queue
-  macros, and misses the trial aim of 2.75% on both rails; the top keeps 0.12 points. Three
-  trials went over 3% there (run 024). The feeds' offset was not tried.
-- Setup at SS keeps +18.4 ps against the 15 ps goal, less than release 1.4's +37.0 ps.
+  macros; the top keeps 0.12 points.
+- Setup at SS keeps +19.5 ps against the 15 ps goal.
 - The clock-path slew is 59.9 ps at SS against the 60 ps limit, on the final extraction.
 - Two control mutants of the bank gate's enable survive sign-off's draw (`wr_read[0]` stuck
   at 1, `wr_book != 0` inverted): both only keep the gate open, which no output shows. The
   idle assertion in the RTL fails on both in every locked run (run 024), but sign-off judges
-  mutants without assertions. The bars are met (29 of 30, 19 of 20).
-- `make top-check` passes at 833 ps in both modes at SS and FF (run 025), but its two-copy top
-  has an ideal top clock and no floorplan or wires, and no GPU top exists here.
+  mutants without assertions. The bars are met (29 of 30, 19 of 20). The draw puts no mutant
+  on the change's new lines, so those were made by hand (run 026).
+- The hold of the fifth write-data bit cannot be seen at ports that keep write data stable
+  through wait states, as AHB requires, so it rests on the equivalence proof and a planted
+  fault, not on the testbench.
+- The patched scoreboard's ranges for a hold change that meets an event are written but not
+  exercised above zero, since the `count_hold` case changes the hold only at barriers; the RTL
+  assertion holds the exact rule.
+- Sign-off's `frozen` check reports `cells_added` 2 while its placement item and the DEF's
+  component list show no added cell; we did not trace the figure.
+- The LEF's pins, shapes and obstructions equal release 1.5's, but its pin entries come in
+  another order, so the file is not byte for byte the same.
+- `make top-check` passes at 833 ps in both modes at SS, TT and FF (run 027), but its two-copy
+  top has an ideal top clock and no floorplan or wires, and no GPU top exists here.
 - The SRAM macros have no layout in the kit. The GDS holds them as empty cells, which the GPU
   top must fill with the real SRAM layouts, and every SRAM figure is an estimate from
   typical-only abstracts.
