@@ -20,13 +20,14 @@ the AHB slave, registers and synchronizers. Grey marks what the layout added (cl
 hold, repair and port buffers, the `scan_en` tree, spare cells, ties and taps). The outlined boxes are the
 SRAMs: 16 summary macros in four bank columns, the four state macros at the foot of the lane
 channels and the four queue macros at the top of the spine. The white squares mark the 30
-clusters of spare cells, filled where the metal-only change of release 1.6 uses a spare. Pin marks take the colour of the unit they serve. The routing is in
+clusters of spare cells, filled where the metal-only change of release 1.6 uses a spare. Pin
+marks take the colour of the unit they serve. The routing is in
 [doc/images/routing.png](doc/images/routing.png).
 
 ## Status
 
 This is **release 1.6**, commit 54eea5a. `make release` on a fresh clone of that commit with
-an empty `build/` gave **SIGNOFF PASS** under the release bars (run 027): 30 checks passed,
+an empty `build/` gave **SIGNOFF PASS** under the release bars (run 027): 31 checks passed,
 24 planted faults were caught (three at release only), sign-off's `frozen` check held the
 change to release 1.5's base, nothing is pending, every own check passed, and `make handoff`
 built and checked the views for the GPU top. `runs/signoff.csv` holds the figures of run 026's
@@ -43,7 +44,7 @@ Closed in 1.6:
   to the RTL, model, testbench and cases is a patch that make applies to a copy of the sources
   (`eco/`), so that the tree still builds release 1.5.
 - The change is made in the metal layers of release 1.5's layout by a new stage that takes a
-  gate-level patch in the spare kinds and names no spare or net of its own (floorplan notes,
+  gate-level patch in the spare kinds and names no spare or net of a change (floorplan notes,
   Metal-only changes). It used 20 spares and turned on two spare groups, and routed 47 nets on
   M5 and below. Sign-off's `frozen` check finds the placement, clock tree, pins and the layers
   V5 to M7 unchanged, and the changed netlist is proved equal to the new RTL's netlist.
