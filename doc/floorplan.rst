@@ -547,6 +547,24 @@ opposite rule: some input off the tie and an output that drives a net. The gate 
 with a used flop must be on its anchor's TIEHI, every other gate on its tie, and a TIEHI that
 drives a gate counts as used. It prints the spares used and those left by kind and cluster.
 
+Release 1.6 took these spares (run 026, the stage's ``reports/spares_used.tsv``):
+
+======= ======= ================================================================================
+Cluster Group   Spares taken
+======= ======= ================================================================================
+c01     c01     SDFHx1 (``req_wdata[4]``), AO22x1 (its load), two INVx2 (its QN, the old
+                ``CTRL`` read bit), BUFx2 (port buffer of ``ahb_hwdata[4]``), TIEHIx1 and the
+                gate (group on)
+c03     c11     OAI22x1 (``ID`` bit 0), two INVx2 (the hold from QN, the old ``ID`` read bit),
+                NOR2x1 (the written bit), BUFx2 (hold buffer of ``req_wdata[4]``)
+c05     c11     SDFHx1 (``COUNT_HOLD``), AO22x1 (its load), OAI22x1 (``CTRL`` bit 4), two NOR2x1
+                (released and not held, ``tests_q[2]``), two INVx2, NAND2x1 (``tests_q[0]``)
+c09     c04     NOR2x1 and INVx2 (the reset term of ``reload_q``)
+c11     c11     TIEHIx1 and the gate (group on)
+======= ======= ================================================================================
+
+The three other gates stay off, and 461 of the 485 spares are left.
+
 Margins at 833 ps
 -----------------
 

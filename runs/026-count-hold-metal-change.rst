@@ -41,7 +41,10 @@ cluster has two inverters, so the stage took them from clusters up to 424 um fro
 The NOR2 that joins the hold to the reset term of ``reload_q`` stood 185 um from its gate, and
 its new wire on ``_3468_`` slowed that net's other loads, the enables of the register and bank
 root gates, to +3.2 ps. ``reload_q``'s own input net runs on M6, so the stage refused the first
-version that gated it (``u_regs._0733_ (M6 V5)``).
+version that gated it (``u_regs._0733_ (M6 V5)``). In that first patch the hold term's
+complement fed nine gates, came to 86% of its slew limit on the stage's estimate, and took a
+spare BUFx2 for its four farthest loads (39% and 34% of the limit after), as the stage's fanout
+rule asks.
 
 The second patch moves the reset pins of the event gates instead: the released-reset pins
 (``net1580``) of four gates take "released and not held" from one NOR2, the active-high reset
