@@ -42,7 +42,7 @@ The NOR2 that joins the hold to the reset term of ``reload_q`` stood 185 um from
 its new wire on ``_3468_`` slowed that net's other loads, the enables of the register and bank
 root gates, to +3.2 ps. ``reload_q``'s own input net runs on M6, so the stage refused the first
 version that gated it (``u_regs._0733_ (M6 V5)``). In that first patch the hold term's
-complement fed nine gates, came to 86% of its slew limit on the stage's estimate, and took a
+complement fed eight gates, came to 86% of its slew limit on the stage's estimate, and took a
 spare BUFx2 for its four farthest loads (39% and 34% of the limit after), as the stage's fanout
 rule asks.
 
