@@ -1,14 +1,18 @@
 # Inanga-HIZ hiz_cull implementation
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-BUILD := build
 
-# Release 1.6 is a metal-only change on release 1.5's layout: the flow builds the base in
-# build/pnr, eco/source.mk patches a copy of the sources, flow/metal.mk makes the change in
-# build/eco/pnr, and the checks, views and sign-off read the changed layout and sources.
-FINAL_DIR := $(BUILD)/eco/pnr
-SPARES_USED := $(FINAL_DIR)/reports/spares_used.tsv
-SPARE_GROUPS_ON := $(FINAL_DIR)/reports/groups_on.tsv
+# LEVELS
+# hiz_cull is release 1.6 with four lanes, hiz_cull_l2 the two-lane derivative. Every target
+# works on one level, chosen by LEVEL; its file sets the build folder, sources, constraints,
+# feed points and sign-off configuration. The top module is hiz_cull at both.
+LEVELS := hiz_cull hiz_cull_l2
+LEVEL ?= hiz_cull
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+include levels/$(LEVEL).mk
+export LEVEL
 
 -include tools/tools.mk
 -include model/model.mk
@@ -17,7 +21,9 @@ SPARE_GROUPS_ON := $(FINAL_DIR)/reports/groups_on.tsv
 -include flow/handoff.mk
 -include flow/top.mk
 -include eco/source.mk
+ifdef LEVEL_METAL_CHANGE
 -include flow/metal.mk
+endif
 # The scan flush and the power check run on the changed routed netlist, as signed off, and the
 # simulation checks of the RTL on the patched sources.
 SCAN_NETLIST ?= $(FINAL_DIR)/final.v
@@ -29,18 +35,33 @@ FOUR_STATE_NETLISTS ?= $(ECO_SYNTH_NETLIST)
 -include scripts/checks_sim.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/hiz_cull.toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: help ci ci-model ci-function ci-flow ci-equiv ci-early
+.PHONY: help ci ci-level ci-constraints ci-model ci-function ci-flow ci-equiv ci-early constraints
 
 help:
 	@echo "targets: ci model sim synth equiv floorplan place check-floorplan pictures signoff handoff release"
+	@echo "levels: $(LEVELS), chosen with LEVEL= (now $(LEVEL))"
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks, the reference model and its cases, and the flow through
-# placement with its own checks, equivalence and the early sign-off run.
-ci: ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes
+# The constraints of both levels against their templates, then each level's own list: sign-off's
+# function checks, the flow through placement with its own checks, equivalence and the early
+# sign-off run, and what the level adds (LEVEL_CI).
+ci: ci-constraints
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-level LEVEL=$$level || status=1; done; \
+	  exit $$status
+
+ci-level: $(LEVEL_CI)
+
+ci-constraints:
+	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_cull.limits.toml --out constraints \
+	  --flow-name hiz_cull.sdc
+	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
+
+# Each level's constraints from the templates and the periods of its locked limits.
+constraints:
+	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull.limits.toml --out constraints --flow-name hiz_cull.sdc
+	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
 
 ci-model: eco-model
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
@@ -58,8 +79,9 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
 
-# The simulation checks join the layout's own checks, so make signoff runs them too.
-checks: scan-shift four-state pass-stale power-ratio eco-equiv
+# The simulation checks join the layout's own checks, so make signoff runs them too; the level
+# adds its own (LEVEL_CHECKS).
+checks: scan-shift four-state pass-stale power-ratio $(LEVEL_CHECKS)
 scan-shift power-ratio: $(FINAL_DIR)/final.odb
 four-state: $(ECO_SYNTH_NETLIST)
 four-state pass-stale: eco-src
@@ -85,9 +107,10 @@ $(HANDOFF_CHECKS)/netlist.log: $(ECO_SYNTH_NETLIST)
 # then the own checks.
 .PHONY: release
 
+# Pending rows of the other level do not hold this one back.
 release: kit $(FINAL_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	@for list in signoff/pending tb/pending; do \
-	  if [ -s $$list ]; then echo "release: $$list is not empty"; exit 1; fi; done
+	  if [ -f $$list ] && grep -E '^$(LEVEL)[:.]' $$list; then echo "release: $$list lists $(LEVEL)"; exit 1; fi; done
 	status=0; $(MAKE) handoff || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release || status=1; \
 	  $(MAKE) checks || status=1; exit $$status

@@ -1,9 +1,11 @@
 # METAL-ONLY CHANGE, SOURCES
 # Release 1.5's sources build the base layout unchanged. COUNT_HOLD and revision 3 are a
 # patch to the RTL, testbench, model and cases, which make applies to a copy in build/eco/src.
+# A level may add patches of its own after it (ECO_LEVEL_PATCHES).
 ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/count_hold.patch
+ECO_LEVEL_PATCHES ?=
 ECO_TREES := rtl tb model tests/cases
 ECO_TREE_FILES = $(shell find $(ECO_TREES) -type f -not -name '*.pyc' | sort)
 PYTHON ?= python3
@@ -15,7 +17,7 @@ eco-src: $(ECO_DIR)/stamps/src.txt
 # The copy is made again only when the patch or a file of the trees changes.
 eco-inputs:
 	@$(PYTHON) flow/scripts/stamp.py --out $(ECO_DIR)/stamps/src-inputs.txt --settings flow/hiz_cull/setup.tcl \
-	  --files $(ECO_PATCH) $(ECO_TREE_FILES)
+	  --files $(ECO_PATCH) $(ECO_LEVEL_PATCHES) $(ECO_TREE_FILES)
 
 $(ECO_DIR)/stamps/src.txt: eco-inputs
 	@command -v patch > /dev/null || { echo "eco: patch is not installed"; exit 1; }
@@ -24,9 +26,13 @@ $(ECO_DIR)/stamps/src.txt: eco-inputs
 	  cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
 	  find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} + && \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH) && \
+	  for level_patch in $(ECO_LEVEL_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$level_patch || exit 1; done && \
 	  sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/hiz_cull.f && \
 	  cp $(ECO_DIR)/stamps/src-inputs.txt $@ && echo "eco: patched sources in $(ECO_SRC)"; \
 	fi
+
+$(ECO_SRC)/rtl/hiz_cull.f: $(ECO_DIR)/stamps/src.txt
 
 # The new RTL's netlist, with the settings of the base synthesis.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth

@@ -13,13 +13,15 @@ PNR_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(PNR_DESIG
 PNR_SDC ?= constraints/$(PNR_DESIGN).sdc
 PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
 
-PNR_BLOCK_FILES := $(wildcard flow/$(PNR_DESIGN)/*.tcl)
+# The level's settings folder; the design that the flow links is the top module.
+PNR_BLOCK_DIR := flow/$(LEVEL)
+PNR_FUNC_SDC := $(CONSTRAINTS_DIR)/func.sdc
+PNR_BLOCK_FILES := $(wildcard $(PNR_BLOCK_DIR)/*.tcl)
 PNR_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 # The flow's constraints and the files that they source; the sign-off modes' own files stay out.
 PNR_SDC_FILES := $(PNR_SDC) $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(PNR_SDC) 2>/dev/null)
 
-export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR PNR_HOOKS
-export PNR_BLOCK_DIR := flow/$(PNR_DESIGN)
+export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR PNR_HOOKS PNR_BLOCK_DIR PNR_FUNC_SDC
 
 # Each stage runs in its own session and leaves STAGE.odb, STAGE.def and a log.
 define pnr_stage
@@ -48,9 +50,12 @@ picture: $(PNR_DIR)/place.png
 # A stage runs again when the content of what it reads changes: its scripts, the sections of the
 # settings that it uses, and for the floorplan the netlist, constraints and kit. Each stamp is
 # rewritten only when it changes, so dates alone start nothing.
-PNR_SHARED := flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/reports.tcl $(PNR_HOOKS)
+PNR_SHARED := flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/reports.tcl $(PNR_HOOKS) \
+  $(if $(PNR_BASE_BLOCK_DIR),$(wildcard $(PNR_BASE_BLOCK_DIR)/*.tcl))
 PNR_SHARED_SECTIONS := LIBRARIES REPORTS "ROUTING LAYERS"
-pnr_stamp = @$(PYTHON) flow/scripts/stamp.py --out $@ --settings $(PNR_BLOCK_DIR)/setup.tcl \
+# A level's settings may source another level's and set only what differs (PNR_SETTINGS).
+PNR_SETTINGS ?= $(PNR_BLOCK_DIR)/setup.tcl
+pnr_stamp = @$(PYTHON) flow/scripts/stamp.py --out $@ --settings $(PNR_SETTINGS) \
   --sections $(PNR_SHARED_SECTIONS) $(1) --files $(PNR_SHARED) $(2)
 
 $(PNR_DIR)/stamps/floorplan.txt: pnr-stamps | $(PNR_NETLIST) $(KIT_STAMP)
@@ -200,12 +205,12 @@ hold-spread: $(PNR_DIR)/final.odb
 	  || { tail -20 $(PNR_DIR)/logs/hold_final.log; exit 1; }
 	$(PYTHON) scripts/hold_spread.py --estimate $(PNR_DIR)/reports/hold_groute.tsv \
 	  --extracted $(PNR_DIR)/reports/hold_final.tsv $(if $(HOLD_SIGNOFF),--signoff $(HOLD_SIGNOFF)) \
-	  --margin $$(sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(PNR_BLOCK_DIR)/setup.tcl)
+	  --margin $$(cat $(PNR_SETTINGS) | sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' | tail -1)
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
-	  --settings $(PNR_BLOCK_DIR)/setup.tcl --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
-	  --power signoff/power.toml $(addprefix --pending ,$(wildcard signoff/pending))
+	  --settings $(PNR_SETTINGS) --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
+	  --power $(POWER_SOURCES) --level $(LEVEL) $(addprefix --pending ,$(wildcard signoff/pending))
 
 pnr-stamps:
 
@@ -217,11 +222,12 @@ checks: check-floorplan check-layers check-utilization check-slvt check-skew che
 
 # The constraints' clock-path limits against the rule that sets them from the kit's tables.
 check-clock-rule: kit
-	$(PYTHON) scripts/clock_slew_rule.py --lib-dir $(PNR_PLATFORM_DIR)/lib/NLDM --check constraints/func.sdc constraints/shift.sdc
+	$(PYTHON) scripts/clock_slew_rule.py --lib-dir $(PNR_PLATFORM_DIR)/lib/NLDM --check $(CONSTRAINTS_DIR)/func.sdc \
+	  $(CONSTRAINTS_DIR)/shift.sdc
 
 check-layers: $(FINAL_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_layers.py --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds \
-	  --platform $(PNR_PLATFORM_DIR) --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --power signoff/power.toml
+	  --platform $(PNR_PLATFORM_DIR) --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --power $(POWER_SOURCES)
 
 check-utilization: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR)
@@ -238,18 +244,18 @@ check-skew: $(PNR_SKEW_REPORTS)
 	  $(if $(SPARE_GROUPS_ON),--groups-on $(SPARE_GROUPS_ON))
 
 check-clock-slew: $(PNR_SKEW_REPORTS)
-	$(PYTHON) scripts/check_clock_slew.py --constraints constraints/func.sdc \
+	$(PYTHON) scripts/check_clock_slew.py --constraints $(CONSTRAINTS_DIR)/func.sdc \
 	  --reports slow=$(FINAL_DIR)/reports/clock_slew_slow.tsv fast=$(FINAL_DIR)/reports/clock_slew_fast.tsv \
 	  $(if $(SPARE_GROUPS_ON),--groups-on $(SPARE_GROUPS_ON) --plan $(FINAL_DIR)/reports/spares.tsv)
 
 # The routed block's spare cells by kind and cluster, against the clusters planned at placement.
 spares: $(FINAL_DIR)/final.odb
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/final.def --plan $(FINAL_DIR)/reports/spares.tsv \
-	  --settings $(PNR_BLOCK_DIR)/setup.tcl --platform $(PNR_PLATFORM_DIR) $(if $(SPARES_USED),--used $(SPARES_USED))
+	  --settings $(PNR_SETTINGS) --platform $(PNR_PLATFORM_DIR) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Feed points follow the M7 straps; the file is committed and read by sign-off.
 power-sources: $(PNR_DIR)/place.odb
-	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out signoff/power.toml
+	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out $(POWER_SOURCES)
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.spef $(PNR_DIR)/*.gds \

@@ -11,10 +11,10 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_EQUIV_DIR ?= $(BUILD)/equiv-handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_SDC := constraints/handoff.sdc
-HANDOFF_SDC_FILES := $(HANDOFF_SDC) constraints/func.sdc
-HANDOFF_SHIFT_SDC := constraints/handoff_shift.sdc
-HANDOFF_SHIFT_SDC_FILES := $(HANDOFF_SHIFT_SDC) constraints/shift.sdc
+HANDOFF_SDC := $(CONSTRAINTS_DIR)/handoff.sdc
+HANDOFF_SDC_FILES := $(HANDOFF_SDC) $(CONSTRAINTS_DIR)/func.sdc
+HANDOFF_SHIFT_SDC := $(CONSTRAINTS_DIR)/handoff_shift.sdc
+HANDOFF_SHIFT_SDC_FILES := $(HANDOFF_SHIFT_SDC) $(CONSTRAINTS_DIR)/shift.sdc
 HANDOFF_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 
 # A view may be up to 10 ps more pessimistic than flat timing of the block, and 2 ps more
@@ -41,7 +41,7 @@ HANDOFF_FLAT_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/fla
   $(HANDOFF_CHECKS)/flat_shift_$(corner).tsv)
 .SECONDARY: $(HANDOFF_FLAT_TABLES)
 
-HANDOFF_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=flow/$(PNR_DESIGN) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
+HANDOFF_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=$(PNR_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
   PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(HANDOFF_SOURCE)
 HANDOFF_FUNC_ENV = $(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC)
 HANDOFF_SHIFT_ENV = $(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SHIFT_SDC)
@@ -124,11 +124,11 @@ $(HANDOFF_VIEWS)/$(PNR_DESIGN).%: $(HANDOFF_SOURCE)/final.%
 	cp $< $@
 	@test -s $@
 
-$(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc: constraints/func.sdc
+$(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc: $(CONSTRAINTS_DIR)/func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc: constraints/shift.sdc
+$(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc: $(CONSTRAINTS_DIR)/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -246,8 +246,8 @@ handoff-check-sdc-shift:
 handoff-check-copies:
 	$(call handoff_check,copies,copies,$(PYTHON) flow/scripts/handoff_check_copies.py \
 	  $(foreach kind,gds v spef,$(HANDOFF_VIEWS)/$(PNR_DESIGN).$(kind)=$(HANDOFF_FROM)/final.$(kind)) \
-	  $(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc=constraints/func.sdc \
-	  $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc=constraints/shift.sdc \
+	  $(HANDOFF_VIEWS)/$(PNR_DESIGN).sdc=$(CONSTRAINTS_DIR)/func.sdc \
+	  $(HANDOFF_VIEWS)/$(PNR_DESIGN)_shift.sdc=$(CONSTRAINTS_DIR)/shift.sdc \
 	  $(foreach kind,odb def,$(HANDOFF_SOURCE)/final.$(kind)=$(HANDOFF_FROM)/final.$(kind)))
 
 handoff-clean:

@@ -19,7 +19,7 @@ TOP_VIEW_PESSIMISM_PS := $(HANDOFF_PESSIMISM_PS)
 
 TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl flow/scripts/handoff_spare_gates.tcl
 TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc)
-TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=flow/$(PNR_DESIGN) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
+TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=$(PNR_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
   TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS)
 
 .PHONY: top-check top-views top-clean

@@ -45,15 +45,17 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
 
 
 class Checks:
-    # A miss listed as pending (key check_floorplan.NAME, spaces as underscores) is printed but
-    # lets the run pass; a pending row whose item passes is stale and fails.
-    def __init__(self, pending):
+    # A miss listed as pending (key LEVEL.check_floorplan.NAME, spaces as underscores) is printed
+    # but lets the run pass; a pending row whose item passes is stale and fails. Rows of another
+    # level are not read.
+    def __init__(self, pending, level):
         self.passed = 0
         self.failed = 0
         self.pending = pending
+        self.level = level
 
     def report(self, name, ok, detail):
-        key = "check_floorplan." + name.replace(" ", "_")
+        key = f"{self.level}.check_floorplan." + name.replace(" ", "_")
         if key in self.pending:
             verdict = "FAIL" if ok else "PENDING"
             detail += f" (pending: {self.pending[key]})" if not ok else " (stale pending row)"
@@ -75,20 +77,21 @@ def read_pending(path):
     rows = {}
     for line in path.read_text().splitlines():
         parts = line.split(None, 1)
-        if parts and parts[0].startswith("check_floorplan."):
+        if parts and ".check_floorplan." in parts[0]:
             rows[parts[0]] = parts[1].strip() if len(parts) > 1 else ""
     return rows
 
 
-def read_settings(path):
-    path = Path(path)
-    if not path.is_file():
-        raise LayoutError(f"{path} not found")
+def read_settings(paths):
+    # A later file (a level's own settings) overrides an earlier one.
     settings = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in map(Path, paths):
+        if not path.is_file():
+            raise LayoutError(f"{path} not found")
+        for line in path.read_text().splitlines():
+            match = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -524,14 +527,15 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
-    parser.add_argument("--settings", required=True, help="the block's setup.tcl")
+    parser.add_argument("--settings", nargs="+", required=True, help="the level's setup.tcl, after any that it sources")
     parser.add_argument("--flow-files", nargs="+", required=True, help="flow scripts searched for layers above M7")
     parser.add_argument("--power", required=True, help="the sign-off file with power.sources")
     parser.add_argument("--pending", help="the project's list of open items")
+    parser.add_argument("--level", required=True, help="the level whose pending rows apply")
     args = parser.parse_args()
 
     try:
-        checks = Checks(read_pending(args.pending))
+        checks = Checks(read_pending(args.pending), args.level)
     except LayoutError as error:
         print(f"FAIL check_floorplan could not run: {error}")
         print("0 passed, 1 failed")

@@ -66,18 +66,20 @@ def read_used(path, design):
     return used
 
 
-def read_settings(path):
-    text = Path(path).read_text()
-    kinds = re.search(r"^set spare_kinds \{(.*?)\}", text, re.S | re.M)
-    tie = re.search(r"^set spare_tie (\S+)", text, re.M)
-    flop = re.search(r"^set spare_flop (\S+)", text, re.M)
-    gate = re.search(r"^set spare_gate (\S+)", text, re.M)
+def read_settings(paths):
+    # A later file (a level's own settings) overrides an earlier one.
+    text = "\n".join(Path(path).read_text() for path in paths)
+    path = " ".join(paths)
+    kinds = re.findall(r"^set spare_kinds \{(.*?)\}", text, re.S | re.M)
+    tie = re.findall(r"^set spare_tie (\S+)", text, re.M)
+    flop = re.findall(r"^set spare_flop (\S+)", text, re.M)
+    gate = re.findall(r"^set spare_gate (\S+)", text, re.M)
     if not kinds or not tie or not flop or not gate:
         raise LayoutError(f"{path}: no spare_kinds, spare_tie, spare_flop or spare_gate")
-    words = kinds.group(1).split()
+    words = kinds[-1].split()
     if len(words) % 2:
         raise LayoutError(f"{path}: spare_kinds is not a list of cells and counts")
-    return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}, tie.group(1), flop.group(1), gate.group(1)
+    return {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}, tie[-1], flop[-1], gate[-1]
 
 
 def read_leakage(paths, names):
@@ -103,7 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description="List the routed block's spare cells by kind and cluster, and hold them to the plan.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True, help="the cluster table written when the spares were inserted")
-    parser.add_argument("--settings", required=True, help="the block's flow settings")
+    parser.add_argument("--settings", nargs="+", required=True, help="the level's flow settings, after any that it sources")
     parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
     parser.add_argument("--used", help="the table of spares taken by a metal-only change (reports/spares_used.tsv)")
     args = parser.parse_args()

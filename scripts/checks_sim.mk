@@ -34,7 +34,7 @@ four-state:
 	  --harness tests/four_state/four_state_tb.sv \
 	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl)" \
 	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist)" \
-	  --work $(CHECKS_DIR)/four_state --sdc constraints/func.sdc $(FOUR_STATE_FLAGS)
+	  --work $(CHECKS_DIR)/four_state --sdc $(CONSTRAINTS_DIR)/func.sdc $(FOUR_STATE_FLAGS)
 
 # STALE PASS OWNER
 # A lane read on a bank whose epoch pass ended while the bank gate was closed.
@@ -54,7 +54,7 @@ OPENROAD ?= openroad
 POWER_NETLIST ?= $(PNR_DIR)/final.v
 POWER_SPEF ?= $(PNR_DIR)/final.spef
 POWER_DEF ?=
-POWER_SDC ?= constraints/func.sdc
+POWER_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
 POWER_FLAGS ?=
 POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(KIT_SOURCE)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))

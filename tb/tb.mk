@@ -1,21 +1,24 @@
 # TESTBENCH
 -include tools/sim.mk
 
+# The tree's bench and RTL, or a level's made copy of them (TB_ROOT).
+TB_ROOT ?= .
 TB_DIR := $(BUILD)/tb
 TB_TOP := hiz_cull_tb
-TB_SOURCES := tb/hiz_tb_pkg.sv tb/hiz_cull_tb.sv
-TB_INCLUDES := tb/hiz_tb_traffic.svh tb/hiz_tb_runs.svh tb/models/macro_activity.svh
-TB_RTL = $(shell sed -e 's://.*::' -e '/^[+-]/d' rtl/hiz_cull.f)
+TB_SOURCES := $(TB_ROOT)/tb/hiz_tb_pkg.sv $(TB_ROOT)/tb/hiz_cull_tb.sv
+TB_INCLUDES := $(addprefix $(TB_ROOT)/tb/,hiz_tb_traffic.svh hiz_tb_runs.svh models/macro_activity.svh)
+TB_RTL = $(shell sed -e 's://.*::' -e '/^[+-]/d' $(TB_ROOT)/rtl/hiz_cull.f)
 TB_MODELS := $(wildcard tb/models/*.v)
 TB_ALL = $(TB_RTL) $(TB_MODELS) tb/kit_cells.sv $(TB_SOURCES)
-# The core period from the functional constraints, in ns.
-TB_PERIOD_NS := $(shell awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { printf "%.3f", $$5 / 1000 }' constraints/func.sdc)
+# The core period from the level's functional constraints, in ns.
+TB_PERIOD_NS := $(shell awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { printf "%.3f", $$5 / 1000 }' $(CONSTRAINTS_DIR)/func.sdc)
 ifeq ($(TB_PERIOD_NS),)
-$(error constraints/func.sdc gives no period for clk)
+$(error $(CONSTRAINTS_DIR)/func.sdc gives no period for clk)
 endif
 
-# Runs as design.json lists them, one word each with commas between plusargs.
-TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+# Runs as the level's design description lists them, one word each with commas between plusargs.
+TB_DESIGN ?= design.json
+TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("$(TB_DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
 TB_RESET_RUNS := test=reset_core test=reset_ahb test=reset_both
 TB_SEEDS := 1 2 3
 
@@ -38,7 +41,7 @@ sim:
 	for run in $(TB_RUNS); do \
 	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
 	  log=$(TB_DIR)/sim/$$(echo $$run | tr ',=' '_-').log; \
-	  $(call SIM_BENCH,$(TB_TOP),$(TB_DIR)/sim/cache) -Itb $(TB_ALL) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(call SIM_BENCH,$(TB_TOP),$(TB_DIR)/sim/cache) -I$(TB_ROOT)/tb $(TB_ALL) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  $(call tb_judge,$$log,$$run); \
 	done; \
 	exit $$failed
@@ -51,7 +54,7 @@ sim-random-start:
 	for seed in $(TB_SEEDS); do \
 	  for run in $(TB_RESET_RUNS); do \
 	    log=$(TB_DIR)/random/$$(echo $$run | tr ',=' '_-')_start$$seed.log; \
-	    $(call SIM_BENCH,$(TB_TOP),$(TB_DIR)/random/cache) $(call SIM_RANDOM_START,$$seed) -Itb $(TB_ALL) \
+	    $(call SIM_BENCH,$(TB_TOP),$(TB_DIR)/random/cache) $(call SIM_RANDOM_START,$$seed) -I$(TB_ROOT)/tb $(TB_ALL) \
 	      +$$run +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	    $(call tb_judge,$$log,$$run start $$seed); \
 	  done; \
@@ -60,9 +63,9 @@ sim-random-start:
 
 # Verilator, as sign-off builds the bench
 TB_VERILATOR := $(TB_DIR)/verilator/V$(TB_TOP)
-TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module $(TB_TOP) -Itb
+TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module $(TB_TOP) -I$(TB_ROOT)/tb
 
-$(TB_VERILATOR): $(TB_ALL) $(TB_INCLUDES) rtl/hiz_cull.f
+$(TB_VERILATOR): $(TB_ALL) $(TB_INCLUDES) $(TB_ROOT)/rtl/hiz_cull.f
 	@mkdir -p $(TB_DIR)/verilator
 	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_DIR)/verilator $(TB_ALL) > $(TB_DIR)/verilator/build.log 2>&1 \
 	  || { tail -20 $(TB_DIR)/verilator/build.log; exit 1; }
@@ -82,7 +85,7 @@ sim-verilator: $(TB_VERILATOR)
 # Verilator from random flop contents, for the reset runs
 TB_VERILATOR_X := $(TB_DIR)/verilator-x/V$(TB_TOP)
 
-$(TB_VERILATOR_X): $(TB_ALL) $(TB_INCLUDES) rtl/hiz_cull.f
+$(TB_VERILATOR_X): $(TB_ALL) $(TB_INCLUDES) $(TB_ROOT)/rtl/hiz_cull.f
 	@mkdir -p $(TB_DIR)/verilator-x
 	verilator $(TB_VERILATOR_FLAGS) --x-initial unique --x-assign unique --Mdir $(TB_DIR)/verilator-x $(TB_ALL) \
 	  > $(TB_DIR)/verilator-x/build.log 2>&1 || { tail -20 $(TB_DIR)/verilator-x/build.log; exit 1; }
@@ -104,7 +107,7 @@ TB_TWO_LANES_DIR := $(BUILD)/tb-two-lanes
 TB_TWO_LANES := $(TB_TWO_LANES_DIR)/V$(TB_TOP)
 TB_TWO_LANES_RUNS := test=cases test=workload
 
-$(TB_TWO_LANES): $(TB_ALL) $(TB_INCLUDES) rtl/hiz_cull.f
+$(TB_TWO_LANES): $(TB_ALL) $(TB_INCLUDES) $(TB_ROOT)/rtl/hiz_cull.f
 	@mkdir -p $(TB_TWO_LANES_DIR)
 	verilator $(TB_VERILATOR_FLAGS) -DHIZ_LANES=2 --Mdir $(TB_TWO_LANES_DIR) $(TB_ALL) > $(TB_TWO_LANES_DIR)/build.log 2>&1 \
 	  || { tail -20 $(TB_TWO_LANES_DIR)/build.log; exit 1; }

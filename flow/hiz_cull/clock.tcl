@@ -165,9 +165,9 @@ puts "gated nets given a leaf buffer: $untreed"
 # LONG CLOCK WIRES
 # The builder can leave a trunk wire long enough to break the constraints' clock-path slew limit,
 # which the data repairs leave alone. Those wires get buffers here.
-set constraints [open constraints/func.sdc]
+set constraints [open $::env(PNR_FUNC_SDC)]
 if {![regexp {set clock_transition_limits \{([^\}]*)\}} [read $constraints] -> clock_limits]} {
-  flow_fail "constraints/func.sdc sets no clock_transition_limits"
+  flow_fail "$::env(PNR_FUNC_SDC) sets no clock_transition_limits"
 }
 close $constraints
 set clock_slew_limit [dict get $clock_limits SS]

@@ -18,9 +18,9 @@ puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before]
 # read a few ps low on some leaf nets once routed. Here the routed wires are extracted, and the
 # driver of every clock pin within the margin of the limit takes the next larger buffer or gate of
 # its kind. The final extraction, after fill, reads up to 3 ps above this one.
-set constraints [open constraints/func.sdc]
+set constraints [open $::env(PNR_FUNC_SDC)]
 if {![regexp {set clock_transition_limits \{([^\}]*)\}} [read $constraints] -> clock_limits]} {
-  flow_fail "constraints/func.sdc sets no clock_transition_limits"
+  flow_fail "$::env(PNR_FUNC_SDC) sets no clock_transition_limits"
 }
 close $constraints
 set clock_slew_limit [expr {[dict get $clock_limits SS] - $clock_slew_margin}]

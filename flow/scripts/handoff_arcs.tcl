@@ -3,12 +3,12 @@
 # takes every chain, scan_en against both clocks and the two resets.
 set arc_mode $::env(HANDOFF_MODE)
 if {$arc_mode eq "func"} {
-  set constraints [open constraints/func.sdc]
+  set constraints [open $::env(PNR_FUNC_SDC)]
   set text [read $constraints]
   close $constraints
   foreach clock {clk hclk} {
     if {![regexp "create_clock -name $clock -period (\\S+)" $text -> clock_period($clock)]} {
-      error "constraints/func.sdc: no period for $clock"
+      error "$::env(PNR_FUNC_SDC): no period for $clock"
     }
   }
   set arc_clocks [list clk $clock_period(clk) hclk $clock_period(hclk)]

@@ -6,23 +6,26 @@ import sys
 from pathlib import Path
 
 
-def settings_sections(path, names):
-    text = Path(path).read_text()
+def settings_sections(paths, names):
+    # A later settings file sets only what differs from an earlier one, so a section is the
+    # text of that section in every file that has it.
     sections = {}
-    for block in re.split(r"\n(?=# [A-Z][A-Z ]+\n)", "\n" + text):
-        match = re.match(r"\n?# ([A-Z][A-Z ]+)\n", block)
-        if match:
-            sections[match.group(1)] = block
+    for path in paths:
+        text = Path(path).read_text()
+        for block in re.split(r"\n(?=# [A-Z][A-Z ]+\n)", "\n" + text):
+            match = re.match(r"\n?# ([A-Z][A-Z ]+)\n", block)
+            if match:
+                sections[match.group(1)] = sections.get(match.group(1), "") + block
     missing = [name for name in names if name not in sections]
     if missing:
-        raise ValueError(f"{path} has no section {', '.join(missing)}")
+        raise ValueError(f"{' '.join(paths)} has no section {', '.join(missing)}")
     return [sections[name] for name in names]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write a stage's content stamp, and touch it only when it changes.")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--sections", nargs="*", default=[], help="sections of the settings that the stage reads")
     parser.add_argument("--files", nargs="*", default=[], help="scripts and inputs that the stage reads")
     args = parser.parse_args()

@@ -1,0 +1,7 @@
+# The four-lane block's settings, with only what the two-lane floorplan derives set again
+# (floorplan notes, Two-lane derivative).
+source flow/hiz_cull/setup.tcl
+
+# FLOORPLAN
+set core_side 179.28                 ;# 664 rows, 3320 sites
+set channel_width 22.68              ;# one lane in each channel

@@ -1,0 +1,27 @@
+# TWO-LANE DERIVATIVE
+# Release 1.6's function with two cull lanes at 909 ps, laid out by the flow on its own
+# floorplan. Its sources are the tree with release 1.6's patch and the lane count's patch,
+# made in build/hiz_cull_l2/src; the top module stays hiz_cull.
+BUILD := build/hiz_cull_l2
+FINAL_DIR := $(BUILD)/pnr
+SPARES_USED :=
+SPARE_GROUPS_ON :=
+
+ECO_DIR := $(BUILD)
+ECO_LEVEL_PATCHES := levels/hiz_cull_l2/lanes.patch
+SYNTH_FILE_LIST := $(BUILD)/src/rtl/hiz_cull.f
+SYNTH_SDC := constraints/hiz_cull_l2/func.sdc
+TB_ROOT := $(BUILD)/src
+
+CONSTRAINTS_DIR := constraints/hiz_cull_l2
+PNR_SDC := constraints/hiz_cull_l2/flow.sdc
+POWER_SOURCES := signoff/hiz_cull_l2.power.toml
+SIGNOFF_CONFIG := signoff/hiz_cull_l2.toml
+LEVEL_DESIGN := levels/hiz_cull_l2/design.json
+
+# What CI and make checks run at this level besides the common lists.
+LEVEL_CI := ci-function ci-flow ci-equiv ci-early latency-stream
+LEVEL_CHECKS := latency-stream
+TB_DESIGN := levels/hiz_cull_l2/design.json
+PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_cull_l2/setup.tcl
+PNR_BASE_BLOCK_DIR := flow/hiz_cull
