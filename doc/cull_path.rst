@@ -77,10 +77,11 @@ register is named by the cycle in which its output is used.
      - ``cull_retire``
      - ``alloc_valid`` is high.
 
-A record that has one window and finds the walker free therefore raises ``alloc_valid``
-10 cycles after it was accepted, and its window is issued 8 cycles before it leaves.
-With two lanes a window of two rows takes two cycles (one row a cycle), which gives 11
-cycles for a primitive of 2 x 2 own tiles.
+A record that has one window and finds the walker free therefore has ``alloc_valid`` high
+in C10, and its window is issued 8 cycles before it leaves. Its latency is 9 cycles. The
+latency is counted as the figure ``cull_latency_cycles`` is, from the edge that accepts the
+record to the edge that raises ``alloc_valid``. With two lanes a window of two rows takes two
+cycles (one row a cycle), so a primitive of 2 x 2 own tiles takes one cycle more, 10 cycles.
 
 Every record takes at least one walker cycle. Commands, boxes that are too large or
 malformed, and primitives whose mask needs no lane (``no_cull``, a function without a
@@ -208,8 +209,8 @@ Throughput and latency
      - Four lanes
      - Two lanes
    * - Acceptance to ``alloc_valid``, one window, walker free
-     - 10 cycles
-     - 10 cycles (one row), 11 (two rows)
+     - 9 cycles
+     - 9 cycles (one row), 10 (two rows)
    * - Windows issued per cycle
      - 1
      - 1 row of a window
@@ -219,21 +220,49 @@ Throughput and latency
    * - Records per cycle, one window each
      - 1
      - 1 (one row), 0.5 (two rows)
-   * - Window issue to ``alloc_valid``
+   * - Window issue to departure, no backpressure
      - 8 cycles
      - 8 cycles
 
 The walker takes the next record in the cycle that issues the last token of the current
-one, so records follow each other without a bubble. A stream of primitives of two rows
-with two lanes arrives faster than the walker can take it, so the queue fills and the
-latency of later records grows. The latency limit then holds only for a stream whose
-records take one walker cycle each.
+one, so records follow each other without a bubble. With two lanes a primitive of two rows
+takes two walker cycles, and a stream of them offered once a cycle arrives faster than the
+walker can take it. The queue fills and the latency of later records grows until the queue
+is full. The 12-cycle limit therefore holds with two lanes for primitives offered at no more
+than the tile-test rate, one four-tile primitive every second cycle, with no reload pending
+and no backpressure.
 
-These figures were seen in a smoke test of the cull path with a behavioural model of the
-cull rule (random records, backpressure, bank holds, writer stalls, tracker hits and gated
-clocks). A stream of one-window primitives gave 10 cycles, and 8 x 8 boxes gave 3,980
-tile tests per 1,000 cycles with four lanes and 1,995 with two. They are not the project
-testbench's figures.
+We measured the latency at the ports on the RTL at 909 ps with the own check
+``latency-stream`` (``make LEVEL=hiz_cull_l2 latency-stream``). With two lanes a primitive
+of 2 x 2 own tiles took 10 cycles, alone and in a stream of 400 offered every second cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitives, two lanes
+     - Offered
+     - Latency
+   * - 8 of 2 x 2 own tiles
+     - one at a time
+     - 10 cycles each
+   * - 400 of 2 x 2 own tiles
+     - every second cycle
+     - 10 cycles each
+   * - 400 of 2 x 2 own tiles
+     - every cycle
+     - 10 rising to 128 cycles, the check fails
+   * - 400 of 2 x 1 own tiles
+     - every cycle or every second cycle
+     - 9 cycles each
+
+The last row came from a copy of the check's testbench with its boxes cut to one row. The
+four-lane figure came from the check's driver on release 1.6's sources at 833 ps, where 2 x 2
+own tiles took 9 cycles alone and offered every cycle.
+
+The throughput figures were seen in a smoke test of the cull path with a behavioural model
+of the cull rule (random records, backpressure, bank holds, writer stalls, tracker hits and
+gated clocks). There 8 x 8 boxes gave 3,980 tile tests per 1,000 cycles with four lanes and
+1,995 with two. They are not the project testbench's figures.
 
 Clocks
 ------

@@ -200,6 +200,48 @@ CULLS 0); lane reads in bank 0: 1, pass_own stale at a read: yes``. With the fix
 mask 0 after the bank's lane-read assertion. The check also fails on a build error, a stop
 without a verdict, a simulator exit after a pass, a failed assertion and a time-out.
 
+Latency over a stream
+---------------------
+
+With two lanes a primitive of 2 x 2 own tiles takes two walker cycles, so the testbench's
+steady stream of such boxes at one record a cycle outruns the walker, and the testbench takes
+the latency from isolated primitives only. For two lanes the 12-cycle limit is read for
+primitives offered at no more than the tile-test rate, one four-tile primitive every second
+cycle. ``scripts/latency_stream.py`` (``make LEVEL=hiz_cull_l2 latency-stream``) measures
+that case on the two-lane RTL through the ports alone
+(``tests/latency_stream/latency_stream_tb.sv``).
+
+The testbench instantiates ``hiz_cull`` with its default lane count, releases both resets,
+waits for the scrub and sets ``CTRL.ENABLE`` with ``PARITY`` 0. ``alloc_ready`` stays high
+and no reload is sent. It offers 8 primitives one at a time and then a stream of 400, each
+offered two cycles after the one before it was accepted (``--interval``). Each box covers two
+own columns and two rows, so its four tiles fall in distinct banks. Both alignments of ``x0``
+occur, with LESS or GREATER and no depth write. Every record must leave in order and
+unchanged, with the survive mask of its own tiles, since every state is invalid after the
+scrub. The latency is counted as ``cull_latency_cycles`` is, from the edge that accepts the
+record to the first cycle of ``alloc_valid``. The limit is the level's locked limit for that
+figure (12 cycles), which the driver reads and hands to the testbench.
+
+At 909 ps every record took 10 cycles, in the stream and alone:
+
+.. code-block:: text
+
+   PASS latency stream: largest 10 cycles over 400 four-tile primitives at an interval of 2 and 10 over 8 isolated ones, 2 lanes, limit 12; stream latencies, cycles:records 10:400
+
+With ``LATENCY_FLAGS=--interval=1`` the same primitives are offered once a cycle. The queue
+fills and the check fails as it should, with exit code 1 from the driver:
+
+.. code-block:: text
+
+   FAIL latency stream: largest 128 cycles over 400 four-tile primitives at an interval of 1 and 10 over 8 isolated ones, 2 lanes, limit 12; stream latencies, cycles:records 119 values, 10 to 128 (build/hiz_cull_l2/checks/latency_stream/latency_stream_interval1.log)
+
+The driver also fails on a stop without a verdict, a result line without its figures, a
+record count other than the stream's, a simulator exit after a pass, a failed assertion, a
+time-out and a limits file without the figure. It was seen to fail on a simulator command
+that printed nothing, on one that printed a passing line without figures, on a pass with exit
+code 3, on a limits file without the figure and on a limit of 9 cycles. The run takes about a
+second.
+
 Clock-slew rule
 ---------------
 
@@ -346,6 +388,8 @@ Target                     Runs on                                Variables
 ``make four-state``        the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
                                                                   ``FOUR_STATE_FLAGS=--break``
 ``make pass-stale``        the RTL                                none
+``make latency-stream``    the RTL at ``LEVEL=hiz_cull_l2``       ``LATENCY_FLAGS=--interval=1``,
+                                                                  ``LATENCY_LIMITS``
 ``make power-ratio``       ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``,
                                                                   ``POWER_DEF``, ``POWER_FLAGS``
 ``make power-breakdown``   the power check's dumps                ``POWER_NETLIST``, ``POWER_SPEF``,

@@ -7,7 +7,7 @@ CHECKS_KIT_MODELS ?= $(KIT_SOURCE)/verilog/stdcell
 CHECKS_MACRO_MODELS := tb/models
 CHECKS_FILE_LIST ?= rtl/hiz_cull.f
 
-.PHONY: scan-shift four-state pass-stale
+.PHONY: scan-shift four-state pass-stale latency-stream
 
 # SCAN SHIFT
 # The placed netlist by default; the routed one with SCAN_NETLIST=$(PNR_DIR)/final.v.
@@ -46,6 +46,22 @@ pass-stale:
 	  --harness tests/pass_stale/pass_stale_tb.sv \
 	  --sim-command "$(call CHECKS_SIM_RTL,pass_stale_tb,$(CHECKS_DIR)/pass_stale/cache)" \
 	  --work $(CHECKS_DIR)/pass_stale --period-ns $(TB_PERIOD_NS)
+
+# LATENCY OVER A STREAM
+# Four-tile primitives offered every second cycle, the tile-test rate of two lanes, against
+# the latency limit in the level's locked limits. LATENCY_FLAGS=--interval=1 offers one a
+# cycle, which outruns the walker and must fail.
+LATENCY_LIMITS ?= signoff/$(LEVEL).limits.toml
+LATENCY_FLAGS ?=
+
+latency-stream: eco-src
+	@test -n "$(SIM)" || { echo "FAIL latency stream: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
+	@test -n "$(TB_PERIOD_NS)" || { echo "FAIL latency stream: no core period, tb/tb.mk reads it"; exit 1; }
+	$(PYTHON) scripts/latency_stream.py --file-list $(CHECKS_FILE_LIST) \
+	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
+	  --harness tests/latency_stream/latency_stream_tb.sv \
+	  --sim-command "$(call CHECKS_SIM_RTL,latency_stream_tb,$(CHECKS_DIR)/latency_stream/cache)" \
+	  --work $(CHECKS_DIR)/latency_stream --period-ns $(TB_PERIOD_NS) --limits $(LATENCY_LIMITS) $(LATENCY_FLAGS)
 
 # IDLE POWER RATIO
 # The routed netlist with its SPEF by default. Before routing:
