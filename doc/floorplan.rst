@@ -168,7 +168,9 @@ The feed points for sign-off stand on the M7 straps on a 40 um pitch. VDD starts
 edges. An offset of 20 um north as well left VSS with 16 points (run 009), and one of 20 um
 south left VDD 31 um from the queue macros at the north edge (run 010).
 ``scripts/feed_points.py`` writes them into ``signoff/power.toml`` from the placed DEF and fails
-if any point is off a strap of its net.
+if any point is off a strap of its net. It centres the array on the core, which gives these
+points here and keeps the outer rows and columns as near the edges on a smaller core (Two-lane
+derivative).
 
 Clock trees
 -----------
@@ -798,6 +800,110 @@ enable of every spare gate that a TIEHI drives off its net in memory
 (``flow/scripts/spare_gates.tcl``), and the database and netlist are never written from such a
 session. Sign-off times those gates itself.
 
+Two-lane derivative
+-------------------
+
+``hiz_cull_l2`` is the block with two cull lanes on a floorplan of its own, a core of 179.28 um
+(664 rows, 3,320 sites) in a die of 183.60 um. Its settings (``flow/hiz_cull_l2/setup.tcl``)
+take the four-lane ones and set again only the core side and the channel width, so macros,
+pins, grid and keep-outs follow the rules above. The four-lane plan already puts banks 0 and 3
+on either side of the west channel and banks 1 and 2 on either side of the east one. Lane 0
+therefore takes the west channel and lane 1 the east one, each with the state macros of its two
+banks at its foot.
+
+Width budget
+~~~~~~~~~~~~
+
+The width binds, not the height. The floorplan script starts each column on the first site
+after the one west of it, so a bank column ends 0.02 um short of a site and three such gaps
+remain. From west to east, in core coordinates:
+
+============== ============ ============ ==========================================
+Column         179.28 core  177.12 core  Contents
+============== ============ ============ ==========================================
+West           17.28        17.28        reload ingest and reduction tree
+Bank 0         16.72        16.72        four summary macros, MY
+West channel   23.33        23.33        lane 0, state macros 0 and 3 at the foot
+Bank 3         16.72        16.72        four summary macros, R0
+Spine          30.24        30.24        queue, walker, interlock, crossbar, writer,
+                                         AHB slave and registers
+Bank 1         16.72        16.72        four summary macros, MY
+East channel   23.33        23.33        lane 1, state macros 1 and 2 at the foot
+Bank 2         16.72        16.72        four summary macros, R0
+East           18.16        16.00        retire and output skid buffer
+============== ============ ============ ==========================================
+
+Everything west of the east region takes 161.12 um, gaps included, and the east region takes
+what is left. Rows shorter than 14 um get no tap, so an edge region must keep at least 14 um of
+row beside the 1.62 um halo. The east region keeps 16.54 um at 179.28 um and 14.38 um at
+177.12 um, and the west region 15.66 um on both. 177.12 um is the smallest core on the 2.16 um
+grid at which the floorplan stands, since 174.96 um would leave the east region 12.22 um of row
+and the floorplan stage stops. The four-lane channels of 25.38 um would leave 12.44 um on a
+179.28 um core.
+
+Each channel now holds one lane, so it narrows. The state macros stay back to back at its foot
+(2 x 8.36 um, 0.54 um apart), and the floorplan check holds 3 um clear in front of every macro's
+pin edge. A first placement with 22.68 um channels failed that check for the four state macros
+and the lowest summary macro of each bank, whose gaps were 2.71 and 2.72 um. The channel is
+therefore 23.328 um (432 sites), the narrowest that gives gaps of at least 3.03 um on each
+side. Above the state macros it keeps 20.09 um of rows between the halos, against 22.14 um for
+two lanes.
+
+A bank column is four 42.0 um macros with three gaps of 0.48 um, 169.44 um in all, and stands
+flush with the north edge. It leaves 9.84 um of rows under it at 179.28 um and 7.68 um at
+177.12 um, and its lowest macro reaches 32.16 um and 34.32 um below the top of the state macros
+beside it. The queue stacks stand against the north edge of the spine as in the four-lane block.
+
+If the core came out smaller than 177.12 um, we would rearrange the columns rather than change
+the utilization. The bank columns are fixed by their macros and the channels by the state
+macros and their pin gaps, so the width would come first from the west region, which has
+1.62 um above its row minimum, and then from the spine, whose queue stacks stand 12.44 um apart
+and bring their supply load closer together as it narrows.
+
+Feed points for the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/feed_points.py`` fits as many VDD columns across the core as the 40 um pitch allows
+and centres them, then moves the first column to the nearest VDD strap from which every point
+of both nets lands on a strap of its net. The rows keep the columns' margin from the south
+edge, so the points form a square array, and VSS stands 20 um east of VDD in the same rows. Up
+to release 1.6 the script started 10 um inside the core and stopped 10 um short of the far
+edge. Both rules give the same points on the 181.44 um core, so ``signoff/power.toml`` is
+unchanged. On 179.28 um the old margin dropped the row and column at 172.16 um and left the top
+row 49.28 um below the north edge, where the queue stacks and the tops of the bank columns
+stand. A gap of 29 um at that edge held the four-lane block's worst VDD drop in run 010 (4.10%).
+
+==================================== ============== ============== ==============
+Feed points                          181.44 core    179.28 core,   179.28 core,
+                                                    10 um margin   centred
+==================================== ============== ============== ==============
+VDD points                           25             16             25
+VSS points                           20             16             20
+Outer VDD columns, west and east     10.00, 11.44   10.00, 49.28   10.00, 9.28
+Outer rows, south and north          10.00, 11.44   10.00, 49.28   10.00, 9.28
+Outer VSS columns, west and east     30.00, 31.44   30.00, 29.28   30.00, 29.28
+==================================== ============== ============== ==============
+
+Distances are in um from the core edge. The derivative's file
+(``signoff/hiz_cull_l2.power.toml``, written by ``make LEVEL=hiz_cull_l2 power-sources``) holds
+the same coordinates as release 1.6's, because both cores start 2.16 um from the die corner on
+the same strap grid. On a 177.12 um core the rule would keep these points, with the east column
+and the north row 7.12 um inside the core.
+
+The floorplan check holds every level to the four-lane block's edge distances (``feed edges``).
+It reads that block's core side from the first settings file, which every level's settings
+source, and centres the feeds on it as the script does, which gives 11.44 um for the outer rows
+and VDD columns and 31.44 um for the VSS columns. It also fails when a net's feeds do not fill
+whole rows and columns 40 um apart. It passed on both levels' files and failed on a file made
+with the old margin on the derivative's placed layout, and on the derivative's file with one corner
+point taken out:
+
+.. code-block:: text
+
+   FAIL feed edges: VDD east column 49.28 um from the edge, limit 11.44; VDD north row 49.28 um
+        from the edge, limit 11.44; VSS north row 49.28 um from the edge, limit 11.44
+   FAIL feed edges: VDD grid lacks 1 of 25 points
+
 Checks
 ------
 
@@ -805,7 +911,8 @@ Checks
 Script                       Holds
 ============================ =========================================================
 check_floorplan.py           placed design and flow settings: outline, macros, pins,
-                             scan, layers, grid share and feed points
+                             scan, layers, grid share, feed points and their edge
+                             distances
 check_layers.py              routed DEF and GDS: nothing above M7, grid share of M6 and
                              M7 at most 25%, every feed point on a strap of its net
 check_utilization.py         placed design: 53% within one point

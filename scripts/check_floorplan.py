@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -469,7 +470,19 @@ def check_grid(checks, design, boxes, tech_pitch):
                       f"{share:.1f}% of {tracks} tracks under straps, limit {TRACK_SHARE_PCT:g}%")
 
 
-def check_feeds(checks, design, power_path):
+def feed_edge_limit(settings):
+    # The four-lane core sets the limit. Its feed columns are centred on the core and snapped to
+    # a VDD strap, so its outer columns and rows stand as far in as that snap leaves them.
+    side = float(settings["core_side"])
+    strap_offset = float(settings["m7_strap_offset"])
+    strap_pitch = float(settings["m7_strap_pitch"])
+    spare = side - math.floor(side / FEED_PITCH_UM) * FEED_PITCH_UM
+    places = [strap_offset + k * strap_pitch for k in range(int(spare / strap_pitch) + 1)]
+    near = min((place for place in places if place <= spare), key=lambda place: abs(place - spare / 2))
+    return max(near, spare - near), side
+
+
+def check_feeds(checks, design, power_path, reference):
     path = Path(power_path)
     if not path.is_file():
         checks.report("feed points", False, f"{path} not found")
@@ -504,6 +517,51 @@ def check_feeds(checks, design, power_path):
             problems.append(f"VSS offset ({dx:g}, {dy:g}) from VDD")
     checks.report("feed points", not problems, "; ".join(problems[:4]) or
                   f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS on M7 straps of their net")
+
+    check_feed_edges(checks, design, sources, reference)
+
+
+def check_feed_edges(checks, design, sources, reference):
+    # Each net's feeds must fill a grid whose outer rows and columns stand no farther from the
+    # core edge than the four-lane block's. VSS columns stand one offset further in.
+    limit, reference_side = feed_edge_limit(reference)
+    core_left = min(row[0] for row in design.rows)
+    core_bottom = min(row[1] for row in design.rows)
+    core = (core_left, core_bottom, design.die[2] - core_left, design.die[3] - core_bottom)
+    tolerance = round(0.005 * design.units)
+    problems = []
+    distances = []
+    for net, column_extra in (("VDD", 0.0), ("VSS", FEED_OFFSET_UM)):
+        points = {(round(x * design.units), round(y * design.units)) for _, x, y in sources.get(net, [])}
+        if not points:
+            problems.append(f"no {net} feeds")
+            continue
+        columns = sorted({x for x, _ in points})
+        rows = sorted({y for _, y in points})
+        missing = len(columns) * len(rows) - len(points)
+        if missing:
+            problems.append(f"{net} grid lacks {missing} of {len(columns) * len(rows)} points")
+        if any(abs(b - a - FEED_PITCH_UM * design.units) > tolerance for a, b in zip(rows, rows[1:])):
+            problems.append(f"{net} rows not {FEED_PITCH_UM:g} um apart")
+
+        edges = [
+            ("west", "column", columns[0] - core[0], column_extra),
+            ("east", "column", core[2] - columns[-1], column_extra),
+            ("south", "row", rows[0] - core[1], 0.0),
+            ("north", "row", core[3] - rows[-1], 0.0),
+        ]
+        for edge, line, distance, extra in edges:
+            allowed = round((limit + extra) * design.units)
+            if distance < 0:
+                problems.append(f"{net} {edge} {line} outside the core")
+            elif distance > allowed + tolerance:
+                problems.append(f"{net} {edge} {line} {distance / design.units:.2f} um from the edge, "
+                                f"limit {allowed / design.units:.2f}")
+        distances.append(f"{net} " + " ".join(f"{edge[0].upper()} {distance / design.units:.2f}"
+                                              for edge, _, distance, _ in edges))
+    checks.report("feed edges", not problems, "; ".join(problems[:4]) or
+                  f"{', '.join(distances)} um; limit {limit:.2f} um, VSS columns {limit + FEED_OFFSET_UM:.2f} um, "
+                  f"from the {reference_side:g} um four-lane core")
 
 
 def tech_rules(path):
@@ -552,6 +610,8 @@ def main():
         if not design.rows:
             raise LayoutError("the DEF has no rows")
         settings = read_settings(args.settings)
+        # Every level's settings start with the four-lane block's, which hold the feed reference.
+        reference = read_settings(args.settings[:1])
         rules = tech_rules(tech)
 
         core = check_outline(checks, design, masters)
@@ -561,7 +621,7 @@ def main():
         check_scan(checks, design, masters)
         check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
         check_grid(checks, design, boxes, rules)
-        check_feeds(checks, design, args.power)
+        check_feeds(checks, design, args.power, reference)
     except (LayoutError, OSError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan could not run: {error}")
         print(f"{checks.passed} passed, {checks.failed + 1} failed")

@@ -68,7 +68,7 @@ def main():
     parser.add_argument("--power", required=True, help="the sign-off file with power.sources")
     args = parser.parse_args()
 
-    checks = Checks({})
+    checks = Checks({}, "")
     try:
         platform = Path(args.platform)
         tech = platform / "lef" / "asap7_tech_1x_201209.lef"

@@ -4,4 +4,4 @@ source flow/hiz_cull/setup.tcl
 
 # FLOORPLAN
 set core_side 179.28                 ;# 664 rows, 3320 sites
-set channel_width 22.68              ;# one lane in each channel
+set channel_width 23.328             ;# one lane in each channel, pins 3 um clear of the state macros
