@@ -139,18 +139,19 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 # The committed pictures of the routed design: its cells by unit, and its routing. They read the
 # routed DEF by name rather than depend on the database, so that drawing them never starts a stage.
 PICTURE_DIR ?= $(BUILD)/pictures
-PICTURES := doc/images/layout.png doc/images/routing.png
+LEVEL_IMAGES ?= doc/images
+PICTURES := $(LEVEL_IMAGES)/layout.png $(LEVEL_IMAGES)/routing.png
 
 .PHONY: pictures
 pictures: layout-picture
 
 layout-picture: $(FINAL_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
-	mkdir -p doc/images $(PICTURE_DIR)
-	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DIR)/final.def --lef $(PNR_KIT_LEFS) --out doc/images/layout.png \
+	mkdir -p $(LEVEL_IMAGES) $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DIR)/final.def --lef $(PNR_KIT_LEFS) --out $(LEVEL_IMAGES)/layout.png \
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  > $(PICTURE_DIR)/layout_picture.log 2>&1 || { cat $(PICTURE_DIR)/layout_picture.log; exit 1; }
 	cat $(PICTURE_DIR)/layout_picture.log
-	PNR_DIR=$(FINAL_DIR) PNR_PICTURE=final PNR_PICTURE_OUT=doc/images/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	PNR_DIR=$(FINAL_DIR) PNR_PICTURE=final PNR_PICTURE_OUT=$(LEVEL_IMAGES)/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture.tcl \
 	  > $(PICTURE_DIR)/routing_picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/routing_picture.log; exit 1; }
 	for picture in $(PICTURES); do \

@@ -25,3 +25,4 @@ LEVEL_CHECKS := latency-stream
 TB_DESIGN := levels/hiz_cull_l2/design.json
 PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_cull_l2/setup.tcl
 PNR_BASE_BLOCK_DIR := flow/hiz_cull
+LEVEL_IMAGES := doc/images/hiz_cull_l2
