@@ -41,9 +41,9 @@ column names the run or check that first failed on it.
      - serious
      - Two lanes split by row parity: a one-row box of own columns 4 to 7 goes to one
        lane at one test a cycle with no bank conflict.
-     - Lane is ``c[0] ^ y[0]``. B0 with B3 and B1 with B2 face shared channels, so the
+     - Lane is ``c[0] ^ y[0]``. B0 with B3 and B1 with B2 each face one channel, so the
        floorplan serves two or four lanes.
-     - Not exercised: the block is built with four lanes (runs 003 and 004), and the testbench cannot set the parameter. The two-lane mapping is in the RTL and the floorplan's shared channels. No fault.
+     - ``make sim-two-lanes`` in CI since run 014 (2,000 tile tests per 1,000 cycles with two lanes), and sign-off's bench at ``hiz_cull_l2`` against the level's goal of 1,000 tile tests per lane per 1,000 cycles, in its first full pass. ``hiz_cull`` is built with four lanes (runs 003 and 004). No fault.
    * - R4
      - serious
      - Bypass only into an empty queue: back-to-back primitives go through the queue
@@ -380,3 +380,97 @@ requirement was eased. Run 026 holds the change's layout trials and run 027 the 
        hold margin, buffers a new net whose estimate comes within the slew or capacitance
        margin, and the spare check counts the TIEHI as used.
      - ``make handoff`` and the stage's reports on the release run; the spare check.
+
+Two-lane derivative
+-------------------
+
+The plan for release 1.7 adds a second level, ``hiz_cull_l2``: release 1.6's function with
+two lanes, at 909 ps, on an outline of its own, under limits locked for it. It was read for
+faults in ordinary operation, at limits, errors and mode changes and against the budgets,
+and each finding was checked against release 1.6's sources, scripts, documents and run
+records. The plan took every fix below before work on the level started. No requirement
+was eased. Where a covering test or run is not yet recorded, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The feed script keeps 10 um clear of each core edge. On a 179.28 um core the row and
+       column at 172.16 um fall inside that margin, so the level gets 16 VDD and 16 VSS
+       feeds instead of 25 and 20, and its top row ends 49 um below the queue pair and the
+       macro tops. Run 010 failed VDD at 4.10% with a gap of 29 um. The feed check tests
+       pitch, offset and strap only, and one target would write over release 1.6's feed
+       file.
+     - Feed points are derived for the level's outline, with no row or column farther
+       from an edge than at ``hiz_cull``. Each level has its own feed file, and the feed
+       check gets an edge rule.
+     - The level's feed file, 25 VDD and 20 VSS points; the floorplan check's feed edges,
+       seen to fail on a file made with the old margin; release 1.6's feed file unchanged
+       (floorplan notes, Two-lane derivative). Sign-off's ir in the level's first full
+       pass, not yet run.
+   * - D2
+     - serious
+     - Width binds. The four-lane columns, channels and edge regions take 181.38 of the
+       181.44 um core, so on a 179.28 um core the east region keeps 12.44 um of row beside
+       the halo, under the 14 um minimum, and the floorplan stage stops. A bank column is
+       169.44 um high, so height has room.
+     - The floorplan notes derive the width budget with one lane in each narrowed channel,
+       and say what gives way on a 177.12 um core.
+     - The level's floorplan stage and floorplan check at 179.28 um, and the width budget
+       at 179.28 and 177.12 um in the floorplan notes (Two-lane derivative). The check
+       failed a first placement with 22.68 um channels on the state macros' pin gaps, and
+       the channels became 23.328 um. A placement on the 179.28 um core measured 53.0% by
+       the utilization script. A pass of the check on the level is not recorded yet.
+   * - D3
+     - serious
+     - Both levels share one pending list. The own floorplan check keys its rows without a
+       level and fails on a stale row, and ``make release`` refuses any row. A miss of the
+       derivative therefore fails release 1.6's floorplan check in CI and its release,
+       and a row of one level excuses the other.
+     - Rows carry the level's name, the own checks key them by level, and each level's
+       release refuses only its own rows.
+     - ``make ci``, and release 1.6's ``make signoff`` on a clean clone with a
+       ``hiz_cull_l2`` row in the pending list. Not yet recorded.
+   * - D4
+     - serious
+     - With two lanes a 2 x 2 primitive takes two walker cycles, so four-tile primitives
+       offered in every cycle queue without bound. The locked bench measures isolated
+       primitives only, which says nothing of a stream at the rate the unit sustains.
+     - The latency limit is read for two lanes as holding for primitives offered no
+       faster than the tile-test rate (one 2 x 2 box every second cycle), and the
+       specification states it. An own check streams four-tile primitives every second
+       cycle.
+     - ``make latency-stream`` at ``hiz_cull_l2``, in CI: 10 cycles for 2 x 2 boxes alone
+       and in a stream of 400 every second cycle, and a failure at one a cycle (10 rising
+       to 128 cycles), in the own-check notes (Latency over a stream).
+   * - D5
+     - serious
+     - The flow links, reads the block settings and names the views' cell by one design
+       name, and the bench and power scripts read the 833 ps constraints. Named
+       ``hiz_cull_l2``, nothing links. Named ``hiz_cull``, the derivative takes the
+       four-lane floorplan, build folder and the metal stage's base.
+     - The level is kept apart from the top module in every make variable and script.
+     - Both levels built in one clean build folder, with release 1.5's base DEF kept
+       (sha256 bf4e450a), the level's views naming ``hiz_cull``, and the level's sources
+       and constraints apart from the four-lane ones. Not yet recorded.
+   * - D6
+     - minor
+     - The plan's 17,432 cells are the two-lane synthesis recorded in run 014, from the
+       RTL that releases 1.0 to 1.2 carry, not from release 1.6's. The 2 x 2 latency with
+       two lanes is given as 10 cycles by the bench and 11 by the cull-path notes. With
+       two lanes the booking-hold sweep moves the last beat over half a period of its box
+       sequence, not a whole one. The M7 share rises by about 0.3 points. CI takes about
+       twice as long.
+     - Figures attributed, one latency count, the sweep's reach listed, the share read
+       on the narrower core, and CI time measured at the first landing.
+     - The specification's size table, which attributes the figures; one count of 10
+       cycles in the cull-path notes (Pipeline, Throughput and latency). The sweep's reach
+       as a weakness, the M7 share and the CI time come with the level's first full pass,
+       not yet run.

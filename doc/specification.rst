@@ -13,6 +13,10 @@ their vias removed (signals on M2 to M7) at 1.2 GHz. About 21,000 synthesized ce
 (27,000 once the layout has added its buffers) and 24 SRAM macros time and route as one
 level in minutes, and a flat block needs no split of the IR-drop or port budgets.
 
+A second level, ``hiz_cull_l2``, is the same unit with two cull lanes at 909 ps on an
+outline of its own. It is described where it differs and in its own section (Two-lane
+level).
+
 What the unit shows at its ports and registers is given in the interface specification.
 This document gives the plan behind it: units, memories, pipeline, clocks, floorplan and
 power grid, with their sizes and margins.
@@ -116,8 +120,8 @@ Units
 The number of lanes is a parameter, 2 or 4. With four, lane ``l`` serves bank ``l``.
 With two, lane 0 serves banks 0 and 3 and lane 1 serves banks 1 and 2 (lane
 ``c[0] ^ y[0]``), so any horizontal or vertical pair of tiles reaches both lanes. The
-tile-test rate equals the number of lanes. The block is built with four lanes, the
-largest count allowed (run 012).
+tile-test rate equals the number of lanes. ``hiz_cull`` is built with four lanes, the
+largest count allowed (run 012), and ``hiz_cull_l2`` with two.
 
 Size as built
 ~~~~~~~~~~~~~
@@ -125,7 +129,11 @@ Size as built
 The plan put the unit at about 48,000 cells with four lanes before scan, tree and repair,
 against the requirement's estimate of about 50,000. The units came out smaller. The table
 gives the synthesized cells of run 014 (21,294 with the 24 macros), by the hierarchy that
-synthesis keeps, against the plan's figure for each unit.
+synthesis keeps, against the plan's figure for each unit. Two more columns give release
+1.6's RTL with four lanes (21,205 cells with the macros, of which 21,181 are the standard
+cells that run 027 records) and the first synthesis of ``hiz_cull_l2``, the same RTL with
+two lanes (17,200 with the macros, 17,176 standard cells). In those two columns the bank
+and queue rows include their macros, one cell each.
 
 .. list-table::
    :header-rows: 1
@@ -133,71 +141,108 @@ synthesis keeps, against the plan's figure for each unit.
    * - Unit
      - Plan
      - Run 014
-     - Why it differs
+     - Release 1.6
+     - ``hiz_cull_l2``
+     - Why run 014 differs from the plan
    * - Reload ingest
      - 3,000
      - 1,214
+     - 1,213
+     - 1,219
      - The stencil byte of each sample is dropped at the port, so the port register holds
        384 data bits, not 512. The tracker is 16 entries of tile, epoch, function and
        stale mark.
    * - Reduction tree
      - 6,000
      - 2,948
+     - 2,972
+     - 2,933
      - One comparator of each pair serves both the minimum and the maximum, so the two
        trees share their compares.
    * - Reload writer
      - 1,500
      - 179
+     - 182
+     - 184
      - It only sequences the bank's read and write. The state byte is merged in the bank.
    * - Summary banks, sequencer
      - 1,500
      - 1,130
+     - 896
+     - 804
      - as planned, for four banks
    * - Primitive queue
      - 3,000
      - 793
+     - 796
+     - 794
      - The queue's entries are in the four macros. Pointers, the input register and the
        bypass remain.
    * - Tile walker
      - 1,500
      - 741
+     - 756
+     - 700
      - No single cause. The plan's figure was a budget made before the RTL.
    * - Interlock and the glue between units
      - 1,500
      - 1,653
+     - 1,645
+     - 1,391
      - Synthesis merges the interlock into the top level, which also holds the root gate
        enables and the logic between units.
    * - Crossbar
      - 1,500
      - 1,630
+     - 1,649
+     - 1,511
      - as planned
    * - Cull lanes
      - 4 x 5,500
      - 4 x 1,730
+     - 4 x 1,753 to 1,766
+     - 1,935 and 1,967
      - The extreme of a linear plane over a quadrant lies at the corner that the slopes'
        signs pick, so one adder a quadrant serves instead of one for each corner.
    * - Mask and retire
      - 3,000
      - 2,990
+     - 2,990
+     - 2,715
      - as planned
    * - AHB-Lite slave and synchronizers
      - 1,000
      - 139
+     - 140
+     - 138
      - Bursts are taken as single transfers, and only 4 bits of write data are stored
        (5 from revision 3).
    * - Registers
      - 2,500
      - 910
+     - 900
+     - 885
      - Five 32-bit counters and the control, status and error registers
    * - Root clock gates
      - 
      - 21
+     - 24
+     - 24
      - 
 
 The layout adds scan, the clock tree, the ``scan_en`` tree, port buffers and hold and
 repair buffers, which bring the routed block to 25,261 standard cells (run 016). Four lanes
-is the largest count that the architecture allows and the nearest to the estimate, so no
-logic is added to reach it. With two lanes synthesis gives 17,432 cells.
+is the largest count that the architecture allows and the nearest to the estimate.
+
+Two lanes take 4,005 cells off release 1.6's synthesis. The lanes account for 3,140 of
+them, and most of the rest is in the retire stage, the top level and the crossbar, which
+keep logic for every lane. Each of the two lanes is about 190 cells larger than one of
+four. The estimate for ``hiz_cull_l2`` was the two-lane synthesis recorded in run 014,
+17,432 cells with the macros. That synthesis was made from the RTL that releases 1.0 to 1.2
+carry, before the bank gate of release 1.5 and ``COUNT_HOLD``, and is not a figure of
+release 1.6. ``hiz_cull_l2`` stands at about a third of the requirement's estimate, which
+the lane count moves most, and two lanes are within the count that the requirements allow.
+Neither level adds logic to reach a size.
 
 Each lane stands beside its banks, so the 64-bit summary and the state word travel only a
 few microns. The crossbar carries the tile offsets, the shared plane and the one-bit
@@ -206,7 +251,7 @@ verdicts, which are narrow.
 Cull path
 ---------
 
-Cycles count from the edge that accepts a record (C0):
+Cycles count from the cycle in which a record is accepted at the port (C0):
 
 .. list-table::
    :header-rows: 1
@@ -234,12 +279,25 @@ Cycles count from the edge that accepts a record (C0):
    * - C10
      - ``alloc_valid`` from the output register
 
-That leaves two cycles of the 12-cycle limit for primitives that find the walker free. A
-primitive queued behind one with several windows waits for it, so the latency is
-measured on a stream of primitives of up to four tiles in distinct banks (a box of at
-most 2 x 2 own tiles). The walker is the only stall point. Lanes, crossbar and mask
-stages never stall, and the walker issues only when the mask buffer and the output
-register have room.
+A primitive that finds the walker free therefore takes 9 cycles, counted as
+``cull_latency_cycles`` is, from the edge that accepts the record to the edge that raises
+``alloc_valid``. That leaves three cycles of the 12-cycle limit. A primitive queued behind
+one with several windows waits for it, so the latency is measured on a stream of primitives
+of up to four tiles in distinct banks (a box of at most 2 x 2 own tiles). The walker is the
+only stall point. Lanes, crossbar and mask stages never stall, and the walker sends a
+window only when the mask buffer and the output register have room.
+
+With two lanes a window is one row of two own columns, so a 2 x 2 box takes two walker
+cycles and the walker takes one such primitive every second cycle. A stream that offers
+four-tile primitives faster than that queues without bound, and no latency limit can hold
+for it. At ``hiz_cull_l2`` the 12-cycle limit therefore applies to primitives of up to four
+tiles in distinct banks, with no reload pending and no backpressure, that are offered no
+faster than the walker takes them. That is one cycle for each row of own tiles in the box,
+so a stream of 2 x 2 boxes at the tile-test rate of two tiles a cycle brings one box every
+second cycle. The cull-path notes give the cycle count of a 2 x 2 box with two lanes
+(Throughput and latency). The testbench's figure with two lanes comes from isolated
+primitives, so an own check (``make latency-stream`` at ``hiz_cull_l2``) streams 2 x 2
+boxes every second cycle and fails when one takes more than 12 cycles.
 
 Every port is registered on both sides, so ``alloc_ready`` and ``dep_ready`` fan out to a
 few flops only and no input reaches an output in the same cycle.
@@ -392,7 +450,7 @@ Clocks, resets and modes
      - Domain
    * - Core
      - ``clk``
-     - 833 ps
+     - 833 ps (909 ps at ``hiz_cull_l2``)
      - 10 ns
      - everything but the AHB slave
    * - AHB fabric
@@ -528,7 +586,8 @@ All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also a
    * - Item
      - Budget
    * - Core period
-     - 833 ps, setup uncertainty 27 ps, hold uncertainty 8 ps
+     - 833 ps at ``hiz_cull``, 909 ps at ``hiz_cull_l2``, setup uncertainty 27 ps, hold
+       uncertainty 8 ps
    * - Depth stream (west, from the far L2)
      - 455 ps input and output delay
    * - Primitive input (north, tiler adjacent)
@@ -544,29 +603,35 @@ All targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also a
    * - Core skew
      - at most 80 ps, across the root gates too
 
-Release 1.4 is a 1.2 GHz speed grade, and release 1.5 keeps its budgets. Releases 1.0 to
-1.3 ran the core clock at 909 ps with the same budgets otherwise.
+Release 1.4 is a 1.2 GHz speed grade, and releases 1.5 and 1.6 keep its budgets. Releases
+1.0 to 1.3 ran the core clock at 909 ps with the same budgets otherwise, and so does
+``hiz_cull_l2``, at the requirements' own period.
 
 With a 455 ps input delay and a registered port, a depth input has 833 - 455 - 27 = 351
-ps, less the OCV derate, to reach its flop, which is enough for the buffering of a
-200 um edge. The ``dep_ready`` and ``dep_ann_ready`` outputs take the same 455 ps, since
-they return to the same far L2. Clock-domain crossings are bounded by a datapath-only
-maximum delay of one core period.
+ps at ``hiz_cull`` (427 ps at ``hiz_cull_l2``), less the OCV derate, to reach its flop,
+which is enough for the buffering of a 200 um edge. The ``dep_ready`` and
+``dep_ann_ready`` outputs take the same 455 ps, since they return to the same far L2.
+Clock-domain crossings are bounded by a datapath-only maximum delay of one core period.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Shift mode leaves ``scan_en`` free, so the shift paths into SI, the capture paths into D
-and the ``scan_en`` tree into all 5,884 SE pins (5,636 flops and 248 clock gates) are timed
-at 10 ns. ``scan_en`` takes the 5 ns shift budget against each clock, so that every SE pin
-is timed against its own clock: chains 0 to 14 and the ``clk`` gates against ``clk``, chain
-15 and the ``hclk`` gates against ``hclk``. Its delay against one clock also reaches the
-other clock's registers. Those pairings keep a setup check at 10 ns, which they meet by
-over 4 ns, and lose the hold check, which would only compare the two trees' latencies.
+and the ``scan_en`` tree into every SE pin (5,884 at ``hiz_cull`` in run 014: 5,636 flops
+and 248 clock gates) are timed at 10 ns. ``scan_en`` takes the 5 ns shift budget against
+each clock, so that every SE pin is timed against its own clock: chains 0 to 14 and the
+``clk`` gates against ``clk``, chain 15 and the ``hclk`` gates against ``hclk``. Its delay
+against one clock also reaches the other clock's registers. Those pairings keep a setup
+check at 10 ns, which they meet by over 4 ns, and lose the hold check, which would only
+compare the two trees' latencies.
 
-The two modes hold 15 exceptions. The endpoint counts are those of sign-off's exceptions
-check in run 014, 6,840 in all, taken before release 1.4. Case analysis is not part of that
-count.
+The two modes hold 15 exceptions, the same at both levels. Every reset and crossing bound
+is one core period of the level, written *T* below: 833 ps at ``hiz_cull`` and 909 ps at
+``hiz_cull_l2``. The constraints of both levels are generated from one set of templates
+with the period of each level's limits. The endpoint counts are those of sign-off's
+exceptions check on ``hiz_cull`` in run 014, 6,840 in all, taken before release 1.4. Case
+analysis is not part of that count. ``hiz_cull_l2`` has fewer registers, and its counts
+will come from its first sign-off run, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -579,13 +644,13 @@ count.
      - func
      - Functional operation holds ``scan_en`` low. The SE pins are timed in shift mode.
      - not counted
-   * - ``set_max_delay 833 -ignore_clock_latency`` from ``rst_n`` and ``hresetn``
+   * - ``set_max_delay`` *T* ``-ignore_clock_latency`` from ``rst_n`` and ``hresetn``
      - func, shift
      - Both resets are asynchronous at the pins and enter two-flop synchronizers in both
        domains. The bound to the first stages replaces the capture clock's edge and
        latency, and no setup uncertainty applies. In func the arrival still holds the
        455 ps input delay, which counts from the clock arrival at a reference register,
-       so the path inside the block has 833 - 455 ps less that register's late clock
+       so the path inside the block has *T* - 455 ps less that register's late clock
        latency, and a deeper clock tree takes reset margin one for one. Shift gives the
        resets no input delay.
      - 4 in each mode
@@ -593,13 +658,13 @@ count.
      - func, shift
      - As above. An asynchronous input has no hold relation to either clock.
      - 4 in each mode
-   * - ``set_max_delay 833 -ignore_clock_latency`` from ``hclk`` to ``clk``
+   * - ``set_max_delay`` *T* ``-ignore_clock_latency`` from ``hclk`` to ``clk``
      - func
      - The request and acknowledge toggles cross through two-flop synchronizers, and the
        held request and read data are sampled only after the synchronized toggle. Every
        path between the clocks gets a datapath bound of one core period.
      - 201
-   * - ``set_max_delay 833 -ignore_clock_latency`` from ``clk`` to ``hclk``
+   * - ``set_max_delay`` *T* ``-ignore_clock_latency`` from ``clk`` to ``hclk``
      - func
      - As above.
      - 35
@@ -607,12 +672,14 @@ count.
      - func
      - As above. The clocks are asynchronous, so no hold relation exists.
      - 201 and 35
-   * - ``set_max_delay 833 -ignore_clock_latency`` from the ``hclk`` registers to ``clk``
+   * - ``set_max_delay`` *T* ``-ignore_clock_latency`` from the ``hclk`` registers to
+       ``clk``
      - shift
      - The functional crossings in the capture cycles, as in func. The bound starts at the
        registers, so that ``scan_en`` is not bounded as a crossing.
      - 200
-   * - ``set_max_delay 833 -ignore_clock_latency`` from the ``clk`` registers to ``hclk``
+   * - ``set_max_delay`` *T* ``-ignore_clock_latency`` from the ``clk`` registers to
+       ``hclk``
      - shift
      - As above.
      - 34
@@ -643,13 +710,29 @@ crossing bounds started at the clocks, which would have put ``scan_en`` under th
 bound, and they now start at the registers with the same 200 and 34 endpoints.
 
 The layout flow times functional mode with ``scan_en`` free and gives ``scan_en`` the
-shift mode's delays. It adds four multicycle paths from ``scan_en``, 12 core cycles
-(9,996 ps, the most that fits in 10 ns) and 4 fabric cycles for setup, with hold at the
-launch edge (11 and 3 cycles), so that repair sees the shift mode's checks. It also cuts
-``scan_en`` against one clock at the other clock's registers, which the functional 833 ps
-bound would otherwise take. Sign-off does not read these, and its shift mode times the same
-paths at 10 ns with no multicycle. That shift-mode check is the proof that the layout's
-multicycles rest on, and run 014 gives its worst ``scan_en`` paths at each corner.
+shift mode's delays. It adds four multicycle paths from ``scan_en``, so that repair sees
+the shift mode's checks. For setup they take the most whole cycles that fit in the 10 ns
+shift period, and for hold they go back to the launch edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk``, setup and hold
+     - ``hclk``, setup and hold
+   * - ``hiz_cull`` (833 ps)
+     - 12 (9,996 ps) and 11
+     - 4 and 3
+   * - ``hiz_cull_l2`` (909 ps)
+     - 11 (9,999 ps) and 10
+     - 4 and 3
+
+It also cuts ``scan_en`` against one clock at the other clock's registers, which the
+functional bound of one core period would otherwise take. Sign-off does not read these, and
+its shift mode times the same paths at 10 ns with no multicycle. That shift-mode check is
+the proof that the layout's multicycles rest on. Run 014 gives its worst ``scan_en`` paths
+at each corner, and run 027 timed them again for release 1.6. For ``hiz_cull_l2`` the check
+is part of the level's first sign-off run, which has not been made yet.
 
 Floorplan
 ---------
@@ -691,6 +774,15 @@ gives 53.7%, and the next one up, 183.60 um, gives 52.4%, below the target, so t
 um2. The outline was fixed at RTL freeze (run 013) and is held as a goal on the die area
 by the specification's limits.
 
+``hiz_cull_l2`` keeps this arrangement with one lane in each channel: L0 between B0 and B3,
+L1 between B1 and B2, each with its two state macros at its foot. The pin edges are
+unchanged. Width rather than height limits the smaller core, so the floorplan notes derive
+its width budget and channels (Two-lane derivative). In a placement of the level the
+standard cells took 3,291 um2 and the taps 171 um2, which with the macros is 53.0% of a
+179.28 um core (32,141 um2). The core steps on either side, 177.12 and 181.44 um, would
+give 54.3% and 51.8%. The level's outline is fixed at its own RTL freeze and then joins its
+limits.
+
 Power grid
 ----------
 
@@ -698,14 +790,17 @@ Power grid
   stacks from M7 to every rail and to the M4 supply pins of the macros under them. M2 to
   M5 carry no straps.
 * Feed points are on M7 at a 40 um pitch, VSS offset from VDD by 20 um. Sign-off's IR
-  check takes them as power sources, and each must lie on a strap of its net.
+  check takes them as power sources, and each must lie on a strap of its net. Each level
+  has its own feed file, derived for its outline so that no feed row or column lies
+  farther from a core edge than at ``hiz_cull``.
 * A VDD strap every 8 um with VSS at +4 um puts every feed on a strap of its net
   (40 = 5 x 8). At the 64 nm track pitch of M6 and M7, a 0.544 um strap with its spacing
   takes 9 tracks of the 62.5 in each 4 um, about 15% of each layer, against the limit
   of 25%.
 * The IR check counts each macro as accessed in every cycle, at 2.73 mW for a 256x64
   summary macro and 1.64 mW for a 256x32 state macro or a two-port 64x64 queue macro, the
-  energy per access of the earlier releases at the 833 ps period.
+  energy per access of the earlier releases at the 833 ps period. ``hiz_cull_l2`` runs at
+  909 ps and is counted at the requirements' own 2.5, 1.5 and 1.5 mW.
 * The worst spot for drop is a queue pair (1.64 mW in 234 um2 each macro), then the
   summary columns. The pitch and widths are set from the first IR run.
 * The macros' Liberty charges 1.345 pJ per clock edge, which sign-off would add to the
@@ -714,3 +809,46 @@ Power grid
   specification's figures.
 * IR uses the kit's sheet and via resistances. The trimmed technology keeps the kit's
   values and only removes V7, M8, V8, M9 and the layers above.
+
+Two-lane level
+--------------
+
+``hiz_cull_l2`` is the unit with two cull lanes, for a GPU that needs half the tile-test
+rate on a smaller die. Its top module is ``hiz_cull`` and its views carry that cell name,
+so a GPU top takes one level or the other, never both. Ports, port budgets, the 24 macros,
+the bank interleave, the registers and the function are those of release 1.6, with
+``COUNT_HOLD`` and revision 3 of ``ID``, and ``PARAMS.LANES`` reads 2. The level is signed
+off against the requirements' own figures. It differs from ``hiz_cull`` only where the
+sections above say so:
+
+* two lanes, each serving two banks, and two tile tests a cycle (Units);
+* the latency limit as it reads for two lanes (Cull path);
+* the core period of 909 ps and the layout flow's ``scan_en`` multicycles (Timing budgets,
+  Timing exceptions);
+* its own outline and feed points (Floorplan, Power grid);
+* the macro power that the IR check counts (Power grid).
+
+Its sources are release 1.6's with the default of ``LANES`` set to 2, because sign-off's
+bench passes no parameter to a netlist. The testbench and the directed cases are release
+1.6's, and the testbench reads the lane count from ``PARAMS``.
+
+The reference model and the three Murphi models have no lane count, and what they check
+with four lanes holds for two:
+
+* The reference model has no cycle timing. It predicts masks, summaries, tile state and
+  counters from the order of records, reloads and register accesses, and none of these
+  depends on which lane tests a tile. It answers ``PARAMS`` with 4 and predicts only the
+  bits that are equal for 2 and 4. Its tests pass on the level's sources, and the
+  level's directed cases equal a fresh generation.
+* A window of the pipeline model is two tiles in two banks, read together two cycles after
+  the walker sends it. That is the window of two lanes (one row of two own columns, one
+  tile in each lane), and with four lanes the model stands for two of a window's four
+  banks. Its state is the tracker, the writer's booking, the pass, the state bytes and the
+  epoch and flags that each window carries. The lane count decides only which lane carries
+  a tile. With two lanes every bank still has exactly one lane that reads it, and the
+  walker still holds back a window only for a booking of a bank that the window reads.
+* With two lanes a 2 x 2 box takes two windows. The pipeline model sends one window for
+  each primitive, and the windows of one box differ from those of two one-window
+  primitives only in that no EPOCH can come between them, which the model also covers.
+* The message model has one own tile and one lane input, and the flags model one tile,
+  so neither holds state that depends on the number of lanes.
