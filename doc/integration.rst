@@ -12,6 +12,11 @@ is commit 17cd767 (run 025). Every timing figure below was measured on views tha
 handoff`` built from that final DEF, and on the two-copy top built from those views, unless
 a run is named with it.
 
+A two-lane level of the block, ``hiz_cull_l2``, is in progress: release 1.6's function at
+909 ps with half the tile-test rate, on a smaller outline of its own. Its views will carry the
+same cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both. Its views
+are not built yet, and nothing in these notes applies to it.
+
 Taking release 1.6
 ------------------
 

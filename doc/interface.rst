@@ -32,7 +32,7 @@ unit, so no input reaches an output in the same cycle.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.2 GHz (833 ps)
+     - Core clock, 1.2 GHz (833 ps) at ``hiz_cull``, 1.1 GHz (909 ps) at ``hiz_cull_l2``
    * - ``rst_n``
      - in
      - 1
@@ -579,8 +579,8 @@ handshake.
 No port accepts a transfer while the logic behind it is in reset, and no access is
 repeated, lost without a response, or accepted into a domain that is in reset.
 
-Each reset must be held low for at least 25 ns (30 ``clk`` cycles and 10 ``hclk``
-cycles) with both clocks running. That covers the synchronizers in both domains, the
+Each reset must be held low for at least 25 ns (30 ``clk`` cycles at 833 ps, 27 at 909 ps,
+and 10 ``hclk`` cycles) with both clocks running. That covers the synchronizers in both domains, the
 handshake's round trip, the root clock gates and the deepest gated pipeline.
 
 The first access after ``hresetn`` is released may start in the next ``hclk`` cycle. The

@@ -4,10 +4,12 @@ Own checks
 The unit carries 16 scan chains stitched in the layout, leaves reset through synchronizers
 from whatever state it powers up in, and must idle at a small share of its full-load power.
 Sign-off measures none of these, so three scripts of our own do, in the simulator. A fourth
-holds the constraints' clock-path transition limits to the rule that sets them, and a fifth
-replays a hazard of the bank clock gate. Each prints
-PASS or FAIL lines with its figures and exits non-zero on a fault or on any input that it
-cannot read. Build products go to ``build/checks/``.
+holds the constraints' clock-path transition limits to the rule that sets them, a fifth
+replays a hazard of the bank clock gate, and a sixth measures the cull latency over a stream
+of primitives at the two-lane level. Each prints PASS or FAIL lines with its figures and exits
+non-zero on a fault or on any input that it cannot read. Every check runs at the level that
+``LEVEL`` names, on that level's sources, constraints and layout, and its build products go to
+``build/checks/`` (``build/hiz_cull_l2/checks/`` at the two-lane level).
 
 Scan shift
 ----------
@@ -63,7 +65,8 @@ Four-state reset
 ``scripts/four_state.py`` runs ``tests/four_state/four_state_tb.sv`` in the simulator in four
 states, on the RTL and on netlists. Every flop, latch and memory starts unknown. Both clocks
 run at their functional periods (``hclk`` at 2.5 ns and 0.37 ns late). The core period is read
-from the functional constraints (833 ps), and the check fails if they give ``clk`` no period.
+from the level's functional constraints (833 or 909 ps), and the check fails if they give ``clk``
+no period.
 Both resets are held low from time 0 for exactly the specification's minimum of 25 ns. Every valid and
 select input is low, ``alloc_ready`` is high and every data input, ``scan_in`` included, is
 unknown. ``ahb_hready`` is tied to ``ahb_hreadyout`` as on a bus with one slave.
