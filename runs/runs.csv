@@ -26,3 +26,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 025,release 1.5: make release from a clean clone; SIGNOFF PASS under the release bars with 21 faults and thirteen hand-off checks; idle 0.852 mW,signoff,18.4,0,6.2,0,0,4120,17cd767
 026,COUNT_HOLD as a metal-only change on release 1.5: new metal-change stage; 18-cell gate-level patch on 20 spares and two turned-on groups; four layout trials; trial of a second patch; SIGNOFF PASS with --record,signoff,19.5,0,6.2,0,0,4120,3bb6f8e
 027,release 1.6: make release from a clean clone; SIGNOFF PASS under the release bars with frozen judged; 24 faults and thirteen hand-off checks; idle 0.939 mW,signoff,19.5,0,6.2,0,0,4120,54eea5a
+028,two-lane level: sign-off's function checks (lock design bench coverage mutants) pass; 2 lanes; 2000 tile tests per kcycle; latency 10; mutants 29 of 30 and 19 of 20,function,,,,,,,7d76254
