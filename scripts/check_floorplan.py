@@ -482,7 +482,7 @@ def feed_edge_limit(settings):
     return max(near, spare - near), side
 
 
-def check_feeds(checks, design, power_path, reference):
+def check_feeds(checks, design, power_path, reference=None):
     path = Path(power_path)
     if not path.is_file():
         checks.report("feed points", False, f"{path} not found")
@@ -518,7 +518,9 @@ def check_feeds(checks, design, power_path, reference):
     checks.report("feed points", not problems, "; ".join(problems[:4]) or
                   f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS on M7 straps of their net")
 
-    check_feed_edges(checks, design, sources, reference)
+    # The routed check holds the points to the straps alone; the edges are the floorplan's.
+    if reference is not None:
+        check_feed_edges(checks, design, sources, reference)
 
 
 def check_feed_edges(checks, design, sources, reference):
