@@ -245,6 +245,13 @@ that printed nothing, on one that printed a passing line without figures, on a p
 code 3, on a limits file without the figure and on a limit of 9 cycles. The run takes about a
 second.
 
+The level's planted fault ``walker_bubble`` makes the walker take a record only once it is
+free, one idle cycle a record. A lone primitive still takes 10 cycles, but the stream outruns
+the walker and the check fails (192 cycles, run by hand in a copy of the project). No fault
+was found that only this check sees: a delay without lost walker cycles reached 12 cycles
+exactly in a trial and passed, and lost walker cycles also lower the testbench's tile-test
+count, so the testbench fails on this fault too, in its workload and interlock runs.
+
 Clock-slew rule
 ---------------
 

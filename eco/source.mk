@@ -57,7 +57,7 @@ ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
 ECO_MUTANT_JOBS := 6
 
 eco-mutants: $(ECO_DIR)/stamps/src.txt
-	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --design eco/design.json --config signoff/hiz_cull.toml \
+	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --design $(LEVEL_DESIGN) --config $(SIGNOFF_CONFIG) \
 	  --work $(ECO_DIR)/mutants --jobs $(ECO_MUTANT_JOBS) $(ECO_MUTANTS)
 
 # The new RTL's netlist against the new RTL.

@@ -62,11 +62,10 @@ build = "make LEVEL=hiz_cull_l2 eco-src && patch -d build/hiz_cull_l2/src -p1 -s
 fails = "bench"
 
 # CROSSINGS
-# The patched RTL is synthesized and linked, and written unplaced in place of the routed DEF. The
-# link script names the four-lane paths, so a copy with this level's paths is run.
+# The patched RTL is synthesized and linked, and written unplaced in place of the routed DEF.
 [[fault]]
 name = "sync_stage"
-build = "make LEVEL=hiz_cull_l2 eco-src && patch -d build/hiz_cull_l2/src -p1 -s < tests/cases/faults/sync_stage.patch && make LEVEL=hiz_cull_l2 eco-synth && mkdir -p build/hiz_cull_l2/pnr && sed -e 's|build/kit/|build/hiz_cull_l2/kit/|' -e 's|build/eco/|build/hiz_cull_l2/|g' tests/cases/faults/link_netlist.tcl > build/hiz_cull_l2/link_netlist.tcl && openroad -no_init -threads 1 -exit build/hiz_cull_l2/link_netlist.tcl"
+build = "make LEVEL=hiz_cull_l2 eco-src && patch -d build/hiz_cull_l2/src -p1 -s < tests/cases/faults/sync_stage.patch && make LEVEL=hiz_cull_l2 eco-synth && LINK_PLATFORM_DIR=build/hiz_cull_l2/kit/asap7 LINK_NETLIST=build/hiz_cull_l2/synth/hiz_cull.v LINK_DEF=build/hiz_cull_l2/pnr/final.def openroad -no_init -threads 1 -exit tests/cases/faults/link_netlist.tcl"
 fails = "crossings:synchroniser/u_ahb.req"
 
 # OWN CHECKS
@@ -76,7 +75,7 @@ fails = "crossings:synchroniser/u_ahb.req"
 [[fault]]
 name = "scan_input_moved"
 build = "python3 tests/cases/faults/move_scan_input.py build/hiz_cull_l2/pnr/final.v"
-command = "make LEVEL=hiz_cull_l2 scan-shift"
+command = "make LEVEL=hiz_cull_l2 -o build/hiz_cull_l2/pnr/final.odb scan-shift"
 says = "FAIL scan shift: 16 chains"
 needs = ["build/hiz_cull_l2/pnr/final.v"]
 
@@ -105,6 +104,17 @@ name = "pass_own_unqualified"
 build = "make LEVEL=hiz_cull_l2 eco-src && patch -d build/hiz_cull_l2/src -p1 -s < tests/cases/faults/pass_own_unqualified.patch"
 command = "make LEVEL=hiz_cull_l2 pass-stale"
 says = "FAIL stale pass owner"
+
+# The walker takes a record only once it is free, so every record costs it one idle cycle. A
+# lone primitive is taken as before and keeps its 10 cycles, the only latency that the bench
+# measures with two lanes, but four-tile primitives offered every second cycle outrun the
+# walker and wait in the queue. The bench fails too, on its tile-test count in the workload run
+# and a stall count in the interlock run, not on latency.
+[[fault]]
+name = "walker_bubble"
+build = "make LEVEL=hiz_cull_l2 eco-src && patch -d build/hiz_cull_l2/src -p1 -s < tests/cases/faults/walker_bubble.patch"
+command = "make LEVEL=hiz_cull_l2 latency-stream"
+says = "FAIL latency stream: largest"
 
 # HAND-OFF VIEWS
 # Release only, on the views that make LEVEL=hiz_cull_l2 handoff builds in build/hiz_cull_l2/handoff
