@@ -87,7 +87,7 @@ power-ratio:
 	  --sdc $(POWER_SDC) --lefs $(PNR_KIT_LEFS) --libs $(POWER_LIBS) --macro-libs $(POWER_MACRO_LIBS) \
 	  --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) \
 	  --bench $(TB_SOURCES) --harness tests/power/power_dump_tb.sv \
-	  --sim-command "$(call CHECKS_SIM_POWER,power_dump_tb,$(CHECKS_DIR)/power/cache,tb)" \
+	  --sim-command "$(call CHECKS_SIM_POWER,power_dump_tb,$(CHECKS_DIR)/power/cache,$(TB_ROOT)/tb)" \
 	  --power-command "$(OPENROAD) -no_init -no_splash -threads 3 -exit" --power-script tests/power/power.tcl \
 	  --work $(CHECKS_DIR)/power $(POWER_FLAGS)
 
