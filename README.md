@@ -8,7 +8,9 @@ copies, each owning the 32-pixel tile columns of one parity. This repository hol
 testbench and models, the constraints by mode, and a make-driven flow that takes the block to GDS
 on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.6 adds `CTRL.COUNT_HOLD` and
 revision 3 of `ID` to release 1.5, the 1.2 GHz grade (833 ps), as a metal-only change on release
-1.5's spares, with the same outline, stack, port budgets and pins.
+1.5's spares, with the same outline, stack, port budgets and pins. A second level of the same
+unit, `hiz_cull_l2`, has two cull lanes at 1.1 GHz on a smaller outline of its own for a GPU of
+a lower tier; it is in progress.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -81,7 +83,7 @@ Closed in 1.6:
 | Tile tests per lane per 1,000 cycles | at least 1,000 | 1,000 (4 lanes, 4,000 a kcycle; 2 lanes in CI, 2,000) | 027 |
 | Cycles per reloaded tile | at most 64 | 64 | 027 |
 | Primitive accepted to allocation request | at most 12 cycles | 9 (10 with two lanes, in CI) | 027 |
-| Lanes | 2 to 4 | 4 signed off, 2 simulated and synthesized | 027 |
+| Lanes | 2 to 4 | 4 signed off; 2 at the level `hiz_cull_l2` below | 027 |
 | Size | about 50,000 cells, an estimate; 44,000 planned, at most 1.5 times | 21,181 synthesized from the new RTL, 25,683 standard cells placed, wire 328 mm | 027 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; 21 of 21 made by hand on the new lines | 027, 026 |
 | Planted faults caught | every one | 24 of 24, three at release only | 027 |
@@ -90,24 +92,77 @@ Closed in 1.6:
 Figures marked as estimates rest on the SRAMs' typical-only abstracts and the specification's
 macro power figures, and paths through the SRAMs carry a 10% derate for the same reason.
 Standard-cell power is the project's power check (TT, routed SPEF, the testbench's idle run
-and the workload's window). The two-lane configuration is built only for the testbench (`make
-sim-two-lanes`, in CI) and one synthesis, from the tree's sources (release 1.5's function).
+and the workload's window). Release 1.6's level also runs the testbench with two lanes on the
+tree's sources (`make sim-two-lanes`, in CI, release 1.5's function); the two-lane level below
+has release 1.6's function.
 Against release 1.5 (run 025) setup at SS moves from +18.4 to +19.5 ps, shift setup from
 +234.5 to +200.0 ps, hold at TT from +13.7 to +14.2 ps, and idle power from 0.852 to
 0.939 mW. Hold at SS and FF, slew, capacitance, skew and IR drop are within 0.1 ps or 0.01
 points of it.
 
+### Two-lane level `hiz_cull_l2`, in progress
+
+`hiz_cull_l2` is release 1.6's function with two cull lanes, at 909 ps, on its own floorplan
+and outline, under its own locked limits. Its RTL is the tree with release 1.6's patch and a
+patch that sets the lane count's default to 2, which make applies to a copy. It has passed its
+first full pass: `make LEVEL=hiz_cull_l2 signoff SIGNOFF_FLAGS=--record` on commit 7e4019f gave
+**SIGNOFF PASS** at the level (run 029), with 29 checks passed, 19 planted faults caught and
+every own check passed, and its figures are in `runs/signoff.csv` under the level's name. Run
+029 froze the level's RTL and fixed its outline at a 179.28 um core in a 183.60 um die
+(33,708.96 um2, 53.0%), which the next step locks as a goal. The hand-off views, the two-copy
+top and the release-only faults are that step's, so the level is not released and not yet
+signed off for the GPU top. Release 1.6's level builds unchanged beside it: a fresh clone of
+ed53f0c built release 1.5's base and the 1.6 change to their released final DEFs (sha256
+bf4e450a and 6b8343ba).
+
+![Routed layout of the two-lane level, cells coloured by unit](doc/images/hiz_cull_l2/layout.png)
+
+The picture is drawn by `make LEVEL=hiz_cull_l2 pictures` from run 029's final DEF, in the
+colours of the picture above; its lane channels hold one lane each.
+
+| Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
+|---|---|---|---|
+| Core period, setup slack at SS, TT and FF | 909 ps, 27 ps uncertainty | +57.7, +207.5, +257.8 ps | 029 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +2.5, +8.7, +11.7 ps | 029 |
+| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns), shift at 100 MHz | met | met, shift setup +215.8 ps | 029 |
+| Worst slew and capacitance at SS | Liberty limits | 243.6 of 320 ps, 10.55 of 23.04 fF | 029 |
+| Clock-path slew at SS and FF | 60 and 85 ps | 55.8 and 42.7 ps | 029 |
+| Core skew at SS and FF | at most 80 ps | 31.7 and 18.1 ps | 029 |
+| Static IR drop per rail, at 2.5 and 1.5 mW a macro | at most 3% | VDD 2.65%, VSS 2.55% (estimate) | 029 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.1% | 029 |
+| SLVT share of cells | at most 32% | 4.8% | 029 |
+| Idle standard-cell power over full load | at most 15% | 6.8%, 0.756 of 11.156 mW (estimate) | 029 |
+| Total power in the workload | | 63.0 mW, 52.2 mW of it macros (estimate) | 029 |
+| No shape above M7 | none | none, in the DEF and the GDS | 029 |
+| Square outline at 53% utilization, fixed at RTL freeze | 53% | 53.0%, die 183.60 x 183.60 um = 33,708.96 um2 | 029 |
+| Lanes, tile tests per 1,000 cycles | 2; 1,000 a lane | 2; 2,000 | 028, 029 |
+| Cycles per reloaded tile | at most 64 | 64 | 029 |
+| Primitive accepted to allocation request, bench and one four-tile primitive every second cycle | at most 12 cycles | 10 and 10 | 029 |
+| Size | 35,000 cells | 17,176 synthesized, 21,288 placed | 029 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 028, 029 |
+| Coverage, lines and branches | at least 90% | 100% (678 lines), 100% (251 branches) | 028 |
+| Planted faults caught | every one | 19 of 19 (the release-only three not run) | 029 |
+
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests and a
-regeneration check of the directed cases on the tree and on the patched copy of the change, the
-sign-off command's function checks (lock, design, bench, coverage, mutants) on the patched copy, the cases and the workload with two lanes, the flow through
-placement with its own floorplan and scan check, equivalence of the placed netlist with the
-RTL, and the early sign-off run on the placed DEF.
+The test command is `make ci`, which `.ci/run` calls. It checks both levels' constraints against
+their templates and then runs each level's list. At `hiz_cull` that is the reference model's
+tests and a regeneration check of the directed cases on the tree and on the patched copy of the
+change, the sign-off command's function checks (lock, design, bench, coverage, mutants) on the
+patched copy, the cases and the workload with two lanes, the flow through placement with its own
+floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off
+run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow through placement
+with its checks, equivalence and the early run, and the latency stream check.
+
+Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` is given (for example
+`make LEVEL=hiz_cull_l2 signoff`). The level's file in `levels/` names its build folder,
+sources, constraints, feed points and sign-off configuration.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the checks above |
+| `make constraints`, `make ci-constraints` | both levels' constraints written from `constraints/templates/` and the periods of their locked limits, and the check that the committed files are current |
+| `make LEVEL=hiz_cull_l2 latency-stream` | four-tile primitives offered every second cycle to the two-lane RTL, against the latency limit |
 | `make signoff` | rebuilds every result from the checkout to GDS, runs the sign-off command (planted faults included) and the own checks; `SIGNOFF_FLAGS=--record` records its figures |
 | `make release` | from a clean checkout: the same under the release bars, with the hand-off views built and checked first |
 | `make pictures` | the two layout pictures in `doc/images/` |
@@ -126,7 +181,8 @@ RTL, and the early sign-off run on the placed DEF.
 | `make pass-stale` | the stale pass-owner case of the bank gate, on the RTL (part of `make checks`) |
 | `make spares`, `make check-clock-slew`, `make check-clock-rule` | the routed block's spare cells by kind and cluster, every clock-path pin's slew against the constraints' limits, and those limits against their rule (all part of `make checks`) |
 
-Build results go to `build/`. Stages are redone when the content of their inputs changes.
+Build results go to `build/`, the two-lane level's to `build/hiz_cull_l2/`. Stages are redone when the
+content of their inputs changes.
 
 The flow needs the machine's installed tools: the `signoff` command (the project's sign-off,
 which runs its own open tools), the synthesis, layout, simulation and equivalence tools named in
@@ -149,15 +205,33 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f` |
 | `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`) |
 | `model/` | the Python reference model with its case generator, and the Murphi models |
-| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the flow's own entry |
+| `constraints/` | SDC by mode, generated from `templates/`: release 1.6's `func.sdc`, `shift.sdc` and the flow's own entry, and the two-lane level's in `hiz_cull_l2/` |
+| `levels/` | each level's make settings, and the two-lane level's lane patch and design description |
 | `setup/` | the script that trims the installed kit to the M7-top stack, and the macro views for power |
-| `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files, stage scripts, and the metal-change stage (`flow/metal/`) |
+| `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files (`flow/hiz_cull_l2/` sets only what differs from the four-lane block), stage scripts, and the metal-change stage (`flow/metal/`) |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits, the planted faults and the grid's feed points |
+| `signoff/` | each level's sign-off configuration, locked limits, planted faults and feed points |
 | `runs/` | the run table `runs/runs.csv`, a record of each run that decided something, and sign-off's recorded figures `runs/signoff.csv` (written by `signoff run --record`) |
 | `tools/` | everything that names the tools, with their versions |
 
 ## Open items
+
+At the two-lane level `hiz_cull_l2` (run 029):
+
+- The hand-off views and their checks, the two-copy top, the release-only faults and the
+  die area as a locked goal are the next step's. The level is not released.
+- Hold at FF keeps +2.5 ps in sign-off, where the flow's own extraction read +8.2 ps.
+- The level builds its clock tree to a 70 ps leaf aim. At the four-lane 80 ps the clock
+  stage's trunk-drive repair strung up to three repeaters before a leaf gate of the retire
+  mask buffer and core skew reached 83.8 ps; the repair can still do so where a leaf net stays
+  over the limit.
+- With two lanes the locked bench measures latency on isolated primitives only, and its
+  booking-hold sweep covers half a box period (run 028). The stream is measured by the own
+  latency check, whose planted fault the bench also catches.
+- The two bank-gate mutants of release 1.5 survive the level's draw too (29 of 30, 19 of 20),
+  and the RTL's idle assertion fails on both (run 028).
+
+At release 1.6:
 
 - The workload goal of 15.4 mW is missed: 15.981 mW with the change's two spare groups on,
   against 15.890 mW in release 1.5 and 15.784 mW in release 1.4. The bank gate's own tree
