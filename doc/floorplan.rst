@@ -904,6 +904,23 @@ point taken out:
         from the edge, limit 11.44; VSS north row 49.28 um from the edge, limit 11.44
    FAIL feed edges: VDD grid lacks 1 of 25 points
 
+Sign-off's IR check took these points in the level's first full pass (run 029) and read
+2.65% on VDD and 2.55% on VSS, estimates on the specification's macro power at 1.1 GHz.
+
+Clock tree
+~~~~~~~~~~
+
+The level builds its tree as the four-lane block does, with one change: the builder's leaf aim
+is 70 ps instead of 80 ps. At 80 ps eight leaf nets of the level's tree read over the 60 ps
+limit after the tree, each driven by the largest clock buffer already. The trunk-drive repair
+then gave every late pin a repeater halfway along its wire, and in later rounds a repeater
+ahead of that repeater, since the new input stays on the same overloaded net. A leaf gate of
+the retire mask buffer ended three repeaters deep and core skew reached 83.8 ps at SS. At
+70 ps three nets read over the limit, three repeaters mend them, and skew is 31.7 ps at SS and
+18.1 ps at FF (run 029). The four-lane block keeps 80 ps, which run 022 chose for its IR drop.
+The level's idle power rises with the smaller leaves, from 0.600 mW on the 80 ps trial to
+0.756 mW, 6.8% of the workload's 11.156 mW.
+
 Checks
 ------
 
