@@ -918,8 +918,9 @@ ahead of that repeater, since the new input stays on the same overloaded net. A 
 the retire mask buffer ended three repeaters deep and core skew reached 83.8 ps at SS. At
 70 ps three nets read over the limit, three repeaters mend them, and skew is 31.7 ps at SS and
 18.1 ps at FF (run 029). The four-lane block keeps 80 ps, which run 022 chose for its IR drop.
-The level's idle power rises with the smaller leaves, from 0.600 mW on the 80 ps trial to
-0.756 mW, 6.8% of the workload's 11.156 mW.
+The power check read 0.600 mW at idle on the first trial (80 ps aim, 22.68 um channels) and
+0.756 mW on the kept layout, 6.8% of the workload's 11.156 mW. The smaller leaves are the
+likely cause, which was not measured apart from the channel change.
 
 Checks
 ------
