@@ -6,12 +6,14 @@ PYTHON ?= python3
 
 PNR_DESIGN ?= hiz_cull
 PNR_THREADS ?= 8
-PNR_DIR ?= $(BUILD)/pnr
+# The level's folders and netlist are set here and never taken from the environment, where a
+# make of the other level, which exports its own, would leave them.
+PNR_DIR := $(BUILD)/pnr
 # The layout that the checks, the pictures and sign-off read: the flow's own, or a change made on it.
 FINAL_DIR ?= $(PNR_DIR)
-PNR_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(PNR_DESIGN).v)
+PNR_NETLIST := $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(PNR_DESIGN).v)
 PNR_SDC ?= constraints/$(PNR_DESIGN).sdc
-PNR_PLATFORM_DIR ?= $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
+PNR_PLATFORM_DIR := $(if $(KIT_DIR),$(KIT_DIR),$(BUILD)/kit/asap7)
 
 # The level's settings folder; the design that the flow links is the top module.
 PNR_BLOCK_DIR := flow/$(LEVEL)
