@@ -37,15 +37,18 @@ four-state:
 	  --work $(CHECKS_DIR)/four_state --sdc $(CONSTRAINTS_DIR)/func.sdc $(FOUR_STATE_FLAGS)
 
 # STALE PASS OWNER
-# A lane read on a bank whose epoch pass ended while the bank gate was closed.
+# A lane read on a bank whose epoch pass ended while the bank gate was closed. The RTL harness
+# checks take their script, harness, top and build folder from one name (pass_stale).
+CHECKS_RTL_RUN = $(PYTHON) scripts/$(1).py --file-list $(CHECKS_FILE_LIST) \
+  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
+  --harness tests/$(1)/$(1)_tb.sv \
+  --sim-command "$(call CHECKS_SIM_RTL,$(1)_tb,$(CHECKS_DIR)/$(1)/cache)" \
+  --work $(CHECKS_DIR)/$(1) --period-ns $(TB_PERIOD_NS)
+
 pass-stale:
 	@test -n "$(SIM)" || { echo "FAIL stale pass owner: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
 	@test -n "$(TB_PERIOD_NS)" || { echo "FAIL stale pass owner: no core period, tb/tb.mk reads it"; exit 1; }
-	$(PYTHON) scripts/pass_stale.py --file-list $(CHECKS_FILE_LIST) \
-	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
-	  --harness tests/pass_stale/pass_stale_tb.sv \
-	  --sim-command "$(call CHECKS_SIM_RTL,pass_stale_tb,$(CHECKS_DIR)/pass_stale/cache)" \
-	  --work $(CHECKS_DIR)/pass_stale --period-ns $(TB_PERIOD_NS)
+	$(call CHECKS_RTL_RUN,pass_stale)
 
 # LATENCY OVER A STREAM
 # Four-tile primitives offered every second cycle, the tile-test rate of two lanes, against
@@ -57,11 +60,7 @@ LATENCY_FLAGS ?=
 latency-stream: eco-src
 	@test -n "$(SIM)" || { echo "FAIL latency stream: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
 	@test -n "$(TB_PERIOD_NS)" || { echo "FAIL latency stream: no core period, tb/tb.mk reads it"; exit 1; }
-	$(PYTHON) scripts/latency_stream.py --file-list $(CHECKS_FILE_LIST) \
-	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
-	  --harness tests/latency_stream/latency_stream_tb.sv \
-	  --sim-command "$(call CHECKS_SIM_RTL,latency_stream_tb,$(CHECKS_DIR)/latency_stream/cache)" \
-	  --work $(CHECKS_DIR)/latency_stream --period-ns $(TB_PERIOD_NS) --limits $(LATENCY_LIMITS) $(LATENCY_FLAGS)
+	$(call CHECKS_RTL_RUN,latency_stream) --limits $(LATENCY_LIMITS) $(LATENCY_FLAGS)
 
 # IDLE POWER RATIO
 # The routed netlist with its SPEF by default. Before routing:

@@ -2,10 +2,9 @@
 
 module latency_stream_tb;
 
-  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam string VERDICT_PREFIX = "LATENCY_STREAM";
   localparam real RESET_NS = 40.0;
   localparam int WATCH_CYCLES = 30000;
-  localparam int AHB_WAIT_LIMIT = 64;
   localparam int ISOLATED = 8;
 
   // Registers
@@ -17,48 +16,9 @@ module latency_stream_tb;
   localparam logic [2:0] FUNC_GREATER = 3'd4;
   localparam bit PARITY = 1'b0;                        // CTRL.PARITY after reset
 
-  logic clk = 0;
-  logic hclk = 0;
-  logic rst_n = 0;
-  logic hresetn = 0;
+  `include "tests/common/dut_ports.svh"
 
-  logic         dep_ann_valid = 0;
-  logic [12:0]  dep_ann_tile = 0;
-  logic [3:0]   dep_ann_epoch = 0;
-  logic [2:0]   dep_ann_func = 0;
-  logic         dep_valid = 0;
-  logic [511:0] dep_data = 0;
-  logic         dep_last = 0;
-  logic         prim_valid = 0;
-  logic [127:0] prim_data = 0;
-  logic         alloc_ready = 1;
-  logic         ahb_hsel = 0;
-  logic [11:0]  ahb_haddr = 0;
-  logic [1:0]   ahb_htrans = 0;
-  logic         ahb_hwrite = 0;
-  logic [2:0]   ahb_hsize = 3'd2;
-  logic [2:0]   ahb_hburst = 0;
-  logic [3:0]   ahb_hprot = 0;
-  logic [31:0]  ahb_hwdata = 0;
-  logic         scan_en = 0;
-  logic [15:0]  scan_in = 0;
-
-  wire          dep_ann_ready;
-  wire          dep_ready;
-  wire          prim_ready;
-  wire          alloc_valid;
-  wire [191:0]  alloc_data;
-  wire          ahb_hready;
-  wire          ahb_hreadyout;
-  wire [31:0]   ahb_hrdata;
-  wire          ahb_hresp;
-  wire [15:0]   scan_out;
-
-  assign ahb_hready = ahb_hreadyout;
-
-  hiz_cull dut (.*);
-
-  // SETTINGS AND CLOCKS
+  // SETTINGS AND CORE CLOCK
   real clk_period_ns;
   int interval = 2;
   int primitives = 400;
@@ -76,78 +36,12 @@ module latency_stream_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  initial begin
-    #0.37;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
-  end
-
   longint cycle = 0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // VERDICT
-  string step = "reset";
-
-  task automatic finish_fail(string reason);
-    $display("LATENCY_STREAM FAIL %s", reason);
-    $finish;
-  endtask
-
-  initial begin
-    repeat (WATCH_CYCLES) @(posedge clk);
-    finish_fail($sformatf("watchdog after %0d cycles, in step: %s", WATCH_CYCLES, step));
-  end
-
-  // AHB MASTER
-  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error);
-    int waits;
-    @(negedge hclk);
-    ahb_hsel = 1;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_haddr = addr;
-    while (ahb_hreadyout !== 1'b1)
-      @(negedge hclk);
-    @(negedge hclk);
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    waits = 0;
-    while (ahb_hreadyout !== 1'b1) begin
-      @(negedge hclk);
-      waits++;
-      if (waits > AHB_WAIT_LIMIT)
-        finish_fail($sformatf("no AHB response from 0x%03h after %0d wait states", addr, waits));
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
-  endtask
-
-  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
-    logic [31:0] rdata;
-    bit error;
-    ahb_access(1, addr, data, rdata, error);
-    if (error)
-      finish_fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, addr));
-  endtask
-
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
-    bit error;
-    ahb_access(0, addr, 0, data, error);
-    if (error)
-      finish_fail($sformatf("read of 0x%03h got ERROR", addr));
-  endtask
-
-  // ERROR is answered until the core's release has crossed, so polling retries it.
-  task automatic reg_wait(logic [11:0] addr, logic [31:0] care, logic [31:0] expected);
-    logic [31:0] data;
-    bit error;
-    do
-      ahb_access(0, addr, 0, data, error);
-    while (error || (data & care) !== expected);
-  endtask
+  `include "tests/common/harness_tasks.svh"
 
   // RECORDS
   // A box of 2 x 2 own tiles: two own columns and two rows. Any 2 x 2 block of local tiles
@@ -244,21 +138,12 @@ module latency_stream_tb;
       @(negedge clk);
   endtask
 
-  // DESIGN ASSERTIONS
-  // Enabled at the release of the reset pins, because the synchronized resets are unknown
-  // for their first two edges.
-  initial
-    $assertoff;
-
   // CASE
   initial begin
     logic [31:0] params;
     string histogram;
 
-    #(RESET_NS);
-    $asserton;
-    rst_n = 1;
-    hresetn = 1;
+    release_resets();
 
     step = "scrub and enable";
     reg_wait(REG_STATUS, 32'h1, 32'h1);
