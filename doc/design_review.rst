@@ -414,7 +414,7 @@ was eased. Where a covering test or run is not yet recorded, the last column say
      - The level's feed file, 25 VDD and 20 VSS points; the floorplan check's feed edges,
        seen to fail on a file made with the old margin; release 1.6's feed file unchanged
        (floorplan notes, Two-lane derivative). Sign-off's ir in the level's first full
-       pass, not yet run.
+       pass, 2.65% on VDD and 2.55% on VSS (run 029).
    * - D2
      - serious
      - Width binds. The four-lane columns, channels and edge regions take 181.38 of the
@@ -426,8 +426,8 @@ was eased. Where a covering test or run is not yet recorded, the last column say
      - The level's floorplan stage and floorplan check at 179.28 um, and the width budget
        at 179.28 and 177.12 um in the floorplan notes (Two-lane derivative). The check
        failed a first placement with 22.68 um channels on the state macros' pin gaps, and
-       the channels became 23.328 um. A placement on the 179.28 um core measured 53.0% by
-       the utilization script. A pass of the check on the level is not recorded yet.
+       the channels became 23.328 um, on which the check passed 28 of 28 and the
+       utilization script measured 53.0% (run 029).
    * - D3
      - serious
      - Both levels share one pending list. The own floorplan check keys its rows without a
@@ -471,6 +471,6 @@ was eased. Where a covering test or run is not yet recorded, the last column say
      - Figures attributed, one latency count, the sweep's reach listed, the share read
        on the narrower core, and CI time measured at the first landing.
      - The specification's size table, which attributes the figures; one count of 10
-       cycles in the cull-path notes (Pipeline, Throughput and latency). The sweep's reach
-       as a weakness, the M7 share and the CI time come with the level's first full pass,
-       not yet run.
+       cycles in the cull-path notes (Pipeline, Throughput and latency); the sweep's reach
+       listed as a weakness (run 028); the M7 share read at 24.1%, 0.1 points over the
+       four-lane 24.0% (run 029). The CI time is measured at the first landing.
