@@ -922,6 +922,19 @@ The power check read 0.600 mW at idle on the first trial (80 ps aim, 22.68 um ch
 0.756 mW on the kept layout, 6.8% of the workload's 11.156 mW. The smaller leaves are the
 likely cause, which was not measured apart from the channel change.
 
+Gates, spares and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level has the same five root clock gates, the bank gate among them, at the centre of the
+spine. Its spares follow the four-lane rule unchanged, a cluster every 30.24 um of rows where
+the control logic is dense, behind four quadrant gates and the ``hclk`` gate. On the kept
+placement the rule planted 485 spare cells in 30 clusters, as on the four-lane block, since
+the control logic that sets their places is the same. The first trial's placement gave 28
+clusters. The flow added 656 hold cells (627 on the four-lane block): 427 on depth inputs,
+45 on primitive inputs, 152 on SRAM inputs in the channels and the spine, 14 on shift paths
+and 18 on the AHB, allocation and scan ports (``make LEVEL=hiz_cull_l2 buffer-classes`` on run
+029's layout).
+
 Checks
 ------
 

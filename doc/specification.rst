@@ -630,8 +630,9 @@ is one core period of the level, written *T* below: 833 ps at ``hiz_cull`` and 9
 ``hiz_cull_l2``. The constraints of both levels are generated from one set of templates
 with the period of each level's limits. The endpoint counts are those of sign-off's
 exceptions check on ``hiz_cull`` in run 014, 6,840 in all, taken before release 1.4. Case
-analysis is not part of that count. ``hiz_cull_l2`` has fewer registers, and its counts
-will come from its first sign-off run, which has not been made yet.
+analysis is not part of that count. ``hiz_cull_l2`` has fewer registers: its first full
+sign-off run (run 029) counted the same 15 exceptions over 5,993 endpoints in all, and its
+per-exception counts were not read.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +732,9 @@ It also cuts ``scan_en`` against one clock at the other clock's registers, which
 functional bound of one core period would otherwise take. Sign-off does not read these, and
 its shift mode times the same paths at 10 ns with no multicycle. That shift-mode check is
 the proof that the layout's multicycles rest on. Run 014 gives its worst ``scan_en`` paths
-at each corner, and run 027 timed them again for release 1.6. For ``hiz_cull_l2`` the check
-is part of the level's first sign-off run, which has not been made yet.
+at each corner, and run 027 timed them again for release 1.6. For ``hiz_cull_l2`` the
+level's first full sign-off run (run 029) timed shift mode, which holds those paths, with
+setup at +215.8 ps and hold at +2.5 ps at their worst corners.
 
 Floorplan
 ---------
