@@ -436,8 +436,9 @@ was eased. Where a covering test or run is not yet recorded, the last column say
        and a row of one level excuses the other.
      - Rows carry the level's name, the own checks key them by level, and each level's
        release refuses only its own rows.
-     - ``make ci``, and release 1.6's ``make signoff`` on a clean clone with a
-       ``hiz_cull_l2`` row in the pending list. Not yet recorded.
+     - Release 1.6's CI list, ``make signoff`` and release gate in a clean clone with a
+       sign-off row and an own-check row of ``hiz_cull_l2`` in the pending list: all passed,
+       and the gate held the rows against the two-lane level alone (run 030).
    * - D4
      - serious
      - With two lanes a 2 x 2 primitive takes two walker cycles, so four-tile primitives
@@ -457,9 +458,11 @@ was eased. Where a covering test or run is not yet recorded, the last column say
        ``hiz_cull_l2``, nothing links. Named ``hiz_cull``, the derivative takes the
        four-lane floorplan, build folder and the metal stage's base.
      - The level is kept apart from the top module in every make variable and script.
-     - Both levels built in one clean build folder, with release 1.5's base DEF kept
-       (sha256 bf4e450a), the level's views naming ``hiz_cull``, and the level's sources
-       and constraints apart from the four-lane ones. Not yet recorded.
+     - Both levels built and signed off in one clean build folder, with release 1.5's
+       base DEF (sha256 bf4e450a) and release 1.6's (6b8343ba) as released, the level's
+       sources, constraints, feed points and layout in its own folders, and no committed
+       file written (run 030). The level's views, which must name the cell ``hiz_cull``,
+       are the next step's.
    * - D6
      - minor
      - The plan's 17,432 cells are the two-lane synthesis recorded in run 014, from the
@@ -473,4 +476,5 @@ was eased. Where a covering test or run is not yet recorded, the last column say
      - The specification's size table, which attributes the figures; one count of 10
        cycles in the cull-path notes (Pipeline, Throughput and latency); the sweep's reach
        listed as a weakness (run 028); the M7 share read at 24.1%, 0.1 points over the
-       four-lane 24.0% (run 029). The CI time is measured at the first landing.
+       four-lane 24.0% (run 029); CI took 8 minutes 6 seconds for both levels, against
+       about 5.5 for release 1.6 alone (run 030).

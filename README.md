@@ -111,9 +111,12 @@ every own check passed, and its figures are in `runs/signoff.csv` under the leve
 029 froze the level's RTL and fixed its outline at a 179.28 um core in a 183.60 um die
 (33,708.96 um2, 53.0%), which the next step locks as a goal. The hand-off views, the two-copy
 top and the release-only faults are that step's, so the level is not released and not yet
-signed off for the GPU top. Release 1.6's level builds unchanged beside it: a fresh clone of
-ed53f0c built release 1.5's base and the 1.6 change to their released final DEFs (sha256
-bf4e450a and 6b8343ba).
+signed off for the GPU top. Release 1.6's level builds unchanged beside it: in one fresh
+clone of commit 1268ce5 with one empty `build/` (run 030), `make signoff` rebuilt release 1.5's
+base and the 1.6 change to their released final DEFs (sha256 bf4e450a and 6b8343ba) and gave
+SIGNOFF PASS with its recorded figures, while the pending list held rows of the two-lane level,
+and `make LEVEL=hiz_cull_l2 signoff` then rebuilt run 029's layout (sha256 90eac600) and gave
+SIGNOFF PASS. CI takes about 8 minutes for both levels.
 
 ![Routed layout of the two-lane level, cells coloured by unit](doc/images/hiz_cull_l2/layout.png)
 
