@@ -7,22 +7,28 @@ FINAL_DIR := $(BUILD)/pnr
 SPARES_USED :=
 SPARE_GROUPS_ON :=
 
+# SOURCES
 ECO_DIR := $(BUILD)
 ECO_LEVEL_PATCHES := levels/hiz_cull_l2/lanes.patch
 SYNTH_FILE_LIST := $(BUILD)/src/rtl/hiz_cull.f
-SYNTH_SDC := constraints/hiz_cull_l2/func.sdc
 TB_ROOT := $(BUILD)/src
+TB_DESIGN := levels/hiz_cull_l2/design.json
+LEVEL_DESIGN := levels/hiz_cull_l2/design.json
 
+# CONSTRAINTS AND SIGN-OFF
 CONSTRAINTS_DIR := constraints/hiz_cull_l2
+SYNTH_SDC := constraints/hiz_cull_l2/func.sdc
 PNR_SDC := constraints/hiz_cull_l2/flow.sdc
 POWER_SOURCES := signoff/hiz_cull_l2.power.toml
 SIGNOFF_CONFIG := signoff/hiz_cull_l2.toml
-LEVEL_DESIGN := levels/hiz_cull_l2/design.json
+
+# LAYOUT
+# The level's settings source the four-lane block's and set only what differs, so both files
+# and the four-lane block's scripts are inputs of every stage.
+PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_cull_l2/setup.tcl
+PNR_BASE_BLOCK_DIR := flow/hiz_cull
+LEVEL_IMAGES := doc/images/hiz_cull_l2
 
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI := ci-function ci-flow ci-equiv ci-early latency-stream
 LEVEL_CHECKS := latency-stream
-TB_DESIGN := levels/hiz_cull_l2/design.json
-PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_cull_l2/setup.tcl
-PNR_BASE_BLOCK_DIR := flow/hiz_cull
-LEVEL_IMAGES := doc/images/hiz_cull_l2
