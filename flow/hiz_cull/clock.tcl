@@ -177,14 +177,68 @@ repair_clock_nets
 # TRUNK DRIVE
 # A trunk buffer that feeds many leaves, or one long wire, can leave a clock pin over the limit,
 # which the long-wire repair does not mend. The driver of each such net takes the next larger
-# clock buffer. Where the driver is the largest already, the late pin gets a clock buffer of its
-# own halfway along the wire. Up to three rounds.
-set_propagated_clock [all_clocks]
-set repeaters 0
-for {set round 0} {$round < 3} {incr round} {
+# clock buffer. Where the driver is the largest already, a repeater halfway along the wire only
+# mends a far pin: on a net with many loads the repeater's own input is late again in the next
+# round. With clock_trunk_split set, such a net is split instead. A copy of its driver, on the
+# same input net and so at the same depth, takes the half of the loads farther from it, and both
+# move to the middle of their halves. A repeater ahead of another repeater stops the stage.
+proc split_clock_net {driver number} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set first_end [lindex [lindex $first end] $axis]
+  set second_start [lindex [lindex $second 0] $axis]
+  if {abs($driver_at - $first_end) > abs($driver_at - $second_start)} {
+    lassign [list $second $first] first second
+  }
+
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master clkbuf_split_$number]
+  set copy_net [odb::dbNet_create $block clknet_split_$number]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $second {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach inst [list $driver $copy] group [list $first $second] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "trunk drive: [$net getName] split, [llength $second] of [llength $loads] loads to [$copy getName]"
+  return 1
+}
+
+# Inputs of clock buffers and gates over the limit, by the instance that drives their net.
+proc late_clock_inputs {limit} {
   estimate_parasitics -placement
   set late {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
       set input [$inst findITerm A]
@@ -193,14 +247,22 @@ for {set round 0} {$round < 3} {incr round} {
     } else {
       continue
     }
-    set name [$inst getName]/[[$input getMTerm] getName]
-    set pin [get_pins $name]
+    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set net [$input getNet]
-    if {$slew > $clock_slew_limit && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {$slew > $limit && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       dict lappend late [[$net getFirstOutput] getInst] $input
     }
   }
+  return $late
+}
+
+set_propagated_clock [all_clocks]
+set repeaters 0
+set splits 0
+set trunk_rounds [expr {$clock_trunk_split ? 5 : 3}]
+for {set round 0} {$round < $trunk_rounds} {incr round} {
+  set late [late_clock_inputs $clock_slew_limit]
   set changed 0
   dict for {driver inputs} $late {
     set size [lsearch $clock_buffers [[$driver getMaster] getName]]
@@ -209,21 +271,37 @@ for {set round 0} {$round < 3} {incr round} {
       incr changed
       continue
     }
+    if {$clock_trunk_split && $size >= 0 && [split_clock_net $driver $splits]} {
+      incr splits
+      incr changed
+      continue
+    }
     lassign [$driver getLocation] driver_x driver_y
     foreach input $inputs {
-      lassign [[$input getInst] getLocation] load_x load_y
+      set load [$input getInst]
+      if {[string match clkbuf_repeat* [$load getName]]} {
+        flow_fail "trunk drive: [[$input getNet] getName] is over $clock_slew_limit ps at the repeater [$load getName], which a repeater ahead of it would not mend"
+      }
+      lassign [$load getLocation] load_x load_y
       set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
       set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-      insert_buffer -load_pins [list [[$input getInst] getName]/[[$input getMTerm] getName]] \
+      insert_buffer -load_pins [list [$load getName]/[[$input getMTerm] getName]] \
         -buffer_cell [lindex $clock_buffers 1] -location [list $x $y] \
         -buffer_name clkbuf_repeat -net_name clknet_repeat
       incr repeaters
       incr changed
     }
   }
-  puts "trunk drive round $round: [dict size $late] nets over $clock_slew_limit ps, $changed changes, $repeaters repeaters in all"
+  puts "trunk drive round $round: [dict size $late] nets over $clock_slew_limit ps, $changed changes, $repeaters repeaters and $splits splits in all"
   if {$changed == 0} {
     break
+  }
+}
+if {$clock_trunk_split && $changed > 0} {
+  set late [late_clock_inputs $clock_slew_limit]
+  if {[dict size $late] > 0} {
+    flow_fail "trunk drive: nets still over $clock_slew_limit ps after $trunk_rounds rounds:\
+      [lmap driver [dict keys $late] {[[$driver findITerm Y] getNet] getName}]"
   }
 }
 

@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
 extract_for_timing $out_dir/route.spef
+if {$port_reference_on_wires} {
+  read_sdc_strict $::env(PNR_SDC)
+}
 set setup_before [worst_slack_ps max]
 set hold_before [worst_slack_ps min]
 report_port_reference clk
@@ -74,10 +77,49 @@ puts "eco: [dict size $late_clocks] clock drivers with a pin over $clock_slew_li
 # Cells are recorded before the repair, so that every net of a new, resized or moved cell can
 # lose its wires and be routed again. Hold repair here takes plain buffers, because a delay cell
 # that it put on a net to two queue macros 20 um apart broke the slew limit once routed.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
 }
+
+# Every net of a cell that is new, resized or moved since BEFORE loses its wires and is routed again.
+proc route_changed {before} {
+  global out_dir signal_layers route_iterations
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter $route_iterations -verbose 1
+  check_placement -verbose
+  extract_for_timing $out_dir/eco.spef
+}
+
+set before [cell_places]
 global_route -start_incremental
 dict for {driver slews} $late_clocks {
   set master [[[$block findInst $driver] getMaster] getName]
@@ -102,37 +144,23 @@ repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 global_connect
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# ROUTE
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter $route_iterations -verbose 1
-check_placement -verbose
-extract_for_timing $out_dir/eco.spef
+route_changed $before
 puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps,\
   slew at [limit_share_pct slew]% and capacitance at [limit_share_pct capacitance]% of their limits after"
 puts "eco: [dict size [late_clock_drivers $clock_slew_limit]] clock drivers with a pin over $clock_slew_limit ps after"
+
+# HOLD ON THE NEW WIRES
+# Power recovery resizes cells after the hold repair, and their nets are routed anew, so a few
+# endpoints can end under the margin on the new wires. With eco_hold_rounds above 1, hold is
+# repaired again on this extraction and the changed nets are routed again.
+for {set round 1} {$round < $eco_hold_rounds && [worst_slack_ps min] < $hold_margin} {incr round} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+  place_hold_cells $before
+  detailed_placement
+  global_connect
+  route_changed $before
+  puts "eco: hold round $round: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps"
+}
 write_stage eco

@@ -110,6 +110,8 @@ set power_recovery_percent 100       ;# of the paths with slack, in the routed r
 set power_recovery_margin 15         ;# ps of setup at SS kept on every path that gives slack back
 set clock_slew_margin 4              ;# ps under the clock-path limit at the routed repair, for the final extraction
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
+set port_reference_on_wires 0        ;# port budgets' reference register picked before any wire (floorplan notes)
+set eco_hold_rounds 1                 ;# hold repairs in the ECO, the later ones after its routing
 set hold_buffer_percent 50
 set hold_repair_options {}
 
@@ -120,6 +122,7 @@ set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 set clock_tree_options {}
 set clock_tree_slew 80                ;# the builder's leaf aim, not the limit (floorplan notes)
 set hang_macro_clocks 0                ;# the tree builder sets the SRAMs among the registers (run 006)
+set clock_trunk_split 0               ;# overloaded nets on the largest buffer take repeaters (floorplan notes)
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25

@@ -11,6 +11,12 @@ global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
+
+# The constraints pick the port budgets' reference register as they are read, before any wire,
+# and it can then sit several ps off the mean arrival. Read again, they pick it on these wires.
+if {$port_reference_on_wires} {
+  read_sdc_strict $::env(PNR_SDC)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_port_reference clk
