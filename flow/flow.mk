@@ -193,21 +193,29 @@ hold-classes: $(PNR_DIR)/final.odb
 	done
 
 # Hold slack on global route's estimate, after its repair, against the flow's extraction of the
-# routed design and, with HOLD_SIGNOFF naming sign-off's timing facts of the fast corner
-# (build/signoff/full/timing/func/FF/sta.tsv after make signoff), against sign-off's, for the
-# endpoints that the flow leaves near its margin.
-HOLD_SIGNOFF ?=
+# routed design and against sign-off's timing facts of the fast corner at this level
+# ($(BUILD)/signoff/full/timing/func/FF/sta.tsv after make signoff), for the endpoints that the
+# flow leaves near its margin. The tables and logs go to HOLD_SPREAD_DIR, so the layout folder is
+# only read.
+HOLD_CORNER ?= fast
+HOLD_SIGNOFF ?= $(BUILD)/signoff/full/timing/func/$(if $(filter slow,$(HOLD_CORNER)),SS,FF)/sta.tsv
+HOLD_SPREAD_DIR := $(BUILD)/checks/hold_spread
 
+# A sign-off file of the other level would pair with this level's endpoints by name, so the script
+# holds the file to this level's functional constraints and clock periods.
 hold-spread: $(PNR_DIR)/final.odb
 	@test -n "$(PNR)" || { echo "layout: PNR is not set; tools/tools.mk names the layout tool"; exit 1; }
-	HOLD_ODB=$(PNR_DIR)/groute.odb HOLD_OUT=$(PNR_DIR)/reports/hold_groute.tsv \
-	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_groute.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/hold_groute.log; exit 1; }
-	HOLD_ODB=$(PNR_DIR)/final.odb HOLD_SPEF=$(PNR_DIR)/final.spef HOLD_OUT=$(PNR_DIR)/reports/hold_final.tsv \
-	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(PNR_DIR)/logs/hold_final.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/hold_final.log; exit 1; }
-	$(PYTHON) scripts/hold_spread.py --estimate $(PNR_DIR)/reports/hold_groute.tsv \
-	  --extracted $(PNR_DIR)/reports/hold_final.tsv $(if $(HOLD_SIGNOFF),--signoff $(HOLD_SIGNOFF)) \
+	@test -s "$(HOLD_SIGNOFF)" || { echo "FAIL hold spread: sign-off's fast-corner timing $(HOLD_SIGNOFF) is missing or empty"; \
+	  echo "hold spread: run make LEVEL=$(LEVEL) signoff first, or name the file with HOLD_SIGNOFF"; exit 1; }
+	@mkdir -p $(HOLD_SPREAD_DIR)
+	HOLD_ODB=$(PNR_DIR)/groute.odb HOLD_CORNER=$(HOLD_CORNER) HOLD_OUT=$(HOLD_SPREAD_DIR)/hold_groute.tsv PNR_DIR=$(HOLD_SPREAD_DIR) \
+	  $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl > $(HOLD_SPREAD_DIR)/hold_groute.log 2>&1 \
+	  || { tail -20 $(HOLD_SPREAD_DIR)/hold_groute.log; exit 1; }
+	HOLD_ODB=$(PNR_DIR)/final.odb HOLD_CORNER=$(HOLD_CORNER) HOLD_SPEF=$(PNR_DIR)/final.spef HOLD_OUT=$(HOLD_SPREAD_DIR)/hold_final.tsv \
+	  PNR_DIR=$(HOLD_SPREAD_DIR) $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/scripts/hold_endpoints.tcl \
+	  > $(HOLD_SPREAD_DIR)/hold_final.log 2>&1 || { tail -20 $(HOLD_SPREAD_DIR)/hold_final.log; exit 1; }
+	$(PYTHON) scripts/hold_spread.py --estimate $(HOLD_SPREAD_DIR)/hold_groute.tsv \
+	  --extracted $(HOLD_SPREAD_DIR)/hold_final.tsv --signoff $(HOLD_SIGNOFF) --constraints $(PNR_FUNC_SDC) \
 	  --margin $$(cat $(PNR_SETTINGS) | sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' | tail -1)
 
 check-floorplan: $(PNR_DIR)/place.odb
