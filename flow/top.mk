@@ -17,10 +17,13 @@ TOP_SESSIONS := $(foreach run,alone views flat,$(foreach mode,$(TOP_MODES),$(for
 TOP_VIEW_OPTIMISM_PS := $(HANDOFF_OPTIMISM_PS)
 TOP_VIEW_PESSIMISM_PS := $(HANDOFF_PESSIMISM_PS)
 
+# The pair's constraints are generated with the block's, at the level's periods.
+TOP_SDC := $(CONSTRAINTS_DIR)/top_func.sdc $(CONSTRAINTS_DIR)/top_shift.sdc
+
 TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl flow/scripts/handoff_spare_gates.tcl
 TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc)
 TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=$(PNR_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
-  TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS)
+  TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS) TOP_CONSTRAINTS=$(CONSTRAINTS_DIR)
 
 .PHONY: top-check top-views top-clean
 .SECONDARY: $(TOP_NETLIST) $(TOP_PARASITICS) $(addprefix $(TOP_DIR)/,$(addsuffix .tsv,$(TOP_SESSIONS)))
@@ -66,10 +69,10 @@ endef
 $(TOP_DIR)/alone_%.tsv: $(TOP_BLOCK_VIEWS) $(TOP_SCRIPTS) | top-views
 	$(call top_session,alone)
 
-$(TOP_DIR)/views_%.tsv: $(TOP_DIR)/alone_%.tsv $(TOP_NETLIST) $(TOP_SCRIPTS) flow/top/func.sdc flow/top/shift.sdc | top-views
+$(TOP_DIR)/views_%.tsv: $(TOP_DIR)/alone_%.tsv $(TOP_NETLIST) $(TOP_SCRIPTS) $(TOP_SDC) | top-views
 	$(call top_session,views)
 
-$(TOP_DIR)/flat_%.tsv: $(TOP_BLOCK_VIEWS) $(TOP_NETLIST) $(TOP_PARASITICS) $(TOP_SCRIPTS) flow/top/func.sdc flow/top/shift.sdc | top-views
+$(TOP_DIR)/flat_%.tsv: $(TOP_BLOCK_VIEWS) $(TOP_NETLIST) $(TOP_PARASITICS) $(TOP_SCRIPTS) $(TOP_SDC) | top-views
 	$(call top_session,flat)
 
 # SUMMARY

@@ -182,7 +182,7 @@ set clock_tree_built 1
 if {$run eq "alone"} {
   set constraints [expr {$mode eq "func" ? "$views/$design.sdc" : "$views/${design}_$mode.sdc"}]
 } else {
-  set constraints flow/top/$mode.sdc
+  set constraints $::env(TOP_CONSTRAINTS)/top_$mode.sdc
 }
 if {$run eq "views"} {
   if {[catch {source $::env(TOP_REFERENCE)} message]} {
