@@ -40,13 +40,14 @@ top-views:
 endif
 
 # NETLIST AND PARASITICS
-$(TOP_NETLIST): flow/top/pair_netlist.py | top-views
+# Both are made again from new views, as the sessions are.
+$(TOP_NETLIST): $(TOP_VIEWS)/$(PNR_DESIGN).v flow/top/pair_netlist.py | top-views
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/pair_netlist.py --netlist $(TOP_VIEWS)/$(PNR_DESIGN).v --design $(PNR_DESIGN) \
 	  --top $(TOP_TOP) --out $@.part
 	mv $@.part $@
 
-$(TOP_PARASITICS): flow/top/pair_spef.py | top-views
+$(TOP_PARASITICS): $(TOP_VIEWS)/$(PNR_DESIGN).spef flow/top/pair_spef.py | top-views
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/pair_spef.py --spef $(TOP_VIEWS)/$(PNR_DESIGN).spef --design $(TOP_TOP) --out $@.part
 	mv $@.part $@
