@@ -22,10 +22,12 @@ foreach master $macro_masters {
 }
 
 # DESIGN
+# The parasitics come first, so that the constraints pick the port budgets' reference register
+# on the wires, as sign-off does.
 read_def $::env(HOLD_DEF)
+read_spef $::env(HOLD_SPEF)
 set clock_tree_built 1
 read_sdc $::env(PNR_SDC)
-read_spef $::env(HOLD_SPEF)
 
 # CLASSES
 # The classes of the buffer count: input ports by interface, SRAM inputs by macro, and SI pins.

@@ -15,6 +15,11 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Read again, the constraints pick the port budgets' reference register on these wires.
+if {$clock_tree_built} {
+  read_sdc_strict $::env(PNR_SDC)
+}
+
 # CLASSES
 # The worst setup paths at the slow corner, one per endpoint, each put in the first class whose
 # start or end point matches. Ports, clock-gate enables, resets and SRAM pins are judged first,
