@@ -461,8 +461,8 @@ was eased. Where a covering test or run is not yet recorded, the last column say
      - Both levels built and signed off in one clean build folder, with release 1.5's
        base DEF (sha256 bf4e450a) and release 1.6's (6b8343ba) as released, the level's
        sources, constraints, feed points and layout in its own folders, and no committed
-       file written (run 030). The level's views, which must name the cell ``hiz_cull``,
-       are the next step's.
+       file written (run 030). The level's views name the cell ``hiz_cull`` and pass
+       their checks (run 031).
    * - D6
      - minor
      - The plan's 17,432 cells are the two-lane synthesis recorded in run 014, from the
@@ -478,3 +478,75 @@ was eased. Where a covering test or run is not yet recorded, the last column say
        listed as a weakness (run 028); the M7 share read at 24.1%, 0.1 points over the
        four-lane 24.0% (run 029); CI took 8 minutes 6 seconds for both levels, against
        about 5.5 for release 1.6 alone (run 030).
+
+Closing the two-lane level
+--------------------------
+
+The plan that closes ``hiz_cull_l2`` on its locked outline, builds its views and two-copy top
+and releases it as 1.7 was read in the same way, against both levels' locked limits and the
+project's sources, scripts, documents and run records at the end of the level's first pass.
+The plan took every fix below. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The level's clock and ECO files only source the four-lane block's, and the
+       trunk-drive repair, the extraction, the hold-cell placement and ``hold_margin`` are
+       shared, the margin also by the metal change's hold fix. Splitting a repaired net or
+       moving the margin would change release 1.6's base or changed DEF, which shows first
+       when the metal stage refuses its base inside the release run.
+     - Every change of the closing work is off in the four-lane settings and on only in
+       ``flow/hiz_cull_l2/setup.tcl`` (``clock_trunk_split``, ``port_reference_on_wires``,
+       ``eco_hold_rounds``). The margin is unchanged.
+     - Release 1.6 rebuilt in a scratch clone after the flow changes: base DEF bf4e450a and
+       changed DEF 6b8343ba as released (run 031). The release run rebuilds both again.
+   * - C2
+     - serious
+     - The release run's record check compares with ``runs/signoff.csv`` at its commit,
+       which would still hold run 029's row. Recording from a build of the release commit
+       leaves the tree dirty, and a new leaf aim can move setup at SS by more than the
+       check's 2% of the period (run 029: +26.6 ps at 80 ps against +57.7 ps at 70 ps).
+     - The figures are recorded on the closure commit and committed with the documents as
+       the release commit, as release 1.6 did.
+     - Run 031 recorded on commit c0b6c75, the last commit that changes a script, and its
+       figures were committed with the documents. The release run's record check compares
+       against them.
+   * - C3
+     - serious
+     - Hold at FF moved from +5.2 to +2.5 ps with the leaf aim alone, about half the spread,
+       and the floorplan notes put most of the spread at the port flops' clock arrivals. The
+       0.600 mW idle figure of the 80 ps tree came from the trial with 22.68 um channels.
+     - The repair and the aim first, both aims measured on the kept channels, the hold work
+       on the final tree.
+     - Both aims on 23.328 um channels (0.602 and 0.755 mW idle); hold-spread and
+       buffer-classes at the level on the kept layout (floorplan notes, Two-lane
+       derivative, run 031).
+   * - C4
+     - serious
+     - ``make hold-spread`` points ``HOLD_SIGNOFF`` at the four-lane sign-off's file, and the
+       script pairs endpoints by name only. In a build with both levels it prints a plausible
+       spread with no error (587 of 588 endpoints paired).
+     - The default is the level's own file, a missing file fails, and the script holds the
+       file to the level's constraints and periods.
+     - The target at the level with the four-lane file fails (``was timed with
+       constraints/func.sdc, not this level's constraints/hiz_cull_l2/func.sdc``), and with
+       a missing file (own-check notes).
+   * - C5
+     - minor
+     - 5.7 ps is below the 8 ps margin and release 1.1's 7.2 ps, and compares two worst
+       values. The level turns on no spare group, so no skew figure for turned-on spare flops
+       applies. Run 027's first release lost 12 planted faults to a full temporary folder.
+     - The spread is read per endpoint and by class before it is called larger, and release
+       1.6's release runs first in the empty ``build/``, with free space checked before each
+       run.
+     - The spread by class at each endpoint (floorplan notes, Two-lane derivative, Hold),
+       where the port flops reached 8.4 ps and were fixed at their cause. The release run
+       starts with release 1.6 in an empty ``build/`` and checks free space first.

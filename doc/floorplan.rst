@@ -910,17 +910,105 @@ Sign-off's IR check took these points in the level's first full pass (run 029) a
 Clock tree
 ~~~~~~~~~~
 
-The level builds its tree as the four-lane block does, with one change: the builder's leaf aim
-is 70 ps instead of 80 ps. At 80 ps eight leaf nets of the level's tree read over the 60 ps
-limit after the tree, each driven by the largest clock buffer already. The trunk-drive repair
-then gave every late pin a repeater halfway along its wire, and in later rounds a repeater
-ahead of that repeater, since the new input stays on the same overloaded net. A leaf gate of
-the retire mask buffer ended three repeaters deep and core skew reached 83.8 ps at SS. At
-70 ps three nets read over the limit, three repeaters mend them, and skew is 31.7 ps at SS and
-18.1 ps at FF (run 029). The four-lane block keeps 80 ps, which run 022 chose for its IR drop.
-The power check read 0.600 mW at idle on the first trial (80 ps aim, 22.68 um channels) and
-0.756 mW on the kept layout, 6.8% of the workload's 11.156 mW. The smaller leaves are the
-likely cause, which was not measured apart from the channel change.
+The level builds its tree as the four-lane block does, with a leaf aim of 70 ps instead of
+80 ps and one setting of its own in the trunk-drive repair (``clock_trunk_split``). After the
+tree, the repair finds every clock buffer or gate input over the 60 ps limit and gives its
+driver the next larger clock buffer. Where the driver is the largest already, the four-lane
+block puts a repeater halfway to each late pin. That only mends a far pin on a long wire: on a
+leaf net with many loads the repeater's own input stays on the same overloaded net, so in the
+next round it takes a repeater ahead of it. At an 80 ps aim eight leaf nets of the level were so
+driven, and the repair strung 54, then 85, then 112 repeaters, with a leaf gate of the retire
+mask buffer three repeaters deep and 83.8 ps of core skew at SS (run 029).
+
+With ``clock_trunk_split`` set, such a net is split instead. A copy of its driver, on the same
+input net and therefore at the same depth of the tree, takes the half of the loads farther from
+the driver along the longer side of their box, and both buffers move to the middle of their
+halves before they go between the straps. The parent net gains one load, which the next round
+reads again. A repeater is put only on a net with one load, and a repeater ahead of another
+repeater stops the stage with the net's name. With splitting, any pin still over the limit
+after five rounds stops the stage as well. The four-lane settings keep the repeaters, which took
+two in run 027, and their layout is unchanged (run 031).
+
+On the 80 ps trial input the stage now splits eight nets in two rounds and puts no repeater.
+Run again with splitting off, the same input stops in its second round:
+
+.. code-block:: text
+
+   trunk drive round 0: 8 nets over 60 ps, 8 changes, 0 repeaters and 5 splits in all
+   trunk drive round 1: 4 nets over 60 ps, 4 changes, 0 repeaters and 8 splits in all
+   FLOW ERROR: trunk drive: clknet_leaf_3__3225_ is over 60 ps at the repeater clkbuf_repeat3347,
+   which a repeater ahead of it would not mend
+
+We chose the aim again from both aims on the kept 23.328 um channels, each built with the
+level's final settings (the split above and the hold changes below) and read by sign-off's
+timing, electrical, power and IR groups and the own skew, clock-slew and idle power checks
+(run 031):
+
+==================================== ================ ================
+Figure                               80 ps            70 ps (kept)
+==================================== ================ ================
+Trunk drive                          8 splits,        1 split,
+                                     4 larger         2 larger
+Core skew at SS and FF (own)         48.6, 31.2 ps    27.1, 15.8 ps
+Clock-path slew at SS and FF (own)   56.8, 41.1 ps    54.3, 41.9 ps
+Setup at SS in the ECO, before       +48.3 ps         +53.0 ps
+power recovery (flow)
+Setup at SS (sign-off)               +60.5 ps         +28.6 ps
+Hold at FF and SS (sign-off)         +4.5, +23.1 ps   +5.5, +25.9 ps
+IR drop, VDD and VSS                 2.71%, 2.34%     2.58%, 2.47%
+Idle standard-cell power (own)       0.607 mW, 5.7%   0.749 mW, 6.8%
+Workload standard-cell power         10.664 mW        11.079 mW
+==================================== ================ ================
+
+The 80 ps tree has fewer and larger leaves. It saves 0.14 mW at idle and 0.4 mW in the workload,
+and the idle figure of 0.600 mW that run 029 gave for its first trial came from that aim, not
+from the narrower channels. It doubles the skew, though, puts VDD's drop 0.13 points nearer the
+3% bound and leaves the ECO 4.7 ps less setup before power recovery. The sign-off setup figures
+are not comparable: power recovery was kept at 70 ps and gives back all slack above its 15 ps
+aim, while at 80 ps the tool took it back, as it left a path short of that aim. Both aims meet
+every limit. The level keeps 70 ps, for the skew and the VDD drop, and its idle ratio stays
+under half its 15% bound.
+
+Hold
+~~~~
+
+Run 029 read hold at FF 2.5 ps above the uncertainty in sign-off, against 8.2 ps in the flow's
+own extraction. ``make hold-spread`` now compares each endpoint that the flow puts within 10 ps
+above its 8 ps margin with sign-off's timing of the same level, by class. On the 70 ps trial the
+port flops led the spread:
+
+=============================== ========= ================ ================
+Extraction minus sign-off at FF Endpoints 70 ps trial        kept layout
+=============================== ========= ================ ================
+Port flops                      87, 88    +5.7 (max +8.4)  +0.6 (max +2.4)
+SRAM inputs                     198, 200  +2.3 (max +4.4)  +2.4 (max +4.4)
+Shift SI                        61, 53    +0.5 (max +6.6)  +0.4 (max +2.5)
+Other flops                     2, 7      +0.5 (max +0.5)  +1.1 (max +1.3)
+=============================== ========= ================ ================
+
+Figures are medians in ps, with the largest in brackets. The port flops' spread was no wire
+effect. The constraints pick the register that the port budgets count from (the one nearest
+the mean clock arrival) as they are read, and every stage reads them before it has any wire, so
+the register picked can sit several ps from the mean once the wires are in. Sign-off picks it
+on its extraction. On the 80 ps trial before the change the pick fell on the other side and the port flops
+read 3.9 ps better in sign-off than in the flow. With ``port_reference_on_wires`` set, global
+route and the ECO read the constraints again once their wires are estimated or extracted, and
+``make hold-spread`` does the same. The spread of the port flops fell to a median of 0.6 ps,
+and sign-off's hold at SS, which a port flop held at +2.9 ps, rose to +25.9 ps.
+
+Power recovery in the ECO was then kept (on the 70 ps trial before this change the tool took it
+back, as it left one path short of its 15 ps aim), and 3,755 nets were routed again. The flow's
+own extraction then read four bank SRAM inputs under the margin, the worst at 4.2 ps. With
+``eco_hold_rounds`` at 2 the ECO repairs hold once more on that extraction and routes the
+changed nets again. It took three buffers and six nets, after which the flow's worst reads 8.1
+ps and sign-off's 5.5 ps at FF, at ``u_bank0.u_sum1.u_macro/wd_in[14]``. The remaining spread at
+the SRAM inputs, at most 4.4 ps, lies inside the margin and was not traced further, so no hold
+cell was added for it. Setup at SS fell from +68.7 ps on that trial to +28.6 ps, since recovery
+gives back the slack above its aim.
+
+The four-lane settings keep all three switches off, so release 1.6's base and change rebuild to
+their released DEFs (run 031). Its margin was set on run 016's spread of 7.2 ps, of which the
+port pick was 2.6 ps.
 
 Gates, spares and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,11 +1017,11 @@ The level has the same five root clock gates, the bank gate among them, at the c
 spine. Its spares follow the four-lane rule unchanged, a cluster every 30.24 um of rows where
 the control logic is dense, behind four quadrant gates and the ``hclk`` gate. On the kept
 placement the rule planted 485 spare cells in 30 clusters, as on the four-lane block, since
-the control logic that sets their places is the same. The first trial's placement gave 28
-clusters. The flow added 656 hold cells (627 on the four-lane block): 427 on depth inputs,
-45 on primitive inputs, 152 on SRAM inputs in the channels and the spine, 14 on shift paths
-and 18 on the AHB, allocation and scan ports (``make LEVEL=hiz_cull_l2 buffer-classes`` on run
-029's layout).
+the control logic that sets their places is the same. The flow added 665 hold cells (656 in run
+029, 627 on the four-lane block): 417 on depth inputs, 59 on primitive inputs, 144 on SRAM
+inputs in the channels and the spine, 16 on shift paths and 29 on the AHB, allocation and scan
+ports (``make LEVEL=hiz_cull_l2 buffer-classes`` on run 031's layout). The primitive and scan
+ports took 22 more than in run 029, because the flow now reads their reference as sign-off does.
 
 Checks
 ------

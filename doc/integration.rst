@@ -12,10 +12,11 @@ is commit 17cd767 (run 025). Every timing figure below was measured on views tha
 handoff`` built from that final DEF, and on the two-copy top built from those views, unless
 a run is named with it.
 
-A two-lane level of the block, ``hiz_cull_l2``, is in progress: release 1.6's function at
-909 ps with half the tile-test rate, on a smaller outline of its own. Its views will carry the
-same cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both. Its views
-are not built yet, and nothing in these notes applies to it.
+Release 1.7 adds a two-lane level of the block, ``hiz_cull_l2``: release 1.6's function at
+909 ps with half the tile-test rate, on a smaller outline of its own. Its views carry the same
+cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both. The sections
+below are release 1.6's, and the last section before the run history gives what differs at the
+two-lane level.
 
 Taking release 1.6
 ------------------
@@ -490,7 +491,9 @@ The top is generated from the module header of the hand-off netlist
 * Each copy keeps its own ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, so the top
   has 32 chains and two enables. Functional mode holds both enables at 0.
 
-The top's constraints are ``flow/top/func.sdc`` and ``flow/top/shift.sdc``. They create
+The top's constraints are ``constraints/top_func.sdc`` and ``constraints/top_shift.sdc``
+(``constraints/hiz_cull_l2/`` at the two-lane level), which ``make constraints`` writes from
+templates at the level's periods and ``make ci-constraints`` holds current. They create
 ``clk`` and ``hclk`` on the shared ports at the block's periods and uncertainties, with
 propagated clocks, the block's 5% derates (10% on the macros), a BUFx2 driver on every input
 and 5 fF on every output. Each copy's ports take the block's budgets, and the shift
@@ -925,6 +928,92 @@ To rebuild both from the installed kit:
 We ran both scripts again into a scratch folder and compared the result with
 ``build/kit``, from which the block was built: every file and link was the same.
 
+
+Two-lane level
+--------------
+
+``make LEVEL=hiz_cull_l2 handoff`` builds the level's views in
+``build/hiz_cull_l2/handoff/views``, with the file names of release 1.6's and the cell name
+``hiz_cull``. They were built from run 031's layout (final DEF sha256 b1f55394) and rebuilt
+by its release run. What differs from release 1.6:
+
+* The block is 183.60 x 183.60 um. The pins keep their sides, layers and order, and the feed
+  points are centred on the core as at release 1.6 (``signoff/hiz_cull_l2.power.toml``, 25 VDD
+  and 20 VSS points on the M7 straps).
+* ``clk`` runs at 909 ps. ``hclk``, the shift clock, the uncertainties, the derates, the port
+  budgets and the modes are release 1.6's, and so are the resets' bounds in core periods.
+* The constraints copies are ``constraints/hiz_cull_l2/func.sdc`` and ``shift.sdc``, and the
+  views' constraints for the timing models are ``handoff.sdc`` and ``handoff_shift.sdc`` in the
+  same folder.
+* Every timing view was written in a session of its own with only its corner's Liberty read.
+  The FF view's latest ``alloc_valid`` output is the fast corner's (291.8 ps, against
+  549.7 ps in the SS view, on the views of run 029's layout).
+
+Every hand-off check passed on run 031's views: the abstract against the DEF (993 pins), the
+six timing views against flat timing (16 functional arcs and the reads of all 579 inputs, 72
+shift arcs), the netlist's proof against the level's synthesized netlist, the SPEF read
+(23,649 nets), the GDS (24 macro placements, nothing above M7), both SDC reads and the seven
+copies. Every view arc lay within 0.6 ps of flat timing in functional mode and within 0.7 ps in
+shift mode, at every corner, against the bounds of 2 ps optimistic and 10 ps pessimistic.
+
+``make LEVEL=hiz_cull_l2 top-check`` passed in both modes at SS, TT and FF, on the views and
+flat. Its tolerance comes from the level's own clock-pin moves in the pair, which the summary
+measures in each session, so none of release 1.6's figures is carried over:
+
+====== ============== ================= ============= ================
+Corner Move, views    Views tolerance   Move, flat    Flat tolerance
+====== ============== ================= ============= ================
+SS     5.2 ps         -15.2 / +7.2 ps   5.7 ps        +-5.7 ps
+TT     3.6 ps         -13.6 / +5.6 ps   4.1 ps        +-4.1 ps
+FF     2.5 ps         -12.5 / +4.5 ps   3.0 ps        +-3.0 ps
+====== ============== ================= ============= ================
+
+The figures, as in the table for release 1.6:
+
+===== ====== ====== ========== ========= ============ =========== =====================
+Mode  Corner Run    Port setup Port hold Inside setup Inside hold Against alone (ps)
+===== ====== ====== ========== ========= ============ =========== =====================
+func  SS     alone  82.0       24.3      21.1         29.2
+func  SS     views  82.3       21.8                               -10.3 to +2.9
+func  SS     flat   80.5       22.8      21.1         29.2        -1.6 to +0.1
+func  TT     alone  196.8      14.2      259.9        19.5
+func  TT     views  196.6      11.3                               -6.6 to +2.0
+func  TT     flat   195.8      13.1      259.9        19.5        -1.1 to +0.0
+func  FF     alone  253.8      8.1       347.7        8.2
+func  FF     views  253.7      6.0                                -5.1 to +1.5
+func  FF     flat   253.1      7.3       347.7        8.2         -0.8 to +0.1
+shift SS     alone  844.8      24.3      155.4        29.2
+shift SS     views  3931.6     21.8                               -10.3 to +2.9
+shift SS     flat   3930.5     22.8      155.4        29.2        -1.6 to +0.1
+shift TT     alone  866.8      14.2      406.9        19.5
+shift TT     views  4295.4     11.3                               -6.6 to +2.0
+shift TT     flat   4295.2     13.1      406.9        19.5        -1.1 to +0.0
+shift FF     alone  877.2      8.1       544.9        8.2
+shift FF     views  4490.6     6.0                                -5.1 to +1.5
+shift FF     flat   4491.0     7.3       544.9        8.2         -0.8 to +0.1
+===== ====== ====== ========== ========= ============ =========== =====================
+
+Figures are in ps, from run 031's views. The inside figures are the flow's extraction as
+carried in the views' SPEF (setup at SS 21.1 ps, where sign-off's own extraction reads
+28.6 ps), and count paths through the SRAMs on their typical-only views, so they are
+estimates. In shift mode the block alone's port setup is the ``hresetn`` bound.
+
+* Flat, no port of either copy lost more than 1.6 ps against the block alone (the hold of
+  ``dep_data[364]`` at SS), so the top's 2 ps of hold at the block's ports holds at this level
+  too. The worst port hold at FF is 8.1 ps alone, 7.3 ps flat and 6.0 ps on the views.
+* The largest view pessimism is the hold of ``dep_last`` at SS and TT and of ``dep_ann_valid``
+  at FF. The largest optimism is the hold of ``scan_out[15]`` at SS and TT (2.9 and 2.0 ps) and
+  of ``prim_data[55]`` at FF (1.5 ps).
+* In shift mode the views read the resets 76 ps optimistic at SS (``rst_n`` 927.6 against
+  851.5 ps alone), 56 ps at TT and 45 ps at FF, as at release 1.6. Flat they are within
+  3.3 ps of the block alone.
+* In functional mode flat gives ``rst_n`` 9.1 ps and ``hresetn`` 11.9 ps less than the block
+  alone at SS (6.3 and 8.7 ps at TT, 4.6 and 6.2 ps at FF), and ``rst_n`` keeps 102.4 ps.
+
+Against the views of run 029's layout, on which the top check also passed, the worst port
+hold at FF rose from 3.5 to 8.1 ps alone and from 2.2 to 6.0 ps on the views, because the flow
+now picks the port budgets' reference register on its wires (floorplan notes, Two-lane
+derivative, Hold).
 
 What was run
 ------------

@@ -387,6 +387,36 @@ Each new rule was seen to fail once on a bad input:
      - ``FAIL timing view SS: no setup arc at ahb_hwdata[4] against hclk, which the layout
        reads`` (and the hold arc)
 
+Hold spread
+-----------
+
+``make hold-spread`` reads how far the flow's hold timing stands from sign-off's, which is what
+the flow's 8 ps hold margin has to cover. It times every endpoint within 60 ps of a hold miss
+on global route's estimate and on the flow's final extraction, at the fast corner
+(``HOLD_CORNER=slow`` for SS), and pairs them by name with sign-off's timing of the same corner.
+For the endpoints that the flow puts within 10 ps above its margin it prints the differences by
+class: port flops (a start point that is a port), SRAM inputs, shift SI pins and other flops.
+When the level's settings pick the port reference on the wires, its sessions do the same.
+
+Both levels share the top module's instance names, so a sign-off file of the other level would
+pair with nearly every endpoint and print a plausible spread. The target therefore takes the
+level's own file by default (``build/hiz_cull_l2/signoff/full/timing/func/FF/sta.tsv`` at the
+two-lane level), fails when it is missing, and holds the file to the level's functional
+constraints and clock periods. Its tables and logs go to ``checks/hold_spread`` in the level's
+build folder. At the two-lane level it failed as it should on the four-lane file, which sits at
+the same 909 ps in a build of both:
+
+.. code-block:: text
+
+   FAIL hold spread: build/signoff/full/timing/func/FF/sta.tsv was timed with
+        /work/main/constraints/func.sdc, not this level's constraints/hiz_cull_l2/func.sdc
+
+and on a missing file (``FAIL hold spread: sign-off's fast-corner timing ... is missing or
+empty``). Before the change, the four-lane file paired 587 of 588 endpoints with medians near
+-15 ps and no error. The floorplan notes give the figures of the two-lane level (Two-lane
+derivative, Hold). At ``LEVEL=hiz_cull`` the target compares the base layout in ``build/pnr``
+with sign-off of the changed layout, as before.
+
 Running
 -------
 
@@ -406,6 +436,7 @@ Target                     Runs on                                Variables
                                                                   ``POWER_IDLE_VCD``, ``POWER_WORKLOAD_VCD``
 ``make spare-group-power`` ``build/pnr/final.v`` and its SPEF     ``POWER_NETLIST``, ``POWER_SPEF``
 ``make check-clock-rule``  both constraints files                 none
+``make hold-spread``       the layout and sign-off's timing       ``HOLD_CORNER``, ``HOLD_SIGNOFF``
 ========================== ====================================== ==========================================
 
 The simulator's command lines are in ``tools/checks.mk``. The scan and four-state checks take

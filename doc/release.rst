@@ -1,14 +1,54 @@
 hiz_cull releases
 =================
 
-Release 1.6 is the ``hiz_cull`` block as signed off by run 027: ``make release`` on a fresh
-clone of commit 54eea5a with an empty ``build/``. It adds ``CTRL.COUNT_HOLD`` and revision 3 of
-``ID`` to release 1.5 as a metal-only change, on release 1.5's routed block and its spares. The
-previous release, 1.5, was signed off by run 025 at commit 17cd767, release 1.4 by run 023 at
+Release 1.7 has two levels of the block, which share the top module ``hiz_cull``, its ports
+and its function, and a GPU top takes one or the other:
+
+* ``hiz_cull``, four cull lanes at 833 ps (1.2 GHz), is release 1.6's layout unchanged. Its
+  base and changed DEFs rebuild to release 1.6's (sha256 bf4e450a and 6b8343ba).
+* ``hiz_cull_l2``, two cull lanes at 909 ps (1.1 GHz), is new, on an outline of its own of
+  183.60 x 183.60 um, for a GPU of a lower tier.
+
+Both are signed off by run 032, ``make release`` and then ``make LEVEL=hiz_cull_l2 release``
+on a fresh clone of the release commit with an empty ``build/``. Release 1.6 was signed off by
+run 027 at commit 54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at
 commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit
 65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
-707759e. The block is a hard macro of 185.76 x 185.76 um on the ASAP7 stack without M8 and
-M9, and the GPU top places two of them, one for each tile column parity.
+707759e. The block is a hard macro on the ASAP7 stack without M8 and M9, and the GPU top places
+two of them, one for each tile column parity.
+
+Changes in 1.7
+--------------
+
+The two-lane level is release 1.6's function, with the lane count's default set to 2 by a patch
+that make applies to a copy of the sources after release 1.6's own patch. It tests two tiles a
+cycle (2,000 tile tests per 1,000 cycles) and reloads a tile in 64 cycles, and a primitive
+reaches its allocation request in 10 cycles. Its RTL was frozen in run 029.
+
+* Floorplan. The four-lane plan with one lane in each channel, channels of 23.328 um and a core
+  of 179.28 um at 53.0% in a die of 183.60 um (33,708.96 um2, within the locked goal of 33,700
+  to 33,715 um2). Its feed points are centred on that core (floorplan notes, Two-lane
+  derivative).
+* Clock tree. The trunk-drive repair splits an overloaded leaf net on the largest buffer with a
+  copy of its driver at the same depth, instead of stringing repeaters, and the builder aims
+  its leaves at 70 ps.
+* Hold. The flow picks the port budgets' reference register on its wires, as sign-off does, and
+  the ECO repairs hold once more after power recovery's cells are routed. Sign-off reads hold
+  at FF at +5.5 ps, against +2.5 ps in the level's first pass.
+* Views and top. ``make LEVEL=hiz_cull_l2 handoff`` builds the level's views with the cell name
+  ``hiz_cull`` at 909 ps in ``build/hiz_cull_l2/handoff/views``, checked as release 1.6's are,
+  and ``make LEVEL=hiz_cull_l2 top-check`` times two copies on them and flat. The top's
+  constraints are generated for each level from templates.
+
+Every flow change of 1.7 is behind a setting that only the two-lane level turns on, so the
+four-lane layout is release 1.6's.
+
+Release 1.6
+-----------
+
+Release 1.6 is the ``hiz_cull`` block as signed off by run 027: ``make release`` on a fresh
+clone of commit 54eea5a with an empty ``build/``. It adds ``CTRL.COUNT_HOLD`` and revision 3 of
+``ID`` to release 1.5 as a metal-only change, on release 1.5's routed block and its spares.
 
 Changes in 1.6
 --------------
@@ -379,7 +419,8 @@ Contents
 --------
 
 The views are built by ``make handoff`` from the routed database of the release run and land
-in ``build/handoff/views``. None of them is committed, since the repository holds no GDS,
+in ``build/handoff/views``, and at the two-lane level by ``make LEVEL=hiz_cull_l2 handoff`` in
+``build/hiz_cull_l2/handoff/views``, with the same file names. None of them is committed, since the repository holds no GDS,
 netlist or SPEF. The integration notes give how each view is made and what it was checked
 against.
 
@@ -411,14 +452,29 @@ and the sign-off configuration with its locked limits (``signoff/``).
 Sign-off
 --------
 
-The release run gave SIGNOFF PASS under the release bars at 833 ps, with nothing pending, every
-own check passing and every view checked, 18 planted faults caught and the record check
-holding run 022's figures. Its record is in ``runs/`` and its figures are in the README's
-table. The figures that rest on the SRAMs' typical-only abstracts and the specification's macro
-power are estimates: power, IR drop, the idle power ratio and every path through an SRAM.
+The release run (run 032) signs off both levels under the release bars, at 833 ps and at
+909 ps, with nothing pending, every own check passing and every view checked, and the record
+check holding run 026's figures for the four-lane level and run 031's for the two-lane level.
+Its record is in ``runs/`` and its figures are in the README's tables. The figures that rest on
+the SRAMs' typical-only abstracts and the specification's macro power are estimates: power, IR
+drop, the idle power ratio and every path through an SRAM.
 
 Known limitations
 -----------------
+
+Release 1.7's two-lane level:
+
+* Hold at FF is met by 5.5 ps in sign-off, at the bank SRAMs' write-data inputs, whose
+  typical-only views ask for 50 ps of hold. The flow's extraction reads 8.1 ps there.
+* Power recovery left setup at SS at +28.6 ps. Whether the tool keeps its recovery turns on a
+  single path, so a small change upstream can move setup at SS by some 30 ps.
+* The 80 ps leaf aim would save 0.14 mW at idle and 0.4 mW in the workload, at twice the skew
+  (floorplan notes, Two-lane derivative). The level keeps 70 ps.
+* The bench's booking-hold sweep reaches half a period of its box sequence with two lanes, and
+  the two bank-gate mutants survive at both levels (run 028).
+* The views of the two levels carry the same cell name and cannot stand in one top.
+
+The items below are release 1.6's and earlier, and hold for the four-lane level:
 
 * IR drop keeps 0.18 points on VDD (2.82%) and 0.24 on VSS (2.76%). The floorplan notes ask a
   trial for 2.75% against the spread between layouts, which no kept trial met together with
@@ -457,6 +513,9 @@ From a clone, with the tools installed on the machine:
 
    ln -s /var/cache/hiz_cull/build build      # optional, any empty folder
    make release
+
+``make LEVEL=hiz_cull_l2 release`` builds the two-lane level in ``build/hiz_cull_l2`` the same
+way. Run release 1.6's first in an empty ``build/``, as run 032 does.
 
 ``make release`` trims the installed kit, synthesizes the RTL, runs every layout stage to GDS,
 builds and checks the views with ``make handoff``, runs the sign-off command with

@@ -631,8 +631,8 @@ is one core period of the level, written *T* below: 833 ps at ``hiz_cull`` and 9
 with the period of each level's limits. The endpoint counts are those of sign-off's
 exceptions check on ``hiz_cull`` in run 014, 6,840 in all, taken before release 1.4. Case
 analysis is not part of that count. ``hiz_cull_l2`` has fewer registers: its first full
-sign-off run (run 029) counted the same 15 exceptions over 5,993 endpoints in all, and its
-per-exception counts were not read.
+sign-off run (run 029) counted the same 15 exceptions over 5,993 endpoints in all, and so did
+the closing run (run 031). The per-exception counts were not read.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +734,8 @@ its shift mode times the same paths at 10 ns with no multicycle. That shift-mode
 the proof that the layout's multicycles rest on. Run 014 gives its worst ``scan_en`` paths
 at each corner, and run 027 timed them again for release 1.6. For ``hiz_cull_l2`` the
 level's first full sign-off run (run 029) timed shift mode, which holds those paths, with
-setup at +215.8 ps and hold at +2.5 ps at their worst corners.
+setup at +215.8 ps and hold at +2.5 ps at their worst corners, and the closing run (run 031)
+with setup at +167.7 ps and hold at +5.5 ps.
 
 Floorplan
 ---------

@@ -29,3 +29,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 028,two-lane level: sign-off's function checks (lock design bench coverage mutants) pass; 2 lanes; 2000 tile tests per kcycle; latency 10; mutants 29 of 30 and 19 of 20,function,,,,,,,7d76254
 029,two-lane level first full pass: 179.28 um core at 53.0% and die 33708.96 um2; RTL freeze; channels 23.328 um and 70 ps leaf aim after two trials; SIGNOFF PASS with --record; idle ratio 6.8%,signoff,57.7,0,2.5,0,0,3428,7e4019f
 030,both levels from one clean clone: release 1.6 SIGNOFF PASS with its released DEFs (bf4e450a 6b8343ba) and a two-lane pending row present; two-lane SIGNOFF PASS (90eac600); CI 8 min 6 s,signoff,,,,,,,1268ce5
+031,two-lane level closed: trunk-drive split and chain guard; 70 ps aim kept against 80 ps on the kept channels; port reference on the wires and a second ECO hold round; SIGNOFF PASS with --record; views and two-copy top passed; release 1.6 DEFs unchanged,signoff,28.6,0,5.5,0,0,3425,c0b6c75

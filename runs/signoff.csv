@@ -27,17 +27,17 @@ hiz_cull_l2,bench_power_to_ns,3296.02
 hiz_cull_l2,bench_reload_cycles_per_tile,64
 hiz_cull_l2,bench_tests_per_kcycle,2000
 hiz_cull_l2,bench_tests_per_kcycle_reload,1717.14
-hiz_cull_l2,cell_area_um2,3428.31
+hiz_cull_l2,cell_area_um2,3424.91
 hiz_cull_l2,core_area_um2,32141.3
 hiz_cull_l2,die_area_um2,33709
 hiz_cull_l2,excepted_endpoints,5993
 hiz_cull_l2,exceptions,15
-hiz_cull_l2,hold_slack_ns,0.002507
+hiz_cull_l2,hold_slack_ns,0.005458
 hiz_cull_l2,max_delays_ns,0.909
 hiz_cull_l2,period_ns,0.909
-hiz_cull_l2,power_mw,62.9925
-hiz_cull_l2,setup_slack_ns,0.05769
+hiz_cull_l2,power_mw,62.9154
+hiz_cull_l2,setup_slack_ns,0.028581
 hiz_cull_l2,synth_cells,17176
 hiz_cull_l2,tile_tests_per_lane_kcycle,1000
 hiz_cull_l2,timed_endpoints,28417
-hiz_cull_l2,wire_length_um,289426
+hiz_cull_l2,wire_length_um,289589

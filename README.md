@@ -6,11 +6,10 @@ each of its 4,096 tiles in SRAM, and tests every newly binned primitive against 
 four tiles a cycle, before the allocator gives it parameter-buffer space. The GPU carries two
 copies, each owning the 32-pixel tile columns of one parity. This repository holds the RTL, its
 testbench and models, the constraints by mode, and a make-driven flow that takes the block to GDS
-on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.6 adds `CTRL.COUNT_HOLD` and
-revision 3 of `ID` to release 1.5, the 1.2 GHz grade (833 ps), as a metal-only change on release
-1.5's spares, with the same outline, stack, port budgets and pins. A second level of the same
-unit, `hiz_cull_l2`, has two cull lanes at 1.1 GHz on a smaller outline of its own for a GPU of
-a lower tier; it is in progress.
+on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.7 has two levels
+of the same unit, which a GPU top takes one or the other of: `hiz_cull`, four cull lanes at the
+1.2 GHz grade (833 ps), is release 1.6's layout unchanged, and `hiz_cull_l2` has two cull lanes
+at 1.1 GHz (909 ps) on a smaller outline of its own, for a GPU of a lower tier.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -28,15 +27,20 @@ marks take the colour of the unit they serve. The routing is in
 
 ## Status
 
-This is **release 1.6**, commit 54eea5a. `make release` on a fresh clone of that commit with
-an empty `build/` gave **SIGNOFF PASS** under the release bars (run 027): 31 checks passed,
-24 planted faults were caught (three at release only), sign-off's `frozen` check held the
-change to release 1.5's base, nothing is pending, every own check passed, and `make handoff`
-built and checked the views for the GPU top. `runs/signoff.csv` holds the figures of run 026's
-`make signoff --record` on commit 3bb6f8e, which built the same final DEF (sha256 6b8343ba).
-[doc/release.rst](doc/release.rst) says what changed and what the GPU top takes. The previous
-release, 1.5, is commit 17cd767 (run 025), and stays buildable there; on main, make builds its
-layout as the base of the change.
+This is **release 1.7**, to be signed off by `make release` and then `make LEVEL=hiz_cull_l2
+release` on a fresh clone of its release commit (run 032). Each figure names the run that gave it.
+`runs/signoff.csv` holds release 1.6's figures of run 026 (commit 3bb6f8e, final DEF sha256
+6b8343ba) and the two-lane level's of run 031 (`make LEVEL=hiz_cull_l2 signoff
+SIGNOFF_FLAGS=--record` on commit c0b6c75, final DEF sha256 b1f55394). [doc/release.rst](doc/release.rst)
+says what changed and what the GPU top takes for each level. The previous release, 1.6, is
+commit 54eea5a (run 027).
+
+### Four lanes, `hiz_cull`
+
+The four-lane level is release 1.6. Every flow change of release 1.7 is behind a setting that
+only the two-lane level turns on, and a scratch clone after those changes rebuilt release
+1.5's base and the 1.6 change to their released final DEFs, sha256 bf4e450a and 6b8343ba
+(run 031). Its figures below are run 027's.
 
 Closed in 1.6:
 
@@ -100,51 +104,61 @@ Against release 1.5 (run 025) setup at SS moves from +18.4 to +19.5 ps, shift se
 0.939 mW. Hold at SS and FF, slew, capacitance, skew and IR drop are within 0.1 ps or 0.01
 points of it.
 
-### Two-lane level `hiz_cull_l2`, in progress
+### Two lanes, `hiz_cull_l2`
 
-`hiz_cull_l2` is release 1.6's function with two cull lanes, at 909 ps, on its own floorplan
-and outline, under its own locked limits. Its RTL is the tree with release 1.6's patch and a
-patch that sets the lane count's default to 2, which make applies to a copy. It has passed its
-first full pass: `make LEVEL=hiz_cull_l2 signoff SIGNOFF_FLAGS=--record` on commit 7e4019f gave
-**SIGNOFF PASS** at the level (run 029), with 29 checks passed, 19 planted faults caught and
-every own check passed, and its figures are in `runs/signoff.csv` under the level's name. Run
-029 froze the level's RTL and fixed its outline at a 179.28 um core in a 183.60 um die
-(33,708.96 um2, 53.0%), which the next step locks as a goal. The hand-off views, the two-copy
-top and the release-only faults are that step's, so the level is not released and not yet
-signed off for the GPU top. Release 1.6's level builds unchanged beside it: in one fresh
-clone of commit 1268ce5 with one empty `build/` (run 030), `make signoff` rebuilt release 1.5's
-base and the 1.6 change to their released final DEFs (sha256 bf4e450a and 6b8343ba) and gave
-SIGNOFF PASS with its recorded figures, while the pending list held rows of the two-lane level,
-and `make LEVEL=hiz_cull_l2 signoff` then rebuilt run 029's layout (sha256 90eac600) and gave
-SIGNOFF PASS. CI takes about 8 minutes for both levels.
+`hiz_cull_l2` is release 1.6's function with two cull lanes, at 909 ps, on its own floorplan and
+outline, under its own locked limits. Its RTL is the tree with release 1.6's patch and a patch
+that sets the lane count's default to 2, which make applies to a copy, and was frozen in run
+029. `make LEVEL=hiz_cull_l2 signoff SIGNOFF_FLAGS=--record` on commit c0b6c75 gave **SIGNOFF
+PASS** at the level (run 031), with 29 checks passed, 19 planted faults caught and every own
+check passed, and its figures are in `runs/signoff.csv` under the level's name.
+`make LEVEL=hiz_cull_l2 handoff` built and checked its views, and `make LEVEL=hiz_cull_l2
+top-check` passed on them and flat.
+
+Closed in 1.7 at this level:
+
+- The die is 183.60 um square (33,708.96 um2) at 53.0% of a 179.28 um core, within the locked
+  goal of 33,700 to 33,715 um2.
+- The clock stage splits an overloaded leaf net with a copy of its driver at the same depth
+  instead of stringing repeaters, and stops with the net's name on a repeater ahead of a
+  repeater. The leaf aim of 70 ps was chosen again against 80 ps on the kept channels
+  (floorplan notes, Two-lane derivative).
+- The flow picks the port budgets' reference register on its wires, as sign-off does, which
+  took the port flops' hold spread from 5.7 to 0.6 ps (median), and the ECO repairs hold once
+  more after power recovery's cells are routed. Sign-off's hold at FF is +5.5 ps (+2.5 in run
+  029).
+- `make hold-spread` reads the level's own sign-off timing and fails on another level's.
+- The views carry the cell name `hiz_cull` at 909 ps, and the two-copy top's constraints are
+  generated for each level.
 
 ![Routed layout of the two-lane level, cells coloured by unit](doc/images/hiz_cull_l2/layout.png)
 
-The picture is drawn by `make LEVEL=hiz_cull_l2 pictures` from run 029's final DEF, in the
+The picture is drawn by `make LEVEL=hiz_cull_l2 pictures` from run 031's final DEF, in the
 colours of the picture above; its lane channels hold one lane each.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
-| Core period, setup slack at SS, TT and FF | 909 ps, 27 ps uncertainty | +57.7, +207.5, +257.8 ps | 029 |
-| Hold slack at FF, TT and SS | 8 ps uncertainty | +2.5, +8.7, +11.7 ps | 029 |
-| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns), shift at 100 MHz | met | met, shift setup +215.8 ps | 029 |
-| Worst slew and capacitance at SS | Liberty limits | 243.6 of 320 ps, 10.55 of 23.04 fF | 029 |
-| Clock-path slew at SS and FF | 60 and 85 ps | 55.8 and 42.7 ps | 029 |
-| Core skew at SS and FF | at most 80 ps | 31.7 and 18.1 ps | 029 |
-| Static IR drop per rail, at 2.5 and 1.5 mW a macro | at most 3% | VDD 2.65%, VSS 2.55% (estimate) | 029 |
-| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.1% | 029 |
-| SLVT share of cells | at most 32% | 4.8% | 029 |
-| Idle standard-cell power over full load | at most 15% | 6.8%, 0.756 of 11.156 mW (estimate) | 029 |
-| Total power in the workload | | 63.0 mW, 52.2 mW of it macros (estimate) | 029 |
-| No shape above M7 | none | none, in the DEF and the GDS | 029 |
-| Square outline at 53% utilization, fixed at RTL freeze | 53% | 53.0%, die 183.60 x 183.60 um = 33,708.96 um2 | 029 |
-| Lanes, tile tests per 1,000 cycles | 2; 1,000 a lane | 2; 2,000 | 028, 029 |
-| Cycles per reloaded tile | at most 64 | 64 | 029 |
-| Primitive accepted to allocation request, bench and one four-tile primitive every second cycle | at most 12 cycles | 10 and 10 | 029 |
-| Size | 35,000 cells | 17,176 synthesized, 21,288 placed | 029 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 028, 029 |
+| Core period, setup slack at SS, TT and FF | 909 ps, 27 ps uncertainty | +28.6, +198.3, +256.4 ps | 031 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +5.5, +13.7, +25.9 ps | 031 |
+| Port budgets (dep 455 ps, prim and alloc 365 ps, AHB 1.25 ns), shift at 100 MHz | met | met, shift setup +167.7 ps | 031 |
+| Worst slew and capacitance at SS | at most 90% of the limits | 221.9 of 320 ps (69.3%), 8.69 of 23.04 fF (37.7%) | 031 |
+| Clock-path slew at SS and FF | 60 and 85 ps | 54.3 and 41.9 ps | 031 |
+| Core skew at SS and FF | at most 80 ps | 27.1 and 15.8 ps | 031 |
+| Static IR drop per rail, at 2.5 and 1.5 mW a macro | at most 3% | VDD 2.58%, VSS 2.47% (estimate) | 031 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.0% and 24.1% | 031 |
+| SLVT share of cells | at most 32% | 2.8% | 031 |
+| Idle standard-cell power over full load | at most 15% | 6.8%, 0.749 of 11.079 mW (estimate) | 031 |
+| Total power in the workload | | 62.9 mW, 52.1 mW of it macros (estimate) | 031 |
+| Hold cells | | 665 | 031 |
+| No shape above M7 | none | none, in the DEF and the GDS | 031 |
+| Square outline at 53% utilization | 33,700 to 33,715 um2 | 53.0%, die 183.60 x 183.60 um = 33,708.96 um2 | 031 |
+| Lanes, tile tests per 1,000 cycles | 2; 1,000 a lane | 2; 2,000 | 028, 031 |
+| Cycles per reloaded tile | at most 64 | 64 | 031 |
+| Primitive accepted to allocation request, bench and one four-tile primitive every second cycle | at most 12 cycles | 10 and 10 | 031 |
+| Size | 35,000 cells | 17,176 synthesized, 21,316 placed | 031 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 028, 031 |
 | Coverage, lines and branches | at least 90% | 100% (678 lines), 100% (251 branches) | 028 |
-| Planted faults caught | every one | 19 of 19 (the release-only three not run) | 029 |
+| Planted faults caught | every one | 19 of 19 (the release-only three run at release) | 031 |
 
 ## Using the repository
 
@@ -170,7 +184,7 @@ sources, constraints, feed points and sign-off configuration.
 | `make release` | from a clean checkout: the same under the release bars, with the hand-off views built and checked first |
 | `make pictures` | the two layout pictures in `doc/images/` |
 | `make sim-two-lanes`, `make synth-two-lanes` | the testbench's cases and workload, and synthesis, with two lanes |
-| `make buffer-classes`, `make hold-classes`, `make hold-spread` | the routed block's hold and repair buffers by what they serve, hold slack by the same classes, and the spread of hold slack between the flow and sign-off |
+| `make buffer-classes`, `make hold-classes`, `make hold-spread` | the routed block's hold and repair buffers by what they serve, hold slack by the same classes, and the spread of hold slack between the flow and the level's own sign-off, by class (`HOLD_CORNER=slow` for SS) |
 | `make sim`, `make sim-verilator` | every testbench run in the simulator or in Verilator |
 | `make model` | the Murphi models of the reload-against-cull protocol (outside CI, a few minutes) |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
@@ -203,12 +217,12 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `doc/floorplan.rst` | floorplan, pins, grid, clock tree, hold repair, electrical margins, scan and spare cells as built, with their sizes and margins |
 | `doc/design_review.rst` | the review's findings, their fixes and the tests that cover them |
 | `doc/own_checks.rst`, `doc/integration.rst` | the project's own checks, and notes for the GPU top |
-| `doc/release.rst` | releases 1.6 back to 1.0: contents, changes, known limitations and how to rebuild them |
+| `doc/release.rst` | releases 1.7 back to 1.0: contents, changes, known limitations and how to rebuild them |
 | `eco/` | the metal-only change of release 1.6: the source patch, the gate-level patch, the hand-made mutants, the base's sha256, and a trial patch of the stage |
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f` |
 | `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`) |
 | `model/` | the Python reference model with its case generator, and the Murphi models |
-| `constraints/` | SDC by mode, generated from `templates/`: release 1.6's `func.sdc`, `shift.sdc` and the flow's own entry, and the two-lane level's in `hiz_cull_l2/` |
+| `constraints/` | SDC by mode, generated from `templates/`: release 1.6's `func.sdc`, `shift.sdc`, the flow's own entry and the two-copy top's `top_func.sdc` and `top_shift.sdc`, and the two-lane level's in `hiz_cull_l2/` |
 | `levels/` | each level's make settings, and the two-lane level's lane patch and design description |
 | `setup/` | the script that trims the installed kit to the M7-top stack, and the macro views for power |
 | `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files (`flow/hiz_cull_l2/` sets only what differs from the four-lane block), stage scripts, and the metal-change stage (`flow/metal/`) |
@@ -219,15 +233,19 @@ and `rumur` for `make model` (installed from Debian when missing).
 
 ## Open items
 
-At the two-lane level `hiz_cull_l2` (run 029):
+At the two-lane level `hiz_cull_l2` (run 031):
 
-- The hand-off views and their checks, the two-copy top, the release-only faults and the
-  die area as a locked goal are the next step's. The level is not released.
-- Hold at FF keeps +2.5 ps in sign-off, where the flow's own extraction read +8.2 ps.
-- The level builds its clock tree to a 70 ps leaf aim. At the four-lane 80 ps the clock
-  stage's trunk-drive repair strung up to three repeaters before a leaf gate of the retire
-  mask buffer and core skew reached 83.8 ps; the repair can still do so where a leaf net stays
-  over the limit.
+- Hold at FF keeps +5.5 ps in sign-off, at the bank SRAMs' write-data inputs, where the flow's
+  own extraction reads +8.1 ps. The spread at the SRAM inputs (at most 4.4 ps) lies inside the
+  8 ps margin and was not traced further.
+- Power recovery in the ECO leaves setup at SS at +28.6 ps. Whether the tool keeps or takes back
+  its recovery turns on a single path, so a small change upstream can move setup at SS by some
+  30 ps between builds (floorplan notes, Two-lane derivative).
+- The 80 ps leaf aim would save 0.14 mW at idle and 0.4 mW in the workload, at twice the skew.
+  The level keeps 70 ps.
+- Two trial runs side by side at one level share the power check's work folder (`checks/power`
+  in the level's build folder), which mixed their dumps once in run 031; trials must give each
+  run its own `CHECKS_DIR`.
 - With two lanes the locked bench measures latency on isolated primitives only, and its
   booking-hold sweep covers half a box period (run 028). The stream is measured by the own
   latency check, whose planted fault the bench also catches.
