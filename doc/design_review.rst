@@ -507,7 +507,7 @@ The plan took every fix below. No requirement was eased.
        ``flow/hiz_cull_l2/setup.tcl`` (``clock_trunk_split``, ``port_reference_on_wires``,
        ``eco_hold_rounds``). The margin is unchanged.
      - Release 1.6 rebuilt in a scratch clone after the flow changes: base DEF bf4e450a and
-       changed DEF 6b8343ba as released (run 031). The release run rebuilds both again.
+       changed DEF 6b8343ba as released (run 031), and again in the release run (run 032).
    * - C2
      - serious
      - The release run's record check compares with ``runs/signoff.csv`` at its commit,
@@ -517,8 +517,9 @@ The plan took every fix below. No requirement was eased.
      - The figures are recorded on the closure commit and committed with the documents as
        the release commit, as release 1.6 did.
      - Run 031 recorded on commit c0b6c75, the last commit that changes a script, and its
-       figures were committed with the documents. The release run's record check compares
-       against them.
+       figures were committed with the documents as the release commit. The release run's
+       record check passed against them with the recorded DEF, and ``git status`` was clean
+       (run 032).
    * - C3
      - serious
      - Hold at FF moved from +5.2 to +2.5 ps with the leaf aim alone, about half the spread,
@@ -549,4 +550,5 @@ The plan took every fix below. No requirement was eased.
        run.
      - The spread by class at each endpoint (floorplan notes, Two-lane derivative, Hold),
        where the port flops reached 8.4 ps and were fixed at their cause. The release run
-       starts with release 1.6 in an empty ``build/`` and checks free space first.
+       started with release 1.6 in an empty ``build/``, with 54 GB free, and every planted
+       fault ran (run 032).

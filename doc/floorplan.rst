@@ -981,7 +981,7 @@ port flops led the spread:
 Extraction minus sign-off at FF Endpoints 70 ps trial        kept layout
 =============================== ========= ================ ================
 Port flops                      87, 88    +5.7 (max +8.4)  +0.6 (max +2.4)
-SRAM inputs                     198, 200  +2.3 (max +4.4)  +2.4 (max +4.4)
+SRAM inputs                     198, 201  +2.3 (max +4.4)  +2.4 (max +4.4)
 Shift SI                        61, 53    +0.5 (max +6.6)  +0.4 (max +2.5)
 Other flops                     2, 7      +0.5 (max +0.5)  +1.1 (max +1.3)
 =============================== ========= ================ ================

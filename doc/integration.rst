@@ -934,8 +934,9 @@ Two-lane level
 
 ``make LEVEL=hiz_cull_l2 handoff`` builds the level's views in
 ``build/hiz_cull_l2/handoff/views``, with the file names of release 1.6's and the cell name
-``hiz_cull``. They were built from run 031's layout (final DEF sha256 b1f55394) and rebuilt
-by its release run. What differs from release 1.6:
+``hiz_cull``. They were built from run 031's layout (final DEF sha256 b1f55394), and the
+release run (run 032) built them again from the same DEF and passed every check. What differs
+from release 1.6:
 
 * The block is 183.60 x 183.60 um. The pins keep their sides, layers and order, and the feed
   points are centred on the core as at release 1.6 (``signoff/hiz_cull_l2.power.toml``, 25 VDD

@@ -9,8 +9,8 @@ and its function, and a GPU top takes one or the other:
 * ``hiz_cull_l2``, two cull lanes at 909 ps (1.1 GHz), is new, on an outline of its own of
   183.60 x 183.60 um, for a GPU of a lower tier.
 
-Both are signed off by run 032, ``make release`` and then ``make LEVEL=hiz_cull_l2 release``
-on a fresh clone of the release commit with an empty ``build/``. Release 1.6 was signed off by
+Both were signed off by run 032, ``make release`` and then ``make LEVEL=hiz_cull_l2 release``
+on a fresh clone of commit de58bbc with an empty ``build/``. Release 1.6 was signed off by
 run 027 at commit 54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at
 commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit
 65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
@@ -452,9 +452,10 @@ and the sign-off configuration with its locked limits (``signoff/``).
 Sign-off
 --------
 
-The release run (run 032) signs off both levels under the release bars, at 833 ps and at
-909 ps, with nothing pending, every own check passing and every view checked, and the record
-check holding run 026's figures for the four-lane level and run 031's for the two-lane level.
+The release run (run 032) gave SIGNOFF PASS under the release bars at both levels, at 833 ps
+and at 909 ps, with nothing pending, every own check passing and every view checked, 24 and 22
+planted faults caught, and the record check holding run 026's figures for the four-lane level
+and run 031's for the two-lane level.
 Its record is in ``runs/`` and its figures are in the README's tables. The figures that rest on
 the SRAMs' typical-only abstracts and the specification's macro power are estimates: power, IR
 drop, the idle power ratio and every path through an SRAM.
@@ -515,7 +516,7 @@ From a clone, with the tools installed on the machine:
    make release
 
 ``make LEVEL=hiz_cull_l2 release`` builds the two-lane level in ``build/hiz_cull_l2`` the same
-way. Run release 1.6's first in an empty ``build/``, as run 032 does.
+way. Run release 1.6's first in an empty ``build/``, as run 032 did. The two took 29 and 20 minutes.
 
 ``make release`` trims the installed kit, synthesizes the RTL, runs every layout stage to GDS,
 builds and checks the views with ``make handoff``, runs the sign-off command with

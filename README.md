@@ -27,20 +27,24 @@ marks take the colour of the unit they serve. The routing is in
 
 ## Status
 
-This is **release 1.7**, to be signed off by `make release` and then `make LEVEL=hiz_cull_l2
-release` on a fresh clone of its release commit (run 032). Each figure names the run that gave it.
+This is **release 1.7**, commit de58bbc. On a fresh clone of that commit with an empty
+`build/`, `make release` and then `make LEVEL=hiz_cull_l2 release` gave **SIGNOFF PASS** under
+the release bars at both levels (run 032): 31 checks and 24 planted faults at `hiz_cull`, 30
+checks and 22 planted faults at `hiz_cull_l2` (the three release-only faults on its views among
+them), nothing pending, every own check passing, and both levels' views built and checked.
 `runs/signoff.csv` holds release 1.6's figures of run 026 (commit 3bb6f8e, final DEF sha256
 6b8343ba) and the two-lane level's of run 031 (`make LEVEL=hiz_cull_l2 signoff
-SIGNOFF_FLAGS=--record` on commit c0b6c75, final DEF sha256 b1f55394). [doc/release.rst](doc/release.rst)
-says what changed and what the GPU top takes for each level. The previous release, 1.6, is
-commit 54eea5a (run 027).
+SIGNOFF_FLAGS=--record` on commit c0b6c75, final DEF sha256 b1f55394), and the release run
+rebuilt both DEFs. [doc/release.rst](doc/release.rst) says what changed and what the GPU top
+takes for each level. The previous release, 1.6, is commit 54eea5a (run 027). Each figure below
+names the run that gave it.
 
 ### Four lanes, `hiz_cull`
 
 The four-lane level is release 1.6. Every flow change of release 1.7 is behind a setting that
 only the two-lane level turns on, and a scratch clone after those changes rebuilt release
 1.5's base and the 1.6 change to their released final DEFs, sha256 bf4e450a and 6b8343ba
-(run 031). Its figures below are run 027's.
+(run 031), as the release run did again (run 032). Its figures below are run 027's.
 
 Closed in 1.6:
 
@@ -158,7 +162,7 @@ colours of the picture above; its lane channels hold one lane each.
 | Size | 35,000 cells | 17,176 synthesized, 21,316 placed | 031 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 028, 031 |
 | Coverage, lines and branches | at least 90% | 100% (678 lines), 100% (251 branches) | 028 |
-| Planted faults caught | every one | 19 of 19 (the release-only three run at release) | 031 |
+| Planted faults caught | every one | 22 of 22, three at release only | 032 |
 
 ## Using the repository
 
