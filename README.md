@@ -173,8 +173,9 @@ change, the sign-off command's function checks (lock, design, bench, coverage, m
 patched copy, the cases and the workload with two lanes, the flow through placement with its own
 floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off
 run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow through placement
-with its checks, equivalence and the early run, and the latency stream check. `.ci/run` on a fresh clone of commit 5e26062 with an empty
-`HOME` passed in 8 minutes 55 seconds for both levels.
+with its checks, equivalence and the early run, and the latency stream check. `.ci/run` on a
+fresh clone of commit 5e26062 with an empty `HOME` passed in 8 minutes 55 seconds for both
+levels.
 
 Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` is given (for example
 `make LEVEL=hiz_cull_l2 signoff`). The level's file in `levels/` names its build folder,
