@@ -475,7 +475,8 @@ Release 1.7's two-lane level:
   the two bank-gate mutants survive at both levels (run 028).
 * The views of the two levels carry the same cell name and cannot stand in one top.
 
-The items below are release 1.6's and earlier, and hold for the four-lane level:
+The items below were written for earlier releases of the four-lane level. Their figures are
+those of the release that listed them, and the README gives release 1.6's:
 
 * IR drop keeps 0.18 points on VDD (2.82%) and 0.24 on VSS (2.76%). The floorplan notes ask a
   trial for 2.75% against the spread between layouts, which no kept trial met together with
@@ -496,7 +497,8 @@ The items below are release 1.6's and earlier, and hold for the four-lane level:
   SRAM inputs, whose typical-only views ask for 50 ps of hold.
 * The shift views cannot carry the resets' bound of one core period, which ignores clock
   latency. The integration notes give the bound that the top should use at the reset pins.
-* The two-lane configuration is simulated and synthesized only. The release is four lanes.
+* At the four-lane level the two-lane configuration of the tree's sources is simulated and
+  synthesized only (``make sim-two-lanes``). The two-lane level is laid out from its own copy.
 * The two-copy top is a netlist of the block's two instances with shared clock and reset ports
   and an ideal top clock. No GPU top with its own clock tree, floorplan or wires exists here.
 * The SRAM clock pins stay on the tree builder's register tree (run 006).
