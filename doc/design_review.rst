@@ -537,9 +537,9 @@ The plan took every fix below. No requirement was eased.
        spread with no error (587 of 588 endpoints paired).
      - The default is the level's own file, a missing file fails, and the script holds the
        file to the level's constraints and periods.
-     - The target at the level with the four-lane file fails (``was timed with
-       constraints/func.sdc, not this level's constraints/hiz_cull_l2/func.sdc``), and with
-       a missing file (own-check notes).
+     - The target at the level with the four-lane file fails (``... was timed with
+       /work/main/constraints/func.sdc, not this level's constraints/hiz_cull_l2/func.sdc``),
+       and with a missing file (own-check notes, Hold spread).
    * - C5
      - minor
      - 5.7 ps is below the 8 ps margin and release 1.1's 7.2 ps, and compares two worst
