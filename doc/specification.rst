@@ -15,7 +15,8 @@ level in minutes, and a flat block needs no split of the IR-drop or port budgets
 
 A second level, ``hiz_cull_l2``, is the same unit with two cull lanes at 909 ps on an
 outline of its own. It is described where it differs and in its own section (Two-lane
-level).
+level). A third level, ``hiz_pair``, holds two hardened copies of the four-lane unit behind
+one unit's interface (Dual-unit cluster).
 
 What the unit shows at its ports and registers is given in the interface specification.
 This document gives the plan behind it: units, memories, pipeline, clocks, floorplan and
@@ -855,3 +856,188 @@ with four lanes holds for two:
   primitives only in that no EPOCH can come between them, which the model also covers.
 * The message model has one own tile and one lane input, and the flags model one tile,
   so neither holds state that depends on the number of lanes.
+
+Dual-unit cluster
+-----------------
+
+``hiz_pair`` is the GPU's two units as one hard block, for a GPU top that places, feeds,
+clocks and times the pair once. It holds two hardened copies of release 1.6's four-lane
+unit, ``u_even`` for the tile columns with ``x[0] = 0`` and ``u_odd`` for the others, and a
+small amount of logic of its own. Its ports are the unit's, with the same names, widths,
+edges and budgets, so the tiler, the L2, the allocator and the AHB fabric connect to it as
+they would to one unit that owns every column. A GPU top takes the pair or two separate
+units, never both, because the pair's views and the unit's carry different cell names
+(``hiz_pair`` and ``hiz_cull``) for the same function.
+
+The units are release 1.6 as released: the tree's RTL with the metal-only change's patch,
+the changed layout (final DEF sha256 6b8343ba) and the views that ``make handoff`` builds
+from it. Nothing of release 1.6 or 1.7 changes for the pair. ``hiz_pair`` instantiates
+``hiz_cull`` twice with no parameter override.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each unit keeps its own registers. The pair decodes ``ahb_haddr[8]`` and adds no register
+of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offsets
+     - Answered by
+     - Registers
+   * - 0x000 to 0x0FF
+     - ``u_even``
+     - the unit's map at 0x000 to 0x024; every other offset answers ERROR
+   * - 0x100 to 0x1FF
+     - ``u_odd``
+     - the unit's map at 0x100 to 0x124; every other offset answers ERROR
+   * - 0x200 to 0xFFF
+     - ``u_even`` or ``u_odd`` by ``haddr[8]``
+     - none; every access answers ERROR and changes nothing
+
+Each unit sees the address with bit 8 cleared, since its slave answers ERROR when
+``haddr[11:6]`` is not 0. An offset above 0x1FF therefore reaches a unit with
+``haddr[11:9]`` not 0, which that unit answers with ERROR, and wait states, responses and
+read data are the unit's in every case. After reset, software writes ``CTRL`` of
+``u_even`` (0x004) with ``ENABLE`` and ``PARITY`` = 0, and ``CTRL`` of ``u_odd`` (0x104) with
+``ENABLE`` and ``PARITY`` = 1. A unit set to the wrong parity takes the reloads that the pair
+steers to it as foreign (``ERROR.FOREIGN``, the tile is not written) and tests the other
+unit's columns, so the two masks no longer cover the box. Software must not do that.
+
+Primitive records
+~~~~~~~~~~~~~~~~~
+
+A broadcast stage holds one record: a 128-bit register and a valid flag for each unit.
+The pair's ``prim_ready`` is ``u_even.prim_ready & u_odd.prim_ready``, so it is low from
+reset until both units have scrubbed and been enabled, and while either unit's
+``CTRL.ENABLE`` is clear. When the pair accepts a record, the register loads and both
+flags are set. Each unit is offered the record from the next cycle on, and its flag clears
+in the cycle in which it takes the record. Since the pair accepts only in a cycle in which
+both units are ready, and a ready unit takes its copy in that same cycle, the stage is
+always free when the pair accepts, and one record a cycle passes.
+
+Each unit answers every record with one output record, in order, with the bits of the
+other unit's columns at 0. The join takes the two output records of one primitive in the
+same cycle: each unit's ``alloc_ready`` is the other unit's ``alloc_valid`` together with
+room in the pair's output buffer, which is a pair register, so the join takes only when its
+output is free. The output buffer holds two records (the output register and one skid
+entry), and the pair's ``alloc_ready`` loads only that buffer. The pair sends
+``{mask_even | mask_odd, record}``. Since both units get every record, a command leaves
+with a mask of 0, a box over 8 x 8 tiles or a malformed box with every bit set (and
+``ERROR.BBOX`` in both units), and any other box with the surviving tiles of both units.
+An assertion in the join holds that the two records (bits 127:0) are equal.
+
+Reloads
+~~~~~~~
+
+An announce stage holds one announce with its owner, ``dep_ann_tile[0]`` (``x[0]`` of the
+global tile, 0 for ``u_even``). The pair's ``dep_ann_ready`` is the AND of both units'
+``dep_ann_ready``, since a ready may not depend on the announce that the L2 offers in the
+same cycle, so an announce waits while either unit has 16 reloads in flight. Only the
+owner is offered the announce.
+
+A FIFO of owner bits keeps the order of announces accepted at the pair whose 64 beats the
+pair has not yet taken. The pair counts beats itself, as the unit does: the 64th beat
+after an announce ends its tile whatever ``dep_last`` says, and ``dep_last`` is passed to
+the unit, which checks it. A beat stage holds one beat (the 512 data bits, ``dep_last``
+and the owner it was taken for). The pair's ``dep_ready`` is high when the FIFO is not
+empty, the head's owner is ready, and the beat stage is empty or its own unit takes its beat
+in that cycle. Both units see the same data, and only the owner is offered the beat. The
+FIFO's depth covers every announce that can wait for beats: at most 16 in flight in each
+unit and one in the announce stage, and an assertion holds that it never overflows or
+underflows.
+
+Beats of consecutive tiles of different owners follow each other without a gap, as long
+as the next tile's announce has reached its unit, so one tile is reloaded every 64 cycles
+on the one depth port.
+
+Cycle by cycle
+~~~~~~~~~~~~~~
+
+For a primitive of at most four tiles in distinct banks of each unit, with no reload
+pending and no backpressure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+   * - 0
+     - accepted at the pair's port into the broadcast stage
+   * - 1
+     - accepted by both units (the unit's cycle 0)
+   * - 10
+     - both units' ``alloc_valid`` (the unit's latency of 9); the join takes both records
+   * - 11
+     - the pair's ``alloc_valid`` from its output register
+
+The pair's latency is therefore 11 cycles against the limit of 12. With alloc_ready held
+high, one record a cycle passes, so a stream of primitives that each cover 2 x 2 own tiles
+of both units (a 4 x 2 global box in distinct banks) gives eight tile tests a cycle, four
+in each unit. The pair has eight lanes, and ``PARAMS.LANES`` reads 4 in each unit.
+
+A tile is tested at least one cycle after the pair accepts its record and at least nine
+cycles before the record leaves the pair, and a reload is written at most 17 cycles after
+the pair accepts its last beat. Where a reload and a test meet on one tile, the outcomes
+and the window in which either may show are those of the interface specification
+(Reload against cull), with these bounds.
+
+Resets and the drain
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``hresetn`` go to both units. The pair's broadcast, announce and beat stages,
+owner FIFO, beat count and join reset synchronously from the pair's own two-flop
+synchronizer of ``rst_n``, so ``rst_n`` loses what the pair holds, as it loses what the
+units hold. The pair's only ``hclk`` register, the data-phase select, loads ``haddr[8]``
+in every ``hclk`` cycle in which ``ahb_hready`` is high and has no reset, because the unit's
+slave takes an address phase in its last two reset cycles and a select held in reset would
+route that response to the wrong unit. The pair therefore has no ``hresetn`` synchronizer
+of its own. Each reset's minimum length is the unit's (25 ns with both clocks running),
+which also covers the pair's synchronizer.
+
+A unit's ready comes from a register that takes ``ENABLE`` a cycle late, and the pair takes
+a transfer in any cycle in which both units' readies are high. A record, announce or beat
+that the pair takes in the last cycle before a unit's ready falls because ``ENABLE`` was
+cleared therefore stays in the pair's stage, which no ``STATUS`` shows, until ``ENABLE`` is
+set again. The drain before a reset of the pair is therefore:
+
+#. the tiler stops offering records, and the L2 stops offering announces and beats;
+#. software waits until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0,
+   and the pair's ``alloc_valid`` is low.
+
+Clearing ``ENABLE`` in both units stops the pair's ports as it stops a unit's, and loses
+nothing, but on its own it is not a drain.
+
+Clocks, scan and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks and modes are the unit's: ``clk`` at 833 ps, ``hclk`` at 2.5 ns, both at 10 ns in
+shift, with 27 ps of setup and 8 ps of hold uncertainty. The pair's registers are clock
+gated by their enables. The pair's tree reaches both units' clock pins with about equal
+latency and clocks the pair's registers about one unit insertion delay (222 to 283 ps at
+SS in the views) after the units' clock pins, so that paths between the pair's registers
+and the units see the skew that the unit's budgets assumed. Core skew is held over the
+pair's registers and both units' registers, flat, by the project's own script.
+
+The unit's valid inputs need their data 25 to 113 ps before its clock pin at SS, and its
+outputs come 380 to 470 ps after it, so an input of the pair cannot reach a unit's valid
+pin within the port budget in the same cycle. Every depth and primitive input of the pair
+is therefore registered in the pair. The readies that the pair sends out are combinational
+from the units' readies, and the AHB inputs and outputs pass through the decoder and the
+response mux, each within its budget through the unit's view. No path runs from one pair
+port to another in one cycle.
+
+Scan has the unit's 16 chains. Chain ``i`` enters at ``scan_in[i]``, runs through
+``u_even``'s chain ``i`` and then ``u_odd``'s, and ends in the pair's own flops of that
+chain before ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, so no
+chain crosses a clock.
+
+Size
+~~~~
+
+The pair's own logic is the broadcast stage (129 flops), the announce stage (21), the beat
+stage (514), the owner FIFO and beat count, the join's output buffer (about 386), the
+reset synchronizer and the data-phase select, about 1,100 flops and 2,000 cells before the
+layout adds its port and repair buffers. The locked limits plan 4,000 cells of the pair's
+own logic.
