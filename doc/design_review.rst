@@ -552,3 +552,86 @@ The plan took every fix below. No requirement was eased.
        where the port flops reached 8.4 ps and were fixed at their cause. The release run
        started with release 1.6 in an empty ``build/``, with 54 GB free, and every planted
        fault ran (run 032).
+
+Dual-unit cluster
+-----------------
+
+The plan for release 1.8 adds a third level, ``hiz_pair``: two hardened copies of release
+1.6's unit behind one unit's interface, with the pair's own logic, floorplan, grid, clock
+tree and routing. It was read for faults in ordinary operation, at limits, errors and mode
+changes and against the budgets, from the requirements, the plan, the pair's limits and
+release 1.6's, the sign-off command's help on levels, layout and projects, and the project
+at release 1.7 (RTL, interface, integration and floorplan notes, sign-off configurations,
+the two-copy top). Each finding was checked against those files. The plan took every fix
+below before work on the level started. No requirement was eased. Where a covering test or
+run is not yet recorded, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - The unit's released abstract closes M1 to M7 over the whole unit, with its VDD and VSS
+       pins, its M7 straps, inside that blockage. Sign-off wants every macro supply pin on
+       the grid and feed points on the net's own wires, and counts a supply wire in a
+       macro's obstruction as a short, so a grid in the channels reaches no unit pin and
+       ``macros``, ``grid`` and ``ir`` fail with both units cut off.
+     - The pair places the units with an abstract of its own, written from the same final
+       DEF, with M7 open over the supply straps. The pair draws its M7 onto them, with feed
+       points at the units' signed-off points. The 3% limit holds for the sum of the levels,
+       so the pair may add at most 0.22 (VDD) and 0.12 (VSS) points at a unit's feed
+       points, which an own check holds.
+     - Not yet recorded: sign-off's ``macros``, ``grid`` and ``ir`` at the first pair with a
+       grid, the abstract's check against the unit's layout, the own IR sum.
+   * - H2
+     - serious
+     - The unit's slave answers ERROR when ``haddr[11:6]`` is not 0, so a decoder that passes
+       0x104 to ``u_odd`` unchanged fails the ``ENABLE`` and ``PARITY`` write, and ``u_odd``
+       never becomes ready. The slave also takes an address phase in its last two reset
+       cycles, so a data-phase select reset from the pair's synchronizer answers OKAY at
+       once with wrong data.
+     - Each unit sees the address with bit 8 cleared. The data-phase select loads in every
+       ``hclk`` cycle in which ``ahb_hready`` is high and has no reset.
+     - Not yet recorded: the pair's testbench, every register of both windows, and
+       ``hresetn`` alone with accesses to each unit in each of the first four ``hclk``
+       cycles after its release, at random phases.
+   * - H3
+     - serious
+     - The units' readies follow ``CTRL.ENABLE`` and the end of the scrub, but a pair stage
+       with readies of its own accepts records, announces and beats that no unit's
+       ``STATUS`` shows. The drain before a reset then drops them, and after ``rst_n`` the
+       pair is ready while the units are still in reset or scrub.
+     - The pair's readies are the AND of both units' readies, so they are low from reset
+       until both units are ready and while either is disabled, and the join takes from the
+       units only into a free output buffer. The drain at the pair adds ``alloc_valid`` low.
+       A stage still takes a transfer in the cycle before a unit's ready falls, since that
+       ready takes ``ENABLE`` a cycle late, so the drain stops the streams first
+       (specification, Dual-unit cluster, Resets and the drain).
+     - Not yet recorded: the pair's testbench, transfers offered while ``ENABLE`` is 0,
+       ``rst_n`` in mid-traffic with ``alloc_ready`` low, a transfer in the first cycle
+       after each reset ends.
+   * - H4
+     - serious
+     - With both units R0, the northern unit's primitive pins and the southern unit's
+       clock, reset, AHB and scan pins face the pair's outer edges, which had no channel.
+       On the units' bump grid the nearest VDD column lies 27.84 um west or 26.4 um east of
+       a unit, and the nearest row 26.4 um above or 27.84 um below it, so a 14.24 um middle
+       channel and side channels sized by tracks alone hold no VDD feed.
+     - North and south channels as well. Each channel is sized from its tracks and from the
+       bump grid, so that every channel with cells has feed points of both nets or straps
+       to them, and the outline is derived from the channels.
+     - Not yet recorded: the first placement with the floorplan check, a global route of
+       the outer pins, the feed rule of the floorplan check.
+   * - H5
+     - minor
+     - The two-copy top check times each unit's own ports under the unit's budgets, which
+       covers a GPU that carries two separate units, still a released use. The pair's flat
+       session cannot give those figures.
+     - The two-copy top check stays at both unit levels beside the pair's flat session.
+     - Not yet recorded: ``make top-check`` on release 1.6's views at the end of the job.
