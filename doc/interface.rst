@@ -586,3 +586,36 @@ handshake's round trip, the root clock gates and the deepest gated pipeline.
 The first access after ``hresetn`` is released may start in the next ``hclk`` cycle. The
 first access after ``rst_n`` is released gets ERROR until the release has crossed, about
 3 ``hclk`` cycles, and is answered normally after that.
+
+Dual-unit cluster
+-----------------
+
+``hiz_pair`` holds two units, ``u_even`` and ``u_odd``, behind the ports above, with the
+same names, widths, clocks and handshake rules. It behaves as one unit that owns every tile
+column, with these differences. A GPU top takes the pair or two separate units, never both.
+
+* Registers: ``u_even``'s at offsets 0x000 to 0x024 and ``u_odd``'s at 0x100 to 0x124, each
+  as listed above. Every other offset answers ERROR. Software enables both units, with
+  ``PARITY`` 0 in ``u_even`` and 1 in ``u_odd``.
+* ``prim_ready`` and ``dep_ann_ready`` are high only while both units are ready. Each record
+  goes to both units, and each announce, with its 64 beats, to the unit that owns its
+  column.
+* Each record leaves once, in order, with the OR of both units' masks, so the mask covers
+  both parities. A command leaves with a mask of 0, and a box over 8 x 8 tiles or a malformed
+  box with every bit set.
+* A record leaves the pair 11 cycles after it is accepted, with no reload pending and no
+  backpressure, and a tile is tested at least one cycle after acceptance and at least nine
+  cycles before the record leaves. A reload is written at most 17 cycles after its last beat
+  is accepted. Where a reload and a test meet on one tile, the outcomes of Reload against
+  cull hold with these bounds.
+* ``STATUS``, ``ERROR`` and the counters are each unit's own: a malformed box sets
+  ``ERROR.BBOX`` in both units, and a reload sets ``ERROR.FOREIGN``, ``LAST`` or ``STALE``
+  only in the unit that took it.
+* Each reset goes to both units and must be held low for 25 ns, as for one unit.
+  ``rst_n`` also clears what the pair holds. The first access after ``hresetn`` is released
+  may start in the next ``hclk`` cycle.
+* Before a reset the tiler and the L2 stop offering, and software waits until both units
+  show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0 and ``alloc_valid`` is low. The pair
+  can take one record, announce or beat in the last cycle before a unit's ready falls when
+  ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing ``ENABLE``
+  alone does not drain the pair.
