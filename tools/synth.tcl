@@ -16,8 +16,13 @@ read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master $macro_masters {
-    read_lef $kit/lef/$master.lef
+# A hardened block's abstract comes with its timing views, not with the kit.
+if {[info exists ::env(SYNTH_MACRO_LEFS)]} {
+    read_lef {*}$::env(SYNTH_MACRO_LEFS)
+} else {
+    foreach master $macro_masters {
+        read_lef $kit/lef/$master.lef
+    }
 }
 flow_source $kit/setRC.tcl
 

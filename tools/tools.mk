@@ -7,14 +7,14 @@ EQUIV := eqcheck
 include setup/setup.mk
 
 # SYNTHESIS
-SYNTH_TOP := hiz_cull
+SYNTH_TOP ?= hiz_cull
 SYNTH_FILE_LIST ?= rtl/hiz_cull.f
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_THREADS := 4
 SYNTH_VT ?= L R SL
-SYNTH_MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+SYNTH_MACROS ?= fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 SYNTH_PARAMETERS ?=
 
 # Leaf clock gates from register enables; empty turns them off.
@@ -26,7 +26,7 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFASRHQNx1_*
 
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(KIT_SOURCE)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
-SYNTH_MACRO_LIBS := $(foreach master,$(SYNTH_MACROS),$(KIT_SOURCE)/lib/NLDM/$(master).lib)
+SYNTH_MACRO_LIBS ?= $(foreach master,$(SYNTH_MACROS),$(KIT_SOURCE)/lib/NLDM/$(master).lib)
 
 # The specification's limit on the share of SLVT cells.
 SYNTH_SLVT_MAX := 32
