@@ -62,8 +62,9 @@ module pair_join (
     end
   end
 
-  // Both data registers have explicit gates, since enables made from the units' outputs get
-  // none in synthesis.
+  // DATA REGISTERS
+  // Both have explicit gates, since enables made from the units' outputs get none in
+  // synthesis.
   logic out_load;
   logic out_clk;
   logic skid_clk;

@@ -112,14 +112,16 @@ module pair_reload (
   end
 
   // The free entry at write_index is written whenever dep_ann_ready is high, so that
-  // dep_ann_valid reaches only the index and the count. The FIFO is never full while
-  // dep_ann_ready is high.
+  // dep_ann_valid reaches only the indexes, the empty flag and a gate. The FIFO is never
+  // full while dep_ann_ready is high.
   always_ff @(posedge clk) begin
     if (dep_ann_ready) begin
       owner_entry[write_index] <= dep_ann_tile[0];
     end
   end
 
+  // While the FIFO is empty, or its last entry leaves, the head takes the port's tile bit
+  // whether or not an announce is accepted.
   always_ff @(posedge clk) begin
     if (owner_pop) begin
       head_owner <= owner_single ? dep_ann_tile[0] : next_owner;
