@@ -940,8 +940,10 @@ owner is offered the announce.
 A FIFO of owner bits keeps the order of announces accepted at the pair whose 64 beats the
 pair has not yet taken. The pair counts beats itself, as the unit does: the 64th beat
 after an announce ends its tile whatever ``dep_last`` says, and ``dep_last`` is passed to
-the unit, which checks it. A beat stage holds one beat (the 512 data bits, ``dep_last``
-and the owner it was taken for). The pair's ``dep_ready`` is high when the FIFO is not
+the unit, which checks it. A beat stage holds one beat (the 384 depth bits, ``dep_last``
+and the owner it was taken for). The units never read the stencil bytes, so the pair does
+not register them and drives the units' stencil pins with 0, and the pair's stencil inputs
+are unread, as they are at the unit. The pair's ``dep_ready`` is high when the FIFO is not
 empty, the head's owner is ready, and the beat stage is empty or its own unit takes its beat
 in that cycle. Both units see the same data, and only the owner is offered the beat. The
 FIFO's depth covers every announce that can wait for beats: at most 16 in flight in each
@@ -1036,8 +1038,9 @@ chain crosses a clock.
 Size
 ~~~~
 
-The pair's own logic is the broadcast stage (129 flops), the announce stage (21), the beat
-stage (514), the owner FIFO and beat count, the join's output buffer (about 386), the
-reset synchronizer and the data-phase select, about 1,100 flops and 2,000 cells before the
-layout adds its port and repair buffers. The locked limits plan 4,000 cells of the pair's
-own logic.
+The pair's own logic is the broadcast stage (130 flops with its flags), the announce stage
+(22), the owner FIFO with its indexes and head (44), the beat stage with the beat count
+(393), the join's output buffer (387), the reset synchronizer (2) and the data-phase
+select (1), 979 flops. The first synthesis gave 2,484 cells besides the two units, before
+the layout adds its port and repair buffers. The locked limits plan 4,000 cells of the
+pair's own logic.
