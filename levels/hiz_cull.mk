@@ -18,3 +18,6 @@ LEVEL_DESIGN := eco/design.json
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI := ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes
 LEVEL_CHECKS := eco-equiv
+
+# What each part of the level adds to make.
+-include flow/views.mk

@@ -147,3 +147,14 @@ reason = "held request fields and read data, stable while the synchronized toggl
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# RELEASED VIEWS
+# The LEF and Liberty views committed for the pair level are those that the hand-off builds from
+# this layout.
+[[rebuilt]]
+committed = "views/hiz_cull/hiz_cull.lef"
+built = "build/handoff/views/hiz_cull.lef"
+
+[[rebuilt]]
+committed = "views/hiz_cull/hiz_cull_*.lib"
+built = "build/handoff/views/hiz_cull_*.lib"
