@@ -8,7 +8,7 @@ UNIT_FINAL_DEF := build/eco/pnr/final.def
 UNIT_LEF := hiz_cull.lef
 UNIT_TIMING_VIEWS := $(foreach mode,_ _shift_,$(foreach corner,SS TT FF,hiz_cull$(mode)$(corner).lib))
 
-.PHONY: views-update
+.PHONY: views-update unit-abstract unit-abstract-check
 
 # The generator's first line names it and its build, so it is left out of the committed copy.
 views-update:
@@ -28,3 +28,23 @@ views-handoff: kit $(FINAL_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff
 endif
 
+# PAIR'S ABSTRACT OF THE UNIT
+# The released abstract closes M7 over the supply straps, so the pair places the units with an
+# abstract of its own, written from the same final DEF, in which M7 is open over every strap.
+UNIT_PAIR_LEF := $(UNIT_VIEWS)/hiz_cull_pair.lef
+UNIT_TECH_LEF := build/kit/asap7/lef/asap7_tech_1x_201209.lef
+UNIT_ABSTRACT_DIR := build/hiz_pair/views
+UNIT_ABSTRACT_FLAGS = --def $(UNIT_FINAL_DEF) --tech-lef $(UNIT_TECH_LEF)
+
+unit-abstract:
+	$(PYTHON) scripts/unit_abstract.py $(UNIT_ABSTRACT_FLAGS) --out $(UNIT_PAIR_LEF)
+
+# Written again from the layout, it must equal the committed file, which is then checked against
+# the layout and the released abstract.
+unit-abstract-check:
+	@mkdir -p $(UNIT_ABSTRACT_DIR)
+	$(PYTHON) scripts/unit_abstract.py $(UNIT_ABSTRACT_FLAGS) --out $(UNIT_ABSTRACT_DIR)/hiz_cull_pair.lef
+	@cmp -s $(UNIT_ABSTRACT_DIR)/hiz_cull_pair.lef $(UNIT_PAIR_LEF) \
+	  || { echo "FAIL unit abstract: $(UNIT_PAIR_LEF) differs from the one written again in $(UNIT_ABSTRACT_DIR)"; exit 1; }
+	$(PYTHON) scripts/check_unit_abstract.py --abstract $(UNIT_PAIR_LEF) --released $(UNIT_VIEWS)/$(UNIT_LEF) \
+	  --def $(UNIT_FINAL_DEF) --tech-lef $(UNIT_TECH_LEF)
