@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Checks the pair level's abstract of the unit against the unit's layout and released abstract.
-
-Every routed, special-net and pin shape of the DEF up to the top layer must lie inside an
-obstruction or a pin of its own net; the signal pins, macro name, class, size and origin must equal
-the released LEF's; the supply pins must be exactly the DEF's supply straps on the top layer; the
-top layer must be closed but for a column over each strap, widened by the layer's widest spacing;
-and nothing may lie above the top layer.
-"""
-
 import argparse
 import bisect
 import re
@@ -34,7 +25,6 @@ class CheckError(Exception):
 # LEF
 
 def read_tech(path, units):
-    """Layers in order with type and default width (dbu), and the fixed vias as {name: [(layer, rect)]}."""
     text = Path(path).read_text()
     layers = {}
     for name, body in re.findall(r"(?ms)^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text):
@@ -66,7 +56,6 @@ def box(values):
 
 
 def read_abstract(path, units):
-    """The file's one macro: its header words, pins {name: {direction, use, shapes}} and obstructions."""
     text = Path(path).read_text()
     macros = re.findall(r"(?ms)^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text)
     if len(macros) != 1:
@@ -107,7 +96,6 @@ def shapes_of(body, units, layers):
 # DEF
 
 def statements(stream, section):
-    """Each statement of a section as words, up to the section's END line."""
     words = []
     for line in stream:
         if line.startswith(f"END {section}"):
@@ -133,7 +121,6 @@ def point(words, at, last):
 
 
 def generated_via(name, words):
-    """Metal and cut shapes of a DEF via made by a via rule."""
     values, at = {}, 0
     while at < len(words):
         if words[at] == "+":
@@ -168,8 +155,6 @@ def generated_via(name, words):
 
 
 def read_def(path, tech_layers, tech_vias):
-    """Die, pins {name: (net, [(layer, rect)])}, every wire, via and patch as (net, layer, rect), and the
-    special nets' plain wires as straps {(net, layer): [rect]}."""
     design = {"die": None, "units": None, "pins": {}, "shapes": [], "straps": {}}
     vias = dict(tech_vias)
     rules = {}
@@ -266,7 +251,6 @@ def read_pin(design, words):
 
 
 def read_net(design, words, special, tech_layers, vias, rules):
-    """Appends the net's wires, vias and patches. Regular wires end half their width beyond each point."""
     net = words[1]
     rule = None
     for at, word in enumerate(words[:-1]):
@@ -359,7 +343,7 @@ def other_layer(via_shapes, layer, tech_layers):
 
 
 def segment(start, end, width, extension, special):
-    """A wire between two points. Special wires stop at their points, regular ones go on half the width."""
+    # Regular wires go on half their width beyond each point, special wires stop at theirs.
     half = width // 2
     reach = extension if extension is not None else (0 if special else half)
     (x0, y0), (x1, y1) = sorted([start, end])
@@ -373,7 +357,6 @@ def segment(start, end, width, extension, special):
 # GEOMETRY
 
 def covered(rect, rects):
-    """True when the union of rects covers rect."""
     inside = [other for other in rects if other[0] < rect[2] and other[2] > rect[0] and other[1] < rect[3] and other[3] > rect[1]]
     if any(other[0] <= rect[0] and other[1] <= rect[1] and other[2] >= rect[2] and other[3] >= rect[3] for other in inside):
         return True
@@ -389,7 +372,6 @@ def covered(rect, rects):
 
 
 class Index:
-    """Rectangles sorted by their left edge, for a quick search of those that reach a point."""
 
     def __init__(self, rects):
         self.rects = sorted(rects)
@@ -476,7 +458,7 @@ def check(args):
             faults.append(f"{name} pin {where(args.top_layer, rect, units)} is no strap of the DEF")
         for rect in sorted(drawn - pinned):
             faults.append(f"{name} strap {where(args.top_layer, rect, units)} has no pin")
-        def_net, def_shapes = design["pins"].get(name, (None, []))
+        _, def_shapes = design["pins"].get(name, (None, []))
         if {rect for layer, rect in def_shapes if layer == args.top_layer} != drawn:
             notes.append(f"the DEF's own {name} pin shapes are not its straps")
         straps[name] = drawn
@@ -529,7 +511,7 @@ def check(args):
             outside.append(f"net {net} {where(layer, rect, units)} lies in no obstruction and no pin of its net")
     if outside:
         faults.append(f"{len(outside)} shapes of the layout are not covered: " + "; ".join(outside[:5]))
-    notes.append("layout shapes covered: " + ", ".join(f"{layer} {counts[layer]}" for layer in metals)
+    notes.append("layout shapes judged: " + ", ".join(f"{layer} {counts[layer]}" for layer in metals)
                  + f"; {skipped_cuts} cut shapes are not judged")
     notes.append(f"{args.top_layer} straps: " + ", ".join(f"{net} {len(rects)}" for net, rects in sorted(straps.items()))
                  + f", open with {microns(gap, units)} um on each side")
@@ -537,7 +519,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="pair level's abstract of the unit against its layout and released abstract")
     parser.add_argument("--abstract", required=True, help="the pair level's abstract of the unit")
     parser.add_argument("--released", required=True, help="the unit's released abstract")
     parser.add_argument("--def", dest="def_file", required=True, help="the unit's final DEF")

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the pair level's abstract of the unit from the unit's final DEF.
-
-The abstract keeps the released one's macro, size and signal pins, gives VDD and VSS the unit's
-M7 straps as pins, closes every routing layer up to M6 over the whole unit, and closes M7 except
-over each strap, widened by the layer's widest spacing, so that the pair's own M7 can be drawn onto
-the unit's straps.
-"""
-
 import argparse
 import re
 import sys
@@ -14,7 +6,7 @@ from pathlib import Path
 
 SUPPLY_USES = {"POWER", "GROUND"}
 
-# DEF orientation as (x, y) of the pin's point (px, py) after placement, before the offset.
+# DEF orientations, applied before the offset
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -32,7 +24,6 @@ class AbstractError(Exception):
 
 
 def statements(lines):
-    """Yields each DEF statement of a section as a list of words, up to its closing semicolon."""
     words = []
     for line in lines:
         for word in line.replace(";", " ; ").split():
@@ -46,7 +37,6 @@ def statements(lines):
 
 
 def read_def(path):
-    """Header, pins and special wires of a DEF, read up to its regular nets."""
     design = {"units": None, "die": None, "name": None, "pins": [], "special": {}}
     section, body = None, []
     with open(path) as stream:
@@ -84,7 +74,6 @@ def read_def(path):
 
 
 def point(words, at, last):
-    """The point that starts at words[at] ('(' x y [ext] ')'), with '*' taken from the last one."""
     end = words.index(")", at)
     values = words[at + 1:end]
     x = last[0] if values[0] == "*" else int(values[0])
@@ -137,7 +126,6 @@ def parse_pins(design, pin_statements):
 
 
 def parse_special(design, net_statements):
-    """Keeps every special wire as (layer, width, points); vias are left out."""
     for words in net_statements:
         wires = design["special"].setdefault(words[1], [])
         at = 2
@@ -170,7 +158,6 @@ def parse_special(design, net_statements):
 
 
 def read_tech(path, top_layer):
-    """Routing layers up to top_layer, implant layers, and the widest spacing that the top layer asks."""
     text = Path(path).read_text()
     layers = re.findall(r"(?ms)^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text)
     routing = [name for name, body in layers if re.search(r"\bTYPE ROUTING\b", body)]
@@ -197,7 +184,6 @@ def placed(rect, place):
 
 
 def straps(design, layer):
-    """{net: [rect]} of the supply nets' wires on the layer, in the DEF's order."""
     found = {}
     supplies = [pin["net"] for pin in design["pins"] if pin["use"] in SUPPLY_USES]
     for net in supplies:
@@ -216,12 +202,9 @@ def straps(design, layer):
     return found
 
 
+# The unit routes signals on the top layer beyond the straps' ends, so each opening stops at its
+# strap's ends, widened by the gap like its sides.
 def top_obstructions(strap_rects, gap, width, height):
-    """Rectangles that close the top layer over the unit but for each strap widened by the gap.
-
-    The unit routes signals on the top layer beyond the straps' ends, so a strap's column is open
-    only along the strap itself.
-    """
     openings = [(max(0, x0 - gap), max(0, y0 - gap), min(width, x1 + gap), min(height, y1 + gap))
                 for rects in strap_rects.values() for x0, y0, x1, y1 in rects]
     xs = sorted({0, width, *(value for rect in openings for value in (rect[0], rect[2]))})
@@ -284,7 +267,7 @@ def write_lef(design, routing, implants, strap_rects, gap, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="pair level's abstract of the unit from its final DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="the unit's final DEF")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
     parser.add_argument("--top-layer", default="M7")
