@@ -469,15 +469,19 @@ def check(args):
             faults.append(f"{layer} is not obstructed over the whole unit")
     top_obstructions = abstract["obstructions"].get(args.top_layer, [])
     gap = tech_layers[args.top_layer]["spacing"]
-    openings = [(max(die[0], rect[0] - gap), max(die[1], rect[1] - gap), min(die[2], rect[2] + gap), min(die[3], rect[3] + gap))
-                for rects in straps.values() for rect in rects]
-    xs = sorted({die[0], die[2], *(value for rect in openings for value in (rect[0], rect[2]))})
-    ys = sorted({die[1], die[3], *(value for rect in openings for value in (rect[1], rect[3]))})
+    # A strap's opening may run on to the die's edge, since the exact shapes below keep the unit's
+    # own metal out of it.
+    columns = [(max(die[0], rect[0] - gap), die[1], min(die[2], rect[2] + gap), die[3]) for rects in straps.values() for rect in rects]
+    xs = sorted({die[0], die[2], *(value for rect in columns for value in (rect[0], rect[2]))})
     for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            cell = (x0, y0, x1, y1)
-            if not any(covered(cell, [opening]) for opening in openings) and not covered(cell, top_obstructions):
-                faults.append(f"{args.top_layer} is not closed within {where(args.top_layer, cell, units)}, away from every strap")
+        cell = (x0, die[1], x1, die[3])
+        if not any(covered(cell, [column]) for column in columns) and not covered(cell, top_obstructions):
+            faults.append(f"{args.top_layer} is not closed within {where(args.top_layer, cell, units)}, away from every strap")
+    ends = [0, 0]
+    for rects in straps.values():
+        for rect in rects:
+            ends[0] += not any(other[0] < rect[2] + gap and other[2] > rect[0] - gap and other[1] < rect[1] for other in top_obstructions)
+            ends[1] += not any(other[0] < rect[2] + gap and other[2] > rect[0] - gap and other[3] > rect[3] for other in top_obstructions)
     for net, rects in straps.items():
         for rect in rects:
             near = [other for other in top_obstructions
@@ -514,7 +518,7 @@ def check(args):
     notes.append("layout shapes judged: " + ", ".join(f"{layer} {counts[layer]}" for layer in metals)
                  + f"; {skipped_cuts} cut shapes are not judged")
     notes.append(f"{args.top_layer} straps: " + ", ".join(f"{net} {len(rects)}" for net, rects in sorted(straps.items()))
-                 + f", open with {microns(gap, units)} um on each side")
+                 + f", open with {microns(gap, units)} um on each side, {ends[0]} of them to the south edge and {ends[1]} to the north")
     return faults, notes
 
 

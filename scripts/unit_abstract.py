@@ -6,6 +6,9 @@ from pathlib import Path
 
 SUPPLY_USES = {"POWER", "GROUND"}
 
+# dbu around each place of signal metal on the top layer
+METAL_MARGIN = 200
+
 # DEF orientations, applied before the offset
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
@@ -36,8 +39,8 @@ def statements(lines):
         raise AbstractError(f"statement without its semicolon: {' '.join(words[:8])}")
 
 
-def read_def(path):
-    design = {"units": None, "die": None, "name": None, "pins": [], "special": {}}
+def read_def(path, top_layer=None, tech=None):
+    design = {"units": None, "die": None, "name": None, "pins": [], "special": {}, "vias": {}, "metal": []}
     section, body = None, []
     with open(path) as stream:
         for line in stream:
@@ -46,7 +49,10 @@ def read_def(path):
                 continue
             if section:
                 if head[0] == "END" and head[1:2] == [section]:
-                    parse = parse_pins if section == "PINS" else parse_special
+                    if section == "NETS":
+                        top_layer_metal(design, statements(body), top_layer, tech)
+                        break
+                    parse = {"PINS": parse_pins, "SPECIALNETS": parse_special, "VIAS": parse_vias}[section]
                     parse(design, statements(body))
                     section, body = None, []
                 else:
@@ -61,10 +67,12 @@ def read_def(path):
                 if len(numbers) != 4:
                     raise AbstractError("DIEAREA is not a rectangle")
                 design["die"] = tuple(numbers)
-            elif head[0] in ("PINS", "SPECIALNETS"):
+            elif head[0] in ("PINS", "SPECIALNETS", "VIAS"):
                 section = head[0]
             elif head[0] == "NETS":
-                break
+                if top_layer is None:
+                    break
+                section = "NETS"
     for key in ("name", "units", "die"):
         if design[key] is None:
             raise AbstractError(f"{path} has no {key.upper() if key != 'name' else 'DESIGN'} line")
@@ -157,6 +165,60 @@ def parse_special(design, net_statements):
                 at += 1
 
 
+def parse_vias(design, via_statements):
+    for words in via_statements:
+        if "LAYERS" in words:
+            at = words.index("LAYERS")
+            design["vias"][words[1]] = set(words[at + 1:at + 4])
+        else:
+            design["vias"][words[1]] = {words[at + 1] for at, word in enumerate(words) if word in ("RECT", "POLYGON")}
+
+
+# Only the places of the regular nets' metal on the top layer are kept, each widened by a margin
+# that covers any wire's half width, end extension or via pad. The check holds the openings to the
+# exact shapes.
+def top_layer_metal(design, net_statements, top_layer, tech):
+    margin = tech["margin"]
+    vias = {**tech["vias"], **design["vias"]}
+    found = design["metal"]
+    for words in net_statements:
+        layer, last, at = None, None, 2
+        while at < len(words):
+            word = words[at]
+            if word in ("ROUTED", "FIXED", "COVER", "NEW") and (word == "NEW" or words[at - 1] == "+"):
+                layer, last = words[at + 1], None
+                at += 2
+            elif word == "+":
+                at += 1 if words[at + 1] in ("ROUTED", "FIXED", "COVER") else 3
+            elif layer is None or word in ("TAPER", "VIRTUAL"):
+                at += 1
+            elif word in ("MASK", "TAPERRULE"):
+                at += 2
+            elif word == "RECT":
+                end = words.index(")", at)
+                x0, y0, x1, y1 = map(int, words[at + 2:end])
+                if layer == top_layer:
+                    found.append((last[0] + min(x0, x1) - margin, last[1] + min(y0, y1) - margin,
+                                  last[0] + max(x0, x1) + margin, last[1] + max(y0, y1) + margin))
+                at = end + 1
+            elif word == "(":
+                place, at = point(words, at, last or (0, 0))
+                if layer == top_layer:
+                    start = last or place
+                    found.append((min(start[0], place[0]) - margin, min(start[1], place[1]) - margin,
+                                  max(start[0], place[0]) + margin, max(start[1], place[1]) + margin))
+                last = place
+            elif word in vias:
+                metals = sorted((name for name in vias[word] if name in tech["order"]), key=tech["order"].get)
+                if top_layer in metals:
+                    found.append((last[0] - margin, last[1] - margin, last[0] + margin, last[1] + margin))
+                others = [name for name in metals if name != layer]
+                layer = others[0] if others else layer
+                at += 1
+            else:
+                at += 1
+
+
 def read_tech(path, top_layer):
     text = Path(path).read_text()
     layers = re.findall(r"(?ms)^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text)
@@ -172,7 +234,11 @@ def read_tech(path, top_layer):
         spacings += [float(value) for row in rows for value in row.split()[1:]]
     if not spacings:
         raise AbstractError(f"{path} gives {top_layer} no spacing")
-    return routing[:routing.index(top_layer) + 1], implants, max(spacings)
+    vias = {}
+    for name, via_body in re.findall(r"(?ms)^VIA (\S+)[^\n]*\n(.*?)^END \1\s*$", text):
+        vias[name] = set(re.findall(r"^\s*LAYER (\S+)", via_body, re.M))
+    tech = {"order": {name: level for level, name in enumerate(routing)}, "vias": vias}
+    return routing[:routing.index(top_layer) + 1], implants, max(spacings), tech
 
 
 def placed(rect, place):
@@ -202,15 +268,28 @@ def straps(design, layer):
     return found
 
 
-# The unit routes signals on the top layer beyond the straps' ends, so each opening stops at its
-# strap's ends, widened by the gap like its sides.
-def top_obstructions(strap_rects, gap, width, height):
-    openings = [(max(0, x0 - gap), max(0, y0 - gap), min(width, x1 + gap), min(height, y1 + gap))
-                for rects in strap_rects.values() for x0, y0, x1, y1 in rects]
-    xs = sorted({0, width, *(value for rect in openings for value in (rect[0], rect[2]))})
+# Each opening runs on from its strap to the die's edge, so that the pair's own wires can reach the
+# strap from a channel. Where the unit routes a signal on the top layer beyond the strap's end, the
+# opening stops at that end, widened by the gap like its sides.
+def openings(strap_rects, gap, width, height, metal):
+    found = []
+    for rects in strap_rects.values():
+        for x0, y0, x1, y1 in rects:
+            left, right = max(0, x0 - gap), min(width, x1 + gap)
+            bottom, top = max(0, y0 - gap), min(height, y1 + gap)
+            if not any(rect[0] < right and rect[2] > left and rect[1] < y0 and rect[3] > 0 for rect in metal):
+                bottom = 0
+            if not any(rect[0] < right and rect[2] > left and rect[3] > y1 and rect[1] < height for rect in metal):
+                top = height
+            found.append((left, bottom, right, top))
+    return found
+
+
+def top_obstructions(opened, width, height):
+    xs = sorted({0, width, *(value for rect in opened for value in (rect[0], rect[2]))})
     found = []
     for left, right in zip(xs, xs[1:]):
-        spans = sorted((rect[1], rect[3]) for rect in openings if rect[0] <= left and rect[2] >= right)
+        spans = sorted((rect[1], rect[3]) for rect in opened if rect[0] <= left and rect[2] >= right)
         bottom = 0
         for low, high in spans + [(height, height)]:
             if low > bottom:
@@ -224,7 +303,7 @@ def microns(value, units):
     return "0" if text in ("", "-0") else text
 
 
-def write_lef(design, routing, implants, strap_rects, gap, out):
+def write_lef(design, routing, implants, opened, strap_rects, out):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     if (x0, y0) != (0, 0):
@@ -261,7 +340,7 @@ def write_lef(design, routing, implants, strap_rects, gap, out):
     for layer in implants + routing[:-1]:
         lines += [f"    LAYER {layer} ;", rect_line(whole, "     ")]
     lines.append(f"    LAYER {top} ;")
-    lines += [rect_line(rect, "     ") for rect in top_obstructions(strap_rects, gap, x1, y1)]
+    lines += [rect_line(rect, "     ") for rect in top_obstructions(opened, x1, y1)]
     lines += ["  END", f"END {design['name']}", "END LIBRARY", ""]
     Path(out).write_text("\n".join(lines))
 
@@ -274,19 +353,21 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        design = read_def(args.def_file)
-        routing, implants, spacing = read_tech(args.tech_lef, args.top_layer)
+        routing, implants, spacing, tech = read_tech(args.tech_lef, args.top_layer)
+        tech["margin"] = METAL_MARGIN
+        design = read_def(args.def_file, args.top_layer, tech)
         gap = round(spacing * design["units"])
         strap_rects = straps(design, args.top_layer)
-        write_lef(design, routing, implants, strap_rects, gap, args.out)
+        opened = openings(strap_rects, gap, design["die"][2], design["die"][3], design["metal"])
+        write_lef(design, routing, implants, opened, strap_rects, args.out)
     except (AbstractError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"unit_abstract: {error}", file=sys.stderr)
         return 1
     count = sum(len(rects) for rects in strap_rects.values())
-    print(f"unit_abstract: {args.out}, {len(design['pins'])} pins, {count} {args.top_layer} straps open "
-          f"with {microns(gap, design['units'])} um on each side")
+    ends = [sum(1 for rect in opened if rect[1] == 0), sum(1 for rect in opened if rect[3] == design["die"][3])]
+    print(f"unit_abstract: {args.out}, {len(design['pins'])} pins, {count} {args.top_layer} straps open with "
+          f"{microns(gap, design['units'])} um on each side, {ends[0]} of them to the south edge and {ends[1]} to the north")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
