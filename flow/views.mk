@@ -8,7 +8,7 @@ UNIT_FINAL_DEF := build/eco/pnr/final.def
 UNIT_LEF := hiz_cull.lef
 UNIT_TIMING_VIEWS := $(foreach mode,_ _shift_,$(foreach corner,SS TT FF,hiz_cull$(mode)$(corner).lib))
 
-.PHONY: views-update unit-abstract unit-abstract-check
+.PHONY: views-update unit-abstract unit-abstract-check ir-sum
 
 # The generator's first line names it and its build, so it is left out of the committed copy.
 views-update:
@@ -48,3 +48,14 @@ unit-abstract-check:
 	  || { echo "FAIL unit abstract: $(UNIT_PAIR_LEF) differs from the one written again in $(UNIT_ABSTRACT_DIR)"; exit 1; }
 	$(PYTHON) scripts/check_unit_abstract.py --abstract $(UNIT_PAIR_LEF) --released $(UNIT_VIEWS)/$(UNIT_LEF) \
 	  --def $(UNIT_FINAL_DEF) --tech-lef $(UNIT_TECH_LEF)
+
+# IR SUM
+# The 3% IR limit holds for the sum of the levels, since their drops add. The pair's drop at each
+# unit's feed points, from the pair's sign-off run, is added to the unit's own worst drop, from the
+# unit's whole sign-off run in the same build.
+IR_SUM_PAIR_RUN ?= build/hiz_pair/signoff/full
+IR_SUM_UNIT_REPORT ?= build/signoff/full/report.json
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --pair-run $(IR_SUM_PAIR_RUN) --unit-report $(IR_SUM_UNIT_REPORT) \
+	  --unit-feeds signoff/power.toml --limits signoff/hiz_pair.limits.toml
