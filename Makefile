@@ -3,10 +3,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # LEVELS
-# hiz_cull is release 1.6 with four lanes, hiz_cull_l2 the two-lane derivative. Every target
-# works on one level, chosen by LEVEL; its file sets the build folder, sources, constraints,
-# feed points and sign-off configuration. The top module is hiz_cull at both.
-LEVELS := hiz_cull hiz_cull_l2
+# hiz_cull is release 1.6 with four lanes, hiz_cull_l2 the two-lane derivative, and hiz_pair two
+# hardened copies of release 1.6 behind one unit's interface. Every target works on one level,
+# chosen by LEVEL; its file sets the build folder, sources, constraints, feed points and sign-off
+# configuration. The top module is hiz_cull at the first two and hiz_pair at the third.
+LEVELS := hiz_cull hiz_cull_l2 hiz_pair
 LEVEL ?= hiz_cull
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
@@ -44,7 +45,7 @@ help:
 	@echo "levels: $(LEVELS), chosen with LEVEL= (now $(LEVEL))"
 
 # CONTINUOUS INTEGRATION
-# The constraints of both levels against their templates, then each level's own list: sign-off's
+# The constraints of every level against their templates, then each level's own list: sign-off's
 # function checks, the flow through placement with its own checks, equivalence and the early
 # sign-off run, and what the level adds (LEVEL_CI).
 ci: ci-constraints
@@ -57,11 +58,18 @@ ci-constraints:
 	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_cull.limits.toml --out constraints \
 	  --flow-name hiz_cull.sdc
 	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
+	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
+	  --templates constraints/templates/pair --names $(PAIR_CONSTRAINTS)
 
-# Each level's constraints from the templates and the periods of its locked limits.
+# Each level's constraints from the templates and the periods of its locked limits. The pair has
+# templates of its own and no views or two-copy top yet.
+PAIR_CONSTRAINTS := func.sdc shift.sdc flow.sdc
+
 constraints:
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull.limits.toml --out constraints --flow-name hiz_cull.sdc
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
+	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
+	  --templates constraints/templates/pair --names $(PAIR_CONSTRAINTS)
 
 ci-model: eco-model
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
