@@ -96,9 +96,12 @@ $(HANDOFF_SOURCE)/final.%: handoff-force
 handoff-force:
 
 # ABSTRACT
-$(HANDOFF_VIEWS)/$(PNR_DESIGN).lef: $(HANDOFF_SOURCE)/final.odb flow/scripts/handoff_abstract.tcl
+# The writer's first line names it and its build. The view goes without it, so that the copy
+# committed in views/ equals the view word for word.
+$(HANDOFF_VIEWS)/$(PNR_DESIGN).lef: $(HANDOFF_SOURCE)/final.odb flow/scripts/handoff_abstract.tcl flow/handoff.mk
 	$(call handoff_run,flow/scripts/handoff_abstract.tcl,$(HANDOFF_ENV) HANDOFF_VIEW=$@.part $(PNR),abstract)
 	@test -s $@.part || { echo "handoff: no abstract written"; exit 1; }
+	@sed -i '1{/^# generated-by:/d}' $@.part
 	mv $@.part $@
 
 # TIMING VIEWS
