@@ -23,7 +23,15 @@ PNR_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 # The flow's constraints and the files that they source; the sign-off modes' own files stay out.
 PNR_SDC_FILES := $(PNR_SDC) $(shell sed -n 's/^source \(constraints\/[^ ]*\).*/\1/p' $(PNR_SDC) 2>/dev/null)
 
+# A level of hardened units names their abstract, timing views (% for SS, TT or FF) and GDS; the
+# unit levels take their SRAMs from the kit.
+PNR_MACRO_LEFS ?=
+PNR_MACRO_LIBS ?=
+PNR_MACRO_GDS ?=
+PNR_MACRO_VIEWS := $(strip $(PNR_MACRO_LEFS) $(foreach pattern,$(PNR_MACRO_LIBS),$(foreach corner,SS FF,$(subst %,$(corner),$(pattern)))))
+
 export PNR_DESIGN PNR_THREADS PNR_DIR PNR_NETLIST PNR_SDC PNR_PLATFORM_DIR PNR_HOOKS PNR_BLOCK_DIR PNR_FUNC_SDC
+export PNR_MACRO_LEFS PNR_MACRO_LIBS
 
 # Each stage runs in its own session and leaves STAGE.odb, STAGE.def and a log.
 define pnr_stage
@@ -62,7 +70,7 @@ pnr_stamp = @$(PYTHON) flow/scripts/stamp.py --out $@ --settings $(PNR_SETTINGS)
 
 $(PNR_DIR)/stamps/floorplan.txt: pnr-stamps | $(PNR_NETLIST) $(KIT_STAMP)
 	$(call pnr_stamp,FLOORPLAN PINS "POWER GRID" TAPS SCAN,flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
-	  $(PNR_BLOCK_DIR)/floorplan.tcl $(PNR_BLOCK_DIR)/pdn.tcl $(PNR_NETLIST) $(PNR_SDC_FILES) $(KIT_STAMP))
+	  $(PNR_BLOCK_DIR)/floorplan.tcl $(PNR_BLOCK_DIR)/pdn.tcl $(PNR_NETLIST) $(PNR_SDC_FILES) $(KIT_STAMP)$(if $(PNR_MACRO_VIEWS), $(PNR_MACRO_VIEWS)))
 $(PNR_DIR)/stamps/gplace.txt: pnr-stamps
 	$(call pnr_stamp,PLACEMENT SPARES SCAN,flow/scripts/gplace.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl)
 $(PNR_DIR)/stamps/place.txt: pnr-stamps
@@ -109,16 +117,17 @@ $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/stamps/eco.txt
 $(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb $(PNR_DIR)/stamps/finish.txt
 	$(call pnr_stage,finish)
 
-# The fake register file has no layout, so its cells stay empty.
+# The fake register file has no layout, so its cells stay empty. A level of hardened units
+# takes their abstract and merges their own GDS, SRAMs and all.
 PNR_KIT_LEFS = $(PNR_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PNR_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PNR_PLATFORM_DIR)/lef/fakeram_256x64.lef $(PNR_PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-  $(PNR_PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+  $(if $(PNR_MACRO_LEFS),$(PNR_MACRO_LEFS),$(PNR_PLATFORM_DIR)/lef/fakeram_256x64.lef $(PNR_PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(PNR_PLATFORM_DIR)/lef/fakeregfile_64x64.lef)
 PNR_KIT_GDS = $(foreach vt,L R SL,$(PNR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/gds.txt
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(PNR_DIR)/stamps/gds.txt $(PNR_MACRO_GDS)
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(PNR_DIR)/final.def --lyt $(PNR_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PNR_KIT_LEFS) --gds $(PNR_KIT_GDS) --allow-empty 'fake.*' --out $@ 2>&1 \
+	  --lef $(PNR_KIT_LEFS) --gds $(PNR_KIT_GDS)$(if $(PNR_MACRO_GDS), --blocks $(PNR_MACRO_GDS)) --allow-empty 'fake.*' --out $@ 2>&1 \
 	  | tee $(PNR_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Register clock arrivals and clock-path slews on the routed design, one open timer session for
@@ -221,7 +230,7 @@ hold-spread: $(PNR_DIR)/final.odb
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR) \
 	  --settings $(PNR_SETTINGS) --flow-files $(PNR_BLOCK_FILES) flow/scripts/*.tcl flow/flow.mk \
-	  --power $(POWER_SOURCES) --level $(LEVEL) $(addprefix --pending ,$(wildcard signoff/pending))
+	  --power $(POWER_SOURCES) --level $(LEVEL) $(addprefix --pending ,$(wildcard signoff/pending))$(if $(FLOORPLAN_RULES), --rules $(FLOORPLAN_RULES) --macro-lefs $(PNR_MACRO_LEFS))
 
 pnr-stamps:
 
@@ -264,9 +273,10 @@ spares: $(FINAL_DIR)/final.odb
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DIR)/final.def --plan $(FINAL_DIR)/reports/spares.tsv \
 	  --settings $(PNR_SETTINGS) --platform $(PNR_PLATFORM_DIR) $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# Feed points follow the M7 straps; the file is committed and read by sign-off.
+# Feed points follow the M7 straps; the file is committed and read by sign-off. A level of
+# hardened units continues their own feed points (FEED_POINT_FLAGS).
 power-sources: $(PNR_DIR)/place.odb
-	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out $(POWER_SOURCES)
+	$(PYTHON) scripts/feed_points.py --def $(PNR_DIR)/place.def --out $(POWER_SOURCES)$(if $(FEED_POINT_FLAGS), $(FEED_POINT_FLAGS))
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.spef $(PNR_DIR)/*.gds \

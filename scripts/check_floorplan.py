@@ -286,7 +286,7 @@ def check_pins(checks, design):
 
 
 # SCAN
-def check_scan(checks, design, masters):
+def check_scan(checks, design, masters, head=None):
     pin_net = {}
     net_pins = {}
     for net, connections in design.nets.items():
@@ -342,12 +342,13 @@ def check_scan(checks, design, masters):
     plain = [name for name, c in design.components.items() if PLAIN_FLOP.match(c.master)]
     checks.report("no plain flops", not plain, f"{len(plain)} flops without scan" + (f", first {plain[0]}" if plain else ""))
 
+    # A chain starts at its scan_in port, or where the level says (a unit's scan_out pin).
     chains = {}
     problems = []
     for chain in SCAN_CHAINS:
-        net = f"scan_in[{chain}]"
+        net = head(chain, pin_net) if head else f"scan_in[{chain}]"
         if net not in net_pins:
-            problems.append(f"no net on scan_in[{chain}]")
+            problems.append(f"no net at the head of chain {chain}")
             continue
         members = []
         current = loads(net, "SI")
@@ -566,6 +567,142 @@ def check_feed_edges(checks, design, sources, reference):
                   f"from the {reference_side:g} um four-lane core")
 
 
+# DUAL-UNIT CLUSTER
+PAIR_UNITS = ("u_even", "u_odd")                         # south to north
+PAIR_UNIT_MASTER = "hiz_cull"
+PAIR_UNIT_FEEDS = "signoff/power.toml"                   # the units' own feed points
+
+
+def pair_outline(checks, design, masters, settings):
+    core = (
+        min(row[0] for row in design.rows),
+        min(row[1] for row in design.rows),
+        design.die[2] - (min(row[0] for row in design.rows) - design.die[0]),
+        design.die[3] - (min(row[1] for row in design.rows) - design.die[1]),
+    )
+    side = float(settings["unit_side"])
+    width = float(settings["west_width"]) + side + float(settings["east_width"])
+    height = float(settings["south_width"]) + float(settings["unit_pitch"]) + side + float(settings["north_width"])
+    die = (design.um(design.die[2] - design.die[0]), design.um(design.die[3] - design.die[1]))
+    checks.report("outline", abs(die[0] - width) < 0.001 and abs(die[1] - height) < 0.001,
+                  f"die {die[0]:.2f} x {die[1]:.2f} um ({die[0] * die[1]:,.0f} um2), set {width:.2f} x {height:.2f}")
+    area = sum(masters[c.master].width * masters[c.master].height for c in design.components.values()
+               if masters[c.master].kind.startswith(("CORE", "BLOCK")))
+    core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
+    print(f"figure utilization_pct {100 * area / core_area:.1f} (cells, taps and units over the core)")
+    return core
+
+
+def pair_units(checks, design, masters, core):
+    units = {name: c for name, c in design.components.items() if masters[c.master].kind.startswith("BLOCK")}
+    checks.report("unit count", sorted(units) == sorted(PAIR_UNITS) and
+                  all(c.master == PAIR_UNIT_MASTER for c in units.values()),
+                  f"{len(units)} blocks: {' '.join(f'{n} ({c.master})' for n, c in sorted(units.items()))}")
+    boxes = {name: component_box(design, masters, c) for name, c in units.items()}
+    outside = [name for name, box in boxes.items()
+               if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
+    unfixed = [name for name, c in units.items() if c.status != "FIXED"]
+    overlapping = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
+    checks.report("units legal", not outside and not unfixed and not overlapping,
+                  f"{len(outside)} outside the core, {len(unfixed)} not fixed, {len(overlapping)} overlaps")
+    turned = [f"{name} {c.orient}" for name, c in units.items() if c.orient != "N"]
+    checks.report("unit orientation", not turned, "; ".join(turned) or "both R0, the only orientation that the abstract allows")
+    order = sorted((c.y for c in units.values()))
+    stacked = [units[name].y for name in PAIR_UNITS if name in units] == order and \
+        len({c.x for c in units.values()}) == 1
+    checks.report("unit stack", stacked, "u_even south of u_odd, one above the other" if stacked else
+                  " ".join(f"{n} ({design.um(c.x):g}, {design.um(c.y):g})" for n, c in sorted(units.items())))
+    return units, boxes
+
+
+def pair_feeds(checks, design, masters, settings, units, boxes, core, power_path):
+    # The units keep their own signed-off feed points, so their origins lie a whole number of bump
+    # pitches apart and every unit feed point, moved by its unit's origin, is a point of the pair.
+    pitch = round(FEED_PITCH_UM * design.units)
+    try:
+        unit_sources = tomllib.loads(Path(PAIR_UNIT_FEEDS).read_text())["power"]["sources"]
+        sources = tomllib.loads(Path(power_path).read_text())["power"]["sources"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        checks.report("unit offsets on the bump grid", False, f"feed files not read: {error}")
+        return
+    names = [name for name in PAIR_UNITS if name in units]
+    first = units[names[0]]
+    off = [f"{name} ({design.um(units[name].x - first.x):g}, {design.um(units[name].y - first.y):g}) um from {names[0]}"
+           for name in names[1:] if (units[name].x - first.x) % pitch or (units[name].y - first.y) % pitch]
+    points = {net: {(round(x * design.units), round(y * design.units)) for _, x, y in sources.get(net, [])}
+              for net in ("VDD", "VSS")}
+    missing = []
+    for name in names:
+        for net in ("VDD", "VSS"):
+            for _, x, y in unit_sources.get(net, []):
+                point = (units[name].x + round(x * design.units), units[name].y + round(y * design.units))
+                if point not in points[net]:
+                    missing.append(f"{name} {net} ({x:g}, {y:g})")
+    checks.report("unit offsets on the bump grid", not off and not missing,
+                  "; ".join(off + missing[:3]) or
+                  f"offsets multiples of {FEED_PITCH_UM:g} um, all {sum(len(v) for v in unit_sources.values())} "
+                  f"feed points of each unit among the pair's")
+
+    # Every channel that holds cells (taps aside) holds feed points of both nets.
+    even, odd = boxes.get("u_even"), boxes.get("u_odd")
+    if not even or not odd:
+        checks.report("feed points in every channel", False, "the units are missing")
+        return
+    channels = {
+        "west": (core[0], core[1], even[0], core[3]),
+        "east": (even[2], core[1], core[2], core[3]),
+        "south": (even[0], core[1], even[2], even[1]),
+        "middle": (even[0], even[3], even[2], odd[1]),
+        "north": (odd[0], odd[3], odd[2], core[3]),
+    }
+    cells = Counter()
+    for component in design.components.values():
+        master = masters[component.master]
+        if not master.kind.startswith("CORE") or "WELLTAP" in master.kind:
+            continue
+        box = component_box(design, masters, component)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        for channel, area in channels.items():
+            if area[0] <= centre[0] <= area[2] and area[1] <= centre[1] <= area[3]:
+                cells[channel] += 1
+                break
+    problems = []
+    figures = []
+    for channel, area in channels.items():
+        inside = {net: sum(1 for x, y in points[net] if area[0] < x < area[2] and area[1] < y < area[3])
+                  for net in ("VDD", "VSS")}
+        figures.append(f"{channel} {cells[channel]} cells {inside['VDD']}/{inside['VSS']}")
+        if cells[channel] and not all(inside.values()):
+            problems.append(f"{channel} holds {cells[channel]} cells and {inside['VDD']} VDD, {inside['VSS']} VSS feeds")
+    checks.report("feed points in every channel", not problems,
+                  "; ".join(problems) or "cells and VDD/VSS feeds: " + ", ".join(figures))
+
+    # The grid fills the core: no lattice point is missing, and the outer rows and columns stand
+    # between feed_edge_min and one pitch more inside the core.
+    margin = round(float(settings["feed_edge_min"]) * design.units)
+    tolerance = round(0.005 * design.units)
+    problems = []
+    for net in ("VDD", "VSS"):
+        columns = sorted({x for x, _ in points[net]})
+        rows = sorted({y for _, y in points[net]})
+        if not columns:
+            problems.append(f"no {net} feeds")
+            continue
+        if len(columns) * len(rows) != len(points[net]):
+            problems.append(f"{net} lacks {len(columns) * len(rows) - len(points[net])} lattice points")
+        for edge, distance in (("west", columns[0] - core[0]), ("east", core[2] - columns[-1]),
+                               ("south", rows[0] - core[1]), ("north", core[3] - rows[-1])):
+            if not margin - tolerance <= distance < margin + pitch:
+                problems.append(f"{net} {edge} {design.um(distance):.2f} um inside the core, "
+                                f"allowed {design.um(margin):g} to {design.um(margin + pitch):g}")
+    checks.report("feed edges", not problems, "; ".join(problems[:4]) or
+                  f"outer rows and columns {design.um(margin):g} to {design.um(margin + pitch):g} um inside the core")
+
+
+def pair_scan_head(chain, pin_net):
+    return pin_net.get(("u_odd", f"scan_out[{chain}]"), f"u_odd/scan_out[{chain}]")
+
+
 def tech_rules(path):
     text = Path(path).read_text()
     rules = {}
@@ -592,6 +729,9 @@ def main():
     parser.add_argument("--power", required=True, help="the sign-off file with power.sources")
     parser.add_argument("--pending", help="the project's list of open items")
     parser.add_argument("--level", required=True, help="the level whose pending rows apply")
+    parser.add_argument("--rules", choices=("unit", "pair"), default="unit",
+                        help="a unit's floorplan, or the dual-unit cluster's")
+    parser.add_argument("--macro-lefs", nargs="+", default=[], help="the units' abstract, with --rules pair")
     args = parser.parse_args()
 
     try:
@@ -605,7 +745,10 @@ def main():
         platform = Path(args.platform)
         tech = platform / "lef" / "asap7_tech_1x_201209.lef"
         lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-        masters = read_lef_masters(lefs + [platform / "lef" / f"{name}.lef" for name in MACRO_COUNT])
+        macro_lefs = [platform / "lef" / f"{name}.lef" for name in MACRO_COUNT]
+        if args.rules == "pair":
+            macro_lefs = [Path(path) for path in args.macro_lefs]
+        masters = read_lef_masters(lefs + macro_lefs)
         unknown = {c.master for c in design.components.values()} - set(masters)
         if unknown:
             raise LayoutError(f"masters without a LEF: {sorted(unknown)[:5]}")
@@ -616,14 +759,25 @@ def main():
         reference = read_settings(args.settings[:1])
         rules = tech_rules(tech)
 
-        core = check_outline(checks, design, masters)
-        boxes = check_macros(checks, design, masters, core)
-        check_halos(checks, design, masters, boxes, settings)
-        check_pins(checks, design)
-        check_scan(checks, design, masters)
-        check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
-        check_grid(checks, design, boxes, rules)
-        check_feeds(checks, design, args.power, reference)
+        if args.rules == "pair":
+            core = pair_outline(checks, design, masters, settings)
+            units, boxes = pair_units(checks, design, masters, core)
+            check_halos(checks, design, masters, boxes, settings)
+            check_pins(checks, design)
+            check_scan(checks, design, masters, pair_scan_head)
+            check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
+            check_grid(checks, design, boxes, rules)
+            check_feeds(checks, design, args.power)
+            pair_feeds(checks, design, masters, settings, units, boxes, core, args.power)
+        else:
+            core = check_outline(checks, design, masters)
+            boxes = check_macros(checks, design, masters, core)
+            check_halos(checks, design, masters, boxes, settings)
+            check_pins(checks, design)
+            check_scan(checks, design, masters)
+            check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
+            check_grid(checks, design, boxes, rules)
+            check_feeds(checks, design, args.power, reference)
     except (LayoutError, OSError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan could not run: {error}")
         print(f"{checks.passed} passed, {checks.failed + 1} failed")

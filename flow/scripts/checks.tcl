@@ -17,8 +17,10 @@ proc read_sdc_strict {path} {
     flow_fail "reading $path: $message"
   }
   # STA-1122 comes from two cells of one fast Liberty file, whenever the constraints start the
-  # timer (after the tree they do, for the mean clock arrival); it names no SDC object.
-  set warnings [regexp -all -inline -line {^\[WARNING STA-(?!1122\])[0-9]+\].*$} $log]
+  # timer (after the tree they do, for the mean clock arrival); it names no SDC object. STA-3793
+  # names pins of a hardened unit's timing view that the netlist ties, such as the address bit
+  # that the pair clears at both units; it names no SDC object either.
+  set warnings [regexp -all -inline -line {^\[WARNING STA-(?!1122\]|3793\])[0-9]+\].*$} $log]
   if {[llength $warnings] > 0} {
     flow_fail "[llength $warnings] warnings reading $path, first: [lindex $warnings 0]"
   }

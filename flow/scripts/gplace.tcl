@@ -21,8 +21,11 @@ scan_enable_tree $chains $scan_enable_buffer $scan_enable_fanout
 
 # SPARES
 # The tree builder moves a clock gate towards its sinks, so each spare group's gate is held
-# beside its anchor cluster, where a change moves its enable.
-spare_insert
+# beside its anchor cluster, where a change moves its enable. A level that plans no metal-only
+# change sets spare_cells to 0.
+if {![info exists spare_cells] || $spare_cells} {
+  spare_insert
+}
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_*_gate [$inst getName]]} {

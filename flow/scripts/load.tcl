@@ -15,8 +15,15 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
+set macro_views_from_level [expr {[info exists macro_views_from_level] && $macro_views_from_level}]
+if {$macro_views_from_level} {
+  foreach lef $::env(PNR_MACRO_LEFS) {
+    read_lef $lef
+  }
+} else {
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
 }
 
 # CORNERS
@@ -31,6 +38,14 @@ dict for {corner tag} $corners {
       }
       read_liberty -corner $corner [lindex $lib 0]
     }
+  }
+
+  # Hardened units have a timing view of their own for each corner.
+  if {$macro_views_from_level} {
+    foreach pattern $::env(PNR_MACRO_LIBS) {
+      read_liberty -corner $corner [string map [list % $tag] $pattern]
+    }
+    continue
   }
 
   # The macros have one typical view. The timer takes a library only once by name, so each

@@ -7,8 +7,14 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
+if {[info exists macro_views_from_level] && $macro_views_from_level} {
+  foreach lef $::env(PNR_MACRO_LEFS) {
+    read_lef $lef
+  }
+} else {
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
 }
 read_def $out_dir/$stage.def
 

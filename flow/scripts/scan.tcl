@@ -77,6 +77,33 @@ proc scan_fix_tail {chain} {
   return [linsert $chain end $tail]
 }
 
+# With scan_tail_near_port set, the flop of chain INDEX nearest its scan_out port moves to the end,
+# because that port also carries the last flop's output in functional mode, within the port's
+# budget. A level whose chains end far from their flops sets it.
+proc scan_near_tail {chain index} {
+  global scan_tail_near_port
+  if {![info exists scan_tail_near_port] || !$scan_tail_near_port} {
+    return $chain
+  }
+  set box [[lindex [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  set best ""
+  set position 0
+  foreach flop $chain {
+    lassign [scan_centre $flop] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $position
+    }
+    incr position
+  }
+  set tail [lindex $chain $nearest]
+  return [linsert [lreplace $chain $nearest $nearest] end $tail]
+}
+
 # STITCH
 proc scan_output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -121,6 +148,22 @@ proc scan_sweep {net} {
   }
 }
 
+# Where chain INDEX starts: its scan_in port, or with scan_chain_head {INSTANCE PIN} that
+# instance's pin of the chain's bit, such as a hardened unit's scan_out that the chain passes first.
+proc scan_chain_start {index} {
+  global scan_chain_head
+  set block [ord::get_db_block]
+  if {![info exists scan_chain_head]} {
+    return [$block findBTerm "scan_in\[$index\]"]
+  }
+  lassign $scan_chain_head instance pin
+  set iterm [[$block findInst $instance] findITerm "$pin\[$index\]"]
+  if {$iterm eq "NULL"} {
+    flow_fail "no pin $instance/$pin\[$index\] to start chain $index"
+  }
+  return $iterm
+}
+
 proc scan_stitch {} {
   global scan_clock_chains scan_chains out_dir
   set block [ord::get_db_block]
@@ -146,7 +189,7 @@ proc scan_stitch {} {
       lappend flops $inst
     }
     foreach chain [scan_stripes $flops $count] {
-      lappend chains [scan_fix_tail $chain]
+      lappend chains [scan_fix_tail [scan_near_tail $chain [llength $chains]]]
       lappend clocks $clock
     }
   }
@@ -163,7 +206,7 @@ proc scan_stitch {} {
   puts $report "chain\tclock\tlength\tfirst\tlast"
   set index 0
   foreach chain $chains clock $clocks {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set net [[scan_chain_start $index] getNet]
     foreach flop $chain {
       [$flop findITerm SI] connect $net
       set net [scan_output_net $flop]
@@ -450,7 +493,7 @@ proc scan_restitch {} {
   set tails {}
   set old {}
   for {set index 0} {$index < $scan_chains} {incr index} {
-    set head [scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+    set head [scan_head_net [scan_chain_start $index]]
     set flops {}
     set next [scan_next $head]
     while {[string match *dbInst $next]} {
@@ -471,7 +514,7 @@ proc scan_restitch {} {
   foreach {clock count} $scan_clock_chains {
     set flops [concat {*}[lrange $old $first [expr {$first + $count - 1}]]]
     foreach chain [scan_deal_leaves $flops $count] {
-      lappend new [scan_fix_tail [scan_serpentine $chain]]
+      lappend new [scan_fix_tail [scan_near_tail [scan_serpentine $chain] [llength $new]]]
     }
     incr first $count
   }

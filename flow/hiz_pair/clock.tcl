@@ -1,0 +1,204 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# UNIT CLOCK PINS OFF
+# The builder balances each unit's clock pin against the pair's registers by the unit's own
+# insertion delay, and with u_odd's pin 400 um of channel from the clk pin it put the pins near
+# 300 ps and the pair's registers near 620 ps at SS. The pins are taken off before the tree and
+# joined after it, at the latency that the pair's registers leave them.
+set unit_clock_pins {}
+foreach unit {u_even u_odd} {
+  foreach pin {clk hclk} {
+    set iterm [[$block findInst $unit] findITerm $pin]
+    lappend unit_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# TREE
+# The trunks run up the channels on the upper layers, so the builder estimates its wires on M7.
+# It aims at its own leaf slew, and the constraints' limit is restored for the long wires after.
+set_max_transition -clock_path $clock_tree_slew [get_clocks {clk hclk}]
+set_wire_rc -clock -layer M7
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable {*}$clock_tree_options
+
+# GATED NETS
+# A gated net of ten registers or fewer gets no tree from the builder. Each such net gets one
+# buffer, so that every register is driven from the tree.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+set untreed 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $register_clocks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $clock_leaf_buffer \
+      -buffer_name clkbuf_gate_leaf -net_name clknet_gate_leaf
+    incr untreed
+  }
+}
+puts "gated nets given a leaf buffer: $untreed"
+
+# UNIT CLOCK PINS ON
+# Each pin is joined to its clock's port by a trunk of the largest clock buffer: one beside the
+# port, one at each turn of the way through the channels and one beside the pin. u_odd's pins
+# face the middle channel, so its trunk runs along the south channel, up the nearer side channel
+# and back along the middle channel, about 430 um; the repair of long clock wires strung six
+# small buffers there (394 ps at SS).
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set middle_y [expr {$south_width + $unit_side + ($unit_pitch - $unit_side) / 2}]
+set trunk_buffer [lindex $clock_buffers end]
+set trunk_step 110.0
+
+proc trunk_points {port_x pin_x pin_y} {
+  global die_width west_width east_width middle_y south_width trunk_step
+  set points [list [list $port_x 3.0]]
+  if {$pin_y > $middle_y - 10.0} {
+    set channel_x [expr {$pin_x - $west_width / 2 < $die_width - $east_width / 2 - $pin_x ? $west_width / 2 : $die_width - $east_width / 2}]
+    set turns [list [list $channel_x [expr {$south_width / 2}]] [list $channel_x $middle_y]]
+    set last [lindex $points 0]
+    foreach turn $turns {
+      set length [expr {abs([lindex $turn 0] - [lindex $last 0]) + abs([lindex $turn 1] - [lindex $last 1])}]
+      set steps [expr {int(ceil($length / $trunk_step))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        lappend points [list [expr {[lindex $last 0] + $share * ([lindex $turn 0] - [lindex $last 0])}] \
+          [expr {[lindex $last 1] + $share * ([lindex $turn 1] - [lindex $last 1])}]]
+      }
+      set last $turn
+    }
+  }
+  lappend points [list $pin_x [expr {$pin_y - 2.0}]]
+  return $points
+}
+
+foreach {iterm net} $unit_clock_pins {
+  $iterm connect $net
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set port [lindex [$net getBTerms] 0]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {[$box yMin] / double($dbu)}]
+  set points [trunk_points $port_x $pin_x $pin_y]
+  foreach point $points {
+    insert_buffer -load_pins [list $name] -buffer_cell $trunk_buffer -location $point \
+      -buffer_name clkbuf_unit -net_name clknet_unit
+  }
+  puts "$name: trunk of [llength $points] buffers"
+}
+detailed_placement
+
+set constraints [open $::env(PNR_FUNC_SDC)]
+if {![regexp {set clock_transition_limits \{([^\}]*)\}} [read $constraints] -> clock_limits]} {
+  flow_fail "$::env(PNR_FUNC_SDC) sets no clock_transition_limits"
+}
+close $constraints
+set_max_transition -clock_path [dict get $clock_limits SS] [get_clocks {clk hclk}]
+repair_clock_nets
+detailed_placement
+
+# UNITS LEVEL WITH THE PAIR'S REGISTERS
+# Both units' pins should see the same latency, and the pair's registers should follow them by
+# the units' own register mean behind their pins (unit_clock_insertion), so that the pair's
+# registers stand level with the units' registers. The earlier pin is delayed to the later one,
+# then whichever side is early gets buffers: the pins leaf buffers beside them, the pair's
+# registers trunk buffers ahead of the tree's root, or of each register where a clock has a few.
+set_propagated_clock [all_clocks]
+
+proc clock_arrival {pin} {
+  estimate_parasitics -placement
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+proc pair_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
+    if {![$master isBlock]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Buffers of kind CELL go in ahead of PIN, each beside the pin's instance, until the arrival
+# at PIN (or at MEASURE, when given) comes within 10 ps of TARGET.
+proc delay_pin {pin target cell {measure ""}} {
+  global dbu
+  if {$measure eq ""} {
+    set measure [list $pin]
+  }
+  lassign [split $pin /] inst_name pin_name
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set added 0
+  while {[mean_arrival $measure] < $target - 10.0 && $added < 24} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name clkbuf_delay -net_name clknet_delay
+    detailed_placement
+    incr added
+  }
+  return $added
+}
+
+foreach {clock insertion} $unit_clock_insertion {
+  set registers [pair_register_pins $clock]
+  set pins [list u_even/$clock u_odd/$clock]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]
+  foreach pin $pins {
+    puts "clock $clock: $pin delayed by [delay_pin $pin $latest $clock_leaf_buffer] leaf buffers to the later pin"
+  }
+
+  set mean [mean_arrival $registers]
+  if {$mean > $latest + $insertion + 10.0} {
+    foreach pin $pins {
+      puts "clock $clock: $pin delayed by [delay_pin $pin [expr {$mean - $insertion}] $clock_leaf_buffer] leaf buffers"
+    }
+  } elseif {[llength $registers] <= 10} {
+    foreach register $registers {
+      puts "clock $clock: $register delayed by [delay_pin $register [expr {$latest + $insertion}] $clock_leaf_buffer] leaf buffers"
+    }
+  } else {
+    # The tree's roots are the port's loads other than the units' trunks.
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkbuf_unit* [[$iterm getInst] getName]]} {
+        set root [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set added [delay_pin $root [expr {$latest + $insertion}] $trunk_buffer $registers]
+        puts "clock $clock: the pair's tree from $root delayed by $added trunk buffers"
+      }
+    }
+  }
+
+  set mean [mean_arrival $registers]
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    puts [format "clock %s: %s at %.1f ps, the pair's %d registers at %.1f ps on average, %.1f ps later" \
+      $clock $pin $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
+  }
+}

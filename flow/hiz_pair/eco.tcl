@@ -1,0 +1,1 @@
+source flow/hiz_cull/eco.tcl

@@ -1,0 +1,42 @@
+# The four-lane block's settings, with what the pair's floorplan, grid and tree set again
+# (floorplan notes, Dual-unit cluster).
+source flow/hiz_cull/setup.tcl
+
+# LIBRARIES
+# The units are one hard macro, read from the abstract and timing views that the level names.
+set macro_masters {hiz_cull}
+set macro_views_from_level 1
+
+# FLOORPLAN
+set unit_side 185.76
+set unit_pitch 240.0                 ;# origin to origin, 5,000 M4 tracks and six bump pitches
+set west_width 41.04                 ;# die edge to u_even and u_odd, with the VDD feed column
+set east_width 38.88
+set south_width 41.04                ;# die edge to u_even, with a feed row
+set north_width 38.88                ;# u_odd to die edge, with a feed row
+set core_margin 2.16
+set macro_halo {1.62 1.08}           ;# x y, rows kept clear around each unit
+set row_min_width 14.0
+
+# POWER GRID
+# Channel straps continue the units' M7 straps on the same pitch, and the pair's feed points
+# continue the units' own (signoff/power.toml) on one bump grid.
+set feed_edge_min 10.0               ;# outer feed columns and rows at least this far inside the core
+
+# SCAN
+# Each chain runs through both units before the pair's own flops, so it starts at u_odd's
+# scan_out pin rather than at the scan_in port.
+set scan_chain_head {u_odd scan_out}
+set scan_tail_near_port 1            ;# the pair's flops lie 160 um and more from the scan_out pins
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the root drives trunks up two 500 um channels
+set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
+
+# SPARES
+set spare_cells 0                    ;# the pair has no metal-only change planned
+
+# PLACEMENT
+# Data inputs go straight into the input stages, so their buffers can be delay cells. The valid
+# inputs feed the handshake and the owner FIFO's write pointer, where a delay cell costs setup.
+set port_delay_pattern {^(dep_data|dep_ann_(tile|epoch|func)|prim_data)}
