@@ -88,11 +88,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # rst_n and hresetn are asynchronous at the pins. rst_n enters the pair's two-flop synchronizer,
 # and both go to both units, whose views check each against clk and hclk because each unit
 # synchronizes both into both domains. Each takes the default budget against its own domain's
-# clock, and the bound of one core period to the first stages, without a hold check, replaces the
-# capture clock's edge and latency but not that budget.
-set_input_delay {*}$core -max 455 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric -max 455 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# clock, counted from the clock's edge at its port: from the pair's register mean it would count
+# the pair's whole tree, which stands one unit insertion delay behind the units' clock pins,
+# against a bound that leaves out the latency of the first stages, and inside the units that
+# latency is the same insertion delay. The bound of one core period to the first stages, without
+# a hold check, replaces the capture clock's edge and latency.
+set_input_delay -clock clk -max 455 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock hclk -max 455 [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
