@@ -52,35 +52,37 @@ puts "gated nets given a leaf buffer: $untreed"
 
 # UNIT CLOCK PINS ON
 # Each pin is joined to its clock's port by a trunk of the largest clock buffer: one beside the
-# port, one at each turn of the way through the channels and one beside the pin. u_odd's pins
-# face the middle channel, so its trunk runs along the south channel, up the nearer side channel
-# and back along the middle channel, about 430 um; the repair of long clock wires strung six
-# small buffers there (394 ps at SS).
+# port, one at each turn of the way through the channels, one every 80 um between them and one
+# beside the pin. u_odd's pins face the middle channel, so its trunk runs along the south
+# channel, up the nearer side channel and back along the middle channel, about 430 um. Steps of
+# 110 um left two trunk inputs at 65 ps against the 60 ps limit at SS, and the repair of long
+# clock wires had strung six small buffers there (394 ps at SS).
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set middle_y [expr {$south_width + $unit_side + ($unit_pitch - $unit_side) / 2}]
 set trunk_buffer [lindex $clock_buffers end]
-set trunk_step 110.0
+set trunk_step 80.0
 
 proc trunk_points {port_x pin_x pin_y} {
   global die_width west_width east_width middle_y south_width trunk_step
-  set points [list [list $port_x 3.0]]
+  set last [list $port_x 3.0]
+  set points [list $last]
+  set turns {}
   if {$pin_y > $middle_y - 10.0} {
     set channel_x [expr {$pin_x - $west_width / 2 < $die_width - $east_width / 2 - $pin_x ? $west_width / 2 : $die_width - $east_width / 2}]
-    set turns [list [list $channel_x [expr {$south_width / 2}]] [list $channel_x $middle_y]]
-    set last [lindex $points 0]
-    foreach turn $turns {
-      set length [expr {abs([lindex $turn 0] - [lindex $last 0]) + abs([lindex $turn 1] - [lindex $last 1])}]
-      set steps [expr {int(ceil($length / $trunk_step))}]
-      for {set step 1} {$step <= $steps} {incr step} {
-        set share [expr {double($step) / $steps}]
-        lappend points [list [expr {[lindex $last 0] + $share * ([lindex $turn 0] - [lindex $last 0])}] \
-          [expr {[lindex $last 1] + $share * ([lindex $turn 1] - [lindex $last 1])}]]
-      }
-      set last $turn
-    }
+    lappend turns [list $channel_x [expr {$south_width / 2}]] [list $channel_x $middle_y]
   }
-  lappend points [list $pin_x [expr {$pin_y - 2.0}]]
+  lappend turns [list $pin_x [expr {$pin_y - 2.0}]]
+  foreach turn $turns {
+    lassign $last x0 y0
+    lassign $turn x1 y1
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_step)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set share [expr {double($step) / $steps}]
+      lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set last $turn
+  }
   return $points
 }
 

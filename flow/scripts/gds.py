@@ -32,11 +32,12 @@ def main():
     parser.add_argument("--lyt", required=True, help="the platform's KLayout technology, for its layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="the cells' GDS libraries")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks' own GDS, read after the libraries")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_path, args.lyt, *args.lef, *args.gds]:
+    for path in [args.def_path, args.lyt, *args.lef, *args.gds, *args.blocks]:
         if not Path(path).is_file():
             fail(f"{path} not found")
     def_text = Path(args.def_path).read_text()
@@ -64,6 +65,14 @@ def main():
         fail(f"no cell {top_name} after reading the DEF")
     for library in args.gds:
         layout.read(library)
+
+    # A block's GDS holds its own copies of the library cells and of the vias that its DEF
+    # named, and a cell of the same name would gain a second set of shapes. The block's copy
+    # replaces the cell instead, its frame from the DEF among them.
+    block_options = kdb.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for block in args.blocks:
+        layout.read(block, block_options)
 
     # Every cell under the top needs a layout, but for those allowed to be empty.
     allow = re.compile(args.allow_empty) if args.allow_empty else None
