@@ -61,7 +61,7 @@ picture: $(PNR_DIR)/place.png
 # settings that it uses, and for the floorplan the netlist, constraints and kit. Each stamp is
 # rewritten only when it changes, so dates alone start nothing.
 PNR_SHARED := flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/reports.tcl $(PNR_HOOKS) \
-  $(if $(PNR_BASE_BLOCK_DIR),$(wildcard $(PNR_BASE_BLOCK_DIR)/*.tcl))
+  $(if $(PNR_BASE_BLOCK_DIR),$(wildcard $(PNR_BASE_BLOCK_DIR)/*.tcl))$(if $(PNR_LEVEL_SHARED), $(PNR_LEVEL_SHARED))
 PNR_SHARED_SECTIONS := LIBRARIES REPORTS "ROUTING LAYERS"
 # A level's settings may source another level's and set only what differs (PNR_SETTINGS).
 PNR_SETTINGS ?= $(PNR_BLOCK_DIR)/setup.tcl

@@ -27,6 +27,7 @@ SIGNOFF_CONFIG := signoff/hiz_pair.toml
 # from the changed layout's GDS.
 PNR_DESIGN := hiz_pair
 PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_pair/setup.tcl
+PNR_LEVEL_SHARED := flow/hiz_pair/level.tcl
 PNR_MACRO_LEFS := views/hiz_cull/hiz_cull_pair.lef
 PNR_MACRO_LIBS := views/hiz_cull/hiz_cull_%.lib
 PNR_MACRO_GDS := build/eco/pnr/final.gds

@@ -43,6 +43,25 @@ add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# M2 END CAPS
+# The deck wants 30 nm between the corners of two V1 cuts unless their M2 runs 5 nm past them,
+# and the generated M1 to M2 via of each stack ends its M2 2 nm past its outer cuts, so a signal
+# via beside it breaks V1.S.3. M2 is drawn 8 nm past those cuts instead, as in the unit.
+set m2 [[ord::get_db_tech] findLayer M2]
+foreach net_name {VDD VSS} {
+  set capped 0
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [regexp {^via1_2_\d+_18_1_([2-9]|\d\d+)_} [[$box getBlockVia] getName]]} {
+        odb::dbSBox_create $wire $m2 [expr {[$box xMin] - 6}] [$box yMin] [expr {[$box xMax] + 6}] [$box yMax] STRIPE
+        incr capped
+      }
+    }
+  }
+  puts "$net_name: $capped stacks given M2 end caps"
+}
+
 # UNIT STRAPS
 # The grid builder stops each channel strap short of a unit. The abstract leaves a unit strap's
 # M7 column open to the unit's edge where the unit has no M7 signal beyond the strap, so every
