@@ -1089,3 +1089,239 @@ base, found its DEF equal to run 019's, made the change and gave SIGNOFF PASS wi
 check holding V5 to M7, the base layers, placement, clock tree, pins and outline, and every own
 check passing (run 020): setup met by 50.8 ps at SS and hold by 5.2 ps at FF, 30 nets rerouted,
 no cell added, removed, resized or moved.
+
+Dual-unit cluster
+-----------------
+
+``hiz_pair`` holds two hardened copies of release 1.6's unit, ``u_even`` and ``u_odd``, with the
+pair's own logic in channels around them. Both units stand R0, the only orientation that their
+abstract allows, ``u_even`` to the south, next to the AHB, clock and scan pins that it takes first,
+and ``u_odd`` one unit pitch to the north. The floorplan is written in
+``flow/hiz_pair/floorplan.tcl``, which finds both units by name and every pin of the pair by the
+unit pin of the same name. The level's settings (``flow/hiz_pair/setup.tcl``) take the four-lane
+block's and set what the pair changes. The abstract closes M1 to M7 over each unit, so every pair
+wire runs in the channels.
+
+Unit pitch
+~~~~~~~~~~
+
+The units keep their own signed-off feed points, so their origins lie a whole number of bump
+pitches (40 um) apart. Their west and east pins are M4 stubs at 0.012 + 0.048k um in unit
+coordinates, and both units' pins fall on the pair's M4 tracks only if the pitch is also a
+multiple of 48 nm. The smallest pitch that is both, and leaves a channel, is 240 um (5,000 M4
+tracks), which gives a middle channel of 240 - 185.76 = 54.24 um. At 200 um the channel would
+be 14.24 um, with no feed row in it, and ``u_odd``'s 731 west and east pins would stand 32 nm off
+``u_even``'s tracks. At 240 um the middle channel holds a feed row 26.40 um above ``u_even``
+(its feed row at 172.16 um plus 40 um) and 27.84 um below ``u_odd``.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Each channel must carry its buses and hold feed points of both nets. A channel's tracks come
+from the free layers across it. Vertically M3 gives 27.8 tracks a micron, M5 20.8 and M7 15.6,
+less the grid's 19.9% of M7, which makes 61.1, and 45.8 after the router's 25% reserve.
+Horizontally M2 gives 25.9 (seven tracks a row), M4 20.8 and M6 11.8 after the grid's 24.3%,
+which makes 58.5, and 43.9 after the reserve. The nets that cross each channel's narrowest cut:
+
+* West: the beat and announce stages drive both units' west pins, so at the middle channel's
+  height all of them cross: 384 depth bits, ``dep_last``, 20 announce bits, four valids and four
+  readies, 413 nets or 9.0 um. The pair's depth pins stand midway between the units' pins, so
+  their own nets are short.
+* East: the join sits between the units' east pins and takes half of each unit's 193 output
+  nets across the middle, 193 in all; the primitive record for ``u_even`` comes down from the
+  north-east corner (130 nets) beside them, with the units' clock trunks, 325 nets or 7.1 um.
+* Middle: the primitive record enters from the east channel for ``u_even``'s north pins, and the
+  AHB bus (93 nets), the 32 scan links, ``scan_en`` and both resets for ``u_odd``'s south pins,
+  about 260 nets or 5.9 um.
+* South and north: about 130 nets each, from the pair's pins to the side channels, 3.0 um.
+
+The cells need little room: 909 um2 in all after routing. The bump grid sets every width. On
+the units' grid the nearest VDD column stands 27.84 um west or 26.40 um east of a unit and the
+nearest row 27.84 um below or 26.40 um above it. We keep the outer feed columns and rows at
+least 10 um inside the core, as the four-lane block's stand (10.00 um west and south, 11.44 um
+east and north), behind the 2.16 um margin for the pins, and round up to the 2.16 um step on
+which both units' origins stay on the rows, sites and M4 and M5 tracks:
+
+========== ============ ================================ ========
+Channel    By tracks    By the bump grid                 Width
+========== ============ ================================ ========
+West       9.0          27.84 + 10 + 2.16 = 40.00        41.04
+East       7.1          26.40 + 10 + 2.16 = 38.56        38.88
+South      3.0          27.84 + 10 + 2.16 = 40.00        41.04
+North      3.0          26.40 + 10 + 2.16 = 38.56        38.88
+Middle     5.9          the unit pitch, 240 - 185.76     54.24
+========== ============ ================================ ========
+
+A side channel sized by its tracks would hold a VSS column but no VDD one, and its cells would
+draw VDD through 100 um and more of M6 from the north and south channels, since M6 cannot cross
+a unit (design review, finding H4). The outline is therefore 41.04 + 185.76 + 38.88 =
+265.68 um wide and 41.04 + 240 + 185.76 + 38.88 = 505.68 um tall, 134,349 um2, with a core of
+261.36 x 501.36 um (130,973 um2). The units alone take 52.7% of the core, and with the placed
+cells and taps the project's measure reads 53.5%. Global route used 5.9% of the tracks, 9.2% on
+M7 at most, and left no overflow.
+
+Nearly all channel rows stay empty, so the fill stage puts about two million one-site fillers
+in them, and the final DEF takes 195 MB. Rows only where cells can go would cut that, at the
+cost of the placer's freedom in the channels; we have not tried it.
+
+Pins
+~~~~
+
+======== ====== ========================================================================
+Edge     Layer  Pins and placement
+======== ====== ========================================================================
+West     M4     dep_* (537), each midway between the two units' pins of the same name,
+                at 41.04 + y + 120 um for a unit pin at y
+East     M4     alloc_* (194), placed as the depth pins
+North    M5     prim_* (130), over the east channel in the units' order, from 231.12 um
+South    M5     ahb_*, clk, hclk, rst_n, hresetn, scan_en, scan_in and scan_out (130),
+                each under ``u_even``'s pin of the same name, clk 1.6 um from the centre
+======== ====== ========================================================================
+
+The primitive pins stand over the east channel rather than over ``u_odd``'s primitive pins,
+because ``prim_ready`` is the AND of both units' readies. From ``u_even``'s pin in the middle
+channel the way to any point of the north edge runs through a side channel; ending it at the
+top of the east channel saves half a unit width (93 um) against the middle of the north edge,
+and the broadcast stage then sits between the pins and both units. On the first netlist,
+``prim_ready`` missed by 272 ps at placement with the pins over ``u_odd``'s and by 81 ps with them
+over the east channel.
+
+Power grid
+~~~~~~~~~~
+
+The grid is written in ``flow/hiz_pair/pdn.tcl``.
+
+========== ======== ======== ================================================ ===========
+Layer      Width    Pitch    Placement                                        Track share
+========== ======== ======== ================================================ ===========
+M1         0.018    0.27     rails on every channel row
+M6         0.288    3.78     in the channels, VDD on a VDD rail, VSS 1.89 um  24.3%
+                             above, as in the unit
+M7         0.640    8.00     the units' strap pitch and offset, read from     19.9%
+                             the abstract, through every channel and drawn
+                             over each unit's 45 regular straps
+========== ======== ======== ================================================ ===========
+
+The abstract leaves M7 open over each unit strap and over its column on to the unit's edge
+where the unit has no M7 signal beyond the strap: all 45 regular straps at each unit's south
+edge and 41 at its north edge. The grid builder stops the channel straps 0.104 um short of each unit, so the
+script draws M7 over every regular unit strap and joins it to the channel strap of its net in
+line with it at each open end (44 of 46 VDD and 42 of 44 VSS ends a unit). Sign-off's
+``macros`` and ``grid`` checks then find every unit supply pin on the grid and both nets in one
+piece, where the released abstract, with M7 closed over the whole unit, left both units cut off.
+The stacks into M1 take the same 8 nm M2 end caps as the unit's (Power grid).
+
+The feed points continue the units' own. ``scripts/feed_points.py`` takes ``u_even``'s origin
+and the unit's first feed point from ``signoff/power.toml``, fails if the other unit lies off
+that 40 um grid, and fills the core with every lattice point at least 10 um inside it: 7 VDD
+columns and 6 VSS columns in 13 rows, 91 VDD and 78 VSS points, among them each unit's 25 VDD
+and 20 VSS signed-off points. The outer columns and rows stand 11.04 um (west, south) and
+10.32 um (east, north) inside the core. Every channel holds points of both nets: 13 of each in
+the side channels and 5 VDD and 4 VSS in each of the others.
+
+The floorplan check holds the pair to these rules with ``--rules pair``: the outline as set, two
+units R0 and stacked, their offsets a whole number of bump pitches with all their own feed
+points among the pair's, feed points of both nets in every channel that holds cells, outer rows
+and columns between 10 and 50 um inside the core, and the unit's pin, scan, layer and grid
+rules. It passed on the placed layout (28 items) and failed on a copy with ``u_odd`` moved 8 um
+north, as did the feed script:
+
+.. code-block:: text
+
+   FAIL unit offsets on the bump grid: u_odd (0, 248) um from u_even; u_odd VDD (12.16, 12.16);
+        u_odd VDD (52.16, 12.16); u_odd VDD (92.16, 12.16)
+   feed points: unit u_odd at (41.04, 289.04) um is off the bump grid of u_even
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are written in ``flow/hiz_pair/clock.tcl`` and ``flow/hiz_pair/level.tcl``. Left to
+itself the tree builder balances each unit's clock pin against the pair's registers by the
+unit's insertion delay from its Liberty. With ``u_odd``'s pins 430 um of channel from the south
+clock pins, it put both units' pins near 300 ps and the pair's registers near 620 ps at SS. The
+units' pins are therefore taken off before the tree and joined afterwards, each by a trunk of
+BUFx16f: one beside the port, one at each turn through the channels, one every 80 um between
+and one beside the pin (8 buffers for ``u_odd``, 2 for ``u_even``). With steps of 110 um two
+trunk inputs read 65 ps against the 60 ps limit at SS; the repair of long clock wires had strung
+six small buffers to ``u_odd`` instead, 394 ps at SS.
+
+The earlier unit pin then gets leaf buffers until both pins arrive together, and the side that
+is early gets buffers until the pair's registers follow the pins by the units' own register mean
+behind their clock pins at SS (256 ps on clk and 92 ps on hclk in release 1.6): trunk buffers
+ahead of the root of the pair's tree on clk, and leaf buffers ahead of the one ``hclk``
+register, the data-phase select. The clock stage does this on placement estimates, which read
+the pair's tree about 100 ps slower than its routed wires (572 against 464 ps at SS), so the ECO
+does it again on the extracted layout and repairs setup and hold once more:
+
+=================================== ============ ============
+At SS, routed wires                 clk          hclk
+=================================== ============ ============
+``u_even`` pin                      301.8 ps     303.8 ps
+``u_odd`` pin                       299.0 ps     306.3 ps
+Pair's registers, mean              560.1 ps     404.7 ps
+Behind the pins                     258 to 261   98 to 101
+=================================== ============ ============
+
+The pair's own tree spans the die, from the south clock pin to the broadcast stage in the
+north-east corner, about 600 um of channel, and the builder made it about 420 ps deep at SS
+whatever root buffer, wire layer, skew bound or cluster size it was given.
+
+Scan
+~~~~
+
+The pair's flops are swapped for scan flops after the floorplan and stitched after the first
+placement as the unit's are, with two settings of the level. Each chain starts at ``u_odd``'s
+``scan_out`` pin of its index (``scan_chain_head``), since the RTL runs it through ``u_even`` and
+``u_odd`` first. Each ends at its flop nearest its ``scan_out`` port (``scan_tail_near_port``),
+because that port also carries the last flop's output in functional mode, within the 455 ps
+budget, and the pair's flops stand 160 um and more from the south edge. The 15 ``clk`` chains hold
+65 or 66 flops and chain 15 the one ``hclk`` flop. No chain ends on the reset synchronizer's
+first stage.
+
+Constraints
+~~~~~~~~~~~
+
+The pair's constraints are generated from ``constraints/templates/pair`` at the locked periods.
+Its port budgets count from the mean clock arrival at the pair's own registers, which leaves
+the units out as macros. The tree stands those registers one unit insertion delay behind the
+units' clock pins, so the pair's mean lies within a few picoseconds of each unit's own register
+mean, from which the unit's views and budgets count. A pair input that goes straight to a unit
+(the AHB bus) therefore arrives at the unit's pin as the unit's budget assumed, less the pair's
+wire, and a unit output that goes straight to a pair port (the readies, the read data) leaves
+it as the unit's did, plus the pair's wire and gates.
+
+``rst_n`` and ``hresetn`` take their budget from the clock's edge at its port instead. Counted
+from the pair's register mean they would charge the pair's whole tree (560 ps) to a bound that
+leaves out the first stages' latency, and those stages lie inside the units, behind the same
+insertion delay. The bound of one core period to every first stage, without a hold check, stays.
+The layout's constraints leave ``scan_en`` free as the unit's do, with its setup over twelve core
+cycles and four fabric cycles.
+
+First pass
+~~~~~~~~~~
+
+The level's netlist (2,457 cells, 979 flops) went through every stage to a merged GDS on
+``PNR_THREADS=8`` in about five minutes. The figures are the flow's own, at SS for setup and FF for
+hold:
+
+============ ========== ========== ========= ========== ===== =======
+Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow   DRC   Cells
+============ ========== ========== ========= ========== ===== =======
+Placement    -142.7     -548.4     +5.3      -          -     6,173
+Global route -108.9     -629.7     +3.7      0          -     7,659
+Final        -87.5      -155.7     +10.9     0          0     7,697
+============ ========== ========== ========= ========== ===== =======
+
+Every failing endpoint of the final layout is a ready that the pair sends out combinationally
+from a unit's ready: ``prim_ready`` from ``u_even`` (-87.5 ps), ``dep_ready`` (-52.4 ps) and
+``dep_ann_ready`` (-15.7 ps). A unit's ready leaves its pin 400 to 475 ps after its clock pin at
+SS, which the unit's own budget of 365 or 455 ps allowed with about 200 ps to spare. The pair
+adds its gates and up to 340 um of channel, more than that spare, however the pins are placed.
+These paths go back to the RTL. The placement figure also holds these paths before the tree,
+with the units' pins ideal.
+
+``check_layers.py`` found nothing above M7 in the final DEF and GDS (its grid items do not read
+the units' abstract yet), and sign-off's ``macros``
+and ``grid`` passed on the final layout (``--only macros,grid``). The rest of sign-off, the IR sum
+of the levels, the flat skew and timing of the pair and the grid share on the routed DEF were not
+run here.
