@@ -1321,7 +1321,6 @@ These paths go back to the RTL. The placement figure also holds these paths befo
 with the units' pins ideal.
 
 ``check_layers.py`` found nothing above M7 in the final DEF and GDS (its grid items do not read
-the units' abstract yet), and sign-off's ``macros``
-and ``grid`` passed on the final layout (``--only macros,grid``). The rest of sign-off, the IR sum
-of the levels, the flat skew and timing of the pair and the grid share on the routed DEF were not
-run here.
+the units' abstract yet), and sign-off's ``macros`` and ``grid`` passed on the final layout
+(``--only macros,grid``). The rest of sign-off, the IR sum of the levels, the flat skew and
+timing of the pair and the grid share on the routed DEF were not run here.
