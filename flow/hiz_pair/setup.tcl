@@ -29,20 +29,17 @@ set feed_edge_min 10.0               ;# outer feed columns and rows at least thi
 set scan_chain_head {u_odd scan_out}
 set scan_tail_near_port 1            ;# the pair's flops lie 160 um and more from the scan_out pins
 
-# REPAIR
-# The port budgets' reference register is picked again on the routed wires, as sign-off picks it.
-# Picked on the placement's estimates it stood 120 ps before the pair's register mean at SS, and
-# the readies' output budgets missed by that much more.
-set port_reference_on_wires 1
-
-# CLOCK TREE
-set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the root drives trunks up two 500 um channels
-set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
-
-# SPARES
-set spare_cells 0                    ;# the pair has no metal-only change planned
-
 # PLACEMENT
 # Data inputs go straight into the input stages, so their buffers can be delay cells. The valid
 # inputs feed the handshake and the owner FIFO's write pointer, where a delay cell costs setup.
 set port_delay_pattern {^(dep_data|dep_ann_(tile|epoch|func)|prim_data)}
+
+# SPARES
+set spare_cells 0                    ;# the pair has no metal-only change planned
+
+# REPAIR
+set port_reference_on_wires 1        ;# picked again on the routed wires, as sign-off picks it
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um of channel
+set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
