@@ -13,27 +13,44 @@ from scan_shift import CheckError, kit_cell_models  # noqa: E402
 SIM_LIMIT_S = 900
 CONTROLS = ("dep_ann_ready", "dep_ready", "prim_ready", "alloc_valid", "ahb_hreadyout", "ahb_hresp")
 
-# The bad input: the slave's ready flop loses its reset, so ahb_hreadyout has no known value.
-BROKEN_FILE = "ahb_slave.sv"
-BROKEN_FROM = "    if (!rst_n) begin\n      ready_q <= 1'b1;\n"
-BROKEN_TO = "    if (!rst_n) begin\n"
+# The bad inputs, by the file that they change: the unit's slave loses the reset of its ready
+# flop, so ahb_hreadyout has no known value, or the pair's join loses the reset of its output
+# valid, so alloc_valid is unknown until the join first loads it.
+BROKEN = {
+    "ahb_slave.sv": ("    if (!rst_n) begin\n      ready_q <= 1'b1;\n", "    if (!rst_n) begin\n"),
+    "pair_join.sv": ("    if (!rst_n) begin\n      out_valid <= 1'b0;\n", "    if (!rst_n) begin\n"),
+}
 
 
-def rtl_sources(file_list):
+# Several lists may name one file under two paths (the pair's and the unit's copy of a wrapper);
+# the first is kept if the two are the same text.
+def rtl_sources(file_lists):
     sources = []
-    for line in Path(file_list).read_text().split("\n"):
-        line = re.sub(r"//.*", "", line).strip()
-        if line and not line.startswith(("+", "-")):
-            path = Path(line)
-            if not path.is_file():
-                raise CheckError(f"{file_list} lists {line}, which does not exist")
-            sources.append(path)
-    if not sources:
-        raise CheckError(f"{file_list} lists no source")
+    by_name = {}
+    for file_list in file_lists:
+        listed = 0
+        for line in Path(file_list).read_text().split("\n"):
+            line = re.sub(r"//.*", "", line).strip()
+            if line and not line.startswith(("+", "-")):
+                path = Path(line)
+                if not path.is_file():
+                    raise CheckError(f"{file_list} lists {line}, which does not exist")
+                listed += 1
+                if path.name in by_name:
+                    if by_name[path.name].read_text() != path.read_text():
+                        raise CheckError(f"{by_name[path.name]} and {path} differ")
+                    continue
+                by_name[path.name] = path
+                sources.append(path)
+        if not listed:
+            raise CheckError(f"{file_list} lists no source")
     return sources
 
 
-def broken_rtl(sources, work):
+def broken_rtl(sources, work, broken_file):
+    if broken_file not in BROKEN:
+        raise CheckError(f"no bad copy of {broken_file}")
+    broken_from, broken_to = BROKEN[broken_file]
     folder = work / "broken"
     folder.mkdir(parents=True, exist_ok=True)
     copies = []
@@ -41,15 +58,15 @@ def broken_rtl(sources, work):
     for source in sources:
         copy = folder / source.name
         text = source.read_text()
-        if source.name == BROKEN_FILE:
-            if BROKEN_FROM not in text:
+        if source.name == broken_file:
+            if broken_from not in text:
                 raise CheckError(f"{source} no longer has the reset that the bad copy removes")
-            text = text.replace(BROKEN_FROM, BROKEN_TO, 1)
+            text = text.replace(broken_from, broken_to, 1)
             changed = True
         copy.write_text(text)
         copies.append(copy)
     if not changed:
-        raise CheckError(f"no {BROKEN_FILE} among the sources")
+        raise CheckError(f"no {broken_file} among the sources")
     return copies
 
 
@@ -97,7 +114,7 @@ def simulate(name, sim_command, sources, work, period_ns):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state run: no control output unknown after both resets.")
-    parser.add_argument("--file-list", required=True, help="the RTL file list")
+    parser.add_argument("--file-list", nargs="+", required=True, help="the RTL file lists")
     parser.add_argument("--rtl-models", nargs="+", required=True, help="macro and cell models for the RTL run")
     parser.add_argument("--netlist", nargs="*", default=[], help="netlists to run as well")
     parser.add_argument("--kit-models", help="the kit's verilog/stdcell folder, for the netlists")
@@ -109,6 +126,9 @@ def main():
     parser.add_argument("--sdc", required=True, help="the functional constraints, for the core period")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="run on a copy of the RTL with the reset of one control flop removed")
+    parser.add_argument("--break-file", default="ahb_slave.sv", choices=sorted(BROKEN),
+                        help="the source that the bad copy changes")
+    parser.add_argument("--unit-netlist", help="the hardened unit's netlist, run with each netlist that instantiates it")
     args = parser.parse_args()
     period_ns = core_period_ns(args.sdc)
 
@@ -119,7 +139,8 @@ def main():
         harness = Path(args.harness)
         sources = rtl_sources(args.file_list)
         if args.broken:
-            runs.append(("rtl_broken", args.rtl_command, broken_rtl(sources, work) + args.rtl_models + [harness]))
+            runs.append(("rtl_broken", args.rtl_command,
+                         broken_rtl(sources, work, args.break_file) + args.rtl_models + [harness]))
         else:
             runs.append(("rtl", args.rtl_command, sources + args.rtl_models + [harness]))
             if args.netlist:
@@ -129,6 +150,12 @@ def main():
                 macros = sorted(Path(args.macro_models).glob("*.v"))
                 if not macros:
                     raise CheckError(f"no macro model in {args.macro_models}")
+                if args.unit_netlist:
+                    unit = Path(args.unit_netlist)
+                    if not unit.is_file():
+                        raise CheckError(f"no unit netlist {unit}")
+                    macros.append(work / f"unit_{unit.name}")
+                    shutil.copyfile(unit, macros[-1])
             for netlist in map(Path, args.netlist):
                 if not netlist.is_file():
                     raise CheckError(f"no netlist {netlist}")

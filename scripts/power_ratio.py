@@ -43,11 +43,11 @@ def run(command, log_path, limit, env=None):
 # INPUTS
 # The layout may rewrite its outputs while the check runs, so each is copied and its date
 # compared before and after.
-def snapshot(paths, work):
+def snapshot(paths, work, prefix=""):
     copies = []
     dates = [Path(path).stat().st_mtime for path in paths]
     for path in paths:
-        copy = work / Path(path).name
+        copy = work / f"{prefix}{Path(path).name}"
         shutil.copyfile(path, copy)
         copies.append(copy)
     if [Path(path).stat().st_mtime for path in paths] != dates:
@@ -115,6 +115,12 @@ def standard_cell_power(name, vcd, args, work):
         "POWER_SCOPE": args.scope,
         "POWER_VCD": str(vcd),
     })
+    if args.unit_netlist:
+        env.update({
+            "POWER_UNIT_NETLIST": str(args.unit_netlist_copy),
+            "POWER_UNIT_SPEF": str(args.unit_spef_copy),
+            "POWER_UNITS": " ".join(args.units),
+        })
     text = run(shlex.split(args.power_command) + [args.power_script], work / f"{name}_power.log", POWER_LIMIT_S, env)
 
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
@@ -147,7 +153,7 @@ def main():
     parser.add_argument("--rc", help="the layer RC script for estimated parasitics")
     parser.add_argument("--top", default="hiz_cull")
     parser.add_argument("--sdc", required=True, help="functional constraints")
-    parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--lefs", nargs="*", default=[], help="technology, cell and macro LEF, if the power tool reads them")
     parser.add_argument("--libs", nargs="+", required=True, help="typical Liberty of the standard cells")
     parser.add_argument("--macro-libs", nargs="+", required=True, help="Liberty of the macros")
     parser.add_argument("--kit-models", required=True, help="the kit's verilog/stdcell folder")
@@ -161,6 +167,9 @@ def main():
     parser.add_argument("--workload-test", default="workload", help="bench run for full load")
     parser.add_argument("--idle-test", default="idle", help="bench run for idle")
     parser.add_argument("--work", required=True, help="build folder of the check")
+    parser.add_argument("--unit-netlist", help="the hardened unit's routed netlist, for a level that holds copies of it")
+    parser.add_argument("--unit-spef", help="the unit's SPEF, read under each of its instances")
+    parser.add_argument("--units", nargs="+", default=[], help="the unit's instances in the netlist")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -170,21 +179,29 @@ def main():
             raise CheckError("give either --spef (routed) or --def with --rc (placed, estimated wires)")
         if args.def_path and not args.rc:
             raise CheckError("estimated parasitics need --rc")
+        if bool(args.unit_netlist) != bool(args.units) or bool(args.unit_netlist) != bool(args.unit_spef):
+            raise CheckError("--unit-netlist, --unit-spef and --units go together")
+        if args.unit_netlist and not args.spef:
+            raise CheckError("the units' parasitics are routed, so the level needs its routed SPEF too")
+        units = [args.unit_netlist, args.unit_spef] if args.unit_netlist else []
         layout = [args.netlist] + ([args.spef] if args.spef else [args.def_path])
-        for path in layout + args.lefs + args.libs + args.macro_libs + [args.sdc, args.harness, args.power_script] \
-                + args.bench + ([args.rc] if args.rc else []):
+        for path in layout + units + args.lefs + args.libs + args.macro_libs \
+                + [args.sdc, args.harness, args.power_script] + args.bench + ([args.rc] if args.rc else []):
             if not Path(path).is_file():
                 raise CheckError(f"input {path} not found")
         copies = snapshot(layout, work)
         args.netlist_copy = copies[0]
         args.spef_copy = copies[1] if args.spef else None
         args.def_copy = copies[1] if args.def_path else None
+        if units:
+            args.unit_netlist_copy, args.unit_spef_copy = snapshot(units, work, "unit_")
 
         cells = kit_cell_models(args.kit_models, work / "cells.v")
         macros = sorted(Path(args.macro_models).glob("*.v"))
         if not macros:
             raise CheckError(f"no macro model in {args.macro_models}")
-        sources = [cells] + macros + [args.netlist_copy] + args.bench + [args.harness]
+        sources = [cells] + macros + ([args.unit_netlist_copy] if units else []) + [args.netlist_copy] \
+            + args.bench + [args.harness]
 
         # Both windows are read before the long dumps, so that a missing one fails early.
         benches = {name: bench_run(name, test, args.sim_command, sources, work, core_period_ns(args.sdc))

@@ -172,43 +172,77 @@ def run_simulation(sim_command, sources, pattern_path, length, log_path):
     return ["".join(rows[t][CHAINS - 1 - chain] for t in range(length + 1)) for chain in range(CHAINS)]
 
 
+# A level of hardened units: each chain runs through the units' chains of the same number and
+# then through the level's own flops, so its length is the units' lengths plus the level's own.
+def unit_instances(netlist_text, unit_text, names):
+    modules = re.findall(r"^\s*module\s+(\w+)", unit_text, re.M)
+    if len(modules) != 1:
+        raise CheckError(f"the unit netlist holds {len(modules)} modules, one expected")
+    placed = {name: master for master, name, _, _ in read_instances(netlist_text)}
+    for name in names:
+        if placed.get(name) != modules[0]:
+            raise CheckError(f"the netlist has no instance {name} of {modules[0]}")
+    return modules[0]
+
+
 def check(args, netlist, label):
     work = Path(args.work)
     report = read_chain_report(args.chains)
-    flops = scan_flops(read_instances(Path(netlist).read_text()))
+    netlist_text = Path(netlist).read_text()
+    flops = scan_flops(read_instances(netlist_text))
+    own_flops = len(flops)
+    unit_report = {}
+    unit_flops = 0
+    if args.unit_netlist:
+        unit_text = Path(args.unit_netlist).read_text()
+        unit_instances(netlist_text, unit_text, args.units)
+        unit_report = read_chain_report(args.unit_chains)
+        unit_flops = len(scan_flops(read_instances(unit_text)))
+        for chain, (clock, own) in report.items():
+            unit_clock, unit_length = unit_report[chain]
+            if unit_clock != clock:
+                raise CheckError(f"chain {chain} is on {clock}, the unit's chain {chain} on {unit_clock}")
+            report[chain] = (clock, own + len(args.units) * unit_length)
+    total_flops = own_flops + len(args.units) * unit_flops
     longest = max(length for _, length in report.values())
     run = longest + 8
     patterns = chain_patterns(run)
     pattern_path = work / "pattern.mem"
     length = write_pattern(patterns, pattern_path)
     cells = kit_cell_models(args.kit_models, work / "cells.v")
-    sources = [cells] + sorted(Path(args.macro_models).glob("*.v")) + [netlist, args.harness]
+    units = [args.unit_netlist] if args.unit_netlist else []
+    sources = [cells] + sorted(Path(args.macro_models).glob("*.v")) + units + [netlist, args.harness]
     seen = run_simulation(args.sim_command, sources, pattern_path.resolve(), length, work / f"{label}.log")
 
     failures = []
     measured_total = 0
-    print(f"chain  clock  report  measured  polarity")
+    split = "  unit  own" if unit_report else ""
+    print(f"chain  clock{split}  report  measured  polarity")
     for chain in range(CHAINS):
         clock, expected = report[chain]
+        parts = f"  {unit_report[chain][1]:4d}  {expected - len(args.units) * unit_report[chain][1]:3d}" \
+            if unit_report else ""
         wanted_clock = "clk" if chain < CORE_CHAINS else "hclk"
         if clock != wanted_clock:
             failures.append(f"chain {chain} is on {clock}, {wanted_clock} planned")
         matches = measure(patterns[chain], seen[chain], longest + 64)
         if len(matches) != 1:
             state = "none" if not matches else f"{len(matches)} delays"
-            print(f"{chain:5d}  {clock:5s}  {expected:6d}  {state:>8s}  -")
+            print(f"{chain:5d}  {clock:5s}{parts}  {expected:6d}  {state:>8s}  -")
             failures.append(f"chain {chain}: scan_out matches its pattern at {state}, once expected")
             continue
         delay, inverted = matches[0]
         measured_total += delay
-        print(f"{chain:5d}  {clock:5s}  {expected:6d}  {delay:8d}  {'inverted' if inverted else 'true'}")
+        print(f"{chain:5d}  {clock:5s}{parts}  {expected:6d}  {delay:8d}  {'inverted' if inverted else 'true'}")
         if delay != expected:
-            failures.append(f"chain {chain}: {delay} stages shift, the layout's report has {expected}")
+            source = "the chain reports add up to" if unit_report else "the layout's report has"
+            failures.append(f"chain {chain}: {delay} stages shift, {source} {expected}")
         if inverted != delay % 2:
             failures.append(f"chain {chain}: {'inverted' if inverted else 'true'} after {delay} QN stages")
-    if measured_total != len(flops):
-        failures.append(f"{measured_total} flops shift on the chains, the netlist has {len(flops)} scan flops")
-    return failures, len(flops), longest
+    if measured_total != total_flops:
+        held = f"the netlists have {own_flops} + {len(args.units)} x {unit_flops} =" if unit_report else "the netlist has"
+        failures.append(f"{measured_total} flops shift on the chains, {held} {total_flops} scan flops")
+    return failures, total_flops, longest
 
 
 def main():
@@ -222,6 +256,9 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of the check")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="run on a copy of the netlist with one SI connection moved")
+    parser.add_argument("--unit-netlist", help="the hardened unit's stitched netlist, for a level that holds copies of it")
+    parser.add_argument("--unit-chains", help="the unit's chain report")
+    parser.add_argument("--units", nargs="+", default=[], help="the unit's instances in the netlist")
     args = parser.parse_args()
 
     try:
@@ -235,6 +272,16 @@ def main():
         shutil.copyfile(netlist, snapshot)
         shutil.copyfile(args.chains, work / "scan_chains.tsv")
         args.chains = work / "scan_chains.tsv"
+        if bool(args.unit_netlist) != bool(args.units) or bool(args.unit_netlist) != bool(args.unit_chains):
+            raise CheckError("--unit-netlist, --unit-chains and --units go together")
+        if args.unit_netlist:
+            unit_netlist = Path(args.unit_netlist)
+            if not unit_netlist.is_file():
+                raise CheckError(f"no unit netlist {unit_netlist}")
+            args.unit_netlist = work / f"unit_{unit_netlist.name}"
+            shutil.copyfile(unit_netlist, args.unit_netlist)
+            shutil.copyfile(args.unit_chains, work / "unit_scan_chains.tsv")
+            args.unit_chains = work / "unit_scan_chains.tsv"
         netlist = snapshot
         label = netlist.stem
         if args.broken:
