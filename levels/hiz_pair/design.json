@@ -62,12 +62,15 @@
     "inc": [
       "tb/pair"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/pair"
+    ],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2 +mix=wrap",
       "+test=random +seed=3 +mix=race",

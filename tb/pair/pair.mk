@@ -85,7 +85,10 @@ sim-pair-random-start: $(PAIR_TB_VERILATOR_X)
 	done; \
 	exit $$failed
 
-# the pair model's own tests, on the unit model of release 1.6
+# the pair model's own tests, on the unit model of release 1.6, and the committed cases
+# against a fresh generation
 model-pair: $(ECO_DIR)/stamps/src.txt
 	PYTHONDONTWRITEBYTECODE=1 HIZ_UNIT_MODEL=$(ECO_SRC)/model/hiz_model.py \
 	  python3 -m pytest -q -p no:cacheprovider model/test_hiz_pair_model.py
+	PYTHONDONTWRITEBYTECODE=1 HIZ_UNIT_MODEL=$(ECO_SRC)/model/hiz_model.py \
+	  python3 tests/cases/pair/gen_pair_cases.py --check tests/cases/pair

@@ -272,6 +272,33 @@
     end
   endtask
 
+  // A stream of equal boxes from even columns, which take the same number of windows in
+  // both units, passes at one record for that many cycles.
+  localparam int WINDOW_RATE_CYCLES = 400;
+
+  task automatic window_rate(int width, int height, int windows);
+    int expected;
+    for (int i = 0; i < WINDOW_RATE_CYCLES / windows + 200; i++)
+      push_record(global_box(2 * rng.range(0, 60 - width / 2), rng.range(0, 63 - height), width, height, LESS));
+    fork
+      run_streams();
+      begin
+        wait (record_ops.size() < WINDOW_RATE_CYCLES / windows + 100);
+        rate_records = 0;
+        rate_from = cycle + 20;
+        rate_to = rate_from + WINDOW_RATE_CYCLES;
+        wait (cycle > rate_to);
+        if (record_ops.size() == 0)
+          fail("record stream ended before the window-rate measurement");
+      end
+    join
+    drain();
+    expected = WINDOW_RATE_CYCLES / windows;
+    if (rate_records < expected - 1 || rate_records > expected + 1)
+      fail($sformatf("%0d boxes of %0d x %0d tiles left in %0d cycles, expected %0d at %0d windows each",
+                     rate_records, width, height, WINDOW_RATE_CYCLES, expected, windows));
+  endtask
+
   task automatic run_workload();
     int lanes;
     int first_measured;
@@ -339,6 +366,12 @@
       fail($sformatf("%0d tile tests in %0d cycles with %0d lanes, expected %0d",
                      rate_tiles, RATE_WINDOW_CYCLES, lanes, lanes * RATE_WINDOW_CYCLES));
     drain();
+
+    // Boxes of several windows: the walker issues one window a cycle, in rows of windows
+    // from the box origin, and takes the next record without a bubble.
+    window_rate(4, 4, 2);
+    window_rate(8, 2, 2);
+    window_rate(8, 4, 4);
 
     // One at a time: every box of up to 2 x 2 own tiles in each unit, both alignments.
     for (int i = 0; i < 32; i++) begin
@@ -1065,11 +1098,204 @@
   // CASES
   // ==========================================================================
 
+  // Case files that the pair model writes, in the unit's format, with one more operation:
+  // an access that must end with ERROR.
+  localparam int CASE_WORDS = 16384;
+  logic [255:0] case_words [0:CASE_WORDS-1];
+
+  typedef struct {
+    logic [7:0] op;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] care;
+  } reg_op_t;
+
+  typedef struct {
+    logic [191:0] data;
+    logic [63:0] any_mask;
+  } expect_op_t;
+
+  reg_op_t reg_ops[$];
+  expect_op_t expect_ops[$];
+
   function automatic void compare_expected(logic [191:0] out);
+    expect_op_t expected;
+    if (expect_ops.size() == 0) begin
+      fail($sformatf("output record %048h not expected by the case", out));
+      return;
+    end
+    expected = expect_ops.pop_front();
+    if ((out | {expected.any_mask, 128'd0}) !== (expected.data | {expected.any_mask, 128'd0}))
+      fail($sformatf("output %048h, the model expects %048h (any %016h)", out, expected.data, expected.any_mask));
   endfunction
 
+  task automatic drive_reg_ops();
+    reg_op_t op;
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    while (reg_ops.size() > 0) begin
+      op = reg_ops.pop_front();
+      case (op.op)
+        8'h01: reg_write(op.addr, op.data);
+        8'h02: begin
+          reg_read(op.addr, data);
+          if ((data & op.care) !== (op.data & op.care))
+            fail($sformatf("case read of 0x%03h: 0x%08h, the model gives 0x%08h (care 0x%08h)",
+                           op.addr, data, op.data, op.care));
+        end
+        default: expect_error(op.data[0], op.addr, 3'd2, "case access the model refuses");
+      endcase
+    end
+  endtask
+
+  function automatic string cases_folder();
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases/pair";
+    return folder;
+  endfunction
+
+  task automatic run_case(string name);
+    string path;
+    logic [255:0] word;
+    int pc;
+    int depth_gap;
+    int prim_gap;
+    bit finished;
+    tile_op_t data;
+    announce_op_t ann;
+    reg_op_t op;
+    path = {cases_folder(), "/", name, ".mem"};
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = {8'hFF, 248'd0};
+    $readmemh(path, case_words);
+    if (case_words[0][255:248] === 8'hFF) begin
+      fail($sformatf("case %s: no words read from %s", name, path));
+      return;
+    end
+    $display("case %s", name);
+    start_pair(0);
+    collect_outputs = 1;
+    check_against_expect = 1;
+    pc = 0;
+    depth_gap = 0;
+    prim_gap = 0;
+    finished = 0;
+    while (!finished && errors == 0) begin
+      clear_streams();
+      reg_ops.delete();
+      expect_ops.delete();
+      forever begin
+        if (pc >= CASE_WORDS) begin
+          fail($sformatf("case %s has no END", name));
+          finished = 1;
+          break;
+        end
+        word = case_words[pc];
+        pc++;
+        case (word[255:248])
+          8'h00: begin
+            finished = 1;
+            break;
+          end
+          8'h01, 8'h02: begin
+            op.op = word[255:248];
+            op.addr = word[43:32];
+            op.data = word[31:0];
+            op.care = word[75:44];
+            reg_ops.push_back(op);
+          end
+          8'h0C: begin
+            op.op = word[255:248];
+            op.addr = word[11:0];
+            op.data = {31'd0, word[12]};
+            op.care = 0;
+            reg_ops.push_back(op);
+          end
+          8'h03: begin
+            ann.tile = word[12:0];
+            ann.epoch = word[16:13];
+            ann.func = word[19:17];
+            ann.gap_pct = depth_gap;
+            ann.needs_epoch_left = 0;
+            announce_ops.push_back(ann);
+          end
+          8'h04: begin
+            data.gen.base = word[23:0];
+            data.gen.slope_x = word[47:24];
+            data.gen.slope_y = word[71:48];
+            data.gen.seed = word[103:72];
+            data.gen.noise_bits = word[108:104];
+            data.gen.short_last = word[109];
+            data.no_last = 0;
+            data.gap_pct = depth_gap;
+            tile_ops.push_back(data);
+          end
+          8'h05: push_record(word[127:0], 0, prim_gap);
+          8'h06: expect_ops.push_back('{data: word[191:0], any_mask: 64'd0});
+          8'h07: begin
+            if (expect_ops.size() == 0)
+              fail($sformatf("case %s: EXPECT_ANY without an EXPECT at word %0d", name, pc - 1));
+            else
+              expect_ops[expect_ops.size() - 1].any_mask = word[63:0];
+          end
+          8'h08: break;
+          8'h09: begin
+            prim_gap = word[7:0];
+            output_stall_pct = word[15:8];
+            depth_gap = word[23:16];
+          end
+          default: begin
+            fail($sformatf("case %s: unknown operation 0x%02h at word %0d", name, word[255:248], pc - 1));
+            finished = 1;
+            break;
+          end
+        endcase
+      end
+      fork
+        run_streams();
+        drive_reg_ops();
+      join
+      drain();
+      if (expect_ops.size() > 0)
+        fail($sformatf("case %s: %0d expected records never came", name, expect_ops.size()));
+      output_stall_pct = 0;
+    end
+    check_against_expect = 0;
+  endtask
+
   task automatic run_cases();
-    fail("no directed cases yet");
+    int handle;
+    string line;
+    string name;
+    string names[$];
+    handle = $fopen({cases_folder(), "/cases.list"}, "r");
+    if (handle == 0) begin
+      fail({cases_folder(), "/cases.list cannot be read"});
+      return;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      if ($fgets(line, handle) == 0)
+        break;
+      name = "";
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] != 8'd32 && line[i] != 8'd9 && line[i] != 8'd10 && line[i] != 8'd13)
+          name = {name, string'(line[i])};
+      if (name.len() > 0 && name[0] != "#")
+        names.push_back(name);
+    end
+    $fclose(handle);
+    if (names.size() == 0)
+      fail("no directed cases listed");
+    foreach (names[i]) begin
+      run_case(names[i]);
+      if (errors > 0) begin
+        $display("case %s failed", names[i]);
+        break;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1383,6 +1609,22 @@
       fail($sformatf("STALLS of %s %0d after a reload in the other unit", unit_name(1 - unit), value));
   endtask
 
+  // An EPOCH whose pass runs while 4 x 2 boxes over tiles of the new epoch stream in at full
+  // rate: the pass ends inside the stream, and every test before and after it is exact.
+  task automatic pass_under_stream();
+    logic [3:0] next;
+    next = current_epoch + 4'd1;
+    for (int y = 56; y < 58; y++)
+      for (int x = 64; x < 72; x++)
+        push_reload({6'(y), 7'(x)}, next, flat_gen(24'h100000), LESS);
+    settle_streams();
+    push_record(make_epoch(next, 123'(rng.next64())));
+    for (int i = 0; i < 3000; i++)
+      push_record(make_primitive(0, LESS, 0, 64 + 2 * (i % 3), 56, 67 + 2 * (i % 3), 57, 32'(24'h800000 * 16),
+                                 24'd0, 24'd0, 16'(i)));
+    settle_streams();
+  endtask
+
   task automatic run_directed();
     start_pair();
     collect_outputs = 1;
@@ -1395,6 +1637,7 @@
     stall_case({6'd20, 7'd84}, {6'd22, 7'd88}, 2);
     stall_case({6'd23, 7'd85}, {6'd25, 7'd81}, 2);
     stale_hold_case();
+    pass_under_stream();
     epoch_wrap_case();
     check_counters("after the directed cases");
   endtask

@@ -80,6 +80,7 @@
   longint rate_from = 0;
   longint rate_to = 0;
   longint rate_tiles = 0;
+  longint rate_records = 0;
 
   function automatic void scoreboard_reset();
     reloads.delete();
@@ -570,8 +571,10 @@
     end
     rec = in_pair.pop_front();
     rec.left = at;
-    if (at >= rate_from && at < rate_to)
+    if (at >= rate_from && at < rate_to) begin
       rate_tiles += tested_tiles(rec.data);
+      rate_records++;
+    end
     if (rec.probe && rec.first_valid >= 0) begin
       latency_count++;
       if (rec.first_valid - rec.accepted > latency_max)
