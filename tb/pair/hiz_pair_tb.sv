@@ -4,7 +4,7 @@ module hiz_pair_tb;
   import hiz_tb_pkg::*;
 
   // REGISTER MAP
-  // Offsets within a unit's window; u_odd's window starts at 0x100.
+  // Offsets within a unit's window, and the start of u_odd's window
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;

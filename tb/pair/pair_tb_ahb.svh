@@ -298,7 +298,7 @@
   // A read of CTRL settles a write that hresetn abandoned.
   function automatic void ctrl_resolved(int unit, logic [31:0] value);
     if (ctrl_unknown[unit]) begin
-      foreach (ctrl_changes[unit][i])
+      for (int i = 0; i < ctrl_changes[unit].size(); i++)
         if (ctrl_changes[unit][i].to_cycle == NEVER)
           ctrl_changes[unit][i].to_cycle = cycle;
       ctrl_unknown[unit] = 0;

@@ -240,7 +240,7 @@
   task automatic open_idle_watch();
     idle_cycles(IDLE_SETTLE_CYCLES);
     if (macro_activity::count < macro_activity::MOST)
-      fail($sformatf("%0d macro models attached, expected the 48 of both units", macro_activity::count));
+      fail($sformatf("%0d macro models attached, fewer than the 48 of both units", macro_activity::count));
     macro_activity::idle_faults = 0;
     macro_activity::first_idle_fault = "";
     macro_activity::idle_watch = 1;

@@ -21,7 +21,7 @@
     longint in_unit_by;       // edge by which the unit surely holds the announce
     longint last_beat;        // -1 until the pair takes beat 63
     bit foreign;
-    int stale;                // 0 written, 1 discarded, 2 either; judged at the last beat
+    int stale;                // 0 written, 1 discarded, 2 either, judged at the last beat
   } reload_t;
 
   typedef struct {
@@ -72,6 +72,8 @@
   longint total_open = 0;
   longint total_reloads = 0;
   longint records_accepted = 0;
+  int epochs_left = 0;          // EPOCH records that have left the pair
+  bit check_against_expect = 0; // outputs also compared with a case file
   bit deep_check = 1;           // also look for a visible sample behind every culled tile
 
   // MEASUREMENTS
@@ -339,14 +341,14 @@
     value = 0;
     can_on = 0;
     can_off = 0;
-    foreach (ctrl_changes[unit][i])
+    for (int i = 0; i < ctrl_changes[unit].size(); i++)
       if (ctrl_changes[unit][i].to_cycle < from_cycle)
         value = ctrl_changes[unit][i].value[position];
     if (value)
       can_on = 1;
     else
       can_off = 1;
-    foreach (ctrl_changes[unit][i])
+    for (int i = 0; i < ctrl_changes[unit].size(); i++)
       if (ctrl_changes[unit][i].to_cycle >= from_cycle && ctrl_changes[unit][i].from_cycle <= to_cycle) begin
         if (ctrl_changes[unit][i].value[position])
           can_on = 1;
@@ -367,7 +369,7 @@
     must_survive = 0;
     may_survive = 0;
     in_flight = 0;
-    foreach (tile_reloads[tile][k]) begin
+    for (int k = 0; k < tile_reloads[tile].size(); k++) begin
       int index;
       reload_t r;
       int stale;

@@ -27,7 +27,6 @@
   announce_op_t announce_ops[$];
   tile_op_t tile_ops[$];
   record_op_t record_ops[$];
-  int epochs_left = 0;
 
   // OUTPUT SIDE
   bit collect_outputs = 0;
@@ -37,7 +36,6 @@
   int hold_max = 300;
   int hold_left = 0;
   bit output_blocked = 0;     // alloc_ready held low
-  bit check_against_expect = 0;
 
   task automatic drive_announces();
     announce_op_t op;
