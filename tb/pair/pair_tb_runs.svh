@@ -1470,13 +1470,10 @@
         push_record(make_primitive(0, LESS, 0, tiles[i][6:0] - k % 2, tiles[i][12:7] - (k >= 3 ? k - 2 : 0),
                                    tiles[i][6:0] + k / 2, tiles[i][12:7] + (k == 2 ? 1 : 0),
                                    32'(24'h800000 * 16), 24'd0, 24'd0, 16'(i)));
-    fork
-      drive_announces();
-      drive_records();
-    join
-    while (in_pair.size() > 0)
-      @(negedge clk);
     depth_held = 1;
+    drive_announces();
+    drain();
+    drive_records();
     drain();
     depth_held = 0;
     drive_beats();

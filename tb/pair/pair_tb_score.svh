@@ -9,6 +9,7 @@
   localparam int TEST_BEFORE_LEAVING = 9;
   localparam int WRITE_AFTER_LAST_BEAT = 17;
   localparam int STALE_MARGIN = 2;
+  localparam int ANNOUNCE_STAGE = 2;    // announces the pair may hold beside a unit's 16
 
   typedef struct {
     logic [12:0] tile;
@@ -45,7 +46,6 @@
   int tile_reloads [8192][$];
   int beats_for = 0;            // reload whose beats the pair takes next
   int beat_count = 0;
-  int announce_sure_from = 0;   // first reload whose announce may still wait in the pair
   record_t in_pair[$];
   epoch_event_t epoch_events[$];
   logic [3:0] current_epoch = 0;
@@ -90,7 +90,6 @@
       tile_reloads[i].delete();
     beats_for = 0;
     beat_count = 0;
-    announce_sure_from = 0;
     in_pair.delete();
     epoch_events.delete();
     current_epoch = 0;
@@ -154,7 +153,7 @@
     int unit;
     unit = tile[0];
     for (int u = 0; u < 2; u++)
-      if (pending_for(u) > UNIT_IN_FLIGHT)
+      if (pending_for(u) > UNIT_IN_FLIGHT + ANNOUNCE_STAGE - 1)
         fail($sformatf("announce taken while %s has %0d reloads waiting at the pair",
                        u == EVEN ? "u_even" : "u_odd", pending_for(u)));
     r.tile = tile;
@@ -177,18 +176,6 @@
     announces_to[unit]++;
   endfunction
 
-  // Both units are ready in a cycle in which the pair's dep_ann_ready is high, so the
-  // announce stage hands its announce over at that edge.
-  always @(negedge clk) begin
-    if (dep_ann_ready === 1'b1 && !core_in_reset) begin
-      while (announce_sure_from < reloads.size() && reloads[announce_sure_from].announced <= cycle) begin
-        if (reloads[announce_sure_from].in_unit_by > cycle + 1)
-          reloads[announce_sure_from].in_unit_by = cycle + 1;
-        announce_sure_from++;
-      end
-    end
-  end
-
   function automatic void note_beat(bit last, tile_gen_t gen, longint at);
     int unit;
     if (beats_for >= reloads.size()) begin
@@ -200,9 +187,9 @@
       reloads[beats_for].gen = gen;
       reloads[beats_for].summary = tile_summary(gen);
     end
-    // the beat stage holds one beat, so the unit took the first beat, and therefore the
-    // announce, by the time the pair takes the second
-    if (beat_count == 1 && reloads[beats_for].in_unit_by > at)
+    // The pair takes a beat only when its beat stage holds at most one beat, so the unit took
+    // the first beat, and with it the announce, by the time the pair takes the third.
+    if (beat_count == 2 && reloads[beats_for].in_unit_by > at)
       reloads[beats_for].in_unit_by = at;
     if (last != (beat_count == 63))
       expected_errors[unit] |= ERR_LAST;

@@ -291,8 +291,15 @@
   endtask
 
   // Every record out and every reload written, seen at the ports and in both STATUS. While
-  // the beats are held, the reloads in flight must be exactly those without beats.
+  // the beats are held, the reloads in flight must be exactly those without beats, and the
+  // unit then holds every one of their announces.
   bit depth_held = 0;
+
+  function automatic void announces_held_by(int unit);
+    for (int i = beats_for; i < reloads.size(); i++)
+      if (reloads[i].unit == unit && reloads[i].in_unit_by > cycle)
+        reloads[i].in_unit_by = cycle;
+  endfunction
 
   task automatic drain(int limit = 20000);
     logic [31:0] status;
@@ -307,6 +314,8 @@
         reg_read(window(unit) + REG_STATUS, status);
         if (!status[13] || status[12:8] != (depth_held ? pending_for(unit) : 0))
           empty = 0;
+        else if (depth_held)
+          announces_held_by(unit);
       end
       if (empty && alloc_valid === 1'b0)
         break;
