@@ -89,10 +89,16 @@ ci-early: ci-flow
 
 # The simulation checks join the layout's own checks, so make signoff runs them too; the level
 # adds its own (LEVEL_CHECKS).
+# A level of hardened units (LEVEL_UNITS) has checks of its own in their place: the unit's
+# four-state target would make the unit's netlist folder again, and the others read one netlist.
+ifeq ($(LEVEL_UNITS),)
 checks: scan-shift four-state pass-stale power-ratio $(LEVEL_CHECKS)
 scan-shift power-ratio: $(FINAL_DIR)/final.odb
 four-state: $(ECO_SYNTH_NETLIST)
 four-state pass-stale: eco-src
+else
+checks: $(LEVEL_CHECKS)
+endif
 
 # The change's two proofs: the new RTL's netlist against the new RTL, and the changed layout's
 # netlist against that netlist.

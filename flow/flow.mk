@@ -238,7 +238,11 @@ pnr-stamps:
 # Utilization is measured after placement repair, the rest on the routed design.
 .PHONY: checks check-layers check-utilization check-slvt check-skew check-clock-slew spares
 
+ifeq ($(LEVEL_UNITS),)
 checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew check-clock-rule spares
+else
+checks: check-floorplan check-utilization check-slvt check-clock-rule
+endif
 
 # The constraints' clock-path limits against the rule that sets them from the kit's tables.
 check-clock-rule: kit

@@ -39,7 +39,11 @@ LEVEL_IMAGES := doc/images/hiz_pair
 -include flow/views.mk
 -include tb/pair/pair.mk
 -include tools/pair.mk
+-include scripts/pair_checks.mk
+
+# The hardened units, whose own checks the pair's replace (make checks).
+LEVEL_UNITS := u_even u_odd
 
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI :=
-LEVEL_CHECKS :=
+LEVEL_CHECKS := pair-checks unit-abstract-check

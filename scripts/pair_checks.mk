@@ -33,7 +33,7 @@ pair-scan-shift:
 # FOUR-STATE RESET
 # The RTL run reads the units' patched sources and the pair's own. Each netlist of the pair runs
 # with both units as their routed netlist.
-PAIR_FOUR_STATE_LISTS := $(ECO_SRC)/rtl/hiz_cull.f $(SYNTH_FILE_LIST)
+PAIR_FOUR_STATE_LISTS = $(ECO_SRC)/rtl/hiz_cull.f $(SYNTH_FILE_LIST)
 PAIR_FOUR_STATE_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_DIR)/final.v
 PAIR_FOUR_STATE_FLAGS ?=
 
