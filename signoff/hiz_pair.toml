@@ -106,6 +106,14 @@ stage = "layout"
 reason = "the pair's flops are swapped for scan flops after the floorplan and stitched after the first placement, each chain after the units' own chains; the RTL runs each chain through both units and ends it at the pair's scan_out"
 
 # CROSSINGS
+# Each unit synchronizes both resets itself, in both of its domains, and its own sign-off judges
+# those chains; the pair's check cannot look inside the units.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+to = ["u_even.rst_n", "u_even.hresetn", "u_odd.rst_n", "u_odd.hresetn"]
+reason = "the units' reset pins, each into the unit's own two-flop synchronizers in both clock domains, judged by the unit's own crossings check"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
