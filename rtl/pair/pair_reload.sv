@@ -32,48 +32,76 @@ module pair_reload (
 );
 
   // ANNOUNCE STAGE
-  // The owner is x[0] of the tile, known only with the data, so dep_ann_ready needs both
-  // units ready. The owner's ready then takes a waiting announce in the cycle of acceptance.
-  logic ann_accept;
-  logic ann_valid;
-  logic ann_owner;                          // 1 for u_odd
-  logic ann_take;
+  // dep_ann_ready is a register that sees both units' readies a cycle late, so the pair can
+  // accept one announce in the cycle in which a unit stops. The skid entry holds it. The
+  // head entry drives both units and is offered only to its owner, x[0] of the tile. The
+  // ready is set below, with the owner FIFO's counts.
+  logic        ann_accept;
+  logic        ann_valid;
+  logic        ann_take;
+  logic        ann_head_free;
+  logic        ann_head_load;
+  logic        ann_skid_valid;
+  logic        ann_skid_load;
+  logic        ann_skid_next;
+  logic [12:0] ann_skid_tile;
+  logic [3:0]  ann_skid_epoch;
+  logic [2:0]  ann_skid_func;
 
-  assign dep_ann_ready = even_ann_ready & odd_ann_ready;
   assign ann_accept = dep_ann_valid & dep_ann_ready;
-  assign ann_take = ann_valid & (ann_owner ? odd_ann_ready : even_ann_ready);
-  assign even_ann_valid = ann_valid & ~ann_owner;
-  assign odd_ann_valid = ann_valid & ann_owner;
+  assign ann_take = ann_valid & (ann_tile[0] ? odd_ann_ready : even_ann_ready);
+  assign ann_head_free = ~ann_valid | ann_take;
+  assign ann_head_load = ann_head_free & (ann_skid_valid | ann_accept);
+  assign ann_skid_load = ann_accept & (ann_skid_valid | ~ann_head_free);
+  assign ann_skid_next = ann_skid_valid ? (~ann_head_free | ann_accept) : (ann_accept & ~ann_head_free);
+  assign even_ann_valid = ann_valid & ~ann_tile[0];
+  assign odd_ann_valid = ann_valid & ann_tile[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ann_valid <= 1'b0;
+      ann_skid_valid <= 1'b0;
     end else begin
-      ann_valid <= ann_accept | (ann_valid & ~ann_take);
+      ann_valid <= ~ann_head_free | ann_skid_valid | ann_accept;
+      ann_skid_valid <= ann_skid_next;
     end
   end
 
-  logic ann_clk;
+  logic ann_head_clk;
+  logic ann_skid_clk;
 
   clock_gate u_ann_gate (
     .clk         (clk),
-    .enable      (ann_accept),
+    .enable      (ann_head_load),
     .test_enable (scan_en),
-    .gated_clk   (ann_clk)
+    .gated_clk   (ann_head_clk)
   );
 
-  always_ff @(posedge ann_clk) begin
-    ann_tile <= dep_ann_tile;
-    ann_epoch <= dep_ann_epoch;
-    ann_func <= dep_ann_func;
-    ann_owner <= dep_ann_tile[0];
+  clock_gate u_ann_skid_gate (
+    .clk         (clk),
+    .enable      (ann_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (ann_skid_clk)
+  );
+
+  always_ff @(posedge ann_head_clk) begin
+    ann_tile <= ann_skid_valid ? ann_skid_tile : dep_ann_tile;
+    ann_epoch <= ann_skid_valid ? ann_skid_epoch : dep_ann_epoch;
+    ann_func <= ann_skid_valid ? ann_skid_func : dep_ann_func;
+  end
+
+  always_ff @(posedge ann_skid_clk) begin
+    ann_skid_tile <= dep_ann_tile;
+    ann_skid_epoch <= dep_ann_epoch;
+    ann_skid_func <= dep_ann_func;
   end
 
   // OWNER FIFO
-  // One entry for every announce accepted here whose 64th beat has not been accepted yet.
-  // Each unit holds at most 16 reloads, and the pair accepts an announce only while both
-  // units have room, so the units and the announce stage together hold at most 32 of them.
-  // The head is kept in a register of its own, because it steers dep_ready. The fill is told
+  // One entry for every announce accepted here whose 64th beat has not been accepted yet,
+  // counted for each unit as well. The pair accepts an announce only while each unit has at
+  // most 15 of them, so the FIFO holds at most 15 + 15 + 1 = 31 and its 32 entries never
+  // fill. The counts stand in for the units' own limit of 16 in flight, which the registered
+  // ready sees a cycle late. The head is kept in a register of its own, and the fill is told
   // by the indexes and an empty flag, so that the late push and pop only select.
   logic [31:0] owner_entry;
   logic [4:0]  write_index;
@@ -85,11 +113,14 @@ module pair_reload (
   logic        owner_full;
   logic        head_owner;
   logic        next_owner;
+  logic        owner_after;                 // the head's owner after this edge
 
   assign owner_push = ann_accept;
   assign owner_single = ~owner_empty & (write_index == next_index);
   assign owner_full = ~owner_empty & (write_index == next_index - 5'd1);
   assign next_owner = owner_entry[next_index];
+  assign owner_after = owner_pop ? (owner_single ? dep_ann_tile[0] : next_owner)
+                                 : (owner_empty ? dep_ann_tile[0] : head_owner);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,82 +134,174 @@ module pair_reload (
       if (owner_pop) begin
         next_index <= next_index + 5'd1;
       end
-      if (owner_push) begin
-        owner_empty <= 1'b0;
-      end else if (owner_pop) begin
-        owner_empty <= owner_single;
-      end
+      owner_empty <= ~owner_push & (owner_pop ? owner_single : owner_empty);
     end
   end
 
   // The free entry at write_index is written whenever dep_ann_ready is high, so that
-  // dep_ann_valid reaches only the indexes, the empty flag and a gate. The FIFO is never
-  // full while dep_ann_ready is high.
+  // dep_ann_valid reaches only the indexes, the counts, the empty flag and a gate.
   always_ff @(posedge clk) begin
     if (dep_ann_ready) begin
       owner_entry[write_index] <= dep_ann_tile[0];
     end
   end
 
-  // While the FIFO is empty, or its last entry leaves, the head takes the port's tile bit
-  // whether or not an announce is accepted.
   always_ff @(posedge clk) begin
-    if (owner_pop) begin
-      head_owner <= owner_single ? dep_ann_tile[0] : next_owner;
-    end else if (owner_empty) begin
-      head_owner <= dep_ann_tile[0];
+    head_owner <= owner_after;
+  end
+
+  // Reloads of each unit between acceptance of the announce and of its 64th beat. The
+  // count takes each push and pop a cycle late, from registers, so that the late inputs
+  // reach only the event flops and the room below.
+  logic [4:0] even_base;
+  logic [4:0] odd_base;
+  logic [4:0] even_pending;
+  logic [4:0] odd_pending;
+  logic       even_pushed;
+  logic       odd_pushed;
+  logic       even_popped;
+  logic       odd_popped;
+
+  assign even_pending = even_base + 5'(even_pushed) - 5'(even_popped);
+  assign odd_pending = odd_base + 5'(odd_pushed) - 5'(odd_popped);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_base <= 5'd0;
+      odd_base <= 5'd0;
+      even_pushed <= 1'b0;
+      odd_pushed <= 1'b0;
+      even_popped <= 1'b0;
+      odd_popped <= 1'b0;
+    end else begin
+      even_base <= even_pending;
+      odd_base <= odd_pending;
+      even_pushed <= owner_push & ~dep_ann_tile[0];
+      odd_pushed <= owner_push & dep_ann_tile[0];
+      even_popped <= owner_pop & ~head_owner;
+      odd_popped <= owner_pop & head_owner;
+    end
+  end
+
+  // Room for the next announce: each count at most 15 after this edge. The terms are made
+  // from registers for each case of pop and push, and the late inputs pick one.
+  logic room_hold;
+  logic room_hold_even;
+  logic room_hold_odd;
+  logic room_pop;
+  logic room_pop_even;
+  logic room_pop_odd;
+  logic room;
+
+  assign room_hold = (even_pending <= 5'd15) & (odd_pending <= 5'd15);
+  assign room_hold_even = (even_pending <= 5'd14) & (odd_pending <= 5'd15);
+  assign room_hold_odd = (even_pending <= 5'd15) & (odd_pending <= 5'd14);
+  assign room_pop = head_owner ? (even_pending <= 5'd15) & (odd_pending <= 5'd16)
+                               : (even_pending <= 5'd16) & (odd_pending <= 5'd15);
+  assign room_pop_even = head_owner ? (even_pending <= 5'd14) & (odd_pending <= 5'd16)
+                                    : (even_pending <= 5'd15) & (odd_pending <= 5'd15);
+  assign room_pop_odd = head_owner ? (even_pending <= 5'd15) & (odd_pending <= 5'd15)
+                                   : (even_pending <= 5'd16) & (odd_pending <= 5'd14);
+  assign room = owner_pop ? (owner_push ? (dep_ann_tile[0] ? room_pop_odd : room_pop_even) : room_pop)
+                          : (owner_push ? (dep_ann_tile[0] ? room_hold_odd : room_hold_even) : room_hold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dep_ann_ready <= 1'b0;
+    end else begin
+      dep_ann_ready <= ~ann_skid_next & even_ann_ready & odd_ann_ready & room;
     end
   end
 
   // BEAT STAGE
-  // Beats are counted here as the unit counts them. dep_last is passed on and does not end
-  // a tile.
+  // dep_ready is a register: the FIFO holds a tile after this edge, and the unit that owns
+  // it was ready in this cycle. Beats are counted here as the unit counts them. dep_last is
+  // passed on and does not end a tile. Each entry keeps the owner it was accepted for.
   logic        beat_accept;
   logic        beat_valid;
   logic        beat_owner;
   logic        beat_take;
-  logic        head_ready;
+  logic        beat_head_free;
+  logic        beat_head_load;
+  logic        beat_skid_valid;
+  logic        beat_skid_load;
+  logic        beat_skid_next;
+  logic        beat_skid_last;
+  logic        beat_skid_owner;
   logic [5:0]  beat_count;
 
-  assign head_ready = head_owner ? odd_beat_ready : even_beat_ready;
-  assign beat_take = beat_valid & (beat_owner ? odd_beat_ready : even_beat_ready);
-  assign dep_ready = ~owner_empty & head_ready & (~beat_valid | beat_take);
   assign beat_accept = dep_valid & dep_ready;
   assign owner_pop = beat_accept & (beat_count == 6'd63);
+  assign beat_take = beat_valid & (beat_owner ? odd_beat_ready : even_beat_ready);
+  assign beat_head_free = ~beat_valid | beat_take;
+  assign beat_head_load = beat_head_free & (beat_skid_valid | beat_accept);
+  assign beat_skid_load = beat_accept & (beat_skid_valid | ~beat_head_free);
+  assign beat_skid_next = beat_skid_valid ? (~beat_head_free | beat_accept) : (beat_accept & ~beat_head_free);
   assign even_beat_valid = beat_valid & ~beat_owner;
   assign odd_beat_valid = beat_valid & beat_owner;
+
+  // The unit that owns the head after this edge was ready in this cycle, with the late
+  // inputs nearest the register.
+  logic ready_for_push;
+  logic ready_after_pop;
+  logic ready_after_hold;
+
+  assign ready_for_push = owner_push & (dep_ann_tile[0] ? odd_beat_ready : even_beat_ready);
+  assign ready_after_pop = owner_single ? ready_for_push : (next_owner ? odd_beat_ready : even_beat_ready);
+  assign ready_after_hold = owner_empty ? ready_for_push : (head_owner ? odd_beat_ready : even_beat_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_skid_valid <= 1'b0;
       beat_count <= 6'd0;
+      dep_ready <= 1'b0;
     end else begin
-      beat_valid <= beat_accept | (beat_valid & ~beat_take);
+      beat_valid <= ~beat_head_free | beat_skid_valid | beat_accept;
+      beat_skid_valid <= beat_skid_next;
       if (beat_accept) begin
         beat_count <= beat_count + 6'd1;
       end
+      dep_ready <= ~beat_skid_next & (owner_pop ? ready_after_pop : ready_after_hold);
     end
   end
 
-  // The register has an explicit gate that opens only on acceptance, so dep_valid drives a
-  // single gate enable. Only the depth of each sample is kept. The units do not read stencil,
-  // so its bits reach them as 0.
-  logic              beat_clk;
+  // Both registers have explicit gates that open only on a load, so dep_valid drives gate
+  // enables only. Only the depth of each sample is kept. The units do not read stencil, so
+  // its bits reach them as 0.
+  logic              beat_head_clk;
+  logic              beat_skid_clk;
   logic [15:0][23:0] beat_depth;
+  logic [15:0][23:0] beat_skid_depth;
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_accept),
+    .enable      (beat_head_load),
     .test_enable (scan_en),
-    .gated_clk   (beat_clk)
+    .gated_clk   (beat_head_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
+  clock_gate u_beat_skid_gate (
+    .clk         (clk),
+    .enable      (beat_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_skid_clk)
+  );
+
+  always_ff @(posedge beat_skid_clk) begin
     for (int i = 0; i < 16; i++) begin
-      beat_depth[i] <= dep_data[32 * i +: 24];
+      beat_skid_depth[i] <= dep_data[32 * i +: 24];
     end
-    beat_last <= dep_last;
-    beat_owner <= head_owner;
+    beat_skid_last <= dep_last;
+    beat_skid_owner <= head_owner;
+  end
+
+  always_ff @(posedge beat_head_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      beat_depth[i] <= beat_skid_valid ? beat_skid_depth[i] : dep_data[32 * i +: 24];
+    end
+    beat_last <= beat_skid_valid ? beat_skid_last : dep_last;
+    beat_owner <= beat_skid_valid ? beat_skid_owner : head_owner;
   end
 
   always_comb begin
@@ -192,8 +315,12 @@ module pair_reload (
     if (rst_n) begin
       assert (!(owner_push & !owner_pop & owner_full));
       assert (!(owner_pop & owner_empty));
+      assert (!(even_popped & (even_base == 5'd0)) & !(odd_popped & (odd_base == 5'd0)));
       assert (!(dep_ann_ready & owner_full));
-      assert (!ann_accept | !ann_valid | ann_take);
+      assert (!(ann_accept & ann_skid_valid & !ann_head_free));
+      assert (!(beat_accept & beat_skid_valid & !beat_head_free));
+      assert (!ann_skid_valid | ann_valid);
+      assert (!beat_skid_valid | beat_valid);
     end
   end
 
