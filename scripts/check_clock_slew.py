@@ -16,7 +16,7 @@ class ReportError(Exception):
     pass
 
 
-def read_limits(path):
+def read_limits(path, corners=CORNERS):
     path = Path(path)
     if not path.is_file():
         raise ReportError(f"{path} not found")
@@ -27,7 +27,7 @@ def read_limits(path):
     if len(words) % 2:
         raise ReportError(f"{path}: clock_transition_limits is not a list of corners and limits")
     limits = {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
-    missing = [name for name in CORNERS.values() if name not in limits]
+    missing = [name for name in corners.values() if name not in limits]
     if missing:
         raise ReportError(f"{path}: no clock transition limit for {', '.join(missing)}")
     return limits
@@ -58,7 +58,7 @@ def read_report(path, corner):
 
 
 # Spare gates that a metal-only change turned on, and the clusters of each gate's group.
-def read_groups(groups_path, plan_path):
+def read_groups(groups_path, plan_path, units=()):
     if groups_path is None:
         return {}
     if plan_path is None:
@@ -95,7 +95,10 @@ def read_groups(groups_path, plan_path):
         clusters = [row["cluster"] for row in plan if row["gate"] == match.group(1)]
         if not clusters:
             raise ReportError(f"{groups_path}:{number}: {name} anchors no group of {plan_path}")
-        groups[name] = clusters
+        if units:
+            groups.update({f"{unit}/{name}": clusters for unit in units})
+        else:
+            groups[name] = clusters
     return groups
 
 
@@ -105,13 +108,15 @@ def group_pins(rows, groups):
     problems = []
     counts = {"gates": 0, "flops": 0, "tree": 0}
     for gate, clusters in sorted(groups.items()):
+        # A unit's gate carries the unit's instance path, and so do the flops of its group.
+        prefix = gate.rpartition("/")[0] + "/" if "/" in gate else ""
         pins = [row[1] for row in rows if row[3] == gate]
         for pin in (f"{gate}/CLK", f"{gate}/GCLK"):
             if pin not in pins:
                 problems.append(f"{pin} is not listed")
         flops = [pin for pin in pins if pin.endswith("/CLK") and not pin.startswith(f"{gate}/")]
         for cluster in clusters:
-            if not any(pin.startswith(f"spare_{cluster}_") for pin in flops):
+            if not any(pin.startswith(f"{prefix}spare_{cluster}_") for pin in flops):
                 problems.append(f"no flop clock pin of cluster {cluster} behind {gate}")
         counts["gates"] += sum(pin.startswith(f"{gate}/") for pin in pins)
         counts["flops"] += len(flops)
@@ -125,23 +130,29 @@ def main():
     parser.add_argument("--reports", nargs="+", required=True, help="CORNER=PATH for the slow and fast corners")
     parser.add_argument("--groups-on", help="spare gates turned on by a metal-only change, one a line (none if not given)")
     parser.add_argument("--plan", help="the spare cluster table, which gives each cluster's gate")
+    parser.add_argument("--units", nargs="+", default=[],
+                        help="hardened units timed flat inside the design: their trees are reported apart, each must be"
+                             " reached by both clocks, and each holds the spare groups turned on")
+    parser.add_argument("--corners", nargs="+", help="the reports' corner names, each also its name in the limits"
+                                                     " (default slow and fast, for SS and FF)")
     args = parser.parse_args()
 
+    corners = {name: name for name in args.corners} if args.corners else CORNERS
     try:
-        limits = read_limits(args.constraints)
+        limits = read_limits(args.constraints, corners)
         reports = dict(item.split("=", 1) for item in args.reports)
-        missing = [corner for corner in CORNERS if corner not in reports]
+        missing = [corner for corner in corners if corner not in reports]
         if missing:
             raise ReportError(f"no report for corner {', '.join(missing)}")
-        tables = {corner: read_report(reports[corner], corner) for corner in CORNERS}
-        groups = read_groups(args.groups_on, args.plan)
+        tables = {corner: read_report(reports[corner], corner) for corner in corners}
+        groups = read_groups(args.groups_on, args.plan, args.units)
     except (ReportError, ValueError, OSError) as error:
         print(f"FAIL check_clock_slew could not run: {error}")
         return 1
 
     failed = 0
     for corner, rows in tables.items():
-        limit = limits[CORNERS[corner]]
+        limit = limits[corners[corner]]
         for clock in CLOCKS:
             members = [row for row in rows if row[0] == clock]
             worst = max(members, key=lambda row: row[2])
@@ -150,6 +161,20 @@ def main():
             failed += bool(over)
             print(f"{status} clock slew {corner} {clock}: worst {worst[2]:.1f} ps at {worst[1]} (at most {limit:g}),"
                   f" {len(over)} of {len(members)} clock-path pins over")
+            # The top's own tree, with the unit pins that it drives, and each unit's tree
+            for part in ["top"] + args.units:
+                inside = [row for row in members if row[1].startswith(f"{part}/")]
+                own = inside if part != "top" else [row for row in members
+                                                     if not any(row[1].startswith(f"{unit}/") for unit in args.units)]
+                if not args.units:
+                    break
+                if not own:
+                    failed += 1
+                    print(f"FAIL clock slew {corner} {clock} {part}: no clock-path pin")
+                    continue
+                part_worst = max(own, key=lambda row: row[2])
+                print(f"  {corner} {clock} {part}: worst {part_worst[2]:.1f} ps at {part_worst[1]},"
+                      f" {sum(row[2] > limit for row in own)} of {len(own)} pins over")
         if groups:
             problems, counts = group_pins(rows, groups)
             members = [row for row in rows if row[3] in groups]

@@ -51,7 +51,16 @@ def read_groups_on(path):
     return gates
 
 
-def read_report(path, corner):
+# A spare flop behind a spare gate, at the top or inside one of the units.
+def is_spare(name, units):
+    for unit in units:
+        if name.startswith(f"{unit}/"):
+            name = name[len(unit) + 1:]
+            break
+    return name.startswith("spare_")
+
+
+def read_report(path, corner, units=()):
     path = Path(path)
     if not path.is_file():
         raise ReportError(f"{path} not found")
@@ -70,7 +79,7 @@ def read_report(path, corner):
                 raise ReportError(f"{path}:{number}: corner {record['corner']}, expected {corner}")
             # Spare flops behind a gate whose enable is tied off see no edge and have no skew.
             if record["early_ps"] == "off" and record["late_ps"] == "off":
-                if not (record["pin"].startswith("spare_") and record["behind"].startswith("spare_")):
+                if not (is_spare(record["pin"], units) and is_spare(record["behind"], units)):
                     raise ReportError(f"{path}:{number}: {record['pin']} has no arrival and is no spare behind a spare gate")
                 off.append(record)
                 continue
@@ -91,19 +100,26 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the routed design's clock arrivals to the specification's core skew.")
     parser.add_argument("--reports", nargs="+", required=True, help="CORNER=PATH for each of the slow and fast corners")
     parser.add_argument("--groups-on", help="spare gates turned on by a metal-only change, one a line (none if not given)")
+    parser.add_argument("--units", nargs="+", default=[],
+                        help="hardened units timed flat inside the design: their registers count, and each holds the root gates"
+                             " and the spare groups turned on")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), help="the reports' corner names")
     args = parser.parse_args()
 
     passed = failed = 0
     try:
         reports = dict(item.split("=", 1) for item in args.reports)
-        missing = [corner for corner in CORNERS if corner not in reports]
+        missing = [corner for corner in args.corners if corner not in reports]
         if missing:
             raise ReportError(f"no report for corner {', '.join(missing)}")
         groups_on = read_groups_on(args.groups_on)
+        if args.units:
+            groups_on = {f"{unit}/{gate}" for unit in args.units for gate in groups_on}
+        root_gates = [f"{unit}/{gate}" for unit in args.units for gate in ROOT_GATES] if args.units else ROOT_GATES
         results = []
         unmeasured = []
-        for corner in CORNERS:
-            rows, off = read_report(reports[corner], corner)
+        for corner in args.corners:
+            rows, off = read_report(reports[corner], corner, args.units)
             listed = {row["behind"] for row in rows + off}
             unknown = sorted(groups_on - listed)
             if unknown:
@@ -121,7 +137,7 @@ def main():
             if CORE_CLOCK not in clocks:
                 raise ReportError(f"{corner}: no register of {CORE_CLOCK}")
             behind = {row["behind"] for row in rows if row["clock"] == CORE_CLOCK}
-            absent = [gate for gate in ROOT_GATES if gate not in behind]
+            absent = [gate for gate in root_gates if gate not in behind]
             if absent:
                 raise ReportError(f"{corner}: no register behind {', '.join(absent)}")
             for clock in clocks:
@@ -150,6 +166,14 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} skew {clock} {corner}: {skew:.1f} ps over {len(members)} registers"
               f" ({macros} macros), at most {SKEW_MAX_PS:g}; earliest {first['pin']} {first['arrival']:.1f} ps"
               f" ({first['behind']}), latest {last['pin']} {last['arrival']:.1f} ps ({last['behind']})")
+        # Each part's own spread and mean, so that a shift between the parts shows
+        for part in ["top"] + args.units:
+            own = [row for row in members if (row["pin"].startswith(f"{part}/") if part != "top"
+                                              else not any(row["pin"].startswith(f"{unit}/") for unit in args.units))]
+            if args.units and own:
+                arrivals = [row["arrival"] for row in own]
+                print(f"  {clock} {corner} {part}: {len(own)} registers, {min(arrivals):.1f} to {max(arrivals):.1f} ps,"
+                      f" mean {sum(arrivals) / len(arrivals):.1f} ps")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
