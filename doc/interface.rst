@@ -597,9 +597,10 @@ column, with these differences. A GPU top takes the pair or two separate units, 
 * Registers: ``u_even``'s at offsets 0x000 to 0x024 and ``u_odd``'s at 0x100 to 0x124, each
   as listed above. Every other offset answers ERROR. Software enables both units, with
   ``PARITY`` 0 in ``u_even`` and 1 in ``u_odd``.
-* ``prim_ready`` and ``dep_ann_ready`` are high only while both units are ready. Each record
-  goes to both units, and each announce, with its 64 beats, to the unit that owns its
-  column.
+* ``prim_ready`` and ``dep_ann_ready`` are high only in a cycle after one in which both units
+  were ready, and ``dep_ready`` only after one in which the unit that owns the next beat was
+  ready. Each record goes to both units, and each announce, with its 64 beats, to the unit that
+  owns its column.
 * Each record leaves once, in order, with the OR of both units' masks, so the mask covers
   both parities. A command leaves with a mask of 0, and a box over 8 x 8 tiles or a malformed
   box with every bit set.
@@ -616,6 +617,6 @@ column, with these differences. A GPU top takes the pair or two separate units, 
   may start in the next ``hclk`` cycle.
 * Before a reset the tiler and the L2 stop offering, and software waits until both units
   show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0 and ``alloc_valid`` is low. The pair
-  can take one record, announce or beat in the last cycle before a unit's ready falls when
+  can take a record, announce or beat in the last cycles before its ready falls when
   ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing ``ENABLE``
   alone does not drain the pair.

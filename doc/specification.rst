@@ -908,14 +908,15 @@ unit's columns, so the two masks no longer cover the box. Software must not do t
 Primitive records
 ~~~~~~~~~~~~~~~~~
 
-A broadcast stage holds one record: a 128-bit register and a valid flag for each unit.
-The pair's ``prim_ready`` is ``u_even.prim_ready & u_odd.prim_ready``, so it is low from
-reset until both units have scrubbed and been enabled, and while either unit's
-``CTRL.ENABLE`` is clear. When the pair accepts a record, the register loads and both
-flags are set. Each unit is offered the record from the next cycle on, and its flag clears
-in the cycle in which it takes the record. Since the pair accepts only in a cycle in which
-both units are ready, and a ready unit takes its copy in that same cycle, the stage is
-always free when the pair accepts, and one record a cycle passes.
+A broadcast stage holds up to two records. The pair's ``prim_ready`` comes from a register
+that is set after a clock edge when both units' ``prim_ready`` were high in the cycle before
+it and the stage holds at most one record after it. It is therefore low from reset until both
+units have scrubbed and been enabled, and while either unit's ``CTRL.ENABLE`` is clear, one
+cycle later than the units' own. Each unit takes the records of the stage in order, from the
+cycle after the pair accepts each one, and a record leaves the stage once both units have
+taken it. A unit's ready can fall in a cycle in which the pair's is still high, and the
+second entry holds the record that the pair takes then. With both units ready, one record a
+cycle passes and the stage holds one.
 
 Each unit answers every record with one output record, in order, with the bits of the
 other unit's columns at 0. The join takes the two output records of one primitive in the
@@ -931,23 +932,24 @@ An assertion in the join holds that the two records (bits 127:0) are equal.
 Reloads
 ~~~~~~~
 
-An announce stage holds one announce with its owner, ``dep_ann_tile[0]`` (``x[0]`` of the
-global tile, 0 for ``u_even``). The pair's ``dep_ann_ready`` is the AND of both units'
-``dep_ann_ready``, since a ready may not depend on the announce that the L2 offers in the
-same cycle, so an announce waits while either unit has 16 reloads in flight. Only the
-owner is offered the announce.
+An announce stage holds up to two announces, each with its owner, ``dep_ann_tile[0]``
+(``x[0]`` of the global tile, 0 for ``u_even``). The pair's ``dep_ann_ready`` is registered
+from the AND of both units' ``dep_ann_ready`` and the stage's room, as for records, since a
+ready may not depend on the announce that the L2 offers in the same cycle. An announce
+therefore waits while either unit has 16 reloads in flight. Only the owner is offered each
+announce, in order.
 
 A FIFO of owner bits keeps the order of announces accepted at the pair whose 64 beats the
 pair has not yet taken. The pair counts beats itself, as the unit does: the 64th beat
 after an announce ends its tile whatever ``dep_last`` says, and ``dep_last`` is passed to
-the unit, which checks it. A beat stage holds one beat (the 384 depth bits, ``dep_last``
-and the owner it was taken for). The units never read the stencil bytes, so the pair does
+the unit, which checks it. A beat stage holds up to two beats (the 384 depth bits,
+``dep_last`` and the owner each was taken for). The units never read the stencil bytes, so the pair does
 not register them and drives the units' stencil pins with 0, and the pair's stencil inputs
-are unread, as they are at the unit. The pair's ``dep_ready`` is high when the FIFO is not
-empty, the head's owner is ready, and the beat stage is empty or its own unit takes its beat
-in that cycle. Both units see the same data, and only the owner is offered the beat. The
+are unread, as they are at the unit. The pair's ``dep_ready`` is registered: it is set after an edge
+when the FIFO is not empty after it, the unit that then owns the head was ready in the cycle
+before it, and the beat stage holds at most one beat after it. Both units see the same data, and only the owner is offered the beat. The
 FIFO's depth covers every announce that can wait for beats: at most 16 in flight in each
-unit and one in the announce stage, and an assertion holds that it never overflows or
+unit and those in the announce stage, and an assertion holds that it never overflows or
 underflows.
 
 Beats of consecutive tiles of different owners follow each other without a gap, as long
@@ -998,11 +1000,10 @@ route that response to the wrong unit. The pair therefore has no ``hresetn`` syn
 of its own. Each reset's minimum length is the unit's (25 ns with both clocks running),
 which also covers the pair's synchronizer.
 
-A unit's ready comes from a register that takes ``ENABLE`` a cycle late, and the pair takes
-a transfer in any cycle in which both units' readies are high. A record, announce or beat
-that the pair takes in the last cycle before a unit's ready falls because ``ENABLE`` was
-cleared therefore stays in the pair's stage, which no ``STATUS`` shows, until ``ENABLE`` is
-set again. The drain before a reset of the pair is therefore:
+The pair's readies follow the units' readies a cycle late, and a unit's ready follows
+``ENABLE`` a cycle late. A record, announce or beat that the pair takes in the last cycles
+before its ready falls because ``ENABLE`` was cleared therefore stays in the pair's stage,
+which no ``STATUS`` shows, until ``ENABLE`` is set again. The drain before a reset of the pair is therefore:
 
 #. the tiler stops offering records, and the L2 stops offering announces and beats;
 #. software waits until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0,
@@ -1024,10 +1025,12 @@ pair's registers and both units' registers, flat, by the project's own script.
 
 The unit's valid inputs need their data 25 to 113 ps before its clock pin at SS, and its
 outputs come 380 to 470 ps after it, so an input of the pair cannot reach a unit's valid
-pin within the port budget in the same cycle. Every depth and primitive input of the pair
-is therefore registered in the pair. The readies that the pair sends out are combinational
-from the units' readies, and the AHB inputs and outputs pass through the decoder and the
-response mux, each within its budget through the unit's view. No path runs from one pair
+pin within the port budget in the same cycle, and a unit's ready cannot reach the pair's
+edge through the pair's gates and up to 340 um of channel within the output budget (the
+first routed layout missed by up to 87.5 ps at SS). Every depth and primitive input of the
+pair is therefore registered in the pair, and so is every ready that the pair sends out. The
+AHB inputs and outputs pass through the decoder and the response mux, each within its budget
+through the unit's view. No path runs from one pair
 port to another in one cycle.
 
 Scan has the unit's 16 chains. Chain ``i`` enters at ``scan_in[i]``, runs through
