@@ -123,12 +123,12 @@ foreach line [split $annotation "\n"] {
   if {$pin eq ""} {
     flat_fail "unread line in the annotation report: $line"
   }
-  if {[get_nets -quiet -of_objects $pin] eq ""} {
-    continue
-  }
   set cell [expr {[get_ports -quiet $name] eq "" ? [get_full_name [get_cells -of_objects $pin]] : ""}]
   foreach load [get_fanout -from $pin -pin_levels 1 -flat] {
-    if {[get_property $load direction] eq "input" && [get_full_name [get_cells -quiet -of_objects $load]] ne $cell} {
+    if {[get_full_name $load] eq $name || [get_property $load direction] ne "input" || [get_property $load is_hierarchical]} {
+      continue
+    }
+    if {[get_full_name [get_cells -of_objects $load]] ne $cell} {
       lappend loaded_bare $name
       break
     }

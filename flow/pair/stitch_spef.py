@@ -150,11 +150,9 @@ def main():
                 joints[(instance, plain(pin))] = f"{net.name}:{top}"
         next_index[net.name] = top
 
-    # A unit pin on a pair net whose port has no wire in the unit's SPEF means a cut or foreign file.
+    # A unit input that nothing reads has no wire in some extractions. Its pair net then ends at
+    # the joint, and the timer's annotation report shows any load that a cut file would lose.
     missing = sorted(f"{instance}/{pin}" for instance, pin in joints if pin not in port_nets)
-    if missing:
-        print(f"FAIL stitch: {len(missing)} unit pins on pair nets have no port net in {args.unit}, first {missing[0]}")
-        return 1
     unit_pins = {(instance, pin) for instance in args.instances for pin in port_nets}
     unreached = sorted(f"{instance}/{pin}" for instance, pin in unit_pins - set(joints))
 
@@ -233,7 +231,9 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"stitch: {len(pair.nets)} pair nets, {merged} unit pins joined with the unit's port wiring,"
-          f" {len(unreached)} unit ports on no pair net, in {args.out}")
+          f" {len(missing)} unit pins with no wire inside the unit, {len(unreached)} unit ports on no pair net, in {args.out}")
+    for name in missing[:5]:
+        print(f"  no wire inside the unit at {name}")
     for name in unreached[:5]:
         print(f"  no pair net at {name}")
     return 0
