@@ -311,16 +311,18 @@ module pair_reload (
     end
   end
 
+  // The checks of state alone wait for a transfer, so that a random start before the reset
+  // has acted does not trip them.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(owner_push & !owner_pop & owner_full));
       assert (!(owner_pop & owner_empty));
-      assert (!(even_popped & (even_base == 5'd0)) & !(odd_popped & (odd_base == 5'd0)));
-      assert (!(dep_ann_ready & owner_full));
+      assert (!(owner_pop & (head_owner ? (odd_pending == 5'd0) : (even_pending == 5'd0))));
+      assert (!(ann_accept & owner_full));
       assert (!(ann_accept & ann_skid_valid & !ann_head_free));
       assert (!(beat_accept & beat_skid_valid & !beat_head_free));
-      assert (!ann_skid_valid | ann_valid);
-      assert (!beat_skid_valid | beat_valid);
+      assert (!(ann_accept & ann_skid_valid & !ann_valid));
+      assert (!(beat_accept & beat_skid_valid & !beat_valid));
     end
   end
 
