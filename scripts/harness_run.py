@@ -19,7 +19,7 @@ def add_run_arguments(parser):
 
 
 def harness_command(args):
-    sources = rtl_sources(args.file_list) + [Path(model) for model in args.rtl_models] + [Path(args.harness)]
+    sources = rtl_sources([args.file_list]) + [Path(model) for model in args.rtl_models] + [Path(args.harness)]
     command = shlex.split(args.sim_command) + [str(source) for source in sources]
     return command + [f"+period_ns={args.period_ns:.3f}"]
 
