@@ -77,7 +77,7 @@ fails = "crossings:synchroniser/u_ahb.req"
 [[fault]]
 name = "scan_input_moved"
 build = "python3 tests/cases/faults/move_scan_input.py build/eco/pnr/final.v"
-command = "make scan-shift"
+command = "make -o build/eco/pnr/final.odb scan-shift"
 says = "FAIL scan shift: 16 chains"
 needs = ["build/eco/pnr/final.v"]
 
