@@ -14,7 +14,7 @@ PAIR_MACRO_MODELS := tb/models
 
 .PHONY: pair-checks pair-scan-shift pair-four-state pair-power-ratio pair-check-layers
 
-pair-checks: pair-scan-shift pair-four-state pair-power-ratio pair-check-layers
+pair-checks: pair-scan-shift pair-four-state pair-power-ratio pair-check-layers pair-drc-markers
 
 # SCAN SHIFT
 # Each chain passes u_even's chain of the same number, then u_odd's, then the pair's own flops.
@@ -76,3 +76,16 @@ pair-check-layers: $(FINAL_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_layers.py --def $(FINAL_DIR)/final.def --gds $(FINAL_DIR)/final.gds \
 	  --platform $(PNR_PLATFORM_DIR) --kit-lyt $(KIT_SOURCE)/KLayout/asap7.lyt --power $(POWER_SOURCES) \
 	  --macro-lefs $(PNR_MACRO_LEFS) --unit-def $(PAIR_UNIT_DEF) --units $(PAIR_UNITS)
+
+# SRAM PINS INSIDE THE UNITS
+# Sign-off's DRC fills a black-box SRAM with its LEF pins only at the top of the layout, so at
+# the pair the units' SRAM cells stay empty and the enclosures of the unit's grid vias on the
+# SRAMs' M4 pins read as M4.W.3. This holds every such marker of the pair's run to those pins,
+# which the unit's own run judges with the pins in place.
+PAIR_DRC_RUN ?= $(BUILD)/signoff/full
+PAIR_SRAM_LEFS = $(foreach master,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(KIT_DIR)/lef/$(master).lef)
+
+.PHONY: pair-drc-markers
+pair-drc-markers:
+	$(PYTHON) scripts/check_nested_sram_markers.py --violations $(PAIR_DRC_RUN)/drc/violations.txt --rules M4.W.3 \
+	  --top-def $(FINAL_DIR)/final.def --unit-def $(PAIR_UNIT_DEF) --unit-master hiz_cull --sram-lefs $(PAIR_SRAM_LEFS)
