@@ -34,8 +34,7 @@ module pair_reload (
   // ANNOUNCE STAGE
   // dep_ann_ready is a register that sees both units' readies a cycle late, so the pair can
   // accept one announce in the cycle in which a unit stops. The skid entry holds it. The
-  // head entry drives both units and is offered only to its owner, x[0] of the tile. The
-  // ready is set below, with the owner FIFO's counts.
+  // head entry drives both units and is offered only to its owner, x[0] of the tile.
   logic        ann_accept;
   logic        ann_valid;
   logic        ann_take;
@@ -61,9 +60,11 @@ module pair_reload (
     if (!rst_n) begin
       ann_valid <= 1'b0;
       ann_skid_valid <= 1'b0;
+      dep_ann_ready <= 1'b0;
     end else begin
       ann_valid <= ~ann_head_free | ann_skid_valid | ann_accept;
       ann_skid_valid <= ann_skid_next;
+      dep_ann_ready <= ~ann_skid_next & even_ann_ready & odd_ann_ready;
     end
   end
 
@@ -97,15 +98,20 @@ module pair_reload (
   end
 
   // OWNER FIFO
-  // One entry for every announce accepted here whose 64th beat has not been accepted yet,
-  // counted for each unit as well. The pair accepts an announce only while each unit has at
-  // most 15 of them, so the FIFO holds at most 15 + 15 + 1 = 31 and its 32 entries never
-  // fill. The counts stand in for the units' own limit of 16 in flight, which the registered
-  // ready sees a cycle late. The head is kept in a register of its own, and the fill is told
-  // by the indexes and an empty flag, so that the late push and pop only select.
-  logic [31:0] owner_entry;
-  logic [4:0]  write_index;
-  logic [4:0]  next_index;                  // the entry behind the head
+  // One entry for every announce accepted here whose 64th beat has not been accepted yet:
+  // each waits in the announce stage or is held by its unit, which holds at most 16. The
+  // pair accepts only after a cycle in which both units were ready, so with at most 15
+  // each, and in that cycle at most one of them took an announce from the stage, which then
+  // held at most one. After the accepting edge the units and the stage hold at most
+  // 15 + 16 + 1 + 1 = 33. The head is kept in a register of its own, and the fill is told by
+  // the indexes and an empty flag, so that the late push and pop only select.
+  localparam int OWNER_DEPTH = 33;
+
+  logic [OWNER_DEPTH-1:0] owner_entry;
+  logic [5:0]  write_index;
+  logic [5:0]  next_index;                  // the entry behind the head
+  logic [5:0]  write_step;
+  logic [5:0]  next_step;
   logic        owner_push;
   logic        owner_pop;
   logic        owner_empty;
@@ -115,31 +121,35 @@ module pair_reload (
   logic        next_owner;
   logic        owner_after;                 // the head's owner after this edge
 
+  assign write_step = (write_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : write_index + 6'd1;
+  assign next_step = (next_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : next_index + 6'd1;
   assign owner_push = ann_accept;
   assign owner_single = ~owner_empty & (write_index == next_index);
-  assign owner_full = ~owner_empty & (write_index == next_index - 5'd1);
-  assign next_owner = owner_entry[next_index];
+  assign owner_full = ~owner_empty & (write_step == next_index);
+  // Indexes above 32 never occur. The read is 0 there rather than free, so that the
+  // netlist and the RTL agree in every state.
+  assign next_owner = (next_index < 6'(OWNER_DEPTH)) & owner_entry[next_index];
   assign owner_after = owner_pop ? (owner_single ? dep_ann_tile[0] : next_owner)
                                  : (owner_empty ? dep_ann_tile[0] : head_owner);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 5'd0;
-      next_index <= 5'd1;
+      write_index <= 6'd0;
+      next_index <= 6'd1;
       owner_empty <= 1'b1;
     end else begin
       if (owner_push) begin
-        write_index <= write_index + 5'd1;
+        write_index <= write_step;
       end
       if (owner_pop) begin
-        next_index <= next_index + 5'd1;
+        next_index <= next_step;
       end
       owner_empty <= ~owner_push & (owner_pop ? owner_single : owner_empty);
     end
   end
 
   // The free entry at write_index is written whenever dep_ann_ready is high, so that
-  // dep_ann_valid reaches only the indexes, the counts, the empty flag and a gate.
+  // dep_ann_valid reaches only the indexes, the empty flag and a gate.
   always_ff @(posedge clk) begin
     if (dep_ann_ready) begin
       owner_entry[write_index] <= dep_ann_tile[0];
@@ -148,69 +158,6 @@ module pair_reload (
 
   always_ff @(posedge clk) begin
     head_owner <= owner_after;
-  end
-
-  // Reloads of each unit between acceptance of the announce and of its 64th beat. The
-  // count takes each push and pop a cycle late, from registers, so that the late inputs
-  // reach only the event flops and the room below.
-  logic [4:0] even_base;
-  logic [4:0] odd_base;
-  logic [4:0] even_pending;
-  logic [4:0] odd_pending;
-  logic       even_pushed;
-  logic       odd_pushed;
-  logic       even_popped;
-  logic       odd_popped;
-
-  assign even_pending = even_base + 5'(even_pushed) - 5'(even_popped);
-  assign odd_pending = odd_base + 5'(odd_pushed) - 5'(odd_popped);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      even_base <= 5'd0;
-      odd_base <= 5'd0;
-      even_pushed <= 1'b0;
-      odd_pushed <= 1'b0;
-      even_popped <= 1'b0;
-      odd_popped <= 1'b0;
-    end else begin
-      even_base <= even_pending;
-      odd_base <= odd_pending;
-      even_pushed <= owner_push & ~dep_ann_tile[0];
-      odd_pushed <= owner_push & dep_ann_tile[0];
-      even_popped <= owner_pop & ~head_owner;
-      odd_popped <= owner_pop & head_owner;
-    end
-  end
-
-  // Room for the next announce: each count at most 15 after this edge. The terms are made
-  // from registers for each case of pop and push, and the late inputs pick one.
-  logic room_hold;
-  logic room_hold_even;
-  logic room_hold_odd;
-  logic room_pop;
-  logic room_pop_even;
-  logic room_pop_odd;
-  logic room;
-
-  assign room_hold = (even_pending <= 5'd15) & (odd_pending <= 5'd15);
-  assign room_hold_even = (even_pending <= 5'd14) & (odd_pending <= 5'd15);
-  assign room_hold_odd = (even_pending <= 5'd15) & (odd_pending <= 5'd14);
-  assign room_pop = head_owner ? (even_pending <= 5'd15) & (odd_pending <= 5'd16)
-                               : (even_pending <= 5'd16) & (odd_pending <= 5'd15);
-  assign room_pop_even = head_owner ? (even_pending <= 5'd14) & (odd_pending <= 5'd16)
-                                    : (even_pending <= 5'd15) & (odd_pending <= 5'd15);
-  assign room_pop_odd = head_owner ? (even_pending <= 5'd15) & (odd_pending <= 5'd15)
-                                   : (even_pending <= 5'd16) & (odd_pending <= 5'd14);
-  assign room = owner_pop ? (owner_push ? (dep_ann_tile[0] ? room_pop_odd : room_pop_even) : room_pop)
-                          : (owner_push ? (dep_ann_tile[0] ? room_hold_odd : room_hold_even) : room_hold);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dep_ann_ready <= 1'b0;
-    end else begin
-      dep_ann_ready <= ~ann_skid_next & even_ann_ready & odd_ann_ready & room;
-    end
   end
 
   // BEAT STAGE
@@ -317,7 +264,6 @@ module pair_reload (
     if (rst_n) begin
       assert (!(owner_push & !owner_pop & owner_full));
       assert (!(owner_pop & owner_empty));
-      assert (!(owner_pop & (head_owner ? (odd_pending == 5'd0) : (even_pending == 5'd0))));
       assert (!(ann_accept & owner_full));
       assert (!(ann_accept & ann_skid_valid & !ann_head_free));
       assert (!(beat_accept & beat_skid_valid & !beat_head_free));
