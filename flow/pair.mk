@@ -12,7 +12,10 @@ FLAT_SESSIONS := $(foreach run,flat views,$(foreach mode,$(FLAT_MODES),$(foreach
 
 # INPUTS
 # The pair's layout and release 1.6's changed layout of the unit, with the unit's SRAM views
-# (typical only) and its committed timing views.
+# (typical only) and its committed timing views. The SPEFs are the flow's own, which fit its
+# netlists by construction. Sign-off's extraction of each level (parasitics/SS.spef of its run,
+# the same at every corner) can be named instead once its run is on the same layout. It reads
+# the long channel wires slower than the flow's extraction does.
 FLAT_PAIR_SOURCE_NETLIST ?= $(FINAL_DIR)/final.v
 FLAT_PAIR_SOURCE_SPEF ?= $(FINAL_DIR)/final.spef
 FLAT_UNIT_SOURCE_NETLIST ?= $(ECO_DIR)/pnr/final.v
@@ -77,13 +80,18 @@ define flat_session
 	@rm -f $@
 	@test -n "$(FLAT_UNIT_BOUND_PS)" || { echo "FAIL flat timing: no max_delay_ns in $(FLAT_UNIT_LIMITS)"; exit 1; }
 	@$(FLAT_ENV) FLAT_RUN=$(1) FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$@ \
+	  FLAT_VIEWS_OUT=$(FLAT_DIR)/views_$*.tsv FLAT_THROUGH_PINS=$(FLAT_THROUGH_PINS) \
 	  FLAT_PAIR_SPEF=$(2) FLAT_CLOCK_OUT=$(FLAT_SKEW_DIR)/skew_$*.tsv FLAT_SLEW_OUT=$(FLAT_SKEW_DIR)/clock_slew_$*.tsv \
 	  $(STA) -no_init -threads $(FLAT_THREADS) -exit flow/pair/flat_timing.tcl > $(FLAT_DIR)/$(1)_$*.log 2>&1 \
 	  && echo "flat timing: $(1) $* done" \
 	  || { grep -h '^FAIL ' $(FLAT_DIR)/$(1)_$*.log || echo "flat timing: $(1) $* stopped, log in $(FLAT_DIR)/$(1)_$*.log"; rm -f $@; }
 endef
 
-$(FLAT_DIR)/flat_%.tsv: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
+# The flat run takes the worst paths that end on unit pins in the views run and times each flat
+# through its pin (FLAT_THROUGH_PINS a unit and check).
+FLAT_THROUGH_PINS ?= 20
+
+$(FLAT_DIR)/flat_%.tsv: $(FLAT_INPUTS) $(FLAT_SCRIPTS) $(FLAT_DIR)/views_%.tsv
 	$(call flat_session,flat,$(FLAT_DIR)/pair.spef)
 
 # The views run reads the pair's own SPEF, in which the units' pins are macro pins.

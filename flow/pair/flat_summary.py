@@ -11,7 +11,7 @@ CLASSES = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_
            "u_even>u_odd", "u_odd>u_even", "ports")
 # Classes that every flat session must hold, or its netlists or parasitics were not joined.
 REQUIRED = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_even", "u_odd", "ports")
-COLUMNS = ["run", "mode", "corner", "side", "class", "slack_ps", "end", "start"]
+COLUMNS = ["run", "mode", "corner", "side", "class", "slack_ps", "end", "start", "through"]
 
 
 class InputError(Exception):
@@ -32,12 +32,14 @@ def path_class(start, end, ports):
     return first if first == last else f"{first}>{last}"
 
 
-# {side: {end: (slack_ps, start, class)}} and {clock: reference pin} of one of our sessions.
+# {side: {end: (slack_ps, start, class)}}, {clock: reference pin} and the flat paths through unit
+# pins, {side: {pin: (slack_ps, start, end)}}, of one of our sessions.
 def read_session(path, mode, corner):
     path = Path(path)
     if not path.is_file() or path.stat().st_size == 0:
         raise InputError(f"{path} is missing or empty: the session failed, see its log")
     ends = {side: {} for side in SIDES}
+    through = {side: {} for side in SIDES}
     references = {}
     with path.open() as handle:
         reader = csv.reader(handle, delimiter="\t")
@@ -58,11 +60,14 @@ def read_session(path, mode, corner):
                 slack = float(record["slack_ps"])
             except ValueError:
                 raise InputError(f"{path}:{number}: unread slack {record['slack_ps']}") from None
-            ends[record["side"]][record["end"]] = (slack, record["start"], record["class"])
+            if record["through"] != "-":
+                through[record["side"]][record["through"]] = (slack, record["start"], record["end"])
+            else:
+                ends[record["side"]][record["end"]] = (slack, record["start"], record["class"])
     for side in SIDES:
         if not ends[side]:
             raise InputError(f"{path}: no {SIDES[side]} endpoint")
-    return ends, references
+    return ends, references, through
 
 
 # Sign-off's timing facts of one mode and corner: the same tables, classed by the same rule. The
@@ -135,8 +140,8 @@ def main():
         for corner in args.corners:
             label = f"{mode} {corner}"
             try:
-                flat, flat_references = read_session(Path(args.dir) / f"flat_{mode}_{corner}.tsv", mode, corner)
-                views, view_references = read_session(Path(args.dir) / f"views_{mode}_{corner}.tsv", mode, corner)
+                flat, flat_references, through = read_session(Path(args.dir) / f"flat_{mode}_{corner}.tsv", mode, corner)
+                views, view_references, _ = read_session(Path(args.dir) / f"views_{mode}_{corner}.tsv", mode, corner)
                 signoff = unit = None
                 # Sign-off's runs are compared once they exist; a run that exists must be readable.
                 if (Path(args.signoff) / mode / corner).is_dir():
@@ -170,7 +175,9 @@ def main():
                             problems.append(f"no {word} path in class {name}")
                         continue
                     if flat_worst[0] < 0:
-                        problems.append(f"{word} {flat_worst[0]:+.1f} ps in class {name}, {flat_worst[2]} to {flat_worst[1]}")
+                        negative = sum(slack < 0 for slack, _, kind in flat[side].values() if kind == name)
+                        problems.append(f"{word} {flat_worst[0]:+.1f} ps in class {name}, {flat_worst[2]} to {flat_worst[1]},"
+                                        f" {negative} endpoints negative")
                     difference = None if reference is None else flat_worst[0] - reference[0]
                     if difference is not None:
                         differences.append((abs(difference), difference, word, name, against, flat_worst, reference))
@@ -179,15 +186,22 @@ def main():
                                  figure(unit_worst), "none" if difference is None else f"{difference:+.1f}",
                                  flat_worst[2], flat_worst[1]])
 
-            # The largest move of one endpoint that both runs time, outside the units.
-            endpoint_moves = []
+            # The largest move of one path that both runs time. Outside the units it is the same
+            # endpoint. A path into a unit ends at the unit's pin on the views, and the flat
+            # session timed the worst of those through the same pin.
+            path_moves = []
             compared = signoff or views
             for side, word in SIDES.items():
                 for end, (slack, start, name) in flat[side].items():
-                    if name in UNITS or end not in compared[side]:
-                        continue
-                    other = compared[side][end]
-                    endpoint_moves.append((abs(slack - other[0]), slack - other[0], word, end, start, other[1], name))
+                    if owner(end, ()) == "pair" and end in compared[side]:
+                        other = compared[side][end]
+                        path_moves.append((abs(slack - other[0]), slack - other[0], word, f"{start} to {end}",
+                                           f"{other[1]} to {end}", slack, other[0]))
+                for pin, (slack, start, end) in through[side].items():
+                    if pin in compared[side]:
+                        other = compared[side][pin]
+                        path_moves.append((abs(slack - other[0]), slack - other[0], word, f"{start} to {end} through {pin}",
+                                           f"{other[1]} to {pin}", slack, other[0]))
 
             setup = min(figures.get("max", [(float("nan"), "none")]))
             hold = min(figures.get("min", [(float("nan"), "none")]))
@@ -202,10 +216,10 @@ def main():
                 print(f"  {label}: worst class difference {word} {name} {difference:+.1f} ps against {against}:"
                       f" flat {flat_worst[0]:+.1f} ps {flat_worst[2]} to {flat_worst[1]},"
                       f" against {reference[0]:+.1f} ps {reference[2]} to {reference[1]}")
-            if endpoint_moves:
-                _, move, word, end, start, other_start, name = max(endpoint_moves)
-                print(f"  {label}: worst endpoint difference {word} {move:+.1f} ps at {end} ({name}),"
-                      f" flat from {start}, {'sign-off' if signoff else 'views'} from {other_start}")
+            if path_moves:
+                _, move, word, flat_path, other_path, slack, other = max(path_moves)
+                print(f"  {label}: worst path difference {word} {move:+.1f} ps over {len(path_moves)} paths:"
+                      f" flat {slack:+.1f} ps {flat_path}, {'sign-off' if signoff else 'views'} {other:+.1f} ps {other_path}")
 
     header = ["mode", "corner", "check", "class", "flat_ps", "views_ps", "signoff_ps", "unit_alone_ps",
               "difference_ps", "flat_start", "flat_end"]

@@ -210,18 +210,24 @@ if {$run eq "flat"} {
     }
   }
 }
+
+# A gate whose group is on passes every edge, whatever its SE. With its enable freed and SE on
+# the shift enable, whose delay is set in shift mode, the timer passes no edge through it, so
+# its SE is held at 0. A missing arrival reads as -INF, which Tcl takes for a number.
 foreach gate $freed {
-  if {![string is double -strict [get_property [get_pins $gate/GCLK] arrival_max_rise]]} {
+  set_case_analysis 0 [get_pins $gate/SE]
+  set arrival [get_property [get_pins $gate/GCLK] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e20} {
     flat_fail "no clock edge passes $gate, whose group is on"
   }
 }
 
 # REFERENCES
 set out [open $::env(FLAT_OUT).part w]
-puts $out "run\tmode\tcorner\tside\tclass\tslack_ps\tend\tstart"
+puts $out "run\tmode\tcorner\tside\tclass\tslack_ps\tend\tstart\tthrough"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
-  puts $out [join [list $run $mode $corner reference $clock none $pin none] "\t"]
+  puts $out [join [list $run $mode $corner reference $clock none $pin none -] "\t"]
   puts "flat timing $run $mode $corner: $clock budgets count from $pin"
 }
 
@@ -271,13 +277,58 @@ foreach side {max min} {
   }
   dict for {end item} $worst {
     lassign $item slack start
-    puts $out [join [list $run $mode $corner $side [path_class $start $end] [format %.2f $slack] $end $start] "\t"]
+    puts $out [join [list $run $mode $corner $side [path_class $start $end] [format %.2f $slack] $end $start -] "\t"]
   }
   dict set counts $side [dict size $worst]
 }
+
+# PATHS INTO THE UNITS
+# On the views a path into a unit ends at the unit's pin, and flat at a register inside it. The
+# worst view endpoints on each unit's pins are timed flat through the same pin, so that the two
+# can be compared path for path. A search through a pin takes about a quarter of a second, so
+# only the worst ones are taken.
+set through_count 0
+if {$run eq "flat" && ![file exists $::env(FLAT_VIEWS_OUT)]} {
+  puts "flat timing $run $mode $corner: no views table $::env(FLAT_VIEWS_OUT), so no path is timed through the unit pins"
+} elseif {$run eq "flat"} {
+  set file [open [readable $::env(FLAT_VIEWS_OUT)]]
+  set lines [lrange [split [string trimright [read $file] "\n"] "\n"] 1 end]
+  close $file
+  foreach side {max min} {
+    foreach unit $units {
+      set pins {}
+      foreach line $lines {
+        lassign [split $line "\t"] - line_mode line_corner line_side - slack end
+        if {$line_mode ne $mode || $line_corner ne $corner} {
+          flat_fail "$::env(FLAT_VIEWS_OUT) holds $line_mode $line_corner"
+        }
+        if {$line_side eq $side && [string match $unit/* $end]} {
+          lappend pins [list $slack $end]
+        }
+      }
+      foreach item [lrange [lsort -real -index 0 $pins] 0 [expr {$::env(FLAT_THROUGH_PINS) - 1}]] {
+        set pin [lindex $item 1]
+        set best {}
+        foreach path [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {[string is double -strict $slack] && ($best eq "" || $slack < [lindex $best 0])} {
+            set best [list $slack [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+          }
+        }
+        if {$best eq ""} {
+          flat_fail "no flat $side path through $pin, which the views time"
+        }
+        lassign $best slack end start
+        puts $out [join [list $run $mode $corner $side [path_class $start $end] [format %.2f $slack] $end $start $pin] "\t"]
+        incr through_count
+      }
+    }
+  }
+}
 close $out
 file rename -force $::env(FLAT_OUT).part $::env(FLAT_OUT)
-puts "flat timing $run $mode $corner: [dict get $counts max] setup and [dict get $counts min] hold endpoints in $::env(FLAT_OUT)"
+puts "flat timing $run $mode $corner: [dict get $counts max] setup and [dict get $counts min] hold endpoints,\
+  $through_count paths through unit pins, in $::env(FLAT_OUT)"
 
 # CLOCK TREE
 # Every pin from each clock port through buffers, inverters and clock gates, in the pair and on
