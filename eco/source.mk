@@ -10,7 +10,7 @@ ECO_TREES := rtl tb model tests/cases
 # The pair level's own sources share these folders but are no part of the unit, so a change of
 # theirs must not make the unit's copy again.
 ECO_TREE_FILES = $(shell find $(ECO_TREES) -type f -not -name '*.pyc' -not -path 'rtl/pair/*' -not -path 'tb/pair/*' \
-  -not -path 'tests/cases/pair/*' -not -name '*hiz_pair*' | sort)
+  -not -path 'tests/cases/pair/*' -not -path 'tests/cases/faults/pair_*' -not -name '*hiz_pair*' | sort)
 PYTHON ?= python3
 
 .PHONY: eco-src eco-synth eco-model eco-mutants eco-inputs
