@@ -943,14 +943,21 @@ A FIFO of owner bits keeps the order of announces accepted at the pair whose 64 
 pair has not yet taken. The pair counts beats itself, as the unit does: the 64th beat
 after an announce ends its tile whatever ``dep_last`` says, and ``dep_last`` is passed to
 the unit, which checks it. A beat stage holds up to two beats (the 384 depth bits,
-``dep_last`` and the owner each was taken for). The units never read the stencil bytes, so the pair does
-not register them and drives the units' stencil pins with 0, and the pair's stencil inputs
-are unread, as they are at the unit. The pair's ``dep_ready`` is registered: it is set after an edge
-when the FIFO is not empty after it, the unit that then owns the head was ready in the cycle
-before it, and the beat stage holds at most one beat after it. Both units see the same data, and only the owner is offered the beat. The
-FIFO's depth covers every announce that can wait for beats: at most 16 in flight in each
-unit and those in the announce stage, and an assertion holds that it never overflows or
-underflows.
+``dep_last`` and the owner each was taken for). The units never read the stencil bytes, so
+the pair does not register them and drives the units' stencil pins with 0, and the pair's
+stencil inputs are unread, as they are at the unit. The pair's ``dep_ready`` is registered:
+it is set after an edge when the FIFO is not empty after it, the unit that then owns the
+head was ready in the cycle before it, and the beat stage holds at most one beat after it.
+Both units see the same data, and only the owner is offered the beat. The pair can
+therefore take up to two beats of a tile before its unit holds the tile's announce, and an
+announce that arrives while its unit has 16 reloads in flight waits in the pair's stage.
+
+The owner FIFO has 33 entries. An entry is an announce whose 64th beat the pair has not
+taken, and it lies either in the announce stage or in its unit, which holds at most 16. The
+pair accepts an announce only after a cycle in which both units were ready, so each held at
+most 15, and at most one of them took the stage's head in that cycle. After the accepting
+edge that is at most 15 + 16 + 1 + 1 = 33. An assertion holds that the FIFO never
+overflows or underflows, and a 32-entry FIFO was seen to overflow in a test.
 
 Beats of consecutive tiles of different owners follow each other without a gap, as long
 as the next tile's announce has reached its unit, so one tile is reloaded every 64 cycles
@@ -1041,9 +1048,10 @@ chain crosses a clock.
 Size
 ~~~~
 
-The pair's own logic is the broadcast stage (130 flops with its flags), the announce stage
-(22), the owner FIFO with its indexes and head (44), the beat stage with the beat count
-(393), the join's output buffer (387), the reset synchronizer (2) and the data-phase
-select (1), 979 flops. The first synthesis gave 2,484 cells besides the two units, before
-the layout adds its port and repair buffers. The locked limits plan 4,000 cells of the
-pair's own logic.
+The pair's own logic is the broadcast stage (260 flops with its two entries and flags), the
+announce stage (43), the owner FIFO with its indexes and head (47), the beat stage with the
+beat count (781), the join's output buffer (387), the reset synchronizer (2) and the
+data-phase select (1), 1,521 flops. Synthesis gave 4,100 cells besides the two units, before
+the layout adds its port and repair buffers, against 4,000 planned in the locked limits and
+at most 6,000 that sign-off's size check allows. The first synthesis, with combinational
+readies and stages of one entry, gave 2,484 cells and 979 flops.
