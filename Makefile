@@ -106,7 +106,13 @@ endif
 eco-equiv: eco-equiv-synth metal-equiv
 
 # Sign-off reads the patched sources and the new RTL's netlist, which the layout does not need.
+# A level of hardened units reads the units' patched sources only: its own netlist is the
+# layout's synthesis, and the unit's netlist rule would make the unit's synthesis folder again.
+ifeq ($(LEVEL_UNITS),)
 signoff release: eco-src $(ECO_SYNTH_NETLIST)
+else
+signoff release: eco-src
+endif
 
 # The hand-off's netlist view is proved as the changed layout's netlist is, against the new RTL's
 # netlist with registers paired by name.
