@@ -18,6 +18,12 @@ cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both. 
 below are release 1.6's, and the last section before the run history gives what differs at the
 two-lane level.
 
+A third level, ``hiz_pair``, holds two hardened copies of release 1.6's unit behind one
+unit's interface (specification, Dual-unit cluster). A GPU top takes either one pair or two
+separate units, never both, and a GPU that carries two separate units integrates them as
+these notes say. The pair has no hand-off views yet: its first full pass is recorded, and its
+views follow with its closure.
+
 Taking release 1.6
 ------------------
 
