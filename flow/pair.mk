@@ -68,7 +68,8 @@ $(FLAT_DIR)/pair.spef: $(FLAT_DIR)/routed.spef $(FLAT_UNIT_SPEF) flow/pair/stitc
 
 # TIMING SESSIONS
 # One session a run, mode and corner. The flat sessions also write the register clock arrivals
-# and the clock-path slews. A session that fails leaves no figures, and the summary fails on it.
+# and the clock-path slews. A session that fails leaves none of its tables, so the summary and
+# the clock checks fail on it.
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 FLAT_ENV = PNR_BLOCK_DIR=$(PNR_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
@@ -77,7 +78,7 @@ FLAT_ENV = PNR_BLOCK_DIR=$(PNR_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) F
 
 define flat_session
 	@mkdir -p $(FLAT_DIR) $(FLAT_SKEW_DIR)
-	@rm -f $@
+	@rm -f $@ $(if $(filter flat,$(1)),$(FLAT_SKEW_DIR)/skew_$*.tsv $(FLAT_SKEW_DIR)/clock_slew_$*.tsv)
 	@test -n "$(FLAT_UNIT_BOUND_PS)" || { echo "FAIL flat timing: no max_delay_ns in $(FLAT_UNIT_LIMITS)"; exit 1; }
 	@$(FLAT_ENV) FLAT_RUN=$(1) FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$@ \
 	  FLAT_VIEWS_OUT=$(FLAT_DIR)/views_$*.tsv FLAT_THROUGH_PINS=$(FLAT_THROUGH_PINS) \
