@@ -107,7 +107,21 @@ reason = "the pair's flops are swapped for scan flops after the floorplan and st
 
 # CROSSINGS
 # Each unit synchronizes both resets itself, in both of its domains, and its own sign-off judges
-# those chains; the pair's check cannot look inside the units.
+# those chains; the pair's check cannot look inside the units. hresetn reaches no pair register,
+# since the pair's only hclk register, the data-phase select, has no reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+to = ["u_even.rst_n", "u_even.hresetn", "u_odd.rst_n", "u_odd.hresetn"]
+modes = ["shift"]
+reason = "the units' reset pins in the capture cycles of shift mode, each into the unit's own two-flop synchronizers in both clock domains, judged by the unit's own crossings check"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the pair's reset synchronizer in the capture cycles of shift mode, where scan_en is free; the tester holds both resets inactive while it shifts and captures"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
@@ -116,15 +130,9 @@ reason = "the units' reset pins, each into the unit's own two-flop synchronizers
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous pins, each synchronized by two flops before it resets anything, in the pair and in each unit"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "the same reset synchronizers in the capture cycles of shift mode, where scan_en is free; the tester holds both resets inactive while it shifts and captures"
+reason = "an asynchronous pin, synchronized by the pair's two flops before it resets any pair register"
 
 # POWER
 # The sustained workload's steady window, as the pair's testbench prints it; feed points are
