@@ -40,10 +40,11 @@ LEVEL_IMAGES := doc/images/hiz_pair
 -include tb/pair/pair.mk
 -include tools/pair.mk
 -include scripts/pair_checks.mk
+-include flow/pair.mk
 
 # The hardened units, whose own checks the pair's replace (make checks).
 LEVEL_UNITS := u_even u_odd
 
 # What CI and make checks run at this level besides the common lists.
-LEVEL_CI :=
-LEVEL_CHECKS := pair-checks unit-abstract-check
+LEVEL_CI := model-pair ci-function ci-flow ci-equiv ci-early
+LEVEL_CHECKS := pair-checks unit-abstract-check flat-timing pair-skew pair-clock-slew
