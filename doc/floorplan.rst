@@ -1178,13 +1178,13 @@ South    M5     ahb_*, clk, hclk, rst_n, hresetn, scan_en, scan_in and scan_out 
                 each under ``u_even``'s pin of the same name, clk 1.6 um from the centre
 ======== ====== ========================================================================
 
-The primitive pins stand over the east channel rather than over ``u_odd``'s primitive pins,
-because ``prim_ready`` is the AND of both units' readies. From ``u_even``'s pin in the middle
-channel the way to any point of the north edge runs through a side channel; ending it at the
-top of the east channel saves half a unit width (93 um) against the middle of the north edge,
-and the broadcast stage then sits between the pins and both units. On the first netlist,
-``prim_ready`` missed by 272 ps at placement with the pins over ``u_odd``'s and by 81 ps with them
-over the east channel.
+The primitive pins stand over the east channel rather than over ``u_odd``'s primitive pins.
+From ``u_even``'s pins in the middle channel the way to any point of the north edge runs
+through a side channel; ending it at the top of the east channel saves half a unit width
+(93 um) against the middle of the north edge, and the broadcast stage then sits between the
+pins and both units. On the first netlist, whose ``prim_ready`` was the AND of both units'
+readies, it missed by 272 ps at placement with the pins over ``u_odd``'s and by 81 ps with them
+over the east channel. The pair's readies now come from registers (First pass).
 
 Power grid
 ~~~~~~~~~~

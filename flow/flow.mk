@@ -152,6 +152,8 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/scripts/picture.tcl
 PICTURE_DIR ?= $(BUILD)/pictures
 LEVEL_IMAGES ?= doc/images
 PICTURES := $(LEVEL_IMAGES)/layout.png $(LEVEL_IMAGES)/routing.png
+# A level may draw its cells by other classes, and its feed points (PICTURE_FLAGS).
+PICTURE_FLAGS ?=
 
 .PHONY: pictures
 pictures: layout-picture
@@ -159,7 +161,7 @@ pictures: layout-picture
 layout-picture: $(FINAL_DIR)/final.def scripts/layout_picture.py flow/scripts/picture.tcl
 	mkdir -p $(LEVEL_IMAGES) $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --def $(FINAL_DIR)/final.def --lef $(PNR_KIT_LEFS) --out $(LEVEL_IMAGES)/layout.png \
-	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) $(PICTURE_FLAGS) \
 	  > $(PICTURE_DIR)/layout_picture.log 2>&1 || { cat $(PICTURE_DIR)/layout_picture.log; exit 1; }
 	cat $(PICTURE_DIR)/layout_picture.log
 	PNR_DIR=$(FINAL_DIR) PNR_PICTURE=final PNR_PICTURE_OUT=$(LEVEL_IMAGES)/routing.png PNR_PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \

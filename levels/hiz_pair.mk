@@ -34,6 +34,7 @@ PNR_MACRO_GDS := build/eco/pnr/final.gds
 FLOORPLAN_RULES := pair
 FEED_POINT_FLAGS = --units u_even u_odd --unit-feeds signoff/power.toml --settings $(PNR_SETTINGS)
 LEVEL_IMAGES := doc/images/hiz_pair
+PICTURE_FLAGS = --pair --feeds $(POWER_SOURCES) --size 560
 
 # What each part of the level adds to make.
 -include flow/views.mk

@@ -40,6 +40,29 @@ UNITS = [
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
 CLASSES = [name for name, _ in UNITS] + ["added by the layout"]
 
+# The dual-unit cluster's own logic, around its two hardened units. Synthesis merges the glue
+# between the stages into the top level.
+PAIR_UNITS = [
+    ("reload steering", r"^u_reload\."),
+    ("broadcast", r"^u_broadcast\."),
+    ("join", r"^u_join\."),
+    ("AHB, reset and glue", r"^u_(ahb|core_reset)\.|^_\d+_$"),
+]
+PAIR_COLOURS = {
+    "reload steering": (240, 150, 30),
+    "broadcast": (240, 225, 60),
+    "join": (225, 55, 55),
+    "AHB, reset and glue": (190, 110, 230),
+    "added by the layout": (130, 130, 136),
+}
+PAIR_PIN_GROUPS = [
+    ("dep_", "reload steering"),
+    ("prim_", "broadcast"),
+    ("alloc_", "join"),
+    ("", "AHB, reset and glue"),
+]
+FEED_MARK = {"VDD": (255, 255, 255), "VSS": (80, 200, 255)}
+
 COLOURS = {
     "reload": (240, 150, 30),
     "banks and lanes": (80, 170, 240),
@@ -62,6 +85,7 @@ MACRO_FILL = {
     "fakeram_256x64": (44, 56, 80),
     "fakeram7_256x32": (70, 56, 84),
     "fakeregfile_64x64": (44, 74, 74),
+    "hiz_cull": (40, 48, 64),
 }
 MACRO_EDGE = (225, 225, 230)
 CANVAS = (250, 250, 250)
@@ -109,17 +133,19 @@ class Canvas:
         self.margin = margin
         self.die = die
         self.scale = (size - 2 * margin) / max(die[2] - die[0], die[3] - die[1])
-        self.pixels = bytearray(CANVAS * (size * size))
+        self.width = round(2 * margin + (die[2] - die[0]) * self.scale)
+        self.height = round(2 * margin + (die[3] - die[1]) * self.scale)
+        self.pixels = bytearray(CANVAS * (self.width * self.height))
 
     def x(self, value):
         return self.margin + (value - self.die[0]) * self.scale
 
     def y(self, value):
-        return self.size - self.margin - (value - self.die[1]) * self.scale
+        return self.height - self.margin - (value - self.die[1]) * self.scale
 
     def put(self, column, row, colour):
-        if 0 <= column < self.size and 0 <= row < self.size:
-            index = 3 * (row * self.size + column)
+        if 0 <= column < self.width and 0 <= row < self.height:
+            index = 3 * (row * self.width + column)
             self.pixels[index:index + 3] = bytes(colour)
 
     def box(self, rect, fill=None, edge=None):
@@ -141,7 +167,16 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--size", type=int, default=450)
     parser.add_argument("--used", help="spares used by a metal-only change (its spares_used.tsv)")
+    parser.add_argument("--pair", action="store_true", help="the dual-unit cluster's classes, around its units")
+    parser.add_argument("--feeds", help="feed points to mark (a power sources TOML)")
     args = parser.parse_args()
+
+    global UNIT_PATTERNS, CLASSES, COLOURS, PIN_GROUPS
+    if args.pair:
+        UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in PAIR_UNITS]
+        CLASSES = [name for name, _ in PAIR_UNITS] + ["added by the layout"]
+        COLOURS = PAIR_COLOURS
+        PIN_GROUPS = PAIR_PIN_GROUPS
 
     try:
         design = read_def(args.def_path)
@@ -183,28 +218,28 @@ def main():
     # Cells are far smaller than a pixel, so every pixel adds up the area of each class inside it
     # and takes the colour of the largest, shaded by how full it is.
     canvas = Canvas(args.size, 10, design.die)
-    size = canvas.size
-    cover = [[0.0] * (size * size) for _ in CLASSES]
+    width, height = canvas.width, canvas.height
+    cover = [[0.0] * (width * height) for _ in CLASSES]
     for kind, rect in cells:
         left, right = canvas.x(rect[0]), canvas.x(rect[2])
         top, bottom = canvas.y(rect[3]), canvas.y(rect[1])
         area = cover[kind]
         for row in range(int(top), int(bottom - 1e-9) + 1):
-            height = min(bottom, row + 1) - max(top, row)
+            part = min(bottom, row + 1) - max(top, row)
             for column in range(int(left), int(right - 1e-9) + 1):
-                area[row * size + column] += height * (min(right, column + 1) - max(left, column))
+                area[row * width + column] += part * (min(right, column + 1) - max(left, column))
 
     # A 3 x 3 box filter turns single placed cells into regions that read at this size.
     smooth = []
     for area in cover:
-        rows = [0.0] * (size * size)
-        for row in range(size):
-            base = row * size
-            for column in range(1, size - 1):
+        rows = [0.0] * (width * height)
+        for row in range(height):
+            base = row * width
+            for column in range(1, width - 1):
                 rows[base + column] = area[base + column - 1] + area[base + column] + area[base + column + 1]
-        blurred = [0.0] * (size * size)
-        for index in range(size, size * (size - 1)):
-            blurred[index] = (rows[index - size] + rows[index] + rows[index + size]) / 9
+        blurred = [0.0] * (width * height)
+        for index in range(width, width * (height - 1)):
+            blurred[index] = (rows[index - width] + rows[index] + rows[index + width]) / 9
         smooth.append(blurred)
     cover = smooth
 
@@ -215,7 +250,7 @@ def main():
             design.die[3] - (row_bottom - design.die[1]))
     canvas.box(design.die, fill=DIE)
     canvas.box(core, fill=CORE)
-    for index in range(size * size):
+    for index in range(width * height):
         shares = [area[index] for area in cover]
         total = sum(shares)
         if total < 0.02:
@@ -283,13 +318,33 @@ def main():
             if edge == "west":
                 canvas.put(canvas.margin - 1 - step, row, colour)
             elif edge == "east":
-                canvas.put(size - canvas.margin + step, row, colour)
+                canvas.put(width - canvas.margin + step, row, colour)
             elif edge == "south":
-                canvas.put(column, size - canvas.margin + step, colour)
+                canvas.put(column, height - canvas.margin + step, colour)
             else:
                 canvas.put(column, canvas.margin - 1 - step, colour)
 
-    write_png(args.out, size, size, canvas.pixels)
+    # FEED POINTS
+    # A small open square at each feed point, white for VDD and blue for VSS.
+    feeds = {}
+    if args.feeds:
+        text = Path(args.feeds).read_text()
+        for net in FEED_MARK:
+            match = re.search(rf"sources\.{net}\s*=\s*\[(.*?)\n\]", text, re.S)
+            if not match:
+                sys.exit(f"{args.feeds}: no sources of {net}")
+            points = re.findall(r"\[\s*\"M7\"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]", match.group(1))
+            if not points:
+                sys.exit(f"{args.feeds}: no points of {net}")
+            feeds[net] = len(points)
+            for x, y in points:
+                column = round(canvas.x(float(x) * design.units))
+                row = round(canvas.y(float(y) * design.units))
+                for step in range(-1, 2):
+                    for dx, dy in ((step, -1), (step, 1), (-1, step), (1, step)):
+                        canvas.put(column + dx, row + dy, FEED_MARK[net])
+
+    write_png(args.out, width, height, canvas.pixels)
 
     print(f"{'class':24s} {'cells':>7s}")
     for name in CLASSES:
@@ -302,6 +357,8 @@ def main():
         print(f"{name:24s} {sum(master.name == name for _, master in macros):7d}")
     for prefix, unit in PIN_GROUPS:
         print(f"pins {prefix or 'south':19s} {pin_counts.get(unit, 0):7d}")
+    for net, count in feeds.items():
+        print(f"feed points {net:12s} {count:7d}")
     print(f"wrote {args.out}")
 
 
