@@ -243,7 +243,9 @@ pnr-stamps:
 ifeq ($(LEVEL_UNITS),)
 checks: check-floorplan check-layers check-utilization check-slvt check-skew check-clock-slew check-clock-rule spares
 else
-checks: check-floorplan check-utilization check-slvt check-clock-rule
+# The pair's outline is held by its floorplan check and has no utilization target before its
+# RTL freeze; the utilization script reads no hardened block.
+checks: check-floorplan check-slvt check-clock-rule
 endif
 
 # The constraints' clock-path limits against the rule that sets them from the kit's tables.
@@ -259,7 +261,8 @@ check-utilization: $(PNR_DIR)/place.odb
 	$(PYTHON) scripts/check_utilization.py --def $(PNR_DIR)/place.def --platform $(PNR_PLATFORM_DIR)
 
 check-slvt: $(FINAL_DIR)/final.odb
-	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DIR)/final.def --platform $(PNR_PLATFORM_DIR)
+	$(PYTHON) scripts/check_slvt.py --def $(FINAL_DIR)/final.def --platform $(PNR_PLATFORM_DIR) \
+	  $(if $(PNR_MACRO_LEFS),--macro-lefs $(PNR_MACRO_LEFS))
 
 # A metal-only change names the spare groups that it turned on (SPARE_GROUPS_ON), whose flops
 # must then be timed like any other.

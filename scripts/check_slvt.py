@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the routed design to the specification's SLVT share.")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
     parser.add_argument("--platform", required=True, help="the trimmed kit's platform folder")
+    parser.add_argument("--macro-lefs", nargs="*", default=[], help="hardened blocks' abstracts, whose cells are not counted")
     args = parser.parse_args()
 
     try:
@@ -26,7 +27,7 @@ def main():
         lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(platform.glob("lef/fake*.lef"))
         if not lefs:
             raise LayoutError(f"no LEF in {platform}")
-        masters = read_lef_masters(lefs)
+        masters = read_lef_masters(lefs + [Path(lef) for lef in args.macro_lefs])
         flavours = Counter()
         for component in design.components.values():
             master = masters.get(component.master)
