@@ -417,6 +417,75 @@ empty``). Before the change, the four-lane file paired 587 of 588 endpoints with
 derivative, Hold). At ``LEVEL=hiz_cull`` the target compares the base layout in ``build/pnr``
 with sign-off of the changed layout, as before.
 
+Dual-unit cluster
+-----------------
+
+At ``hiz_pair`` the units are hardened blocks, and sign-off times the pair on their views, counts
+its skew over the pair's own registers only and cannot look inside the units. ``make
+LEVEL=hiz_pair checks`` therefore runs the pair's own list in place of the unit's
+(``scripts/pair_checks.mk``, ``flow/pair.mk``, ``flow/views.mk``). Each reads both units as
+release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
+
+* Scan shift: the pair's routed netlist with both units' routed netlists. Each chain runs
+  through ``u_even``'s chain of its number, then ``u_odd``'s, then the pair's own flops, and its
+  length and polarity must equal the sum of the three chain reports. A copy with one SI moved in
+  the pair's netlist failed (chain 10 read 808 against 809).
+* Four-state reset: the pair's RTL with the units' RTL, the pair's synthesized netlist and its
+  routed netlist, each with the units' routed netlists. A copy whose join lost the reset of its
+  output valid failed on ``alloc_valid``.
+* Idle ratio: the pair bench's idle and workload runs on the routed pair and both units, each with
+  its own SPEF under its instance, at TT. It failed with the workload run given as the idle run,
+  with a run that gives no power window, and with a unit SPEF missing.
+* Layers and straps: nothing above M7 in the DEF and the merged GDS, the pair's straps over the
+  units on the units' own strap lines, and the track share of M6 and M7 with both levels' straps
+  counted along their length. It failed on a strap moved 2 um off a unit strap and on an M8 shape
+  in the DEF and in a unit's GDS cell.
+* Unit abstract: the pair's abstract of the unit written again from the unit's final DEF, equal to
+  the committed one, and checked against the layout and the released abstract. It failed on a
+  strap pin moved 0.2 um, on a cut obstruction and on columns opened to the north edge.
+* Flat timing: the pair's routed netlist linked with both units' routed netlists, each unit's
+  parasitics joined to the pair's nets at its pins, one session a mode and corner, with setup and
+  hold by class (pair, pair to each unit and back, inside each unit, ports) against a session on
+  the units' views and against sign-off's timing. It failed on a cut SPEF and on a unit clock pin
+  made late.
+* Flat skew and clock-path slew: over the pair's registers and both units' registers and SRAM
+  clock pins, at SS and FF, against 80 ps and the constraints' clock-path limits.
+* DRC markers on the units' SRAM pins: sign-off fills a black-box SRAM with its LEF pins only at
+  the top of a layout, so at the pair the enclosures of the unit's grid vias on the SRAMs' M4
+  pins read as M4.W.3, which the unit's own run judges with the pins in place. The check holds
+  every such marker of the pair's run to those pins. A marker moved off them failed.
+* IR sum of the levels: the pair's drop at each unit's feed points, from the pair's sign-off run,
+  added to the unit's own worst drop per rail from its run, against 3%. It failed on a pair drop
+  of 0.3% at an unfed point and on a missing rail.
+
+Results on the layout of run 033 (final DEF sha256 d541ca66), estimates where they rest on the
+SRAMs' typical-only views:
+
+=============================== =================================================================
+Check                           Result
+=============================== =================================================================
+Scan shift                      PASS, 16 chains, 12,799 scan flops, longest 848
+Four-state reset                PASS, 8,004 samples of 6 control outputs, none unknown
+Idle ratio                      PASS, 7.7%: 2.817 mW over 36.712 mW (estimate)
+Layers and straps               PASS, M6 24.3% and M7 19.9% for the pair's straps; with both
+                                levels' straps 23.5% and 21.2% of the core
+Unit abstract                   PASS
+Flat timing                     FAIL, setup -39.4 ps at func SS on the primitive and depth inputs,
+                                as sign-off's -39.1 ps; inside each unit +40.5 ps against the
+                                unit's own +47.1 ps; hold +6.9 ps at FF
+Flat skew                       PASS, clk 59.6 ps (SS) and 55.4 ps (FF), hclk 25.2 and 35.2 ps
+Clock-path slew                 FAIL, 62.7 ps at SS against 60 ps, four pins of the pair's own tree
+DRC markers on SRAM pins        PASS, all 1,504 markers on the SRAMs' M4 pins
+IR sum                          cannot run on sign-off's output (its ir check stops, pending
+                                row); on the trial run it reads 2.88% (VSS, both units)
+=============================== =================================================================
+
+The flat sessions also show what the views leave out: ``hresetn`` into ``u_odd``'s AHB reset
+synchronizer reads -8.4 ps flat against +56.3 ps at the unit's pin on the views, since the views
+cannot carry the resets' bound of one core period (the integration notes give the bound to
+use at a top). With sign-off's own extraction in place of the flow's, the flat inside-unit slack
+equals the unit's own sign-off and the pair-to-unit classes move by at most 7.5 ps.
+
 Running
 -------
 
