@@ -9,7 +9,10 @@ testbench and models, the constraints by mode, and a make-driven flow that takes
 on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.7 has two levels
 of the same unit, which a GPU top takes one or the other of: `hiz_cull`, four cull lanes at the
 1.2 GHz grade (833 ps), is release 1.6's layout unchanged, and `hiz_cull_l2` has two cull lanes
-at 1.1 GHz (909 ps) on a smaller outline of its own, for a GPU of a lower tier.
+at 1.1 GHz (909 ps) on a smaller outline of its own, for a GPU of a lower tier. A third level,
+`hiz_pair`, holds two hardened copies of release 1.6's unit behind one unit's interface, for a
+GPU top that places and times the pair once; it has reached its first full pass and is not
+signed off.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -38,6 +41,10 @@ SIGNOFF_FLAGS=--record` on commit c0b6c75, final DEF sha256 b1f55394), and the r
 rebuilt both DEFs. [doc/release.rst](doc/release.rst) says what changed and what the GPU top
 takes for each level. The previous release, 1.6, is commit 54eea5a (run 027). Each figure below
 names the run that gave it.
+
+Main now also carries the first step of release 1.8, the dual-unit cluster `hiz_pair`, whose
+first full pass (run 033) is not signed off. Its recorded figures are in `runs/signoff.csv`
+under the level's name, and releases 1.6 and 1.7 are unchanged by it.
 
 ### Four lanes, `hiz_cull`
 
@@ -164,21 +171,93 @@ colours of the picture above; its lane channels hold one lane each.
 | Coverage, lines and branches | at least 90% | 100% (678 lines), 100% (251 branches) | 028 |
 | Planted faults caught | every one | 22 of 22, three at release only | 032 |
 
+### Dual-unit cluster, `hiz_pair` (release 1.8, first pass)
+
+`hiz_pair` is the GPU's two units as one hard block: `u_even` and `u_odd`, release 1.6's unit as
+released (its RTL with the metal-only change's patch, its changed layout, final DEF sha256
+6b8343ba, and its views, now committed in `views/hiz_cull/`), stacked 240 um apart on one 40 um
+bump grid and ringed by channels that hold the pair's own logic: a broadcast stage that gives
+every record to both units, reload steering by tile column with an owner FIFO, a join that ORs
+the two survive masks, and an AHB decoder for the two register windows. Its ports, edges and
+budgets are the unit's. The specification (Dual-unit cluster), the interface specification and
+the floorplan notes describe it. The pair places the units with an abstract of its own that
+leaves M7 open over their supply straps, so that its grid joins them.
+
+![Routed layout of the pair: units, channels, pins and feed points](doc/images/hiz_pair/layout.png)
+
+The picture is drawn by `make LEVEL=hiz_pair pictures` from run 033's final DEF (sha256
+d541ca66): the two units as outlined boxes, the pair's cells by stage (orange reload steering,
+yellow broadcast, red join, purple AHB and glue), pins by interface, and feed points (white VDD,
+blue VSS).
+
+Run 033, `signoff run signoff/hiz_pair.toml --record` on commit 5b1b4f8, in the same build as a
+whole run of release 1.6 that gave SIGNOFF PASS (32 checks, its views proved equal to the
+committed ones), ended **SIGNOFF FAIL** with 25 checks passed, `levels` among them, and
+gatesim, power, ir, drc and slack failed. Each miss is in `signoff/pending` with its figure; the
+power, ir and drc rows are faults of the command (run 033 gives the causes). The pair's RTL is
+frozen at commit 9a2116d and its outline is 265.68 x 505.68 um (134,349 um2), which the next
+step locks as a goal.
+
+| Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
+|---|---|---|---|
+| Core period, setup slack at SS, TT and FF | 833 ps, 27 ps uncertainty | -39.1, +60.9, +107.7 ps (missed at SS, pending) | 033 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +2.6, +18.0, +31.9 ps | 033 |
+| Shift mode at 100 MHz | met | setup +511.3 ps | 033 |
+| Flat timing, pair with both units' netlists and parasitics | met in every mode and corner | setup -39.4 ps at func SS on the same ports, the rest met | 033 |
+| Core skew, flat over the pair's and both units' registers | at most 80 ps | 59.6 ps (SS), 55.4 ps (FF) | 033 |
+| Clock-path slew at SS and FF | 60 and 85 ps | 62.7 ps (missed, pending) and 59.4 ps | 033 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.3% and 19.9%; with the units' straps 23.5% and 21.2% | 033 |
+| Static IR drop per rail, summed over the levels | at most 3% | not judged: sign-off's ir stops (tool, pending); units' feed points 2.78% and 2.88% | 033 |
+| Idle standard-cell power over full load | at most 15% | 7.7%, 2.817 of 36.712 mW (estimate) | 033 |
+| SLVT share of cells | at most 32% | 8.5% | 033 |
+| No shape above M7 | none | none, in the DEF and the merged GDS | 033 |
+| Lanes, tile tests per 1,000 cycles | 8; 1,000 a lane | 8; 8,000 | 033 |
+| Cycles per reloaded tile | at most 64 | 64 | 033 |
+| Primitive accepted to allocation request | at most 12 cycles | 11 | 033 |
+| Size of the pair's own logic | 4,000 planned, at most 1.5 times | 4,100 synthesized, 10,112 placed with taps and buffers | 033 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 033 |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.1% | 033 |
+| Planted faults caught | every one | 3 of 3 | 033 |
+
+Open at the pair (run 033 and `signoff/pending`):
+
+- Setup at func SS: the primitive and depth inputs into the two-entry stages (-39.1 ps, 17
+  endpoints) and the chain's last flop to `scan_out[10]` (-20.8 ps).
+- Clock-path slew of 62.7 ps at SS on the pair's own tree.
+- Sign-off's power and ir checks stop, because the locked macro power names the SRAMs, which
+  lie inside the units at this level. A trial with those figures left out read IR drops of
+  39.0% (VDD) and 65.1% (VSS) at channel rows next to the units, whose cause is not yet found.
+- Sign-off's DRC reads the enclosures of the unit's grid vias on its SRAMs' M4 pins as M4.W.3
+  at the pair (1,504 markers), since it fills black-box SRAMs with their LEF pins only at the
+  top; `make LEVEL=hiz_pair pair-drc-markers` holds every marker to those pins.
+- gatesim fails at time 0 from seed 2 and from all ones on the unit RTL's lane-read assertion,
+  which a random start reaches before the unit's reset has acted.
+- The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
+  so the drain before a reset stops the streams first (specification, Resets and the drain).
+- The pair's views, the die goal and the release of all three levels are the next step. The
+  clean-clone rebuild of releases 1.5 to 1.7 to their released DEFs was not repeated here; in
+  the working build the base and changed DEFs came out as released (bf4e450a, 6b8343ba).
+
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It checks both levels' constraints against
+The test command is `make ci`, which `.ci/run` calls. It checks every level's constraints against
 their templates and then runs each level's list. At `hiz_cull` that is the reference model's
 tests and a regeneration check of the directed cases on the tree and on the patched copy of the
 change, the sign-off command's function checks (lock, design, bench, coverage, mutants) on the
 patched copy, the cases and the workload with two lanes, the flow through placement with its own
 floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off
 run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow through placement
-with its checks, equivalence and the early run, and the latency stream check. `.ci/run` on a
-fresh clone of commit 5e26062 with an empty `HOME` passed in 8 minutes 55 seconds for both
-levels.
+with its checks, equivalence and the early run, and the latency stream check. At `hiz_pair` it is
+the pair model's tests and cases, the function checks, the flow through placement with the
+floorplan check, equivalence of the placed netlist and the early run. `.ci/run` on a fresh clone
+of commit 5b1b4f8 with an empty `HOME` passed in 13 minutes 27 seconds for all three levels.
+The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build the unit's
+layout.
 
-Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` is given (for example
-`make LEVEL=hiz_cull_l2 signoff`). The level's file in `levels/` names its build folder,
+Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` or `LEVEL=hiz_pair` is
+given (for example `make LEVEL=hiz_cull_l2 signoff`). The pair's sign-off needs the unit's own
+whole run in the same build first (`make signoff`, then `make LEVEL=hiz_pair signoff`), and its
+`make checks` runs the pair's own list. The level's file in `levels/` names its build folder,
 sources, constraints, feed points and sign-off configuration.
 
 | Target | What it does |
@@ -186,6 +265,10 @@ sources, constraints, feed points and sign-off configuration.
 | `make ci` | the checks above |
 | `make constraints`, `make ci-constraints` | both levels' constraints written from `constraints/templates/` and the periods of their locked limits, and the check that the committed files are current |
 | `make LEVEL=hiz_cull_l2 latency-stream` | four-tile primitives offered every second cycle to the two-lane RTL, against the latency limit |
+| `make LEVEL=hiz_pair sim-pair`, `model-pair` | the pair's testbench runs, and its model's tests and cases |
+| `make LEVEL=hiz_pair flat-timing`, `pair-skew`, `pair-clock-slew` | the pair timed flat with both units' netlists and parasitics, and its skew and clock-path slew over all three |
+| `make LEVEL=hiz_pair pair-checks`, `ir-sum`, `unit-abstract-check` | the pair's scan, four-state, idle-ratio, layer and SRAM-pin marker checks, the IR sum of the levels, and the pair's abstract of the unit against its layout |
+| `make views-update` | copies release 1.6's hand-off LEF and Liberty views into `views/hiz_cull/` |
 | `make signoff` | rebuilds every result from the checkout to GDS, runs the sign-off command (planted faults included) and the own checks; `SIGNOFF_FLAGS=--record` records its figures |
 | `make release` | from a clean checkout: the same under the release bars, with the hand-off views built and checked first |
 | `make pictures` | the two layout pictures in `doc/images/` |
@@ -225,11 +308,12 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `doc/own_checks.rst`, `doc/integration.rst` | the project's own checks, and notes for the GPU top |
 | `doc/release.rst` | releases 1.7 back to 1.0: contents, changes, known limitations and how to rebuild them |
 | `eco/` | the metal-only change of release 1.6: the source patch, the gate-level patch, the hand-made mutants, the base's sha256, and a trial patch of the stage |
-| `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f` |
-| `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`) |
+| `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f`; the pair's own in `rtl/pair/` |
+| `views/` | release 1.6's committed LEF and Liberty views of the unit, and the pair's abstract of it, with their generators |
+| `tb/`, `tests/cases/` | the self-checking testbench, the directed cases it replays, and the planted faults (`tests/cases/faults/`); the pair's bench in `tb/pair/` and its cases in `tests/cases/pair/` |
 | `model/` | the Python reference model with its case generator, and the Murphi models |
 | `constraints/` | SDC by mode, generated from `templates/`: release 1.6's `func.sdc`, `shift.sdc`, the flow's own entry and the two-copy top's `top_func.sdc` and `top_shift.sdc`, and the two-lane level's in `hiz_cull_l2/` |
-| `levels/` | each level's make settings, and the two-lane level's lane patch and design description |
+| `levels/` | each level's make settings, the two-lane level's lane patch and design description, and the pair's design description |
 | `setup/` | the script that trims the installed kit to the M7-top stack, and the macro views for power |
 | `flow/` | the layout flow: per-block setup, floorplan, grid, clock and ECO files (`flow/hiz_cull_l2/` sets only what differs from the four-lane block), stage scripts, and the metal-change stage (`flow/metal/`) |
 | `scripts/` | the project's own checks |
