@@ -587,8 +587,11 @@ run is not yet recorded, the last column says so.
        points at the units' signed-off points. The 3% limit holds for the sum of the levels,
        so the pair may add at most 0.22 (VDD) and 0.12 (VSS) points at a unit's feed
        points, which an own check holds.
-     - Not yet recorded: sign-off's ``macros``, ``grid`` and ``ir`` at the first pair with a
-       grid, the abstract's check against the unit's layout, the own IR sum.
+     - Run 033: sign-off's ``macros`` (7 of 7) and ``grid`` (7 of 7) pass at the pair, and
+       ``make unit-abstract-check`` passes and failed on a moved strap pin, a cut obstruction and
+       opened columns. Sign-off's ``ir`` stops at this level (pending, a fault of the command);
+       a trial with the SRAMs' figures left out read 39.0% and 65.1% in the channels, not yet
+       diagnosed, and the own IR sum reads 2.88% at the units' feed points on it.
    * - H2
      - serious
      - The unit's slave answers ERROR when ``haddr[11:6]`` is not 0, so a decoder that passes
@@ -598,9 +601,8 @@ run is not yet recorded, the last column says so.
        once with wrong data.
      - Each unit sees the address with bit 8 cleared. The data-phase select loads in every
        ``hclk`` cycle in which ``ahb_hready`` is high and has no reset.
-     - Not yet recorded: the pair's testbench, every register of both windows, and
-       ``hresetn`` alone with accesses to each unit in each of the first four ``hclk``
-       cycles after its release, at random phases.
+     - The pair's testbench (runs ``ahb``, ``cases`` and ``reset_ahb``, 16 release phases),
+       passing in run 033, and the planted fault ``pair_address_bit8``, caught by the bench.
    * - H3
      - serious
      - The units' readies follow ``CTRL.ENABLE`` and the end of the scrub, but a pair stage
@@ -614,9 +616,8 @@ run is not yet recorded, the last column says so.
        ``alloc_valid`` low. A stage still takes a transfer in the last cycles before its ready
        falls, since the readies follow ``ENABLE`` late, so the drain stops the streams first
        (specification, Dual-unit cluster, Resets and the drain).
-     - Not yet recorded: the pair's testbench, transfers offered while ``ENABLE`` is 0,
-       ``rst_n`` in mid-traffic with ``alloc_ready`` low, a transfer in the first cycle
-       after each reset ends.
+     - The pair's testbench (runs ``enable``, ``reset_core`` and ``reset_both``), passing in
+       run 033, and the planted fault ``pair_ready_one_unit``, caught by the bench.
    * - H4
      - serious
      - With both units R0, the northern unit's primitive pins and the southern unit's
@@ -627,8 +628,9 @@ run is not yet recorded, the last column says so.
      - North and south channels as well. Each channel is sized from its tracks and from the
        bump grid, so that every channel with cells has feed points of both nets or straps
        to them, and the outline is derived from the channels.
-     - Not yet recorded: the first placement with the floorplan check, a global route of
-       the outer pins, the feed rule of the floorplan check.
+     - The floorplan check with the pair's rules (feed points of both nets in every channel,
+       units on the bump grid) on run 033's layout, seen failing with ``u_odd`` moved 8 um;
+       global route of every pin with no overflow, and routing with no violation.
    * - H5
      - minor
      - The two-copy top check times each unit's own ports under the unit's budgets, which
