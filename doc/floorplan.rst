@@ -1300,27 +1300,28 @@ cycles and four fabric cycles.
 First pass
 ~~~~~~~~~~
 
-The level's netlist (2,457 cells, 979 flops) went through every stage to a merged GDS on
-``PNR_THREADS=8`` in about five minutes. The figures are the flow's own, at SS for setup and FF for
-hold:
+The first netlist (2,457 cells, 979 flops) went through every stage to a merged GDS on
+``PNR_THREADS=8`` in about five minutes. Its readies were combinational from the units' readies,
+and they missed at the final stage: ``prim_ready`` by 87.5 ps, ``dep_ready`` by 52.4 ps and
+``dep_ann_ready`` by 15.7 ps at SS. A unit's ready leaves its pin 400 to 475 ps after its clock
+pin, which the unit's own budget allowed with about 200 ps to spare, and the pair adds its gates
+and up to 340 um of channel, however the pins are placed. The readies now come from registers,
+with two-entry stages (specification, Dual-unit cluster).
+
+The second netlist (4,100 cells, 1,521 flops) is the one of run 033. The flow's own figures, at
+SS for setup with the scan paths timed at the core period, and at FF for hold:
 
 ============ ========== ========== ========= ========== ===== =======
 Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow   DRC   Cells
 ============ ========== ========== ========= ========== ===== =======
-Placement    -142.7     -548.4     +5.3      -          -     6,173
-Global route -108.9     -629.7     +3.7      0          -     7,659
-Final        -87.5      -155.7     +10.9     0          0     7,697
+Final        -51.4      -200.6     +10.6     0          0     9,854
 ============ ========== ========== ========= ========== ===== =======
 
-Every failing endpoint of the final layout is a ready that the pair sends out combinationally
-from a unit's ready: ``prim_ready`` from ``u_even`` (-87.5 ps), ``dep_ready`` (-52.4 ps) and
-``dep_ann_ready`` (-15.7 ps). A unit's ready leaves its pin 400 to 475 ps after its clock pin at
-SS, which the unit's own budget of 365 or 455 ps allowed with about 200 ps to spare. The pair
-adds its gates and up to 340 um of channel, more than that spare, however the pins are placed.
-These paths go back to the RTL. The placement figure also holds these paths before the tree,
-with the units' pins ideal.
+Sign-off reads -39.1 ps of setup at func SS on the primitive and depth inputs into the stages,
+within 5% of the period, and +2.6 ps of hold at FF (run 033). The cells take 1,263 um2, and
+with the units 53.9% of the core by sign-off's measure.
 
-``check_layers.py`` found nothing above M7 in the final DEF and GDS (its grid items do not read
-the units' abstract yet), and sign-off's ``macros`` and ``grid`` passed on the final layout
-(``--only macros,grid``). The rest of sign-off, the IR sum of the levels, the flat skew and
-timing of the pair and the grid share on the routed DEF were not run here.
+The pair's RTL is frozen at commit 9a2116d, and the outline above (265.68 x 505.68 um,
+134,349 um2) is the one that the next step locks as a goal. It follows from the channels'
+widths, which the bump grid sets, and not from a utilization aim: two hard units of 34,507 um2
+each and about 1,300 um2 of cells leave the channels mostly empty.
