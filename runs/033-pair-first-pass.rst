@@ -108,6 +108,14 @@ synchronizers, and the same M4.W.3 markers (1,158 in its windows).
 On the second netlist the flow gave, at the final stage, -51.4 ps of setup in its own timing
 (scan paths timed at 833 ps) and +10.6 ps of hold, with no overflow and no router violation.
 
+RTL freeze and outline
+----------------------
+
+The pair's RTL is frozen at commit 9a2116d. Its outline, 265.68 x 505.68 um (134,349 um2), comes
+from the channels that the bump grid sets (floorplan notes, Dual-unit cluster), and the next step
+locks it as a goal. A later RTL change of the pair needs a reason from a report, a review or a
+failing test; the setup misses above may give one.
+
 What was not run
 ----------------
 
