@@ -1484,6 +1484,28 @@
     settle_streams();
   endtask
 
+  // The announce of a tile of the other parity taken in the cycle of the last beat of the
+  // only reload waiting for beats, in both orders: the new tile's beats must reach its own
+  // unit, and one-tile primitives then cull on both tiles.
+  task automatic announce_with_last_beat();
+    logic [12:0] first;
+    logic [12:0] second;
+    for (int parity = 0; parity < 2; parity++) begin
+      first = {6'd60, 7'(100 + 3 * parity)};
+      second = {6'd60, 7'(101 + parity)};
+      push_reload(first, current_epoch, flat_gen(24'h100000), LESS);
+      push_reload(second, current_epoch, flat_gen(24'h100000), LESS);
+      tile_ops[0].with_announce = 1;
+      tile_ops[0].announce = announce_ops.pop_back();
+      settle_streams();
+      push_record(make_primitive(0, LESS, 0, first[6:0], first[12:7], first[6:0], first[12:7],
+                                 32'(24'h800000 * 16), 24'd0, 24'd0, 16'(parity)));
+      push_record(make_primitive(0, LESS, 0, second[6:0], second[12:7], second[6:0], second[12:7],
+                                 32'(24'h800000 * 16), 24'd0, 24'd0, 16'(parity)));
+      settle_streams();
+    end
+  endtask
+
   task automatic send_epoch(logic [3:0] value);
     push_record(make_epoch(value, 123'({rng.next64(), rng.next64()})));
     settle_streams();
@@ -1629,6 +1651,7 @@
     boundary_sweep(56, 34, GREATER, 60);
     window_sweep(10, 10);
     in_flight_sweep();
+    announce_with_last_beat();
     stall_case({6'd20, 7'd80}, {6'd20, 7'd80}, 3);
     stall_case({6'd21, 7'd83}, {6'd21, 7'd83}, 3);
     stall_case({6'd20, 7'd84}, {6'd22, 7'd88}, 2);

@@ -14,6 +14,8 @@
     tile_gen_t gen;
     bit no_last;
     int gap_pct;
+    bit with_announce;        // next announce offered together with the last beat
+    announce_op_t announce;
   } tile_op_t;
 
   typedef struct {
@@ -72,6 +74,17 @@
           dep_valid = 0;
           @(negedge clk);
         end
+        // Both readies are registered, so an offer made while both are seen high is taken at
+        // the next edge and the announce lands in the cycle of the last beat.
+        if (beat == 63 && op.with_announce) begin
+          dep_valid = 0;
+          while (!(dep_ready === 1'b1 && dep_ann_ready === 1'b1) && !abort_streams)
+            @(negedge clk);
+          dep_ann_valid = 1;
+          dep_ann_tile = op.announce.tile;
+          dep_ann_epoch = op.announce.epoch;
+          dep_ann_func = op.announce.func;
+        end
         dep_valid = 1;
         dep_data = tile_beat(op.gen, beat);
         if (op.no_last)
@@ -82,9 +95,16 @@
           @(negedge clk);
         if (abort_streams) begin
           dep_valid = 0;
+          dep_ann_valid = 0;
           break;
         end
         note_beat(dep_last, op.gen, cycle + 1);
+        if (beat == 63 && op.with_announce) begin
+          note_announce(op.announce.tile, op.announce.epoch, op.announce.func, cycle + 1);
+          @(negedge clk);
+          dep_ann_valid = 0;
+          dep_valid = 0;
+        end
       end
     end
     @(negedge clk);
