@@ -215,7 +215,7 @@ step locks as a goal.
 | Cycles per reloaded tile | at most 64 | 64 | 033 |
 | Primitive accepted to allocation request | at most 12 cycles | 11 | 033 |
 | Size of the pair's own logic | 4,000 planned, at most 1.5 times | 4,100 synthesized, 10,112 placed with taps and buffers | 033 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 033 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; 28 of 30 with the bench's new case for the pair's one survivor, five left in the units' RTL | 033; function checks after it |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.1% | 033 |
 | Planted faults caught | every one | 3 of 3 | 033 |
 
