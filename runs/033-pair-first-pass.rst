@@ -108,6 +108,19 @@ synchronizers, and the same M4.W.3 markers (1,158 in its windows).
 On the second netlist the flow gave, at the final stage, -51.4 ps of setup in its own timing
 (scan paths timed at 833 ps) and +10.6 ps of hold, with no overflow and no router violation.
 
+Mutants
+-------
+
+The run's draw caught 27 of 30 and 17 of 20. One survivor lay in the pair's own RTL: the owner
+FIFO's ``owner_single`` stuck at 0, which takes the next owner from a stale entry when the last
+beat of the only waiting tile and a new announce arrive in the same cycle. The bench had no such
+case. Its directed run now offers both on one edge, in both orders of parity, and fails on the
+mutant (its beats reach the unit without the announce, and the depth port stalls); the function
+checks then caught 28 of 30 and 17 of 20 (``--only design,bench,coverage,mutants`` after the
+run). The five survivors left are in the units' RTL: a stale mark in the tracker, a pass-owner
+read in a bank, the slave's write data loaded every cycle (unobservable at compliant AHB ports,
+review row E3), the cull clock gate held open (power only), and the walker's depth-write load.
+
 RTL freeze and outline
 ----------------------
 
