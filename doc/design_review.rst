@@ -637,4 +637,5 @@ run is not yet recorded, the last column says so.
        covers a GPU that carries two separate units, still a released use. The pair's flat
        session cannot give those figures.
      - The two-copy top check stays at both unit levels beside the pair's flat session.
-     - Not yet recorded: ``make top-check`` on release 1.6's views at the end of the job.
+     - ``make top-check`` at ``hiz_cull`` on release 1.6's views passed in both modes at SS, TT
+       and FF, views and flat (run 034).

@@ -234,9 +234,12 @@ Open at the pair (run 033 and `signoff/pending`):
   which a random start reaches before the unit's reset has acted.
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
-- The pair's views, the die goal and the release of all three levels are the next step. The
-  clean-clone rebuild of releases 1.5 to 1.7 to their released DEFs was not repeated here; in
-  the working build the base and changed DEFs came out as released (bf4e450a, 6b8343ba).
+- The pair's views, the die goal and the release of all three levels are the next step.
+
+Releases 1.6 and 1.7 are unchanged by the pair: one clean clone rebuilt release 1.5's base,
+release 1.6's change and the two-lane level to their released DEFs (bf4e450a, 6b8343ba,
+b1f55394), `make signoff` at `hiz_cull` gave SIGNOFF PASS with the committed views proved equal
+to the rebuilt ones, and `make top-check` passed on release 1.6's views (run 034).
 
 ## Using the repository
 
@@ -250,7 +253,7 @@ run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow thro
 with its checks, equivalence and the early run, and the latency stream check. At `hiz_pair` it is
 the pair model's tests and cases, the function checks, the flow through placement with the
 floorplan check, equivalence of the placed netlist and the early run. `.ci/run` on a fresh clone
-of commit 5b1b4f8 with an empty `HOME` passed in 13 minutes 27 seconds for all three levels.
+of commit e40a74c with an empty `HOME` passed in 11 minutes 53 seconds for all three levels.
 The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build the unit's
 layout.
 
