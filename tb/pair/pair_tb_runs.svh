@@ -1513,7 +1513,9 @@
 
   // A reload whose epoch becomes the current epoch plus 2 while its beats wait is discarded,
   // even after its epoch comes round. Two rounds of eight such reloads in each unit, so
-  // that every entry of both trackers holds one.
+  // that every entry of both trackers holds one. When the beats come the epoch has moved on,
+  // so the writer's own compare does not find the reloads late and only the tracker's marks
+  // discard them.
   task automatic stale_hold_case();
     logic [3:0] base;
     tile_op_t held[$];
@@ -1525,6 +1527,9 @@
       held = tile_ops;
       tile_ops.delete();
       depth_held = 1;
+      // Both units must be seen holding every announce before the first EPOCH, or the
+      // discard is judged open in the unit whose STATUS is read last.
+      drain();
       send_epoch(base + 4'd1);
       send_epoch(base + 4'd2);
       send_epoch(base + 4'd3);
@@ -1644,6 +1649,48 @@
     settle_streams();
   endtask
 
+  // The epoch pass of every bank ends on a read of state word 0xFF that needs no write, and
+  // the bank gate closes behind it with pass_own still set. The first lane read after that
+  // must still read its own word. The tiles B of state word 0x00 hold epoch 0, and the tiles
+  // A of word 0xFF hold epoch 1 in the same byte, so a read that returns the pass's last
+  // word would cull B under epoch 1. The pass finishes in all banks of a unit together only
+  // when none of them has a word to clear, so the case starts from a reset.
+  task automatic pass_owner_case();
+    start_pair();
+    send_epoch(4'd0);
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 4; x++) begin
+        push_reload({6'(y), 7'(x)}, 4'd0, flat_gen(24'h333333), LESS);
+        push_reload({6'(62 + y), 7'(112 + x)}, 4'd1, flat_gen(24'hE66666), LESS);
+      end
+    settle_streams();
+    send_epoch(4'd1);
+    wait_pass_idle();
+    idle_cycles(8);
+    push_record(make_primitive(0, LESS, 0, 0, 0, 3, 1, 32'h0800_0000, 24'd0, 24'd0, 16'h5A5A));
+    settle_streams();
+  endtask
+
+  // The direction flags take depth_write from the record that the walker finishes, not from
+  // the record behind it in the queue. A box of four windows in each unit is followed at
+  // once by a record with the other depth_write: first a GREATER depth writer that must
+  // block the LESS test behind it, then a GREATER box without depth_write before a LESS
+  // depth writer, after which LESS tests must still cull.
+  task automatic depth_write_case();
+    for (int y = 4; y < 6; y++)
+      for (int x = 8; x < 12; x++)
+        push_reload({6'(y), 7'(x)}, current_epoch, flat_gen(24'h333333), LESS);
+    settle_streams();
+    push_record(make_primitive(0, GREATER, 1, 16, 8, 23, 11, 32'h0800_0000, 24'd0, 24'd0, 16'd1));
+    push_record(make_primitive(0, LESS, 0, 8, 4, 11, 5, 32'h0800_0000, 24'd0, 24'd0, 16'd2));
+    settle_streams();
+    send_epoch(current_epoch);
+    push_record(make_primitive(0, GREATER, 0, 16, 8, 23, 11, 32'h0800_0000, 24'd0, 24'd0, 16'd3));
+    push_record(make_primitive(0, LESS, 1, 8, 4, 11, 5, 32'h0800_0000, 24'd0, 24'd0, 16'd4));
+    push_record(make_primitive(0, LESS, 0, 8, 4, 11, 5, 32'h0800_0000, 24'd0, 24'd0, 16'd5));
+    settle_streams();
+  endtask
+
   task automatic run_directed();
     start_pair();
     collect_outputs = 1;
@@ -1660,4 +1707,7 @@
     pass_under_stream();
     epoch_wrap_case();
     check_counters("after the directed cases");
+    pass_owner_case();
+    depth_write_case();
+    check_counters("after the pass owner and depth-write cases");
   endtask
