@@ -7,6 +7,9 @@ CHECKS_KIT_MODELS ?= $(KIT_SOURCE)/verilog/stdcell
 CHECKS_MACRO_MODELS := tb/models
 CHECKS_FILE_LIST ?= rtl/hiz_cull.f
 
+# The scan and four-state harnesses instantiate the level's top module.
+CHECKS_TOP ?= $(PNR_DESIGN)
+
 .PHONY: scan-shift four-state pass-stale latency-stream
 
 # SCAN SHIFT
@@ -19,7 +22,7 @@ scan-shift:
 	@test -n "$(SIM)" || { echo "FAIL scan shift: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) --harness tests/scan/scan_shift_tb.sv \
-	  --sim-command "$(call CHECKS_SIM_NETLIST,scan_shift_tb,$(CHECKS_DIR)/scan/cache)" \
+	  --sim-command "$(call CHECKS_SIM_NETLIST,scan_shift_tb,$(CHECKS_DIR)/scan/cache,$(CHECKS_TOP))" \
 	  --work $(CHECKS_DIR)/scan $(SCAN_FLAGS)
 
 # FOUR-STATE RESET
@@ -32,8 +35,8 @@ four-state:
 	  --rtl-models $(wildcard $(CHECKS_MACRO_MODELS)/*.v) tb/kit_cells.sv \
 	  --netlist $(FOUR_STATE_NETLISTS) --kit-models $(CHECKS_KIT_MODELS) --macro-models $(CHECKS_MACRO_MODELS) \
 	  --harness tests/four_state/four_state_tb.sv \
-	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl)" \
-	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist)" \
+	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(CHECKS_DIR)/four_state/cache-rtl,$(CHECKS_TOP))" \
+	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(CHECKS_DIR)/four_state/cache-netlist,$(CHECKS_TOP))" \
 	  --work $(CHECKS_DIR)/four_state --sdc $(CONSTRAINTS_DIR)/func.sdc $(FOUR_STATE_FLAGS)
 
 # STALE PASS OWNER

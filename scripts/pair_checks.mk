@@ -26,8 +26,8 @@ pair-scan-shift:
 	@test -n "$(SIM)" || { echo "FAIL scan shift: SIM is not set, tools/checks.mk needs tools/tools.mk"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --netlist $(PAIR_SCAN_NETLIST) --chains $(PAIR_SCAN_CHAINS) \
 	  --unit-netlist $(PAIR_UNIT_NETLIST) --unit-chains $(PAIR_UNIT_CHAINS) --units $(PAIR_UNITS) \
-	  --kit-models $(PAIR_KIT_MODELS) --macro-models $(PAIR_MACRO_MODELS) --harness tests/pair_scan/pair_scan_shift_tb.sv \
-	  --sim-command "$(call CHECKS_SIM_NETLIST,pair_scan_shift_tb,$(PAIR_CHECKS_DIR)/scan/cache)" \
+	  --kit-models $(PAIR_KIT_MODELS) --macro-models $(PAIR_MACRO_MODELS) --harness tests/scan/scan_shift_tb.sv \
+	  --sim-command "$(call CHECKS_SIM_NETLIST,scan_shift_tb,$(PAIR_CHECKS_DIR)/scan/cache,$(CHECKS_TOP))" \
 	  --work $(PAIR_CHECKS_DIR)/scan $(PAIR_SCAN_FLAGS)
 
 # FOUR-STATE RESET
@@ -43,9 +43,9 @@ pair-four-state: eco-src
 	  --rtl-models $(wildcard $(PAIR_MACRO_MODELS)/*.v) tb/kit_cells.sv \
 	  --netlist $(PAIR_FOUR_STATE_NETLISTS) --unit-netlist $(PAIR_UNIT_NETLIST) \
 	  --kit-models $(PAIR_KIT_MODELS) --macro-models $(PAIR_MACRO_MODELS) \
-	  --harness tests/pair_four_state/pair_four_state_tb.sv \
-	  --rtl-command "$(call CHECKS_SIM_RTL,pair_four_state_tb,$(PAIR_CHECKS_DIR)/four_state/cache-rtl)" \
-	  --netlist-command "$(call CHECKS_SIM_NETLIST,pair_four_state_tb,$(PAIR_CHECKS_DIR)/four_state/cache-netlist)" \
+	  --harness tests/four_state/four_state_tb.sv \
+	  --rtl-command "$(call CHECKS_SIM_RTL,four_state_tb,$(PAIR_CHECKS_DIR)/four_state/cache-rtl,$(CHECKS_TOP))" \
+	  --netlist-command "$(call CHECKS_SIM_NETLIST,four_state_tb,$(PAIR_CHECKS_DIR)/four_state/cache-netlist,$(CHECKS_TOP))" \
 	  --work $(PAIR_CHECKS_DIR)/four_state --sdc $(CONSTRAINTS_DIR)/func.sdc $(PAIR_FOUR_STATE_FLAGS)
 
 # IDLE POWER RATIO

@@ -47,7 +47,8 @@ module four_state_tb;
   // One slave on the bus, so the bus ready is its own.
   assign ahb_hready = ahb_hreadyout;
 
-  hiz_cull dut (.*);
+  // The level's top module comes from the check's settings, since every level has the unit's ports.
+  `HARNESS_TOP dut (.*);
 
   // The core period comes from the functional constraints, by the check script.
   real clk_period_ns;

@@ -25,8 +25,8 @@ module scan_shift_tb;
     hclk = ~hclk;
   end
 
-  // Functional inputs rest at 0.
-  hiz_cull dut (
+  // Functional inputs rest at 0. The level's top module comes from the check's settings.
+  `HARNESS_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
