@@ -170,8 +170,9 @@ module hiz_pair (
   );
 
   // UNITS
-  // The scan chains run through u_even and then u_odd. The layout puts the pair's own flops
-  // of each chain between u_odd and scan_out.
+  // Each scan chain runs through u_odd, then the pair's own flops, which the layout stitches
+  // in, then u_even. A chain thus ends on u_even's scan_out, whose pins face the south edge
+  // beside the scan_out ports, and never on a pair flop far from its port.
   logic [15:0] chain_middle;
 
   hiz_cull u_even (
@@ -207,8 +208,8 @@ module hiz_pair (
     .ahb_hrdata    (even_hrdata),
     .ahb_hresp     (even_hresp),
     .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (chain_middle)
+    .scan_in       (chain_middle),
+    .scan_out      (scan_out)
   );
 
   hiz_cull u_odd (
@@ -244,8 +245,8 @@ module hiz_pair (
     .ahb_hrdata    (odd_hrdata),
     .ahb_hresp     (odd_hresp),
     .scan_en       (scan_en),
-    .scan_in       (chain_middle),
-    .scan_out      (scan_out)
+    .scan_in       (scan_in),
+    .scan_out      (chain_middle)
   );
 
 endmodule

@@ -31,45 +31,95 @@ module pair_reload (
   output logic              beat_last
 );
 
-  // ANNOUNCE STAGE
-  // dep_ann_ready is a register that sees both units' readies a cycle late, so the pair can
-  // accept one announce in the cycle in which a unit stops. The skid entry holds it. The
-  // head entry drives both units and is offered only to its owner, x[0] of the tile.
-  logic        ann_accept;
-  logic        ann_valid;
-  logic        ann_take;
-  logic        ann_head_free;
-  logic        ann_head_load;
-  logic        ann_skid_valid;
-  logic        ann_skid_load;
-  logic        ann_skid_next;
-  logic [12:0] ann_skid_tile;
-  logic [3:0]  ann_skid_epoch;
-  logic [2:0]  ann_skid_func;
+  // CAPTURE REGISTERS
+  // The port's inputs reach only these flops, which load on every edge of the free-running
+  // clock, so that they can stand by the pins without a gate ahead of them. Only the depth of
+  // each sample is kept. The units do not read stencil, so its bits reach them as 0.
+  logic              ann_capture_valid;
+  logic [12:0]       ann_capture_tile;
+  logic [3:0]        ann_capture_epoch;
+  logic [2:0]        ann_capture_func;
+  logic              beat_capture_valid;
+  logic [15:0][23:0] beat_capture_depth;
+  logic              beat_capture_last;
 
-  assign ann_accept = dep_ann_valid & dep_ann_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ann_capture_valid <= 1'b0;
+      beat_capture_valid <= 1'b0;
+    end else begin
+      ann_capture_valid <= dep_ann_valid & dep_ann_ready;
+      beat_capture_valid <= dep_valid & dep_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ann_capture_tile <= dep_ann_tile;
+    ann_capture_epoch <= dep_ann_epoch;
+    ann_capture_func <= dep_ann_func;
+    for (int i = 0; i < 16; i++) begin
+      beat_capture_depth[i] <= dep_data[32 * i +: 24];
+    end
+    beat_capture_last <= dep_last;
+  end
+
+  // ANNOUNCE STAGE
+  // dep_ann_ready is a register that sees both units' readies a cycle late, and an announce
+  // accepted at the port reaches the stage a cycle after that, so two can be on their way
+  // when a unit stops. The head entry drives both units and is offered only to its owner,
+  // x[0] of the tile, and two skid entries hold the announces behind it. The ready is set
+  // only when the stage holds at most two announces after the edge, counting one that the
+  // port may have accepted at that edge.
+  logic       ann_valid;
+  logic       ann_take;
+  logic       ann_head_free;
+  logic       ann_head_load;
+  logic [1:0] ann_skid_count;
+  logic [1:0] ann_skid_next;
+  logic       ann_skid_any;
+  logic       ann_skid_read;                // the older skid entry
+  logic       ann_skid_write;
+  logic       ann_skid_push;
+  logic       ann_skid_pop;
+
   assign ann_take = ann_valid & (ann_tile[0] ? odd_ann_ready : even_ann_ready);
   assign ann_head_free = ~ann_valid | ann_take;
-  assign ann_head_load = ann_head_free & (ann_skid_valid | ann_accept);
-  assign ann_skid_load = ann_accept & (ann_skid_valid | ~ann_head_free);
-  assign ann_skid_next = ann_skid_valid ? (~ann_head_free | ann_accept) : (ann_accept & ~ann_head_free);
+  assign ann_skid_any = ann_skid_count != 2'd0;
+  assign ann_skid_write = ann_skid_read ^ ann_skid_count[0];
+  assign ann_head_load = ann_head_free & (ann_skid_any | ann_capture_valid);
+  assign ann_skid_push = ann_capture_valid & (ann_skid_any | ~ann_head_free);
+  assign ann_skid_pop = ann_head_free & ann_skid_any;
+  assign ann_skid_next = ann_skid_count + {1'b0, ann_skid_push} - {1'b0, ann_skid_pop};
   assign even_ann_valid = ann_valid & ~ann_tile[0];
   assign odd_ann_valid = ann_valid & ann_tile[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ann_valid <= 1'b0;
-      ann_skid_valid <= 1'b0;
+      ann_skid_count <= 2'd0;
+      ann_skid_read <= 1'b0;
       dep_ann_ready <= 1'b0;
     end else begin
-      ann_valid <= ~ann_head_free | ann_skid_valid | ann_accept;
-      ann_skid_valid <= ann_skid_next;
-      dep_ann_ready <= ~ann_skid_next & even_ann_ready & odd_ann_ready;
+      ann_valid <= ~ann_head_free | ann_skid_any | ann_capture_valid;
+      ann_skid_count <= ann_skid_next;
+      ann_skid_read <= ann_skid_read ^ ann_skid_pop;
+      dep_ann_ready <= even_ann_ready & odd_ann_ready
+                       & (dep_ann_ready ? (ann_skid_next == 2'd0) : (ann_skid_next != 2'd2));
     end
   end
 
-  logic ann_head_clk;
-  logic ann_skid_clk;
+  logic        ann_head_clk;
+  logic [1:0]  ann_skid_clk;
+  logic [1:0]  ann_skid_load;
+  logic [12:0] ann_skid_tile_0;
+  logic [3:0]  ann_skid_epoch_0;
+  logic [2:0]  ann_skid_func_0;
+  logic [12:0] ann_skid_tile_1;
+  logic [3:0]  ann_skid_epoch_1;
+  logic [2:0]  ann_skid_func_1;
+  logic [12:0] ann_skid_tile;
+  logic [3:0]  ann_skid_epoch;
+  logic [2:0]  ann_skid_func;
 
   clock_gate u_ann_gate (
     .clk         (clk),
@@ -78,34 +128,55 @@ module pair_reload (
     .gated_clk   (ann_head_clk)
   );
 
-  clock_gate u_ann_skid_gate (
+  assign ann_skid_load[0] = ann_skid_push & ~ann_skid_write;
+  assign ann_skid_load[1] = ann_skid_push & ann_skid_write;
+
+  clock_gate u_ann_skid_gate_0 (
     .clk         (clk),
-    .enable      (ann_skid_load),
+    .enable      (ann_skid_load[0]),
     .test_enable (scan_en),
-    .gated_clk   (ann_skid_clk)
+    .gated_clk   (ann_skid_clk[0])
   );
 
+  clock_gate u_ann_skid_gate_1 (
+    .clk         (clk),
+    .enable      (ann_skid_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (ann_skid_clk[1])
+  );
+
+  assign ann_skid_tile = ann_skid_read ? ann_skid_tile_1 : ann_skid_tile_0;
+  assign ann_skid_epoch = ann_skid_read ? ann_skid_epoch_1 : ann_skid_epoch_0;
+  assign ann_skid_func = ann_skid_read ? ann_skid_func_1 : ann_skid_func_0;
+
   always_ff @(posedge ann_head_clk) begin
-    ann_tile <= ann_skid_valid ? ann_skid_tile : dep_ann_tile;
-    ann_epoch <= ann_skid_valid ? ann_skid_epoch : dep_ann_epoch;
-    ann_func <= ann_skid_valid ? ann_skid_func : dep_ann_func;
+    ann_tile <= ann_skid_any ? ann_skid_tile : ann_capture_tile;
+    ann_epoch <= ann_skid_any ? ann_skid_epoch : ann_capture_epoch;
+    ann_func <= ann_skid_any ? ann_skid_func : ann_capture_func;
   end
 
-  always_ff @(posedge ann_skid_clk) begin
-    ann_skid_tile <= dep_ann_tile;
-    ann_skid_epoch <= dep_ann_epoch;
-    ann_skid_func <= dep_ann_func;
+  always_ff @(posedge ann_skid_clk[0]) begin
+    ann_skid_tile_0 <= ann_capture_tile;
+    ann_skid_epoch_0 <= ann_capture_epoch;
+    ann_skid_func_0 <= ann_capture_func;
+  end
+
+  always_ff @(posedge ann_skid_clk[1]) begin
+    ann_skid_tile_1 <= ann_capture_tile;
+    ann_skid_epoch_1 <= ann_capture_epoch;
+    ann_skid_func_1 <= ann_capture_func;
   end
 
   // OWNER FIFO
-  // One entry for every announce accepted here whose 64th beat has not been accepted yet:
-  // each waits in the announce stage or is held by its unit, which holds at most 16. The
-  // pair accepts only after a cycle in which both units were ready, so with at most 15
-  // each, and in that cycle at most one of them took an announce from the stage, which then
-  // held at most one. After the accepting edge the units and the stage hold at most
-  // 15 + 16 + 1 + 1 = 33. The head is kept in a register of its own, and the fill is told by
-  // the indexes and an empty flag, so that the late push and pop only select.
-  localparam int OWNER_DEPTH = 33;
+  // One entry for every announce that has left the capture register and whose 64th beat has
+  // not left the beat capture register: each waits in the announce stage or is held by its
+  // unit, which holds at most 16. An announce pushed at an edge was accepted at the edge
+  // before, for which the ready was set two edges before the push, after a cycle in which
+  // both units were ready (at most 15 each). At that edge at most one unit took the stage's
+  // head, and the stage then held at most two, counting the one accepted at that edge. With
+  // the push that is at most 15 + 16 + 2 + 1 = 34. The head is kept in a register of its own,
+  // and the fill is told by the indexes and an empty flag.
+  localparam int OWNER_DEPTH = 34;
 
   logic [OWNER_DEPTH-1:0] owner_entry;
   logic [5:0]  write_index;
@@ -120,17 +191,19 @@ module pair_reload (
   logic        head_owner;
   logic        next_owner;
   logic        owner_after;                 // the head's owner after this edge
+  logic        filled_after;                // the FIFO holds a tile after this edge
 
   assign write_step = (write_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : write_index + 6'd1;
   assign next_step = (next_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : next_index + 6'd1;
-  assign owner_push = ann_accept;
+  assign owner_push = ann_capture_valid;
   assign owner_single = ~owner_empty & (write_index == next_index);
   assign owner_full = ~owner_empty & (write_step == next_index);
-  // Indexes above 32 never occur. The read is 0 there rather than free, so that the
+  // Indexes above 33 never occur. The read is 0 there rather than free, so that the
   // netlist and the RTL agree in every state.
   assign next_owner = (next_index < 6'(OWNER_DEPTH)) & owner_entry[next_index];
-  assign owner_after = owner_pop ? (owner_single ? dep_ann_tile[0] : next_owner)
-                                 : (owner_empty ? dep_ann_tile[0] : head_owner);
+  assign owner_after = owner_pop ? (owner_single ? ann_capture_tile[0] : next_owner)
+                                 : (owner_empty ? ann_capture_tile[0] : head_owner);
+  assign filled_after = owner_push | (owner_pop ? ~owner_single : ~owner_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,15 +217,13 @@ module pair_reload (
       if (owner_pop) begin
         next_index <= next_step;
       end
-      owner_empty <= ~owner_push & (owner_pop ? owner_single : owner_empty);
+      owner_empty <= ~filled_after;
     end
   end
 
-  // The free entry at write_index is written whenever dep_ann_ready is high, so that
-  // dep_ann_valid reaches only the indexes, the empty flag and a gate.
   always_ff @(posedge clk) begin
-    if (dep_ann_ready) begin
-      owner_entry[write_index] <= dep_ann_tile[0];
+    if (owner_push) begin
+      owner_entry[write_index] <= ann_capture_tile[0];
     end
   end
 
@@ -161,65 +232,89 @@ module pair_reload (
   end
 
   // BEAT STAGE
-  // dep_ready is a register: the FIFO holds a tile after this edge, and the unit that owns
-  // it was ready in this cycle. Beats are counted here as the unit counts them. dep_last is
-  // passed on and does not end a tile. Each entry keeps the owner it was accepted for.
-  logic        beat_accept;
-  logic        beat_valid;
-  logic        beat_owner;
-  logic        beat_take;
-  logic        beat_head_free;
-  logic        beat_head_load;
-  logic        beat_skid_valid;
-  logic        beat_skid_load;
-  logic        beat_skid_next;
-  logic        beat_skid_last;
-  logic        beat_skid_owner;
-  logic [5:0]  beat_count;
+  // Beats are counted as they leave the capture register, as the unit counts them, and each
+  // takes the owner at the FIFO's head then. dep_last is passed on and does not end a tile.
+  // The head entry is offered only to its owner, and two skid entries hold the beats behind
+  // it, each with the owner it was taken for.
+  logic       beat_valid;
+  logic       beat_owner;
+  logic       beat_take;
+  logic       beat_head_free;
+  logic       beat_head_load;
+  logic [1:0] beat_skid_count;
+  logic [1:0] beat_skid_next;
+  logic       beat_skid_any;
+  logic       beat_skid_read;               // the older skid entry
+  logic       beat_skid_write;
+  logic       beat_skid_push;
+  logic       beat_skid_pop;
+  logic [5:0] beat_count;
+  logic [5:0] count_after;
 
-  assign beat_accept = dep_valid & dep_ready;
-  assign owner_pop = beat_accept & (beat_count == 6'd63);
+  assign owner_pop = beat_capture_valid & (beat_count == 6'd63);
+  assign count_after = beat_count + {5'd0, beat_capture_valid};
   assign beat_take = beat_valid & (beat_owner ? odd_beat_ready : even_beat_ready);
   assign beat_head_free = ~beat_valid | beat_take;
-  assign beat_head_load = beat_head_free & (beat_skid_valid | beat_accept);
-  assign beat_skid_load = beat_accept & (beat_skid_valid | ~beat_head_free);
-  assign beat_skid_next = beat_skid_valid ? (~beat_head_free | beat_accept) : (beat_accept & ~beat_head_free);
+  assign beat_skid_any = beat_skid_count != 2'd0;
+  assign beat_skid_write = beat_skid_read ^ beat_skid_count[0];
+  assign beat_head_load = beat_head_free & (beat_skid_any | beat_capture_valid);
+  assign beat_skid_push = beat_capture_valid & (beat_skid_any | ~beat_head_free);
+  assign beat_skid_pop = beat_head_free & beat_skid_any;
+  assign beat_skid_next = beat_skid_count + {1'b0, beat_skid_push} - {1'b0, beat_skid_pop};
   assign even_beat_valid = beat_valid & ~beat_owner;
   assign odd_beat_valid = beat_valid & beat_owner;
 
-  // The unit that owns the head after this edge was ready in this cycle, with the late
-  // inputs nearest the register.
-  logic ready_for_push;
-  logic ready_after_pop;
-  logic ready_after_hold;
+  // dep_ready is set when the tile of the next beat is in the FIFO after this edge and its
+  // unit was ready in this cycle. dep_valid does not reach the ready, so while the ready is
+  // high the port may have taken a beat at this edge. If that beat would be the 64th, the
+  // next one may be the same tile's 64th or the next tile's first, so the next tile must be
+  // known and both units ready. A cycle without the ready settles which, so a unit that is not
+  // ready costs a cycle there and no more.
+  logic owner_ready;
+  logic next_known;
+  logic tile_may_end;
+  logic room;
 
-  assign ready_for_push = owner_push & (dep_ann_tile[0] ? odd_beat_ready : even_beat_ready);
-  assign ready_after_pop = owner_single ? ready_for_push : (next_owner ? odd_beat_ready : even_beat_ready);
-  assign ready_after_hold = owner_empty ? ready_for_push : (head_owner ? odd_beat_ready : even_beat_ready);
+  assign owner_ready = owner_after ? odd_beat_ready : even_beat_ready;
+  assign next_known = ~owner_empty & (~owner_single | owner_push);
+  assign tile_may_end = dep_ready & (count_after == 6'd63);
+  assign room = dep_ready ? (beat_skid_next == 2'd0) : (beat_skid_next != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_skid_valid <= 1'b0;
+      beat_skid_count <= 2'd0;
+      beat_skid_read <= 1'b0;
       beat_count <= 6'd0;
       dep_ready <= 1'b0;
     end else begin
-      beat_valid <= ~beat_head_free | beat_skid_valid | beat_accept;
-      beat_skid_valid <= beat_skid_next;
-      if (beat_accept) begin
-        beat_count <= beat_count + 6'd1;
+      beat_valid <= ~beat_head_free | beat_skid_any | beat_capture_valid;
+      beat_skid_count <= beat_skid_next;
+      beat_skid_read <= beat_skid_read ^ beat_skid_pop;
+      beat_count <= count_after;
+      if (tile_may_end) begin
+        dep_ready <= room & next_known & even_beat_ready & odd_beat_ready;
+      end else begin
+        dep_ready <= room & filled_after & owner_ready;
       end
-      dep_ready <= ~beat_skid_next & (owner_pop ? ready_after_pop : ready_after_hold);
     end
   end
 
-  // Both registers have explicit gates that open only on a load, so dep_valid drives gate
-  // enables only. Only the depth of each sample is kept. The units do not read stencil, so
-  // its bits reach them as 0.
+  // The head and each skid entry have explicit gates that open only on a load, since
+  // synthesis gives no clock gate to an enable made from the units' readies.
   logic              beat_head_clk;
-  logic              beat_skid_clk;
+  logic [1:0]        beat_skid_clk;
+  logic [1:0]        beat_skid_load;
   logic [15:0][23:0] beat_depth;
+  logic [15:0][23:0] beat_skid_depth_0;
+  logic              beat_skid_last_0;
+  logic              beat_skid_owner_0;
+  logic [15:0][23:0] beat_skid_depth_1;
+  logic              beat_skid_last_1;
+  logic              beat_skid_owner_1;
   logic [15:0][23:0] beat_skid_depth;
+  logic              beat_skid_last;
+  logic              beat_skid_owner;
 
   clock_gate u_beat_gate (
     .clk         (clk),
@@ -228,27 +323,43 @@ module pair_reload (
     .gated_clk   (beat_head_clk)
   );
 
-  clock_gate u_beat_skid_gate (
+  assign beat_skid_load[0] = beat_skid_push & ~beat_skid_write;
+  assign beat_skid_load[1] = beat_skid_push & beat_skid_write;
+
+  clock_gate u_beat_skid_gate_0 (
     .clk         (clk),
-    .enable      (beat_skid_load),
+    .enable      (beat_skid_load[0]),
     .test_enable (scan_en),
-    .gated_clk   (beat_skid_clk)
+    .gated_clk   (beat_skid_clk[0])
   );
 
-  always_ff @(posedge beat_skid_clk) begin
-    for (int i = 0; i < 16; i++) begin
-      beat_skid_depth[i] <= dep_data[32 * i +: 24];
-    end
-    beat_skid_last <= dep_last;
-    beat_skid_owner <= head_owner;
+  clock_gate u_beat_skid_gate_1 (
+    .clk         (clk),
+    .enable      (beat_skid_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (beat_skid_clk[1])
+  );
+
+  always_ff @(posedge beat_skid_clk[0]) begin
+    beat_skid_depth_0 <= beat_capture_depth;
+    beat_skid_last_0 <= beat_capture_last;
+    beat_skid_owner_0 <= head_owner;
   end
 
+  always_ff @(posedge beat_skid_clk[1]) begin
+    beat_skid_depth_1 <= beat_capture_depth;
+    beat_skid_last_1 <= beat_capture_last;
+    beat_skid_owner_1 <= head_owner;
+  end
+
+  assign beat_skid_depth = beat_skid_read ? beat_skid_depth_1 : beat_skid_depth_0;
+  assign beat_skid_last = beat_skid_read ? beat_skid_last_1 : beat_skid_last_0;
+  assign beat_skid_owner = beat_skid_read ? beat_skid_owner_1 : beat_skid_owner_0;
+
   always_ff @(posedge beat_head_clk) begin
-    for (int i = 0; i < 16; i++) begin
-      beat_depth[i] <= beat_skid_valid ? beat_skid_depth[i] : dep_data[32 * i +: 24];
-    end
-    beat_last <= beat_skid_valid ? beat_skid_last : dep_last;
-    beat_owner <= beat_skid_valid ? beat_skid_owner : head_owner;
+    beat_depth <= beat_skid_any ? beat_skid_depth : beat_capture_depth;
+    beat_last <= beat_skid_any ? beat_skid_last : beat_capture_last;
+    beat_owner <= beat_skid_any ? beat_skid_owner : head_owner;
   end
 
   always_comb begin
@@ -258,17 +369,16 @@ module pair_reload (
     end
   end
 
-  // The checks of state alone wait for a transfer, so that a random start before the reset
-  // has acted does not trip them.
+  // The checks wait for a transfer, so that a random start before the reset has acted does
+  // not trip them.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(owner_push & !owner_pop & owner_full));
-      assert (!(owner_pop & owner_empty));
-      assert (!(ann_accept & owner_full));
-      assert (!(ann_accept & ann_skid_valid & !ann_head_free));
-      assert (!(beat_accept & beat_skid_valid & !beat_head_free));
-      assert (!(ann_accept & ann_skid_valid & !ann_valid));
-      assert (!(beat_accept & beat_skid_valid & !beat_valid));
+      assert (!(beat_capture_valid & owner_empty));
+      assert (!(ann_skid_push & !ann_skid_pop & (ann_skid_count == 2'd2)));
+      assert (!(beat_skid_push & !beat_skid_pop & (beat_skid_count == 2'd2)));
+      assert (!(ann_capture_valid & ann_skid_any & !ann_valid));
+      assert (!(beat_capture_valid & beat_skid_any & !beat_valid));
     end
   end
 
