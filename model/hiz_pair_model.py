@@ -34,12 +34,12 @@ LAST_PAIR_OFFSET = 0x1FF
 # FIGURES AT THE PAIR'S PORTS
 LANES = 8
 UNIT_LATENCY_CYCLES = 9
-PAIR_STAGES = 2               # broadcast stage ahead of the units, output register behind
+PAIR_STAGES = 3               # capture register and broadcast stage ahead, output register behind
 LATENCY_CYCLES = UNIT_LATENCY_CYCLES + PAIR_STAGES
 LATENCY_LIMIT = 12
 BEATS_PER_TILE = 64
 UNIT_IN_FLIGHT = 16
-OWNER_FIFO_DEPTH = 2 * UNIT_IN_FLIGHT + 1
+OWNER_FIFO_DEPTH = 2 * UNIT_IN_FLIGHT + 2
 
 
 class JoinError(AssertionError):

@@ -271,7 +271,7 @@ def test_in_flight_alternatives_go_to_the_steered_unit():
 
 def test_figures():
     assert LANES == 8
-    assert LATENCY_CYCLES == 11 <= LATENCY_LIMIT
+    assert LATENCY_CYCLES == 12 <= LATENCY_LIMIT
 
 
 def test_core_reset_loses_announced_reloads():
