@@ -604,11 +604,17 @@ column, with these differences. A GPU top takes the pair or two separate units, 
 * Each record leaves once, in order, with the OR of both units' masks, so the mask covers
   both parities. A command leaves with a mask of 0, and a box over 8 x 8 tiles or a malformed
   box with every bit set.
-* A record leaves the pair 11 cycles after it is accepted, with no reload pending and no
-  backpressure, and a tile is tested at least one cycle after acceptance and at least nine
-  cycles before the record leaves. A reload is written at most 17 cycles after its last beat
+* A record leaves the pair 12 cycles after it is accepted, with no reload pending and no
+  backpressure, and a tile is tested at least two cycles after acceptance and at least nine
+  cycles before the record leaves. A reload is written at most 18 cycles after its last beat
   is accepted. Where a reload and a test meet on one tile, the outcomes of Reload against
   cull hold with these bounds.
+* Each port of the pair registers what it accepts and passes it to a stage of three entries
+  a cycle later. The pair accepts an announce only while at most 18 reloads of each unit
+  wait for their last beat (16 in the unit and two in the pair), takes at most three beats of a
+  tile before its unit has taken the tile's announce, and may hold off ``dep_ready`` for one
+  cycle at the end of a tile when the next tile's announce has just arrived or a unit is not
+  ready.
 * ``STATUS``, ``ERROR`` and the counters are each unit's own: a malformed box sets
   ``ERROR.BBOX`` in both units, and a reload sets ``ERROR.FOREIGN``, ``LAST`` or ``STALE``
   only in the unit that took it.

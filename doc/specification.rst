@@ -908,15 +908,23 @@ unit's columns, so the two masks no longer cover the box. Software must not do t
 Primitive records
 ~~~~~~~~~~~~~~~~~
 
-A broadcast stage holds up to two records. The pair's ``prim_ready`` comes from a register
-that is set after a clock edge when both units' ``prim_ready`` were high in the cycle before
-it and the stage holds at most one record after it. It is therefore low from reset until both
-units have scrubbed and been enabled, and while either unit's ``CTRL.ENABLE`` is clear, one
-cycle later than the units' own. Each unit takes the records of the stage in order, from the
-cycle after the pair accepts each one, and a record leaves the stage once both units have
-taken it. A unit's ready can fall in a cycle in which the pair's is still high, and the
-second entry holds the record that the pair takes then. With both units ready, one record a
-cycle passes and the stage holds one.
+Every record that the pair accepts goes first into a capture register by the primitive
+pins, which loads ``prim_data`` on every edge and has only its valid flag reset, and from
+there into a broadcast stage of three entries: a head entry that drives both units and two
+skid entries behind it. The pair's ``prim_ready`` comes from a register. It is set after a
+clock edge when both units' ``prim_ready`` were high in the cycle before it and the stage
+holds at most two records after the edge, counting a record that the port may have accepted
+at that edge. ``prim_valid`` does not reach the ready, so the stage may hold one record after
+an edge at which ``prim_ready`` was high, and two after one at which it was low. The ready is
+therefore low from reset until both units have scrubbed and been enabled, and while either
+unit's ``CTRL.ENABLE`` is clear, one cycle later than the units' own.
+
+Each unit takes the records of the stage in order, from the second cycle after the pair
+accepts each one, and a record leaves the stage once both units have taken it. When a unit
+stops, the pair's ready is still high for a cycle, and the record in the capture register and
+the one accepted in that cycle both still reach the stage, so the stage needs its three
+entries. With both units ready, one record a cycle passes, with one record in the capture
+register and one in the head entry.
 
 Each unit answers every record with one output record, in order, with the bits of the
 other unit's columns at 0. The join takes the two output records of one primitive in the
@@ -932,36 +940,54 @@ An assertion in the join holds that the two records (bits 127:0) are equal.
 Reloads
 ~~~~~~~
 
-An announce stage holds up to two announces, each with its owner, ``dep_ann_tile[0]``
-(``x[0]`` of the global tile, 0 for ``u_even``). The pair's ``dep_ann_ready`` is registered
-from the AND of both units' ``dep_ann_ready`` and the stage's room, as for records, since a
-ready may not depend on the announce that the L2 offers in the same cycle. An announce
-therefore waits while either unit has 16 reloads in flight. Only the owner is offered each
-announce, in order.
+Announces and beats also pass capture registers by the depth pins first, which load on every
+edge, and then stages of three entries, as records do. The announce stage keeps each
+announce with its owner, ``dep_ann_tile[0]`` (``x[0]`` of the global tile, 0 for
+``u_even``). The pair's ``dep_ann_ready`` is registered from the AND of both units'
+``dep_ann_ready`` and the stage's room, by the rule for records, since a ready may not depend
+on the announce that the L2 offers in the same cycle. An announce therefore waits while
+either unit has 16 reloads in flight. Only the owner is offered each announce, in order.
 
-A FIFO of owner bits keeps the order of announces accepted at the pair whose 64 beats the
-pair has not yet taken. The pair counts beats itself, as the unit does: the 64th beat
-after an announce ends its tile whatever ``dep_last`` says, and ``dep_last`` is passed to
-the unit, which checks it. A beat stage holds up to two beats (the 384 depth bits,
-``dep_last`` and the owner each was taken for). The units never read the stencil bytes, so
-the pair does not register them and drives the units' stencil pins with 0, and the pair's
-stencil inputs are unread, as they are at the unit. The pair's ``dep_ready`` is registered:
-it is set after an edge when the FIFO is not empty after it, the unit that then owns the
-head was ready in the cycle before it, and the beat stage holds at most one beat after it.
-Both units see the same data, and only the owner is offered the beat. The pair can
-therefore take up to two beats of a tile before its unit holds the tile's announce, and an
-announce that arrives while its unit has 16 reloads in flight waits in the pair's stage.
+A FIFO of owner bits keeps the order of the announces that have left the capture register and
+whose 64th beat has not yet left the beat capture register. It is pushed one edge after an
+announce is accepted and popped one edge after a tile's 64th beat is accepted, so that no
+port input reaches it. The pair counts beats itself as they leave the capture register, as
+the unit does: the 64th beat after an announce ends its tile whatever ``dep_last`` says, and
+``dep_last`` is passed to the unit, which checks it. Each beat takes the owner at the FIFO's
+head as it leaves the capture register. A beat entry holds the 384 depth bits, ``dep_last``
+and that owner. The units never read the stencil bytes, so the pair does not register them
+and drives the units' stencil pins with 0, and the pair's stencil inputs are unread, as they
+are at the unit. Both units see the same data, and only the owner is offered the beat.
 
-The owner FIFO has 33 entries. An entry is an announce whose 64th beat the pair has not
-taken, and it lies either in the announce stage or in its unit, which holds at most 16. The
-pair accepts an announce only after a cycle in which both units were ready, so each held at
-most 15, and at most one of them took the stage's head in that cycle. After the accepting
-edge that is at most 15 + 16 + 1 + 1 = 33. An assertion holds that the FIFO never
-overflows or underflows, and a 32-entry FIFO was seen to overflow in a test.
+The pair's ``dep_ready`` is registered. It is set after an edge when the tile of the next beat
+is in the FIFO after that edge, the unit that owns it was ready in the cycle before, and the
+beat stage has room by the rule for records. ``dep_valid`` does not reach the ready, so while
+the ready is high the pair does not know whether a beat was accepted at that edge. When such
+a beat would be its tile's 64th, the next beat is either that tile's last or the next tile's
+first, and the ready is then set only if the next tile is already in the FIFO and both units
+were ready. A cycle without the ready settles which tile comes next, so this costs at most
+one cycle at the end of a tile, and none while both units are ready and the next announce
+has arrived. The pair can take up to three beats of a tile before its unit holds the tile's
+announce, and it takes the fourth only after the unit has taken the first. An announce that
+arrives while its unit has 16 reloads in flight waits in the pair's stage.
+
+The owner FIFO has 34 entries, which we derive as follows:
+
+* An entry lies either in the announce stage or in its unit, which holds at most 16, since
+  the unit keeps a reload until after its 64th beat, which passes the pair's pop first.
+* An announce pushed at an edge was accepted at the edge before, so the ready that let it in
+  was set two edges before the push, after a cycle in which both units were ready and so held
+  at most 15 each.
+* At that edge at most one unit took the stage's head, and the stage held at most two
+  announces after it, counting the one accepted at that edge.
+* After the push that is at most 15 + 16 + 2 + 1 = 34.
+
+An assertion holds that the FIFO never overflows and that no beat leaves the capture
+register while the FIFO is empty.
 
 Beats of consecutive tiles of different owners follow each other without a gap, as long
-as the next tile's announce has reached its unit, so one tile is reloaded every 64 cycles
-on the one depth port.
+as the next tile's announce has reached its unit and both units are ready as the tile ends,
+so one tile is reloaded every 64 cycles on the one depth port.
 
 Cycle by cycle
 ~~~~~~~~~~~~~~
@@ -975,21 +1001,25 @@ pending and no backpressure:
    * - Cycle
      - Where
    * - 0
-     - accepted at the pair's port into the broadcast stage
+     - accepted at the pair's port into the capture register
    * - 1
+     - in the broadcast stage's head entry
+   * - 2
      - accepted by both units (the unit's cycle 0)
-   * - 10
-     - both units' ``alloc_valid`` (the unit's latency of 9); the join takes both records
    * - 11
+     - both units' ``alloc_valid`` (the unit's latency of 9); the join takes both records
+   * - 12
      - the pair's ``alloc_valid`` from its output register
 
-The pair's latency is therefore 11 cycles against the limit of 12. With alloc_ready held
+The pair's latency is therefore 12 cycles, exactly the limit. With alloc_ready held
 high, one record a cycle passes, so a stream of primitives that each cover 2 x 2 own tiles
 of both units (a 4 x 2 global box in distinct banks) gives eight tile tests a cycle, four
-in each unit. The pair has eight lanes, and ``PARAMS.LANES`` reads 4 in each unit.
+in each unit. The pair has eight lanes, and ``PARAMS.LANES`` reads 4 in each unit. A beat
+likewise reaches its unit two cycles after the pair accepts it, and beats of consecutive tiles
+pass one a cycle, so the reload keeps one tile every 64 cycles.
 
-A tile is tested at least one cycle after the pair accepts its record and at least nine
-cycles before the record leaves the pair, and a reload is written at most 17 cycles after
+A tile is tested at least two cycles after the pair accepts its record and at least nine
+cycles before the record leaves the pair, and a reload is written at most 18 cycles after
 the pair accepts its last beat. Where a reload and a test meet on one tile, the outcomes
 and the window in which either may show are those of the interface specification
 (Reload against cull), with these bounds.
@@ -997,8 +1027,8 @@ and the window in which either may show are those of the interface specification
 Resets and the drain
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` and ``hresetn`` go to both units. The pair's broadcast, announce and beat stages,
-owner FIFO, beat count and join reset synchronously from the pair's own two-flop
+``rst_n`` and ``hresetn`` go to both units. The valid flags of the pair's capture registers,
+its broadcast, announce and beat stages, owner FIFO, beat count and join reset synchronously from the pair's own two-flop
 synchronizer of ``rst_n``, so ``rst_n`` loses what the pair holds, as it loses what the
 units hold. The pair's only ``hclk`` register, the data-phase select, loads ``haddr[8]``
 in every ``hclk`` cycle in which ``ahb_hready`` is high and has no reset, because the unit's
@@ -1040,18 +1070,47 @@ AHB inputs and outputs pass through the decoder and the response mux, each withi
 through the unit's view. No path runs from one pair
 port to another in one cycle.
 
+Each depth and primitive input goes straight to the D pin of a capture flop, and each valid
+input through one gate with the ready and the reset. The capture flops load on every edge of
+the pair's clock without a gate and stand by their pins, and the stages' muxes, clock gates
+and the owner FIFO lie behind them. The port budgets count from the pair's registers, which
+the tree reaches about 560 ps after the clock port at SS, with OCV on both clocks. On the first
+pass the inputs fed the stages directly, and the hold delay that the stages' gated and deeper
+clock branches needed at FF, the input mux and the gate enables' early clock took the setup
+budget (-39.1 ps at SS).
+
 Scan has the unit's 16 chains. Chain ``i`` enters at ``scan_in[i]``, runs through
-``u_even``'s chain ``i`` and then ``u_odd``'s, and ends in the pair's own flops of that
-chain before ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, so no
-chain crosses a clock.
+``u_odd``'s chain ``i``, then the pair's own flops of that chain, then ``u_even``'s, and ends
+on ``u_even``'s ``scan_out[i]`` pin, which faces the south edge beside ``scan_out[i]``. On the
+first pass the chains ended on the pair's own flops, and one of them lay 160 um from its
+port (-20.8 ps against the output budget at SS). Chains 0 to 14 are on ``clk`` and chain 15
+on ``hclk``, so no chain crosses a clock.
 
 Size
 ~~~~
 
-The pair's own logic is the broadcast stage (260 flops with its two entries and flags), the
-announce stage (43), the owner FIFO with its indexes and head (47), the beat stage with the
-beat count (781), the join's output buffer (387), the reset synchronizer (2) and the
-data-phase select (1), 1,521 flops. Synthesis gave 4,100 cells besides the two units, before
-the layout adds its port and repair buffers, against 4,000 planned in the locked limits and
-at most 6,000 that sign-off's size check allows. The first synthesis, with combinational
-readies and stages of one entry, gave 2,484 cells and 979 flops.
+The pair's own logic has 2,598 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+   * - Broadcast stage with its capture register, three entries and flags
+     - 519
+   * - Announce stage with its capture register
+     - 86
+   * - Owner FIFO with its indexes and head
+     - 48
+   * - Beat stage with its capture register and the beat count
+     - 1,555
+   * - Join's output buffer
+     - 387
+   * - Reset synchronizer and data-phase select
+     - 3
+
+Synthesis gave 5,788 cells besides the two units, before the layout adds its port and repair
+buffers, against 4,000 planned in the locked limits and at most 6,000 that sign-off's size
+check allows. The capture registers and the third entry of each stage added 1,077 flops and
+1,688 cells to the 1,521 flops and 4,100 cells of run 033. The first synthesis, with
+combinational readies and stages of one entry, gave 2,484 cells and 979 flops.
