@@ -51,11 +51,11 @@ unit-abstract-check:
 
 # IR SUM
 # The 3% IR limit holds for the sum of the levels, since their drops add. The pair's drop at each
-# unit's feed points, from the pair's sign-off run, is added to the unit's own worst drop, from the
-# unit's whole sign-off run in the same build.
-IR_SUM_PAIR_RUN ?= build/hiz_pair/signoff/full
+# unit's supply pins, from the voltage files of the pair's sign-off run (make signoff), is added to
+# the unit's own worst drop per rail, from the unit's whole sign-off run in the same build.
+IR_SUM_PAIR_RUN ?= $(BUILD)/signoff/full
 IR_SUM_UNIT_REPORT ?= build/signoff/full/report.json
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --pair-run $(IR_SUM_PAIR_RUN) --unit-report $(IR_SUM_UNIT_REPORT) \
-	  --unit-feeds signoff/power.toml --limits signoff/hiz_pair.limits.toml
+	  --limits signoff/hiz_pair.limits.toml --power VDD --ground VSS --units $(LEVEL_UNITS)
