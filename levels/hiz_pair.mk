@@ -48,4 +48,4 @@ LEVEL_UNITS := u_even u_odd
 
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI := model-pair ci-function ci-flow ci-equiv ci-early
-LEVEL_CHECKS := pair-checks unit-abstract-check flat-timing pair-skew pair-clock-slew
+LEVEL_CHECKS := pair-checks unit-abstract-check flat-timing pair-skew pair-clock-slew ir-sum
