@@ -259,7 +259,7 @@
 
   localparam int WORKLOAD_RELOADS = 40;
   localparam int RATE_WINDOW_CYCLES = 1000;
-  localparam int LATENCY_SPECIFIED = 11;
+  localparam int LATENCY_SPECIFIED = 12;
 
   task automatic read_lanes(output int lanes);
     logic [31:0] params;

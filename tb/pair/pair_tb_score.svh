@@ -4,12 +4,12 @@
 
   // Edges are the pair's. A unit takes a record, an announce or a beat at least one edge
   // after the pair, a tile is tested at least one edge after the pair takes its record and
-  // at least nine before the record leaves the pair, and a reload is written at most 17
+  // at least nine before the record leaves the pair, and a reload is written at most 18
   // edges after the pair takes its last beat.
   localparam int TEST_BEFORE_LEAVING = 9;
-  localparam int WRITE_AFTER_LAST_BEAT = 17;
+  localparam int WRITE_AFTER_LAST_BEAT = 18;
   localparam int STALE_MARGIN = 2;
-  localparam int ANNOUNCE_STAGE = 2;    // announces the pair may hold beside a unit's 16
+  localparam int ANNOUNCE_STAGE = 3;    // announces the pair may hold beside a unit's 16
 
   typedef struct {
     logic [12:0] tile;
@@ -187,9 +187,9 @@
       reloads[beats_for].gen = gen;
       reloads[beats_for].summary = tile_summary(gen);
     end
-    // The pair takes a beat only when its beat stage holds at most one beat, so the unit took
-    // the first beat, and with it the announce, by the time the pair takes the third.
-    if (beat_count == 2 && reloads[beats_for].in_unit_by > at)
+    // The pair takes a beat only when its beat stage will hold at most two beats, so the unit
+    // took the first beat, and with it the announce, by the time the pair takes the fourth.
+    if (beat_count == 3 && reloads[beats_for].in_unit_by > at)
       reloads[beats_for].in_unit_by = at;
     if (last != (beat_count == 63))
       expected_errors[unit] |= ERR_LAST;
