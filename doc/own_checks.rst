@@ -17,7 +17,9 @@ Scan shift
 The layout swaps every flop for its SDFH twin and stitches 16 chains by location, chains 0 to
 14 on ``clk`` and chain 15 on ``hclk``. SDFH has a QN output only, so every stage inverts.
 ``scripts/scan_shift.py`` runs the stitched netlist in the simulator with the kit's cell models
-and the macros' models (``tests/scan/scan_shift_tb.sv``):
+and the macros' models (``tests/scan/scan_shift_tb.sv``). The harness instantiates the level's
+top module, which make passes as a setting (``CHECKS_TOP``, the layout's design by default), so
+every level runs the same harness:
 
 * both resets for 40 cycles, then ``scan_en`` high with both clocks at 100 MHz in phase;
 * each chain is fed its own pattern of four runs, each 8 bits longer than the longest chain:
@@ -59,14 +61,20 @@ netlists this fails as it should:
    5619 flops shift on the chains, the netlist has 5620 scan flops
    FAIL scan shift: 16 chains, 5620 scan flops, longest chain 371, 2 faults
 
+Once the harness took its top module as a setting, we ran the check again on release 1.6's
+changed layout (``build/eco/pnr/final.v``). It passed with 16 chains, 5,639 scan flops and a
+longest chain of 373, and with ``--break`` it failed on chain 14 (372 stages against 373) and
+on the flop count.
+
 Four-state reset
 ----------------
 
 ``scripts/four_state.py`` runs ``tests/four_state/four_state_tb.sv`` in the simulator in four
-states, on the RTL and on netlists. Every flop, latch and memory starts unknown. Both clocks
-run at their functional periods (``hclk`` at 2.5 ns and 0.37 ns late). The core period is read
-from the level's functional constraints (833 or 909 ps), and the check fails if they give ``clk``
-no period.
+states, on the RTL and on netlists. The harness takes the level's top module from
+``CHECKS_TOP``, as the scan harness does. Every flop, latch and memory starts unknown. Both
+clocks run at their functional periods (``hclk`` at 2.5 ns and 0.37 ns late). The core period
+is read from the level's functional constraints (833 or 909 ps), and the check fails if they
+give ``clk`` no period.
 Both resets are held low from time 0 for exactly the specification's minimum of 25 ns. Every valid and
 select input is low, ``alloc_ready`` is high and every data input, ``scan_in`` included, is
 unknown. ``ahb_hready`` is tied to ``ahb_hreadyout`` as on a bus with one slave.
@@ -108,6 +116,9 @@ With ``--break`` the script copies the RTL and removes the reset of the slave's 
 
    unknown ahb_hreadyout=x at 25.000 ns (release)
    FAIL four-state reset: 1 fault, 2668 samples of 6 control outputs after 25 ns of both resets (rtl_broken)
+
+With the top module as a setting, the patched RTL and its synthesized netlist again gave no
+unknown sample in 2,668 each, and the copy without the reset failed as above.
 
 Idle power ratio
 ----------------
@@ -426,13 +437,15 @@ LEVEL=hiz_pair checks`` therefore runs the pair's own list in place of the unit'
 (``scripts/pair_checks.mk``, ``flow/pair.mk``, ``flow/views.mk``). Each reads both units as
 release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
 
-* Scan shift: the pair's routed netlist with both units' routed netlists. Each chain runs
-  through ``u_even``'s chain of its number, then ``u_odd``'s, then the pair's own flops, and its
-  length and polarity must equal the sum of the three chain reports. A copy with one SI moved in
-  the pair's netlist failed (chain 10 read 808 against 809).
+* Scan shift: the pair's routed netlist with both units' routed netlists, in the unit's harness
+  with ``hiz_pair`` as its top. Each chain runs through one chain of each unit and the pair's
+  own flops, and its length and polarity must equal the sum of the three chain reports. A copy
+  with one SI moved in the pair's netlist failed (chain 10 read 808 against 809 on the first
+  layout, chain 7 846 against 847 on run 033's).
 * Four-state reset: the pair's RTL with the units' RTL, the pair's synthesized netlist and its
-  routed netlist, each with the units' routed netlists. A copy whose join lost the reset of its
-  output valid failed on ``alloc_valid``.
+  routed netlist, each with the units' routed netlists, in the unit's harness with ``hiz_pair``
+  as its top. A copy whose join lost the reset of its output valid failed on ``alloc_valid``,
+  and one whose units' slaves lost the reset of their ready failed on ``ahb_hreadyout``.
 * Idle ratio: the pair bench's idle and workload runs on the routed pair and both units, each with
   its own SPEF under its instance, at TT. It failed with the workload run given as the idle run,
   with a run that gives no power window, and with a unit SPEF missing.
@@ -457,6 +470,10 @@ release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
 * IR sum of the levels: the pair's drop at each unit's feed points, from the pair's sign-off run,
   added to the unit's own worst drop per rail from its run, against 3%. It failed on a pair drop
   of 0.3% at an unfed point and on a missing rail.
+
+``make LEVEL=hiz_pair pair-scan-shift`` and ``pair-four-state`` run those two checks alone. The
+bad copies come from ``PAIR_SCAN_FLAGS=--break`` and from ``PAIR_FOUR_STATE_FLAGS`` set to
+``--break --break-file pair_join.sv`` (or ``ahb_slave.sv``).
 
 Results on the layout of run 033 (final DEF sha256 d541ca66), estimates where they rest on the
 SRAMs' typical-only views:
@@ -493,9 +510,10 @@ Running
 Target                     Runs on                                Variables
 ========================== ====================================== ==========================================
 ``make scan-shift``        ``build/pnr/place.v``                  ``SCAN_NETLIST``, ``SCAN_CHAINS``,
-                                                                  ``SCAN_FLAGS=--break``
+                                                                  ``SCAN_FLAGS=--break``, ``CHECKS_TOP``
 ``make four-state``        the RTL and ``build/synth/hiz_cull.v`` ``FOUR_STATE_NETLISTS``,
-                                                                  ``FOUR_STATE_FLAGS=--break``
+                                                                  ``FOUR_STATE_FLAGS=--break``,
+                                                                  ``CHECKS_TOP``
 ``make pass-stale``        the RTL                                none
 ``make latency-stream``    the RTL at ``LEVEL=hiz_cull_l2``       ``LATENCY_FLAGS=--interval=1``,
                                                                   ``LATENCY_LIMITS``
