@@ -1197,9 +1197,10 @@ Layer      Width    Pitch    Placement                                        Tr
 M1         0.018    0.27     rails on every channel row
 M6         0.288    3.78     in the channels, VDD on a VDD rail, VSS 1.89 um  24.3%
                              above, as in the unit
-M7         0.640    8.00     the units' strap pitch and offset, read from     19.9%
+M7         0.640    8.00     the units' strap pitch and offset, read from     20.5%
                              the abstract, through every channel and drawn
-                             over each unit's 45 regular straps
+                             over each unit's 45 regular straps, with
+                             0.160 um straps at five row ends
 ========== ======== ======== ================================================ ===========
 
 The abstract leaves M7 open over each unit strap and over its column on to the unit's edge
@@ -1210,6 +1211,35 @@ line with it at each open end (44 of 46 VDD and 42 of 44 VSS ends a unit). Sign-
 ``macros`` and ``grid`` checks then find every unit supply pin on the grid and both nets in one
 piece, where the released abstract, with M7 closed over the whole unit, left both units cut off.
 The stacks into M1 take the same 8 nm M2 end caps as the unit's (Power grid).
+
+Two details of the unit's grid (Power grid) are needed in the channels too, and the first
+sign-off of the pair's IR drop (``--only power,ir`` on run 033's layout) showed why:
+
+* A rail under an M6 strap of its own net takes no stack from the M7 straps, only the grid
+  builder's single stack up into the M6 strap at the middle of its row piece. The middle, south
+  and north channel rows run the whole core, so cells up to 100 um from that stack drew through
+  M1 alone. The VDD rail at y 270.81 um carried 42 uA from its one stack at x 132.84 um to the
+  cells near x 33 um and read 39.0%, and the VSS rail at y 469.26 um carried 249 uA to the
+  broadcast stage and read 65.1%. Each such stack is now copied to every M7 strap of its net
+  that crosses the rail (232 stacks a net).
+* With that fixed, a clock root buffer at the east end of the middle channel, 5.6 um from the
+  nearest VSS strap, read 3.41% of VSS. Every row end without a strap of a net within 3 um now
+  gets a narrow strap of that net: VDD at the west core edge, VSS at both core edges and beside
+  both sides of the units.
+
+On the same netlist the rebuilt layout reads 1.60% (VDD, the reload stage's clock root buffer)
+and 1.40% (VSS), with no router violation, and the floorplan and layer checks pass with M7 at
+20.5%.
+
+Sign-off counts each unit with its own run's 72.57 mW, 103.7 mA a rail at 0.7 V, and draws it
+all at one node of the unit's supply pin. That node is joined to each drawn-over strap at the
+strap's node nearest the unit's middle row (y 133.67 um in ``u_even``, 373.67 um in ``u_odd``),
+0.47 um from the unit's middle feed row. The five VDD feed points of that row therefore carry
+19.73 mA each, and the four VSS points 24.41 mA, through one 0.64 um length of strap, and the
+pin node reads 7.9 mV (1.13%) and 9.8 mV (1.40%). The 1.40% above is that node. The unit's cells
+draw along every row from all 45 of its points, as its own run counts them, so this is the
+solver's lumped model of the unit and not a drop of the pair's grid. The narrow row-end straps
+of the unit are not drawn over, and carry no current in the solver.
 
 The feed points continue the units' own. ``scripts/feed_points.py`` takes ``u_even``'s origin
 and the unit's first feed point from ``signoff/power.toml``, fails if the other unit lies off

@@ -467,9 +467,18 @@ release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
   the top of a layout, so at the pair the enclosures of the unit's grid vias on the SRAMs' M4
   pins read as M4.W.3, which the unit's own run judges with the pins in place. The check holds
   every such marker of the pair's run to those pins. A marker moved off them failed.
-* IR sum of the levels: the pair's drop at each unit's feed points, from the pair's sign-off run,
-  added to the unit's own worst drop per rail from its run, against 3%. It failed on a pair drop
-  of 0.3% at an unfed point and on a missing rail.
+* IR sum of the levels: the pair's drop at each unit's supply pin node, read from the voltage
+  files of the pair's sign-off run at the unit's instance, added to the unit's own worst drop
+  per rail from the unit's whole run, against 3%. Sign-off joins that node to every strap that
+  the pair draws over the unit, so the straps count at both levels and the sum is an upper
+  bound. The pair's own cells are left to sign-off's ``ir``. The check reads
+  ``build/hiz_pair/signoff/full``, which ``make signoff`` writes (``IR_SUM_PAIR_RUN`` points
+  elsewhere), and fails on a missing file, section or pin and on a line that it cannot read.
+  With ``u_even``'s VDD feed point at (93.2, 133.2) um left out of the pair's feed file, the
+  pair's term for that unit rose from 1.13% to 1.39% (4.18% in all). Leaving out ``u_odd``'s
+  VSS point at (73.2, 293.2) um, away from the unit's middle feed row, moved its term by 0.0003%,
+  since sign-off draws a unit's whole current at that row (floorplan notes, Dual-unit cluster).
+  The check therefore catches a missing feed point of that row only.
 
 ``make LEVEL=hiz_pair pair-scan-shift`` and ``pair-four-state`` run those two checks alone. The
 bad copies come from ``PAIR_SCAN_FLAGS=--break`` and from ``PAIR_FOUR_STATE_FLAGS`` set to
@@ -493,8 +502,9 @@ Flat timing                     FAIL, setup -39.4 ps at func SS on the primitive
 Flat skew                       PASS, clk 59.6 ps (SS) and 55.4 ps (FF), hclk 25.2 and 35.2 ps
 Clock-path slew                 FAIL, 62.7 ps at SS against 60 ps, four pins of the pair's own tree
 DRC markers on SRAM pins        PASS, all 1,504 markers on the SRAMs' M4 pins
-IR sum                          cannot run on sign-off's output (its ir check stops, pending
-                                row); on the trial run it reads 2.88% (VSS, both units)
+IR sum                          FAIL, 3.92% (VDD) and 4.28% (VSS): the unit's 2.78% and 2.88%
+                                and the pair's 1.13% and 1.40% at the units' pin nodes, from
+                                sign-off's power and ir alone on this layout (pending row)
 =============================== =================================================================
 
 The flat sessions also show what the views leave out: ``hresetn`` into ``u_odd``'s AHB reset
