@@ -57,22 +57,20 @@ module hiz_pair (
   logic         even_prim_ready;
   logic         odd_prim_valid;
   logic         odd_prim_ready;
-  logic [127:0] even_prim_data;
-  logic [127:0] odd_prim_data;
+  logic [127:0] unit_prim_data;
 
   pair_broadcast u_broadcast (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .prim_valid  (prim_valid),
-    .prim_ready  (prim_ready),
-    .prim_data   (prim_data),
-    .even_valid  (even_prim_valid),
-    .even_ready  (even_prim_ready),
-    .odd_valid   (odd_prim_valid),
-    .odd_ready   (odd_prim_ready),
-    .even_record (even_prim_data),
-    .odd_record  (odd_prim_data)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .prim_valid (prim_valid),
+    .prim_ready (prim_ready),
+    .prim_data  (prim_data),
+    .even_valid (even_prim_valid),
+    .even_ready (even_prim_ready),
+    .odd_valid  (odd_prim_valid),
+    .odd_ready  (odd_prim_ready),
+    .record     (unit_prim_data)
   );
 
   // RELOAD STEERING
@@ -193,7 +191,7 @@ module hiz_pair (
     .dep_last      (unit_dep_last),
     .prim_valid    (even_prim_valid),
     .prim_ready    (even_prim_ready),
-    .prim_data     (even_prim_data),
+    .prim_data     (unit_prim_data),
     .alloc_valid   (even_alloc_valid),
     .alloc_ready   (even_alloc_ready),
     .alloc_data    (even_alloc_data),
@@ -230,7 +228,7 @@ module hiz_pair (
     .dep_last      (unit_dep_last),
     .prim_valid    (odd_prim_valid),
     .prim_ready    (odd_prim_ready),
-    .prim_data     (odd_prim_data),
+    .prim_data     (unit_prim_data),
     .alloc_valid   (odd_alloc_valid),
     .alloc_ready   (odd_alloc_ready),
     .alloc_data    (odd_alloc_data),

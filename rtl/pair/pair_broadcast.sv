@@ -14,8 +14,7 @@ module pair_broadcast (
   input  logic         even_ready,
   output logic         odd_valid,
   input  logic         odd_ready,
-  output logic [127:0] even_record,
-  output logic [127:0] odd_record
+  output logic [127:0] record
 );
 
   // CAPTURE REGISTER
@@ -84,30 +83,19 @@ module pair_broadcast (
 
   // RECORD REGISTERS
   // Synthesis gives no clock gate to an enable made from the units' outputs, so the head and
-  // each skid entry have explicit gates that open only on a load. The head is held once for
-  // each unit, with a gate of its own, so that each copy stands by its unit's pins: the units'
-  // primitive pins lie 240 um apart, and one copy between them left the far unit's inputs
-  // 34 ps short at SS.
-  logic         even_head_clk;
-  logic         odd_head_clk;
+  // each skid entry have explicit gates that open only on a load.
+  logic         head_clk;
   logic [1:0]   skid_clk;
   logic [1:0]   skid_load;
   logic [127:0] skid_record_0;
   logic [127:0] skid_record_1;
   logic [127:0] skid_record;
 
-  clock_gate u_even_record_gate (
+  clock_gate u_record_gate (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
-    .gated_clk   (even_head_clk)
-  );
-
-  clock_gate u_odd_record_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (odd_head_clk)
+    .gated_clk   (head_clk)
   );
 
   assign skid_load[0] = skid_push & ~skid_write;
@@ -129,12 +117,8 @@ module pair_broadcast (
 
   assign skid_record = skid_read ? skid_record_1 : skid_record_0;
 
-  always_ff @(posedge even_head_clk) begin
-    even_record <= skid_any ? skid_record : capture_record;
-  end
-
-  always_ff @(posedge odd_head_clk) begin
-    odd_record <= skid_any ? skid_record : capture_record;
+  always_ff @(posedge head_clk) begin
+    record <= skid_any ? skid_record : capture_record;
   end
 
   always_ff @(posedge skid_clk[0]) begin
