@@ -394,8 +394,18 @@ module hiz_cull #(
   assign units_idle = !(ingest_busy | reduce_busy | writer_busy | queue_busy | walker_unit_busy | retire_busy
                       | pass_busy | scrub);
 
+  // The check waits until the synchronized core reset has been seen asserted, because a random
+  // start state can show it released before it has acted. The flag starts from its declaration.
+  logic core_reset_seen = 1'b0;             // simulation only
+
   always @(posedge clk) begin
-    if (core_rst_n && !scan_en) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && core_reset_seen && !scan_en) begin
       assert (!(units_idle & bank_enable));
     end
   end

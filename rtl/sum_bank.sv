@@ -121,10 +121,21 @@ module sum_bank (
     end
   end
 
+  // Assertions wait until the synchronized reset has been seen asserted at an edge, because a
+  // random start state can show rst_n released before the reset has acted. The flag takes its
+  // first value from its declaration, not from a reset, since the random starts include all ones.
+  logic reset_seen = 1'b0;                  // simulation only
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A lane read always has the state macro to itself, because every other owner of the port
   // holds the walker a cycle ahead.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!rd_valid | (state_ce & !state_we & (state_addr == rd_entry[9:2])));
     end
   end

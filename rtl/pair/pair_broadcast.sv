@@ -129,10 +129,19 @@ module pair_broadcast (
     skid_record_1 <= capture_record;
   end
 
-  // The order check waits for a transfer, so that a random start before the reset has acted
-  // does not trip it.
+  // The order check waits for a transfer, and for the synchronized reset to have been seen
+  // asserted, so that a random start before the reset has acted does not trip it. The flag
+  // starts from its declaration, since the random starts include all ones.
+  logic reset_seen = 1'b0;                  // simulation only
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(skid_push & !skid_pop & (skid_count == 2'd2)));
       assert (!(capture_valid & skid_any & !even_valid & !odd_valid));
     end

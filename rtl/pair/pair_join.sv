@@ -93,8 +93,18 @@ module pair_join (
     skid_data <= joined;
   end
 
+  // The checks wait until the synchronized reset has been seen asserted, so that a random start
+  // before the reset has acted does not trip them. The flag starts from its declaration.
+  logic reset_seen = 1'b0;                  // simulation only
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!take | (even_data[127:0] == odd_data[127:0]));
       assert (!(take & skid_valid & !load));
     end

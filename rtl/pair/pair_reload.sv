@@ -369,10 +369,19 @@ module pair_reload (
     end
   end
 
-  // The checks wait for a transfer, so that a random start before the reset has acted does
-  // not trip them.
+  // The checks wait until the synchronized reset has been seen asserted, so that a random start
+  // before the reset has acted does not trip them. The flag starts from its declaration, since
+  // the random starts include all ones.
+  logic reset_seen = 1'b0;                  // simulation only
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(owner_push & !owner_pop & owner_full));
       assert (!(beat_capture_valid & owner_empty));
       assert (!(ann_skid_push & !ann_skid_pop & (ann_skid_count == 2'd2)));
