@@ -286,7 +286,7 @@ def check_pins(checks, design):
 
 
 # SCAN
-def check_scan(checks, design, masters, head=None):
+def check_scan(checks, design, masters, head=None, end=None):
     pin_net = {}
     net_pins = {}
     for net, connections in design.nets.items():
@@ -316,9 +316,14 @@ def check_scan(checks, design, masters, head=None):
                     found.append(("PIN", pin))
                 elif instance != "PIN" and pin == pin_name and SCAN_FLOP.match(design.components[instance].master):
                     found.append((instance, pin))
+                elif end and instance != "PIN" and (instance, pin) in end_pins:
+                    found.append((instance, pin))
                 elif instance != "PIN" and pin == "A" and is_buffer(instance):
                     stack.append(pin_net.get((instance, "Y")))
         return [item for item in found if item[0] != "PIN" or item[1].startswith("scan_out")]
+
+    # A chain ends at its scan_out port, or where the level says (a unit's scan_in pin).
+    end_pins = {end(chain): chain for chain in SCAN_CHAINS} if end else {}
 
     def clock_of(instance):
         net = pin_net.get((instance, "CLK"))
@@ -357,9 +362,10 @@ def check_scan(checks, design, masters, head=None):
                 problems.append(f"chain {chain} branches or breaks after {len(members)} flops")
                 break
             instance, pin = current[0]
-            if instance == "PIN":
-                if pin != f"scan_out[{chain}]":
-                    problems.append(f"chain {chain} ends at {pin}")
+            if instance == "PIN" or (instance, pin) in end_pins:
+                expected = end(chain) if end else ("PIN", f"scan_out[{chain}]")
+                if (instance, pin) != expected:
+                    problems.append(f"chain {chain} ends at {instance}/{pin}")
                 break
             if instance in members or len(members) > len(flops):
                 problems.append(f"chain {chain} loops")
@@ -699,8 +705,9 @@ def pair_feeds(checks, design, masters, settings, units, boxes, core, power_path
                   f"outer rows and columns {design.um(margin):g} to {design.um(margin + pitch):g} um inside the core")
 
 
-def pair_scan_head(chain, pin_net):
-    return pin_net.get(("u_odd", f"scan_out[{chain}]"), f"u_odd/scan_out[{chain}]")
+# Each chain runs from its scan_in port through the pair's own flops, then u_odd and u_even.
+def pair_scan_end(chain):
+    return ("u_odd", f"scan_in[{chain}]")
 
 
 def tech_rules(path):
@@ -764,7 +771,7 @@ def main():
             units, boxes = pair_units(checks, design, masters, core)
             check_halos(checks, design, masters, boxes, settings)
             check_pins(checks, design)
-            check_scan(checks, design, masters, pair_scan_head)
+            check_scan(checks, design, masters, end=pair_scan_end)
             check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
             check_grid(checks, design, boxes, rules)
             check_feeds(checks, design, args.power)

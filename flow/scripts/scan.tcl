@@ -77,31 +77,71 @@ proc scan_fix_tail {chain} {
   return [linsert $chain end $tail]
 }
 
-# With scan_tail_near_port set, the flop of chain INDEX nearest its scan_out port moves to the end,
-# because that port also carries the last flop's output in functional mode, within the port's
-# budget. A level whose chains end far from their flops sets it.
-proc scan_near_tail {chain index} {
-  global scan_tail_near_port
-  if {![info exists scan_tail_near_port] || !$scan_tail_near_port} {
-    return $chain
+# A flop whose output already reaches the chain's end instance through repeaters cannot end the
+# chain there, since the unit's timing model would see two of its pins switch as one.
+proc scan_feeds_end_instance {flop} {
+  global scan_chain_end
+  if {![info exists scan_chain_end]} {
+    return 0
   }
-  set box [[lindex [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest 0
-  set best ""
-  set position 0
-  foreach flop $chain {
-    lassign [scan_centre $flop] x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $position
+  set instance [lindex $scan_chain_end 0]
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
     }
-    incr position
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$inst getName] eq $instance && ![scan_is_chain_end $iterm]} {
+        return 1
+      }
+      if {[scan_is_repeater $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
   }
-  set tail [lindex $chain $nearest]
-  return [linsert [lreplace $chain $nearest $nearest] end $tail]
+  return 0
+}
+
+# With scan_tail_near_port set, each chain of a clock ends on the flop of that clock nearest the
+# chain's end, taken out before the flops are dealt to the chains, because a scan_out port also
+# carries the last flop's output in functional mode, within the port's budget. A level whose
+# chains end far from most of their flops sets it. Returns the tails of chains FIRST onwards and
+# the flops left.
+proc scan_pick_tails {flops count first} {
+  global scan_tail_near_port sync_first_stage
+  if {![info exists scan_tail_near_port] || !$scan_tail_near_port} {
+    return [list [lrepeat $count {}] $flops]
+  }
+  set tails {}
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lassign [scan_end_point $index] end_x end_y
+    set best ""
+    set nearest -1
+    set position 0
+    foreach flop $flops {
+      if {![regexp $sync_first_stage [$flop getName]] && ![scan_feeds_end_instance $flop]} {
+        lassign [scan_centre $flop] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $position
+        }
+      }
+      incr position
+    }
+    if {$nearest < 0} {
+      flow_fail "no flop can end chain $index"
+    }
+    lappend tails [lindex $flops $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+  }
+  return [list $tails $flops]
 }
 
 # STITCH
@@ -164,6 +204,41 @@ proc scan_chain_start {index} {
   return $iterm
 }
 
+# Where chain INDEX ends: its scan_out port, or with scan_chain_end {INSTANCE PIN} that instance's
+# pin of the chain's bit, such as a hardened unit's scan_in that the chain passes last.
+proc scan_chain_end {index} {
+  global scan_chain_end
+  set block [ord::get_db_block]
+  if {![info exists scan_chain_end]} {
+    return [$block findBTerm "scan_out\[$index\]"]
+  }
+  lassign $scan_chain_end instance pin
+  set iterm [[$block findInst $instance] findITerm "$pin\[$index\]"]
+  if {$iterm eq "NULL"} {
+    flow_fail "no pin $instance/$pin\[$index\] to end chain $index"
+  }
+  return $iterm
+}
+
+proc scan_is_chain_end {iterm} {
+  global scan_chain_end
+  if {![info exists scan_chain_end]} {
+    return 0
+  }
+  lassign $scan_chain_end instance pin
+  expr {[[$iterm getInst] getName] eq $instance && [string match "$pin\\\[*" [[$iterm getMTerm] getName]]}
+}
+
+proc scan_end_point {index} {
+  set end [scan_chain_end $index]
+  if {[string match *dbBTerm $end]} {
+    set box [[lindex [$end getBPins] 0] getBBox]
+  } else {
+    set box [$end getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc scan_stitch {} {
   global scan_clock_chains scan_chains out_dir
   set block [ord::get_db_block]
@@ -188,8 +263,9 @@ proc scan_stitch {} {
       dict set seen [$inst getName] $clock
       lappend flops $inst
     }
-    foreach chain [scan_stripes $flops $count] {
-      lappend chains [scan_fix_tail [scan_near_tail $chain [llength $chains]]]
+    lassign [scan_pick_tails $flops $count [llength $chains]] tails flops
+    foreach chain [scan_stripes $flops $count] tail $tails {
+      lappend chains [scan_fix_tail [concat $chain $tail]]
       lappend clocks $clock
     }
   }
@@ -211,10 +287,10 @@ proc scan_stitch {} {
       [$flop findITerm SI] connect $net
       set net [scan_output_net $flop]
     }
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $net
+    set end [scan_chain_end $index]
+    set old [$end getNet]
+    $end disconnect
+    $end connect $net
     scan_sweep $old
     puts $report "$index\t$clock\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     incr index
@@ -306,6 +382,8 @@ proc scan_next {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} [[$inst getMaster] getName]]} {
         lappend found $inst
+      } elseif {[scan_is_chain_end $iterm]} {
+        lappend found $iterm
       } elseif {[scan_is_repeater $inst]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -377,6 +455,13 @@ proc scan_drop_dead_repeaters {net} {
     odb::dbNet_destroy $net
     set net $input
   }
+}
+
+proc scan_pin_name {pin} {
+  if {[string match *dbBTerm $pin]} {
+    return [$pin getName]
+  }
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
 proc scan_centre {inst} {
@@ -500,8 +585,8 @@ proc scan_restitch {} {
       lappend flops $next
       set next [scan_next [scan_output_net $next]]
     }
-    if {[$next getName] ne "scan_out\[$index\]"} {
-      flow_fail "chain $index ends at [$next getName]"
+    if {[scan_pin_name $next] ne [scan_pin_name [scan_chain_end $index]]} {
+      flow_fail "chain $index ends at [scan_pin_name $next]"
     }
     lappend heads [$head getName]
     lappend tails [scan_tail_pin $next]
@@ -513,8 +598,9 @@ proc scan_restitch {} {
   set first 0
   foreach {clock count} $scan_clock_chains {
     set flops [concat {*}[lrange $old $first [expr {$first + $count - 1}]]]
-    foreach chain [scan_deal_leaves $flops $count] {
-      lappend new [scan_fix_tail [scan_near_tail [scan_serpentine $chain] [llength $new]]]
+    lassign [scan_pick_tails $flops $count [llength $new]] last_flops flops
+    foreach chain [scan_deal_leaves $flops $count] last $last_flops {
+      lappend new [scan_fix_tail [concat [scan_serpentine $chain] $last]]
     }
     incr first $count
   }
