@@ -50,6 +50,129 @@ foreach inst [$block getInsts] {
 }
 puts "gated nets given a leaf buffer: $untreed"
 
+# ONE-LOAD BUFFERS ON THEIR CHANNEL'S MIDDLE
+# The builder bisects the whole die, units included, so the branches to the stages at the north
+# and east edges are strings of buffers with one load each, and it puts each buffer beside its
+# load. In run 033 one such buffer drove 115 um of the north channel, and its load saw 62.7 ps of
+# slew at SS. Each one-load buffer moves to the middle of the shortest channel path between its
+# driver and its load, in two passes, which evens the wires along a string without a new buffer.
+set die [$block getDieArea]
+set grid_step 4.0
+set grid_columns [expr {int(ceil([$die dx] / double($dbu) / $grid_step))}]
+set grid_rows [expr {int(ceil([$die dy] / double($dbu) / $grid_step))}]
+set grid_open {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {($column + 0.5) * $grid_step * $dbu}]
+    set y [expr {($row + 0.5) * $grid_step * $dbu}]
+    set open 1
+    foreach unit {u_even u_odd} {
+      set box [[$block findInst $unit] getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set open 0
+      }
+    }
+    lappend grid_open $open
+  }
+}
+
+proc grid_cell {inst} {
+  global grid_step grid_columns grid_rows dbu
+  set box [$inst getBBox]
+  set column [expr {min($grid_columns - 1, int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $grid_step))}]
+  set row [expr {min($grid_rows - 1, int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $grid_step))}]
+  expr {$row * $grid_columns + $column}
+}
+
+proc grid_distances {start} {
+  global grid_columns grid_rows grid_open
+  set distance [lrepeat [expr {$grid_columns * $grid_rows}] -1]
+  lset distance $start 0
+  set front [list $start]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      set row [expr {$cell / $grid_columns}]
+      set column [expr {$cell % $grid_columns}]
+      set step [expr {[lindex $distance $cell] + 1}]
+      foreach {dr dc} {0 1 0 -1 1 0 -1 0} {
+        set r [expr {$row + $dr}]
+        set c [expr {$column + $dc}]
+        if {$r < 0 || $c < 0 || $r >= $grid_rows || $c >= $grid_columns} {
+          continue
+        }
+        set neighbour [expr {$r * $grid_columns + $c}]
+        if {[lindex $distance $neighbour] < 0 && [lindex $grid_open $neighbour]} {
+          lset distance $neighbour $step
+          lappend next $neighbour
+        }
+      }
+    }
+    set front $next
+  }
+  return $distance
+}
+
+proc one_load_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_unit* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] || [llength [$input getBTerms]]} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set drivers [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [llength $drivers] == 1} {
+      lappend found [list $inst [[lindex $drivers 0] getInst] [[lindex $loads 0] getInst]]
+    }
+  }
+  return $found
+}
+
+set moved 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach item [one_load_buffers] {
+    lassign $item inst driver load
+    set from [grid_cell $driver]
+    set to [grid_cell $load]
+    set from_distance [grid_distances $from]
+    set to_distance [grid_distances $to]
+    set total [lindex $from_distance $to]
+    if {$total <= 2} {
+      continue
+    }
+    set best -1
+    set best_offset 0
+    for {set cell 0} {$cell < [llength $from_distance]} {incr cell} {
+      set a [lindex $from_distance $cell]
+      set b [lindex $to_distance $cell]
+      if {$a < 0 || $b < 0 || $a + $b != $total} {
+        continue
+      }
+      set offset [expr {abs(2 * $a - $total)}]
+      if {$best < 0 || $offset < $best_offset} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    if {$best < 0 || $best == [grid_cell $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {int((($best % $grid_columns) + 0.5) * $grid_step * $dbu - [$master getWidth] / 2)}]
+    set y [expr {int((($best / $grid_columns) + 0.5) * $grid_step * $dbu - [$master getHeight] / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+}
+puts "one-load clock buffers moved to their channel's middle: $moved moves in two passes"
+
 # UNIT CLOCK PINS ON
 # Each pin is joined to its clock's port by a trunk of the largest clock buffer: one beside the
 # port, one at each turn of the way through the channels, one every 80 um between them and one
@@ -57,7 +180,6 @@ puts "gated nets given a leaf buffer: $untreed"
 # channel, up the nearer side channel and back along the middle channel, about 430 um. Steps of
 # 110 um left two trunk inputs at 65 ps against the 60 ps limit at SS, and the repair of long
 # clock wires had strung six small buffers there (394 ps at SS).
-set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set middle_y [expr {$south_width + $unit_side + ($unit_pitch - $unit_side) / 2}]
 set trunk_buffer [lindex $clock_buffers end]
@@ -101,6 +223,44 @@ foreach {iterm net} $unit_clock_pins {
       -buffer_name clkbuf_unit -net_name clknet_unit
   }
   puts "$name: trunk of [llength $points] buffers"
+}
+
+# RESET TRUNKS
+# The resets reach u_odd's pins in the middle channel by the same way round as its clocks. In run
+# 033 the placement's repair had strung seven two-drive buffers on hresetn (300 ps at SS), and
+# the bound to u_odd's AHB synchronizer missed by 8.4 ps flat. Each reset to u_odd now leaves the
+# port's buffer on its own trunk of reset buffers at the clock trunks' points, which the later
+# repairs leave as it is.
+foreach port_name {rst_n hresetn} {
+  set iterm [[$block findInst u_odd] findITerm $port_name]
+  set port [$block findBTerm $port_name]
+  set root [$port getNet]
+  foreach load [$root getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set root [[$inst findITerm Y] getNet]
+    }
+  }
+  set old [$iterm getNet]
+  if {$old ne $root} {
+    $iterm disconnect
+    $iterm connect $root
+    scan_drop_dead_repeaters $old
+  }
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set box [$iterm getBBox]
+  set points [trunk_points $port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  foreach point $points {
+    insert_buffer -load_pins [list u_odd/$port_name] -buffer_cell $reset_trunk_buffer -location $point \
+      -buffer_name reset_trunk -net_name reset_trunk_net
+  }
+  foreach net [$block getNets] {
+    if {[string match reset_trunk_net* [$net getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  puts "u_odd/$port_name: reset trunk of [llength $points] buffers"
 }
 detailed_placement
 

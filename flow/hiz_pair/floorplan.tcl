@@ -91,3 +91,30 @@ foreach bterm [$block getBTerms] {
     flow_fail "port [$bterm getName] has no place"
   }
 }
+
+# BROADCAST FENCE
+# The broadcast stage's head drives both units' primitive pins, which face the north channel
+# (u_odd) and the middle channel (u_even), 240 um apart. Left to itself the placer puts it by the
+# primitive ports at the north edge, and the record then reached u_even 34 ps late at SS. During
+# global placement the stage, its capture registers aside, is fenced into the east channel half
+# way between the two rows of pins, so that each unit's inputs travel about 200 um.
+set fence_middle [expr {$south_width + $unit_side + $unit_pitch / 2}]
+set region [odb::dbRegion_create $block broadcast]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round(($west_width + $unit_side + [lindex $macro_halo 0]) * $dbu)}] \
+  [expr {round(($fence_middle - $broadcast_fence_height / 2) * $dbu)}] \
+  [expr {round(($die_width - $core_margin) * $dbu)}] \
+  [expr {round(($fence_middle + $broadcast_fence_height / 2) * $dbu)}]
+set group [odb::dbGroup_create $region broadcast]
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_broadcast.* $name] && ![string match u_broadcast.capture_* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 100} {
+  flow_fail "broadcast fence holds $members cells"
+}
+puts "broadcast fence: $members cells"

@@ -17,6 +17,7 @@ set north_width 38.88                ;# u_odd to die edge, with a feed row
 set core_margin 2.16
 set macro_halo {1.62 1.08}           ;# x y, rows kept clear around each unit
 set row_min_width 14.0
+set broadcast_fence_height 60.0      ;# the broadcast stage in the east channel, during global placement
 
 # POWER GRID
 # Channel straps continue the units' M7 straps on the same pitch, and the pair's feed points
@@ -24,14 +25,15 @@ set row_min_width 14.0
 set feed_edge_min 10.0               ;# outer feed columns and rows at least this far inside the core
 
 # SCAN
-# Each chain runs through both units before the pair's own flops, so it starts at u_odd's
-# scan_out pin rather than at the scan_in port.
-set scan_chain_head {u_odd scan_out}
-set scan_tail_near_port 1            ;# the pair's flops lie 160 um and more from the scan_out pins
+# Each chain runs from its scan_in port through the pair's own flops, then u_odd and u_even, to
+# its scan_out port. Both ports stand on the south edge, where the chain's first pair flops and
+# u_even's scan_out pins lie, so the pair's part ends at u_odd's scan_in pin in the middle channel.
+set scan_chain_end {u_odd scan_in}
+set scan_tail_near_port 1            ;# the last pair flop is the one nearest u_odd's pin, of those that feed no pin of u_odd
 
 # PLACEMENT
-# Data inputs go straight into the input stages, so their buffers can be delay cells. The valid
-# inputs feed the handshake and the owner FIFO's write pointer, where a delay cell costs setup.
+# Data inputs go straight into the capture registers, so their buffers can be delay cells. Each
+# valid input passes one gate into its flag, which takes the hold repair's own choice.
 set port_delay_pattern {^(dep_data|dep_ann_(tile|epoch|func)|prim_data)}
 
 # SPARES
@@ -43,3 +45,4 @@ set port_reference_on_wires 1        ;# picked again on the routed wires, as sig
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um of channel
 set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
+set reset_trunk_buffer BUFx12f_ASAP7_75t_L  ;# the resets to u_odd, on the clock trunks' points
