@@ -7,10 +7,13 @@ from pathlib import Path
 
 SIDES = {"max": "setup", "min": "hold"}
 UNITS = ("u_even", "u_odd")
+RESETS = ("rst_n", "hresetn")
 CLASSES = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_even", "u_odd",
-           "u_even>u_odd", "u_odd>u_even", "ports")
-# Classes that every flat session must hold, or its netlists or parasitics were not joined.
+           "u_even>u_odd", "u_odd>u_even", "ports", "resets>pair", "resets>u_even", "resets>u_odd")
+# Classes that every flat session must hold, or its netlists or parasitics were not joined. The
+# resets' bound is a setup check only.
 REQUIRED = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_even", "u_odd", "ports")
+REQUIRED_SETUP = ("resets>pair", "resets>u_even", "resets>u_odd")
 COLUMNS = ["run", "mode", "corner", "side", "class", "slack_ps", "end", "start", "through"]
 
 
@@ -27,6 +30,8 @@ def owner(name, ports):
 
 def path_class(start, end, ports):
     first, last = owner(start, ports), owner(end, ports)
+    if start in RESETS and last != "port":
+        return f"resets>{last}"
     if "port" in (first, last):
         return "ports"
     return first if first == last else f"{first}>{last}"
@@ -171,7 +176,7 @@ def main():
                     else:
                         reference, against = view_worst, "the views"
                     if flat_worst is None:
-                        if name in REQUIRED:
+                        if name in REQUIRED or (side == "max" and name in REQUIRED_SETUP):
                             problems.append(f"no {word} path in class {name}")
                         continue
                     if flat_worst[0] < 0:

@@ -250,9 +250,14 @@ proc owner {name} {
   return pair
 }
 
+# Paths from the resets fall under the bound of one core period to the first synchronizer
+# stages, and class by where they end.
 proc path_class {start end} {
   set from [owner $start]
   set to [owner $end]
+  if {$start in {rst_n hresetn} && $to ne "port"} {
+    return "resets>$to"
+  }
   if {$from eq "port" || $to eq "port"} {
     return ports
   }
