@@ -10,10 +10,12 @@ UNITS = ("u_even", "u_odd")
 RESETS = ("rst_n", "hresetn")
 CLASSES = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_even", "u_odd",
            "u_even>u_odd", "u_odd>u_even", "ports", "resets>pair", "resets>u_even", "resets>u_odd")
-# Classes that every flat session must hold, or its netlists or parasitics were not joined. The
-# resets' bound is a setup check only.
-REQUIRED = ("pair", "pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "u_even", "u_odd", "ports")
-REQUIRED_SETUP = ("resets>pair", "resets>u_even", "resets>u_odd")
+# Classes that every flat session must hold, or its netlists or parasitics were not joined. An
+# endpoint counts once, under its worst path, so a class between levels can lose every hold
+# endpoint to another class, and only setup must hold those. The resets' bound is a setup check.
+REQUIRED = ("pair", "u_even", "u_odd", "ports")
+REQUIRED_SETUP = ("pair>u_even", "pair>u_odd", "u_even>pair", "u_odd>pair", "resets>pair", "resets>u_even",
+                  "resets>u_odd")
 COLUMNS = ["run", "mode", "corner", "side", "class", "slack_ps", "end", "start", "through"]
 
 
