@@ -60,16 +60,21 @@ ci-constraints:
 	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
 	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
 	  --templates constraints/templates/pair --names $(PAIR_CONSTRAINTS)
+	$(PYTHON) scripts/level_constraints.py --check --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
+	  --names $(PAIR_VIEW_CONSTRAINTS)
 
 # Each level's constraints from the templates and the periods of its locked limits. The pair has
-# templates of its own and no views or two-copy top yet.
+# templates of its own for its modes and flow, and takes the common ones for its views.
 PAIR_CONSTRAINTS := func.sdc shift.sdc flow.sdc
+PAIR_VIEW_CONSTRAINTS := handoff.sdc handoff_shift.sdc
 
 constraints:
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull.limits.toml --out constraints --flow-name hiz_cull.sdc
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull_l2.limits.toml --out constraints/hiz_cull_l2
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
 	  --templates constraints/templates/pair --names $(PAIR_CONSTRAINTS)
+	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_pair.limits.toml --out constraints/hiz_pair \
+	  --names $(PAIR_VIEW_CONSTRAINTS)
 
 ci-model: eco-model
 	python3 -m pytest -q -p no:cacheprovider model/test_hiz_model.py
@@ -115,11 +120,14 @@ signoff release: eco-src
 endif
 
 # The hand-off's netlist view is proved as the changed layout's netlist is, against the new RTL's
-# netlist with registers paired by name.
+# netlist with registers paired by name. A level of hardened units proves its own module against
+# its RTL.
+ifeq ($(LEVEL_UNITS),)
 HANDOFF_REFERENCE = the new RTL's netlist $(ECO_SYNTH_NETLIST)
 HANDOFF_EQUIV_FLAGS = EQUIV_REFERENCE=$(ECO_SYNTH_NETLIST) EQUIV_RENAME='$(METAL_REGISTERS)' \
   SYNTH_FILE_LIST=$(ECO_SRC)/rtl/hiz_cull.f
 $(HANDOFF_CHECKS)/netlist.log: $(ECO_SYNTH_NETLIST)
+endif
 
 # RELEASE
 # Run from a clean checkout with build/ empty: the views first, because the release-only

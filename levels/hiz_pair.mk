@@ -49,3 +49,33 @@ LEVEL_UNITS := u_even u_odd
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI := model-pair ci-function ci-flow ci-equiv ci-early
 LEVEL_CHECKS := pair-checks unit-abstract-check flat-timing pair-skew pair-clock-slew ir-sum
+
+# HAND-OFF AND TOP CHECK
+# The pair's views carry both units: the netlist holds the unit's routed netlist after the
+# pair's own, and the unit's SPEF stands beside the pair's. The timing views are written on the
+# units' committed views of the same corner and mode. Sessions on the netlist read the unit's
+# settings, whose macros are the SRAMs inside the units. The top check times one pair in a GPU
+# top, flat first, so that the session on the views can count from the flat reference register.
+HANDOFF_UNITS := $(LEVEL_UNITS)
+HANDOFF_UNIT_DESIGN := hiz_cull
+HANDOFF_UNIT_FROM := $(ECO_DIR)/pnr
+HANDOFF_UNIT_PROOF := build/handoff/checks/netlist.log
+HANDOFF_MACRO_LIBS := views/hiz_cull/hiz_cull_%.lib
+HANDOFF_SHIFT_MACRO_LIBS := views/hiz_cull/hiz_cull_shift_%.lib
+HANDOFF_MACROS := hiz_cull
+HANDOFF_LEAF_BLOCK_DIR := flow/hiz_cull
+
+# The views are also held to flat timing on the AHB write data that the units read (bits 0 to 4)
+# and on every bit of read data out of them, whose arcs pass through the units' views.
+HANDOFF_UNIT_ARCS := $(foreach bit,0 1 2 3 4,ahb_hwdata[$(bit)] input hclk) \
+  $(foreach bit,$(shell seq 0 31),ahb_hrdata[$(bit)] output hclk)
+
+# A unit's view gives each pin a lumped load, where flat timing sees the unit's port wire behind
+# the pin. On scan_en, whose wire inside the unit holds 12 fF, the pair's last buffer then reads
+# 3.5 ps slower on the views, and the shift views' scan_en hold against hclk 3.3 to 3.7 ps
+# optimistic (run 033's layout). The shift views are held to 5 ps of optimism, and the
+# integration notes give the margin.
+HANDOFF_SHIFT_OPTIMISM_PS := 5
+TOP_TOP := hiz_pair_top
+TOP_COPIES := pair
+TOP_RUNS := flat views

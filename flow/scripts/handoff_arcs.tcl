@@ -35,6 +35,12 @@ if {$arc_mode eq "func"} {
   error "no arcs for mode $arc_mode"
 }
 
+# A level of hardened units also compares ports whose paths cross into or out of the units
+# (HANDOFF_UNIT_ARCS, port direction clock), in both modes.
+if {[info exists ::env(HANDOFF_UNIT_ARCS)]} {
+  lappend arc_ports {*}$::env(HANDOFF_UNIT_ARCS)
+}
+
 # Inputs whose arcs the views must carry, besides the compared ones: every input that reaches a
 # register or macro data pin through logic. In functional mode scan_en is held at 0 by case
 # analysis, so it has no arcs, and the resets have setup alone in both modes.
@@ -42,7 +48,8 @@ set held_ports [expr {$arc_mode eq "func" ? {scan_en} : {}}]
 set setup_only_ports {rst_n hresetn}
 
 # Data pins that the input's net reaches through logic, followed from the netlist alone so that a
-# clock held off at a gate cannot hide them.
+# clock held off at a gate cannot hide them. At a hardened unit's pin the walk goes on with the
+# unit's own net of that port.
 proc read_endpoints {port data_pins register_cells} {
   set ends {}
   set seen {}
@@ -54,6 +61,10 @@ proc read_endpoints {port data_pins register_cells} {
     }
     dict set seen [get_full_name $net] 1
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend nets [get_nets -quiet [get_full_name $pin]]
+        continue
+      }
       if {[dict exists $data_pins [get_full_name $pin]]} {
         lappend ends [get_full_name $pin]
         continue

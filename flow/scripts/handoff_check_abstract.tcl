@@ -24,8 +24,12 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
+set macro_lefs [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
+if {[info exists macro_views_from_level] && $macro_views_from_level} {
+  set macro_lefs $::env(PNR_MACRO_LEFS)
+}
+foreach lef $macro_lefs {
+  read_lef $lef
 }
 if {[catch {read_lef $::env(HANDOFF_VIEW)} message]} {
   check_fail "reading $::env(HANDOFF_VIEW): $message"
@@ -54,7 +58,9 @@ if {[$abstract getType] ne "BLOCK"} {
 }
 
 # PINS
-# Each pin's direction, use, layers, shapes and side must match its DEF pin.
+# Each pin's direction, use, layers, shapes and side must match its DEF pin. A level of hardened
+# units gives its supply pins every M7 stripe of the supply as well (HANDOFF_SUPPLY_STRIPES).
+set stripes [expr {[info exists ::env(HANDOFF_SUPPLY_STRIPES)] && $::env(HANDOFF_SUPPLY_STRIPES)}]
 set pins {}
 foreach mterm [$abstract getMTerms] {
   set shapes {}
@@ -81,7 +87,16 @@ foreach bterm [$block getBTerms] {
       lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set shapes [lsort $shapes]
+  if {$stripes && [$bterm getSigType] in {POWER GROUND}} {
+    foreach swire [[$bterm getNet] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+          lappend shapes [list M7 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set shapes [lsort -unique $shapes]
   lassign [dict get $pins $name] direction use abstract_shapes
   if {$direction ne [$bterm getIoType] || $use ne [$bterm getSigType]} {
     check_fail "pin $name is $direction $use against [$bterm getIoType] [$bterm getSigType] in the DEF"
@@ -103,6 +118,41 @@ foreach bterm [$block getBTerms] {
 foreach {net use} {VDD POWER VSS GROUND} {
   if {![dict exists $pins $net] || [lindex [dict get $pins $net] 1] ne $use} {
     check_fail "no $use pin $net"
+  }
+}
+
+# FEED POINTS
+# Every feed point of the level's power sources must lie on a shape of its net's pin.
+set fed 0
+if {[info exists ::env(HANDOFF_FEEDS)]} {
+  if {[catch {open $::env(HANDOFF_FEEDS)} file]} {
+    check_fail "cannot read $::env(HANDOFF_FEEDS)"
+  }
+  set text [read $file]
+  close $file
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $text -> points]} {
+      check_fail "no $net sources in $::env(HANDOFF_FEEDS)"
+    }
+    set found [regexp -all -inline {\["(\w+)", ([-\d.]+), ([-\d.]+)\]} $points]
+    if {![llength $found]} {
+      check_fail "no $net feed point in $::env(HANDOFF_FEEDS)"
+    }
+    foreach {- layer x y} $found {
+      set hit 0
+      foreach shape [lindex [dict get $pins $net] 2] {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && $x0 <= $x * $dbu && $x * $dbu <= $x1 && $y0 <= $y * $dbu && $y * $dbu <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} {
+        check_fail "$net feed point ($x, $y) on $layer lies on no shape of the pin $net"
+      }
+      incr fed
+    }
   }
 }
 
@@ -130,4 +180,5 @@ puts "abstract: $design [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um,
 dict for {key count} $sides {
   puts "abstract: side $key, $count shapes"
 }
-puts "PASS abstract: matches $::env(HANDOFF_DEF)"
+set feeds [expr {$fed ? ", $fed feed points on its supply pins" : ""}]
+puts "PASS abstract: matches $::env(HANDOFF_DEF)$feeds"

@@ -40,10 +40,21 @@ if {[catch {read_verilog $netlist} message] || [catch {link_design $design} mess
 }
 
 # PARASITICS
-# Every warning of the read counts, since a SPEF net or pin that the netlist lacks only warns.
+# Every warning of the read counts, since a SPEF net or pin that the netlist lacks only warns. A
+# level of hardened units reads the unit's SPEF under each unit first.
+set units [expr {[info exists ::env(HANDOFF_UNITS)] ? $::env(HANDOFF_UNITS) : {}}]
 set read_log $::env(HANDOFF_WORK)/spef_read.log
 log_begin $read_log
-set failed [catch {read_spef $parasitics} message]
+set failed 0
+foreach unit $units {
+  if {!$failed && [catch {read_spef -path $unit $::env(HANDOFF_UNIT_SPEF)} message]} {
+    set failed 1
+    set parasitics $::env(HANDOFF_UNIT_SPEF)
+  }
+}
+if {!$failed} {
+  set failed [catch {read_spef $parasitics} message]
+}
 log_end
 if {$failed} {
   check_fail "reading $parasitics: $message"
@@ -101,4 +112,5 @@ if {[llength $unloaded] > 0} {
 if {[llength $loaded] > 0} {
   check_fail "nets with loads but no parasitics: [llength $loaded], first driven by [lindex $loaded 0]"
 }
-puts "PASS spef: [file tail $parasitics] annotates every net with a load among the [llength [get_nets *]] nets of [file tail $netlist]"
+set under [expr {[llength $units] ? ", with [file tail $::env(HANDOFF_UNIT_SPEF)] under [join $units { and }]," : ""}]
+puts "PASS spef: [file tail $parasitics]$under annotates every net with a load among the [llength [get_nets -hierarchical *]] nets of [file tail $netlist]"

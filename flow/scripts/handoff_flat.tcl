@@ -17,14 +17,22 @@ foreach master $macro_masters {
 }
 
 # DESIGN
-read_verilog $source_dir/final.v
+# A level of hardened units takes the unit's SPEF under each unit and its own joined to it.
+set units [expr {[info exists ::env(HANDOFF_UNITS)] ? $::env(HANDOFF_UNITS) : {}}]
+read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(PNR_DESIGN)
 
-read_spef $source_dir/final.spef
+foreach unit $units {
+  read_spef -path $unit $::env(HANDOFF_UNIT_SPEF)
+}
+read_spef $::env(HANDOFF_PARASITICS)
 
 # Turned-on spare gates are freed before the constraints are read. Freed after them, a gate
 # still passed no edge in shift mode, and the flat arcs missed its flops' scan_en paths.
 free_netlist_spare_enables
+foreach unit $units {
+  free_netlist_spare_enables $unit/
+}
 
 # The constraints are read with the port budgets counted from the clock edge, not from the mean
 # arrival. Every compared port gets a delay of 0 below, and the timer cannot take off a delay that
@@ -32,6 +40,30 @@ free_netlist_spare_enables
 set clock_tree_built 0
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# RESET BOUNDS
+# Each reset's worst path under its bound of one core period, pin to first synchronizer stage
+# with its setup time, without clock uncertainty and without a driver. The top's own path to the
+# pin has the rest of the bound.
+if {[info exists ::env(HANDOFF_RESETS)]} {
+  set constraints [open $::env(PNR_FUNC_SDC)]
+  regexp {create_clock -name clk -period (\S+)} [read $constraints] -> bound
+  close $constraints
+  set_clock_uncertainty 0 [all_clocks]
+  set out [open $::env(HANDOFF_RESETS).part w]
+  puts $out "port\tendpoint\tpart_ps\tbound_ps"
+  foreach port {rst_n hresetn} {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts "FAIL flat timing: no path from $port under its bound"
+      exit 1
+    }
+    set part [expr {$bound - [get_property $path slack]}]
+    puts $out [join [list $port [get_full_name [get_property $path endpoint]] [format %.1f $part] $bound] "\t"]
+  }
+  close $out
+  file rename -force $::env(HANDOFF_RESETS).part $::env(HANDOFF_RESETS)
+}
 
 # ARCS
 constrain_arcs

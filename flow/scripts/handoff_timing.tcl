@@ -19,8 +19,13 @@ foreach vt $vt_flavours {
     read_liberty [lindex $lib 0]
   }
 }
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+# Hardened units take their own view of this corner and mode.
+set macro_libs [lmap master $macro_masters {string cat $platform_dir/lib/NLDM/$master.lib}]
+if {[info exists macro_views_from_level] && $macro_views_from_level} {
+  set macro_libs [string map [list % $corner] $::env(HANDOFF_MACRO_LIBS)]
+}
+foreach lib $macro_libs {
+  read_liberty $lib
 }
 
 # DESIGN
