@@ -64,9 +64,9 @@ ci-constraints:
 	  --names $(PAIR_VIEW_CONSTRAINTS)
 
 # Each level's constraints from the templates and the periods of its locked limits. The pair has
-# templates of its own for its modes and flow, and takes the common ones for its views.
+# templates of its own for its modes and flow, and takes the common ones for its views and top.
 PAIR_CONSTRAINTS := func.sdc shift.sdc flow.sdc
-PAIR_VIEW_CONSTRAINTS := handoff.sdc handoff_shift.sdc
+PAIR_VIEW_CONSTRAINTS := handoff.sdc handoff_shift.sdc top_func.sdc top_shift.sdc
 
 constraints:
 	$(PYTHON) scripts/level_constraints.py --limits signoff/hiz_cull.limits.toml --out constraints --flow-name hiz_cull.sdc

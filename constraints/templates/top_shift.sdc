@@ -1,5 +1,5 @@
 # CLOCKS
-# Both copies share the clock pins, and both clocks shift at 100 MHz.
+# The copies share the clock pins, and both clocks shift at 100 MHz.
 create_clock -name clk -period @SHIFT_PERIOD@ [get_ports clk]
 create_clock -name hclk -period @SHIFT_PERIOD@ [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
@@ -23,7 +23,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 source flow/top/reference.tcl
 
-foreach copy {even odd} {
+foreach copy $::top_copies {
     set core [copy_reference clk u_$copy]
     set fabric [copy_reference hclk u_$copy]
 
@@ -63,9 +63,10 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # The capture cycles keep the functional crossings' datapath bound without a hold check. The
 # exceptions start at the registers, because scan_en is no crossing. On the views the crossings
 # lie inside each view, and the timer counts a view among the registers of both clocks, so the
-# views are left out here. Taken in, they put the @CORE_PERIOD@ ps bound and no hold check on every output.
-set hclk_registers [get_cells -quiet [all_registers -clock hclk] -filter "ref_name != hiz_cull"]
-set clk_registers [get_cells -quiet [all_registers -clock clk] -filter "ref_name != hiz_cull"]
+# views (cells named after the block, top_design) are left out here. Taken in, they put the
+# @CORE_PERIOD@ ps bound and no hold check on every output.
+set hclk_registers [get_cells -quiet [all_registers -clock hclk] -filter "ref_name != $::top_design"]
+set clk_registers [get_cells -quiet [all_registers -clock clk] -filter "ref_name != $::top_design"]
 if {[llength $hclk_registers] && [llength $clk_registers]} {
     set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
     set_max_delay @CORE_PERIOD@ -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]

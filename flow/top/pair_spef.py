@@ -6,7 +6,8 @@ SHARED = ("clk", "hclk", "rst_n", "hresetn")
 
 
 def read_port_nets(path):
-    """The block's header, name map and every net that reaches a port, as lists of lines."""
+    """The block's header, name map and every net that reaches a port, as lists of lines. A SPEF
+    written with its names in full has no name map."""
     header, names, nets = [], {}, []
     section = "header"
     net = None
@@ -16,9 +17,12 @@ def read_port_nets(path):
             if section == "header":
                 if line.startswith("*NAME_MAP"):
                     section = "names"
-                elif line:
-                    header.append(line)
-                continue
+                    continue
+                if not line.startswith(("*PORTS", "*D_NET")):
+                    if line:
+                        header.append(line)
+                    continue
+                section = "body"
             if section == "names":
                 if line.startswith("*") and " " in line:
                     index, name = line.split(" ", 1)
@@ -46,9 +50,9 @@ def main():
     args = parser.parse_args()
 
     header, names, nets = read_port_nets(args.spef)
-    if not names or not nets:
-        sys.exit(f"pair parasitics: no name map or no port net in {args.spef}")
-    offset = max(int(index[1:]) for index in names) + 1
+    if not nets:
+        sys.exit(f"pair parasitics: no port net in {args.spef}")
+    offset = max(int(index[1:]) for index in names) + 1 if names else 0
 
     # Each port net becomes a net of the top that starts at the top port. A shared port joins
     # both copies' wires at its own node.
@@ -65,6 +69,8 @@ def main():
                 base = f"*{int(base[1:]) + number * offset}"
             elif base in port_names:
                 base = port_names[base]
+            elif not names:
+                base = f"u_{copy}/{base}"
             return base + (":" + pin if pin else "")
 
         for net in nets:
@@ -96,7 +102,8 @@ def main():
     with open(args.out, "w") as out:
         for line in header:
             out.write(re.sub(r'^\*DESIGN ".*"', f'*DESIGN "{args.design}"', line) + "\n")
-        out.write("\n*NAME_MAP\n")
+        if names:
+            out.write("\n*NAME_MAP\n")
         for number, copy in enumerate(args.copies):
             for index, name in names.items():
                 out.write(f"*{int(index[1:]) + number * offset} u_{copy}/{name}\n")

@@ -34,16 +34,26 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--copies", nargs="+", default=["even", "odd"])
+    parser.add_argument("--runs", nargs="+", default=["alone", "views", "flat"],
+                        help="the sessions, the first of them the one that the others are held to")
     parser.add_argument("--optimism", type=float, required=True, help="ps a view may be optimistic")
     parser.add_argument("--pessimism", type=float, required=True, help="ps a view may be pessimistic")
     args = parser.parse_args()
+
+    # The block alone is a copy of its own (block). A flat top that others are held to keeps its
+    # copies' names, and is held to no negative slack itself.
+    baseline, others = args.runs[0], args.runs[1:]
+    owners = ["block"] if baseline == "alone" else args.copies
+
+    def base_owner(copy):
+        return "block" if baseline == "alone" else copy
 
     failures = []
     lines = []
     for mode in args.modes:
         for corner in args.corners:
             sessions = {}
-            for run in ("alone", "views", "flat"):
+            for run in args.runs:
                 path = os.path.join(args.dir, f"{run}_{mode}_{corner}.tsv")
                 if os.path.exists(path):
                     sessions[run] = read_session(path)
@@ -54,22 +64,38 @@ def main():
                     found = re.findall(r"^FAIL .*$", open(log, errors="replace").read(), re.M)
                     reason = found[0] if found else f"no figures, log in {log}"
                 failures.append(f"{run} {mode} {corner}: {reason}")
-            alone = sessions.get("alone")
+            alone = sessions.get(baseline)
 
             def figure(rows, copy, kind, name, column):
                 row = rows.get((copy, kind, name))
                 return None if row is None else number(row[column])
 
             if alone:
-                ports = [key[2] for key in alone if key[1] == "port"]
-                lines.append([mode, corner, "alone", "block",
-                              show(worst(figure(alone, "block", "port", name, "max_ps") for name in ports)),
-                              show(worst(figure(alone, "block", "port", name, "min_ps") for name in ports)),
-                              show(figure(alone, "block", "inside", "registers", "max_ps")),
-                              show(figure(alone, "block", "inside", "registers", "min_ps")),
-                              "", "", "", str(len(ports))])
+                for owner in owners:
+                    ports = [key[2] for key in alone if key[0] == owner and key[1] == "port"]
+                    inside = [figure(alone, owner, "inside", "registers", column) for column in ("max_ps", "min_ps")]
+                    lines.append([mode, corner, baseline, owner,
+                                  show(worst(figure(alone, owner, "port", name, "max_ps") for name in ports)),
+                                  show(worst(figure(alone, owner, "port", name, "min_ps") for name in ports)),
+                                  show(inside[0]), show(inside[1]), "", "", "", str(len(ports))])
+                    if baseline == "alone":
+                        continue
+                    for name in ports:
+                        for column, check in (("max_ps", "setup"), ("min_ps", "hold")):
+                            value = figure(alone, owner, "port", name, column)
+                            if value is not None and value < 0:
+                                failures.append(f"{baseline} {mode} {corner}: {owner}_{name} {check} slack {value:.1f} ps")
+                    for value, check in zip(inside, ("setup", "hold")):
+                        if value is None or value < 0:
+                            failures.append(f"{baseline} {mode} {corner}: {owner} register to register {check} slack {show(value)} ps")
+                if baseline != "alone":
+                    for name in RESETS:
+                        value = figure(alone, "shared", "port", name, "max_ps")
+                        if value is None or value < 0:
+                            failures.append(f"{baseline} {mode} {corner}: {name} setup slack {show(value)} ps")
+                        lines.append([mode, corner, baseline, name, show(value), "", "", "", "", "", "", "1"])
 
-            for run in ("views", "flat"):
+            for run in others:
                 rows = sessions.get(run)
                 if not rows or not alone:
                     continue
@@ -82,7 +108,7 @@ def main():
                     for clock in ("clk", "hclk"):
                         for column in ("max_ps", "min_ps"):
                             here = figure(rows, copy, "clock", clock, column)
-                            there = figure(alone, "block", "clock", clock, column)
+                            there = figure(alone, base_owner(copy), "clock", clock, column)
                             if here is None or there is None:
                                 failures.append(f"{run} {mode} {corner}: no {clock} edge for {copy}")
                                 continue
@@ -98,10 +124,10 @@ def main():
                             continue
                         for column, check in (("max_ps", "setup"), ("min_ps", "hold")):
                             mine = number(row[column])
-                            block = figure(alone, "block", "port", name, column)
+                            block = figure(alone, base_owner(copy), "port", name, column)
                             if (mine is None) != (block is None):
                                 failures.append(f"{run} {mode} {corner}: {copy}_{name} {check} is "
-                                                f"{show(mine)} against {show(block)} alone")
+                                                f"{show(mine)} against {show(block)} {baseline}")
                                 continue
                             if mine is None:
                                 continue
@@ -112,13 +138,13 @@ def main():
                                 failures.append(f"{run} {mode} {corner}: {copy}_{name} {check} slack {mine:.1f} ps")
                             if difference > optimism + 0.05 or difference < -pessimism - 0.05:
                                 failures.append(f"{run} {mode} {corner}: {copy}_{name} {check} slack {mine:.1f} ps "
-                                                f"against {block:.1f} ps alone, outside -{pessimism:.1f} to +{optimism:.1f}")
+                                                f"against {block:.1f} ps {baseline}, outside -{pessimism:.1f} to +{optimism:.1f}")
                     if compared == 0:
                         failures.append(f"{run} {mode} {corner}: no port of {copy} compared")
                         continue
                     names = [key[2] for key in rows if key[0] == copy and key[1] == "port"]
                     inside = [figure(rows, copy, "inside", "registers", column) for column in ("max_ps", "min_ps")]
-                    alone_inside = [figure(alone, "block", "inside", "registers", column) for column in ("max_ps", "min_ps")]
+                    alone_inside = [figure(alone, base_owner(copy), "inside", "registers", column) for column in ("max_ps", "min_ps")]
                     for value, check in zip(inside, ("setup", "hold")):
                         if value is not None and value < 0:
                             failures.append(f"{run} {mode} {corner}: {copy} register to register {check} slack {value:.1f} ps")
@@ -139,12 +165,13 @@ def main():
                 # Shared resets are reported, not compared: the pair drives both copies from one port, and
                 # their bound ignores clock latency, which a view holds inside its arcs.
                 for name in RESETS:
-                    mine, block = figure(rows, "shared", "port", name, "max_ps"), figure(alone, "block", "port", name, "max_ps")
+                    mine = figure(rows, "shared", "port", name, "max_ps")
+                    block = figure(alone, "block" if baseline == "alone" else "shared", "port", name, "max_ps")
                     if mine is None or mine < 0:
                         failures.append(f"{run} {mode} {corner}: {name} setup slack {show(mine)} ps")
-                    lines.append([mode, corner, run, name, show(mine), "", "", "", f"alone {show(block)}", "", "", "1"])
+                    lines.append([mode, corner, run, name, show(mine), "", "", "", f"{baseline} {show(block)}", "", "", "1"])
 
-                if run == "flat":
+                if run == "flat" and baseline == "alone":
                     counts = figure(rows, "all", "drivers", "unannotated", "max_ps"), figure(alone, "all", "drivers", "unannotated", "max_ps")
                     if None in counts or counts[0] != len(args.copies) * counts[1]:
                         failures.append(f"flat {mode} {corner}: {show(counts[0])} drivers without parasitics "
@@ -163,7 +190,9 @@ def main():
         print(f"FAIL top: {len(failures) - 30} more in {args.dir}/summary.tsv")
     if failures:
         sys.exit(1)
-    print(f"PASS top: {len(args.modes)} modes at {' and '.join(args.corners)}, views and flat, summary in {args.dir}/summary.tsv")
+    against = "" if baseline == "alone" else f" against {baseline}"
+    print(f"PASS top: {len(args.modes)} modes at {' and '.join(args.corners)}, {' and '.join(others)}{against}, "
+          f"summary in {args.dir}/summary.tsv")
 
 
 if __name__ == "__main__":

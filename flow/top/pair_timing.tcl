@@ -5,6 +5,10 @@ set corner $::env(TOP_CORNER)
 set views $::env(TOP_VIEWS)
 set design $::env(PNR_DESIGN)
 set platform_dir $::env(PNR_PLATFORM_DIR)
+set baseline $::env(TOP_BASELINE)
+set top_design $design
+set top_copies $::env(TOP_COPIES)
+set top_units [expr {[info exists ::env(TOP_UNITS)] ? $::env(TOP_UNITS) : {}}]
 set work_dir [file dirname $::env(TOP_OUT)]
 source $::env(PNR_BLOCK_DIR)/setup.tcl
 source flow/scripts/handoff_spare_gates.tcl
@@ -53,8 +57,8 @@ foreach master $macro_masters {
 }
 
 # TIMING VIEW
-# The functional views are hiz_cull_CORNER.lib and the shift views hiz_cull_shift_CORNER.lib,
-# each with one cell named after the block.
+# The functional views are DESIGN_CORNER.lib and the shift views DESIGN_shift_CORNER.lib, each
+# with one cell named after the block.
 if {$run eq "views"} {
   set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
   set view $views/$library.lib
@@ -72,7 +76,7 @@ if {$run eq "views"} {
 # NETLISTS
 # Only the netlist's fill and tap cells may stay without a Liberty view.
 set blank_cells [lsort -unique [concat $fill_cells $tap_master]]
-set top [expr {$run eq "alone" ? $design : "hiz_cull_pair"}]
+set top [expr {$run eq "alone" ? $design : $::env(TOP_TOP)}]
 if {$run ne "views"} {
   if {[catch {read_verilog $views/$design.v} message]} {
     top_fail "reading $views/$design.v: $message"
@@ -98,7 +102,7 @@ set copies {}
 if {$run ne "alone"} {
   set shared {clk hclk rst_n hresetn}
   set pin_count {}
-  foreach copy {even odd} {
+  foreach copy $top_copies {
     set instance [get_cells -quiet u_$copy]
     if {$instance eq ""} {
       top_fail "no copy u_$copy in $top"
@@ -131,23 +135,34 @@ if {$run ne "alone"} {
     dict set pin_count $copy [llength $pins]
     lappend copies $copy
   }
-  if {[dict get $pin_count even] != [dict get $pin_count odd]} {
-    top_fail "the copies have [dict get $pin_count even] and [dict get $pin_count odd] pins"
+  if {[llength [lsort -unique [dict values $pin_count]]] != 1} {
+    top_fail "the copies have [join [dict values $pin_count] { and }] pins"
   }
-  puts "top $run $mode $corner: u_even and u_odd bound, [dict get $pin_count even] pins each"
+  puts "top $run $mode $corner: [join [lmap copy $copies {string cat u_$copy}] { and }] bound,\
+    [lindex [dict values $pin_count] 0] pins each"
 }
 
 # PARASITICS
 # Each copy takes the block's SPEF under its own instance. A net that crosses a copy's pin
 # belongs to the top, where the timer looks for its wire, so these nets are read once more
-# from the pair's own SPEF, which roots the same wires at the top ports. Without it the port
-# nets keep only their pin capacitance.
+# from the top's own SPEF, which roots the same wires at the top ports. Without it the port
+# nets keep only their pin capacitance. A block of hardened units takes the unit's SPEF under
+# each unit first, and its own joined to it at the unit pins (TOP_BLOCK_SPEF).
+proc read_block_parasitics {name path} {
+  global top_units
+  foreach unit $top_units {
+    logged ${name}_$unit {^$} [list read_spef -path $path$unit $::env(TOP_UNIT_SPEF)]
+  }
+  logged $name {^$} [concat read_spef [expr {$path eq "" ? {} : [list -path [string trimright $path /]]}] \
+    [list $::env(TOP_BLOCK_SPEF)]]
+}
+
 if {$run eq "alone"} {
-  logged parasitics {^$} [list read_spef $views/$design.spef]
+  read_block_parasitics parasitics ""
 }
 if {$run eq "flat"} {
   foreach copy $copies {
-    logged parasitics_$copy {^$} [list read_spef -path u_$copy $views/$design.spef]
+    read_block_parasitics parasitics_$copy u_$copy/
   }
   logged parasitics_top {^$} [list read_spef $::env(TOP_PARASITICS)]
 }
@@ -167,11 +182,11 @@ if {$run ne "views"} {
 # Taken off their nets after the parasitics are read and judged, so that the block's SPEF still
 # finds every pin of the enable nets.
 set freed {}
-if {$run eq "alone"} {
-  set freed [free_netlist_spare_enables]
-} elseif {$run eq "flat"} {
-  foreach copy $copies {
-    lappend freed {*}[free_netlist_spare_enables u_$copy/]
+set blocks [expr {$run eq "alone" ? {""} : $run eq "flat" ? [lmap copy $copies {string cat u_$copy/}] : {}}]
+foreach block $blocks {
+  lappend freed {*}[free_netlist_spare_enables $block]
+  foreach unit $top_units {
+    lappend freed {*}[free_netlist_spare_enables $block$unit/]
   }
 }
 
@@ -201,8 +216,9 @@ foreach gate $freed {
 }
 
 # REFERENCES
-# The block alone gives each clock's latency from its port to the register that its budgets
-# count from, for the sessions on the views.
+# The first session, the block alone or the top flat with one copy, gives each clock's latency
+# from the block's clock port to the register that its budgets count from, for the sessions on
+# the views.
 proc clock_loads {net} {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -247,13 +263,32 @@ if {$run eq "alone"} {
   }
   close $file
 } else {
+  if {$run eq $baseline} {
+    if {[llength $copies] != 1} {
+      top_fail "a top with [llength $copies] copies cannot give one offset for the views"
+    }
+    set file [open $::env(TOP_REFERENCE) w]
+    puts $file "set top_offsets {}"
+  }
   foreach copy $copies {
     foreach clock {clk hclk} {
       set reference [dict get [copy_reference $clock u_$copy] words]
       puts "top $run $mode $corner: $copy $clock budgets count from [get_full_name [lindex $reference end]]"
       set loads [expr {$run eq "views" ? [get_pins u_$copy/$clock] : [clock_loads u_$copy/$clock]}]
-      lappend clock_edges $copy $clock {*}[clock_edge $loads $clock]
+      set edges [clock_edge $loads $clock]
+      lappend clock_edges $copy $clock {*}$edges
+      if {$run eq $baseline} {
+        set pin [lindex $reference end]
+        set late [expr {[get_property $pin arrival_max_rise] - [lindex $edges 0]}]
+        set early [expr {[get_property $pin arrival_min_rise] - [lindex $edges 1]}]
+        puts $file [format "dict set top_offsets %s {late %.3f early %.3f}" $clock $late $early]
+        puts "top $run $mode $corner: $clock budgets count [format {%.1f ps late and %.1f ps early} $late $early]\
+          after the clock pin of u_$copy"
+      }
     }
+  }
+  if {$run eq $baseline} {
+    close $file
   }
 }
 
@@ -285,7 +320,7 @@ foreach port [get_ports *] {
   if {$run eq "alone"} {
     set copy block
   } else {
-    regexp {^(even|odd)_(.*)$} $name -> copy name
+    regexp "^([join $copies |])_(.*)\$" $name -> copy name
   }
   puts $out [join [list $run $mode $corner $copy port $name [port_slack $port max] [port_slack $port min]] "\t"]
 }

@@ -24,12 +24,16 @@ proc copy_reference {clock copy} {
             late [dict get $top_offsets $clock late] early [dict get $top_offsets $clock early]]
     }
 
-    # Same rule as at_mean_arrival, on the copy's registers alone.
+    # Same rule as at_mean_arrival, on the copy's registers alone. A copy that holds hardened
+    # units (top_units) counts from its own registers without theirs, as its constraints do
+    # where the units are macros.
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set units [lmap unit $::top_units {string cat $copy/$unit/*}]
     set pins {}
     if {[dict exists $latencies $clock]} {
         dict for {pin corners} [dict get $latencies $clock] {
-            if {[string match $copy/* [get_full_name $pin]]} {
+            set name [get_full_name $pin]
+            if {[string match $copy/* $name] && ![in_units $name $units]} {
                 dict set pins $pin $corners
             }
         }
@@ -57,6 +61,15 @@ proc copy_reference {clock copy} {
     }
     set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
     return [dict create words [list -clock $clock -reference_pin $pin] late 0 early 0]
+}
+
+proc in_units {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc budget_inputs {reference budget ports args} {
