@@ -62,7 +62,7 @@ proc delay_pin {pin target cell {measure ""}} {
 
 # Levels both clocks and returns the number of buffers added.
 proc level_units {} {
-  global unit_clock_insertion clock_leaf_buffer clock_buffers
+  global unit_clock_insertion clock_leaf_buffer clock_buffers register_early_limit
   set total 0
   foreach {clock insertion} $unit_clock_insertion {
     set registers [pair_register_pins $clock]
@@ -97,6 +97,19 @@ proc level_units {} {
           puts "clock $clock: the pair's tree from $root delayed by $added trunk buffers"
           incr total $added
         }
+      }
+    }
+
+    # A register that the tree left well ahead of the others takes leaf buffers up to the limit,
+    # since flat skew counts it against the latest register inside the units. In the first
+    # closure layout the rst_n synchronizer's second stage stood 42 ps ahead of the pair's mean
+    # at SS and set the flat skew at 81.8 ps.
+    set mean [mean_arrival $registers]
+    foreach register $registers {
+      if {[clock_arrival $register] < $mean - $register_early_limit} {
+        set added [delay_pin $register [expr {$mean - $register_early_limit + 10.0}] $clock_leaf_buffer]
+        puts "clock $clock: $register early, delayed by $added leaf buffers"
+        incr total $added
       }
     }
 

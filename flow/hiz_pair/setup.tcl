@@ -45,4 +45,5 @@ set port_reference_on_wires 1        ;# picked again on the routed wires, as sig
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um of channel
 set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
+set register_early_limit 30.0        ;# ps at SS that a pair register may stand ahead of the pair's mean
 set reset_trunk_buffer BUFx12f_ASAP7_75t_L  ;# the resets to u_odd, on the clock trunks' points
