@@ -21,9 +21,12 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 
+# The last repair keeps a wider margin than the unit's, since sign-off's extraction reads the
+# pair's long channel wires slower than the flow's: a unit-to-unit scan link of 400 um read
+# -18.7 ps at sign-off where the flow read more than +5 ps.
 set before [cell_places]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 place_hold_cells $before
 detailed_placement
