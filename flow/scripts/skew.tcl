@@ -7,8 +7,16 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
+# A level of hardened units reads the units' views that it names, the others the kit's macros.
+set macro_views_from_level [expr {[info exists macro_views_from_level] && $macro_views_from_level}]
+if {$macro_views_from_level} {
+  foreach lef $::env(PNR_MACRO_LEFS) {
+    read_lef $lef
+  }
+} else {
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
 }
 set tag [dict get $corners $corner]
 foreach vt $vt_flavours {
@@ -17,8 +25,14 @@ foreach vt $vt_flavours {
     read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${name}.lib*] 0]
   }
 }
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+if {$macro_views_from_level} {
+  foreach pattern $::env(PNR_MACRO_LIBS) {
+    read_liberty [string map [list % $tag] $pattern]
+  }
+} else {
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
 }
 
 # DESIGN
