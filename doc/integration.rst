@@ -21,8 +21,8 @@ two-lane level.
 A third level, ``hiz_pair``, holds two hardened copies of release 1.6's unit behind one
 unit's interface (specification, Dual-unit cluster). A GPU top takes either one pair or two
 separate units, never both, and a GPU that carries two separate units integrates them as
-these notes say. The pair has no hand-off views yet: its first full pass is recorded, and its
-views follow with its closure.
+these notes say. The pair's views, its supplies, budgets and resets, and a top with one pair
+are in the section Dual-unit cluster. The pair is not signed off.
 
 Taking release 1.6
 ------------------
@@ -1021,6 +1021,312 @@ Against the views of run 029's layout, on which the top check also passed, the w
 hold at FF rose from 3.5 to 8.1 ps alone and from 2.2 to 6.0 ps on the views, because the flow
 now picks the port budgets' reference register on its wires (floorplan notes, Two-lane
 derivative, Hold).
+
+Dual-unit cluster
+-----------------
+
+``make LEVEL=hiz_pair handoff`` builds the pair's views in ``build/hiz_pair/handoff/views``
+from the pair's final layout (``build/hiz_pair/pnr/final.*``) and release 1.6's changed layout
+of the unit (``build/eco/pnr/final.*``), with the same copy, build and check steps as the unit's
+(``flow/handoff.mk``, with the pair's settings at the end of ``levels/hiz_pair.mk``). The
+figures below come from the layout with final DEF sha256 3d5573bf, a layout of the pair's
+closure that is not yet recorded, and from views built at commit 60e36c8, unless another layout
+is named. The pair is not signed off, and every figure here must be taken again from the
+recorded closure run.
+
+A GPU top takes either one pair or two separate units, never both. The GPU has one unit for
+each tile column parity, and the pair already holds both. The pair's netlist view also defines
+the module ``hiz_cull`` for its units, so a top that placed separate units beside it would hold
+two blocks of one name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Made by
+   * - ``hiz_pair.lef``
+     - abstract, 265.68 x 505.68 um, 993 pins, every routing layer closed
+     - ``write_abstract_lef -bloat_occupied_layers``, with the pair's M7 stripes over the
+       units added to the supply pins (Supplies of the pair)
+   * - ``hiz_pair_SS.lib``, ``_TT``, ``_FF``
+     - functional timing views, cell ``hiz_pair``
+     - ``write_timing_model`` on the pair's database with the units' committed functional views
+       of the same corner, one session a corner with only that corner's Liberty, constraints
+       ``constraints/hiz_pair/handoff.sdc`` (the functional constraints without
+       ``set_driving_cell``)
+   * - ``hiz_pair_shift_SS.lib``, ``_TT``, ``_FF``
+     - shift-mode timing views
+     - as above, on the units' shift views, with ``handoff_shift.sdc``
+   * - ``hiz_pair.v``
+     - the pair's routed netlist followed by the unit's routed netlist (module ``hiz_cull``),
+       both unchanged
+     - the two final netlists joined
+   * - ``hiz_pair.spef``, ``hiz_cull.spef``
+     - the pair's extraction, whose nets end at the units' pins, and the unit's
+     - copies of the two final SPEFs
+   * - ``hiz_pair.gds``
+     - the pair's layout with both units' layout merged (cell ``hiz_cull``)
+     - copy of the pair's final GDS
+   * - ``hiz_pair.sdc``, ``hiz_pair_shift.sdc``
+     - the pair's constraints, ``clk`` at 833 ps
+     - copies of ``constraints/hiz_pair/func.sdc`` and ``shift.sdc``
+
+A top that times the pair flat reads ``hiz_pair.v``, the unit's SPEF under each unit
+(``read_spef -path u_even`` and ``u_odd``) and then the pair's SPEF with the unit's port wiring
+joined to the pair's nets at the unit pins, as ``flow/pair/stitch_spef.py`` writes it. The
+timer reads a net's wire at the net's top, so without the joined file the pair's nets that end
+on unit pins lose the wire inside the unit. Each unit's turned-on spare gates must be freed as
+for a unit (``free_netlist_spare_enables u_even/`` and ``u_odd/``).
+
+Pins of the pair
+~~~~~~~~~~~~~~~~
+
+The pair has the unit's ports, edges and layers. The order along each edge is the pair's own
+(floorplan notes, Dual-unit cluster).
+
+======== ======= ======= ========================================================
+Edge     Layer   Pins    Ports
+======== ======= ======= ========================================================
+West     M4      537     ``dep_*``
+North    M5      130     ``prim_*``
+East     M4      194     ``alloc_*``
+South    M5      130     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``ahb_*``,
+                         ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+======== ======= ======= ========================================================
+
+The pair answers AHB offsets 0x000 to 0x0FF at ``u_even`` and 0x100 to 0x1FF at ``u_odd``
+(specification, Dual-unit cluster), and each of its 16 chains runs through the pair's own flops
+and both units.
+
+Supplies of the pair
+~~~~~~~~~~~~~~~~~~~~
+
+The pair's grid continues the units' M7 straps on their 8 um pitch over the whole die. In the
+channels the pair's straps are the pins of its DEF. Over the units the pair draws M7 stripes
+onto the units' own straps, which its DEF does not give as pins, so the hand-off adds every M7
+stripe of each supply to that supply's pin. The abstract then has 214 ``VDD`` and 212 ``VSS``
+shapes (80 and 84 of the DEF's pins, 134 and 128 stripes), 0.64 um wide on the strap columns
+and 0.16 um at the row ends.
+
+The pair is fed at M7 points on one 40 um bump grid, which over each unit are the unit's own
+points (``signoff/hiz_pair.power.toml``):
+
+* VDD at (13.2 + 40i, 13.2 + 40j) um for i = 0 to 6 and j = 0 to 12, 91 points;
+* VSS at (33.2 + 40i, 13.2 + 40j) um for i = 0 to 5 and j = 0 to 12, 78 points.
+
+The abstract check finds all 169 on a shape of their net's pin. The top must feed the pair at
+these points and draw no M7 of its own over it, since the abstract closes M7 over the whole
+outline. The 3% IR limit holds for the sum of the levels, and the pair's share is given in the
+own-check notes (IR sum of the levels).
+
+Clocks and budgets of the pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay in the view, SS / TT / FF (ps)
+     - Minimum period in the view, SS / TT / FF (ps)
+   * - ``clk``
+     - 833 ps
+     - 465-544 / 349-416 / 276-344
+     - 827.5 / 591.8 / 467.3
+   * - ``hclk``
+     - 2.5 ns
+     - 329-371 / 242-283 / 192-234
+     - 799.0 / 558.5 / 428.9
+
+The insertion delay is the view's clock-tree arc for the rising edge at zero input slew, early
+to late, and the shift views give the same. It is about twice the unit's, because the pair's
+registers are clocked one unit insertion delay behind the units' clock pins. The minimum
+periods include paths through the units' views, whose SRAMs have typical views only, so they
+are estimates.
+
+The port budgets are the unit's (Clocks and budgets) and count from the mean clock arrival at
+the pair's own registers, the units' registers left out. In the flat top below that register
+(``u_broadcast.skid_record_1[127]``) is 545.8 ps late and 470.3 ps early behind the pair's
+``clk`` pin at SS in functional mode, and the ``hclk`` one (``u_ahb.odd_selected``) 372.3 and
+325.2 ps. The resets take their 455 ps budget from the clock's edge at the port, as the pair's
+own constraints do.
+
+Resets of the pair
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``hresetn`` go to the pair's own synchronizer and to both units, each of which
+synchronizes both into both of its clocks. The bound of one core period from the pin to every
+first synchronizer stage is the unit's, and the pair takes more of it than the unit does,
+because the resets cross the channels to ``u_odd``. The part that the pair takes is 833 ps less
+the slack of the bound in the flat shift session of the hand-off, without clock uncertainty
+and without a driving cell (``resets_CORNER.tsv`` in the checks folder):
+
+======= ================================= =============== ========================
+Corner  Worst path                        Pair's part     Bound for the top's path
+======= ================================= =============== ========================
+SS      ``hresetn`` to ``u_odd``'s        437.4 ps        395 ps
+        ``u_ahb_reset.stage1``
+TT      the same                          302.2 ps        530 ps
+FF      ``rst_n`` to ``u_odd``'s          226.5 ps        606 ps
+        ``u_core_reset_hclk.stage1``
+======= ================================= =============== ========================
+
+``rst_n`` takes 435.8 ps at SS. The same session on release 1.6's unit gives its parts of
+60.7 ps (``hresetn``) and 49.9 ps (``rst_n``) at SS and 30.4 and 26.8 ps at FF, which are the
+figures of Shift-mode views, and on run 033's layout the pair's parts were 369.8 and 257.3 ps
+at SS. The pair's reset wiring to ``u_odd`` is still being reworked in its closure.
+
+Views of the pair against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off times the unit's 16 functional and 72 shift arcs and, because the pair's AHB data
+passes through the units' views, the five write data bits that the units read
+(``ahb_hwdata[4:0]``) and all 32 read data bits: 90 functional and 146 shift arcs at each
+corner. The flat side is the pair's netlist view with both units' netlists and SPEFs. Every
+functional arc lay within 1.5 ps of flat timing at every corner (pessimistic up to 1.5 ps, on
+``ahb_hrdata`` clock-to-output, optimistic up to 0.3 ps). In shift mode the largest difference
+is at ``scan_en``: its setup is up to 3.2 ps pessimistic and its hold against ``hclk`` 3.6 ps
+optimistic at SS (1.7 ps at TT, 1.0 ps at FF).
+
+That ``scan_en`` figure comes from the units' views. A unit's view gives each pin one lumped
+load, where flat timing sees the unit's port wire behind the pin, 12 fF on ``scan_en``. The
+pair's last buffer before ``u_ahb.odd_selected``, which also drives ``u_even``'s ``scan_en``
+pin, then reads 3.5 ps slower on the views than flat (run 033's layout), and the ``hclk``
+flop's hold looks that much easier. The pair's shift views are therefore held to 5 ps of
+optimism, against 2 ps for the unit's and for the pair's functional views, and a top should
+keep 4 ps more hold on the pair's ``scan_en`` against ``hclk`` than the shift views give, or
+time it flat. The pessimism bound is 10 ps in both modes.
+
+On run 033's layout (DEF d541ca66) the functional views at SS read ``ahb_hrdata``'s earliest
+clock-to-output up to 22.7 ps shorter and its latest up to 14 ps longer than flat timing, both
+pessimistic, and failed the check, while the unit's 16 arcs passed on the same views. The
+cause was not traced.
+
+One pair in a GPU top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=hiz_pair top-check`` builds a netlist top ``hiz_pair_top`` with one pair,
+``u_pair``, whose ports are the top's ports with the prefix ``pair_`` and the shared clocks
+and resets. The constraints are ``constraints/hiz_pair/top_func.sdc`` and ``top_shift.sdc``,
+written from the unit's top templates, with the pair's budgets counted from the pair's own
+registers and its resets from the clock's edge at the port. The top is timed flat first, with
+both units' netlists, each unit's SPEF and the pair's joined SPEF, and that session gives each
+clock's latency from the pair's pin to the register that the budgets count from. The session on
+the views then counts from the pin with that latency. Six flat and six view sessions run, both
+modes at SS, TT and FF, and the summary fails on any negative slack, flat or on the views, and
+on a port whose slack on the views differs from flat by more than the hand-off's bounds plus the
+move of the clock pin's edge between the two sessions.
+
+The check fails on the layout of DEF 3d5573bf. Flat, the pair misses in functional mode at SS
+(its closure is not finished), and on the views a few ports whose paths pass through the units
+differ from flat timing by more than the bounds:
+
+===== ====== ===== ========== ========= ============ =========== ========================== ============================
+Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)      Most optimistic (ps)
+===== ====== ===== ========== ========= ============ =========== ========================== ============================
+func  SS     flat  7.4        39.2      -42.2        23.9
+func  SS     views 7.5        40.5                               -15.8 ``scan_out[6]`` hold +11.8 ``scan_out[6]`` setup
+func  TT     flat  105.1      22.3      204.5        15.8
+func  TT     views 106.1      22.8                               -8.9                       +8.1
+func  FF     flat  156.7      8.4       279.7        6.9
+func  FF     views 157.8      8.4                                -5.5                       +5.1 ``ahb_hwdata[4]`` setup
+shift SS     flat  2414.3     39.2      190.0        23.9
+shift SS     views 2463.5     40.5                               -15.8                      +49.2 ``scan_en`` setup
+shift TT     flat  3250.8     22.3      410.6        15.8
+shift TT     views 3285.3     22.8                               -8.9                       +34.5
+shift FF     flat  3700.6     8.4       529.0        6.9
+shift FF     views 3730.3     8.4                                -5.5                       +29.7
+===== ====== ===== ========== ========= ============ =========== ========================== ============================
+
+Figures are in ps. The tolerance was -10.8 to +2.8 ps at SS and TT and -10.9 to +2.9 ps at FF,
+the hand-off's bounds and a clock pin move of 0.8 ps. The inside figures are flat over the
+pair's and both units' registers, with paths to and from the SRAMs on their typical-only views,
+so they are estimates.
+
+* Flat at func SS, every port meets its budget (7.4 ps of setup), but a path inside the pair
+  misses by 42.2 ps, and ``rst_n`` and ``hresetn`` miss their bound by 67.5 and 65.8 ps: their
+  455 ps budget and the pair's part of 437 ps (Resets of the pair) leave nothing. The pair's
+  closure owns all three.
+* The view figures of the resets are 261 to 812 ps, not compared, since a view holds the
+  capture clock's latency inside its arcs (Shift-mode views).
+* The ports outside the bounds (170 rows in ``summary.tsv``) all have paths that end or begin
+  inside a unit: the chain outputs, which leave ``u_even`` at its ``scan_out`` pins, the AHB
+  data and ``scan_en``. The views agree with flat timing within 1.5 ps on the same ports in the
+  hand-off's comparison, and within 1.4 ps in a trial in which every input of both sessions had
+  the top's BUFx2 driver, so the difference arises in how the top counts those ports' budgets
+  from the pair's reference register on the views, where the register lies behind the pin by a
+  fixed latency. It was not traced further. Until it is, a top should time the pair flat, or
+  keep 16 ps of hold and 12 ps of setup on those ports (50 ps of setup on ``scan_en`` in shift
+  mode) beyond what the views give.
+
+Bad inputs of the pair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check that the pair adds or changes was seen to fail on these, built in scratch folders
+(``HANDOFF_DIR``) from the views of DEF 3d5573bf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failure
+   * - abstract written without the M7 stripes over the units
+     - ``FAIL abstract: pin VDD has shapes {M7 100880 2151 101520 40936} {M7 100880 226904 101520 280936} against the DEF's ...``
+   * - feed file with one more VDD point at (1.2, 250.0) um
+     - ``FAIL abstract: VDD feed point (1.200, 250.000) on M7 lies on no shape of the pin VDD``
+   * - SS view with ``ahb_hrdata[0]``'s late clock-to-output 30 ps shorter
+     - ``FAIL timing view SS: clock_to_output_max at ahb_hrdata[0] is 1039.3 ps against 1069.8 ps flat``
+   * - shift SS view with ``scan_en``'s hold against ``hclk`` 6 ps lower
+     - ``FAIL timing view shift SS: hold at scan_en against hclk is -534.0 ps against -524.4 ps flat``
+   * - all 32 write data bits compared, of which the units read five
+     - ``FAIL flat timing: no path for setup at ahb_hwdata[5] against hclk``, and the view checks stop with no result
+   * - netlist view with one NAND2 of the unit's module made a NOR2
+     - ``FAIL netlist: module hiz_cull has sha256 b42ecae44f9bf4d2, and the unit's proved netlist c9249794a4e6f55f``
+   * - netlist view of run 033 with one AND2 of the pair's module (``_1999_``) made an OR2
+     - ``FAIL netlist: no proof ...``, the proof reported the designs not equivalent
+   * - joined SPEF without its first net
+     - ``FAIL spef: nets with loads but no parasitics: 1, first driven by u_reload.beat_depth\[0\]$_DFF_P_/QN``
+   * - DEF with ``u_odd`` placed 1 um further east
+     - ``FAIL gds: hiz_cull placed at [(41.04, 41.04, 'N'), (41.04, 281.04, 'N')] in the GDS against [(41.04, 41.04, 'N'), (42.04, 281.04, 'N')] ...``
+   * - unit GDS with one box more on M1 (19/0)
+     - ``FAIL gds: cell hiz_cull differs from the top cell of .../final.gds: shapes ['19/0 2831 against 2832'] ...``
+   * - ``hiz_pair.sdc`` with ``prim_*`` typed ``prm_*`` in the input delays
+     - ``FAIL sdc hiz_pair.sdc: warnings or errors: 2, first: Warning 366: hiz_pair.sdc line 56, port 'prm_*' not found.``
+   * - the unit's SPEF view without its first net, and the netlist view above
+     - ``FAIL copies: 2 differ, first .../hiz_pair.v against .../joined.v``
+   * - views folder without ``hiz_pair_FF.lib``
+     - ``FAIL top views func FF: no timing view .../hiz_pair_FF.lib``
+   * - top netlist with the pair named ``u_other``
+     - ``FAIL top views func SS: no copy u_pair in hiz_pair_top``
+
+The netlist check also failed on the layout of DEF 3d5573bf as built: the proof of the pair's
+module against the RTL at commit 60e36c8 reported the designs not equivalent, and so did the
+equivalence target on that layout's placed netlist. That layout is not yet the closure's
+recorded run, and the check is expected to pass on it once its netlist and the RTL agree. On
+run 033's layout, with the RTL of commit 9a2116d from which it was built and that RTL's
+synthesis for the proof's hints, the proof passed.
+
+What was run for the pair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make LEVEL=hiz_pair handoff`` on DEF 3d5573bf at commit 60e36c8, from an empty
+  ``build/hiz_pair/handoff``, at most two tools at a time and four threads each: 7.8 minutes.
+  Every check passed except the netlist proof (above).
+* The same target on run 033's layout (DEF d541ca66) in a folder of its own, with the RTL and
+  synthesis of commit 9a2116d: 5.8 minutes. Every check passed except the functional SS view on
+  ``ahb_hrdata`` (Views of the pair against flat timing).
+* ``make LEVEL=hiz_pair top-check`` on the views of DEF 3d5573bf: 13.3 minutes, failed as
+  above.
+* ``make top-check`` at ``hiz_cull`` on release 1.6's views, with the generalized top: 17.8
+  minutes, passed, with a summary and all 18 session tables byte for byte those of the run
+  before the change. The unit's hand-off, built again into a scratch folder with the changed
+  scripts, gave LEF and Liberty views equal to the committed ones and the same flat tables, and
+  its checks passed.
+
+Not done: the pair's views were not read into a GPU top with its own floorplan, tree or wires,
+the top check has not yet passed at the pair, and the difference between the views and flat
+timing in the top on the ports that pass through the units was not traced to its end.
 
 What was run
 ------------
