@@ -170,9 +170,9 @@ module hiz_pair (
   );
 
   // UNITS
-  // Each scan chain runs through u_odd, then the pair's own flops, which the layout stitches
-  // in, then u_even. A chain thus ends on u_even's scan_out, whose pins face the south edge
-  // beside the scan_out ports, and never on a pair flop far from its port.
+  // Each scan chain runs through u_even, then u_odd, then the pair's own flops, which the
+  // layout stitches in before scan_out. Scan added after synthesis may rewire only the ports,
+  // so the pair's flops cannot stand ahead of a unit's scan_in pin.
   logic [15:0] chain_middle;
 
   hiz_cull u_even (
@@ -208,8 +208,8 @@ module hiz_pair (
     .ahb_hrdata    (even_hrdata),
     .ahb_hresp     (even_hresp),
     .scan_en       (scan_en),
-    .scan_in       (chain_middle),
-    .scan_out      (scan_out)
+    .scan_in       (scan_in),
+    .scan_out      (chain_middle)
   );
 
   hiz_cull u_odd (
@@ -245,8 +245,8 @@ module hiz_pair (
     .ahb_hrdata    (odd_hrdata),
     .ahb_hresp     (odd_hresp),
     .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (chain_middle)
+    .scan_in       (chain_middle),
+    .scan_out      (scan_out)
   );
 
 endmodule
