@@ -705,9 +705,9 @@ def pair_feeds(checks, design, masters, settings, units, boxes, core, power_path
                   f"outer rows and columns {design.um(margin):g} to {design.um(margin + pitch):g} um inside the core")
 
 
-# Each chain runs from its scan_in port through the pair's own flops, then u_odd and u_even.
-def pair_scan_end(chain):
-    return ("u_odd", f"scan_in[{chain}]")
+# Each chain runs u_even, u_odd, then the pair's own flops to its scan_out port.
+def pair_scan_head(chain, pin_net):
+    return pin_net.get(("u_odd", f"scan_out[{chain}]"), f"u_odd/scan_out[{chain}]")
 
 
 def tech_rules(path):
@@ -771,7 +771,7 @@ def main():
             units, boxes = pair_units(checks, design, masters, core)
             check_halos(checks, design, masters, boxes, settings)
             check_pins(checks, design)
-            check_scan(checks, design, masters, end=pair_scan_end)
+            check_scan(checks, design, masters, pair_scan_head)
             check_layers(checks, design, settings, lef_layers(tech), args.flow_files)
             check_grid(checks, design, boxes, rules)
             check_feeds(checks, design, args.power)

@@ -25,11 +25,12 @@ set broadcast_fence_height 60.0      ;# the broadcast stage in the east channel,
 set feed_edge_min 10.0               ;# outer feed columns and rows at least this far inside the core
 
 # SCAN
-# Each chain runs from its scan_in port through the pair's own flops, then u_odd and u_even, to
-# its scan_out port. Both ports stand on the south edge, where the chain's first pair flops and
-# u_even's scan_out pins lie, so the pair's part ends at u_odd's scan_in pin in the middle channel.
-set scan_chain_end {u_odd scan_in}
-set scan_tail_near_port 1            ;# the last pair flop is the one nearest u_odd's pin, of those that feed no pin of u_odd
+# Each chain runs through u_even and u_odd before the pair's own flops, so it starts at u_odd's
+# scan_out pin rather than at the scan_in port, and the pair's part ends at the scan_out port.
+# Scan added after synthesis may rewire only the ports, so the pair's flops cannot stand ahead of
+# a unit's scan_in pin.
+set scan_chain_head {u_odd scan_out}
+set scan_tail_near_port 1            ;# each chain's last flop is the one of its clock nearest its scan_out port
 
 # PLACEMENT
 # Data inputs go straight into the capture registers, so their buffers can be delay cells. Each
