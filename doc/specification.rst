@@ -1080,11 +1080,11 @@ clock branches needed at FF, the input mux and the gate enables' early clock too
 budget (-39.1 ps at SS).
 
 Scan has the unit's 16 chains. Chain ``i`` enters at ``scan_in[i]``, runs through
-``u_odd``'s chain ``i``, then the pair's own flops of that chain, then ``u_even``'s, and ends
-on ``u_even``'s ``scan_out[i]`` pin, which faces the south edge beside ``scan_out[i]``. On the
-first pass the chains ended on the pair's own flops, and one of them lay 160 um from its
-port (-20.8 ps against the output budget at SS). Chains 0 to 14 are on ``clk`` and chain 15
-on ``hclk``, so no chain crosses a clock.
+``u_even``'s chain ``i`` and then ``u_odd``'s, and ends in the pair's own flops of that chain
+before ``scan_out[i]``. The last of them is the flop of its clock nearest ``scan_out[i]``,
+since the port also carries its output in functional mode. On the first pass one chain ended on
+a flop at the north edge (-20.8 ps against the output budget at SS). Chains 0 to 14 are on
+``clk`` and chain 15 on ``hclk``, so no chain crosses a clock.
 
 Size
 ~~~~
