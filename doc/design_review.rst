@@ -639,3 +639,79 @@ run is not yet recorded, the last column says so.
      - The two-copy top check stays at both unit levels beside the pair's flat session.
      - ``make top-check`` at ``hiz_cull`` on release 1.6's views passed in both modes at SS, TT
        and FF, views and flat (run 034).
+
+Dual-unit cluster, closure and release
+--------------------------------------
+
+The plan for the second step of release 1.8 closes ``hiz_pair`` on its locked outline with the
+mended limits (no macro power at the pair, and the die goal), traces its IR drop, fixes the unit
+assertion that failed gatesim from a random start, builds the pair's views and top check, and
+releases all three levels from one clean clone. It was read from the requirements, the plan, the
+pair's and the unit's limits, the sign-off command's help and source on levels, layout, power
+and IR, and the project at the end of the first step. Each finding was checked against those
+files, and the plan took every fix below. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - serious
+     - Every unit feed point is a source of the pair's run, and the IR sum wrote 0.0 there, so
+       the sum was the unit's own 2.78% and 2.88% whatever the pair's grid did. Its one
+       failing case, a pair drop at an unfed point, is an input that the flow cannot make, and
+       neither the level's checks nor ``make signoff`` ran it.
+     - The pair's term is the pair's drop at each unit's supply pin nodes in sign-off's
+       voltage file, added to the unit's own worst drop per rail, an upper bound that counts
+       the straps twice. It runs in the pair's ``make checks``. The pair's own cells are left to
+       sign-off's ``ir``.
+     - ``make LEVEL=hiz_pair checks`` on the closure layout, and the IR sum on a feed file with
+       one of ``u_even``'s VDD points removed, which moved its pair term from 1.13% to 1.39%
+       (own-check notes, IR sum of the levels).
+   * - J2
+     - serious
+     - ``make release`` refuses any pending row of its level, and ``--release`` fails every
+       pending item, while the pair keeps the drc row, a fault of the command, so the pair
+       cannot end SIGNOFF OPEN under the release rule.
+     - The pair is run by ``signoff``, ``handoff`` and ``checks`` in the release clone,
+       expecting SIGNOFF OPEN with only 'tool:' rows. The release rule stays as it is, and the
+       pair is called delivered and not signed off.
+     - The release clone's log with the pair's verdict and its pending rows (release notes,
+       Release 1.8).
+   * - J3
+     - serious
+     - The pair's ``[[macro]]`` reads the unit's report under ``build/signoff/full``, which only
+       ``make signoff`` at ``hiz_cull`` writes, and the pair's own checks read the same
+       folders. A clone that runs only ``make release`` fails ``levels``, ``power`` and ``ir`` at
+       the pair on a missing file.
+     - The unit's whole run that the pair reads is made in the same clone, and the release
+       notes give the paths that each step reads.
+     - ``levels`` passing in the release clone's pair run.
+   * - J4
+     - serious
+     - ``levels`` compares each RTL file's checksum with the unit run's inputs, so the
+       assertion guard in the unit's sources fails the pair's record run with "changed since"
+       until the unit is signed off again. The plan also said that no unit RTL changes.
+     - Both unit levels are signed off again before the pair's record. The plan says that no
+       synthesized logic, layout or flow setting of releases 1.6 and 1.7 changes, and that
+       their final DEFs stay bit-identical.
+     - ``levels`` in the record run and in the release clone, and the three DEFs' sha256 in the
+       clone.
+   * - J5
+     - minor
+     - A chain cannot end on ``u_even``'s ``scan_out`` without a new chain order. The 28 ps of
+       OCV is 5% of the 560 ps arrival that the budgets pin, not of the tree's depth. Capture
+       registers at the ports take the latency to 12 cycles and put two transfers in flight
+       against registered readies. The kit's wider fill cells are decaps that its Liberty does
+       not describe. Two documents gave different core heights.
+     - The items on the inputs, the tree and the fill were reworded. Throughput and latency are
+       held explicitly, and the core height is corrected.
+     - The closure's run record (run 035): each chain ends on the flop of its clock nearest its
+       ``scan_out`` port, since a trial that ended it on ``u_even``'s ``scan_out`` failed
+       sign-off's equivalence on ``u_odd``'s rewired ``scan_in`` pins; the stages hold three
+       entries and still pass one transfer a cycle, latency 12.
