@@ -18,7 +18,8 @@ ADDED = [
     ("clock tree", r"^clkbuf_"),
     ("scan_en tree", r"^scan_enable_l"),
     ("hold buffers", r"^hold\d"),
-    ("repair buffers", r"^(rebuffer|split|wire|remap|load_slew)\d"),
+    ("repair buffers", r"^(rebuffer|split|wire|remap|load_slew|max_length)\d"),
+    ("reset trunks", r"^reset_trunk\d"),
     ("port buffers", r"^(input|output)\d"),
     ("spare cells", r"^spare_c\d+_"),
 ]
