@@ -1155,13 +1155,16 @@ Middle     5.9          the unit pitch, 240 - 185.76     54.24
 A side channel sized by its tracks would hold a VSS column but no VDD one, and its cells would
 draw VDD through 100 um and more of M6 from the north and south channels, since M6 cannot cross
 a unit (design review, finding H4). The outline is therefore 41.04 + 185.76 + 38.88 =
-265.68 um wide and 41.04 + 240 + 185.76 + 38.88 = 505.68 um tall, 134,349 um2, with a core of
-261.36 x 501.36 um (130,973 um2). The units alone take 52.7% of the core, and with the placed
+265.68 um wide and 41.04 + 240 + 185.76 + 38.88 = 505.68 um tall, 134,349 um2. The core's
+outline is 261.36 x 501.36 um inside the 2.16 um margins, and its 1,856 rows of 0.27 um fill
+501.12 um of that height, 130,973 um2, the core area that the flow and sign-off report. The units alone take 52.7% of the core, and with the placed
 cells and taps the project's measure reads 53.5%. Global route used 5.9% of the tracks, 9.2% on
 M7 at most, and left no overflow.
 
-Nearly all channel rows stay empty, so the fill stage puts about two million one-site fillers
-in them, and the final DEF takes 195 MB. Rows only where cells can go would cut that, at the
+Nearly all channel rows stay empty, and the fill stage fills them with the kit's two fillers,
+one and two sites wide: 1,985,785 of them in run 035, so the final DEF takes 205 MB. The kit's wider fill
+cells are decaps, which its Liberty does not describe, so neither sign-off's power nor its IR
+drop would count them; we use none. Rows only where cells can go would cut the count, at the
 cost of the placer's freedom in the channels; we have not tried it.
 
 Pins
@@ -1292,9 +1295,28 @@ Pair's registers, mean              560.1 ps     404.7 ps
 Behind the pins                     258 to 261   98 to 101
 =================================== ============ ============
 
-The pair's own tree spans the die, from the south clock pin to the broadcast stage in the
-north-east corner, about 600 um of channel, and the builder made it about 420 ps deep at SS
-whatever root buffer, wire layer, skew bound or cluster size it was given.
+The pair's own tree spans the die, from the south clock pin to the primitive capture registers
+in the north-east corner, about 600 um of channel. The builder made it about 420 ps deep at SS
+whatever root buffer, wire layer, skew bound or cluster size it was given, because it bisects
+the whole die, the units' area included, where no register stands. A branch to a far corner
+then passes levels that have one child each: in run 033 the way to the broadcast stage ran
+through four buffers of one load each, 12 levels in all for 1,520 registers. The depth costs
+little. The budgets pin the pair's registers one unit insertion delay behind the units' clock
+pins, about 560 ps after the clock port at SS, and the levelling pads a shallower tree back to
+that at its root. Between the pair's own registers the timer credits the shared trunk, and on a
+port path it credits nothing, since the budget counts from a reference register's clock pin: the
+5% derate there is 5% of the 560 ps arrival, whatever the tree's shape.
+
+Those one-load buffers also set the clock-path slew. The builder puts each beside its load, so
+in run 033 one drove 115 um of the north channel, zigzagging between M6 and M4 round the grid's
+M6 straps, and its load read 62.7 ps of slew at SS against the 60 ps limit. After the tree, each
+buffer of one load now moves to the middle of the shortest channel path between its driver and
+its load, found on a 4 um grid that leaves out the units, in two passes. That evens the wires
+along each string without adding a buffer (45 moves in run 035), and brought the north branch
+under the limit. It is not enough where a string is long for its buffers: in run 035 the
+builder reached the west channel through four one-load buffers over about 500 um, 124 um apart
+after the moves, and the last input read 74.7 ps at SS. A trial that gave the tree's long nets
+wires of twice the width and spacing left three drivers over 56 ps, and was not kept.
 
 Scan
 ~~~~
@@ -1302,11 +1324,17 @@ Scan
 The pair's flops are swapped for scan flops after the floorplan and stitched after the first
 placement as the unit's are, with two settings of the level. Each chain starts at ``u_odd``'s
 ``scan_out`` pin of its index (``scan_chain_head``), since the RTL runs it through ``u_even`` and
-``u_odd`` first. Each ends at its flop nearest its ``scan_out`` port (``scan_tail_near_port``),
-because that port also carries the last flop's output in functional mode, within the 455 ps
-budget, and the pair's flops stand 160 um and more from the south edge. The 15 ``clk`` chains hold
-65 or 66 flops and chain 15 the one ``hclk`` flop. No chain ends on the reset synchronizer's
-first stage.
+``u_odd`` first. Scan that the layout adds may rewire only the ports, so the pair's flops must
+come last: a trial that put them between the ``scan_in`` ports and ``u_odd`` failed sign-off's
+equivalence and RTL checks on the 16 ``u_odd/scan_in`` pins, and one that ran ``u_odd`` before
+``u_even`` missed setup by 18.7 ps on the 400 um link between them.
+
+Each chain ends on the flop of its clock nearest its ``scan_out`` port (``scan_tail_near_port``),
+which is taken out before the flops are dealt to the chains and is no synchronizer's first
+stage, because the port also carries that flop's output in functional mode, within the 455 ps
+budget. Run 033 took the nearest flop of the chain's own stripe instead, and chain 10 ended on
+a broadcast register at the north edge, 20.8 ps short at SS. The 15 ``clk`` chains hold 173 or
+174 flops and chain 15 the one ``hclk`` flop.
 
 Constraints
 ~~~~~~~~~~~
@@ -1320,12 +1348,43 @@ mean, from which the unit's views and budgets count. A pair input that goes stra
 wire, and a unit output that goes straight to a pair port (the readies, the read data) leaves
 it as the unit's did, plus the pair's wire and gates.
 
-``rst_n`` and ``hresetn`` take their budget from the clock's edge at its port instead. Counted
+``rst_n`` and ``hresetn`` take their budget from the clock's edge at its port instead. Each
+reaches ``u_odd``'s pin in the middle channel by the way round that its clocks take, on a trunk of
+BUFx12f at the clock trunks' points (8 buffers), which the later repairs leave as it is. In run
+033 the placement's repair had strung seven BUFx2 on ``hresetn``, about 300 ps at SS, and the
+bound to ``u_odd``'s AHB reset synchronizer read -8.4 ps in flat timing. Counted
 from the pair's register mean they would charge the pair's whole tree (560 ps) to a bound that
 leaves out the first stages' latency, and those stages lie inside the units, behind the same
 insertion delay. The bound of one core period to every first stage, without a hold check, stays.
 The layout's constraints leave ``scan_en`` free as the unit's do, with its setup over twelve core
 cycles and four fabric cycles.
+
+Inputs
+~~~~~~
+
+Run 033 missed setup at func SS by 39.1 ps on ``prim_data`` into the broadcast stage and by up to
+10.8 ps on the depth inputs. The worst path (``prim_data[124]`` to ``u_broadcast.record[124]``)
+spent 14 ps at the port, 57 ps in a port buffer, 76 ps in the stage's input mux and 243 ps in
+seven hold buffers, and its capturing clock arrived 69 ps before the reference register's,
+derates included. The hold buffers were the cause. Hold at FF counts from the reference
+register's clock pin, early, to the capturing register's, late, with no credit for the shared
+trunk, and the stage registers sat behind clock gates on the deepest branch of the tree, 31 ps
+behind the reference at FF before derates. Each input then needed about 78 ps at FF, which is
+about 240 ps at SS.
+
+The pair's RTL now takes each data input straight into a capture register on the free-running
+clock, and each valid input through one gate into its flag, with the stages' muxes, gates and
+the owner FIFO behind them (specification, Dual-unit cluster). The capture registers stand by
+the pins. In run 035 the worst input path at SS, ``dep_data[465]`` into its capture register,
+has +14.3 ps, and hold at FF is +6.3 ps at ``prim_data[111]``.
+
+The broadcast stage's head drives both units' primitive pins, which face the north channel
+(``u_odd``) and the middle channel (``u_even``), 240 um apart. Left to itself the placer put it by
+the primitive ports, and on the capture-register netlist the record then reached ``u_even``
+33.9 ps late at SS in the flow's timing. During global placement the stage, its capture
+registers aside, is now fenced into the east channel, 60 um tall, half way between the two rows
+of pins. A copy of the head for each unit met the timing too, but took the pair's synthesized
+cells to 6,048, over 1.5 times the 4,000 that its limits plan.
 
 First pass
 ~~~~~~~~~~
@@ -1355,3 +1414,27 @@ The pair's RTL is frozen at commit 9a2116d, and the outline above (265.68 x 505.
 134,349 um2) is the one that the next step locks as a goal. It follows from the channels'
 widths, which the bump grid sets, and not from a utilization aim: two hard units of 34,507 um2
 each and about 1,300 um2 of cells leave the channels mostly empty.
+
+Closure
+~~~~~~~
+
+The closure changed the RTL once after the freeze, for the capture registers at the ports that
+run 033's setup report asked for (Inputs, above), and the layout in the ways given above: the
+broadcast fence, the one-load buffers moved to their channel's middle, the resets' trunks, the
+early-register limit of the levelling, a setup margin of 30 ps in the ECO's last repair, and the
+grid's stacks and row-end straps (Power grid). The outline is the locked one. Run 035's flow
+figures, at SS for setup with the scan paths timed at the core period and at FF for hold:
+
+============ ========== ========== ========= ========== ===== =======
+Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow   DRC   Cells
+============ ========== ========== ========= ========== ===== =======
+Final        +14.5      0          +11.4     0          0     12,034
+============ ========== ========== ========= ========== ===== =======
+
+Sign-off read +16.3 ps at func SS and +4.5 ps of hold at FF, with the cells at 1,756 um2 and
+54.3% of the core by its measure (run 035). Three trials on the way decided the chain order and
+the broadcast stage (run 035 gives them): the pair's flops ahead of ``u_odd``'s ``scan_in`` pins
+failed sign-off's equivalence on those pins, ``u_odd`` ahead of ``u_even`` left their 400 um link
+18.7 ps short, and a head for each unit took the cells over 1.5 times the plan. The clock-path
+slew still misses at one input of the pair's tree (74.7 ps at SS, Clock trees above and the
+run record).

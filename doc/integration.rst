@@ -1175,7 +1175,17 @@ FF      ``rst_n`` to ``u_odd``'s          226.5 ps        606 ps
 ``rst_n`` takes 435.8 ps at SS. The same session on release 1.6's unit gives its parts of
 60.7 ps (``hresetn``) and 49.9 ps (``rst_n``) at SS and 30.4 and 26.8 ps at FF, which are the
 figures of Shift-mode views, and on run 033's layout the pair's parts were 369.8 and 257.3 ps
-at SS. The pair's reset wiring to ``u_odd`` is still being reworked in its closure.
+at SS. These figures come from a closure trial of the pair's layout (final DEF sha256 3d5573bf),
+with the resets to ``u_odd`` on their trunks of BUFx12f (floorplan notes, Dual-unit cluster).
+
+On the pair's own constraints, with the 455 ps budget at its pins, flat timing of run 035 reads
+the bound at +27.3 ps to ``u_odd``, +246.5 ps to ``u_even`` and +130.1 ps to the pair's own
+synchronizer at func SS. The views read the two unit figures 77.7 and 77.9 ps better (57 ps at
+TT). A unit's view folds its internal clock latency into a setup time at its reset pins (about
+-205 ps against ``clk`` and -24 ps against ``hclk`` at SS), which the bound's
+``-ignore_clock_latency`` cannot take out, while flat timing ends the bound at the synchronizer's
+D pin, behind the unit's own reset wiring. A top that times the resets on the views must
+therefore keep the flat figures above, or time them flat.
 
 Views of the pair against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

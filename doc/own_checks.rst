@@ -458,9 +458,11 @@ release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
   strap pin moved 0.2 um, on a cut obstruction and on columns opened to the north edge.
 * Flat timing: the pair's routed netlist linked with both units' routed netlists, each unit's
   parasitics joined to the pair's nets at its pins, one session a mode and corner, with setup and
-  hold by class (pair, pair to each unit and back, inside each unit, ports) against a session on
-  the units' views and against sign-off's timing. It failed on a cut SPEF and on a unit clock pin
-  made late.
+  hold by class (pair, pair to each unit and back, inside each unit, ports, and the resets'
+  bound of one core period from ``rst_n`` and ``hresetn`` to the first synchronizer stages in the
+  pair and in each unit) against a session on the units' views and against sign-off's timing.
+  Every failing class is listed with its worst endpoint, and a session with no reset path to
+  one of the three fails. It failed on a cut SPEF and on a unit clock pin made late.
 * Flat skew and clock-path slew: over the pair's registers and both units' registers and SRAM
   clock pins, at SS and FF, against 80 ps and the constraints' clock-path limits.
 * DRC markers on the units' SRAM pins: sign-off fills a black-box SRAM with its LEF pins only at
@@ -484,34 +486,36 @@ release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
 bad copies come from ``PAIR_SCAN_FLAGS=--break`` and from ``PAIR_FOUR_STATE_FLAGS`` set to
 ``--break --break-file pair_join.sv`` (or ``ahb_slave.sv``).
 
-Results on the layout of run 033 (final DEF sha256 d541ca66), estimates where they rest on the
-SRAMs' typical-only views:
+Results on the layout of run 035 (final DEF sha256 99927dda), from its ``make signoff``,
+estimates where they rest on the SRAMs' typical-only views:
 
 =============================== =================================================================
 Check                           Result
 =============================== =================================================================
-Scan shift                      PASS, 16 chains, 12,799 scan flops, longest 848
+Scan shift                      PASS, 16 chains, 13,876 scan flops, longest 920
 Four-state reset                PASS, 8,004 samples of 6 control outputs, none unknown
-Idle ratio                      PASS, 7.7%: 2.817 mW over 36.712 mW (estimate)
-Layers and straps               PASS, M6 24.3% and M7 19.9% for the pair's straps; with both
-                                levels' straps 23.5% and 21.2% of the core
+Idle ratio                      PASS, 9.7%: 3.739 mW over 38.350 mW (estimate); the ungated
+                                capture registers took it from run 033's 7.7%
+Layers and straps               PASS, M6 24.3% and M7 20.5% for the pair's straps; with both
+                                levels' straps 23.5% and 21.8% of the core
 Unit abstract                   PASS
-Flat timing                     FAIL, setup -39.4 ps at func SS on the primitive and depth inputs,
-                                as sign-off's -39.1 ps; inside each unit +40.5 ps against the
-                                unit's own +47.1 ps; hold +6.9 ps at FF
-Flat skew                       PASS, clk 59.6 ps (SS) and 55.4 ps (FF), hclk 25.2 and 35.2 ps
-Clock-path slew                 FAIL, 62.7 ps at SS against 60 ps, four pins of the pair's own tree
-DRC markers on SRAM pins        PASS, all 1,504 markers on the SRAMs' M4 pins
+Flat timing                     PASS in both modes at SS, TT and FF: setup +14.8 ps at func SS
+                                (``u_even``'s ready into the broadcast gate), hold +6.9 ps at FF
+                                inside the units; resets' bound +27.3 ps to ``u_odd``, +246.5 ps
+                                to ``u_even``, +130.1 ps to the pair's synchronizer at func SS
+Flat skew                       PASS, clk 65.8 ps (SS) and 56.1 ps (FF), hclk 30.7 and 29.3 ps
+Clock-path slew                 FAIL, 74.7 ps at SS and 71.6 ps at TT against 60 ps, at one
+                                input of the pair's own tree (``clkbuf_3_0_0_clk/A``); 71.0 ps
+                                at FF against 85 ps
+DRC markers on SRAM pins        PASS, all 1,688 markers on the SRAMs' M4 pins
 IR sum                          FAIL, 3.92% (VDD) and 4.28% (VSS): the unit's 2.78% and 2.88%
-                                and the pair's 1.13% and 1.40% at the units' pin nodes, from
-                                sign-off's power and ir alone on this layout (pending row)
+                                and the pair's 1.13% and 1.40% at the units' pin nodes (pending
+                                row, a fault of the command's unit current model)
 =============================== =================================================================
 
-The flat sessions also show what the views leave out: ``hresetn`` into ``u_odd``'s AHB reset
-synchronizer reads -8.4 ps flat against +56.3 ps at the unit's pin on the views, since the views
-cannot carry the resets' bound of one core period (the integration notes give the bound to
-use at a top). With sign-off's own extraction in place of the flow's, the flat inside-unit slack
-equals the unit's own sign-off and the pair-to-unit classes move by at most 7.5 ps.
+Run 033's layout (final DEF sha256 d541ca66) gave, for comparison: flat timing -39.4 ps at func
+SS on the inputs, flat skew 59.6 and 55.4 ps, clock-path slew 62.7 ps at SS, idle 7.7%, and
+1,504 markers on the SRAM pins.
 
 Running
 -------

@@ -17,6 +17,63 @@ commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019
 707759e. The block is a hard macro on the ASAP7 stack without M8 and M9, and the GPU top places
 two of them, one for each tile column parity.
 
+Release 1.8, in preparation
+---------------------------
+
+Release 1.8 adds a third level, ``hiz_pair``: the GPU's two units as one hard block behind one
+unit's interface (specification, Dual-unit cluster), for a GPU top that places, feeds, clocks
+and times the pair once. A GPU top takes either one pair or two separate units, never both. The
+two unit levels stay as released in 1.6 and 1.7.
+
+The pair is closed on its locked outline by run 035 and is not signed off. Its sign-off keeps
+two rows whose reasons are faults of the command, and one that only a change to a locked file
+could clear:
+
+=============================== ============================================ =========================================
+Row                             Reason                                       What stands in
+=============================== ============================================ =========================================
+``hiz_pair:drc:rule/M4.W.3``    tool: black-box SRAMs get their LEF pins at  ``make LEVEL=hiz_pair pair-drc-markers``
+                                the top of a layout only, so the unit's      holds every marker to the SRAMs' M4 pins
+                                grid-via enclosures on them read as markers  inside the units (1,688 of 1,688)
+                                at the pair
+``hiz_pair.ir_sum``             tool: sign-off draws a unit's whole current  sign-off's ``ir`` on the pair's own cells
+                                at one node on its middle feed row           (1.53% and 1.81%), and the unit's own run
+                                                                             (2.78% and 2.88%)
+``hiz_pair:gatesim``            the all-ones start trips the COUNT_HOLD      seeds 1 to 3 of sign-off's gatesim, and
+                                check of the locked metal-change patch,      the unit levels' gatesim, which pass
+                                whose own guard starts at all ones
+=============================== ============================================ =========================================
+
+What the GPU top takes for each level:
+
+* ``hiz_cull``: release 1.6's views, unchanged (``make handoff``).
+* ``hiz_cull_l2``: release 1.7's views, unchanged (``make LEVEL=hiz_cull_l2 handoff``).
+* ``hiz_pair``: ``make LEVEL=hiz_pair handoff`` in ``build/hiz_pair/handoff/views``: the merged
+  GDS, a LEF with the pair's own supply pins, Liberty at SS, TT and FF in both modes, the
+  pair's netlist with the unit's, the SPEF of each level and the SDC (integration notes,
+  Dual-unit cluster).
+
+The units' sources changed once since release 1.7, in simulation only: every assertion guarded
+by a synchronized reset now also waits until that reset has been seen asserted at a clock edge,
+since a random start can show the reset released before it has acted. Synthesis drops the
+assertions and their flags, the netlists of both unit levels are unchanged (sha256 593d3dce,
+b79f72bc and 8a6b513a), and whole runs at both levels rebuilt the three released final DEFs
+(bf4e450a, 6b8343ba and b1f55394) and gave SIGNOFF PASS.
+
+The release is to be made from one clean clone of its commit, with an empty ``build/`` and free
+space checked before each step, in this order, because the pair reads the unit's whole run:
+
+#. ``make release``: release 1.6 under the release bars. It writes ``build/signoff/release``.
+#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars.
+#. ``make signoff``: the unit's whole run, which writes ``build/signoff/full``, the report that
+   the pair's ``levels``, ``power`` and ``ir`` read, beside ``build/eco/pnr/final.gds``, which
+   its layout merges.
+#. ``make LEVEL=hiz_pair signoff``, then ``handoff`` and ``checks``. The pair's own checks read
+   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. The pair must end SIGNOFF OPEN
+   with only the rows above, since ``make release`` and ``--release`` let no row stand.
+
+That release run has not been made.
+
 Changes in 1.7
 --------------
 

@@ -33,3 +33,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 032,release 1.7: make release then make LEVEL=hiz_cull_l2 release from one clean clone; SIGNOFF PASS at both levels under the release bars; 24 and 22 faults; DEFs bf4e450a 6b8343ba b1f55394,signoff,28.6,0,5.5,0,0,3425,de58bbc
 033,dual-unit cluster first full pass: units 240 um apart on the bump grid; die 265.68 x 505.68 um; readies registered after the first layout missed by 87.5 ps; levels passing; SIGNOFF FAIL on gatesim power ir drc slack (pending rows),signoff,-39.1,-153.2,2.6,0,1504,1263,5b1b4f8
 034,releases 1.6 and 1.7 rebuilt beside the pair in one clean clone: DEFs bf4e450a 6b8343ba b1f55394; make signoff at hiz_cull SIGNOFF PASS with rebuilt 7 of 7; top-check on release 1.6's views PASS,signoff,,,,,,,6369d94
+035,dual-unit cluster closure: capture registers at the ports; chains u_even u_odd pair; grid stacks under M6 straps; reset trunks; IR 1.53/1.81%; SIGNOFF FAIL on faults (patch rewritten then 3 of 3); open drc (tool) gatesim (locked patch) ir sum (tool) clock slew 74.7 ps,signoff,16.3,0,4.5,0,1688,1756,9ca92ff

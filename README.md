@@ -11,8 +11,8 @@ of the same unit, which a GPU top takes one or the other of: `hiz_cull`, four cu
 1.2 GHz grade (833 ps), is release 1.6's layout unchanged, and `hiz_cull_l2` has two cull lanes
 at 1.1 GHz (909 ps) on a smaller outline of its own, for a GPU of a lower tier. A third level,
 `hiz_pair`, holds two hardened copies of release 1.6's unit behind one unit's interface, for a
-GPU top that places and times the pair once; it has reached its first full pass and is not
-signed off.
+GPU top that places and times the pair once; it is closed on its locked outline (run 035) and is
+not signed off.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -42,9 +42,12 @@ rebuilt both DEFs. [doc/release.rst](doc/release.rst) says what changed and what
 takes for each level. The previous release, 1.6, is commit 54eea5a (run 027). Each figure below
 names the run that gave it.
 
-Main now also carries the first step of release 1.8, the dual-unit cluster `hiz_pair`, whose
-first full pass (run 033) is not signed off. Its recorded figures are in `runs/signoff.csv`
-under the level's name, and releases 1.6 and 1.7 are unchanged by it.
+Main now also carries release 1.8's dual-unit cluster `hiz_pair`, closed by run 035 but not
+signed off, with its hand-off views. Its recorded figures are in `runs/signoff.csv` under the
+level's name (run 035, commit 9ca92ff). Releases 1.6 and 1.7 are unchanged by it apart from a
+simulation-only guard on the units' assertions, after which both unit levels gave SIGNOFF PASS
+again with their released final DEFs. The release of all three levels from one clean clone has
+not been run.
 
 ### Four lanes, `hiz_cull`
 
@@ -171,70 +174,84 @@ colours of the picture above; its lane channels hold one lane each.
 | Coverage, lines and branches | at least 90% | 100% (678 lines), 100% (251 branches) | 028 |
 | Planted faults caught | every one | 22 of 22, three at release only | 032 |
 
-### Dual-unit cluster, `hiz_pair` (release 1.8, first pass)
+### Dual-unit cluster, `hiz_pair` (release 1.8, closure)
 
 `hiz_pair` is the GPU's two units as one hard block: `u_even` and `u_odd`, release 1.6's unit as
 released (its RTL with the metal-only change's patch, its changed layout, final DEF sha256
-6b8343ba, and its views, now committed in `views/hiz_cull/`), stacked 240 um apart on one 40 um
-bump grid and ringed by channels that hold the pair's own logic: a broadcast stage that gives
-every record to both units, reload steering by tile column with an owner FIFO, a join that ORs
-the two survive masks, and an AHB decoder for the two register windows. Its ports, edges and
-budgets are the unit's. The specification (Dual-unit cluster), the interface specification and
-the floorplan notes describe it. The pair places the units with an abstract of its own that
-leaves M7 open over their supply straps, so that its grid joins them.
+6b8343ba, and its views, committed in `views/hiz_cull/`), stacked 240 um apart on one 40 um
+bump grid and ringed by channels that hold the pair's own logic: capture registers at every
+input port, a broadcast stage that gives every record to both units, reload steering by tile
+column with an owner FIFO, a join that ORs the two survive masks, and an AHB decoder for the two
+register windows. Its ports, edges and budgets are the unit's. The specification (Dual-unit
+cluster), the interface specification, the floorplan notes and the integration notes describe
+it. The pair places the units with an abstract of its own that leaves M7 open over their supply
+straps, so that its grid joins them.
 
 ![Routed layout of the pair: units, channels, pins and feed points](doc/images/hiz_pair/layout.png)
 
-The picture is drawn by `make LEVEL=hiz_pair pictures` from run 033's final DEF (sha256
-d541ca66): the two units as outlined boxes, the pair's cells by stage (orange reload steering,
+The picture is drawn by `make LEVEL=hiz_pair pictures` from run 035's final DEF (sha256
+99927dda): the two units as outlined boxes, the pair's cells by stage (orange reload steering,
 yellow broadcast, red join, purple AHB and glue), pins by interface, and feed points (white VDD,
 blue VSS).
 
-Run 033, `signoff run signoff/hiz_pair.toml --record` on commit 5b1b4f8, in the same build as a
-whole run of release 1.6 that gave SIGNOFF PASS (32 checks, its views proved equal to the
-committed ones), ended **SIGNOFF FAIL** with 25 checks passed, `levels` among them, and
-gatesim, power, ir, drc and slack failed. Each miss is in `signoff/pending` with its figure; the
-power, ir and drc rows are faults of the command (run 033 gives the causes). The pair's RTL is
-frozen at commit 9a2116d and its outline is 265.68 x 505.68 um (134,349 um2), which the next
-step locks as a goal.
+Run 035, `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 9ca92ff, in the same
+build as both unit levels' whole runs on the same sources (SIGNOFF PASS at `hiz_cull` and at
+`hiz_cull_l2`, their DEFs as released), ended **SIGNOFF FAIL** with 27 checks passed, `levels`,
+`slack`, `power`, `ir`, `equiv`, `lvs` and `goals` among them, `drc` and `gatesim` open on their
+pending rows, and `faults` stopped by a planted fault whose patch no longer applied to the new
+stage. That patch was written again, and `signoff run --only faults` then caught 3 of 3. The pair
+is closed on its locked outline (265.68 x 505.68 um, 134,349 um2) but is **not signed off**, and
+release 1.8, the release of all three levels from one clean clone, has not been run.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
-| Core period, setup slack at SS, TT and FF | 833 ps, 27 ps uncertainty | -39.1, +60.9, +107.7 ps (missed at SS, pending) | 033 |
-| Hold slack at FF, TT and SS | 8 ps uncertainty | +2.6, +18.0, +31.9 ps | 033 |
-| Shift mode at 100 MHz | met | setup +511.3 ps | 033 |
-| Flat timing, pair with both units' netlists and parasitics | met in every mode and corner | setup -39.4 ps at func SS on the same ports, the rest met | 033 |
-| Core skew, flat over the pair's and both units' registers | at most 80 ps | 59.6 ps (SS), 55.4 ps (FF) | 033 |
-| Clock-path slew at SS and FF | 60 and 85 ps | 62.7 ps (missed, pending) and 59.4 ps | 033 |
-| Grid straps on M6 and M7 | at most 25% of tracks | 24.3% and 19.9%; with the units' straps 23.5% and 21.2% | 033 |
-| Static IR drop per rail, summed over the levels | at most 3% | not judged: sign-off's ir stops (tool, pending); units' feed points 2.78% and 2.88% | 033 |
-| Idle standard-cell power over full load | at most 15% | 7.7%, 2.817 of 36.712 mW (estimate) | 033 |
-| SLVT share of cells | at most 32% | 8.5% | 033 |
-| No shape above M7 | none | none, in the DEF and the merged GDS | 033 |
-| Lanes, tile tests per 1,000 cycles | 8; 1,000 a lane | 8; 8,000 | 033 |
-| Cycles per reloaded tile | at most 64 | 64 | 033 |
-| Primitive accepted to allocation request | at most 12 cycles | 11 | 033 |
-| Size of the pair's own logic | 4,000 planned, at most 1.5 times | 4,100 synthesized, 10,112 placed with taps and buffers | 033 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; 28 of 30 with the bench's new case for the pair's one survivor, five left in the units' RTL | 033; function checks after it |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.1% | 033 |
-| Planted faults caught | every one | 3 of 3 | 033 |
+| Core period, setup slack at SS, TT and FF | 833 ps, 27 ps uncertainty | +16.3, +100.9, +144.9 ps | 035 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +4.5, +18.9, +38.3 ps | 035 |
+| Shift mode at 100 MHz | met | setup +560.2 ps | 035 |
+| Flat timing, pair with both units' netlists and parasitics | met in every mode and corner, resets' bound included | setup +14.8 ps at func SS (u_even into the pair), hold +6.9 ps at FF; resets' bound +27.3 ps to u_odd | 035 |
+| Core skew, flat over the pair's and both units' registers | at most 80 ps | 65.8 ps (SS), 56.1 ps (FF) | 035 |
+| Clock-path slew at SS and FF | 60 and 85 ps | 74.7 ps at SS and 71.6 ps at TT (missed, pending), 71.0 ps at FF | 035 |
+| Slew and capacitance at SS | at most 90% of their limits | 199.1 ps (62%), 3.97 fF (17%) | 035 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.3% and 20.5%; with the units' straps 23.5% and 21.8% | 035 |
+| Static IR drop per rail at the pair | at most 3% | 1.53% (VDD), 1.81% (VSS), estimate | 035 |
+| IR drop summed over the levels | at most 3% | 3.92% (VDD) and 4.28% (VSS), an upper bound (missed, tool, pending) | 035 |
+| Idle standard-cell power over full load | at most 15% | 9.7%, 3.739 of 38.350 mW (estimate) | 035 |
+| SLVT share of cells | at most 32% | 4.9% | 035 |
+| Die area | 134,340 to 134,360 um2 | 134,349 um2 | 035 |
+| No shape above M7 | none | none, in the DEF and the merged GDS | 035 |
+| Lanes, tile tests per 1,000 cycles | 8; 1,000 a lane | 8; 8,000 | 035 |
+| Cycles per reloaded tile | at most 64 | 64 | 035 |
+| Primitive accepted to allocation request | at most 12 cycles | 12 | 035 |
+| Size of the pair's own logic | 4,000 planned, at most 1.5 times | 5,788 synthesized, 2,598 flops | 035 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 035 |
+| Coverage, lines and branches | at least 90% | 98.5%, 97.9% | 035 |
+| Planted faults caught | every one | 3 of 3 (`--only faults` after the record run) | 035 |
 
-Open at the pair (run 033 and `signoff/pending`):
+Open at the pair (run 035 and `signoff/pending`):
 
-- Setup at func SS: the primitive and depth inputs into the two-entry stages (-39.1 ps, 17
-  endpoints) and the chain's last flop to `scan_out[10]` (-20.8 ps).
-- Clock-path slew of 62.7 ps at SS on the pair's own tree.
-- Sign-off's power and ir checks stop, because the locked macro power names the SRAMs, which
-  lie inside the units at this level. A trial with those figures left out read IR drops of
-  39.0% (VDD) and 65.1% (VSS) at channel rows next to the units, whose cause is not yet found.
-- Sign-off's DRC reads the enclosures of the unit's grid vias on its SRAMs' M4 pins as M4.W.3
-  at the pair (1,504 markers), since it fills black-box SRAMs with their LEF pins only at the
-  top; `make LEVEL=hiz_pair pair-drc-markers` holds every marker to those pins.
-- gatesim fails at time 0 from seed 2 and from all ones on the unit RTL's lane-read assertion,
-  which a random start reaches before the unit's reset has acted.
+- drc, a fault of the command: sign-off fills a black-box SRAM with its LEF pins only at the top
+  of a layout, so the enclosures of the unit's grid vias on its SRAMs' M4 pins read as M4.W.3 at
+  the pair (1,688 markers), while the same GDS passes at the unit. `make LEVEL=hiz_pair
+  pair-drc-markers` holds every marker to those pins.
+- The IR sum of the levels, a fault of the command: sign-off draws each unit's whole current at
+  one node joined to the unit's straps at its middle feed row, which reads 1.13% and 1.40% there
+  (run 035: 1.13% and 1.40%) and puts the sum over 3%, while the pair's own cells read 1.53% and
+  1.81%.
+- gatesim from the all-ones start: the COUNT_HOLD check that the locked metal-change patch adds
+  to the units' register block is guarded by a pipeline that starts at all ones, and only a
+  change to that locked patch could guard it. Seeds 1 to 3 pass.
+- Clock-path slew of 74.7 ps at SS and 71.6 ps at TT against 60 ps, at one input of the pair's
+  tree: the builder reaches the west channel through a string of four one-load buffers over about
+  500 um, 124 um apart after the midpoint moves. A trial with double-width wires on those nets
+  did not bring it under the limit.
+- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness, views and flat) has not passed:
+  the resets' bound leaves the top's own reset path less than the 455 ps budget that the harness
+  gives it (395 ps at SS), and views and flat differ on `scan_out` and `scan_en` by up to 49 ps
+  (integration notes, Dual-unit cluster).
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
-- The pair's views, the die goal and the release of all three levels are the next step.
+- The release of all three levels from one clean clone, with the pair by `signoff`, `handoff` and
+  `checks` after the unit's whole run in the same clone, has not been run.
 
 Releases 1.6 and 1.7 are unchanged by the pair: one clean clone rebuilt release 1.5's base,
 release 1.6's change and the two-lane level to their released DEFs (bf4e450a, 6b8343ba,
@@ -271,6 +288,7 @@ sources, constraints, feed points and sign-off configuration.
 | `make LEVEL=hiz_pair sim-pair`, `model-pair` | the pair's testbench runs, and its model's tests and cases |
 | `make LEVEL=hiz_pair flat-timing`, `pair-skew`, `pair-clock-slew` | the pair timed flat with both units' netlists and parasitics, and its skew and clock-path slew over all three |
 | `make LEVEL=hiz_pair pair-checks`, `ir-sum`, `unit-abstract-check` | the pair's scan, four-state, idle-ratio, layer and SRAM-pin marker checks, the IR sum of the levels, and the pair's abstract of the unit against its layout |
+| `make LEVEL=hiz_pair handoff`, `top-check` | the pair's hand-off views from its final layout and the unit's, checked against flat timing, and one pair timed in a GPU-top harness on the views and flat |
 | `make views-update` | copies release 1.6's hand-off LEF and Liberty views into `views/hiz_cull/` |
 | `make signoff` | rebuilds every result from the checkout to GDS, runs the sign-off command (planted faults included) and the own checks; `SIGNOFF_FLAGS=--record` records its figures |
 | `make release` | from a clean checkout: the same under the release bars, with the hand-off views built and checked first |
