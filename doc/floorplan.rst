@@ -1316,7 +1316,10 @@ along each string without adding a buffer (45 moves in run 035), and brought the
 under the limit. It is not enough where a string is long for its buffers: in run 035 the
 builder reached the west channel through four one-load buffers over about 500 um, 124 um apart
 after the moves, and the last input read 74.7 ps at SS. A trial that gave the tree's long nets
-wires of twice the width and spacing left three drivers over 56 ps, and was not kept.
+wires of twice the width and spacing left three drivers over 56 ps. One that split every one-load
+net longer than 85 um with copies of its buffer met the limit, but the added depth stood both
+units' clock pins 135 ps later, the levelling moved the pair's registers with them, and setup
+at func SS fell to -37.2 ps in the flow's timing. Neither was kept; the miss is pending.
 
 Scan
 ~~~~

@@ -87,7 +87,8 @@ Misses of run 033 and their causes
 * **Clock-path slew** (62.7 ps at SS). The tree builder bisects the whole die, units included,
   so the branch to the north edge ran through buffers of one load each, and one of them drove
   115 um of the north channel, zigzagging between M6 and M4 round the grid's straps. Each such
-  buffer now moves to the middle of the channel path between its driver and its load.
+  buffer now moves to the middle of the channel path between its driver and its load, which
+  cured the north branch; the west branch of run 035's tree still misses (Open, below).
 * **IR drop** (39.0% and 65.1% on a trial without the SRAMs' power). Rails under an M6 strap of
   their own net had one stack to M7 a channel row, in the middle of the row, and some row ends
   lay up to 6.3 um from a VSS strap. The grid now copies the stack to every M7 strap of the net
@@ -201,8 +202,13 @@ Open
   back in the order u_even, u_odd, pair, the builder reached the west channel through a string of
   four one-load buffers over about 500 um, which the midpoint moves even out to 124 um apart. A
   trial with double-width wires on the tree's long nets left three drivers over 56 ps in the ECO,
-  so it was not kept. Next we would give the west branch a fifth buffer from the builder's own
-  distance setting, or a trunk of the pair's own like the units' clock trunks.
+  and one that split every one-load net longer than 85 um with copies of its buffer met the limit
+  at every driver, but its depth stood both units' clock pins 135 ps later (430 against 293 ps at
+  SS), the pair's registers followed, and setup at func SS fell to -37.2 ps in the flow's timing
+  (``u_even``'s ready into the broadcast gate). Neither was kept. The builder's own spacing
+  (``-distance_between_buffers 80``) and an estimate on M5 instead of M7 gave the same tree.
+  Next we would build the pair's tree from trunks of its own to each channel's registers, like
+  the units' clock trunks, so that the strings and the levelling are planned together.
 * **Top check**: ``make LEVEL=hiz_pair top-check`` has not passed (integration notes, Dual-unit
   cluster); the hand-off views were built and checked on a closure trial's layout, not on this
   one.
