@@ -212,6 +212,9 @@ Open
 * **Top check**: ``make LEVEL=hiz_pair top-check`` has not passed (integration notes, Dual-unit
   cluster); the hand-off views were built and checked on a closure trial's layout, not on this
   one.
+* The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46 lines
+  of ``flow/hiz_pair/pdn.tcl`` against ``flow/hiz_cull/pdn.tcl``), and the skew report repeats the
+  layout stages' reading of a level's unit views (8 lines); neither is shared yet.
 * The release of all three levels from one clean clone was not run.
 
 What was not run: a second whole run after the fault's patch was written again (only ``--only

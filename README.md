@@ -250,6 +250,8 @@ Open at the pair (run 035 and `signoff/pending`):
   (integration notes, Dual-unit cluster).
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
+- The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46 lines),
+  not yet shared.
 - The release of all three levels from one clean clone, with the pair by `signoff`, `handoff` and
   `checks` after the unit's whole run in the same clone, has not been run.
 
