@@ -1165,18 +1165,18 @@ and without a driving cell (``resets_CORNER.tsv`` in the checks folder):
 ======= ================================= =============== ========================
 Corner  Worst path                        Pair's part     Bound for the top's path
 ======= ================================= =============== ========================
-SS      ``hresetn`` to ``u_odd``'s        437.4 ps        395 ps
-        ``u_ahb_reset.stage1``
-TT      the same                          302.2 ps        530 ps
-FF      ``rst_n`` to ``u_odd``'s          226.5 ps        606 ps
+SS      ``rst_n`` to ``u_odd``'s          344.6 ps        488 ps
         ``u_core_reset_hclk.stage1``
+TT      the same                          249.6 ps        583 ps
+FF      the same                          196.4 ps        636 ps
 ======= ================================= =============== ========================
 
-``rst_n`` takes 435.8 ps at SS. The same session on release 1.6's unit gives its parts of
+``hresetn`` takes 293.4 ps at SS. The same session on release 1.6's unit gives its parts of
 60.7 ps (``hresetn``) and 49.9 ps (``rst_n``) at SS and 30.4 and 26.8 ps at FF, which are the
-figures of Shift-mode views, and on run 033's layout the pair's parts were 369.8 and 257.3 ps
-at SS. These figures come from a closure trial of the pair's layout (final DEF sha256 3d5573bf),
-with the resets to ``u_odd`` on their trunks of BUFx12f (floorplan notes, Dual-unit cluster).
+figures of Shift-mode views. These figures are run 035's layout (final DEF sha256 99927dda),
+with the resets to ``u_odd`` on their trunks of BUFx12f (floorplan notes, Dual-unit cluster). A
+closure trial's layout (3d5573bf) had given 437.4 ps on ``hresetn``, and run 033's layout 369.8
+and 257.3 ps at SS.
 
 On the pair's own constraints, with the 455 ps budget at its pins, flat timing of run 035 reads
 the bound at +27.3 ps to ``u_odd``, +246.5 ps to ``u_even`` and +130.1 ps to the pair's own
@@ -1193,11 +1193,12 @@ Views of the pair against flat timing
 The hand-off times the unit's 16 functional and 72 shift arcs and, because the pair's AHB data
 passes through the units' views, the five write data bits that the units read
 (``ahb_hwdata[4:0]``) and all 32 read data bits: 90 functional and 146 shift arcs at each
-corner. The flat side is the pair's netlist view with both units' netlists and SPEFs. Every
-functional arc lay within 1.5 ps of flat timing at every corner (pessimistic up to 1.5 ps, on
-``ahb_hrdata`` clock-to-output, optimistic up to 0.3 ps). In shift mode the largest difference
-is at ``scan_en``: its setup is up to 3.2 ps pessimistic and its hold against ``hclk`` 3.6 ps
-optimistic at SS (1.7 ps at TT, 1.0 ps at FF).
+corner. The flat side is the pair's netlist view with both units' netlists and SPEFs. On run
+035's layout every arc lay within the tolerances below at every corner and mode. The largest
+differences were 7.0 ps on the earliest clock-to-output of ``ahb_hrdata[30]`` at SS, on the
+pessimistic side, and 4.2 ps on ``scan_en``'s setup in shift mode at SS. On a closure trial's
+layout (3d5573bf) ``scan_en``'s hold against ``hclk`` had read 3.6 ps optimistic at SS (1.7 ps at
+TT, 1.0 ps at FF).
 
 That ``scan_en`` figure comes from the units' views. A unit's view gives each pin one lumped
 load, where flat timing sees the unit's port wire behind the pin, 12 fF on ``scan_en``. The
