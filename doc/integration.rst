@@ -1229,47 +1229,42 @@ modes at SS, TT and FF, and the summary fails on any negative slack, flat or on 
 on a port whose slack on the views differs from flat by more than the hand-off's bounds plus the
 move of the clock pin's edge between the two sessions.
 
-The check fails on the layout of DEF 3d5573bf. Flat, the pair misses in functional mode at SS
-(its closure is not finished), and on the views a few ports whose paths pass through the units
-differ from flat timing by more than the bounds:
+On the views of run 035's layout (final DEF sha256 99927dda) the check fails, on the views
+only. Flat, every port, every path inside the pair and both units and both resets meet their
+budgets in both modes at every corner. On the views, the ports whose paths pass through the
+units differ from flat timing by more than the bounds:
 
-===== ====== ===== ========== ========= ============ =========== ========================== ============================
-Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)      Most optimistic (ps)
-===== ====== ===== ========== ========= ============ =========== ========================== ============================
-func  SS     flat  7.4        39.2      -42.2        23.9
-func  SS     views 7.5        40.5                               -15.8 ``scan_out[6]`` hold +11.8 ``scan_out[6]`` setup
-func  TT     flat  105.1      22.3      204.5        15.8
-func  TT     views 106.1      22.8                               -8.9                       +8.1
-func  FF     flat  156.7      8.4       279.7        6.9
-func  FF     views 157.8      8.4                                -5.5                       +5.1 ``ahb_hwdata[4]`` setup
-shift SS     flat  2414.3     39.2      190.0        23.9
-shift SS     views 2463.5     40.5                               -15.8                      +49.2 ``scan_en`` setup
-shift TT     flat  3250.8     22.3      410.6        15.8
-shift TT     views 3285.3     22.8                               -8.9                       +34.5
-shift FF     flat  3700.6     8.4       529.0        6.9
-shift FF     views 3730.3     8.4                                -5.5                       +29.7
-===== ====== ===== ========== ========= ============ =========== ========================== ============================
+===== ====== ===== ========== ========= ============ =========== ================================ ================================
+Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)            Most optimistic (ps)
+===== ====== ===== ========== ========= ============ =========== ================================ ================================
+func  SS     flat  30.0       25.2      40.4         23.9
+func  SS     views 30.4       22.5                               -12.8 ``pair_scan_in[9]`` hold     +14.2 ``pair_scan_in[9]`` setup
+func  TT     flat  118.6      20.9      204.5        15.8
+func  TT     views 120.5      22.2                               -9.2                             +10.4
+func  FF     flat  159.2      8.4       279.7        6.9
+func  FF     views 162.7      8.0                                -6.7                             +7.6
+shift SS     flat  2906.0     25.2      190.0        23.9
+shift SS     views 2956.1     22.5                               -12.8                            +50.1 ``pair_scan_en`` setup
+shift TT     flat  3531.0     20.9      410.6        15.8
+shift TT     views 3569.8     22.2                               -9.2                             +38.8
+shift FF     flat  3862.2     8.4       529.0        6.9
+shift FF     views 3898.7     8.0                                -6.7                             +36.5
+===== ====== ===== ========== ========= ============ =========== ================================ ================================
 
-Figures are in ps. The tolerance was -10.8 to +2.8 ps at SS and TT and -10.9 to +2.9 ps at FF,
-the hand-off's bounds and a clock pin move of 0.8 ps. The inside figures are flat over the
+Figures are in ps. The tolerance was -10.9 to +2.9 ps at SS and -11.0 to +3.0 ps at TT and FF,
+the hand-off's bounds and the move of the clock pin's edge. The inside figures are flat over the
 pair's and both units' registers, with paths to and from the SRAMs on their typical-only views,
-so they are estimates.
+so they are estimates. Flat, the resets keep +26.4 ps (``rst_n``) and +69.1 ps (``hresetn``) of
+their bound at func SS, with the top's 455 ps budget at the pair's pins.
 
-* Flat at func SS, every port meets its budget (7.4 ps of setup), but a path inside the pair
-  misses by 42.2 ps, and ``rst_n`` and ``hresetn`` miss their bound by 67.5 and 65.8 ps: their
-  455 ps budget and the pair's part of 437 ps (Resets of the pair) leave nothing. The pair's
-  closure owns all three.
-* The view figures of the resets are 261 to 812 ps, not compared, since a view holds the
-  capture clock's latency inside its arcs (Shift-mode views).
-* The ports outside the bounds (170 rows in ``summary.tsv``) all have paths that end or begin
-  inside a unit: the chain outputs, which leave ``u_even`` at its ``scan_out`` pins, the AHB
-  data and ``scan_en``. The views agree with flat timing within 1.5 ps on the same ports in the
-  hand-off's comparison, and within 1.4 ps in a trial in which every input of both sessions had
-  the top's BUFx2 driver, so the difference arises in how the top counts those ports' budgets
-  from the pair's reference register on the views, where the register lies behind the pin by a
-  fixed latency. It was not traced further. Until it is, a top should time the pair flat, or
-  keep 16 ps of hold and 12 ps of setup on those ports (50 ps of setup on ``scan_en`` in shift
-  mode) beyond what the views give.
+The ports outside the bounds (157 rows in ``summary.tsv``) all have paths that end or begin
+inside a unit: the scan inputs, which enter ``u_even`` at its ``scan_in`` pins, the chain
+outputs, the AHB data and ``scan_en``. The hand-off's own comparison of the same ports' arcs
+agrees with flat timing within 7.0 ps (Views of the pair against flat timing), so the difference
+arises in how the top counts those ports' budgets from the pair's reference register on the
+views, where the register lies behind the pin by a fixed latency. It was not traced further.
+Until it is, a top should time the pair flat, or keep 13 ps of hold and 15 ps of setup on those
+ports (51 ps of setup on ``scan_en`` in shift mode) beyond what the views give.
 
 Bad inputs of the pair
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1311,24 +1306,23 @@ Each check that the pair adds or changes was seen to fail on these, built in scr
    * - top netlist with the pair named ``u_other``
      - ``FAIL top views func SS: no copy u_pair in hiz_pair_top``
 
-The netlist check also failed on the layout of DEF 3d5573bf as built: the proof of the pair's
-module against the RTL at commit 60e36c8 reported the designs not equivalent, and so did the
-equivalence target on that layout's placed netlist. That layout is not yet the closure's
-recorded run, and the check is expected to pass on it once its netlist and the RTL agree. On
-run 033's layout, with the RTL of commit 9a2116d from which it was built and that RTL's
-synthesis for the proof's hints, the proof passed.
+The netlist check failed on a closure trial's layout (DEF 3d5573bf), whose chains put the pair's
+flops ahead of ``u_odd``'s ``scan_in`` pins, which scan added after synthesis may not rewire; on
+run 033's layout and on run 035's it passed.
 
 What was run for the pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make LEVEL=hiz_pair handoff`` on DEF 3d5573bf at commit 60e36c8, from an empty
-  ``build/hiz_pair/handoff``, at most two tools at a time and four threads each: 7.8 minutes.
-  Every check passed except the netlist proof (above).
-* The same target on run 033's layout (DEF d541ca66) in a folder of its own, with the RTL and
+* ``make LEVEL=hiz_pair handoff`` on run 035's layout (DEF 99927dda): every check passed,
+  the netlist proof among them, in about 12 minutes beside other runs.
+* ``make LEVEL=hiz_pair top-check`` on run 035's views: about 24 minutes, failed on the views
+  only, as above.
+* The same two targets on a closure trial's layout (DEF 3d5573bf) at commit 60e36c8: the
+  hand-off in 7.8 minutes, with every check passing except the netlist proof, and the top
+  check in 13.3 minutes, failing flat as well on that layout's resets and one inner path.
+* The hand-off on run 033's layout (DEF d541ca66) in a folder of its own, with the RTL and
   synthesis of commit 9a2116d: 5.8 minutes. Every check passed except the functional SS view on
-  ``ahb_hrdata`` (Views of the pair against flat timing).
-* ``make LEVEL=hiz_pair top-check`` on the views of DEF 3d5573bf: 13.3 minutes, failed as
-  above.
+  ``ahb_hrdata``.
 * ``make top-check`` at ``hiz_cull`` on release 1.6's views, with the generalized top: 17.8
   minutes, passed, with a summary and all 18 session tables byte for byte those of the run
   before the change. The unit's hand-off, built again into a scratch folder with the changed

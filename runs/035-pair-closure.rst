@@ -209,13 +209,15 @@ Open
   (``-distance_between_buffers 80``) and an estimate on M5 instead of M7 gave the same tree.
   Next we would build the pair's tree from trunks of its own to each channel's registers, like
   the units' clock trunks, so that the strings and the levelling are planned together.
-* **Top check**: ``make LEVEL=hiz_pair top-check`` has not passed (integration notes, Dual-unit
-  cluster); the hand-off views were built and checked on a closure trial's layout, not on this
-  one.
+* **Top check**: ``make LEVEL=hiz_pair handoff`` passes every check on this layout, and
+  ``make LEVEL=hiz_pair top-check`` fails on the views only. Flat, every budget holds (ports +30.0
+  ps of setup and +25.2 ps of hold at func SS, resets +26.4 and +69.1 ps), while on the ports
+  that pass through the units the views differ from flat by up to 14.2 ps (``scan_in``) and 50.1
+  ps (``scan_en`` in shift mode), beyond the bounds. Not traced (integration notes).
 * The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46 lines
   of ``flow/hiz_pair/pdn.tcl`` against ``flow/hiz_cull/pdn.tcl``), and the skew report repeats the
   layout stages' reading of a level's unit views (8 lines); neither is shared yet.
 * The release of all three levels from one clean clone was not run.
 
 What was not run: a second whole run after the fault's patch was written again (only ``--only
-faults``), and the hand-off and top check on this layout.
+faults``).

@@ -244,10 +244,12 @@ Open at the pair (run 035 and `signoff/pending`):
   tree: the builder reaches the west channel through a string of four one-load buffers over about
   500 um, 124 um apart after the midpoint moves. A trial with double-width wires on those nets
   did not bring it under the limit.
-- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness, views and flat) has not passed:
-  the resets' bound leaves the top's own reset path less than the 455 ps budget that the harness
-  gives it (395 ps at SS), and views and flat differ on `scan_out` and `scan_en` by up to 49 ps
-  (integration notes, Dual-unit cluster).
+- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness) fails on the views only: flat,
+  every port, inner path and reset meets its budget in both modes at every corner (run 035's
+  views), but on the ports whose paths pass through the units the views differ from flat by up
+  to 14.2 ps (`scan_in`) and 50.1 ps (`scan_en` in shift mode), beyond the hand-off's bounds. The
+  cause is not traced; the integration notes give the margins that a top keeps until it is.
+  `make LEVEL=hiz_pair handoff` passes every check on run 035's layout.
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
 - The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46 lines),
