@@ -72,6 +72,18 @@ space checked before each step, in this order, because the pair reads the unit's
    ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. The pair must end SIGNOFF OPEN
    with only the rows above, since ``make release`` and ``--release`` let no row stand.
 
+Known limitations of the pair as it stands (run 035):
+
+* The clock-path slew misses at one input of the pair's own tree, 74.7 ps at SS and 71.6 ps at
+  TT against 60 ps, on the west channel's string of one-load buffers (floorplan notes, Clock
+  trees). It is pending.
+* The top check of one pair meets every budget flat, but its views differ from flat timing by up
+  to 14.2 ps on the ports that pass through the units (50.1 ps on ``scan_en`` in shift mode); a
+  top times the pair flat or keeps the margins that the integration notes give.
+* The pair's idle ratio is 9.7% (estimate), up from 7.7% in its first pass, since its capture
+  registers load on every edge of the free-running clock.
+* A primitive takes 12 cycles from the pair's port to its allocation request, the limit.
+
 That release run has not been made.
 
 Changes in 1.7
