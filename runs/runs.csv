@@ -34,3 +34,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 033,dual-unit cluster first full pass: units 240 um apart on the bump grid; die 265.68 x 505.68 um; readies registered after the first layout missed by 87.5 ps; levels passing; SIGNOFF FAIL on gatesim power ir drc slack (pending rows),signoff,-39.1,-153.2,2.6,0,1504,1263,5b1b4f8
 034,releases 1.6 and 1.7 rebuilt beside the pair in one clean clone: DEFs bf4e450a 6b8343ba b1f55394; make signoff at hiz_cull SIGNOFF PASS with rebuilt 7 of 7; top-check on release 1.6's views PASS,signoff,,,,,,,6369d94
 035,dual-unit cluster closure: capture registers at the ports; chains u_even u_odd pair; grid stacks under M6 straps; reset trunks; IR 1.53/1.81%; SIGNOFF FAIL on faults (patch rewritten then 3 of 3); open drc (tool) gatesim (locked patch) ir sum (tool) clock slew 74.7 ps,signoff,16.3,0,4.5,0,1688,1756,9ca92ff
+036,one more buffer on the pair's clock string (trial): clock-path slew 54.9 ps at SS; sign-off setup at func SS -1.3 ps on the broadcast link into u_even; reset trunk buffers held; not kept,signoff (slack clocks electrical),-1.3,-3.5,7.3,0,,1721,1780b33
