@@ -25,12 +25,17 @@ TOP_VIEW_PESSIMISM_PS := $(HANDOFF_PESSIMISM_PS)
 # The pair's constraints are generated with the block's, at the level's periods.
 TOP_SDC := $(CONSTRAINTS_DIR)/top_func.sdc $(CONSTRAINTS_DIR)/top_shift.sdc
 
-# A block of hardened units reads the unit's SPEF under each unit and its own joined to it at the
-# unit pins (TOP_BLOCK_SPEF), as its hand-off does.
+# A block of hardened units reads its own SPEF joined to the unit's at the unit pins
+# (TOP_BLOCK_SPEF), as its hand-off does, and under each unit the unit's SPEF without the port nets
+# that the joined file carries (TOP_UNIT_SPEF, % for the instance). Read one level down with both
+# files whole, the timer added the two annotations of each unit port wire (2.9 fF more on
+# scan_in[9], 1.8 fF on ahb_hrdata[29] and 12 fF on scan_en at each unit pin of run 035's views).
 TOP_SCRIPTS := flow/top/pair_timing.tcl flow/top/reference.tcl flow/scripts/handoff_spare_gates.tcl
-TOP_UNIT_SPEF := $(if $(HANDOFF_UNITS),$(TOP_VIEWS)/$(HANDOFF_UNIT_DESIGN).spef)
+TOP_UNIT_VIEW := $(if $(HANDOFF_UNITS),$(TOP_VIEWS)/$(HANDOFF_UNIT_DESIGN).spef)
+TOP_UNIT_SPEF := $(if $(HANDOFF_UNITS),$(TOP_DIR)/$(HANDOFF_UNIT_DESIGN)_%.spef)
+TOP_UNIT_FILES := $(foreach unit,$(HANDOFF_UNITS),$(subst %,$(unit),$(TOP_UNIT_SPEF)))
 TOP_BLOCK_SPEF := $(if $(HANDOFF_UNITS),$(TOP_DIR)/$(PNR_DESIGN)_stitched.spef,$(TOP_VIEWS)/$(PNR_DESIGN).spef)
-TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc) $(TOP_UNIT_SPEF)
+TOP_BLOCK_VIEWS := $(addprefix $(TOP_VIEWS)/$(PNR_DESIGN),.v .spef .sdc _shift.sdc) $(TOP_UNIT_VIEW) $(TOP_UNIT_FILES)
 TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=$(HANDOFF_LEAF_BLOCK_DIR) PNR_PLATFORM_DIR=$(PNR_PLATFORM_DIR) \
   TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS) TOP_CONSTRAINTS=$(CONSTRAINTS_DIR) \
   TOP_TOP=$(TOP_TOP) TOP_COPIES='$(TOP_COPIES)' TOP_BASELINE=$(TOP_BASELINE) TOP_BLOCK_SPEF=$(TOP_BLOCK_SPEF) \
@@ -38,7 +43,7 @@ TOP_ENV = PNR_DESIGN=$(PNR_DESIGN) PNR_BLOCK_DIR=$(HANDOFF_LEAF_BLOCK_DIR) PNR_P
 
 .PHONY: top-check top-views top-clean
 .SECONDARY: $(TOP_NETLIST) $(TOP_PARASITICS) $(addprefix $(TOP_DIR)/,$(addsuffix .tsv,$(TOP_SESSIONS))) \
-  $(if $(HANDOFF_UNITS),$(TOP_BLOCK_SPEF))
+  $(if $(HANDOFF_UNITS),$(TOP_BLOCK_SPEF) $(TOP_UNIT_FILES))
 
 top-check: $(TOP_DIR)/summary.tsv
 	@column -t -s "$$(printf '\t')" $<
@@ -65,10 +70,17 @@ $(TOP_PARASITICS): $(TOP_BLOCK_SPEF) flow/top/pair_spef.py | top-views
 	mv $@.part $@
 
 ifneq ($(HANDOFF_UNITS),)
-$(TOP_BLOCK_SPEF): $(TOP_VIEWS)/$(PNR_DESIGN).spef $(TOP_UNIT_SPEF) flow/pair/stitch_spef.py | top-views
+$(TOP_BLOCK_SPEF): $(TOP_VIEWS)/$(PNR_DESIGN).spef $(TOP_UNIT_VIEW) flow/pair/stitch_spef.py | top-views
 	@mkdir -p $(@D)
-	$(PYTHON) flow/pair/stitch_spef.py --pair $(TOP_VIEWS)/$(PNR_DESIGN).spef --unit $(TOP_UNIT_SPEF) \
+	$(PYTHON) flow/pair/stitch_spef.py --pair $(TOP_VIEWS)/$(PNR_DESIGN).spef --unit $(TOP_UNIT_VIEW) \
 	  --instances $(HANDOFF_UNITS) --out $@.part
+	mv $@.part $@
+
+$(TOP_UNIT_FILES): $(TOP_UNIT_SPEF): $(TOP_VIEWS)/$(PNR_DESIGN).spef $(TOP_UNIT_VIEW) flow/top/unit_spef.py \
+    flow/pair/stitch_spef.py | top-views
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/unit_spef.py --pair $(TOP_VIEWS)/$(PNR_DESIGN).spef --unit $(TOP_UNIT_VIEW) \
+	  --instance $* --out $@.part
 	mv $@.part $@
 endif
 

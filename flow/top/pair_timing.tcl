@@ -146,12 +146,15 @@ if {$run ne "alone"} {
 # Each copy takes the block's SPEF under its own instance. A net that crosses a copy's pin
 # belongs to the top, where the timer looks for its wire, so these nets are read once more
 # from the top's own SPEF, which roots the same wires at the top ports. Without it the port
-# nets keep only their pin capacitance. A block of hardened units takes the unit's SPEF under
-# each unit first, and its own joined to it at the unit pins (TOP_BLOCK_SPEF).
+# nets keep only their pin capacitance. A block of hardened units takes under each unit the
+# unit's SPEF without the port nets that its own joined SPEF carries (TOP_UNIT_SPEF, % for the
+# unit), and then that joined SPEF (TOP_BLOCK_SPEF). Under an instance path the timer adds a
+# net's two annotations rather than taking the joined one, so a unit port wire read from both
+# files counted twice.
 proc read_block_parasitics {name path} {
   global top_units
   foreach unit $top_units {
-    logged ${name}_$unit {^$} [list read_spef -path $path$unit $::env(TOP_UNIT_SPEF)]
+    logged ${name}_$unit {^$} [list read_spef -path $path$unit [string map [list % $unit] $::env(TOP_UNIT_SPEF)]]
   }
   logged $name {^$} [concat read_spef [expr {$path eq "" ? {} : [list -path [string trimright $path /]]}] \
     [list $::env(TOP_BLOCK_SPEF)]]
