@@ -59,19 +59,32 @@ Sign-off's worst setup path at func SS runs from the broadcast head in the east 
                     0.0087    0.0001    1.1424 ^ u_even/clk (hiz_cull)
                                        -0.0013   slack (VIOLATED)
 
-Four endpoints missed, by 3.5 ps in all. The broadcast register's clock came 25 ps later than in
-run 035 and ``u_even``'s registers 19 ps later (flat arrivals at SS, 608.3 against 583.3 ps and
-627.2 against 607.9 ps), and the flow's extraction read the link above its 30 ps margin where
-sign-off's read it 1.3 ps short. The ECO's last setup repair only resized on the routed wires,
-and two more layouts, with the repair let to close reachable ends and then with area priced at a
-tenth, gave the same slacks and the same count of vias.
+Four endpoints missed, by 3.5 ps in all. The same path timed on the flow's final SPEF reads
++21.6 ps, and the whole difference is in the launching clock: the broadcast register's clock
+pin stands at 608.3 ps at SS on the flow's parasitics and at 627.3 ps on sign-off's, while
+``u_even``'s pin moves by 0.7 ps and the data path by 2 ps. Sign-off's extraction gives the
+pair's clock nets about 10% more capacitance at the same resistance (17.2 against 15.7 fF on
+the 103 um wire after ``clkbuf_2_0_0_clk``, 1,738 against 1,728 ohm), and the pair's tree is
+some 600 ps deep. The levelling
+works on the flow's parasitics, so at sign-off the pair's registers stand about 19 ps later
+behind the units' pins than it aimed.
+
+The ECO's last setup repair only resized on the routed wires. Two more layouts, with the repair
+let to close reachable ends and then with area priced at a tenth, gave the same slacks and the
+same count of vias. A third gave the flow's extraction the platform's via resistances, which the
+technology LEF leaves out, and the ECO's figures did not move either, so the vias are not what
+separates the two extractions. A fourth aimed the levelling 19 ps earlier (237 ps behind the
+units' pins): the pair's tree could not come earlier, so the units' pins went later instead,
+and sign-off's setup at func SS fell to -26.6 ps on another bit of the same link (10 endpoints,
+-90.1 ps in all), with a repeater chain that the repair had built differently. None of these
+was kept.
 
 Next
 ----
 
-Keep the string's buffer and close the link by a scripted ECO on the routed database with
-sign-off's parasitics, sizing the link's repeaters, or move the broadcast head's fence so that
-the link to ``u_even`` shortens.
+Keep the string's buffer and close the broadcast head's links into the units by a scripted ECO
+on the routed database with sign-off's parasitics, sizing their repeaters, since between these
+layouts the links' repeater chains alone moved sign-off's setup by some 25 ps.
 
 What was not run: gatesim, equivalence, DRC, LVS, power and IR on the trial's layout, and the
 shift mode's flat sessions.
