@@ -1076,7 +1076,10 @@ A top that times the pair flat reads ``hiz_pair.v``, the unit's SPEF under each 
 (``read_spef -path u_even`` and ``u_odd``) and then the pair's SPEF with the unit's port wiring
 joined to the pair's nets at the unit pins, as ``flow/pair/stitch_spef.py`` writes it. The
 timer reads a net's wire at the net's top, so without the joined file the pair's nets that end
-on unit pins lose the wire inside the unit. Each unit's turned-on spare gates must be freed as
+on unit pins lose the wire inside the unit. A top that holds the pair as an instance must read
+under each unit the unit's SPEF without the port nets that the joined file carries, as
+``flow/top/unit_spef.py`` writes it, because the timer then counts a wire read from both files
+twice (One pair in a GPU top). Each unit's turned-on spare gates must be freed as
 for a unit (``free_netlist_spare_enables u_even/`` and ``u_odd/``).
 
 Pins of the pair
@@ -1222,49 +1225,80 @@ One pair in a GPU top
 and resets. The constraints are ``constraints/hiz_pair/top_func.sdc`` and ``top_shift.sdc``,
 written from the unit's top templates, with the pair's budgets counted from the pair's own
 registers and its resets from the clock's edge at the port. The top is timed flat first, with
-both units' netlists, each unit's SPEF and the pair's joined SPEF, and that session gives each
-clock's latency from the pair's pin to the register that the budgets count from. The session on
-the views then counts from the pin with that latency. Six flat and six view sessions run, both
+both units' netlists, under each unit the unit's SPEF without the port nets that the joined SPEF
+carries, and the pair's joined SPEF, and that session gives each clock's latency from the pair's
+pin to the register that the budgets count from. The session on the views then counts from the
+pin with that latency. Six flat and six view sessions run, both
 modes at SS, TT and FF, and the summary fails on any negative slack, flat or on the views, and
 on a port whose slack on the views differs from flat by more than the hand-off's bounds plus the
 move of the clock pin's edge between the two sessions.
 
-On the views of run 035's layout (final DEF sha256 99927dda) the check fails, on the views
-only. Flat, every port, every path inside the pair and both units and both resets meet their
-budgets in both modes at every corner. On the views, the ports whose paths pass through the
-units differ from flat timing by more than the bounds:
+On the views of run 035's layout (final DEF sha256 99927dda) the check fails on one port,
+``prim_data[23]``, whose hold the views give 5.7 to 6.6 ps more than flat timing. Flat, every
+port, every path inside the pair and both units and both resets meet their budgets in both modes
+at every corner, and every other port on the views lies within the bounds:
 
-===== ====== ===== ========== ========= ============ =========== ================================ ================================
-Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)            Most optimistic (ps)
-===== ====== ===== ========== ========= ============ =========== ================================ ================================
-func  SS     flat  30.0       25.2      40.4         23.9
-func  SS     views 30.4       22.5                               -12.8 ``pair_scan_in[9]`` hold     +14.2 ``pair_scan_in[9]`` setup
-func  TT     flat  118.6      20.9      204.5        15.8
-func  TT     views 120.5      22.2                               -9.2                             +10.4
-func  FF     flat  159.2      8.4       279.7        6.9
-func  FF     views 162.7      8.0                                -6.7                             +7.6
-shift SS     flat  2906.0     25.2      190.0        23.9
-shift SS     views 2956.1     22.5                               -12.8                            +50.1 ``pair_scan_en`` setup
-shift TT     flat  3531.0     20.9      410.6        15.8
-shift TT     views 3569.8     22.2                               -9.2                             +38.8
-shift FF     flat  3862.2     8.4       529.0        6.9
-shift FF     views 3898.7     8.0                                -6.7                             +36.5
-===== ====== ===== ========== ========= ============ =========== ================================ ================================
+===== ====== ===== ========== ========= ============ =========== ================================== ================================
+Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)              Most optimistic (ps)
+===== ====== ===== ========== ========= ============ =========== ================================== ================================
+func  SS     flat  30.0       22.6      40.4         23.9
+func  SS     views 30.4       22.5                               -7.7 ``pair_ahb_hready`` hold        +6.6 ``pair_prim_data[23]`` hold
+func  TT     flat  119.7      22.5      204.5        15.8
+func  TT     views 120.5      22.2                               -7.1 ``pair_prim_data[23]`` setup    +6.4 ``pair_prim_data[23]`` hold
+func  FF     flat  162.0      8.4       279.7        6.9
+func  FF     views 162.7      8.0                                -6.4 ``pair_prim_data[23]`` setup    +5.7 ``pair_prim_data[23]`` hold
+shift SS     flat  2960.0     22.6      190.0        23.9
+shift SS     views 2956.1     22.5                               -7.7                               +6.6
+shift TT     flat  3572.2     22.5      410.6        15.8
+shift TT     views 3569.8     22.2                               -7.1                               +6.4
+shift FF     flat  3900.0     8.4       529.0        6.9
+shift FF     views 3898.7     8.0                                -6.4                               +5.7
+===== ====== ===== ========== ========= ============ =========== ================================== ================================
 
 Figures are in ps. The tolerance was -10.9 to +2.9 ps at SS and -11.0 to +3.0 ps at TT and FF,
 the hand-off's bounds and the move of the clock pin's edge. The inside figures are flat over the
 pair's and both units' registers, with paths to and from the SRAMs on their typical-only views,
-so they are estimates. Flat, the resets keep +26.4 ps (``rst_n``) and +69.1 ps (``hresetn``) of
+so they are estimates. Flat, the resets keep +27.3 ps (``rst_n``) and +69.6 ps (``hresetn``) of
 their bound at func SS, with the top's 455 ps budget at the pair's pins.
 
-The ports outside the bounds (157 rows in ``summary.tsv``) all have paths that end or begin
-inside a unit: the scan inputs, which enter ``u_even`` at its ``scan_in`` pins, the chain
-outputs, the AHB data and ``scan_en``. The hand-off's own comparison of the same ports' arcs
-agrees with flat timing within 7.0 ps (Views of the pair against flat timing), so the difference
-arises in how the top counts those ports' budgets from the pair's reference register on the
-views, where the register lies behind the pin by a fixed latency. It was not traced further.
-Until it is, a top should time the pair flat, or keep 13 ps of hold and 15 ps of setup on those
-ports (51 ps of setup on ``scan_en`` in shift mode) beyond what the views give.
+The first runs of the check read each unit's whole SPEF under ``u_pair/u_even`` and
+``u_pair/u_odd``. Its port nets are also in the joined SPEF, read under ``u_pair``, and one level
+down the timer adds the two annotations of such a net rather than taking the one at the net's
+top, as it does in the hand-off's sessions on the pair alone. Every pair net that ends on a unit
+pin then carried the unit's port wire twice, and every path through a unit pin was slower flat
+than the same path in the hand-off's flat timing. The loads read by the driver on the pair's side
+at func SS were:
+
+================================ ======================== ========== ============ ===========
+Driver                           Unit pin                 Pair alone Top, before  Unit's wire
+================================ ======================== ========== ============ ===========
+``input5575/Y``                  ``u_even/scan_in[9]``    4.29 fF    7.21 fF      2.92 fF
+``u_odd/output2980/Y``           ``u_odd/ahb_hrdata[29]`` 6.40 fF    8.17 fF      1.77 fF
+``clkbuf_delay9893/Y``           ``u_odd/hclk``           2.19 fF    3.40 fF      1.22 fF
+``clkbuf_delay7289/Y``           ``u_even/clk``           1.11 fF    1.43 fF      0.32 fF
+================================ ======================== ========== ============ ===========
+
+On ``pair_scan_in[9]`` the two BUFx2 in front of the scan flop took 48.0 and 48.9 ps flat against
+41.8 and 42.9 ps, and the views read its setup 14.2 ps better than flat. ``scan_en``, whose wire
+inside each unit holds 12.3 fF, read 50.1 ps better in shift mode. The views agree with the
+hand-off's flat timing, so 157 rows failed as optimistic views. The hand-off's comparison times
+the pair at the top of its session and could not see this. The composition that writes the
+views (the pair's netlist and SPEF on the units' Liberty views), timed with the top's drivers on
+the same ports, agreed with the hand-off's flat timing within 0.7 ps, so neither the units' arcs
+at the channel's slews and loads nor the table ranges nor the common clock path was the cause.
+The check now reads under each unit the unit's SPEF without the port nets that the joined file
+carries (991 at ``u_even`` and 863 at ``u_odd``, whose 128 port nets on no pair net stay), as
+``flow/top/unit_spef.py`` writes it, and every load above reads as on the pair alone. The views
+were not changed. Flat port hold at func SS fell from 25.2 to 22.6 ps and ``scan_en``'s setup in
+shift mode rose from 2906.0 to 2960.0 ps.
+
+``prim_data[23]`` has no buffer at its pin. Its first cell is the hold buffer ``hold8888``
+about 118 um south of the pin, so the top's driver sees 11.9 fF of wire. The view holds that
+wire in a lumped pin capacitance of 12.3 fF, into which the driver takes 25.5 ps at SS, against
+31.0 ps and a slew of 71.5 ps at the buffer into the wire flat. The hand-off's comparison drives
+the pins with no cell and does not time this port. A top that drives ``prim_data[23]`` must keep
+7 ps more hold on it than the views give, or time it flat, until the pin is buffered in the
+layout.
 
 Bad inputs of the pair
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1316,7 +1350,13 @@ What was run for the pair
 * ``make LEVEL=hiz_pair handoff`` on run 035's layout (DEF 99927dda): every check passed,
   the netlist proof among them, in about 12 minutes beside other runs.
 * ``make LEVEL=hiz_pair top-check`` on run 035's views: about 24 minutes, failed on the views
-  only, as above.
+  at 157 rows from the doubled unit port wires (One pair in a GPU top).
+* Both targets again on run 035's layout in folders of their own, with the unit's SPEF without
+  its port nets in the top: the hand-off in 11 minutes with every check passing and its views
+  equal byte for byte to the earlier ones, and the top check in 24 minutes beside another run,
+  failing on ``prim_data[23]``'s hold alone in each of the six sessions. ``make top-check`` at
+  ``hiz_cull`` with the changed scripts then passed, with a summary and all 18 session tables
+  byte for byte those of the run before.
 * The same two targets on a closure trial's layout (DEF 3d5573bf) at commit 60e36c8: the
   hand-off in 7.8 minutes, with every check passing except the netlist proof, and the top
   check in 13.3 minutes, failing flat as well on that layout's resets and one inner path.
@@ -1330,8 +1370,8 @@ What was run for the pair
   its checks passed.
 
 Not done: the pair's views were not read into a GPU top with its own floorplan, tree or wires,
-the top check has not yet passed at the pair, and the difference between the views and flat
-timing in the top on the ports that pass through the units was not traced to its end.
+and the top check has not yet passed at the pair, since ``prim_data[23]`` stays unbuffered at
+its pin.
 
 What was run
 ------------
