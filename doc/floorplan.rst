@@ -1313,13 +1313,24 @@ M6 straps, and its load read 62.7 ps of slew at SS against the 60 ps limit. Afte
 buffer of one load now moves to the middle of the shortest channel path between its driver and
 its load, found on a 4 um grid that leaves out the units, in two passes. That evens the wires
 along each string without adding a buffer (45 moves in run 035), and brought the north branch
-under the limit. It is not enough where a string is long for its buffers: in run 035 the
-builder reached the west channel through four one-load buffers over about 500 um, 124 um apart
-after the moves, and the last input read 74.7 ps at SS. A trial that gave the tree's long nets
-wires of twice the width and spacing left three drivers over 56 ps. One that split every one-load
-net longer than 85 um with copies of its buffer met the limit, but the added depth stood both
-units' clock pins 135 ps later, the levelling moved the pair's registers with them, and setup
-at func SS fell to -37.2 ps in the flow's timing. Neither was kept; the miss is pending.
+under the limit. It is not enough where a string is long for its buffers. In run 035 the whole
+tree hangs from one string, from the south clock pin along the south channel, up the west
+channel and along the north channel to the buffer that fans out, about 620 um in five wires of
+120 to 128 um. Only one of them broke the limit: the wire after ``clkbuf_2_0_0_clk`` turned
+between M7 tracks among the depth bus, with 2,570 ohm and 18.8 fF against 1,730 ohm and 14.8 fF
+for the straight wire before it, and its load read 74.7 ps at SS where the other read 50.8 ps.
+
+Four trials did not close it. Wires of twice the width and spacing on the tree's long nets left
+three drivers over 56 ps. Splitting every one-load net longer than 85 um with copies of its
+buffer met the limit, but the added depth stood both units' clock pins 135 ps later, the
+levelling moved the pair's registers with them, and setup at func SS fell to -37.2 ps in the
+flow's timing. The builder's own spacing and an estimate on M5 gave the same tree. One more
+buffer on the string alone, with its six wires spread evenly at about 103 um (run 036), met the
+limit at 54.9 ps, but sign-off's setup at func SS fell to -1.3 ps on the broadcast head's link
+into ``u_even``: sign-off's extraction gives the pair's clock nets about 10% more capacitance
+than the flow's, which puts the broadcast register's clock 19 ps later than the flow saw, and
+the link's repeaters came out weaker. The miss is pending, and the run record gives the next
+step.
 
 Scan
 ~~~~
