@@ -1351,6 +1351,11 @@ What was run for the pair
   the netlist proof among them, in about 12 minutes beside other runs.
 * ``make LEVEL=hiz_pair top-check`` on run 035's views: about 24 minutes, failed on the views
   at 157 rows from the doubled unit port wires (One pair in a GPU top).
+* ``make LEVEL=hiz_pair handoff`` in the release run 037, on a clean clone of commit 0f1ef54
+  after the pair's sign-off: every one of its 13 checks passed on the same layout.
+* ``make LEVEL=hiz_pair top-check`` in the working build on run 035's views with the mended
+  flat side (commit 1db2691): failed on ``prim_data[23]``'s hold alone, the six rows of the
+  table above.
 * Both targets again on run 035's layout in folders of their own, with the unit's SPEF without
   its port nets in the top: the hand-off in 11 minutes with every check passing and its views
   equal byte for byte to the earlier ones, and the top check in 24 minutes beside another run,

@@ -487,7 +487,8 @@ bad copies come from ``PAIR_SCAN_FLAGS=--break`` and from ``PAIR_FOUR_STATE_FLAG
 ``--break --break-file pair_join.sv`` (or ``ahb_slave.sv``).
 
 Results on the layout of run 035 (final DEF sha256 99927dda), from its ``make signoff``,
-estimates where they rest on the SRAMs' typical-only views:
+estimates where they rest on the SRAMs' typical-only views. The release run 037 built the same
+layout in a clean clone and gave the same result on every check below:
 
 =============================== =================================================================
 Check                           Result

@@ -1,33 +1,36 @@
 hiz_cull releases
 =================
 
-Release 1.7 has two levels of the block, which share the top module ``hiz_cull``, its ports
-and its function, and a GPU top takes one or the other:
+Release 1.8 has three levels of the block. A GPU top takes two copies of one unit level or one
+pair, never more than one level:
 
 * ``hiz_cull``, four cull lanes at 833 ps (1.2 GHz), is release 1.6's layout unchanged. Its
   base and changed DEFs rebuild to release 1.6's (sha256 bf4e450a and 6b8343ba).
-* ``hiz_cull_l2``, two cull lanes at 909 ps (1.1 GHz), is new, on an outline of its own of
-  183.60 x 183.60 um, for a GPU of a lower tier.
+* ``hiz_cull_l2``, two cull lanes at 909 ps (1.1 GHz), is release 1.7's layout unchanged, on its
+  own outline of 183.60 x 183.60 um (DEF b1f55394).
+* ``hiz_pair``, new, holds two hardened copies of release 1.6's unit behind one unit's
+  interface, on a die of 265.68 x 505.68 um. It is delivered and not signed off.
 
-Both were signed off by run 032, ``make release`` and then ``make LEVEL=hiz_cull_l2 release``
-on a fresh clone of commit de58bbc with an empty ``build/``. Release 1.6 was signed off by
-run 027 at commit 54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at
-commit 36a9d58, release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit
-65972f7, release 1.1 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit
-707759e. The block is a hard macro on the ASAP7 stack without M8 and M9, and the GPU top places
-two of them, one for each tile column parity.
+All three were built by run 037 from a fresh clone of commit 0f1ef54 with an empty ``build/``.
+Release 1.7 was signed off by run 032 at commit de58bbc, release 1.6 by run 027 at commit
+54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at commit 36a9d58,
+release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit 65972f7, release 1.1
+by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit 707759e. The block is a hard
+macro on the ASAP7 stack without M8 and M9.
 
-Release 1.8, in preparation
----------------------------
+Changes in 1.8
+--------------
 
 Release 1.8 adds a third level, ``hiz_pair``: the GPU's two units as one hard block behind one
 unit's interface (specification, Dual-unit cluster), for a GPU top that places, feeds, clocks
 and times the pair once. A GPU top takes either one pair or two separate units, never both. The
 two unit levels stay as released in 1.6 and 1.7.
 
-The pair is closed on its locked outline by run 035 and is not signed off. Its sign-off keeps
-two rows whose reasons are faults of the command, and one that only a change to a locked file
-could clear:
+The pair is closed on its locked outline by run 035, whose figures are recorded, and the release
+run 037 rebuilt its final DEF (sha256 99927dda) and matched the record. It is not signed off:
+its sign-off ends SIGNOFF OPEN with two rows whose reasons are faults of the command, and one
+that only a change to a locked file could clear. Sign-off 1.6d gave both faults of the command
+again on the same layout.
 
 =============================== ============================================ =========================================
 Row                             Reason                                       What stands in
@@ -39,8 +42,8 @@ Row                             Reason                                       Wha
 ``hiz_pair.ir_sum``             tool: sign-off draws a unit's whole current  sign-off's ``ir`` on the pair's own cells
                                 at one node on its middle feed row           (1.53% and 1.81%), and the unit's own run
                                                                              (2.78% and 2.88%)
-``hiz_pair:gatesim``            the all-ones start trips the COUNT_HOLD      seeds 1 to 3 of sign-off's gatesim, and
-                                check of the locked metal-change patch,      the unit levels' gatesim, which pass
+``hiz_pair:gatesim``            the all-ones start trips the COUNT_HOLD      the random starts of sign-off's gatesim,
+                                check of the locked metal-change patch,      and the unit levels' gatesim, which pass
                                 whose own guard starts at all ones
 =============================== ============================================ =========================================
 
@@ -60,31 +63,38 @@ assertions and their flags, the netlists of both unit levels are unchanged (sha2
 b79f72bc and 8a6b513a), and whole runs at both levels rebuilt the three released final DEFs
 (bf4e450a, 6b8343ba and b1f55394) and gave SIGNOFF PASS.
 
-The release is to be made from one clean clone of its commit, with an empty ``build/`` and free
-space checked before each step, in this order, because the pair reads the unit's whole run:
+The release was made by run 037 from one clean clone of commit 0f1ef54, with an empty ``build/``
+and free space checked before each step, in this order, because the pair reads the unit's whole
+run:
 
-#. ``make release``: release 1.6 under the release bars. It writes ``build/signoff/release``.
-#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars.
-#. ``make signoff``: the unit's whole run, which writes ``build/signoff/full``, the report that
-   the pair's ``levels``, ``power`` and ``ir`` read, beside ``build/eco/pnr/final.gds``, which
-   its layout merges.
-#. ``make LEVEL=hiz_pair signoff``, then ``handoff`` and ``checks``. The pair's own checks read
-   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. The pair must end SIGNOFF OPEN
-   with only the rows above, since ``make release`` and ``--release`` let no row stand.
+#. ``make release``: release 1.6 under the release bars, SIGNOFF PASS (32 checks, 24 planted
+   faults), DEFs bf4e450a and 6b8343ba. It writes ``build/signoff/release``.
+#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars, SIGNOFF PASS (30
+   checks, 22 planted faults), DEF b1f55394.
+#. ``make signoff``: the unit's whole run, SIGNOFF PASS, which writes ``build/signoff/full``, the
+   report that the pair's ``levels``, ``power`` and ``ir`` read, beside
+   ``build/eco/pnr/final.gds``, which its layout merges.
+#. ``make LEVEL=hiz_pair signoff``, then ``handoff`` and ``checks``: SIGNOFF OPEN with only the
+   rows above, DEF 99927dda, and the views' 13 checks passing. The pair's own checks read
+   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make checks`` stops at its first
+   failing check, the clock-path slew below, so the IR sum was run after it on its own
+   (``make LEVEL=hiz_pair ir-sum``). ``make release`` and ``--release`` let no row stand, so the
+   pair is not run under the release bars.
 
-Known limitations of the pair as it stands (run 035):
+Known limitations of the pair (run 037):
 
 * The clock-path slew misses at one input of the pair's own tree, 74.7 ps at SS and 71.6 ps at
-  TT against 60 ps, on the west channel's string of one-load buffers (floorplan notes, Clock
-  trees). It is pending.
-* The top check of one pair meets every budget flat, but its views differ from flat timing by up
-  to 14.2 ps on the ports that pass through the units (50.1 ps on ``scan_en`` in shift mode); a
-  top times the pair flat or keeps the margins that the integration notes give.
+  TT against 60 ps, on the string of one-load buffers from which the whole tree hangs (floorplan
+  notes, Clock trees). Four trials did not close it (run 036). It is pending.
+* The top check of one pair meets every budget flat, and on the views every port lies within
+  the hand-off's bounds but ``prim_data[23]``, whose hold the views give up to 6.6 ps more than
+  flat timing at an input without a port buffer. A top keeps 7 ps more hold on that port or
+  times the pair flat (integration notes, One pair in a GPU top). It is pending.
+* A top that times the pair flat one level down reads each unit's SPEF without the port nets
+  of the pair's joined SPEF, which ``flow/top/unit_spef.py`` writes; no such file is handed off.
 * The pair's idle ratio is 9.7% (estimate), up from 7.7% in its first pass, since its capture
   registers load on every edge of the free-running clock.
 * A primitive takes 12 cycles from the pair's port to its allocation request, the limit.
-
-That release run has not been made.
 
 Changes in 1.7
 --------------

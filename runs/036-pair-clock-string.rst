@@ -1,5 +1,5 @@
 036: one more buffer on the pair's clock string (trial, not kept)
-================================================================
+=================================================================
 
 Stage: the pair's layout to GDS in a scratch checkout of commit 1780b33 with the trial's clock
 and ECO scripts, then ``signoff run --only slack,clocks,electrical`` and the project's flat

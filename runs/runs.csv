@@ -35,3 +35,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 034,releases 1.6 and 1.7 rebuilt beside the pair in one clean clone: DEFs bf4e450a 6b8343ba b1f55394; make signoff at hiz_cull SIGNOFF PASS with rebuilt 7 of 7; top-check on release 1.6's views PASS,signoff,,,,,,,6369d94
 035,dual-unit cluster closure: capture registers at the ports; chains u_even u_odd pair; grid stacks under M6 straps; reset trunks; IR 1.53/1.81%; SIGNOFF FAIL on faults (patch rewritten then 3 of 3); open drc (tool) gatesim (locked patch) ir sum (tool) clock slew 74.7 ps,signoff,16.3,0,4.5,0,1688,1756,9ca92ff
 036,one more buffer on the pair's clock string (trial): clock-path slew 54.9 ps at SS; sign-off setup at func SS -1.3 ps on the broadcast link into u_even; reset trunk buffers held; not kept,signoff (slack clocks electrical),-1.3,-3.5,7.3,0,,1721,1780b33
+037,release 1.8 from one clean clone: hiz_cull and hiz_cull_l2 SIGNOFF PASS under the release bars (DEFs bf4e450a 6b8343ba b1f55394); unit whole run PASS; hiz_pair SIGNOFF OPEN (gatesim drc pending) with DEF 99927dda and record 22 of 22; pair hand-off 13 of 13,signoff,16.3,0,4.5,0,1688,1756,0f1ef54

@@ -30,24 +30,20 @@ marks take the colour of the unit they serve. The routing is in
 
 ## Status
 
-This is **release 1.7**, commit de58bbc. On a fresh clone of that commit with an empty
-`build/`, `make release` and then `make LEVEL=hiz_cull_l2 release` gave **SIGNOFF PASS** under
-the release bars at both levels (run 032): 31 checks and 24 planted faults at `hiz_cull`, 30
-checks and 22 planted faults at `hiz_cull_l2` (the three release-only faults on its views among
-them), nothing pending, every own check passing, and both levels' views built and checked.
-`runs/signoff.csv` holds release 1.6's figures of run 026 (commit 3bb6f8e, final DEF sha256
-6b8343ba) and the two-lane level's of run 031 (`make LEVEL=hiz_cull_l2 signoff
-SIGNOFF_FLAGS=--record` on commit c0b6c75, final DEF sha256 b1f55394), and the release run
-rebuilt both DEFs. [doc/release.rst](doc/release.rst) says what changed and what the GPU top
-takes for each level. The previous release, 1.6, is commit 54eea5a (run 027). Each figure below
-names the run that gave it.
-
-Main now also carries release 1.8's dual-unit cluster `hiz_pair`, closed by run 035 but not
-signed off, with its hand-off views. Its recorded figures are in `runs/signoff.csv` under the
-level's name (run 035, commit 9ca92ff). Releases 1.6 and 1.7 are unchanged by it apart from a
-simulation-only guard on the units' assertions, after which both unit levels gave SIGNOFF PASS
-again with their released final DEFs. The release of all three levels from one clean clone has
-not been run.
+This is **release 1.8**, commit 0f1ef54. On a fresh clone of that commit with an empty `build/`,
+the release run (run 037) gave **SIGNOFF PASS** under the release bars at `hiz_cull` (32 checks,
+24 planted faults) and at `hiz_cull_l2` (30 checks, 22 planted faults), with their released
+final DEFs (sha256 bf4e450a and 6b8343ba, b1f55394), and SIGNOFF PASS for the unit's whole run
+that the pair reads. The pair `hiz_pair` gave **SIGNOFF OPEN** (29 checks passed, `gatesim` and
+`drc` open on their pending rows) with the final DEF of its recorded run (sha256 99927dda), and
+its own checks pass but for the clock-path slew. Every level's views were built and checked.
+The pair is delivered and **not signed off**; what stays open is listed under its section
+below. `runs/signoff.csv` holds release 1.6's figures of run 026, the two-lane level's of run
+031 and the pair's of run 035 (`make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit
+9ca92ff), and the release run matched all three records. [doc/release.rst](doc/release.rst)
+says what changed and what the GPU top takes for each level. The previous release, 1.7, is
+commit de58bbc (run 032). Commits after 0f1ef54 change documents, pending rows and the pair's
+top-check script only. Each figure below names the run that gave it.
 
 ### Four lanes, `hiz_cull`
 
@@ -195,13 +191,13 @@ yellow broadcast, red join, purple AHB and glue), pins by interface, and feed po
 blue VSS).
 
 Run 035, `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 9ca92ff, in the same
-build as both unit levels' whole runs on the same sources (SIGNOFF PASS at `hiz_cull` and at
-`hiz_cull_l2`, their DEFs as released), ended **SIGNOFF FAIL** with 27 checks passed, `levels`,
-`slack`, `power`, `ir`, `equiv`, `lvs` and `goals` among them, `drc` and `gatesim` open on their
-pending rows, and `faults` stopped by a planted fault whose patch no longer applied to the new
-stage. That patch was written again, and `signoff run --only faults` then caught 3 of 3. The pair
-is closed on its locked outline (265.68 x 505.68 um, 134,349 um2) but is **not signed off**, and
-release 1.8, the release of all three levels from one clean clone, has not been run.
+build as both unit levels' whole runs on the same sources, recorded the pair's figures. The
+release run (run 037) rebuilt the same final DEF in a clean clone after the unit levels' runs
+and gave **SIGNOFF OPEN**: 29 checks passed, `levels`, `slack`, `power`, `ir`, `equiv`, `lvs`,
+`faults`, `goals` and `record` among them, with `drc` and `gatesim` open on their pending rows.
+`make LEVEL=hiz_pair handoff` built the pair's views and passed its 13 checks there. The pair is
+closed on its locked outline (265.68 x 505.68 um, 134,349 um2), delivered, and **not signed
+off**.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
@@ -227,35 +223,40 @@ release 1.8, the release of all three levels from one clean clone, has not been 
 | Coverage, lines and branches | at least 90% | 98.5%, 97.9% | 035 |
 | Planted faults caught | every one | 3 of 3 (`--only faults` after the record run) | 035 |
 
-Open at the pair (run 035 and `signoff/pending`):
+Open at the pair (runs 035 to 037 and `signoff/pending`):
 
 - drc, a fault of the command: sign-off fills a black-box SRAM with its LEF pins only at the top
   of a layout, so the enclosures of the unit's grid vias on its SRAMs' M4 pins read as M4.W.3 at
   the pair (1,688 markers), while the same GDS passes at the unit. `make LEVEL=hiz_pair
-  pair-drc-markers` holds every marker to those pins.
+  pair-drc-markers` holds every marker to those pins. Sign-off 1.6d gave the same markers again.
 - The IR sum of the levels, a fault of the command: sign-off draws each unit's whole current at
-  one node joined to the unit's straps at its middle feed row, which reads 1.13% and 1.40% there
-  (run 035: 1.13% and 1.40%) and puts the sum over 3%, while the pair's own cells read 1.53% and
-  1.81%.
+  one node joined to the unit's straps at its middle feed row, which reads 1.13% (VDD) and 1.40%
+  (VSS) there and puts the sum at 3.92% and 4.28%, an upper bound, while the pair's own cells
+  read 1.53% and 1.81% in sign-off's `ir`. Sign-off 1.6d gave the same figures again.
 - gatesim from the all-ones start: the COUNT_HOLD check that the locked metal-change patch adds
   to the units' register block is guarded by a pipeline that starts at all ones, and only a
-  change to that locked patch could guard it. Seeds 1 to 3 pass.
+  change to that locked patch could guard it. Every item passes from its random starts.
 - Clock-path slew of 74.7 ps at SS and 71.6 ps at TT against 60 ps, at one input of the pair's
-  tree: the builder reaches the west channel through a string of four one-load buffers over about
-  500 um, 124 um apart after the midpoint moves. A trial with double-width wires on those nets
-  did not bring it under the limit.
-- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness) fails on the views only: flat,
-  every port, inner path and reset meets its budget in both modes at every corner (run 035's
-  views), but on the ports whose paths pass through the units the views differ from flat by up
-  to 14.2 ps (`scan_in`) and 50.1 ps (`scan_en` in shift mode), beyond the hand-off's bounds. The
-  cause is not traced; the integration notes give the margins that a top keeps until it is.
-  `make LEVEL=hiz_pair handoff` passes every check on run 035's layout.
+  tree. The whole tree hangs from one string of one-load buffers, about 620 um round the west
+  channel, and one of its wires turns between M7 tracks among the depth bus. Four trials did not
+  close it; the last (run 036) met the limit with one more buffer on the string but left
+  sign-off's setup at func SS at -1.3 ps on the broadcast head's link into `u_even`, since
+  sign-off's extraction puts the pair's clock 19 ps later at the broadcast registers than the
+  flow's does.
+- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness) fails on one port. Flat, every
+  port, inner path and reset meets its budget in both modes at every corner; on the views every
+  port lies within the hand-off's bounds but `prim_data[23]`, whose hold the views give 5.7 to
+  6.6 ps more than flat timing, since that input has no port buffer and its 11.9 fF of wire is
+  lumped into the view's pin. The earlier failure on every port through the units (up to 50.1 ps
+  on `scan_en`) was the check's own flat side counting the units' port wires twice, now mended
+  (integration notes, One pair in a GPU top).
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
-- The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46 lines),
-  not yet shared.
-- The release of all three levels from one clean clone, with the pair by `signoff`, `handoff` and
-  `checks` after the unit's whole run in the same clone, has not been run.
+- The pair's `make checks` stops at its first failing check; the release run ran the IR sum on
+  its own after it.
+- The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46
+  lines), the flat-timing and top-check sessions share about 28 lines, and the pair's power
+  harness repeats the unit's; none is shared yet.
 
 Releases 1.6 and 1.7 are unchanged by the pair: one clean clone rebuilt release 1.5's base,
 release 1.6's change and the two-lane level to their released DEFs (bf4e450a, 6b8343ba,
