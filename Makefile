@@ -141,4 +141,4 @@ release: kit $(FINAL_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	  if [ -f $$list ] && grep -E '^$(LEVEL)[:.]' $$list; then echo "release: $$list lists $(LEVEL)"; exit 1; fi; done
 	status=0; $(MAKE) handoff || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/release || status=1; \
-	  $(MAKE) checks || status=1; exit $$status
+	  $(MAKE) -k checks || status=1; exit $$status

@@ -76,9 +76,10 @@ run:
    ``build/eco/pnr/final.gds``, which its layout merges.
 #. ``make LEVEL=hiz_pair signoff``, then ``handoff`` and ``checks``: SIGNOFF OPEN with only the
    rows above, DEF 99927dda, and the views' 13 checks passing. The pair's own checks read
-   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make checks`` stops at its first
+   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make checks`` stopped at its first
    failing check, the clock-path slew below, so the IR sum was run after it on its own
-   (``make LEVEL=hiz_pair ir-sum``). ``make release`` and ``--release`` let no row stand, so the
+   (``make LEVEL=hiz_pair ir-sum``). Since then ``make signoff`` and ``make release`` run the
+   own checks past a failing one. ``make release`` and ``--release`` let no row stand, so the
    pair is not run under the release bars.
 
 Known limitations of the pair (run 037):

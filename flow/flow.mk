@@ -293,7 +293,8 @@ pnr-clean:
 
 # SIGN-OFF
 # From a clean checkout: kit and the power-free macro views, synthesis, every layout stage, the GDS and the clock reports, then
-# the sign-off command and the own checks. The checks run even when sign-off fails.
+# the sign-off command and the own checks. The checks run even when sign-off fails, and each
+# runs past a failing one (make -k), so that every check gives its result.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -301,4 +302,4 @@ SIGNOFF_FLAGS ?=
 
 signoff: kit $(FINAL_DIR)/final.gds $(PNR_SKEW_REPORTS)
 	status=0; $(SIGNOFF) run $(or $(SIGNOFF_CONFIG),signoff/$(PNR_DESIGN).toml) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
-	  || status=1; $(MAKE) checks || status=1; exit $$status
+	  || status=1; $(MAKE) -k checks || status=1; exit $$status

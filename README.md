@@ -6,13 +6,13 @@ each of its 4,096 tiles in SRAM, and tests every newly binned primitive against 
 four tiles a cycle, before the allocator gives it parameter-buffer space. The GPU carries two
 copies, each owning the 32-pixel tile columns of one parity. This repository holds the RTL, its
 testbench and models, the constraints by mode, and a make-driven flow that takes the block to GDS
-on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.7 has two levels
-of the same unit, which a GPU top takes one or the other of: `hiz_cull`, four cull lanes at the
-1.2 GHz grade (833 ps), is release 1.6's layout unchanged, and `hiz_cull_l2` has two cull lanes
-at 1.1 GHz (909 ps) on a smaller outline of its own, for a GPU of a lower tier. A third level,
+on ASAP7 with M8 and M9 removed (signals on M2 to M7). Release 1.8 has three levels, of which a
+GPU top takes one: `hiz_cull`, four cull lanes at the 1.2 GHz grade (833 ps), is release 1.6's
+layout unchanged, and `hiz_cull_l2` has two cull lanes at 1.1 GHz (909 ps) on a smaller outline
+of its own, for a GPU of a lower tier; a top places two copies of either. The third,
 `hiz_pair`, holds two hardened copies of release 1.6's unit behind one unit's interface, for a
-GPU top that places and times the pair once; it is closed on its locked outline (run 035) and is
-not signed off.
+GPU top that places and times the pair once; it is closed on its locked outline (run 035),
+delivered by the release run (run 037) and not signed off.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -43,7 +43,8 @@ below. `runs/signoff.csv` holds release 1.6's figures of run 026, the two-lane l
 9ca92ff), and the release run matched all three records. [doc/release.rst](doc/release.rst)
 says what changed and what the GPU top takes for each level. The previous release, 1.7, is
 commit de58bbc (run 032). Commits after 0f1ef54 change documents, pending rows and the pair's
-top-check script only. Each figure below names the run that gave it.
+top-check script, and let `make signoff` and `make release` run every own check past a failing
+one; no layout or sign-off input. Each figure below names the run that gave it.
 
 ### Four lanes, `hiz_cull`
 
@@ -252,16 +253,18 @@ Open at the pair (runs 035 to 037 and `signoff/pending`):
   (integration notes, One pair in a GPU top).
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
-- The pair's `make checks` stops at its first failing check; the release run ran the IR sum on
-  its own after it.
+- In the release run the pair's `make checks` stopped at its first failing check, and the IR sum
+  was run on its own after it. `make signoff` and `make release` now run the own checks with
+  `make -k`, past a failing one.
 - The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46
   lines), the flat-timing and top-check sessions share about 28 lines, and the pair's power
   harness repeats the unit's; none is shared yet.
 
-Releases 1.6 and 1.7 are unchanged by the pair: one clean clone rebuilt release 1.5's base,
+Releases 1.6 and 1.7 are unchanged by the pair: clean clones rebuilt release 1.5's base,
 release 1.6's change and the two-lane level to their released DEFs (bf4e450a, 6b8343ba,
-b1f55394), `make signoff` at `hiz_cull` gave SIGNOFF PASS with the committed views proved equal
-to the rebuilt ones, and `make top-check` passed on release 1.6's views (run 034).
+b1f55394) in runs 034 and 037, `make signoff` at `hiz_cull` gave SIGNOFF PASS with the
+committed views proved equal to the rebuilt ones (`rebuilt` 7 of 7), and `make top-check` passed
+on release 1.6's views (run 034).
 
 ## Using the repository
 
@@ -332,7 +335,7 @@ and `rumur` for `make model` (installed from Debian when missing).
 | `doc/floorplan.rst` | floorplan, pins, grid, clock tree, hold repair, electrical margins, scan and spare cells as built, with their sizes and margins |
 | `doc/design_review.rst` | the review's findings, their fixes and the tests that cover them |
 | `doc/own_checks.rst`, `doc/integration.rst` | the project's own checks, and notes for the GPU top |
-| `doc/release.rst` | releases 1.7 back to 1.0: contents, changes, known limitations and how to rebuild them |
+| `doc/release.rst` | releases 1.8 back to 1.0: contents, changes, known limitations and how to rebuild them |
 | `eco/` | the metal-only change of release 1.6: the source patch, the gate-level patch, the hand-made mutants, the base's sha256, and a trial patch of the stage |
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/hiz_cull.f`; the pair's own in `rtl/pair/` |
 | `views/` | release 1.6's committed LEF and Liberty views of the unit, and the pair's abstract of it, with their generators |
