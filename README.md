@@ -36,7 +36,8 @@ the release run (run 037) gave **SIGNOFF PASS** under the release bars at `hiz_c
 final DEFs (sha256 bf4e450a and 6b8343ba, b1f55394), and SIGNOFF PASS for the unit's whole run
 that the pair reads. The pair `hiz_pair` gave **SIGNOFF OPEN** (29 checks passed, `gatesim` and
 `drc` open on their pending rows) with the final DEF of its recorded run (sha256 99927dda), and
-its own checks pass but for the clock-path slew. Every level's views were built and checked.
+its own checks pass but for the clock-path slew and the IR sum of the levels, both pending.
+Every level's views were built and checked.
 The pair is delivered and **not signed off**; what stays open is listed under its section
 below. `runs/signoff.csv` holds release 1.6's figures of run 026, the two-lane level's of run
 031 and the pair's of run 035 (`make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit
@@ -222,7 +223,7 @@ off**.
 | Size of the pair's own logic | 4,000 planned, at most 1.5 times | 5,788 synthesized, 2,598 flops | 035 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 035 |
 | Coverage, lines and branches | at least 90% | 98.5%, 97.9% | 035 |
-| Planted faults caught | every one | 3 of 3 (`--only faults` after the record run) | 035 |
+| Planted faults caught | every one | 3 of 3 | 037 |
 
 Open at the pair (runs 035 to 037 and `signoff/pending`):
 
@@ -278,7 +279,7 @@ run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow thro
 with its checks, equivalence and the early run, and the latency stream check. At `hiz_pair` it is
 the pair model's tests and cases, the function checks, the flow through placement with the
 floorplan check, equivalence of the placed netlist and the early run. `.ci/run` on a fresh clone
-of commit e40a74c with an empty `HOME` passed in 11 minutes 53 seconds for all three levels.
+of commit 145325c with an empty `HOME` passed in 13 minutes 2 seconds for all three levels.
 The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build the unit's
 layout.
 
