@@ -7,3 +7,8 @@ set clock_tree_options {-max_skew 50}
 # By default laypnr's hold repair also keeps slack in hand at ends that already meet the margin,
 # which left port paths 40 ps past it. The margin alone is what the flow asks for.
 set hold_repair_options {-hold_missed_only}
+
+# PORT BUFFERS
+# laypnr's repairs may take out a port's buffer and leave the pin's first cell far away. At the
+# pair each input keeps its buffer at its pin.
+set port_buffer_settings {-keep_port_buffers 1}
