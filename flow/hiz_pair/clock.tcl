@@ -173,6 +173,98 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "one-load clock buffers moved to their channel's middle: $moved moves in two passes"
 
+# LONG STRINGS
+# The pair's whole tree hangs from one such string, from the south clock pin round the west
+# channel to the north edge, some 620 um in five wires of about 124 um. In run 035 the wire from
+# clkbuf_2_0_0 turned between M7 tracks among the depth bus and read 74.7 ps of slew at SS, while
+# a straight one of the same length read 50.8 ps. A string whose wires average more than
+# clock_string_step gets more buffers of its kind, and all its buffers stand evenly along the
+# channel path. The extra delay is common to every pair register, and the levelling follows it.
+proc grid_path {from to} {
+  global grid_columns
+  set distance [grid_distances $from]
+  set path [list $to]
+  set cell $to
+  while {$cell != $from} {
+    set step [expr {[lindex $distance $cell] - 1}]
+    set row [expr {$cell / $grid_columns}]
+    set column [expr {$cell % $grid_columns}]
+    foreach {dr dc} {0 1 0 -1 1 0 -1 0} {
+      set neighbour [expr {($row + $dr) * $grid_columns + $column + $dc}]
+      if {$neighbour >= 0 && $neighbour < [llength $distance] && [lindex $distance $neighbour] == $step} {
+        set cell $neighbour
+        break
+      }
+    }
+    lappend path $cell
+  }
+  return [lreverse $path]
+}
+
+proc single_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+set string_links {}
+foreach item [one_load_buffers] {
+  lassign $item inst driver load
+  dict set string_links [$inst getName] [list [$driver getName] [$load getName]]
+}
+set added_to_strings 0
+dict for {name link} $string_links {
+  lassign $link driver_name load_name
+  if {[dict exists $string_links $driver_name]} {
+    continue
+  }
+  set tail_name $name
+  while {[dict exists $string_links [lindex [dict get $string_links $tail_name] 1]]} {
+    set tail_name [lindex [dict get $string_links $tail_name] 1]
+  }
+  set head_driver [$block findInst $driver_name]
+  set tail_load [$block findInst [lindex [dict get $string_links $tail_name] 1]]
+  set path [grid_path [grid_cell $head_driver] [grid_cell $tail_load]]
+  set length [expr {([llength $path] - 1) * $grid_step}]
+  set members [list [$block findInst $name]]
+  while {[[lindex $members end] getName] ne $tail_name} {
+    lappend members [single_load [lindex $members end]]
+  }
+  set wires [expr {[llength $members] + 1}]
+  set needed [expr {int(ceil($length / $clock_string_step))}]
+  if {$needed <= $wires} {
+    continue
+  }
+
+  set master [[[lindex $members end] getMaster] getName]
+  for {set extra 0} {$extra < $needed - $wires} {incr extra} {
+    set output [[[lindex $members end] findITerm Y] getNet]
+    insert_buffer -net [$output getName] -buffer_cell $master -buffer_name clkbuf_string -net_name clknet_string
+    lappend members [single_load [lindex $members end]]
+  }
+  set count [llength $members]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $members $index]
+    set cell [lindex $path [expr {int(round(($index + 1) * ([llength $path] - 1) / double($count + 1)))}]]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {int((($cell % $grid_columns) + 0.5) * $grid_step * $dbu - $width / 2)}] \
+      [expr {int((($cell / $grid_columns) + 0.5) * $grid_step * $dbu - $height / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+  incr added_to_strings [expr {$needed - $wires}]
+  puts [format "string from %s to %s: %.0f um, %d buffers in %d wires" $driver_name [$tail_load getName] \
+    $length $count [expr {$count + 1}]]
+}
+if {$added_to_strings} {
+  detailed_placement
+}
+puts "long strings given $added_to_strings more buffers"
+
 # UNIT CLOCK PINS ON
 # Each pin is joined to its clock's port by a trunk of the largest clock buffer: one beside the
 # port, one at each turn of the way through the channels, one every 80 um between them and one
@@ -230,7 +322,8 @@ foreach {iterm net} $unit_clock_pins {
 # 033 the placement's repair had strung seven two-drive buffers on hresetn (300 ps at SS), and
 # the bound to u_odd's AHB synchronizer missed by 8.4 ps flat. Each reset to u_odd now leaves the
 # port's buffer on its own trunk of reset buffers at the clock trunks' points, which the later
-# repairs leave as it is.
+# repairs leave as it is. The buffers are held too: in run 035 repair had sized them down to
+# BUFx3, and in run 036 to BUFx2, which missed the bound by 20.6 ps.
 foreach port_name {rst_n hresetn} {
   set iterm [[$block findInst u_odd] findITerm $port_name]
   set port [$block findBTerm $port_name]
@@ -258,6 +351,11 @@ foreach port_name {rst_n hresetn} {
   foreach net [$block getNets] {
     if {[string match reset_trunk_net* [$net getName]]} {
       set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match reset_trunk* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
     }
   }
   puts "u_odd/$port_name: reset trunk of [llength $points] buffers"

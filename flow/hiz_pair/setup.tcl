@@ -36,6 +36,7 @@ set scan_tail_near_port 1            ;# each chain's last flop is the one of its
 # Data inputs go straight into the capture registers, so their buffers can be delay cells. Each
 # valid input passes one gate into its flag, which takes the hold repair's own choice.
 set port_delay_pattern {^(dep_data|dep_ann_(tile|epoch|func)|prim_data)}
+set keep_port_buffers 1              ;# every port's buffer stays at its pin through the repairs
 
 # SPARES
 set spare_cells 0                    ;# the pair has no metal-only change planned
@@ -49,3 +50,4 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um
 set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
 set register_early_limit 30.0        ;# ps at SS that a pair register may stand ahead of the pair's mean
 set reset_trunk_buffer BUFx12f_ASAP7_75t_L  ;# the resets to u_odd, on the clock trunks' points
+set clock_string_step 105.0          ;# um, a one-load clock wire's slew goes with its length squared: 74.7 ps at 124 um in run 035
