@@ -9,6 +9,6 @@ set clock_tree_options {-max_skew 50}
 set hold_repair_options {-hold_missed_only}
 
 # PORT BUFFERS
-# laypnr's repairs may take out a port's buffer and leave the pin's first cell far away. At the
-# pair each input keeps its buffer at its pin.
+# laypnr's repairs may take out a port's buffer and leave the pin's first cell far away. This
+# asks them to keep the buffers; they still put their own ahead of some ports, near the pins.
 set port_buffer_settings {-keep_port_buffers 1}
