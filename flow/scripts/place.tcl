@@ -3,10 +3,11 @@ source flow/scripts/load.tcl
 
 # REPAIR
 # Every port gets a buffer of its own, as sign-off wants between a port and the logic.
-# A level that keeps them (the pair) stops the later repairs from taking one out: in run 035 the
-# repair had removed prim_data[23]'s, and hold repair then put the pin's first cell at its capture
-# register 118 um away, so the pair's view lumped the wire into the pin and read hold 6.6 ps
-# easier than flat timing. The settings stay with the design for the later stages.
+# A level may ask the later repairs to keep them (the pair). In run 035 the repair had removed
+# prim_data[23]'s, and hold repair then put the pin's first cell at its capture register 118 um
+# away, so the pair's view lumped the wire into the pin and read hold 6.6 ps easier than flat
+# timing. The repairs still put buffers of their own ahead of some ports, but near the pins. The
+# settings stay with the design for the later stages.
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   if {![info exists port_buffer_settings]} {
     flow_fail "keep_port_buffers is set but no repair settings keep them"
