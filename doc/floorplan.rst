@@ -1329,8 +1329,21 @@ buffer on the string alone, with its six wires spread evenly at about 103 um (ru
 limit at 54.9 ps, but sign-off's setup at func SS fell to -1.3 ps on the broadcast head's link
 into ``u_even``: sign-off's extraction gives the pair's clock nets about 10% more capacitance
 than the flow's, which puts the broadcast register's clock 19 ps later than the flow saw, and
-the link's repeaters came out weaker. The miss is pending, and the run record gives the next
-step.
+the link's repeaters came out weaker. In that trial the repair had also sized the reset trunks
+to ``u_odd`` down to BUFx2, which missed the reset bound by 20.6 ps.
+
+The clock stage now does run 036's change as a rule. It follows each string of one-load buffers
+from its first buffer's driver to its last buffer's load along the channel path, and where the
+wires would average more than 105 um it inserts buffers of the string's own kind until they do
+not, and spaces all of them evenly along that path. A one-load wire's slew grows about with the
+square of its length, so 105 um brings the detoured 124 um wire's 74.7 ps near 54 ps. The reset
+trunks are held against resizing, and placement asks the repairs to keep each port's buffer
+(Inputs, below). In run 038 the 620 um string took one more buffer, six wires of about 103 um.
+The worst clock-path pin of the pair's own tree read 52.0 ps at SS, at a depth skid register
+(``clkbuf_3_0_0_clk/A`` 50.9 ps, from 74.7 ps), and 45.0 ps at FF. The worst over the pair and
+both units stayed a unit's register pin at 59.9 ps at SS, as in release 1.6. Sign-off's setup at
+func SS read +15.1 ps. Run 036's trial had the same string and held trunks without the port
+buffers' setting, and we did not trace which difference moved the broadcast link from -1.3 ps.
 
 Scan
 ~~~~
@@ -1392,6 +1405,13 @@ the owner FIFO behind them (specification, Dual-unit cluster). The capture regis
 the pins. In run 035 the worst input path at SS, ``dep_data[465]`` into its capture register,
 has +14.3 ps, and hold at FF is +6.3 ps at ``prim_data[111]``.
 
+Placement asks the repairs to keep each port's buffer at its pin. In run 035 they had taken
+``prim_data[23]``'s away, and the pin's first cell was a hold buffer 118 um south, so the pair's
+view lumped that wire into the pin and read its hold 6.6 ps easier than flat timing. The repairs
+still put buffers of their own in front of some ports (in run 038, 315 of the 621 loaded inputs
+start on placement's buffer, 185 on a repair buffer and 114 on a hold cell), but every input's
+first cell stands within 62 um of its pin, and the top check passes on the views.
+
 The broadcast stage's head drives both units' primitive pins, which face the north channel
 (``u_odd``) and the middle channel (``u_even``), 240 um apart. Left to itself the placer put it by
 the primitive ports, and on the capture-register netlist the record then reached ``u_even``
@@ -1449,6 +1469,7 @@ Sign-off read +16.3 ps at func SS and +4.5 ps of hold at FF, with the cells at 1
 54.3% of the core by its measure (run 035). Three trials on the way decided the chain order and
 the broadcast stage (run 035 gives them): the pair's flops ahead of ``u_odd``'s ``scan_in`` pins
 failed sign-off's equivalence on those pins, ``u_odd`` ahead of ``u_even`` left their 400 um link
-18.7 ps short, and a head for each unit took the cells over 1.5 times the plan. The clock-path
-slew still misses at one input of the pair's tree (74.7 ps at SS, Clock trees above and the
-run record).
+18.7 ps short, and a head for each unit took the cells over 1.5 times the plan. Run 035 still missed the
+clock-path slew at one input of the pair's tree (74.7 ps at SS). Run 038 closed it with one more
+buffer on the tree's string and kept the port buffers (Clock trees and Inputs above), with
+sign-off's setup at +15.1 ps at func SS and hold at +3.2 ps at FF.

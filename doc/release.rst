@@ -11,8 +11,9 @@ pair, never more than one level:
 * ``hiz_pair``, new, holds two hardened copies of release 1.6's unit behind one unit's
   interface, on a die of 265.68 x 505.68 um. It is delivered and not signed off.
 
-All three were built by run 037 from a fresh clone of commit 0f1ef54 with an empty ``build/``.
-Release 1.7 was signed off by run 032 at commit de58bbc, release 1.6 by run 027 at commit
+All three are built by the release run from a fresh clone of the release commit with an empty
+``build/``. The first release run of 1.8 (run 037, commit 0f1ef54) left the pair's clock-path slew and top
+check open. Release 1.7 was signed off by run 032 at commit de58bbc, release 1.6 by run 027 at commit
 54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at commit 36a9d58,
 release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit 65972f7, release 1.1
 by run 017 at commit 2a6a138, and release 1.0 by run 015 at commit 707759e. The block is a hard
@@ -26,21 +27,20 @@ unit's interface (specification, Dual-unit cluster), for a GPU top that places, 
 and times the pair once. A GPU top takes either one pair or two separate units, never both. The
 two unit levels stay as released in 1.6 and 1.7.
 
-The pair is closed on its locked outline by run 035, whose figures are recorded, and the release
-run 037 rebuilt its final DEF (sha256 99927dda) and matched the record. It is not signed off:
-its sign-off ends SIGNOFF OPEN with two rows whose reasons are faults of the command, and one
-that only a change to a locked file could clear. Sign-off 1.6d gave both faults of the command
-again on the same layout.
+The pair is closed on its locked outline by run 035 and, with its clock string and port buffers
+mended, by run 038, whose figures are recorded (final DEF sha256 9e8dfea6). It is not signed
+off: its sign-off ends SIGNOFF OPEN with two rows whose reasons are faults of the command, and
+one that only a change to a locked file could clear. Sign-off 1.6d gave both faults of the command again on the new layout.
 
 =============================== ============================================ =========================================
 Row                             Reason                                       What stands in
 =============================== ============================================ =========================================
 ``hiz_pair:drc:rule/M4.W.3``    tool: black-box SRAMs get their LEF pins at  ``make LEVEL=hiz_pair pair-drc-markers``
                                 the top of a layout only, so the unit's      holds every marker to the SRAMs' M4 pins
-                                grid-via enclosures on them read as markers  inside the units (1,688 of 1,688)
-                                at the pair
+                                grid-via enclosures on them read as markers  inside the units (1,634 of 1,634 in
+                                at the pair                                  run 038)
 ``hiz_pair.ir_sum``             tool: sign-off draws a unit's whole current  sign-off's ``ir`` on the pair's own cells
-                                at one node on its middle feed row           (1.53% and 1.81%), and the unit's own run
+                                at one node on its middle feed row           (1.58% and 1.77%), and the unit's own run
                                                                              (2.78% and 2.88%)
 ``hiz_pair:gatesim``            the all-ones start trips the COUNT_HOLD      the random starts of sign-off's gatesim,
                                 check of the locked metal-change patch,      and the unit levels' gatesim, which pass
@@ -63,39 +63,31 @@ assertions and their flags, the netlists of both unit levels are unchanged (sha2
 b79f72bc and 8a6b513a), and whole runs at both levels rebuilt the three released final DEFs
 (bf4e450a, 6b8343ba and b1f55394) and gave SIGNOFF PASS.
 
-The release was made by run 037 from one clean clone of commit 0f1ef54, with an empty ``build/``
-and free space checked before each step, in this order, because the pair reads the unit's whole
-run:
+The release is made from one clean clone of the release commit, with an empty ``build/`` and
+free space checked before each step, in this order, because the pair reads the unit's whole run:
 
-#. ``make release``: release 1.6 under the release bars, SIGNOFF PASS (32 checks, 24 planted
-   faults), DEFs bf4e450a and 6b8343ba. It writes ``build/signoff/release``.
-#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars, SIGNOFF PASS (30
-   checks, 22 planted faults), DEF b1f55394.
+#. ``make release``: release 1.6 under the release bars, SIGNOFF PASS, DEFs bf4e450a and
+   6b8343ba. It writes ``build/signoff/release``.
+#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars, SIGNOFF PASS, DEF
+   b1f55394.
 #. ``make signoff``: the unit's whole run, SIGNOFF PASS, which writes ``build/signoff/full``, the
    report that the pair's ``levels``, ``power`` and ``ir`` read, beside
    ``build/eco/pnr/final.gds``, which its layout merges.
-#. ``make LEVEL=hiz_pair signoff``, then ``handoff`` and ``checks``: SIGNOFF OPEN with only the
-   rows above, DEF 99927dda, and the views' 13 checks passing. The pair's own checks read
-   ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make checks`` stopped at its first
-   failing check, the clock-path slew below, so the IR sum was run after it on its own
-   (``make LEVEL=hiz_pair ir-sum``). Since then ``make signoff`` and ``make release`` run the
-   own checks past a failing one. ``make release`` and ``--release`` let no row stand, so the
-   pair is not run under the release bars.
+#. ``make LEVEL=hiz_pair signoff``, then ``handoff``, ``checks`` and ``top-check``: SIGNOFF OPEN
+   with only the rows above, DEF 9e8dfea6, the views' 13 checks and the top check passing, as
+   in run 038. The
+   pair's own checks read ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make
+   release`` and ``--release`` let no row stand, so the pair is not run under the release bars.
 
-Known limitations of the pair (run 037):
+Known limitations of the pair (run 038):
 
-* The clock-path slew misses at one input of the pair's own tree, 74.7 ps at SS and 71.6 ps at
-  TT against 60 ps, on the string of one-load buffers from which the whole tree hangs (floorplan
-  notes, Clock trees). Four trials did not close it (run 036). It is pending.
-* The top check of one pair meets every budget flat, and on the views every port lies within
-  the hand-off's bounds but ``prim_data[23]``, whose hold the views give up to 6.6 ps more than
-  flat timing at an input without a port buffer. A top keeps 7 ps more hold on that port or
-  times the pair flat (integration notes, One pair in a GPU top). It is pending.
 * A top that times the pair flat one level down reads each unit's SPEF without the port nets
   of the pair's joined SPEF, which ``flow/top/unit_spef.py`` writes; no such file is handed off.
-* The pair's idle ratio is 9.7% (estimate), up from 7.7% in its first pass, since its capture
+* The pair's idle ratio is 9.8% (estimate, run 038), up from 7.7% in its first pass, since its capture
   registers load on every edge of the free-running clock.
 * A primitive takes 12 cycles from the pair's port to its allocation request, the limit.
+* The worst clock-path pin over the pair and both units is a unit register's at 59.9 ps at SS,
+  against 60 ps, as in release 1.6's own run.
 
 Changes in 1.7
 --------------

@@ -11,8 +11,8 @@ GPU top takes one: `hiz_cull`, four cull lanes at the 1.2 GHz grade (833 ps), is
 layout unchanged, and `hiz_cull_l2` has two cull lanes at 1.1 GHz (909 ps) on a smaller outline
 of its own, for a GPU of a lower tier; a top places two copies of either. The third,
 `hiz_pair`, holds two hardened copies of release 1.6's unit behind one unit's interface, for a
-GPU top that places and times the pair once; it is closed on its locked outline (run 035),
-delivered by the release run (run 037) and not signed off.
+GPU top that places and times the pair once; it is closed on its locked outline (runs 035 and
+038), delivered, and not signed off.
 
 ![Routed layout of release 1.6, cells coloured by unit, spare clusters marked](doc/images/layout.png)
 
@@ -30,22 +30,23 @@ marks take the colour of the unit they serve. The routing is in
 
 ## Status
 
-This is **release 1.8**, commit 0f1ef54. On a fresh clone of that commit with an empty `build/`,
-the release run (run 037) gave **SIGNOFF PASS** under the release bars at `hiz_cull` (32 checks,
-24 planted faults) and at `hiz_cull_l2` (30 checks, 22 planted faults), with their released
-final DEFs (sha256 bf4e450a and 6b8343ba, b1f55394), and SIGNOFF PASS for the unit's whole run
-that the pair reads. The pair `hiz_pair` gave **SIGNOFF OPEN** (29 checks passed, `gatesim` and
-`drc` open on their pending rows) with the final DEF of its recorded run (sha256 99927dda), and
-its own checks pass but for the clock-path slew and the IR sum of the levels, both pending.
-Every level's views were built and checked.
-The pair is delivered and **not signed off**; what stays open is listed under its section
-below. `runs/signoff.csv` holds release 1.6's figures of run 026, the two-lane level's of run
-031 and the pair's of run 035 (`make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit
-9ca92ff), and the release run matched all three records. [doc/release.rst](doc/release.rst)
-says what changed and what the GPU top takes for each level. The previous release, 1.7, is
-commit de58bbc (run 032). Commits after 0f1ef54 change documents, pending rows and the pair's
-top-check script, and let `make signoff` and `make release` run every own check past a failing
-one; no layout or sign-off input. Each figure below names the run that gave it.
+This is **release 1.8**. It was first made by run 037 from a clean clone of commit 0f1ef54,
+which gave **SIGNOFF PASS** under the release bars at `hiz_cull` (32 checks, 24 planted faults)
+and at `hiz_cull_l2` (30 checks, 22 planted faults), with their released final DEFs (sha256
+bf4e450a and 6b8343ba, b1f55394), and SIGNOFF OPEN at the pair with its clock-path slew and its
+top check failing. Both are now closed at the pair (run 038): one more buffer on the string of
+one-load buffers that carries its whole tree, and port buffers that the repairs are asked to
+keep. `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 6408b02, after the unit's
+whole run in the same build (SIGNOFF PASS), gave **SIGNOFF OPEN** with 28 checks passed and only
+`gatesim` and `drc` open on their pending rows, final DEF sha256 9e8dfea6, and every own check
+passed but the IR sum of the levels, a fault of the command. The hand-off's 13 checks and the top
+check passed on that layout. `runs/signoff.csv` holds release 1.6's figures of run 026, the
+two-lane level's of run 031 and the pair's of run 038. The release is made again from a clean
+clone of the commit that holds that record, in the order of the release notes
+([doc/release.rst](doc/release.rst)), which also say what changed and what the GPU top takes
+for each level. The pair is delivered and **not signed off**; what stays open is listed under
+its section below. The previous release, 1.7, is commit de58bbc (run 032). Each figure below
+names the run that gave it.
 
 ### Four lanes, `hiz_cull`
 
@@ -187,74 +188,60 @@ straps, so that its grid joins them.
 
 ![Routed layout of the pair: units, channels, pins and feed points](doc/images/hiz_pair/layout.png)
 
-The picture is drawn by `make LEVEL=hiz_pair pictures` from run 035's final DEF (sha256
-99927dda): the two units as outlined boxes, the pair's cells by stage (orange reload steering,
+The picture is drawn by `make LEVEL=hiz_pair pictures` from run 038's final DEF (sha256
+9e8dfea6): the two units as outlined boxes, the pair's cells by stage (orange reload steering,
 yellow broadcast, red join, purple AHB and glue), pins by interface, and feed points (white VDD,
 blue VSS).
 
-Run 035, `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 9ca92ff, in the same
-build as both unit levels' whole runs on the same sources, recorded the pair's figures. The
-release run (run 037) rebuilt the same final DEF in a clean clone after the unit levels' runs
-and gave **SIGNOFF OPEN**: 29 checks passed, `levels`, `slack`, `power`, `ir`, `equiv`, `lvs`,
-`faults`, `goals` and `record` among them, with `drc` and `gatesim` open on their pending rows.
-`make LEVEL=hiz_pair handoff` built the pair's views and passed its 13 checks there. The pair is
-closed on its locked outline (265.68 x 505.68 um, 134,349 um2), delivered, and **not signed
-off**.
+Run 038, `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 6408b02, in the same
+build as the unit's whole run on the same sources, recorded the pair's figures and gave
+**SIGNOFF OPEN**: 28 checks passed, `levels`, `slack`, `electrical`, `power`, `ir`, `equiv`,
+`lvs`, `faults` and `goals` among them, with `drc` and `gatesim` open on their pending rows.
+`make LEVEL=hiz_pair handoff` built the pair's views and passed its 13 checks, and `make
+LEVEL=hiz_pair top-check` passed on them. The pair is closed on its locked outline (265.68 x
+505.68 um, 134,349 um2), delivered, and **not signed off**. Run 035 was the closure's first
+recorded run, and the release run 037 rebuilt its layout.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
-| Core period, setup slack at SS, TT and FF | 833 ps, 27 ps uncertainty | +16.3, +100.9, +144.9 ps | 035 |
-| Hold slack at FF, TT and SS | 8 ps uncertainty | +4.5, +18.9, +38.3 ps | 035 |
-| Shift mode at 100 MHz | met | setup +560.2 ps | 035 |
-| Flat timing, pair with both units' netlists and parasitics | met in every mode and corner, resets' bound included | setup +14.8 ps at func SS (u_even into the pair), hold +6.9 ps at FF; resets' bound +27.3 ps to u_odd | 035 |
-| Core skew, flat over the pair's and both units' registers | at most 80 ps | 65.8 ps (SS), 56.1 ps (FF) | 035 |
-| Clock-path slew at SS and FF | 60 and 85 ps | 74.7 ps at SS and 71.6 ps at TT (missed, pending), 71.0 ps at FF | 035 |
-| Slew and capacitance at SS | at most 90% of their limits | 199.1 ps (62%), 3.97 fF (17%) | 035 |
-| Grid straps on M6 and M7 | at most 25% of tracks | 24.3% and 20.5%; with the units' straps 23.5% and 21.8% | 035 |
-| Static IR drop per rail at the pair | at most 3% | 1.53% (VDD), 1.81% (VSS), estimate | 035 |
-| IR drop summed over the levels | at most 3% | 3.92% (VDD) and 4.28% (VSS), an upper bound (missed, tool, pending) | 035 |
-| Idle standard-cell power over full load | at most 15% | 9.7%, 3.739 of 38.350 mW (estimate) | 035 |
-| SLVT share of cells | at most 32% | 4.9% | 035 |
-| Die area | 134,340 to 134,360 um2 | 134,349 um2 | 035 |
-| No shape above M7 | none | none, in the DEF and the merged GDS | 035 |
-| Lanes, tile tests per 1,000 cycles | 8; 1,000 a lane | 8; 8,000 | 035 |
-| Cycles per reloaded tile | at most 64 | 64 | 035 |
-| Primitive accepted to allocation request | at most 12 cycles | 12 | 035 |
-| Size of the pair's own logic | 4,000 planned, at most 1.5 times | 5,788 synthesized, 2,598 flops | 035 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 035 |
-| Coverage, lines and branches | at least 90% | 98.5%, 97.9% | 035 |
-| Planted faults caught | every one | 3 of 3 | 037 |
+| Core period, setup slack at SS, TT and FF | 833 ps, 27 ps uncertainty | +15.1, +95.1, +135.9 ps | 038 |
+| Hold slack at FF, TT and SS | 8 ps uncertainty | +3.2, +19.4, +38.1 ps | 038 |
+| Shift mode at 100 MHz | met | setup +564.2 ps | 038 |
+| Flat timing, pair with both units' netlists and parasitics | met in every mode and corner, resets' bound included | setup +12.9 ps at func SS (u_even into the pair), hold +6.9 ps at FF | 038 |
+| Core skew, flat over the pair's and both units' registers | at most 80 ps | 61.1 ps (SS), 57.3 ps (FF) | 038 |
+| Clock-path slew at SS and FF, every pin flat with both units | 60 and 85 ps | 59.9 ps at SS (a unit's register; the pair's own tree 52.0 ps), 48.6 ps at TT, 45.0 ps at FF | 038 |
+| Slew and capacitance at SS | at most 90% of their limits | 193.0 ps (60%), 6.16 fF (27%) | 038 |
+| Grid straps on M6 and M7 | at most 25% of tracks | 24.3% and 20.5%; with the units' straps 23.5% and 21.8% | 038 |
+| Static IR drop per rail at the pair | at most 3% | 1.58% (VDD), 1.77% (VSS), estimate | 038 |
+| IR drop summed over the levels | at most 3% | 3.92% (VDD) and 4.28% (VSS), an upper bound (missed, tool, pending) | 038 |
+| Idle standard-cell power over full load | at most 15% | 9.8%, 3.762 of 38.400 mW (estimate) | 038 |
+| SLVT share of cells | at most 32% | 6.5% | 038 |
+| Die area | 134,340 to 134,360 um2 | 134,349 um2 | 038 |
+| No shape above M7 | none | none, in the DEF and the merged GDS | 038 |
+| Lanes, tile tests per 1,000 cycles | 8; 1,000 a lane | 8; 8,000 | 038 |
+| Cycles per reloaded tile | at most 64 | 64 | 038 |
+| Primitive accepted to allocation request | at most 12 cycles | 12 | 038 |
+| Size of the pair's own logic | 4,000 planned, at most 1.5 times | 5,787 synthesized | 038 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 038 |
+| Coverage, lines and branches | at least 90% | 98.5%, 97.9% | 038 |
+| Planted faults caught | every one | 3 of 3 | 038 |
 
-Open at the pair (runs 035 to 037 and `signoff/pending`):
+Open at the pair (runs 035 to 038 and `signoff/pending`):
 
 - drc, a fault of the command: sign-off fills a black-box SRAM with its LEF pins only at the top
   of a layout, so the enclosures of the unit's grid vias on its SRAMs' M4 pins read as M4.W.3 at
-  the pair (1,688 markers), while the same GDS passes at the unit. `make LEVEL=hiz_pair
+  the pair (1,634 markers in run 038), while the same GDS passes at the unit. `make LEVEL=hiz_pair
   pair-drc-markers` holds every marker to those pins. Sign-off 1.6d gave the same markers again.
 - The IR sum of the levels, a fault of the command: sign-off draws each unit's whole current at
   one node joined to the unit's straps at its middle feed row, which reads 1.13% (VDD) and 1.40%
   (VSS) there and puts the sum at 3.92% and 4.28%, an upper bound, while the pair's own cells
-  read 1.53% and 1.81% in sign-off's `ir`. Sign-off 1.6d gave the same figures again.
+  read 1.58% and 1.77% in sign-off's `ir`. Sign-off 1.6d gave the same figures again.
 - gatesim from the all-ones start: the COUNT_HOLD check that the locked metal-change patch adds
   to the units' register block is guarded by a pipeline that starts at all ones, and only a
   change to that locked patch could guard it. Every item passes from its random starts.
-- Clock-path slew of 74.7 ps at SS and 71.6 ps at TT against 60 ps, at one input of the pair's
-  tree. The whole tree hangs from one string of one-load buffers, about 620 um round the west
-  channel, and one of its wires turns between M7 tracks among the depth bus. Four trials did not
-  close it; the last (run 036) met the limit with one more buffer on the string but left
-  sign-off's setup at func SS at -1.3 ps on the broadcast head's link into `u_even`, since
-  sign-off's extraction puts the pair's clock 19 ps later at the broadcast registers than the
-  flow's does.
-- `make LEVEL=hiz_pair top-check` (one pair in a GPU-top harness) fails on one port. Flat, every
-  port, inner path and reset meets its budget in both modes at every corner; on the views every
-  port lies within the hand-off's bounds but `prim_data[23]`, whose hold the views give 5.7 to
-  6.6 ps more than flat timing, since that input has no port buffer and its 11.9 fF of wire is
-  lumped into the view's pin. The earlier failure on every port through the units (up to 50.1 ps
-  on `scan_en`) was the check's own flat side counting the units' port wires twice, now mended
-  (integration notes, One pair in a GPU top).
 - The pair takes a transfer in the last cycles before its ready falls when `ENABLE` is cleared,
   so the drain before a reset stops the streams first (specification, Resets and the drain).
-- In the release run the pair's `make checks` stopped at its first failing check, and the IR sum
+- In release run 037 the pair's `make checks` stopped at its first failing check, and the IR sum
   was run on its own after it. `make signoff` and `make release` now run the own checks with
   `make -k`, past a failing one.
 - The pair's grid repeats the unit grid's steps for shadowed rails and row ends (about 46
