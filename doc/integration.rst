@@ -1233,33 +1233,37 @@ modes at SS, TT and FF, and the summary fails on any negative slack, flat or on 
 on a port whose slack on the views differs from flat by more than the hand-off's bounds plus the
 move of the clock pin's edge between the two sessions.
 
-On the views of run 035's layout (final DEF sha256 99927dda) the check fails on one port,
-``prim_data[23]``, whose hold the views give 5.7 to 6.6 ps more than flat timing. Flat, every
-port, every path inside the pair and both units and both resets meet their budgets in both modes
-at every corner, and every other port on the views lies within the bounds:
+On the views of run 038's layout (final DEF sha256 9e8dfea6) the check passes. Flat, every
+port, every path inside the pair and both units and both resets meet their budgets in both
+modes at every corner, and every port on the views lies within the bounds:
 
 ===== ====== ===== ========== ========= ============ =========== ================================== ================================
 Mode  Corner Run   Port setup Port hold Inside setup Inside hold Most pessimistic (ps)              Most optimistic (ps)
 ===== ====== ===== ========== ========= ============ =========== ================================== ================================
-func  SS     flat  30.0       22.6      40.4         23.9
-func  SS     views 30.4       22.5                               -7.7 ``pair_ahb_hready`` hold        +6.6 ``pair_prim_data[23]`` hold
-func  TT     flat  119.7      22.5      204.5        15.8
-func  TT     views 120.5      22.2                               -7.1 ``pair_prim_data[23]`` setup    +6.4 ``pair_prim_data[23]`` hold
-func  FF     flat  162.0      8.4       279.7        6.9
-func  FF     views 162.7      8.0                                -6.4 ``pair_prim_data[23]`` setup    +5.7 ``pair_prim_data[23]`` hold
-shift SS     flat  2960.0     22.6      190.0        23.9
-shift SS     views 2956.1     22.5                               -7.7                               +6.6
-shift TT     flat  3572.2     22.5      410.6        15.8
-shift TT     views 3569.8     22.2                               -7.1                               +6.4
-shift FF     flat  3900.0     8.4       529.0        6.9
-shift FF     views 3898.7     8.0                                -6.4                               +5.7
+func  SS     flat  35.7       34.5      40.4         23.9
+func  SS     views 36.2       34.3                               -7.6 ``pair_ahb_hready`` hold        +1.3 ``pair_prim_valid`` hold
+func  TT     flat  114.0      22.4      204.5        15.8
+func  TT     views 114.7      22.1                               -5.4 ``pair_ahb_hrdata[30]`` hold    +1.3 ``pair_prim_valid`` hold
+func  FF     flat  153.7      8.7       279.7        6.9
+func  FF     views 154.5      7.9                                -4.3 ``pair_ahb_hrdata[30]`` hold    +1.4 ``pair_scan_in[15]`` setup
+shift SS     flat  2967.3     24.5      190.0        23.9
+shift SS     views 2963.4     24.6                               -7.6                               +1.3
+shift TT     flat  3576.2     16.7      410.6        15.8
+shift TT     views 3573.6     16.8                               -5.4                               +1.3
+shift FF     flat  3901.8     8.7       529.0        6.9
+shift FF     views 3900.2     7.9                                -4.3                               +1.4
 ===== ====== ===== ========== ========= ============ =========== ================================== ================================
 
-Figures are in ps. The tolerance was -10.9 to +2.9 ps at SS and -11.0 to +3.0 ps at TT and FF,
-the hand-off's bounds and the move of the clock pin's edge. The inside figures are flat over the
-pair's and both units' registers, with paths to and from the SRAMs on their typical-only views,
-so they are estimates. Flat, the resets keep +27.3 ps (``rst_n``) and +69.6 ps (``hresetn``) of
-their bound at func SS, with the top's 455 ps budget at the pair's pins.
+Figures are in ps. The tolerance was -10.9 to +2.9 ps at SS, -11.0 to +3.0 ps at TT and -11.1 to
++3.1 ps at FF, the hand-off's bounds and the move of the clock pin's edge. The inside figures are
+flat over the pair's and both units' registers, with paths to and from the SRAMs on their
+typical-only views, so they are estimates. Flat, the resets keep +69.4 ps (``rst_n``) and
++40.7 ps (``hresetn``) of their bound at func SS, with the top's 455 ps budget at the pair's
+pins.
+
+On run 035's views the check had failed on one port, ``prim_data[23]``, whose hold the views gave
+5.7 to 6.6 ps more than flat timing (below). Run 038's layout asks the repairs to keep the port
+buffers, and that port's first cell now stands 34 um from its pin.
 
 The first runs of the check read each unit's whole SPEF under ``u_pair/u_even`` and
 ``u_pair/u_odd``. Its port nets are also in the joined SPEF, read under ``u_pair``, and one level
@@ -1292,13 +1296,12 @@ carries (991 at ``u_even`` and 863 at ``u_odd``, whose 128 port nets on no pair 
 were not changed. Flat port hold at func SS fell from 25.2 to 22.6 ps and ``scan_en``'s setup in
 shift mode rose from 2906.0 to 2960.0 ps.
 
-``prim_data[23]`` has no buffer at its pin. Its first cell is the hold buffer ``hold8888``
-about 118 um south of the pin, so the top's driver sees 11.9 fF of wire. The view holds that
-wire in a lumped pin capacitance of 12.3 fF, into which the driver takes 25.5 ps at SS, against
-31.0 ps and a slew of 71.5 ps at the buffer into the wire flat. The hand-off's comparison drives
-the pins with no cell and does not time this port. A top that drives ``prim_data[23]`` must keep
-7 ps more hold on it than the views give, or time it flat, until the pin is buffered in the
-layout.
+In run 035 ``prim_data[23]`` had no buffer at its pin. Its first cell was the hold buffer
+``hold8888`` about 118 um south of the pin, so the top's driver saw 11.9 fF of wire. The view
+held that wire in a lumped pin capacitance of 12.3 fF, into which the driver took 25.5 ps at SS,
+against 31.0 ps and a slew of 71.5 ps at the buffer into the wire flat. The hand-off's comparison
+drives the pins with no cell and does not time this port. Run 035's views therefore needed 7 ps
+more hold on that port; run 038's do not.
 
 Bad inputs of the pair
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1374,9 +1377,11 @@ What was run for the pair
   scripts, gave LEF and Liberty views equal to the committed ones and the same flat tables, and
   its checks passed.
 
-Not done: the pair's views were not read into a GPU top with its own floorplan, tree or wires,
-and the top check has not yet passed at the pair, since ``prim_data[23]`` stays unbuffered at
-its pin.
+* ``make LEVEL=hiz_pair handoff`` and ``top-check`` on run 038's layout (DEF 9e8dfea6) in the
+  working build, beside the pair's record run: every check of the hand-off passed, and the top
+  check passed in all twelve sessions (table above).
+
+Not done: the pair's views were not read into a GPU top with its own floorplan, tree or wires.
 
 What was run
 ------------

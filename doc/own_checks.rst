@@ -486,33 +486,34 @@ release 1.6's changed layout (``build/eco/pnr``) and prints PASS or FAIL lines.
 bad copies come from ``PAIR_SCAN_FLAGS=--break`` and from ``PAIR_FOUR_STATE_FLAGS`` set to
 ``--break --break-file pair_join.sv`` (or ``ahb_slave.sv``).
 
-Results on the layout of run 035 (final DEF sha256 99927dda), from its ``make signoff``,
-estimates where they rest on the SRAMs' typical-only views. The release run 037 built the same
-layout in a clean clone and gave the same result on every check below:
+Results on the layout of run 038 (final DEF sha256 9e8dfea6), from its ``make signoff``,
+estimates where they rest on the SRAMs' typical-only views:
 
 =============================== =================================================================
 Check                           Result
 =============================== =================================================================
 Scan shift                      PASS, 16 chains, 13,876 scan flops, longest 920
 Four-state reset                PASS, 8,004 samples of 6 control outputs, none unknown
-Idle ratio                      PASS, 9.7%: 3.739 mW over 38.350 mW (estimate); the ungated
-                                capture registers took it from run 033's 7.7%
+Idle ratio                      PASS, 9.8%: 3.762 mW over 38.400 mW (estimate)
 Layers and straps               PASS, M6 24.3% and M7 20.5% for the pair's straps; with both
                                 levels' straps 23.5% and 21.8% of the core
 Unit abstract                   PASS
-Flat timing                     PASS in both modes at SS, TT and FF: setup +14.8 ps at func SS
-                                (``u_even``'s ready into the broadcast gate), hold +6.9 ps at FF
-                                inside the units; resets' bound +27.3 ps to ``u_odd``, +246.5 ps
-                                to ``u_even``, +130.1 ps to the pair's synchronizer at func SS
-Flat skew                       PASS, clk 65.8 ps (SS) and 56.1 ps (FF), hclk 30.7 and 29.3 ps
-Clock-path slew                 FAIL, 74.7 ps at SS and 71.6 ps at TT against 60 ps, at one
-                                input of the pair's own tree (``clkbuf_3_0_0_clk/A``); 71.0 ps
-                                at FF against 85 ps
-DRC markers on SRAM pins        PASS, all 1,688 markers on the SRAMs' M4 pins
+Flat timing                     PASS in both modes at SS, TT and FF: setup +12.9 ps at func SS
+                                (``u_even`` into the pair), hold +6.9 ps at FF inside the units
+Flat skew                       PASS, clk 61.1 ps (SS) and 57.3 ps (FF), hclk 30.7 and 28.8 ps
+Clock-path slew                 PASS, 59.9 ps at SS and 48.6 ps at TT at a unit's register pin,
+                                45.0 ps at FF at ``clkbuf_3_0_0_clk/A``; the pair's own tree
+                                52.0 ps at SS
+DRC markers on SRAM pins        PASS, all 1,634 markers on the SRAMs' M4 pins
 IR sum                          FAIL, 3.92% (VDD) and 4.28% (VSS): the unit's 2.78% and 2.88%
                                 and the pair's 1.13% and 1.40% at the units' pin nodes (pending
                                 row, a fault of the command's unit current model)
 =============================== =================================================================
+
+Run 035's layout (final DEF sha256 99927dda), which the release run 037 built again, gave the
+same results but for flat setup +14.8 ps, flat skew 65.8 and 56.1 ps, idle 9.7%, 1,688 markers,
+and the clock-path slew, which failed at 74.7 ps at SS and 71.6 ps at TT at one input of the
+pair's own tree (``clkbuf_3_0_0_clk/A``).
 
 Run 033's layout (final DEF sha256 d541ca66) gave, for comparison: flat timing -39.4 ps at func
 SS on the inputs, flat skew 59.6 and 55.4 ps, clock-path slew 62.7 ps at SS, idle 7.7%, and
