@@ -11,8 +11,8 @@ pair, never more than one level:
 * ``hiz_pair``, new, holds two hardened copies of release 1.6's unit behind one unit's
   interface, on a die of 265.68 x 505.68 um. It is delivered and not signed off.
 
-All three are built by the release run from a fresh clone of the release commit with an empty
-``build/``. The first release run of 1.8 (run 037, commit 0f1ef54) left the pair's clock-path slew and top
+All three were built by run 039 from a fresh clone of commit 8464e29 with an empty ``build/``.
+The first release run of 1.8 (run 037, commit 0f1ef54) left the pair's clock-path slew and top
 check open. Release 1.7 was signed off by run 032 at commit de58bbc, release 1.6 by run 027 at commit
 54eea5a, release 1.5 by run 025 at commit 17cd767, release 1.4 by run 023 at commit 36a9d58,
 release 1.3 by run 021 at commit 50f68d7, release 1.2 by run 019 at commit 65972f7, release 1.1
@@ -63,21 +63,26 @@ assertions and their flags, the netlists of both unit levels are unchanged (sha2
 b79f72bc and 8a6b513a), and whole runs at both levels rebuilt the three released final DEFs
 (bf4e450a, 6b8343ba and b1f55394) and gave SIGNOFF PASS.
 
-The release is made from one clean clone of the release commit, with an empty ``build/`` and
-free space checked before each step, in this order, because the pair reads the unit's whole run:
+The release was made by run 039 from one clean clone of commit 8464e29, with an empty ``build/``
+and free space checked before each step, in this order, because the pair reads the unit's whole
+run:
 
-#. ``make release``: release 1.6 under the release bars, SIGNOFF PASS, DEFs bf4e450a and
-   6b8343ba. It writes ``build/signoff/release``.
-#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars, SIGNOFF PASS, DEF
-   b1f55394.
+#. ``make release``: release 1.6 under the release bars, SIGNOFF PASS (31 checks, 24 planted
+   faults), DEFs bf4e450a and 6b8343ba. It writes ``build/signoff/release``.
+#. ``make LEVEL=hiz_cull_l2 release``: release 1.7 under the release bars, SIGNOFF PASS (29
+   checks, 22 planted faults), DEF b1f55394.
 #. ``make signoff``: the unit's whole run, SIGNOFF PASS, which writes ``build/signoff/full``, the
    report that the pair's ``levels``, ``power`` and ``ir`` read, beside
    ``build/eco/pnr/final.gds``, which its layout merges.
-#. ``make LEVEL=hiz_pair signoff``, then ``handoff``, ``checks`` and ``top-check``: SIGNOFF OPEN
-   with only the rows above, DEF 9e8dfea6, the views' 13 checks and the top check passing, as
-   in run 038. The
-   pair's own checks read ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make
-   release`` and ``--release`` let no row stand, so the pair is not run under the release bars.
+#. ``make LEVEL=hiz_pair signoff``, which runs the pair's own checks after sign-off, then
+   ``handoff``: SIGNOFF OPEN with only the rows above, DEF 9e8dfea6, record 22 of 22, every own
+   check passing but the IR sum of the levels, and the views' 13 checks passing. The pair's own
+   checks read ``build/hiz_pair/signoff/full`` and ``build/signoff/full``. ``make release`` and
+   ``--release`` let no row stand, so the pair is not run under the release bars. The top check
+   passed on the same layout in the working build (run 038), not in the clone.
+
+The clone had no locked limits beside it, so sign-off's ``lock`` did not apply there. CI's clone
+of the same commit ran it and passed.
 
 Known limitations of the pair (run 038):
 

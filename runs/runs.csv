@@ -37,3 +37,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 036,one more buffer on the pair's clock string (trial): clock-path slew 54.9 ps at SS; sign-off setup at func SS -1.3 ps on the broadcast link into u_even; reset trunk buffers held; not kept,signoff (slack clocks electrical),-1.3,-3.5,7.3,0,,1721,1780b33
 037,release 1.8 from one clean clone: hiz_cull and hiz_cull_l2 SIGNOFF PASS under the release bars (DEFs bf4e450a 6b8343ba b1f55394); unit whole run PASS; hiz_pair SIGNOFF OPEN (gatesim drc pending) with DEF 99927dda and record 22 of 22; pair hand-off 13 of 13,signoff,16.3,0,4.5,0,1688,1756,0f1ef54
 038,the pair's clock string takes one more buffer (six wires of about 103 um) by rule; ports keep their buffers; reset trunks held; clock-path slew 59.9 ps at SS over all pins (pair tree 52.0); top check PASS; SIGNOFF OPEN (gatesim drc pending); record on 6408b02,signoff,15.1,0,3.2,0,1634,1749,6408b02
+039,release 1.8 made again from one clean clone of 8464e29: hiz_cull and hiz_cull_l2 SIGNOFF PASS under the release bars (DEFs bf4e450a 6b8343ba b1f55394); unit whole run PASS; hiz_pair SIGNOFF OPEN (gatesim drc pending) with DEF 9e8dfea6 and record 22 of 22; pair hand-off 13 of 13,signoff,15.1,0,3.2,0,1634,1749,8464e29

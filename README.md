@@ -30,23 +30,23 @@ marks take the colour of the unit they serve. The routing is in
 
 ## Status
 
-This is **release 1.8**. It was first made by run 037 from a clean clone of commit 0f1ef54,
-which gave **SIGNOFF PASS** under the release bars at `hiz_cull` (32 checks, 24 planted faults)
-and at `hiz_cull_l2` (30 checks, 22 planted faults), with their released final DEFs (sha256
-bf4e450a and 6b8343ba, b1f55394), and SIGNOFF OPEN at the pair with its clock-path slew and its
-top check failing. Both are now closed at the pair (run 038): one more buffer on the string of
-one-load buffers that carries its whole tree, and port buffers that the repairs are asked to
-keep. `make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 6408b02, after the unit's
-whole run in the same build (SIGNOFF PASS), gave **SIGNOFF OPEN** with 28 checks passed and only
-`gatesim` and `drc` open on their pending rows, final DEF sha256 9e8dfea6, and every own check
-passed but the IR sum of the levels, a fault of the command. The hand-off's 13 checks and the top
-check passed on that layout. `runs/signoff.csv` holds release 1.6's figures of run 026, the
-two-lane level's of run 031 and the pair's of run 038. The release is made again from a clean
-clone of the commit that holds that record, in the order of the release notes
-([doc/release.rst](doc/release.rst)), which also say what changed and what the GPU top takes
-for each level. The pair is delivered and **not signed off**; what stays open is listed under
-its section below. The previous release, 1.7, is commit de58bbc (run 032). Each figure below
-names the run that gave it.
+This is **release 1.8**, commit 8464e29. On a fresh clone of that commit with an empty `build/`,
+the release run (run 039) gave **SIGNOFF PASS** under the release bars at `hiz_cull` (31 checks,
+24 planted faults) and at `hiz_cull_l2` (29 checks, 22 planted faults), with their released
+final DEFs (sha256 bf4e450a and 6b8343ba, b1f55394), and SIGNOFF PASS for the unit's whole run
+that the pair reads. The pair `hiz_pair` gave **SIGNOFF OPEN** (28 checks passed, `gatesim` and
+`drc` open on their pending rows) with the final DEF of its recorded run 038 (sha256 9e8dfea6),
+and its own checks pass but for the IR sum of the levels, a fault of the command. The clone had
+no locked limits beside it, so `lock` did not apply there; CI's clone of the same commit ran it
+and passed. Every level's views were built and checked. The pair is delivered and **not signed
+off**; what stays open is listed under its section below. Release 1.8 was first made by run 037
+from commit 0f1ef54, with the pair's clock-path slew and top check failing; run 038 closed both.
+`runs/signoff.csv` holds release 1.6's figures of run 026, the two-lane level's of run 031 and
+the pair's of run 038 (`make LEVEL=hiz_pair signoff SIGNOFF_FLAGS=--record` on commit 6408b02),
+and the release run matched all three records. [doc/release.rst](doc/release.rst) says what
+changed and what the GPU top takes for each level. The previous release, 1.7, is commit de58bbc
+(run 032). Commits after 8464e29 change documents only. Each figure below names the run that
+gave it.
 
 ### Four lanes, `hiz_cull`
 
@@ -200,7 +200,7 @@ build as the unit's whole run on the same sources, recorded the pair's figures a
 `make LEVEL=hiz_pair handoff` built the pair's views and passed its 13 checks, and `make
 LEVEL=hiz_pair top-check` passed on them. The pair is closed on its locked outline (265.68 x
 505.68 um, 134,349 um2), delivered, and **not signed off**. Run 035 was the closure's first
-recorded run, and the release run 037 rebuilt its layout.
+recorded run; the release run 039 rebuilt run 038's layout and matched its record.
 
 | Target (at SS 0.63 V 100 C with 5% OCV, hold at FF too) | Limit | Measured | Run |
 |---|---|---|---|
@@ -250,7 +250,7 @@ Open at the pair (runs 035 to 038 and `signoff/pending`):
 
 Releases 1.6 and 1.7 are unchanged by the pair: clean clones rebuilt release 1.5's base,
 release 1.6's change and the two-lane level to their released DEFs (bf4e450a, 6b8343ba,
-b1f55394) in runs 034 and 037, `make signoff` at `hiz_cull` gave SIGNOFF PASS with the
+b1f55394) in runs 034, 037 and 039, `make signoff` at `hiz_cull` gave SIGNOFF PASS with the
 committed views proved equal to the rebuilt ones (`rebuilt` 7 of 7), and `make top-check` passed
 on release 1.6's views (run 034).
 
@@ -266,7 +266,8 @@ run on the placed DEF. At `hiz_cull_l2` it is the function checks, the flow thro
 with its checks, equivalence and the early run, and the latency stream check. At `hiz_pair` it is
 the pair model's tests and cases, the function checks, the flow through placement with the
 floorplan check, equivalence of the placed netlist and the early run. `.ci/run` on a fresh clone
-of commit 145325c with an empty `HOME` passed in 13 minutes 2 seconds for all three levels.
+of commit 8464e29 with an empty `HOME` passed in 22 minutes 37 seconds for all three levels,
+beside the release run on the same machine (13 minutes 2 seconds alone on commit 145325c).
 The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build the unit's
 layout.
 
