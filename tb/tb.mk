@@ -19,7 +19,7 @@ endif
 # Runs as the level's design description lists them, one word each with commas between plusargs.
 TB_DESIGN ?= design.json
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("$(TB_DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
-TB_RESET_RUNS := test=reset_core test=reset_ahb test=reset_both
+TB_RESET_RUNS := test=reset_core test=reset_ahb test=reset_both test=reset_ports
 TB_SEEDS := 1 2 3
 
 # A run passes when the last line that it prints itself is BENCH PASS.

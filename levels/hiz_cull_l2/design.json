@@ -73,7 +73,8 @@
       "+test=interlock",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/specification.rst",
