@@ -51,13 +51,22 @@ module ahb_slave (
   logic early_wait;                         // taken one cycle before that
   logic early;
   logic bad;
+  logic issue;                              // first data cycle: write data, request
+  logic ack_sync;
 
   assign take = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign bad_now = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | (ahb_haddr[11:6] != 6'd0)
                  | (ahb_haddr[5:2] > 4'd9);
 
+  // The held fields change only while no request is open. The bus drives HREADY high as soon
+  // as hresetn falls, and the core may still perform an open request until the reset has
+  // crossed into clk, so the next address phase must not replace its index or direction.
+  logic request_open;
+
+  assign request_open = issue | (req != ack_sync);
+
   always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
+    if (ahb_hready & !request_open) begin
       req_index <= ahb_haddr[5:2];
       req_write <= ahb_hwrite;
       bad_held <= bad_now;
@@ -76,8 +85,6 @@ module ahb_slave (
   // A core reset during a transfer ends it with ERROR. An acknowledge that crosses in
   // the same cycle loses to it, because the core's reset may have cleared the toggle.
   logic ready_q;
-  logic issue;                              // first data cycle: write data, request
-  logic ack_sync;
   logic done;
 
   assign done = !ready_q & !ahb_hresp & !issue & core_up & (ack_sync == req);

@@ -1,6 +1,6 @@
 // Primitive input register and the two-copy record queue.
 //
-// p_valid, p_data, prim_ready and held are clocked by free_clk, which must be the
+// p_valid, p_data, the ready and held are clocked by free_clk, which must be the
 // ungated core clock: a record can arrive in any cycle. Everything else runs on clk, the
 // queue's gated clock, which busy keeps running while any record is held.
 module prim_queue (
@@ -33,18 +33,22 @@ module prim_queue (
   logic [127:0] p_data;
   logic [6:0]   held;             // records in the input register and the queue
   logic [6:0]   held_next;
+  logic         ready_q;
 
+  // The port's ready falls with the synchronized reset, an edge before the queue takes it, so
+  // that no record is taken at the edge at which the queue is reset.
+  assign prim_ready = ready_q & rst_n;
   assign accept = prim_valid & prim_ready;
   assign held_next = held + 7'(accept) - 7'(ret_take);
 
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
-      prim_ready <= 1'b0;
+      ready_q <= 1'b0;
       held <= '0;
     end else begin
       p_valid <= accept;
-      prim_ready <= ports_ready & ~held_next[6];
+      ready_q <= ports_ready & ~held_next[6];
       held <= held_next;
     end
   end

@@ -36,13 +36,17 @@ module rld_ingest (
 );
 
   // HANDSHAKE
-  // The ready outputs come straight from flops, which take ports_ready a cycle late.
-  // Nothing is lost by that, because the flops clear in reset and ENABLE only stops
-  // new transfers.
+  // The readies are flops, which take ports_ready a cycle late, gated by the synchronized
+  // reset. The reset drops them an edge before the port registers and the counts take it, so
+  // that no transfer is taken at the edge at which the logic behind the port is reset.
+  logic ann_ready_q;
+  logic beat_ready_q;
   logic ann_take;
   logic beat_take;
   logic tile_end;
 
+  assign dep_ann_ready = ann_ready_q & rst_n;
+  assign dep_ready = beat_ready_q & rst_n;
   assign ann_take = dep_ann_valid & dep_ann_ready;
   assign beat_take = dep_valid & dep_ready;
   assign tile_end = beat_take & (beat_index == 6'd62);
@@ -67,15 +71,15 @@ module rld_ingest (
     if (!rst_n) begin
       reloads <= 5'd0;
       waiting <= 5'd0;
-      dep_ann_ready <= 1'b0;
-      dep_ready <= 1'b0;
+      ann_ready_q <= 1'b0;
+      beat_ready_q <= 1'b0;
     end else begin
       if (ann_take) begin
         reloads <= reloads_up;
-        dep_ann_ready <= ports_ready & !reloads_up[4];
+        ann_ready_q <= ports_ready & !reloads_up[4];
       end else begin
         reloads <= reloads_keep;
-        dep_ann_ready <= ports_ready & !reloads_keep[4];
+        ann_ready_q <= ports_ready & !reloads_keep[4];
       end
       if (ann_take & !tile_end) begin
         waiting <= waiting_up;
@@ -83,9 +87,9 @@ module rld_ingest (
         waiting <= waiting_down;
       end
       if (tile_end) begin
-        dep_ready <= ports_ready & (ann_take | (waiting_down != 5'd0));
+        beat_ready_q <= ports_ready & (ann_take | (waiting_down != 5'd0));
       end else begin
-        dep_ready <= ports_ready & (ann_take | (waiting != 5'd0));
+        beat_ready_q <= ports_ready & (ann_take | (waiting != 5'd0));
       end
     end
   end
@@ -115,12 +119,12 @@ module rld_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (dep_ann_ready) begin
+    if (ann_ready_q) begin
       ann_tile <= dep_ann_tile;
       ann_epoch <= dep_ann_epoch;
       ann_func <= dep_ann_func;
     end
-    if (dep_ready) begin
+    if (beat_ready_q) begin
       beat_depth <= dep_depth;
     end
   end
