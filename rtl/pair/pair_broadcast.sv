@@ -53,7 +53,11 @@ module pair_broadcast (
   logic       skid_write;
   logic       skid_push;
   logic       skid_pop;
+  logic       ready_q;
 
+  // The ready is a flop gated by the synchronized reset, which drops it an edge before the
+  // stage takes the reset, so that no record is taken at the edge at which it is reset.
+  assign prim_ready = ready_q & rst_n;
   assign even_take = even_valid & even_ready;
   assign odd_take = odd_valid & odd_ready;
   assign head_free = (~even_valid | even_take) & (~odd_valid | odd_take);
@@ -71,13 +75,13 @@ module pair_broadcast (
       odd_valid <= 1'b0;
       skid_count <= 2'd0;
       skid_read <= 1'b0;
-      prim_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       even_valid <= head_load | (even_valid & ~even_take);
       odd_valid <= head_load | (odd_valid & ~odd_take);
       skid_count <= skid_next;
       skid_read <= skid_read ^ skid_pop;
-      prim_ready <= even_ready & odd_ready & (prim_ready ? (skid_next == 2'd0) : (skid_next != 2'd2));
+      ready_q <= even_ready & odd_ready & (prim_ready ? (skid_next == 2'd0) : (skid_next != 2'd2));
     end
   end
 

@@ -31,6 +31,16 @@ module pair_reload (
   output logic              beat_last
 );
 
+  // READIES
+  // Each ready is a flop gated by the synchronized reset, which drops it an edge before the
+  // stages take the reset, so that no transfer is taken at the edge at which they are reset.
+  logic ann_ready_q;
+  logic beat_ready_q;
+  logic ann_room;                           // both units have room after the edge
+
+  assign dep_ann_ready = ann_ready_q & rst_n;
+  assign dep_ready = beat_ready_q & rst_n;
+
   // CAPTURE REGISTERS
   // The port's inputs reach only these flops, which load on every edge of the free-running
   // clock, so that they can stand by the pins without a gate ahead of them. Only the depth of
@@ -64,16 +74,20 @@ module pair_reload (
   end
 
   // ANNOUNCE STAGE
-  // dep_ann_ready is a register that sees both units' readies a cycle late, and an announce
-  // accepted at the port reaches the stage a cycle after that, so two can be on their way
-  // when a unit stops. The head entry drives both units and is offered only to its owner,
-  // x[0] of the tile, and two skid entries hold the announces behind it. The ready is set
-  // only when the stage holds at most two announces after the edge, counting one that the
-  // port may have accepted at that edge.
-  logic       ann_valid;
-  logic       ann_take;
-  logic       ann_head_free;
-  logic       ann_head_load;
+  // An announce is offered to its owner, x[0] of the tile, straight from the capture register
+  // when the stage is empty. It then reaches its unit a cycle ahead of a record accepted in the
+  // same cycle, so the unit's interlock and stale marks see it for every test of its tile by a
+  // record accepted up to a cycle before it. The owner has room for it, by the counts below, so
+  // an announce waits in the head and two skid entries only when a unit's ports are closed.
+  // The ready is set only when the stage holds at most two announces after the edge, counting
+  // one that the port may have accepted at that edge.
+  logic        ann_valid;                   // the head entry
+  logic        ann_offer;
+  logic        ann_take;
+  logic        ann_head_load;
+  logic [12:0] ann_head_tile;
+  logic [3:0]  ann_head_epoch;
+  logic [2:0]  ann_head_func;
   logic [1:0] ann_skid_count;
   logic [1:0] ann_skid_next;
   logic       ann_skid_any;
@@ -82,29 +96,32 @@ module pair_reload (
   logic       ann_skid_push;
   logic       ann_skid_pop;
 
-  assign ann_take = ann_valid & (ann_tile[0] ? odd_ann_ready : even_ann_ready);
-  assign ann_head_free = ~ann_valid | ann_take;
+  assign ann_tile = ann_valid ? ann_head_tile : ann_capture_tile;
+  assign ann_epoch = ann_valid ? ann_head_epoch : ann_capture_epoch;
+  assign ann_func = ann_valid ? ann_head_func : ann_capture_func;
+  assign ann_offer = ann_valid | ann_capture_valid;
+  assign ann_take = ann_offer & (ann_tile[0] ? odd_ann_ready : even_ann_ready);
   assign ann_skid_any = ann_skid_count != 2'd0;
   assign ann_skid_write = ann_skid_read ^ ann_skid_count[0];
-  assign ann_head_load = ann_head_free & (ann_skid_any | ann_capture_valid);
-  assign ann_skid_push = ann_capture_valid & (ann_skid_any | ~ann_head_free);
-  assign ann_skid_pop = ann_head_free & ann_skid_any;
+  assign ann_head_load = ann_valid ? ann_take & (ann_skid_any | ann_capture_valid) : ann_capture_valid & ~ann_take;
+  assign ann_skid_push = ann_valid & ann_capture_valid & (ann_skid_any | ~ann_take);
+  assign ann_skid_pop = ann_valid & ann_take & ann_skid_any;
   assign ann_skid_next = ann_skid_count + {1'b0, ann_skid_push} - {1'b0, ann_skid_pop};
-  assign even_ann_valid = ann_valid & ~ann_tile[0];
-  assign odd_ann_valid = ann_valid & ann_tile[0];
+  assign even_ann_valid = ann_offer & ~ann_tile[0];
+  assign odd_ann_valid = ann_offer & ann_tile[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ann_valid <= 1'b0;
       ann_skid_count <= 2'd0;
       ann_skid_read <= 1'b0;
-      dep_ann_ready <= 1'b0;
+      ann_ready_q <= 1'b0;
     end else begin
-      ann_valid <= ~ann_head_free | ann_skid_any | ann_capture_valid;
+      ann_valid <= (ann_valid & ~ann_take) | ann_head_load;
       ann_skid_count <= ann_skid_next;
       ann_skid_read <= ann_skid_read ^ ann_skid_pop;
-      dep_ann_ready <= even_ann_ready & odd_ann_ready
-                       & (dep_ann_ready ? (ann_skid_next == 2'd0) : (ann_skid_next != 2'd2));
+      ann_ready_q <= even_ann_ready & odd_ann_ready & ann_room
+                     & (dep_ann_ready ? (ann_skid_next == 2'd0) : (ann_skid_next != 2'd2));
     end
   end
 
@@ -150,9 +167,9 @@ module pair_reload (
   assign ann_skid_func = ann_skid_read ? ann_skid_func_1 : ann_skid_func_0;
 
   always_ff @(posedge ann_head_clk) begin
-    ann_tile <= ann_skid_any ? ann_skid_tile : ann_capture_tile;
-    ann_epoch <= ann_skid_any ? ann_skid_epoch : ann_capture_epoch;
-    ann_func <= ann_skid_any ? ann_skid_func : ann_capture_func;
+    ann_head_tile <= ann_skid_any ? ann_skid_tile : ann_capture_tile;
+    ann_head_epoch <= ann_skid_any ? ann_skid_epoch : ann_capture_epoch;
+    ann_head_func <= ann_skid_any ? ann_skid_func : ann_capture_func;
   end
 
   always_ff @(posedge ann_skid_clk[0]) begin
@@ -169,20 +186,17 @@ module pair_reload (
 
   // OWNER FIFO
   // One entry for every announce that has left the capture register and whose 64th beat has
-  // not left the beat capture register: each waits in the announce stage or is held by its
-  // unit, which holds at most 16. An announce pushed at an edge was accepted at the edge
-  // before, for which the ready was set two edges before the push, after a cycle in which
-  // both units were ready (at most 15 each). At that edge at most one unit took the stage's
-  // head, and the stage then held at most two, counting the one accepted at that edge. With
-  // the push that is at most 15 + 16 + 2 + 1 = 34. The head is kept in a register of its own,
-  // and the fill is told by the indexes and an empty flag.
-  localparam int OWNER_DEPTH = 34;
+  // not left the beat capture register. The reload counts below allow each unit at most 16
+  // announces from the capture register until the unit has taken the 64th beat, which covers
+  // every entry, so 32 entries suffice. The head is kept in a register of its own, and the
+  // fill is told by the indexes and an empty flag.
+  localparam int OWNER_DEPTH = 32;
 
   logic [OWNER_DEPTH-1:0] owner_entry;
-  logic [5:0]  write_index;
-  logic [5:0]  next_index;                  // the entry behind the head
-  logic [5:0]  write_step;
-  logic [5:0]  next_step;
+  logic [4:0]  write_index;
+  logic [4:0]  next_index;                  // the entry behind the head
+  logic [4:0]  write_step;
+  logic [4:0]  next_step;
   logic        owner_push;
   logic        owner_pop;
   logic        owner_empty;
@@ -193,22 +207,20 @@ module pair_reload (
   logic        owner_after;                 // the head's owner after this edge
   logic        filled_after;                // the FIFO holds a tile after this edge
 
-  assign write_step = (write_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : write_index + 6'd1;
-  assign next_step = (next_index == 6'(OWNER_DEPTH - 1)) ? 6'd0 : next_index + 6'd1;
+  assign write_step = write_index + 5'd1;
+  assign next_step = next_index + 5'd1;
   assign owner_push = ann_capture_valid;
   assign owner_single = ~owner_empty & (write_index == next_index);
   assign owner_full = ~owner_empty & (write_step == next_index);
-  // Indexes above 33 never occur. The read is 0 there rather than free, so that the
-  // netlist and the RTL agree in every state.
-  assign next_owner = (next_index < 6'(OWNER_DEPTH)) & owner_entry[next_index];
+  assign next_owner = owner_entry[next_index];
   assign owner_after = owner_pop ? (owner_single ? ann_capture_tile[0] : next_owner)
                                  : (owner_empty ? ann_capture_tile[0] : head_owner);
   assign filled_after = owner_push | (owner_pop ? ~owner_single : ~owner_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 6'd0;
-      next_index <= 6'd1;
+      write_index <= 5'd0;
+      next_index <= 5'd1;
       owner_empty <= 1'b1;
     end else begin
       if (owner_push) begin
@@ -286,16 +298,16 @@ module pair_reload (
       beat_skid_count <= 2'd0;
       beat_skid_read <= 1'b0;
       beat_count <= 6'd0;
-      dep_ready <= 1'b0;
+      beat_ready_q <= 1'b0;
     end else begin
       beat_valid <= ~beat_head_free | beat_skid_any | beat_capture_valid;
       beat_skid_count <= beat_skid_next;
       beat_skid_read <= beat_skid_read ^ beat_skid_pop;
       beat_count <= count_after;
       if (tile_may_end) begin
-        dep_ready <= room & next_known & even_beat_ready & odd_beat_ready;
+        beat_ready_q <= room & next_known & even_beat_ready & odd_beat_ready;
       end else begin
-        dep_ready <= room & filled_after & owner_ready;
+        beat_ready_q <= room & filled_after & owner_ready;
       end
     end
   end
@@ -306,15 +318,19 @@ module pair_reload (
   logic [1:0]        beat_skid_clk;
   logic [1:0]        beat_skid_load;
   logic [15:0][23:0] beat_depth;
+  logic              beat_end;              // the tile's 64th beat
   logic [15:0][23:0] beat_skid_depth_0;
   logic              beat_skid_last_0;
   logic              beat_skid_owner_0;
+  logic              beat_skid_end_0;
   logic [15:0][23:0] beat_skid_depth_1;
   logic              beat_skid_last_1;
   logic              beat_skid_owner_1;
+  logic              beat_skid_end_1;
   logic [15:0][23:0] beat_skid_depth;
   logic              beat_skid_last;
   logic              beat_skid_owner;
+  logic              beat_skid_end;
 
   clock_gate u_beat_gate (
     .clk         (clk),
@@ -344,22 +360,75 @@ module pair_reload (
     beat_skid_depth_0 <= beat_capture_depth;
     beat_skid_last_0 <= beat_capture_last;
     beat_skid_owner_0 <= head_owner;
+    beat_skid_end_0 <= owner_pop;
   end
 
   always_ff @(posedge beat_skid_clk[1]) begin
     beat_skid_depth_1 <= beat_capture_depth;
     beat_skid_last_1 <= beat_capture_last;
     beat_skid_owner_1 <= head_owner;
+    beat_skid_end_1 <= owner_pop;
   end
 
   assign beat_skid_depth = beat_skid_read ? beat_skid_depth_1 : beat_skid_depth_0;
   assign beat_skid_last = beat_skid_read ? beat_skid_last_1 : beat_skid_last_0;
   assign beat_skid_owner = beat_skid_read ? beat_skid_owner_1 : beat_skid_owner_0;
+  assign beat_skid_end = beat_skid_read ? beat_skid_end_1 : beat_skid_end_0;
 
   always_ff @(posedge beat_head_clk) begin
     beat_depth <= beat_skid_any ? beat_skid_depth : beat_capture_depth;
     beat_last <= beat_skid_any ? beat_skid_last : beat_capture_last;
     beat_owner <= beat_skid_any ? beat_skid_owner : head_owner;
+    beat_end <= beat_skid_any ? beat_skid_end : owner_pop;
+  end
+
+  // RELOAD COUNTS
+  // Each unit's reloads are counted from the capture register until the unit has taken the
+  // tile's 64th beat, and for FINISH_CYCLES after that, since the unit writes or discards a
+  // reload at most 16 cycles after its last beat and frees its tracker entry at the next edge.
+  // The count is therefore never below the unit's own. An announce may be accepted at this
+  // edge, while the ready is high, before it is counted, so the ready is set only when each
+  // unit has room for that one and one more. A unit's 64th beats are 64 takes apart, so one
+  // timer a unit covers the tail.
+  localparam int FINISH_CYCLES = 17;
+
+  logic [1:0]      end_take;                // a unit takes a 64th beat
+  logic [1:0]      ann_counted;             // an announce for the unit in the capture register
+  logic [1:0][4:0] pending;
+  logic [1:0][4:0] pending_next;
+  logic [1:0][4:0] finish_timer;
+  logic [1:0][4:0] counted_next;
+  logic [1:0]      room_each;
+
+  assign end_take[0] = beat_take & beat_end & ~beat_owner;
+  assign end_take[1] = beat_take & beat_end & beat_owner;
+  assign ann_counted[0] = ann_capture_valid & ~ann_capture_tile[0];
+  assign ann_counted[1] = ann_capture_valid & ann_capture_tile[0];
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      pending_next[u] = pending[u] + {4'd0, ann_counted[u]} - {4'd0, end_take[u]};
+      counted_next[u] = pending_next[u] + {4'd0, end_take[u] | (finish_timer[u] > 5'd1)};
+      room_each[u] = dep_ann_ready ? (counted_next[u] <= 5'd14) : (counted_next[u] <= 5'd15);
+    end
+  end
+
+  assign ann_room = &room_each;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      finish_timer <= '0;
+    end else begin
+      pending <= pending_next;
+      for (int u = 0; u < 2; u++) begin
+        if (end_take[u]) begin
+          finish_timer[u] <= 5'(FINISH_CYCLES);
+        end else if (finish_timer[u] != 5'd0) begin
+          finish_timer[u] <= finish_timer[u] - 5'd1;
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -388,6 +457,10 @@ module pair_reload (
       assert (!(beat_skid_push & !beat_skid_pop & (beat_skid_count == 2'd2)));
       assert (!(ann_capture_valid & ann_skid_any & !ann_valid));
       assert (!(beat_capture_valid & beat_skid_any & !beat_valid));
+      for (int u = 0; u < 2; u++) begin
+        assert (pending[u] <= 5'd16);
+        assert (!(end_take[u] & (finish_timer[u] != 5'd0)));
+      end
     end
   end
 
