@@ -38,7 +38,7 @@ $(ECO_DIR)/stamps/src.txt: eco-inputs
 $(ECO_SRC)/rtl/hiz_cull.f: $(ECO_DIR)/stamps/src.txt
 
 # The new RTL's netlist, with the settings of the base synthesis.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
 
 eco-synth: $(ECO_SYNTH_NETLIST)

@@ -4,7 +4,7 @@
 # the hand-off builds from the changed layout ([[rebuilt]] in signoff/hiz_cull.toml).
 UNIT_VIEWS := views/hiz_cull
 UNIT_HANDOFF_VIEWS := build/handoff/views
-UNIT_FINAL_DEF := build/eco/pnr/final.def
+UNIT_FINAL_DEF := build/pnr/final.def
 UNIT_LEF := hiz_cull.lef
 UNIT_TIMING_VIEWS := $(foreach mode,_ _shift_,$(foreach corner,SS TT FF,hiz_cull$(mode)$(corner).lib))
 

@@ -1,23 +1,31 @@
-# RELEASE 1.6, FOUR LANES
-# Release 1.6 is a metal-only change on release 1.5's layout: the flow builds the base in
-# build/pnr, eco/source.mk patches a copy of the sources, flow/metal.mk makes the change in
-# build/eco/pnr, and the checks, views and sign-off read the changed layout and sources.
+# FOUR LANES
+# Release 1.6's function with the port mends, laid out by the flow from RTL. The sources are the
+# tree with release 1.6's patch and the ports' test cases, made in build/eco/src; the pair level
+# reads the same copy for its units.
 BUILD := build
-LEVEL_METAL_CHANGE := 1
-FINAL_DIR := $(BUILD)/eco/pnr
-SPARES_USED := $(FINAL_DIR)/reports/spares_used.tsv
-SPARE_GROUPS_ON := $(FINAL_DIR)/reports/groups_on.tsv
+FINAL_DIR := $(BUILD)/pnr
+SPARES_USED :=
+SPARE_GROUPS_ON :=
 
-# Release 1.6's constraints keep their place at the top of constraints/.
+# SOURCES
+ECO_DIR := $(BUILD)/eco
+ECO_SYNTH_DIR := $(BUILD)/synth
+ECO_LEVEL_PATCHES := eco/port_cases.patch
+SYNTH_FILE_LIST := $(ECO_DIR)/src/rtl/hiz_cull.f
+TB_ROOT := $(ECO_DIR)/src
+TB_DESIGN := eco/design.json
+LEVEL_DESIGN := eco/design.json
+
+# CONSTRAINTS AND SIGN-OFF
+# The four-lane constraints keep their place at the top of constraints/.
 CONSTRAINTS_DIR := constraints
 PNR_SDC := constraints/hiz_cull.sdc
 POWER_SOURCES := signoff/power.toml
 SIGNOFF_CONFIG := signoff/hiz_cull.toml
-LEVEL_DESIGN := eco/design.json
 
 # What CI and make checks run at this level besides the common lists.
 LEVEL_CI := ci-model ci-function ci-flow ci-equiv ci-early sim-two-lanes
-LEVEL_CHECKS := eco-equiv
+LEVEL_CHECKS :=
 
 # What each part of the level adds to make.
 -include flow/views.mk

@@ -9,7 +9,7 @@ SPARE_GROUPS_ON :=
 
 # SOURCES
 ECO_DIR := $(BUILD)
-ECO_LEVEL_PATCHES := levels/hiz_cull_l2/lanes.patch
+ECO_LEVEL_PATCHES := eco/port_cases.patch levels/hiz_cull_l2/lanes.patch
 SYNTH_FILE_LIST := $(BUILD)/src/rtl/hiz_cull.f
 TB_ROOT := $(BUILD)/src
 TB_DESIGN := levels/hiz_cull_l2/design.json

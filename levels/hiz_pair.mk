@@ -1,13 +1,14 @@
 # DUAL-UNIT CLUSTER
-# Two hardened copies of release 1.6's four-lane unit, u_even and u_odd, behind one unit's
-# interface, with the pair's own logic. The units' RTL is release 1.6's patched copy in
-# build/eco/src (make eco-src at either level), so that the pair and the unit's own sign-off read
-# the same files; the units' layout is release 1.6's changed layout.
+# Two hardened copies of the four-lane unit, u_even and u_odd, behind one unit's interface, with
+# the pair's own logic. The units' RTL is the four-lane level's patched copy in build/eco/src
+# (make eco-src at either level), so that the pair and the unit's own sign-off read the same
+# files; the units' layout is the four-lane level's.
 BUILD := build/hiz_pair
 FINAL_DIR := $(BUILD)/pnr
 SPARES_USED :=
 SPARE_GROUPS_ON :=
 ECO_DIR := build/eco
+ECO_LEVEL_PATCHES := eco/port_cases.patch
 
 # SOURCES
 SYNTH_FILE_LIST := rtl/pair/hiz_pair.f
@@ -24,13 +25,13 @@ SIGNOFF_CONFIG := signoff/hiz_pair.toml
 # LAYOUT
 # The level's settings source the four-lane block's and set what the pair changes. The units are
 # placed with the pair's own abstract, timed with their released functional views and merged
-# from the changed layout's GDS.
+# from the four-lane level's GDS.
 PNR_DESIGN := hiz_pair
 PNR_SETTINGS := flow/hiz_cull/setup.tcl flow/hiz_pair/setup.tcl
 PNR_LEVEL_SHARED := flow/hiz_pair/level.tcl
 PNR_MACRO_LEFS := views/hiz_cull/hiz_cull_pair.lef
 PNR_MACRO_LIBS := views/hiz_cull/hiz_cull_%.lib
-PNR_MACRO_GDS := build/eco/pnr/final.gds
+PNR_MACRO_GDS := build/pnr/final.gds
 FLOORPLAN_RULES := pair
 FEED_POINT_FLAGS = --units u_even u_odd --unit-feeds signoff/power.toml --settings $(PNR_SETTINGS)
 LEVEL_IMAGES := doc/images/hiz_pair
@@ -58,7 +59,7 @@ LEVEL_CHECKS := pair-checks unit-abstract-check flat-timing pair-skew pair-clock
 # top, flat first, so that the session on the views can count from the flat reference register.
 HANDOFF_UNITS := $(LEVEL_UNITS)
 HANDOFF_UNIT_DESIGN := hiz_cull
-HANDOFF_UNIT_FROM := $(ECO_DIR)/pnr
+HANDOFF_UNIT_FROM := build/pnr
 HANDOFF_UNIT_PROOF := build/handoff/checks/netlist.log
 HANDOFF_MACRO_LIBS := views/hiz_cull/hiz_cull_%.lib
 HANDOFF_SHIFT_MACRO_LIBS := views/hiz_cull/hiz_cull_shift_%.lib

@@ -76,10 +76,10 @@ fails = "crossings:synchroniser/u_ahb.req"
 # flow/flow.mk calls it, without the layout targets ahead of it.
 [[fault]]
 name = "scan_input_moved"
-build = "python3 tests/cases/faults/move_scan_input.py build/eco/pnr/final.v"
-command = "make -o build/eco/pnr/final.odb scan-shift"
+build = "python3 tests/cases/faults/move_scan_input.py build/pnr/final.v"
+command = "make -o build/pnr/final.odb scan-shift"
 says = "FAIL scan shift: 16 chains"
-needs = ["build/eco/pnr/final.v"]
+needs = ["build/pnr/final.v"]
 
 [[fault]]
 name = "four_state_ready_reset"
@@ -89,17 +89,17 @@ says = "FAIL four-state reset: 2 faults"
 
 [[fault]]
 name = "wire_on_m8"
-build = "python3 tests/cases/faults/wire_on_m8.py build/eco/pnr/final.def"
-command = "$PYTHON_EXE scripts/check_layers.py --def build/eco/pnr/final.def --gds build/eco/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
+build = "python3 tests/cases/faults/wire_on_m8.py build/pnr/final.def"
+command = "$PYTHON_EXE scripts/check_layers.py --def build/pnr/final.def --gds build/pnr/final.gds --platform build/kit/asap7 --kit-lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --power signoff/power.toml"
 says = "FAIL no routed shape or via above M7"
-needs = ["build/eco/pnr/final.def", "build/eco/pnr/final.gds"]
+needs = ["build/pnr/final.def", "build/pnr/final.gds"]
 
 [[fault]]
 name = "register_late"
-build = "python3 tests/cases/faults/late_register.py build/eco/pnr/reports/skew_slow.tsv"
-command = "python3 scripts/check_skew.py --reports slow=build/eco/pnr/reports/skew_slow.tsv fast=build/eco/pnr/reports/skew_fast.tsv"
+build = "python3 tests/cases/faults/late_register.py build/pnr/reports/skew_slow.tsv"
+command = "python3 scripts/check_skew.py --reports slow=build/pnr/reports/skew_slow.tsv fast=build/pnr/reports/skew_fast.tsv"
 says = "FAIL skew clk slow"
-needs = ["build/eco/pnr/reports/skew_slow.tsv", "build/eco/pnr/reports/skew_fast.tsv"]
+needs = ["build/pnr/reports/skew_slow.tsv", "build/pnr/reports/skew_fast.tsv"]
 
 # HAND-OFF VIEWS
 # Release only. They judge the views in build/handoff, so make handoff must have run before the
@@ -135,25 +135,9 @@ build = "make eco-src && patch -d build/eco/src -p1 -s < tests/cases/faults/pass
 command = "make pass-stale"
 says = "FAIL stale pass owner"
 
-# METAL-ONLY CHANGE
-# Each of the first two plants one wrong connection in the change's gate-level patch and makes
-# the change again on the base, and the proof against the new RTL's netlist must fail. The third
-# turns a used flop's group off again in the changed DEF, which the spare check must see.
-[[fault]]
-patch = "tests/cases/faults/eco_hold_polarity.patch"
-build = "make -o build/pnr/final.odb metal-layout"
-fails = "equiv"
-needs = ["build/pnr/final.def", "build/pnr/final.odb", "build/pnr/final.spef", "build/pnr/reports/spares.tsv", "build/pnr/reports/scan_chains.tsv"]
-
-[[fault]]
-patch = "tests/cases/faults/eco_wdata4_enable.patch"
-build = "make -o build/pnr/final.odb metal-layout"
-fails = "equiv"
-needs = ["build/pnr/final.def", "build/pnr/final.odb", "build/pnr/final.spef", "build/pnr/reports/spares.tsv", "build/pnr/reports/scan_chains.tsv"]
-
-[[fault]]
-name = "group_gate_off"
-build = "python3 tests/cases/faults/group_gate_off.py build/eco/pnr/final.def"
-command = "python3 scripts/check_spares.py --def build/eco/pnr/final.def --plan build/eco/pnr/reports/spares.tsv --settings flow/hiz_cull/setup.tcl --platform build/kit/asap7 --used build/eco/pnr/reports/spares_used.tsv"
-says = "the group is off with used flop"
-needs = ["build/eco/pnr/final.def", "build/eco/pnr/reports/spares.tsv", "build/eco/pnr/reports/spares_used.tsv"]
+# NOT CARRIED OVER
+# The two gate-level patches of the metal-only change (hold polarity, the fifth bit's load
+# enable) and the group gate turned off again judge the change made on release 1.5's spares.
+# This layout is built by the flow from RTL that already holds COUNT_HOLD, uses no spare and
+# turns no group on, so it has no gate-level patch to damage and no used flop whose gate could
+# be turned off. The spare check still holds every gate off.

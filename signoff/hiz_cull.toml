@@ -1,21 +1,14 @@
 include = ["signoff/hiz_cull.limits.toml", "signoff/power.toml", "signoff/faults.toml"]
 
-# METAL-ONLY CHANGE
-# Release 1.6 is the COUNT_HOLD change made in the metal layers of release 1.5's routed block.
-# The design is the patched copy of the sources, its netlist is the reference, and the layout
-# is the base with its spares connected. The base's masks from V5 up stay as released.
+# FOUR LANES
+# Release 1.6's function with the port mends, laid out by the flow. The design is the patched
+# copy of the sources (make eco-src).
 design = "eco/design.json"
 
 [files]
-synth = "build/eco/synth/hiz_cull.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
-
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "base_layers", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "a change in the metal layers alone, on the spare cells of release 1.5, with the grid layers and the top signal layers unchanged"
+synth = "build/synth/hiz_cull.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # The 1.2 GHz grade keeps 15 ps of setup at SS beyond the limits, for the spread between the
 # flow's extraction and sign-off's.
@@ -137,8 +130,8 @@ reason = "request and acknowledge toggles of the register handshake, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata", "spare_c01_SDFHx1_1"]
-reason = "held request fields and read data, stable while the synchronized toggle that selects them is open; spare_c01_SDFHx1_1 is the fifth write-data bit, req_wdata[4], on a spare flop of the metal-only change"
+from = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.rdata"]
+reason = "held request fields and read data, stable while the synchronized toggle that selects them is open. req_wdata holds all five write-data bits in flops of the RTL, COUNT_HOLD among them"
 
 # POWER
 # The sustained workload's steady window, as the testbench prints it; feed points are in

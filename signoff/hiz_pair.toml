@@ -55,7 +55,7 @@ lef = [
 [[macro]]
 name = "hiz_cull"
 lef = "views/hiz_cull/hiz_cull_pair.lef"
-gds = "build/eco/pnr/final.gds"
+gds = "build/pnr/final.gds"
 lib = { slow = "views/hiz_cull/${unit_view}_SS.lib", typical = "views/hiz_cull/${unit_view}_TT.lib", fast = "views/hiz_cull/${unit_view}_FF.lib" }
 report = "build/signoff/full/report.json"
 

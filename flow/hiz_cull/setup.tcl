@@ -85,7 +85,7 @@ set spare_control_radius 10.0        ;# half the side of the square searched at 
 set spare_control_min 150            ;# control cells in that square for a cluster there
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_flop SDFHx1_ASAP7_75t_R
-set spare_gate ICGx1_ASAP7_75t_R
+set spare_gate ICGx2_ASAP7_75t_R             ;# a group's clock net spans its clusters (floorplan notes)
 set spare_gate_split 1              ;# the core clock's clusters in four groups by quadrant, else one
 set spare_kinds {
   INVx2_ASAP7_75t_R 2

@@ -9,8 +9,8 @@ proc link_path {name default} {
 }
 
 set kit [link_path LINK_PLATFORM_DIR build/kit/asap7]/lef
-set netlist [link_path LINK_NETLIST build/eco/synth/hiz_cull.v]
-set def [link_path LINK_DEF build/eco/pnr/final.def]
+set netlist [link_path LINK_NETLIST build/synth/hiz_cull.v]
+set def [link_path LINK_DEF build/pnr/final.def]
 
 # KIT AND MACRO VIEWS
 read_lef $kit/asap7_tech_1x_201209.lef
