@@ -110,7 +110,8 @@ unit, so no input reaches an output in the same cycle.
 Every valid/ready interface follows the usual rules: a transfer happens on a rising edge
 of ``clk`` where both are high, the sender holds valid and data until then, and ready may
 depend on nothing that the sender does in the same cycle. ``alloc_data`` carries a record
-only while ``alloc_valid`` is high, and otherwise keeps the last record sent.
+only while ``alloc_valid`` is high, and otherwise keeps the last record presented, also
+across a core reset.
 
 Depth function
 ~~~~~~~~~~~~~~
@@ -188,7 +189,7 @@ The summary of a tile is one 64-bit word:
 
 Quadrant ``q = 2 * qy + qx`` holds the pixels with ``x >> 4 == qx`` and ``y >> 4 == qy``
 inside the tile, so beat ``b`` lies in quadrant ``2 * b[5] + b[0]``. ``quad_max`` 0xFFF
-means no bound: no primitive is culled in that quadrant.
+means no bound: no LESS or LEQUAL primitive is culled in that quadrant.
 
 The announce also gives the tile's state: the epoch and the depth function. A reload is
 written as summary and state together. It is discarded, so that the tile's state does
@@ -281,7 +282,8 @@ because the bounding box's origin can lie outside the primitive. A tiler that ca
 such a plane sets ``no_cull``.
 
 The output record is the input record unchanged, with the survive mask above it. Every
-record leaves, in the order of arrival. A command leaves with a mask of 0.
+record leaves, in the order of arrival. A record leaves in the first cycle in which
+``alloc_valid`` shows it. A command leaves with a mask of 0.
 
 Survive mask
 ~~~~~~~~~~~~
@@ -376,11 +378,12 @@ A reload and a primitive can meet on one tile in three ways, and the outcome is 
   done and uses the new summary.
 * The reload was written before the tile is tested: the new summary is used.
 
-Which of these applies depends on the timing of the two streams. A tile is tested after
-its record is accepted and at least 8 cycles before the record leaves, and a reload is
-written at most 16 cycles after its last beat is accepted. A tile whose test could fall
-between its reload's announce and that write may therefore show either its old outcome,
-survival, or its new outcome, and a testbench must accept any of them there.
+Which of these applies depends on the timing of the two streams. A tile is tested, and an
+EPOCH command takes effect, after its record is accepted and at least 8 cycles before the
+record leaves. A reload is written at most 16 cycles after its last beat is accepted. A
+tile whose test could fall between its reload's announce and that write may therefore
+show either its old outcome, survival, or its new outcome, and a testbench must accept
+any of them there.
 
 Requirements on the GPU
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,7 +395,8 @@ The unit relies on these, and is not correct without them:
   space for every record that the unit can hold (64 in the queue and 16 in the
   pipeline and output).
 * A reload of epoch ``r`` is announced only after the EPOCH ``r - 1`` command has left
-  the unit. This follows from the rule above.
+  the unit. This follows from the rule above. After a core reset, reloads of epoch 0 and 1
+  may be announced at once, as if EPOCH 0 had left.
 * All reloads of epoch ``e - 14`` are delivered before EPOCH ``e`` is sent. Those that
   are not are discarded (``ERROR.STALE``).
 
@@ -425,7 +429,8 @@ and ``ahb_hprot`` is not read.
      - ``STATUS``
      - RO
      - 
-     - [0] ``SCRUB_DONE``, [1] ``READY``, [2] ``PASS_BUSY``, [7:4] ``EPOCH``,
+     - [0] ``SCRUB_DONE``, [1] ``READY``, [2] ``PASS_BUSY`` (the epoch pass; 0 during
+       the scrub), [7:4] ``EPOCH``,
        [12:8] ``RELOADS`` (0 to 16 in flight), [13] ``EMPTY`` (no record in the unit),
        [14] ``RISE``, [15] ``FALL``
    * - 0x00C
@@ -437,7 +442,7 @@ and ``ahb_hprot`` is not read.
      - ``RECORDS``
      - RW
      - 0
-     - Records sent to the allocator
+     - Records taken at the ``alloc`` port (``alloc_valid`` and ``alloc_ready`` high)
    * - 0x014
      - ``TESTS``
      - RW
@@ -482,13 +487,15 @@ direction, ``CULL_OFF`` clear, and ``DW_PASS`` clear unless the primitive has no
 ``depth_write``. Such a tile counts even when its state, its epoch or the
 flags keep it from being culled. A tile that matches an in-flight reload is not sent to a
 lane and does not count. ``RECORDS`` counts commands too, and ``RELOADS`` counts only the
-reloads that were written. ``PARITY`` is
-written only while ``ENABLE`` is 0 before the write, so software sets ``ENABLE`` and
-``PARITY`` together from the reset state. Tiles are held by their local column, so
-software must reset the core before it changes ``PARITY`` on a unit that has reloaded
-tiles. Clearing ``ENABLE`` stops new transfers at the ports and loses nothing inside. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``.
-``CTRL`` and the counters are in the core domain and are cleared by the core reset
-alone. Unused bits read 0.
+reloads that were written.
+
+``PARITY`` is written only while ``ENABLE`` is 0 before the write, so software sets
+``ENABLE`` and ``PARITY`` together from the reset state. Tiles are held by their local
+column, so software must reset the core before it changes ``PARITY`` on a unit that has
+reloaded tiles. Clearing ``ENABLE`` closes the three input ports a cycle later and loses
+nothing. Records already inside are still tested and sent. ``READY`` is ``ENABLE`` and
+``SCRUB_DONE``. ``CTRL`` and the counters are in the core domain and are cleared by the
+core reset alone. Unused bits read 0.
 
 A record takes ``CULL_OFF`` and ``DW_PASS`` as they are when the unit starts to test it,
 which is after its acceptance and at least 8 cycles before it leaves. A write to them
@@ -539,8 +546,10 @@ Access timing
 
 The registers are in the core domain, so each access crosses with a request and
 acknowledge toggle handshake. The slave inserts wait states (``ahb_hreadyout`` low) in
-the data phase until the core has answered, about 4 to 6 ``hclk`` cycles. Write data is
-taken in the first cycle of the data phase. An ERROR response takes the usual two cycles.
+the data phase until the core has answered. A read or write takes 5 or 6 ``hclk`` cycles
+of data phase, and up to two more when the slave takes it in the first two ``hclk``
+cycles after ``hresetn`` is released. Write data is taken in the first cycle of the data
+phase. An ERROR response takes the usual two cycles.
 An IDLE or BUSY transfer, or one with ``ahb_hsel`` low, gets an OKAY response with no
 wait state.
 
@@ -560,14 +569,18 @@ handshake.
    * - ``rst_n`` alone
      - Clears the whole core domain: queue, pipeline, reload tracker, counters, ``CTRL``,
        ``ERROR``, the epoch and flags, and the core half of the handshake. After its
-       release every tile is made invalid (scrub, 256 cycles). Records and beats that
-       were inside the unit are lost. ``prim_ready``, ``dep_ready`` and
-       ``dep_ann_ready`` are low from the third ``clk`` edge after the assertion (two
-       synchronizer stages and the ready register) until the scrub has ended and
-       software has set ``CTRL.ENABLE``. The transmitter must not offer a transfer
-       from the assertion on, since the unit takes none while its reset is low. The slave answers every access with ERROR from
-       the time the assertion reaches ``hclk`` until the release has crossed into
-       ``hclk``. An access in progress at the assertion ends with ERROR.
+       release every tile is made invalid (scrub, 256 cycles). ``prim_ready``,
+       ``dep_ann_ready`` and ``dep_ready`` are low whenever the synchronized reset is
+       asserted, from the second ``clk`` edge after ``rst_n`` falls (the synchronizer's
+       two stages, with no asynchronous path), and stay low until the scrub has ended and
+       software has set ``CTRL.ENABLE``. No transfer is taken at the third edge after
+       the assertion or later. A transfer taken at the first or second edge, before the
+       synchronized reset acts, is lost together with the records and beats that were
+       inside the unit. The transmitter may keep offering through the reset, and offers
+       again once the ports open. The slave answers every access with ERROR from at most
+       3 ``hclk`` cycles after the assertion until the release has crossed into
+       ``hclk``. An access still in progress then ends with ERROR, and one that ends
+       before may end OKAY.
    * - ``hresetn`` alone
      - Clears the slave and the core half of the handshake. An access in progress is
        abandoned. Its write took effect if the request had reached the core before the
@@ -583,9 +596,12 @@ Each reset must be held low for at least 25 ns (30 ``clk`` cycles at 833 ps, 27 
 and 10 ``hclk`` cycles) with both clocks running. That covers the synchronizers in both domains, the
 handshake's round trip, the root clock gates and the deepest gated pipeline.
 
-The first access after ``hresetn`` is released may start in the next ``hclk`` cycle. The
-first access after ``rst_n`` is released gets ERROR until the release has crossed, about
-3 ``hclk`` cycles, and is answered normally after that.
+The first access after ``hresetn`` is released may start in the next ``hclk`` cycle. An
+access that the slave takes in the first two ``hclk`` cycles after ``hresetn`` is
+released is judged against the core's reset when the slave issues it, up to two ``hclk``
+cycles after its address phase. The first access after ``rst_n`` is released gets ERROR
+until the release has crossed, about 3 ``hclk`` cycles, and is answered normally after
+that.
 
 Dual-unit cluster
 -----------------
@@ -605,24 +621,38 @@ column, with these differences. A GPU top takes the pair or two separate units, 
   both parities. A command leaves with a mask of 0, and a box over 8 x 8 tiles or a malformed
   box with every bit set.
 * A record leaves the pair 12 cycles after it is accepted, with no reload pending and no
-  backpressure, and a tile is tested at least two cycles after acceptance and at least nine
-  cycles before the record leaves. A reload is written at most 18 cycles after its last beat
-  is accepted. Where a reload and a test meet on one tile, the outcomes of Reload against
-  cull hold with these bounds.
-* Each port of the pair registers what it accepts and passes it to a stage of three entries
-  a cycle later. The pair accepts an announce only while at most 18 reloads of each unit
-  wait for their last beat (16 in the unit and two in the pair), takes at most three beats of a
-  tile before its unit has taken the tile's announce, and may hold off ``dep_ready`` for one
-  cycle at the end of a tile when the next tile's announce has just arrived or a unit is not
-  ready.
-* ``STATUS``, ``ERROR`` and the counters are each unit's own: a malformed box sets
+  backpressure. A tile is tested, and an EPOCH takes effect, at least two cycles after
+  acceptance and at least nine cycles before the record leaves. A reload is written at
+  most 18 cycles after its last beat is accepted. Where a reload and a test meet on one
+  tile, the outcomes of Reload against cull hold with these bounds.
+* Each port of the pair registers what it accepts. Records and beats pass to a stage of
+  three entries a cycle later. The pair takes at most three beats of a tile before its unit
+  has taken the tile's announce, and may hold off ``dep_ready`` for one cycle at the end of
+  a tile when the next tile's announce has just arrived or a unit is not ready.
+* An announce that the pair accepts is offered to its unit in the next cycle, straight from
+  the port's register, a cycle ahead of a record accepted in the same cycle. It therefore
+  counts for every test of its tile by a record accepted up to one cycle before it.
+* The pair counts each unit's reloads from acceptance until 17 cycles after the unit has
+  taken the tile's last beat, since the unit writes a reload at most 16 cycles after its
+  last beat is accepted. It accepts an announce only while each unit has at most 15 so
+  counted. The unit then always has room and takes the announce in the cycle after
+  acceptance. While a unit has 16 reloads in flight, ``dep_ann_ready`` is low and no
+  announce waits in the pair.
+* ``STATUS``, ``ERROR`` and the counters are each unit's own. A malformed box sets
   ``ERROR.BBOX`` in both units, and a reload sets ``ERROR.FOREIGN``, ``LAST`` or ``STALE``
-  only in the unit that took it.
+  only in the unit that took it. A unit counts a record in ``RECORDS`` when the pair takes
+  it from the unit, up to two records before it leaves the pair.
 * Each reset goes to both units and must be held low for 25 ns, as for one unit.
-  ``rst_n`` also clears what the pair holds. The first access after ``hresetn`` is released
-  may start in the next ``hclk`` cycle.
-* Before a reset the tiler and the L2 stop offering, and software waits until both units
-  show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0 and ``alloc_valid`` is low. The pair
-  can take a record, announce or beat in the last cycles before its ready falls when
-  ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing ``ENABLE``
-  alone does not drain the pair.
+  ``rst_n`` also clears what the pair holds. The pair's ``prim_ready``, ``dep_ann_ready``
+  and ``dep_ready`` are low whenever the pair's own synchronized reset is asserted, from
+  the second ``clk`` edge after ``rst_n`` falls. The first access after ``hresetn`` is
+  released may start in the next ``hclk`` cycle.
+* To lose nothing at a reset, the tiler and the L2 stop offering first, and software waits
+  until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0 and ``alloc_valid``
+  is low. The pair can take a record, announce or beat in the last cycles before its ready
+  falls when ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing
+  ``ENABLE`` alone does not drain the pair.
+* An announce that the pair holds so is the only one that waits in the pair, in its
+  announce stage of three entries. Tests of its tile by records already inside the unit do
+  not see it, so software clears ``ENABLE`` only after the L2 has stopped announcing, or
+  after the drain above.

@@ -47,7 +47,9 @@ each sample are registered, and the stencil bits are not connected. The data reg
 load whenever their port is ready, so the valid inputs reach only the valid flops and
 the counts.
 
-``dep_ann_ready`` and ``dep_ready`` are flops. Two counts set them:
+``dep_ann_ready`` and ``dep_ready`` are flops, each ANDed with the synchronized core reset,
+which drops the ready an edge before the port registers and the counts take the reset. Two
+counts set the flops:
 
 * the reloads in flight, from acceptance until the tile is written or discarded, the
   port register included (``STATUS.RELOADS``). ``dep_ann_ready`` is low at 16;
@@ -249,8 +251,8 @@ An access crosses as follows:
    and toggles the acknowledge.
 #. The slave synchronizes the acknowledge, registers the read data and ends the access.
 
-A read or write takes 5 or 6 ``hclk`` cycles of data phase, by the phase of the two
-clocks. An access in progress when the core goes down ends with ERROR, even if its
+The interface specification gives the length of the data phase (Access timing). An
+access in progress when the core goes down ends with ERROR, even if its
 acknowledge crosses in the same cycle. The ``hresetn`` synchronizer holds the slave two
 cycles past the pin, so the slave captures address phases during its reset and holds
 ``ahb_hreadyout`` low for a transfer taken there. A transfer that starts in the first
