@@ -484,8 +484,10 @@ a gate towards its sinks (22 um on one trial).
 
 The spare flops sit behind clock gates in groups (release 1.5). The core clock's clusters form
 four groups by quadrant and the cluster beside the AHB slave, on ``hclk``, a group of its own.
-Each group's ICGx1 stands in its anchor cluster, the one nearest the group's centre, with its
-enable on that cluster's tie and ``scan_en`` as its test enable. The layout leaves ``scan_en``
+Each group's ICGx2 stands in its anchor cluster, the one nearest the group's centre, with its
+enable on that cluster's tie and ``scan_en`` as its test enable. The gate is an ICGx2 because
+its clock net spans several clusters, and an ICGx1 left one such net over the 60 ps clock-path
+limit at the repeater that the clock stage had put halfway along it. The layout leaves ``scan_en``
 free, so the timer passes the clock through the gate and the tree builder builds and balances
 the group's branch like any other. In functional mode the gate is off and its flops see no
 edge, so the skew report lists them apart and sign-off leaves them untimed. A metal-only change
@@ -713,6 +715,10 @@ against run 022's 72.41 mW, so no goal on it is set.
 
 Metal-only changes
 ------------------
+
+The four-lane level is now laid out by the flow from RTL that holds release 1.6's change, so
+``make`` no longer runs this stage, and it uses no spare. The stage and its inputs stay in the
+tree as they were, and they build release 1.6 at commit 72db286.
 
 A change of function after tape-out is made in the metal layers of the released block, on its
 spares. Release 1.6 (``CTRL.COUNT_HOLD`` and revision 3 of ``ID``) is the first change made

@@ -4,21 +4,28 @@ hiz_cull integration
 ``hiz_cull`` is delivered to the GPU top as a hard block of 185.76 x 185.76 um on the
 M7-top ASAP7 stack. The GPU carries two instances of the same block, one for each tile
 column parity. These notes give what the top needs to place, feed, clock, reset and time
-them, and what the hand-off views leave out. Release 1.6 is release 1.5 with a counter hold
-and revision 3 of ``ID``, made as a metal-only change on release 1.5's layout and spares. Its
-views are built by ``make release`` in run 027 from the changed layout (final DEF sha256
-6b8343ba, the same as the ``make signoff --record`` of run 026). The previous release, 1.5,
-is commit 17cd767 (run 025). Every timing figure below was measured on views that ``make
-handoff`` built from that final DEF, and on the two-copy top built from those views, unless
-a run is named with it.
+them, and what the hand-off views leave out.
 
-Release 1.7 adds a two-lane level of the block, ``hiz_cull_l2``: release 1.6's function at
-909 ps with half the tile-test rate, on a smaller outline of its own. Its views carry the same
-cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both. The sections
-below are release 1.6's, and the last section before the run history gives what differs at the
-two-lane level.
+The flow lays the four-lane block out from its RTL: the tree with release 1.6's patch
+(``COUNT_HOLD`` and revision 3 of ``ID``) and the ports' test cases, applied to a copy of the
+sources, is synthesized in ``build/synth`` (``build/synth/hiz_cull.v``) and placed and routed
+in ``build/pnr``. Its function is release 1.6's, with the readies in a core reset and the
+slave's held request as the interface specification gives them (Resets). The spare cells
+stay in the layout, and none is used. Release 1.6 itself was a metal-only change on release
+1.5's layout and spares, whose views ``make release`` built in run 027 from the changed
+layout (final DEF sha256 6b8343ba, the same as the ``make signoff --record`` of run 026).
+Every figure below was measured on those views, or on the two-copy top built from them,
+unless a run is named with it. The layout that the flow now builds is a new placement and
+routing of the whole block, for which these notes give no figure yet, and a top takes every
+view of it again.
 
-A third level, ``hiz_pair``, holds two hardened copies of release 1.6's unit behind one
+Release 1.7 adds a two-lane level of the block, ``hiz_cull_l2``: the four-lane level's
+function at 909 ps with half the tile-test rate, on a smaller outline of its own. Its views
+carry the same cell name, ``hiz_cull``, so a GPU top takes one level or the other, never both.
+The sections below are the four-lane level's, and the last section before the run history
+gives what differs at the two-lane level.
+
+A third level, ``hiz_pair``, holds two hardened copies of the four-lane unit behind one
 unit's interface (specification, Dual-unit cluster). A GPU top takes either one pair or two
 separate units, never both, and a GPU that carries two separate units integrates them as
 these notes say. The pair's views, its supplies, budgets and resets, and a top with one pair
@@ -83,9 +90,8 @@ Release 1.6 (run 026)                      0.939 mW   15.981 mW
 The idle figure rises by 0.087 mW, which includes the clock of the two groups now on. The
 macros add the specification's counted power when accessed (56.8 mW for one block's 24 macros
 if each is accessed every cycle), and sign-off gives an estimate of 72.57 mW for the block in
-the workload (run 026, 72.47 mW in release 1.5). At idle no SRAM is enabled and no SRAM clock pin toggles. A later
-metal-only change that turns on another spare group adds up to 0.081 mW at idle, the cost of
-the largest group (run 025).
+the workload (run 026, 72.47 mW in release 1.5). At idle no SRAM is enabled and no SRAM
+clock pin toggles.
 
 The top's own changes:
 
@@ -113,12 +119,14 @@ of earlier releases for the top are in the release notes.
 Turned-on spare gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-A turned-on group has its ICG's enable on a TIEHI. The timer passes no rising edge through
-an ICG whose enable is held at 1, so the group's flops would be left without a clock and
-untimed. Every timing session of our own (among them the views, their flat timing and the
-two-copy top) takes the ``ENA`` pin of every ``spare_*_gate`` that a TIEHI drives off its net in
-memory, and leaves it free. A top that times the block flat must do the same in its own
-sessions, for each instance (``u_even/spare_c01_gate`` and so on). In a timer session on the
+A turned-on group has its ICG's enable on a TIEHI. The layout that the flow now builds uses
+no spare and turns on no group, so a top needs nothing of this for it. Release 1.6's netlist
+has two groups on, and the rest of this section applies to it. The timer passes no rising
+edge through an ICG whose enable is held at 1, so the group's flops would be left without a
+clock and untimed. Every timing session of our own (among them the views, their flat timing
+and the two-copy top) takes the ``ENA`` pin of every ``spare_*_gate`` that a TIEHI drives off
+its net in memory, and leaves it free. A top that times the block flat must do the same in its
+own sessions, for each instance (``u_even/spare_c01_gate`` and so on). In a timer session on the
 Verilog netlist the pin must be disconnected before ``read_sdc``. Freed after the constraints,
 a gate still passed no edge in shift mode, and the ``scan_en`` hold arc of the ``hclk`` spare
 flop was then missing from flat timing while the view carried it (57.9 ps apart at SS). It is
@@ -131,9 +139,9 @@ with the gates free.
 Views
 -----
 
-``make handoff`` copies the final layout's files (``build/eco/pnr/final.*``, the changed
-layout of release 1.6) into ``build/handoff/src`` and builds every view from that copy, so
-that a layout run in progress cannot mix two databases. The views are written to
+``make handoff`` copies the final layout's files (``build/pnr/final.*``) into
+``build/handoff/src`` and builds every view from that copy, so that a layout run in progress
+cannot mix two databases. The views are written to
 ``build/handoff/views``, the checks' results to ``build/handoff/checks`` and the tools' logs
 to ``build/handoff/logs``. ``HANDOFF_FROM`` names another layout folder.
 
@@ -301,10 +309,14 @@ Resets
 ``rst_n`` (core) and ``hresetn`` (AHB) are active low and asynchronous at the pins. Each is
 synchronized by two flops in both domains inside the block, so the top may assert and
 release them without regard to either clock. Each must be held low for at least 25 ns with
-both clocks running. After ``rst_n`` is released the ports stay not ready until the tile
-scrub has ended (256 cycles) and software has set ``CTRL.ENABLE``. The senders must offer no
-transfer from the assertion of ``rst_n`` on. The full rules are in the interface
-specification (Resets).
+both clocks running. ``prim_ready``, ``dep_ann_ready`` and ``dep_ready`` are low from the
+second ``clk`` edge after ``rst_n`` falls, and after ``rst_n`` is released they stay low
+until the tile scrub has ended (256 cycles) and software has set ``CTRL.ENABLE``. The
+senders may keep offering through the reset. A transfer taken at the first or second edge
+is lost with everything inside the block, so to lose nothing the senders stop offering
+first and software waits until ``STATUS.EMPTY`` is 1 and ``STATUS.RELOADS`` is 0, as in the
+pair's drain. The full rules are in the interface specification (Resets, Dual-unit
+cluster).
 
 For timing, each reset has a bound of one core period (833 ps) from the pin to the first
 synchronizer stages and no hold check. The views of both modes give ``rst_n`` and
@@ -777,10 +789,11 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
        reset against each clock (a missing arc fails, and so does a hold arc at a reset)
      - PASS at each corner: every arc within 0.6 ps
    * - ``hiz_cull.v``
-     - the netlist synthesized from the patched RTL (``build/eco/synth/hiz_cull.v``), by the
+     - the netlist synthesized from the patched RTL (``build/synth/hiz_cull.v``), by the
        equivalence target (``make equiv``) run on the view itself in ``build/equiv-handoff``,
-       register by register with the two used spare flops named after their registers,
-       ``scan_en`` held at 0 and ``scan_out`` set aside as in the synthesis proof
+       register by register with any used spare flop named after its register (two in
+       release 1.6), ``scan_en`` held at 0 and ``scan_out`` set aside as in the synthesis
+       proof
      - PASS: equivalent, view sha256 c9249794
    * - ``hiz_cull.spef``
      - the netlist, both read in OpenSTA: the read must give no warning, and every net with
@@ -797,7 +810,7 @@ timing views, the netlist proof, the SPEF, the GDS, both SDC files and the copie
      - PASS for both, clocks ``clk`` and ``hclk``
    * - ``hiz_cull.gds``, ``.v``, ``.spef``, both SDC files, and the copied ``final.odb`` and
        ``final.def`` that the other views came from
-     - byte for byte, the signed-off layout's files in ``build/eco/pnr`` (``HANDOFF_FROM``)
+     - byte for byte, the final layout's files in ``build/pnr`` (``HANDOFF_FROM``)
        and the committed ``constraints/func.sdc`` and ``shift.sdc``
      - PASS: 7 files equal
 
@@ -1026,13 +1039,14 @@ Dual-unit cluster
 -----------------
 
 ``make LEVEL=hiz_pair handoff`` builds the pair's views in ``build/hiz_pair/handoff/views``
-from the pair's final layout (``build/hiz_pair/pnr/final.*``) and release 1.6's changed layout
-of the unit (``build/eco/pnr/final.*``), with the same copy, build and check steps as the unit's
+from the pair's final layout (``build/hiz_pair/pnr/final.*``) and the four-lane level's layout
+of the unit (``build/pnr/final.*``), with the same copy, build and check steps as the unit's
 (``flow/handoff.mk``, with the pair's settings at the end of ``levels/hiz_pair.mk``). The
 figures below come from the layout with final DEF sha256 3d5573bf, a layout of the pair's
 closure that is not yet recorded, and from views built at commit 60e36c8, unless another layout
-is named. The pair is not signed off, and every figure here must be taken again from the
-recorded closure run.
+is named. Every layout of the pair named here holds release 1.6's units, not the four-lane
+level's new layout. The pair is not signed off, and every figure here must be taken again
+from the recorded closure run.
 
 A GPU top takes either one pair or two separate units, never both. The GPU has one unit for
 each tile column parity, and the pair already holds both. The pair's netlist view also defines
@@ -1079,8 +1093,9 @@ timer reads a net's wire at the net's top, so without the joined file the pair's
 on unit pins lose the wire inside the unit. A top that holds the pair as an instance must read
 under each unit the unit's SPEF without the port nets that the joined file carries, as
 ``flow/top/unit_spef.py`` writes it, because the timer then counts a wire read from both files
-twice (One pair in a GPU top). Each unit's turned-on spare gates must be freed as
-for a unit (``free_netlist_spare_enables u_even/`` and ``u_odd/``).
+twice (One pair in a GPU top). With release 1.6's units, each unit's turned-on spare gates
+are freed as for a unit (``free_netlist_spare_enables u_even/`` and ``u_odd/``). The
+four-lane level's layout turns on none.
 
 Pins of the pair
 ~~~~~~~~~~~~~~~~

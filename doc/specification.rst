@@ -467,10 +467,20 @@ Clocks, resets and modes
 * ``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each enters a
   two-flop synchronizer and drives synchronous resets in its domain, and each is also
   synchronized into the other domain to clear that domain's half of the handshake.
+* Each of ``prim_ready``, ``dep_ann_ready`` and ``dep_ready`` is a flop ANDed with the
+  synchronized core reset. The ready falls at the second ``clk`` edge after ``rst_n``
+  falls, an edge before the logic behind the port takes the reset, so that no transfer
+  is taken at the edge at which that logic is reset. The interface specification
+  (Resets) gives what happens to a transfer taken before.
 * Register accesses cross to ``cull_regs`` by a request and acknowledge toggle handshake
   with held data, so reads and writes take wait states. The slave answers ERROR until
   the core's out-of-reset flag has crossed into ``hclk``, so no access is replayed, lost
   or accepted into a domain in reset.
+* The slave's held index, direction and offset check (``req_index``, ``req_write``,
+  ``bad_held``) load only while no request is open. The bus drives ``ahb_hready`` high as
+  soon as ``hresetn`` falls, and the core may still perform an open request until the
+  reset has crossed into ``clk``, so an ``hresetn`` that cuts an access cannot replace the
+  index or direction of that request.
 * Root clock gates, one each for reload (ingest, tree, writer), cull (walker, crossbar,
   lanes, retire), queue, registers and the summary banks (the four banks and the bank
   sequencer), are enabled from the valid signals one cycle ahead of need. They are also
@@ -820,7 +830,7 @@ Two-lane level
 ``hiz_cull_l2`` is the unit with two cull lanes, for a GPU that needs half the tile-test
 rate on a smaller die. Its top module is ``hiz_cull`` and its views carry that cell name,
 so a GPU top takes one level or the other, never both. Ports, port budgets, the 24 macros,
-the bank interleave, the registers and the function are those of release 1.6, with
+the bank interleave, the registers and the function are those of ``hiz_cull``, with
 ``COUNT_HOLD`` and revision 3 of ``ID``, and ``PARAMS.LANES`` reads 2. The level is signed
 off against the requirements' own figures. It differs from ``hiz_cull`` only where the
 sections above say so:
@@ -832,9 +842,9 @@ sections above say so:
 * its own outline and feed points (Floorplan, Power grid);
 * the macro power that the IR check counts (Power grid).
 
-Its sources are release 1.6's with the default of ``LANES`` set to 2, because sign-off's
-bench passes no parameter to a netlist. The testbench and the directed cases are release
-1.6's, and the testbench reads the lane count from ``PARAMS``.
+Its sources are those of ``hiz_cull`` with the default of ``LANES`` set to 2, because
+sign-off's bench passes no parameter to a netlist. The testbench and the directed cases are
+those of ``hiz_cull``, and the testbench reads the lane count from ``PARAMS``.
 
 The reference model and the three Murphi models have no lane count, and what they check
 with four lanes holds for two:
@@ -861,18 +871,18 @@ Dual-unit cluster
 -----------------
 
 ``hiz_pair`` is the GPU's two units as one hard block, for a GPU top that places, feeds,
-clocks and times the pair once. It holds two hardened copies of release 1.6's four-lane
-unit, ``u_even`` for the tile columns with ``x[0] = 0`` and ``u_odd`` for the others, and a
+clocks and times the pair once. It holds two hardened copies of the four-lane unit,
+``u_even`` for the tile columns with ``x[0] = 0`` and ``u_odd`` for the others, and a
 small amount of logic of its own. Its ports are the unit's, with the same names, widths,
 edges and budgets, so the tiler, the L2, the allocator and the AHB fabric connect to it as
 they would to one unit that owns every column. A GPU top takes the pair or two separate
 units, never both, because the pair's views and the unit's carry different cell names
 (``hiz_pair`` and ``hiz_cull``) for the same function.
 
-The units are release 1.6 as released: the tree's RTL with the metal-only change's patch,
-the changed layout (final DEF sha256 6b8343ba) and the views that ``make handoff`` builds
-from it. Nothing of release 1.6 or 1.7 changes for the pair. ``hiz_pair`` instantiates
-``hiz_cull`` twice with no parameter override.
+The units are the four-lane level as it is built: the same patched copy of the sources,
+the four-lane level's layout and the views that ``make handoff`` builds from it. The pair
+changes nothing in them. ``hiz_pair`` instantiates ``hiz_cull`` twice with no parameter
+override.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -911,8 +921,9 @@ Primitive records
 Every record that the pair accepts goes first into a capture register by the primitive
 pins, which loads ``prim_data`` on every edge and has only its valid flag reset, and from
 there into a broadcast stage of three entries: a head entry that drives both units and two
-skid entries behind it. The pair's ``prim_ready`` comes from a register. It is set after a
-clock edge when both units' ``prim_ready`` were high in the cycle before it and the stage
+skid entries behind it. The pair's ``prim_ready`` comes from a register, ANDed with the
+pair's synchronized reset (Resets and the drain). The register is set after a clock edge
+when both units' ``prim_ready`` were high in the cycle before it and the stage
 holds at most two records after the edge, counting a record that the port may have accepted
 at that edge. ``prim_valid`` does not reach the ready, so the stage may hold one record after
 an edge at which ``prim_ready`` was high, and two after one at which it was low. The ready is
@@ -941,12 +952,33 @@ Reloads
 ~~~~~~~
 
 Announces and beats also pass capture registers by the depth pins first, which load on every
-edge, and then stages of three entries, as records do. The announce stage keeps each
-announce with its owner, ``dep_ann_tile[0]`` (``x[0]`` of the global tile, 0 for
-``u_even``). The pair's ``dep_ann_ready`` is registered from the AND of both units'
-``dep_ann_ready`` and the stage's room, by the rule for records, since a ready may not depend
-on the announce that the L2 offers in the same cycle. An announce therefore waits while
-either unit has 16 reloads in flight. Only the owner is offered each announce, in order.
+edge. Beats then pass a stage of three entries, as records do. Each announce is offered only
+to its owner, ``dep_ann_tile[0]`` (``x[0]`` of the global tile, 0 for ``u_even``), in order.
+While the announce stage is empty, an announce is offered straight from the capture register
+and reaches its unit at the edge after its acceptance, a cycle ahead of a record accepted at
+the same edge. The unit's interlock and stale marks then see it for every test of its tile
+by a record accepted up to a cycle before it. The reload counts below give the owner room for
+every announce that the pair accepts, so an announce waits in the stage (a head entry and two
+skid entries) only while a unit's ports are closed (``ENABLE`` cleared).
+
+The pair's ``dep_ann_ready`` is a register, ANDed with the pair's synchronized reset. The
+register is set after an edge when both units' ``dep_ann_ready`` were high in the cycle
+before, the stage has room by the rule for records, and each unit has room by its reload
+count, since a ready may not depend on the announce that the L2 offers in the same cycle.
+
+The pair counts each unit's reloads from the edge at which the announce leaves the capture
+register until the unit has taken the tile's 64th beat, and for 17 cycles after that. The
+unit writes or discards a reload at most 16 cycles after its last beat and frees its
+tracker entry at the next edge, so the pair's count is never below the unit's own. A unit's
+64th beats are 64 beats apart, so one timer for each unit covers the 17 cycles. While the
+ready is high, the edge at which the register is loaded may also accept an announce, which is
+counted only at the next edge, when it leaves the capture register. The ready that the edge
+sets can then let in one more at the next edge. The register is therefore set only when the
+count of each unit after the edge is at most 14 while the ready is high (14 + 1 + 1 = 16) and
+at most 15 while it is low (15 + 1 = 16). No unit then has more than 16 counted, so the owner
+always has room for the announce in the capture register and takes it at the next edge.
+While a unit has 16 reloads in flight, ``dep_ann_ready`` is low and no announce waits in
+the pair.
 
 A FIFO of owner bits keeps the order of the announces that have left the capture register and
 whose 64th beat has not yet left the beat capture register. It is pushed one edge after an
@@ -959,31 +991,26 @@ and that owner. The units never read the stencil bytes, so the pair does not reg
 and drives the units' stencil pins with 0, and the pair's stencil inputs are unread, as they
 are at the unit. Both units see the same data, and only the owner is offered the beat.
 
-The pair's ``dep_ready`` is registered. It is set after an edge when the tile of the next beat
-is in the FIFO after that edge, the unit that owns it was ready in the cycle before, and the
-beat stage has room by the rule for records. ``dep_valid`` does not reach the ready, so while
+The pair's ``dep_ready`` is a register, ANDed with the pair's synchronized reset. The
+register is set after an edge when the tile of the next beat is in the FIFO after that edge,
+the unit that owns it was ready in the cycle before, and the beat stage has room by the rule
+for records. ``dep_valid`` does not reach the ready, so while
 the ready is high the pair does not know whether a beat was accepted at that edge. When such
 a beat would be its tile's 64th, the next beat is either that tile's last or the next tile's
 first, and the ready is then set only if the next tile is already in the FIFO and both units
 were ready. A cycle without the ready settles which tile comes next, so this costs at most
 one cycle at the end of a tile, and none while both units are ready and the next announce
 has arrived. The pair can take up to three beats of a tile before its unit holds the tile's
-announce, and it takes the fourth only after the unit has taken the first. An announce that
-arrives while its unit has 16 reloads in flight waits in the pair's stage.
+announce, and it takes the fourth only after the unit has taken the first.
 
-The owner FIFO has 34 entries, which we derive as follows:
-
-* An entry lies either in the announce stage or in its unit, which holds at most 16, since
-  the unit keeps a reload until after its 64th beat, which passes the pair's pop first.
-* An announce pushed at an edge was accepted at the edge before, so the ready that let it in
-  was set two edges before the push, after a cycle in which both units were ready and so held
-  at most 15 each.
-* At that edge at most one unit took the stage's head, and the stage held at most two
-  announces after it, counting the one accepted at that edge.
-* After the push that is at most 15 + 16 + 2 + 1 = 34.
-
-An assertion holds that the FIFO never overflows and that no beat leaves the capture
-register while the FIFO is empty.
+The owner FIFO has 32 entries. An entry is pushed at the edge at which its announce leaves
+the capture register, the edge at which the pair starts to count the reload for its unit. It
+is popped when the tile's 64th beat leaves the beat capture register, which is before the
+unit takes that beat and so before the count ends. Every entry is therefore counted for
+its unit, and each unit has at most 16 counted, so the FIFO holds at most 2 x 16 = 32.
+Assertions hold that the FIFO never overflows, that no beat leaves the capture register
+while the FIFO is empty, and that no unit has more than 16 announces between the capture
+register and its 64th beat.
 
 Beats of consecutive tiles of different owners follow each other without a gap, as long
 as the next tile's announce has reached its unit and both units are ready as the tile ends,
@@ -1028,19 +1055,29 @@ Resets and the drain
 ~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``hresetn`` go to both units. The valid flags of the pair's capture registers,
-its broadcast, announce and beat stages, owner FIFO, beat count and join reset synchronously from the pair's own two-flop
-synchronizer of ``rst_n``, so ``rst_n`` loses what the pair holds, as it loses what the
-units hold. The pair's only ``hclk`` register, the data-phase select, loads ``haddr[8]``
-in every ``hclk`` cycle in which ``ahb_hready`` is high and has no reset, because the unit's
-slave takes an address phase in its last two reset cycles and a select held in reset would
-route that response to the wrong unit. The pair therefore has no ``hresetn`` synchronizer
-of its own. Each reset's minimum length is the unit's (25 ns with both clocks running),
-which also covers the pair's synchronizer.
+its broadcast, announce and beat stages, owner FIFO, beat count, reload counts and join
+reset synchronously from the pair's own two-flop synchronizer of ``rst_n``, so ``rst_n``
+loses what the pair holds, as it loses what the units hold. The pair's only ``hclk``
+register, the data-phase select, loads ``haddr[8]`` in every ``hclk`` cycle in which
+``ahb_hready`` is high and has no reset, because the unit's slave takes an address phase in
+its last two reset cycles and a select held in reset would route that response to the wrong
+unit. The pair therefore has no ``hresetn`` synchronizer of its own. Each reset's minimum
+length is the unit's (25 ns with both clocks running), which also covers the pair's
+synchronizer.
+
+Each of the pair's readies is ANDed with the pair's synchronized reset, as each ready of the
+unit is with the unit's. The pair's readies and the units' therefore fall together at the
+second ``clk`` edge after ``rst_n`` falls, and no transfer is taken at the third, at which
+the pair's stages and the units take the reset. The senders may keep offering through the
+reset. A transfer taken at the first or second edge is lost with everything inside, so a
+sender that must lose nothing stops offering first, as the drain below says.
 
 The pair's readies follow the units' readies a cycle late, and a unit's ready follows
 ``ENABLE`` a cycle late. A record, announce or beat that the pair takes in the last cycles
 before its ready falls because ``ENABLE`` was cleared therefore stays in the pair's stage,
-which no ``STATUS`` shows, until ``ENABLE`` is set again. The drain before a reset of the pair is therefore:
+which no ``STATUS`` shows, until ``ENABLE`` is set again. An announce held so is not seen by
+the tests of its tile by records already inside its unit, so software clears ``ENABLE`` only
+after the L2 has stopped announcing. The drain before a reset of the pair is:
 
 #. the tiler stops offering records, and the L2 stops offering announces and beats;
 #. software waits until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0,
@@ -1065,10 +1102,10 @@ outputs come 380 to 470 ps after it, so an input of the pair cannot reach a unit
 pin within the port budget in the same cycle, and a unit's ready cannot reach the pair's
 edge through the pair's gates and up to 340 um of channel within the output budget (the
 first routed layout missed by up to 87.5 ps at SS). Every depth and primitive input of the
-pair is therefore registered in the pair, and so is every ready that the pair sends out. The
-AHB inputs and outputs pass through the decoder and the response mux, each within its budget
-through the unit's view. No path runs from one pair
-port to another in one cycle.
+pair is therefore registered in the pair, and every ready that the pair sends out is a
+register ANDed with the synchronized reset, itself a register. The AHB inputs and outputs
+pass through the decoder and the response mux, each within its budget through the unit's
+view. No path runs from one pair port to another in one cycle.
 
 Each depth and primitive input goes straight to the D pin of a capture flop, and each valid
 input through one gate with the ready and the reset. The capture flops load on every edge of
@@ -1089,7 +1126,7 @@ a flop at the north edge (-20.8 ps against the output budget at SS). Chains 0 to
 Size
 ~~~~
 
-The pair's own logic has 2,598 flops:
+The pair's own logic has 2,617 flops, counted from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1101,15 +1138,18 @@ The pair's own logic has 2,598 flops:
    * - Announce stage with its capture register
      - 86
    * - Owner FIFO with its indexes and head
-     - 48
+     - 44
+   * - Reload counts and their timers
+     - 20
    * - Beat stage with its capture register and the beat count
-     - 1,555
+     - 1,558
    * - Join's output buffer
      - 387
    * - Reset synchronizer and data-phase select
      - 3
 
-Synthesis gave 5,788 cells besides the two units, before the layout adds its port and repair
+Synthesis of the RTL before the reload counts, with an owner FIFO of 34 entries and 2,598
+flops, gave 5,788 cells besides the two units, before the layout adds its port and repair
 buffers, against 4,000 planned in the locked limits and at most 6,000 that sign-off's size
 check allows. The capture registers and the third entry of each stage added 1,077 flops and
 1,688 cells to the 1,521 flops and 4,100 cells of run 033. The first synthesis, with
