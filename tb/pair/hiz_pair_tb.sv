@@ -91,8 +91,11 @@ module hiz_pair_tb;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
-  // The pair is the only slave on the bus.
-  assign ahb_hready = ahb_hreadyout;
+  // The pair is the only slave on the bus. A run may set bus_reset_state to hold HREADY high
+  // while hresetn is low, as an AHB-Lite bus in reset does.
+  bit bus_reset_state = 0;
+
+  assign ahb_hready = (bus_reset_state && !hresetn) ? 1'b1 : ahb_hreadyout;
 
   hiz_pair dut (
     .clk(clk),
@@ -190,6 +193,7 @@ module hiz_pair_tb;
   `include "pair_tb_score.svh"
   `include "pair_tb_streams.svh"
   `include "pair_tb_runs.svh"
+  `include "pair_tb_hazards.svh"
 
   initial begin : watchdog
     real limit_ns;
@@ -217,12 +221,28 @@ module hiz_pair_tb;
       "idle": run_idle();
       "cases": run_cases();
       "random": run_random();
-      "ahb": run_ahb();
+      "ahb": begin
+        run_ahb();
+        run_ahb_cut();
+      end
       "enable": run_enable();
-      "directed": run_directed();
-      "reset_core": run_reset(1, 0);
+      "directed": begin
+        run_directed();
+        run_announce_edge();
+        run_announce_backlog();
+        run_stale_backlog();
+      end
+      "reset_core": begin
+        run_reset(1, 0);
+        run_reset_ready();
+      end
       "reset_ahb": run_reset(0, 1);
       "reset_both": run_reset(1, 1);
+      "announce_edge": run_announce_edge();
+      "announce_backlog": run_announce_backlog();
+      "stale_backlog": run_stale_backlog();
+      "ahb_cut": run_ahb_cut();
+      "reset_ready": run_reset_ready();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     idle_cycles(4);

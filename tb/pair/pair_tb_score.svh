@@ -5,7 +5,9 @@
   // Edges are the pair's. A unit takes a record, an announce or a beat at least one edge
   // after the pair, a tile is tested at least one edge after the pair takes its record and
   // at least nine before the record leaves the pair, and a reload is written at most 18
-  // edges after the pair takes its last beat.
+  // edges after the pair takes its last beat. The pair's own rule tests a tile two edges
+  // after its record at the earliest, which the runs with port_announce rely on.
+  localparam int TEST_AFTER_ACCEPTANCE = 2;
   localparam int TEST_BEFORE_LEAVING = 9;
   localparam int WRITE_AFTER_LAST_BEAT = 18;
   localparam int STALE_MARGIN = 2;
@@ -75,6 +77,7 @@
   int epochs_left = 0;          // EPOCH records that have left the pair
   bit check_against_expect = 0; // outputs also compared with a case file
   bit deep_check = 1;           // also look for a visible sample behind every culled tile
+  bit port_announce = 0;        // a reload counts from the pair's acceptance of its announce
 
   // MEASUREMENTS
   longint latency_max = 0;
@@ -251,9 +254,10 @@
   endfunction
 
   // Stale verdict of a reload: 0 written, 1 discarded, 2 either. It is discarded when its
-  // epoch has been the current epoch plus 2 at any time from its announce at the unit until
-  // its state write. An EPOCH takes effect in the units between its acceptance and its
-  // departure at the pair, and the epoch before the first is 0.
+  // epoch has been the current epoch plus 2 at any time from its announce at the unit, or at
+  // the pair's port with port_announce, until its state write. An EPOCH takes effect in the
+  // units between its acceptance and its departure at the pair, and the epoch before the
+  // first is 0.
   function automatic int reload_stale(int index);
     reload_t r;
     bit surely;
@@ -265,7 +269,10 @@
     longint end_late;
     longint announce_late;
     r = reloads[index];
-    announce_late = r.in_unit_by < NEVER ? r.in_unit_by : r.last_beat;
+    if (port_announce)
+      announce_late = r.announced;
+    else
+      announce_late = r.in_unit_by < NEVER ? r.in_unit_by : r.last_beat;
     surely = 0;
     maybe = 0;
     for (int i = -1; i < epoch_events.size(); i++) begin
@@ -345,7 +352,9 @@
   endfunction
 
   // Outcomes that the owning unit may give one window tile: whether it may be culled,
-  // may survive, and whether its test surely, or possibly, happened.
+  // may survive, and whether its test surely, or possibly, happened. A test must survive
+  // once the unit surely holds an announce of the tile, or with port_announce once the pair
+  // has taken it before the test's earliest edge, until the reload can have been written.
   function automatic void owner_outcome(record_t rec, int dx, int dy, logic [12:0] tile,
                                         output bit may_cull, output bit may_survive,
                                         output bit invisible, output bit in_flight);
@@ -377,7 +386,8 @@
         in_flight = 1;
         if (stale != 1)
           candidates.push_back(index);
-        if (r.in_unit_by < rec.accepted && (r.last_beat < 0 || r.last_beat >= rec.left - TEST_BEFORE_LEAVING))
+        if ((port_announce ? r.announced < rec.accepted + TEST_AFTER_ACCEPTANCE : r.in_unit_by < rec.accepted) &&
+            (r.last_beat < 0 || r.last_beat >= rec.left - TEST_BEFORE_LEAVING))
           must_survive = 1;
       end
     end
