@@ -138,8 +138,13 @@ of the other net on either side; their pitch of 14 rows keeps every VDD strap on
 the shift of 7 rows puts VSS on a VSS rail. The rail under an M6 strap is shadowed by it and
 cannot take stacks from M7, so it is joined to the strap by single-cut stacks: the grid builder
 makes one for each row piece, and the script copies it under every M7 strap of the net that
-crosses the piece. With one stack a piece, a cell could sit 13.5 um of M1 (70 ohm/um) away from
-it, and those rails held the worst drop of the die (run 009).
+crosses the piece, and 2 um to either side of each full-width strap, unless a narrow row-end
+strap of either net stands within 1 um. With one stack a piece, a cell could sit 13.5 um of M1
+(70 ohm/um) away from it, and those rails held the worst drop of the die (run 009). With copies
+under the straps alone a cell could still sit 4 um away, and on the first layout from RTL with
+the port mends the shadowed VSS rail under the lower queue macros' halo read 22.8 mV (3.26%)
+between two straps, 10 mV above the rails beside it (run 040). The copies at 2 um took that
+layout's worst drop under 3% on both rails.
 
 A row piece that ends at a macro halo or at the core edge can have the nearest M7 strap of a net
 up to 8 um away, which is where clock and hold buffers crowd. The script reads the row ends from

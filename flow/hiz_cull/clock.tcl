@@ -177,7 +177,7 @@ repair_clock_nets
 # TRUNK DRIVE
 # A trunk buffer that feeds many leaves, or one long wire, can leave a clock pin over the limit,
 # which the long-wire repair does not mend. The driver of each such net takes the next larger
-# clock buffer. Where the driver is the largest already, a repeater halfway along the wire only
+# clock buffer, or the next larger clock gate. Where the driver is the largest already, a repeater halfway along the wire only
 # mends a far pin: on a net with many loads the repeater's own input is late again in the next
 # round. With clock_trunk_split set, such a net is split instead. A copy of its driver, on the
 # same input net and so at the same depth, takes the half of the loads farther from it, and both
@@ -265,9 +265,17 @@ for {set round 0} {$round < $trunk_rounds} {incr round} {
   set late [late_clock_inputs $clock_slew_limit]
   set changed 0
   dict for {driver inputs} $late {
-    set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+    set master [[$driver getMaster] getName]
+    set size [lsearch $clock_buffers $master]
     if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
       replace_cell [$driver getName] [lindex $clock_buffers [expr {$size + 1}]]
+      incr changed
+      continue
+    }
+    # A clock gate takes the next drive of its kind, up to x5; a spare group's gate keeps its
+    # kind, which the spare check holds.
+    if {[regexp {^ICGx([1-4])_(ASAP7_75t_\w+)$} $master -> drive vt] && ![string match spare_* [$driver getName]]} {
+      replace_cell [$driver getName] ICGx[expr {$drive + 1}]_$vt
       incr changed
       continue
     }
@@ -301,7 +309,7 @@ if {$clock_trunk_split && $changed > 0} {
   set late [late_clock_inputs $clock_slew_limit]
   if {[dict size $late] > 0} {
     flow_fail "trunk drive: nets still over $clock_slew_limit ps after $trunk_rounds rounds:\
-      [lmap driver [dict keys $late] {[[$driver findITerm Y] getNet] getName}]"
+      [lmap driver [dict keys $late] {[[lindex [dict get $late $driver] 0] getNet] getName}]"
   }
 }
 

@@ -110,17 +110,28 @@ pdngen
 # SHADOWED RAILS
 # A rail under an M6 strap of its own net gets a single stack up into the strap for each row
 # piece, so a cell at the far end of a long piece sees over 10 um of M1 at 70 ohm/um. Each such
-# stack is copied to every M7 strap of its net over the piece, where no stack of the other net
-# stands.
+# stack is copied under every M7 strap of its net over the piece, and 2 um to either side of
+# each full-width strap, halfway to the straps of the other net, unless a narrow row-end strap of
+# either net stands within 1 um. Stacks only under the straps left 4 um of rail on either side, and a row
+# of busy flops beside the queue macros drew 3.3% on VSS there.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc repeat_shadowed_stacks {net} {
+proc repeat_shadowed_stacks {net other} {
+  set others {}
+  foreach wire [$other getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend others [lindex [box_centre $box] 0]
+      }
+    }
+  }
   set vias {}
   set shadowed {}
   set rails {}
   set straps {}
+  set wide {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia]} {
@@ -137,6 +148,9 @@ proc repeat_shadowed_stacks {net} {
         lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } elseif {$layer eq "M7" && [$box getDY] > [$box getDX]} {
         lappend straps [lindex [box_centre $box] 0]
+        if {[$box getDX] > $::row_end_strap_width * $::dbu} {
+          lappend wide [lindex [box_centre $box] 0]
+        }
       }
     }
   }
@@ -185,7 +199,22 @@ proc repeat_shadowed_stacks {net} {
           [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
       }
     }
-    foreach target $straps {
+    set targets $straps
+    foreach strap [lsort -integer -unique $wide] {
+      foreach step $::shadowed_stack_steps {
+        set target [expr {$strap + round($step * $::dbu)}]
+        set clear 1
+        foreach centre [concat $others $straps] {
+          if {abs($centre - $target) < $::dbu} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          lappend targets $target
+        }
+      }
+    }
+    foreach target $targets {
       if {$target < [lindex $piece 0] + 100 || $target > [lindex $piece 2] - 100 || abs($target - $x) < 1000} {
         continue
       }
@@ -205,8 +234,8 @@ proc repeat_shadowed_stacks {net} {
   puts "[$net getName]: [llength $stacks] shadowed rail stacks, $copies copies"
 }
 
-foreach net {VDD VSS} {
-  repeat_shadowed_stacks [[ord::get_db_block] findNet $net]
+foreach net {VDD VSS} other {VSS VDD} {
+  repeat_shadowed_stacks [[ord::get_db_block] findNet $net] [[ord::get_db_block] findNet $other]
 }
 
 # M2 END CAPS

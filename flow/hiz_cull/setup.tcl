@@ -51,6 +51,7 @@ set m6_strap_pitch 3.78                ;# 14 rows
 set m6_strap_offset 4.05
 set m6_strap_shift 1.89              ;# VSS 7 rows above VDD
 set m6_stack_cuts 1                  ;# cuts in a row of each stack into M6
+set shadowed_stack_steps {-2.0 2.0}   ;# um from each full-width M7 strap, for more stacks on a shadowed rail
 set m5_macro_strap_width 0.216
 set m5_macro_strap_pitch 8.0
 set m5_macro_strap_offset 2.0       ;# from each macro's own corner
@@ -110,8 +111,8 @@ set power_recovery_percent 100       ;# of the paths with slack, in the routed r
 set power_recovery_margin 15         ;# ps of setup at SS kept on every path that gives slack back
 set clock_slew_margin 4              ;# ps under the clock-path limit at the routed repair, for the final extraction
 set hold_margin 8                    ;# wires and port reference against sign-off (floorplan notes)
-set port_reference_on_wires 0        ;# port budgets' reference register picked before any wire (floorplan notes)
-set eco_hold_rounds 1                 ;# hold repairs in the ECO, the later ones after its routing
+set port_reference_on_wires 1        ;# port budgets' reference register picked again on the wires (floorplan notes)
+set eco_hold_rounds 2                 ;# once more after power recovery's cells are routed
 set hold_buffer_percent 50
 set hold_repair_options {}
 

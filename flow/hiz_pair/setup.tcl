@@ -44,6 +44,7 @@ set spare_cells 0                    ;# the pair has no metal-only change planne
 # REPAIR
 set port_reference_on_wires 1        ;# picked again on the routed wires, as sign-off picks it
 set routed_setup_margin 30           ;# sign-off's extraction reads the long channel wires about 25 ps slower
+set eco_hold_rounds 1                 ;# one repair closed the pair's hold (run 038)
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um of channel
