@@ -1,6 +1,13 @@
 hiz_cull releases
 =================
 
+After release 1.8 the tree holds three mends at the ports of every level (runs 040 to 042), which
+are not released yet: the slave's held request fields, the readies in reset, and the pair's
+announces. The four-lane level is laid out by the flow from RTL that holds release 1.6's change,
+so its layout and views differ from release 1.6's, and the metal-only stage is no longer part of
+the build. Releases 1.6, 1.7 and 1.8 are rebuilt from commit 72db286, the last that builds them,
+by the steps given for release 1.8 below.
+
 Release 1.8 has three levels of the block. A GPU top takes two copies of one unit level or one
 pair, never more than one level:
 
@@ -210,8 +217,8 @@ and obstructions are those of release 1.5, and the constraints are unchanged (in
 spare gates free, as the block's own sessions do.
 
 Release 1.5 is rebuilt from its own commit: ``git checkout 17cd767`` and ``make release`` in an
-empty ``build/``. On main, make builds the same 1.5 layout in ``build/pnr`` as the base of the
-change and refuses a base whose final DEF differs from release 1.5's (sha256 bf4e450a).
+empty ``build/``. At commit 72db286, make builds the same 1.5 layout in ``build/pnr`` as the base
+of the change and refuses a base whose final DEF differs from release 1.5's (sha256 bf4e450a).
 
 Release 1.5
 -----------

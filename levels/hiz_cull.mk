@@ -12,8 +12,6 @@ ECO_DIR := $(BUILD)/eco
 ECO_SYNTH_DIR := $(BUILD)/synth
 ECO_LEVEL_PATCHES := eco/port_cases.patch
 SYNTH_FILE_LIST := $(ECO_DIR)/src/rtl/hiz_cull.f
-TB_ROOT := $(ECO_DIR)/src
-TB_DESIGN := eco/design.json
 LEVEL_DESIGN := eco/design.json
 
 # CONSTRAINTS AND SIGN-OFF
