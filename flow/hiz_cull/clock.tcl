@@ -257,12 +257,15 @@ proc late_clock_inputs {limit} {
   return $late
 }
 
+# Routing reads some leaf nets several ps slower than these placement estimates, so the repair
+# aims clock_stage_margin under the limit.
+set trunk_limit [expr {$clock_slew_limit - $clock_stage_margin}]
 set_propagated_clock [all_clocks]
 set repeaters 0
 set splits 0
 set trunk_rounds [expr {$clock_trunk_split ? 5 : 3}]
 for {set round 0} {$round < $trunk_rounds} {incr round} {
-  set late [late_clock_inputs $clock_slew_limit]
+  set late [late_clock_inputs $trunk_limit]
   set changed 0
   dict for {driver inputs} $late {
     set master [[$driver getMaster] getName]
@@ -288,7 +291,7 @@ for {set round 0} {$round < $trunk_rounds} {incr round} {
     foreach input $inputs {
       set load [$input getInst]
       if {[string match clkbuf_repeat* [$load getName]]} {
-        flow_fail "trunk drive: [[$input getNet] getName] is over $clock_slew_limit ps at the repeater [$load getName], which a repeater ahead of it would not mend"
+        flow_fail "trunk drive: [[$input getNet] getName] is over $trunk_limit ps at the repeater [$load getName], which a repeater ahead of it would not mend"
       }
       lassign [$load getLocation] load_x load_y
       set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
@@ -300,15 +303,15 @@ for {set round 0} {$round < $trunk_rounds} {incr round} {
       incr changed
     }
   }
-  puts "trunk drive round $round: [dict size $late] nets over $clock_slew_limit ps, $changed changes, $repeaters repeaters and $splits splits in all"
+  puts "trunk drive round $round: [dict size $late] nets over $trunk_limit ps, $changed changes, $repeaters repeaters and $splits splits in all"
   if {$changed == 0} {
     break
   }
 }
 if {$clock_trunk_split && $changed > 0} {
-  set late [late_clock_inputs $clock_slew_limit]
+  set late [late_clock_inputs $trunk_limit]
   if {[dict size $late] > 0} {
-    flow_fail "trunk drive: nets still over $clock_slew_limit ps after $trunk_rounds rounds:\
+    flow_fail "trunk drive: nets still over $trunk_limit ps after $trunk_rounds rounds:\
       [lmap driver [dict keys $late] {[[lindex [dict get $late $driver] 0] getNet] getName}]"
   }
 }

@@ -124,6 +124,7 @@ set clock_tree_options {}
 set clock_tree_slew 80                ;# the builder's leaf aim, not the limit (floorplan notes)
 set hang_macro_clocks 0                ;# the tree builder sets the SRAMs among the registers (run 006)
 set clock_trunk_split 0               ;# overloaded nets on the largest buffer take repeaters (floorplan notes)
+set clock_stage_margin 4              ;# ps under the limit for the trunk drive; routing read a leaf net 7 ps slower (run 040)
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25

@@ -13,3 +13,4 @@ set eco_hold_rounds 2                 ;# once more after power recovery's cells 
 # CLOCK TREE
 set clock_tree_slew 70                ;# leaf aim nearer the limit (floorplan notes, Two-lane derivative)
 set clock_trunk_split 1               ;# overloaded nets on the largest buffer are split
+set clock_stage_margin 0              ;# the level's tree meets the limit once routed (run 041)
