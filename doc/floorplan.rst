@@ -1297,7 +1297,10 @@ The earlier unit pin then gets leaf buffers until both pins arrive together, and
 is early gets buffers until the pair's registers follow the pins by the units' own register mean
 behind their clock pins at SS (256 ps on clk and 92 ps on hclk in release 1.6): trunk buffers
 ahead of the root of the pair's tree on clk, and leaf buffers ahead of the one ``hclk``
-register, the data-phase select. The clock stage does this on placement estimates, which read
+register, the data-phase select. The units with the port mends have a later mean (285 and 119
+ps, run 040), but the pair keeps release 1.6's figures: aiming at the new ones put the
+broadcast head's link into ``u_even`` 4.9 ps short of setup at SS on a trial, while the old aim
+met it with 13.5 ps. The clock stage does this on placement estimates, which read
 the pair's tree about 100 ps slower than its routed wires (572 against 464 ps at SS), so the ECO
 does it again on the extracted layout and repairs setup and hold once more:
 

@@ -48,7 +48,7 @@ set eco_hold_rounds 1                 ;# one repair closed the pair's hold (run 
 
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L   ;# the pair's tree spans some 600 um of channel
-set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS, the units' register mean behind their pins (release 1.6)
+set unit_clock_insertion {clk 256 hclk 92}  ;# ps at SS behind the units' pins: release 1.6's register mean (floorplan notes)
 set register_early_limit 30.0        ;# ps at SS that a pair register may stand ahead of the pair's mean
 set reset_trunk_buffer BUFx12f_ASAP7_75t_L  ;# the resets to u_odd, on the clock trunks' points
 set clock_string_step 105.0          ;# um, a one-load clock wire's slew goes with its length squared: 74.7 ps at 124 um in run 035
