@@ -152,12 +152,15 @@ puts "eco: [dict size [late_clock_drivers $clock_slew_limit]] clock drivers with
 # HOLD ON THE NEW WIRES
 # Power recovery resizes cells after the hold repair, and their nets are routed anew, so a few
 # endpoints can end under the margin on the new wires. With eco_hold_rounds above 1, hold is
-# repaired again on this extraction and the changed nets are routed again.
+# repaired again on this extraction and the changed nets are routed again. A delay cell that
+# drives an SRAM input alone read 299 ps (93% of the limit) at SS, so the slew and capacitance
+# repair follows, as it does after the first round.
 for {set round 1} {$round < $eco_hold_rounds && [worst_slack_ps min] < $hold_margin} {incr round} {
   set before [cell_places]
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
   place_hold_cells $before
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
   detailed_placement
   global_connect
   route_changed $before
