@@ -82,7 +82,8 @@ The worst VDD drop lies at ``rebuffer345`` (97.42, 125.01), on the row under the
 macros' halo again, 20.8 mV, and the worst VSS drop at a queue clock leaf buffer beside it (17.5
 mV). The worst slew at SS is a hold buffer, ``hold6792/Y``, at 299 ps on 12.9 fF, within
 sign-off's 320 ps limit but over the 90% margin that the floorplan notes keep (Slew and
-capacitance margin); it was not mended in this run. The two surviving mutants are the bank
+capacitance margin). The cell was put there by the ECO's second hold round, which no slew
+repair followed; run 042 adds that repair and lays the level out again. The two surviving mutants are the bank
 gate's enable mutants of release 1.5 (``wr_read[0]`` stuck at 1, ``wr_book != 0`` inverted).
 The planted faults are the level's 18 without the metal-only change's three; the three
 release-only view faults need ``make release``.
