@@ -387,7 +387,10 @@ spare clusters (36 and 30), so the share of the rise that the margin caused is n
 is kept out of that step.
 
 Each delay cell that hold repair adds at global route is moved to the centre of the pins that it
-drives before the slew repair, so that its weak output drives a short wire. The worst slew on
+drives before the slew repair, so that its weak output drives a short wire. The ECO's second
+hold round, where a level sets one, is followed by the same repair. Without it, a delay cell that
+the round put alone on a queue SRAM's write-data input read 299 ps (93.4%) at SS in sign-off
+(run 040). The worst slew on
 the routed block of run 018 is still that of a delay cell (``hold5175``), 270.9 ps at SS in the
 flow's extraction and 276.0 ps (86.3%) in sign-off's, against 314.5 ps (98.3%) in release 1.1.
 

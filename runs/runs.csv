@@ -40,3 +40,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 039,release 1.8 made again from one clean clone of 8464e29: hiz_cull and hiz_cull_l2 SIGNOFF PASS under the release bars (DEFs bf4e450a 6b8343ba b1f55394); unit whole run PASS; hiz_pair SIGNOFF OPEN (gatesim drc pending) with DEF 9e8dfea6 and record 22 of 22; pair hand-off 13 of 13,signoff,15.1,0,3.2,0,1634,1749,8464e29
 040,port mends at four lanes laid out from RTL (release 1.6's function): first layout IR 3.26% VSS on the shadowed rail under the queue macros; stacks 2 um beside each M7 strap; late clock gates sized; two hold rounds; trunk drive 4 ps under the clock-slew limit; SIGNOFF PASS 30 checks with DEF 6c4e4061; record on 4bf7c3a,signoff,23.8,0,4.3,0,0,4114,4bf7c3a
 041,port mends at two lanes: SIGNOFF PASS 29 checks and 19 faults with DEF 5b949eeb; every own check passes; record on f0acfaf,signoff,30.4,0,5.8,0,0,3423,f0acfaf
+042,four lanes with the slew repair after the ECO's second hold round: worst slew at SS 273.6 ps (85.5%) from 299 ps (93.4%); SIGNOFF PASS 30 checks with DEF 54a3fbd9; every own check passes; record on 2c02258,signoff,23.8,0,4.6,0,0,4114,2c02258

@@ -6,20 +6,20 @@ hiz_cull,bench_power_to_ns,3005.74
 hiz_cull,bench_reload_cycles_per_tile,64
 hiz_cull,bench_tests_per_kcycle,4000
 hiz_cull,bench_tests_per_kcycle_reload,3414.42
-hiz_cull,cell_area_um2,4113.78
+hiz_cull,cell_area_um2,4113.81
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
 hiz_cull,excepted_endpoints,6857
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.004335
+hiz_cull,hold_slack_ns,0.004565
 hiz_cull,max_delays_ns,0.833
 hiz_cull,period_ns,0.833
-hiz_cull,power_mw,72.4348
+hiz_cull,power_mw,72.4339
 hiz_cull,setup_slack_ns,0.023761
 hiz_cull,synth_cells,21100
 hiz_cull,tile_tests_per_lane_kcycle,1000
 hiz_cull,timed_endpoints,32723
-hiz_cull,wire_length_um,323230
+hiz_cull,wire_length_um,323196
 hiz_cull_l2,bench_cull_latency_cycles,10
 hiz_cull_l2,bench_lanes,2
 hiz_cull_l2,bench_power_from_ns,558.74
