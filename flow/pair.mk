@@ -18,8 +18,9 @@ FLAT_SESSIONS := $(foreach run,flat views,$(foreach mode,$(FLAT_MODES),$(foreach
 # the long channel wires slower than the flow's extraction does.
 FLAT_PAIR_SOURCE_NETLIST ?= $(FINAL_DIR)/final.v
 FLAT_PAIR_SOURCE_SPEF ?= $(FINAL_DIR)/final.spef
-FLAT_UNIT_SOURCE_NETLIST ?= $(ECO_DIR)/pnr/final.v
-FLAT_UNIT_SPEF ?= $(ECO_DIR)/pnr/final.spef
+FLAT_UNIT_DIR ?= build/pnr
+FLAT_UNIT_SOURCE_NETLIST ?= $(FLAT_UNIT_DIR)/final.v
+FLAT_UNIT_SPEF ?= $(FLAT_UNIT_DIR)/final.spef
 FLAT_VIEWS ?= views/hiz_cull
 FLAT_SRAM_LIBS ?= $(foreach master,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,build/kit/macros/$(master).lib)
 FLAT_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
@@ -108,19 +109,22 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) flow/p
 
 # FLAT SKEW AND CLOCK-PATH SLEW
 # Skew over the pair's and both units' registers at SS and FF in functional mode, by the unit's
-# skew rule, with the units' turned-on spare groups counted. Clock-path slew at every corner in
-# both modes, against each mode's constraints.
-FLAT_GROUPS_ON ?= $(ECO_DIR)/pnr/reports/groups_on.tsv
+# skew rule, with any turned-on spare groups of the units counted (FLAT_GROUPS_ON names their
+# report; the four-lane level turns none on). Clock-path slew at every corner in both modes,
+# against each mode's constraints.
+FLAT_GROUPS_ON ?=
 
 pair-skew: $(FLAT_DIR)/flat_func_SS.tsv $(FLAT_DIR)/flat_func_FF.tsv
 	$(PYTHON) scripts/check_skew.py --units u_even u_odd --corners SS FF \
-	  --reports SS=$(FLAT_SKEW_DIR)/skew_func_SS.tsv FF=$(FLAT_SKEW_DIR)/skew_func_FF.tsv --groups-on $(FLAT_GROUPS_ON)
+	  --reports SS=$(FLAT_SKEW_DIR)/skew_func_SS.tsv FF=$(FLAT_SKEW_DIR)/skew_func_FF.tsv \
+	  $(if $(FLAT_GROUPS_ON),--groups-on $(FLAT_GROUPS_ON))
 
 pair-clock-slew: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(mode)_$(corner).tsv))
 	status=0; for mode in $(FLAT_MODES); do \
 	  echo "clock slew, $$mode mode:"; \
 	  $(PYTHON) scripts/check_clock_slew.py --units u_even u_odd --corners $(FLAT_CORNERS) \
-	    --constraints $(FLAT_CONSTRAINTS)/$$mode.sdc --groups-on $(FLAT_GROUPS_ON) --plan $(ECO_DIR)/pnr/reports/spares.tsv \
+	    --constraints $(FLAT_CONSTRAINTS)/$$mode.sdc \
+	    $(if $(FLAT_GROUPS_ON),--groups-on $(FLAT_GROUPS_ON) --plan $(FLAT_UNIT_DIR)/reports/spares.tsv) \
 	    --reports $(foreach corner,$(FLAT_CORNERS),$(corner)=$(FLAT_SKEW_DIR)/clock_slew_$${mode}_$(corner).tsv) || status=1; \
 	done; exit $$status
 

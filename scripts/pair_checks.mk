@@ -1,10 +1,10 @@
 # OWN CHECKS OF THE DUAL-UNIT CLUSTER
 # The unit's scan, four-state, power and layer checks, run on the pair with both units in it.
-# The units are release 1.6's changed layout in $(ECO_DIR)/pnr, which the unit's own level builds.
+# The units are the four-lane level's layout in build/pnr, which the unit's own level builds.
 PYTHON ?= python3
 PAIR_CHECKS_DIR := $(BUILD)/checks
 PAIR_UNITS := u_even u_odd
-PAIR_UNIT_DIR ?= $(ECO_DIR)/pnr
+PAIR_UNIT_DIR ?= build/pnr
 PAIR_UNIT_NETLIST ?= $(PAIR_UNIT_DIR)/final.v
 PAIR_UNIT_SPEF ?= $(PAIR_UNIT_DIR)/final.spef
 PAIR_UNIT_DEF ?= $(PAIR_UNIT_DIR)/final.def

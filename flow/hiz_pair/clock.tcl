@@ -300,6 +300,29 @@ proc trunk_points {port_x pin_x pin_y} {
   return $points
 }
 
+# ROOTS AT THE PORTS
+# The builder puts the root of the pair's own tree among its sinks. hclk has one sink, the
+# data-phase select, and its root 39 um of wire from the port left the port's net, which also
+# feeds the units' trunks below, at 70.4 ps at SS. A root more than 10 um from its port moves
+# beside it.
+foreach port_name {clk hclk} {
+  set port [$block findBTerm $port_name]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  foreach load [[$port getNet] getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match clkbuf_0_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $port_x) + $y > 10 * $dbu} {
+      $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth] / 2}] [expr {round(3.0 * $dbu)}]
+      $inst setPlacementStatus PLACED
+      puts "$port_name: root [$inst getName] moved beside the port"
+    }
+  }
+}
+
 foreach {iterm net} $unit_clock_pins {
   $iterm connect $net
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
