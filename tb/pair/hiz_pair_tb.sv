@@ -225,12 +225,16 @@ module hiz_pair_tb;
         run_ahb();
         run_ahb_cut();
       end
-      "enable": run_enable();
+      "enable": begin
+        run_enable();
+        run_held_announces();
+      end
       "directed": begin
         run_directed();
         run_announce_edge();
         run_announce_backlog();
         run_stale_backlog();
+        run_announce_rate();
       end
       "reset_core": begin
         run_reset(1, 0);

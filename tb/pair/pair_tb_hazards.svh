@@ -435,3 +435,176 @@
     drain();
     check_counters("after resets under offers");
   endtask
+
+  // ==========================================================================
+  // ANNOUNCES HELD WHILE A UNIT IS CLOSED
+  // ==========================================================================
+
+  // One unit's tiles are announced in every cycle while its ENABLE is cleared, and the
+  // announces that the pair takes in the last cycles before its ready falls wait in the pair.
+  // Once ENABLE is set again, each must reach the unit exactly once, which STATUS.RELOADS
+  // shows while the beats are held, and take its own beats in order. The held reloads are
+  // shallower than the tiles' earlier state, so the masks show which tile got which beats.
+  task automatic held_announces(int unit);
+    logic [31:0] ctrl_on;
+    logic [31:0] status;
+    logic [12:0] tiles[$];
+    logic [12:0] taken[$];
+    tile_op_t data;
+    longint start;
+    int close_delay;
+    int closed_cycles;
+    int next;
+    int held;
+    ctrl_on = CTRL_ENABLE | (unit == ODD ? CTRL_PARITY : 32'h0);
+    for (int i = 0; i < 12; i++)
+      tiles.push_back({6'(30 + unit), 7'(2 * i + unit)});
+    foreach (tiles[i])
+      push_reload(tiles[i], current_epoch, flat_gen(24'hD00000), LESS);
+    settle_streams();
+
+    // the edge at which the port closes, counted from the start of the write
+    close_delay = 0;
+    fork
+      reg_write(window(unit) + REG_CTRL, ctrl_on & ~CTRL_ENABLE);
+      begin
+        wait (ctrl_write_open[unit]);
+        start = cycle;
+        while (dep_ann_ready === 1'b1 && cycle - start < 200)
+          @(negedge clk);
+        close_delay = cycle - start;
+      end
+    join
+    reg_write(window(unit) + REG_CTRL, ctrl_on);
+    idle_cycles(8);
+
+    // Offers start a few cycles before the port closes, so that the pair takes one in each
+    // of its last cycles while the unit holds few reloads.
+    next = 0;
+    closed_cycles = 0;
+    fork
+      reg_write(window(unit) + REG_CTRL, ctrl_on & ~CTRL_ENABLE);
+      begin
+        wait (ctrl_write_open[unit]);
+        start = cycle;
+        while (cycle - start < close_delay - 5)
+          @(negedge clk);
+        dep_ann_epoch = current_epoch;
+        dep_ann_func = LESS;
+        forever begin
+          if (next == tiles.size() || closed_cycles == 12)
+            break;
+          dep_ann_valid = 1;
+          dep_ann_tile = tiles[next];
+          if (dep_ann_ready === 1'b1) begin
+            note_announce(tiles[next], current_epoch, LESS, cycle + 1);
+            taken.push_back(tiles[next]);
+            next++;
+          end else if (port_state(unit) == 0) begin
+            closed_cycles++;
+          end
+          @(negedge clk);
+        end
+        dep_ann_valid = 0;
+      end
+    join
+
+    // the pair holds what the unit does not count
+    idle_cycles(100);
+    reg_read(window(unit) + REG_STATUS, status);
+    held = pending_for(unit) - int'(status[12:8]);
+    $display("%s closed %0d cycles after the write started: %0d announces taken, %0d held by the pair",
+             unit_name(unit), close_delay, taken.size(), held);
+    if (held < 0 || held > ANNOUNCE_STAGE)
+      fail($sformatf("%s counts %0d reloads with %0d announced to it while it was closed",
+                     unit_name(unit), status[12:8], pending_for(unit)));
+    if (next == tiles.size())
+      fail($sformatf("the port took all %0d announces offered while ENABLE of %s was cleared",
+                     tiles.size(), unit_name(unit)));
+
+    // every held announce reaches the unit, and no other
+    reg_write(window(unit) + REG_CTRL, ctrl_on);
+    depth_held = 1;
+    drain(2000);
+    depth_held = 0;
+
+    foreach (taken[i]) begin
+      data.gen = flat_gen(24'(24'h200000 + 24'h080000 * i));
+      data.no_last = 0;
+      data.gap_pct = 0;
+      data.with_announce = 0;
+      tile_ops.push_back(data);
+      last_gen[taken[i]] = data.gen;
+    end
+    drive_beats();
+    drain();
+
+    foreach (taken[i])
+      push_record(plane_above(taken[i], tile_summary(last_gen[taken[i]]), 16'(i)));
+    settle_streams();
+    check_counters($sformatf("after announces held while %s was closed", unit_name(unit)));
+  endtask
+
+  task automatic run_held_announces();
+    start_pair();
+    collect_outputs = 1;
+    held_announces(EVEN);
+    held_announces(ODD);
+  endtask
+
+  // ==========================================================================
+  // ANNOUNCE RATE
+  // ==========================================================================
+
+  // With both units enabled and no more than eight reloads in flight, every announce of a
+  // burst must be taken in the cycle in which it is offered. The beats follow the burst.
+  task automatic announce_burst(logic [12:0] tiles[$]);
+    tile_op_t data;
+    foreach (tiles[i]) begin
+      @(negedge clk);
+      dep_ann_valid = 1;
+      dep_ann_tile = tiles[i];
+      dep_ann_epoch = current_epoch;
+      dep_ann_func = LESS;
+      if (dep_ann_ready !== 1'b1)
+        fail($sformatf("announce %0d of a burst of %0d not taken in the cycle in which it was offered",
+                       i, tiles.size()));
+      while (dep_ann_ready !== 1'b1)
+        @(negedge clk);
+      note_announce(tiles[i], current_epoch, LESS, cycle + 1);
+    end
+    @(negedge clk);
+    dep_ann_valid = 0;
+    foreach (tiles[i]) begin
+      data.gen = flat_gen(24'(24'h200000 + 24'h100000 * i));
+      data.no_last = 0;
+      data.gap_pct = 0;
+      data.with_announce = 0;
+      tile_ops.push_back(data);
+      last_gen[tiles[i]] = data.gen;
+      has_gen[tiles[i]] = 1;
+    end
+    drive_beats();
+    drain();
+    foreach (tiles[i])
+      push_record(plane_above(tiles[i], tile_summary(last_gen[tiles[i]]), 16'(i)));
+    settle_streams();
+  endtask
+
+  task automatic run_announce_rate();
+    logic [12:0] tiles[$];
+    start_pair();
+    collect_outputs = 1;
+
+    // alternating, then all to u_even and all to u_odd
+    for (int i = 0; i < 8; i++)
+      tiles.push_back({6'd16, 7'(20 + i)});
+    announce_burst(tiles);
+    for (int unit = 0; unit < 2; unit++) begin
+      tiles.delete();
+      for (int i = 0; i < 8; i++)
+        tiles.push_back({6'(17 + unit), 7'(20 + 2 * i + unit)});
+      announce_burst(tiles);
+    end
+    check_counters("after bursts of announces");
+  endtask
