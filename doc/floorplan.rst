@@ -291,12 +291,13 @@ After the tree the flow mends every clock-path pin over the slow limit, on estim
 in up to three rounds. The driver of such a pin takes the next larger clock buffer, or the next
 larger clock gate of its kind up to ICGx5 (a spare group's gate excepted). Where the driver is
 a BUFx16f already, the pin gets a BUFx12f of its own halfway along its wire
-(``clkbuf_repeat``). At four lanes the repair aims 4 ps under the limit
-(``clock_stage_margin``): on the first layout with the port mends a BUFx16f that feeds five
-queue clock gates and five leaf buffers over 55 um read 7 ps more once routed than on these
-estimates, 63.0 ps at SS, which no larger buffer could mend (run 040). In run 022 this took three drivers and seven repeaters. The layout
-tool's own long-wire repair with a shorter wire limit was tried instead. It put small buffers
-on the free clock's trunk, which added their own slow edges and raised core skew over 80 ps.
+(``clkbuf_repeat``). In run 022 this took three drivers and seven repeaters. The layout tool's
+own long-wire repair with a shorter wire limit was tried instead. It put small buffers on the
+free clock's trunk, which added their own slow edges and raised core skew over 80 ps. At four
+lanes the repair aims 4 ps under the limit (``clock_stage_margin``): on the first layout with
+the port mends a BUFx16f that feeds five queue clock gates and five leaf buffers over 55 um read
+7 ps more once routed than on these estimates, 63.0 ps at SS, which no larger buffer could mend
+(run 040).
 
 Those estimates read a few ps low on some leaf nets once routed (15 pins at up to 61.5 ps on
 trial 12 of run 022), and fill adds up to 3 ps more. The ECO stage therefore reads every

@@ -1,7 +1,7 @@
 hiz_cull releases
 =================
 
-After release 1.8 the tree holds three mends at the ports of every level (runs 040 to 042), which
+After release 1.8 the tree holds three mends at the ports of every level (runs 040 to 044), which
 are not released yet: the slave's held request fields, the readies in reset, and the pair's
 announces. The four-lane level is laid out by the flow from RTL that holds release 1.6's change,
 so its layout and views differ from release 1.6's, and the metal-only stage is no longer part of

@@ -43,21 +43,21 @@ hiz_cull_l2,timed_endpoints,28417
 hiz_cull_l2,wire_length_um,287155
 hiz_pair,bench_cull_latency_cycles,12
 hiz_pair,bench_lanes,8
-hiz_pair,bench_power_from_ns,356.952
-hiz_pair,bench_power_to_ns,2491.16
+hiz_pair,bench_power_from_ns,356.118
+hiz_pair,bench_power_to_ns,2490.32
 hiz_pair,bench_reload_cycles_per_tile,64
 hiz_pair,bench_tests_per_kcycle,8000
-hiz_pair,cell_area_um2,1749.09
+hiz_pair,cell_area_um2,1647.95
 hiz_pair,core_area_um2,130973
 hiz_pair,die_area_um2,134349
-hiz_pair,excepted_endpoints,2631
+hiz_pair,excepted_endpoints,2650
 hiz_pair,exceptions,7
-hiz_pair,hold_slack_ns,0.003168
+hiz_pair,hold_slack_ns,0.005191
 hiz_pair,max_delays_ns,0.833
 hiz_pair,period_ns,0.833
-hiz_pair,power_mw,153.146
-hiz_pair,setup_slack_ns,0.015079
-hiz_pair,synth_cells,5788
+hiz_pair,power_mw,152.604
+hiz_pair,setup_slack_ns,0.027055
+hiz_pair,synth_cells,5915
 hiz_pair,tile_tests_per_lane_kcycle,1000
-hiz_pair,timed_endpoints,15833
-hiz_pair,wire_length_um,332477
+hiz_pair,timed_endpoints,15928
+hiz_pair,wire_length_um,329325
