@@ -39,5 +39,6 @@ mutants (29 of 30, 19 of 20) and coverage (100% of 685 lines and 253 branches) a
 is the closest margin of the level.
 
 The unit's views were written again from this layout and committed (``views/hiz_cull``), and
-sign-off's ``rebuilt`` check found them equal to the hand-off's (7 of 7). Not run here: ``make
-release``, a clean clone, and ``make top-check`` on the new views.
+sign-off's ``rebuilt`` check found them equal to the hand-off's (7 of 7). ``make top-check``
+then passed on those views in both modes at SS, TT and FF (``PASS top: 2 modes at SS and TT and
+FF, views and flat``). Not run here: ``make release`` and a clean clone.

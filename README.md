@@ -61,9 +61,10 @@ and `reset_core` runs.
 Both unit runs are `make signoff SIGNOFF_FLAGS=--record` at their level, and their figures
 stand in `runs/signoff.csv` beside the pair's of run 044. For run 042 the four-lane
 level's hand-off views passed their 13 checks, and sign-off's `rebuilt` check found the views
-committed in `views/hiz_cull/` equal to them (7 of 7). Neither run used the release bars. `make
-release`, a fresh clone and `make top-check` on the new views were not run, and neither were the
-two-lane level's views and top check. Each figure below names the run that gave it.
+committed in `views/hiz_cull/` equal to them (7 of 7), and `make top-check` passed on them in
+both modes at SS, TT and FF. No run used the release bars. `make release` and a fresh clone were
+not run, and neither were the two-lane level's views and top check or the pair's. Each figure
+below names the run that gave it.
 
 ### Four lanes, `hiz_cull`
 
@@ -282,8 +283,9 @@ its checks, equivalence and the early run, and the latency stream check. At `hiz
 pair model's tests and cases, the function checks, the flow through placement with the floorplan
 check, equivalence of the placed netlist and the early run. `make sim` and `make sim-two-lanes`
 keep the tree's own sources, because CI's make reads the level's file before the patched copy
-exists. `.ci/run` on a fresh clone of commit CI_TODO with an empty `HOME` gave CI_TODO for all
-three levels. The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build
+exists. `.ci/run` on a fresh clone of commit 573b43e with an empty `HOME` passed for all three levels
+in 15 minutes 9 seconds, beside the pair's own checks; later commits change documents and run
+records only. The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build
 the unit's layout.
 
 Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` or `LEVEL=hiz_pair` is
@@ -393,8 +395,8 @@ At the four-lane level `hiz_cull` (run 042):
 - The patched scoreboard's ranges for a hold change that meets an event are written but not
   exercised above zero, since the `count_hold` case changes the hold only at barriers; the RTL
   assertion holds the exact rule.
-- `make top-check` was not run on the views of run 042. Its two-copy top has an ideal top
-  clock and no floorplan or wires, and no GPU top exists here.
+- `make top-check` passed on the views of run 042 in both modes at SS, TT and FF, but its
+  two-copy top has an ideal top clock and no floorplan or wires, and no GPU top exists here.
 - The SRAM macros have no layout in the kit. The GDS holds them as empty cells, which the GPU
   top must fill with the real SRAM layouts, and every SRAM figure is an estimate from
   typical-only abstracts.
