@@ -39,17 +39,22 @@ module rld_ingest (
   // The readies are flops, which take ports_ready a cycle late, gated by the synchronized
   // reset. The reset drops them an edge before the port registers and the counts take it, so
   // that no transfer is taken at the edge at which the logic behind the port is reset.
+  // The announce port stays open once it has opened after the reset, also while ENABLE is
+  // cleared, so that an announce that a sender has already taken in is tracked at once.
   logic ann_ready_q;
   logic beat_ready_q;
   logic ann_take;
   logic beat_take;
   logic tile_end;
+  logic ann_opened;
+  logic ann_open;
 
   assign dep_ann_ready = ann_ready_q & rst_n;
   assign dep_ready = beat_ready_q & rst_n;
   assign ann_take = dep_ann_valid & dep_ann_ready;
   assign beat_take = dep_valid & dep_ready;
   assign tile_end = beat_take & (beat_index == 6'd62);
+  assign ann_open = ports_ready | ann_opened;
 
   // IN-FLIGHT COUNTS
   // Reloads counts every announce from acceptance until its tile is written or
@@ -71,15 +76,17 @@ module rld_ingest (
     if (!rst_n) begin
       reloads <= 5'd0;
       waiting <= 5'd0;
+      ann_opened <= 1'b0;
       ann_ready_q <= 1'b0;
       beat_ready_q <= 1'b0;
     end else begin
+      ann_opened <= ann_open;
       if (ann_take) begin
         reloads <= reloads_up;
-        ann_ready_q <= ports_ready & !reloads_up[4];
+        ann_ready_q <= ann_open & !reloads_up[4];
       end else begin
         reloads <= reloads_keep;
-        ann_ready_q <= ports_ready & !reloads_keep[4];
+        ann_ready_q <= ann_open & !reloads_keep[4];
       end
       if (ann_take & !tile_end) begin
         waiting <= waiting_up;

@@ -73,115 +73,27 @@ module pair_reload (
     beat_capture_last <= dep_last;
   end
 
-  // ANNOUNCE STAGE
-  // An announce is offered to its owner, x[0] of the tile, straight from the capture register
-  // when the stage is empty. It then reaches its unit a cycle ahead of a record accepted in the
-  // same cycle, so the unit's interlock and stale marks see it for every test of its tile by a
-  // record accepted up to a cycle before it. The owner has room for it, by the counts below, so
-  // an announce waits in the head and two skid entries only when a unit's ports are closed.
-  // The ready is set only when the stage holds at most two announces after the edge, counting
-  // one that the port may have accepted at that edge.
-  logic        ann_valid;                   // the head entry
-  logic        ann_offer;
-  logic        ann_take;
-  logic        ann_head_load;
-  logic [12:0] ann_head_tile;
-  logic [3:0]  ann_head_epoch;
-  logic [2:0]  ann_head_func;
-  logic [1:0] ann_skid_count;
-  logic [1:0] ann_skid_next;
-  logic       ann_skid_any;
-  logic       ann_skid_read;                // the older skid entry
-  logic       ann_skid_write;
-  logic       ann_skid_push;
-  logic       ann_skid_pop;
+  // ANNOUNCES
+  // An announce is offered to its owner, x[0] of the tile, straight from the capture register,
+  // so it reaches its unit a cycle ahead of a record accepted in the same cycle, and the
+  // unit's interlock and stale marks see it for every test of its tile by a record accepted up
+  // to a cycle before it. The owner always takes it then: a unit's announce port stays open
+  // from its first ENABLE until a reset, and the counts below keep room for it.
+  logic ann_take;
 
-  assign ann_tile = ann_valid ? ann_head_tile : ann_capture_tile;
-  assign ann_epoch = ann_valid ? ann_head_epoch : ann_capture_epoch;
-  assign ann_func = ann_valid ? ann_head_func : ann_capture_func;
-  assign ann_offer = ann_valid | ann_capture_valid;
-  assign ann_take = ann_offer & (ann_tile[0] ? odd_ann_ready : even_ann_ready);
-  assign ann_skid_any = ann_skid_count != 2'd0;
-  assign ann_skid_write = ann_skid_read ^ ann_skid_count[0];
-  assign ann_head_load = ann_valid ? ann_take & (ann_skid_any | ann_capture_valid) : ann_capture_valid & ~ann_take;
-  assign ann_skid_push = ann_valid & ann_capture_valid & (ann_skid_any | ~ann_take);
-  assign ann_skid_pop = ann_valid & ann_take & ann_skid_any;
-  assign ann_skid_next = ann_skid_count + {1'b0, ann_skid_push} - {1'b0, ann_skid_pop};
-  assign even_ann_valid = ann_offer & ~ann_tile[0];
-  assign odd_ann_valid = ann_offer & ann_tile[0];
+  assign ann_tile = ann_capture_tile;
+  assign ann_epoch = ann_capture_epoch;
+  assign ann_func = ann_capture_func;
+  assign even_ann_valid = ann_capture_valid & ~ann_capture_tile[0];
+  assign odd_ann_valid = ann_capture_valid & ann_capture_tile[0];
+  assign ann_take = ann_capture_valid & (ann_capture_tile[0] ? odd_ann_ready : even_ann_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ann_valid <= 1'b0;
-      ann_skid_count <= 2'd0;
-      ann_skid_read <= 1'b0;
       ann_ready_q <= 1'b0;
     end else begin
-      ann_valid <= (ann_valid & ~ann_take) | ann_head_load;
-      ann_skid_count <= ann_skid_next;
-      ann_skid_read <= ann_skid_read ^ ann_skid_pop;
-      ann_ready_q <= even_ann_ready & odd_ann_ready & ann_room
-                     & (dep_ann_ready ? (ann_skid_next == 2'd0) : (ann_skid_next != 2'd2));
+      ann_ready_q <= even_ann_ready & odd_ann_ready & ann_room;
     end
-  end
-
-  logic        ann_head_clk;
-  logic [1:0]  ann_skid_clk;
-  logic [1:0]  ann_skid_load;
-  logic [12:0] ann_skid_tile_0;
-  logic [3:0]  ann_skid_epoch_0;
-  logic [2:0]  ann_skid_func_0;
-  logic [12:0] ann_skid_tile_1;
-  logic [3:0]  ann_skid_epoch_1;
-  logic [2:0]  ann_skid_func_1;
-  logic [12:0] ann_skid_tile;
-  logic [3:0]  ann_skid_epoch;
-  logic [2:0]  ann_skid_func;
-
-  clock_gate u_ann_gate (
-    .clk         (clk),
-    .enable      (ann_head_load),
-    .test_enable (scan_en),
-    .gated_clk   (ann_head_clk)
-  );
-
-  assign ann_skid_load[0] = ann_skid_push & ~ann_skid_write;
-  assign ann_skid_load[1] = ann_skid_push & ann_skid_write;
-
-  clock_gate u_ann_skid_gate_0 (
-    .clk         (clk),
-    .enable      (ann_skid_load[0]),
-    .test_enable (scan_en),
-    .gated_clk   (ann_skid_clk[0])
-  );
-
-  clock_gate u_ann_skid_gate_1 (
-    .clk         (clk),
-    .enable      (ann_skid_load[1]),
-    .test_enable (scan_en),
-    .gated_clk   (ann_skid_clk[1])
-  );
-
-  assign ann_skid_tile = ann_skid_read ? ann_skid_tile_1 : ann_skid_tile_0;
-  assign ann_skid_epoch = ann_skid_read ? ann_skid_epoch_1 : ann_skid_epoch_0;
-  assign ann_skid_func = ann_skid_read ? ann_skid_func_1 : ann_skid_func_0;
-
-  always_ff @(posedge ann_head_clk) begin
-    ann_head_tile <= ann_skid_any ? ann_skid_tile : ann_capture_tile;
-    ann_head_epoch <= ann_skid_any ? ann_skid_epoch : ann_capture_epoch;
-    ann_head_func <= ann_skid_any ? ann_skid_func : ann_capture_func;
-  end
-
-  always_ff @(posedge ann_skid_clk[0]) begin
-    ann_skid_tile_0 <= ann_capture_tile;
-    ann_skid_epoch_0 <= ann_capture_epoch;
-    ann_skid_func_0 <= ann_capture_func;
-  end
-
-  always_ff @(posedge ann_skid_clk[1]) begin
-    ann_skid_tile_1 <= ann_capture_tile;
-    ann_skid_epoch_1 <= ann_capture_epoch;
-    ann_skid_func_1 <= ann_capture_func;
   end
 
   // OWNER FIFO
@@ -453,9 +365,8 @@ module pair_reload (
     if (rst_n && reset_seen) begin
       assert (!(owner_push & !owner_pop & owner_full));
       assert (!(beat_capture_valid & owner_empty));
-      assert (!(ann_skid_push & !ann_skid_pop & (ann_skid_count == 2'd2)));
+      assert (!(ann_capture_valid & !ann_take));
       assert (!(beat_skid_push & !beat_skid_pop & (beat_skid_count == 2'd2)));
-      assert (!(ann_capture_valid & ann_skid_any & !ann_valid));
       assert (!(beat_capture_valid & beat_skid_any & !beat_valid));
       for (int u = 0; u < 2; u++) begin
         assert (pending[u] <= 5'd16);
