@@ -1142,9 +1142,9 @@ less the grid's 19.9% of M7, which makes 61.1, and 45.8 after the router's 25% r
 Horizontally M2 gives 25.9 (seven tracks a row), M4 20.8 and M6 11.8 after the grid's 24.3%,
 which makes 58.5, and 43.9 after the reserve. The nets that cross each channel's narrowest cut:
 
-* West: the beat and announce stages drive both units' west pins, so at the middle channel's
-  height all of them cross: 384 depth bits, ``dep_last``, 20 announce bits, four valids and four
-  readies, 413 nets or 9.0 um. The pair's depth pins stand midway between the units' pins, so
+* West: the beat stage and the announce capture register drive both units' west pins, so at
+  the middle channel's height all of them cross: 384 depth bits, ``dep_last``, 20 announce
+  bits, four valids and four readies, 413 nets or 9.0 um. The pair's depth pins stand midway between the units' pins, so
   their own nets are short.
 * East: the join sits between the units' east pins and takes half of each unit's 193 output
   nets across the middle, 193 in all; the primitive record for ``u_even`` comes down from the

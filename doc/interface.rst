@@ -492,9 +492,13 @@ reloads that were written.
 ``PARITY`` is written only while ``ENABLE`` is 0 before the write, so software sets
 ``ENABLE`` and ``PARITY`` together from the reset state. Tiles are held by their local
 column, so software must reset the core before it changes ``PARITY`` on a unit that has
-reloaded tiles. Clearing ``ENABLE`` closes the three input ports a cycle later and loses
-nothing. Records already inside are still tested and sent. ``READY`` is ``ENABLE`` and
-``SCRUB_DONE``. ``CTRL`` and the counters are in the core domain and are cleared by the
+reloaded tiles or taken an announce. Clearing ``ENABLE`` closes the primitive and beat ports a
+cycle later and loses nothing. Records already inside are still tested and sent. The announce
+port opens with the other two at the first ``ENABLE`` after a core reset and then stays open
+until the next core reset, also while ``ENABLE`` is 0, closing only while 16 reloads are in
+flight. A reload announced while ``ENABLE`` is 0 is tracked from its acceptance as any other:
+tests of its tile survive until it is written, and the stale rule applies to it. Its beats
+are taken once ``ENABLE`` is set again. ``READY`` is ``ENABLE`` and ``SCRUB_DONE``. ``CTRL`` and the counters are in the core domain and are cleared by the
 core reset alone. Unused bits read 0.
 
 A record takes ``CULL_OFF`` and ``DW_PASS`` as they are when the unit starts to test it,
@@ -613,9 +617,9 @@ column, with these differences. A GPU top takes the pair or two separate units, 
 * Registers: ``u_even``'s at offsets 0x000 to 0x024 and ``u_odd``'s at 0x100 to 0x124, each
   as listed above. Every other offset answers ERROR. Software enables both units, with
   ``PARITY`` 0 in ``u_even`` and 1 in ``u_odd``.
-* ``prim_ready`` and ``dep_ann_ready`` are high only in a cycle after one in which both units
-  were ready, and ``dep_ready`` only after one in which the unit that owns the next beat was
-  ready. Each record goes to both units, and each announce, with its 64 beats, to the unit that
+* ``prim_ready`` and ``dep_ann_ready`` are high only in a cycle after one in which both units'
+  ``prim_ready`` or ``dep_ann_ready`` were high, and ``dep_ready`` only after one in which the
+  unit that owns the next beat was ready. Each record goes to both units, and each announce, with its 64 beats, to the unit that
   owns its column.
 * Each record leaves once, in order, with the OR of both units' masks, so the mask covers
   both parities. A command leaves with a mask of 0, and a box over 8 x 8 tiles or a malformed
@@ -629,15 +633,15 @@ column, with these differences. A GPU top takes the pair or two separate units, 
   three entries a cycle later. The pair takes at most three beats of a tile before its unit
   has taken the tile's announce, and may hold off ``dep_ready`` for one cycle at the end of
   a tile when the next tile's announce has just arrived or a unit is not ready.
-* An announce that the pair accepts is offered to its unit in the next cycle, straight from
-  the port's register, a cycle ahead of a record accepted in the same cycle. It therefore
-  counts for every test of its tile by a record accepted up to one cycle before it.
+* An announce that the pair accepts is taken by its unit in the next cycle, straight from
+  the port's register, a cycle ahead of a record accepted in the same cycle, also while the
+  unit's ``ENABLE`` is being cleared. It therefore counts for every test of its tile by a
+  record accepted up to one cycle before it, and for the stale rule from its acceptance. No
+  announce waits in the pair.
 * The pair counts each unit's reloads from acceptance until 17 cycles after the unit has
   taken the tile's last beat, since the unit writes a reload at most 16 cycles after its
   last beat is accepted. It accepts an announce only while each unit has at most 15 so
-  counted. The unit then always has room and takes the announce in the cycle after
-  acceptance. While a unit has 16 reloads in flight, ``dep_ann_ready`` is low and no
-  announce waits in the pair.
+  counted, so ``dep_ann_ready`` is low while a unit has 16 reloads in flight.
 * ``STATUS``, ``ERROR`` and the counters are each unit's own. A malformed box sets
   ``ERROR.BBOX`` in both units, and a reload sets ``ERROR.FOREIGN``, ``LAST`` or ``STALE``
   only in the unit that took it. A unit counts a record in ``RECORDS`` when the pair takes
@@ -649,10 +653,6 @@ column, with these differences. A GPU top takes the pair or two separate units, 
   released may start in the next ``hclk`` cycle.
 * To lose nothing at a reset, the tiler and the L2 stop offering first, and software waits
   until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0 and ``alloc_valid``
-  is low. The pair can take a record, announce or beat in the last cycles before its ready
-  falls when ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing
-  ``ENABLE`` alone does not drain the pair.
-* An announce that the pair holds so is the only one that waits in the pair, in its
-  announce stage of three entries. Tests of its tile by records already inside the unit do
-  not see it, so software clears ``ENABLE`` only after the L2 has stopped announcing, or
-  after the drain above.
+  is low. The pair can take a record or beat in the last cycles before its ready falls when
+  ``ENABLE`` is cleared, and holds it until ``ENABLE`` is set again, so clearing ``ENABLE``
+  alone does not drain the pair.

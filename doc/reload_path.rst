@@ -56,7 +56,11 @@ counts set the flops:
 * the reloads whose beats are not all taken. ``dep_ready`` is low at 0.
 
 Both flops also take ``ports_ready`` (``CTRL.ENABLE`` and the end of the scrub) into
-their next state, so a port closes one cycle after ``ENABLE`` is cleared. Because the
+their next state, so the beat port closes one cycle after ``ENABLE`` is cleared. The
+announce port takes ``ports_ready`` or a flop that ``ports_ready`` sets and the core reset
+clears, so it opens with the other ports and then stays open while ``ENABLE`` is cleared.
+A sender with a register of its own ahead of the port, as the pair has, can then never hold
+an announce that it has accepted, unseen by the interlock and the stale marks. Because the
 counts include the port register, the tracker always has room for the register's entry
 and the register never holds.
 

@@ -953,18 +953,20 @@ Reloads
 
 Announces and beats also pass capture registers by the depth pins first, which load on every
 edge. Beats then pass a stage of three entries, as records do. Each announce is offered only
-to its owner, ``dep_ann_tile[0]`` (``x[0]`` of the global tile, 0 for ``u_even``), in order.
-While the announce stage is empty, an announce is offered straight from the capture register
-and reaches its unit at the edge after its acceptance, a cycle ahead of a record accepted at
-the same edge. The unit's interlock and stale marks then see it for every test of its tile
-by a record accepted up to a cycle before it. The reload counts below give the owner room for
-every announce that the pair accepts, so an announce waits in the stage (a head entry and two
-skid entries) only while a unit's ports are closed (``ENABLE`` cleared).
+to its owner, ``dep_ann_tile[0]`` (``x[0]`` of the global tile, 0 for ``u_even``), straight
+from the capture register, and reaches its unit at the edge after its acceptance, a cycle
+ahead of a record accepted at the same edge. The unit's interlock and stale marks then see it
+for every test of its tile by a record accepted up to a cycle before it. The owner always
+takes it at that edge, so the pair has no announce stage. A unit's announce port stays open
+from its first ``ENABLE`` after a reset until the next reset, also while ``ENABLE`` is
+cleared, and the reload counts below give the owner room for every announce that the pair
+accepts. An assertion in the pair holds that every announce is taken from the capture
+register.
 
 The pair's ``dep_ann_ready`` is a register, ANDed with the pair's synchronized reset. The
 register is set after an edge when both units' ``dep_ann_ready`` were high in the cycle
-before, the stage has room by the rule for records, and each unit has room by its reload
-count, since a ready may not depend on the announce that the L2 offers in the same cycle.
+before and each unit has room by its reload count, since a ready may not depend on the
+announce that the L2 offers in the same cycle.
 
 The pair counts each unit's reloads from the edge at which the announce leaves the capture
 register until the unit has taken the tile's 64th beat, and for 17 cycles after that. The
@@ -1072,19 +1074,18 @@ the pair's stages and the units take the reset. The senders may keep offering th
 reset. A transfer taken at the first or second edge is lost with everything inside, so a
 sender that must lose nothing stops offering first, as the drain below says.
 
-The pair's readies follow the units' readies a cycle late, and a unit's ready follows
-``ENABLE`` a cycle late. A record, announce or beat that the pair takes in the last cycles
-before its ready falls because ``ENABLE`` was cleared therefore stays in the pair's stage,
-which no ``STATUS`` shows, until ``ENABLE`` is set again. An announce held so is not seen by
-the tests of its tile by records already inside its unit, so software clears ``ENABLE`` only
-after the L2 has stopped announcing. The drain before a reset of the pair is:
+The pair's readies follow the units' readies a cycle late, and a unit's primitive and beat
+readies follow ``ENABLE`` a cycle late. A record or beat that the pair takes in the last
+cycles before its ready falls because ``ENABLE`` was cleared therefore stays in the pair's
+stage, which no ``STATUS`` shows, until ``ENABLE`` is set again. Announces go on into the
+units, whose announce ports stay open. The drain before a reset of the pair is:
 
 #. the tiler stops offering records, and the L2 stops offering announces and beats;
 #. software waits until both units show ``STATUS.EMPTY`` = 1 and ``STATUS.RELOADS`` = 0,
    and the pair's ``alloc_valid`` is low.
 
-Clearing ``ENABLE`` in both units stops the pair's ports as it stops a unit's, and loses
-nothing, but on its own it is not a drain.
+Clearing ``ENABLE`` in both units stops the pair's primitive and beat ports as it stops a
+unit's, and loses nothing, but on its own it is not a drain.
 
 Clocks, scan and timing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,6 +328,7 @@ class HizModel:
 
     def reset(self):
         self.ctrl = 0
+        self.announce_opened = False
         self.error = 0
         self.counters = {reg: 0 for reg in COUNTERS}
         self.uncertain = set()
@@ -372,6 +373,7 @@ class HizModel:
         data &= MASK32
         if addr == REG_CTRL:
             self.ctrl = self.ctrl_after(data)
+            self.announce_opened = self.announce_opened or self.enabled
         elif addr == REG_ERROR:
             self.error &= ~data
         elif addr in COUNTERS:
@@ -418,8 +420,14 @@ class HizModel:
         if not self.enabled:
             raise ModelError("ports are closed while CTRL.ENABLE is 0")
 
+    @property
+    def announce_open(self):
+        """The announce port stays open from the first ENABLE after a reset until the next."""
+        return self.announce_opened
+
     def announce(self, tile, epoch, func):
-        self._require_ready()
+        if not self.announce_open:
+            raise ModelError("the announce port is closed until the first CTRL.ENABLE")
         if len(self.pending) >= MAX_IN_FLIGHT:
             raise ModelError("more than 16 reloads in flight")
         epoch &= 0xF

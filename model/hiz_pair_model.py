@@ -95,7 +95,7 @@ class PairModel:
 
     @property
     def announce_open(self):
-        return all(model.enabled and len(model.pending) < UNIT_IN_FLIGHT for model in self.units)
+        return all(model.announce_open and len(model.pending) < UNIT_IN_FLIGHT for model in self.units)
 
     @property
     def beats_open(self):
@@ -105,8 +105,8 @@ class PairModel:
 
     def announce(self, tile, epoch, func):
         # dep_ann_ready is the AND of both units' readies, whichever unit owns the tile
-        if not all(model.enabled for model in self.units):
-            raise ModelError("announce while CTRL.ENABLE is 0 in a unit")
+        if not all(model.announce_open for model in self.units):
+            raise ModelError("announce before both units' first CTRL.ENABLE")
         target = owner(tile)
         self.units[target].announce(tile, epoch, func)
         if len(self.owners) >= OWNER_FIFO_DEPTH:

@@ -334,6 +334,27 @@ def test_mark_only_from_the_epoch_two_ahead():
         assert outcome == ("stale" if epoch == 14 else "written")
 
 
+def test_announce_port_stays_open_once_enabled():
+    model = HizModel()
+    with pytest.raises(ModelError):
+        model.announce(tile_number(4, 4), 0, LESS)
+    model.reg_write(REG_CTRL, CTRL_ENABLE)
+    model.reg_write(REG_CTRL, 0)
+    model.announce(tile_number(4, 4), 1, LESS)
+    with pytest.raises(ModelError):
+        model.tile_data(TilePattern(0x100000))
+    with pytest.raises(ModelError):
+        model.record(epoch_record(1))
+    model.reg_write(REG_CTRL, CTRL_ENABLE)
+    for epoch in range(1, 16):
+        model.record(epoch_record(epoch))
+    assert model.tile_data(TilePattern(0x100000)).outcome == "stale"
+    assert model.error == ERROR_STALE
+    model.reset()
+    with pytest.raises(ModelError):
+        model.announce(tile_number(4, 4), 0, LESS)
+
+
 def test_last_on_the_wrong_beat_still_writes():
     model = enabled()
     result = reload(model, 4, 4, TilePattern(0x100000, last_early=True))

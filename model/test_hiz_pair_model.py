@@ -118,7 +118,7 @@ def test_beats_need_only_their_owner():
     pair.announce(tile_number(3, 0), 0, LESS)
     pair.reg_write(REG_CTRL, 0)
     assert not pair.prim_open
-    assert not pair.announce_open
+    assert pair.announce_open
     assert pair.beats_open
     assert pair.tile_data(FAR).outcome == "written"
     pair.reg_write(REG_CTRL, CTRL_ENABLE)
@@ -127,6 +127,23 @@ def test_beats_need_only_their_owner():
     assert not pair.beats_open
     with pytest.raises(ModelError):
         pair.tile_data(FAR)
+
+
+def test_announces_go_on_while_a_unit_is_disabled():
+    # Once both units have been enabled, clearing ENABLE closes records and beats but not
+    # announces, so an announce taken then is tracked by its unit and the stale rule holds.
+    pair = started()
+    pair.reg_write(REG_CTRL, 0)
+    assert pair.announce(tile_number(4, 0), 1, LESS) == EVEN
+    assert pair.reg_read(REG_STATUS) >> 8 & 0x1F == 1
+    assert not pair.beats_open
+    with pytest.raises(ModelError):
+        pair.record(Primitive(LESS, 0, 0, 0, 0).record)
+    pair.reg_write(REG_CTRL, CTRL_ENABLE)
+    for epoch in range(1, 16):
+        pair.record(epoch_record(epoch))
+    assert pair.tile_data(FAR).outcome == "stale"
+    assert mask(pair, LESS, 4, 0, 4, 0, z0=depth(0x600000)) == 1
 
 
 # RELOAD STEERING
