@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -167,6 +167,27 @@
+@@ -167,6 +167,46 @@
         and ``CTRL`` unchanged.
     * - ``+test=reset_both``
       - Both resets together at 25 ns in mid-traffic and in the sweep, then overlapping.
@@ -24,8 +24,27 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ``clk`` edges and stays low for 25 ns. No port may take a transfer at the third
 +       ``clk`` edge after the assertion or later, until the offer is withdrawn after the
 +       release and the scrub, before ``ENABLE``.
++   * - ``+test=enable_ports``
++     - ``ENABLE`` is cleared in traffic while announces of 12 own tiles are offered one
++       a cycle, from late in the write's data phase to past its response. Each must be
++       taken in the cycle offered, and ``dep_ann_ready`` must stay high until ``ENABLE``
++       is set again. The bench cannot see where in the data phase the write takes
++       effect, so ``prim_ready`` and ``dep_ready`` must be low from the second ``clk``
++       edge after the response on, while the beats are offered. Once every record has
++       left, ``STATUS`` must show the 12 reloads in flight and ``READY`` 0, and then
++       ``ENABLE`` is set and the beats are taken. In the first part EPOCHs e to e + 16
++       are taken one a cycle before the write, and the reloads carry epoch e + 1. Their
++       data comes after epoch e - 1, so all are discarded: ``ERROR`` is ``STALE`` alone,
++       ``RELOADS`` stays 0, and in epoch e + 1 a LESS record on each tile, 1 << 16 depth
++       LSB above the tile's data, survives. In the second part the tiles hold LESS
++       summaries of the current epoch c. Two EPOCH c and two such records on each tile
++       are taken one a cycle before the write, and the announces are GREATER of epoch
++       c. The records wait for the first EPOCH's pass (258 cycles at least), so each
++       test comes after its tile's announce and every record must survive. The reloads
++       are then written, and a GREATER record on each tile below its new data is culled.
 +   * - ``+test=reset_ports``
-+     - ``+test=core_reset_ports`` and then ``+test=ahb_reset_cut`` in one run.
++     - ``+test=core_reset_ports``, ``+test=ahb_reset_cut`` and ``+test=enable_ports`` in
++       one run.
  
  The case files may hold the depth stream (DEPTH_HOLD and DEPTH_RELEASE), and a drain
  then waits until the reloads in flight are exactly those without beats.
@@ -65,12 +84,13 @@ diff -ruN a/tb/hiz_cull_tb.sv b/tb/hiz_cull_tb.sv
      end
    end
  
-@@ -1686,6 +1695,9 @@
+@@ -1686,6 +1695,10 @@
        "reset_core": run_reset(1, 0);
        "reset_ahb": run_reset(0, 1);
        "reset_both": run_reset(1, 1);
 +      "ahb_reset_cut": run_ahb_reset_cut();
 +      "core_reset_ports": run_core_reset_ports();
++      "enable_ports": run_enable_ports();
 +      "reset_ports": run_reset_ports();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
@@ -78,7 +98,7 @@ diff -ruN a/tb/hiz_cull_tb.sv b/tb/hiz_cull_tb.sv
 diff -ruN a/tb/hiz_tb_runs.svh b/tb/hiz_tb_runs.svh
 --- a/tb/hiz_tb_runs.svh
 +++ b/tb/hiz_tb_runs.svh
-@@ -1100,3 +1100,332 @@
+@@ -1100,3 +1100,629 @@
      writer_pass_sweep();
      check_counters("after the interlock sweeps");
    endtask
@@ -410,4 +430,301 @@ diff -ruN a/tb/hiz_tb_runs.svh b/tb/hiz_tb_runs.svh
 +  task automatic run_reset_ports();
 +    run_core_reset_ports();
 +    run_ahb_reset_cut();
++    run_enable_ports();
++  endtask
++
++  // ==========================================================================
++  // ENABLE CLEARED IN TRAFFIC
++  // ==========================================================================
++
++  localparam int CLEAR_TILES = 12;
++  localparam int CLEAR_EPOCHS = 17;
++  localparam int CLEAR_ANNOUNCE_DELAY = 10;   // core edges after the write's address phase
++  localparam int PASS_MIN_CYCLES = 258;
++
++  // Port levels from the write that clears ENABLE until the write that sets it again
++  bit enable_watch = 0;
++  longint ports_closed_from = NEVER_CYCLE;
++  int announce_port_shut = 0;
++  longint announce_port_shut_first = -1;
++  int closed_port_open = 0;
++  string closed_port_first = "";
++
++  always @(negedge clk) begin
++    if (enable_watch) begin
++      if (reloads_in_flight_surely() < 16 && dep_ann_ready !== 1'b1) begin
++        if (announce_port_shut == 0) begin
++          announce_port_shut_first = cycle + 1;
++          fail($sformatf("dep_ann_ready low at edge %0d with %0d reloads in flight, ENABLE being cleared or 0",
++                         cycle + 1, reloads_in_flight_surely()));
++        end
++        announce_port_shut++;
++      end
++      if (cycle + 1 >= ports_closed_from && (prim_ready !== 1'b0 || dep_ready !== 1'b0)) begin
++        if (closed_port_open == 0) begin
++          closed_port_first = $sformatf("edge %0d (prim_ready %b, dep_ready %b)", cycle + 1, prim_ready, dep_ready);
++          fail($sformatf("prim_ready or dep_ready high at %s, once the write that cleared ENABLE had its response",
++                         closed_port_first));
++        end
++        closed_port_open++;
++      end
++    end
++  end
++
++  // One record a cycle, each to be taken in the cycle that offers it. Returns the first
++  // record's edge.
++  task automatic records_each_cycle(logic [127:0] records[$], output longint first_edge);
++    longint offered;
++    first_edge = -1;
++    foreach (records[i]) begin
++      @(negedge clk);
++      prim_valid = 1;
++      prim_data = records[i];
++      offered = cycle + 1;
++      if (prim_ready !== 1'b1)
++        fail($sformatf("record %0d of a back-to-back stream offered at edge %0d not taken", i, offered));
++      while (prim_ready !== 1'b1)
++        @(negedge clk);
++      note_record(records[i], 0, cycle + 1);
++      if (i == 0)
++        first_edge = cycle + 1;
++    end
++    @(negedge clk);
++    prim_valid = 0;
++  endtask
++
++  // One announce a cycle, each to be taken in the cycle that offers it. A refused one is
++  // held, as the handshake requires, until the unit takes it.
++  task automatic announces_each_cycle(logic [12:0] tiles[$], logic [3:0] epoch, logic [2:0] func,
++                                      output longint taken[$]);
++    longint offered;
++    taken.delete();
++    foreach (tiles[i]) begin
++      @(negedge clk);
++      dep_ann_valid = 1;
++      dep_ann_tile = tiles[i];
++      dep_ann_epoch = epoch;
++      dep_ann_func = func;
++      offered = cycle + 1;
++      if (dep_ann_ready !== 1'b1)
++        fail($sformatf("announce of tile (%0d,%0d) offered at edge %0d, ENABLE being cleared or 0, not taken",
++                       tiles[i][6:0], tiles[i][12:7], offered));
++      while (dep_ann_ready !== 1'b1)
++        @(negedge clk);
++      if (cycle + 1 != offered)
++        $display("announce of tile (%0d,%0d) offered at edge %0d taken at edge %0d",
++                 tiles[i][6:0], tiles[i][12:7], offered, cycle + 1);
++      note_announce(tiles[i], epoch, func, cycle + 1);
++      taken.push_back(cycle + 1);
++    end
++    @(negedge clk);
++    dep_ann_valid = 0;
++  endtask
++
++  // A write clears ENABLE while the announces of the tiles are offered one a cycle from its
++  // data phase on. Their beats are offered from the edge at which the beat port must be
++  // closed. ENABLE is set again once every record has left. The closure is judged from the
++  // second edge after the write's response, a cycle after the write can last take effect.
++  task automatic clear_enable_under_announces(string where, logic [12:0] tiles[$], logic [3:0] epoch,
++                                              logic [2:0] func, tile_gen_t gens[$], output longint taken[$]);
++    tile_op_t data;
++    logic [31:0] status;
++    logic [31:0] expected;
++    longint write_start;
++    longint write_end;
++    int late;
++    foreach (gens[i]) begin
++      data.gen = gens[i];
++      data.no_last = 0;
++      data.gap_pct = 0;
++      tile_ops.push_back(data);
++    end
++    announce_port_shut = 0;
++    closed_port_open = 0;
++    ports_closed_from = NEVER_CYCLE;
++    abort_streams = 0;
++    enable_watch = 1;
++    fork
++      begin
++        reg_write(REG_CTRL, ctrl_shadow & ~CTRL_ENABLE);
++        write_end = ahb_results[0].end_cycle;
++        ports_closed_from = write_end + 2;
++        while (in_unit.size() > 0)
++          @(negedge clk);
++        // every announce in flight, READY low
++        reg_read(REG_STATUS, status);
++        expected = 32'h2001 | (32'(current_epoch) << 4) | (32'(tiles.size()) << 8);
++        if ((status & ~32'h4) !== expected)
++          fail($sformatf("%s: STATUS 0x%08h with ENABLE 0 once every record has left, expected 0x%08h (PASS_BUSY aside)",
++                         where, status, expected));
++        enable_watch = 0;
++        reg_write(REG_CTRL, ctrl_shadow | CTRL_ENABLE);
++      end
++      begin
++        wait (ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_CTRL);
++        write_start = cycle;
++        idle_cycles(CLEAR_ANNOUNCE_DELAY);
++        announces_each_cycle(tiles, epoch, func, taken);
++      end
++      begin
++        while (cycle + 1 < ports_closed_from)
++          @(negedge clk);
++        drive_beats();
++      end
++    join
++    if (announce_port_shut > 0)
++      $display("%s: dep_ann_ready low at %0d edges with fewer than 16 reloads in flight, first at edge %0d",
++               where, announce_port_shut, announce_port_shut_first);
++    if (closed_port_open > 0)
++      $display("%s: prim_ready or dep_ready high at %0d edges once ENABLE was cleared, first at %s",
++               where, closed_port_open, closed_port_first);
++    late = 0;
++    foreach (taken[i])
++      if (taken[i] >= ports_closed_from)
++        late++;
++    $display("%s: CTRL write from edge %0d, response at %0d; announces taken at edges %0d to %0d, %0d with the ports closed",
++             where, write_start, write_end, taken[0], taken[taken.size() - 1], late);
++    if (late < 2)
++      fail($sformatf("%s: only %0d announces came with the ports closed", where, late));
++  endtask
++
++  function automatic logic [23:0] depth_above(tile_gen_t gen);
++    logic [63:0] summary;
++    longint highest;
++    summary = tile_summary(gen);
++    highest = 0;
++    for (int q = 0; q < 4; q++)
++      if (longint'(summary[12*q +: 12]) > highest)
++        highest = longint'(summary[12*q +: 12]);
++    return 24'((highest << 12) + (1 << 16));
++  endfunction
++
++  function automatic logic [23:0] depth_below(tile_gen_t gen);
++    logic [63:0] summary;
++    summary = tile_summary(gen);
++    return 24'((longint'(summary[63:48]) << 8) - (1 << 16));
++  endfunction
++
++  function automatic void clear_case_tiles(output logic [12:0] tiles[$]);
++    tiles.delete();
++    for (int i = 0; i < CLEAR_TILES; i++)
++      tiles.push_back(own_tile(20 + i / 2, 30 + i % 2));
++  endfunction
++
++  // Reloads of epoch e + 1 announced while ENABLE is cleared after EPOCHs e to e + 16, and
++  // delivered only after EPOCH e + 15 (e - 1) has taken effect, must all be discarded.
++  task automatic stale_under_clear();
++    logic [12:0] tiles[$];
++    tile_gen_t gens[$];
++    logic [127:0] records[$];
++    longint taken[$];
++    longint first_edge;
++    logic [3:0] epoch;
++    string where;
++    where = "stale reloads announced as ENABLE is cleared";
++    clear_case_tiles(tiles);
++    foreach (tiles[i])
++      gens.push_back(flat_gen(24'h200000 + 24'h010000 * i, 600 + i));
++    epoch = current_epoch + 4'd1;
++    for (int i = 0; i < CLEAR_EPOCHS; i++)
++      records.push_back(make_epoch(epoch + 4'(i), 123'(rng.next64())));
++    clear_counters();
++    records_each_cycle(records, first_edge);
++    while (epoch_events[0].left < 0)
++      @(negedge clk);
++
++    clear_enable_under_announces(where, tiles, epoch + 4'd1, LESS, gens, taken);
++    // EPOCH e + 15 takes effect 15 passes after EPOCH e at the earliest.
++    if (taken[taken.size() - 1] + STALE_MARGIN >= first_edge + 15 * PASS_MIN_CYCLES)
++      fail($sformatf("%s: last announce at edge %0d may come after EPOCH %0d", where, taken[taken.size() - 1], epoch + 4'd15));
++    drain();
++    reg_expect(REG_RELOADS, 0, 32'hFFFFFFFF, {"RELOADS after ", where});
++    reg_expect(REG_ERROR, {28'd0, ERR_STALE}, 32'hFFFFFFFF, {"ERROR after ", where});
++    reloads_written -= tiles.size();
++    expected_errors |= ERR_STALE;
++
++    // No tile was written, so each survives in epoch e + 1.
++    push_record(make_epoch(epoch + 4'd1, '0));
++    foreach (tiles[i])
++      push_record(less_box(tiles[i], 1, 1, depth_above(gens[i])));
++    keep_outputs = 1;
++    kept_outputs.delete();
++    run_streams();
++    drain();
++    keep_outputs = 0;
++    foreach (tiles[i])
++      if (i + 1 >= kept_outputs.size() || kept_outputs[i + 1][191:128] !== 64'd1)
++        fail($sformatf("%s: record on tile (%0d,%0d) in epoch %0d left with mask %016h, although the tile's reload was discarded",
++                       where, tiles[i][6:0], tiles[i][12:7], epoch + 4'd1, i + 1 < kept_outputs.size() ? kept_outputs[i + 1][191:128] : 64'hX));
++    check_counters({"after ", where});
++  endtask
++
++  // Records behind an EPOCH that waits for the pass before it are tested at least 258 cycles
++  // after the first EPOCH. Announces of their tiles taken as ENABLE is cleared come before
++  // those tests, so every record must survive untested.
++  task automatic race_under_clear();
++    logic [12:0] tiles[$];
++    tile_gen_t old_gens[$];
++    tile_gen_t gens[$];
++    logic [127:0] records[$];
++    logic [63:0] mask;
++    longint taken[$];
++    longint first_edge;
++    logic [3:0] epoch;
++    string where;
++    where = "announces taken as ENABLE is cleared, ahead of the tests";
++    clear_case_tiles(tiles);
++    epoch = current_epoch;
++    foreach (tiles[i]) begin
++      old_gens.push_back(flat_gen(24'h300000 + 24'h010000 * i, 700 + i));
++      gens.push_back(flat_gen(24'h900000 + 24'h010000 * i, 800 + i));
++      push_reload(tiles[i], epoch, old_gens[i]);
++    end
++    run_streams();
++    drain();
++    wait_pass_idle();
++    reg_write(REG_ERROR, 32'hF);
++    expected_errors = 0;
++    clear_counters();
++
++    records.push_back(make_epoch(epoch, 123'(rng.next64())));
++    records.push_back(make_epoch(epoch, 123'(rng.next64())));
++    for (int k = 0; k < 2; k++)
++      foreach (tiles[i])
++        records.push_back(less_box(tiles[i], 1, 1, depth_above(old_gens[i])));
++    keep_outputs = 1;
++    kept_outputs.delete();
++    records_each_cycle(records, first_edge);
++    clear_enable_under_announces(where, tiles, epoch, GREATER, gens, taken);
++    keep_outputs = 0;
++    if (taken[taken.size() - 1] + STALE_MARGIN >= first_edge + PASS_MIN_CYCLES)
++      fail($sformatf("%s: last announce at edge %0d may come after the first tests", where, taken[taken.size() - 1]));
++    for (int k = 2; k < records.size(); k++) begin
++      if (k >= kept_outputs.size())
++        fail($sformatf("%s: record %0d never left", where, k));
++      else if (kept_outputs[k][191:128] !== 64'd1)
++        fail($sformatf("%s: record %0d on tile (%0d,%0d) left with mask %016h, its tile's announce at edge %0d came before its test",
++                       where, k, records[k][121:115], records[k][114:109], kept_outputs[k][191:128], taken[(k - 2) % CLEAR_TILES]));
++    end
++    drain();
++    reg_expect(REG_RELOADS, tiles.size(), 32'hFFFFFFFF, {"RELOADS after ", where});
++    reg_expect(REG_ERROR, 0, 32'hFFFFFFFF, {"ERROR after ", where});
++
++    // The reloads are written as announced: GREATER in epoch c.
++    foreach (tiles[i]) begin
++      probe_mask(make_primitive(0, GREATER, 0, tiles[i][6:0], tiles[i][12:7], tiles[i][6:0], tiles[i][12:7],
++                                32'(longint'(depth_below(gens[i])) * 16), 24'd0, 24'd0, 16'(i)), mask);
++      if (mask !== 64'd0)
++        fail($sformatf("%s: tile (%0d,%0d) not culled by its GREATER reload (mask %016h)",
++                       where, tiles[i][6:0], tiles[i][12:7], mask));
++    end
++    check_counters({"after ", where});
++  endtask
++
++  task automatic run_enable_ports();
++    start_unit(0);
++    collect_outputs = 1;
++    output_stall_pct = 0;
++    stale_under_clear();
++    race_under_clear();
 +  endtask
