@@ -324,6 +324,12 @@ if {$clock_trunk_split && $changed > 0} {
 # VSS rail instead (3.98% on VSS). Each clock buffer therefore moves to the nearest point midway
 # between a VDD and a VSS strap, 2 um from each, that lies in its own row piece clear of the
 # piece's ends, and legalization follows.
+# Two buffers at one point, or at the points on either side of it, share the stretch of rail
+# between two stacks of a net: two queue leaf buffers 1.2 um apart on one rail read 3.16% on
+# VDD, 8 mV above the stack beside them. A point is therefore taken only while no buffer stands
+# on either rail of the row at it or at its neighbours. A row two, four or six rows away has rails of
+# its own, so the nearest free point within one strap pitch is taken there too, and a buffer
+# with none stays at the nearest point in its row.
 set straps {}
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
@@ -357,7 +363,10 @@ proc row_piece {y x} {
 set row_step [[lindex [$block getRows] 0] getSite]
 set row_step [$row_step getHeight]
 set end_clearance [ord::microns_to_dbu 0.5]
+set buffer_reach [ord::microns_to_dbu $m7_strap_pitch]
 set moved 0
+set shared 0
+set taken {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -379,18 +388,57 @@ foreach inst [$block getInsts] {
       set piece $inner
     }
   }
-  set low [expr {[$piece xMin] + $width / 2 + $end_clearance}]
-  set high [expr {[$piece xMax] - $width / 2 - $end_clearance}]
+  # Candidates in this row, then two, four and six rows away, whose rails are not shared.
   set best ""
-  foreach column $columns {
-    if {$column >= $low && $column <= $high && ($best eq "" || abs($column - $centre) < abs($best - $centre))} {
-      set best $column
+  set best_free ""
+  foreach offset {0 -2 2 -4 4 -6 6} {
+    set row_y [expr {$y + $offset * $row_step}]
+    set row [row_piece $row_y $centre]
+    if {$row eq "" || ($offset != 0 && ([row_piece [expr {$row_y - $row_step}] $centre] eq ""
+        || [row_piece [expr {$row_y + $row_step}] $centre] eq ""))} {
+      continue
+    }
+    set low [expr {[$row xMin] + $width / 2 + $end_clearance}]
+    set high [expr {[$row xMax] - $width / 2 - $end_clearance}]
+    set rails [list $row_y [expr {$row_y + $row_step}]]
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      set column [lindex $columns $index]
+      if {$column < $low || $column > $high} {
+        continue
+      }
+      set distance [expr {abs($column - $centre) + abs($row_y - $y)}]
+      if {$offset == 0 && ($best eq "" || $distance < [lindex $best 3])} {
+        set best [list $column $index $row_y $distance]
+      }
+      if {$distance > $buffer_reach} {
+        continue
+      }
+      set free 1
+      foreach rail $rails {
+        foreach neighbour [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+          if {[dict exists $taken $rail,$neighbour]} {
+            set free 0
+          }
+        }
+      }
+      if {$free && ($best_free eq "" || $distance < [lindex $best_free 3])} {
+        set best_free [list $column $index $row_y $distance]
+      }
     }
   }
+  if {$best_free ne ""} {
+    set best $best_free
+  } elseif {$best ne ""} {
+    incr shared
+  }
   if {$best ne ""} {
-    $inst setLocation [expr {$best - $width / 2}] $y
+    lassign $best column index row_y
+    $inst setLocation [expr {$column - $width / 2}] $row_y
+    dict set taken $row_y,$index 1
+    dict set taken [expr {$row_y + $row_step}],$index 1
     incr moved
   }
 }
 detailed_placement
-puts "clock buffers moved between a VDD and a VSS strap: $moved of [llength $columns] columns' reach"
+puts "clock buffers moved between a VDD and a VSS strap: $moved of [llength $columns] columns' reach,\
+  $shared sharing a stretch of rail"
