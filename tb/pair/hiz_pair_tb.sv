@@ -228,6 +228,8 @@ module hiz_pair_tb;
       "enable": begin
         run_enable();
         run_held_announces();
+        run_stale_while_closed();
+        run_tests_while_closed();
       end
       "directed": begin
         run_directed();

@@ -64,6 +64,23 @@
     return core_in_reset || port_state(unit) == 0;
   endfunction
 
+  // The announce port opens at the first ENABLE of both units after a core reset and stays
+  // open while ENABLE is cleared, so it is surely closed only until then.
+  function automatic bit announce_surely_closed();
+    if (core_in_reset)
+      return 1;
+    for (int unit = 0; unit < 2; unit++) begin
+      bit maybe_enabled;
+      maybe_enabled = ctrl_unknown[unit];
+      for (int i = 0; i < ctrl_changes[unit].size(); i++)
+        if (ctrl_changes[unit][i].value[0])
+          maybe_enabled = 1;
+      if (!maybe_enabled)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // ==========================================================================
   // AHB MASTER
   // ==========================================================================

@@ -437,68 +437,93 @@
   endtask
 
   // ==========================================================================
-  // ANNOUNCES HELD WHILE A UNIT IS CLOSED
+  // ANNOUNCES WHILE ENABLE IS CLEARED
   // ==========================================================================
 
-  // One unit's tiles are announced in every cycle while its ENABLE is cleared, and the
-  // announces that the pair takes in the last cycles before its ready falls wait in the pair.
-  // Once ENABLE is set again, each must reach the unit exactly once, which STATUS.RELOADS
-  // shows while the beats are held, and take its own beats in order. The held reloads are
-  // shallower than the tiles' earlier state, so the masks show which tile got which beats.
-  task automatic held_announces(int unit);
-    logic [31:0] ctrl_on;
-    logic [31:0] status;
-    logic [12:0] tiles[$];
-    logic [12:0] taken[$];
-    tile_op_t data;
-    longint start;
-    int close_delay;
-    int closed_cycles;
-    int next;
-    int held;
-    ctrl_on = CTRL_ENABLE | (unit == ODD ? CTRL_PARITY : 32'h0);
-    for (int i = 0; i < 12; i++)
-      tiles.push_back({6'(30 + unit), 7'(2 * i + unit)});
-    foreach (tiles[i])
-      push_reload(tiles[i], current_epoch, flat_gen(24'hD00000), LESS);
-    settle_streams();
+  logic [12:0] closing_tiles[$];        // announces taken while ENABLE was cleared, in order
+  longint closing_edges[$];
 
-    // the edge at which the port closes, counted from the start of the write
+  // The edge at which the record port closes, counted from the start of a write that clears
+  // ENABLE of the unit with nothing offered. ENABLE is set again afterwards.
+  task automatic record_port_close(int unit, output int close_delay);
+    logic [31:0] ctrl_on;
+    longint start;
+    ctrl_on = {27'd0, ctrl_shadow[unit]};
     close_delay = 0;
     fork
       reg_write(window(unit) + REG_CTRL, ctrl_on & ~CTRL_ENABLE);
       begin
         wait (ctrl_write_open[unit]);
         start = cycle;
-        while (dep_ann_ready === 1'b1 && cycle - start < 200)
+        while (prim_ready === 1'b1 && cycle - start < 200)
           @(negedge clk);
         close_delay = cycle - start;
       end
     join
     reg_write(window(unit) + REG_CTRL, ctrl_on);
     idle_cycles(8);
+  endtask
 
-    // Offers start a few cycles before the port closes, so that the pair takes one in each
-    // of its last cycles while the unit holds few reloads.
+  // ENABLE of the unit is cleared while the tiles are announced once a cycle, from five cycles
+  // before its record port closed on an earlier such write. The announce port stays open, so
+  // every announce must be taken. A unit's ready takes ENABLE a cycle late and the pair's
+  // readies follow the units' a cycle late, so an announce that the pair takes from two edges
+  // before its record port closes on reaches the unit after the unit has closed its other
+  // ports. At least two must be taken there, or the write missed the offers.
+  task automatic announce_while_closing(int unit, logic [12:0] tiles[$], logic [3:0] epoch, logic [2:0] func,
+                                        int close_delay);
+    longint data_phase_edge;
+    longint closed_edge;
+    int next;
+    int closed_cycles;
+    int late;
+    int after_data_phase;
+    closing_tiles.delete();
+    closing_edges.delete();
+    data_phase_edge = NEVER;
+    closed_edge = NEVER;
     next = 0;
     closed_cycles = 0;
+    if (prim_ready !== 1'b1)
+      fail($sformatf("record port not open before ENABLE of %s was cleared", unit_name(unit)));
     fork
-      reg_write(window(unit) + REG_CTRL, ctrl_on & ~CTRL_ENABLE);
+      reg_write(window(unit) + REG_CTRL, {27'd0, ctrl_shadow[unit]} & ~CTRL_ENABLE);
+
+      // the data phase starts at the hclk edge after the address phase
       begin
         wait (ctrl_write_open[unit]);
+        @(posedge hclk);
+        data_phase_edge = cycle;
+      end
+
+      begin
+        longint start;
+        wait (ctrl_write_open[unit]);
         start = cycle;
-        while (cycle - start < close_delay - 5)
+        while (prim_ready === 1'b1 && cycle - start < 200)
           @(negedge clk);
-        dep_ann_epoch = current_epoch;
-        dep_ann_func = LESS;
-        forever begin
-          if (next == tiles.size() || closed_cycles == 12)
-            break;
+        if (prim_ready === 1'b1)
+          fail($sformatf("record port still open 200 cycles after ENABLE of %s was cleared", unit_name(unit)));
+        else
+          closed_edge = cycle + 1;
+      end
+
+      begin
+        longint start;
+        wait (ctrl_write_open[unit]);
+        start = cycle;
+        do
+          @(negedge clk);
+        while (cycle - start < close_delay - 5);
+        dep_ann_epoch = epoch;
+        dep_ann_func = func;
+        while (next < tiles.size() && closed_cycles < 12) begin
           dep_ann_valid = 1;
           dep_ann_tile = tiles[next];
           if (dep_ann_ready === 1'b1) begin
-            note_announce(tiles[next], current_epoch, LESS, cycle + 1);
-            taken.push_back(tiles[next]);
+            note_announce(tiles[next], epoch, func, cycle + 1);
+            closing_tiles.push_back(tiles[next]);
+            closing_edges.push_back(cycle + 1);
             next++;
           end else if (port_state(unit) == 0) begin
             closed_cycles++;
@@ -509,40 +534,82 @@
       end
     join
 
-    // the pair holds what the unit does not count
-    idle_cycles(100);
-    reg_read(window(unit) + REG_STATUS, status);
-    held = pending_for(unit) - int'(status[12:8]);
-    $display("%s closed %0d cycles after the write started: %0d announces taken, %0d held by the pair",
-             unit_name(unit), close_delay, taken.size(), held);
-    if (held < 0 || held > ANNOUNCE_STAGE)
-      fail($sformatf("%s counts %0d reloads with %0d announced to it while it was closed",
-                     unit_name(unit), status[12:8], pending_for(unit)));
-    if (next == tiles.size())
-      fail($sformatf("the port took all %0d announces offered while ENABLE of %s was cleared",
-                     tiles.size(), unit_name(unit)));
+    late = 0;
+    after_data_phase = 0;
+    foreach (closing_edges[i]) begin
+      if (closing_edges[i] > data_phase_edge)
+        after_data_phase++;
+      if (closing_edges[i] >= closed_edge - 2)
+        late++;
+    end
+    $display("%s: record port closed at edge %0d; announces taken at edges %0d to %0d, %0d after the write's data phase began, %0d from two edges before the close",
+             unit_name(unit), closed_edge, closing_edges.size() > 0 ? closing_edges[0] : -1,
+             closing_edges.size() > 0 ? closing_edges[$] : -1, after_data_phase, late);
+    if (closing_tiles.size() != tiles.size())
+      fail($sformatf("the pair took %0d of %0d announces offered while ENABLE of %s was cleared",
+                     closing_tiles.size(), tiles.size(), unit_name(unit)));
+    if (late < 2)
+      fail($sformatf("%0d announces taken from two edges before the record port of %s closed, at least 2 needed",
+                     late, unit_name(unit)));
+  endtask
 
-    // every held announce reaches the unit, and no other
-    reg_write(window(unit) + REG_CTRL, ctrl_on);
-    depth_held = 1;
-    drain(2000);
-    depth_held = 0;
-
-    foreach (taken[i]) begin
-      data.gen = flat_gen(24'(24'h200000 + 24'h080000 * i));
+  task automatic beats_for_tiles(logic [12:0] tiles[$], logic [23:0] depth);
+    tile_op_t data;
+    foreach (tiles[i]) begin
+      data.gen = flat_gen(24'(depth + 24'h080000 * i));
       data.no_last = 0;
       data.gap_pct = 0;
       data.with_announce = 0;
       tile_ops.push_back(data);
-      last_gen[taken[i]] = data.gen;
+      last_gen[tiles[i]] = data.gen;
+      has_gen[tiles[i]] = 1;
     end
     drive_beats();
     drain();
+  endtask
 
-    foreach (taken[i])
-      push_record(plane_above(taken[i], tile_summary(last_gen[taken[i]]), 16'(i)));
+  task automatic wait_records_out(int limit, string where);
+    longint start;
+    start = cycle;
+    while (in_pair.size() > 0 && cycle - start < limit)
+      @(negedge clk);
+    if (in_pair.size() > 0)
+      fail($sformatf("%0d records still in the pair after %0d cycles %s", in_pair.size(), limit, where));
+  endtask
+
+  // One unit's tiles are announced in every cycle while its ENABLE is cleared. The unit takes
+  // each at once, so STATUS.RELOADS counts every one while the beats are held, and once ENABLE
+  // is set again each reload takes its own beats in order. The reloads are shallower than the
+  // tiles' earlier state, so the masks show which tile got which beats.
+  task automatic held_announces(int unit);
+    logic [31:0] ctrl_on;
+    logic [31:0] status;
+    logic [12:0] tiles[$];
+    int close_delay;
+    ctrl_on = CTRL_ENABLE | (unit == ODD ? CTRL_PARITY : 32'h0);
+    for (int i = 0; i < 12; i++)
+      tiles.push_back({6'(30 + unit), 7'(2 * i + unit)});
+    foreach (tiles[i])
+      push_reload(tiles[i], current_epoch, flat_gen(24'hD00000), LESS);
     settle_streams();
-    check_counters($sformatf("after announces held while %s was closed", unit_name(unit)));
+
+    record_port_close(unit, close_delay);
+    announce_while_closing(unit, tiles, current_epoch, LESS, close_delay);
+    reg_read(window(unit) + REG_STATUS, status);
+    if (status[12:8] != pending_for(unit))
+      fail($sformatf("%s counts %0d reloads with %0d announced to it while its ENABLE was cleared",
+                     unit_name(unit), status[12:8], pending_for(unit)));
+
+    reg_write(window(unit) + REG_CTRL, ctrl_on);
+    depth_held = 1;
+    drain(2000);
+    depth_held = 0;
+    beats_for_tiles(closing_tiles, 24'h200000);
+
+    foreach (closing_tiles[i])
+      push_record(plane_above(closing_tiles[i], tile_summary(last_gen[closing_tiles[i]]), 16'(i)));
+    settle_streams();
+    check_counters($sformatf("after announces taken while ENABLE of %s was cleared", unit_name(unit)));
   endtask
 
   task automatic run_held_announces();
@@ -550,6 +617,98 @@
     collect_outputs = 1;
     held_announces(EVEN);
     held_announces(ODD);
+  endtask
+
+  // EPOCH e to e + 16 are accepted one a cycle, so EPOCH e - 1 takes effect in u_even at least
+  // 15 passes later. Once EPOCH e has left, ENABLE of u_even is cleared while reloads of epoch
+  // e + 1 are announced, and their beats follow once every EPOCH has left. Each of them saw its
+  // epoch as the current epoch plus 2, so every one is discarded, and one-tile LESS records on
+  // the tiles, planes above the beats' depth, survive after EPOCH e + 1.
+  task automatic run_stale_while_closed();
+    logic [3:0] epoch;
+    logic [12:0] tiles[$];
+    longint start;
+    int close_delay;
+    int first;
+    int base;
+    start_pair();
+    collect_outputs = 1;
+    port_announce = 1;
+    epoch = 4'd9;
+    send_epoch(epoch - 4'd1);
+    wait_pass_idle();
+    record_port_close(EVEN, close_delay);
+    for (int i = 0; i < 12; i++)
+      tiles.push_back({6'd18, 7'(40 + 2 * i)});
+
+    for (int k = 0; k <= 16; k++)
+      push_record(make_epoch(epoch + 4'(k), 123'({rng.next64(), rng.next64()})));
+    base = epochs_left;
+    drive_records();
+    start = cycle;
+    while (epochs_left == base && cycle - start < 200)
+      @(negedge clk);
+    if (epochs_left == base)
+      fail($sformatf("EPOCH %0d has not left 200 cycles after the last EPOCH was accepted", epoch));
+
+    first = reloads.size();
+    announce_while_closing(EVEN, tiles, epoch + 4'd1, LESS, close_delay);
+    wait_records_out(20000, "behind seventeen EPOCHs");
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    beats_for_tiles(closing_tiles, 24'h200000);
+    for (int i = first; i < reloads.size(); i++)
+      if (reloads[i].stale != 1)
+        fail($sformatf("reload of tile (%0d,%0d) with epoch %0d judged %0d, not surely stale",
+                       reloads[i].tile[6:0], reloads[i].tile[12:7], reloads[i].epoch, reloads[i].stale));
+
+    send_epoch(epoch + 4'd1);
+    foreach (closing_tiles[i])
+      push_record(plane_above(closing_tiles[i], tile_summary(last_gen[closing_tiles[i]]), 16'(i)));
+    settle_streams();
+    check_counters("after reloads announced behind seventeen EPOCHs while ENABLE of u_even was cleared");
+  endtask
+
+  // EPOCH c twice and then two one-tile LESS records on each of twelve u_even tiles whose LESS
+  // summaries cull them. The second EPOCH waits for the first one's pass, so the records are
+  // tested at least one pass after the first EPOCH. Meanwhile ENABLE of u_even is cleared while
+  // GREATER reloads of the tiles are announced without beats. Every record on a tile whose
+  // announce the pair took before the record's earliest test must survive untested.
+  task automatic run_tests_while_closed();
+    logic [3:0] epoch;
+    logic [12:0] tiles[$];
+    longint earliest_test;
+    int close_delay;
+    start_pair();
+    collect_outputs = 1;
+    port_announce = 1;
+    epoch = current_epoch;
+    for (int i = 0; i < 12; i++) begin
+      tiles.push_back({6'd20, 7'(40 + 2 * i)});
+      push_reload(tiles[i], epoch, flat_gen(24'(24'h300000 + 24'h040000 * i)), LESS);
+    end
+    settle_streams();
+    record_port_close(EVEN, close_delay);
+
+    push_record(make_epoch(epoch, 123'({rng.next64(), rng.next64()})));
+    push_record(make_epoch(epoch, 123'({rng.next64(), rng.next64()})));
+    for (int round = 0; round < 2; round++)
+      foreach (tiles[i])
+        push_record(plane_above(tiles[i], tile_summary(last_gen[tiles[i]]), 16'(12 * round + i)));
+    drive_records();
+    earliest_test = NEVER;
+    foreach (in_pair[i])
+      if (!in_pair[i].data[KIND] && in_pair[i].test_from < earliest_test)
+        earliest_test = in_pair[i].test_from;
+
+    announce_while_closing(EVEN, tiles, epoch, GREATER, close_delay);
+    foreach (closing_edges[i])
+      if (closing_edges[i] >= earliest_test)
+        fail($sformatf("announce of tile (%0d,%0d) taken at edge %0d, not before the records' earliest test at %0d",
+                       closing_tiles[i][6:0], closing_tiles[i][12:7], closing_edges[i], earliest_test));
+    wait_records_out(4000, "behind two EPOCHs");
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    beats_for_tiles(closing_tiles, 24'h200000);
+    check_counters("after tests behind announces taken while ENABLE of u_even was cleared");
   endtask
 
   // ==========================================================================

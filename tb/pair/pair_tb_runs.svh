@@ -736,10 +736,20 @@
   // ==========================================================================
 
   // The inputs are offered for a while, and nothing may be taken: the ready rules fail
-  // on any handshake, and the offers must still be pending at the end.
-  task automatic offer_while_closed(string where, int cycles);
+  // on any handshake, and the offers must still be pending at the end. Once both units have
+  // been enabled the announce port is open, and the announce, of a tile of u_even, must then
+  // be taken once while its beats wait for u_even.
+  task automatic offer_while_closed(string where, int cycles, bit announce_open = 0);
     logic [12:0] tile;
-    tile = {6'd2, 7'(rng.range(0, 15))};
+    tile_op_t data;
+    bit announced;
+    tile = {6'd2, 7'(2 * rng.range(0, 7))};
+    data.gen = random_gen();
+    data.no_last = 0;
+    data.gap_pct = 0;
+    data.with_announce = 0;
+    announced = 0;
+    @(negedge clk);
     prim_valid = 1;
     prim_data = global_box(4, 2, 4, 2, LESS);
     dep_ann_valid = 1;
@@ -747,15 +757,26 @@
     dep_ann_epoch = 0;
     dep_ann_func = LESS;
     dep_valid = 1;
-    dep_data = tile_beat(random_gen(), 0);
+    dep_data = tile_beat(data.gen, 0);
     dep_last = 0;
     for (int i = 0; i < cycles; i++) begin
-      @(negedge clk);
-      if (prim_ready === 1'b1 || dep_ann_ready === 1'b1 || dep_ready === 1'b1) begin
+      if (prim_ready === 1'b1 || dep_ready === 1'b1 || (!announce_open && dep_ann_ready === 1'b1)) begin
         fail($sformatf("a transfer was taken %s", where));
         break;
       end
+      if (dep_ann_valid && dep_ann_ready === 1'b1) begin
+        note_announce(tile, 0, LESS, cycle + 1);
+        tile_ops.push_back(data);
+        last_gen[tile] = data.gen;
+        has_gen[tile] = 1;
+        announced = 1;
+      end
+      @(negedge clk);
+      if (announced)
+        dep_ann_valid = 0;
     end
+    if (announce_open && !announced)
+      fail($sformatf("the announce was not taken %s", where));
     prim_valid = 0;
     dep_ann_valid = 0;
     dep_valid = 0;
@@ -786,13 +807,14 @@
     start_pair(0);
     collect_outputs = 1;
 
-    // closed until both units are enabled, whichever comes first
+    // Closed until both units are enabled, whichever comes first. The announce port then
+    // stays open, and the announce's beats follow once u_even is enabled again.
     offer_while_closed("with neither unit enabled", 60);
     reg_write(REG_CTRL, CTRL_ENABLE);
     offer_while_closed("with only u_even enabled", 60);
     reg_write(REG_CTRL, 32'h0);
     reg_write(ODD_WINDOW + REG_CTRL, CTRL_ENABLE | CTRL_PARITY);
-    offer_while_closed("with only u_odd enabled", 60);
+    offer_while_closed("with only u_odd enabled", 60, 1);
     reg_write(REG_CTRL, CTRL_ENABLE);
     traffic_both(60, 6, 20);
     check_counters("after the first enable");

@@ -11,7 +11,10 @@
   localparam int TEST_BEFORE_LEAVING = 9;
   localparam int WRITE_AFTER_LAST_BEAT = 18;
   localparam int STALE_MARGIN = 2;
-  localparam int ANNOUNCE_STAGE = 3;    // announces the pair may hold beside a unit's 16
+
+  // An EPOCH waits in the unit until the pass of the one before has ended, and a pass takes at
+  // least this long, so EPOCHs accepted back to back take effect this far apart.
+  localparam int PASS_MIN_CYCLES = 258;
 
   typedef struct {
     logic [12:0] tile;
@@ -30,6 +33,7 @@
   typedef struct {
     logic [127:0] data;
     longint accepted;
+    longint test_from;        // earliest edge of its tests, behind the EPOCHs ahead of it
     longint first_valid;
     longint left;
     logic [3:0] epoch;
@@ -41,6 +45,7 @@
   typedef struct {
     logic [3:0] value;
     longint accepted;
+    longint effect_from;      // no later than the edge at which it takes effect
     longint left;
   } epoch_event_t;
 
@@ -59,6 +64,7 @@
   logic [3:0] errors_either [2] = '{4'd0, 4'd0};
   longint records_out [2] = '{0, 0};
   longint culls_seen [2] = '{0, 0};
+  longint culls_hidden [2] = '{0, 0};   // culls that the other unit's survival may hide
   longint tests_min [2] = '{0, 0};
   longint tests_max [2] = '{0, 0};
   longint reloads_min [2] = '{0, 0};
@@ -110,6 +116,7 @@
   function automatic void counters_cleared(int unit);
     records_out[unit] = 0;
     culls_seen[unit] = 0;
+    culls_hidden[unit] = 0;
     tests_min[unit] = 0;
     tests_max[unit] = 0;
     reloads_min[unit] = 0;
@@ -124,7 +131,10 @@
         tests_min[unit] = 0;
         tests_max[unit] = 0;
       end
-      REG_CULLS: culls_seen[unit] = 0;
+      REG_CULLS: begin
+        culls_seen[unit] = 0;
+        culls_hidden[unit] = 0;
+      end
       REG_RELOADS: begin
         reloads_min[unit] = 0;
         reloads_max[unit] = 0;
@@ -156,7 +166,7 @@
     int unit;
     unit = tile[0];
     for (int u = 0; u < 2; u++)
-      if (pending_for(u) > UNIT_IN_FLIGHT + ANNOUNCE_STAGE - 1)
+      if (pending_for(u) > UNIT_IN_FLIGHT - 1)
         fail($sformatf("announce taken while %s has %0d reloads waiting at the pair",
                        u == EVEN ? "u_even" : "u_odd", pending_for(u)));
     r.tile = tile;
@@ -223,18 +233,25 @@
   function automatic void note_record(logic [127:0] data, bit probe, longint at);
     record_t r;
     logic [1:0] flags;
+    longint effect_from;
     r.data = data;
     r.accepted = at;
+    r.test_from = at + TEST_AFTER_ACCEPTANCE;
     r.first_valid = -1;
     r.left = -1;
     r.probe = probe;
     records_accepted++;
     if (data[KIND]) begin
+      effect_from = at;
+      if (epoch_events.size() > 0 && epoch_events[$].effect_from + PASS_MIN_CYCLES > effect_from)
+        effect_from = epoch_events[$].effect_from + PASS_MIN_CYCLES;
       current_epoch = data[3:0];
       flag_rise = 0;
       flag_fall = 0;
-      epoch_events.push_back('{value: data[3:0], accepted: at, left: -1});
+      epoch_events.push_back('{value: data[3:0], accepted: at, effect_from: effect_from, left: -1});
       stall_source_seen = '{1, 1};
+    end else if (epoch_events.size() > 0 && epoch_events[$].effect_from > r.test_from) begin
+      r.test_from = epoch_events[$].effect_from;
     end
     r.epoch = current_epoch;
     r.rise = flag_rise;
@@ -256,7 +273,7 @@
   // Stale verdict of a reload: 0 written, 1 discarded, 2 either. It is discarded when its
   // epoch has been the current epoch plus 2 at any time from its announce at the unit, or at
   // the pair's port with port_announce, until its state write. An EPOCH takes effect in the
-  // units between its acceptance and its departure at the pair, and the epoch before the
+  // units between its earliest edge and its departure at the pair, and the epoch before the
   // first is 0.
   function automatic int reload_stale(int index);
     reload_t r;
@@ -288,7 +305,7 @@
       end_early = NEVER;
       end_late = NEVER;
       if (i + 1 < epoch_events.size()) begin
-        end_early = epoch_events[i + 1].accepted;
+        end_early = epoch_events[i + 1].effect_from;
         if (epoch_events[i + 1].left >= 0)
           end_late = epoch_events[i + 1].left;
       end
@@ -355,9 +372,11 @@
   // may survive, and whether its test surely, or possibly, happened. A test must survive
   // once the unit surely holds an announce of the tile, or with port_announce once the pair
   // has taken it before the test's earliest edge, until the reload can have been written.
+  // Such a tile is not sent to a lane.
   function automatic void owner_outcome(record_t rec, int dx, int dy, logic [12:0] tile,
                                         output bit may_cull, output bit may_survive,
-                                        output bit invisible, output bit in_flight);
+                                        output bit invisible, output bit in_flight,
+                                        output bit untested);
     int base;
     int candidates[$];
     bit must_survive;
@@ -386,7 +405,7 @@
         in_flight = 1;
         if (stale != 1)
           candidates.push_back(index);
-        if ((port_announce ? r.announced < rec.accepted + TEST_AFTER_ACCEPTANCE : r.in_unit_by < rec.accepted) &&
+        if ((port_announce ? r.announced < rec.test_from : r.in_unit_by < rec.accepted) &&
             (r.last_beat < 0 || r.last_beat >= rec.left - TEST_BEFORE_LEAVING))
           must_survive = 1;
       end
@@ -410,6 +429,7 @@
       may_cull = 0;
       may_survive = 1;
     end
+    untested = must_survive;
   endfunction
 
   // Own tiles of both units in the box of a record whose every tile is tested.
@@ -507,6 +527,7 @@
           bit may_survive;
           bit unit_invisible;
           bit in_flight;
+          bit untested;
           if (parity_of(unit) != gx[0])
             continue;
           forced_surely = data[NO_CULL] || direction(data[125:123]) == 0 || !cull_clear[unit] || !pass_clear[unit];
@@ -517,8 +538,9 @@
             may_survive = 1;
             unit_invisible = 0;
             in_flight = 0;
+            untested = 0;
           end else begin
-            owner_outcome(rec, dx, dy, tile, may_cull, may_survive, unit_invisible, in_flight);
+            owner_outcome(rec, dx, dy, tile, may_cull, may_survive, unit_invisible, in_flight, untested);
           end
           if (forced_maybe)
             may_survive = 1;
@@ -531,16 +553,18 @@
           if (!unit_invisible)
             invisible = 0;
           if (counting(unit)) begin
-            if (!forced_maybe && !in_flight) begin
+            if (!untested && !forced_maybe && !in_flight) begin
               tests_min[unit]++;
               tests_max[unit]++;
-            end else if (!forced_surely) begin
+            end else if (!untested && !forced_surely) begin
               tests_max[unit]++;
               if (bit_value === 1'b0)
                 tests_min[unit]++;
             end
             if (bit_value === 1'b0)
               culls_seen[unit]++;
+            else if (may_cull && parity_of(1 - unit) == gx[0])
+              culls_hidden[unit]++;
           end
         end
         total_tiles++;
@@ -600,7 +624,10 @@
       reg_expect(base + REG_ERROR, {28'd0, expected_errors[unit]}, ~{28'd0, errors_either[unit]},
                  $sformatf("ERROR of %s %s", name, where));
       reg_expect(base + REG_RECORDS, records_out[unit], 32'hFFFFFFFF, $sformatf("RECORDS of %s %s", name, where));
-      reg_expect(base + REG_CULLS, culls_seen[unit], 32'hFFFFFFFF, $sformatf("CULLS of %s %s", name, where));
+      reg_read(base + REG_CULLS, value);
+      if (value < culls_seen[unit] || value > culls_seen[unit] + culls_hidden[unit])
+        fail($sformatf("CULLS of %s %0d %s outside %0d..%0d", name, value, where, culls_seen[unit],
+                       culls_seen[unit] + culls_hidden[unit]));
       reg_read(base + REG_TESTS, value);
       if (value < tests_min[unit] || value > tests_max[unit])
         fail($sformatf("TESTS of %s %0d %s outside %0d..%0d", name, value, where, tests_min[unit], tests_max[unit]));

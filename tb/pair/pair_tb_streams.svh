@@ -168,12 +168,10 @@
     if (cycle >= core_check_from) begin
       if ($isunknown({prim_ready, dep_ready, dep_ann_ready, alloc_valid}))
         fail("unknown ready or alloc_valid after reset");
-      if (surely_closed(EVEN) || surely_closed(ODD)) begin
-        if (prim_ready !== 1'b0)
-          fail("prim_ready high in core reset or while a unit is not enabled");
-        if (dep_ann_ready !== 1'b0)
-          fail("dep_ann_ready high in core reset or while a unit is not enabled");
-      end
+      if ((surely_closed(EVEN) || surely_closed(ODD)) && prim_ready !== 1'b0)
+        fail("prim_ready high in core reset or while a unit is not enabled");
+      if (announce_surely_closed() && dep_ann_ready !== 1'b0)
+        fail("dep_ann_ready high in core reset or before both units were enabled since the reset");
       if (dep_ready === 1'b1) begin
         int waiting;
         int head;
