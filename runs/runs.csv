@@ -43,3 +43,5 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 042,four lanes with the slew repair after the ECO's second hold round: worst slew at SS 273.6 ps (85.5%) from 299 ps (93.4%); SIGNOFF PASS 30 checks with DEF 54a3fbd9; every own check passes; record on 2c02258,signoff,23.8,0,4.6,0,0,4114,2c02258
 043,the pair on the mended units (run 042's layout): SIGNOFF OPEN 29 checks with drc open (tool) and gatesim passing from every start; own checks read the unit's layout in build/pnr after a fix; hclk clock-path slew 70.4 ps failed; IR sum 4.10/3.90% (tool); DEF 5160d117,signoff,15.9,0,3.0,0,1706,1636,c635387
 044,the pair's hclk root beside its port: hclk clock-path slew 48.2 ps; bench cases that kill run 043's two observable surviving mutants; SIGNOFF OPEN 29 checks with drc open (tool); every own check passes but the IR sum (tool); DEF 7bcba7f1; record on dd72f40,signoff,27.1,0,5.2,0,1582,1648,dd72f40
+045,four lanes with the open announce port and clock buffers kept off each other's stretch of rail: first layout 3.16% VDD at three queue leaf buffers on one rail; SIGNOFF PASS 30 checks with DEF 78487eb8 (VDD 2.54% VSS 2.58%); every own check passes; record on df5b0ec,signoff,41.1,0,1.6,0,0,4126,df5b0ec
+046,two lanes with the open announce port: SIGNOFF PASS 29 checks and 19 faults with DEF 34aec52d; every own check passes; record on df5b0ec,signoff,23.7,0,5.1,0,0,3451,df5b0ec

@@ -6,20 +6,20 @@ hiz_cull,bench_power_to_ns,3005.74
 hiz_cull,bench_reload_cycles_per_tile,64
 hiz_cull,bench_tests_per_kcycle,4000
 hiz_cull,bench_tests_per_kcycle_reload,3414.42
-hiz_cull,cell_area_um2,4113.81
+hiz_cull,cell_area_um2,4126.33
 hiz_cull,core_area_um2,32920.5
 hiz_cull,die_area_um2,34506.8
-hiz_cull,excepted_endpoints,6857
+hiz_cull,excepted_endpoints,6858
 hiz_cull,exceptions,15
-hiz_cull,hold_slack_ns,0.004565
+hiz_cull,hold_slack_ns,0.00158
 hiz_cull,max_delays_ns,0.833
 hiz_cull,period_ns,0.833
-hiz_cull,power_mw,72.4339
-hiz_cull,setup_slack_ns,0.023761
-hiz_cull,synth_cells,21100
+hiz_cull,power_mw,72.6146
+hiz_cull,setup_slack_ns,0.041137
+hiz_cull,synth_cells,21124
 hiz_cull,tile_tests_per_lane_kcycle,1000
-hiz_cull,timed_endpoints,32723
-hiz_cull,wire_length_um,323196
+hiz_cull,timed_endpoints,32728
+hiz_cull,wire_length_um,329749
 hiz_cull_l2,bench_cull_latency_cycles,10
 hiz_cull_l2,bench_lanes,2
 hiz_cull_l2,bench_power_from_ns,558.74
@@ -27,20 +27,20 @@ hiz_cull_l2,bench_power_to_ns,3296.02
 hiz_cull_l2,bench_reload_cycles_per_tile,64
 hiz_cull_l2,bench_tests_per_kcycle,2000
 hiz_cull_l2,bench_tests_per_kcycle_reload,1717.14
-hiz_cull_l2,cell_area_um2,3423.12
+hiz_cull_l2,cell_area_um2,3450.66
 hiz_cull_l2,core_area_um2,32141.3
 hiz_cull_l2,die_area_um2,33709
-hiz_cull_l2,excepted_endpoints,5993
+hiz_cull_l2,excepted_endpoints,5994
 hiz_cull_l2,exceptions,15
-hiz_cull_l2,hold_slack_ns,0.005775
+hiz_cull_l2,hold_slack_ns,0.005124
 hiz_cull_l2,max_delays_ns,0.909
 hiz_cull_l2,period_ns,0.909
-hiz_cull_l2,power_mw,62.6894
-hiz_cull_l2,setup_slack_ns,0.030388
-hiz_cull_l2,synth_cells,17146
+hiz_cull_l2,power_mw,62.5639
+hiz_cull_l2,setup_slack_ns,0.023715
+hiz_cull_l2,synth_cells,17435
 hiz_cull_l2,tile_tests_per_lane_kcycle,1000
-hiz_cull_l2,timed_endpoints,28417
-hiz_cull_l2,wire_length_um,287155
+hiz_cull_l2,timed_endpoints,28422
+hiz_cull_l2,wire_length_um,288882
 hiz_pair,bench_cull_latency_cycles,12
 hiz_pair,bench_lanes,8
 hiz_pair,bench_power_from_ns,356.118
