@@ -1,9 +1,10 @@
 hiz_cull releases
 =================
 
-After release 1.8 the tree holds three mends at the ports of every level (runs 040 to 044), which
-are not released yet: the slave's held request fields, the readies in reset, and the pair's
-announces. The four-lane level is laid out by the flow from RTL that holds release 1.6's change,
+After release 1.8 the tree holds four mends at the ports of every level (runs 040 to 047), which
+are not released yet: the slave's held request fields, the readies in reset, the pair's reload
+counts, and the announce port that stays open while ``ENABLE`` is cleared, with the pair's
+announce stage removed. The four-lane level is laid out by the flow from RTL that holds release 1.6's change,
 so its layout and views differ from release 1.6's, and the metal-only stage is no longer part of
 the build. Releases 1.6, 1.7 and 1.8 are rebuilt from commit 72db286, the last that builds them,
 by the steps given for release 1.8 below.

@@ -69,5 +69,6 @@ run. Grid straps stay at 24.0% on M6 and M7.
 
 The unit's hand-off views were written from this layout, passed their 26 checks, and are
 committed in ``views/hiz_cull`` with the pair's abstract of the unit; sign-off's ``rebuilt``
-found them equal (7 of 7). ``make top-check`` on these views is reported in the README. Not
-run here: ``make release`` and a clean clone.
+found them equal (7 of 7). ``make top-check`` then passed on those views in both modes at SS,
+TT and FF (``PASS top: 2 modes at SS and TT and FF, views and flat``). Not run here: ``make
+release`` and a clean clone.

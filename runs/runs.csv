@@ -45,3 +45,4 @@ run,title,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 044,the pair's hclk root beside its port: hclk clock-path slew 48.2 ps; bench cases that kill run 043's two observable surviving mutants; SIGNOFF OPEN 29 checks with drc open (tool); every own check passes but the IR sum (tool); DEF 7bcba7f1; record on dd72f40,signoff,27.1,0,5.2,0,1582,1648,dd72f40
 045,four lanes with the open announce port and clock buffers kept off each other's stretch of rail: first layout 3.16% VDD at three queue leaf buffers on one rail; SIGNOFF PASS 30 checks with DEF 78487eb8 (VDD 2.54% VSS 2.58%); every own check passes; record on df5b0ec,signoff,41.1,0,1.6,0,0,4126,df5b0ec
 046,two lanes with the open announce port: SIGNOFF PASS 29 checks and 19 faults with DEF 34aec52d; every own check passes; record on df5b0ec,signoff,23.7,0,5.1,0,0,3451,df5b0ec
+047,the pair without its announce stage on units with the open announce port: bench cases of a held announce fail on the previous RTL; SIGNOFF OPEN 29 checks with drc open (tool; 1582 markers on SRAM pins); every own check passes but the IR sum 3.68/3.99% (tool); DEF 45f7fa5a; record on 474af82,signoff,5.5,0,2.9,0,1582,1621,474af82

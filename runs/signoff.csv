@@ -47,17 +47,17 @@ hiz_pair,bench_power_from_ns,356.118
 hiz_pair,bench_power_to_ns,2490.32
 hiz_pair,bench_reload_cycles_per_tile,64
 hiz_pair,bench_tests_per_kcycle,8000
-hiz_pair,cell_area_um2,1647.95
+hiz_pair,cell_area_um2,1620.68
 hiz_pair,core_area_um2,130973
 hiz_pair,die_area_um2,134349
-hiz_pair,excepted_endpoints,2650
+hiz_pair,excepted_endpoints,2583
 hiz_pair,exceptions,7
-hiz_pair,hold_slack_ns,0.005191
+hiz_pair,hold_slack_ns,0.002926
 hiz_pair,max_delays_ns,0.833
 hiz_pair,period_ns,0.833
-hiz_pair,power_mw,152.604
-hiz_pair,setup_slack_ns,0.027055
-hiz_pair,synth_cells,5915
+hiz_pair,power_mw,152.857
+hiz_pair,setup_slack_ns,0.005548
+hiz_pair,synth_cells,5726
 hiz_pair,tile_tests_per_lane_kcycle,1000
-hiz_pair,timed_endpoints,15928
-hiz_pair,wire_length_um,329325
+hiz_pair,timed_endpoints,15599
+hiz_pair,wire_length_um,330191
