@@ -300,9 +300,8 @@ its checks, equivalence and the early run, and the latency stream check. At `hiz
 pair model's tests and cases, the function checks, the flow through placement with the floorplan
 check, equivalence of the placed netlist and the early run. `make sim` and `make sim-two-lanes`
 keep the tree's own sources, because CI's make reads the level's file before the patched copy
-exists. `.ci/run` on a fresh clone of commit 573b43e with an empty `HOME` passed for all three levels
-in 15 minutes 9 seconds, beside the pair's own checks; later commits change documents and run
-records only. The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build
+exists. `.ci/run` on a fresh clone of commit de0a19e with an empty `HOME` passed for all three
+levels in 15 minutes 23 seconds; later commits change the README only. The pair reads the unit's committed views (`views/hiz_cull/`), so CI does not build
 the unit's layout.
 
 Every target works on one level, `hiz_cull` unless `LEVEL=hiz_cull_l2` or `LEVEL=hiz_pair` is
@@ -414,6 +413,9 @@ At the four-lane level `hiz_cull` (run 045):
 - The patched scoreboard's ranges for a hold change that meets an event are written but not
   exercised above zero, since the `count_hold` case changes the hold only at barriers; the RTL
   assertion holds the exact rule.
+- `make sim-verilator` with `TB_DESIGN=eco/design.json` names each run's log after its plusargs,
+  and the `/` of `+cases=build/eco/src/tests/cases` breaks the path, so that run reports FAIL
+  there. Sign-off's bench and the tree's own `make sim-verilator` are not affected.
 - `make top-check` passed on the views of run 045 in both modes at SS, TT and FF, but its
   two-copy top has an ideal top clock and no floorplan or wires, and no GPU top exists here.
 - The SRAM macros have no layout in the kit. The GDS holds them as empty cells, which the GPU
