@@ -609,10 +609,12 @@ run is not yet recorded, the last column says so.
        with readies of its own accepts records, announces and beats that no unit's
        ``STATUS`` shows. The drain before a reset then drops them, and after ``rst_n`` the
        pair is ready while the units are still in reset or scrub.
-     - The pair's readies follow both units' readies (registered a cycle later, since the
-       first routed layout missed the output budget with them combinational), so they are low
-       from reset until both units are ready and while either is disabled, and the join takes
-       from the units only into a free output buffer. The drain at the pair adds
+     - The pair's readies follow the units' readies, registered a cycle later, since the
+       first routed layout missed the output budget with them combinational. The pair's
+       primitive and beat readies are low from reset until both units are ready and while
+       either is disabled. Its announce ready follows the units' announce ports, which open
+       at the first ``ENABLE`` after a reset and then stay open. The join takes from the
+       units only into a free output buffer. The drain at the pair adds
        ``alloc_valid`` low. A stage still takes a transfer in the last cycles before its ready
        falls, since the readies follow ``ENABLE`` late, so the drain stops the streams first
        (specification, Dual-unit cluster, Resets and the drain).

@@ -1127,7 +1127,7 @@ a flop at the north edge (-20.8 ps against the output budget at SS). Chains 0 to
 Size
 ~~~~
 
-The pair's own logic has 2,617 flops, counted from the RTL:
+The pair's own logic has 2,553 flops, counted from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1136,8 +1136,8 @@ The pair's own logic has 2,617 flops, counted from the RTL:
      - Flops
    * - Broadcast stage with its capture register, three entries and flags
      - 519
-   * - Announce stage with its capture register
-     - 86
+   * - Announce capture register and ready
+     - 22
    * - Owner FIFO with its indexes and head
      - 44
    * - Reload counts and their timers
